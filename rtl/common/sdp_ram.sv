@@ -1,0 +1,25 @@
+module sdp_ram #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_en,
+  input  logic [DEPTH_LOG2-1:0] wr_addr,
+  input  logic [WIDTH-1:0]      wr_data,
+  input  logic                  rd_clk,
+  input  logic                  rd_en,
+  input  logic [DEPTH_LOG2-1:0] rd_addr,
+  output logic [WIDTH-1:0]      rd_data
+);
+
+  logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
+
+  always_ff @(posedge wr_clk)
+    if (wr_en)
+      memory[wr_addr] <= wr_data;
+
+  always_ff @(posedge rd_clk)
+    if (rd_en)
+      rd_data <= memory[rd_addr];
+
+endmodule
