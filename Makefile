@@ -1,0 +1,92 @@
+BUILD    ?= build
+TOP      := dpp_top
+SEED     := $(shell cat flow/seed)
+JOBS     ?= 8
+PYTHON   ?= python3
+STAGE    := $(PYTHON) scripts/stage.py
+
+RTL      := rtl/dpp_pkg.sv $(sort $(filter-out rtl/dpp_pkg.sv,$(shell find rtl -name '*.sv')))
+PRIMS    := $(sort $(wildcard sim/primitives/*.sv sim/primitives/*.v))
+LPF      := constraints/dpp.lpf constraints/pins.lpf
+CELLS_BB  = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+UNITS    := $(sort $(patsubst tb/unit/%/Makefile,%,$(wildcard tb/unit/*/Makefile)))
+
+.PHONY: test lint model-lib model-test unit $(addprefix unit-,$(UNITS)) tb tb-long synth pack pnr \
+        seeds bitstream model figures docs-check pins-check mutants release clean
+
+# ci entry point
+test:
+	$(PYTHON) scripts/run_checks.py flow/checks_ci.txt --known tests/known_failures.txt --jobs $(JOBS) --logs $(BUILD)/checks
+
+# lint
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) flow/lint.vlt $(RTL) $(PRIMS) --timing \
+	  -Isim/primitives 2>&1 | tee $(BUILD)/lint.log
+	@! grep -E '^%(Warning|Error)' $(BUILD)/lint.log
+
+# c++ model
+model-lib:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
+model-test:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model test
+
+figures:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model figures
+
+# unit testbenches
+unit: $(addprefix unit-,$(UNITS))
+
+$(addprefix unit-,$(UNITS)): unit-%:
+	$(MAKE) -C tb/unit/$* test
+
+# top-level testbench
+tb:
+	$(MAKE) -C tb/top test
+
+tb-long:
+	$(MAKE) -C tb/top long
+
+# synthesis of the whole design
+$(BUILD)/synth/$(TOP).json: FORCE
+	@mkdir -p $(BUILD)/synth
+	RTL_FILES="$(RTL)" CELLS_BB="$(CELLS_BB)" OUT=$(BUILD)/synth \
+	$(STAGE) $(BUILD)/synth/stamp --inputs $(RTL) flow/synth.tcl --outputs $@ -- \
+	  yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+
+synth: $(BUILD)/synth/$(TOP).json
+
+# packing for the device, run in ci
+pack: $(BUILD)/synth/$(TOP).json
+	@mkdir -p $(BUILD)/pack
+	$(STAGE) $(BUILD)/pack/stamp --inputs $(BUILD)/synth/$(TOP).json $(LPF) --outputs $(BUILD)/pack/pack.log -- \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(BUILD)/synth/$(TOP).json \
+	    $(addprefix --lpf ,$(LPF)) --pack-only --log $(BUILD)/pack/pack.log
+
+# place and route at full size, outside ci
+pnr: $(BUILD)/synth/$(TOP).json
+	SEED=$(SEED) BUILD=$(BUILD) $(PYTHON) scripts/pnr.py --seed $(SEED)
+
+seeds: $(BUILD)/synth/$(TOP).json
+	BUILD=$(BUILD) $(PYTHON) scripts/pnr.py --seed $(SEED) --extra-seeds 2 3 4
+
+# murphi models
+model:
+	$(MAKE) -C protocol check BUILD=$(abspath $(BUILD))/murphi
+
+docs-check:
+	$(PYTHON) scripts/check_docs.py
+
+pins-check:
+	$(PYTHON) scripts/pinplan.py --check
+
+mutants:
+	$(PYTHON) scripts/mutate.py run --table tests/mutants.tsv --work $(BUILD)/mutants
+
+release:
+	$(PYTHON) scripts/run_checks.py flow/checks_release.txt --jobs 4 --logs $(BUILD)/release
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:

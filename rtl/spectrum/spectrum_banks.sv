@@ -1,0 +1,538 @@
+module spectrum_banks
+  import dpp_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        enable,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  cluster_t    in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        in_valid,
+  output logic        in_ready,
+
+  input  logic        counter_latch,
+  input  logic [47:0] time_now,
+  input  logic [47:0] channel_live [CHANNELS],
+  input  logic [47:0] channel_input [CHANNELS],
+
+  output logic [63:0] record_word,
+  output logic        record_valid,
+  output logic        record_first,
+  output logic        record_last,
+  input  logic        record_ready,
+
+  output logic [31:0] merged_advances,
+  output logic [31:0] lost_latches,
+  output logic        readout_busy
+);
+
+  localparam int SETS = 8;
+  localparam int BIN_BITS = 11;
+
+  // counter snapshot and its copy into the set memory
+  logic [47:0] snapshot_time;
+  logic [47:0] snapshot_live [CHANNELS];
+  logic [47:0] snapshot_input [CHANNELS];
+  logic        copying;
+  logic [5:0]  copy_index;
+  logic [2:0]  copy_set;
+  logic [SETS-1:0] set_used;
+  logic [2:0]  free_set;
+  logic        free_found;
+
+  always_comb begin
+    free_found = 1'b0;
+    free_set = '0;
+    for (int i = SETS - 1; i >= 0; i--)
+      if (!set_used[i]) begin
+        free_found = 1'b1;
+        free_set = 3'(i);
+      end
+  end
+
+  // pending sets in latch order
+  logic [2:0] pending [4];
+  logic [2:0] pending_count;
+  logic       pop_set;
+  logic       push_set;
+
+  logic        set_wr_en;
+  logic [8:0]  set_wr_addr;
+  logic [47:0] set_wr_data;
+  logic        set_rd_en;
+  logic [8:0]  set_rd_addr;
+  logic [47:0] set_rd_data;
+
+  sdp_ram #(.WIDTH(48), .DEPTH_LOG2(9)) sets (
+    .wr_clk(clk), .wr_en(set_wr_en), .wr_addr(set_wr_addr), .wr_data(set_wr_data),
+    .rd_clk(clk), .rd_en(set_rd_en), .rd_addr(set_rd_addr), .rd_data(set_rd_data));
+
+  // set layout: word 0 time, 1..16 live, 17..32 input
+  always_comb begin
+    set_wr_en = copying;
+    set_wr_addr = {copy_set, copy_index};
+    if (copy_index == 0)
+      set_wr_data = snapshot_time;
+    else if (copy_index <= 6'(CHANNELS))
+      set_wr_data = snapshot_live[4'(copy_index - 6'd1)];
+    else
+      set_wr_data = snapshot_input[4'(copy_index - 6'd17)];
+  end
+
+  assign push_set = copying && copy_index == 6'd32;
+
+  always_ff @(posedge clk)
+    if (counter_latch && !copying) begin
+      snapshot_time <= time_now;
+      snapshot_live <= channel_live;
+      snapshot_input <= channel_input;
+    end
+
+  // both banks are cleared after reset, because a reset without reconfiguration keeps their contents
+  logic                clearing;
+  logic [BIN_BITS-1:0] clear_all;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      clearing <= 1'b1;
+      clear_all <= '0;
+    end else if (clearing) begin
+      clear_all <= clear_all + 1'b1;
+      if (clear_all == BIN_BITS'(BINS - 1))
+        clearing <= 1'b0;
+    end
+
+  // stream side
+  logic        recording;
+  logic        active_bank;
+  logic        stop_pending;
+  logic [2:0]  open_set;
+  logic [2:0]  old_set;
+  logic [2:0]  new_set;
+  logic [31:0] pixel_index;
+  logic [31:0] open_pixel;
+  logic [15:0] open_merged;
+  logic [51:0] open_time;
+  logic [31:0] output_count [CHANNELS];
+  logic [31:0] output_snapshot [CHANNELS];
+  logic [CHANNELS-1:0] overflow [2];
+  logic        start_readout;
+  logic        readout_active;
+  logic [31:0] record_pixel;
+  logic [15:0] record_merged;
+  logic [51:0] record_time;
+
+  logic is_marker;
+  logic is_event;
+  logic histogram;
+  logic close_pixel;
+  logic hold_input;
+
+  assign is_marker = in_valid && in.marker;
+  assign is_event = in_valid && !in.marker;
+  assign histogram = is_event && recording && !in.flags[FLAG_NOENERGY] && in_ready;
+
+  // a marker that needs a counter set waits for it, and a start waits for the last pixel of the previous run
+  logic takes_set;
+
+  assign takes_set = in.source == MARK_START || in.source == MARK_BOUNDARY || in.source == MARK_STOP;
+
+  always_comb begin
+    hold_input = clearing;
+    if (is_marker && takes_set)
+      hold_input = clearing || pending_count == 0
+                   || (in.source == MARK_START && enable && (stop_pending || readout_active || start_readout));
+  end
+
+  assign in_ready = !hold_input;
+  assign pop_set = is_marker && in_ready && takes_set;
+  assign close_pixel = pop_set && recording && in.source != MARK_START;
+
+  // histogram pipeline: capture, read, update, write
+  logic                capture_valid;
+  logic [3:0]          capture_channel;
+  logic [BIN_BITS-1:0] capture_bin;
+  logic                capture_bank;
+  logic                update_valid;
+  logic [3:0]          update_channel;
+  logic [BIN_BITS-1:0] update_bin;
+  logic                update_bank;
+  logic                write_valid;
+  logic [3:0]          write_channel;
+  logic [BIN_BITS-1:0] write_bin;
+  logic                write_bank;
+  logic [15:0]         write_value;
+  logic                written_valid;
+  logic [3:0]          written_channel;
+  logic [BIN_BITS-1:0] written_bin;
+  logic                written_bank;
+  logic [15:0]         written_value;
+  logic [15:0]         bin_now;
+  logic [15:0]         bank_q [CHANNELS][2];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      capture_valid <= 1'b0;
+      update_valid <= 1'b0;
+      write_valid <= 1'b0;
+      written_valid <= 1'b0;
+    end else begin
+      written_valid <= write_valid;
+      written_channel <= write_channel;
+      written_bin <= write_bin;
+      written_bank <= write_bank;
+      written_value <= write_value;
+      capture_valid <= histogram;
+      capture_channel <= in.source;
+      capture_bin <= in.energy[15:16-BIN_BITS];
+      capture_bank <= active_bank;
+      update_valid <= capture_valid;
+      update_channel <= capture_channel;
+      update_bin <= capture_bin;
+      update_bank <= capture_bank;
+      write_valid <= update_valid;
+      write_channel <= update_channel;
+      write_bin <= update_bin;
+      write_bank <= update_bank;
+      write_value <= bin_now == 16'hFFFF ? bin_now : bin_now + 1'b1;
+    end
+
+  // hits can arrive on consecutive cycles, so the two writes still in flight are forwarded
+  always_comb begin
+    bin_now = bank_q[update_channel][update_bank];
+    if (written_valid && written_channel == update_channel && written_bin == update_bin
+        && written_bank == update_bank)
+      bin_now = written_value;
+    if (write_valid && write_channel == update_channel && write_bin == update_bin && write_bank == update_bank)
+      bin_now = write_value;
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      overflow <= '{default: '0};
+    else begin
+      if (update_valid && bin_now == 16'hFFFF)
+        overflow[update_bank][update_channel] <= 1'b1;
+      if (start_readout)
+        overflow[active_bank] <= '0;
+    end
+
+  // readout side
+  typedef enum logic [2:0] {READ_IDLE, READ_HEADER, READ_COUNTERS, READ_BINS, READ_DONE} read_state_t;
+
+  read_state_t         read_state;
+  logic [3:0]          read_channel;
+  logic [BIN_BITS+1:0] read_step;
+  logic [BIN_BITS-1:0] read_bin;
+  logic                read_issue;
+  logic [47:0]         word_build;
+  logic [1:0]          bins_in_word;
+  logic [2:0]          header_index;
+  logic [3:0]          counter_phase;
+  logic [47:0]         counter_old;
+  logic [4:0]          fifo_level;
+  logic                fifo_wr;
+  logic [65:0]         fifo_data;
+  logic                fifo_empty;
+  logic [65:0]         fifo_q;
+
+  assign read_bin = read_step[BIN_BITS-1:0];
+
+  logic                clear_valid;
+  logic [3:0]          clear_channel;
+  logic [BIN_BITS-1:0] clear_bin;
+  logic                bin_returned;
+  logic [3:0]          returned_channel;
+
+  // bank memories
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      logic                is_active;
+      logic                rd_en;
+      logic [BIN_BITS-1:0] rd_addr;
+      logic                wr_en;
+      logic [BIN_BITS-1:0] wr_addr;
+      logic [15:0]         wr_data;
+
+      assign is_active = active_bank == b[0];
+      assign rd_en = capture_valid && capture_channel == c && capture_bank == b[0]
+                     || read_issue && read_channel == c && !is_active;
+      assign rd_addr = capture_valid && capture_bank == b[0] ? capture_bin : read_bin;
+      assign wr_en = write_valid && write_channel == c && write_bank == b[0]
+                     || clear_valid && clear_channel == c && !is_active || clearing;
+      assign wr_addr = clearing ? clear_all : write_valid && write_bank == b[0] ? write_bin : clear_bin;
+      assign wr_data = write_valid && write_bank == b[0] && !clearing ? write_value : 16'd0;
+
+      sdp_ram #(.WIDTH(16), .DEPTH_LOG2(BIN_BITS)) memory_bank (
+        .wr_clk(clk), .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
+        .rd_clk(clk), .rd_en(rd_en), .rd_addr(rd_addr), .rd_data(bank_q[c][b]));
+    end
+  end
+
+  // bins read back are cleared one cycle later through the write port
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      clear_valid <= 1'b0;
+      bin_returned <= 1'b0;
+    end else begin
+      clear_valid <= read_issue && read_state == READ_BINS;
+      clear_channel <= read_channel;
+      clear_bin <= read_bin;
+      bin_returned <= read_issue && read_state == READ_BINS;
+      returned_channel <= read_channel;
+    end
+
+  // set memory reads for the counters: old set word, then new set word
+  logic counter_read;
+  logic counter_returned;
+
+  always_comb begin
+    set_rd_en = counter_read;
+    set_rd_addr = {counter_phase[0] ? new_set : old_set,
+                   counter_phase[3:1] == 3'd0 ? 6'd0 :
+                   counter_phase[3:1] == 3'd1 ? 6'(read_channel) + 6'd1 : 6'(read_channel) + 6'd17};
+  end
+
+  // record output fifo, first and last flags ride with each word
+  sync_fifo #(.WIDTH(66), .DEPTH_LOG2(4)) record_fifo (
+    .clk(clk), .rst(rst), .wr_data(fifo_data), .wr_en(fifo_wr), .full(),
+    .rd_data(fifo_q), .rd_en(record_valid && record_ready), .empty(fifo_empty), .level(fifo_level));
+
+  assign record_valid = !fifo_empty;
+  assign record_word = fifo_q[63:0];
+  assign record_first = fifo_q[64];
+  assign record_last = fifo_q[65];
+  assign readout_busy = readout_active || start_readout || stop_pending;
+
+  logic room;
+  assign room = fifo_level < 5'd10;
+  assign read_issue = read_state == READ_BINS && room;
+
+  logic [63:0] header_word;
+
+  always_comb
+    unique case (header_index)
+      3'd0: header_word = {WORD_PIXEL, 8'(RECORD_VERSION), 12'd0, 8'(CHANNELS), 32'(RECORD_BYTES)};
+      3'd1: header_word = {record_pixel, record_merged, 16'(RECORD_COUNTERS)};
+      3'd2: header_word = {12'd0, record_time};
+      default: header_word = {overflow[!active_bank], 48'd0};
+    endcase
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      read_state <= READ_IDLE;
+      readout_active <= 1'b0;
+      fifo_wr <= 1'b0;
+      counter_read <= 1'b0;
+      counter_returned <= 1'b0;
+    end else begin
+      fifo_wr <= 1'b0;
+      counter_read <= 1'b0;
+      counter_returned <= counter_read;
+
+      unique case (read_state)
+        READ_IDLE:
+          if (start_readout) begin
+            read_state <= READ_HEADER;
+            readout_active <= 1'b1;
+            header_index <= '0;
+            read_channel <= '0;
+          end
+
+        READ_HEADER:
+          if (room) begin
+            fifo_wr <= 1'b1;
+            fifo_data <= {1'b0, header_index == 3'd0, header_word};
+            header_index <= header_index + 1'b1;
+            if (header_index == 3'd3) begin
+              read_state <= READ_COUNTERS;
+              counter_phase <= '0;
+            end
+          end
+
+        READ_COUNTERS: begin
+          // phases: 0/1 real old/new, 2/3 live, 4/5 input, 6 output, 7 next
+          if (counter_phase <= 4'd5 && !counter_read && !counter_returned && room) begin
+            counter_read <= 1'b1;
+          end
+          if (counter_returned) begin
+            if (!counter_phase[0]) begin
+              counter_old <= set_rd_data;
+              counter_phase <= counter_phase + 1'b1;
+            end else begin
+              fifo_wr <= 1'b1;
+              fifo_data <= {2'b00, 16'd0, set_rd_data - counter_old};
+              counter_phase <= counter_phase + 1'b1;
+            end
+          end
+          if (counter_phase == 4'd6 && room) begin
+            fifo_wr <= 1'b1;
+            fifo_data <= {2'b00, 32'd0, output_snapshot[read_channel]};
+            counter_phase <= 4'd7;
+          end
+          if (counter_phase == 4'd7) begin
+            read_state <= READ_BINS;
+            read_step <= '0;
+            bins_in_word <= '0;
+          end
+        end
+
+        READ_BINS:
+          if (read_issue) begin
+            read_step <= read_step + 1'b1;
+            if (read_step == (BIN_BITS+2)'(BINS - 1)) begin
+              read_state <= READ_DONE;
+            end
+          end
+
+        READ_DONE:
+          if (!bin_returned && !clear_valid) begin
+            if (read_channel == 4'(CHANNELS - 1)) begin
+              read_state <= READ_IDLE;
+              readout_active <= 1'b0;
+            end else begin
+              read_channel <= read_channel + 1'b1;
+              read_state <= READ_COUNTERS;
+              counter_phase <= '0;
+            end
+          end
+
+        default: read_state <= READ_IDLE;
+      endcase
+
+      // assemble four returned bins per word
+      if (bin_returned) begin
+        word_build <= {bank_q[returned_channel][!active_bank], word_build[47:16]};
+        bins_in_word <= bins_in_word + 1'b1;
+        if (bins_in_word == 2'd3) begin
+          fifo_wr <= 1'b1;
+          fifo_data <= {read_state == READ_DONE && read_channel == 4'(CHANNELS - 1), 1'b0,
+                        bank_q[returned_channel][!active_bank], word_build};
+        end
+      end
+    end
+
+  // pixel bookkeeping
+  logic readout_ending;
+  logic [2:0] stop_set;
+
+  assign readout_ending = read_state == READ_DONE && read_channel == 4'(CHANNELS - 1)
+                          && !bin_returned && !clear_valid;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      recording <= 1'b0;
+      active_bank <= 1'b0;
+      stop_pending <= 1'b0;
+      start_readout <= 1'b0;
+      set_used <= '0;
+      pending_count <= '0;
+      copying <= 1'b0;
+      copy_index <= '0;
+      merged_advances <= '0;
+      lost_latches <= '0;
+      pixel_index <= '0;
+      for (int c = 0; c < CHANNELS; c++)
+        output_count[c] <= '0;
+    end else begin
+      start_readout <= 1'b0;
+
+      // latch copy
+      if (counter_latch) begin
+        if (!copying && free_found && pending_count + 3'(copying) < 3'd4) begin
+          copying <= 1'b1;
+          copy_index <= '0;
+          copy_set <= free_set;
+          set_used[free_set] <= 1'b1;
+        end else begin
+          lost_latches <= lost_latches + 1'b1;
+        end
+      end
+      if (copying) begin
+        copy_index <= copy_index + 1'b1;
+        if (push_set)
+          copying <= 1'b0;
+      end
+
+      // pending queue
+      if (pop_set)
+        for (int i = 0; i < 3; i++)
+          pending[i] <= pending[i + 1];
+      if (push_set)
+        pending[2'(pop_set ? pending_count - 3'd1 : pending_count)] <= copy_set;
+      pending_count <= pending_count + 3'(push_set) - 3'(pop_set);
+
+      if (histogram)
+        output_count[in.source] <= output_count[in.source] + 1'b1;
+
+      // a popped set nobody needs is freed at once
+      if (pop_set && !close_pixel && !(in.source == MARK_START && enable && !recording))
+        set_used[pending[0]] <= 1'b0;
+
+      if (pop_set && in.source == MARK_START && enable && !recording) begin
+        recording <= 1'b1;
+        open_set <= pending[0];
+        pixel_index <= '0;
+        open_pixel <= '0;
+        open_merged <= '0;
+        open_time <= in.ts;
+        for (int c = 0; c < CHANNELS; c++)
+          output_count[c] <= '0;
+      end
+
+      if (close_pixel) begin
+        pixel_index <= pixel_index + 1'b1;
+        if (in.source == MARK_STOP)
+          recording <= 1'b0;
+        if (readout_busy) begin
+          if (in.source == MARK_STOP) begin
+            stop_pending <= 1'b1;
+            stop_set <= pending[0];
+          end else begin
+            set_used[pending[0]] <= 1'b0;
+            open_merged <= open_merged + 1'b1;
+            merged_advances <= merged_advances + 1'b1;
+          end
+        end else begin
+          start_readout <= 1'b1;
+          active_bank <= !active_bank;
+          old_set <= open_set;
+          new_set <= pending[0];
+          open_set <= pending[0];
+          record_pixel <= open_pixel;
+          record_merged <= open_merged;
+          record_time <= open_time;
+          open_pixel <= pixel_index + 1'b1;
+          open_merged <= '0;
+          open_time <= in.ts;
+          output_snapshot <= output_count;
+          for (int c = 0; c < CHANNELS; c++)
+            output_count[c] <= '0;
+        end
+      end
+
+      // a stop that met a busy readout closes the last pixel when that readout ends
+      if (stop_pending && !readout_active && !start_readout) begin
+        stop_pending <= 1'b0;
+        start_readout <= 1'b1;
+        active_bank <= !active_bank;
+        old_set <= open_set;
+        new_set <= stop_set;
+        open_set <= stop_set;
+        record_pixel <= open_pixel;
+        record_merged <= open_merged;
+        record_time <= open_time;
+        output_snapshot <= output_count;
+      end
+
+      // the opening set of a record is free once its readout ends, and the closing one too when no pixel is open
+      if (readout_ending) begin
+        set_used[old_set] <= 1'b0;
+        if (!recording && !stop_pending)
+          set_used[new_set] <= 1'b0;
+      end
+    end
+
+endmodule

@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+"""Place and route the whole design on one or more seeds side by side and summarise each run."""
+import argparse
+import collections
+import json
+import os
+import re
+import struct
+import subprocess
+import sys
+import zlib
+
+TOP = "dpp_top"
+LPF = ["constraints/dpp.lpf", "constraints/pins.lpf"]
+FLOORPLAN = "flow/floorplan.py"
+
+# unit of a cell from the first level of its hierarchical name
+UNIT_PATTERNS = [
+    ("adc capture", re.compile(r"^(adc_[ab]|g_adc|capture)")),
+    ("channel processors", re.compile(r"^(g_channel|channel)")),
+    ("merge", re.compile(r"^merge")),
+    ("coincidence", re.compile(r"^coinc")),
+    ("spectra", re.compile(r"^(g_spectrum|spectrum|spectra)")),
+    ("buffer and sdram", re.compile(r"^(buffer|sdram)")),
+    ("ethernet", re.compile(r"^eth")),
+    ("pixel control and registers", re.compile(r"^(pixel|registers|reg_file|clocks)")),
+]
+
+
+def unit_of(name):
+    first = name.split(".")[0].lstrip("\\")
+    for unit, pattern in UNIT_PATTERNS:
+        if pattern.search(first):
+            return unit
+    return "other"
+
+
+def run_seed(build, seed, extra):
+    out = os.path.join(build, "pnr", f"seed{seed}")
+    os.makedirs(out, exist_ok=True)
+    command = ["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
+               "--json", os.path.join(build, "synth", TOP + ".json"),
+               "--seed", str(seed), "--placer", "static",
+               "--textcfg", os.path.join(out, TOP + ".config"),
+               "--report", os.path.join(out, "report.json"), "--detailed-timing-report",
+               "--write", os.path.join(out, "routed.json"),
+               "--log", os.path.join(out, "nextpnr.log")]
+    for lpf in LPF:
+        command += ["--lpf", lpf]
+    if os.path.isfile(FLOORPLAN):
+        command += ["--pre-place", FLOORPLAN]
+    command += extra
+    return subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT), out
+
+
+def summarise(out):
+    log_path = os.path.join(out, "nextpnr.log")
+    report_path = os.path.join(out, "report.json")
+    lines = []
+    if not os.path.isfile(report_path):
+        lines.append("no report: place and route did not finish")
+        if os.path.isfile(log_path):
+            with open(log_path, errors="replace") as f:
+                lines += ["  " + l.rstrip() for l in f.readlines()[-15:]]
+        return lines, False
+
+    with open(report_path) as f:
+        report = json.load(f)
+    met = True
+    lines.append("clock                              achieved   target")
+    for clock, figures in sorted(report.get("fmax", {}).items()):
+        achieved, target = figures["achieved"], figures["constraint"]
+        ok = achieved >= target
+        met &= ok
+        lines.append(f"{clock:34s} {achieved:8.2f} {target:8.2f}  {'met' if ok else 'MISSED'}")
+    with open(log_path, errors="replace") as f:
+        log = f.read()
+    hold = re.findall(r"hold.*", log, re.IGNORECASE)
+    lines.append(f"hold lines in log: {len(hold)}")
+    lines += ["  " + h for h in hold[:10]]
+    utilisation = report.get("utilization", {})
+    for resource in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL"):
+        if resource in utilisation:
+            used = utilisation[resource]["used"]
+            available = utilisation[resource]["available"]
+            lines.append(f"{resource:14s} {used:7d} / {available:7d}")
+    return lines, met
+
+
+def unit_utilisation(out):
+    routed = os.path.join(out, "routed.json")
+    counts = collections.defaultdict(collections.Counter)
+    with open(routed) as f:
+        design = json.load(f)
+    module = design["modules"][TOP]
+    positions = []
+    for name, cell in module["cells"].items():
+        unit = unit_of(name)
+        kind = cell["type"]
+        if kind == "TRELLIS_COMB":
+            mode = cell.get("parameters", {}).get("MODE", "LOGIC")
+            counts[unit]["LUT"] += 2 if mode == "DPRAM" else 1
+        elif kind in ("TRELLIS_FF", "DP16KD", "MULT18X18D"):
+            counts[unit][kind] += 1
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+        match = re.match(r"X(\d+)/Y(\d+)/", bel)
+        if match:
+            positions.append((int(match.group(1)), int(match.group(2)), unit))
+    return counts, positions
+
+
+def write_png(path, positions, width=128, height=96, scale=4):
+    colours = {
+        "adc capture": (230, 25, 75), "channel processors": (60, 180, 75), "merge": (255, 225, 25),
+        "coincidence": (0, 130, 200), "spectra": (245, 130, 48), "buffer and sdram": (145, 30, 180),
+        "ethernet": (70, 240, 240), "pixel control and registers": (240, 50, 230), "other": (128, 128, 128)}
+    w, h = width * scale, height * scale
+    image = [[(255, 255, 255)] * w for _ in range(h)]
+    for x, y, unit in positions:
+        for dy in range(scale - 1):
+            for dx in range(scale - 1):
+                if y * scale + dy < h and x * scale + dx < w:
+                    image[y * scale + dy][x * scale + dx] = colours[unit]
+    raw = b"".join(b"\0" + bytes(c for pixel in row for c in pixel) for row in image)
+
+    def chunk(tag, data):
+        return struct.pack(">I", len(data)) + tag + data + struct.pack(">I", zlib.crc32(tag + data) & 0xFFFFFFFF)
+
+    with open(path, "wb") as f:
+        f.write(b"\x89PNG\r\n\x1a\n")
+        f.write(chunk(b"IHDR", struct.pack(">IIBBBBB", w, h, 8, 2, 0, 0, 0)))
+        f.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        f.write(chunk(b"IEND", b""))
+    return colours
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seed", type=int, required=True)
+    parser.add_argument("--extra-seeds", type=int, nargs="*", default=[])
+    parser.add_argument("--nextpnr-args", nargs=argparse.REMAINDER, default=[])
+    args = parser.parse_args()
+    build = os.environ.get("BUILD", "build")
+
+    seeds = [args.seed] + args.extra_seeds
+    runs = [(seed,) + run_seed(build, seed, args.nextpnr_args) for seed in seeds]
+    all_met = True
+    for seed, process, out in runs:
+        process.wait()
+        lines, met = summarise(out)
+        lines.insert(0, f"seed {seed}: nextpnr exit {process.returncode}")
+        if process.returncode == 0 and os.path.isfile(os.path.join(out, "routed.json")):
+            counts, positions = unit_utilisation(out)
+            lines.append("unit                              LUT      FF   EBR  MULT")
+            for unit in sorted(counts):
+                c = counts[unit]
+                lines.append(f"{unit:30s} {c['LUT']:7d} {c['TRELLIS_FF']:7d} {c['DP16KD']:5d} {c['MULT18X18D']:5d}")
+            write_png(os.path.join(out, "placement.png"), positions)
+        all_met &= met and process.returncode == 0
+        with open(os.path.join(out, "summary.txt"), "w") as f:
+            f.write("\n".join(lines) + "\n")
+        print("\n".join(lines))
+    return 0 if all_met else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
