@@ -201,6 +201,8 @@ module reg_file
         status = BUS_BAD_ADDRESS;
       if (bus_we && adc_offset == REG_ADC_SPI && adc_spi_busy[adc])
         status = BUS_BUSY;
+      if (bus_we && adc_offset == REG_ADC_CONTROL && !adc_status[adc][0])
+        status = BUS_IN_RESET;
     end else if (in_ring) begin
       unique case (bus_addr)
         REG_RING_SIZE:   read_value = {27'd0, ring_size_log2_proc};
@@ -374,7 +376,7 @@ module reg_file
             REG_COINC_MODE:     coinc_cfg.mode <= bus_wdata[1:0];
             REG_COINC_WINDOW:   coinc_cfg.window <= bus_wdata[10:0];
             REG_RING_SIZE: begin
-              ring_size_log2_proc <= bus_wdata[4:0] < 5'd16 ? 5'd16 : bus_wdata[4:0];
+              ring_size_log2_proc <= bus_wdata[4:0] < 5'd16 ? 5'd16 : bus_wdata[4:0] > 5'd25 ? 5'd25 : bus_wdata[4:0];
               sdram_settings_load <= 1'b1;
             end
             REG_NET_MAC_HI:     mac_address[47:32] <= bus_wdata[15:0];

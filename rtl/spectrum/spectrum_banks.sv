@@ -28,6 +28,7 @@ module spectrum_banks
 );
 
   localparam int SETS = 8;
+  localparam int READOUT_SAMPLES = 20_480;
   localparam int BIN_BITS = 11;
 
   // counter snapshot and its copy into the set memory
@@ -105,8 +106,8 @@ module spectrum_banks
 
   // stream side
   logic        recording;
+  logic        swapped;
   logic        active_bank;
-  logic        stop_pending;
   logic [2:0]  open_set;
   logic [2:0]  old_set;
   logic [2:0]  new_set;
@@ -138,11 +139,19 @@ module spectrum_banks
 
   assign takes_set = in.source == MARK_START || in.source == MARK_BOUNDARY || in.source == MARK_STOP;
 
+  // an advance within one readout time of the pixel's opening joins the open pixel; any other
+  // close waits for a readout that backpressure has stretched, so the outcome depends on the stream alone
+  logic merge_advance;
+
+  assign merge_advance = in.source == MARK_BOUNDARY && swapped
+                         && in.ts[TS_BITS-1:FINE_BITS] - open_time[TS_BITS-1:FINE_BITS] < COARSE_BITS'(READOUT_SAMPLES);
+
   always_comb begin
     hold_input = clearing;
     if (is_marker && takes_set)
       hold_input = clearing || pending_count == 0
-                   || (in.source == MARK_START && enable && (stop_pending || readout_active || start_readout));
+                   || enable && (readout_active || start_readout)
+                      && (in.source == MARK_START || recording && !merge_advance);
   end
 
   assign in_ready = !hold_input;
@@ -304,7 +313,7 @@ module spectrum_banks
   assign record_word = fifo_q[63:0];
   assign record_first = fifo_q[64];
   assign record_last = fifo_q[65];
-  assign readout_busy = readout_active || start_readout || stop_pending;
+  assign readout_busy = readout_active || start_readout;
 
   logic room;
   assign room = fifo_level < 5'd10;
@@ -416,7 +425,6 @@ module spectrum_banks
 
   // pixel bookkeeping
   logic readout_ending;
-  logic [2:0] stop_set;
 
   assign readout_ending = read_state == READ_DONE && read_channel == 4'(CHANNELS - 1)
                           && !bin_returned && !clear_valid;
@@ -424,8 +432,8 @@ module spectrum_banks
   always_ff @(posedge clk)
     if (rst) begin
       recording <= 1'b0;
+      swapped <= 1'b0;
       active_bank <= 1'b0;
-      stop_pending <= 1'b0;
       start_readout <= 1'b0;
       set_used <= '0;
       pending_count <= '0;
@@ -473,6 +481,7 @@ module spectrum_banks
 
       if (pop_set && in.source == MARK_START && enable && !recording) begin
         recording <= 1'b1;
+        swapped <= 1'b0;
         open_set <= pending[0];
         pixel_index <= '0;
         open_pixel <= '0;
@@ -486,17 +495,13 @@ module spectrum_banks
         pixel_index <= pixel_index + 1'b1;
         if (in.source == MARK_STOP)
           recording <= 1'b0;
-        if (readout_busy) begin
-          if (in.source == MARK_STOP) begin
-            stop_pending <= 1'b1;
-            stop_set <= pending[0];
-          end else begin
-            set_used[pending[0]] <= 1'b0;
-            open_merged <= open_merged + 1'b1;
-            merged_advances <= merged_advances + 1'b1;
-          end
+        if (merge_advance) begin
+          set_used[pending[0]] <= 1'b0;
+          open_merged <= open_merged + 1'b1;
+          merged_advances <= merged_advances + 1'b1;
         end else begin
           start_readout <= 1'b1;
+          swapped <= 1'b1;
           active_bank <= !active_bank;
           old_set <= open_set;
           new_set <= pending[0];
@@ -513,24 +518,10 @@ module spectrum_banks
         end
       end
 
-      // a stop that met a busy readout closes the last pixel when that readout ends
-      if (stop_pending && !readout_active && !start_readout) begin
-        stop_pending <= 1'b0;
-        start_readout <= 1'b1;
-        active_bank <= !active_bank;
-        old_set <= open_set;
-        new_set <= stop_set;
-        open_set <= stop_set;
-        record_pixel <= open_pixel;
-        record_merged <= open_merged;
-        record_time <= open_time;
-        output_snapshot <= output_count;
-      end
-
       // the opening set of a record is free once its readout ends, and the closing one too when no pixel is open
       if (readout_ending) begin
         set_used[old_set] <= 1'b0;
-        if (!recording && !stop_pending)
+        if (!recording)
           set_used[new_set] <= 1'b0;
       end
     end

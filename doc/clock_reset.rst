@@ -1,0 +1,189 @@
+Clock and reset plan
+====================
+
+The image has one board reference, two PLLs, the receive clock of the PHY and
+the forwarded bit clocks of the two ADCs. Every clock domain has its own reset,
+and every signal that passes between domains goes through one of the common
+synchronizer cells.
+
+Clocks
+------
+
+===========  ===========================  =========  =====================================================
+Clock        Source                       Frequency  Use
+===========  ===========================  =========  =====================================================
+ref          pin A2, PLL input of bank 0  40 MHz     PLL inputs only
+proc         PLL0 CLKOP                   80 MHz     channels, merge, coincidence, spectra, pixel control,
+                                                     register bus, list packer
+sdram        PLL0 CLKOS                   100 MHz    SDRAM controller, ring manager
+sdram_shift  PLL0 CLKOS2                  100 MHz    SDRAM read capture, phase set by the SDRAM budget
+eth_tx       PLL1 CLKOP                   125 MHz    RGMII transmit, UDP transmit, stream sender
+eth_rx       PHY RXC on PCLKT2_0          125 MHz    RGMII receive and parsers
+adca_bit     DCO of ADC A on PCLKT6_0     140 MHz    edge clock of the ADC A gearing
+adcb_bit     DCO of ADC B on PCLKT3_0     140 MHz    edge clock of the ADC B gearing
+adca_word    CLKDIVF of adca_bit          40 MHz     capture logic of ADC A
+adcb_word    CLKDIVF of adcb_bit          40 MHz     capture logic of ADC B
+===========  ===========================  =========  =====================================================
+
+``sample_ce`` is not a clock. It is a proc register that is high on every
+second cycle, and every unit that works at the sample rate receives it at its
+ports together with ``clk``. Paths between two ``sample_ce`` cycles are still
+timed as single-cycle paths at 80 MHz, and no multicycle exception is used.
+
+PLL settings
+~~~~~~~~~~~~
+
+Both PLLs take the 40 MHz reference. A VCO of 800 MHz is the highest that the
+installed ``ecppll`` (Trellis 1.4) produces, so PLL0 runs at the top of the
+VCO range. The divisors of PLL1 are the ones ``ecppll`` chooses for 125 MHz
+from 40 MHz, and those of PLL0 are the ones in the clock module.
+
+===============================  ========================  ===================
+Setting                          PLL0                      PLL1
+===============================  ========================  ===================
+CLKI_DIV                         1                         8
+phase detector                   40 MHz                    5 MHz
+CLKFB_DIV (feedback from CLKOP)  2                         25
+VCO                              800 MHz                   625 MHz
+CLKOP_DIV                        10 (80 MHz, proc)         5 (125 MHz, eth_tx)
+CLKOS_DIV                        8 (100 MHz, sdram)        --
+CLKOS2_DIV                       8 (100 MHz, sdram_shift)  --
+===============================  ========================  ===================
+
+The phase of CLKOS2 moves in coarse steps of one VCO period (1.25 ns, 45
+degrees at 100 MHz) and fine steps of an eighth of that. Its value comes from
+the read window of the SDRAM budget in the interface description. The clock
+module sets CLKOS2_CPHASE to 6 against 4 for CLKOS, so sdram_shift trails
+sdram by 2.5 ns. With the assumed figures of that budget the middle of the
+read window is 0.05 ns after the sdram edge and the window closes at 2.6 ns,
+so this setting leaves about 0.1 ns of hold margin at the capture register,
+and the phase must be checked against the real part and board. Because
+sdram and sdram_shift come from one PLL with a fixed phase, the path from the
+capture registers into sdram is a timed path, not a crossing.
+
+Edge clocks
+~~~~~~~~~~~
+
+Each ADC bit clock enters on its bank's PCLK pin and drives an ``ECLKSYNCB``,
+whose edge clock feeds the ``IDDR71B`` cells of the 16 data lanes and the frame
+clock of that ADC. A ``CLKDIVF`` with ``DIV`` set to "3.5" makes the 40 MHz word
+clock from the same edge clock, so the word clock is phase-locked to the
+gearing. The two ADCs use separate edge clocks and dividers, on the left and
+right sides of the die.
+
+Resets
+------
+
+Every reset is active high, asserted asynchronously and released on the third
+edge of its own clock by ``reset_sync``. Inside a unit, only control state is
+reset, and data registers are not.
+
+=========  ==========  ====================================  ================================
+Domain     Reset       Asserted by                           Released
+=========  ==========  ====================================  ================================
+proc       rst_proc    PLL0 not locked, board_rst_n low      3 proc edges after both end
+sdram      rst_sdram   PLL0 not locked, board_rst_n low      3 sdram edges after both end
+eth_tx     rst_eth_tx  PLL1 not locked                       3 eth_tx edges after lock
+eth_rx     rst_eth_rx  RXC divided by four unchanged for 15  3 eth_rx edges after 63
+                       eth_tx cycles                         changes of RXC divided by four
+adca_word  rst_adca    word count unchanged for 4 proc       3 adca_word edges after 256
+                       cycles, board_rst_n low               word count changes
+adcb_word  rst_adcb    the same for ADC B                    3 adcb_word edges after both end
+=========  ==========  ====================================  ================================
+
+Frame lock and lane training never reset the ADC capture core, because the
+aligner that finds lock works inside it. They drive the lane-valid flag, which
+gates the sample FIFO write and marks the channels dead. The clock-loss
+detectors of the bit clocks and of RXC run on clocks that are always present
+once the PLLs lock. The figures of the ADC detector are the parameters
+``LOSS_CYCLES`` (4) and ``RETURN_TOGGLES`` (256) of ``adc_clock_monitor``,
+which watches bit 0 of the word count, a bit that changes on every word clock
+cycle. What a reset of each domain alone does to the others is
+given in the design specification under Resets of one domain.
+
+Clock-domain crossings
+----------------------
+
+The table lists every crossing, its cell and the bound on its routed delay.
+The routed delays have not been measured yet, and each is to be compared with
+its bound in the timing report of the routed design.
+
+=========  ==============  ====================================  ================  ===============================
+From       To              Signals                               Cell              Required bound
+=========  ==============  ====================================  ================  ===============================
+adcX_word  proc            sample words, 8-word RAM              read at the       6.25 ns, write to read register
+                                                                 measured release
+adcX_word  proc            RAM write pointer, Gray, 3 bits       sampled on both   bit skew below 6.25 ns
+                                                                 proc edges
+adcX_word  proc            word clock toggle (phase, loss)       flops on both     3 ns
+                                                                 proc edges
+adcX_word  proc            frame lock                            sync_bit          12.5 ns
+proc       adcX_word       train command                         pulse_sync        25 ns
+proc       adcX_word       auto retrain                          sync_bit          25 ns
+proc       adcX_word       core reset (board reset, clock loss)  reset_sync        none, asynchronous assert
+proc       sdram           write FIFO, 64-bit words              async_fifo        pointer bit skew below 10 ns
+sdram      proc            write FIFO read pointer               async_fifo        pointer bit skew below 12.5 ns
+proc       sdram           ring size, resend timeout             cdc_handshake     10 ns
+sdram      proc            SDRAM ready, ring fill                cdc_handshake     12.5 ns
+sdram      proc            ring pointers for free space          cdc_handshake     12.5 ns
+sdram      proc            sdram in reset                        sync_bit          12.5 ns
+sdram      eth_tx          read FIFO: data and replay epoch      async_fifo        pointer bit skew below 8 ns
+eth_tx     sdram           read FIFO read pointer                async_fifo        pointer bit skew below 10 ns
+sdram      eth_tx          replay epoch and offset               cdc_handshake     8 ns
+eth_tx     sdram           eth_tx in reset (rewind)              sync_bit          10 ns
+eth_rx     sdram           acknowledged offset                   cdc_handshake     10 ns
+eth_rx     sdram           resend request and its offset         cdc_handshake     10 ns
+eth_rx     proc            register command, RAM of 32 words     request and       12.5 ns
+                                                                 acknowledge
+proc       eth_tx          register reply, RAM of 64 words       request and       8 ns
+                                                                 acknowledge
+eth_rx     eth_tx          ICMP echo, RAM of 512 words           request and       8 ns
+                                                                 acknowledge
+eth_rx     eth_tx          ARP reply address                     cdc_handshake     8 ns
+eth_rx     eth_tx          stream destination                    cdc_handshake     8 ns
+eth_tx     eth_rx          resync request                        sync_bit          8 ns
+proc       eth_rx, eth_tx  MAC and IP address, stream port       cdc_handshake     8 ns
+eth_tx     proc            packets sent                          cdc_handshake     12.5 ns
+eth_rx     proc            resend requests received              cdc_handshake     12.5 ns
+eth_rx     eth_tx          RXC divided by four (presence)        sync_bit          8 ns
+eth_tx     proc            link up                               sync_bit          12.5 ns
+eth_tx     eth_rx          receive reset                         reset_sync        none, asynchronous assert
+pin        proc            pixel_adv, gate_in                    sync_bit          none, asynchronous input
+pin        each domain     board_rst_n                           reset_sync        none, asynchronous assert
+=========  ==============  ====================================  ================  ===============================
+
+The bounds follow from the cells.
+
+* A Gray-coded pointer changes one bit per step, and it is sampled correctly
+  as long as every bit arrives within one period of the destination clock of
+  the others, so the skew between the routed delays of its bits must stay
+  below one destination period. In practice every bit is held below that
+  period from its source register to the first synchronizer flop.
+* In ``cdc_handshake`` the held data is loaded in the same source cycle as the
+  request toggles, and the destination samples it at least two destination
+  cycles after the toggle reaches the first synchronizer flop. The data is
+  stable in time when each held bit reaches the destination flop within one
+  destination period of the request bit.
+* The register command, the reply and the ICMP echo are written into a RAM
+  before a request level is raised, and read only after the request has
+  passed two flops in the destination and the acknowledgement has not yet
+  returned. The RAM holds still during that time, so the bound only keeps the
+  request latency to one destination period.
+* The sample RAM of each ADC is read at a release point that the phase
+  measurement keeps at least a quarter sample (6.25 ns) from its write edge,
+  so the path from the write to the read register must stay below that, and
+  the Gray write pointer, sampled on both proc edges, below half a proc
+  period.
+* A single synchronized bit needs no bound for correctness, but the bound
+  given keeps its latency to one destination cycle. The word clock toggle used
+  for the phase measurement must stay below 3 ns, so that its routed delay
+  differs from that of the sample FIFO pointer by much less than the quarter
+  sample (6.25 ns) that the release keeps away from the write edge.
+* A reset is asserted asynchronously, so only its release is timed, as an
+  ordinary path in the domain that releases it.
+
+The acknowledged offset from eth_rx jumps many steps at a time, so it crosses
+as data under a handshake and never as a Gray pointer. The destination always
+receives the newest value, and a value in between may be skipped, which is
+harmless because acknowledgements are cumulative.
+

@@ -1,0 +1,17 @@
+culiacan-dpp
+============
+
+culiacan-dpp is the FPGA image of a 16-channel silicon drift detector pulse
+processor on an LFE5U-85F. This manual describes the design, what is seen at
+its ports and registers, its clocks and resets, its pins, the protocol models,
+and the findings of its design review.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   clock_reset
+   pinplan
+   protocol_models
+   design_review

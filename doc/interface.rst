@@ -1,0 +1,558 @@
+Interface description
+=====================
+
+The device is seen at its board pins, on two UDP ports and through a register
+map of 32-bit registers. The host configures and controls it with register
+commands on UDP port 7700, and receives the data stream on UDP port 7701,
+which it acknowledges. This page gives everything that can be observed there,
+and the outcome wherever two requests can meet on one address or resource.
+The pin and bank assignment is in the pin plan, and the meaning of the data
+is in the design specification.
+
+Network
+-------
+
+The device answers ARP for its own IPv4 address, ICMP echo requests, and UDP
+datagrams to two ports. Every other frame is ignored. All multi-byte header
+fields are big-endian. The stream payload is the byte sequence of the ring,
+in which each 64-bit word is little-endian.
+
+==================  =====  =========================================================
+Port                UDP    Use
+==================  =====  =========================================================
+register port       7700   register commands in, replies out to the sender's port
+stream port         7701   acknowledgements and resend requests in
+==================  =====  =========================================================
+
+The register UDP port is 7700 and is fixed. Data packets leave from the stream
+port to the IPv4 and MAC address of the sender of the last valid register
+command, at the UDP port held in ``STREAM_PORT``. Until a valid command has
+arrived, no data packet is sent. Frames must carry an IPv4 header without
+options, must not be fragments, and must have a correct UDP checksum or
+none.
+
+Register commands
+-----------------
+
+A command carries 1 to 32 operations, each a read or a write of one register.
+
+.. list-table:: Register command (host to device, port 7700)
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0
+     - version
+     - 1
+   * - 1
+     - type
+     - 0x10
+   * - 2 to 3
+     - count n
+     - 1 to 32
+   * - 4 to 7
+     - sequence number
+     - chosen by the host
+   * - 8 + 8k to 11 + 8k
+     - operation k
+     - [31] write, [30:16] zero, [15:0] byte address
+   * - 12 + 8k to 15 + 8k
+     - write data k
+     - ignored for a read
+
+.. list-table:: Register reply (device to host, to the command's source port)
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0
+     - version
+     - 1
+   * - 1
+     - type
+     - 0x11
+   * - 2 to 3
+     - count n
+     - as in the command
+   * - 4 to 7
+     - sequence number
+     - as in the command
+   * - 8 + 8k to 11 + 8k
+     - status k
+     - [31:24] status, [23:16] zero, [15:0] address
+   * - 12 + 8k to 15 + 8k
+     - read data k
+     - read value, 0 for a write or a failed read
+
+======  ==================================================================
+Status  Meaning
+======  ==================================================================
+0       done
+1       bad address: no such register, or a write to a read-only register
+2       the clock domain behind the register is in reset, nothing was done
+3       busy: the register cannot be written now (see Requests that meet),
+        nothing was done
+======  ==================================================================
+
+The operations of a command are executed in order, one at a time, and every
+operation is executed whatever the status of the ones before it. A command
+that arrives while the previous one is still in progress is dropped without
+a reply, so the operations of two commands never interleave, and the host
+repeats the dropped command. A datagram whose version or type is wrong, whose
+count is outside 1 to 32, or that is shorter than 8 + 8n bytes is dropped
+without a reply and changes nothing. Bytes after the last operation are
+ignored.
+
+The device keeps the sequence number of the last executed command and its
+reply. A command whose sequence number equals that number is not executed
+again, and the saved reply is sent once more. A command with any other
+sequence number is executed, so the host must change the number for every new
+command and keep it for a retry. The comparison ignores the sender, so two
+hosts must not share the device. The register bridge that keeps the number
+and the reply is in proc, so a proc reset clears them, and a retry that
+arrives after a proc reset is executed again.
+
+Register map
+------------
+
+Registers are 32 bits wide at byte addresses that are multiples of 4. Bits
+that no field names read as 0 and are ignored on write. Access is RO (read
+only) or RW (read and write). The domain is the clock domain whose reset turns
+an access into status 2. The width is the number of implemented bits.
+
+Control and status
+~~~~~~~~~~~~~~~~~~
+
+=======  ===============  ======  =====  ==========  ======  =======================================
+Address  Name             Access  Width  Reset       Domain  Fields
+=======  ===============  ======  =====  ==========  ======  =======================================
+0x0000   ID               RO      32     0x44505031  proc    device identifier
+0x0004   VERSION          RO      32     0x00010000  proc    interface version
+0x0008   CONTROL          RW      10     0           proc    [0] run, [1] mode (0 list, 1 mapping),
+                                                             [15:8] run number
+0x000C   STATUS           RO      5      --          proc    [0] running, [1] ADC A lanes valid,
+                                                             [2] ADC B lanes valid, [3] SDRAM ready,
+                                                             [4] Ethernet link
+0x0010   TIME_LO          RO      32     --          proc    time base [31:0], latches TIME_HI
+0x0014   TIME_HI          RO      16     0           proc    time base [47:32] latched by TIME_LO
+0x0018   PIXEL_NUMBER     RO      32     0           proc    number of the open pixel
+0x001C   PIXEL_CONTROL    RW      2      0           proc    [0] external advance enable,
+                                                             [1] software advance (write 1, reads 0)
+0x0020   GATE_CONTROL     RW      2      0           proc    [0] gate enable, [1] gate active low
+0x0024   MERGED_ADVANCES  RO      32     0           proc    advances merged into an open pixel
+=======  ===============  ======  =====  ==========  ======  =======================================
+
+Writing ``CONTROL`` with run 1 while run is 0 starts a run, and writing run 0
+while run is 1 stops it. The run number goes into the START word. The mode
+can change only while no run is on. ``STATUS`` running is high from the write
+that starts a run until the STOP marker has left the coincidence unit.
+
+ADC registers
+~~~~~~~~~~~~~
+
+The block of ADC a (0 for A, 1 for B) starts at 0x0100 + 0x40 × a. The
+offsets below are from the start of the block.
+
+======  ===========  ======  =====  =====  ========  ==============================================
+Offset  Name         Access  Width  Reset  Domain    Fields
+======  ===========  ======  =====  =====  ========  ==============================================
+0x00    ADC_CONTROL  RW      2      0      ADC core  [0] train (write 1, reads 0), [1] auto retrain
+0x04    ADC_STATUS   RO      20     --     proc      [0] bit clock present, [1] frame lock,
+                                                     [2] lanes valid, [3] release done,
+                                                     [15:8] retrain count, [23:16] measured phase
+0x08    ADC_SPI      RW      25     0      proc      write [23:0] sends one 24-bit transfer,
+                                                     read [23:0] received data, [31] busy
+======  ===========  ======  =====  =====  ========  ==============================================
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+The block of channel c starts at 0x0200 + 0x40 × c. Every setting of the
+channel algorithm in the specification is one field here. The four counters
+read the low 32 bits of running counts that start at the proc reset and wrap.
+
+======  ===========  ======  =====  ==========  ======  ========================================
+Offset  Name         Access  Width  Reset       Domain  Fields
+======  ===========  ======  =====  ==========  ======  ========================================
+0x00    CH_CONTROL   RW      1      0           proc    [0] enable
+0x04    CH_FAST      RW      9      0x0204      proc    [4:0] fast_k (1 to 16), [11:8] fast_m
+0x08    CH_THRESH    RW      16     400         proc    [15:0] fast_thresh
+0x0C    CH_SLOW      RW      16     0x0A28      proc    [7:0] slow_k (2 to 255), [15:8] slow_m
+0x10    CH_PEAK      RW      10     45          proc    [9:0] peak_delay
+0x14    CH_PILEUP    RW      10     50          proc    [9:0] pileup_len
+0x18    CH_RESET     RW      26     0x00C80FA0  proc    [13:0] reset_thresh, [27:16] inhibit_len
+0x1C    CH_BASELINE  RW      4      6           proc    [3:0] bl_shift
+0x20    CH_ENERGY    RW      4      5           proc    [3:0] energy_shift
+0x24    CH_GAIN      RW      16     16384       proc    [15:0] gain, 16,384 is 1.0
+0x28    CH_OFFSET    RW      16     0           proc    [15:0] offset, signed
+0x30    CH_INPUT     RO      32     0           proc    input count (triggers)
+0x34    CH_LIVE      RO      32     0           proc    live time in samples
+0x38    CH_EVENTS    RO      32     0           proc    events emitted
+0x3C    CH_DROPS     RO      32     0           proc    events dropped at a full derandomizer
+======  ===========  ======  =====  ==========  ======  ========================================
+
+The reset values of ``CH_SLOW`` and ``CH_RESET`` are slow_k 40 with slow_m
+10, and reset_thresh 4,000 with inhibit_len 200. A write with fast_k or
+slow_k out of range, or with 2 slow_k + slow_m above 1,023, is stored as
+written, and the results of an enabled channel with such settings are not
+defined.
+
+Coincidence registers
+~~~~~~~~~~~~~~~~~~~~~
+
+=======  ==============  ======  =====  ========  ======  =========================================
+Address  Name            Access  Width  Reset     Domain  Fields
+=======  ==============  ======  =====  ========  ======  =========================================
+0x0600   COINC_MODE      RW      2      0         proc    [1:0] 0 pass, 1 sum, 2 reject
+0x0604   COINC_WINDOW    RW      11     64        proc    [10:0] window in 1/16 sample, 32 to 1,024
+0x0608   COINC_EARLY     RO      32     0         proc    slots closed early
+0x060C   COINC_REJECTED  RO      32     0         proc    clusters dropped in reject mode
+0x0610   COINC_PILEUP    RO      32     0         proc    clusters dropped for a NOENERGY member
+0x0640   CELL_MAP        RW      9      see text  proc    [3:0] row, [7:4] column, [8] enable
+=======  ==============  ======  =====  ========  ======  =========================================
+
+``CELL_MAP`` is an array of 16 words, the word of channel c at
+0x0640 + 4 × c. Its reset value places channel c at row c / 4 and column
+c mod 4 of a 4 by 4 array, enabled.
+
+Buffer registers
+~~~~~~~~~~~~~~~~
+
+=======  ===============  ======  =====  =====  ======  ==============================================
+Address  Name             Access  Width  Reset  Domain  Fields
+=======  ===============  ======  =====  =====  ======  ==============================================
+0x0700   RING_SIZE        RW      5      25     sdram   [4:0] log2 of the ring size in bytes, 16 to 25
+0x0704   RING_STATUS      RO      1      0      sdram   [0] SDRAM initialized
+0x0708   RING_FILL        RO      32     0      sdram   bytes written and not acknowledged
+0x070C   DROPPED_EVENTS   RO      32     0      proc    list events dropped at a full ring
+0x0710   DROPPED_RECORDS  RO      32     0      proc    pixel records dropped at a full ring
+=======  ===============  ======  =====  =====  ======  ==============================================
+
+A ``RING_SIZE`` value below 16 is taken as 16 and a value above 25 as 25.
+``RING_STATUS`` and ``RING_FILL`` are sampled in sdram about every 10 us, so
+a read may return a value up to that old.
+
+Network registers
+~~~~~~~~~~~~~~~~~
+
+=======  ==============  ======  =====  ==========  ======  =====================================
+Address  Name            Access  Width  Reset       Domain  Fields
+=======  ==============  ======  =====  ==========  ======  =====================================
+0x0800   NET_MAC_HI      RW      16     0x0200      eth_tx  [15:0] MAC address [47:32]
+0x0804   NET_MAC_LO      RW      32     0x00000001  eth_tx  MAC address [31:0]
+0x0808   NET_IP          RW      32     0xC0A8010A  eth_tx  IPv4 address, 192.168.1.10 at reset
+0x080C   STREAM_PORT     RW      16     7701        eth_tx  UDP port of the host for data packets
+0x0810   RESEND_TIMEOUT  RW      32     10000       sdram   resend timeout in microseconds
+0x0814   PACKETS_SENT    RO      32     0           eth_tx  data packets sent, resends included
+0x0818   RESENDS         RO      32     0           eth_rx  resend requests received
+=======  ==============  ======  =====  ==========  ======  =====================================
+
+The network settings are held in proc and crossed into the Ethernet domains,
+so they survive a reset of those domains. A write takes effect from the next
+frame. The reply to a command that changes ``NET_MAC_HI``, ``NET_MAC_LO`` or
+``NET_IP`` may leave with the old or the new source address, so the host
+sends its next command to the new one.
+
+Flash registers
+~~~~~~~~~~~~~~~
+
+=======  =============  ======  =====  =====  ======  ===================================
+Address  Name           Access  Width  Reset  Domain  Fields
+=======  =============  ======  =====  =====  ======  ===================================
+0x0900   FLASH_CONTROL  RW      1      0      proc    [0] chip select asserted
+0x0904   FLASH_DATA     RW      9      0      proc    write [7:0] sends one byte,
+                                                      read [7:0] received byte, [31] busy
+=======  =============  ======  =====  =====  ======  ===================================
+
+The flash SPI clock leaves through ``USRMCLK`` at 10 MHz. A field upgrade is
+written to the configuration flash through these two registers, one byte per
+write, with the chip select held across a flash command.
+
+Data stream
+-----------
+
+The stream is the sequence of bytes written into the ring since the sdram
+reset, and every byte has a 64-bit stream offset. The device sends the stream
+in data packets, keeps every byte that the host has not acknowledged, and
+resends from the acknowledged offset when asked or when acknowledgements stop.
+
+.. list-table:: Data packet (device to host)
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0
+     - version
+     - 1
+   * - 1
+     - type
+     - 0x01
+   * - 2 to 3
+     - payload length
+     - 1,024, or a smaller multiple of 8 after the flush timeout
+   * - 4 to 7
+     - packet counter
+     - counts every data packet sent, resends included
+   * - 8 to 15
+     - stream offset
+     - offset of the first payload byte
+   * - 16 on
+     - payload
+     - stream bytes in order
+
+.. list-table:: Acknowledgement and resend request (host to device, port 7701)
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0
+     - version
+     - 1
+   * - 1
+     - type
+     - 0x02 ACK or 0x03 RESEND
+   * - 2 to 7
+     - zero
+     -
+   * - 8 to 15
+     - offset
+     - ACK: every byte below it was received. RESEND: send again from it.
+
+The payload of a data packet always starts and ends on an 8-byte boundary. A
+packet shorter than 1,024 bytes leaves when its first word has waited 100 us
+without the packet filling.
+
+The acknowledgement is cumulative. The host acknowledges the offset up to
+which it holds every byte, and the device frees ring space up to that offset
+and no further. When the host sees a gap, it sends RESEND with the offset of
+the first missing byte, which is also its acknowledged offset.
+
+The device rewinds the stream to the acknowledged offset after a valid RESEND,
+or when data is unacknowledged and no acknowledgement has advanced for
+``RESEND_TIMEOUT`` microseconds, or after a reset of eth_tx. A rewind discards
+the words already queued for transmission and increments the replay epoch
+carried with every word. A timeout of 0 turns the timer off. The host drops
+data below its acknowledged offset. A packet whose offset is below the host's
+acknowledged offset can only mean that the ring restarted after an sdram
+reset.
+
+Stream contents
+---------------
+
+In list mode the stream is a sequence of 64-bit list words. In mapping mode
+it is a sequence of pixel records, which are made of 64-bit words too, with
+START, STOP, BOUNDARY and GAP words between them. The word type is in bits
+[63:60].
+
+====  ========  =======================================================================
+Type  Word      Layout
+====  ========  =======================================================================
+1     EVENT     [59:56] channel, [55:51] mult, [50:48] flags (NOENERGY, CLIPPED, EARLY
+                from bit 48), [47:32] energy, [31:4] coarse time [27:0], [3:0] fraction
+2     TIME      [51:0] timestamp whose bits [51:32] apply to the words that follow
+3     BOUNDARY  [59:32] pixel number [27:0], [31:0] timestamp [31:0]
+4     START     [59:52] run number, [51:0] timestamp of the start, the epoch
+5     STOP      [51:0] timestamp of the stop
+6     DEAD      [47:32] channels going dead, [31:0] timestamp [31:0]
+7     ALIVE     [47:32] channels coming alive, [31:0] timestamp [31:0]
+8     GAP       [59:56] what was dropped (0 events, 1 pixel records),
+                [31:0] number dropped since the previous GAP word
+9     PIXEL     first word of a pixel record
+====  ========  =======================================================================
+
+Fields that the table does not name are 0. A TIME word is written first after
+every START word and after every GAP word, and before any word whose timestamp
+bits [51:32] differ from those of the last TIME word. The full timestamp of a
+word is bits [51:32] of the last TIME word joined with the word's own bits
+[31:0]. A GAP word is written when space returns after events or records were
+dropped at a full ring, and nothing already in the ring is overwritten.
+
+Pixel record
+~~~~~~~~~~~~
+
+A pixel record is 8,260 words, 66,080 bytes. It has four header words and
+then, for each channel 0 to 15 in turn, four counter words and 512 bin words.
+
+=============  =======  ================================================
+Word           Bits     Content
+=============  =======  ================================================
+0              [63:60]  9
+               [59:52]  record version, 1
+               [39:32]  channels, 16
+               [31:0]   record length in bytes, 66,080
+1              [63:32]  pixel number
+               [31:16]  merged advances in this record
+               [15:0]   counter words per channel, 4
+2              [51:0]   timestamp of the pixel start
+3              [63:48]  mask of channels with a saturated bin
+4 + 516 c      [63:0]   real time of channel c, in samples
+5 + 516 c      [63:0]   live time of channel c, in samples
+6 + 516 c      [63:0]   input count of channel c
+7 + 516 c      [63:0]   output count of channel c (events histogrammed)
+8 + 516 c + i  [63:0]   bins 4i to 4i + 3 of channel c, bin 4i in [15:0]
+=============  =======  ================================================
+
+A reader uses the length field to step over a record and the counter field to
+find the bins, so a later version with more counters per channel can be read
+by the same code.
+
+Requests that meet
+------------------
+
+===================================================  ==================================================================
+Case                                                 Outcome
+===================================================  ==================================================================
+Two register commands                                The second is dropped without a reply if it arrives while the
+                                                     first is in progress. Otherwise they run in arrival order.
+Repeated sequence number                             The saved reply is sent again, nothing is executed.
+Setting written during a run                         Writes to every channel setting, ``CELL_MAP``, ``COINC_MODE``,
+                                                     ``COINC_WINDOW`` and ``RING_SIZE`` get status 3 and change nothing
+                                                     while ``CONTROL`` run or ``STATUS`` running is set.
+``CONTROL`` written during a run                     Run 0 stops the run. A write with run 1 and another mode gets
+                                                     status 3. The run number is stored for the next start.
+``RING_SIZE`` with data in the ring                  Accepted when no run is on. The host must wait for ``RING_FILL``
+                                                     to read 0 first, because the ring addresses change with the size.
+Write while an SPI transfer is busy                  ``ADC_SPI`` and ``FLASH_DATA`` get status 3.
+Access to a domain in reset                          Status 2 at once, nothing done. For registers in eth_tx the reply
+                                                     itself can leave only after that reset ends.
+External and software advance in one sample          One boundary.
+Pixel advance during readout                         The advance is merged into the open pixel (see the specification).
+Pixel advance while stopped                          Ignored, and the pixel number stays.
+Acknowledgement during a resend                      Frees space up to its offset. If it is beyond the read position,
+                                                     the read position moves up to it with a new replay epoch.
+Acknowledgement at or below the acknowledged offset  Ignored.
+Acknowledgement beyond the highest offset sent       Ignored.
+Resend request during a resend                       Rewinds again to the acknowledged offset.
+Resend request below the acknowledged offset         Ignored.
+Resend request above the acknowledged offset         Taken as an acknowledgement of its offset, then a rewind to it.
+Offset not a multiple of 8                           Rounded down to a multiple of 8.
+===================================================  ==================================================================
+
+External timing
+---------------
+
+Every figure marked (assumed) comes from a typical part or board and must be
+checked against the parts and the layout that are built. The remaining
+figures follow from the design.
+
+ADC lanes
+~~~~~~~~~
+
+Each ADC sends two lanes per channel at 280 Mb/s, double data rate on its
+140 MHz bit clock, with the clock edges centered in the data eye. Lane 2c
+carries sample bits [13:7] and lane 2c + 1 bits [6:0], most significant bit
+first. The frame clock is high for the first four bit times of a sample and
+low for the last three. The lanes enter ``IDDR71B`` gearing on an edge clock
+from ``ECLKSYNCB``, with the word clock from ``CLKDIVF`` at a ratio of 3.5.
+Each lane and the frame clock pass through a ``DELAYF`` cell, which training
+sets per lane to the middle of the eye before the word boundary is found with
+``ALIGNWD`` from the frame clock pattern.
+
+===================================  ========  ===================================
+Item                                 Value     Note
+===================================  ========  ===================================
+bit time (unit interval)             3,571 ps  280 Mb/s
+data to clock skew at the ADC        +-250 ps  (assumed)
+clock and data jitter, peak to peak  150 ps    (assumed)
+delay step of DELAYF                 25 ps     (assumed), 128 steps
+residual after training              +-13 ps   half a step
+sampling window of the input cell    400 ps    (assumed)
+drift after training                 200 ps    (assumed), temperature and supply
+total                                1,275 ps  500 + 150 + 25 + 400 + 200
+margin                               2,296 ps  +-1,148 ps about the sampling point
+===================================  ========  ===================================
+
+Training removes the static skew of each lane, including board skew, so only
+what changes after training enters the budget. The delay range of 128 steps,
+3.2 ns, covers almost a whole bit time, and the word offset covers the rest.
+With auto retrain set, a lane that loses frame lock trains again by itself.
+
+SDRAM
+~~~~~
+
+The controller runs at 100 MHz (10 ns). Commands, addresses and write data
+leave from output registers in the I/O cells, and ``sdram_clk`` is forwarded
+through an ``ODDRX1F`` inverted, so its rising edge reaches the SDRAM half a
+period after the signals change. Read data is captured in the I/O cells by
+``sdram_shift``, a copy of the clock from the same PLL whose phase is set to
+the middle of the read window, and retimed into sdram at the next sdram
+edge.
+
+===================================  ==============  ==================================
+Item                                 Value           Note
+===================================  ==============  ==================================
+output delay of an I/O register      4.0 to 5.0 ns   (assumed), same for clock and data
+board delay each way                 0.3 ns          (assumed)
+input delay to the capture register  0.5 to 1.5 ns   (assumed)
+SDRAM setup and hold                 1.5 ns, 0.8 ns  (assumed)
+SDRAM access time at CAS latency 3   5.4 ns          (assumed)
+SDRAM output hold                    2.5 ns          (assumed)
+===================================  ==============  ==================================
+
+For commands and write data the clock edge at the SDRAM trails the data by
+5 ns, with up to 1 ns of spread between pins, so the setup margin is
+5 - 1 - 1.5 = 2.5 ns and the hold margin 5 - 1 - 0.8 = 3.2 ns.
+
+For reads, data launched by the SDRAM clock edge at 5 ns after the controller
+edge arrives at the capture register between 5 + 4.0 + 0.3 + 2.5 + 0.3 + 0.5
+= 12.6 ns (earliest change) and 5 + 5.0 + 0.3 + 5.4 + 0.3 + 1.5 = 17.5 ns
+(latest valid), so the data is stable from 17.5 ns to 22.6 ns, a window of
+5.1 ns. The capture edge is placed at its middle, 20.05 ns, which is
+0.05 ns after the controller edge two cycles later. The phase of
+``sdram_shift`` is therefore the nearest PLL step to that point, and each
+side keeps about 2.5 ns less the setup or hold time of the capture register.
+With CAS latency 3 the SDRAM launches the data two cycles after the edge that
+takes the READ command, so the data is captured four cycles after the
+controller issues the command and is available in sdram after five, which is
+``SDRAM_READ_LATENCY``. The phase must be set again from these figures once
+the real part and board delays are known.
+
+RGMII
+~~~~~
+
+The PHY has its internal delays enabled in both directions, so the FPGA
+sends and receives clock and data edge aligned. Receive data enters
+``IDDRX1F`` cells on ``eth_rx`` from the ``RXC`` pin. Transmit data leaves
+``ODDRX1F`` cells on ``eth_tx``, and ``TXC`` leaves an ``ODDRX1F`` of the same
+clock, so the PHY's delay centers it.
+
+=======================================  ==============  ==================================
+Item                                     Value           Note
+=======================================  ==============  ==================================
+period, half period                      8 ns, 4 ns      125 MHz, double data rate
+receive setup and hold at the FPGA pins  1.0 ns, 1.0 ns  (assumed), PHY with internal delay
+PHY transmit delay                       1.5 to 2.5 ns   (assumed)
+allowed transmit skew at the PHY         +-0.5 ns        (assumed)
+transmit skew at the FPGA pins           +-0.3 ns        (assumed), same bank and cell type
+board skew                               +-0.1 ns        (assumed)
+=======================================  ==============  ==================================
+
+On receive, the clock reaches the ``IDDRX1F`` cells later than the data by the
+insertion delay of its clock network. That difference must stay below the
+1.0 ns hold time at the pins less the hold time of the cell, and a fixed
+input delay on the data lines restores the balance when it does not. On
+transmit the skew at the PHY is at most 0.3 + 0.1 = 0.4 ns against the
+allowed 0.5 ns.
+
+Pixel advance and gate
+~~~~~~~~~~~~~~~~~~~~~~
+
+``pixel_adv`` and ``gate_in`` pass a two-flop synchronizer in proc. A rising
+edge of ``pixel_adv`` is seen 1 to 3 proc cycles (12.5 ns to 37.5 ns) after
+it reaches the pin, and the boundary is the sample current at that moment, so
+the start of the boundary sample lies between 12.5 ns before and 37.5 ns after
+the pin edge, plus the delay of the input pad. The strobe must stay high for at
+least 25 ns and low for at least 25 ns, and two edges less than one sample
+apart may give a single boundary. The gate input acts on the sample in which
+its synchronized level changes.
+
+ADC control
+~~~~~~~~~~~
+
+The ADC serial interface is a three-wire SPI of 24-bit transfers at 5 MHz,
+driven from proc, one per ``ADC_SPI`` write.
+

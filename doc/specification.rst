@@ -1,0 +1,852 @@
+Design specification
+====================
+
+The image is a 16-channel pulse processor for a monolithic silicon drift
+detector array. It runs on one LFE5U-85F, speed grade 8, in the CABGA554
+package. Two octal 14-bit ADCs sample at 40 MS/s and send their samples over
+36 LVDS pairs. Every channel filters its own preamplifier signal and emits
+events of energy and timestamp. A merge orders the events of all channels by
+time, a coincidence unit sums or rejects charge shared between neighboring
+cells, and the result leaves either as per-pixel spectra (mapping mode) or as
+8-byte list words (list mode). Both modes pass through a ring buffer in a 32 MB
+SDR SDRAM and leave over Gigabit Ethernet, which also carries the register
+channel. The design must sustain 8 million events per second.
+
+The C++ model in ``model/`` defines the channel and coincidence arithmetic.
+Where this document and the model disagree on a channel or coincidence result,
+the model is right and this document is corrected.
+
+Data path
+---------
+
+======================================  =========  ==============  ===========================
+Unit                                    Instances  Clock           Placement
+======================================  =========  ==============  ===========================
+ADC lane capture and alignment          2          adca_word,      ADC A at bank 6 (left),
+                                                   adcb_word       ADC B at bank 3 (right)
+Channel pulse processor                 16         proc            channels 0 to 7 left,
+                                                                   8 to 15 right
+Timestamp merge                         1          proc            die center
+Neighbor coincidence and summing        1          proc            die center
+Spectrum banks and dead-time counters   16         proc            center, next to coincidence
+SDRAM controller and buffer manager     1          sdram           top edge
+Ethernet MAC, UDP and register bridge   1          eth_tx, eth_rx  upper right
+Pixel control, time base and ADC setup  1          proc            center
+======================================  =========  ==============  ===========================
+
+Samples cross from each ADC's word clock into proc through a small dual-clock
+FIFO whose read side is released at a measured phase (see Time base). Inside
+proc a channel takes one sample per ``sample_ce``, the strobe that is high on
+every second proc cycle. Each channel writes its events into its own
+derandomizer. The merge reads the 16 derandomizers and a 17th input that holds
+the markers of pixel control, and emits a single stream in timestamp order.
+Coincidence turns the stream into clusters in seed order. In mapping mode the
+clusters are histogrammed into the spectrum banks, and a pixel record is
+written at every pixel boundary. In list mode the list packer turns every
+cluster and marker into 64-bit words. Records and list words enter the SDRAM
+ring through a write FIFO, and leave it through a read FIFO into UDP packets.
+Ring space is freed only when the host acknowledges it.
+
+Records
+-------
+
+Three records carry events between the units. Bit 0 is the least significant
+bit of each field.
+
+.. list-table:: Event record ``event_t`` (channel to merge, 72 bits)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``flags``
+     - 71:68
+     - [0] NOENERGY (piled up or cut by a reset ramp, energy 0), [1] CLIPPED
+       (energy clamped), [3:2] zero
+   * - ``energy``
+     - 67:52
+     - energy, unsigned
+   * - ``ts``
+     - 51:0
+     - timestamp, coarse sample index in [51:4], fraction in 1/16 sample in
+       [3:0]
+
+.. list-table:: Stream record ``stream_t`` (merge to coincidence, 77 bits)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``marker``
+     - 76
+     - 1 for a marker, 0 for an event
+   * - ``source``
+     - 75:72
+     - channel of an event, kind of a marker (0 BOUNDARY, 1 START, 2 STOP,
+       3 DEAD, 4 ALIVE)
+   * - ``ev``
+     - 71:0
+     - ``event_t``. A marker keeps payload bits [15:0] in ``energy`` and
+       [19:16] in ``flags``.
+
+Marker payloads are the pixel number bits [15:0] for BOUNDARY, the run number
+for START, nothing for STOP, and the mask of channels changing state for DEAD
+and ALIVE.
+
+.. list-table:: Cluster record ``cluster_t`` (coincidence to spectra and list packer, 82 bits)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``marker``
+     - 81
+     - as in ``stream_t``
+   * - ``source``
+     - 80:77
+     - channel (of the largest member energy in sum mode), or marker kind
+   * - ``mult``
+     - 76:72
+     - number of events in the cluster, saturating at 31, 0 for a marker
+   * - ``flags``
+     - 71:68
+     - [0] NOENERGY (pass mode only), [1] CLIPPED (a member clipped or the sum
+       saturated), [2] EARLY (closed early because every slot was busy)
+   * - ``energy``
+     - 67:52
+     - energy or summed energy
+   * - ``ts``
+     - 51:0
+     - timestamp of the seed event, or of the marker
+
+Units and ports
+---------------
+
+Every unit is one module in a file of the same name. Inside a unit ``rst``
+is the synchronous-release reset of its own clock domain, and ports of
+another domain carry that domain's clock and reset beside them. Units that
+work at the sample rate take ``clk`` and ``sample_ce`` as ports, so the
+boundary of every unit on the divided rate carries its phase. Records move
+with a ``valid`` and ``ready`` pair, and a transfer happens in a cycle in
+which both are high. The merge instead pops the heads of first-word-fall-through
+FIFOs.
+
+Register bus
+~~~~~~~~~~~~
+
+The register bus is in proc. Every access completes with exactly one
+``bus_ack``.
+
+
+=============  ===  =====  ===============================================
+Port           Dir  Width  Meaning
+=============  ===  =====  ===============================================
+``bus_req``    in   1      access requested, held until ``bus_ack``
+``bus_we``     in   1      write when high
+``bus_addr``   in   16     byte address, 32-bit aligned
+``bus_wdata``  in   32     write data
+``bus_ack``    out  1      one-cycle completion
+``bus_rdata``  out  32     read data, valid with ``bus_ack``, 0 for writes
+``bus_err``    out  8      status, valid with ``bus_ack`` (0 ok, 1 bad
+                           address, 2 domain in reset, 3 busy)
+=============  ===  =====  ===============================================
+
+``reg_file`` decodes the bus and holds every setting. Its outputs are the
+settings records ``channel_cfg_t`` (one per channel), ``coinc_cfg_t`` and
+``cell_t`` (one per channel), the run, mode and pixel controls, the ADC and
+flash SPI pins, and the network settings that the Ethernet unit crosses into
+its own domains. Its inputs are the counters and status words that the
+register map shows. It crosses the ring settings into sdram and the ring
+status back into proc with ``cdc_handshake`` cells of its own.
+
+ADC capture
+~~~~~~~~~~~
+
+
+=================  ===  =====  ============================================
+Port               Dir  Width  Meaning
+=================  ===  =====  ============================================
+``dco``, ``fco``   in   1      bit clock and frame clock pins
+``data``           in   16     two lanes per channel, lanes 2c and 2c + 1
+``board_rst``      in   1      board reset, resets the core with clock loss
+``clk``, ``rst``   in   1      proc and its reset
+``sample_ce``      in   1      sample strobe
+``train``          in   1      start lane training (pulse)
+``auto_retrain``   in   1      retrain after a loss of frame lock
+``samples``        out  8x14   one sample per channel per ``sample_ce``
+``lanes_valid``    out  1      frame locked, trained and released
+``clock_present``  out  1      bit clock present
+``frame_locked``   out  1      frame clock pattern found
+``release_done``   out  1      phase measured and read side released
+``retrain_count``  out  8      trainings since reset
+``phase``          out  8      measured phase of the word clock
+``word_clk``       out  1      ``CLKDIVF`` output, 40 MHz
+=================  ===  =====  ============================================
+
+The unit holds the gearing, the trainer, the sample RAM with its release at a
+measured phase (``adc_release``) and the clock-loss detector
+(``adc_clock_monitor``), so its outputs are in proc. Its parameters are
+``HALF_BIT_TAPS`` (71 delay steps in half a bit time) and ``MEASURE_WORDS``
+(1,024).
+
+Channel pulse processor
+~~~~~~~~~~~~~~~~~~~~~~~
+
+
+================  ===  =====  ===========================================
+Port              Dir  Width  Meaning
+================  ===  =====  ===========================================
+``clk``, ``rst``  in   1      proc and its reset
+``sample_ce``     in   1      sample strobe
+``sample``        in   14     sample of this channel
+``sample_valid``  in   1      lane valid for this sample
+``time_now``      in   48     current sample index
+``gate_veto``     in   1      global gate, treated as inhibit
+``cfg``           in   --     ``channel_cfg_t``
+``head``          out  72     ``event_t`` at the head of the derandomizer
+``head_valid``    out  1      derandomizer not empty
+``head_pop``      in   1      the merge takes the head
+``horizon``       out  52     no later event has a lower timestamp
+``live_count``    out  48     running live time
+``input_count``   out  48     running input count
+``event_count``   out  32     events emitted
+``drop_count``    out  32     events dropped at a full derandomizer
+``alive``         out  1      enabled and lane valid
+================  ===  =====  ===========================================
+
+Timestamp merge
+~~~~~~~~~~~~~~~
+
+``event_merge`` has the parameter ``POP_GAP`` (2), the number of cycles after a
+pop during which an input's empty flag is not trusted and its bound stays at
+the popped timestamp.
+
+
+================  ===  =====  =============================================
+Port              Dir  Width  Meaning
+================  ===  =====  =============================================
+``clk``, ``rst``  in   1      proc and its reset
+``in_head``       in   17x77  ``stream_t`` heads of the 16 channels and the
+                              marker FIFO (input 16)
+``in_valid``      in   17     head present
+``in_pop``        out  17     head taken
+``in_horizon``    in   17x52  horizon of each input
+``out``           out  77     ``stream_t``
+``out_valid``     out  1      item present
+``out_ready``     in   1      coincidence takes the item
+``out_horizon``   out  52     stream time, the horizon of the root
+================  ===  =====  =============================================
+
+Coincidence
+~~~~~~~~~~~
+
+
+================  ===  =====  ==========================================
+Port              Dir  Width  Meaning
+================  ===  =====  ==========================================
+``clk``, ``rst``  in   1      proc and its reset
+``in``            in   77     ``stream_t`` from the merge
+``in_valid``      in   1
+``in_ready``      out  1      low on at least every second cycle
+``in_horizon``    in   52     stream time from the merge
+``cfg``           in   13     ``coinc_cfg_t`` (mode, window)
+``cell_map``      in   16x9   ``cell_t`` of every channel
+``out``           out  82     ``cluster_t``
+``out_valid``     out  1
+``out_ready``     in   1
+``early_closes``  out  32     early closes
+``rejected``      out  32     multi-cell clusters dropped in reject mode
+``pileup_drops``  out  32     clusters dropped for a NOENERGY member
+================  ===  =====  ==========================================
+
+Spectrum banks
+~~~~~~~~~~~~~~
+
+
+==========================  =======  =====  ============================================
+Port                        Dir      Width  Meaning
+==========================  =======  =====  ============================================
+``clk``, ``rst``            in       1      proc and its reset
+``enable``                  in       1      mapping mode
+``in``                      in       82     ``cluster_t`` from coincidence
+``in_valid``, ``in_ready``  in, out  1      transfer
+``counter_latch``           in       1      pixel boundary, start or stop at this sample
+``time_now``                in       48     current sample index
+``channel_live``            in       16x48  running live time of every channel
+``channel_input``           in       16x48  running input count of every channel
+``record_word``             out      64     pixel record word
+``record_valid``            out      1
+``record_first``            out      1      first word of a record
+``record_last``             out      1      last word of a record
+``record_ready``            in       1
+``merged_advances``         out      32     advances merged into an open pixel
+``lost_latches``            out      32     counter sets lost at a full queue
+``readout_busy``            out      1      idle bank being read and cleared
+==========================  =======  =====  ============================================
+
+Buffer
+~~~~~~
+
+``buffer_top`` holds the list packer and the ring writer in proc, the write
+FIFO, the ring manager and the SDRAM controller in sdram, and the read FIFO
+towards eth_tx. Its parameters are ``SDRAM_INIT_CYCLES`` (10,000),
+``SDRAM_READ_LATENCY`` (5), ``FORWARD_CLOCK_ODDR`` (1) and ``EVENT_RESERVE``
+(64 words kept free for markers and GAP words).
+
+
+====================================  ===========  =======  ==========================================
+Port                                  Domain       Width    Meaning
+====================================  ===========  =======  ==========================================
+``in``, ``in_valid``, ``in_ready``    proc         82       ``cluster_t`` for list mode
+``mapping_mode``                      proc         1        records instead of list words
+``record_word``, ``record_valid``,    proc         64       pixel record words from the spectrum banks
+``record_first``, ``record_last``,
+``record_ready``
+``dropped_events``,                   proc         32       drops at a full ring
+``dropped_records``
+``ring_size_log2``                    sdram        5        ring size setting
+``resend_timeout_us``                 sdram        32       resend timeout setting
+``sdram_ready``, ``ring_fill``        sdram        1, 32    status
+``sdram_*``                           sdram        57 pins  SDRAM pins, ``sdram_dq`` bidirectional
+``clk_sdram_shift``                   sdram_shift  1        read capture clock
+``stream_word``, ``stream_epoch``,    eth_tx       32, 4    ring data and its replay epoch
+``stream_valid``, ``stream_ready``
+``stream_level``                      eth_tx       10       read FIFO level
+``replay_epoch``, ``replay_offset``,  eth_tx       4, 64    start of the current replay
+``replay_toggle``
+``ack_offset``, ``ack_load``,         eth_rx       64       acknowledgement and resend request
+``resend_load``
+====================================  ===========  =======  ==========================================
+
+Ethernet
+~~~~~~~~
+
+``eth_rgmii_rx`` and ``eth_rgmii_tx`` turn RGMII into bytes with a data-valid
+flag. ``eth_rx`` checks frames and dispatches ARP requests, ICMP echo
+requests, register commands and stream packets. It passes the acknowledged or
+requested offset to the buffer as ``ack_offset`` with ``ack_load`` or
+``resend_load``, and the source of the last valid command as the destination
+of the stream. ``eth_stream`` cuts the ring data into packets of 256 words
+(1,024 bytes) and closes a shorter packet after ``FLUSH_CYCLES`` (12,500
+cycles of eth_tx, 100 us).
+
+Common cells
+~~~~~~~~~~~~
+
+All resets are active high. FIFOs are first word fall through, so
+``rd_data`` is valid while ``rd_empty`` is low and ``rd_en`` pops.
+
+
+=================  ===================================================================
+Cell               Behavior at its ports
+=================  ===================================================================
+``sync_bit``       two flops (``STAGES``), no reset
+``reset_sync``     asserts at once, releases after ``STAGES`` (3) clock edges
+``pulse_sync``     toggle crossing, source pulses at least 3 destination cycles apart,
+                   a reset on either side never makes a pulse
+``cdc_handshake``  ``src_load`` takes a value, the newest value is delivered, values
+                   loaded while busy may be skipped, ``dst_valid`` pulses per value
+``async_fifo``     Gray pointers, a reset of either side empties it and holds both
+                   sides (``wr_full`` high, ``rd_empty`` high) until both are released
+``sync_fifo``      one clock, ``full``, ``empty`` and ``level``
+``sdp_ram``        one write port and one registered read port, one cycle latency
+=================  ===================================================================
+
+Channel algorithm
+-----------------
+
+A channel works on its 14-bit unsigned samples x[n] in index order, where n
+counts the samples since the channel last started. All arithmetic is exact
+integer arithmetic. Shifts written ``>>>`` are arithmetic, so they round
+towards minus infinity. The settings are the fields of ``channel_cfg_t``, and
+the user must keep 2 slow_k + slow_m at or below 1,023.
+
+Start
+   A channel is alive when it is enabled and its lane is valid. It starts
+   when it becomes alive, after the proc reset or after being dead. At start
+   the fast and slow filters, the baseline accumulator and n are zero and no
+   event is pending. A delay-line read x[n - d] with d > n returns 0. The
+   first 1,024 samples after start are settling samples. They never trigger,
+   are never live, and are not tested for reset ramps.
+
+Filters
+   F[n] = F[n-1] + x[n] - x[n-kf] - x[n-kf-mf] + x[n-2kf-mf] with kf = fast_k
+   and mf = fast_m. S[n] is the same sum with ks = slow_k and ms = slow_m.
+
+Reset ramp
+   A reset is detected at n when x[n-2] - x[n] > reset_thresh. Samples n to
+   n + inhibit_len - 1 are inhibited, and each detection starts the interval
+   again. Every pending event whose energy sample is at or after n - 2 gets
+   NOENERGY.
+
+Gate
+   While the gate input is active (``GATE_CONTROL``), samples count as
+   inhibited.
+
+Trigger
+   A trigger occurs at n when the sample is live and F[n] >= fast_thresh. The
+   input count grows by one. The coarse timestamp is the time index of sample
+   n - 1, and the fraction is min(15, floor(16 (fast_thresh - F[n-1]) /
+   (F[n] - F[n-1]))).
+
+Live and real time
+   Sample n is live when the channel is alive, not settling, not inhibited,
+   and F[n-1] < fast_thresh. Every trigger is on a live sample. Real time
+   counts every sample, alive or not.
+
+Baseline
+   The accumulator has 8 fractional bits. At a quiet sample it is updated by
+   bl += ((S[n] << 8) - bl) >>> bl_shift. A sample is quiet when the channel
+   is alive, not inhibited, n > 2 ks + ms + 1, F[n] < fast_thresh, and either
+   no trigger has occurred since start or the last trigger is more than
+   2 ks + ms samples back. The baseline is B = bl >>> 8.
+
+Energy
+   The energy of a trigger at n0 is taken at ne = n0 + peak_delay, with the
+   baseline B from before the update at ne. Then e1 = (S[ne] - B) >>>
+   energy_shift clamped to [-131072, 131071], e2 = (e1 x gain) >>> 14,
+   e3 = e2 + offset, and the energy is e3 clamped to [0, 65535]. CLIPPED is
+   set when a clamp changed the value. The gain 16,384 is 1.0.
+
+Pile-up
+   Two triggers of a channel at n0 < n1 with n1 - n0 <= pileup_len both get
+   NOENERGY and energy 0.
+
+Emission
+   Every trigger gives exactly one event, in trigger order, NOENERGY events
+   included. The event of a trigger at n0 is emitted at sample
+   max(n0 + peak_delay + 2, n0 + pileup_len), when no later sample can change
+   it. When a channel dies, its pending events are emitted at once with
+   NOENERGY. When the derandomizer (256 events) is full, the event is dropped
+   and counted in ``CH_DROPS``.
+
+Horizon
+   The horizon of a channel is the timestamp of its oldest pending event, or,
+   with none pending, the current time index with fraction 0. A dead,
+   disabled or inhibited channel therefore keeps its horizon moving with time.
+
+The settings are quasi-static. The register file refuses every channel
+setting while a run is on (see the interface description), so a run is
+processed with one set of settings, which is what the model assumes.
+
+Merge
+-----
+
+The merge orders the 17 inputs by the key (timestamp, markers before events,
+lower input first). Input 16 is the marker FIFO of pixel control, whose
+markers carry the timestamp of their own sample with fraction 0.
+
+The merge is a tournament tree with a register at every level. An input with
+an empty derandomizer enters the tree as a placeholder head that carries its
+horizon, delayed as its flag is, and the placeholder moves through the same
+registers as event heads. Every node makes the horizon test. A node forwards
+the head of one side only when the other side holds a real head that ranks
+after it, or when its timestamp is strictly below the horizon of the other
+side's placeholder. An item that is still climbing the tree therefore cannot
+be overtaken, and the output timestamps never decrease. The horizon of
+the root is the stream time, which the merge passes to coincidence. The merge
+can emit one item per proc cycle.
+
+Coincidence
+-----------
+
+The cell map gives each channel a row and a column (4 bits each) and an
+enable. Two channels c and c' are neighbors when both are enabled, c != c',
+and either their rows differ by one and their columns are equal or their
+columns differ by one and their rows are equal. The neighbor mask of every
+channel is computed from the cell map, which is written only while stopped.
+The window W is given in fine units from 32 (50 ns) to 1,024 (1.6 us).
+
+In pass mode nothing is clustered. Every item leaves unchanged and in order,
+events with ``mult`` 1.
+
+In sum and reject mode there are 32 slots. An open slot holds a seed
+timestamp (all 52 bits), an energy sum (20 bits), a multiplicity, the largest
+member energy and its channel, a member mask, an accept mask, and NOENERGY,
+CLIPPED and EARLY flags, or it holds a marker. Every stream item with
+timestamp t, and every advance of the stream time to tau, is processed as
+follows.
+
+#. Every open slot whose seed + W <= t (or <= tau) closes. Closed slots leave
+   in seed order, and slots with equal seeds leave in the order they opened.
+   All compares use the full 52 bits, so a quiet gap of any length never
+   makes an old seed look young.
+#. For an event of channel c the candidates are the open event slots with
+   accept[c] = 1 and member[c] = 0. A repeated hit in a member cell is
+   therefore never accepted.
+#. With no candidate, a slot opens with member = {c}, accept = neighbors(c),
+   sum = energy, mult = 1 and largest = (energy, c).
+#. With candidates, the event joins the oldest. Every other candidate is
+   merged into the oldest too: sums and multiplicities add, member masks are
+   ORed, accept becomes the OR of the accept masks with the members removed,
+   the larger of the largest energies is kept (the lower channel on a tie),
+   and flags are ORed. The merged slots are freed. Finally the neighbors of
+   c are added to accept, and the members are removed from it.
+#. A marker opens a marker slot seeded at its own timestamp. It never accepts
+   an event and closes by the rule of step 1.
+#. When a slot must open and all 32 are busy, the oldest slot closes first
+   and ``COINC_EARLY`` counts it. A cluster closed this way carries EARLY, and
+   a marker closed this way leaves unchanged.
+
+At close, a marker leaves unchanged with ``mult`` 0. A cluster with a NOENERGY
+member is dropped and counted in ``COINC_PILEUP``. In sum mode any other
+cluster leaves as one event with energy min(sum, 65535), CLIPPED when the sum
+saturated, the channel of the largest energy, its multiplicity and the seed
+timestamp. In reject mode a cluster with more than one member is dropped and
+counted in ``COINC_REJECTED``, and a single event leaves unchanged. Because
+the window is common to all slots, closing in seed order keeps the output in
+time order, and a marker leaves ahead of clusters seeded at its own
+timestamp.
+
+Closing on the stream time lets a marker leave when the beam stops, since no
+later event is needed to close the clusters ahead of it. The unit accepts one
+item every two proc cycles, so the slot update is split into a compare stage
+and an update stage with a bubble between items.
+
+Spectra and counters
+--------------------
+
+Each channel has two banks of 2,048 bins of 16 bits. An event of channel c
+(``source``) with energy E increments bin E[15:5] of the active bank of c.
+NOENERGY events, which exist only in pass mode, are not histogrammed and are
+not output counts. Histogramming is read, modify and write, with forwarding
+for hits on the same bin in consecutive cycles. A bin stops at 65,535 and
+sets the overflow bit of its channel in the record.
+
+At a pixel boundary, and at the start and stop of a run, pixel control
+pulses ``counter_latch`` in the sample of the event and pushes the matching
+marker with that sample as timestamp. At ``counter_latch`` the spectrum banks
+copy the time base and the running live time and input count of every channel
+into a counter set, and queue the set. Up to four sets wait in the queue, and
+one is taken by each START, BOUNDARY or STOP marker as it reaches the banks.
+The banks swap at the BOUNDARY marker, so all 16 channels swap at one stream
+position and each event lands in the pixel of its own timestamp. The output
+count is taken at the marker. The idle bank is then read out into the pixel
+record and cleared through its second port while the active bank histograms.
+The real time, live time and input count of a record are the differences
+between the set that opened the pixel and the set that closed it, so every
+record field is the count within its pixel.
+
+The readout of a record is given 20,480 samples (512 us) from the timestamp
+of the marker that started it. When a BOUNDARY marker carries a timestamp
+inside that time, the banks do not swap. The new pixel accumulates into the active bank,
+its counter set is released so the open pixel extends to the next set,
+``MERGED_ADVANCES`` counts the advance, and the record of the open pixel
+carries the number of merged advances. The pixel number still advances, so
+the next record's number skips the merged pixel. A STOP that meets a readout
+in progress closes the last pixel as soon as the readout ends. A latch that
+finds four sets queued is lost and counted in ``lost_latches``.
+
+A run starts at its START marker, which opens pixel 0 with the START
+timestamp as the pixel start. The STOP marker closes the open pixel as a
+boundary would. Spectra and list words are recorded only between START and
+STOP in stream order.
+
+Time base
+---------
+
+The time base ``time_now`` is a 48-bit count of samples in proc, advanced by
+``sample_ce``. Only the proc reset clears it. Run start never clears it,
+because events of the previous run may still be in the filters and
+derandomizers with timestamps from before the start. Run start emits a START
+marker whose timestamp is the epoch of the run, and a reader subtracts it. The
+time base wraps after 2^48 / 40 MHz = 81.4 days, and ordering is only
+correct within one wrap, so the image must see a proc reset at least that
+often.
+
+A timestamp has 52 bits: the coarse sample index in [51:4] and a fraction in
+1/16 sample (1.5625 ns) in [3:0].
+
+Both ADCs sample on the shared 40 MHz reference, so sample n of one ADC is
+simultaneous with sample n of the other. Their forwarded clocks have no fixed
+phase to each other or to proc. Each capture unit writes its words into a
+small dual-clock FIFO, and pixel control measures the phase of each word clock
+against ``sample_ce`` to a quarter sample, sampling the word-clock toggle on
+both edges of proc over at least 1,024 words. The read side is then released
+at a fixed offset chosen from that phase, never within a quarter sample of the
+write edge, so the index given to a word is a fixed function of its arrival
+time. The measurement and release are repeated after every power-up, lane
+training and clock loss. Simultaneous samples of the two ADCs must differ by
+at most one index for every phase of either forwarded clock.
+
+Resets of one domain
+--------------------
+
+Each clock domain has its own reset, asserted asynchronously and released
+synchronously by ``reset_sync``. The causes are:
+
+==============  ==============================================================
+Domain          Reset by
+==============  ==============================================================
+proc            PLL0 lock lost, board reset
+sdram           PLL0 lock lost, board reset
+eth_tx          PLL1 lock lost
+eth_rx          receive clock absent
+ADC A, ADC B    that ADC's bit clock lost, board reset
+==============  ==============================================================
+
+A port never accepts a transfer while the logic behind it is in reset. A FIFO
+between two domains is emptied by a reset of either side and shows full to its
+writer and empty to its reader until both sides are out of reset. A handshake
+crossing whose source is in reset delivers nothing new, and its destination
+keeps the last value. A register access to a unit whose domain is in reset
+completes at once with status 2. The paragraphs below give, for a reset of one
+domain alone, what is lost, what the other domains see and how they recover.
+
+proc
+   The time base, every channel, the merge, the coincidence slots, the
+   spectra, the counter queues, the list packer and all settings are cleared,
+   and the run stops. The write FIFO into sdram is emptied, so words that had
+   not reached the SDRAM are lost, and a pixel record or a list stream in
+   progress is cut short without a mark in the stream. The sdram domain sees
+   an empty FIFO, and everything already in the ring is still sent and
+   resent. The Ethernet domains keep running. The register bridge is in proc,
+   so it takes no command during the reset. A command that arrives then waits
+   in eth_rx and is executed when the reset ends, and further commands are
+   dropped while it waits. The saved reply is lost, so a retry of the last
+   command before the reset is executed again. After the reset the
+   host sees ``STATUS.running`` low and the time base restarted, and must
+   discard the record in progress and start a new run. The channels settle for
+   1,024 samples after they become alive again.
+
+sdram
+   The SDRAM is initialized again, and the ring with all unacknowledged data,
+   the ring settings in sdram and the stream offset are lost. The stream
+   offset restarts at 0. The write FIFO shows full to proc, so the list packer
+   drops events and the record writer drops whole records, each counted, and
+   a GAP word opens the new ring once space returns. The read FIFO shows empty
+   to eth_tx, so no data packets leave. Register accesses to ``RING_SIZE``,
+   ``RING_STATUS``, ``RING_FILL`` and ``RESEND_TIMEOUT`` get status 2, and
+   the register file sends its ring settings again when the reset ends. The
+   host recognizes the restart because a data packet carries an offset below
+   its own acknowledged offset, which a resend never does.
+   Acknowledgements of the old stream are above the new sent offset and are
+   ignored.
+
+eth_tx
+   A frame in transmission is cut, so the PHY sends a frame with a bad
+   checksum, which the host drops. The read FIFO from sdram is emptied and
+   shows full to sdram, and the ring read side rewinds to the acknowledged
+   offset when the FIFO is released, with a new replay epoch. No ring data is
+   lost, because space is freed only by acknowledgements. Register replies
+   waiting for transmission are lost, and the host repeats the command with
+   the same sequence number. Accesses to network registers get status 2 while
+   eth_tx is in reset. The network settings are held in the register file in
+   proc and are crossed again when the reset ends.
+
+eth_rx
+   Frames arriving during the reset are lost, including acknowledgements,
+   resend requests and register commands. The acknowledged offset in sdram
+   keeps its last value. With no acknowledgement the resend timer rewinds the
+   stream after ``RESEND_TIMEOUT``. The host repeats unanswered commands. A
+   stale acknowledgement that arrives later is ignored because
+   acknowledgements are cumulative.
+
+ADC capture core
+   Lane alignment and the sample FIFO of that ADC are lost. Its eight
+   channels are dead from the next sample: a DEAD marker with their mask
+   enters the stream, their pending events leave with NOENERGY, live time
+   stops while real time runs, and their horizons follow the time base so the
+   merge never waits for them. The other ADC and all other domains are not
+   affected. When the bit clock returns, the core trains, the phase is
+   measured and the FIFO released, the lanes become valid, an ALIVE marker
+   enters the stream, and the channels settle for 1,024 samples, which are
+   charged as dead time. A write of ``ADC_CONTROL`` with the train bit set
+   during the reset gets status 2 and changes nothing, and ``ADC_STATUS`` can
+   always be read.
+
+Clock and frame loss
+--------------------
+
+Proc declares a bit clock lost when bit 0 of that ADC's word count, which
+changes on every word clock cycle, has not changed for 4 proc cycles (50 ns),
+and present again after 256 changes (6.4 us). A lost bit clock resets only the
+capture core of its ADC, as above. Frame lock
+and training never reset the core, because the aligner that regains lock is in
+it. Loss of frame lock clears the lane-valid flag of that ADC, which gates the
+sample FIFO write and marks its eight channels dead with the same DEAD marker,
+NOENERGY and live-time rules as a reset. When ``ADC_CONTROL`` auto retrain is
+set the core retrains by itself, and otherwise the host writes the train bit.
+After lock returns and the FIFO is released, the channels rejoin through their
+settling time. The run continues throughout, and the other ADC's channels are
+processed exactly as without the loss.
+
+Sizes and margins
+-----------------
+
+Event rates
+~~~~~~~~~~~
+
+Eight million events per second over 16 channels is 500 kcps per channel, one
+event per 80 samples. The merge, coincidence and list packer each run at
+80 MHz, so 8 million per second is one item per 10 proc cycles.
+
+========================  ==================  ===============  ==========
+Stage                     Capacity            Load at 8 M/s    Share
+========================  ==================  ===============  ==========
+channel to derandomizer   one per sample      500 k/s          1.3%
+merge                     80 M items/s        8 M/s            10%
+coincidence               40 M items/s        8 M/s            20%
+list packer to FIFO       80 M words/s        8 M/s            10%
+========================  ==================  ===============  ==========
+
+Markers add about 1,000 items per second at a 1 ms dwell, which is
+negligible.
+
+Derandomizer
+~~~~~~~~~~~~
+
+An event waits in its derandomizer until every other input's horizon has
+passed it. A channel's horizon lags the time base by its emission delay,
+max(peak_delay + 2, pileup_len) + 1 samples, which is at most 1,026 samples
+(25.65 us) with the largest settings. The holding time is therefore at most
+about 25.7 us plus a few cycles of tree latency, and at 500 kcps the mean
+number of events held is 12.8. Taking twice that holding time for margin, the
+mean is 25.6, and the chance of 256 or more held at once is below 10^-150.
+The 256-entry derandomizer never fills at the stated rate.
+
+Merge and coincidence
+~~~~~~~~~~~~~~~~~~~~~
+
+The merge peaks at one item per cycle against one per 10 on average. The
+coincidence unit accepts one item every two cycles, 40 M per second, five
+times the rate. When the horizons release a burst, the merge stalls on the
+coincidence unit, and the derandomizers absorb the delay.
+
+Cluster slots
+~~~~~~~~~~~~~
+
+A slot stays open for exactly W after its seed, so the number of open slots is
+Poisson distributed with mean rate x W, and a new seed finds all slots busy
+with the Poisson tail probability.
+
+===========  =========  ===================
+Window       Mean       P(32 or more open)
+===========  =========  ===================
+250 ns       2.0        below 10^-20
+1.0 us       8.0        1.3 x 10^-10
+1.6 us       12.8       4.6 x 10^-6
+===========  =========  ===================
+
+At the largest window about 5 clusters in a million close early, and each is
+flagged EARLY and counted. Eight slots, the first plan, would close 94% of
+clusters early at 1.6 us.
+
+Pixel readout and dwell
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A pixel record is 4 header words plus, per channel, 4 counter words and 512
+bin words, so 4 + 16 x 516 = 8,260 words or 66,080 bytes. Reading and
+clearing the 16 x 2,048 = 32,768 bins at one bin per proc cycle takes
+409.6 us, and the readout time of 512 us leaves 25% above that for stalls of
+the write FIFO. The shortest dwell without merged advances is therefore
+0.512 ms. The shortest dwell that Ethernet sustains is 66,080 bytes /
+115.7 MB/s = 0.571 ms (see Ethernet). Between those two dwells the ring fills
+at the difference of the rates, so at 0.512 ms (129 MB/s in, 115.7 MB/s out)
+the 32 MB ring lasts about 2.5 s before whole records are dropped.
+
+The counter queue holds the sets latched between a boundary and the arrival
+of its marker. The marker trails its boundary by the largest channel latency,
+about 25.7 us, so four queued sets cover every sequence in which at most four
+latches fall within 25.7 us, such as a double strobe 2 us apart at any dwell.
+A fifth latch within that time is lost and counted.
+
+Output rates
+~~~~~~~~~~~~
+
+Mapping mode at a 1 ms dwell writes 16 x (4,096 + 32) + 32 = 66,080 bytes
+per ms, 66.08 MB/s. List mode at 8 million events per second writes
+64 MB/s, plus TIME words once per 2^28 samples (6.7 s), which are
+negligible. The requirement's "about 66 MB/s" agrees with both.
+
+SDRAM
+~~~~~
+
+The SDRAM is 256 Mbit, 32 bits wide, with 4 banks of 8,192 rows of 256
+columns, at 100 MHz. Its peak is 400 MB/s. Every access is a burst of 32
+words (128 bytes) within one row, opened by ACTIVE and closed by a
+precharge. The device figures below are assumed from a common speed grade
+and must be checked against the part fitted to the board.
+
+==================  ===============  ==============
+Figure              Assumed value    Cycles at 10 ns
+==================  ===============  ==============
+CAS latency         3 cycles         3
+tRCD                20 ns            2
+tRP                 20 ns            2
+tWR                 2 cycles         2
+tRAS (min)          42 ns            5
+tRFC (= tRC)        66 ns            7
+refresh interval    7.8 us           780
+==================  ===============  ==============
+
+A write burst is ACTIVE, tRCD (2), 32 data cycles, tWR (2) and tRP (2), 38
+cycles. A read burst is ACTIVE, tRCD (2), CAS latency (3), 32 data cycles,
+and a precharge issued two cycles before the last data, which with tRP gives
+36 cycles, plus one cycle of bus turnaround at each change from read to
+write, 37 cycles. Mixed traffic averages about 37.5 cycles per 128 bytes,
+341 MB/s or 85% of the peak. The controller refreshes every 750 cycles
+(7.5 us, inside the 7.8 us interval), and each refresh costs tRFC plus up to
+two cycles to close the banks, about 1.2%, which leaves 84%, or 337 MB/s.
+
+The load is 66.08 MB/s written and 66.08 MB/s read, 132 MB/s or 33% of the
+peak. While the ring drains after a stall, the read side runs at the Ethernet
+payload rate, so the load is 66.08 + 115.7 = 182 MB/s, 45% of the peak. The
+requirement's budget of 70% of 400 MB/s, 280 MB/s, covers both, and the
+estimate above leaves a further 57 MB/s. At the shortest dwell without
+merged advances the load reaches 129 + 115.7 = 245 MB/s, 61% of the peak.
+
+Ring
+~~~~
+
+The ring is 2^25 = 33,554,432 bytes. A 250 ms host stall at 66.08 MB/s leaves
+66.08 x 0.25 = 16.52 MB in the ring, which is 49% of it and agrees with the
+requirement's 16.5 MB. The ring holds 0.508 s of mapping data (0.524 s of list
+data) before it drops. After the stall the ring drains at
+115.7 - 66.08 = 49.6 MB/s, so the backlog is sent in 16.52 / 49.6 = 0.33 s.
+
+Ethernet
+~~~~~~~~
+
+A data packet carries 1,024 payload bytes behind a 16-byte stream header, an
+8-byte UDP header, a 20-byte IPv4 header and a 14-byte Ethernet header, with
+a 4-byte checksum, 8 bytes of preamble and a 12-byte gap. That is 1,106 byte
+times on the line per 1,024 payload bytes, so the payload rate is
+125 MB/s x 1,024 / 1,106 = 115.7 MB/s. The stream at 66.08 MB/s uses 57% of
+the line, or 64,530 packets per second.
+
+Resources
+~~~~~~~~~
+
+The device figures come from nextpnr-ecp5 (version 0.11.1) run with
+``--85k --package CABGA554`` on this flow's machine, which reports 83,640
+LUT4s, 208 DP16KD block RAMs of 18 Kbit and 156 MULT18X18D multipliers.
+
+======================================  =====  ======  =====  ===========
+Unit                                    Count  LUTs    EBRs   Multipliers
+======================================  =====  ======  =====  ===========
+ADC lane capture and alignment          2      2,400   0      0
+Channel pulse processor                 16     28,800  32     80
+Timestamp merge                         1      3,500   16     0
+Neighbor coincidence and summing        1      4,000   4      8
+Spectrum banks and dead-time counters   16     5,600   64     0
+SDRAM controller and buffer manager     1      2,000   6      0
+Ethernet MAC, UDP and register bridge   1      3,500   8      0
+Pixel control, time base and ADC setup  1      1,500   2      0
+Total                                          51,300  132    88
+Device                                         83,640  208    156
+Share of the device                            61.3%   63.5%  56.4%
+======================================  =====  ======  =====  ===========
+
+The column sums agree with the requirement's 51,300 LUTs, 132 block RAMs and
+88 multipliers. Per channel the estimate is 1,800 LUTs, two EBRs and five
+multipliers. The slow-filter delay line of 1,024 samples of 14 bits is one
+EBR at 1,024 x 18, read three times and written once per sample through two
+ports at twice the sample rate. The derandomizer of 256 records of 72 bits is
+18,432 bits, exactly one EBR, but only when the record is written and read
+as two 36-bit halves (512 x 36) in two proc cycles, which one event per sample
+allows. A single-cycle 72-bit port would take two EBRs per channel, 16 more in
+all. Each spectrum bank of 2,048 x 16 bits is two EBRs at 2,048 x 9, so a
+channel needs four. The field upgrade grows coincidence and the spectrum
+banks by at most a tenth, 960 LUTs, which brings the total to 52,260 LUTs
+(62.5%).
