@@ -56,6 +56,7 @@ package dpp_pkg;
     logic [4:0]  fast_k;
     logic [3:0]  fast_m;
     logic [15:0] fast_thresh;
+    logic [15:0] arm_level;
     logic [7:0]  slow_k;
     logic [7:0]  slow_m;
     logic [9:0]  peak_delay;

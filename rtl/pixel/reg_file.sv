@@ -80,7 +80,7 @@ module reg_file
 
   // defaults
   localparam channel_cfg_t CHANNEL_DEFAULT = '{
-    enable: 1'b0, fast_k: 5'd4, fast_m: 4'd2, fast_thresh: 16'd400,
+    enable: 1'b0, fast_k: 5'd4, fast_m: 4'd2, fast_thresh: 16'd400, arm_level: 16'd75,
     slow_k: 8'd40, slow_m: 8'd10, peak_delay: 10'd45, pileup_len: 10'd50,
     reset_thresh: 14'd4000, inhibit_len: 12'd200, bl_shift: 4'd6,
     energy_shift: 4'd5, gain: 16'd16384, offset: 16'd0};
@@ -167,7 +167,7 @@ module reg_file
       unique case (channel_offset)
         REG_CH_CONTROL:  read_value = {31'd0, channel_cfg[channel].enable};
         REG_CH_FAST:     read_value = {20'd0, channel_cfg[channel].fast_m, 3'd0, channel_cfg[channel].fast_k};
-        REG_CH_THRESH:   read_value = {16'd0, channel_cfg[channel].fast_thresh};
+        REG_CH_THRESH:   read_value = {channel_cfg[channel].arm_level, channel_cfg[channel].fast_thresh};
         REG_CH_SLOW:     read_value = {16'd0, channel_cfg[channel].slow_m, channel_cfg[channel].slow_k};
         REG_CH_PEAK:     read_value = {22'd0, channel_cfg[channel].peak_delay};
         REG_CH_PILEUP:   read_value = {22'd0, channel_cfg[channel].pileup_len};
@@ -331,7 +331,10 @@ module reg_file
               channel_cfg[channel].fast_k <= bus_wdata[4:0];
               channel_cfg[channel].fast_m <= bus_wdata[11:8];
             end
-            REG_CH_THRESH:   channel_cfg[channel].fast_thresh <= bus_wdata[15:0];
+            REG_CH_THRESH: begin
+              channel_cfg[channel].fast_thresh <= bus_wdata[15:0];
+              channel_cfg[channel].arm_level <= bus_wdata[31:16];
+            end
             REG_CH_SLOW: begin
               channel_cfg[channel].slow_k <= bus_wdata[7:0];
               channel_cfg[channel].slow_m <= bus_wdata[15:8];
