@@ -1,0 +1,161 @@
+#include "dpp/output.h"
+
+#include <stdexcept>
+
+namespace dpp {
+
+uint64_t encode_event(const Cluster& c) {
+    return (uint64_t(kWordEvent) << 60) | (uint64_t(c.source & 15) << 56) | (uint64_t(c.mult & 31) << 51) |
+           (uint64_t(c.flags & 7) << 48) | (uint64_t(c.energy) << 32) | (c.ts & 0xFFFFFFFFull);
+}
+
+uint64_t encode_time(uint64_t ts) { return (uint64_t(kWordTime) << 60) | (ts & kTimestampMask); }
+
+uint64_t encode_gap(uint8_t what, uint32_t count) {
+    return (uint64_t(kWordGap) << 60) | (uint64_t(what & 15) << 56) | count;
+}
+
+uint64_t encode_marker(const Cluster& m) {
+    const uint32_t payload = uint32_t(m.energy) | (uint32_t(m.flags & 15) << 16);
+    const uint64_t low = m.ts & 0xFFFFFFFFull;
+    switch (m.source) {
+    case kMarkBoundary:
+        return (uint64_t(kWordBoundary) << 60) | (uint64_t(payload) << 32) | low;
+    case kMarkStart:
+        return (uint64_t(kWordStart) << 60) | (uint64_t(payload & 0xFF) << 52) | (m.ts & kTimestampMask);
+    case kMarkStop:
+        return (uint64_t(kWordStop) << 60) | (m.ts & kTimestampMask);
+    case kMarkDead:
+        return (uint64_t(kWordDead) << 60) | (uint64_t(m.energy) << 32) | low;
+    case kMarkAlive:
+        return (uint64_t(kWordAlive) << 60) | (uint64_t(m.energy) << 32) | low;
+    default:
+        throw std::invalid_argument("unknown marker kind");
+    }
+}
+
+void ListPacker::timed(uint64_t ts, uint64_t word, std::vector<uint64_t>& out) {
+    const uint64_t high = (ts & kTimestampMask) >> 32;
+    if (!time_valid_ || high != time_high_) {
+        out.push_back(encode_time(ts));
+        time_valid_ = true;
+        time_high_ = high;
+    }
+    out.push_back(word);
+}
+
+void ListPacker::push(const Cluster& c, std::vector<uint64_t>& out) {
+    if (c.marker && c.source == kMarkStart) {
+        recording_ = true;
+        time_valid_ = false;
+        out.push_back(encode_marker(c));
+        return;
+    }
+    if (!recording_) return;
+    if (!c.marker) {
+        timed(c.ts, encode_event(c), out);
+        return;
+    }
+    switch (c.source) {
+    case kMarkStop:
+        out.push_back(encode_marker(c));
+        recording_ = false;
+        break;
+    case kMarkBoundary:
+    case kMarkDead:
+    case kMarkAlive:
+        timed(c.ts, encode_marker(c), out);
+        break;
+    default:
+        break;
+    }
+}
+
+void ListPacker::report_drops(uint8_t what, uint32_t count, std::vector<uint64_t>& out) {
+    out.push_back(encode_gap(what, count));
+    time_valid_ = false;
+}
+
+PixelBuilder::PixelBuilder(uint64_t readout_samples) : readout_samples_(readout_samples) {}
+
+void PixelBuilder::latch(const std::array<CounterSet, kChannels>& sets) {
+    if (queue_.size() >= 4) throw std::runtime_error("counter queue overflow: more than four sets waiting");
+    queue_.push_back(sets);
+}
+
+void PixelBuilder::clear_bank() {
+    for (auto& b : bins_) b.fill(0);
+    output_.fill(0);
+    overflow_ = 0;
+}
+
+void PixelBuilder::push(const Cluster& c, std::vector<uint64_t>& out) {
+    if (!c.marker) {
+        if (!recording_ || (c.flags & kFlagNoEnergy)) return;
+        const unsigned ch = c.source & 15u;
+        uint16_t& bin = bins_[ch][c.energy >> 5];
+        if (bin == 0xFFFF) overflow_ |= uint16_t(1u << ch);
+        else ++bin;
+        ++output_[ch];
+        return;
+    }
+
+    if (c.source == kMarkStart) {
+        if (queue_.empty()) throw std::runtime_error("START marker without a latched counter set");
+        const std::array<CounterSet, kChannels> set = queue_.front();
+        queue_.pop_front();
+        if (recording_) return;
+        base_ = set;
+        clear_bank();
+        recording_ = true;
+        pixel_count_ = 0;
+        open_pixel_ = 0;
+        merged_ = 0;
+        open_ts_ = c.ts;
+        readout_ = false;
+        return;
+    }
+    if (c.source != kMarkBoundary && c.source != kMarkStop) return;
+    if (queue_.empty()) throw std::runtime_error("BOUNDARY or STOP marker without a latched counter set");
+    const std::array<CounterSet, kChannels> set = queue_.front();
+    queue_.pop_front();
+    if (!recording_) return;
+    ++pixel_count_;
+
+    // an advance within one readout time of the pixel's opening joins the open pixel; a stop
+    // always closes it, the hardware waiting for a readout that is still running
+    const uint64_t coarse = c.ts >> 4;
+    if (c.source == kMarkStop) recording_ = false;
+    if (c.source == kMarkBoundary && readout_ && coarse < readout_end_) {
+        ++merged_;
+        ++merged_total_;
+        return;
+    }
+
+    const size_t first = out.size();
+    out.resize(first + kRecordWords, 0);
+    uint64_t* w = &out[first];
+    w[0] = (uint64_t(kWordPixel) << 60) | (uint64_t(kRecordVersion) << 52) | (uint64_t(kChannels) << 32) | kRecordBytes;
+    w[1] = (uint64_t(open_pixel_) << 32) | (uint64_t(merged_ & 0xFFFF) << 16) | kRecordCounters;
+    w[2] = open_ts_ & kTimestampMask;
+    w[3] = uint64_t(overflow_) << 48;
+    for (unsigned ch = 0; ch < kChannels; ++ch) {
+        uint64_t* cw = w + kRecordHeaderWords + ch * kRecordChannelWords;
+        cw[0] = (set[ch].real - base_[ch].real) & kCounterMask;
+        cw[1] = (set[ch].live - base_[ch].live) & kCounterMask;
+        cw[2] = (set[ch].input - base_[ch].input) & kCounterMask;
+        cw[3] = output_[ch];
+        for (unsigned b = 0; b < kBins; ++b) cw[kRecordCounters + b / 4] |= uint64_t(bins_[ch][b]) << (16 * (b % 4));
+    }
+    ++records_;
+
+    base_ = set;
+    clear_bank();
+    open_pixel_ = pixel_count_;
+    merged_ = 0;
+    open_ts_ = c.ts;
+    readout_ = true;
+    readout_end_ = coarse + readout_samples_;
+}
+
+}  // namespace dpp
