@@ -30,6 +30,7 @@ model-lib:
 
 model-test:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model test
+	$(MAKE) -C model/spec_tests test
 
 figures:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model figures

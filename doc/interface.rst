@@ -178,7 +178,7 @@ Offset  Name         Access  Width  Reset       Domain  Fields
 ======  ===========  ======  =====  ==========  ======  ========================================
 0x00    CH_CONTROL   RW      1      0           proc    [0] enable
 0x04    CH_FAST      RW      9      0x0204      proc    [4:0] fast_k (1 to 16), [11:8] fast_m
-0x08    CH_THRESH    RW      16     400         proc    [15:0] fast_thresh
+0x08    CH_THRESH    RW      32     0x004B0190  proc    [15:0] fast_thresh, [31:16] arm_level
 0x0C    CH_SLOW      RW      16     0x0A28      proc    [7:0] slow_k (2 to 255), [15:8] slow_m
 0x10    CH_PEAK      RW      10     45          proc    [9:0] peak_delay
 0x14    CH_PILEUP    RW      10     50          proc    [9:0] pileup_len
@@ -364,9 +364,11 @@ Type  Word      Layout
 9     PIXEL     first word of a pixel record
 ====  ========  =======================================================================
 
-Fields that the table does not name are 0. A TIME word is written first after
-every START word and after every GAP word, and before any word whose timestamp
-bits [51:32] differ from those of the last TIME word. The full timestamp of a
+Fields that the table does not name are 0. A TIME word is written ahead of the
+first word that carries a partial timestamp after every START word and after
+every GAP word, and before any word whose timestamp bits [51:32] differ from
+those of the last TIME word. START and STOP carry the whole timestamp and need
+no TIME word. The full timestamp of a
 word is bits [51:32] of the last TIME word joined with the word's own bits
 [31:0]. A GAP word is written when space returns after events or records were
 dropped at a full ring, and nothing already in the ring is overwritten.

@@ -383,16 +383,30 @@ Gate
    While the gate input is active (``GATE_CONTROL``), samples count as
    inhibited.
 
+Arming
+   The channel is armed at start. After every sample n it is disarmed if a
+   trigger occurred at n and otherwise armed when it was armed before or
+   F[n] < arm_level. The arming level sits between the noise of F and the
+   threshold, so a pulse leaves the channel dead from its first rising sample
+   and not only from its threshold crossing.
+
 Trigger
-   A trigger occurs at n when the sample is live and F[n] >= fast_thresh. The
-   input count grows by one. The coarse timestamp is the time index of sample
+   A trigger occurs at n when the channel is alive, not settling and not
+   inhibited, was armed after sample n - 1, F[n-1] < fast_thresh and
+   F[n] >= fast_thresh. The input count grows by one. The coarse timestamp is the time index of sample
    n - 1, and the fraction is min(15, floor(16 (fast_thresh - F[n-1]) /
    (F[n] - F[n-1]))).
 
 Live and real time
    Sample n is live when the channel is alive, not settling, not inhibited,
-   and F[n-1] < fast_thresh. Every trigger is on a live sample. Real time
-   counts every sample, alive or not.
+   and F[n-1] < arm_level. Real time counts every sample, alive or not. The
+   sample in which a photon arrives is counted live although a second photon
+   in it cannot be told apart, so the corrected input rate is
+   input / (live - input / 2). With this rule the model keeps the corrected
+   rate within 0.25% of the true rate up to 500 kcps per channel
+   (``runs/model/rate-correction.md``). The first rule, live while
+   F[n-1] < fast_thresh, read 1.5% low at 500 kcps because the samples
+   between a photon's arrival and its threshold crossing counted as live.
 
 Baseline
    The accumulator has 8 fractional bits. At a quiet sample it is updated by

@@ -86,6 +86,7 @@ module reg_file
     energy_shift: 4'd5, gain: 16'd16384, offset: 16'd0};
 
   localparam logic [4:0]  RING_SIZE_DEFAULT      = 5'd25;
+  localparam logic [31:0] ADC_STATUS_FIELDS      = 32'h00FF_FF0F;
   localparam logic [31:0] RESEND_TIMEOUT_DEFAULT = 32'd10_000;
 
   // request decode
@@ -193,7 +194,7 @@ module reg_file
     end else if (in_adc) begin
       unique case (adc_offset)
         REG_ADC_CONTROL: read_value = {30'd0, adc_auto_retrain[adc], 1'b0};
-        REG_ADC_STATUS:  read_value = adc_status[adc];
+        REG_ADC_STATUS:  read_value = adc_status[adc] & ADC_STATUS_FIELDS;
         REG_ADC_SPI:     read_value = {adc_spi_busy[adc], 7'd0, adc_spi_rx[adc]};
         default:         status = BUS_BAD_ADDRESS;
       endcase
@@ -258,7 +259,7 @@ module reg_file
       if (bus_we) begin
         unique case (bus_addr)
           REG_CONTROL:
-            if (running && bus_wdata[0] && bus_wdata[1] != mapping_mode)
+            if ((running || run) && bus_wdata[1] != mapping_mode)
               status = BUS_BUSY;
           REG_COINC_MODE, REG_COINC_WINDOW:
             if (settings_locked)
@@ -317,7 +318,7 @@ module reg_file
       sdram_settings_load <= 1'b0;
 
       if (start) begin
-        bus_rdata <= bus_we ? 32'd0 : read_value;
+        bus_rdata <= bus_we || status != BUS_OK ? 32'd0 : read_value;
         bus_err <= status;
         if (!bus_we && bus_addr == REG_TIME_LO)
           time_hi_latched <= time_now[47:32];
@@ -364,8 +365,7 @@ module reg_file
           unique case (bus_addr)
             REG_CONTROL: begin
               run <= bus_wdata[0];
-              if (!running)
-                mapping_mode <= bus_wdata[1];
+              mapping_mode <= bus_wdata[1];
               run_number <= bus_wdata[15:8];
             end
             REG_PIXEL_CONTROL: begin

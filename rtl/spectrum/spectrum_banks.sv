@@ -32,10 +32,16 @@ module spectrum_banks
   localparam int BIN_BITS = 11;
 
   // counter snapshot and its copy into the set memory
-  logic [47:0] snapshot_time;
-  logic [47:0] snapshot_live [CHANNELS];
-  logic [47:0] snapshot_input [CHANNELS];
+  // two snapshots, so a latch that comes while the previous one is still being copied is kept
+  logic [47:0] snapshot_time [2];
+  logic [47:0] snapshot_live [2][CHANNELS];
+  logic [47:0] snapshot_input [2][CHANNELS];
+  logic [1:0]  snapshot_valid;
+  logic [2:0]  snapshot_set [2];
+  logic        capture_slot;
+  logic        copy_slot;
   logic        copying;
+  logic        accept_latch;
   logic [5:0]  copy_index;
   logic [2:0]  copy_set;
   logic [SETS-1:0] set_used;
@@ -74,20 +80,25 @@ module spectrum_banks
     set_wr_en = copying;
     set_wr_addr = {copy_set, copy_index};
     if (copy_index == 0)
-      set_wr_data = snapshot_time;
+      set_wr_data = snapshot_time[copy_slot];
     else if (copy_index <= 6'(CHANNELS))
-      set_wr_data = snapshot_live[4'(copy_index - 6'd1)];
+      set_wr_data = snapshot_live[copy_slot][4'(copy_index - 6'd1)];
     else
-      set_wr_data = snapshot_input[4'(copy_index - 6'd17)];
+      set_wr_data = snapshot_input[copy_slot][4'(copy_index - 6'd17)];
   end
 
+  assign copying = snapshot_valid[copy_slot];
+  assign copy_set = snapshot_set[copy_slot];
   assign push_set = copying && copy_index == 6'd32;
+  assign accept_latch = counter_latch && !snapshot_valid[capture_slot] && free_found
+                        && pending_count + 3'(snapshot_valid[0]) + 3'(snapshot_valid[1]) < 3'd4;
 
   always_ff @(posedge clk)
-    if (counter_latch && !copying) begin
-      snapshot_time <= time_now;
-      snapshot_live <= channel_live;
-      snapshot_input <= channel_input;
+    if (accept_latch) begin
+      snapshot_time[capture_slot] <= time_now;
+      snapshot_live[capture_slot] <= channel_live;
+      snapshot_input[capture_slot] <= channel_input;
+      snapshot_set[capture_slot] <= free_set;
     end
 
   // both banks are cleared after reset, because a reset without reconfiguration keeps their contents
@@ -154,7 +165,7 @@ module spectrum_banks
                       && (in.source == MARK_START || recording && !merge_advance);
   end
 
-  assign in_ready = !hold_input;
+  assign in_ready = !hold_input && !rst;
   assign pop_set = is_marker && in_ready && takes_set;
   assign close_pixel = pop_set && recording && in.source != MARK_START;
 
@@ -437,7 +448,9 @@ module spectrum_banks
       start_readout <= 1'b0;
       set_used <= '0;
       pending_count <= '0;
-      copying <= 1'b0;
+      snapshot_valid <= '0;
+      capture_slot <= 1'b0;
+      copy_slot <= 1'b0;
       copy_index <= '0;
       merged_advances <= '0;
       lost_latches <= '0;
@@ -448,20 +461,20 @@ module spectrum_banks
       start_readout <= 1'b0;
 
       // latch copy
-      if (counter_latch) begin
-        if (!copying && free_found && pending_count + 3'(copying) < 3'd4) begin
-          copying <= 1'b1;
-          copy_index <= '0;
-          copy_set <= free_set;
-          set_used[free_set] <= 1'b1;
-        end else begin
-          lost_latches <= lost_latches + 1'b1;
-        end
+      if (accept_latch) begin
+        snapshot_valid[capture_slot] <= 1'b1;
+        capture_slot <= !capture_slot;
+        set_used[free_set] <= 1'b1;
+      end else if (counter_latch) begin
+        lost_latches <= lost_latches + 1'b1;
       end
       if (copying) begin
         copy_index <= copy_index + 1'b1;
-        if (push_set)
-          copying <= 1'b0;
+        if (push_set) begin
+          copy_index <= '0;
+          snapshot_valid[copy_slot] <= 1'b0;
+          copy_slot <= !copy_slot;
+        end
       end
 
       // pending queue

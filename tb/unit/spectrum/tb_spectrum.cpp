@@ -1,0 +1,801 @@
+#include <array>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <functional>
+#include <memory>
+#include <random>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+#include "Vspectrum_banks.h"
+#include "verilated.h"
+
+#include "dpp/output.h"
+
+namespace {
+
+constexpr unsigned kChannels = 16;
+constexpr unsigned kBins = 2048;
+constexpr unsigned kHeaderWords = 4;
+constexpr unsigned kChannelWords = 4 + kBins / 4;
+constexpr unsigned kRecordWords = kHeaderWords + kChannels * kChannelWords;
+constexpr uint32_t kRecordBytes = 66080;
+constexpr uint64_t kMask48 = (uint64_t(1) << 48) - 1;
+constexpr uint64_t kReadoutSamples = 20480;
+
+constexpr uint8_t kBoundary = 0;
+constexpr uint8_t kStart = 1;
+constexpr uint8_t kStop = 2;
+constexpr uint8_t kDead = 3;
+constexpr uint8_t kAlive = 4;
+constexpr uint8_t kNoEnergy = 1;
+
+using Record = std::vector<uint64_t>;
+
+bool expect_wrong = false;
+bool trace = false;
+
+struct Set {
+    uint64_t time = 0;
+    std::array<uint64_t, kChannels> live{};
+    std::array<uint64_t, kChannels> input{};
+};
+
+// records as the pixel record rules give them
+class Expected {
+public:
+    void latch(const Set& set) {
+        if (queue_.size() == 4)
+            ++lost;
+        else
+            queue_.push_back(set);
+    }
+
+    void push(const dpp::Cluster& item, std::vector<Record>& out) {
+        if (!item.marker) {
+            if (!recording_ || (item.flags & kNoEnergy))
+                return;
+            unsigned bin = item.energy >> 5;
+            uint16_t& count = bins_[item.source][bin];
+            if (count == 0xFFFF)
+                overflow_ |= uint16_t(1u << item.source);
+            else
+                ++count;
+            ++output_[item.source];
+            return;
+        }
+
+        if (item.source == kStart && !recording_) {
+            open_set_ = pop();
+            recording_ = true;
+            pixel_counter_ = 0;
+            open_pixel_ = 0;
+            open_ts_ = item.ts;
+            merged_ = 0;
+            clear();
+            return;
+        }
+        if (!recording_ || (item.source != kBoundary && item.source != kStop))
+            return;
+
+        Set closing = pop();
+        uint64_t coarse = item.ts >> 4;
+        if (item.source == kBoundary) {
+            ++pixel_counter_;
+            if (readout_valid_ && coarse - (readout_ts_ >> 4) < kReadoutSamples) {
+                ++merged_;
+                ++merged_total;
+                return;
+            }
+        }
+        out.push_back(record(closing));
+        readout_valid_ = true;
+        readout_ts_ = item.ts;
+        if (item.source == kStop) {
+            recording_ = false;
+            return;
+        }
+        open_set_ = closing;
+        open_pixel_ = pixel_counter_;
+        open_ts_ = item.ts;
+        merged_ = 0;
+        clear();
+    }
+
+    uint64_t lost = 0;
+    uint64_t merged_total = 0;
+
+private:
+    Set pop() {
+        if (queue_.empty())
+            throw std::runtime_error("testbench plan pops an empty counter queue");
+        Set set = queue_.front();
+        queue_.pop_front();
+        return set;
+    }
+
+    void clear() {
+        for (auto& channel : bins_)
+            channel.fill(0);
+        output_.fill(0);
+        overflow_ = 0;
+    }
+
+    Record record(const Set& closing) const {
+        Record words(kRecordWords, 0);
+        words[0] = (uint64_t(9) << 60) | (uint64_t(1) << 52) | (uint64_t(16) << 32) | kRecordBytes;
+        words[1] = (uint64_t(open_pixel_) << 32) | (uint64_t(merged_ & 0xFFFF) << 16) | 4;
+        words[2] = open_ts_ & ((uint64_t(1) << 52) - 1);
+        words[3] = uint64_t(overflow_) << 48;
+        for (unsigned c = 0; c < kChannels; ++c) {
+            uint64_t* w = &words[kHeaderWords + c * kChannelWords];
+            w[0] = (closing.time - open_set_.time) & kMask48;
+            w[1] = (closing.live[c] - open_set_.live[c]) & kMask48;
+            w[2] = (closing.input[c] - open_set_.input[c]) & kMask48;
+            w[3] = output_[c];
+            for (unsigned b = 0; b < kBins; ++b)
+                w[4 + b / 4] |= uint64_t(bins_[c][b]) << (16 * (b % 4));
+        }
+        return words;
+    }
+
+    std::deque<Set> queue_;
+    Set open_set_;
+    bool recording_ = false;
+    uint32_t pixel_counter_ = 0;
+    uint32_t open_pixel_ = 0;
+    uint32_t merged_ = 0;
+    uint64_t open_ts_ = 0;
+    bool readout_valid_ = false;
+    uint64_t readout_ts_ = 0;
+    std::array<std::array<uint16_t, kBins>, kChannels> bins_{};
+    std::array<uint64_t, kChannels> output_{};
+    uint16_t overflow_ = 0;
+};
+
+struct Item {
+    dpp::Cluster cluster;
+    uint64_t due = 0;
+};
+
+// stream and latch plan in sample time
+class Plan {
+public:
+    explicit Plan(uint64_t first_sample) : first_(first_sample) {}
+
+    // sample s is current from cycle 2 (s - first)
+    uint64_t cycle_of(uint64_t sample) const { return 2 * (sample - first_); }
+
+    void marker(uint8_t kind, uint64_t sample, uint32_t payload, uint64_t latency) {
+        if (kind == kStart || kind == kBoundary || kind == kStop)
+            latches.push_back(sample);
+        dpp::Cluster c;
+        c.marker = true;
+        c.source = kind;
+        c.ts = sample << 4;
+        c.energy = uint16_t(payload);
+        c.flags = uint8_t((payload >> 16) & 15);
+        add(c, cycle_of(sample) + latency);
+    }
+
+    void event(uint64_t ts, unsigned channel, uint16_t energy, uint8_t flags, uint64_t due) {
+        dpp::Cluster c;
+        c.source = uint8_t(channel);
+        c.mult = 1;
+        c.flags = flags;
+        c.energy = energy;
+        c.ts = ts;
+        add(c, due);
+    }
+
+    // random events with timestamps in [from, to) samples
+    void random_events(std::mt19937_64& rng, uint64_t from, uint64_t to, unsigned count) {
+        std::vector<uint64_t> stamps;
+        for (unsigned i = 0; i < count; ++i)
+            stamps.push_back(((from + rng() % (to - from)) << 4) | (rng() & 15));
+        std::sort(stamps.begin(), stamps.end());
+        for (uint64_t ts : stamps) {
+            unsigned channel = unsigned(rng() % kChannels);
+            uint16_t energy = uint16_t(rng());
+            if (rng() % 4)
+                energy = uint16_t(3000 + rng() % 3000);
+            uint8_t flags = uint8_t(rng() % 8);
+            if (flags & kNoEnergy)
+                energy = 0;
+            if (rng() % 3)
+                flags &= uint8_t(~kNoEnergy);
+            event(ts, channel, energy, flags, cycle_of(ts >> 4) + 20 + rng() % 2000);
+        }
+    }
+
+    std::vector<uint64_t> latches;
+    std::vector<Item> items;
+
+private:
+    void add(const dpp::Cluster& c, uint64_t due) {
+        if (!items.empty() && due < items.back().due)
+            due = items.back().due;
+        items.push_back({c, due});
+    }
+
+    uint64_t first_;
+};
+
+class Bench {
+public:
+    explicit Bench(uint64_t seed) : rng_(seed), dut_(new Vspectrum_banks) {
+        for (unsigned c = 0; c < kChannels; ++c) {
+            live_[c] = (c % 3 == 0) ? kMask48 - 30000 - c * 1000 : rng_() & 0xFFFFFFFFFFull;
+            input_[c] = (c % 4 == 1) ? kMask48 - 200 : rng_() & 0xFFFFFFFull;
+        }
+        restart_models();
+        dut_->clk = 0;
+        dut_->enable = 1;
+        dut_->rst = 1;
+        for (int i = 0; i < 8; ++i)
+            step();
+        dut_->rst = 0;
+        rst_ = false;
+    }
+
+    ~Bench() { dut_->final(); }
+
+    void restart_models() {
+        expected_ = Expected();
+        model_.reset(new dpp::PixelBuilder());
+        model_records_.clear();
+        model_words_.clear();
+    }
+
+    uint64_t time() const { return time_; }
+    uint64_t cycle() const { return cycle_; }
+
+    // load a plan whose first sample is the next sample of the bench
+    void load(const Plan& plan) {
+        uint64_t base = cycle_;
+        for (uint64_t s : plan.latches)
+            latches_.push_back(s);
+        for (const Item& item : plan.items)
+            stream_.push_back({item.cluster, item.due + base});
+    }
+
+    void step() {
+        bool ce = (cycle_ % 2) == 0;
+        if (ce) {
+            ++time_;
+            for (unsigned c = 0; c < kChannels; ++c) {
+                live_[c] = (live_[c] + ((rng_() % 10) != 0)) & kMask48;
+                input_[c] = (input_[c] + ((rng_() % 64) == 0)) & kMask48;
+            }
+        }
+        bool latch = ce && !latches_.empty() && latches_.front() == time_;
+        if (latch)
+            latches_.pop_front();
+        if (!latches_.empty() && latches_.front() < time_)
+            fail("latch plan behind the time base");
+
+        dut_->rst = rst_;
+        dut_->time_now = time_;
+        for (unsigned c = 0; c < kChannels; ++c) {
+            dut_->channel_live[c] = live_[c];
+            dut_->channel_input[c] = input_[c];
+        }
+        dut_->counter_latch = latch;
+        bool offer = !stream_.empty() && stream_.front().due <= cycle_;
+        dpp::Cluster shown = offer ? stream_.front().cluster : garbage();
+        pack(shown);
+        dut_->in_valid = offer;
+        dut_->record_ready = (rng_() % 1000) < uint64_t(ready_probability * 1000);
+
+        dut_->clk = 0;
+        dut_->eval();
+
+        if (rst_) {
+            if (dut_->in_ready && cycle_ > 0)
+                fail(std::string("in_ready high while rst is high") +
+                     (reset_edges_ ? " after an edge in reset" : " in the first cycle of the reset"));
+            if (reset_edges_ > 0 && dut_->record_valid)
+                fail("record_valid high after an edge in reset");
+        }
+        bool take = offer && dut_->in_ready && !rst_;
+        bool out = dut_->record_valid && dut_->record_ready && !rst_;
+        uint64_t word = dut_->record_word;
+        bool first = dut_->record_first;
+        bool last = dut_->record_last;
+        busy_ = dut_->readout_busy || dut_->record_valid;
+
+        dut_->clk = 1;
+        dut_->eval();
+        ++cycle_;
+        reset_edges_ = rst_ ? reset_edges_ + 1 : 0;
+
+        if (latch && !rst_) {
+            Set set;
+            set.time = time_;
+            set.live = live_;
+            set.input = input_;
+            expected_.latch(set);
+            std::array<dpp::CounterSet, kChannels> sets;
+            for (unsigned c = 0; c < kChannels; ++c)
+                sets[c] = {time_, live_[c], input_[c]};
+            try {
+                model_->latch(sets);
+            } catch (const std::exception&) {
+                ++model_overflows;
+            }
+        }
+        if (trace && take && stream_.front().cluster.marker)
+            std::printf("  cycle %llu: marker %u ts %llu taken, readout_busy %d\n", (unsigned long long)cycle_,
+                        stream_.front().cluster.source, (unsigned long long)(stream_.front().cluster.ts >> 4),
+                        int(busy_));
+        if (trace && latch)
+            std::printf("  cycle %llu: latch at sample %llu\n", (unsigned long long)cycle_, (unsigned long long)time_);
+        if (take) {
+            expected_.push(stream_.front().cluster, expected_records);
+            model_->push(stream_.front().cluster, model_words_);
+            while (model_words_.size() >= kRecordWords) {
+                model_records_.emplace_back(model_words_.begin(), model_words_.begin() + kRecordWords);
+                model_words_.erase(model_words_.begin(), model_words_.begin() + kRecordWords);
+            }
+            stream_.pop_front();
+            ++taken;
+        }
+        if (out) {
+            if (first != partial_.empty())
+                fail("record_first on word " + std::to_string(partial_.size()));
+            if (first && !partial_.empty())
+                partial_.clear();
+            partial_.push_back(word);
+            if (last != (partial_.size() == kRecordWords))
+                fail("record_last on word " + std::to_string(partial_.size() - 1));
+            if (partial_.size() == kRecordWords || (last && partial_.size() != kRecordWords)) {
+                if (trace)
+                    std::printf("  cycle %llu: record pixel %llu merged %llu done\n", (unsigned long long)cycle_,
+                                (unsigned long long)(partial_[1] >> 32), (unsigned long long)((partial_[1] >> 16) & 0xFFFF));
+                records.push_back(partial_);
+                partial_.clear();
+            }
+        }
+    }
+
+    // runs until the plan is used up and the unit is idle
+    void run_out(uint64_t limit) {
+        uint64_t idle = 0;
+        uint64_t start = cycle_;
+        while (idle < 2000) {
+            step();
+            bool pending = !stream_.empty() || !latches_.empty() || busy_;
+            idle = pending ? 0 : idle + 1;
+            if (cycle_ - start > limit) {
+                fail("time-out with " + std::to_string(stream_.size()) + " items left, in_ready " +
+                     std::to_string(dut_->in_ready));
+                return;
+            }
+        }
+    }
+
+    void run(uint64_t cycles) {
+        for (uint64_t i = 0; i < cycles; ++i)
+            step();
+    }
+
+    void reset(unsigned cycles) {
+        rst_ = true;
+        for (unsigned i = 0; i < cycles || (cycle_ % 2) != 0; ++i)
+            step();
+        rst_ = false;
+        stream_.clear();
+        latches_.clear();
+        partial_.clear();
+        restart_models();
+    }
+
+    void fail(const std::string& text) {
+        if (errors.size() < 20)
+            errors.push_back("cycle " + std::to_string(cycle_) + ": " + text);
+        else if (errors.size() == 20)
+            errors.push_back("further errors suppressed");
+    }
+
+    Vspectrum_banks* dut() { return dut_.get(); }
+    const std::vector<Record>& model_records() const { return model_records_; }
+
+    double ready_probability = 1.0;
+    std::vector<Record> records;
+    std::vector<Record> expected_records;
+    std::vector<std::string> errors;
+    uint64_t taken = 0;
+    uint64_t model_overflows = 0;
+    Expected& expected() { return expected_; }
+
+private:
+    dpp::Cluster garbage() {
+        dpp::Cluster c;
+        c.marker = rng_() & 1;
+        c.source = uint8_t(rng_() & 15);
+        c.mult = uint8_t(rng_() & 31);
+        c.flags = uint8_t(rng_() & 15);
+        c.energy = uint16_t(rng_());
+        c.ts = rng_() & ((uint64_t(1) << 52) - 1);
+        return c;
+    }
+
+    void pack(const dpp::Cluster& c) {
+        // cluster_t: marker 81, source 80:77, mult 76:72, flags 71:68, energy 67:52, ts 51:0
+        uint64_t ts = c.ts & ((uint64_t(1) << 52) - 1);
+        uint64_t low = ts | (uint64_t(c.energy & 0xFFF) << 52);
+        uint64_t high = (uint64_t(c.energy) >> 12) | (uint64_t(c.flags & 15) << 4) | (uint64_t(c.mult & 31) << 8) |
+                        (uint64_t(c.source & 15) << 13) | (uint64_t(c.marker) << 17);
+        dut_->in[0] = uint32_t(low);
+        dut_->in[1] = uint32_t(low >> 32);
+        dut_->in[2] = uint32_t(high);
+    }
+
+    std::mt19937_64 rng_;
+    std::unique_ptr<Vspectrum_banks> dut_;
+    uint64_t cycle_ = 0;
+    uint64_t time_ = 5000;
+    std::array<uint64_t, kChannels> live_{};
+    std::array<uint64_t, kChannels> input_{};
+    std::deque<uint64_t> latches_;
+    std::deque<Item> stream_;
+    bool rst_ = true;
+    unsigned reset_edges_ = 0;
+    bool busy_ = false;
+    Record partial_;
+    Expected expected_;
+    std::unique_ptr<dpp::PixelBuilder> model_;
+    std::vector<uint64_t> model_words_;
+    std::vector<Record> model_records_;
+};
+
+std::string describe_word(unsigned index) {
+    if (index < kHeaderWords)
+        return "header word " + std::to_string(index);
+    unsigned channel = (index - kHeaderWords) / kChannelWords;
+    unsigned offset = (index - kHeaderWords) % kChannelWords;
+    static const char* names[4] = {"real", "live", "input", "output"};
+    if (offset < 4)
+        return "channel " + std::to_string(channel) + " " + names[offset];
+    return "channel " + std::to_string(channel) + " bins " + std::to_string(4 * (offset - 4));
+}
+
+void compare(Bench& bench, const Record& got, const Record& want, const std::string& what) {
+    if (got.size() != want.size()) {
+        bench.fail(what + ": " + std::to_string(got.size()) + " words, expected " + std::to_string(want.size()));
+        return;
+    }
+    unsigned shown = 0;
+    for (unsigned i = 0; i < got.size(); ++i) {
+        uint64_t expected = want[i];
+        if (expect_wrong && i == 1)
+            expected ^= uint64_t(1) << 32;
+        if (got[i] != expected && shown++ < 4) {
+            char text[160];
+            std::snprintf(text, sizeof text, ": %s is %016llx, expected %016llx", describe_word(i).c_str(),
+                          (unsigned long long)got[i], (unsigned long long)expected);
+            bench.fail(what + text);
+        }
+    }
+}
+
+// rtl against the record rules and against the model
+void check_records(Bench& bench) {
+    const auto& got = bench.records;
+    const auto& want = bench.expected_records;
+    if (got.size() != want.size())
+        bench.fail(std::to_string(got.size()) + " records, expected " + std::to_string(want.size()));
+    for (size_t i = 0; i < got.size() && i < want.size(); ++i)
+        compare(bench, got[i], want[i], "record " + std::to_string(i));
+
+    const auto& model = bench.model_records();
+    if (model.size() != want.size())
+        bench.fail("model gave " + std::to_string(model.size()) + " records, the rules " + std::to_string(want.size()));
+    for (size_t i = 0; i < got.size() && i < model.size(); ++i)
+        compare(bench, got[i], model[i], "record " + std::to_string(i) + " against the model");
+    if (bench.dut()->merged_advances != bench.expected().merged_total)
+        bench.fail("merged_advances " + std::to_string(bench.dut()->merged_advances) + ", expected " +
+                   std::to_string(bench.expected().merged_total));
+    if (bench.dut()->lost_latches != bench.expected().lost)
+        bench.fail("lost_latches " + std::to_string(bench.dut()->lost_latches) + ", expected " +
+                   std::to_string(bench.expected().lost));
+    if (bench.model_overflows)
+        bench.fail("model counter queue overflowed");
+}
+
+uint64_t header_pixel(const Record& r) { return r.size() > 1 ? r[1] >> 32 : ~0ull; }
+
+// 1 ms dwell, one advance 100 us early, a double strobe 2 us apart
+void test_dwell(Bench& bench) {
+    std::mt19937_64 rng(11);
+    bench.ready_probability = 0.7;
+    uint64_t s0 = bench.time() + 100;
+    Plan plan(bench.time() + 1);
+    uint64_t b1 = s0 + 40000, b2 = b1 + 36000, b3 = b2 + 80, b4 = b2 + 40000, stop = b4 + 40000;
+    plan.marker(kStart, s0, 7, 900);
+    plan.random_events(rng, s0, b1, 6000);
+    plan.marker(kDead, b1 - 500, 0x00F0, 1000);
+    plan.marker(kAlive, b1 - 200, 0x00F0, 1000);
+    plan.marker(kBoundary, b1, 1, 1500);
+    plan.random_events(rng, b1, b2, 6000);
+    plan.marker(kBoundary, b2, 2, 300);
+    plan.random_events(rng, b2, b3, 30);
+    plan.marker(kBoundary, b3, 3, 2000);
+    plan.random_events(rng, b3, b4, 6000);
+    plan.marker(kBoundary, b4, 4, 1200);
+    plan.random_events(rng, b4, stop, 6000);
+    plan.marker(kStop, stop, 0, 700);
+    bench.load(plan);
+    bench.run_out(3000000);
+    check_records(bench);
+
+    const uint64_t pixels[] = {0, 1, 2, 4};
+    if (bench.records.size() == 4)
+        for (unsigned i = 0; i < 4; ++i)
+            if (header_pixel(bench.records[i]) != pixels[i])
+                bench.fail("record " + std::to_string(i) + " has pixel " + std::to_string(header_pixel(bench.records[i])));
+}
+
+// hits on one bin in consecutive cycles
+void test_back_to_back(Bench& bench) {
+    bench.ready_probability = 1.0;
+    uint64_t s0 = bench.time() + 50;
+    Plan plan(bench.time() + 1);
+    plan.marker(kStart, s0, 1, 100);
+    uint64_t due = plan.cycle_of(s0) + 2000;
+    uint64_t ts = (s0 + 10) << 4;
+    auto hit = [&](unsigned channel, uint16_t energy, uint8_t flags = 0) { plan.event(ts++, channel, energy, flags, due); };
+    for (int i = 0; i < 12; ++i)
+        hit(0, uint16_t(160 + i));
+    for (int i = 0; i < 20; ++i)
+        hit(0, (i & 1) ? 192 : 160);
+    for (int i = 0; i < 20; ++i)
+        hit(i & 1, 170);
+    for (int i = 0; i < 30; ++i)
+        hit(2, (i % 3 == 2) ? 4000 : 300);
+    for (int i = 0; i < 16; ++i)
+        hit(3, 500, (i % 2) ? kNoEnergy : 0);
+    for (int i = 0; i < 16; ++i)
+        hit(unsigned(i), 65535);
+    for (int i = 0; i < 8; ++i)
+        hit(4, 31);
+    for (int i = 0; i < 8; ++i)
+        hit(15, uint16_t(32 * 1000 + i));
+    for (int i = 0; i < 10; ++i) {
+        hit(5, 800);
+        hit(5, 800);
+        hit(6, 800);
+    }
+    plan.marker(kBoundary, s0 + 40000, 1, 300);
+    plan.event((s0 + 40001) << 4, 0, 160, 0, plan.cycle_of(s0 + 40001) + 400);
+    plan.event((s0 + 40001) << 4, 0, 160, 0, plan.cycle_of(s0 + 40001) + 400);
+    plan.marker(kStop, s0 + 80000, 0, 300);
+    bench.load(plan);
+    bench.run_out(1000000);
+    check_records(bench);
+}
+
+// bins stop at 65,535, the lost hit sets the overflow bit
+void test_saturation(Bench& bench) {
+    bench.ready_probability = 0.9;
+    uint64_t s0 = bench.time() + 50;
+    uint64_t b1 = s0 + 250000;
+    Plan plan(bench.time() + 1);
+    plan.marker(kStart, s0, 2, 100);
+    uint64_t due = plan.cycle_of(s0) + 300;
+    uint64_t ts = (s0 + 5) << 4;
+    for (unsigned i = 0; i < 65535; ++i)
+        plan.event(ts++, 3, 3200, 0, due);
+    for (unsigned i = 0; i < 65535; ++i) {
+        plan.event(ts++, 7, uint16_t(65504 + (i % 32)), 0, due);
+        if (i == 30000) {
+            plan.event(ts++, 3, 3205, 2, due);
+            plan.event(ts++, 3, 3210, 4, due);
+            plan.event(ts++, 3, 3231, 0, due);
+        }
+        if (i % 1000 == 0)
+            plan.event(ts++, 12, uint16_t(i % 32), 0, due);
+    }
+    plan.marker(kBoundary, b1, 1, 300);
+    plan.event((b1 + 3) << 4, 3, 3200, 0, plan.cycle_of(b1 + 3) + 300);
+    plan.marker(kStop, b1 + 40000, 0, 300);
+    bench.load(plan);
+    bench.run_out(3000000);
+    check_records(bench);
+}
+
+// an advance less than 20,480 samples after the marker that started the last readout is merged
+void test_merge_rule(Bench& bench) {
+    std::mt19937_64 rng(12);
+    bench.ready_probability = 0.8;
+    uint64_t s0 = bench.time() + 50;
+    uint64_t b1 = s0 + 40000, b2 = b1 + 20479, b3 = b1 + 60000, b4 = b3 + 20480, b5 = b4 + 18000;
+    uint64_t b6 = b4 + 40000, stop = b6 + 30000;
+    Plan plan(bench.time() + 1);
+    plan.marker(kStart, s0, 3, 100);
+    plan.random_events(rng, s0, b1, 2000);
+    plan.marker(kBoundary, b1, 1, 400);
+    plan.random_events(rng, b1, b2, 2000);
+    plan.marker(kBoundary, b2, 2, 400);
+    plan.random_events(rng, b2, b3, 2000);
+    plan.marker(kBoundary, b3, 3, 400);
+    plan.random_events(rng, b3, b4, 2000);
+    plan.marker(kBoundary, b4, 4, 400);
+    plan.random_events(rng, b4, b5, 2000);
+    plan.marker(kBoundary, b5, 5, 400);
+    plan.random_events(rng, b5, b6, 2000);
+    plan.marker(kBoundary, b6, 6, 400);
+    plan.random_events(rng, b6, stop, 2000);
+    plan.marker(kStop, stop, 0, 400);
+    bench.load(plan);
+    bench.run_out(3000000);
+    check_records(bench);
+    const uint64_t pixels[] = {0, 1, 3, 4, 6};
+    if (bench.records.size() == 5)
+        for (unsigned i = 0; i < 5; ++i)
+            if (header_pixel(bench.records[i]) != pixels[i])
+                bench.fail("record " + std::to_string(i) + " has pixel " + std::to_string(header_pixel(bench.records[i])));
+}
+
+// boundaries one sample apart are two boundaries, and the second is merged
+void test_adjacent_latches(Bench& bench) {
+    std::mt19937_64 rng(15);
+    bench.ready_probability = 1.0;
+    uint64_t s0 = bench.time() + 50;
+    uint64_t b1 = s0 + 40000, b2 = b1 + 40000, b3 = b2 + 1, stop = b2 + 40000;
+    Plan plan(bench.time() + 1);
+    plan.marker(kStart, s0, 3, 100);
+    plan.random_events(rng, s0, b1, 1000);
+    plan.marker(kBoundary, b1, 1, 400);
+    plan.random_events(rng, b1, b2, 1000);
+    plan.marker(kBoundary, b2, 2, 400);
+    plan.marker(kBoundary, b3, 3, 400);
+    plan.random_events(rng, b3, stop, 1000);
+    plan.marker(kStop, stop, 0, 400);
+    bench.load(plan);
+    bench.run_out(3000000);
+    check_records(bench);
+}
+
+// STOP during a readout still closes the last pixel; a second run starts again from pixel 0
+void test_stop_and_restart(Bench& bench) {
+    std::mt19937_64 rng(13);
+    bench.ready_probability = 0.5;
+    uint64_t s0 = bench.time() + 50;
+    uint64_t b1 = s0 + 40000, stop = b1 + 1000, s1 = stop + 50000, b2 = s1 + 40000, stop2 = b2 + 40000;
+    Plan plan(bench.time() + 1);
+    plan.marker(kStart, s0, 4, 100);
+    plan.random_events(rng, s0, b1, 3000);
+    plan.marker(kBoundary, b1, 1, 400);
+    plan.random_events(rng, b1, stop, 300);
+    plan.marker(kStop, stop, 0, 400);
+    plan.random_events(rng, stop, s1, 3000);
+    plan.marker(kStart, s1, 5, 100);
+    plan.random_events(rng, s1, b2, 3000);
+    plan.marker(kBoundary, b2, 1, 400);
+    plan.random_events(rng, b2, stop2, 3000);
+    plan.marker(kStop, stop2, 0, 400);
+    bench.load(plan);
+    bench.run_out(3000000);
+    check_records(bench);
+    const uint64_t pixels[] = {0, 1, 0, 1};
+    if (bench.records.size() == 4)
+        for (unsigned i = 0; i < 4; ++i)
+            if (header_pixel(bench.records[i]) != pixels[i])
+                bench.fail("record " + std::to_string(i) + " has pixel " + std::to_string(header_pixel(bench.records[i])));
+}
+
+// reset in mid-readout, then a run whose first access is in the first cycle after the reset
+void test_reset_in_readout(Bench& bench) {
+    std::mt19937_64 rng(14);
+    bench.ready_probability = 0.6;
+    uint64_t s0 = bench.time() + 50;
+    uint64_t b1 = s0 + 40000;
+    Plan plan(bench.time() + 1);
+    plan.marker(kStart, s0, 6, 100);
+    plan.random_events(rng, s0, b1, 4000);
+    plan.marker(kBoundary, b1, 1, 400);
+    plan.random_events(rng, b1, b1 + 5000, 500);
+    bench.load(plan);
+    while (bench.cycle() < 2 * 40100 + 20000)
+        bench.step();
+    if (!bench.dut()->readout_busy || !bench.records.empty())
+        bench.fail("reset not in the middle of a readout");
+    bench.reset(12);
+    bench.records.clear();
+    bench.expected_records.clear();
+
+    // first cycle after the reset: counter_latch and an event before START
+    uint64_t t0 = bench.time() + 1;
+    Plan after(t0);
+    after.latches.push_back(t0);
+    after.event(t0 << 4, 9, 1000, 0, 0);
+    dpp::Cluster start;
+    start.marker = true;
+    start.source = kStart;
+    start.ts = t0 << 4;
+    after.items.push_back({start, 1});
+    after.random_events(rng, t0, t0 + 40000, 3000);
+    after.marker(kBoundary, t0 + 40000, 1, 500);
+    after.random_events(rng, t0 + 40000, t0 + 80000, 3000);
+    after.marker(kStop, t0 + 80000, 0, 500);
+    bench.load(after);
+    bench.run_out(3000000);
+    check_records(bench);
+    if (bench.dut()->merged_advances != 0)
+        bench.fail("merged_advances not cleared by the reset");
+}
+
+// a fifth set waiting is lost and counted
+void test_lost_latch(Bench& bench) {
+    uint64_t s0 = bench.time() + 50;
+    Plan plan(bench.time() + 1);
+    for (unsigned i = 0; i < 5; ++i)
+        plan.latches.push_back(s0 + 80 * i);
+    bench.load(plan);
+    bench.run(2 * (s0 + 400 - bench.time()) + 200);
+    if (bench.dut()->lost_latches != 1)
+        bench.fail("lost_latches " + std::to_string(bench.dut()->lost_latches) + " after five sets, expected 1");
+    if (bench.expected().lost != 1)
+        bench.fail("reference lost count");
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    Verilated::commandArgs(argc, argv);
+    std::string only;
+    for (int i = 1; i < argc; ++i)
+        if (std::strcmp(argv[i], "--expect-wrong") == 0)
+            expect_wrong = true;
+        else if (std::strcmp(argv[i], "--trace") == 0)
+            trace = true;
+        else if (argv[i][0] != '+')
+            only = argv[i];
+
+    struct Test {
+        const char* name;
+        std::function<void(Bench&)> body;
+    };
+    const Test tests[] = {
+        {"dwell_early_and_double_strobe", test_dwell},
+        {"back_to_back_same_bin", test_back_to_back},
+        {"saturation_and_overflow", test_saturation},
+        {"merged_advance_window", test_merge_rule},
+        {"latches_one_sample_apart", test_adjacent_latches},
+        {"stop_in_readout_and_restart", test_stop_and_restart},
+        {"reset_in_readout", test_reset_in_readout},
+        {"lost_latch", test_lost_latch},
+    };
+
+    unsigned passed = 0, failed = 0;
+    uint64_t seed = 1;
+    for (const Test& test : tests) {
+        if (!only.empty() && only != test.name) {
+            ++seed;
+            continue;
+        }
+        Bench bench(seed++);
+        try {
+            test.body(bench);
+        } catch (const std::exception& e) {
+            bench.fail(std::string("exception: ") + e.what());
+        }
+        if (bench.errors.empty()) {
+            ++passed;
+            std::printf("PASS %s (%llu items, %zu records)\n", test.name, (unsigned long long)bench.taken,
+                        bench.records.size());
+        } else {
+            ++failed;
+            std::printf("FAIL %s\n", test.name);
+            for (const std::string& e : bench.errors)
+                std::printf("  %s\n", e.c_str());
+        }
+    }
+    std::printf("%u passed, %u failed\n", passed, failed);
+    return failed ? 1 : 0;
+}
