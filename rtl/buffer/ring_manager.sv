@@ -1,0 +1,363 @@
+`default_nettype none
+
+module ring_manager #(
+  parameter int CYCLES_PER_US = 100,
+  parameter int FLUSH_CYCLES = 256,
+  parameter int READ_FIFO_WORDS = 512
+) (
+  input  wire logic        clk,
+  input  wire logic        rst,
+  input  wire logic [4:0]  ring_size_log2,
+  input  wire logic [31:0] resend_timeout_us,
+  output logic [31:0]      ring_fill,
+
+  input  wire logic [63:0] write_data,
+  input  wire logic        write_empty,
+  input  wire logic [9:0]  write_level,
+  output logic             write_pop,
+
+  output logic [35:0]      read_data,
+  output logic             read_push,
+  input  wire logic [9:0]  read_level,
+
+  input  wire logic [63:0] ack_offset,
+  input  wire logic        ack_valid,
+  input  wire logic [63:0] resend_offset,
+  input  wire logic        resend_valid,
+  input  wire logic        tx_restart,
+
+  output logic [63:0]      written,
+  output logic [63:0]      acked,
+  output logic [4:0]       size_log2,
+  output logic [3:0]       epoch,
+  output logic [63:0]      replay_offset,
+  output logic             replay_load,
+  input  wire logic        replay_busy,
+
+  input  wire logic        ctrl_ready,
+  output logic             req_valid,
+  output logic             req_write,
+  output logic [22:0]      req_address,
+  output logic [5:0]       req_length,
+  output logic [3:0]       req_tag,
+  input  wire logic        req_ready,
+  input  wire logic        wr_take,
+  output logic [31:0]      wr_data,
+  output logic             wr_mask,
+  input  wire logic        rd_valid,
+  input  wire logic [31:0] rd_data,
+  input  wire logic [3:0]  rd_tag
+);
+
+  localparam int BURST_WORDS = 32;
+
+  logic [63:0] read;
+  logic [63:0] read_next;
+  logic [63:0] read_high;
+  logic [9:0]  read_inflight;
+
+  // ring size, 64 KB to 32 MB
+  always_ff @(posedge clk)
+    if (ring_size_log2 < 5'd16)
+      size_log2 <= 5'd16;
+    else if (ring_size_log2 > 5'd25)
+      size_log2 <= 5'd25;
+    else
+      size_log2 <= ring_size_log2;
+
+  logic [25:2] size_words;
+  assign size_words = 24'd1 << (size_log2 - 5'd2);
+
+  // distances are below 2**26, so 26-bit differences of the offsets are exact
+  logic [25:0] used;
+  logic [25:2] unread;
+  logic [25:2] space;
+  logic [10:0] read_room;
+
+  always_ff @(posedge clk) begin
+    used <= written[25:0] - acked[25:0];
+    unread <= written[25:2] - read[25:2];
+    space <= size_words - used[25:2];
+    read_room <= 11'(READ_FIFO_WORDS) - {1'b0, read_level} - {1'b0, read_inflight};
+  end
+
+  assign ring_fill = {6'b0, used};
+
+  function automatic logic [22:0] word_address(input logic [24:2] offset, input logic [4:0] log2);
+    logic [24:2] mask;
+    mask = 23'(((26'd1 << log2) - 1'b1) >> 2);
+    return offset & mask;
+  endfunction
+
+  function automatic logic [8:0] row_room(input logic [9:2] offset);
+    return 9'd256 - {1'b0, offset};
+  endfunction
+
+  // burst lengths in 32-bit words, always even, two register stages from the pointers
+  logic [5:0] write_fill;
+  logic [5:0] write_row;
+  logic [5:0] write_space;
+  logic [5:0] read_data_left;
+  logic [5:0] read_row;
+  logic [5:0] read_space;
+  logic [5:0] write_length;
+  logic [5:0] read_length;
+
+  function automatic logic [5:0] limit(input logic [23:0] value);
+    return value > 24'(BURST_WORDS) ? 6'(BURST_WORDS) : 6'(value);
+  endfunction
+
+  function automatic logic [5:0] smallest(input logic [5:0] a, input logic [5:0] b, input logic [5:0] c);
+    logic [5:0] result;
+    result = a < b ? a : b;
+    return result < c ? result : c;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    write_fill <= limit({13'd0, write_level, 1'b0});
+    write_row <= limit({15'd0, row_room(written[9:2])});
+    write_space <= limit(space);
+    read_data_left <= limit(unread);
+    read_row <= limit({15'd0, row_room(read[9:2])});
+    read_space <= limit({13'd0, read_room & 11'h7FE});
+    write_length <= smallest(write_fill, write_row, write_space);
+    read_length <= smallest(read_data_left, read_row, read_space);
+  end
+
+  // flush of a short write burst
+  logic [8:0] flush_timer;
+  logic       flush;
+
+  assign flush = flush_timer == 9'(FLUSH_CYCLES - 1);
+
+  // host requests wait here until the scheduler is between bursts
+  logic [63:0] ack_pending;
+  logic        ack_waiting;
+  logic [63:0] resend_pending;
+  logic        resend_waiting;
+  logic        restart_waiting;
+  logic        ack_forward;
+  logic        ack_rewinds;
+  logic        resend_inside;
+  logic        resend_forward;
+
+  always_ff @(posedge clk) begin
+    ack_forward <= ack_pending > acked && ack_pending <= read_high;
+    ack_rewinds <= ack_pending > read;
+    resend_forward <= resend_pending > acked && resend_pending <= read_high;
+    resend_inside <= resend_pending >= acked && resend_pending <= read_high;
+  end
+
+  // resend timer
+  logic [6:0]  prescale;
+  logic [31:0] idle_us;
+  logic        timeout;
+
+  logic        nothing_sent;
+
+  always_ff @(posedge clk) begin
+    timeout <= resend_timeout_us != 0 && idle_us >= resend_timeout_us;
+    nothing_sent <= read == acked;
+  end
+
+  // scheduler
+  typedef enum logic [1:0] {R_IDLE, R_REQUEST, R_BURST} phase_t;
+
+  phase_t     phase;
+  logic [2:0] settle;
+  logic       last_write;
+  logic [5:0] takes_left;
+  logic       high_half;
+  logic [31:0] stash;
+  logic        stash_valid;
+  logic        rewind;
+  logic [63:0] rewind_to;
+
+  logic want_write;
+  logic want_read;
+  logic write_urgent;
+  logic choose_write;
+
+  // alternate when both wait, unless the write fifo is half full
+  always_ff @(posedge clk) begin
+    want_write <= !write_empty && write_length != 0 && (write_level >= 10'(BURST_WORDS / 2) || flush);
+    want_read <= read_length != 0;
+    write_urgent <= write_level >= 10'd256;
+  end
+
+  assign choose_write = want_write && (!want_read || !last_write || write_urgent);
+
+  always_comb begin
+    rewind = 1'b0;
+    rewind_to = acked;
+    if (phase == R_IDLE && settle == 0) begin
+      if (restart_waiting)
+        rewind = 1'b1;
+      else if (resend_waiting)
+        rewind = resend_inside;
+      else if (ack_waiting)
+        rewind = ack_forward && ack_rewinds;
+      else if (timeout)
+        rewind = 1'b1;
+      if (resend_waiting && !restart_waiting)
+        rewind_to = resend_forward ? resend_pending : acked;
+      else if (ack_waiting && !restart_waiting)
+        rewind_to = ack_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    replay_load <= 1'b0;
+
+    if (settle != 0)
+      settle <= settle - 1'b1;
+
+    if (read > read_high)
+      read_high <= read;
+
+    if (write_empty || write_level >= 10'(BURST_WORDS / 2) || phase != R_IDLE)
+      flush_timer <= '0;
+    else if (!flush)
+      flush_timer <= flush_timer + 1'b1;
+
+    if (prescale == 7'(CYCLES_PER_US - 1)) begin
+      prescale <= '0;
+      if (idle_us != '1)
+        idle_us <= idle_us + 1'b1;
+    end else
+      prescale <= prescale + 1'b1;
+    if (nothing_sent)
+      idle_us <= '0;
+
+    case (phase)
+      R_IDLE:
+        // a rewind waits until eth_tx has the previous announcement, and the
+        // ring read waits with it
+        if (settle == 0 && (restart_waiting || resend_waiting || ack_waiting || timeout)) begin
+          if (!replay_busy) begin
+            if (restart_waiting)
+              restart_waiting <= 1'b0;
+            else if (resend_waiting) begin
+              resend_waiting <= 1'b0;
+              if (resend_forward)
+                acked <= resend_pending;
+            end else if (ack_waiting) begin
+              ack_waiting <= 1'b0;
+              if (ack_forward) begin
+                acked <= ack_pending;
+                idle_us <= '0;
+                prescale <= '0;
+              end
+            end
+            if (rewind) begin
+              read <= rewind_to;
+              epoch <= epoch + 1'b1;
+              replay_offset <= rewind_to;
+              replay_load <= 1'b1;
+              idle_us <= '0;
+              prescale <= '0;
+            end
+            settle <= 3'd4;
+          end
+        end else if (settle == 0 && ctrl_ready && (want_write || want_read)) begin
+          req_write <= choose_write;
+          last_write <= choose_write;
+          if (choose_write) begin
+            req_address <= word_address(written[24:2], size_log2);
+            req_length <= write_length;
+            takes_left <= write_length;
+          end else begin
+            req_address <= word_address(read[24:2], size_log2);
+            req_length <= read_length;
+            read_next <= read + {56'd0, read_length, 2'b00};
+            takes_left <= '0;
+          end
+          phase <= R_REQUEST;
+        end
+
+      R_REQUEST:
+        if (req_ready) begin
+          if (!req_write)
+            read <= read_next;
+          high_half <= 1'b0;
+          phase <= R_BURST;
+        end
+
+      R_BURST:
+        if (takes_left == 0) begin
+          settle <= 3'd4;
+          phase <= R_IDLE;
+        end
+
+      default:
+        phase <= R_IDLE;
+    endcase
+
+    // write data, the low half pops the fifo so that a fifo emptied by a
+    // proc reset mid-burst only masks the rest of the burst
+    if (wr_take) begin
+      takes_left <= takes_left - 1'b1;
+      high_half <= !high_half;
+      if (!high_half) begin
+        stash <= write_data[63:32];
+        stash_valid <= !write_empty;
+        if (!write_empty)
+          written <= written + 64'd8;
+      end
+    end
+
+    // a request arriving while the previous one is taken stays waiting
+    if (ack_valid) begin
+      ack_pending <= {ack_offset[63:3], 3'b0};
+      ack_waiting <= 1'b1;
+      settle <= 3'd4;
+    end
+    if (resend_valid) begin
+      resend_pending <= {resend_offset[63:3], 3'b0};
+      resend_waiting <= 1'b1;
+      settle <= 3'd4;
+    end
+    if (tx_restart) begin
+      restart_waiting <= 1'b1;
+      settle <= 3'd4;
+    end
+
+    // read words requested and not yet in the fifo
+    read_inflight <= read_inflight + (phase == R_REQUEST && req_ready && !req_write ? 10'(req_length) : 10'd0)
+                     - {9'd0, rd_valid};
+
+    if (rst) begin
+      phase <= R_IDLE;
+      settle <= 3'd4;
+      written <= '0;
+      read <= '0;
+      read_high <= '0;
+      acked <= '0;
+      epoch <= '0;
+      read_inflight <= '0;
+      last_write <= 1'b0;
+      ack_waiting <= 1'b0;
+      resend_waiting <= 1'b0;
+      restart_waiting <= 1'b1;
+      takes_left <= '0;
+      high_half <= 1'b0;
+      stash_valid <= 1'b0;
+      flush_timer <= '0;
+      prescale <= '0;
+      idle_us <= '0;
+      replay_offset <= '0;
+    end
+  end
+
+  assign req_valid = phase == R_REQUEST;
+  assign write_pop = wr_take && !high_half && !write_empty;
+  assign wr_data = high_half ? stash : write_data[31:0];
+  assign wr_mask = high_half ? !stash_valid : write_empty;
+
+  assign req_tag = epoch;
+  assign read_data = {rd_tag, rd_data};
+  assign read_push = rd_valid;
+
+endmodule
+
+`default_nettype wire

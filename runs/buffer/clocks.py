@@ -1,0 +1,5 @@
+ctx.addClock("clk", 80)
+ctx.addClock("clk_sdram", 100)
+ctx.addClock("clk_sdram_shift", 100)
+ctx.addClock("clk_tx", 125)
+ctx.addClock("clk_rx", 125)

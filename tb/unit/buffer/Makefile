@@ -1,0 +1,49 @@
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/buffer
+TESTS ?= list_basic wrap resend timeout full_list full_mapping ack_beyond sdram_reset sdram_reset_mapping tx_reset rx_reset proc_reset rate rewind_storm resend_burst
+
+RTL := $(ROOT)/rtl/dpp_pkg.sv \
+       $(wildcard $(ROOT)/rtl/common/*.sv) \
+       $(wildcard $(ROOT)/rtl/buffer/*.sv)
+MODEL := $(ROOT)/tb/models/sdram_model.sv
+PRIMITIVES := $(ROOT)/sim/primitives/ODDRX1F.sv
+REFERENCE := list_reference.cpp $(ROOT)/model/src/output.cpp
+
+VERILATOR_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+                   --timescale 1ns/1ps -O2 --x-assign unique --x-initial unique
+
+.PHONY: test lint clean
+
+$(BUILD)/tb_buffer/Vtb_buffer: $(RTL) $(MODEL) $(PRIMITIVES) tb_buffer.sv $(REFERENCE) \
+                                $(wildcard $(ROOT)/model/include/dpp/*.h)
+	verilator $(VERILATOR_FLAGS) --top-module tb_buffer --Mdir $(BUILD)/tb_buffer \
+	  -CFLAGS -I$(ROOT)/model/include $(RTL) $(PRIMITIVES) $(MODEL) tb_buffer.sv $(abspath $(REFERENCE))
+
+$(BUILD)/tb_sdram_model/Vtb_sdram_model: $(MODEL) tb_sdram_model.sv
+	verilator $(VERILATOR_FLAGS) --top-module tb_sdram_model --Mdir $(BUILD)/tb_sdram_model \
+	  $(MODEL) tb_sdram_model.sv
+
+test: $(BUILD)/tb_buffer/Vtb_buffer $(BUILD)/tb_sdram_model/Vtb_sdram_model
+	@passed=0; failed=0; \
+	for t in model_checks $(TESTS); do \
+	  if [ $$t = model_checks ]; then \
+	    binary=$(BUILD)/tb_sdram_model/Vtb_sdram_model; \
+	  else \
+	    binary=$(BUILD)/tb_buffer/Vtb_buffer; \
+	  fi; \
+	  $$binary +test=$$t +verilator+seed+$${SEED:-1} > $(BUILD)/$$t.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^PASS $$t" $(BUILD)/$$t.log; then \
+	    passed=$$((passed + 1)); echo "PASS $$t"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$t (exit $$status, log $(BUILD)/$$t.log)"; \
+	    grep -m 5 -E "ERROR|Error|violation|FAIL" $(BUILD)/$$t.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+lint:
+	verilator --lint-only -Wall --top-module buffer_top lint.vlt $(RTL) $(PRIMITIVES)
+
+clean:
+	rm -rf $(BUILD)/tb_buffer $(BUILD)/tb_sdram_model $(BUILD)/*.log
