@@ -1,0 +1,51 @@
+#!/bin/sh
+# Builds the bench on copies of the RTL with one line broken each and
+# expects every copy to fail. The sources are never touched.
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$root/build/channel/mutants
+bench=$(cd "$(dirname "$0")" && pwd)
+survivors=0
+
+mutate() {
+  name=$1 file=$2 from=$3 to=$4
+  dir=$build/$name
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  cp "$root"/rtl/channel/*.sv "$dir/rtl/"
+  if ! grep -qF -- "$from" "$dir/rtl/$file"; then
+    echo "$name: line not found in $file"
+    survivors=$((survivors + 1))
+    return
+  fi
+  python3 - "$dir/rtl/$file" "$from" "$to" <<'PY'
+import sys
+path, old, new = sys.argv[1:4]
+text = open(path).read()
+open(path, "w").write(text.replace(old, new, 1))
+PY
+  if ! verilator --cc --exe --build -j 2 -O1 --top-module channel_proc -Mdir "$dir/obj" -o channel_tb \
+      -CFLAGS "-std=c++17 -O1 -I$root/model/include" "$root/flow/lint.vlt" "$root/rtl/dpp_pkg.sv" \
+      "$dir"/rtl/*.sv "$bench/channel_tb.cpp" "$root/build/channel/model/libdppmodel.a" > "$dir/build.log" 2>&1; then
+    echo "$name: does not build"
+    survivors=$((survivors + 1))
+    return
+  fi
+  if "$dir/obj/channel_tb" --quick > "$dir/run.log" 2>&1; then
+    echo "$name: survived"
+    survivors=$((survivors + 1))
+  else
+    echo "$name: caught ($(tail -1 "$dir/run.log"))"
+  fi
+}
+
+mutate reset_window channel_proc.sv "assign ramp_window_now   = ramp ? peak_plus_two :" "assign ramp_window_now   = ramp ? peak_plus_two - 11'd1 :"
+mutate gain_shift channel_energy.sv "22'(product >>> 14)" "22'(product >>> 13)"
+mutate horizon_bound channel_proc.sv "bound_offset <= commit_go_wait ? 11'd2 : peak_plus_two;" "bound_offset <= commit_go_wait ? 11'd2 : 11'd0;"
+mutate pile_gap channel_proc.sv "<= {2'b0, cfg.pileup_len};" "< {2'b0, cfg.pileup_len};"
+mutate fine_bit channel_proc.sv "if (alloc_stage[3]) fine <= {fine_bits, fine_bit};" "if (alloc_stage[3]) fine <= {fine_bits, 1'b0};"
+mutate start_zero channel_filters.sv "assign port_b_zero = ce_q ? {1'b0, slow_d1} > since_now : !s1_mask3;" "assign port_b_zero = ce_q ? 1'b0 : !s1_mask3;"
+mutate arming channel_proc.sv "armed         <= !trigger && (armed_now || f_arm_below);" "armed         <= !trigger;"
+
+echo "$survivors mutants survived"
+[ "$survivors" -eq 0 ]
