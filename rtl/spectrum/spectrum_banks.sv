@@ -116,6 +116,13 @@ module spectrum_banks
     end
 
   // stream side
+  logic        marker_valid;
+  logic        marker_start;
+  logic        marker_close;
+  logic        marker_stop;
+  logic        marker_merge;
+  logic [51:0] marker_time;
+  logic [2:0]  marker_set;
   logic        recording;
   logic        swapped;
   logic        active_bank;
@@ -154,18 +161,28 @@ module spectrum_banks
   // close waits for a readout that backpressure has stretched, so the outcome depends on the stream alone
   logic merge_advance;
 
-  assign merge_advance = in.source == MARK_BOUNDARY && swapped
-                         && in.ts[TS_BITS-1:FINE_BITS] - open_time[TS_BITS-1:FINE_BITS] < COARSE_BITS'(READOUT_SAMPLES);
+  // the end of the merge window is registered, so a marker waits one cycle after the pixel opens
+  logic [COARSE_BITS-1:0] open_limit;
+  logic                   limit_valid;
+
+  always_ff @(posedge clk) begin
+    open_limit <= open_time[TS_BITS-1:FINE_BITS] + COARSE_BITS'(READOUT_SAMPLES);
+    limit_valid <= !rst && !(pop_set && (in.source == MARK_START || close_pixel)) && !marker_valid;
+  end
+
+  assign merge_advance = in.source == MARK_BOUNDARY && swapped && in.ts[TS_BITS-1:FINE_BITS] < open_limit;
 
   always_comb begin
     hold_input = clearing;
     if (is_marker && takes_set)
-      hold_input = clearing || pending_count == 0
+      hold_input = clearing || pending_count == 0 || !limit_valid
                    || enable && (readout_active || start_readout)
                       && (in.source == MARK_START || recording && !merge_advance);
   end
 
-  assign in_ready = !hold_input && !rst;
+  // a marker is acted on in the cycle after it is taken, with the input held meanwhile, so the
+  // decisions are registered before they fan out
+  assign in_ready = !hold_input && !marker_valid && !rst;
   assign pop_set = is_marker && in_ready && takes_set;
   assign close_pixel = pop_set && recording && in.source != MARK_START;
 
@@ -174,10 +191,17 @@ module spectrum_banks
   logic [3:0]          capture_channel;
   logic [BIN_BITS-1:0] capture_bin;
   logic                capture_bank;
+  logic                fetch_valid;
+  logic [3:0]          fetch_channel;
+  logic [BIN_BITS-1:0] fetch_bin;
+  logic                fetch_bank;
   logic                update_valid;
   logic [3:0]          update_channel;
   logic [BIN_BITS-1:0] update_bin;
   logic                update_bank;
+  logic [15:0]         hist_local [CHANNELS];
+  logic [15:0]         idle_local [CHANNELS];
+  logic [3:0]          ready_channel;
   logic                write_valid;
   logic [3:0]          write_channel;
   logic [BIN_BITS-1:0] write_bin;
@@ -188,16 +212,19 @@ module spectrum_banks
   logic [BIN_BITS-1:0] written_bin;
   logic                written_bank;
   logic [15:0]         written_value;
+  logic [15:0]         older_value;
   logic [15:0]         bin_now;
   logic [15:0]         bank_q [CHANNELS][2];
 
   always_ff @(posedge clk)
     if (rst) begin
       capture_valid <= 1'b0;
+      fetch_valid <= 1'b0;
       update_valid <= 1'b0;
       write_valid <= 1'b0;
       written_valid <= 1'b0;
     end else begin
+      older_value <= written_value;
       written_valid <= write_valid;
       written_channel <= write_channel;
       written_bin <= write_bin;
@@ -207,10 +234,15 @@ module spectrum_banks
       capture_channel <= in.source;
       capture_bin <= in.energy[15:16-BIN_BITS];
       capture_bank <= active_bank;
-      update_valid <= capture_valid;
-      update_channel <= capture_channel;
-      update_bin <= capture_bin;
-      update_bank <= capture_bank;
+      fetch_valid <= capture_valid;
+      fetch_channel <= capture_channel;
+      fetch_bin <= capture_bin;
+      fetch_bank <= capture_bank;
+      update_valid <= fetch_valid;
+      update_channel <= fetch_channel;
+      update_bin <= fetch_bin;
+      update_bank <= fetch_bank;
+
       write_valid <= update_valid;
       write_channel <= update_channel;
       write_bin <= update_bin;
@@ -218,15 +250,36 @@ module spectrum_banks
       write_value <= bin_now == 16'hFFFF ? bin_now : bin_now + 1'b1;
     end
 
-  // hits can arrive on consecutive cycles, so the two writes still in flight are forwarded
-  always_comb begin
-    bin_now = bank_q[update_channel][update_bank];
-    if (written_valid && written_channel == update_channel && written_bin == update_bin
-        && written_bank == update_bank)
-      bin_now = written_value;
-    if (write_valid && write_channel == update_channel && write_bin == update_bin && write_bank == update_bank)
-      bin_now = write_value;
+  // each bank pair is registered next to its memories, and the wide selection across channels
+  // comes after that register
+  always_ff @(posedge clk)
+    for (int c = 0; c < CHANNELS; c++) begin
+      hist_local[c] <= bank_q[c][fetch_bank];
+      idle_local[c] <= bank_q[c][!active_bank];
+    end
+
+  // hits can arrive on consecutive cycles, so the three writes still in flight are forwarded;
+  // the matches are found one stage early against the stages those writes then occupy
+  logic [2:0] match;
+
+  always_ff @(posedge clk) begin
+    match[0] <= update_valid && update_channel == fetch_channel && update_bin == fetch_bin
+                && update_bank == fetch_bank;
+    match[1] <= write_valid && write_channel == fetch_channel && write_bin == fetch_bin
+                && write_bank == fetch_bank;
+    match[2] <= written_valid && written_channel == fetch_channel && written_bin == fetch_bin
+                && written_bank == fetch_bank;
   end
+
+  always_comb
+    if (match[0])
+      bin_now = write_value;
+    else if (match[1])
+      bin_now = written_value;
+    else if (match[2])
+      bin_now = older_value;
+    else
+      bin_now = hist_local[update_channel];
 
   always_ff @(posedge clk)
     if (rst)
@@ -264,6 +317,7 @@ module spectrum_banks
   logic [BIN_BITS-1:0] clear_bin;
   logic                bin_returned;
   logic [3:0]          returned_channel;
+  logic                bin_ready;
 
   // bank memories
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -296,17 +350,22 @@ module spectrum_banks
     if (rst) begin
       clear_valid <= 1'b0;
       bin_returned <= 1'b0;
+      bin_ready <= 1'b0;
     end else begin
       clear_valid <= read_issue && read_state == READ_BINS;
       clear_channel <= read_channel;
       clear_bin <= read_bin;
       bin_returned <= read_issue && read_state == READ_BINS;
       returned_channel <= read_channel;
+      bin_ready <= bin_returned;
+      ready_channel <= returned_channel;
     end
 
   // set memory reads for the counters: old set word, then new set word
-  logic counter_read;
-  logic counter_returned;
+  logic        counter_read;
+  logic        counter_returned;
+  logic        counter_ready;
+  logic [47:0] counter_value;
 
   always_comb begin
     set_rd_en = counter_read;
@@ -326,8 +385,11 @@ module spectrum_banks
   assign record_last = fifo_q[65];
   assign readout_busy = readout_active || start_readout;
 
+  // registered, with one word more of margin for the cycle it lags
   logic room;
-  assign room = fifo_level < 5'd10;
+
+  always_ff @(posedge clk)
+    room <= fifo_level < 5'd9;
   assign read_issue = read_state == READ_BINS && room;
 
   logic [63:0] header_word;
@@ -347,10 +409,13 @@ module spectrum_banks
       fifo_wr <= 1'b0;
       counter_read <= 1'b0;
       counter_returned <= 1'b0;
+      counter_ready <= 1'b0;
     end else begin
       fifo_wr <= 1'b0;
       counter_read <= 1'b0;
       counter_returned <= counter_read;
+      counter_ready <= counter_returned;
+      counter_value <= set_rd_data;
 
       unique case (read_state)
         READ_IDLE:
@@ -374,16 +439,16 @@ module spectrum_banks
 
         READ_COUNTERS: begin
           // phases: 0/1 real old/new, 2/3 live, 4/5 input, 6 output, 7 next
-          if (counter_phase <= 4'd5 && !counter_read && !counter_returned && room) begin
+          if (counter_phase <= 4'd5 && !counter_read && !counter_returned && !counter_ready && room) begin
             counter_read <= 1'b1;
           end
-          if (counter_returned) begin
+          if (counter_ready) begin
             if (!counter_phase[0]) begin
-              counter_old <= set_rd_data;
+              counter_old <= counter_value;
               counter_phase <= counter_phase + 1'b1;
             end else begin
               fifo_wr <= 1'b1;
-              fifo_data <= {2'b00, 16'd0, set_rd_data - counter_old};
+              fifo_data <= {2'b00, 16'd0, counter_value - counter_old};
               counter_phase <= counter_phase + 1'b1;
             end
           end
@@ -408,7 +473,7 @@ module spectrum_banks
           end
 
         READ_DONE:
-          if (!bin_returned && !clear_valid) begin
+          if (!bin_returned && !bin_ready && !clear_valid) begin
             if (read_channel == 4'(CHANNELS - 1)) begin
               read_state <= READ_IDLE;
               readout_active <= 1'b0;
@@ -423,13 +488,13 @@ module spectrum_banks
       endcase
 
       // assemble four returned bins per word
-      if (bin_returned) begin
-        word_build <= {bank_q[returned_channel][!active_bank], word_build[47:16]};
+      if (bin_ready) begin
+        word_build <= {idle_local[ready_channel], word_build[47:16]};
         bins_in_word <= bins_in_word + 1'b1;
         if (bins_in_word == 2'd3) begin
           fifo_wr <= 1'b1;
           fifo_data <= {read_state == READ_DONE && read_channel == 4'(CHANNELS - 1), 1'b0,
-                        bank_q[returned_channel][!active_bank], word_build};
+                        idle_local[ready_channel], word_build};
         end
       end
     end
@@ -438,11 +503,12 @@ module spectrum_banks
   logic readout_ending;
 
   assign readout_ending = read_state == READ_DONE && read_channel == 4'(CHANNELS - 1)
-                          && !bin_returned && !clear_valid;
+                          && !bin_returned && !bin_ready && !clear_valid;
 
   always_ff @(posedge clk)
     if (rst) begin
       recording <= 1'b0;
+      marker_valid <= 1'b0;
       swapped <= 1'b0;
       active_bank <= 1'b0;
       start_readout <= 1'b0;
@@ -485,31 +551,41 @@ module spectrum_banks
         pending[2'(pop_set ? pending_count - 3'd1 : pending_count)] <= copy_set;
       pending_count <= pending_count + 3'(push_set) - 3'(pop_set);
 
-      if (histogram)
-        output_count[in.source] <= output_count[in.source] + 1'b1;
+      // counted one stage late, and a hit still in that stage at a close belongs to the closed pixel
+      if (capture_valid)
+        output_count[capture_channel] <= output_count[capture_channel] + 1'b1;
+
+      // marker decisions, acted on one cycle later
+      marker_valid <= pop_set;
+      marker_start <= pop_set && in.source == MARK_START && enable && !recording;
+      marker_close <= close_pixel;
+      marker_stop <= in.source == MARK_STOP;
+      marker_merge <= merge_advance;
+      marker_time <= in.ts;
+      marker_set <= pending[0];
 
       // a popped set nobody needs is freed at once
-      if (pop_set && !close_pixel && !(in.source == MARK_START && enable && !recording))
-        set_used[pending[0]] <= 1'b0;
+      if (marker_valid && !marker_close && !marker_start)
+        set_used[marker_set] <= 1'b0;
 
-      if (pop_set && in.source == MARK_START && enable && !recording) begin
+      if (marker_valid && marker_start) begin
         recording <= 1'b1;
         swapped <= 1'b0;
-        open_set <= pending[0];
+        open_set <= marker_set;
         pixel_index <= '0;
         open_pixel <= '0;
         open_merged <= '0;
-        open_time <= in.ts;
+        open_time <= marker_time;
         for (int c = 0; c < CHANNELS; c++)
           output_count[c] <= '0;
       end
 
-      if (close_pixel) begin
+      if (marker_valid && marker_close) begin
         pixel_index <= pixel_index + 1'b1;
-        if (in.source == MARK_STOP)
+        if (marker_stop)
           recording <= 1'b0;
-        if (merge_advance) begin
-          set_used[pending[0]] <= 1'b0;
+        if (marker_merge) begin
+          set_used[marker_set] <= 1'b0;
           open_merged <= open_merged + 1'b1;
           merged_advances <= merged_advances + 1'b1;
         end else begin
@@ -517,17 +593,18 @@ module spectrum_banks
           swapped <= 1'b1;
           active_bank <= !active_bank;
           old_set <= open_set;
-          new_set <= pending[0];
-          open_set <= pending[0];
+          new_set <= marker_set;
+          open_set <= marker_set;
           record_pixel <= open_pixel;
           record_merged <= open_merged;
           record_time <= open_time;
           open_pixel <= pixel_index + 1'b1;
           open_merged <= '0;
-          open_time <= in.ts;
-          output_snapshot <= output_count;
-          for (int c = 0; c < CHANNELS; c++)
+          open_time <= marker_time;
+          for (int c = 0; c < CHANNELS; c++) begin
+            output_snapshot[c] <= output_count[c] + 32'(capture_valid && capture_channel == 4'(c));
             output_count[c] <= '0;
+          end
         end
       end
 
