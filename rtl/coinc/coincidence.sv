@@ -1,0 +1,617 @@
+`default_nettype none
+
+module coincidence (
+  input  logic                clk,
+  input  logic                rst,
+  input  dpp_pkg::stream_t    in,
+  input  logic                in_valid,
+  output logic                in_ready,
+  input  dpp_pkg::ts_t        in_horizon,
+  input  dpp_pkg::coinc_cfg_t cfg,
+  input  dpp_pkg::cell_t      cell_map [dpp_pkg::CHANNELS],
+  output dpp_pkg::cluster_t   out,
+  output logic                out_valid,
+  input  logic                out_ready,
+  output logic [31:0]         early_closes,
+  output logic [31:0]         rejected,
+  output logic [31:0]         pileup_drops
+);
+
+  import dpp_pkg::*;
+
+  localparam int SLOTS = CLUSTER_SLOTS;
+  localparam int INDEX_BITS = $clog2(SLOTS);
+  localparam int SEED_BITS = 12;
+  localparam int SUM_BITS = 17;
+  localparam logic [SUM_BITS-1:0] SUM_LIMIT = SUM_BITS'(1) << 16;
+  localparam int OUT_DEPTH = 4;
+
+  typedef logic [SLOTS-1:0]      slot_set_t;
+  typedef logic [INDEX_BITS-1:0] slot_index_t;
+  typedef logic [CHANNELS-1:0]   cell_set_t;
+  typedef logic [SEED_BITS-1:0]  seed_t;
+
+  // per slot totals, kept in distributed ram
+  typedef struct packed {
+    logic [SUM_BITS-1:0]    sum;
+    logic [4:0]             mult;
+    logic [ENERGY_BITS-1:0] peak;
+    logic [3:0]             peak_channel;
+    logic [3:0]             flags;
+  } totals_t;
+
+  typedef enum logic [2:0] {
+    OP_TICK, OP_ALLOC, OP_JOIN, OP_EARLY, OP_CLOSE_OLDEST, OP_WAIT
+  } op_t;
+
+  typedef enum logic [1:0] {
+    PHASE_COMPARE, PHASE_UPDATE, PHASE_TAKE_PARTNER, PHASE_JOIN_PARTNER
+  } phase_t;
+
+  function automatic slot_index_t encode(input slot_set_t onehot);
+    slot_index_t index = '0;
+    for (int i = 0; i < SLOTS; i++)
+      if (onehot[i])
+        index |= slot_index_t'(i);
+    return index;
+  endfunction
+
+  function automatic cell_set_t select_cells(input slot_set_t onehot, input cell_set_t [SLOTS-1:0] sets);
+    cell_set_t any = '0;
+    for (int i = 0; i < SLOTS; i++)
+      any |= sets[i] & {CHANNELS{onehot[i]}};
+    return any;
+  endfunction
+
+  function automatic slot_set_t lowest(input slot_set_t set);
+    return set & (~set + 1'b1);
+  endfunction
+
+  // neighbor masks, one channel per cycle over two register stages because
+  // the cell map only changes while stopped
+  cell_set_t [CHANNELS-1:0]   neighbors;
+  cell_t [CHANNELS-1:0]       cells;
+  logic [3:0]                 scan;
+  logic [3:0]                 scan_row_index;
+  cell_t                      scan_cell;
+  cell_set_t                  scan_row;
+  logic                       table_ready;
+
+  always_comb
+    for (int n = 0; n < CHANNELS; n++)
+      cells[n] = cell_map[n];
+
+  always_comb
+    for (int n = 0; n < CHANNELS; n++)
+      scan_row[n] = scan_row_index != 4'(n) && scan_cell.enable && cells[n].enable &&
+        ((scan_cell.row == cells[n].row &&
+          (scan_cell.col == cells[n].col + 4'd1 || cells[n].col == scan_cell.col + 4'd1)) ||
+         (scan_cell.col == cells[n].col &&
+          (scan_cell.row == cells[n].row + 4'd1 || cells[n].row == scan_cell.row + 4'd1)));
+
+  always_ff @(posedge clk) begin
+    scan <= scan + 1'b1;
+    scan_cell <= cells[scan];
+    scan_row_index <= scan;
+    neighbors[scan_row_index] <= scan_row;
+    if (scan_row_index == 4'd15)
+      table_ready <= 1'b1;
+    if (rst) begin
+      scan <= '0;
+      scan_row_index <= '0;
+      table_ready <= 1'b0;
+    end
+  end
+
+  // slot state
+  slot_set_t busy;
+  slot_set_t open;
+  slot_set_t pending;
+  slot_set_t marker_slot;
+  slot_set_t early;
+  cell_set_t [SLOTS-1:0] member;
+  cell_set_t [SLOTS-1:0] accept;
+  seed_t [SLOTS-1:0]     seed_low;
+  cell_set_t [SLOTS-1:0] member_next;
+  cell_set_t [SLOTS-1:0] accept_next;
+  seed_t [SLOTS-1:0]     seed_low_next;
+
+  // age order: order[i][j] for i < j is set when slot i is older than slot j,
+  // the entries with i >= j are never read
+  slot_set_t [SLOTS-1:0] order;
+  slot_set_t [SLOTS-1:0] older;
+
+  always_comb
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_set_t row;
+      slot_set_t own;
+      own = order[i];
+      for (int j = 0; j < SLOTS; j++) begin
+        slot_set_t other;
+        other = order[j];
+        row[j] = j < i ? other[i] : (j > i ? !own[j] : 1'b0);
+      end
+      older[i] = row;
+    end
+
+  function automatic slot_set_t oldest(input slot_set_t set, input slot_set_t [SLOTS-1:0] ahead);
+    slot_set_t first;
+    for (int i = 0; i < SLOTS; i++)
+      first[i] = set[i] && !(|(set & ahead[i]));
+    return first;
+  endfunction
+
+  // control state
+  phase_t    phase;
+  op_t       op;
+  slot_set_t closing_q;
+  slot_set_t candidates_q;
+  slot_set_t target;
+  logic      advance_q;
+  ts_t       now_q;
+  ts_t       now_end_q;
+  logic      pass_q;
+  logic      early_mode;
+  logic      early_mode_next;
+  slot_set_t others;
+  slot_set_t merge_slot;
+  logic      consume;
+  slot_set_t others_next;
+
+  // partner: the item as a one-member cluster, or a slot being merged
+  cell_set_t partner_member;
+  cell_set_t partner_accept;
+  totals_t   partner;
+  logic      partner_marker;
+
+  // input item with its window arithmetic done ahead
+  logic      item_valid;
+  stream_t   item;
+  cell_set_t item_cell;
+  cell_set_t item_neighbors;
+  ts_t       item_end;
+  seed_t     item_close_from;
+  logic      load;
+  logic      item_valid_next;
+  ts_t       item_time_next;
+  cell_set_t item_cell_next;
+  seed_t     item_close_from_next;
+
+  assign in_ready = !rst && table_ready && (!item_valid || consume);
+  assign early_mode_next = (phase == PHASE_UPDATE && op == OP_EARLY) ||
+                           (early_mode && !(phase == PHASE_UPDATE && op == OP_CLOSE_OLDEST));
+  assign load = in_valid && in_ready;
+  assign item_valid_next = load || (item_valid && !consume);
+  assign item_time_next = load ? in.ev.ts : item.ev.ts;
+  assign item_cell_next = !load ? item_cell : (in.marker ? '0 : cell_set_t'(1) << in.source);
+  assign item_close_from_next = load ? in.ev.ts[SEED_BITS-1:0] - SEED_BITS'(cfg.window) : item_close_from;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      item <= in;
+      item_neighbors <= in.marker ? '0 : neighbors[in.source];
+      item_end <= in.ev.ts + TS_BITS'(cfg.window);
+    end
+    item_cell <= item_cell_next;
+    item_close_from <= item_close_from_next;
+    item_valid <= item_valid_next && !rst;
+  end
+
+  // stream time, two registers deep
+  ts_t   tau;
+  ts_t   tau_time;
+  ts_t   tau_end;
+  seed_t tau_close_from_next;
+
+  assign tau_close_from_next = tau[SEED_BITS-1:0] - SEED_BITS'(cfg.window);
+
+  always_ff @(posedge clk) begin
+    tau <= in_horizon;
+    tau_time <= tau;
+    tau_end <= tau + TS_BITS'(cfg.window);
+  end
+
+  // reference time: every open slot was seeded in (reference - window, reference]
+  ts_t reference;
+  ts_t reference_end;
+  ts_t reference_next;
+  ts_t reference_end_next;
+
+  assign reference_next = phase == PHASE_UPDATE && advance_q ? now_q : reference;
+  assign reference_end_next = phase == PHASE_UPDATE && advance_q ? now_end_q : reference_end;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      reference <= '0;
+      reference_end <= '0;
+    end else begin
+      reference <= reference_next;
+      reference_end <= reference_end_next;
+    end
+
+  // the time and accept compares of the next compare stage are made a cycle
+  // ahead from the next state of their operands, so that stage starts from
+  // registers. the 12-bit difference is exact because open seeds are within
+  // one window of the reference and the reference within one window of now,
+  // and a larger step closes every slot.
+  logic      advance;
+  logic      close_all;
+  slot_set_t expired;
+  slot_set_t hit;
+
+  always_ff @(posedge clk) begin
+    ts_t   now_next;
+    seed_t close_from_next;
+    logic  advance_next;
+    logic  clustering;
+    now_next = item_valid_next ? item_time_next : tau;
+    close_from_next = item_valid_next ? item_close_from_next : tau_close_from_next;
+    advance_next = now_next >= reference_next;
+    clustering = item_valid_next && cfg.mode != COINC_PASS;
+    advance <= advance_next;
+    close_all <= advance_next && now_next >= reference_end_next;
+    for (int i = 0; i < SLOTS; i++) begin
+      seed_t     behind;
+      cell_set_t cells_next;
+      behind = close_from_next - seed_low_next[i];
+      cells_next = accept_next[i];
+      expired[i] <= advance_next && !behind[SEED_BITS-1];
+      hit[i] <= early_mode_next ||
+                (clustering && (load ? !in.marker && cells_next[in.source] : |(cells_next & item_cell)));
+    end
+  end
+
+  // compare stage
+  // accept never holds a member cell and is empty for a marker slot, so a
+  // hit alone makes a candidate
+  ts_t       now;
+  ts_t       now_end;
+  slot_set_t closing;
+  slot_set_t candidates;
+  slot_set_t join_slot;
+  slot_set_t free_slot;
+  logic      all_open;
+  op_t       op_next;
+
+  assign now      = item_valid ? item.ev.ts : tau_time;
+  assign now_end  = item_valid ? item_end : tau_end;
+
+  always_comb
+    for (int i = 0; i < SLOTS; i++) begin
+      closing[i] = open[i] && (close_all || expired[i]);
+      candidates[i] = open[i] && hit[i] && !close_all && !expired[i];
+    end
+
+  assign join_slot = oldest(candidates, older);
+  assign free_slot = lowest(~busy);
+  assign all_open  = &(open & ~closing);
+
+  always_comb
+    if (!item_valid)
+      op_next = OP_TICK;
+    else if (early_mode)
+      op_next = OP_CLOSE_OLDEST;
+    else if (|candidates)
+      op_next = OP_JOIN;
+    else if (all_open)
+      op_next = OP_EARLY;
+    else if (&busy)
+      op_next = OP_WAIT;
+    else
+      op_next = OP_ALLOC;
+
+  // mask updates
+  always_comb
+    for (int i = 0; i < SLOTS; i++) begin
+      member_next[i] = member[i];
+      accept_next[i] = accept[i];
+      seed_low_next[i] = seed_low[i];
+      if (target[i] && ((phase == PHASE_UPDATE && op == OP_JOIN) || phase == PHASE_JOIN_PARTNER)) begin
+        member_next[i] = member[i] | partner_member;
+        accept_next[i] = (accept[i] | partner_accept) & ~(member[i] | partner_member);
+      end
+      if (target[i] && phase == PHASE_UPDATE && op == OP_ALLOC) begin
+        member_next[i] = partner_member;
+        accept_next[i] = partner_accept;
+        seed_low_next[i] = now_q[SEED_BITS-1:0];
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    member <= member_next;
+    accept <= accept_next;
+    seed_low <= seed_low_next;
+  end
+
+  // totals ram, one copy per read port
+  totals_t     totals_update [SLOTS];
+  totals_t     totals_partner [SLOTS];
+  totals_t     totals_emit [SLOTS];
+  ts_t         seed_time [SLOTS];
+  slot_index_t target_index;
+  slot_index_t merge_index;
+
+  assign merge_index = encode(merge_slot);
+
+  assign target_index = encode(target);
+
+  // the next slot to merge is picked as soon as the set of others changes
+  always_comb begin
+    others_next = others;
+    if (phase == PHASE_UPDATE && op == OP_JOIN)
+      others_next = candidates_q & ~target;
+    else if (phase == PHASE_TAKE_PARTNER)
+      others_next = others & ~merge_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    others <= rst ? '0 : others_next;
+    merge_slot <= lowest(others_next);
+  end
+
+  // write back stage, one cycle after the update, reads the slot it writes
+  logic        write_valid;
+  logic        write_new;
+  slot_index_t write_index;
+  totals_t     write_base;
+  totals_t     write_partner;
+  totals_t     combined;
+
+  assign write_base = totals_update[write_index];
+
+  always_comb begin
+    logic [SUM_BITS:0] sum;
+    logic [5:0]        mult;
+    sum = {1'b0, write_base.sum} + {1'b0, write_partner.sum};
+    mult = {1'b0, write_base.mult} + {1'b0, write_partner.mult};
+    combined.sum = sum >= (SUM_BITS + 1)'(SUM_LIMIT) ? SUM_LIMIT : sum[SUM_BITS-1:0];
+    combined.mult = mult[5] ? 5'd31 : mult[4:0];
+    if (write_partner.peak > write_base.peak ||
+        (write_partner.peak == write_base.peak && write_partner.peak_channel < write_base.peak_channel)) begin
+      combined.peak = write_partner.peak;
+      combined.peak_channel = write_partner.peak_channel;
+    end else begin
+      combined.peak = write_base.peak;
+      combined.peak_channel = write_base.peak_channel;
+    end
+    combined.flags = write_base.flags | write_partner.flags;
+    if (write_new)
+      combined = write_partner;
+  end
+
+  always_ff @(posedge clk)
+    if (write_valid) begin
+      totals_update[write_index] <= combined;
+      totals_partner[write_index] <= combined;
+      totals_emit[write_index] <= combined;
+    end
+
+  // emission takes the oldest pending slot, because every pending slot is
+  // older than every open one
+  logic        read_valid;
+  slot_set_t   read_pick;
+  slot_index_t read_index;
+  slot_set_t   emit_pick;
+  logic        emit_fire;
+  logic        format_valid;
+  logic [2:0]  out_count;
+
+  assign emit_pick = oldest(pending, older);
+  assign read_index = encode(read_pick);
+  assign emit_fire = |pending && ({2'b0, read_valid} + {2'b0, format_valid} + out_count < 3'(OUT_DEPTH));
+
+  // control loop
+  always_ff @(posedge clk) begin
+    write_valid <= 1'b0;
+
+    case (phase)
+      PHASE_COMPARE: begin
+        op <= op_next;
+        consume <= op_next == OP_ALLOC || op_next == OP_JOIN;
+        closing_q <= closing;
+        candidates_q <= candidates;
+        target <= join_slot | (|candidates ? '0 : free_slot);
+        advance_q <= advance;
+        now_q <= now;
+        now_end_q <= now_end;
+        pass_q <= cfg.mode == COINC_PASS;
+        partner_member <= item_cell;
+        partner_accept <= item_neighbors;
+        partner_marker <= item.marker;
+        partner.sum <= SUM_BITS'(item.ev.energy);
+        partner.mult <= item.marker ? 5'd0 : 5'd1;
+        partner.peak <= item.ev.energy;
+        partner.peak_channel <= item.source;
+        partner.flags <= item.ev.flags;
+        phase <= PHASE_UPDATE;
+      end
+
+      PHASE_UPDATE: begin
+        consume <= 1'b0;
+        for (int i = 0; i < SLOTS; i++)
+          if (closing_q[i]) begin
+            open[i] <= 1'b0;
+            pending[i] <= 1'b1;
+          end
+        phase <= PHASE_COMPARE;
+
+        case (op)
+          OP_ALLOC: begin
+            for (int i = 0; i < SLOTS; i++)
+              if (target[i]) begin
+                busy[i] <= 1'b1;
+                open[i] <= !pass_q;
+                pending[i] <= pass_q;
+                marker_slot[i] <= partner_marker;
+                early[i] <= 1'b0;
+              end
+            seed_time[target_index] <= now_q;
+            for (int i = 0; i < SLOTS; i++)
+              order[i] <= target[i] ? '0 : order[i] | target;
+            write_valid <= 1'b1;
+            write_new <= 1'b1;
+            write_index <= target_index;
+            write_partner <= partner;
+          end
+
+          // the item joins the oldest candidate at once, the other candidates
+          // are merged into it afterwards while the next item waits
+          OP_JOIN: begin
+            write_valid <= 1'b1;
+            write_new <= 1'b0;
+            write_index <= target_index;
+            write_partner <= partner;
+            if (|(candidates_q & ~target))
+              phase <= PHASE_TAKE_PARTNER;
+          end
+
+          // every open slot becomes a candidate for one compare stage, which
+          // picks the oldest for the close
+          OP_EARLY:
+            early_mode <= 1'b1;
+
+          OP_CLOSE_OLDEST: begin
+            for (int i = 0; i < SLOTS; i++)
+              if (target[i]) begin
+                open[i] <= 1'b0;
+                pending[i] <= 1'b1;
+                early[i] <= 1'b1;
+              end
+            early_mode <= 1'b0;
+          end
+
+          default: ;
+        endcase
+      end
+
+      PHASE_TAKE_PARTNER: begin
+        for (int i = 0; i < SLOTS; i++)
+          if (merge_slot[i]) begin
+            busy[i] <= 1'b0;
+            open[i] <= 1'b0;
+          end
+        partner_member <= select_cells(merge_slot, member);
+        partner_accept <= select_cells(merge_slot, accept);
+        partner <= totals_partner[merge_index];
+        phase <= PHASE_JOIN_PARTNER;
+      end
+
+      PHASE_JOIN_PARTNER: begin
+        write_valid <= 1'b1;
+        write_new <= 1'b0;
+        write_index <= target_index;
+        write_partner <= partner;
+        if (|others)
+          phase <= PHASE_TAKE_PARTNER;
+        else
+          phase <= PHASE_COMPARE;
+      end
+    endcase
+
+    if (emit_fire)
+      for (int i = 0; i < SLOTS; i++)
+        if (emit_pick[i])
+          pending[i] <= 1'b0;
+    if (read_valid)
+      for (int i = 0; i < SLOTS; i++)
+        if (read_pick[i])
+          busy[i] <= 1'b0;
+
+    if (rst) begin
+      phase <= PHASE_COMPARE;
+      consume <= 1'b0;
+      busy <= '0;
+      open <= '0;
+      pending <= '0;
+      early_mode <= 1'b0;
+      write_valid <= 1'b0;
+    end
+  end
+
+  // emission pipeline: slot read, then mode rules
+  totals_t    format_totals;
+  ts_t        format_seed;
+  logic       format_marker;
+  logic       format_early;
+  cluster_t   out_queue [OUT_DEPTH];
+  logic [1:0] out_read;
+  logic [1:0] out_write;
+  logic       keep;
+  logic       count_reject;
+  logic       count_pileup;
+  cluster_t   formatted;
+  logic       out_pop;
+
+  always_ff @(posedge clk) begin
+    read_valid <= emit_fire;
+    read_pick <= emit_pick;
+
+    format_valid <= read_valid;
+    format_totals <= totals_emit[read_index];
+    format_seed <= seed_time[read_index];
+    format_marker <= |(marker_slot & read_pick);
+    format_early <= |(early & read_pick);
+
+    if (rst) begin
+      read_valid <= 1'b0;
+      format_valid <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    logic clipped;
+    clipped = format_totals.sum >= SUM_LIMIT;
+    formatted.marker = format_marker;
+    formatted.source = format_totals.peak_channel;
+    formatted.mult = format_totals.mult;
+    formatted.ts = format_seed;
+    formatted.energy = clipped ? 16'hffff : format_totals.sum[ENERGY_BITS-1:0];
+    formatted.flags = '0;
+    formatted.flags[FLAG_CLIPPED] = format_totals.flags[FLAG_CLIPPED] || clipped;
+    formatted.flags[FLAG_EARLY] = format_early;
+    keep = 1'b1;
+    count_reject = 1'b0;
+    count_pileup = 1'b0;
+    if (format_marker || cfg.mode == COINC_PASS) begin
+      formatted.flags = format_totals.flags;
+      formatted.energy = format_totals.peak;
+    end else if (format_totals.flags[FLAG_NOENERGY]) begin
+      keep = 1'b0;
+      count_pileup = 1'b1;
+    end else if (cfg.mode == COINC_REJECT && format_totals.mult > 5'd1) begin
+      keep = 1'b0;
+      count_reject = 1'b1;
+    end
+  end
+
+  assign out_pop = out_valid && out_ready;
+  assign out_valid = out_count != 0;
+  assign out = out_queue[out_read];
+
+  always_ff @(posedge clk) begin
+    if (format_valid && keep)
+      out_queue[out_write] <= formatted;
+
+    if (rst) begin
+      out_read <= '0;
+      out_write <= '0;
+      out_count <= '0;
+      early_closes <= '0;
+      rejected <= '0;
+      pileup_drops <= '0;
+    end else begin
+      if (format_valid && keep)
+        out_write <= out_write + 1'b1;
+      if (out_pop)
+        out_read <= out_read + 1'b1;
+      out_count <= out_count + 3'(format_valid && keep) - 3'(out_pop);
+      if (phase == PHASE_UPDATE && op == OP_EARLY)
+        early_closes <= early_closes + 1'b1;
+      if (format_valid && count_reject)
+        rejected <= rejected + 1'b1;
+      if (format_valid && count_pileup)
+        pileup_drops <= pileup_drops + 1'b1;
+    end
+  end
+
+endmodule
