@@ -18,13 +18,15 @@ def digest(paths, command):
 
 
 def main():
+    if "--" not in sys.argv:
+        sys.exit("usage: stage.py STAMP [--inputs FILE...] [--outputs FILE...] -- COMMAND...")
+    split = sys.argv.index("--")
+    command = sys.argv[split + 1:]
     parser = argparse.ArgumentParser()
     parser.add_argument("stamp", help="stamp file written after a successful run")
     parser.add_argument("--inputs", nargs="*", default=[])
     parser.add_argument("--outputs", nargs="*", default=[])
-    parser.add_argument("command", nargs=argparse.REMAINDER)
-    args = parser.parse_args()
-    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+    args = parser.parse_args(sys.argv[1:split])
     if not command:
         sys.exit("stage.py: no command given")
 

@@ -1,0 +1,529 @@
+`default_nettype none
+
+module dpp_top
+  import dpp_pkg::*;
+(
+  input  wire        ref_clk,
+  input  wire        board_rst_n,
+
+  input  wire [15:0] adca_data,
+  input  wire        adca_dco,
+  input  wire        adca_fco,
+  output wire        adca_sclk,
+  output wire        adca_csn,
+  inout  wire        adca_sdio,
+  output wire        adca_reset,
+
+  input  wire [15:0] adcb_data,
+  input  wire        adcb_dco,
+  input  wire        adcb_fco,
+  output wire        adcb_sclk,
+  output wire        adcb_csn,
+  inout  wire        adcb_sdio,
+  output wire        adcb_reset,
+
+  output wire        sdram_clk,
+  output wire        sdram_cke,
+  output wire        sdram_csn,
+  output wire        sdram_rasn,
+  output wire        sdram_casn,
+  output wire        sdram_wen,
+  output wire [1:0]  sdram_ba,
+  output wire [12:0] sdram_a,
+  output wire [3:0]  sdram_dqm,
+  inout  wire [31:0] sdram_dq,
+
+  input  wire        eth_rxc,
+  input  wire        eth_rx_ctl,
+  input  wire [3:0]  eth_rxd,
+  output wire        eth_txc,
+  output wire        eth_tx_ctl,
+  output wire [3:0]  eth_txd,
+  output wire        eth_mdc,
+  inout  wire        eth_mdio,
+  output wire        eth_rst_n,
+  input  wire        eth_int_n,
+
+  input  wire        pixel_adv,
+  input  wire        gate_in,
+  output wire [3:0]  led,
+
+  output wire        flash_csn,
+  output wire        flash_mosi,
+  input  wire        flash_miso
+);
+
+  // clocks and resets
+  logic clk_proc;
+  logic clk_sdram;
+  logic clk_sdram_shift;
+  logic clk_eth_tx;
+  logic clk_eth_rx;
+  logic board_rst;
+  logic rst_proc;
+  logic rst_sdram;
+  logic rst_eth_tx;
+  logic rst_eth_rx;
+
+  dpp_clocks clocks (
+    .ref_clk(ref_clk),
+    .board_rst_n(board_rst_n),
+    .clk_proc(clk_proc),
+    .clk_sdram(clk_sdram),
+    .clk_sdram_shift(clk_sdram_shift),
+    .clk_eth_tx(clk_eth_tx),
+    .board_rst(board_rst),
+    .rst_proc(rst_proc),
+    .rst_sdram(rst_sdram),
+    .rst_eth_tx(rst_eth_tx),
+    .pll0_locked(),
+    .pll1_locked()
+  );
+
+  // register file
+  logic                bus_req;
+  logic                bus_we;
+  logic [15:0]         bus_addr;
+  logic [31:0]         bus_wdata;
+  logic                bus_ack;
+  logic [31:0]         bus_rdata;
+  logic [7:0]          bus_err;
+
+  logic                run;
+  logic                mapping_mode;
+  logic [7:0]          run_number;
+  logic                external_advance_enable;
+  logic                software_advance;
+  logic                gate_enable;
+  logic                gate_active_low;
+  logic                running;
+  logic [COARSE_BITS-1:0] time_now;
+  logic [31:0]         pixel_number;
+  logic [31:0]         merged_advances;
+
+  channel_cfg_t        channel_cfg [CHANNELS];
+  logic [47:0]         channel_input [CHANNELS];
+  logic [47:0]         channel_live [CHANNELS];
+  logic [31:0]         channel_events [CHANNELS];
+  logic [31:0]         channel_drops [CHANNELS];
+
+  coinc_cfg_t          coinc_cfg;
+  cell_t               cell_map [CHANNELS];
+  logic [31:0]         coinc_early;
+  logic [31:0]         coinc_rejected;
+  logic [31:0]         coinc_pileup;
+
+  logic [1:0]          adc_train;
+  logic [1:0]          adc_auto_retrain;
+  logic [31:0]         adc_status [2];
+  logic [1:0]          adc_sclk;
+  logic [1:0]          adc_csn;
+  logic [1:0]          adc_sdio_out;
+  logic [1:0]          adc_sdio_oe;
+  logic [1:0]          adc_sdio_in;
+
+  logic [31:0]         dropped_events;
+  logic [31:0]         dropped_records;
+  logic [4:0]          ring_size_log2;
+  logic [31:0]         resend_timeout_us;
+  logic                sdram_ready;
+  logic [31:0]         ring_fill;
+
+  logic [47:0]         mac_address;
+  logic [31:0]         ip_address;
+  logic [15:0]         stream_port;
+  logic [31:0]         packets_sent;
+  logic [31:0]         resends_seen;
+  logic                link_up;
+
+  logic                flash_sclk;
+
+  reg_file registers (
+    .clk(clk_proc),
+    .rst(rst_proc),
+    .bus_req(bus_req),
+    .bus_we(bus_we),
+    .bus_addr(bus_addr),
+    .bus_wdata(bus_wdata),
+    .bus_ack(bus_ack),
+    .bus_rdata(bus_rdata),
+    .bus_err(bus_err),
+    .run(run),
+    .mapping_mode(mapping_mode),
+    .run_number(run_number),
+    .external_advance_enable(external_advance_enable),
+    .software_advance(software_advance),
+    .gate_enable(gate_enable),
+    .gate_active_low(gate_active_low),
+    .running(running),
+    .time_now(time_now),
+    .pixel_number(pixel_number),
+    .merged_advances(merged_advances),
+    .channel_cfg(channel_cfg),
+    .channel_input(channel_input),
+    .channel_live(channel_live),
+    .channel_events(channel_events),
+    .channel_drops(channel_drops),
+    .coinc_cfg(coinc_cfg),
+    .cell_map(cell_map),
+    .coinc_early(coinc_early),
+    .coinc_rejected(coinc_rejected),
+    .coinc_pileup(coinc_pileup),
+    .adc_train(adc_train),
+    .adc_auto_retrain(adc_auto_retrain),
+    .adc_status(adc_status),
+    .adc_sclk(adc_sclk),
+    .adc_csn(adc_csn),
+    .adc_sdio_out(adc_sdio_out),
+    .adc_sdio_oe(adc_sdio_oe),
+    .adc_sdio_in(adc_sdio_in),
+    .dropped_events(dropped_events),
+    .dropped_records(dropped_records),
+    .clk_sdram(clk_sdram),
+    .rst_sdram(rst_sdram),
+    .ring_size_log2(ring_size_log2),
+    .resend_timeout_us(resend_timeout_us),
+    .sdram_ready(sdram_ready),
+    .ring_fill(ring_fill),
+    .mac_address(mac_address),
+    .ip_address(ip_address),
+    .stream_port(stream_port),
+    .packets_sent(packets_sent),
+    .resends_seen(resends_seen),
+    .link_up(link_up),
+    .eth_in_reset(rst_eth_tx),
+    .flash_sclk(flash_sclk),
+    .flash_csn(flash_csn),
+    .flash_mosi(flash_mosi),
+    .flash_miso(flash_miso)
+  );
+
+  // ADC control pins
+  assign adca_sclk = adc_sclk[0];
+  assign adca_csn = adc_csn[0];
+  assign adca_sdio = adc_sdio_oe[0] ? adc_sdio_out[0] : 1'bz;
+  assign adcb_sclk = adc_sclk[1];
+  assign adcb_csn = adc_csn[1];
+  assign adcb_sdio = adc_sdio_oe[1] ? adc_sdio_out[1] : 1'bz;
+  assign adc_sdio_in = {adcb_sdio, adca_sdio};
+
+  // the converters are held in reset with the processing domain
+  assign adca_reset = rst_proc;
+  assign adcb_reset = rst_proc;
+
+  // configuration flash clock
+  USRMCLK flash_clock (.USRMCLKI(flash_sclk), .USRMCLKTS(1'b0));
+
+  // pixel control, time base and markers
+  logic    sample_ce;
+  logic    boundary_ce;
+  logic    gate_veto;
+  logic [1:0] lanes_valid;
+  stream_t marker_head;
+  logic    marker_valid;
+  logic    marker_pop;
+  ts_t     marker_horizon;
+
+  pixel_control pixel (
+    .clk(clk_proc),
+    .rst(rst_proc),
+    .run(run),
+    .run_number(run_number),
+    .external_advance(external_advance_enable),
+    .software_advance(software_advance),
+    .gate_enable(gate_enable),
+    .gate_active_low(gate_active_low),
+    .pixel_adv(pixel_adv),
+    .gate_in(gate_in),
+    .adc_lanes_valid(lanes_valid),
+    .sample_ce(sample_ce),
+    .time_now(time_now),
+    .boundary_ce(boundary_ce),
+    .gate_veto(gate_veto),
+    .running(running),
+    .pixel_number(pixel_number),
+    .marker_drops(),
+    .marker_head(marker_head),
+    .marker_valid(marker_valid),
+    .marker_pop(marker_pop),
+    .marker_horizon(marker_horizon)
+  );
+
+  // ADC capture, one per side
+  logic [ADC_CHANNELS*SAMPLE_BITS-1:0] adc_samples [2];
+  logic [1:0] clock_present;
+  logic [1:0] frame_locked;
+  logic [1:0] release_done;
+  logic [7:0] retrain_count [2];
+  logic [7:0] adc_phase [2];
+
+  adc_capture adca (
+    .dco(adca_dco),
+    .fco(adca_fco),
+    .data(adca_data),
+    .board_rst(board_rst),
+    .clk(clk_proc),
+    .rst(rst_proc),
+    .sample_ce(sample_ce),
+    .train(adc_train[0]),
+    .auto_retrain(adc_auto_retrain[0]),
+    .samples(adc_samples[0]),
+    .lanes_valid(lanes_valid[0]),
+    .clock_present(clock_present[0]),
+    .frame_locked(frame_locked[0]),
+    .release_done(release_done[0]),
+    .retrain_count(retrain_count[0]),
+    .phase(adc_phase[0]),
+    .word_clk()
+  );
+
+  adc_capture adcb (
+    .dco(adcb_dco),
+    .fco(adcb_fco),
+    .data(adcb_data),
+    .board_rst(board_rst),
+    .clk(clk_proc),
+    .rst(rst_proc),
+    .sample_ce(sample_ce),
+    .train(adc_train[1]),
+    .auto_retrain(adc_auto_retrain[1]),
+    .samples(adc_samples[1]),
+    .lanes_valid(lanes_valid[1]),
+    .clock_present(clock_present[1]),
+    .frame_locked(frame_locked[1]),
+    .release_done(release_done[1]),
+    .retrain_count(retrain_count[1]),
+    .phase(adc_phase[1]),
+    .word_clk()
+  );
+
+  for (genvar side = 0; side < 2; side++) begin : status
+    assign adc_status[side] = {8'd0, adc_phase[side], retrain_count[side], 4'd0,
+                               release_done[side], lanes_valid[side], frame_locked[side],
+                               clock_present[side]};
+  end
+
+  // channel processors
+  stream_t merge_head [MERGE_INPUTS];
+  logic    merge_valid [MERGE_INPUTS];
+  logic    merge_pop [MERGE_INPUTS];
+  ts_t     merge_horizon [MERGE_INPUTS];
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : channels
+    localparam int SIDE = channel / ADC_CHANNELS;
+    localparam int INPUT = channel % ADC_CHANNELS;
+
+    event_t event_head;
+
+    channel_proc processor (
+      .clk(clk_proc),
+      .rst(rst_proc),
+      .sample_ce(sample_ce),
+      .sample(adc_samples[SIDE][INPUT*SAMPLE_BITS +: SAMPLE_BITS]),
+      .sample_valid(lanes_valid[SIDE]),
+      .time_now(time_now),
+      .gate_veto(gate_veto),
+      .cfg(channel_cfg[channel]),
+      .head(event_head),
+      .head_valid(merge_valid[channel]),
+      .head_pop(merge_pop[channel]),
+      .horizon(merge_horizon[channel]),
+      .live_count(channel_live[channel]),
+      .input_count(channel_input[channel]),
+      .event_count(channel_events[channel]),
+      .drop_count(channel_drops[channel]),
+      .alive()
+    );
+
+    assign merge_head[channel] = '{marker: 1'b0, source: 4'(channel), ev: event_head};
+  end
+
+  assign merge_head[MARKER_INPUT] = marker_head;
+  assign merge_valid[MARKER_INPUT] = marker_valid;
+  assign marker_pop = merge_pop[MARKER_INPUT];
+  assign merge_horizon[MARKER_INPUT] = marker_horizon;
+
+  // merge and coincidence
+  stream_t merged;
+  logic    merged_valid;
+  logic    merged_ready;
+  ts_t     merged_horizon;
+
+  event_merge merge (
+    .clk(clk_proc),
+    .rst(rst_proc),
+    .in_head(merge_head),
+    .in_valid(merge_valid),
+    .in_pop(merge_pop),
+    .in_horizon(merge_horizon),
+    .out(merged),
+    .out_valid(merged_valid),
+    .out_ready(merged_ready),
+    .out_horizon(merged_horizon)
+  );
+
+  cluster_t cluster;
+  logic     cluster_valid;
+  logic     cluster_ready;
+
+  coincidence coinc (
+    .clk(clk_proc),
+    .rst(rst_proc),
+    .in(merged),
+    .in_valid(merged_valid),
+    .in_ready(merged_ready),
+    .in_horizon(merged_horizon),
+    .cfg(coinc_cfg),
+    .cell_map(cell_map),
+    .out(cluster),
+    .out_valid(cluster_valid),
+    .out_ready(cluster_ready),
+    .early_closes(coinc_early),
+    .rejected(coinc_rejected),
+    .pileup_drops(coinc_pileup)
+  );
+
+  // the cluster stream goes to the list packer always and to the spectra in
+  // mapping mode, and leaves only when both take it
+  logic spectra_ready;
+  logic buffer_ready;
+  logic [63:0] record_word;
+  logic        record_valid;
+  logic        record_first;
+  logic        record_last;
+  logic        record_ready;
+
+  assign cluster_ready = buffer_ready && (!mapping_mode || spectra_ready);
+
+  spectrum_banks spectra (
+    .clk(clk_proc),
+    .rst(rst_proc),
+    .enable(mapping_mode),
+    .in(cluster),
+    .in_valid(cluster_valid && mapping_mode && buffer_ready),
+    .in_ready(spectra_ready),
+    .counter_latch(boundary_ce),
+    .time_now(time_now),
+    .channel_live(channel_live),
+    .channel_input(channel_input),
+    .record_word(record_word),
+    .record_valid(record_valid),
+    .record_first(record_first),
+    .record_last(record_last),
+    .record_ready(record_ready),
+    .merged_advances(merged_advances),
+    .lost_latches(),
+    .readout_busy()
+  );
+
+  // SDRAM ring and stream
+  logic [31:0] stream_word;
+  logic [3:0]  stream_epoch;
+  logic        stream_valid;
+  logic        stream_ready;
+  logic [9:0]  stream_level;
+  logic [3:0]  replay_epoch;
+  logic [63:0] replay_offset;
+  logic        replay_toggle;
+  logic [63:0] ack_offset;
+  logic        ack_load;
+  logic        resend_load;
+
+  buffer_top buffer (
+    .clk(clk_proc),
+    .rst(rst_proc),
+    .in(cluster),
+    .in_valid(cluster_valid && (!mapping_mode || spectra_ready)),
+    .in_ready(buffer_ready),
+    .mapping_mode(mapping_mode),
+    .record_word(record_word),
+    .record_valid(record_valid),
+    .record_first(record_first),
+    .record_last(record_last),
+    .record_ready(record_ready),
+    .dropped_events(dropped_events),
+    .dropped_records(dropped_records),
+    .clk_sdram(clk_sdram),
+    .rst_sdram(rst_sdram),
+    .clk_sdram_shift(clk_sdram_shift),
+    .ring_size_log2(ring_size_log2),
+    .resend_timeout_us(resend_timeout_us),
+    .sdram_ready(sdram_ready),
+    .ring_fill(ring_fill),
+    .sdram_clk(sdram_clk),
+    .sdram_cke(sdram_cke),
+    .sdram_csn(sdram_csn),
+    .sdram_rasn(sdram_rasn),
+    .sdram_casn(sdram_casn),
+    .sdram_wen(sdram_wen),
+    .sdram_ba(sdram_ba),
+    .sdram_a(sdram_a),
+    .sdram_dqm(sdram_dqm),
+    .sdram_dq(sdram_dq),
+    .clk_tx(clk_eth_tx),
+    .rst_tx(rst_eth_tx),
+    .stream_word(stream_word),
+    .stream_epoch(stream_epoch),
+    .stream_valid(stream_valid),
+    .stream_ready(stream_ready),
+    .stream_level(stream_level),
+    .replay_epoch(replay_epoch),
+    .replay_offset(replay_offset),
+    .replay_toggle(replay_toggle),
+    .clk_rx(clk_eth_rx),
+    .rst_rx(rst_eth_rx),
+    .ack_offset(ack_offset),
+    .ack_load(ack_load),
+    .resend_load(resend_load)
+  );
+
+  // Ethernet
+  eth_top ethernet (
+    .eth_rxc(eth_rxc),
+    .eth_rx_ctl(eth_rx_ctl),
+    .eth_rxd(eth_rxd),
+    .eth_txc(eth_txc),
+    .eth_tx_ctl(eth_tx_ctl),
+    .eth_txd(eth_txd),
+    .eth_mdc(eth_mdc),
+    .eth_mdio(eth_mdio),
+    .eth_rst_n(eth_rst_n),
+    .eth_int_n(eth_int_n),
+    .clk_tx(clk_eth_tx),
+    .rst_tx(rst_eth_tx),
+    .clk_rx(clk_eth_rx),
+    .rst_rx(rst_eth_rx),
+    .clk(clk_proc),
+    .rst(rst_proc),
+    .bus_req(bus_req),
+    .bus_we(bus_we),
+    .bus_addr(bus_addr),
+    .bus_wdata(bus_wdata),
+    .bus_ack(bus_ack),
+    .bus_rdata(bus_rdata),
+    .bus_err(bus_err),
+    .mac_address(mac_address),
+    .ip_address(ip_address),
+    .stream_port(stream_port),
+    .packets_sent(packets_sent),
+    .resends_seen(resends_seen),
+    .link_up(link_up),
+    .stream_word(stream_word),
+    .stream_epoch(stream_epoch),
+    .stream_valid(stream_valid),
+    .stream_ready(stream_ready),
+    .stream_level(stream_level),
+    .replay_epoch(replay_epoch),
+    .replay_offset(replay_offset),
+    .replay_toggle(replay_toggle),
+    .ack_offset(ack_offset),
+    .ack_load(ack_load),
+    .resend_load(resend_load)
+  );
+
+  // status LEDs
+  assign led = {link_up, lanes_valid[1], lanes_valid[0], running};
+
+endmodule
+
+`default_nettype wire

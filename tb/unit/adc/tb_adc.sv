@@ -1,0 +1,296 @@
+`timescale 1ns / 1ps
+
+module tb_adc;
+
+  localparam int BITS = 14;
+  localparam int MASK = (1 << BITS) - 1;
+  localparam int MULTIPLIER = 7221;
+  localparam int CHANNEL_STEP = 2647;
+
+  // proc clock and sample strobe, locked to the 25 ns sample grid
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic board_rst = 1'b1;
+  logic sample_ce = 1'b0;
+
+  initial begin
+    #1.7;
+    forever #6.25 clk = !clk;
+  end
+
+  always_ff @(posedge clk)
+    sample_ce <= rst ? 1'b0 : !sample_ce;
+
+  // two ADCs and their captures
+  logic        dco [2];
+  logic        fco [2];
+  logic [15:0] data [2];
+  logic [111:0] samples [2];
+  logic        lanes_valid [2];
+  logic        clock_present [2];
+  logic        frame_locked [2];
+  logic        release_done [2];
+  logic [7:0]  retrain_count [2];
+  logic [7:0]  phase [2];
+  logic        train [2];
+  logic        auto_retrain = 1'b1;
+
+  adc_model #(.CHANNEL_BASE(0)) adc_a (.dco(dco[0]), .fco(fco[0]), .data(data[0]));
+  adc_model #(.CHANNEL_BASE(8)) adc_b (.dco(dco[1]), .fco(fco[1]), .data(data[1]));
+
+  for (genvar unit = 0; unit < 2; unit++) begin : captures
+    adc_capture capture (
+      .dco(dco[unit]),
+      .fco(fco[unit]),
+      .data(data[unit]),
+      .board_rst(board_rst),
+      .clk(clk),
+      .rst(rst),
+      .sample_ce(sample_ce),
+      .train(train[unit]),
+      .auto_retrain(auto_retrain),
+      .samples(samples[unit]),
+      .lanes_valid(lanes_valid[unit]),
+      .clock_present(clock_present[unit]),
+      .frame_locked(frame_locked[unit]),
+      .release_done(release_done[unit]),
+      .retrain_count(retrain_count[unit]),
+      .phase(phase[unit]),
+      .word_clk()
+    );
+  end
+
+  // checks
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string name);
+    if (condition) begin
+      passed++;
+      $display("pass  %s", name);
+    end else begin
+      failed++;
+      $display("FAIL  %s", name);
+    end
+  endtask
+
+  // modular inverse of the sample code multiplier
+  function automatic int inverse(input int value);
+    int result;
+    result = value;
+    for (int step = 0; step < 5; step++)
+      result = (result * (2 - value * result)) & MASK;
+    return result;
+  endfunction
+
+  int unsigned time_index = 0;
+  int          offset [2];
+  bit          offset_known [2];
+  int          data_errors [2];
+  int          offset_jumps [2];
+  int          checked [2];
+  int          invalid_samples [2];
+  int          pair_checked = 0;
+  int          pair_worst = 0;
+  int          pair_violations = 0;
+
+  function automatic int signed_difference(input int a, input int b);
+    int difference;
+    difference = (a - b) & MASK;
+    return difference >= (1 << (BITS - 1)) ? difference - (1 << BITS) : difference;
+  endfunction
+
+  int index;
+  int now_offset;
+  int difference;
+
+  always @(posedge clk) begin
+    if (sample_ce) begin
+      time_index++;
+      for (int unit = 0; unit < 2; unit++) begin
+        if (!lanes_valid[unit]) begin
+          invalid_samples[unit]++;
+          offset_known[unit] = 1'b0;
+        end else begin
+          index = (((int'(samples[unit][BITS-1:0]) - 8 * unit * CHANNEL_STEP) & MASK)
+                   * inverse(MULTIPLIER)) & MASK;
+          for (int channel = 0; channel < 8; channel++)
+            if (int'(samples[unit][channel*BITS +: BITS])
+                != ((index * MULTIPLIER + (channel + 8 * unit) * CHANNEL_STEP) & MASK))
+              data_errors[unit]++;
+          now_offset = (int'(time_index) - index) & MASK;
+          if (offset_known[unit] && now_offset != offset[unit])
+            offset_jumps[unit]++;
+          offset[unit] = now_offset;
+          offset_known[unit] = 1'b1;
+          checked[unit]++;
+        end
+      end
+      if (lanes_valid[0] && lanes_valid[1]) begin
+        difference = signed_difference(offset[0], offset[1]);
+        if (difference < 0)
+          difference = -difference;
+        pair_checked++;
+        if (difference > pair_worst)
+          pair_worst = difference;
+        if (difference > 1)
+          pair_violations++;
+      end
+    end
+  end
+
+  task automatic wait_valid(input int unit, input real limit, output bit ok);
+    real deadline;
+    deadline = $realtime + limit;
+    ok = 1'b0;
+    while ($realtime < deadline && !ok) begin
+      @(posedge clk);
+      ok = lanes_valid[unit];
+    end
+  endtask
+
+  task automatic pulse_train(input int unit);
+    @(posedge clk);
+    train[unit] <= 1'b1;
+    @(posedge clk);
+    train[unit] <= 1'b0;
+  endtask
+
+  task automatic clear_counts();
+    for (int unit = 0; unit < 2; unit++) begin
+      data_errors[unit] = 0;
+      offset_jumps[unit] = 0;
+      checked[unit] = 0;
+      invalid_samples[unit] = 0;
+    end
+    pair_checked = 0;
+    pair_worst = 0;
+    pair_violations = 0;
+  endtask
+
+  bit ok_a;
+  bit ok_b;
+  real phase_a;
+  real phase_b;
+  int  lowest_offset;
+  int  highest_offset;
+  bit  offsets_started = 1'b0;
+
+  initial begin
+    train[0] = 1'b0;
+    train[1] = 1'b0;
+    adc_a.phase = 3.0;
+    adc_b.phase = 17.0;
+    adc_a.drift_amplitude = 0.4;
+    adc_a.drift_period = 150000.0;
+    adc_b.drift_amplitude = 0.3;
+    adc_b.drift_period = 230000.0;
+    adc_a.jitter = 0.25;
+    adc_b.jitter = 0.25;
+    adc_b.seed = 99;
+    adc_a.enabled = 1'b1;
+    adc_b.enabled = 1'b1;
+    #300;
+    board_rst = 1'b0;
+    rst = 1'b0;
+
+    // power-up
+    wait_valid(0, 400000.0, ok_a);
+    wait_valid(1, 400000.0, ok_b);
+    check(ok_a && ok_b, "both ADCs lock and release after power-up");
+    clear_counts();
+    #20000;
+    check(checked[0] > 700 && data_errors[0] == 0, "ADC A samples equal the sent samples");
+    check(checked[1] > 700 && data_errors[1] == 0, "ADC B samples equal the sent samples");
+    check(offset_jumps[0] == 0 && offset_jumps[1] == 0, "no index slips while the lanes are valid");
+    check(pair_checked > 700 && pair_violations == 0, "simultaneous samples within one index after power-up");
+
+    // +quick stops here, for slow simulators
+    if ($test$plusargs("quick")) begin
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
+
+    // bit clock loss on ADC A with each of the seven word offsets
+    for (int word_offset = 0; word_offset < 7; word_offset++) begin
+      bit lost;
+      clear_counts();
+      adc_a.enabled = 1'b0;
+      #5000;
+      lost = !clock_present[0] && !lanes_valid[0] && clock_present[1];
+      adc_a.idle_bits = word_offset;
+      adc_a.enabled = 1'b1;
+      wait_valid(0, 400000.0, ok_a);
+      #5000;
+      $display("info  offset %0d: tap %0d after %0d slips", word_offset, captures[0].capture.trainer.tap,
+               captures[0].capture.trainer.slips);
+      check(lost, $sformatf("offset %0d: bit clock loss seen on ADC A only", word_offset));
+      check(ok_a && data_errors[0] == 0 && checked[0] > 100,
+            $sformatf("offset %0d: ADC A relocks and its samples are correct", word_offset));
+      check(invalid_samples[1] == 0 && offset_jumps[1] == 0 && data_errors[1] == 0,
+            $sformatf("offset %0d: ADC B runs on undisturbed", word_offset));
+      check(pair_violations == 0 && pair_checked > 100,
+            $sformatf("offset %0d: simultaneous samples within one index", word_offset));
+    end
+
+    // independent phases of both forwarded clocks, each after a restart
+    for (int step = 0; step < 16; step++) begin
+      adc_a.enabled = 1'b0;
+      adc_b.enabled = 1'b0;
+      #3000;
+      phase_a = step * 25.0 / 16.0 + 0.3;
+      phase_b = ((7 * step + 5) % 16) * 25.0 / 16.0 + 0.3;
+      adc_a.phase = phase_a;
+      adc_b.phase = phase_b;
+      adc_a.idle_bits = step % 7;
+      adc_b.idle_bits = (3 * step + 1) % 7;
+      clear_counts();
+      adc_a.enabled = 1'b1;
+      adc_b.enabled = 1'b1;
+      wait_valid(0, 400000.0, ok_a);
+      wait_valid(1, 400000.0, ok_b);
+      clear_counts();
+      #4000;
+      check(ok_a && ok_b && data_errors[0] == 0 && data_errors[1] == 0
+            && pair_checked > 100 && pair_violations == 0,
+            $sformatf("phases %.2f ns and %.2f ns: within one index (worst %0d)",
+                      phase_a, phase_b, pair_worst));
+      for (int unit = 0; unit < 2; unit++) begin
+        if (!offsets_started || signed_difference(offset[unit], lowest_offset) < 0)
+          lowest_offset = offset[unit];
+        if (!offsets_started || signed_difference(offset[unit], highest_offset) > 0)
+          highest_offset = offset[unit];
+        offsets_started = 1'b1;
+      end
+      $display("info  phase %5.2f ns: offset %0d, quarter %0d   phase %5.2f ns: offset %0d, quarter %0d",
+               phase_a, offset[0], phase[0][7:6], phase_b, offset[1], phase[1][7:6]);
+
+      // a retrain of A at the same phases
+      if (step % 4 == 0) begin
+        pulse_train(0);
+        #1000;
+        wait_valid(0, 400000.0, ok_a);
+        clear_counts();
+        #4000;
+        check(ok_a && data_errors[0] == 0 && pair_checked > 100 && pair_violations == 0,
+              $sformatf("phases %.2f ns and %.2f ns: within one index after a retrain", phase_a, phase_b));
+      end
+    end
+
+    // the index is one step function of arrival time for both ADCs
+    check(offsets_started && signed_difference(highest_offset, lowest_offset) <= 1,
+          $sformatf("every phase of either ADC maps to one of two offsets (%0d to %0d)",
+                    lowest_offset, highest_offset));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #20000000;
+    $display("FAIL  time limit");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

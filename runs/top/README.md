@@ -1,0 +1,107 @@
+# Device top level runs
+
+## Pin and bank plan
+
+`python3 scripts/pinplan.py` reads the Trellis database for the LFE5U-85F
+and writes constraints/pins.lpf and doc/pinplan.rst. Two runs give identical
+files. The database confirms the figures of the design review: banks 6 and 3
+each hold 48 pins in 24 pairs (A/B and C/D), and the bit clocks go to
+PCLKT6_0 on H2 and PCLKT3_0 on H25. All 128 ports of dpp_top are placed:
+
+| Bank | VCCIO | Pins | Used | Contents |
+|---|---|---|---|---|
+| 0 | 3.3 V | 32 | 25 | SDRAM address and control, reference clock, board inputs, LEDs |
+| 1 | 3.3 V | 40 | 40 | SDRAM data, masks, clock and control |
+| 2 | 2.5 V | 32 | 16 | RGMII and PHY management, RXC on PCLKT2_0 (N21) |
+| 3 | 2.5 V | 48 | 40 | ADC B, 18 LVDS pairs and 4 control pins |
+| 6 | 2.5 V | 48 | 40 | ADC A, 18 LVDS pairs and 4 control pins |
+| 8 | 3.3 V | 13 | 3 | configuration flash |
+
+The script stops with an error when a port is missing, a standard does not
+match its bank supply, an LVDS port is not on the true pin of a pair in a side
+bank, or a clock is off its PCLK or PLL pin. Two faults were planted in copies
+of the script and both stopped it with exit status 1:
+
+```
+pinplan: adca_dco: LVDS in bank 6 at 3.3 V
+pinplan: adcb_dco is not on PCLKT3_0
+```
+
+Bank 0 keeps 6 pins free besides A3, the complement of the reference clock
+pin, which is left open. The 57 SDRAM pins and the board signals use most of
+the top edge.
+
+## Clocks
+
+PLL0 runs its VCO at 800 MHz from the 40 MHz reference (CLKI_DIV 1,
+CLKFB_DIV 2, CLKOP_DIV 10) and gives proc at 80 MHz and sdram and
+sdram_shift at 100 MHz (CLKOS_DIV and CLKOS2_DIV 8). sdram_shift is two VCO
+steps (2.5 ns, 90 degrees) behind sdram. PLL1 runs at 625 MHz from a 5 MHz
+comparison frequency (CLKI_DIV 8, CLKFB_DIV 25, CLKOP_DIV 5) for eth_tx at
+125 MHz. ecppll picks the same dividers for PLL1. A testbench of dpp_clocks
+with the project's PLL model measured 12.5, 10.0 and 8.0 ns periods and
+released all three resets in both Icarus and Verilator. It is not kept.
+
+constraints/dpp.lpf carries a FREQUENCY line for every clock. nextpnr matched
+every one of them on the synthesized netlist:
+
+```
+Info: constraining clock net 'clk_proc' to 80.00 MHz
+Info: constraining clock net 'adca.word_clk' to 40.00 MHz
+Info: constraining clock net 'eth_rxc' to 125.00 MHz
+```
+
+## Whole design
+
+The synthesis script flow/synth.tcl ran on all units present (yosys 0.69, about
+9 minutes). Packing then stopped in the SDRAM controller:
+
+```
+ERROR: Failed to pack flipflop 'buffer.ring.ctrl.pin_mask_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC.
+```
+
+Yosys merged the four mask registers that the controller keeps one per pin,
+and one register cannot go into four I/O cells. For a placement run only, the
+`syn_useioff` attributes were removed before `synth_ecp5`.
+The run used the committed seed (1) and two threads. Placement finished in
+about 38 minutes (HeAP 743 s, annealing 1,532 s). The device is nearly full:
+
+```
+Info:           TRELLIS_COMB:   77545/  83640    92%
+Info:             TRELLIS_FF:   45220/  83640    54%
+Info:                 DP16KD:     104/    208    50%
+Info:             MULT18X18D:      16/    156    10%
+Info:                IOLOGIC:      45/    224    20%
+Info: Promoted 'adca.edge_clk' to bank 6 ECLK0.
+Info: Promoted 'adcb.edge_clk' to bank 3 ECLK0.
+```
+
+The logic use is far above the 51,300 LUTs of the requirements, and nearly
+all of it lies outside the ADC captures and pixel control (one capture unit
+is under 1,000 logic cells). The estimates after placement, before routing,
+were:
+
+| Clock | Target | Estimate after placement |
+|---|---|---|
+| proc | 80 MHz | 40.98 MHz |
+| sdram | 100 MHz | 83.91 MHz |
+| eth_tx | 125 MHz | 61.05 MHz |
+| eth_rx | 125 MHz | 84.37 MHz |
+| adca word | 40 MHz | 150.76 MHz |
+| adcb word | 40 MHz | 122.70 MHz |
+
+Routing did not converge. After 1,689 s it still had 236,517 of 326,470 arcs
+to route and was gaining about 800 arcs a minute, so the run was stopped.
+No routed timing, no hold check and no bitstream of the whole design exist
+yet. This run predates the last timing change to the capture unit, which
+is timed alone in runs/adc.
+
+## What is not checked
+
+- The whole design has not been routed, so no clock of dpp_top is shown to
+  meet timing, and the crossing bounds are not taken from routed delays.
+- The 90 degree shift of sdram_shift is a first estimate for an SDRAM clock
+  pin about 3 ns behind the internal clock. The board delays are assumed,
+  not measured.
+- Pin choices inside a bank (order of lanes, SDRAM and RGMII pins) follow the
+  database order. No board layout constrains them yet.
