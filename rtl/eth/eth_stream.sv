@@ -1,0 +1,146 @@
+`default_nettype none
+
+module eth_stream #(
+  parameter int FLUSH_CYCLES = 12500
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [31:0] stream_word,
+  input  logic [3:0]  stream_epoch,
+  input  logic        stream_valid,
+  output logic        stream_ready,
+  input  logic [3:0]  replay_epoch,
+  input  logic [63:0] replay_offset,
+  input  logic        replay_toggle,
+
+  output logic        packet_ready,
+  output logic [8:0]  packet_words,
+  output logic [63:0] packet_offset,
+  input  logic        packet_done,
+  input  logic        packet_busy,
+  input  logic [7:0]  packet_rd_addr,
+  output logic [31:0] packet_rd_data
+);
+
+  localparam int AGE_BITS = $clog2(FLUSH_CYCLES + 1);
+
+  // replay announcement
+  logic       toggle_now;
+  logic       toggle_seen;
+  logic       announce;
+  logic       synced;
+  logic [3:0] epoch;
+  logic [3:0] epoch_delta;
+  logic       word_current;
+  logic       word_newer;
+
+  sync_bit toggle_sync (.clk(clk), .d(replay_toggle), .q(toggle_now));
+
+  // after a reset nothing is sent until the buffer announces where the
+  // stream goes on, which it does whenever the read fifo has been reset
+  always_ff @(posedge clk)
+    if (rst)
+      announce <= 1'b0;
+    else
+      announce <= toggle_now != toggle_seen && !announce;
+
+  // a word of a newer epoch can overtake its announcement through the fifo,
+  // so it waits; anything else not of the current epoch is stale
+  assign epoch_delta = stream_epoch - epoch;
+  assign word_current = synced && epoch_delta == 4'd0;
+  assign word_newer = epoch_delta != 4'd0 && !epoch_delta[3];
+
+  // packet slots
+  logic [1:0]          slot_full;
+  logic [8:0]          slot_words [2];
+  logic [63:0]         slot_offset [2];
+  logic                fill_slot;
+  logic                send_slot;
+  logic [8:0]          fill_count;
+  logic [63:0]         fill_offset;
+  logic [AGE_BITS-1:0] age;
+  logic                flush_due;
+  logic                pair_ready;
+  logic                take;
+  logic                drop;
+  logic                close;
+
+  assign take = stream_valid && word_current && !announce && !close && !slot_full[fill_slot];
+  assign drop = stream_valid && !word_current && !word_newer && !announce;
+  assign stream_ready = !rst && (take || drop);
+  assign close = fill_count[8] || (flush_due && pair_ready);
+
+  // the fill offset moves only when a slot closes, so no wide register
+  // hangs on the per-word handshake
+  always_ff @(posedge clk)
+    if (rst) begin
+      toggle_seen <= toggle_now;
+      epoch <= replay_epoch;
+      synced <= 1'b0;
+      slot_full <= '0;
+      fill_slot <= 1'b0;
+      send_slot <= 1'b0;
+      fill_count <= '0;
+      age <= '0;
+      flush_due <= 1'b0;
+      pair_ready <= 1'b0;
+    end else begin
+      // slots not yet on the line are stale after a replay announcement
+      if (announce) begin
+        toggle_seen <= toggle_now;
+        epoch <= replay_epoch;
+        fill_offset <= replay_offset;
+        synced <= 1'b1;
+        fill_count <= '0;
+        age <= '0;
+        flush_due <= 1'b0;
+        pair_ready <= 1'b0;
+        slot_full[!send_slot] <= 1'b0;
+        if (packet_busy) begin
+          fill_slot <= !send_slot;
+        end else begin
+          slot_full[send_slot] <= 1'b0;
+          fill_slot <= send_slot ^ packet_done;
+        end
+      end else if (close) begin
+        slot_full[fill_slot] <= 1'b1;
+        slot_words[fill_slot] <= fill_count;
+        slot_offset[fill_slot] <= fill_offset;
+        fill_offset <= fill_offset + {53'd0, fill_count, 2'd0};
+        fill_slot <= !fill_slot;
+        fill_count <= '0;
+        age <= '0;
+        flush_due <= 1'b0;
+        pair_ready <= 1'b0;
+      end else begin
+        // a packet may close early only after a whole 8-byte word
+        if (take) begin
+          fill_count <= fill_count + 1'b1;
+          pair_ready <= fill_count[0];
+        end
+        if (fill_count != '0 && !flush_due)
+          age <= age + 1'b1;
+        if (age == AGE_BITS'(FLUSH_CYCLES))
+          flush_due <= 1'b1;
+      end
+
+      if (packet_done) begin
+        slot_full[send_slot] <= 1'b0;
+        send_slot <= !send_slot;
+      end
+    end
+
+  assign packet_ready = slot_full[send_slot];
+  assign packet_words = slot_words[send_slot];
+  assign packet_offset = slot_offset[send_slot];
+
+  // the read port runs every cycle, since an enable costs a logic level
+  // behind the block ram output
+  sdp_ram #(.WIDTH(32), .DEPTH_LOG2(9)) packet_buffer (
+    .wr_clk(clk), .wr_en(take), .wr_addr({fill_slot, fill_count[7:0]}), .wr_data(stream_word),
+    .rd_clk(clk), .rd_en(1'b1), .rd_addr({send_slot, packet_rd_addr}), .rd_data(packet_rd_data));
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,3 @@
+ctx.addClock("clk_tx", 167)
+ctx.addClock("eth_rxc", 167)
+ctx.addClock("clk", 107)

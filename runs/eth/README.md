@@ -1,0 +1,151 @@
+# Ethernet unit runs
+
+These runs time `eth_top` alone, out of context, on the LFE5U-85F grade 8 in
+CABGA554 with the static placer, and record the unit testbench. The target is
+167 MHz on both 125 MHz domains (eth_tx and the receive clock), a third above
+the line rate, and 107 MHz on proc. The flow is `make -C runs/eth/ooc timing
+SEED=n`. It synthesizes with `read_slang` and `synth_ecp5`, then runs
+
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+      --placer static --router router2 --seed n --threads 2 \
+      --json eth_top.json --pre-pack clocks.py --report report-n.json
+
+with no allow-fail option. Out of context nextpnr places `IDDRX1F` and
+`ODDRX1F` only at real pads, so `runs/eth/ooc/primitives.sv` replaces them
+with fabric flops for this run alone. The receive stand-in keeps its
+falling-edge flop, which makes the half-cycle path visible. `DCCA` is replaced
+by a plain connection, because router1 failed an assertion and router2 could
+not route the DCCA output out of context; nextpnr promotes the receive clock to
+a global net on its own. The clocks are given in `clocks.py` as 167 MHz on
+`clk_tx` and `eth_rxc` and 107 MHz on `clk`. Cross-domain paths are reported
+by nextpnr but not constrained here, and hold is not checked by this run.
+
+## Timing
+
+The first complete route reached 104 MHz on the receive clock and 106 MHz on
+eth_tx. Almost every failing path was routing, not logic: a register with a
+fanout of 80 to 460 flops, or an enable made from two levels of logic ahead
+of such a fanout, took 2.5 to 5.8 ns of routing alone. The fixes, in the order
+the reports asked for them:
+
+* The frame checks in eth_rx were split into stages of one compare per flop,
+  the header fields are taken with a one-hot position strobe instead of a
+  position decode, the last-byte flags are compared a byte ahead, and the
+  preamble and delimiter bytes are flagged in the RGMII receiver.
+* The checksum sums take each byte a cycle late, behind a register.
+* The lengths, the IPv4 checksum and the last-byte flag of a transmit frame
+  are computed during the preamble, and the end of a frame comes from a
+  down-counter.
+* The transmit header moved from a 64-way byte mux into a 58-byte shift
+  register. Its four quarters load from four strobes made by delay chains of
+  different lengths, because Yosys merges identical flops and a single strobe
+  with 464 loads took 5.7 ns of routing.
+* Descriptors of the ARP, echo, command and reply jobs are held by their
+  source under a level handshake and read in place, instead of passing
+  through a wide `cdc_handshake` whose enable sat behind a reset and a
+  compare. The stream destination is offered the same way. The settings
+  still cross in `cdc_handshake`, followed by plain copies.
+* The choice of the next frame is registered, the candidates for the frame
+  fields are registered a cycle ahead of the latch, and the fields load on
+  two flops, the choice flop and a copy of it without reset, which Yosys
+  does not merge.
+* The Yosys mapping of `DP16KD` has no output register, so a block RAM read
+  costs 4.1 to 4.3 ns to its first flop. Transmit body words pass three registers
+  before the source select and are read five cycles ahead, so that the first
+  register can sit by the RAM. The read ports run on every cycle without an
+  enable, the reply buffer is 32 entries of 64 bits so that it maps to
+  distributed RAM, and the read address is a register of its own.
+* The wide handshakes see a one-cycle-late copy of their domain reset.
+
+`sdp_ram` used with one clock for both ports gets read-during-write bypass
+logic from Yosys (52 `LUT4` and 75 flops for 512 by 32 bits), which sits
+behind the packet buffer's read address. An `(* no_rw_check *)` attribute on
+its memory removes that logic (checked on a copy of the cell outside the
+repository). This unit never reads a packet buffer address in the cycle it is
+written, because a slot is filled and sent at different times.
+
+| Run | eth_rxc (MHz) | clk_tx (MHz) | clk (MHz) |
+|---|---|---|---|
+| first route, seed 1 | 104.32 | 106.03 | 144.15 |
+| final, seed 1 | 192.38 | 165.40 (fails) | 152.00 |
+| final, seed 2 | 179.05 | 171.64 | 182.68 |
+| final, seed 3 | 167.50 | 177.49 | 174.46 |
+| final, seed 4 | 195.92 | 177.59 | 160.75 |
+
+Seed 1 misses the target on eth_tx by 1%:
+
+    ERROR: Max frequency for clock  'clk_tx': 165.40 MHz (FAIL at 167.00 MHz)
+    clk-to-q  4.10  4.10 Source icmp_buffer.memory.0.0.DOA14
+     routing  1.95  6.05 Net icmp_rd_data[14]
+
+The block RAM leaves 1.9 ns for the route to the first register, and the
+placer put that register 1.95 ns away. Seed 3 passes the receive clock with
+0.02 ns to spare, on a single net (the load strobe of the offered stream
+destination, 80 loads, 5.57 ns of routing). Every change above moved the
+worst path to another wide net rather than removing the pattern, and results
+moved by up to 10% from seed to seed, because the static placer spreads the
+wide registers differently each time. An output register on the block RAMs
+would take most of the 4.1 ns clock-to-output out of the eth_tx paths, but
+the Yosys mapping offers none. The target is therefore met on three of four
+seeds, and not on the default seed 1.
+
+## Resources
+
+Synthesis of the final RTL gives 2,431 `LUT4`, 410 `CCU2C`, 225 `PFUMX`,
+70 `TRELLIS_DPR16X4`, 5,162 flops and 2 `DP16KD`. Counting a `CCU2C` as two
+LUTs that is about 3,250 LUTs of logic against the 3,500 of the
+requirements. With the carry halves and the distributed RAM nextpnr counts
+3,905 `TRELLIS_COMB`, above that figure. The unit uses 2 block RAMs of 8,
+the packet buffer (two slots of 1,024 bytes) and the echo buffer (1,476
+bytes), and the command and reply buffers are distributed RAM. The header
+shift register alone holds 464 of the flops.
+
+## Unit testbench
+
+`make -C tb/unit/eth test` lints the unit with `verilator --lint-only -Wall`
+(waivers in `tb/unit/eth/lint.vlt`, each with its reason), builds the
+Verilator harness into `build/eth/unit` and runs fourteen tests. The last
+line reads `14 passed, 0 failed`.
+
+| Test | Checks |
+|---|---|
+| arp | reply to a request for the own address, none for another |
+| echo | replies with 56, 1,472, 33, 0 and 1 data bytes, identical data |
+| bad_frames | no reply to a bad FCS, a foreign MAC, a bad IPv4 checksum, a 1,473-byte echo or a command with a bad UDP checksum, then one reply to a good frame |
+| register | six operations, bus order, status 0, 1 and 2, read data |
+| duplicate | a repeated sequence number is not executed and gets the saved reply byte for byte |
+| stream | 32,808 bytes in 33 packets, the last one flushed, counter register |
+| resend | one lost packet, RESEND, replay in a new epoch with old words dropped |
+| rx_reset | receive clock stopped mid-stream, `rst_rx` seen, a frame in the first cycle after the reset, stream completed, command answered |
+| tx_reset | `rst_tx` in the middle of a frame, a word waiting in the first cycle after the reset, stream completed, command answered |
+| stall | no acknowledgements for 700 us, timeout replays, stream completed |
+| duplicate_data | four packets delivered twice and checked |
+| no_destination | no data before a command names the host |
+| settings | a new IPv4 address takes effect, ARP for the old one is not answered |
+| slow_receive_clock | receive clock 500 ppm slow, one lost packet, stream completed |
+
+Every test also checks that `stream_ready`, `bus_req`, `ack_load` and
+`resend_load` stay low while their domain is in reset, and that no data
+packet carries words of another offset.
+
+The checks were seen to fail on broken RTL, each time on the final RTL with
+one line changed. With the duplicate test inverted in `eth_bridge.sv` (`!=`
+for `==` on the sequence number) the run ended `13 passed, 1 failed`
+(duplicate). With the epoch test removed from `eth_stream.sv`
+(`word_current = synced`) it ended `10 passed, 4 failed` (resend, tx_reset,
+stall and slow_receive_clock, data packets carrying words of another
+offset). Both lines were restored and the run passed again.
+
+The stall test first failed on the testbench's own buffer model, which moved
+its read pointer forward after an acknowledgement without announcing it. The
+sender counts offsets from the last announcement, so every jump of the read
+pointer must come with a new epoch, as the ring manager does.
+
+## Not covered
+
+The run does not time the real DDR cells, the pads or the cross-domain
+paths, and checks no hold times. The RTL elaborates in Icarus 13
+(`iverilog -g2012`), but no four-state simulation was run. The unit tests
+run the receive clock 500 ppm fast or slow against eth_tx with proc at
+80 MHz, and do not reset proc. Ten- and hundred-megabit links are not
+supported.
