@@ -15,6 +15,10 @@ package dpp_pkg;
   localparam int BINS           = 2048;
   localparam int COUNTER_BITS   = 48;
 
+  // a channel's live and input counters include a sample this many proc cycles after the
+  // cycle in which the sample is presented with sample_ce
+  localparam int COUNTER_LATCH_DELAY = 6;
+
   typedef logic [TS_BITS-1:0] ts_t;
 
   // event flags

@@ -24,6 +24,7 @@ module pixel_control
   output logic                   sample_ce,
   output logic [COARSE_BITS-1:0] time_now,
   output logic                   boundary_ce,
+  output logic                   counter_latch,
   output logic                   gate_veto,
   output logic                   running,
   output logic [31:0]            pixel_number,
@@ -120,6 +121,17 @@ module pixel_control
         pixel_number <= pixel_number + 1'b1;
       end
     end
+
+  // counter sets are taken when the channels' counters include the marker's own sample
+  logic [COUNTER_LATCH_DELAY-1:0] latch_pipe;
+
+  always_ff @(posedge clk)
+    if (rst)
+      latch_pipe <= '0;
+    else
+      latch_pipe <= {latch_pipe[COUNTER_LATCH_DELAY-2:0], boundary_ce || mark_start || mark_stop};
+
+  assign counter_latch = latch_pipe[COUNTER_LATCH_DELAY-1];
 
   // gate veto for the next sample
   always_ff @(posedge clk)

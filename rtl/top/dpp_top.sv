@@ -217,6 +217,7 @@ module dpp_top
   // pixel control, time base and markers
   logic    sample_ce;
   logic    boundary_ce;
+  logic    counter_latch;
   logic    gate_veto;
   logic [1:0] lanes_valid;
   stream_t marker_head;
@@ -239,6 +240,7 @@ module dpp_top
     .sample_ce(sample_ce),
     .time_now(time_now),
     .boundary_ce(boundary_ce),
+    .counter_latch(counter_latch),
     .gate_veto(gate_veto),
     .running(running),
     .pixel_number(pixel_number),
@@ -402,7 +404,7 @@ module dpp_top
     .in(cluster),
     .in_valid(cluster_valid && mapping_mode && buffer_ready),
     .in_ready(spectra_ready),
-    .counter_latch(boundary_ce),
+    .counter_latch(counter_latch),
     .time_now(time_now),
     .channel_live(channel_live),
     .channel_input(channel_input),

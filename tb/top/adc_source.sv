@@ -1,0 +1,75 @@
+`timescale 1ns / 1ps
+
+// Octal ADC on the LVDS lanes. Sample n is taken near n * 25 ns of its own
+// clock and its frame leaves LATENCY later. The clock runs off nominal by
+// ppm and wanders slowly in phase, and the testbench can stop it.
+module adc_source #(
+  parameter int SIDE = 0
+) (
+  output logic        dco,
+  output logic        fco,
+  output logic [15:0] data
+);
+
+  import "DPI-C" function int wave_sample(input int side, input longint index, input int input_channel);
+
+  localparam real SAMPLE_PERIOD = 25.0;
+  localparam real LATENCY = 50.0;
+
+  real    phase = 0.0;
+  real    ppm = 0.0;
+  real    wander_amplitude = 0.0;
+  real    wander_period = 200000.0;
+  bit     running = 1'b1;
+  longint sent = 0;
+  longint stopped_words = 0;
+
+  initial begin
+    dco = 1'b0;
+    fco = 1'b0;
+    data = '0;
+  end
+
+  function automatic real frame_start(input longint index);
+    real nominal;
+    nominal = index * SAMPLE_PERIOD * (1.0 + ppm * 1.0e-6);
+    return nominal + LATENCY + phase + wander_amplitude * $sin(6.283185307179586 * nominal / wander_period);
+  endfunction
+
+  task automatic wait_until(input real target);
+    if (target > $realtime)
+      #(target - $realtime);
+  endtask
+
+  longint      index = 0;
+  real         start;
+  real         bit_time;
+  logic [13:0] value [8];
+
+  // a stopped clock still counts samples, so the index stays tied to time
+  always begin
+    start = frame_start(index);
+    bit_time = (frame_start(index + 1) - start) / 7.0;
+    for (int channel = 0; channel < 8; channel++)
+      value[channel] = 14'(wave_sample(SIDE, index, channel));
+    for (int slot = 0; slot < 7; slot++) begin
+      wait_until(start + slot * bit_time);
+      if (running) begin
+        fco = slot < 4;
+        for (int channel = 0; channel < 8; channel++) begin
+          data[2*channel] = value[channel][13 - slot];
+          data[2*channel+1] = value[channel][6 - slot];
+        end
+      end
+      wait_until(start + (slot + 0.5) * bit_time);
+      if (running)
+        dco = !dco;
+    end
+    if (running)
+      sent++;
+    else
+      stopped_words++;
+    index++;
+  end
+
+endmodule

@@ -1,0 +1,757 @@
+#include <algorithm>
+#include <cinttypes>
+#include <cstdio>
+#include <cstdlib>
+#include <fstream>
+#include <map>
+#include <memory>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include "dpp/channel.h"
+#include "dpp/coincidence.h"
+#include "dpp/merge.h"
+#include "dpp/output.h"
+#include "dpp/registers.h"
+#include "dpp/sample_file.h"
+#include "host_model.h"
+
+using namespace dpp;
+
+namespace {
+
+// waveform: generator samples from k0 on, the first of them held before k0
+struct Waveform {
+  uint64_t k0 = 0;
+  int64_t hold_from = 0;
+  int64_t hold_to = 0;
+  std::vector<SampleWord> samples;
+
+  uint16_t at(unsigned channel, int64_t index) const {
+    if (samples.empty()) return 0;
+    if (index >= hold_from && index < hold_to) index = hold_to;
+    int64_t k = index - int64_t(k0);
+    if (k < 0) k = 0;
+    if (k >= int64_t(samples.size())) k = int64_t(samples.size()) - 1;
+    return samples[size_t(k)][channel] & 0x3FFF;
+  }
+};
+
+Waveform wave;
+std::unique_ptr<host::Model> host_model;
+std::vector<host::RegisterOp> staged;
+
+struct RegisterWrite {
+  uint16_t address;
+  uint32_t value;
+};
+std::vector<RegisterWrite> script;
+
+host::Bytes archived_stream;
+
+std::vector<StreamItem> rtl_stream;
+std::vector<Cluster> rtl_clusters;
+std::vector<std::string> failures;
+
+void fail(const std::string &text) {
+  failures.push_back(text);
+  std::printf("FAIL  %s\n", text.c_str());
+}
+
+std::string hex(uint64_t value) {
+  char text[32];
+  std::snprintf(text, sizeof text, "0x%016" PRIx64, value);
+  return text;
+}
+
+std::string describe(const StreamItem &s) {
+  char text[160];
+  std::snprintf(text, sizeof text, "%s %2u ts %" PRIu64 ".%02u energy %5u flags %u", s.marker ? "marker" : "event ",
+                s.source, s.ev.ts >> 4, unsigned(s.ev.ts & 15), s.ev.energy, s.ev.flags);
+  return text;
+}
+
+std::string describe(const Cluster &c) {
+  char text[160];
+  std::snprintf(text, sizeof text, "%s %2u ts %" PRIu64 ".%02u mult %2u energy %5u flags %u",
+                c.marker ? "marker" : "event ", c.source, c.ts >> 4, unsigned(c.ts & 15), c.mult, c.energy, c.flags);
+  return text;
+}
+
+std::vector<uint64_t> to_words(const host::Bytes &bytes) {
+  std::vector<uint64_t> words;
+  for (size_t i = 0; i + 8 <= bytes.size(); i += 8) {
+    uint64_t w = 0;
+    for (int b = 0; b < 8; b++) w |= uint64_t(bytes[i + b]) << (8 * b);
+    words.push_back(w);
+  }
+  return words;
+}
+
+// list words and pixel records as received by the host
+std::vector<uint64_t> host_words() { return to_words(host_model->stream); }
+
+// index of the n-th START word at the top level of the stream
+size_t start_word(const std::vector<uint64_t> &words, int n) {
+  for (size_t i = 0; i < words.size();) {
+    if ((words[i] >> 60) == kWordStart && n-- == 0) return i;
+    if ((words[i] >> 60) == kWordPixel) {
+      size_t length = uint32_t(words[i]) / 8;
+      i += length ? length : 1;
+    } else {
+      i++;
+    }
+  }
+  return words.size();
+}
+
+// top-level words, skipping the body of each pixel record
+std::vector<uint64_t> top_words(const std::vector<uint64_t> &words) {
+  std::vector<uint64_t> top;
+  for (size_t i = 0; i < words.size();) {
+    top.push_back(words[i]);
+    if ((words[i] >> 60) == kWordPixel) {
+      size_t length = uint32_t(words[i]) / 8;
+      i += length ? length : 1;
+    } else {
+      i++;
+    }
+  }
+  return top;
+}
+
+}  // namespace
+
+// waveform
+extern "C" int wave_load(const char *path, long long k0) {
+  try {
+    SampleReader reader(path);
+    wave.k0 = uint64_t(k0);
+    wave.samples.clear();
+    std::vector<SampleWord> block;
+    while (reader.read(block, 65536) > 0) wave.samples.insert(wave.samples.end(), block.begin(), block.end());
+    return int(wave.samples.size());
+  } catch (const std::exception &e) {
+    std::printf("FAIL  sample file: %s\n", e.what());
+    return -1;
+  }
+}
+
+// a second constant stretch, for restarts in mid-run
+extern "C" void wave_hold(long long from, long long to) {
+  wave.hold_from = from;
+  wave.hold_to = to;
+}
+
+extern "C" int wave_sample(int side, long long index, int input) {
+  return wave.at(unsigned(side * 8 + input), index);
+}
+
+// register script, the same text format as RegisterConfig reads
+extern "C" int script_load(const char *path) {
+  script.clear();
+  std::ifstream in(path);
+  if (!in) {
+    std::printf("FAIL  cannot open %s\n", path);
+    return -1;
+  }
+  RegisterConfig check;
+  try {
+    check.load_file(path);
+  } catch (const std::exception &e) {
+    std::printf("FAIL  register script: %s\n", e.what());
+    return -1;
+  }
+  std::string line;
+  while (std::getline(in, line)) {
+    size_t hash = line.find('#');
+    if (hash != std::string::npos) line.resize(hash);
+    std::istringstream words(line);
+    std::string verb, address, value;
+    if (!(words >> verb)) continue;
+    words >> address >> value;
+    script.push_back({uint16_t(std::strtoul(address.c_str(), nullptr, 0)),
+                      uint32_t(std::strtoul(value.c_str(), nullptr, 0))});
+  }
+  return int(script.size());
+}
+
+extern "C" void script_entry(int index, int *address, int *value) {
+  *address = script[size_t(index)].address;
+  *value = int(script[size_t(index)].value);
+}
+
+// host and phy
+extern "C" void host_create() {
+  host_model.reset(new host::Model());
+}
+
+extern "C" void host_rx_edge(unsigned char rising, char *nibble, char *ctl) {
+  uint8_t n = 0;
+  bool c = false;
+  host_model->transmit_edge(rising != 0, n, c);
+  *nibble = char(n);
+  *ctl = char(c);
+}
+
+extern "C" void host_tx_edge(unsigned char rising, char nibble, char ctl) {
+  host_model->receive_edge(rising != 0, nibble & 15, ctl != 0);
+}
+
+extern "C" void host_stage(unsigned char write, int address, int data) {
+  staged.push_back({write != 0, uint16_t(address), uint32_t(data)});
+}
+
+extern "C" void host_send(int sequence) {
+  host_model->send_command(uint32_t(sequence), staged);
+  staged.clear();
+}
+
+// number of replies seen with this sequence number
+extern "C" int host_replies(int sequence) {
+  int count = 0;
+  for (const host::Reply &r : host_model->replies)
+    if (r.sequence == uint32_t(sequence)) count++;
+  return count;
+}
+
+// result of one op of the newest reply with this sequence number
+extern "C" int host_result(int sequence, int index, int *status, int *data) {
+  for (auto r = host_model->replies.rbegin(); r != host_model->replies.rend(); ++r)
+    if (r->sequence == uint32_t(sequence)) {
+      if (index >= int(r->results.size())) return 0;
+      *status = r->results[size_t(index)].status;
+      *data = int(r->results[size_t(index)].data);
+      return 1;
+    }
+  return 0;
+}
+
+// every reply with this sequence number carries the same bytes
+extern "C" int host_replies_equal(int sequence) {
+  const host::Bytes *first = nullptr;
+  for (const host::Reply &r : host_model->replies)
+    if (r.sequence == uint32_t(sequence)) {
+      if (!first) first = &r.payload;
+      else if (r.payload != *first) return 0;
+    }
+  return first != nullptr;
+}
+
+extern "C" void host_set(const char *knob, long long value) {
+  std::string k = knob;
+  if (k == "drop") host_model->drop_data = int(value);
+  else if (k == "duplicate") host_model->duplicate_data = int(value);
+  else if (k == "auto_ack") host_model->auto_ack = value != 0;
+  else if (k == "auto_resend") host_model->auto_resend = value != 0;
+  else if (k == "tolerate_bad") host_model->tolerate_bad_frames = value != 0;
+  else if (k == "stall") {
+    if (value) host_model->stall = true;
+    else host_model->end_stall();
+  } else if (k == "resend") host_model->send_resend(host_model->expected());
+  else if (k == "ack") host_model->send_ack(host_model->expected());
+  else std::printf("FAIL  unknown host knob %s\n", knob);
+}
+
+extern "C" long long host_get(const char *what) {
+  std::string k = what;
+  if (k == "bytes") return (long long)host_model->stream.size();
+  if (k == "packets") return (long long)host_model->data_packets;
+  if (k == "dropped") return (long long)host_model->dropped_packets;
+  if (k == "duplicates") return (long long)host_model->duplicate_packets;
+  if (k == "gaps") return (long long)host_model->gaps;
+  if (k == "acks") return (long long)host_model->acks_sent;
+  if (k == "resends") return (long long)host_model->resends_sent;
+  if (k == "errors") return (long long)host_model->errors.size();
+  if (k == "bad_frames") return (long long)host_model->bad_frames;
+  if (k == "frames") return (long long)host_model->frames_received;
+  std::printf("FAIL  unknown host counter %s\n", what);
+  return -1;
+}
+
+// the ring was lost: keep what came so far and take the new stream from offset 0
+extern "C" void host_restart_stream() {
+  archived_stream = host_model->stream;
+  host_model->stream.clear();
+}
+
+// first word of the stream after a restart
+extern "C" long long host_first_word() {
+  std::vector<uint64_t> words = host_words();
+  return words.empty() ? -1 : (long long)words[0];
+}
+
+extern "C" void host_print_errors() {
+  size_t shown = 0;
+  for (const std::string &e : host_model->errors)
+    if (shown++ < 20) std::printf("host: %s\n", e.c_str());
+  if (host_model->errors.size() > 20) std::printf("host: %zu errors in all\n", host_model->errors.size());
+}
+
+// words of a kind seen at the top level of the received stream
+extern "C" int host_count_words(int type) {
+  int count = 0;
+  for (uint64_t w : top_words(host_words()))
+    if (int(w >> 60) == type) count++;
+  return count;
+}
+
+// rtl taps
+extern "C" void tap_stream(unsigned char marker, int source, long long ts, int energy, int flags) {
+  StreamItem s;
+  s.marker = marker != 0;
+  s.source = uint8_t(source);
+  s.ev.ts = uint64_t(ts) & kTimestampMask;
+  s.ev.energy = uint16_t(energy);
+  s.ev.flags = uint8_t(flags);
+  rtl_stream.push_back(s);
+}
+
+extern "C" void tap_cluster(unsigned char marker, int source, int mult, int flags, int energy, long long ts) {
+  Cluster c;
+  c.marker = marker != 0;
+  c.source = uint8_t(source);
+  c.mult = uint8_t(mult);
+  c.flags = uint8_t(flags);
+  c.energy = uint16_t(energy);
+  c.ts = uint64_t(ts) & kTimestampMask;
+  rtl_clusters.push_back(c);
+}
+
+// forget the taps, used after a proc reset restarts the time base
+extern "C" void tap_clear() {
+  rtl_stream.clear();
+  rtl_clusters.clear();
+}
+
+extern "C" void tb_fail(const char *text) { fail(text); }
+
+namespace {
+
+// a stretch of time indices in which one ADC's lanes were valid
+struct Segment {
+  uint64_t begin;
+  uint64_t end;
+  int64_t offset;
+  bool found;
+};
+
+struct Comparison {
+  RegisterConfig registers;
+  std::array<ChannelConfig, kChannels> channels;
+  std::vector<StreamItem> markers;
+  std::array<std::vector<Segment>, 2> segments;
+  uint64_t first_index = 0;
+  uint64_t cut = 0;
+  std::array<std::vector<Event>, kChannels> rtl_events;
+  std::array<std::vector<Event>, kChannels> model_events;
+  std::vector<std::pair<uint64_t, std::array<CounterSet, kChannels>>> latches;
+  int max_skew = 1;
+};
+
+const Segment *segment_at(const std::vector<Segment> &list, uint64_t t) {
+  for (const Segment &s : list)
+    if (t >= s.begin && t < s.end) return &s;
+  return nullptr;
+}
+
+// Run the channels of one side over [from, to). Channels are fed their own
+// ADC's sample t - offset of the segment holding t, and dead outside segments.
+void run_channels(Comparison &cmp, int side, uint64_t from, uint64_t to,
+                  const std::array<std::vector<Segment>, 2> &segments, bool latch) {
+  std::array<ChannelModel, 8> models;
+  for (unsigned i = 0; i < 8; i++) {
+    models[i].configure(cmp.channels[side * 8 + i]);
+    cmp.model_events[side * 8 + i].clear();
+  }
+  std::vector<uint64_t> latch_times;
+  for (const StreamItem &m : cmp.markers)
+    if (m.source == kMarkStart || m.source == kMarkBoundary || m.source == kMarkStop)
+      latch_times.push_back(m.ev.ts >> 4);
+  size_t next_latch = 0;
+  std::vector<Event> out;
+  for (uint64_t t = from; t < to; t++) {
+    const Segment *s = segment_at(segments[side], t);
+    for (unsigned i = 0; i < 8; i++) {
+      out.clear();
+      uint16_t x = s ? wave.at(side * 8 + i, int64_t(t) - s->offset) : 0;
+      models[i].step(t, x, s != nullptr, false, out);
+      for (const Event &e : out) cmp.model_events[side * 8 + i].push_back(e);
+    }
+    while (latch && next_latch < latch_times.size() && latch_times[next_latch] <= t) {
+      if (latch_times[next_latch] == t) {
+        size_t k = next_latch;
+        if (cmp.latches.size() <= k) cmp.latches.resize(k + 1);
+        cmp.latches[k].first = t;
+        for (unsigned i = 0; i < 8; i++) cmp.latches[k].second[side * 8 + i] = models[i].counters();
+      }
+      next_latch++;
+    }
+  }
+}
+
+// Offsets from trigger times alone, which the fast filter fixes whatever the
+// baseline. The channels are run once on sample indices, and every one of the
+// first few rtl events of a segment votes for each sample-index event of its
+// channel with the same fraction.
+void find_offsets(Comparison &cmp, int side) {
+  const int64_t from = std::max<int64_t>(1, int64_t(wave.k0) - 4096);
+  const int64_t to = int64_t(wave.k0 + wave.samples.size()) + 4096;
+  std::array<std::vector<Event>, 8> plain;
+  std::array<ChannelModel, 8> models;
+  std::vector<Event> out;
+  for (unsigned i = 0; i < 8; i++) models[i].configure(cmp.channels[side * 8 + i]);
+  for (int64_t n = from; n < to; n++)
+    for (unsigned i = 0; i < 8; i++) {
+      out.clear();
+      models[i].step(uint64_t(n), wave.at(side * 8 + i, n), true, false, out);
+      plain[i].insert(plain[i].end(), out.begin(), out.end());
+    }
+
+  for (size_t k = 0; k < cmp.segments[side].size(); k++) {
+    Segment &seg = cmp.segments[side][k];
+    std::map<int64_t, int> votes;
+    int voters = 0;
+    for (unsigned i = 0; i < 8; i++) {
+      int used = 0;
+      for (const Event &r : cmp.rtl_events[side * 8 + i]) {
+        if ((r.ts >> 4) < seg.begin || (r.ts >> 4) >= seg.end) continue;
+        if (used++ == 3) break;
+        voters++;
+        for (const Event &m : plain[i])
+          if ((m.ts & 15) == (r.ts & 15)) votes[int64_t(r.ts >> 4) - int64_t(m.ts >> 4)]++;
+      }
+    }
+    seg.found = false;
+    if (votes.empty()) {
+      std::printf("note  ADC %c segment %zu from %" PRIu64 ": no rtl events to place it\n", 'A' + side, k, seg.begin);
+      continue;
+    }
+    auto best = std::max_element(votes.begin(), votes.end(),
+                                 [](const auto &a, const auto &b) { return a.second < b.second; });
+    if (best->second * 2 < voters) {
+      std::printf("note  ADC %c segment %zu from %" PRIu64 ": best offset has %d of %d votes\n", 'A' + side, k,
+                  seg.begin, best->second, voters);
+      continue;
+    }
+    seg.offset = best->first;
+    seg.found = true;
+    std::string end = seg.end == UINT64_MAX ? std::string("the end") : std::to_string(seg.end);
+    std::printf("info  ADC %c segment %zu from %" PRIu64 " to %s: time index = sample index %+" PRId64
+                " (%d of %d events agree)\n",
+                'A' + side, k, seg.begin, end.c_str(), seg.offset, best->second, voters);
+  }
+}
+
+int compare_events(Comparison &cmp, unsigned c, uint64_t from) {
+  std::vector<Event> rtl, model;
+  for (const Event &e : cmp.rtl_events[c])
+    if (e.ts >= from && e.ts < cmp.cut) rtl.push_back(e);
+  for (const Event &e : cmp.model_events[c])
+    if (e.ts >= from && e.ts < cmp.cut) model.push_back(e);
+  size_t n = std::min(rtl.size(), model.size());
+  for (size_t i = 0; i < n; i++)
+    if (!(rtl[i] == model[i])) {
+      char text[256];
+      std::snprintf(text, sizeof text,
+                    "channel %u event %zu differs: rtl ts %" PRIu64 ".%02u energy %u flags %u, model ts %" PRIu64
+                    ".%02u energy %u flags %u",
+                    c, i, rtl[i].ts >> 4, unsigned(rtl[i].ts & 15), rtl[i].energy, rtl[i].flags, model[i].ts >> 4,
+                    unsigned(model[i].ts & 15), model[i].energy, model[i].flags);
+      fail(text);
+      return 1;
+    }
+  if (rtl.size() != model.size()) {
+    fail("channel " + std::to_string(c) + ": rtl has " + std::to_string(rtl.size()) + " events, model " +
+         std::to_string(model.size()));
+    return 1;
+  }
+  return 0;
+}
+
+}  // namespace
+
+// Compare everything the rtl produced with the model. k0 is the first sample
+// index of the waveform after the last constant stretch, and from_start the
+// number of START words of the host stream to skip.
+extern "C" int check_run(const char *regs_path, long long k0, int expect_list, int expect_pixels, int from_start) {
+  size_t failures_before = failures.size();
+  Comparison cmp;
+  try {
+    cmp.registers.load_file(regs_path);
+  } catch (const std::exception &e) {
+    fail(std::string("register script: ") + e.what());
+    return 1;
+  }
+  cmp.channels = cmp.registers.channels();
+  if (rtl_stream.empty()) {
+    fail("the merge output carried nothing");
+    return 1;
+  }
+
+  // markers and events of the rtl
+  for (const StreamItem &s : rtl_stream) {
+    if (s.marker) cmp.markers.push_back(s);
+    else cmp.rtl_events[s.source & 15].push_back(s.ev);
+  }
+  cmp.cut = rtl_stream.back().ev.ts;
+  size_t stops = 0;
+  for (const StreamItem &m : cmp.markers) stops += m.source == kMarkStop;
+  // without a STOP the stream is compared as far as it came
+  const bool complete = stops > 0;
+  if (!complete) fail("no STOP marker left the merge, so the stream is compared as a prefix");
+
+  // the model starts well inside the constant part of both waveforms
+  cmp.first_index = 0;
+  int64_t earliest = 0;
+  bool have = false;
+  for (const StreamItem &m : cmp.markers)
+    if (m.source == kMarkStart) {
+      int64_t t = int64_t(m.ev.ts >> 4);
+      if (!have || t < earliest) earliest = t;
+      have = true;
+    }
+  if (!have) {
+    fail("no START marker left the merge");
+    return 1;
+  }
+
+  // lane-valid segments of each side from the rtl's DEAD and ALIVE markers
+  for (int side = 0; side < 2; side++) {
+    uint16_t mask = uint16_t(0xFF << (8 * side));
+    uint64_t begin = 0;
+    bool alive = true;
+    for (const StreamItem &m : cmp.markers) {
+      uint16_t channels = m.ev.energy;
+      if (m.source == kMarkDead && (channels & mask) && alive) {
+        cmp.segments[side].push_back({begin, m.ev.ts >> 4, 0, false});
+        alive = false;
+      } else if (m.source == kMarkAlive && (channels & mask) && !alive) {
+        begin = m.ev.ts >> 4;
+        alive = true;
+      }
+    }
+    if (alive) cmp.segments[side].push_back({begin, UINT64_MAX, 0, false});
+  }
+
+  // the first segment starts with the model 1,200 samples before the start
+  // or the waveform, whichever is earlier
+  {
+    int64_t wave_start = int64_t(k0) - 200;
+    for (int side = 0; side < 2; side++)
+      if (!cmp.segments[side].empty() && cmp.segments[side][0].begin == 0) {
+        int64_t from = std::min<int64_t>(earliest, wave_start) - 1200;
+        cmp.first_index = uint64_t(std::max<int64_t>(from, 1));
+      }
+    for (int side = 0; side < 2; side++)
+      if (!cmp.segments[side].empty() && cmp.segments[side][0].begin == 0)
+        cmp.segments[side][0].begin = cmp.first_index;
+  }
+
+  // sample offsets per side and segment
+  for (int side = 0; side < 2; side++) find_offsets(cmp, side);
+  for (int side = 0; side < 2; side++)
+    for (const Segment &s : cmp.segments[side])
+      if (!s.found) {
+        size_t events = 0;
+        for (unsigned i = 0; i < 8; i++)
+          for (const Event &e : cmp.rtl_events[side * 8 + i])
+            events += (e.ts >> 4) >= s.begin && (e.ts >> 4) < s.end;
+        if (events > 0)
+          fail(std::string("ADC ") + char('A' + side) + ": no offset found for the segment from " +
+               std::to_string(s.begin) + " with " + std::to_string(events) + " rtl events");
+      }
+
+  // sample alignment across the ADCs in every pair of overlapping segments
+  for (const Segment &a : cmp.segments[0])
+    for (const Segment &b : cmp.segments[1])
+      if (a.found && b.found && a.begin < b.end && b.begin < a.end) {
+        int64_t skew = a.offset - b.offset;
+        std::printf("info  ADC skew %+" PRId64 " samples from %" PRIu64 "\n", skew, std::max(a.begin, b.begin));
+        if (skew > cmp.max_skew || skew < -cmp.max_skew)
+          fail("ADC A and B sample indices differ by " + std::to_string(skew) + " samples");
+      }
+
+  // final channel run with the found offsets
+  uint64_t to = cmp.cut + 4096;
+  for (int side = 0; side < 2; side++) run_channels(cmp, side, cmp.first_index, to, cmp.segments, true);
+
+  // energies and timestamps per channel
+  int channels_checked = 0;
+  for (unsigned c = 0; c < kChannels; c++) {
+    if (!cmp.channels[c].enable) continue;
+    channels_checked++;
+    if (cmp.model_events[c].empty() && !cmp.rtl_events[c].empty())
+      fail("channel " + std::to_string(c) + ": the model has no events");
+    compare_events(cmp, c, 0);
+  }
+  size_t total_events = 0;
+  for (unsigned c = 0; c < kChannels; c++) total_events += cmp.rtl_events[c].size();
+  std::printf("info  %zu rtl events, %d channels compared, cut at %" PRIu64 "\n", total_events, channels_checked,
+              cmp.cut >> 4);
+  if (total_events == 0) fail("no events at all");
+
+  // merged stream: model events with the rtl's own markers
+  std::vector<StreamItem> model_stream;
+  for (unsigned c = 0; c < kChannels; c++)
+    for (const Event &e : cmp.model_events[c])
+      if (e.ts < cmp.cut) {
+        StreamItem s;
+        s.source = uint8_t(c);
+        s.ev = e;
+        model_stream.push_back(s);
+      }
+  for (const StreamItem &m : cmp.markers)
+    if (m.ev.ts < cmp.cut) model_stream.push_back(m);
+  merge_order(model_stream);
+  std::vector<StreamItem> rtl_cut;
+  for (const StreamItem &s : rtl_stream)
+    if (s.ev.ts < cmp.cut) rtl_cut.push_back(s);
+  {
+    size_t n = std::min(rtl_cut.size(), model_stream.size());
+    size_t i = 0;
+    while (i < n && rtl_cut[i] == model_stream[i]) i++;
+    if (i < n || rtl_cut.size() != model_stream.size()) {
+      fail("merged stream differs at item " + std::to_string(i) + " of " + std::to_string(rtl_cut.size()) +
+           " (model " + std::to_string(model_stream.size()) + ")");
+      for (size_t k = i > 2 ? i - 2 : 0; k < i + 3; k++)
+        std::printf("      %5zu  rtl %-60s model %s\n", k, k < rtl_cut.size() ? describe(rtl_cut[k]).c_str() : "-",
+                    k < model_stream.size() ? describe(model_stream[k]).c_str() : "-");
+    }
+  }
+
+  // clusters
+  Coincidence coincidence(cmp.registers.coincidence());
+  std::vector<Cluster> clusters;
+  for (const StreamItem &s : model_stream) coincidence.push(s, clusters);
+  coincidence.advance(cmp.cut, clusters);
+  {
+    uint64_t settled = cmp.cut > (uint64_t(4096) << 4) ? cmp.cut - (uint64_t(4096) << 4) : 0;
+    std::vector<Cluster> rtl, model;
+    for (const Cluster &c : rtl_clusters)
+      if (c.ts < settled) rtl.push_back(c);
+    for (const Cluster &c : clusters)
+      if (c.ts < settled) model.push_back(c);
+    size_t n = std::min(rtl.size(), model.size());
+    size_t i = 0;
+    while (i < n && rtl[i] == model[i]) i++;
+    if (i < n || rtl.size() != model.size()) {
+      fail("clusters differ at " + std::to_string(i) + " of " + std::to_string(rtl.size()) + " (model " +
+           std::to_string(model.size()) + ")");
+      for (size_t k = i > 2 ? i - 2 : 0; k < i + 3; k++)
+        std::printf("      %5zu  rtl %-60s model %s\n", k, k < rtl.size() ? describe(rtl[k]).c_str() : "-",
+                    k < model.size() ? describe(model[k]).c_str() : "-");
+    }
+    std::printf("info  %zu clusters compared\n", rtl.size());
+  }
+
+  // list words or pixel records
+  std::vector<uint64_t> expected;
+  if (cmp.registers.mapping()) {
+    PixelBuilder pixels;
+    size_t next = 0;
+    try {
+      for (const Cluster &c : clusters) {
+        if (c.marker && (c.source == kMarkStart || c.source == kMarkBoundary || c.source == kMarkStop)) {
+          if (next >= cmp.latches.size()) throw std::runtime_error("marker without a counter set");
+          pixels.latch(cmp.latches[next++].second);
+        }
+        pixels.push(c, expected);
+      }
+    } catch (const std::exception &e) {
+      fail(std::string("pixel builder: ") + e.what());
+    }
+    std::printf("info  model pixel records %" PRIu64 ", merged advances %" PRIu64 "\n", pixels.records(),
+                pixels.merged_advances());
+  } else {
+    ListPacker packer;
+    for (const Cluster &c : clusters) packer.push(c, expected);
+  }
+  std::vector<uint64_t> received = host_words();
+  if (!archived_stream.empty()) {
+    // ring restarted: the old stream is a prefix of the model's words, the new
+    // one opens with a GAP word and then continues the model's words exactly
+    std::vector<uint64_t> old_words = to_words(archived_stream);
+    size_t i = 0;
+    while (i < old_words.size() && i < expected.size() && old_words[i] == expected[i]) i++;
+    if (i < old_words.size())
+      fail("stream before the ring restart differs at word " + std::to_string(i) + ": rtl " + hex(old_words[i]) +
+           " model " + (i < expected.size() ? hex(expected[i]) : std::string("-")));
+    std::printf("info  %zu words before the ring restart compared\n", old_words.size());
+    if (received.empty() || (received[0] >> 60) != kWordGap) {
+      fail("the restarted ring does not open with a GAP word");
+      return int(failures.size() - failures_before);
+    }
+    size_t resume = 1;
+    while (resume < received.size() && (received[resume] >> 60) == kWordGap) resume++;
+    // the packer restates the time after a GAP word
+    if (resume < received.size() && (received[resume] >> 60) == kWordTime) resume++;
+    if (resume + 1 >= received.size()) {
+      fail("no words after the GAP word");
+      return int(failures.size() - failures_before);
+    }
+    size_t found = expected.size();
+    for (size_t j = old_words.size(); j + 1 < expected.size(); j++)
+      if (expected[j] == received[resume] && expected[j + 1] == received[resume + 1]) {
+        found = j;
+        break;
+      }
+    if (found == expected.size()) {
+      fail("words after the GAP word " + hex(received[resume]) + " " + hex(received[resume + 1]) +
+           " not found in the model stream");
+      return int(failures.size() - failures_before);
+    }
+    std::printf("info  ring restart: %zu model words not in the stream, GAP word %s\n", found - old_words.size(),
+                hex(received[0]).c_str());
+    received.erase(received.begin(), received.begin() + resume);
+    expected.erase(expected.begin(), expected.begin() + found);
+  } else if (from_start > 0) {
+    size_t first = start_word(received, from_start);
+    std::printf("info  host stream compared from START word %d at word %zu\n", from_start, first);
+    received.erase(received.begin(), received.begin() + first);
+  }
+  {
+    size_t n = std::min(received.size(), expected.size());
+    size_t i = 0;
+    while (i < n && received[i] == expected[i]) i++;
+    if (i < n || (complete && received.size() != expected.size()) || received.size() > expected.size()) {
+      fail("host stream differs at word " + std::to_string(i) + " of " + std::to_string(received.size()) +
+           " (model " + std::to_string(expected.size()) + ")");
+      for (size_t k = i > 2 ? i - 2 : 0; k < std::min(i + 3, std::max(received.size(), expected.size())); k++)
+        std::printf("      %6zu  rtl %s  model %s\n", k, k < received.size() ? hex(received[k]).c_str() : "-",
+                    k < expected.size() ? hex(expected[k]).c_str() : "-");
+    }
+    if (cmp.registers.mapping() && i < n) {
+      // field by field for the records that differ
+      int shown = 0;
+      for (size_t r = 0; r + kRecordWords <= n && shown < 24; r += kRecordWords) {
+        PixelRecordView a(&received[r]), b(&expected[r]);
+        if (a.w[1] != b.w[1] || a.w[2] != b.w[2] || a.w[3] != b.w[3]) {
+          std::printf("      record %zu header: rtl %s %s %s, model %s %s %s\n", r / kRecordWords, hex(a.w[1]).c_str(),
+                      hex(a.w[2]).c_str(), hex(a.w[3]).c_str(), hex(b.w[1]).c_str(), hex(b.w[2]).c_str(),
+                      hex(b.w[3]).c_str());
+          shown++;
+        }
+        for (unsigned c = 0; c < kChannels && shown < 24; c++) {
+          unsigned bins = 0;
+          for (unsigned k = 0; k < kBins; k++) bins += a.bin(c, k) != b.bin(c, k);
+          if (a.real(c) != b.real(c) || a.live(c) != b.live(c) || a.input(c) != b.input(c) ||
+              a.output(c) != b.output(c) || bins) {
+            std::printf("      record %zu channel %2u: real %" PRIu64 "/%" PRIu64 " live %" PRIu64 "/%" PRIu64
+                        " input %" PRIu64 "/%" PRIu64 " output %" PRIu64 "/%" PRIu64 " bins differing %u (rtl/model)\n",
+                        r / kRecordWords, c, a.real(c), b.real(c), a.live(c), b.live(c), a.input(c), b.input(c),
+                        a.output(c), b.output(c), bins);
+            shown++;
+          }
+        }
+      }
+    }
+    if (expect_list && cmp.registers.mapping()) fail("list words expected but the script selects mapping mode");
+    if (expect_pixels && !cmp.registers.mapping()) fail("pixel records expected but the script selects list mode");
+    std::printf("info  %zu stream words compared\n", received.size());
+  }
+  return int(failures.size() - failures_before);
+}
+
+extern "C" int failure_count() { return int(failures.size()); }
