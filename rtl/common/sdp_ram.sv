@@ -12,6 +12,7 @@ module sdp_ram #(
   output logic [WIDTH-1:0]      rd_data
 );
 
+  (* no_rw_check *)
   logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
 
   always_ff @(posedge wr_clk)
