@@ -20,6 +20,7 @@ test:
 
 # lint
 lint:
+	@mkdir -p $(BUILD)
 	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) flow/lint.vlt $(RTL) $(PRIMS) --timing \
 	  -Isim/primitives 2>&1 | tee $(BUILD)/lint.log
 	@! grep -E '^%(Warning|Error)' $(BUILD)/lint.log
@@ -79,7 +80,11 @@ docs-check:
 	$(PYTHON) scripts/check_docs.py
 
 pins-check:
-	$(PYTHON) scripts/pinplan.py --check
+	@mkdir -p $(BUILD)/pins
+	$(PYTHON) scripts/pinplan.py --lpf $(BUILD)/pins/pins.lpf --rst $(BUILD)/pins/pinplan.rst
+	diff -u constraints/pins.lpf $(BUILD)/pins/pins.lpf
+	diff -u doc/pinplan.rst $(BUILD)/pins/pinplan.rst
+	$(PYTHON) scripts/check_constraints.py
 
 mutants:
 	$(PYTHON) scripts/mutate.py run --table tests/mutants.tsv --work $(BUILD)/mutants

@@ -216,7 +216,6 @@ module dpp_top
 
   // pixel control, time base and markers
   logic    sample_ce;
-  logic    boundary_ce;
   logic    counter_latch;
   logic    gate_veto;
   logic [1:0] lanes_valid;
@@ -239,7 +238,7 @@ module dpp_top
     .adc_lanes_valid(lanes_valid),
     .sample_ce(sample_ce),
     .time_now(time_now),
-    .boundary_ce(boundary_ce),
+    .boundary_ce(),
     .counter_latch(counter_latch),
     .gate_veto(gate_veto),
     .running(running),
