@@ -126,6 +126,9 @@ def code_lines(path):
 
 
 def draw(args):
+    unknown = set(args.operators) - set(OPERATORS)
+    if unknown:
+        sys.exit("unknown operators: " + " ".join(sorted(unknown)))
     rng = random.Random(args.seed)
     rows = read_table(args.table) if os.path.isfile(args.table) else []
     next_id = max([int(r["id"]) for r in rows], default=0) + 1
@@ -224,7 +227,8 @@ def main():
     d.add_argument("--seed", type=int, required=True)
     d.add_argument("--count", type=int, default=1)
     d.add_argument("--check", required=True)
-    d.add_argument("--operators", nargs="+", default=sorted(OPERATORS))
+    d.add_argument("--operators", type=lambda text: text.split(","), default=sorted(OPERATORS),
+                   help="comma-separated names from the fixed operator list")
     d.add_argument("files", nargs="+")
     r = sub.add_parser("run")
     r.add_argument("--table", required=True)
