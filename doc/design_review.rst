@@ -33,7 +33,8 @@ gives a case that is still to be written.
      - tb/unit/merge/r1_marker_against_late_event,
        tb/unit/merge/r1_latency_difference,
        tb/unit/merge/r1_minimum_horizon_emits, model
-       merge_waits_for_horizons
+       merge_waits_for_horizons, and the merge-order assertion of every
+       tb/top case
    * - R2
      - Ring space is freed and the read address rewound in sdram, but
        nothing carried the host's acknowledgement there. List mode at 64
@@ -44,8 +45,8 @@ gives a case that is still to be written.
        sdram. Read words carry a replay epoch, so a rewind needs no flush
        of the read FIFO.
      - tb/unit/buffer/wrap, tb/unit/buffer/resend, tb/unit/buffer/timeout,
-       tb/unit/eth/resend. Planned: top-level run with a 64 KB ring that
-       wraps many times, then one dropped packet and its resend
+       tb/unit/eth/resend, tb/top/ring_wrap (64 KB ring wrapping several
+       times, one loss recovered by RESEND and one by the timeout)
    * - R3
      - Open clusters average rate x window, 12.8 at 8 M/s and 1.6 us. With
        8 slots the oldest closes early for 55% of clusters at 1 us and 94%
@@ -54,9 +55,12 @@ gives a case that is still to be written.
      - high
      - 32 slots, all busy with probability 4.6 x 10^-6 at 1.6 us. Early
        closes are flagged and counted.
-     - model coinc_early_close_when_slots_busy. Planned: model and RTL at 8
-       M/s with windows of 250 ns, 1 us and 1.6 us against an unlimited
-       clustering, and routed timing of the slot stages at 80 MHz
+     - model coinc_early_close_when_slots_busy, the model figure
+       runs/model/coincidence-early-close.md (no early close at 250 ns,
+       1 us and 1.6 us), tb/unit/coinc/r3_rate_8mevs_window_250,
+       _1000 and _1600 and r3_overload_early_closes, and the slot stages
+       timed alone in runs/coinc. Routed timing in the whole device is
+       open
    * - R4
      - Cells X(0,0), Y(0,1) and Z(1,0) share one photon. When Y triggers
        first, Z is not Y's neighbor and seeds its own cluster. Four of the
@@ -64,7 +68,8 @@ gives a case that is still to be written.
      - medium
      - Each slot keeps an accept mask, the OR of its members' neighbor
        masks. An event accepted by two slots joins the older.
-     - model coinc_corner_all_six_orders. RTL: planned in tb/unit/coinc
+     - model coinc_corner_all_six_orders, tb/unit/coinc/r4_corner_all_orders_sum
+       and r4_corner_all_orders_reject
    * - R5
      - The ADC domain reset waited for frame lock, but the aligner that
        searches for lock was in that domain. Six of seven word offsets
@@ -77,8 +82,9 @@ gives a case that is still to be written.
      - tb/unit/adc (bit clock loss on ADC A at each of the seven word
        offsets with ADC B running), model
        channel_death_flushes_pending_as_noenergy and
-       system_dead_and_alive_markers. Planned: the same loss at full rate
-       in the top-level testbench with live time checked
+       system_dead_and_alive_markers, tb/top/clock_loss (ADC A's bit
+       clock stopped for 50 us with ADC B running; live time checked as
+       a lower bound)
    * - R6
      - Counters were latched once per channel at the boundary, but the
        marker reaches the banks about 27 us later and the readout takes
@@ -88,7 +94,9 @@ gives a case that is still to be written.
      - Counter sets queue four deep per channel and one is popped per
        marker. A merged advance adds its set into the open pixel.
      - model pixel_queue_early_advance_and_double_strobe and
-       pixel_queue_limit. RTL: planned against the model
+       pixel_queue_limit, tb/unit/spectrum/dwell_early_and_double_strobe,
+       tb/top/mapping (1 ms dwell, one advance 100 us early and a double
+       strobe 2 us apart, every record bit for bit)
    * - R7
      - After a 10 s run an event of the last 25.6 us leaves the filters
        with a timestamp near 4 x 10^8 just after the next run cleared the
@@ -97,8 +105,9 @@ gives a case that is still to be written.
      - high
      - The time base is cleared only by the proc reset. Run start emits a
        START marker that carries the epoch.
-     - model system_time_base_not_cleared_at_start. Planned: 500 kcps per
-       channel, stop and start within 10 us, in the top-level testbench
+     - model system_time_base_not_cleared_at_start, tb/top/restart (500
+       kcps per channel, stop and start within 10 us, no derandomizer
+       drop)
    * - R8
      - Real and live time in 32 bits of samples wrap after 107 s, so a
        point spectrum or a paused scan reports a rate off by any factor.
@@ -114,7 +123,8 @@ gives a case that is still to be written.
      - Every slot that accepts the event is merged into the oldest, with
        sums, members and accept masks combined.
      - model coinc_corner_middle_cell_last and
-       coinc_several_slots_merge_into_oldest. RTL: planned in tb/unit/coinc
+       coinc_several_slots_merge_into_oldest, tb/unit/coinc/corner_middle_last
+       and plus_merges_four_slots
    * - S2
      - A Gray-coded acknowledged pointer that jumps several steps between
        samples can be caught mid-change and decode to a value beyond the
@@ -122,9 +132,10 @@ gives a case that is still to be written.
      - high
      - The acknowledged offset and the resend request cross as data held
        stable under a handshake, and the newest value is taken each time.
-     - Planned: crossing test with acknowledgements jumping by many steps
-       at unrelated clock rates. tb/unit/buffer/ack_beyond covers an
-       acknowledgement above the sent offset
+     - tb/unit/common/cdc_handshake_newest_value (values jumping by up to
+       65,536 per load at unrelated clocks), the Murphi configuration
+       pointers_gray, which must find the wrong free, and
+       tb/unit/buffer/ack_beyond
    * - S3
      - Clusters closed only when a later item arrived. 12-bit relative seed
        times alias across a quiet gap of more than 6.4 us, and a marker
@@ -133,7 +144,8 @@ gives a case that is still to be written.
      - Slots close on the stream time, the horizon of the merge root, and
        seed times are compared at full width.
      - model coinc_quiet_gap_does_not_alias and
-       coinc_closes_on_stream_time. RTL: planned in tb/unit/coinc
+       coinc_closes_on_stream_time, tb/unit/coinc/quiet_gap_no_alias and
+       closed_by_stream_time
    * - S4
      - A piled-up hit was discarded before coincidence, so the partial
        charge that a neighbor saw from the same photon passed as a photon
@@ -143,7 +155,8 @@ gives a case that is still to be written.
        NOENERGY member is dropped and counted.
      - model coinc_noenergy_member_sum_mode,
        coinc_noenergy_member_reject_mode and
-       channel_pileup_both_directions. RTL: planned in tb/unit/coinc
+       channel_pileup_both_directions, tb/unit/coinc/sum_mode_random and
+       reject_mode_random (NOENERGY members, drop counts compared)
    * - S5
      - A second hit in a cell that was already a member joined the open
        cluster through the accept mask, adding two photons.
@@ -151,8 +164,8 @@ gives a case that is still to be written.
      - Each slot keeps a member mask, and member cells are removed from the
        accept mask.
      - model coinc_repeated_hit_opens_new_cluster and
-       coinc_repeated_hit_then_shared_neighbor. RTL: planned in
-       tb/unit/coinc
+       coinc_repeated_hit_then_shared_neighbor,
+       tb/unit/coinc/repeated_hit_opens_new_cluster
 
 The recomputed budgets that close, for SDRAM, Ethernet, the ring, the
 derandomizer, the readout, resources, pins and clocks, are derived in the
