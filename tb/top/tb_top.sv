@@ -372,15 +372,6 @@ module tb_top;
     write_register(REG_CONTROL, (run_number << 8) | (mapping << 1));
   endtask
 
-  // Diagnostic switch, not used by any case: latch the counter sets at START
-  // and STOP as well as at BOUNDARY, because the top level drives the latch
-  // from boundaries alone and mapping mode stalls at the first STOP.
-  initial
-    if ($test$plusargs("latch_at_start_stop")) begin
-      $display("note  counter latch forced to START, BOUNDARY and STOP samples");
-      force dut.spectra.counter_latch = dut.boundary_ce || dut.pixel.mark_start || dut.pixel.mark_stop;
-    end
-
   `include "cases.svh"
 
   initial begin

@@ -16,10 +16,12 @@ VERILATOR_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 
 $(BUILD)/tb_buffer/Vtb_buffer: $(RTL) $(MODEL) $(PRIMITIVES) tb_buffer.sv $(REFERENCE) \
                                 $(wildcard $(ROOT)/model/include/dpp/*.h)
+	mkdir -p $(BUILD)/tb_buffer
 	verilator $(VERILATOR_FLAGS) --top-module tb_buffer --Mdir $(BUILD)/tb_buffer \
 	  -CFLAGS -I$(ROOT)/model/include $(RTL) $(PRIMITIVES) $(MODEL) tb_buffer.sv $(abspath $(REFERENCE))
 
 $(BUILD)/tb_sdram_model/Vtb_sdram_model: $(MODEL) tb_sdram_model.sv
+	mkdir -p $(BUILD)/tb_sdram_model
 	verilator $(VERILATOR_FLAGS) --top-module tb_sdram_model --Mdir $(BUILD)/tb_sdram_model \
 	  $(MODEL) tb_sdram_model.sv
 

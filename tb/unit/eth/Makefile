@@ -20,6 +20,7 @@ test: lint $(BUILD)/V$(TOP)
 	$(BUILD)/V$(TOP)
 
 $(BUILD)/V$(TOP): $(RTL) $(PRIMITIVES) $(HARNESS) $(ROOT)/tb/models/host/host_model.h lint.vlt
+	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 2 -O2 --trace -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module $(TOP) $(PARAMETERS) -Mdir $(BUILD) -o V$(TOP) \
 	  -CFLAGS "-O2 -std=c++17 -I$(ROOT)/tb/models/host" \

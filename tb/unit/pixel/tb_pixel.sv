@@ -21,6 +21,7 @@ module tb_pixel;
   logic        sample_ce;
   logic [47:0] time_now;
   logic        boundary_ce;
+  logic        counter_latch;
   logic        gate_veto;
   logic        running;
   logic [31:0] pixel_number;

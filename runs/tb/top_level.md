@@ -59,3 +59,13 @@ There were no derandomizer drops, no ring drops, no GAP word and no SDRAM violat
 ## Checks seen to fail
 
 To show that the checks can fail, three wrong expectations were built into a separate bench and run on `list_sum` and `phases_0`. The model's gain of channel 3 was raised by one, the converters' allowed skew was set to 0, and the merge check was made to require one sample between items. Both cases failed on all three (`channel 3 event 0 differs`, `ADC A and B sample indices differ by -1 samples`, `merge timestamps never decrease (649 items, 16 errors)`). The sources were then restored and compared with copies taken before the change. The case runner was also given a bench that exits at once (`exit code 1, no summary line`) and an empty selection, and the coverage summary an absent file, and each reported `0 passed, 1 failed` with a non-zero exit.
+
+## Mapping after the counter-latch fix
+
+Pixel control now pulses `counter_latch` at the START, BOUNDARY and STOP samples, six proc cycles after the sample is presented, when the channels' live and input counters include it (`COUNTER_LATCH_DELAY` in `dpp_pkg`). The first try with the latch at the marker's own cycle matched every bin and every real, input and output count, but live time differed by one to three samples per channel and record, in both directions, because the counters lag the sample by the channel pipeline. With the delay all five records matched, but the case still failed: it checked the stream 200 us after the fifth record's header, while the last record, closed by STOP, was still being read out and sent (the model had 41,300 words, the host 36,044, all equal as far as they went). The case now waits until the host's stream has not grown for 300 us.
+
+| Run | mapping | Other cases |
+|---|---|---|
+| first record of this file | FAIL, merge stalled at the first STOP | 15 pass |
+| latch at START, BOUNDARY and STOP, six cycles late | FAIL, stream cut 200 us after the last header | 15 pass |
+| case waits for the stream to settle | pass, five records bit for bit, one merged advance | 15 pass |

@@ -73,10 +73,6 @@ For sdram and eth_tx the register file's answers are logged on the bus, and the 
 
 `make -C tb/top coverage` builds a second bench with `--coverage-line`, runs the CI cases and sums the lines of `rtl/` that carry a coverage point over all cases with `verilator_coverage`.
 
-## Diagnostic switch
-
-The plusarg `+latch_at_start_stop` forces the spectrum unit's counter latch to pulse at the START and STOP samples as well as at boundaries. No case uses it. It shows how far mapping mode matches the model while the top level drives the latch from boundaries alone.
-
 ## Limits
 
 The converter serial port is not modelled beyond counting clocks, so nothing is read back from it. A force or a stopped clock is used for every reset, so the PLL lock detectors themselves are not exercised.
