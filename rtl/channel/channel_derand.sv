@@ -6,6 +6,7 @@ module channel_derand (
   input  wire logic        write_enable,
   input  wire logic [8:0]  write_address,
   input  wire logic [35:0] write_data,
+  input  wire logic        write_energy,
   input  wire logic [8:0]  commit,
   output dpp_pkg::event_t  head,
   output logic             head_valid,
@@ -14,14 +15,20 @@ module channel_derand (
   output logic             fetching
 );
 
-  // 256 records of two 36-bit halves in one block
+  // 256 records of two 36-bit halves in one block. The upper half holds
+  // NOENERGY, CLIPPED and the energy in its two upper byte lanes, which are
+  // written alone when write_energy is set, and coarse[15:0] below them. The
+  // lower half holds coarse[47:16] and the fine time.
   (* no_rw_check *) logic [35:0] store [512];
   logic [35:0] read_data;
   logic [8:0]  read_address;
   logic        read_enable;
 
   always_ff @(posedge clk) begin
-    if (write_enable) store[write_address] <= write_data;
+    if (write_enable) begin
+      store[write_address][35:18] <= write_data[35:18];
+      if (!write_energy) store[write_address][17:0] <= write_data[17:0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -62,7 +69,8 @@ module channel_derand (
   always_ff @(posedge clk) begin
     if (issue) fetch_slot <= fetch_next[7:0];
     if (low_phase) low_half <= read_data;
-    if (high_phase) head <= {read_data, low_half};
+    if (high_phase) head <= {2'b00, read_data[34], read_data[35], read_data[33:18], low_half[35:4],
+                             read_data[15:0], low_half[3:0]};
   end
 
   assign fetching = fetch_next != commit || low_phase || high_phase;

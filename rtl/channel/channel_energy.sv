@@ -5,14 +5,11 @@ module channel_energy (
   input  wire logic               rst,
   input  wire logic               start,
   input  wire logic signed [23:0] difference,
-  input  wire logic [47:0]        sample_time,
-  input  wire logic [9:0]         peak_delay,
   input  wire logic [3:0]         energy_shift,
   input  wire logic [15:0]        gain,
   input  wire logic [15:0]        offset,
   output logic [15:0]             energy,
-  output logic                    clipped,
-  output logic [15:0]             coarse_high
+  output logic                    clipped
 );
 
   // the result stays in the output registers until the next start
@@ -23,67 +20,60 @@ module channel_energy (
     else     valid <= {valid[2:0], start};
   end
 
-  // the shift right by energy_shift is a multiplication by 2^(16 - shift),
-  // done on the two halves of the difference in two multipliers
+  // The shift right by energy_shift is a multiplication by 2^(16 - shift),
+  // done on the two halves of the difference in two multipliers. The upper
+  // product is a multiple of 2^(16 - shift) and the lower one, taken from bit
+  // 16, is below it, so the two combine without a carry.
   logic [16:0] scale;
 
   always_ff @(posedge clk) scale <= 17'd1 << (5'd16 - {1'b0, energy_shift});
 
-  // difference, and the upper timestamp half of the trigger, which was
-  // peak_delay + 1 samples before this sample's time
   logic signed [23:0] held;
-  logic [15:0]        coarse;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      held   <= difference;
-      coarse <= sample_time[47:32] - 16'(sample_time[31:0] <= {22'd0, peak_delay});
-    end
+    if (start) held <= difference;
   end
 
   // scaled halves
-  logic signed [29:0] part_high, part_low;
-  logic [15:0]        coarse_p;
+  logic signed [24:0] part_high;
+  logic [15:0]        part_low, part_low_top;
+
+  assign part_low = 16'((33'(held[15:0]) * 33'(scale)) >> 16);
 
   always_ff @(posedge clk) begin
     if (valid[0]) begin
-      part_high <= $signed(held[23:12]) * $signed({1'b0, scale});
-      part_low  <= $signed({1'b0, held[11:0]}) * $signed({1'b0, scale});
-      coarse_p  <= coarse;
+      part_high    <= 25'($signed(held[23:16]) * $signed({1'b0, scale}));
+      part_low_top <= part_low;
     end
   end
 
   // shifted difference clamped to 18 bits
-  logic signed [26:0] shifted;
+  logic signed [24:0] shifted;
   logic signed [17:0] limited;
   logic               clip_low;
-  logic [15:0]        coarse_q;
 
-  assign shifted = 27'((31'(part_high) + 31'(part_low >>> 12)) >>> 4);
+  assign shifted = {part_high[24:16], part_high[15:0] | part_low_top};
 
   always_ff @(posedge clk) begin
     if (valid[1]) begin
-      if (shifted[26:17] != {10{shifted[26]}}) begin
-        limited  <= shifted[26] ? -18'sd131072 : 18'sd131071;
+      if (shifted[24:17] != {8{shifted[24]}}) begin
+        limited  <= shifted[24] ? -18'sd131072 : 18'sd131071;
         clip_low <= 1'b1;
       end else begin
         limited  <= shifted[17:0];
         clip_low <= 1'b0;
       end
-      coarse_q <= coarse_p;
     end
   end
 
   // gain
   logic signed [34:0] product;
   logic               clip_mult;
-  logic [15:0]        coarse_m;
 
   always_ff @(posedge clk) begin
     if (valid[2]) begin
       product   <= limited * $signed({1'b0, gain});
       clip_mult <= clip_low;
-      coarse_m  <= coarse_q;
     end
   end
 
@@ -103,7 +93,6 @@ module channel_energy (
         energy  <= sum[15:0];
         clipped <= clip_mult;
       end
-      coarse_high <= coarse_m;
     end
   end
 

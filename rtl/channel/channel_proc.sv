@@ -24,17 +24,19 @@ module channel_proc (
 
   // settings derived once
   logic [9:0]  span;
-  logic [10:0] span_plus_one, peak_plus_two;
+  logic [9:0]  span_plus_one;
+  logic [10:0] peak_plus_two;
   logic [11:0] wait_span;
-  logic        peak_zero;
+  logic        peak_zero, peak_one;
 
   assign wait_span = {2'b0, cfg.pileup_len} - {1'b0, peak_plus_two};
 
   always_ff @(posedge clk) begin
     span          <= {1'b0, cfg.slow_k, 1'b0} + {2'b0, cfg.slow_m};
-    span_plus_one <= {1'b0, span} + 11'd1;
+    span_plus_one <= span + 10'd1;
     peak_plus_two <= {1'b0, cfg.peak_delay} + 11'd2;
     peak_zero     <= cfg.peak_delay == 10'd0;
+    peak_one      <= cfg.peak_delay == 10'd1;
   end
 
   logic        wait_needed;
@@ -50,10 +52,10 @@ module channel_proc (
   logic               f_arm_below, f_arm_prev_below;
   logic [10:0]        f_since;
   logic [47:0]        f_time;
-  logic [9:0]         f_index, f_index_next;
   logic [18:0]        f_num;
   logic [19:0]        f_den;
   logic signed [22:0] f_slow;
+  logic               f_map, map_in;
 
   channel_filters filters (
     .clk                 (clk),
@@ -69,8 +71,9 @@ module channel_proc (
     .arm_level           (cfg.arm_level),
     .slow_k              (cfg.slow_k),
     .slow_m              (cfg.slow_m),
-    .slow_span           (span),
     .reset_thresh        (cfg.reset_thresh),
+    .peak_delay          (cfg.peak_delay),
+    .map_in              (map_in),
     .out_valid           (f_valid),
     .out_alive           (f_alive),
     .out_start           (f_start),
@@ -78,8 +81,6 @@ module channel_proc (
     .out_since           (f_since),
     .out_veto            (f_veto),
     .out_time            (f_time),
-    .out_index           (f_index),
-    .out_index_next      (f_index_next),
     .out_reset_ramp      (f_ramp),
     .out_fast_above      (f_above),
     .out_fast_prev_below (f_prev_below),
@@ -87,7 +88,8 @@ module channel_proc (
     .out_arm_prev_below  (f_arm_prev_below),
     .out_fine_num        (f_num),
     .out_fine_den        (f_den),
-    .out_slow            (f_slow)
+    .out_slow            (f_slow),
+    .out_map             (f_map)
   );
 
   // decision cycle: the filter outputs of one sample are steady for two cycles
@@ -123,7 +125,7 @@ module channel_proc (
   logic        armed, armed_now;
   logic [11:0] inhibit_now;
   logic [10:0] since_trigger_now, ramp_window_now;
-  logic [8:0]  alloc_next, alloc_used;
+  logic [8:0]  alloc_next;
   logic [8:0]  popped;
 
   assign settling          = !f_since[10];
@@ -133,12 +135,11 @@ module channel_proc (
   assign armed_now         = f_start || armed;
   assign live              = f_alive && !settling && !inhibited && f_arm_prev_below;
   assign trigger           = f_alive && !settling && !inhibited && armed_now && f_prev_below && f_above;
-  assign alloc_used        = alloc_next - popped;
-  assign full              = alloc_used == 9'h100;
+  assign full              = alloc_next == {!popped[8], popped[7:0]};
   assign allocate          = trigger && !full;
   assign since_trigger_now = f_start ? SATURATED : since_trigger;
   assign ramp_window_now   = ramp ? peak_plus_two : (f_start ? 11'd0 : ramp_window);
-  assign quiet             = f_alive && !inhibited && f_since > span_plus_one && !f_above
+  assign quiet             = f_alive && !inhibited && (f_since[10] || f_since[9:0] > span_plus_one) && !f_above
                              && since_trigger_now > {1'b0, span};
 
   always_ff @(posedge clk) begin
@@ -150,10 +151,23 @@ module channel_proc (
     end
   end
 
-  // baseline, updated in the cycle after the decision and cleared there when
-  // the next sample starts the channel
-  logic signed [31:0] baseline_step;
+  // Baseline. The step of a decided sample, S << 8 minus the accumulator,
+  // is shifted in the cycle after the decision as a product with
+  // 2^(16 - bl_shift), and the shifted step is added to the accumulator at
+  // the next decision. The two halves of the step go through separate
+  // multipliers. The upper product is a multiple of 2^(16 - bl_shift) and the
+  // lower one is below it, so they combine without a carry.
+  logic signed [31:0] baseline_step, baseline_sum, baseline_delta;
+  logic signed [31:0] delta_high;
+  logic [15:0]        delta_low;
+  logic [16:0]        baseline_scale;
   logic               baseline_update;
+
+  always_ff @(posedge clk) baseline_scale <= 17'd1 << (5'd16 - {1'b0, cfg.bl_shift});
+
+  assign delta_high   = 32'($signed(baseline_step[31:16]) * $signed({1'b0, baseline_scale}));
+  assign delta_low    = 16'((33'(baseline_step[15:0]) * 33'(baseline_scale)) >> 16);
+  assign baseline_sum = baseline_acc + baseline_delta;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -164,56 +178,52 @@ module channel_proc (
   end
 
   always_ff @(posedge clk) begin
-    if (decide) baseline_step <= ({{1{f_slow[22]}}, f_slow, 8'd0}) - baseline_acc;
-    if (sample_ce) begin
-      if (f_start_next)         baseline_acc <= 32'sd0;
-      else if (baseline_update) baseline_acc <= baseline_acc + (baseline_step >>> cfg.bl_shift);
-    end
+    if (!baseline_update) baseline_delta <= 32'sd0;
+    else                  baseline_delta <= {delta_high[31:16], delta_high[15:0] | delta_low};
   end
-
-  // trigger map, one bit per sample in words of four. The word being filled
-  // is held in a register and written when complete, and the bit at the peak
-  // delay is read in the cycle before the decision.
-  logic [3:0] map_ram [256];
-  logic [3:0] map_word;
-  logic [9:0] map_target;
-  logic       map_bit, mapped, energy_hit;
-
-  assign map_target = f_index_next - cfg.peak_delay;
-  assign map_bit    = (map_target[9:2] == f_index[9:2] && map_target[1:0] <= f_index[1:0])
-                      ? map_word[map_target[1:0]] : map_ram[map_target[9:2]][map_target[1:0]];
 
   always_ff @(posedge clk) begin
-    if (!decide_cycle) mapped <= map_bit;
-    if (decide) begin
-      map_word[f_index[1:0]] <= allocate;
-      if (f_index[1:0] == 2'd3) map_ram[f_index[9:2]] <= {allocate, map_word[2:0]};
-    end
+    if (sample_ce && f_start_next) baseline_acc <= 32'sd0;
+    else if (decide)               baseline_acc <= baseline_sum;
+    if (decide) baseline_step <= {f_slow[22], f_slow, 8'd0} - baseline_sum;
   end
 
-  assign energy_hit = f_alive && (peak_zero ? allocate : ({1'b0, cfg.peak_delay} <= f_since && mapped));
+  // Trigger map, one bit per sample, kept in the block of the fast filter,
+  // which also zeroes a bit from before the start. The bit of the sample just
+  // before the decided one is not stored yet and is taken from map_in.
+  logic energy_hit;
 
-  // energy
+  always_ff @(posedge clk) begin
+    if (rst)         map_in <= 1'b0;
+    else if (decide) map_in <= allocate;
+  end
+
+  assign energy_hit = f_alive && (peak_zero ? allocate : (peak_one ? map_in : f_map));
+
+  // energy, started in the cycle after the decision from the step, where
+  // S - floor(acc / 256) is the step divided by 256 and rounded up
   logic signed [23:0] difference;
   logic [15:0]        energy;
   logic               clipped;
-  logic [15:0]        coarse_high;
+  logic               energy_start;
 
-  assign difference = 24'(f_slow) - 24'(baseline_acc >>> 8);
+  assign difference = 24'(baseline_step >>> 8) + 24'(baseline_step[7:0] != 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) energy_start <= 1'b0;
+    else     energy_start <= decide && energy_hit;
+  end
 
   channel_energy energy_path (
     .clk          (clk),
     .rst          (rst),
-    .start        (decide && energy_hit),
+    .start        (energy_start),
     .difference   (difference),
-    .sample_time  (f_time),
-    .peak_delay   (cfg.peak_delay),
     .energy_shift (cfg.energy_shift),
     .gain         (cfg.gain),
     .offset       (cfg.offset),
     .energy       (energy),
-    .clipped      (clipped),
-    .coarse_high  (coarse_high)
+    .clipped      (clipped)
   );
 
   // pile-up: only the newest record can still be piled up by a later trigger,
@@ -403,7 +413,7 @@ module channel_proc (
     end
     if (alloc_stage[2]) begin
       alloc_slot1   <= alloc_slot0;
-      alloc_coarse1 <= alloc_coarse0[31:0];
+      alloc_coarse1 <= alloc_coarse0[47:16];
     end
   end
 
@@ -412,11 +422,13 @@ module channel_proc (
   logic [19:0] fine_den;
   logic [2:0]  fine_bits;
   logic [3:0]  fine;
-  logic [20:0] fine_shifted;
+  logic [20:0] fine_trial;
   logic        fine_bit;
 
-  assign fine_shifted = {fine_rem, 1'b0};
-  assign fine_bit     = fine_shifted >= {1'b0, fine_den};
+  // the remainder never exceeds the divisor, so the trial difference is
+  // below 2^20 whenever it is not negative
+  assign fine_trial = {fine_rem, 1'b0} - {1'b0, fine_den};
+  assign fine_bit   = !fine_trial[20];
 
   always_ff @(posedge clk) begin
     if (decide && allocate) begin
@@ -424,7 +436,7 @@ module channel_proc (
       fine_den  <= f_den;
       fine_bits <= 3'd0;
     end else if (alloc_stage[0] || alloc_stage[1] || alloc_stage[2]) begin
-      fine_rem  <= fine_bit ? 20'(fine_shifted - {1'b0, fine_den}) : fine_shifted[19:0];
+      fine_rem  <= fine_bit ? fine_trial[19:0] : {fine_rem[18:0], 1'b0};
       fine_bits <= {fine_bits[1:0], fine_bit};
     end
     if (alloc_stage[3]) fine <= {fine_bits, fine_bit};
@@ -442,9 +454,10 @@ module channel_proc (
   assign write_address = commit_write   ? {commit_go_slot, 1'b1}
                        : alloc_stage[2] ? {alloc_slot0, 1'b1}
                        :                  {alloc_slot1, 1'b0};
-  assign write_data    = commit_write   ? {2'b00, clipped, 1'b0, energy, coarse_high}
-                       : alloc_stage[2] ? {4'b0001, 16'd0, alloc_coarse0[47:32]}
-                       :                  {alloc_coarse1, fine};
+  assign write_data[35:18] = commit_write   ? {1'b0, clipped, energy}
+                           : alloc_stage[2] ? 18'h20000
+                           :                  alloc_coarse1[31:14];
+  assign write_data[17:0]  = alloc_stage[2] ? {2'b00, alloc_coarse0[15:0]} : {alloc_coarse1[13:0], fine};
 
   logic fetching;
 
@@ -454,6 +467,7 @@ module channel_proc (
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),
+    .write_energy  (commit_write),
     .commit        (commit_ptr),
     .head          (head),
     .head_valid    (head_valid),
@@ -509,19 +523,20 @@ module channel_proc (
     else if (!fetching)  horizon <= {bound, 4'd0};
   end
 
-  // counters
-  logic [8:0] committed;
-  assign committed = commit_next - commit_ptr;
+  // counters. The event count moves with the commit pointer, which never
+  // jumps by more than 256, so its low nine bits are the pointer itself.
+  logic [22:0] event_wraps;
+  assign event_count = {event_wraps, commit_ptr};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       live_count  <= '0;
       input_count <= '0;
-      event_count <= '0;
+      event_wraps <= '0;
       drop_count  <= '0;
       alive       <= 1'b0;
     end else begin
-      event_count <= event_count + {23'd0, committed};
+      if (commit_ptr[8] && !commit_next[8]) event_wraps <= event_wraps + 23'd1;
       if (decide) begin
         live_count  <= live_count + 48'(live);
         input_count <= input_count + 48'(trigger);

@@ -3,7 +3,7 @@
 # arguments are the placement seeds, 1 when none is given
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/channel/timing
+out=${TIMING_DIR:-$root/build/channel/timing}
 mkdir -p "$out"
 
 yosys -l "$out/yosys.log" -p "read_slang $root/rtl/dpp_pkg.sv $root/rtl/channel/*.sv $root/runs/channel/channel_ooc.sv; synth_ecp5 -top channel_ooc -nowidelut -json $out/channel_ooc.json" > /dev/null

@@ -22,7 +22,7 @@ quick: $(BENCH)
 	@$(BENCH) +verilator+rand+reset+2 +verilator+seed+7 --quick
 
 mutants: $(MODEL_LIB)
-	./mutants.sh
+	BUILD=$(BUILD) ./mutants.sh
 
 lint:
 	$(VERILATOR) --lint-only -Wall $(ROOT)/flow/lint.vlt $(RTL) --top-module channel_proc

@@ -3,7 +3,8 @@
 # expects every copy to fail. The sources are never touched.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/channel/mutants
+top=${BUILD:-$root/build/channel}
+build=$top/mutants
 bench=$(cd "$(dirname "$0")" && pwd)
 survivors=0
 
@@ -26,7 +27,7 @@ open(path, "w").write(text.replace(old, new, 1))
 PY
   if ! verilator --cc --exe --build -j 2 -O1 --top-module channel_proc -Mdir "$dir/obj" -o channel_tb \
       -CFLAGS "-std=c++17 -O1 -I$root/model/include" "$root/flow/lint.vlt" "$root/rtl/dpp_pkg.sv" \
-      "$dir"/rtl/*.sv "$bench/channel_tb.cpp" "$root/build/channel/model/libdppmodel.a" > "$dir/build.log" 2>&1; then
+      "$dir"/rtl/*.sv "$bench/channel_tb.cpp" "$top/model/libdppmodel.a" > "$dir/build.log" 2>&1; then
     echo "$name: does not build"
     survivors=$((survivors + 1))
     return
@@ -44,7 +45,12 @@ mutate gain_shift channel_energy.sv "22'(product >>> 14)" "22'(product >>> 13)"
 mutate horizon_bound channel_proc.sv "bound_offset <= commit_go_wait ? 11'd2 : peak_plus_two;" "bound_offset <= commit_go_wait ? 11'd2 : 11'd0;"
 mutate pile_gap channel_proc.sv "<= {2'b0, cfg.pileup_len};" "< {2'b0, cfg.pileup_len};"
 mutate fine_bit channel_proc.sv "if (alloc_stage[3]) fine <= {fine_bits, fine_bit};" "if (alloc_stage[3]) fine <= {fine_bits, 1'b0};"
-mutate start_zero channel_filters.sv "assign port_b_zero = ce_q ? {1'b0, slow_d1} > since_now : !s1_mask3;" "assign port_b_zero = ce_q ? 1'b0 : !s1_mask3;"
+mutate start_zero channel_filters.sv "assign diff_tap_valid = since_32 || fast_d2 <= since_now[4:0];" "assign diff_tap_valid = 1'b1;"
+mutate tap_zero channel_filters.sv "assign port_a_zero = !ce_q && !s1_mask2;" "assign port_a_zero = 1'b0;"
+mutate map_lag channel_filters.sv "peak_less    <= peak_delay - 10'd2;" "peak_less    <= peak_delay - 10'd1;"
+mutate baseline_low channel_proc.sv "delta_high[15:0] | delta_low}" "delta_high[15:0]}"
+mutate head_flags channel_derand.sv "read_data[34], read_data[35]" "read_data[35], read_data[34]"
+mutate event_wrap channel_proc.sv "if (commit_ptr[8] && !commit_next[8])" "if (1'b0)"
 mutate arming channel_proc.sv "armed         <= !trigger && (armed_now || f_arm_below);" "armed         <= !trigger;"
 
 echo "$survivors mutants survived"

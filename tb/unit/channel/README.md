@@ -6,10 +6,10 @@ The bench drives `channel_proc` under Verilator from a C++ harness and feeds eve
 make -C tb/unit/channel test      # all tests, last line "N passed, M failed"
 make -C tb/unit/channel quick     # six random settings instead of forty
 make -C tb/unit/channel lint      # verilator -Wall and yosys read_slang
-make -C tb/unit/channel mutants   # the bench must fail on seven broken copies of the RTL
+make -C tb/unit/channel mutants   # the bench must fail on twelve broken copies of the RTL
 ```
 
-The model library is built into `build/channel/model` and the bench into `build/channel/verilator`. Registers without a reset start from random values (`--x-initial unique`, seed 7). The environment variable `CHANNEL_ONLY` runs only the tests whose name contains its value, and `CHANNEL_TRACE` prints the horizon and counters on every cycle.
+The model library is built into `build/channel/model` and the bench into `build/channel/verilator`, or under another folder given as `BUILD=<folder>` on the make command line. Registers without a reset start from random values (`--x-initial unique`, seed 7). The environment variable `CHANNEL_ONLY` runs only the tests whose name contains its value, and `CHANNEL_TRACE` prints the horizon and counters on every cycle.
 
 ## Checks made on every cycle
 
@@ -33,7 +33,7 @@ A record that is already NOENERGY can leave the channel before the model release
 | disable_enable | channel disabled for 500 samples |
 | gate_veto | gate veto in bursts of 700 samples |
 | reset_ramps | fast leakage, frequent reset ramps, short inhibit |
-| extreme_long_windows to extreme_peak_1023 | settings at the ends of their ranges: the longest filters and delays, peak delays of 0, 1, 1,021, 1,022 and 1,023 with short and long pile-up windows, zero delays and inhibit, arming levels from 0 to 65,535 |
+| extreme_long_windows to extreme_peak_1023 | settings at the ends of their ranges: the longest filters and delays, peak delays of 0, 1, 2, 3, 1,021, 1,022 and 1,023 with short and long pile-up windows, zero delays and inhibit, arming levels from 0 to 65,535 |
 | time_crosses_2e32 | time index crossing 2^32 while events are open, at 400 kcps |
 | derandomizer_overflow | pops held for 60,000 samples at 800 kcps, then released |
 | proc_reset_mid_run | reset for 5 cycles mid-traffic, with a sample in the first cycle after it |
@@ -54,4 +54,4 @@ In both runs every third setting also has lane drops and veto bursts (133 settin
 
 ## Mutants
 
-`mutants.sh` copies the RTL to `build/channel/mutants/`, breaks one line in each copy and runs the quick set on it. The seven faults are the reset window one sample short, the gain shift one bit short, the horizon bound after a commit too high, the pile-up spacing test exclusive instead of inclusive, the last fine-time bit stuck at zero, stale delay-line data read after a start, and a trigger that never re-arms. Every one of them is caught. A line that is no longer found counts as a surviving mutant, so the script fails when the RTL is edited under it.
+`mutants.sh` copies the RTL to the `mutants` folder of the build, breaks one line in each copy and runs the quick set on it. The twelve faults are the reset window one sample short, the gain shift one bit short, the horizon bound after a commit too high, the pile-up spacing test exclusive instead of inclusive, the last fine-time bit stuck at zero, a stale fast difference tap after a start, a stale slow e tap after a start, the trigger map read one sample late, the lower baseline product dropped, NOENERGY and CLIPPED swapped in the head, the event count never carrying past the commit pointer, and a trigger that never re-arms. Every one of them is caught. A line that is no longer found counts as a surviving mutant, so the script fails when the RTL is edited under it.
