@@ -87,7 +87,7 @@ pins-check:
 	$(PYTHON) scripts/check_constraints.py
 
 mutants:
-	$(PYTHON) scripts/mutate.py run --table tests/mutants.tsv --work $(BUILD)/mutants
+	$(PYTHON) scripts/mutate.py run --table tests/mutants.tsv --work $(BUILD)/mutants --jobs 6
 
 release:
 	$(PYTHON) scripts/run_checks.py flow/checks_release.txt --jobs 4 --logs $(BUILD)/release

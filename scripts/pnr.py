@@ -16,7 +16,7 @@ FLOORPLAN = "flow/floorplan.py"
 
 # unit of a cell from the first level of its hierarchical name
 UNIT_PATTERNS = [
-    ("adc capture", re.compile(r"^(adc_[ab]|g_adc|capture)")),
+    ("adc capture", re.compile(r"^adc[ab]")),
     ("channel processors", re.compile(r"^(g_channel|channel)")),
     ("merge", re.compile(r"^merge")),
     ("coincidence", re.compile(r"^coinc")),
