@@ -46,12 +46,12 @@ The model follows the channel, merge, coincidence, pixel-control, list-word and 
 | Counter latch | A counter set is latched at run start and at each boundary sample b after sample b has been counted. A trigger at sample b has coarse time b - 1, so it belongs to the pixel that ends at b, which keeps counters and spectra in step. |
 | Merged advance | A BOUNDARY marker whose coarse time is less than 20,480 samples (512 µs) after that of the marker that started the last readout is merged into the open pixel. The record then keeps the number of the first pixel and counts the merged advances in word 1 [31:16]. A boundary that is not merged while a readout still runs must stall the stream in the RTL. |
 | Spectra | NOENERGY events are not histogrammed and not counted as output. The bin is energy >> 5. A hit on a bin at 65,535 is lost, still counted as output, and sets the overflow bit of its channel. |
-| STOP | STOP ends recording, and the open pixel gives no record. |
+| STOP | STOP ends recording and closes the open pixel with a record, using the counter set latched at the STOP sample; it never merges, because the hardware waits for a readout still running. |
 | Markers of one sample | Markers made at sample i carry ts {i, 0} and enter the merge in the order START, DEAD, ALIVE, BOUNDARY, STOP. DEAD and ALIVE carry the mask of the lanes whose valid flag fell or rose at sample i. An advance at the start sample is ignored. |
 
 ## Live-time study option
 
-`ChannelModel::set_arming_level(L)` replaces the live-time rule by a proposed one for the figures. A sample is live only while F[n-1] < L, a trigger also needs F to have gone below L since the previous trigger, and the corrected rate is taken as input / (live - input / 2). The default (L < 0) is the specified rule, and no register selects the option. The reason is given in `runs/model/live-time-rule.md`.
+The live-time rule uses the arming level L of CH_THRESH[31:16] (`ChannelConfig::arm_level`). A sample is live only while F[n-1] < L, a trigger also needs F to have gone below L since the previous trigger, and the corrected rate is taken as input / (live - input / 2). `ChannelModel::set_arming_level(-1)` restores the first rule of the plan (live while F[n-1] is below the threshold) for the live-time study in `runs/model/live-time-rule.md`, which gives the reason for the change.
 
 ## Pulse generator
 
