@@ -56,20 +56,13 @@ module coincidence (
     return index;
   endfunction
 
-  function automatic cell_set_t select_cells(input slot_set_t onehot, input cell_set_t [SLOTS-1:0] sets);
-    cell_set_t any = '0;
-    for (int i = 0; i < SLOTS; i++)
-      any |= sets[i] & {CHANNELS{onehot[i]}};
-    return any;
-  endfunction
-
   function automatic slot_set_t lowest(input slot_set_t set);
     return set & (~set + 1'b1);
   endfunction
 
   // neighbor masks, one channel per cycle over two register stages because
   // the cell map only changes while stopped
-  cell_set_t [CHANNELS-1:0]   neighbors;
+  cell_set_t                  neighbors [CHANNELS];
   cell_t [CHANNELS-1:0]       cells;
   logic [3:0]                 scan;
   logic [3:0]                 scan_row_index;
@@ -81,13 +74,24 @@ module coincidence (
     for (int n = 0; n < CHANNELS; n++)
       cells[n] = cell_map[n];
 
+  // a is b + 1 without wrapping, written out so that it maps to plain luts
+  function automatic logic above(input logic [3:0] a, input logic [3:0] b);
+    logic found = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      logic [3:0] low;
+      low = 4'((5'd1 << k) - 5'd1);
+      found |= a[k] && !b[k] && (a & low) == 4'd0 && (b & low) == low && (a >> (k + 1)) == (b >> (k + 1));
+    end
+    return found;
+  endfunction
+
   always_comb
     for (int n = 0; n < CHANNELS; n++)
       scan_row[n] = scan_row_index != 4'(n) && scan_cell.enable && cells[n].enable &&
         ((scan_cell.row == cells[n].row &&
-          (scan_cell.col == cells[n].col + 4'd1 || cells[n].col == scan_cell.col + 4'd1)) ||
+          (above(scan_cell.col, cells[n].col) || above(cells[n].col, scan_cell.col))) ||
          (scan_cell.col == cells[n].col &&
-          (scan_cell.row == cells[n].row + 4'd1 || cells[n].row == scan_cell.row + 4'd1)));
+          (above(scan_cell.row, cells[n].row) || above(cells[n].row, scan_cell.row))));
 
   always_ff @(posedge clk) begin
     scan <= scan + 1'b1;
@@ -112,9 +116,6 @@ module coincidence (
   cell_set_t [SLOTS-1:0] member;
   cell_set_t [SLOTS-1:0] accept;
   seed_t [SLOTS-1:0]     seed_low;
-  cell_set_t [SLOTS-1:0] member_next;
-  cell_set_t [SLOTS-1:0] accept_next;
-  seed_t [SLOTS-1:0]     seed_low_next;
 
   // age order: order[i][j] for i < j is set when slot i is older than slot j,
   // the entries with i >= j are never read
@@ -169,7 +170,6 @@ module coincidence (
   stream_t   item;
   cell_set_t item_cell;
   cell_set_t item_neighbors;
-  ts_t       item_end;
   seed_t     item_close_from;
   logic      load;
   logic      item_valid_next;
@@ -177,7 +177,11 @@ module coincidence (
   cell_set_t item_cell_next;
   seed_t     item_close_from_next;
 
-  assign in_ready = !rst && table_ready && (!item_valid || consume);
+  // room is !item_valid || consume kept in its own register, so that the load
+  // is one lut deep ahead of the lookups
+  logic      room;
+
+  assign in_ready = !rst && table_ready && room;
   assign early_mode_next = (phase == PHASE_UPDATE && op == OP_EARLY) ||
                            (early_mode && !(phase == PHASE_UPDATE && op == OP_CLOSE_OLDEST));
   assign load = in_valid && in_ready;
@@ -190,7 +194,6 @@ module coincidence (
     if (load) begin
       item <= in;
       item_neighbors <= in.marker ? '0 : neighbors[in.source];
-      item_end <= in.ev.ts + TS_BITS'(cfg.window);
     end
     item_cell <= item_cell_next;
     item_close_from <= item_close_from_next;
@@ -200,7 +203,6 @@ module coincidence (
   // stream time, two registers deep
   ts_t   tau;
   ts_t   tau_time;
-  ts_t   tau_end;
   seed_t tau_close_from_next;
 
   assign tau_close_from_next = tau[SEED_BITS-1:0] - SEED_BITS'(cfg.window);
@@ -208,7 +210,6 @@ module coincidence (
   always_ff @(posedge clk) begin
     tau <= in_horizon;
     tau_time <= tau;
-    tau_end <= tau + TS_BITS'(cfg.window);
   end
 
   // reference time: every open slot was seeded in (reference - window, reference]
@@ -230,34 +231,45 @@ module coincidence (
     end
 
   // the time and accept compares of the next compare stage are made a cycle
-  // ahead from the next state of their operands, so that stage starts from
-  // registers. the 12-bit difference is exact because open seeds are within
-  // one window of the reference and the reference within one window of now,
-  // and a larger step closes every slot.
+  // ahead, so that stage starts from registers. the 12-bit difference is exact
+  // because open seeds are within one window of the reference and the
+  // reference within one window of now, and a larger step closes every slot.
+  // only the target of an update changes its masks or seed, so every slot is
+  // looked up in its own registers and the target is corrected. a cell that
+  // the partner brings into the target's reach needs the target's members, so
+  // that part is added in the compare stage.
   logic      advance;
   logic      close_all;
   slot_set_t expired;
   slot_set_t hit;
+  logic      reach;
+  logic      mask_write;
+  logic      seed_write;
+  cell_set_t member_new;
 
   always_ff @(posedge clk) begin
-    ts_t   now_next;
-    seed_t close_from_next;
-    logic  advance_next;
-    logic  clustering;
+    ts_t       now_next;
+    seed_t     close_from_next;
+    logic      advance_next;
+    cell_set_t lookup;
+    logic      stale;
+    logic      target_expired;
+    seed_t     target_behind;
     now_next = item_valid_next ? item_time_next : tau;
     close_from_next = item_valid_next ? item_close_from_next : tau_close_from_next;
     advance_next = now_next >= reference_next;
-    clustering = item_valid_next && cfg.mode != COINC_PASS;
+    lookup = cfg.mode == COINC_PASS ? '0 : item_cell_next;
+    stale = seed_write || (mask_write && |(partner_member & lookup));
+    target_behind = close_from_next - now_q[SEED_BITS-1:0];
+    target_expired = !target_behind[SEED_BITS-1];
+    reach <= mask_write && |(partner_accept & lookup & ~member_new);
     advance <= advance_next;
     close_all <= advance_next && now_next >= reference_end_next;
     for (int i = 0; i < SLOTS; i++) begin
-      seed_t     behind;
-      cell_set_t cells_next;
-      behind = close_from_next - seed_low_next[i];
-      cells_next = accept_next[i];
-      expired[i] <= advance_next && !behind[SEED_BITS-1];
-      hit[i] <= early_mode_next ||
-                (clustering && (load ? !in.marker && cells_next[in.source] : |(cells_next & item_cell)));
+      seed_t behind;
+      behind = close_from_next - seed_low[i];
+      expired[i] <= seed_write && target[i] ? target_expired : !behind[SEED_BITS-1];
+      hit[i] <= early_mode_next || (!(stale && target[i]) && |(accept[i] & lookup));
     end
   end
 
@@ -265,24 +277,31 @@ module coincidence (
   // accept never holds a member cell and is empty for a marker slot, so a
   // hit alone makes a candidate
   ts_t       now;
-  ts_t       now_end;
   slot_set_t closing;
   slot_set_t candidates;
+  slot_set_t pick_set;
   slot_set_t join_slot;
   slot_set_t free_slot;
   logic      all_open;
   op_t       op_next;
 
   assign now      = item_valid ? item.ev.ts : tau_time;
-  assign now_end  = item_valid ? item_end : tau_end;
 
   always_comb
     for (int i = 0; i < SLOTS; i++) begin
-      closing[i] = open[i] && (close_all || expired[i]);
-      candidates[i] = open[i] && hit[i] && !close_all && !expired[i];
+      logic closes;
+      closes = close_all || (advance && expired[i]);
+      closing[i] = open[i] && closes;
+      candidates[i] = open[i] && (hit[i] || (reach && target[i])) && !closes;
     end
 
-  assign join_slot = oldest(candidates, older);
+  // one age pick serves both the compare stage and, in the other cycles, the
+  // emission
+  always_comb
+    for (int i = 0; i < SLOTS; i++)
+      pick_set[i] = phase == PHASE_COMPARE ? candidates[i] : pending[i];
+
+  assign join_slot = oldest(pick_set, older);
   assign free_slot = lowest(~busy);
   assign all_open  = &(open & ~closing);
 
@@ -300,27 +319,53 @@ module coincidence (
     else
       op_next = OP_ALLOC;
 
-  // mask updates
+  always_ff @(posedge clk)
+    room <= rst || !item_valid_next || (phase == PHASE_COMPARE && (op_next == OP_ALLOC || op_next == OP_JOIN));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (room == (!item_valid || consume)) else $error("room out of step with the item register");
+`endif
+
+  // mask updates. the target's new masks are formed once and loaded into its
+  // registers, and ram copies serve the reads of the target's accept mask and
+  // of the partner's masks.
+  slot_index_t target_index;
+  slot_index_t merge_index;
+  cell_set_t   member_partner [SLOTS];
+  cell_set_t   accept_target [SLOTS];
+  cell_set_t   accept_partner [SLOTS];
+  cell_set_t   accept_new;
+
+  assign seed_write = phase == PHASE_UPDATE && op == OP_ALLOC;
+  assign mask_write = seed_write || (phase == PHASE_UPDATE && op == OP_JOIN) || phase == PHASE_JOIN_PARTNER;
+
   always_comb
-    for (int i = 0; i < SLOTS; i++) begin
-      member_next[i] = member[i];
-      accept_next[i] = accept[i];
-      seed_low_next[i] = seed_low[i];
-      if (target[i] && ((phase == PHASE_UPDATE && op == OP_JOIN) || phase == PHASE_JOIN_PARTNER)) begin
-        member_next[i] = member[i] | partner_member;
-        accept_next[i] = (accept[i] | partner_accept) & ~(member[i] | partner_member);
-      end
-      if (target[i] && phase == PHASE_UPDATE && op == OP_ALLOC) begin
-        member_next[i] = partner_member;
-        accept_next[i] = partner_accept;
-        seed_low_next[i] = now_q[SEED_BITS-1:0];
-      end
+    if (seed_write) begin
+      member_new = partner_member;
+      accept_new = partner_accept;
+    end else begin
+      member_new = partner_member;
+      for (int i = 0; i < SLOTS; i++)
+        member_new |= member[i] & {CHANNELS{target[i]}};
+      accept_new = (accept_target[target_index] | partner_accept) & ~member_new;
     end
 
   always_ff @(posedge clk) begin
-    member <= member_next;
-    accept <= accept_next;
-    seed_low <= seed_low_next;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (mask_write && target[i]) begin
+        member[i] <= member_new;
+        accept[i] <= accept_new;
+      end
+      if (seed_write && target[i])
+        seed_low[i] <= now_q[SEED_BITS-1:0];
+    end
+    if (mask_write) begin
+      member_partner[target_index] <= member_new;
+      accept_target[target_index] <= accept_new;
+      accept_partner[target_index] <= accept_new;
+    end
   end
 
   // totals ram, one copy per read port
@@ -328,8 +373,6 @@ module coincidence (
   totals_t     totals_partner [SLOTS];
   totals_t     totals_emit [SLOTS];
   ts_t         seed_time [SLOTS];
-  slot_index_t target_index;
-  slot_index_t merge_index;
 
   assign merge_index = encode(merge_slot);
 
@@ -349,7 +392,7 @@ module coincidence (
     merge_slot <= lowest(others_next);
   end
 
-  // write back stage, one cycle after the update, reads the slot it writes
+  // write back stage, one cycle after the update
   logic        write_valid;
   logic        write_new;
   slot_index_t write_index;
@@ -357,7 +400,10 @@ module coincidence (
   totals_t     write_partner;
   totals_t     combined;
 
-  assign write_base = totals_update[write_index];
+  // the target is read in the update cycle. the last write before it ends
+  // that cycle's predecessor at the latest, so the read sees it.
+  always_ff @(posedge clk)
+    write_base <= totals_update[target_index];
 
   always_comb begin
     logic [SUM_BITS:0] sum;
@@ -396,9 +442,25 @@ module coincidence (
   logic        format_valid;
   logic [2:0]  out_count;
 
-  assign emit_pick = oldest(pending, older);
+  assign emit_pick = join_slot;
   assign read_index = encode(read_pick);
-  assign emit_fire = |pending && ({2'b0, read_valid} + {2'b0, format_valid} + out_count < 3'(OUT_DEPTH));
+  assign emit_fire = phase != PHASE_COMPARE && |pending &&
+                     ({2'b0, read_valid} + {2'b0, format_valid} + out_count < 3'(OUT_DEPTH));
+
+  // a new slot is younger than every other. the row and column of the slot
+  // are loaded through the reset and enable of the flip-flops, with no logic
+  // per entry.
+  always_ff @(posedge clk)
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_set_t row;
+      row = order[i];
+      for (int j = 0; j < SLOTS; j++)
+        if (seed_write && target[i])
+          row[j] = 1'b0;
+        else if (seed_write && target[j])
+          row[j] = 1'b1;
+      order[i] <= row;
+    end
 
   // control loop
   always_ff @(posedge clk) begin
@@ -413,7 +475,7 @@ module coincidence (
         target <= join_slot | (|candidates ? '0 : free_slot);
         advance_q <= advance;
         now_q <= now;
-        now_end_q <= now_end;
+        now_end_q <= now + TS_BITS'(cfg.window);
         pass_q <= cfg.mode == COINC_PASS;
         partner_member <= item_cell;
         partner_accept <= item_neighbors;
@@ -446,8 +508,6 @@ module coincidence (
                 early[i] <= 1'b0;
               end
             seed_time[target_index] <= now_q;
-            for (int i = 0; i < SLOTS; i++)
-              order[i] <= target[i] ? '0 : order[i] | target;
             write_valid <= 1'b1;
             write_new <= 1'b1;
             write_index <= target_index;
@@ -490,8 +550,8 @@ module coincidence (
             busy[i] <= 1'b0;
             open[i] <= 1'b0;
           end
-        partner_member <= select_cells(merge_slot, member);
-        partner_accept <= select_cells(merge_slot, accept);
+        partner_member <= member_partner[merge_index];
+        partner_accept <= accept_partner[merge_index];
         partner <= totals_partner[merge_index];
         phase <= PHASE_JOIN_PARTNER;
       end

@@ -549,6 +549,21 @@ int main(int argc, char** argv) {
                          return require(o, o.got.size() == 3, "disabled cell was clustered");
                      }});
 
+    cases.push_back({"edge_coordinates_do_not_wrap", [] {
+                         // rows 0 and 15 of one column, and columns 0 and 15 of one row, are far apart
+                         Scenario s;
+                         s.cells[0].row = 0;
+                         s.cells[0].col = 0;
+                         s.cells[1].row = 15;
+                         s.cells[1].col = 0;
+                         s.cells[2].row = 0;
+                         s.cells[2].col = 15;
+                         for (unsigned c = 3; c < 16; ++c) s.cells[c].enable = false;
+                         s.items = {event(0, 5000, 100), event(1, 5010, 100), event(2, 5020, 100)};
+                         Outcome o = run(s);
+                         return require(o, o.got.size() == 3, "cells at opposite edges were clustered");
+                     }});
+
     cases.push_back({"sum_saturates", [] {
                          Scenario s;
                          s.items = {event(0, 5000, 40000), event(1, 5001, 40000), event(2, 5002, 65535, 2)};

@@ -15,13 +15,15 @@ The cluster state loop takes two cycles per item. The compare stage decides from
 
 | Stage | Work |
 |---|---|
-| ahead | registers the item with its neighbor mask and seed + window, compares the next item time or stream time with the reference (52 bits) and every slot's seed with the close threshold (12 bits), and looks up every slot's accept mask for the next item's cell |
+| ahead | registers the item with its neighbor mask (from a 16-entry LUT RAM), compares the next item time or stream time with the reference and its end (52 bits) and every slot's seed with the close threshold (12 bits), and looks up every slot's accept register for the next item's cell |
 | compare | closing set, candidate set, oldest candidate from the age matrix, lowest free slot, operation |
-| update | closes, allocation or join of masks, age matrix, early close request, reads the target's totals |
+| update | closes, the target's new masks formed once and loaded into its registers and RAM copies, age matrix, early close request, reads the target's totals |
 | write back | adds the totals (sum, multiplicity, peak and flags) and writes them to three copies of a 32-entry LUT RAM |
-| emission | oldest pending slot, slot read, mode rules, four-entry output queue |
+| emission | oldest pending slot from the same age pick in the cycles that are not compare cycles, slot read, mode rules, four-entry output queue |
 
 The per-slot compares in the ahead stage use 12 bits of the seed. This is exact because every open slot was seeded within one window of the reference time (the last time that was applied), and a new time that is a whole window or more past the reference closes every slot without looking at the seeds. A quiet gap of any length therefore never aliases. Every pending slot is older than every open slot, so emission in age order is emission in seed order. When an event joins several slots, it joins the oldest at once and the others are merged into it afterwards, one every two cycles, while the next item waits.
+
+Only the target of an update changes its masks or its seed. The ahead stage therefore looks every slot up in its own registers and corrects the target alone: a hit of the target is dropped when the slot was just allocated or when the next item's cell has just become a member, and a cell that the partner brings into the target's reach is added in the compare stage through one registered bit (`reach`), because it needs the target's members and cannot be ready a cycle earlier. The member and accept masks of every slot stay in registers (the accept masks for the parallel lookup, the members for the target's AND-OR select), and LUT RAM copies serve the reads of the target's accept mask and of the merge partner's masks. The age matrix entries are loaded through the reset and enable of their flip-flops (row cleared and column set by an allocation), so they need no logic per entry.
 
 ## Runs
 
@@ -38,20 +40,49 @@ The per-slot compares in the ahead stage use 12 bits of the seed. This is exact 
 | i | cell map scan split over two registers | 1, 2, 3 | 114.2, 119.7, 111.9 | consume, load, next-time compare (52 bits), fanout to the per-slot close flags |
 | j | `in_ready` held low during reset | 1, 2, 3 | 108.3, 109.3, 117.2 | the same compare (seed 1), totals read, add and write back (seed 2) |
 | k | the item, input and stream times compared with the reference in parallel, the load only selecting a result (reverted to j) | 1, 2 | 104.3, 112.7 | reference select, compare, result select, fanout to the close flags |
+| l | target's new masks formed once and loaded into its registers, other slots looked up in their registers, members in LUT RAM, partner masks read from LUT RAM | 1, 2 | 95.6, 90.6 | target, index encoder, member RAM, new accept mask, lookup, 32 hit flags |
+| m | the cell brought into reach by the partner registered once and added in the compare stage | 1, 2 | 106.6, 103.6 | target, index encoder, member RAM, reach |
+| n | target index registered in the compare stage (reverted to m) | 1, 2 | 96.4, 93.8 | oldest candidate, index encoder, index register |
+| o | members back in registers, loaded like the accept masks, the target's members selected by AND-OR | 1, 2 | 104.1, 109.2 | consume, load, item valid, lookup, hit flags |
+| p | the lookup no longer gated by the next item valid, which only matters to a compare that has no item | 1, 2, 3 | 114.7, 112.4, 109.5 | close flags, candidates, age pick (seed 1), load, 52-bit compare (seed 2) |
+| q | age matrix through flip-flop reset and enable, one age pick for the compare stage and the emission | 1, 2, 3 | 110.2, 107.9, 106.4 | close flags, candidates, age pick, target |
+| r | neighbor table in LUT RAM, adjacency computed without wrapping, one adder for the window end | 1, 2 | 104.3, 107.8 | reference select, 52-bit compare, fanout to 32 close flags |
+| s | the advance applied in the compare stage, so the 52-bit compare drives two flip-flops | 1, 2, 3 | 114.1, 104.5, 108.8 | totals read, add and write back (seed 2) |
+| t | the target's totals read in the update cycle | 1, 2, 3 | 113.3, 112.0, 107.2 | compare stage |
+| u | age matrix written so that Icarus accepts it, `room` register for the load, close condition shared | 1, 2, 3 | 115.1, 105.4, 110.6 | hit, candidates, age pick, target (seed 2) |
 
-Lines from the logs of run j, the current RTL:
+Lines from the logs of run u, the current RTL:
 
-    Info: Max frequency for clock 'clk': 108.27 MHz (PASS at 107.00 MHz)
-    Info: Max frequency for clock 'clk': 109.31 MHz (PASS at 107.00 MHz)
-    Info: Max frequency for clock 'clk': 117.15 MHz (PASS at 107.00 MHz)
-    Info:           TRELLIS_FF:    3957/  83640     4%
-    Info:         TRELLIS_COMB:    9809/  83640    11%
-    Info:         TRELLIS_RAMW:     119/  10455     1%
+    Info: Max frequency for clock 'clk': 115.09 MHz (PASS at 107.00 MHz)
+    ERROR: Max frequency for clock 'clk': 105.42 MHz (FAIL at 107.00 MHz)
+    Info: Max frequency for clock 'clk': 110.55 MHz (PASS at 107.00 MHz)
+    Info:           TRELLIS_FF:    3638/  83640     4%
+    Info:         TRELLIS_COMB:    6032/  83640     7%
+    Info:         TRELLIS_RAMW:     147/  10455     1%
 
 Run k moved the late load decision behind the compares but put the reference select in front of six chains instead of two, and was slower on seed 1, so it was reverted. Run d lost 20 MHz to one loop written as a chain of `if` statements over a one-hot select. Every one-hot select in the unit is now an AND-OR or an encoder followed by a RAM read.
 
-Run j differs from run i only by the reset term in `in_ready`, which lies on the worst path of seed 1. It came out 6 to 10 MHz lower on seeds 1 and 2 and 5 MHz higher on seed 3. Synthesis of run j gives 8,093 LUT4, 408 CCU2C, 119 TRELLIS_DPR16X4 and 3,957 flip-flops. That is about twice the 4,000 LUTs of the requirements' estimate for this unit. By estimate, not measured separately, most of it is in the two age-order circuits, the per-slot mask updates and the per-slot lookups made one cycle ahead.
+Run j differs from run i only by the reset term in `in_ready`, which lies on the worst path of seed 1. It came out 6 to 10 MHz lower on seeds 1 and 2 and 5 MHz higher on seed 3.
+
+## Area
+
+Synthesis of run j gave 8,093 LUT4, about twice the 4,000 LUTs of the requirements' estimate, and the whole device did not route. Removing one part at a time from a copy of the unit and synthesizing it again showed where they went. The accept masks with their per-slot next state, the lookup of that next state for the next item and the AND-OR selects of the partner's masks took about 4,100 LUTs and the age matrix with its two age picks about 1,900 (each pick about 600, the update about 700). Counted by the names of the LUTs in the netlist, not by removal, the neighbor table with its 16-way selects took about 800. Runs l to u removed the per-slot next-state logic, the partner selects, the second age pick, the logic of the age matrix update and the selects of the neighbor table, and they trimmed the time arithmetic. The figures are from `stat.txt` of each run (the timing wrapper included).
+
+| Run | LUT4 | CCU2C | DPR16X4 | FF | Fmax seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|
+| j | 8,093 | 408 | 119 | 3,957 | 108.3, 109.3, 117.2 |
+| l | 4,878 | 414 | 151 | 3,445 | 95.6, 90.6, not run |
+| p | 5,300 | 414 | 143 | 3,958 | 114.7, 112.4, 109.5 |
+| q | 4,353 | 414 | 143 | 3,956 | 110.2, 107.9, 106.4 |
+| t | 4,194 | 388 | 147 | 3,637 | 113.3, 112.0, 107.2 |
+| u | 4,188 | 388 | 147 | 3,638 | 115.1, 105.4, 110.6 |
+
+LUT4 varies by about 200 between runs with the same logic, because ABC maps the unit differently after small changes (run u's predecessor with the same logic and an older age matrix loop gave 4,000). The routed unit uses 6,032 TRELLIS_COMB against 9,809 in run j.
+
+Two things changed besides the size. The 4-bit adjacency test wrapped, so a cell in row or column 15 was a neighbor of one in row or column 0 of the same column or row, which the model never does. The test `edge_coordinates_do_not_wrap` fails on run j's RTL and passes now. The emission now waits for the cycles that are not compare cycles, so it keeps up with one item every two cycles but no more. In the overload case, where every slot is busy and each item needs an early close, an item now takes about ten cycles instead of eight (`r3_overload_early_closes`, 200,008 cycles against 160,166). The outputs are the same.
+
+The register `room` repeats `!item_valid || consume` so that the load is one LUT deep. An assertion in simulation compares the two on every cycle out of reset, and it fired when the compare-stage term of `room` was removed from a copy of the RTL.
 
 ## Not done
 
-Only the unit was timed. The cell map scan, which changes only while stopped, is timed as an ordinary path.
+Only the unit was timed. The cell map scan, which changes only while stopped, is timed as an ordinary path. Run u passes 107 MHz on two seeds of three and misses it by 1.6 MHz on seed 2, where the compare stage (hit, candidates, age pick, target) is the worst path with 7.7 ns of its 9.5 ns in routing. Runs l to u were not repeated for the whole device.

@@ -40,6 +40,12 @@ Run 2 made things worse. The two halves need a combining LUT, and the synthesize
 
 Synthesis of run 4 gives 3,733 LUT4, 490 CCU2C and 4,074 flip-flops. That is above the 3,500 LUTs of the requirements' estimate for the merge. By estimate, not measured separately, most of the excess is in the multiplexers in front of the head and skid registers.
 
+## Area
+
+The merge was checked for logic that its function does not need, and none was removed. Synthesis gives 3,733 LUT4. Counted by bits, not measured separately, most of it is the two multiplexers in front of every head and skid bit of the 16 nodes (pick one child, then the skid or the pick), about two LUTs for each of 77 bits, and about 57 LUTs go to each of the 17 leaves. A rewrite of the leaf with a separate enable per field gave exactly 3,733 LUT4 again, because synthesis had already found those enables, so it was not kept. The node multiplexers are the least a two-entry buffer with a registered head needs with four-input LUTs.
+
+The timestamp compares were kept at 52 bits. A compare of fewer low bits against a shared base is exact only while every key held in the tree lies within half the narrower range of every other, and no such bound holds here: a head can wait in its leaf for as long as the output is held back, while the horizon of an idle channel keeps rising.
+
 ## Not done
 
 Only the unit was timed. The real paths from the derandomizers on both halves of the die to the leaf registers, and from `in_valid` through `in_pop` back to them, depend on the floorplan and are not covered here. Run 3 was not repeated on seeds 2 and 3 before the rewrite of run 4.
