@@ -528,10 +528,15 @@ for hits on the same bin in consecutive cycles. A bin stops at 65,535 and
 sets the overflow bit of its channel in the record.
 
 At a pixel boundary, and at the start and stop of a run, pixel control
-pulses ``counter_latch`` in the sample of the event and pushes the matching
-marker with that sample as timestamp. At ``counter_latch`` the spectrum banks
-copy the time base and the running live time and input count of every channel
-into a counter set, and queue the set. Up to four sets wait in the queue, and
+pushes the matching marker with the sample of the event as timestamp and
+pulses ``counter_latch`` six proc cycles after that sample is presented
+(``COUNTER_LATCH_DELAY``), which is when the channels' live and input
+counters first include it. At ``counter_latch`` the spectrum banks copy the
+time base and the running live time and input count of every channel into a
+counter set, and queue the set. A set therefore counts every sample up to and
+including the marker's own sample, as the model does. Two snapshots are kept
+while a set is copied into the queue memory, so latches may come on
+consecutive samples. Up to four sets wait in the queue, and
 one is taken by each START, BOUNDARY or STOP marker as it reaches the banks.
 The banks swap at the BOUNDARY marker, so all 16 channels swap at one stream
 position and each event lands in the pixel of its own timestamp. The output
@@ -548,7 +553,9 @@ its counter set is released so the open pixel extends to the next set,
 ``MERGED_ADVANCES`` counts the advance, and the record of the open pixel
 carries the number of merged advances. The pixel number still advances, so
 the next record's number skips the merged pixel. A STOP that meets a readout
-in progress closes the last pixel as soon as the readout ends. A latch that
+in progress closes the last pixel as soon as the readout ends, and a
+BOUNDARY outside the 20,480 samples that meets a readout stretched by
+backpressure waits for it, so the records depend on the stream alone. A latch that
 finds four sets queued is lost and counted in ``lost_latches``.
 
 A run starts at its START marker, which opens pixel 0 with the START
