@@ -74,8 +74,9 @@ module sdram_ctrl #(
   logic [9:0]  refresh_timer;
   logic        refresh_due;
   logic        burst_write;
-  logic [1:0]  burst_bank;
-  logic [7:0]  burst_column;
+  // power-up values keep the address pins known during the initialization NOPs
+  logic [1:0]  burst_bank = '0;
+  logic [7:0]  burst_column = '0;
   logic [5:0]  burst_left;
   logic [3:0]  burst_tag;
   logic [3:0]  active_age;

@@ -34,6 +34,7 @@ module spi_master #(
     if (rst) begin
       csn <= 1'b1;
       sclk <= 1'b0;
+      shift <= '0;
       divider <= '0;
       remaining <= '0;
       read_cycle <= 1'b0;

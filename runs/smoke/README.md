@@ -1,0 +1,109 @@
+# Four-state run and netlist smoke test
+
+## Four-state run in Icarus
+
+`make -C tb/xcheck test` builds `tb/xcheck/tb_xcheck.sv` with Icarus 13
+(`iverilog -g2012`, `vvp`) and runs `dpp_top` for 40 µs of simulated time. The
+bench drives the 40 MHz reference, holds the board reset for 1 µs, runs both
+ADC models of `tb/unit/adc/adc_model.sv` (phases 3.1 and 11.7 ns), keeps the
+RGMII receive clock running idle, ties pixel advance and gate low and attaches
+the SDRAM model. A build and run take about 35 s.
+
+Icarus cannot read some of the RTL as written, so `tb/xcheck/icarus_rtl.py`
+copies the RTL and the SDRAM model into the build folder and rewrites these
+constructs, printing every rewrite. The rewritten lines are:
+
+| File and line | Construct | Icarus result | Rewrite |
+|---|---|---|---|
+| rtl/pixel/reg_file.sv 82, 300, 303, 356 | member-named struct pattern `'{enable: ..., col: ...}` | syntax error | concatenation in declaration order |
+| rtl/top/dpp_top.sv 339 | the same for `stream_t` | syntax error | concatenation |
+| rtl/spectrum/spectrum_banks.sv 286 | `'{default: '0}` on an unpacked array | syntax error | `foreach` loop |
+| rtl/pixel/reg_file.sv 169 to 191, 330 to 352 | member select of an element of an unpacked array of structs (`channel_cfg[channel].enable`) | assertion failure in `elab_expr.cc` | part select from the package layout |
+| rtl/spectrum/spectrum_banks.sv 99, 100 | assignment of a whole unpacked array to an array element | "Assignment to an array slice is not yet supported" | `foreach` loop |
+| tb/models/sdram_model.sv 114, 129 to 131, 191, 208 | `automatic` declarations with initializers in an `always` block | "Overriding the default variable lifetime is not yet supported" | declaration, then assignment |
+
+The primitive models in `sim/primitives` carry no `timescale`, so they are
+read after a file that has one. Read alone, `#1ns` in `EHXPLLL.sv` line 104
+rounds to zero and Icarus rejects the process.
+
+Every watched signal is sampled on the falling edge of its own domain clock
+from the first release of that domain's reset to the end of the run, and an
+X in any bit (or a Z, except on the three inout buses) fails it. The signals
+are:
+
+| Group | Signals (clock) |
+|---|---|
+| ports, proc | adca/adcb sclk, csn, sdio (Z allowed), reset, led, flash_csn, flash_mosi, eth_rst_n |
+| ports, sdram | sdram_clk, cke, csn/rasn/casn/wen, ba, a, dqm, dq (Z allowed) |
+| ports, eth_tx | eth_txc, eth_tx_ctl, eth_txd, eth_mdc, eth_mdio (Z allowed) |
+| resets | rst_proc, rst_sdram, rst_eth_tx, rst_eth_rx and both capture cores' rst_word, from the board reset release |
+| strobes | sample_ce, counter_latch, gate_veto |
+| FIFO flags | pixel request FIFO full and empty, spectrum record FIFO full and empty, buffer write FIFO full (proc) and empty (sdram), read FIFO full (sdram) and empty (eth_tx) |
+| unit boundaries | merge_valid and merge_pop of all 17 inputs, merged valid and ready, cluster valid and ready, spectra_ready, buffer_ready, record valid and ready, marker valid and pop, bus_req, bus_ack, bus_err, run and mode settings, ADC train and retrain commands, lanes_valid, clock_present, frame_locked, release_done, running, link_up, sdram_ready, stream valid and ready, replay_toggle, ack_load and resend_load (eth_rx), align and delay controls of both trainers (word clocks) |
+| qualified | bus_we while bus_req is high, record_first and record_last while record_valid is high |
+
+Four more checks confirm that the run reached the state the watchers rely on:
+every domain reset released (proc at 1.025 µs), both capture cores out of
+reset, lane training started on both sides (7.5 µs) and no SDRAM model
+violation.
+
+Result: 75 passed, 3 failed.
+
+```
+FAIL  port sdram_a unknown in 3897 of 3897 samples, first 00000xxxxxxxx at 1032.5 ns
+FAIL  port sdram_ba unknown in 3897 of 3897 samples, first xx at 1032.5 ns
+FAIL  port flash_mosi unknown in 3118 of 3118 samples, first x at 1031.2 ns
+75 passed, 3 failed
+```
+
+Both are real. `sdram_ctrl` drives `{5'b0, burst_column}` and `burst_bank` on
+the address pins during NOP, and neither register is reset, so `sdram_a[7:0]`
+and `sdram_ba` stay unknown until the first burst. `spi_master` drives `mosi`
+from `shift`, which is not reset, and the flash master has no output enable,
+so `flash_mosi` stays unknown until the first flash transfer. With power-up
+values on `burst_bank` and `burst_column` and `shift` cleared in reset, tried
+on a build-folder copy only, the run gives 78 passed, 0 failed.
+
+`+plant_unknown` forces `eth_txd[0]` to X at 20 µs, and the run then also
+fails `port eth_txd unknown in 2500 of 4943 samples`. The run is too short for
+the SDRAM initialization (100 µs) and for lane lock, so the commands and data
+that follow them are not covered.
+
+## Netlist smoke test
+
+`make -C tb/netlist test` runs `flow/synth.tcl` into `build/smoke/netlist/synth`,
+writes the netlist with `write_verilog -noattr` after renaming three cell types
+to models in `tb/netlist` (`DP16KD`, `MULT18X18D` and `$_TBUF_`), and builds
+`tb_netlist.sv` with Verilator. The ECP5 `cells_sim.v` of this Yosys (0.69)
+declares `DP16KD` only as a blackbox and has no `MULT18X18D`, which is why
+those two models were written. The bench checks an ARP reply, a read of ID
+(0x44505031, `+expect_id=` changes the expected value), the SDRAM
+initialization and STATUS sdram ready, no SDRAM model violation and no
+malformed frame, using the C++ host model through `tb/netlist/harness.cpp`.
+
+Synthesis took 8 minutes (37,170 LUT4, 44,074 TRELLIS_FF, 119 DP16KD, 80
+MULT18X18D, 847 TRELLIS_DPR16X4) and the netlist is 60 MB. The netlist
+simulation was not run. Verilator converted the netlist in about 9 minutes,
+but its 193 C++ files compiled slowly with two jobs: six in the first two
+minutes at `-O1`, and one of the largest (5.9 MB) took 3 minutes 12 seconds
+alone at `-O0`, so the build would need well over an hour. Icarus had not finished elaborating the
+netlist after 30 minutes and was stopped. The smoke test therefore has no
+result yet.
+
+The first part of `test`, the model check, did run. `tb/netlist/models_check`
+synthesizes the memory shapes of the design (2048 × 16 and 512 × 36 and
+256 × 72 `sdp_ram`, a two-port 1024 × 15 line as in the filters) and two
+multipliers, and compares the netlist with the source in Icarus over 20,000
+random cycles, which covers `DP16KD` at widths 9, 18 and 36.
+
+```
+pass  histogram 2048 x 16 matches the source in 19859 reads
+pass  words 512 x 36 matches the source in 26836 reads
+...
+7 passed, 0 failed
+```
+
+With `+corrupt` one netlist bit is flipped in the comparison and the check
+fails (6 passed, 1 failed). The memory model does not cover the read reset
+pins (`RSTA`, `RSTB`), which are driven in the design, and these are not
+exercised by the model check.
