@@ -608,6 +608,8 @@ task automatic case_full_rate();
   final_checks();
 endtask
 
+`include "scenario.svh"
+
 task automatic run_case();
   case (case_name)
     "list_sum": case_list_sum();
@@ -620,6 +622,7 @@ task automatic run_case();
     "domain_reset": case_domain_reset();
     "registers": case_registers();
     "full_rate": case_full_rate();
+    "scenario": case_scenario();
     default: tb_fail($sformatf("unknown case %s", case_name));
   endcase
 endtask

@@ -50,6 +50,9 @@ std::vector<RegisterWrite> script;
 
 host::Bytes archived_stream;
 
+// scenarios: the stream may carry GAP words from a full ring
+bool gaps_allowed = false;
+
 std::vector<StreamItem> rtl_stream;
 std::vector<Cluster> rtl_clusters;
 std::vector<std::string> failures;
@@ -472,6 +475,73 @@ int compare_events(Comparison &cmp, unsigned c, uint64_t from) {
 
 }  // namespace
 
+namespace {
+
+// Every run between GAP words equals a stretch of the model's words, and each
+// GAP word counts exactly the events that the model has between two runs.
+// The packer restates the time after a GAP word, so one TIME word there is
+// not matched.
+void compare_with_gaps(const std::vector<uint64_t> &received, const std::vector<uint64_t> &expected,
+                       bool complete) {
+  size_t i = 0;
+  size_t j = 0;
+  size_t gaps = 0;
+  uint64_t dropped = 0;
+  while (i < received.size()) {
+    if ((received[i] >> 60) != kWordGap) {
+      if (j >= expected.size() || received[i] != expected[j]) {
+        fail("host stream differs at word " + std::to_string(i) + " of " + std::to_string(received.size()) +
+             ": rtl " + hex(received[i]) + " model " + (j < expected.size() ? hex(expected[j]) : std::string("-")) +
+             " at model word " + std::to_string(j));
+        return;
+      }
+      i++;
+      j++;
+      continue;
+    }
+
+    uint64_t count = 0;
+    while (i < received.size() && (received[i] >> 60) == kWordGap) count += uint32_t(received[i++]);
+    gaps++;
+    dropped += count;
+    size_t resume = i;
+    if (resume < received.size() && (received[resume] >> 60) == kWordTime) resume++;
+    // two words place the run, or the last one when a STOP follows at once
+    size_t anchor = std::min<size_t>(2, received.size() - resume);
+    if (anchor == 0) {
+      fail("the stream ends with GAP word " + std::to_string(gaps));
+      return;
+    }
+    size_t found = expected.size();
+    for (size_t k = j; k + anchor <= expected.size(); k++)
+      if (std::equal(received.begin() + long(resume), received.begin() + long(resume + anchor),
+                     expected.begin() + long(k))) {
+        found = k;
+        break;
+      }
+    if (found == expected.size()) {
+      fail("the " + std::to_string(anchor) + " words after GAP word " + std::to_string(gaps) + " from " +
+           hex(received[resume]) + " are not in the model stream after word " + std::to_string(j));
+      return;
+    }
+    uint64_t events = 0;
+    for (size_t k = j; k < found; k++) events += (expected[k] >> 60) == kWordEvent;
+    std::printf("info  GAP word %zu counts %" PRIu64 " events, the model has %" PRIu64 " events and %zu words there\n",
+                gaps, count, events, found - j);
+    if (events != count)
+      fail("GAP word " + std::to_string(gaps) + " counts " + std::to_string(count) + " events, the model skips " +
+           std::to_string(events));
+    i = resume;
+    j = found;
+  }
+  if (complete && j != expected.size())
+    fail("host stream ends at model word " + std::to_string(j) + " of " + std::to_string(expected.size()));
+  std::printf("info  %zu stream words compared, %zu GAP words, %" PRIu64 " events dropped at the ring\n",
+              received.size(), gaps, dropped);
+}
+
+}  // namespace
+
 // Compare everything the rtl produced with the model. k0 is the first sample
 // index of the waveform after the last constant stretch, and from_start the
 // number of START words of the host stream to skip.
@@ -711,6 +781,10 @@ extern "C" int check_run(const char *regs_path, long long k0, int expect_list, i
     std::printf("info  host stream compared from START word %d at word %zu\n", from_start, first);
     received.erase(received.begin(), received.begin() + first);
   }
+  if (gaps_allowed) {
+    compare_with_gaps(received, expected, complete);
+    return int(failures.size() - failures_before);
+  }
   {
     size_t n = std::min(received.size(), expected.size());
     size_t i = 0;
@@ -755,3 +829,257 @@ extern "C" int check_run(const char *regs_path, long long k0, int expect_list, i
 }
 
 extern "C" int failure_count() { return int(failures.size()); }
+
+// protocol scenarios
+namespace {
+
+enum StepKind {
+  kStepRing = 1,
+  kStepTimeout,
+  kStepAuto,
+  kStepStart,
+  kStepStop,
+  kStepDrop,
+  kStepAck,
+  kStepResend,
+  kStepWait,
+  kStepUntilTaken,
+  kStepUntilFill,
+  kStepExpect,
+  kStepCommand,
+  kStepRelease,
+  kStepReply,
+};
+
+enum Quantity { kBelow = 0, kAbove, kTaken, kFill };
+
+struct Step {
+  int kind = 0;
+  long long a = 0, b = 0, c = 0, d = 0;
+  int flag = 0;
+  std::string text;
+};
+
+struct HeldCommand {
+  uint32_t sequence;
+  std::vector<host::RegisterOp> ops;
+};
+
+struct DataArrival {
+  uint64_t offset;
+  std::vector<uint8_t> data;
+};
+
+std::vector<Step> steps;
+std::vector<uint64_t> pending_drops;
+std::vector<HeldCommand> held_commands;
+std::vector<DataArrival> arrivals;
+long long below_count = 0;
+long long above_count = 0;
+size_t reply_cursor = 0;
+
+long long parse_number(const std::string &text) {
+  size_t used = 0;
+  long long value = std::stoll(text, &used, 0);
+  if (used != text.size()) throw std::runtime_error("bad number '" + text + "'");
+  return value;
+}
+
+Step parse_step(const std::vector<std::string> &w) {
+  Step s;
+  size_t n = w.size();
+  const std::string &k = w[0];
+  if (k == "ring" && n == 2) {
+    s.kind = kStepRing;
+    s.a = parse_number(w[1]);
+  } else if (k == "timeout" && n == 2) {
+    s.kind = kStepTimeout;
+    s.a = parse_number(w[1]);
+  } else if (k == "auto" && n == 2 && (w[1] == "on" || w[1] == "off")) {
+    s.kind = kStepAuto;
+    s.a = w[1] == "on";
+  } else if (k == "start" && n == 1) {
+    s.kind = kStepStart;
+  } else if (k == "stop" && n == 1) {
+    s.kind = kStepStop;
+  } else if (k == "release" && n == 1) {
+    s.kind = kStepRelease;
+  } else if (k == "drop" && n == 2) {
+    s.kind = kStepDrop;
+    s.a = parse_number(w[1]);
+  } else if ((k == "ack" || k == "resend") && (n == 2 || (n == 3 && w[2] == "lost"))) {
+    s.kind = k == "ack" ? kStepAck : kStepResend;
+    s.a = parse_number(w[1]);
+    s.flag = n == 3;
+  } else if (k == "wait" && n == 2) {
+    s.kind = kStepWait;
+    s.a = parse_number(w[1]);
+  } else if (k == "until" && (n == 3 || n == 4) && (w[1] == "taken" || w[1] == "fill")) {
+    s.kind = w[1] == "taken" ? kStepUntilTaken : kStepUntilFill;
+    s.a = parse_number(w[2]);
+    s.b = n == 4 ? parse_number(w[3]) : 20000;
+  } else if (k == "expect" && n == 4) {
+    s.kind = kStepExpect;
+    if (w[1] == "below") s.a = kBelow;
+    else if (w[1] == "above") s.a = kAbove;
+    else if (w[1] == "taken") s.a = kTaken;
+    else if (w[1] == "fill") s.a = kFill;
+    else throw std::runtime_error("unknown quantity '" + w[1] + "'");
+    if (w[2] == "=") s.b = 0;
+    else if (w[2] == "<=") s.b = 1;
+    else if (w[2] == ">=") s.b = 2;
+    else throw std::runtime_error("unknown comparison '" + w[2] + "'");
+    s.c = parse_number(w[3]);
+  } else if (k == "command" && n >= 4) {
+    s.kind = kStepCommand;
+    s.flag = w[n - 1] == "held";
+    size_t end = s.flag ? n - 1 : n;
+    s.a = parse_number(w[1]);
+    if (w[2] == "write" && end == 5) {
+      s.b = 1;
+      s.c = parse_number(w[3]);
+      s.d = parse_number(w[4]);
+    } else if (w[2] == "read" && end == 4) {
+      s.b = 0;
+      s.c = parse_number(w[3]);
+    } else {
+      throw std::runtime_error("command needs 'write ADDRESS DATA' or 'read ADDRESS'");
+    }
+  } else if (k == "reply" && n == 4) {
+    s.kind = kStepReply;
+    s.a = parse_number(w[1]);
+    s.b = parse_number(w[2]);
+    s.c = parse_number(w[3]);
+  } else {
+    throw std::runtime_error("unknown step");
+  }
+  return s;
+}
+
+}  // namespace
+
+extern "C" int scenario_load(const char *path) {
+  steps.clear();
+  std::ifstream in(path);
+  if (!in) {
+    fail(std::string("cannot open scenario ") + path);
+    return -1;
+  }
+  std::string line;
+  int number = 0;
+  while (std::getline(in, line)) {
+    number++;
+    std::istringstream stream(line);
+    std::vector<std::string> words;
+    std::string word;
+    while (stream >> word) words.push_back(word);
+    if (words.empty() || words[0][0] == '#') {
+      if (number == 1) std::printf("info  scenario: %s\n", line.c_str());
+      continue;
+    }
+    try {
+      Step s = parse_step(words);
+      s.text = line;
+      steps.push_back(s);
+    } catch (const std::exception &e) {
+      fail(std::string(path) + ":" + std::to_string(number) + ": " + e.what() + " in '" + line + "'");
+      return -1;
+    }
+  }
+  if (steps.empty()) {
+    fail(std::string("scenario ") + path + " has no steps");
+    return -1;
+  }
+
+  // every arrival is kept for the final check, and drops are applied by offset
+  gaps_allowed = true;
+  host_model->data_observer = [](uint64_t offset, const uint8_t *data, size_t length) {
+    auto drop = std::find(pending_drops.begin(), pending_drops.end(), offset);
+    if (drop != pending_drops.end()) {
+      pending_drops.erase(drop);
+      host_model->drop_data = 1;
+    } else if (offset < host_model->expected()) {
+      below_count++;
+    } else if (offset > host_model->expected()) {
+      above_count++;
+    }
+    arrivals.push_back({offset, std::vector<uint8_t>(data, data + length)});
+  };
+  return int(steps.size());
+}
+
+extern "C" void scenario_step(int index, int *kind, long long *a, long long *b, long long *c, long long *d,
+                              int *flag) {
+  const Step &s = steps[size_t(index)];
+  *kind = s.kind;
+  *a = s.a;
+  *b = s.b;
+  *c = s.c;
+  *d = s.d;
+  *flag = s.flag;
+}
+
+extern "C" const char *scenario_text(int index) { return steps[size_t(index)].text.c_str(); }
+
+extern "C" void scenario_drop(long long offset) { pending_drops.push_back(uint64_t(offset)); }
+
+extern "C" void scenario_ack(long long offset, int lost) {
+  if (lost) host_model->acks_sent++;
+  else host_model->send_ack(uint64_t(offset));
+}
+
+extern "C" void scenario_resend(long long offset, int lost) {
+  if (lost) host_model->resends_sent++;
+  else host_model->send_resend(uint64_t(offset));
+}
+
+extern "C" long long scenario_count(int quantity) {
+  if (quantity == kBelow) return below_count;
+  if (quantity == kAbove) return above_count;
+  return (long long)host_model->expected();
+}
+
+extern "C" void scenario_command(int sequence, int write, int address, int data, int held) {
+  std::vector<host::RegisterOp> ops{{write != 0, uint16_t(address), uint32_t(data)}};
+  if (held) held_commands.push_back({uint32_t(sequence), ops});
+  else host_model->send_command(uint32_t(sequence), ops);
+}
+
+extern "C" int scenario_release() {
+  int count = int(held_commands.size());
+  for (const HeldCommand &h : held_commands) host_model->send_command(h.sequence, h.ops);
+  held_commands.clear();
+  return count;
+}
+
+// next reply to a scenario command, numbers from 0x80000000 up
+extern "C" int scenario_next_reply(int *sequence, int *status, int *data, int *results) {
+  while (reply_cursor < host_model->replies.size()) {
+    const host::Reply &r = host_model->replies[reply_cursor++];
+    if (r.sequence < 0x80000000u) continue;
+    *sequence = int(r.sequence);
+    *results = int(r.results.size());
+    *status = r.results.empty() ? -1 : r.results[0].status;
+    *data = r.results.empty() ? 0 : int(r.results[0].data);
+    return 1;
+  }
+  return 0;
+}
+
+// every data packet that arrived, dropped ones too, equals the final stream at its offset
+extern "C" int scenario_check_arrivals() {
+  const host::Bytes &reference = host_model->stream;
+  size_t bad = 0;
+  for (const DataArrival &p : arrivals) {
+    bool same = p.offset + p.data.size() <= reference.size() &&
+                std::equal(p.data.begin(), p.data.end(), reference.begin() + long(p.offset));
+    if (!same && bad++ < 5)
+      std::printf("      packet at offset %" PRIu64 " of %zu bytes differs from the stream of %zu bytes\n", p.offset,
+                  p.data.size(), reference.size());
+  }
+  std::printf("info  %zu data packets compared at their offsets, %lld below and %lld above the taken offset\n",
+              arrivals.size(), below_count, above_count);
+  return int(bad);
+}
+
+extern "C" int scenario_arrivals() { return int(arrivals.size()); }

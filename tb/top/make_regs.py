@@ -36,6 +36,7 @@ CASES = {
     "mapping": ("sum", 640, True, None, 200),
     "registers": ("sum", 640, False, None, 200),
     "full_rate": ("pass", 640, False, None, 2000),
+    "scenario": ("pass", 640, False, None, 200),
 }
 
 

@@ -10,6 +10,7 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 TABLE = ROOT / "tests/cases/top/cases.txt"
+SCENARIOS = ROOT / "tests/cases/protocol"
 
 
 def read_table(path, wanted):
@@ -24,7 +25,8 @@ def read_table(path, wanted):
         if group == wanted or wanted == "all":
             cases.append({
                 "name": name, "case": bench_case, "regs": ROOT / "tests/cases/top" / f"{regs}.regs",
-                "seed": seed, "rate": rate, "k0": int(k0), "samples": int(samples), "plusargs": line[8:],
+                "seed": seed, "rate": rate, "k0": int(k0), "samples": int(samples),
+                "plusargs": [arg.replace("$ROOT", str(ROOT)) for arg in line[8:]],
             })
     return cases
 
@@ -68,7 +70,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--set", default="ci")
     parser.add_argument("--only", nargs="*")
-    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--coverage")
     parser.add_argument("--keep-going", action="store_true")
@@ -83,6 +85,14 @@ def main():
         return 1
 
     passed = failed = 0
+
+    # every protocol scenario has its case in the set
+    if args.set in ("ci", "all") and not args.only:
+        replayed = {arg.split("=", 1)[1] for c in cases for arg in c["plusargs"] if arg.startswith("+scenario=")}
+        for path in sorted(SCENARIOS.glob("*.txt")):
+            if str(path) not in replayed:
+                print(f"FAIL  {path.stem:<20}      0 s  scenario without a case in {TABLE.name}")
+                failed += 1
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for name, ok, detail, elapsed in pool.map(lambda c: run(c, args), cases):
             print(f"{'pass' if ok else 'FAIL'}  {name:<20} {elapsed:6.0f} s  {detail}", flush=True)

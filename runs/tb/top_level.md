@@ -69,3 +69,46 @@ Pixel control now pulses `counter_latch` at the START, BOUNDARY and STOP samples
 | first record of this file | FAIL, merge stalled at the first STOP | 15 pass |
 | latch at START, BOUNDARY and STOP, six cycles late | FAIL, stream cut 200 us after the last header | 15 pass |
 | case waits for the stream to settle | pass, five records bit for bit, one merged advance | 15 pass |
+
+## Protocol scenarios
+
+The 13 scenarios of `tests/cases/protocol` were added to the CI set as one `scenario` case each and run with `run_cases.py --jobs 2`. The 16 earlier cases passed again on the same bench, before a last change to the GAP handling of the scenario comparison, which they do not use. Eight scenarios pass and five fail. The failures are left in the set.
+
+| Scenario | Result | Figures |
+|---|---|---|
+| ack_above_read | pass | taken 20,480 at 817.6 µs, no packet below or above |
+| ack_beyond_sent | pass | the resend after ACK 1,048,576 delivered 2,048 to 6,144 |
+| duplicate_below_acked | pass | 14 packets below the taken offset after the timeout replay |
+| lost_packet_timeout | pass | the lost packet at 4,096 came again after the 200 µs timeout |
+| register_repeated_sequence | pass | two equal replies, `PIXEL_NUMBER` 1 |
+| register_stale_copy | pass | the delayed copy executed again, `PIXEL_NUMBER` 2, as the scenario documents |
+| resend_above_read | pass | taken 20,480 at 825.6 µs, no packet below or above |
+| resend_below_ack | pass | no packet below after the stale RESEND |
+| ack_jump_full_ring | FAIL | `until fill 65536: fill 65016` after 20 ms |
+| resend_with_full_fifo | FAIL | `until fill 65536: fill 65024` after 20 ms |
+| rewinds_while_announcing | FAIL | `until fill 65536: fill 65024` after 20 ms |
+| resend_during_resend | FAIL | `until taken 8192: taken 1024` after 20 ms |
+| stale_ack_after_resend | FAIL | `until taken 4096: taken 2048` after 20 ms |
+
+After the failed step the bench skips the rest of the scenario, drains the ring and compares the whole stream. In `ack_jump_full_ring` and `stale_ack_after_resend` the stream then matched the model across the ring-full stretch:
+
+```
+info  GAP word 1 counts 4665 events, the model has 4665 events and 4665 words there
+info  8129 stream words compared, 1 GAP words, 4665 events dropped at the ring
+pass  rtl matches the model bit for bit
+```
+
+Three scenarios wait for `RING_FILL` to read 65,536, which the image never reaches. The list packer keeps `EVENT_RESERVE` (64 words) free for markers, so a 64 KB ring holds at most 65,024 bytes of events, and the fill stopped at 65,016 and 65,024. The scenarios need a fill that the reserve allows before they can test the full read FIFO at all.
+
+Two scenarios send their RESEND too early. `until taken 2048` is met when the packet at 1,024 arrives, before the packet at 2,048 that the scenario drops has been sent, so ACK 2,048 and RESEND 2,048 reach the device while it is still at that offset. The rewind changes nothing, the packet is then sent once and dropped, and with the timer off and automatic replies off nothing asks for it again. `resend_during_resend` does the same with its two drops. Neither failure points to the ring manager. The scenarios need a wait for the dropped packet (for example `until` on a later arrival) before their ACK and RESEND.
+
+The first runs of the replay used a resend timeout of 100 µs for the drain after the steps. In `ack_beyond_sent` and `register_stale_copy` the trailing short packet never left and no STOP word arrived within 4 ms. A short packet leaves eth_tx only after its 100 µs flush time, and a timeout of the same length rewinds the ring first, so the packet is dropped as old and rebuilt again. With 500 µs both cases pass. Any `RESEND_TIMEOUT` at or below the flush time can stall the end of a stream in the same way.
+
+| Drain timeout | ack_beyond_sent | register_stale_copy |
+|---|---|---|
+| 100 µs | FAIL, no STOP word in 4 ms | FAIL, no data packet at all |
+| 500 µs | pass | pass |
+
+To show that the replay can fail, two copies with wrong expectations were run on the bench. `ack_beyond_sent` with `until taken 70000 500` failed with `until taken 70000 500: taken 26624 at 959.6 us`, and `register_repeated_sequence` expecting data 2 from the read of `PIXEL_NUMBER` failed with `reply 0x80000006 0 0x00000002: reply 0x80000006 status 0 data 0x00000001`. Both exited with status 1. A scenario with an incomplete step (`until taken`) stopped the bench at load with `unknown step`, and the case runner, given a scenario directory with a file that no row replays, printed a FAIL line for it and exited non-zero. The scenario files themselves were not changed.
+
+Each passing scenario took 13 to 23 s. A failing wait runs to its 20 ms limit, and a failing scenario took 340 to 365 s (the first runs, without skipping after a failure, took up to 697 s). `resend_with_full_fifo`, `rewinds_while_announcing` and `resend_during_resend` were not run again after the skip and the GAP handling were added. Their last runs failed the same wait, and also the final comparison, because a GAP word was followed by fewer than two words, which the comparison now accepts as long as the words that follow are found in the model. The 16 earlier cases took 399 s of bench time together. On four jobs the set then needs about 11 minutes with the build, over the 10-minute aim while the five scenarios fail, and about 4 minutes once they pass.
