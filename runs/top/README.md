@@ -105,3 +105,50 @@ is timed alone in runs/adc.
   not measured.
 - Pin choices inside a bank (order of lanes, SDRAM and RGMII pins) follow the
   database order. No board layout constrains them yet.
+
+## Whole design, later runs
+
+All runs use `scripts/pnr.py` (`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static`, the committed LPFs, `--report` and `--write`), one process per seed side by side.
+
+| Run | Netlist | LUT positions | What happened |
+|---|---|---|---|
+| A | units as first written (synthesized from the working tree before the channel and coincidence reductions), router2 | 79,297 of 83,640 (94%) | static placement 27 min (annealing 1,645 s); placement estimates proc 32.8, sdram 55.0, eth_tx 84.5, eth_rx 86.2 MHz; router2's overused wires went 116,003, 76,340, then stayed between 42,600 and 52,100 for nine iterations (about 70 min) and rose; stopped |
+| B | 7e82420 (channel and coincidence smaller), floorplan regions for the channel halves | 64,568 (77%) | static placer sat in strict legalisation for over 30 minutes on all four seeds; HeAP with the same regions stopped with "Unable to find legal placement for cell ... TRELLIS_COMB after 10001 attempts"; regions removed |
+| C | 7e82420 (channel and coincidence smaller), no regions, router1 | 64,568 (77%) | see below |
+
+Run C utilisation:
+
+```
+Info: 	              DP16KD:     119/    208    57%
+Info: 	          MULT18X18D:      80/    156    51%
+Info: 	          TRELLIS_FF:   44020/  83640    52%
+Info: 	        TRELLIS_COMB:   64568/  83640    77%
+```
+
+Run C placement took 621 to 907 s of annealing per seed. The estimates after placement, before routing:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| proc | 80 | 39.39 | 36.78 | 37.47 | 36.04 |
+| sdram | 100 | 55.68 | 52.42 | 54.55 | 56.26 |
+| eth_tx | 125 | 70.10 | 88.18 | 77.57 | 82.32 |
+| eth_rx | 125 | 91.74 | 89.47 | 81.80 | 91.03 |
+| adca word | 40 | 197.67 | 155.52 | 172.68 | 139.76 |
+| adcb word | 40 | 90.46 | 92.53 | 67.68 | 84.31 |
+
+Every unit alone meets about a third above its clock (runs/<unit>/README.md), so the limit is in the paths between units placed far apart: the derandomizer heads on both sides of the die reaching the merge leaves and their pop coming back in the same cycle, the settings of the register file fanning out to all channels, and the 48-bit time base. nextpnr prints no path before routing, so these are the candidates to check first in the routed report, not findings.
+
+Router1 progress at about 27 minutes of routing (arcs routed, arcs remaining):
+
+```
+seed 1: Info:     224000 |    37060     186418 |  437   563 |    171516|     104.68    1789.62|
+seed 2: Info:     261000 |    41917     217624 |  237   763 |    145047|       5.16    1598.36|
+seed 3: Info:     187000 |    31292     155689 |  215   784 |    195901|       3.66    1324.02|
+seed 4: Info:     219000 |    35254     183391 |  252   719 |    170275|       8.15    1392.28|
+```
+
+The remaining count fell by about 1,000 arcs a minute on the best seed, with up to 480 rip-ups in every 1,000 arcs, so routing at 77% is congested. The runs were still routing when this state was taken; their routed reports are not part of it.
+
+## Next steps for closure
+
+Register each unit's settings at its own boundary, so that quasi-static settings never make a timed path across the die; put a registered stage with credit flow control between each channel's derandomizer and its merge leaf, carrying the horizon in the same registers and delayed by the stage's flag latency; then rerun the four seeds and read the routed critical paths before any further change. The area of the merge, the spectrum banks and the buffer is above the estimate (README, known issues) and is the next place to look for room.
