@@ -112,3 +112,17 @@ The first runs of the replay used a resend timeout of 100 µs for the drain afte
 To show that the replay can fail, two copies with wrong expectations were run on the bench. `ack_beyond_sent` with `until taken 70000 500` failed with `until taken 70000 500: taken 26624 at 959.6 us`, and `register_repeated_sequence` expecting data 2 from the read of `PIXEL_NUMBER` failed with `reply 0x80000006 0 0x00000002: reply 0x80000006 status 0 data 0x00000001`. Both exited with status 1. A scenario with an incomplete step (`until taken`) stopped the bench at load with `unknown step`, and the case runner, given a scenario directory with a file that no row replays, printed a FAIL line for it and exited non-zero. The scenario files themselves were not changed.
 
 Each passing scenario took 13 to 23 s. A failing wait runs to its 20 ms limit, and a failing scenario took 340 to 365 s (the first runs, without skipping after a failure, took up to 697 s). `resend_with_full_fifo`, `rewinds_while_announcing` and `resend_during_resend` were not run again after the skip and the GAP handling were added. Their last runs failed the same wait, and also the final comparison, because a GAP word was followed by fewer than two words, which the comparison now accepts as long as the words that follow are found in the model. The 16 earlier cases took 399 s of bench time together. On four jobs the set then needs about 11 minutes with the build, over the 10-minute aim while the five scenarios fail, and about 4 minutes once they pass.
+
+## Full rate at commit bc232c6
+
+`make -C tb/top long` was run again on commit bc232c6 (counter latch fixed, channel reduced). It passed in 163 s:
+
+```
+info  8.22 million items per second through the merge, 65.8 MB/s of list words to the host over 9.90 ms
+pass  0 derandomizer drops
+pass  0 events dropped at the ring
+pass  merge timestamps never decrease (83216 items, 0 errors)
+pass  sdram timing and refresh (0 violations, 1397 refreshes)
+info  82169 stream words compared
+pass  rtl matches the model bit for bit
+```
