@@ -94,12 +94,13 @@ Each item says why it is open. A check that is not run is listed as such.
    whole device, hold is not reported, and the routed delays of the clock
    crossings are not bounded.
 2. **Resources above the estimate.** The LUT figures of the requirements are
-   estimates and the design is neither padded nor cut to meet them, but the
-   excess leaves no headroom for the field upgrade. Per unit alone (LUT
-   positions): channel 1,772 (estimate 1,800) with 3 EBRs (2) and 5
-   multipliers (5); merge about 4,700 (3,500); coincidence about 6,000
-   (4,000); spectrum banks about 8,400 with 66 EBRs (5,600 and 64);
-   buffer about 3,400 (2,000); Ethernet about 3,900 (3,500).
+   estimates and the design is neither padded nor cut to meet them. In the
+   synthesized design of run C the units take 56,839 LUTs against 51,300,
+   119 EBRs against 132 and 80 multipliers against 88; ADC capture (5,069
+   against 2,400), pixel control with the register file (5,502 against 1,500)
+   and the buffer (3,314 against 2,000) are furthest above, and the channels
+   below (24,825 against 28,800). The table is in `runs/top/README.md`. At 77%
+   of the device there is no headroom for the field upgrade.
 3. **Release checks not run.** Three further seeds beside the committed one
    are not all reported, hold is not reported, the routed bounds of the
    crossings are not taken, and the smoke test on the synthesized netlist

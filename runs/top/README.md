@@ -152,3 +152,21 @@ The remaining count fell by about 1,000 arcs a minute on the best seed, with up 
 ## Next steps for closure
 
 Register each unit's settings at its own boundary, so that quasi-static settings never make a timed path across the die; put a registered stage with credit flow control between each channel's derandomizer and its merge leaf, carrying the horizon in the same registers and delayed by the stage's flag latency; then rerun the four seeds and read the routed critical paths before any further change. The area of the merge, the spectrum banks and the buffer is above the estimate (README, known issues) and is the next place to look for room.
+
+## Utilisation per unit against the estimate
+
+Counted from the synthesized netlist of run C (commit 7e82420) by the first level of each cell's name, with a carry cell and a 16x4 LUT RAM counted as two LUTs. nextpnr's packed count (64,568) is higher than the sum (56,839) because of carry-chain packing and route-through LUTs.
+
+| Unit | LUTs | Estimate | FF | EBR | Estimate | MULT | Estimate |
+|---|---|---|---|---|---|---|---|
+| ADC capture and alignment (2) | 5,069 | 2,400 | 1,273 | 0 | 0 | 0 | 0 |
+| Channel pulse processor (16) | 24,825 | 28,800 | 22,506 | 48 | 32 | 80 | 80 |
+| Timestamp merge | 3,806 | 3,500 | 3,806 | 0 | 16 | 0 | 0 |
+| Neighbor coincidence | 4,920 | 4,000 | 3,171 | 0 | 4 | 0 | 8 |
+| Spectrum banks and counters | 5,927 | 5,600 | 2,501 | 66 | 64 | 0 | 0 |
+| SDRAM controller and buffer | 3,314 | 2,000 | 2,322 | 3 | 6 | 0 | 0 |
+| Ethernet, UDP and register bridge | 3,466 | 3,500 | 5,056 | 2 | 8 | 0 | 0 |
+| Pixel control, registers, ADC setup, clocks | 5,502 | 1,500 | 3,437 | 0 | 2 | 0 | 0 |
+| Total | 56,839 | 51,300 | 44,072 | 119 | 132 | 80 | 88 |
+
+The register file (per-channel settings with their read multiplexer) and the sample release of each ADC are the largest excesses over their estimates; the merge keeps its heads in flip-flops rather than block RAM, and the coincidence unit uses no multiplier.
