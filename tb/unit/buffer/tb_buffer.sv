@@ -450,7 +450,7 @@ module tb_buffer;
     end
   end
 
-  // helpers
+  // common tasks
   task automatic wait_proc(input int cycles);
     repeat (cycles) @(posedge clk);
   endtask
