@@ -71,7 +71,7 @@ record lives in `runs/`.
 | Units against the model | channel 63 cases, merge 11, coincidence 24 and 4 chained, spectrum 8, buffer 16, ADC capture 54, pixel control 15, Ethernet 14, register file 14, crossing cells 15 | `make unit` |
 | Top-level testbench | 29 short-frame cases pass: list and mapping mode bit for bit, 64 KB ring wrapping with a lost packet resent (R2), stop and start within 10 us (R7), a repeated command sequence number, ADC A's bit clock lost for 50 us (R5), ADC skew within one sample over several phases and after retraining, a reset of each of the six clock domains alone with an access after it, 1 ms pixels with an early and a double advance (R6), and the 13 protocol scenarios of the Murphi models | `make tb`, `runs/tb/top_level.md` |
 | Rate | 8.22 million items per second through the merge and 65.8 MB/s of list words to the host over 9.9 ms, every word equal to the model (commit bc232c6) | `make -C tb/top long`, `runs/tb/top_level.md` |
-| Each unit alone | channel 120-125 MHz, merge 110-126, coincidence 108-117, spectrum 111-116 (target 107 for proc); buffer sdram side 157-167 (target 133); Ethernet 165-178 (target 167, seed 1 misses); ADC capture 181 proc and 192 word clock | `runs/<unit>/README.md` |
+| Each unit alone | channel 120-125 MHz, merge 110-126, coincidence 105-115 (seed 2 misses by 1.6 MHz), spectrum 111-116 (target 107 for proc); buffer sdram side 157-167 (target 133); Ethernet 165-178 (target 167, seed 1 misses); ADC capture 181 proc and 192 word clock | `runs/<unit>/README.md` |
 | 7:1 input gearing | IDDR71B with ECLKSYNCB, CLKDIVF and DELAYF places, routes and packs in bank 6, so the fallback was not needed | `runs/adc/README.md` |
 | Four-state run | 40 us of the whole design in Icarus: every output port, reset, strobe, FIFO flag and unit handshake known after its domain's reset (78 checks) | `make -C tb/xcheck test`, `runs/smoke/README.md` |
 | CI | lint, model tests, document and constraint checks, ten unit testbenches, the top-level short frames, the four-state run, synthesis and packing of the whole design, and six planted faults of which five must be caught (one shown equivalent): 18 passed, 0 failed on a clean checkout of e9d60f1 in 22.8 min | `make test`, `runs/ci/README.md` |
