@@ -167,7 +167,7 @@ module spectrum_banks
 
   always_ff @(posedge clk) begin
     open_limit <= open_time[TS_BITS-1:FINE_BITS] + COARSE_BITS'(READOUT_SAMPLES);
-    limit_valid <= !rst && !(pop_set && (in.source == MARK_START || close_pixel)) && !marker_valid;
+    limit_valid <= !rst && !marker_valid;
   end
 
   assign merge_advance = in.source == MARK_BOUNDARY && swapped && in.ts[TS_BITS-1:FINE_BITS] < open_limit;
@@ -551,7 +551,8 @@ module spectrum_banks
         pending[2'(pop_set ? pending_count - 3'd1 : pending_count)] <= copy_set;
       pending_count <= pending_count + 3'(push_set) - 3'(pop_set);
 
-      // counted one stage late, and a hit still in that stage at a close belongs to the closed pixel
+      // counted one stage late; the input is held in the cycle a marker is acted on, so no hit is
+      // still in that stage when a pixel closes
       if (capture_valid)
         output_count[capture_channel] <= output_count[capture_channel] + 1'b1;
 
@@ -601,10 +602,9 @@ module spectrum_banks
           open_pixel <= pixel_index + 1'b1;
           open_merged <= '0;
           open_time <= marker_time;
-          for (int c = 0; c < CHANNELS; c++) begin
-            output_snapshot[c] <= output_count[c] + 32'(capture_valid && capture_channel == 4'(c));
+          output_snapshot <= output_count;
+          for (int c = 0; c < CHANNELS; c++)
             output_count[c] <= '0;
-          end
         end
       end
 
