@@ -602,9 +602,10 @@ module spectrum_banks
           open_pixel <= pixel_index + 1'b1;
           open_merged <= '0;
           open_time <= marker_time;
-          output_snapshot <= output_count;
-          for (int c = 0; c < CHANNELS; c++)
+          for (int c = 0; c < CHANNELS; c++) begin
+            output_snapshot[c] <= output_count[c];
             output_count[c] <= '0;
+          end
         end
       end
 
