@@ -3,9 +3,17 @@ yosys -import
 set top dpp_top
 set out $::env(OUT)
 
-read_slang {*}$::env(RTL_FILES) -v $::env(CELLS_BB) --empty-blackboxes --top $top
+# the channel slices stay separate through mapping, so that their boundary
+# registers are not merged across channels
+read_slang {*}$::env(RTL_FILES) -v $::env(CELLS_BB) --empty-blackboxes --top $top --best-effort-hierarchy
 hierarchy -check -top $top
+setattr -mod -set keep_hierarchy 1 channel_slice*
 
-synth_ecp5 -top $top -nowidelut -json $out/$top.json
+synth_ecp5 -top $top -nowidelut
+
+setattr -mod -unset keep_hierarchy *
+flatten
+opt_clean
+write_json $out/$top.json
 
 tee -q -o $out/utilisation.txt stat

@@ -35,8 +35,8 @@ def unit_of(name):
     return "other"
 
 
-def run_seed(build, seed, extra):
-    out = os.path.join(build, "pnr", f"seed{seed}")
+def run_seed(build, seed, extra, tag):
+    out = os.path.join(build, "pnr", f"seed{seed}{tag}")
     os.makedirs(out, exist_ok=True)
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
                "--json", os.path.join(build, "synth", TOP + ".json"),
@@ -92,10 +92,41 @@ def unit_utilisation(out):
     counts = collections.defaultdict(collections.Counter)
     with open(routed) as f:
         design = json.load(f)
-    module = design["modules"][TOP]
+    # nextpnr names the placed module "top"
+    module = next(iter(design["modules"].values()))
+
+    # carry cells that the packer adds have no name of their own, so they
+    # take the unit of a cell on one of their nets
+    units = {name: unit_of(name) for name in module["cells"]}
+    fanout = collections.Counter(bit for cell in module["cells"].values()
+                                 for bits in cell["connections"].values() for bit in bits)
+    bit_unit = {}
+    for name, cell in module["cells"].items():
+        if units[name] != "other":
+            for bits in cell["connections"].values():
+                for bit in bits:
+                    if isinstance(bit, int) and fanout[bit] <= 8:
+                        bit_unit.setdefault(bit, units[name])
+    pending = [name for name in module["cells"] if name.startswith("$nextpnr_CCU")]
+    while pending:
+        left = []
+        for name in pending:
+            bits = [bit for bits in module["cells"][name]["connections"].values() for bit in bits
+                    if isinstance(bit, int) and fanout[bit] <= 8]
+            found = [bit_unit[bit] for bit in bits if bit in bit_unit]
+            if found:
+                units[name] = found[0]
+                for bit in bits:
+                    bit_unit.setdefault(bit, found[0])
+            else:
+                left.append(name)
+        if len(left) == len(pending):
+            break
+        pending = left
+
     positions = []
     for name, cell in module["cells"].items():
-        unit = unit_of(name)
+        unit = units[name]
         kind = cell["type"]
         if kind == "TRELLIS_COMB":
             mode = cell.get("parameters", {}).get("MODE", "LOGIC")
@@ -138,25 +169,34 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--extra-seeds", type=int, nargs="*", default=[])
+    parser.add_argument("--tag", default="", help="suffix of the run folders")
+    parser.add_argument("--summarise-only", action="store_true",
+                        help="summarise finished runs again without running nextpnr")
     parser.add_argument("--nextpnr-args", nargs=argparse.REMAINDER, default=[])
     args = parser.parse_args()
     build = os.environ.get("BUILD", "build")
 
     seeds = [args.seed] + args.extra_seeds
-    runs = [(seed,) + run_seed(build, seed, args.nextpnr_args) for seed in seeds]
+    if args.summarise_only:
+        runs = [(seed, None, os.path.join(build, "pnr", f"seed{seed}{args.tag}")) for seed in seeds]
+    else:
+        runs = [(seed,) + run_seed(build, seed, args.nextpnr_args, args.tag) for seed in seeds]
     all_met = True
     for seed, process, out in runs:
-        process.wait()
+        if process is None:
+            returncode = 0 if os.path.isfile(os.path.join(out, "report.json")) else 1
+        else:
+            returncode = process.wait()
         lines, met = summarise(out)
-        lines.insert(0, f"seed {seed}: nextpnr exit {process.returncode}")
-        if process.returncode == 0 and os.path.isfile(os.path.join(out, "routed.json")):
+        lines.insert(0, f"seed {seed}: nextpnr exit {returncode}")
+        if returncode == 0 and os.path.isfile(os.path.join(out, "routed.json")):
             counts, positions = unit_utilisation(out)
             lines.append("unit                              LUT      FF   EBR  MULT")
             for unit in sorted(counts):
                 c = counts[unit]
                 lines.append(f"{unit:30s} {c['LUT']:7d} {c['TRELLIS_FF']:7d} {c['DP16KD']:5d} {c['MULT18X18D']:5d}")
             write_png(os.path.join(out, "placement.png"), positions)
-        all_met &= met and process.returncode == 0
+        all_met &= met and returncode == 0
         with open(os.path.join(out, "summary.txt"), "w") as f:
             f.write("\n".join(lines) + "\n")
         print("\n".join(lines))

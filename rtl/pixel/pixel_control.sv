@@ -22,6 +22,7 @@ module pixel_control
   input  logic [1:0]             adc_lanes_valid,
 
   output logic                   sample_ce,
+  output logic                   sample_ce_next,
   output logic [COARSE_BITS-1:0] time_now,
   output logic                   boundary_ce,
   output logic                   counter_latch,
@@ -38,16 +39,17 @@ module pixel_control
 );
 
   // the sample presented in a sample_ce cycle has index time_now, and the
-  // base is never cleared by a run start
-  always_ff @(posedge clk)
-    if (rst) begin
-      sample_ce <= 1'b0;
+  // base is never cleared by a run start. Units far from here register
+  // sample_ce_next into their own copy of the strobe.
+  assign sample_ce_next = !rst && !sample_ce;
+
+  always_ff @(posedge clk) begin
+    sample_ce <= sample_ce_next;
+    if (rst)
       time_now <= '0;
-    end else begin
-      sample_ce <= !sample_ce;
-      if (sample_ce)
-        time_now <= time_now + 1'b1;
-    end
+    else if (sample_ce)
+      time_now <= time_now + 1'b1;
+  end
 
   // board inputs
   logic advance_sync;

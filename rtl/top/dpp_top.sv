@@ -216,6 +216,7 @@ module dpp_top
 
   // pixel control, time base and markers
   logic    sample_ce;
+  logic    sample_ce_next;
   logic    counter_latch;
   logic    gate_veto;
   logic [1:0] lanes_valid;
@@ -237,6 +238,7 @@ module dpp_top
     .gate_in(gate_in),
     .adc_lanes_valid(lanes_valid),
     .sample_ce(sample_ce),
+    .sample_ce_next(sample_ce_next),
     .time_now(time_now),
     .boundary_ce(),
     .counter_latch(counter_latch),
@@ -316,10 +318,10 @@ module dpp_top
 
     event_t event_head;
 
-    channel_proc processor (
+    channel_slice slice (
       .clk(clk_proc),
       .rst(rst_proc),
-      .sample_ce(sample_ce),
+      .sample_ce_next(sample_ce_next),
       .sample(adc_samples[SIDE][INPUT*SAMPLE_BITS +: SAMPLE_BITS]),
       .sample_valid(lanes_valid[SIDE]),
       .time_now(time_now),
@@ -332,8 +334,7 @@ module dpp_top
       .live_count(channel_live[channel]),
       .input_count(channel_input[channel]),
       .event_count(channel_events[channel]),
-      .drop_count(channel_drops[channel]),
-      .alive()
+      .drop_count(channel_drops[channel])
     );
 
     assign merge_head[channel] = '{marker: 1'b0, source: 4'(channel), ev: event_head};
@@ -367,6 +368,16 @@ module dpp_top
   logic     cluster_valid;
   logic     cluster_ready;
 
+  // local copy of the quasi-static coincidence settings
+  coinc_cfg_t coinc_cfg_local;
+  cell_t      cell_map_local [CHANNELS];
+
+  always_ff @(posedge clk_proc) begin
+    coinc_cfg_local <= coinc_cfg;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      cell_map_local[channel] <= cell_map[channel];
+  end
+
   coincidence coinc (
     .clk(clk_proc),
     .rst(rst_proc),
@@ -374,8 +385,8 @@ module dpp_top
     .in_valid(merged_valid),
     .in_ready(merged_ready),
     .in_horizon(merged_horizon),
-    .cfg(coinc_cfg),
-    .cell_map(cell_map),
+    .cfg(coinc_cfg_local),
+    .cell_map(cell_map_local),
     .out(cluster),
     .out_valid(cluster_valid),
     .out_ready(cluster_ready),

@@ -19,6 +19,7 @@ module tb_pixel;
   logic        gate_in = 1'b0;
   logic [1:0]  adc_lanes_valid = 2'b00;
   logic        sample_ce;
+  logic        sample_ce_next;
   logic [47:0] time_now;
   logic        boundary_ce;
   logic        counter_latch;
@@ -58,6 +59,18 @@ module tb_pixel;
   logic [47:0] boundary_ce_times [$];
 
   assign marker_pop = marker_valid && stall_seed[3:2] != 2'b00;
+
+  // a unit's own strobe register, loaded from sample_ce_next
+  logic strobe_copy = 1'b0;
+  int   strobe_errors = 0;
+  int   strobe_cycles = 0;
+
+  always @(posedge clk) begin
+    if (strobe_copy !== sample_ce)
+      strobe_errors++;
+    strobe_cycles++;
+    strobe_copy <= sample_ce_next;
+  end
 
   always @(posedge clk) begin
     stall_seed = stall_seed * 1103515245 + 12345;
@@ -217,6 +230,8 @@ module tb_pixel;
     rst <= 1'b0;
     @(posedge clk);
     check(time_now <= 1 && !running, "proc reset clears the time base and the run");
+    check(strobe_errors == 0 && strobe_cycles > 1000,
+          "a register loaded from sample_ce_next equals sample_ce in every cycle");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
