@@ -30,6 +30,19 @@ second cycle, and every unit that works at the sample rate receives it at its
 ports together with ``clk``. Paths between two ``sample_ce`` cycles are still
 timed as single-cycle paths at 80 MHz, and no multicycle exception is used.
 
+Each channel processor sits in a slice (``channel_slice``) that keeps its own
+copy of the strobe, of the proc reset and of its settings, so that no signal
+from the centre of the die reaches logic in a channel without a register in
+between. The strobe copy is loaded from ``sample_ce_next`` and equals
+``sample_ce`` in every cycle. The reset copy ends one cycle after
+``rst_proc``, in a cycle without a strobe. The settings are registers of the
+slice's ``channel_settings`` cell, loaded from the settings broadcast of the
+register file, and the counter word that the register file reads back is a
+register of the same cell. The broadcast, the counter select and the counter
+word therefore each cross the die once, from one register to another.
+Synthesis keeps the slices as separate modules until mapping is done, because
+it would otherwise merge the sixteen copies of the strobe and reset into one.
+
 PLL settings
 ~~~~~~~~~~~~
 

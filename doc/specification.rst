@@ -151,13 +151,36 @@ Port           Dir  Width  Meaning
                            address, 2 domain in reset, 3 busy)
 =============  ===  =====  ===============================================
 
-``reg_file`` decodes the bus and holds every setting. Its outputs are the
-settings records ``channel_cfg_t`` (one per channel), ``coinc_cfg_t`` and
-``cell_t`` (one per channel), the run, mode and pixel controls, the ADC and
-flash SPI pins, and the network settings that the Ethernet unit crosses into
-its own domains. Its inputs are the counters and status words that the
-register map shows. It crosses the ring settings into sdram and the ring
-status back into proc with ``cdc_handshake`` cells of its own.
+``reg_file`` decodes the bus and holds every setting except those of the
+channels. Its outputs are ``coinc_cfg_t`` and ``cell_t`` (one per channel),
+the run, mode and pixel controls, the ADC and flash SPI pins, and the network
+settings that the Ethernet unit crosses into its own domains. Its inputs are
+the counters and status words that the register map shows. It crosses the
+ring settings into sdram and the ring status back into proc with
+``cdc_handshake`` cells of its own.
+
+The channel settings are held in the channel slices. Every accepted write to a
+channel setting leaves the register file as one registered
+``settings_write_t`` (channel, word, data) that is valid in the cycle of
+``bus_ack`` and reaches all sixteen slices. The ``channel_settings`` cell of
+the addressed channel loads the fields of that word, so its ``channel_cfg_t``
+changes in the next cycle. A refused write sends nothing. For reads the
+register file keeps an image of the settings words in a block RAM, masked to
+their fields, and one flag per channel and word that a write sets and the proc
+reset clears. A word whose flag is clear reads as its reset value. The
+counters are read back through one 32-bit word per channel. The register file
+registers ``counter_select`` from the address, every ``channel_settings``
+registers the selected low word of its counter, and the register file
+registers the word of the addressed channel before it returns it. The value
+read is that of the cycle after the one in which the request is taken.
+
+=======================================  ===============================
+Access                                   Cycles from request to ack
+=======================================  ===============================
+read of a channel setting                2 cycles
+read of a channel counter                4 cycles
+any other access, and every refusal      1 cycle
+=======================================  ===============================
 
 ADC capture
 ~~~~~~~~~~~
@@ -441,7 +464,10 @@ Horizon
 
 The settings are quasi-static. The register file refuses every channel
 setting while a run is on (see the interface description), so a run is
-processed with one set of settings, which is what the model assumes.
+processed with one set of settings, which is what the model assumes. A
+setting reaches the channel two cycles after its request is taken. The proc
+reset restores the reset values in the channel one cycle after ``rst_proc``,
+with the slice's own copy of the reset.
 
 Merge
 -----

@@ -73,6 +73,20 @@ package dpp_pkg;
     logic [15:0] offset;
   } channel_cfg_t;
 
+  localparam channel_cfg_t CHANNEL_DEFAULT = '{
+    enable: 1'b0, fast_k: 5'd4, fast_m: 4'd2, fast_thresh: 16'd400, arm_level: 16'd75,
+    slow_k: 8'd40, slow_m: 8'd10, peak_delay: 10'd45, pileup_len: 10'd50,
+    reset_thresh: 14'd4000, inhibit_len: 12'd200, bl_shift: 4'd6,
+    energy_shift: 4'd5, gain: 16'd16384, offset: 16'd0};
+
+  // settings broadcast, word is the register offset in the channel block over four
+  typedef struct packed {
+    logic        valid;
+    logic [3:0]  channel;
+    logic [3:0]  word;
+    logic [31:0] data;
+  } settings_write_t;
+
   localparam logic [1:0] COINC_PASS   = 2'd0;
   localparam logic [1:0] COINC_SUM    = 2'd1;
   localparam logic [1:0] COINC_REJECT = 2'd2;

@@ -27,11 +27,9 @@ module reg_file
   input  logic [31:0]         merged_advances,
 
   // channels
-  output channel_cfg_t        channel_cfg [CHANNELS],
-  input  logic [47:0]         channel_input [CHANNELS],
-  input  logic [47:0]         channel_live [CHANNELS],
-  input  logic [31:0]         channel_events [CHANNELS],
-  input  logic [31:0]         channel_drops [CHANNELS],
+  output settings_write_t     settings_write,
+  output logic [1:0]          counter_select,
+  input  logic [31:0]         channel_counter [CHANNELS],
 
   // coincidence
   output coinc_cfg_t          coinc_cfg,
@@ -79,21 +77,18 @@ module reg_file
 );
 
   // defaults
-  localparam channel_cfg_t CHANNEL_DEFAULT = '{
-    enable: 1'b0, fast_k: 5'd4, fast_m: 4'd2, fast_thresh: 16'd400, arm_level: 16'd75,
-    slow_k: 8'd40, slow_m: 8'd10, peak_delay: 10'd45, pileup_len: 10'd50,
-    reset_thresh: 14'd4000, inhibit_len: 12'd200, bl_shift: 4'd6,
-    energy_shift: 4'd5, gain: 16'd16384, offset: 16'd0};
-
   localparam logic [4:0]  RING_SIZE_DEFAULT      = 5'd25;
   localparam logic [31:0] ADC_STATUS_FIELDS      = 32'h00FF_FF0F;
   localparam logic [31:0] RESEND_TIMEOUT_DEFAULT = 32'd10_000;
 
   // request decode
+  logic        read_waiting;
   logic        start;
   logic        in_channels;
   logic [3:0]  channel;
   logic [15:0] channel_offset;
+  logic [3:0]  settings_word;
+  logic        counter_offset;
   logic        in_cell_map;
   logic [3:0]  cell_index;
   logic        in_adc;
@@ -103,10 +98,12 @@ module reg_file
   logic        in_network;
   logic        settings_locked;
 
-  assign start = bus_req && !bus_ack;
+  assign start = bus_req && !bus_ack && !read_waiting;
   assign in_channels = bus_addr >= REG_CH_BASE && bus_addr < REG_CH_BASE + 16'(CHANNELS) * REG_CH_STRIDE;
   assign channel = 4'((bus_addr - REG_CH_BASE) >> 6);
   assign channel_offset = (bus_addr - REG_CH_BASE) & (REG_CH_STRIDE - 1'b1);
+  assign settings_word = channel_offset[5:2];
+  assign counter_offset = channel_offset >= REG_CH_INPUT;
   assign in_cell_map = bus_addr >= REG_CELL_MAP && bus_addr < REG_CELL_MAP + 16'(CHANNELS * 4);
   assign cell_index = 4'((bus_addr - REG_CELL_MAP) >> 2);
   assign in_adc = bus_addr >= REG_ADC_BASE && bus_addr < REG_ADC_BASE + 2 * REG_ADC_STRIDE;
@@ -165,25 +162,10 @@ module reg_file
     status = BUS_OK;
 
     if (in_channels) begin
-      unique case (channel_offset)
-        REG_CH_CONTROL:  read_value = {31'd0, channel_cfg[channel].enable};
-        REG_CH_FAST:     read_value = {20'd0, channel_cfg[channel].fast_m, 3'd0, channel_cfg[channel].fast_k};
-        REG_CH_THRESH:   read_value = {channel_cfg[channel].arm_level, channel_cfg[channel].fast_thresh};
-        REG_CH_SLOW:     read_value = {16'd0, channel_cfg[channel].slow_m, channel_cfg[channel].slow_k};
-        REG_CH_PEAK:     read_value = {22'd0, channel_cfg[channel].peak_delay};
-        REG_CH_PILEUP:   read_value = {22'd0, channel_cfg[channel].pileup_len};
-        REG_CH_RESET:    read_value = {4'd0, channel_cfg[channel].inhibit_len, 2'd0, channel_cfg[channel].reset_thresh};
-        REG_CH_BASELINE: read_value = {28'd0, channel_cfg[channel].bl_shift};
-        REG_CH_ENERGY:   read_value = {28'd0, channel_cfg[channel].energy_shift};
-        REG_CH_GAIN:     read_value = {16'd0, channel_cfg[channel].gain};
-        REG_CH_OFFSET:   read_value = {16'd0, channel_cfg[channel].offset};
-        REG_CH_INPUT:    read_value = channel_input[channel][31:0];
-        REG_CH_LIVE:     read_value = channel_live[channel][31:0];
-        REG_CH_EVENTS:   read_value = channel_events[channel];
-        REG_CH_DROPS:    read_value = channel_drops[channel];
-        default:         status = BUS_BAD_ADDRESS;
-      endcase
-      if (bus_we && status == BUS_OK && channel_offset >= REG_CH_INPUT)
+      // read data is taken when the channel read completes
+      if (channel_offset[1:0] != 2'd0 || (channel_offset > REG_CH_OFFSET && !counter_offset))
+        status = BUS_BAD_ADDRESS;
+      if (bus_we && status == BUS_OK && counter_offset)
         status = BUS_BAD_ADDRESS;
       if (bus_we && status == BUS_OK && settings_locked)
         status = BUS_BUSY;
@@ -280,6 +262,101 @@ module reg_file
 
   assign write_ok = start && bus_we && status == BUS_OK;
 
+  // channel settings image and counter reads
+  localparam int SETTINGS_WORDS = 11;
+
+  function automatic logic [31:0] settings_register(input channel_cfg_t cfg, input logic [3:0] word);
+    unique case (word)
+      4'd0:    return {31'd0, cfg.enable};
+      4'd1:    return {20'd0, cfg.fast_m, 3'd0, cfg.fast_k};
+      4'd2:    return {cfg.arm_level, cfg.fast_thresh};
+      4'd3:    return {16'd0, cfg.slow_m, cfg.slow_k};
+      4'd4:    return {22'd0, cfg.peak_delay};
+      4'd5:    return {22'd0, cfg.pileup_len};
+      4'd6:    return {4'd0, cfg.inhibit_len, 2'd0, cfg.reset_thresh};
+      4'd7:    return {28'd0, cfg.bl_shift};
+      4'd8:    return {28'd0, cfg.energy_shift};
+      4'd9:    return {16'd0, cfg.gain};
+      4'd10:   return {16'd0, cfg.offset};
+      default: return '0;
+    endcase
+  endfunction
+
+  logic                      channel_read;
+  logic                      channel_write;
+  logic [1:0]                read_wait;
+  logic                      read_done;
+  logic                      read_counter;
+  logic [3:0]                read_channel;
+  logic [3:0]                read_word;
+  logic [SETTINGS_WORDS-1:0] written [CHANNELS];
+  logic [31:0]               image_data;
+  logic [31:0]               channel_word;
+  logic [31:0]               read_result;
+
+  assign channel_read = start && !bus_we && in_channels && status == BUS_OK;
+  assign channel_write = write_ok && in_channels;
+  assign read_done = read_waiting && read_wait == '0;
+
+  // the image keeps only the bits of each word that hold a field, the bits an all-ones record sets
+  sdp_ram #(.WIDTH(32), .DEPTH_LOG2(8)) settings_image (
+    .wr_clk(clk),
+    .wr_en(channel_write),
+    .wr_addr({channel, settings_word}),
+    .wr_data(bus_wdata & settings_register('1, settings_word)),
+    .rd_clk(clk),
+    .rd_en(channel_read),
+    .rd_addr({channel, settings_word}),
+    .rd_data(image_data)
+  );
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      settings_write.valid <= 1'b0;
+      counter_select <= '0;
+      read_waiting <= 1'b0;
+      for (int i = 0; i < CHANNELS; i++)
+        written[i] <= '0;
+    end else begin
+      settings_write.valid <= channel_write;
+      if (channel_write) begin
+        settings_write.channel <= channel;
+        settings_write.word <= settings_word;
+        settings_write.data <= bus_wdata;
+        written[channel][settings_word] <= 1'b1;
+      end
+
+      if (channel_read) begin
+        read_waiting <= 1'b1;
+        if (counter_offset)
+          counter_select <= settings_word[1:0];
+      end else if (read_done) begin
+        read_waiting <= 1'b0;
+      end
+    end
+
+  // a counter read takes two more cycles, one for the word to be registered in the channel
+  // and one to register it here, so the path back from the slices ends at the channel mux
+  always_ff @(posedge clk) begin
+    if (channel_read) begin
+      read_wait <= counter_offset ? 2'd2 : 2'd0;
+      read_counter <= counter_offset;
+      read_channel <= channel;
+      read_word <= settings_word;
+    end else if (read_wait != '0) begin
+      read_wait <= read_wait - 1'b1;
+    end
+    channel_word <= channel_counter[read_channel];
+  end
+
+  always_comb
+    if (read_counter)
+      read_result = channel_word;
+    else if (written[read_channel][read_word])
+      read_result = image_data;
+    else
+      read_result = settings_register(CHANNEL_DEFAULT, read_word);
+
   always_ff @(posedge clk)
     if (rst) begin
       bus_ack <= 1'b0;
@@ -298,10 +375,8 @@ module reg_file
       flash_start <= 1'b0;
       flash_select <= 1'b0;
       coinc_cfg <= '{mode: COINC_PASS, window: 11'd64};
-      for (int i = 0; i < CHANNELS; i++) begin
-        channel_cfg[i] <= CHANNEL_DEFAULT;
+      for (int i = 0; i < CHANNELS; i++)
         cell_map[i] <= '{enable: 1'b1, col: 4'(i % 4), row: 4'(i / 4)};
-      end
       ring_size_log2_proc <= RING_SIZE_DEFAULT;
       resend_timeout_proc <= RESEND_TIMEOUT_DEFAULT;
       mac_address <= DEFAULT_MAC;
@@ -310,7 +385,7 @@ module reg_file
       sdram_settings_load <= 1'b1;
       time_hi_latched <= '0;
     end else begin
-      bus_ack <= start;
+      bus_ack <= (start && !channel_read) || read_done;
       software_advance <= 1'b0;
       adc_train <= '0;
       adc_spi_start <= '0;
@@ -323,36 +398,11 @@ module reg_file
         if (!bus_we && bus_addr == REG_TIME_LO)
           time_hi_latched <= time_now[47:32];
       end
+      if (read_done)
+        bus_rdata <= read_result;
 
-      if (write_ok) begin
-        if (in_channels) begin
-          unique case (channel_offset)
-            REG_CH_CONTROL:  channel_cfg[channel].enable <= bus_wdata[0];
-            REG_CH_FAST: begin
-              channel_cfg[channel].fast_k <= bus_wdata[4:0];
-              channel_cfg[channel].fast_m <= bus_wdata[11:8];
-            end
-            REG_CH_THRESH: begin
-              channel_cfg[channel].fast_thresh <= bus_wdata[15:0];
-              channel_cfg[channel].arm_level <= bus_wdata[31:16];
-            end
-            REG_CH_SLOW: begin
-              channel_cfg[channel].slow_k <= bus_wdata[7:0];
-              channel_cfg[channel].slow_m <= bus_wdata[15:8];
-            end
-            REG_CH_PEAK:     channel_cfg[channel].peak_delay <= bus_wdata[9:0];
-            REG_CH_PILEUP:   channel_cfg[channel].pileup_len <= bus_wdata[9:0];
-            REG_CH_RESET: begin
-              channel_cfg[channel].reset_thresh <= bus_wdata[13:0];
-              channel_cfg[channel].inhibit_len <= bus_wdata[27:16];
-            end
-            REG_CH_BASELINE: channel_cfg[channel].bl_shift <= bus_wdata[3:0];
-            REG_CH_ENERGY:   channel_cfg[channel].energy_shift <= bus_wdata[3:0];
-            REG_CH_GAIN:     channel_cfg[channel].gain <= bus_wdata[15:0];
-            REG_CH_OFFSET:   channel_cfg[channel].offset <= bus_wdata[15:0];
-            default: ;
-          endcase
-        end else if (in_cell_map) begin
+      if (write_ok && !in_channels) begin
+        if (in_cell_map) begin
           cell_map[cell_index] <= '{enable: bus_wdata[8], col: bus_wdata[7:4], row: bus_wdata[3:0]};
         end else if (in_adc) begin
           if (adc_offset == REG_ADC_CONTROL) begin

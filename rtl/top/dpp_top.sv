@@ -101,11 +101,11 @@ module dpp_top
   logic [31:0]         pixel_number;
   logic [31:0]         merged_advances;
 
-  channel_cfg_t        channel_cfg [CHANNELS];
+  settings_write_t     settings_write;
+  logic [1:0]          counter_select;
+  logic [31:0]         channel_counter [CHANNELS];
   logic [47:0]         channel_input [CHANNELS];
   logic [47:0]         channel_live [CHANNELS];
-  logic [31:0]         channel_events [CHANNELS];
-  logic [31:0]         channel_drops [CHANNELS];
 
   coinc_cfg_t          coinc_cfg;
   cell_t               cell_map [CHANNELS];
@@ -159,11 +159,9 @@ module dpp_top
     .time_now(time_now),
     .pixel_number(pixel_number),
     .merged_advances(merged_advances),
-    .channel_cfg(channel_cfg),
-    .channel_input(channel_input),
-    .channel_live(channel_live),
-    .channel_events(channel_events),
-    .channel_drops(channel_drops),
+    .settings_write(settings_write),
+    .counter_select(counter_select),
+    .channel_counter(channel_counter),
     .coinc_cfg(coinc_cfg),
     .cell_map(cell_map),
     .coinc_early(coinc_early),
@@ -318,7 +316,7 @@ module dpp_top
 
     event_t event_head;
 
-    channel_slice slice (
+    channel_slice #(.CHANNEL(channel)) slice (
       .clk(clk_proc),
       .rst(rst_proc),
       .sample_ce_next(sample_ce_next),
@@ -326,15 +324,15 @@ module dpp_top
       .sample_valid(lanes_valid[SIDE]),
       .time_now(time_now),
       .gate_veto(gate_veto),
-      .cfg(channel_cfg[channel]),
+      .settings_write(settings_write),
+      .counter_select(counter_select),
+      .counter_word(channel_counter[channel]),
       .head(event_head),
       .head_valid(merge_valid[channel]),
       .head_pop(merge_pop[channel]),
       .horizon(merge_horizon[channel]),
       .live_count(channel_live[channel]),
-      .input_count(channel_input[channel]),
-      .event_count(channel_events[channel]),
-      .drop_count(channel_drops[channel])
+      .input_count(channel_input[channel])
     );
 
     assign merge_head[channel] = '{marker: 1'b0, source: 4'(channel), ev: event_head};
