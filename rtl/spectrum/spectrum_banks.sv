@@ -33,9 +33,6 @@ module spectrum_banks
 
   // counter snapshot and its copy into the set memory
   // two snapshots, so a latch that comes while the previous one is still being copied is kept
-  logic [47:0] snapshot_time [2];
-  logic [47:0] snapshot_live [2][CHANNELS];
-  logic [47:0] snapshot_input [2][CHANNELS];
   logic [1:0]  snapshot_valid;
   logic [2:0]  snapshot_set [2];
   logic        capture_slot;
@@ -75,18 +72,6 @@ module spectrum_banks
     .wr_clk(clk), .wr_en(set_wr_en), .wr_addr(set_wr_addr), .wr_data(set_wr_data),
     .rd_clk(clk), .rd_en(set_rd_en), .rd_addr(set_rd_addr), .rd_data(set_rd_data));
 
-  // set layout: word 0 time, 1..16 live, 17..32 input
-  always_comb begin
-    set_wr_en = copying;
-    set_wr_addr = {copy_set, copy_index};
-    if (copy_index == 0)
-      set_wr_data = snapshot_time[copy_slot];
-    else if (copy_index <= 6'(CHANNELS))
-      set_wr_data = snapshot_live[copy_slot][4'(copy_index - 6'd1)];
-    else
-      set_wr_data = snapshot_input[copy_slot][4'(copy_index - 6'd17)];
-  end
-
   assign copying = snapshot_valid[copy_slot];
   assign copy_set = snapshot_set[copy_slot];
   assign push_set = copying && copy_index == 6'd32;
@@ -94,12 +79,58 @@ module spectrum_banks
                         && pending_count + 3'(snapshot_valid[0]) + 3'(snapshot_valid[1]) < 3'd4;
 
   always_ff @(posedge clk)
-    if (accept_latch) begin
-      snapshot_time[capture_slot] <= time_now;
-      snapshot_live[capture_slot] <= channel_live;
-      snapshot_input[capture_slot] <= channel_input;
+    if (accept_latch)
       snapshot_set[capture_slot] <= free_set;
+
+  // snapshot words in set layout: 0 time, 1..16 live, 17..32 input
+  // the words are held in flip-flops, because a latch must take all of them in one cycle
+  logic [32:0][47:0] capture_words;
+  logic [32:2][47:0] copy_words;
+  logic [32:1][47:0] copy_gated;
+  logic [31:0]       copy_select;
+  logic              copy_start;
+
+  // the capture register holds the snapshot that waits while the other one is copied, and is
+  // free otherwise, so it may also take a latch that is then refused
+  always_ff @(posedge clk)
+    if (counter_latch && !(snapshot_valid[0] && snapshot_valid[1])) begin
+      capture_words[0] <= time_now;
+      for (int c = 0; c < CHANNELS; c++) begin
+        capture_words[1 + c] <= channel_live[c];
+        capture_words[1 + CHANNELS + c] <= channel_input[c];
+      end
     end
+
+  // the first copy cycle moves the snapshot to the copy register, so the capture register can take
+  // a latch in that same cycle
+  always_ff @(posedge clk)
+    if (copy_select[0])
+      copy_words <= capture_words[32:2];
+
+  // one-hot copy_index while copying
+  assign copy_start = accept_latch && (!copying || push_set) || push_set && snapshot_valid[!copy_slot];
+
+  always_ff @(posedge clk)
+    if (rst)
+      copy_select <= '0;
+    else
+      copy_select <= {copy_select[30:0], copy_start};
+
+  // each word is gated into its own register one cycle ahead of its write, so the selection is a
+  // plain OR. the gating maps to the synchronous clear of the flip-flops and takes no LUT.
+  always_ff @(posedge clk) begin
+    copy_gated[1] <= copy_select[0] ? capture_words[1] : '0;
+    for (int w = 2; w < 33; w++)
+      copy_gated[w] <= copy_select[w - 1] ? copy_words[w] : '0;
+  end
+
+  always_comb begin
+    set_wr_en = copying;
+    set_wr_addr = {copy_set, copy_index};
+    set_wr_data = copy_select[0] ? capture_words[0] : '0;
+    for (int w = 1; w < 33; w++)
+      set_wr_data = set_wr_data | copy_gated[w];
+  end
 
   // both banks are cleared after reset, because a reset without reconfiguration keeps their contents
   logic                clearing;

@@ -26,7 +26,7 @@ mutants: $(MODEL_LIB)
 
 lint:
 	$(VERILATOR) --lint-only -Wall $(ROOT)/flow/lint.vlt $(RTL) --top-module channel_proc
-	yosys -q -p "read_slang $(RTL); hierarchy -top channel_proc"
+	yosys -q -p "read_slang $(RTL) --top channel_proc; hierarchy -top channel_proc"
 
 $(MODEL_LIB): $(wildcard $(ROOT)/model/src/*.cpp $(ROOT)/model/include/dpp/*.h)
 	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) $(MODEL_LIB)
