@@ -11,7 +11,7 @@ LPF      := constraints/dpp.lpf constraints/pins.lpf
 CELLS_BB  = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 UNITS    := $(sort $(patsubst tb/unit/%/Makefile,%,$(wildcard tb/unit/*/Makefile)))
 
-.PHONY: test lint model-lib model-test unit $(addprefix unit-,$(UNITS)) tb tb-long synth pack pnr \
+.PHONY: test lint model-lib model-test unit $(addprefix unit-,$(UNITS)) tb tb-long synth area pack pnr \
         seeds bitstream model figures docs-check pins-check mutants release clean
 
 # ci entry point
@@ -57,6 +57,16 @@ $(BUILD)/synth/$(TOP).json: FORCE
 	  yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 
 synth: $(BUILD)/synth/$(TOP).json
+
+# cells of each unit against the estimates, outside ci
+$(BUILD)/area/$(TOP).json: FORCE
+	@mkdir -p $(BUILD)/area
+	RTL_FILES="$(RTL)" CELLS_BB="$(CELLS_BB)" OUT=$(BUILD)/area \
+	$(STAGE) $(BUILD)/area/stamp --inputs $(RTL) flow/area.tcl --outputs $@ -- \
+	  yosys -q -l $(BUILD)/area/yosys.log -c flow/area.tcl
+
+area: $(BUILD)/area/$(TOP).json
+	$(PYTHON) scripts/unit_area.py $<
 
 # packing for the device, run in ci
 pack: $(BUILD)/synth/$(TOP).json

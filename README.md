@@ -49,6 +49,7 @@ reruns only when the content of its inputs changes (`scripts/stage.py`).
 | `make unit` | every unit testbench under `tb/unit/` |
 | `make tb` | top-level testbench, short frames |
 | `make synth`, `make pack` | Yosys synthesis of the whole design and nextpnr packing for the device |
+| `make area` | cells of each unit against the estimates of the requirements (synthesis with the hierarchy kept) |
 | `make pnr`, `make seeds` | place and route at full size on the committed seed, or on it and three others |
 | `make model` | Murphi models (needs the `rumur` package; outside CI) |
 | `make figures` | model figures into `runs/model/` (outside CI) |
