@@ -35,11 +35,11 @@ def unit_of(name):
     return "other"
 
 
-def run_seed(build, seed, extra, tag, placer):
+def run_seed(build, seed, extra, tag, placer, netlist):
     out = os.path.join(build, "pnr", f"seed{seed}{tag}")
     os.makedirs(out, exist_ok=True)
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
-               "--json", os.path.join(build, "synth", TOP + ".json"),
+               "--json", netlist or os.path.join(build, "synth", TOP + ".json"),
                "--seed", str(seed), "--placer", placer,
                "--textcfg", os.path.join(out, TOP + ".config"),
                "--report", os.path.join(out, "report.json"), "--detailed-timing-report",
@@ -171,6 +171,7 @@ def main():
     parser.add_argument("--extra-seeds", type=int, nargs="*", default=[])
     parser.add_argument("--tag", default="", help="suffix of the run folders")
     parser.add_argument("--placer", default="static")
+    parser.add_argument("--netlist", help="synthesized netlist, build/synth/dpp_top.json by default")
     parser.add_argument("--summarise-only", action="store_true",
                         help="summarise finished runs again without running nextpnr")
     parser.add_argument("--nextpnr-args", nargs=argparse.REMAINDER, default=[])
@@ -181,7 +182,7 @@ def main():
     if args.summarise_only:
         runs = [(seed, None, os.path.join(build, "pnr", f"seed{seed}{args.tag}")) for seed in seeds]
     else:
-        runs = [(seed,) + run_seed(build, seed, args.nextpnr_args, args.tag, args.placer) for seed in seeds]
+        runs = [(seed,) + run_seed(build, seed, args.nextpnr_args, args.tag, args.placer, args.netlist) for seed in seeds]
     all_met = True
     for seed, process, out in runs:
         if process is None:

@@ -72,7 +72,7 @@ record lives in `runs/`.
 | Units against the model | channel 63 cases, merge 11, coincidence 24 and 4 chained, spectrum 8, buffer 16, ADC capture 54, pixel control 15, Ethernet 14, register file 14, crossing cells 15 | `make unit` |
 | Top-level testbench | 29 short-frame cases pass: list and mapping mode bit for bit, 64 KB ring wrapping with a lost packet resent (R2), stop and start within 10 us (R7), a repeated command sequence number, ADC A's bit clock lost for 50 us (R5), ADC skew within one sample over several phases and after retraining, a reset of each of the six clock domains alone with an access after it, 1 ms pixels with an early and a double advance (R6), and the 13 protocol scenarios of the Murphi models | `make tb`, `runs/tb/top_level.md` |
 | Rate | 8.22 million items per second through the merge and 65.8 MB/s of list words to the host over 9.9 ms, every word equal to the model (commit bc232c6) | `make -C tb/top long`, `runs/tb/top_level.md` |
-| Each unit alone | channel 120-125 MHz, merge 110-126, coincidence 105-115 (seed 2 misses by 1.6 MHz), spectrum 111-116 (target 107 for proc); buffer sdram side 157-167 (target 133); Ethernet 165-178 (target 167, seed 1 misses); ADC capture 181 proc and 192 word clock | `runs/<unit>/README.md` |
+| Each unit alone | channel 120-125 MHz, merge 110-126, coincidence 105-115 (seed 2 misses by 1.6 MHz), spectrum 112-118 after the snapshot change (target 107 for proc); buffer sdram side 157-167 (target 133); Ethernet 165-178 (target 167, seed 1 misses); ADC capture 181 proc and 192 word clock | `runs/<unit>/README.md` |
 | 7:1 input gearing | IDDR71B with ECLKSYNCB, CLKDIVF and DELAYF places, routes and packs in bank 6, so the fallback was not needed | `runs/adc/README.md` |
 | Four-state run | 40 us of the whole design in Icarus: every output port, reset, strobe, FIFO flag and unit handshake known after its domain's reset (78 checks) | `make -C tb/xcheck test`, `runs/smoke/README.md` |
 | CI | lint, model tests, document and constraint checks, ten unit testbenches, the top-level short frames, the four-state run, synthesis and packing of the whole design, and six planted faults of which five must be caught (one shown equivalent): 18 passed, 0 failed on a clean checkout of e9d60f1 in 22.8 min | `make test`, `runs/ci/README.md` |
@@ -81,27 +81,34 @@ record lives in `runs/`.
 
 Each item says why it is open. A check that is not run is listed as such.
 
-1. **Full-device place and route does not close.** With the units as first
-   written the design took 79,297 of 83,640 LUT positions (94%) and routing
-   did not converge (run A). After the channel and coincidence units were made
-   smaller it takes 64,568 (77%), 44,020 flip-flops, 119 EBRs and 80
-   multipliers (run C, commit 7e82420). Floorplan regions for the channel
-   halves stalled the placer and were removed (run B). On four seeds the
-   placement estimates were proc 36 to 39 MHz (target 80), sdram 52 to 56
-   (100), eth_tx 70 to 88 (125) and eth_rx 82 to 92 (125), while each unit
-   alone meets about a third above its clock, so the paths between units
-   across the die limit the design. Routing of run C had not finished when
-   this state was taken (`runs/top/README.md`). No clock is shown met in the
-   whole device, hold is not reported, and the routed delays of the clock
-   crossings are not bounded.
-2. **Resources above the estimate.** The LUT figures of the requirements are
-   estimates and the design is neither padded nor cut to meet them. In the
-   synthesized design of run C the units take 56,839 LUTs against 51,300,
-   119 EBRs against 132 and 80 multipliers against 88; ADC capture (5,069
-   against 2,400), pixel control with the register file (5,502 against 1,500)
-   and the buffer (3,314 against 2,000) are furthest above, and the channels
-   below (24,825 against 28,800). The table is in `runs/top/README.md`. At 77%
-   of the device there is no headroom for the field upgrade.
+1. **Full-device place and route does not complete.** No run has finished
+   routing, so no routed maximum frequency, worst path or hold figure of the
+   whole design exists, no clock is shown met in the whole device, and the
+   routed delays of the clock crossings are not bounded. Seven rounds of
+   runs are recorded in `runs/top/README.md`. Synthesis had merged the
+   identical registers of the sixteen channels into one driving every
+   channel (run D); channel slices with their own boundary registers, the
+   settings broadcast and the spectrum snapshot in flip-flops took the design
+   from 64,589 to 55,890 LUT positions (67%, commit c2280ab). Router2 with
+   timing weights never came below 11,236 overused wires; without them
+   (`--no-tmdriv`) it came down to 535 on the best seed of commit df2994a and
+   then rose again. The remaining overuse sits where the coincidence unit's
+   32 x 32 slot-age logic is placed and next to the SDRAM pins, where the
+   SDRAM side of the buffer and the Ethernet receive path are packed. The
+   placement estimates of the latest netlists are proc 45 to 54 MHz (target
+   80), sdram 50 to 58 (100), eth_tx 60 to 73 (125) and eth_rx 79 to 89 (125),
+   while each unit alone meets about a third above its clock.
+2. **Resources against the estimate.** The LUT figures of the requirements
+   are estimates and the design is neither padded nor cut to meet them.
+   Counted per unit with the hierarchy kept (`make area`, commit c2280ab) the
+   design takes 50,671 LUTs against 51,300, 120 EBRs against 132 and 80
+   multipliers against 88. The merge (4,746 against 3,500), the coincidence
+   unit (5,183 against 4,000), the buffer (3,484 against 2,000) and the
+   register file with pixel control (2,301 against 1,500) are above their
+   estimates, and the capture units, channels and spectra below. The design
+   uses 54,495 flip-flops. An earlier per-unit table split the flattened
+   netlist by cell names and was wrong for the capture units and the
+   register file. There is no floorplan headroom for the field upgrade.
 3. **Release checks not run.** Three further seeds beside the committed one
    are not all reported, hold is not reported, the routed bounds of the
    crossings are not taken, and the smoke test on the synthesized netlist

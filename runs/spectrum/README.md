@@ -31,3 +31,16 @@ Info: Max frequency for clock 'clk': 116.24 MHz (PASS at 107.00 MHz)
 ```
 
 The unit takes 66 EBRs against the 64 of the estimate (64 bank halves and two for the counter-set memory) and about 8,400 LUT positions against 5,600. The two counter snapshots (1,584 bits each) and their 33-way selection into the set memory, the 16 output counters and the 32 bank address multiplexers are most of it. The unit testbench (`make -C tb/unit/spectrum test`, 8 cases) passed after every change.
+
+## Counter snapshot in flip-flops
+
+Yosys had put the two snapshots into 384 LUT RAMs, 16 words deep for 2, and the copy chose one of 33 words through a multiplexer whose select drove 775 loads. The snapshots now sit in a capture register and a copy register, a one-hot register walks the copy, and each word is gated into its own register a cycle ahead of its write, so the set memory takes an OR of zeros and one word (commit c2280ab). The set memory receives the same words at the same addresses in the same cycles. A lockstep simulation of the old and new unit over nine random seeds of 3 to 5 million cycles found no difference, and the unit bench (8 cases), the top-level bench (29) and the four-state run (78) passed. The lockstep bench was not kept.
+
+Synthesized alone and placed out of context (`nextpnr-ecp5 --out-of-context --placer static --freq 107`):
+
+| | LUT4 | CCU2C | FF | LUT RAM | LUT positions | Fmax seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|---|
+| before | 4,265 | 176 | 2,535 | 413 | 7,165 | 113.83, 107.19, 104.62 |
+| after | 3,538 | 176 | 7,175 | 17 | 4,062 | 117.69, 111.76, 113.43 |
+
+The capture enable drives 1,584 flip-flops and the first copy select 1,538 loads. Both have slack alone and are not yet seen in a routed whole design.

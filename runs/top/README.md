@@ -108,67 +108,76 @@ is timed alone in runs/adc.
 
 ## Whole design, later runs
 
-All runs use `scripts/pnr.py` (`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static`, the committed LPFs, `--report` and `--write`), one process per seed side by side.
+All runs use `scripts/pnr.py` (`nextpnr-ecp5 --85k --package CABGA554 --speed 8`, the committed LPFs, `--report` and `--write`), one process per seed side by side, with the static placer unless the table says otherwise. Router2 reports the number of overused wires after each iteration; a route is complete only when it reaches zero.
 
-| Run | Netlist | LUT positions | What happened |
+| Run | Netlist | LUT positions, FF | What happened |
 |---|---|---|---|
-| A | units as first written (synthesized from the working tree before the channel and coincidence reductions), router2 | 79,297 of 83,640 (94%) | static placement 27 min (annealing 1,645 s); placement estimates proc 32.8, sdram 55.0, eth_tx 84.5, eth_rx 86.2 MHz; router2's overused wires went 116,003, 76,340, then stayed between 42,600 and 52,100 for nine iterations (about 70 min) and rose; stopped |
-| B | 7e82420 (channel and coincidence smaller), floorplan regions for the channel halves | 64,568 (77%) | static placer sat in strict legalisation for over 30 minutes on all four seeds; HeAP with the same regions stopped with "Unable to find legal placement for cell ... TRELLIS_COMB after 10001 attempts"; regions removed |
-| C | 7e82420 (channel and coincidence smaller), no regions, router1 | 64,568 (77%) | see below |
+| A | units as first written, router2 | 79,297 (94%) | placement estimates proc 32.8, sdram 55.0, eth_tx 84.5, eth_rx 86.2 MHz; overused wires 116,003, 76,340, then 42,600 to 52,100 for nine iterations and rising; stopped |
+| B | 7e82420, floorplan regions for the channel halves | 64,568 (77%) | static placer in strict legalisation for over 30 minutes on four seeds; HeAP: "Unable to find legal placement"; regions removed |
+| C | 7e82420, router1 | 64,568 (77%) | four seeds; 155,689 to 217,624 arcs left after 27 minutes of routing, about 1,000 fewer a minute; stopped |
+| D | bde3613 | 64,113 (76%), 44,020 | see Merged registers; router2 seed 1 fell to 17,809 overused wires at iteration 9 and rose to 20,204 at 12, seed 2 to 18,327; router1 seed 1 left 133,052 arcs after 50 minutes; stopped |
+| E | a620691, channel slices | 64,589 (77%), 51,017 | router2 on four seeds stayed between 47,130 and 56,518 after six iterations; HeAP on seed 1 had a legal wirelength of 975,105 at its 17th iteration against 838,185 for static, and HeAP with `--placer-heap-beta 0.7` took 582 s for its first iteration; stopped |
+| F | df2994a, settings broadcast | 59,045 (70%), 49,504 | router2 with timing weights: best 11,236 (seed 3, iteration 12), then rising; with `--no-tmdriv` (placement and routing without timing weights): 535 on seed 1 at iteration 21 and 1,287 on seed 3, then rising to 2,962 and 4,059; router1 seed 1 left 157,461 arcs; stopped |
+| G | c2280ab, spectrum snapshot in flip-flops | 55,890 (67%), 54,144 | `--no-tmdriv`: 2,919 to 3,856 at best on seeds 1, 2, 3 and 5, then rising; `--router2-alt-weights` on seed 4 levelled off near 4,100 after 40 iterations; with timing weights seed 1 stood at 34,153 after four iterations; stopped |
 
-Run C utilisation:
+No run completed routing, so no routed maximum frequency, worst path or hold figure of the whole design exists. nextpnr writes its timing report and routed netlist only at the end of a successful route.
 
-```
-Info: 	              DP16KD:     119/    208    57%
-Info: 	          MULT18X18D:      80/    156    51%
-Info: 	          TRELLIS_FF:   44020/  83640    52%
-Info: 	        TRELLIS_COMB:   64568/  83640    77%
-```
+### Merged registers
 
-Run C placement took 621 to 907 s of annealing per seed. The estimates after placement, before routing:
-
-| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|---|
-| proc | 80 | 39.39 | 36.78 | 37.47 | 36.04 |
-| sdram | 100 | 55.68 | 52.42 | 54.55 | 56.26 |
-| eth_tx | 125 | 70.10 | 88.18 | 77.57 | 82.32 |
-| eth_rx | 125 | 91.74 | 89.47 | 81.80 | 91.03 |
-| adca word | 40 | 197.67 | 155.52 | 172.68 | 139.76 |
-| adcb word | 40 | 90.46 | 92.53 | 67.68 | 84.31 |
-
-Every unit alone meets about a third above its clock (runs/<unit>/README.md), so the limit is in the paths between units placed far apart: the derandomizer heads on both sides of the die reaching the merge leaves and their pop coming back in the same cycle, the settings of the register file fanning out to all channels, and the 48-bit time base. nextpnr prints no path before routing, so these are the candidates to check first in the routed report, not findings.
-
-Router1 progress at about 27 minutes of routing (arcs routed, arcs remaining):
+`scripts/net_spans.py` lists the nets of a placed design by the distance from the driver to the farthest sink. On the placement of run D (seed 1, `--no-route`) it showed that synthesis had merged identical registers of the sixteen channels into one:
 
 ```
-seed 1: Info:     224000 |    37060     186418 |  437   563 |    171516|     104.68    1789.62|
-seed 2: Info:     261000 |    41917     217624 |  237   763 |    145047|       5.16    1598.36|
-seed 3: Info:     187000 |    31292     155689 |  215   784 |    195901|       3.66    1324.02|
-seed 4: Info:     219000 |    35254     183391 |  252   719 |    170275|       8.15    1392.28|
+ span  loads  net  (driver)
+  144   4591  channels[0].processor.commit_next_LUT4_Z_1_D_LUT4_Z_D[2]  (channels[0].processor.decide_LUT4_Z)
+  135   2868  sample_ce  (pixel.sample_ce_TRELLIS_FF_Q)
+  127    256  channels[0].processor.decide_cycle_q  (channels[15].processor.decide_cycle_q_TRELLIS_FF_Q)
+  105   4174  adca.release_unit.ce_history[0]  (channels[0].processor.decide_cycle_TRELLIS_FF_Q)
+  112     32  channels[0].processor.time_before[20]  (channels[0].processor.time_before_TRELLIS_FF_Q_20)
 ```
 
-The remaining count fell by about 1,000 arcs a minute on the best seed, with up to 480 rip-ups in every 1,000 arcs, so routing at 77% is congested. The runs were still routing when this state was taken; their routed reports are not part of it.
+One decide strobe drove logic in every channel across 144 tiles. Each channel now sits in a slice with its own reset, strobe and settings registers, and synthesis keeps the slices apart until mapping (`flow/synth.tcl`). The register file fed 2,560 settings bits to the channels and read 2,048 counter bits back through 16:1 multiplexers (9,233 LUT4 alone); it now sends settings as one registered broadcast and reads one 32-bit word per slice (1,902 LUT4). The spectrum snapshot held 3,072 bits in 384 LUT RAMs of 16 words for 2 and selected the copy through a 33-way multiplexer; it now uses flip-flops and a one-hot copy. Together these took the design from 64,589 to 55,890 LUT positions.
+
+| Clock | Target (MHz) | D seed 1 | E seed 2 | F seed 1 | F seed 2 | F seed 3 | G seed 1 |
+|---|---|---|---|---|---|---|---|
+| proc | 80 | 34.73 | 41.95 | 44.93 | 53.66 | 46.21 | 45.31 |
+| sdram | 100 | 52.25 | 54.16 | 58.08 | 51.25 | 51.25 | 50.45 |
+| eth_tx | 125 | 75.40 | 81.09 | 71.08 | 73.01 | 70.41 | 60.16 |
+| eth_rx | 125 | 75.05 | 78.23 | 79.00 | 84.05 | 88.72 | 89.21 |
+| adca word | 40 | 176.52 | 120.99 | 136.33 | 170.15 | 167.48 | 103.19 |
+| adcb word | 40 | 77.75 | 64.44 | 69.13 | 103.19 | 101.25 | 103.19 |
+
+These are nextpnr's estimates after timing-driven placement, before routing. nextpnr prints no path before routing, so the paths behind these figures are not known.
+
+### Where routing fails
+
+Router2's congestion maps (`--router2-heatmap`) of run E showed overuse over the upper two thirds of the die on span-2 and span-6 wires and on the input wires of the logic tiles, with no single net responsible. In run G without timing weights the overuse that remains sits in two places. The placement of seed 5 (`placement_run_g.png`, made by `scripts/pnr.py` from the `--no-route` run with the same seed and options) puts the coincidence unit into the top left corner, where the 32 x 32 age matrix of its slots and the oldest-slot selection that reads it (`emit_pick`) are all-to-all logic, and the SDRAM side of the buffer with the receive path of the Ethernet unit at the top centre next to the SDRAM pins:
+
+```
+top-left    coincidence 1,047 cells, channel processors 116
+centre-top  buffer and sdram 2,169, ethernet 833, coincidence 280
+```
+
+In the picture each unit has its own colour: channel processors green, merge yellow, coincidence blue, spectra orange, buffer and SDRAM purple, Ethernet cyan, pixel control and registers magenta, ADC capture red. The channels fill the lower two thirds, and the coincidence unit ends up far from the merge root that feeds it.
 
 ## Next steps for closure
 
-Register each unit's settings at its own boundary, so that quasi-static settings never make a timed path across the die; put a registered stage with credit flow control between each channel's derandomizer and its merge leaf, carrying the horizon in the same registers and delayed by the stage's flag latency; then rerun the four seeds and read the routed critical paths before any further change. The area of the merge, the spectrum banks and the buffer is above the estimate (README, known issues) and is the next place to look for room.
+Make the coincidence age logic local (a slot order kept as a queue of indices or by seed time rather than a full matrix), keep the SDRAM ring and the Ethernet receive path from piling up at the top edge, then rerun router2 without timing weights to get a complete route and its timing report, and only after that work on the paths it names. The best run so far (F, seed 1) came down to 535 overused wires of about 1.3 million in use.
 
 ## Utilisation per unit against the estimate
 
-Counted from the synthesized netlist of run C (commit 7e82420) by the first level of each cell's name, with a carry cell and a 16x4 LUT RAM counted as two LUTs. nextpnr's packed count (64,568) is higher than the sum (56,839) because of carry-chain packing and route-through LUTs.
+`make area` synthesizes the design with every unit kept as its own module (`flow/area.tcl`) and counts each unit's cells (`scripts/unit_area.py`), with a carry cell and a 16x4 LUT RAM counted as two LUTs. Commit c2280ab:
 
 | Unit | LUTs | Estimate | FF | EBR | Estimate | MULT | Estimate |
 |---|---|---|---|---|---|---|---|
-| ADC capture and alignment (2) | 5,069 | 2,400 | 1,273 | 0 | 0 | 0 | 0 |
-| Channel pulse processor (16) | 24,825 | 28,800 | 22,506 | 48 | 32 | 80 | 80 |
-| Timestamp merge | 3,806 | 3,500 | 3,806 | 0 | 16 | 0 | 0 |
-| Neighbor coincidence | 4,920 | 4,000 | 3,171 | 0 | 4 | 0 | 8 |
-| Spectrum banks and counters | 5,927 | 5,600 | 2,501 | 66 | 64 | 0 | 0 |
-| SDRAM controller and buffer | 3,314 | 2,000 | 2,322 | 3 | 6 | 0 | 0 |
-| Ethernet, UDP and register bridge | 3,466 | 3,500 | 5,056 | 2 | 8 | 0 | 0 |
-| Pixel control, registers, ADC setup, clocks | 5,502 | 1,500 | 3,437 | 0 | 2 | 0 | 0 |
-| Total | 56,839 | 51,300 | 44,072 | 119 | 132 | 80 | 88 |
+| ADC capture and alignment (2) | 1,158 | 2,400 | 1,276 | 0 | 0 | 0 | 0 |
+| Channel pulse processor (16) | 26,526 | 28,800 | 29,872 | 48 | 32 | 80 | 80 |
+| Timestamp merge | 4,746 | 3,500 | 3,908 | 0 | 16 | 0 | 0 |
+| Neighbor coincidence | 5,183 | 4,000 | 3,171 | 0 | 4 | 0 | 8 |
+| Spectrum banks and counters | 3,933 | 5,600 | 7,175 | 66 | 64 | 0 | 0 |
+| SDRAM controller and buffer | 3,484 | 2,000 | 2,373 | 3 | 6 | 0 | 0 |
+| Ethernet, UDP and register bridge | 3,337 | 3,500 | 5,104 | 2 | 8 | 0 | 0 |
+| Pixel control, registers, ADC setup, clocks | 2,301 | 1,500 | 1,459 | 1 | 2 | 0 | 0 |
+| Top-level glue | 3 | 0 | 157 | 0 | 0 | 0 | 0 |
+| Total | 50,671 | 51,300 | 54,495 | 120 | 132 | 80 | 88 |
 
-The register file (per-channel settings with their read multiplexer) and the sample release of each ADC are the largest excesses over their estimates; the merge keeps its heads in flip-flops rather than block RAM, and the coincidence unit uses no multiplier.
-
-`placement_run_c.png` is generated by `scripts/placement_density.py` from the `--placed-svg` drawing of run C on seed 1 without regions (commit 7e82420): each tile is darker the more of its sites are occupied, so the horizontal bands are the rows of block RAM and multipliers, and the die is evenly full. The picture shows density, not units; a picture coloured by unit (`scripts/pnr.py`) needs a finished route.
+The earlier table of this record split the flattened netlist by cell names and gave the register file's multiplexer LUTs to the signals they were named after, so its capture-unit figure (5,069) was wrong. nextpnr packs the same design into 55,890 LUT positions because of carry-chain packing and route-through LUTs.
