@@ -118,8 +118,15 @@ Clock-domain crossings
 ----------------------
 
 The table lists every crossing, its cell and the bound on its routed delay.
-The routed delays have not been measured yet, and each is to be compared with
-its bound in the timing report of the routed design.
+The greatest routed delay between each pair of clocks in the first complete
+route of the whole design (commit df2994a, seed 1, ``runs/top/README.md``)
+is below the tightest bound of that pair, with one exception. The path from
+eth_tx to proc took 14.05 ns, because the register file used the eth_tx reset
+in its status decode without a synchronizer. It now passes a ``sync_bit``
+(row eth_tx in reset below). The word clock toggles reached the release flops
+in 1.8 to 2.1 ns and the Gray write pointers of the sample RAMs reached proc in
+1.2 to 1.8 ns. The other eth_tx to proc crossings were hidden behind that path
+and have not been measured separately.
 
 =========  ==============  ====================================  ================  ===============================
 From       To              Signals                               Cell              Required bound
@@ -160,6 +167,7 @@ eth_tx     proc            packets sent                          cdc_handshake  
 eth_rx     proc            resend requests received              cdc_handshake     12.5 ns
 eth_rx     eth_tx          RXC divided by four (presence)        sync_bit          8 ns
 eth_tx     proc            link up                               sync_bit          12.5 ns
+eth_tx     proc            eth_tx in reset (register status)     sync_bit          12.5 ns
 eth_tx     eth_rx          receive reset                         reset_sync        none, asynchronous assert
 pin        proc            pixel_adv, gate_in                    sync_bit          none, asynchronous input
 pin        each domain     board_rst_n                           reset_sync        none, asynchronous assert

@@ -14,6 +14,10 @@ TOP = "dpp_top"
 LPF = ["constraints/dpp.lpf", "constraints/pins.lpf"]
 FLOORPLAN = "flow/floorplan.py"
 
+# router2 converged on the whole design only without timing weights and with
+# its alternative weights (runs/top/README.md, run H)
+ROUTE_OPTIONS = ["--router", "router2", "--no-tmdriv", "--router2-alt-weights"]
+
 # unit of a cell from the first level of its hierarchical name
 UNIT_PATTERNS = [
     ("adc capture", re.compile(r"^adc[ab]")),
@@ -49,7 +53,7 @@ def run_seed(build, seed, extra, tag, placer, netlist):
         command += ["--lpf", lpf]
     if os.path.isfile(FLOORPLAN):
         command += ["--pre-place", FLOORPLAN]
-    command += extra
+    command += extra if extra else ROUTE_OPTIONS
     return subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT), out
 
 
@@ -66,7 +70,9 @@ def summarise(out):
 
     with open(report_path) as f:
         report = json.load(f)
-    met = True
+    met = bool(report.get("fmax"))
+    if not met:
+        lines.append("no routed timing in the report")
     lines.append("clock                              achieved   target")
     for clock, figures in sorted(report.get("fmax", {}).items()):
         achieved, target = figures["achieved"], figures["constraint"]
@@ -75,9 +81,14 @@ def summarise(out):
         lines.append(f"{clock:34s} {achieved:8.2f} {target:8.2f}  {'met' if ok else 'MISSED'}")
     with open(log_path, errors="replace") as f:
         log = f.read()
-    hold = re.findall(r"hold.*", log, re.IGNORECASE)
-    lines.append(f"hold lines in log: {len(hold)}")
-    lines += ["  " + h for h in hold[:10]]
+    # nextpnr prints the count of hold (minimum delay) violations only when it is not zero
+    hold = re.search(r"(\d+) Hold/min time violations", log)
+    # the critical path report follows routing only
+    if "Critical path report" in log and "Program finished normally" in log:
+        lines.append(f"hold violations: {hold.group(1) if hold else 0}")
+    else:
+        lines.append("hold: not analysed, the route did not finish")
+        met = False
     utilisation = report.get("utilization", {})
     for resource in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL"):
         if resource in utilisation:
@@ -174,7 +185,8 @@ def main():
     parser.add_argument("--netlist", help="synthesized netlist, build/synth/dpp_top.json by default")
     parser.add_argument("--summarise-only", action="store_true",
                         help="summarise finished runs again without running nextpnr")
-    parser.add_argument("--nextpnr-args", nargs=argparse.REMAINDER, default=[])
+    parser.add_argument("--nextpnr-args", nargs=argparse.REMAINDER, default=[],
+                        help="router and timing options in place of the default ones")
     args = parser.parse_args()
     build = os.environ.get("BUILD", "build")
 
@@ -190,8 +202,10 @@ def main():
         else:
             returncode = process.wait()
         lines, met = summarise(out)
-        lines.insert(0, f"seed {seed}: nextpnr exit {returncode}")
-        if returncode == 0 and os.path.isfile(os.path.join(out, "routed.json")):
+        lines.insert(0, f"seed {seed}: " + ("summary of an earlier run" if process is None
+                                             else f"nextpnr exit {returncode}"))
+        # a missed clock makes nextpnr exit with an error after writing its results
+        if os.path.isfile(os.path.join(out, "routed.json")):
             counts, positions = unit_utilisation(out)
             lines.append("unit                              LUT      FF   EBR  MULT")
             for unit in sorted(counts):

@@ -127,6 +127,11 @@ module reg_file
 
   sync_bit sdram_reset_sync (.clk(clk), .d(rst_sdram), .q(sdram_in_reset));
 
+  // eth_tx state seen from proc
+  logic        eth_tx_in_reset;
+
+  sync_bit eth_reset_sync (.clk(clk), .d(eth_in_reset), .q(eth_tx_in_reset));
+
   // spi engines
   logic [1:0]  adc_spi_start;
   logic [1:0]  adc_spi_busy;
@@ -212,7 +217,7 @@ module reg_file
       endcase
       if (bus_we && (bus_addr == REG_PACKETS_SENT || bus_addr == REG_RESENDS))
         status = BUS_BAD_ADDRESS;
-      if (bus_addr == REG_RESEND_TIMEOUT ? sdram_in_reset : eth_in_reset)
+      if (bus_addr == REG_RESEND_TIMEOUT ? sdram_in_reset : eth_tx_in_reset)
         status = BUS_IN_RESET;
     end else begin
       unique case (bus_addr)

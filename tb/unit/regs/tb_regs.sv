@@ -29,7 +29,8 @@ module tb_regs;
   logic        software_advance;
   logic        gate_enable;
   logic        gate_active_low;
-  channel_cfg_t channel_cfg [CHANNELS];
+  settings_write_t settings_write;
+  logic [1:0]  counter_select;
   coinc_cfg_t  coinc_cfg;
   cell_t       cell_map [CHANNELS];
   logic [1:0]  adc_train;
@@ -52,10 +53,7 @@ module tb_regs;
   logic [47:0] time_now = '0;
   logic [31:0] pixel_number = '0;
   logic [31:0] merged_advances = '0;
-  logic [47:0] channel_input [CHANNELS];
-  logic [47:0] channel_live [CHANNELS];
-  logic [31:0] channel_events [CHANNELS];
-  logic [31:0] channel_drops [CHANNELS];
+  logic [31:0] channel_counter [CHANNELS];
   logic [31:0] coinc_early = '0;
   logic [31:0] coinc_rejected = '0;
   logic [31:0] coinc_pileup = '0;
@@ -72,6 +70,55 @@ module tb_regs;
   logic        flash_miso;
 
   reg_file dut (.*);
+
+  // channel settings as the slices hold them
+  channel_cfg_t channel_cfg [CHANNELS];
+  logic         rst_local [CHANNELS];
+  logic [47:0]  input_count [CHANNELS];
+  logic [47:0]  live_count [CHANNELS];
+  logic [31:0]  event_count [CHANNELS];
+  logic [31:0]  drop_count [CHANNELS];
+  int unsigned  tick = 0;
+
+  always @(posedge clk)
+    tick <= tick + 1;
+
+  // each counter word carries its channel in [31:28] and its counter in [27:26], so a
+  // wrong selection can never match, and the rest follows the cycle count
+  function automatic logic [31:0] counter_value(input int channel, input int counter,
+                                                input int unsigned cycle);
+    logic [25:0] scramble;
+    scramble = 26'((channel * 4 + counter + 1) * 32'h0093_5A6B);
+    return {4'(channel), 2'(counter), 26'(cycle) ^ scramble};
+  endfunction
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < CHANNELS; c++)
+      rst_local[c] <= rst;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    logic [31:0] input_low;
+    logic [31:0] live_low;
+    assign input_low = counter_value(c, 0, tick);
+    assign live_low = counter_value(c, 1, tick);
+    assign input_count[c] = {~input_low[15:0], input_low};
+    assign live_count[c] = {~live_low[15:0], live_low};
+    assign event_count[c] = counter_value(c, 2, tick);
+    assign drop_count[c] = counter_value(c, 3, tick);
+
+    channel_settings #(.CHANNEL(c)) settings (
+      .clk(clk),
+      .rst(rst_local[c]),
+      .settings_write(settings_write),
+      .cfg(channel_cfg[c]),
+      .counter_select(counter_select),
+      .input_count(input_count[c]),
+      .live_count(live_count[c]),
+      .event_count(event_count[c]),
+      .drop_count(drop_count[c]),
+      .counter_word(channel_counter[c])
+    );
+  end
 
   // results
   int    passed = 0;
@@ -102,10 +149,24 @@ module tb_regs;
   endfunction
 
   // bus master: a request is driven from the middle of a cycle, is held
-  // through the cycle of bus_ack, and the next may start in the cycle after
+  // through the cycle of bus_ack, and the next may start in the cycle after.
+  // A fast master drops the request in the cycle of bus_ack instead.
   int requests = 0;
   int acks = 0;
   int acks_in_reset = 0;
+  bit fast_master = 1'b0;
+  int unsigned request_tick;
+  int unsigned ack_tick;
+
+  // settings the manual expects, and writes the register file accepted
+  channel_cfg_t expected_cfg [CHANNELS];
+  int accepted_writes = 0;
+  int unsigned counter_latency_min = '1;
+  int unsigned counter_latency_max = 0;
+  int pulses = 0;
+  int monitor_errors = 0;
+  int monitor_cycles = 0;
+  bit monitoring = 1'b0;
 
   always @(posedge clk) begin
     if (bus_ack)
@@ -114,14 +175,19 @@ module tb_regs;
       acks_in_reset++;
   end
 
-  task automatic access(input bit we, input logic [15:0] address, input logic [31:0] data,
-                        output logic [31:0] read_data, output logic [7:0] status);
+  // with after_reset set, rst falls in the same half cycle as the request rises,
+  // so the request is seen in the first cycle after the reset
+  task automatic access_core(input bit we, input logic [15:0] address, input logic [31:0] data,
+                             input bit after_reset, output logic [31:0] read_data, output logic [7:0] status);
     int waited = 0;
     @(negedge clk);
+    if (after_reset)
+      rst <= 1'b0;
     bus_req <= 1'b1;
     bus_we <= we;
     bus_addr <= address;
     bus_wdata <= data;
+    request_tick = tick;
     requests++;
     do begin
       @(posedge clk);
@@ -130,13 +196,21 @@ module tb_regs;
     end while (!bus_ack && waited < 2000);
     if (!bus_ack)
       error($sformatf("no bus_ack for address %h", address));
+    ack_tick = tick;
     read_data = bus_rdata;
     status = bus_err;
+    if (fast_master)
+      bus_req <= 1'b0;
     @(posedge clk);
     #1;
     if (bus_ack)
       error($sformatf("second bus_ack for address %h", address));
     bus_req <= 1'b0;
+  endtask
+
+  task automatic access(input bit we, input logic [15:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data, output logic [7:0] status);
+    access_core(we, address, data, 1'b0, read_data, status);
   endtask
 
   task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input logic [7:0] want);
@@ -147,6 +221,8 @@ module tb_regs;
       error($sformatf("write %h to %h: status %0d, expected %0d", data, address, status, want));
     if (value !== 32'd0)
       error($sformatf("write to %h: bus_rdata %h, expected 0", address, value));
+    note_write(address, data, status);
+    check_cfg($sformatf("after a write to %h", address));
   endtask
 
   task automatic read_expect(input logic [15:0] address, input logic [31:0] want, input logic [7:0] want_status);
@@ -197,6 +273,180 @@ module tb_regs;
   function automatic logic [8:0] cell_default(input int c);
     return {1'b1, 4'(c % 4), 4'(c / 4)};
   endfunction
+
+  // channel settings after reset, field by field from the manual
+  localparam channel_cfg_t MANUAL_DEFAULT = '{enable: 1'b0, fast_k: 5'd4, fast_m: 4'd2,
+    fast_thresh: 16'd400, arm_level: 16'd75, slow_k: 8'd40, slow_m: 8'd10, peak_delay: 10'd45,
+    pileup_len: 10'd50, reset_thresh: 14'd4000, inhibit_len: 12'd200, bl_shift: 4'd6,
+    energy_shift: 4'd5, gain: 16'd16384, offset: 16'd0};
+
+  localparam logic [15:0] COUNTER_OFFSETS [4] = '{REG_CH_INPUT, REG_CH_LIVE, REG_CH_EVENTS, REG_CH_DROPS};
+
+  function automatic string counter_name(input int counter);
+    case (counter)
+      0:       return "CH_INPUT";
+      1:       return "CH_LIVE";
+      2:       return "CH_EVENTS";
+      default: return "CH_DROPS";
+    endcase
+  endfunction
+
+  function automatic bit is_setting(input logic [15:0] address);
+    return address >= REG_CH_BASE && address < REG_CH_BASE + 16'(CHANNELS) * REG_CH_STRIDE &&
+           address[5:0] <= REG_CH_OFFSET[5:0] && address[1:0] == 2'b00;
+  endfunction
+
+  function automatic int channel_of(input logic [15:0] address);
+    return int'((address - REG_CH_BASE) / REG_CH_STRIDE);
+  endfunction
+
+  // a write as the register map places its fields
+  function automatic channel_cfg_t apply_setting(input channel_cfg_t cfg, input logic [15:0] offset,
+                                                 input logic [31:0] data);
+    channel_cfg_t result;
+    result = cfg;
+    case (offset)
+      REG_CH_CONTROL:  result.enable = data[0];
+      REG_CH_FAST: begin
+        result.fast_k = data[4:0];
+        result.fast_m = data[11:8];
+      end
+      REG_CH_THRESH: begin
+        result.fast_thresh = data[15:0];
+        result.arm_level = data[31:16];
+      end
+      REG_CH_SLOW: begin
+        result.slow_k = data[7:0];
+        result.slow_m = data[15:8];
+      end
+      REG_CH_PEAK:     result.peak_delay = data[9:0];
+      REG_CH_PILEUP:   result.pileup_len = data[9:0];
+      REG_CH_RESET: begin
+        result.reset_thresh = data[13:0];
+        result.inhibit_len = data[27:16];
+      end
+      REG_CH_BASELINE: result.bl_shift = data[3:0];
+      REG_CH_ENERGY:   result.energy_shift = data[3:0];
+      REG_CH_GAIN:     result.gain = data[15:0];
+      REG_CH_OFFSET:   result.offset = data[15:0];
+      default: ;
+    endcase
+    return result;
+  endfunction
+
+  function automatic void note_write(input logic [15:0] address, input logic [31:0] data,
+                                     input logic [7:0] status);
+    if (is_setting(address) && status === BUS_OK) begin
+      expected_cfg[channel_of(address)] = apply_setting(expected_cfg[channel_of(address)],
+                                                        {10'd0, address[5:0]}, data);
+      accepted_writes++;
+    end
+  endfunction
+
+  function automatic void reset_model();
+    for (int c = 0; c < CHANNELS; c++)
+      expected_cfg[c] = MANUAL_DEFAULT;
+  endfunction
+
+  function automatic void check_cfg(input string context_text);
+    for (int c = 0; c < CHANNELS; c++)
+      if (channel_cfg[c] !== expected_cfg[c])
+        for (int i = 0; i < 11; i++)
+          if (cfg_field(channel_cfg[c], SETTING_OFFSETS[i]) !==
+              cfg_field(expected_cfg[c], SETTING_OFFSETS[i]))
+            error($sformatf("%s: channel %0d cfg word %h is %h, expected %h", context_text, c,
+                            SETTING_OFFSETS[i], cfg_field(channel_cfg[c], SETTING_OFFSETS[i]),
+                            cfg_field(expected_cfg[c], SETTING_OFFSETS[i])));
+  endfunction
+
+  function automatic logic [31:0] random_data();
+    case ($urandom_range(7))
+      0:       return 32'hFFFF_FFFF;
+      1:       return 32'h0;
+      default: return $urandom;
+    endcase
+  endfunction
+
+  // a counter read must return a value that the counter held between bus_req and bus_ack
+  task automatic counter_expect(input int c, input int counter, input bit after_reset = 1'b0);
+    logic [31:0] value;
+    logic [7:0]  status;
+    bit          found;
+    access_core(1'b0, channel_address(c, COUNTER_OFFSETS[counter]), '0, after_reset, value, status);
+    if (status !== BUS_OK) begin
+      error($sformatf("channel %0d %s: status %0d", c, counter_name(counter), status));
+      return;
+    end
+    found = 1'b0;
+    for (int unsigned n = request_tick; n < ack_tick; n++)
+      if (value === counter_value(c, counter, n))
+        found = 1'b1;
+    if (!found)
+      error($sformatf("channel %0d %s read %h (a word of channel %0d %s), not held in cycles %0d to %0d", c,
+                      counter_name(counter), value, value[31:28], counter_name(int'(value[27:26])), request_tick,
+                      ack_tick - 1));
+    if (ack_tick - request_tick < counter_latency_min)
+      counter_latency_min = ack_tick - request_tick;
+    if (ack_tick - request_tick > counter_latency_max)
+      counter_latency_max = ack_tick - request_tick;
+  endtask
+
+  task automatic read_all_settings(input string context_text);
+    logic [31:0] value;
+    logic [7:0]  status;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int i = 0; i < 11; i++) begin
+        access(1'b0, channel_address(c, SETTING_OFFSETS[i]), '0, value, status);
+        if (status !== BUS_OK || value !== cfg_field(expected_cfg[c], SETTING_OFFSETS[i]))
+          error($sformatf("%s: channel %0d %h reads %h status %0d, expected %h", context_text, c,
+                          SETTING_OFFSETS[i], value, status, cfg_field(expected_cfg[c], SETTING_OFFSETS[i])));
+      end
+  endtask
+
+  // settings_write against the bus, and every cfg against its own model, in every cycle
+  channel_cfg_t monitor_cfg [CHANNELS];
+
+  function automatic void monitor_error(input string text);
+    monitor_errors++;
+    error(text);
+  endfunction
+
+  always @(posedge clk) begin
+    if (settings_write.valid === 1'b1)
+      pulses++;
+
+    if (monitoring) begin
+      monitor_cycles++;
+      if (settings_write.valid !== 1'b0 && settings_write.valid !== 1'b1)
+        monitor_error("settings_write.valid unknown");
+      if (settings_write.valid === 1'b1) begin
+        if (bus_ack !== 1'b1 || bus_we !== 1'b1 || bus_err !== BUS_OK || !is_setting(bus_addr))
+          monitor_error($sformatf("settings_write pulse without an accepted write (ack %b, we %b, status %0d, %h)",
+                                  bus_ack, bus_we, bus_err, bus_addr));
+        else if (int'(settings_write.channel) != channel_of(bus_addr) || settings_write.word !== bus_addr[5:2] ||
+                 settings_write.data !== bus_wdata)
+          monitor_error($sformatf("settings_write channel %0d word %0d data %h for a write of %h to %h",
+                                  settings_write.channel, settings_write.word, settings_write.data, bus_wdata,
+                                  bus_addr));
+      end else if (bus_ack === 1'b1 && bus_we === 1'b1 && bus_err === BUS_OK && is_setting(bus_addr))
+        monitor_error($sformatf("write of %h to %h accepted without a settings_write pulse", bus_wdata,
+                                bus_addr));
+
+      // a wrong cfg is reported once, then followed
+      for (int c = 0; c < CHANNELS; c++)
+        if (rst_local[c] !== 1'b1 && channel_cfg[c] !== monitor_cfg[c]) begin
+          monitor_error($sformatf("channel %0d cfg %h, expected %h in cycle %0d", c, channel_cfg[c],
+                                  monitor_cfg[c], tick));
+          monitor_cfg[c] = channel_cfg[c];
+        end
+    end
+
+    for (int c = 0; c < CHANNELS; c++)
+      if (rst_local[c] !== 1'b0)
+        monitor_cfg[c] = MANUAL_DEFAULT;
+      else if (settings_write.valid === 1'b1 && int'(settings_write.channel) == c)
+        monitor_cfg[c] = apply_setting(monitor_cfg[c], {10'd0, settings_write.word, 2'b00}, settings_write.data);
+  end
 
   // adc spi slave: mode 0, 24 bits, msb first, drives the data line for
   // the last 8 bits of a read (bit 23 set) after the falling edge that ends bit 8
@@ -306,6 +556,19 @@ module tb_regs;
           error($sformatf("channel_cfg[%0d] offset %h is %h", c, SETTING_OFFSETS[i],
                           cfg_field(channel_cfg[c], SETTING_OFFSETS[i])));
       end
+    for (int c = 0; c < CHANNELS; c++)
+      if (channel_cfg[c] !== MANUAL_DEFAULT)
+        error($sformatf("channel_cfg[%0d] is %h, expected %h", c, channel_cfg[c], MANUAL_DEFAULT));
+    if (CHANNEL_DEFAULT !== MANUAL_DEFAULT)
+      error($sformatf("CHANNEL_DEFAULT is %h, expected %h", CHANNEL_DEFAULT, MANUAL_DEFAULT));
+    begin
+      channel_cfg_t from_words;
+      from_words = '0;
+      for (int i = 0; i < 11; i++)
+        from_words = apply_setting(from_words, SETTING_OFFSETS[i], SETTING_RESET[i]);
+      if (from_words !== MANUAL_DEFAULT)
+        error("reset words of the register map disagree with the default fields");
+    end
     read_expect(REG_COINC_MODE, 32'd0, BUS_OK);
     read_expect(REG_COINC_WINDOW, 32'd64, BUS_OK);
     if (coinc_cfg.mode !== 2'd0 || coinc_cfg.window !== 11'd64)
@@ -437,12 +700,6 @@ module tb_regs;
     link_up = 1'b1;
     adc_status[0] = 32'hFFAB_CD07;
     adc_status[1] = 32'h0012_3403;
-    for (int c = 0; c < CHANNELS; c++) begin
-      channel_input[c] = 48'hA000_0000_0000 | 48'(c * 17 + 1);
-      channel_live[c] = 48'hB000_0000_0000 | 48'(c * 19 + 2);
-      channel_events[c] = 32'hC000_0000 | 32'(c * 23 + 3);
-      channel_drops[c] = 32'hD000_0000 | 32'(c * 29 + 4);
-    end
     repeat (2) @(posedge clk);
     read_expect(REG_PIXEL_NUMBER, 32'h1357_9BDF, BUS_OK);
     read_expect(REG_MERGED_ADVANCES, 32'h0000_0ACE, BUS_OK);
@@ -457,12 +714,9 @@ module tb_regs;
     read_expect(adc_address(1, REG_ADC_STATUS), 32'h0012_3403, BUS_OK);
     // running, A lanes valid (bit 2 of A's status), B not, sdram not ready, link up
     read_expect(REG_STATUS, 32'h13, BUS_OK);
-    for (int c = 0; c < CHANNELS; c += 3) begin
-      read_expect(channel_address(c, REG_CH_INPUT), channel_input[c][31:0], BUS_OK);
-      read_expect(channel_address(c, REG_CH_LIVE), channel_live[c][31:0], BUS_OK);
-      read_expect(channel_address(c, REG_CH_EVENTS), channel_events[c], BUS_OK);
-      read_expect(channel_address(c, REG_CH_DROPS), channel_drops[c], BUS_OK);
-    end
+    for (int c = 0; c < CHANNELS; c += 3)
+      for (int k = 0; k < 4; k++)
+        counter_expect(c, k);
 
     // writes to read-only registers are bad addresses
     begin
@@ -932,6 +1186,7 @@ module tb_regs;
     @(posedge clk);
     #1;
     rst <= 1'b1;
+    reset_model();
     bus_req <= 1'b1;
     bus_we <= 1'b0;
     bus_addr <= REG_COINC_WINDOW;
@@ -957,6 +1212,329 @@ module tb_regs;
     read_expect(REG_NET_IP, 32'hC0A8_010A, BUS_OK);
     if (mapping_mode || coinc_cfg.window !== 11'd64)
       error("settings not cleared by the proc reset");
+    check_cfg("after the proc reset");
+    end_test();
+  endtask
+
+  task automatic test_settings_random();
+    int writes;
+    int first_pulses;
+    begin_test("settings_random_writes");
+    writes = 0;
+    first_pulses = pulses;
+    for (int round = 0; round < 40; round++)
+      for (int i = 0; i < 11; i++) begin
+        int c;
+        int other;
+        int j;
+        logic [31:0] data;
+        fast_master = $urandom_range(1) == 1;
+        c = $urandom_range(CHANNELS - 1);
+        data = random_data();
+        write_expect(channel_address(c, SETTING_OFFSETS[i]), data, BUS_OK);
+        writes++;
+        read_expect(channel_address(c, SETTING_OFFSETS[i]), data & SETTING_MASK[i], BUS_OK);
+        other = $urandom_range(CHANNELS - 1);
+        j = $urandom_range(10);
+        read_expect(channel_address(other, SETTING_OFFSETS[j]),
+                    cfg_field(expected_cfg[other], SETTING_OFFSETS[j]), BUS_OK);
+      end
+
+    // back-to-back writes, then every register
+    fast_master = 1'b1;
+    for (int n = 0; n < 64; n++) begin
+      int i;
+      i = $urandom_range(10);
+      write_expect(channel_address(n % CHANNELS, SETTING_OFFSETS[i]), random_data(), BUS_OK);
+      writes++;
+    end
+    fast_master = 1'b0;
+    read_all_settings("after random writes");
+    check_cfg("after random writes");
+    if (pulses - first_pulses != writes)
+      error($sformatf("%0d settings_write pulses for %0d accepted writes", pulses - first_pulses, writes));
+    end_test();
+  endtask
+
+  task automatic test_settings_busy();
+    int first_pulses;
+    begin_test("settings_busy_during_run");
+    for (int c = 0; c < CHANNELS; c++)
+      write_expect(channel_address(c, REG_CH_GAIN), 32'(1000 + c), BUS_OK);
+    first_pulses = pulses;
+    write_expect(REG_CONTROL, 32'h0000_0501, BUS_OK);
+
+    // run set, then running too, then stopped with running still high
+    for (int phase = 0; phase < 3; phase++) begin
+      if (phase == 1)
+        running = 1'b1;
+      if (phase == 2) begin
+        write_expect(REG_CONTROL, 32'h0000_0500, BUS_OK);
+        if (run)
+          error("run still set after a stop");
+      end
+      for (int n = 0; n < 40; n++) begin
+        int c;
+        int i;
+        fast_master = $urandom_range(1) == 1;
+        c = $urandom_range(CHANNELS - 1);
+        i = $urandom_range(10);
+        write_expect(channel_address(c, SETTING_OFFSETS[i]), random_data(), BUS_BUSY);
+        read_expect(channel_address(c, SETTING_OFFSETS[i]), cfg_field(expected_cfg[c], SETTING_OFFSETS[i]),
+                    BUS_OK);
+      end
+    end
+    fast_master = 1'b0;
+    if (pulses != first_pulses)
+      error($sformatf("%0d settings_write pulses for refused writes", pulses - first_pulses));
+    read_all_settings("after refused writes");
+
+    running = 1'b0;
+    @(posedge clk);
+    write_expect(channel_address(9, REG_CH_PEAK), 32'd77, BUS_OK);
+    read_expect(channel_address(9, REG_CH_PEAK), 32'd77, BUS_OK);
+    if (pulses != first_pulses + 1)
+      error($sformatf("%0d settings_write pulses for one write after the run", pulses - first_pulses));
+    end_test();
+  endtask
+
+  task automatic test_counters();
+    int first_pulses;
+    begin_test("counter_reads");
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = 0; k < 4; k++)
+        counter_expect(c, k);
+
+    // counters mixed with settings accesses of other channels
+    for (int n = 0; n < 300; n++) begin
+      int c;
+      int i;
+      fast_master = $urandom_range(1) == 1;
+      c = $urandom_range(CHANNELS - 1);
+      i = $urandom_range(10);
+      case ($urandom_range(3))
+        0, 1: counter_expect(c, $urandom_range(3));
+        2: read_expect(channel_address(c, SETTING_OFFSETS[i]), cfg_field(expected_cfg[c], SETTING_OFFSETS[i]),
+                       BUS_OK);
+        default: write_expect(channel_address(c, SETTING_OFFSETS[i]), random_data(), BUS_OK);
+      endcase
+    end
+    fast_master = 1'b0;
+
+    // writes to the counters and to the unused word
+    first_pulses = pulses;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 4; k++)
+        write_expect(channel_address(c, COUNTER_OFFSETS[k]), random_data(), BUS_BAD_ADDRESS);
+      write_expect(channel_address(c, 16'h002C), random_data(), BUS_BAD_ADDRESS);
+      read_expect(channel_address(c, 16'h002C), 32'h0, BUS_BAD_ADDRESS);
+    end
+    if (pulses != first_pulses)
+      error($sformatf("%0d settings_write pulses for writes to counters", pulses - first_pulses));
+    read_all_settings("after writes to counters");
+    end_test();
+  endtask
+
+  task automatic scribble_settings(input int count);
+    for (int n = 0; n < count; n++) begin
+      int c;
+      int i;
+      logic [31:0] data;
+      c = $urandom_range(CHANNELS - 1);
+      i = $urandom_range(10);
+      data = random_data();
+      if ((data & SETTING_MASK[i]) == SETTING_RESET[i])
+        data = data ^ 32'h1;
+      write_expect(channel_address(c, SETTING_OFFSETS[i]), data, BUS_OK);
+    end
+  endtask
+
+  // a request held across a proc reset whose first cycle is delay cycles after
+  // the one in which the request is first seen
+  task automatic access_across_reset(input bit we, input logic [15:0] address, input logic [31:0] data,
+                                     input int delay, input int length,
+                                     output logic [31:0] read_data, output logic [7:0] status, output bit early);
+    int waited;
+    early = 1'b0;
+    @(negedge clk);
+    bus_req <= 1'b1;
+    bus_we <= we;
+    bus_addr <= address;
+    bus_wdata <= data;
+    request_tick = tick;
+    requests++;
+    for (int e = 0; e < delay && !early; e++) begin
+      @(posedge clk);
+      #1;
+      if (bus_ack) begin
+        early = 1'b1;
+        ack_tick = tick;
+        read_data = bus_rdata;
+        status = bus_err;
+        if (we)
+          note_write(address, data, status);
+        bus_req <= 1'b0;
+      end
+    end
+    rst <= 1'b1;
+    running = 1'b0;
+    reset_model();
+    for (int e = 0; e < length; e++) begin
+      @(posedge clk);
+      #1;
+      if (bus_ack)
+        error($sformatf("bus_ack during the proc reset, request to %h", address));
+    end
+    rst <= 1'b0;
+    if (early)
+      return;
+
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end while (!bus_ack && waited < 2000);
+    if (!bus_ack)
+      error($sformatf("no bus_ack after the proc reset for address %h", address));
+    ack_tick = tick;
+    read_data = bus_rdata;
+    status = bus_err;
+    if (we)
+      note_write(address, data, status);
+    @(posedge clk);
+    #1;
+    if (bus_ack)
+      error($sformatf("second bus_ack after the proc reset for address %h", address));
+    bus_req <= 1'b0;
+  endtask
+
+  // kind 0 counter read, 1 settings write, 2 settings read
+  task automatic reset_round(input int kind, input bit held, input int delay, input int length,
+                             input bit run_on);
+    int          c;
+    int          i;
+    int          counter;
+    int          first_pulses;
+    int          first_accepted;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [7:0]  status;
+    bit          early;
+    bit          found;
+    string       name;
+
+    scribble_settings(24);
+    if (run_on) begin
+      write_expect(REG_CONTROL, 32'h0000_0301, BUS_OK);
+      running = 1'b1;
+      write_expect(channel_address(5, REG_CH_SLOW), 32'h0000_1234, BUS_BUSY);
+    end
+
+    c = $urandom_range(CHANNELS - 1);
+    i = $urandom_range(10);
+    counter = $urandom_range(3);
+    address = kind == 0 ? channel_address(c, COUNTER_OFFSETS[counter]) : channel_address(c, SETTING_OFFSETS[i]);
+    data = random_data();
+    if ((data & SETTING_MASK[i]) == SETTING_RESET[i])
+      data = data ^ 32'h1;
+    case (kind)
+      0:       name = "counter read";
+      1:       name = "write";
+      default: name = "read";
+    endcase
+    name = $sformatf("%s to %h, reset length %0d", name, address, length);
+    if (held)
+      name = {"held ", name};
+    else
+      name = {"first ", name};
+    if (run_on)
+      name = {name, ", during a run"};
+    first_pulses = pulses;
+    first_accepted = accepted_writes;
+
+    if (held) begin
+      access_across_reset(kind == 1, address, data, delay, length, value, status, early);
+      if (early)
+        name = {name, ", acknowledged before the reset"};
+    end else begin
+      @(negedge clk);
+      rst <= 1'b1;
+      running = 1'b0;
+      reset_model();
+      repeat (length) @(posedge clk);
+      early = 1'b0;
+      if (kind == 0) begin
+        counter_expect(c, counter, 1'b1);
+        value = 32'h0;
+        status = BUS_OK;
+      end else begin
+        access_core(kind == 1, address, data, 1'b1, value, status);
+        if (kind == 1)
+          note_write(address, data, status);
+      end
+    end
+
+    if (!early) begin
+      if (status !== BUS_OK)
+        error($sformatf("%s: status %0d", name, status));
+      else if (kind == 1 && value !== 32'h0)
+        error($sformatf("%s: bus_rdata %h", name, value));
+      else if (kind == 2 && value !== cfg_field(MANUAL_DEFAULT, SETTING_OFFSETS[i]))
+        error($sformatf("%s: read %h, expected the reset value %h", name, value,
+                        cfg_field(MANUAL_DEFAULT, SETTING_OFFSETS[i])));
+      else if (kind == 0 && held) begin
+        found = 1'b0;
+        for (int unsigned n = request_tick; n < ack_tick; n++)
+          if (value === counter_value(c, counter, n))
+            found = 1'b1;
+        if (!found)
+          error($sformatf("%s: read %h, not held in cycles %0d to %0d", name, value, request_tick, ack_tick - 1));
+      end
+      if (kind == 1 && accepted_writes != first_accepted + 1)
+        error($sformatf("%s: not accepted", name));
+    end
+    @(posedge clk);
+    #1;
+    if (pulses - first_pulses != accepted_writes - first_accepted)
+      error($sformatf("%s: %0d settings_write pulses for %0d accepted writes", name, pulses - first_pulses,
+                      accepted_writes - first_accepted));
+    if (run)
+      error($sformatf("%s: run still set", name));
+    check_cfg(name);
+    read_all_settings(name);
+    counter_expect(c, (counter + 1) % 4);
+  endtask
+
+  task automatic test_proc_reset_settings();
+    begin_test("proc_reset_settings");
+    reset_round(0, 1'b1, 0, 1, 1'b0);
+    reset_round(0, 1'b1, 1, 3, 1'b0);
+    reset_round(0, 1'b1, 2, 8, 1'b0);
+    reset_round(1, 1'b1, 0, 1, 1'b0);
+    reset_round(1, 1'b1, 0, 5, 1'b0);
+    reset_round(1, 1'b1, 1, 2, 1'b0);
+    reset_round(1, 1'b1, 0, 3, 1'b1);
+    reset_round(2, 1'b1, 0, 2, 1'b0);
+    reset_round(2, 1'b1, 1, 1, 1'b0);
+    reset_round(0, 1'b0, 0, 1, 1'b0);
+    reset_round(0, 1'b0, 0, 4, 1'b0);
+    reset_round(1, 1'b0, 0, 1, 1'b0);
+    reset_round(1, 1'b0, 0, 6, 1'b1);
+    reset_round(2, 1'b0, 0, 1, 1'b0);
+    reset_round(2, 1'b0, 0, 4, 1'b0);
+    end_test();
+  endtask
+
+  task automatic test_monitor_totals();
+    begin_test("settings_write_monitor");
+    if (monitor_cycles == 0 || pulses == 0)
+      error($sformatf("monitor ran %0d cycles and saw %0d pulses", monitor_cycles, pulses));
+    if (monitor_errors != 0)
+      error($sformatf("%0d cycle errors over the whole run", monitor_errors));
+    if (pulses != accepted_writes)
+      error($sformatf("%0d settings_write pulses for %0d accepted writes", pulses, accepted_writes));
     end_test();
   endtask
 
@@ -965,18 +1543,14 @@ module tb_regs;
       expect_wrong = 1'b1;
     adc_status[0] = 32'h0000_0001;
     adc_status[1] = 32'h0000_0001;
-    for (int c = 0; c < CHANNELS; c++) begin
-      channel_input[c] = '0;
-      channel_live[c] = '0;
-      channel_events[c] = '0;
-      channel_drops[c] = '0;
-    end
+    reset_model();
     repeat (5) @(posedge clk);
     #1;
     rst <= 1'b0;
     rst_sdram <= 1'b0;
     repeat (200) @(posedge clk);
     #1;
+    monitoring = 1'b1;
 
     test_reset_values();
     test_read_write_fields();
@@ -991,8 +1565,14 @@ module tb_regs;
     test_adc_reset();
     test_adc_spi();
     test_flash_spi();
+    test_settings_random();
+    test_settings_busy();
+    test_counters();
     test_proc_reset();
+    test_proc_reset_settings();
+    test_monitor_totals();
 
+    $display("counter reads took %0d to %0d cycles", counter_latency_min, counter_latency_max);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

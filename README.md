@@ -75,29 +75,28 @@ record lives in `runs/`.
 | Each unit alone | channel 120-125 MHz, merge 110-126, coincidence 105-115 (seed 2 misses by 1.6 MHz), spectrum 112-118 after the snapshot change (target 107 for proc); buffer sdram side 157-167 (target 133); Ethernet 165-178 (target 167, seed 1 misses); ADC capture 181 proc and 192 word clock | `runs/<unit>/README.md` |
 | 7:1 input gearing | IDDR71B with ECLKSYNCB, CLKDIVF and DELAYF places, routes and packs in bank 6, so the fallback was not needed | `runs/adc/README.md` |
 | Four-state run | 40 us of the whole design in Icarus: every output port, reset, strobe, FIFO flag and unit handshake known after its domain's reset (78 checks) | `make -C tb/xcheck test`, `runs/smoke/README.md` |
+| Full-size place and route | routed once (run H, commit df2994a, seed 1, 59,045 LUT positions, 70%): every clock reported with its routed maximum frequency and worst path, no hold violation, routed clock-crossing delays within their bounds except one missing synchronizer, now added; placement picture coloured by unit | `make pnr`, `runs/top/README.md` |
 | CI | lint, model tests, document and constraint checks, ten unit testbenches, the top-level short frames, the four-state run, synthesis and packing of the whole design, and six planted faults of which five must be caught (one shown equivalent): 18 passed, 0 failed on a clean checkout of e9d60f1 in 22.8 min | `make test`, `runs/ci/README.md` |
 
 ### Known issues
 
 Each item says why it is open. A check that is not run is listed as such.
 
-1. **Full-device place and route does not complete.** No run has finished
-   routing, so no routed maximum frequency, worst path or hold figure of the
-   whole design exists, no clock is shown met in the whole device, and the
-   routed delays of the clock crossings are not bounded. Seven rounds of
-   runs are recorded in `runs/top/README.md`. Synthesis had merged the
-   identical registers of the sixteen channels into one driving every
-   channel (run D); channel slices with their own boundary registers, the
-   settings broadcast and the spectrum snapshot in flip-flops took the design
-   from 64,589 to 55,890 LUT positions (67%, commit c2280ab). Router2 with
-   timing weights never came below 11,236 overused wires; without them
-   (`--no-tmdriv`) it came down to 535 on the best seed of commit df2994a and
-   then rose again. The remaining overuse sits where the coincidence unit's
-   32 x 32 slot-age logic is placed and next to the SDRAM pins, where the
-   SDRAM side of the buffer and the Ethernet receive path are packed. The
-   placement estimates of the latest netlists are proc 45 to 54 MHz (target
-   80), sdram 50 to 58 (100), eth_tx 60 to 73 (125) and eth_rx 79 to 89 (125),
-   while each unit alone meets about a third above its clock.
+1. **Timing not closed in the whole device.** One complete route exists
+   (run H, commit df2994a, seed 1, placed and routed without timing weights
+   because router2 converged only that way): proc 47.94 MHz against 80,
+   eth_tx 63.03 against 125, eth_rx 91.78 against 125, sdram 90.21 against
+   100; both word clocks pass (93.94 and 90.88 against 40); nextpnr found no
+   hold violation. The worst paths are the register file's status decode
+   from the bus address, the stream sender deciding on the read FIFO's RAM
+   output and feeding its read enable, and the sdram and eth_rx resets
+   crossing the die into crossing enables (`runs/top/README.md`). With timing
+   weights router2 never came below 11,236 overused wires. The remaining
+   congestion sits where the coincidence unit's 32 x 32 slot-age logic is
+   placed and next to the SDRAM pins. The latest netlist (commit c2280ab,
+   spectrum snapshot in flip-flops, 4,640 more flip-flops) has not routed on
+   the three seeds tried (best 2,919 overused wires), so the HEAD design has
+   no routed result. Each unit alone meets about a third above its clock.
 2. **Resources against the estimate.** The LUT figures of the requirements
    are estimates and the design is neither padded nor cut to meet them.
    Counted per unit with the hierarchy kept (`make area`, commit c2280ab) the
@@ -109,9 +108,10 @@ Each item says why it is open. A check that is not run is listed as such.
    uses 54,495 flip-flops. An earlier per-unit table split the flattened
    netlist by cell names and was wrong for the capture units and the
    register file. There is no floorplan headroom for the field upgrade.
-3. **Release checks not run.** Three further seeds beside the committed one
-   are not all reported, hold is not reported, the routed bounds of the
-   crossings are not taken, and the smoke test on the synthesized netlist
+3. **Release checks not run.** Only one seed has a complete route, no
+   bitstream was packed from it, the routed delay of each crossing was taken
+   only for the clock pairs and the ADC pointers and toggles, and the smoke
+   test on the synthesized netlist
    (`make -C tb/netlist test`) has not run to its end: the Verilator build of
    the 60 MB netlist takes over an hour on two cores and Icarus did not finish
    elaborating it in 30 minutes (`runs/smoke/README.md`). Its RAM and

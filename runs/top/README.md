@@ -119,8 +119,55 @@ All runs use `scripts/pnr.py` (`nextpnr-ecp5 --85k --package CABGA554 --speed 8`
 | E | a620691, channel slices | 64,589 (77%), 51,017 | router2 on four seeds stayed between 47,130 and 56,518 after six iterations; HeAP on seed 1 had a legal wirelength of 975,105 at its 17th iteration against 838,185 for static, and HeAP with `--placer-heap-beta 0.7` took 582 s for its first iteration; stopped |
 | F | df2994a, settings broadcast | 59,045 (70%), 49,504 | router2 with timing weights: best 11,236 (seed 3, iteration 12), then rising; with `--no-tmdriv` (placement and routing without timing weights): 535 on seed 1 at iteration 21 and 1,287 on seed 3, then rising to 2,962 and 4,059; router1 seed 1 left 157,461 arcs; stopped |
 | G | c2280ab, spectrum snapshot in flip-flops | 55,890 (67%), 54,144 | `--no-tmdriv`: 2,919 to 3,856 at best on seeds 1, 2, 3 and 5, then rising; `--router2-alt-weights` on seed 4 levelled off near 4,100 after 40 iterations; with timing weights seed 1 stood at 34,153 after four iterations; stopped |
+| H | df2994a, `--no-tmdriv --router2-alt-weights` | 59,045 (70%), 49,504 | seed 1 routed completely after 640 iterations in 1,714 s (see First complete route); seed 3 hovered between 280 and 400 overused wires and seed 6 was near 3,000 when stopped; router1 on the same placements without timing weights had 148,234 and 224,969 arcs left after 11 minutes |
 
-No run completed routing, so no routed maximum frequency, worst path or hold figure of the whole design exists. nextpnr writes its timing report and routed netlist only at the end of a successful route.
+nextpnr writes its timing report and routed netlist only at the end of a successful route, so run H seed 1 is the only routed result of the whole design.
+
+## First complete route
+
+Run H, seed 1 (the committed seed), netlist of commit df2994a, `scripts/pnr.py --seed 1 --netlist <df2994a netlist> --nextpnr-args --router router2 --no-tmdriv --router2-alt-weights`. Router2 took overused wires from 43,753 down to 0 in 640 iterations (1,714 s), and router1 then checked the route as legal ("Routing complete."). Placement and routing ran without timing weights, which is what let router2 converge, so the figures are those of a route that did not try for timing. They are reported against the real targets:
+
+```
+ERROR: Max frequency for clock            'clk_eth_rx': 91.78 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock     '$glbnet$clk_sdram': 90.21 MHz (FAIL at 100.00 MHz)
+Info: Max frequency for clock '$glbnet$adcb.word_clk': 90.88 MHz (PASS at 40.00 MHz)
+Info: Max frequency for clock '$glbnet$adca.word_clk': 93.94 MHz (PASS at 40.00 MHz)
+ERROR: Max frequency for clock    '$glbnet$clk_eth_tx': 63.03 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock      '$glbnet$clk_proc': 47.94 MHz (FAIL at 80.00 MHz)
+```
+
+nextpnr printed no hold (minimum delay) violation. It prints their number only when it is above zero, and `scripts/pnr.py` reads the absence of that line in a finished route as zero. `clk_sdram_shift` has no path inside its own domain.
+
+| Clock | Target (MHz) | Routed (MHz) | Worst path |
+|---|---|---|---|
+| proc | 80 | 47.94 | register bus address from the Ethernet bridge through the register file's status decode into the enables of the cell map registers: 2.0 ns logic, 18.8 ns routing over 8 LUTs |
+| eth_tx | 125 | 63.03 | read FIFO block RAM output (4.26 ns clock to output) through the stream sender's take decision back to the read enable of the same RAM: 6.0 ns logic, 9.9 ns routing |
+| eth_rx | 125 | 91.78 | eth_rx reset (4.7 ns of routing across the die) into the resend crossing's load enable |
+| sdram | 100 | 90.21 | sdram reset (7.5 ns of routing across the die) into the replay crossing's load enable |
+| adca word | 40 | 93.94 | trainer run-length compare |
+| adcb word | 40 | 90.88 | trainer run-length compare |
+
+Three of the four misses are single paths that a register removes: the register file can decode a request in the cycle after `bus_req` (the bridge waits for `bus_ack`), the stream sender can decide on a registered copy of the FIFO output, and the eth_rx and sdram crossings can take a local copy of their reset. The proc figure also carries the cost of a placement without timing weights: the same netlist placed with them was estimated at 44.9 to 53.7 MHz.
+
+The greatest routed delay between each pair of clocks is below the tightest bound of that pair in the clock and reset plan, except eth_tx to proc (14.05 ns against 12.5 ns). That path was the eth_tx reset used in the register file's status decode without a synchronizer, a crossing missing from the plan; it now passes a `sync_bit`. The word clock toggles reach the release flops in 1.8 to 2.1 ns (bound 3 ns) and the Gray write pointers of the sample RAMs reach proc in 1.2 to 1.8 ns (bound 6.25 ns), taken from the per-net delays of the report (`--detailed-timing-report`).
+
+Placed cells per unit, by the first level of each cell's name, with the packer's carry cells given to the unit of the cells they connect:
+
+| Unit | LUT positions | FF | EBR | MULT |
+|---|---|---|---|---|
+| ADC capture | 2,491 | 1,290 | 0 | 0 |
+| Channel processors | 30,593 | 29,824 | 48 | 80 |
+| Merge | 4,738 | 3,838 | 0 | 0 |
+| Coincidence | 6,341 | 3,184 | 0 | 0 |
+| Spectra | 8,805 | 2,501 | 66 | 0 |
+| Buffer and SDRAM | 3,582 | 2,268 | 3 | 0 |
+| Ethernet | 4,123 | 5,057 | 2 | 0 |
+| Pixel control and registers | 1,754 | 1,396 | 1 | 0 |
+| Other (top level) | 6 | 146 | 0 | 0 |
+
+`placement_run_h.png` is drawn by `scripts/pnr.py` from the routed netlist: channel processors green, merge yellow, coincidence blue, spectra orange, buffer and SDRAM purple, Ethernet cyan, pixel control and registers magenta, ADC capture red. The channels fill the lower two thirds; the coincidence unit sits in the top left corner, far from the merge root that feeds it.
+
+Not done on this route: no bitstream was packed from it, the later netlist (commit c2280ab, spectrum snapshot in flip-flops) has not routed yet, and the routed delays of the individual crossings other than those above were not extracted.
 
 ### Merged registers
 
@@ -150,18 +197,16 @@ These are nextpnr's estimates after timing-driven placement, before routing. nex
 
 ### Where routing fails
 
-Router2's congestion maps (`--router2-heatmap`) of run E showed overuse over the upper two thirds of the die on span-2 and span-6 wires and on the input wires of the logic tiles, with no single net responsible. In run G without timing weights the overuse that remains sits in two places. The placement of seed 5 (`placement_run_g.png`, made by `scripts/pnr.py` from the `--no-route` run with the same seed and options) puts the coincidence unit into the top left corner, where the 32 x 32 age matrix of its slots and the oldest-slot selection that reads it (`emit_pick`) are all-to-all logic, and the SDRAM side of the buffer with the receive path of the Ethernet unit at the top centre next to the SDRAM pins:
+Router2's congestion maps (`--router2-heatmap`) of run E showed overuse over the upper two thirds of the die on span-2 and span-6 wires and on the input wires of the logic tiles, with no single net responsible. In run G without timing weights the overuse that remains sits in two places. The placement of seed 5 (from a `--no-route` run with the same seed and options) puts the coincidence unit into the top left corner, where the 32 x 32 age matrix of its slots and the oldest-slot selection that reads it (`emit_pick`) are all-to-all logic, and the SDRAM side of the buffer with the receive path of the Ethernet unit at the top centre next to the SDRAM pins:
 
 ```
 top-left    coincidence 1,047 cells, channel processors 116
 centre-top  buffer and sdram 2,169, ethernet 833, coincidence 280
 ```
 
-In the picture each unit has its own colour: channel processors green, merge yellow, coincidence blue, spectra orange, buffer and SDRAM purple, Ethernet cyan, pixel control and registers magenta, ADC capture red. The channels fill the lower two thirds, and the coincidence unit ends up far from the merge root that feeds it.
-
 ## Next steps for closure
 
-Make the coincidence age logic local (a slot order kept as a queue of indices or by seed time rather than a full matrix), keep the SDRAM ring and the Ethernet receive path from piling up at the top edge, then rerun router2 without timing weights to get a complete route and its timing report, and only after that work on the paths it names. The best run so far (F, seed 1) came down to 535 overused wires of about 1.3 million in use.
+Register the four paths named above, then route again with timing weights once the design has more routing room: make the coincidence age logic local (a slot order kept as a queue of indices or by seed time rather than a full matrix) and keep the SDRAM ring and the Ethernet receive path from piling up at the top edge. Route the netlist of c2280ab, whose extra 4,640 flip-flops made routing harder in run G.
 
 ## Utilisation per unit against the estimate
 
