@@ -193,7 +193,8 @@ def run_row(row, work):
     with open(log_path, "w") as log:
         log.write(f"line {index + 1}: {mutated.strip()}\n")
         log.flush()
-        env = dict(os.environ, BUILD=os.path.join(os.path.abspath(copy), "build"))
+        # a check only has to fail, so benches that run a list of tests stop at the first failure
+        env = dict(os.environ, BUILD=os.path.join(os.path.abspath(copy), "build"), STOP_AT_FAIL="1")
         result = subprocess.run(["bash", "-c", row["check"]], cwd=copy, stdout=log, stderr=subprocess.STDOUT,
                                 env=env, timeout=1800)
     verdict = "caught" if result.returncode != 0 else "survived"

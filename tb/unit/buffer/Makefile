@@ -39,6 +39,7 @@ test: $(BUILD)/tb_buffer/Vtb_buffer $(BUILD)/tb_sdram_model/Vtb_sdram_model
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$t (exit $$status, log $(BUILD)/$$t.log)"; \
 	    grep -m 5 -E "ERROR|Error|violation|FAIL" $(BUILD)/$$t.log; \
+	    if [ -n "$$STOP_AT_FAIL" ]; then break; fi; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

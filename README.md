@@ -152,3 +152,11 @@ Each item says why it is open. A check that is not run is listed as such.
     filter is below the threshold) read 1.5% low at 500 kcps. The design uses
     an arming level (`CH_THRESH[31:16]`) and the host's corrected rate is
     input / (live - input / 2) (`runs/model/live-time-rule.md`).
+14. **Settings path margins.** A slice's settings register leaves reset in
+    exactly the cycle that can carry the broadcast of a write accepted in the
+    first cycle after a proc reset, and the register file waits exactly the
+    two cycles that a counter word needs. A further register in the slice
+    reset, or on `counter_select` or `counter_word` in the top level, would
+    lose that first write or return the previously selected counter, so any
+    such stage must move the register file's wait with it. The register-file
+    bench covers both as wired today.
