@@ -94,9 +94,10 @@ Each item says why it is open. A check that is not run is listed as such.
    weights router2 never came below 11,236 overused wires. The remaining
    congestion sits where the coincidence unit's 32 x 32 slot-age logic is
    placed and next to the SDRAM pins. The latest netlist (commit c2280ab,
-   spectrum snapshot in flip-flops, 4,640 more flip-flops) has not routed on
-   the three seeds tried (best 2,919 overused wires), so the HEAD design has
-   no routed result. Each unit alone meets about a third above its clock.
+   spectrum snapshot in flip-flops, 4,640 more flip-flops) has not routed:
+   with the options of run H its three seeds came down to 1,750 overused
+   wires at best before they were stopped, so the HEAD design has no routed
+   result. Each unit alone meets about a third above its clock.
 2. **Resources against the estimate.** The LUT figures of the requirements
    are estimates and the design is neither padded nor cut to meet them.
    Counted per unit with the hierarchy kept (`make area`, commit c2280ab) the

@@ -119,7 +119,7 @@ All runs use `scripts/pnr.py` (`nextpnr-ecp5 --85k --package CABGA554 --speed 8`
 | E | a620691, channel slices | 64,589 (77%), 51,017 | router2 on four seeds stayed between 47,130 and 56,518 after six iterations; HeAP on seed 1 had a legal wirelength of 975,105 at its 17th iteration against 838,185 for static, and HeAP with `--placer-heap-beta 0.7` took 582 s for its first iteration; stopped |
 | F | df2994a, settings broadcast | 59,045 (70%), 49,504 | router2 with timing weights: best 11,236 (seed 3, iteration 12), then rising; with `--no-tmdriv` (placement and routing without timing weights): 535 on seed 1 at iteration 21 and 1,287 on seed 3, then rising to 2,962 and 4,059; router1 seed 1 left 157,461 arcs; stopped |
 | G | c2280ab, spectrum snapshot in flip-flops | 55,890 (67%), 54,144 | `--no-tmdriv`: 2,919 to 3,856 at best on seeds 1, 2, 3 and 5, then rising; `--router2-alt-weights` on seed 4 levelled off near 4,100 after 40 iterations; with timing weights seed 1 stood at 34,153 after four iterations; stopped |
-| H | df2994a, `--no-tmdriv --router2-alt-weights` | 59,045 (70%), 49,504 | seed 1 routed completely after 640 iterations in 1,714 s (see First complete route); seed 3 hovered between 280 and 400 overused wires and seed 6 was near 3,000 when stopped; router1 on the same placements without timing weights had 148,234 and 224,969 arcs left after 11 minutes |
+| H | df2994a, `--no-tmdriv --router2-alt-weights` | 59,045 (70%), 49,504 | seed 1 routed completely after 640 iterations in 1,714 s (see First complete route); seed 3 hovered between 280 and 400 overused wires and seed 6 was near 3,000 when stopped; router1 on the same placements without timing weights had 148,234 and 224,969 arcs left after 11 minutes; the netlist of c2280ab with the options of seed 1 came down to 1,991, 1,750 and 1,755 overused wires on seeds 1 to 3 within 88 to 170 iterations and was stopped |
 
 nextpnr writes its timing report and routed netlist only at the end of a successful route, so run H seed 1 is the only routed result of the whole design.
 
