@@ -3,31 +3,22 @@
 import argparse
 import collections
 import json
-import re
 import sys
 
-# estimates of the requirements: LUT, EBR, multiplier
-ESTIMATES = {
-    "ADC capture and alignment (2)": (2400, 0, 0),
-    "Channel pulse processor (16)": (28800, 32, 80),
-    "Timestamp merge": (3500, 16, 0),
-    "Neighbor coincidence": (4000, 4, 8),
-    "Spectrum banks and counters": (5600, 64, 0),
-    "SDRAM controller and buffer": (2000, 6, 0),
-    "Ethernet, UDP and register bridge": (3500, 8, 0),
-    "Pixel control, registers, ADC setup, clocks": (1500, 2, 0),
-}
+from pnr import unit_of
 
-UNITS = [
-    ("ADC capture and alignment (2)", r"^adc[ab]$"),
-    ("Channel pulse processor (16)", r"^channels\[\d+\]"),
-    ("Timestamp merge", r"^merge$"),
-    ("Neighbor coincidence", r"^coinc$"),
-    ("Spectrum banks and counters", r"^spectra$"),
-    ("SDRAM controller and buffer", r"^buffer$"),
-    ("Ethernet, UDP and register bridge", r"^ethernet$"),
-    ("Pixel control, registers, ADC setup, clocks", r"^(pixel|registers|clocks)$"),
-]
+# units as scripts/pnr.py names them, with the name and the LUT, EBR and
+# multiplier estimates of the requirements
+ESTIMATES = {
+    "adc capture": ("ADC capture and alignment (2)", 2400, 0, 0),
+    "channel processors": ("Channel pulse processor (16)", 28800, 32, 80),
+    "merge": ("Timestamp merge", 3500, 16, 0),
+    "coincidence": ("Neighbor coincidence", 4000, 4, 8),
+    "spectra": ("Spectrum banks and counters", 5600, 64, 0),
+    "buffer and sdram": ("SDRAM controller and buffer", 2000, 6, 0),
+    "ethernet": ("Ethernet, UDP and register bridge", 3500, 8, 0),
+    "pixel control and registers": ("Pixel control, registers, ADC setup, clocks", 1500, 2, 0),
+}
 
 # a carry cell holds two LUTs and a 16x4 RAM takes two LUT positions
 LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 2}
@@ -61,25 +52,31 @@ def main():
             memo[name] = total
         return memo[name]
 
+    # unit instances by their name, primitives of the top level as glue
     per_unit = collections.defaultdict(collections.Counter)
+    unknown = []
     for instance, cell in modules[args.top]["cells"].items():
-        unit = next((u for u, pattern in UNITS if re.match(pattern, instance)), "Top-level glue")
         if cell["type"] in modules and modules[cell["type"]]["cells"]:
+            unit = unit_of(instance)
+            if unit not in ESTIMATES:
+                unknown.append(instance)
             per_unit[unit] += cells_of(cell["type"])
         else:
-            per_unit[unit][base_name(cell["type"])] += 1
+            per_unit["glue"][base_name(cell["type"])] += 1
 
+    if unknown:
+        sys.exit("instances of no known unit: " + ", ".join(sorted(unknown)))
     print("| Unit | LUTs | Estimate | FF | EBR | Estimate | MULT | Estimate |")
     print("|---|---|---|---|---|---|---|---|")
     totals = collections.Counter()
-    for unit in [u for u, _ in UNITS] + ["Top-level glue"]:
+    rows = dict(ESTIMATES, glue=("Top-level glue", 0, 0, 0))
+    for unit, (title, luts_estimate, ebr_estimate, mult_estimate) in rows.items():
         counts = per_unit.get(unit, collections.Counter())
         luts = sum(counts[kind] * weight for kind, weight in LUT_WEIGHT.items())
-        estimate = ESTIMATES.get(unit, (0, 0, 0))
-        row = (luts, estimate[0], counts["TRELLIS_FF"], counts["DP16KD"], estimate[1],
-               counts["MULT18X18D"], estimate[2])
+        row = (luts, luts_estimate, counts["TRELLIS_FF"], counts["DP16KD"], ebr_estimate,
+               counts["MULT18X18D"], mult_estimate)
         totals.update(dict(zip(range(7), row)))
-        print(f"| {unit} | " + " | ".join(f"{value:,}" for value in row) + " |")
+        print(f"| {title} | " + " | ".join(f"{value:,}" for value in row) + " |")
     print("| Total | " + " | ".join(f"{totals[i]:,}" for i in range(7)) + " |")
     return 0
 
