@@ -293,6 +293,13 @@ module reg_file
 
   // status and read data
   logic [15:0] time_hi_latched;
+  // the capture status comes from the far sides of the die, so it is taken
+  // into a local register before any decode uses it
+  logic [31:0] adc_status_local [2];
+
+  always_ff @(posedge clk)
+    adc_status_local <= adc_status;
+
   logic [31:0] select_value [SELECTS];
   logic [31:0] read_value;
   logic        mode_change_busy;
@@ -308,7 +315,7 @@ module reg_file
     select_value[SEL_ID] = DEVICE_ID;
     select_value[SEL_VERSION] = DEVICE_VERSION;
     select_value[SEL_CONTROL] = {16'd0, run_number, 6'd0, mapping_mode, run};
-    select_value[SEL_STATUS] = {27'd0, link_up, sdram_ready_proc, adc_status[1][2], adc_status[0][2], running};
+    select_value[SEL_STATUS] = {27'd0, link_up, sdram_ready_proc, adc_status_local[1][2], adc_status_local[0][2], running};
     select_value[SEL_TIME_LO] = time_now[31:0];
     select_value[SEL_TIME_HI] = {16'd0, time_hi_latched};
     select_value[SEL_PIXEL_NUMBER] = pixel_number;
@@ -354,7 +361,7 @@ module reg_file
     if (in_adc && adc_word[0])
       read_value |= {30'd0, adc_auto_retrain[adc], 1'b0};
     if (in_adc && adc_word[1])
-      read_value |= adc_status[adc] & ADC_STATUS_FIELDS;
+      read_value |= adc_status_local[adc] & ADC_STATUS_FIELDS;
     if (in_adc && adc_word[2])
       read_value |= {adc_spi_busy[adc], 7'd0, adc_spi_rx[adc]};
   end
@@ -372,7 +379,7 @@ module reg_file
       bad_address = request_we ? (selected & WRITABLE) == '0 : selected == '0;
 
     in_reset = |(selected & IN_SDRAM) && sdram_in_reset || |(selected & IN_ETH) && eth_tx_in_reset ||
-               in_adc && request_we && adc_word[0] && !adc_status[adc][0];
+               in_adc && request_we && adc_word[0] && !adc_status_local[adc][0];
 
     busy = in_flash_buffer && flash_engine_busy || request_we && (
       (in_channels || in_cell_map || |(selected & LOCKED)) && settings_locked ||

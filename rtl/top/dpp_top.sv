@@ -91,6 +91,7 @@ module dpp_top
   logic [3:0] rst_channel_group;
   logic       rst_merge;
   logic       rst_coinc;
+  logic       rst_cluster;
   logic       rst_spectra;
   logic       rst_buffer;
   logic       rst_buffer_sdram;
@@ -106,6 +107,7 @@ module dpp_top
   end
   reset_copy merge_reset (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_merge));
   reset_copy coinc_reset (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_coinc));
+  reset_copy cluster_reset (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_cluster));
   reset_copy spectra_reset (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_spectra));
   reset_copy buffer_reset (.clk(clk_proc), .rst_in(rst_proc), .rst_out(rst_buffer));
   reset_copy buffer_sdram_reset (.clk(clk_sdram), .rst_in(rst_sdram), .rst_out(rst_buffer_sdram));
@@ -410,6 +412,9 @@ module dpp_top
     .out_horizon(merged_horizon)
   );
 
+  cluster_t coinc_out;
+  logic     coinc_out_valid;
+  logic     coinc_out_ready;
   cluster_t cluster;
   logic     cluster_valid;
   logic     cluster_ready;
@@ -433,12 +438,25 @@ module dpp_top
     .in_horizon(merged_horizon),
     .cfg(coinc_cfg_local),
     .cell_map(cell_map_local),
-    .out(cluster),
-    .out_valid(cluster_valid),
-    .out_ready(cluster_ready),
+    .out(coinc_out),
+    .out_valid(coinc_out_valid),
+    .out_ready(coinc_out_ready),
     .early_closes(coinc_early),
     .rejected(coinc_rejected),
     .pileup_drops(coinc_pileup)
+  );
+
+  // the spectra and the list packer decide on the cluster in the cycle they
+  // see it, so it comes from registers rather than the coincidence queue
+  skid_buffer #(.WIDTH($bits(cluster_t))) cluster_slice (
+    .clk(clk_proc),
+    .rst(rst_cluster),
+    .in_data(coinc_out),
+    .in_valid(coinc_out_valid),
+    .in_ready(coinc_out_ready),
+    .out_data(cluster),
+    .out_valid(cluster_valid),
+    .out_ready(cluster_ready)
   );
 
   // the cluster stream goes to the list packer always and to the spectra in
