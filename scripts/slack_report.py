@@ -49,6 +49,18 @@ clock. Periods come from the constraints in the report and can be given with
 apart, without slack. With --endpoints, every failing endpoint of each clock
 is written to a tab-separated file with its slack and startpoint.
 
+With --placed, the netlist is the one nextpnr-ecp5 writes after placement
+with --no-route, and the targets and nextpnr's own estimates are read from the
+last timing summary of its log. Each net then gets nextpnr's estimate before
+routing, 76 ps per step of its distance measure (3 steps plus one per tile
+beyond five and two per tile up to five in each direction), with no delay for
+carry links, wide-function links and a LUT feeding its own flip-flop. The
+critical path comparison is replaced by a comparison of the estimated fmax of
+every clock, which must be within 20% of nextpnr's. On the placements of run I
+and run Q these estimates came out 2 to 16% below nextpnr's; the cause of the
+difference was not found, so a placed report ranks paths and does not replace
+nextpnr's figures.
+
 The worst path of every clock is compared with the critical path that
 nextpnr reports. The script exits with status 1 when the endpoints differ
 (unless the two paths have the same delay here) or when the delays differ by
@@ -57,6 +69,31 @@ detailed_net_timings, and the count that agrees is printed but not enforced.
 The script stops on a net without routing, on a sink wire that cannot be
 found in the routing, on a combinational loop and on any cell type, cell
 mode or RAM port that it does not know."""
+
+
+# nextpnr-ecp5's estimate of a net before routing at speed grade 8: (120 - 22 * 2) ps per step
+PLACED_UNIT = 76
+PLACED_TOLERANCE = 0.20
+
+
+def read_estimates(path):
+    """The targets and estimates of the last timing summary in a nextpnr log."""
+    pattern = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((?:PASS|FAIL) at ([0-9.]+) MHz\)")
+    blocks = []
+    with open(path) as f:
+        for line in f:
+            match = pattern.search(line)
+            if match:
+                if not blocks or blocks[-1].get("_closed"):
+                    blocks.append({})
+                blocks[-1][match.group(1)] = {"achieved": float(match.group(2)), "constraint": float(match.group(3))}
+            elif blocks:
+                blocks[-1]["_closed"] = True
+    if not blocks:
+        fail(f"{path}: no 'Max frequency for clock' line")
+    estimates = blocks[-1]
+    estimates.pop("_closed", None)
+    return estimates
 
 
 def fail(message):
@@ -461,6 +498,9 @@ def main():
                         help="target frequency of a clock net, over the one in the report")
     parser.add_argument("--endpoints", help="write every failing endpoint of each clock to this file (tab separated)")
     parser.add_argument("--database", default=DATABASE, help="Trellis timing database of the speed grade")
+    parser.add_argument("--placed", metavar="LOG",
+                        help="the netlist is placed, not routed: estimate every net delay from the placement "
+                             "and take the targets and nextpnr's estimates from this nextpnr log")
     args = parser.parse_args()
     started = time.time()
 
@@ -468,11 +508,15 @@ def main():
     try:
         with open(args.routed) as f:
             design = json.load(f)
-        with open(report_path) as f:
-            report = json.load(f)
+        if args.placed:
+            report = {"critical_paths": [], "fmax": read_estimates(args.placed)}
+            report_path = args.placed
+        else:
+            with open(report_path) as f:
+                report = json.load(f)
     except (OSError, ValueError) as error:
         fail(str(error))
-    for section in ("critical_paths", "fmax", "detailed_net_timings"):
+    for section in ("critical_paths", "fmax") + (() if args.placed else ("detailed_net_timings",)):
         if section not in report:
             fail(f"{report_path}: no {section} section")
     modules = design.get("modules", {})
@@ -549,7 +593,7 @@ def main():
     fanout = collections.Counter()
     trees = {}
     for name, text in routing.items():
-        if text.strip():
+        if text.strip() and not args.placed:
             source, tree = parse_routing(name, text)
             trees[name] = (source, tree, {})
             for wire, (upstream, *_) in tree.items():
@@ -563,7 +607,26 @@ def main():
         base, adder = pip_classes.get(kind, (50, 0)) if kind else (50, 0)
         return base + fanout[upstream_name] * adder
 
+    def placed_delay(bit, cell_name, port):
+        source = driver.get(bit)
+        if source is None:
+            fail(f"net {net_name.get(bit)} into {cell_name}.{port} has no driver")
+        source_cell, source_port = cells[source[0]], source[1]
+        sink_cell = cells[cell_name]
+        if source_cell.location is None or sink_cell.location is None:
+            fail(f"net {net_name.get(bit)}: {source_cell.name} or {cell_name} is not placed")
+        if ((source_port == "FCO" and port == "FCI") or port in ("FXA", "FXB")
+                or (source_port == "F" and port == "DI")):
+            return 0
+        dx = abs(source_cell.location[0] - sink_cell.location[0])
+        dy = abs(source_cell.location[1] - sink_cell.location[1])
+        if dx == 0 and dy == 0 and port in ("A", "B", "C", "D") and source_port in ("Q", "F"):
+            return 0
+        return PLACED_UNIT * (3 + max(dx - 5, 0) + max(dy - 5, 0) + 2 * (min(dx, 5) + min(dy, 5)))
+
     def net_delay(bit, cell_name, port):
+        if args.placed:
+            return placed_delay(bit, cell_name, port)
         name = net_name.get(bit)
         if name not in trees:
             fail(f"net {name} into {cell_name}.{port} has no routing")
@@ -718,7 +781,11 @@ def main():
     lines.append(f"cell figures: {counts['nextpnr']} arcs as in nextpnr's critical paths, "
                  f"{counts['database']} from the database, IOLOGIC 0.5 ns clock-to-out and 0.1 ns setup")
     lines.extend(f"  differs: {text}" for text in disagreements)
-    lines.append("net delays: recomputed from the routing of every net with the pip classes of speed grade 8")
+    if args.placed:
+        lines.append("net delays: estimated from the placement as nextpnr-ecp5 estimates them before routing "
+                     f"({PLACED_UNIT} ps per step of its distance measure), so these are not routed figures")
+    else:
+        lines.append("net delays: recomputed from the routing of every net with the pip classes of speed grade 8")
     lines.append("")
     lines.append("worst path of each clock against nextpnr's critical path")
     lines.append(f"{'clock':26s} {'nextpnr ns':>10s} {'here ns':>8s} {'error':>6s}  path here")
@@ -750,9 +817,23 @@ def main():
         lines.append(f"{clock:26s} {total:10.3f} {here:8.3f} {100 * error:5.2f}%  "
                      f"{verdict}, {start_of(worst)} -> {worst.cell}.{worst.port}")
 
+    if args.placed:
+        lines.append("estimate of each clock against nextpnr's estimate after placement")
+        for clock, entry in sorted(report["fmax"].items()):
+            candidates = checks.get(clock)
+            if not candidates:
+                failures.append(f"{clock}: no endpoint of this clock here")
+                continue
+            here = min(1e6 * check.allowed / (check.data * periods[clock]) for check in candidates)
+            error = abs(here - entry["achieved"]) / entry["achieved"]
+            lines.append(f"  {clock:26s} nextpnr {entry['achieved']:7.2f} MHz, here {here:7.2f} MHz, "
+                         f"{100 * error:5.2f}% apart")
+            if error > PLACED_TOLERANCE:
+                failures.append(f"{clock}: {here:.2f} MHz here against {entry['achieved']:.2f} MHz in nextpnr")
+
     # the report holds the arrival of every endpoint, which checks the whole propagation
     reported = {}
-    for net in report["detailed_net_timings"]:
+    for net in report.get("detailed_net_timings", []):
         for endpoint in net["endpoints"]:
             key = (endpoint["cell"], endpoint["port"])
             reported[key] = max(reported.get(key, 0), endpoint["delay"][1] * 1000)
@@ -765,8 +846,9 @@ def main():
         difference = abs(arrival_at[key] - value)
         matched += difference <= 10
         largest = max(largest, (difference, ".".join(key)))
-    lines.append(f"endpoint arrivals: {matched} of {len(reported)} within 10 ps of detailed_net_timings, "
-                 f"largest difference {largest[0] / 1000:.3f} ns at {largest[1]}")
+    if not args.placed:
+        lines.append(f"endpoint arrivals: {matched} of {len(reported)} within 10 ps of detailed_net_timings, "
+                     f"largest difference {largest[0] / 1000:.3f} ns at {largest[1]}")
     lines.append("")
 
     # each clock
