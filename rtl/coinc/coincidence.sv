@@ -182,8 +182,10 @@ module coincidence (
   // is one lut deep ahead of the lookups
   logic      room;
 
+  // the load leaves the reset out, so that it stays off the window arithmetic
+  // behind it. in a reset cycle it loads an item that item_valid then drops.
   assign in_ready = !rst && table_ready && room;
-  assign load = in_valid && in_ready;
+  assign load = in_valid && table_ready && room;
   assign item_valid_next = load || (item_valid && !consume);
   assign item_time_next = load ? in.ev.ts : item.ev.ts;
   assign item_cell_next = !load ? item_cell : (in.marker ? '0 : cell_set_t'(1) << in.source);

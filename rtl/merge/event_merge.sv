@@ -8,6 +8,7 @@ module event_merge #(
   input  dpp_pkg::stream_t in_head    [dpp_pkg::MERGE_INPUTS],
   input  logic             in_valid   [dpp_pkg::MERGE_INPUTS],
   output logic             in_pop     [dpp_pkg::MERGE_INPUTS],
+  output logic             in_ready   [dpp_pkg::MERGE_INPUTS],
   input  dpp_pkg::ts_t     in_horizon [dpp_pkg::MERGE_INPUTS],
   output dpp_pkg::stream_t out,
   output logic             out_valid,
@@ -48,6 +49,10 @@ module event_merge #(
     assign leaf_item[i] = held;
     assign leaf_head[i] = stored;
     assign in_pop[i] = in_valid[i] && !held && !rst;
+
+    // in_pop from registers only, for a source that ands it with its own
+    // valid, so that no path goes to the merge and back in one cycle
+    assign in_ready[i] = !held && !rst;
     assign free = !held || leaf_take[i];
 
     // the horizon only covers items not yet visible, so a waiting head is the

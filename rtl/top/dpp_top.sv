@@ -358,6 +358,7 @@ module dpp_top
   stream_t merge_head [MERGE_INPUTS];
   logic    merge_valid [MERGE_INPUTS];
   logic    merge_pop [MERGE_INPUTS];
+  logic    merge_ready [MERGE_INPUTS];
   ts_t     merge_horizon [MERGE_INPUTS];
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : channels
@@ -379,7 +380,7 @@ module dpp_top
       .counter_word(channel_counter[channel]),
       .head(event_head),
       .head_valid(merge_valid[channel]),
-      .head_pop(merge_pop[channel]),
+      .head_pop(merge_ready[channel]),
       .horizon(merge_horizon[channel]),
       .live_count(channel_live[channel]),
       .input_count(channel_input[channel])
@@ -405,6 +406,7 @@ module dpp_top
     .in_head(merge_head),
     .in_valid(merge_valid),
     .in_pop(merge_pop),
+    .in_ready(merge_ready),
     .in_horizon(merge_horizon),
     .out(merged),
     .out_valid(merged_valid),
