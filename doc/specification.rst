@@ -173,23 +173,29 @@ counters are read back through one 32-bit word per channel. The register file
 registers ``counter_select`` from the decoded request, every
 ``channel_settings`` registers the selected low word of its counter, and the
 register file registers the word of the addressed channel before it returns
-it. The value read is that of the second cycle after the one in which the
+it. The value read is that of the third cycle after the one in which the
 request is taken.
 
 The register file takes a request in the first cycle in which ``bus_req`` is
 high and no access is in progress. It registers the address, the write flag,
-the write data and the region of the map that the address falls in, and
-decodes the status and the read data from these registers in the next cycle.
-The bus address therefore ends at a register, and the decode starts from
-registers next to the logic it enables.
+the write data and the register or region that the address selects, so the
+bus address ends at a register. In the next cycle it decides the access from
+these registers and registers the decision, which is the write enable of each
+register, every cause of a refusal, the start of a slow read and the read data
+of the other registers. The access is carried out in the cycle after that.
+The decision uses the busy flags and the run state of its own cycle. Only the
+register file starts the MDIO master, the flash engine and the SPI engines,
+so an engine found idle is still idle when the access is carried out. A flag
+that falls in between does not change the decision, and the access is refused
+as busy.
 
 =======================================  ===============================
 Access                                   Cycles from request to ack
 =======================================  ===============================
-read of a channel setting                3 cycles
-read of a channel counter                5 cycles
-read of a ``FLASH_BUFFER`` word          3 cycles
-any other access, and every refusal      2 cycles
+read of a channel setting                4 cycles
+read of a channel counter                6 cycles
+read of a ``FLASH_BUFFER`` word          4 cycles
+any other access, and every refusal      3 cycles
 =======================================  ===============================
 
 The counter read waits exactly the two cycles that ``counter_select`` and
@@ -494,7 +500,7 @@ Horizon
 The settings are quasi-static. The register file refuses every channel
 setting while a run is on (see the interface description), so a run is
 processed with one set of settings, which is what the model assumes. A
-setting reaches the channel three cycles after its request is taken. The proc
+setting reaches the channel four cycles after its request is taken. The proc
 reset restores the reset values in the channel one cycle after ``rst_proc``,
 with the slice's own copy of the reset.
 
@@ -1144,8 +1150,8 @@ the line, or 64,530 packets per second.
 Field upgrade write
 ~~~~~~~~~~~~~~~~~~~
 
-The register bridge executes one operation every six proc cycles (75 ns),
-so a command of 32 operations takes 2.4 us in the device. Its datagram of
+The register bridge executes one operation every seven proc cycles (87.5 ns),
+so a command of 32 operations takes 2.8 us in the device. Its datagram of
 264 payload bytes and its reply are each 330 byte times on the line
 (2.64 us), so the device can serve about one command every 8 us. The host
 waits for each reply before it sends the next command, because a command that

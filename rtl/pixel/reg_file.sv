@@ -177,15 +177,17 @@ module reg_file
   logic [3:0]         channel;
   logic [3:0]         settings_word;
   logic               in_cell_map;
-  logic [3:0]         cell_index;
+  logic [CHANNELS-1:0] cell_selected;
   logic               in_flash_buffer;
   logic [5:0]         buffer_index;
   logic               in_adc;
   logic               adc;
   logic [2:0]         adc_word;
+  logic [2:0]         adc_selected [2];
   logic               settings_locked;
+  logic               decided;
 
-  assign start = bus_req && !request_valid && !bus_ack && !read_waiting;
+  assign start = bus_req && !request_valid && !decided && !bus_ack && !read_waiting;
 
   always_ff @(posedge clk)
     if (rst)
@@ -193,8 +195,7 @@ module reg_file
     else
       request_valid <= start;
 
-  // the request is decoded in the cycle after it is taken, so the bus address from the
-  // bridge ends at these registers and the status decode starts from local ones
+  // the address is compared here, so the bus address from the bridge ends at these registers
   always_ff @(posedge clk)
     if (!request_valid) begin
       request_we <= bus_we;
@@ -207,13 +208,17 @@ module reg_file
       channel <= 4'((bus_addr - REG_CH_BASE) >> 6);
       settings_word <= bus_addr[5:2];
       in_cell_map <= bus_addr >= REG_CELL_MAP && bus_addr < REG_CELL_MAP + 16'(CHANNELS * 4);
-      cell_index <= 4'((bus_addr - REG_CELL_MAP) >> 2);
+      for (int i = 0; i < CHANNELS; i++)
+        cell_selected[i] <= bus_addr == REG_CELL_MAP + 16'(4 * i);
       in_flash_buffer <= bus_addr >= REG_FLASH_BUFFER && bus_addr < REG_FLASH_BUFFER + 16'd256;
       buffer_index <= 6'((bus_addr - REG_FLASH_BUFFER) >> 2);
       in_adc <= bus_addr >= REG_ADC_BASE && bus_addr < REG_ADC_BASE + 2 * REG_ADC_STRIDE;
       adc <= bus_addr >= REG_ADC_BASE + REG_ADC_STRIDE;
       for (int i = 0; i < 3; i++)
         adc_word[i] <= ((bus_addr - REG_ADC_BASE) & (REG_ADC_STRIDE - 1'b1)) == 16'(4 * i);
+      for (int a = 0; a < 2; a++)
+        for (int i = 0; i < 3; i++)
+          adc_selected[a][i] <= bus_addr == REG_ADC_BASE + 16'(a) * REG_ADC_STRIDE + 16'(4 * i);
     end
 
   // processing settings are quasi-static, so writes to them are refused while a run is on
@@ -298,16 +303,12 @@ module reg_file
   logic [31:0] adc_status_local [2];
 
   always_ff @(posedge clk)
-    adc_status_local <= adc_status;
+    for (int a = 0; a < 2; a++)
+      adc_status_local[a] <= adc_status[a];
 
   logic [31:0] select_value [SELECTS];
-  logic [31:0] read_value;
-  logic        mode_change_busy;
-  logic        bad_address;
-  logic        in_reset;
-  logic        busy;
+  logic [31:0] read_value [4];
   logic [7:0]  status;
-  logic        refused;
 
   always_comb begin
     for (int i = 0; i < SELECTS; i++)
@@ -350,80 +351,147 @@ module reg_file
     select_value[SEL_FLASH_STATUS] = {16'd0, flash_status, 6'd0, flash_error, flash_engine_busy};
   end
 
-  // the regions and selects are exclusive, so the read data is an or of gated values
+  // the selects are exclusive, so the read data is an or of gated values, formed in four
+  // parts that are registered apart and joined in the action stage
   always_comb begin
-    read_value = '0;
+    read_value = '{default: '0};
     for (int i = 0; i < SELECTS; i++)
       if (selected[i])
-        read_value |= select_value[i];
-    if (in_cell_map)
-      read_value |= {23'd0, cell_map[cell_index].enable, cell_map[cell_index].col, cell_map[cell_index].row};
-    if (in_adc && adc_word[0])
-      read_value |= {30'd0, adc_auto_retrain[adc], 1'b0};
-    if (in_adc && adc_word[1])
-      read_value |= adc_status_local[adc] & ADC_STATUS_FIELDS;
-    if (in_adc && adc_word[2])
-      read_value |= {adc_spi_busy[adc], 7'd0, adc_spi_rx[adc]};
+        read_value[i < SELECTS / 2 ? 0 : 1] |= select_value[i];
+    for (int i = 0; i < CHANNELS; i++)
+      if (cell_selected[i])
+        read_value[2] |= {23'd0, cell_map[i].enable, cell_map[i].col, cell_map[i].row};
+    for (int a = 0; a < 2; a++) begin
+      if (adc_selected[a][0])
+        read_value[3] |= {30'd0, adc_auto_retrain[a], 1'b0};
+      if (adc_selected[a][1])
+        read_value[3] |= adc_status_local[a] & ADC_STATUS_FIELDS;
+      if (adc_selected[a][2])
+        read_value[3] |= {adc_spi_busy[a], 7'd0, adc_spi_rx[a]};
+    end
   end
 
-  assign mode_change_busy = (running || run) && request_wdata[1] != mapping_mode;
+  // causes of a refusal, each a few levels deep, joined into the status in the action stage
+  typedef struct packed {
+    logic in_reset;
+    logic bad_region;
+    logic unmapped;
+    logic read_only;
+    logic locked;
+    logic flash_busy;
+    logic serial_busy;
+  } refusal_t;
+
+  refusal_t refusal_now;
+  refusal_t refusal;
 
   always_comb begin
-    if (in_channels)
-      bad_address = !channel_setting && (!counter_offset || request_we);
-    else if (in_adc)
-      bad_address = adc_word == '0 || (request_we && adc_word[1]);
-    else if (in_cell_map || in_flash_buffer)
-      bad_address = 1'b0;
-    else
-      bad_address = request_we ? (selected & WRITABLE) == '0 : selected == '0;
+    refusal_now.in_reset = |(selected & IN_SDRAM) && sdram_in_reset || |(selected & IN_ETH) && eth_tx_in_reset ||
+                           in_adc && request_we && adc_word[0] && !adc_status_local[adc][0];
 
-    in_reset = |(selected & IN_SDRAM) && sdram_in_reset || |(selected & IN_ETH) && eth_tx_in_reset ||
-               in_adc && request_we && adc_word[0] && !adc_status_local[adc][0];
+    refusal_now.bad_region = in_channels && !channel_setting && (!counter_offset || request_we) ||
+                             in_adc && (adc_word == '0 || request_we && adc_word[1]);
+    refusal_now.unmapped = selected == '0 && !(in_channels || in_adc || in_cell_map || in_flash_buffer);
+    refusal_now.read_only = request_we && (selected & ~WRITABLE) != '0;
 
-    busy = in_flash_buffer && flash_engine_busy || request_we && (
-      (in_channels || in_cell_map || |(selected & LOCKED)) && settings_locked ||
-      selected[SEL_CONTROL] && mode_change_busy ||
-      selected[SEL_FLASH_DATA] && flash_busy ||
-      |(selected & FLASH_WRITES) && flash_engine_busy ||
-      selected[SEL_FLASH_COMMAND] && (flash_select || flash_busy) ||
-      (selected[SEL_MDIO_COMMAND] || selected[SEL_MDIO_DATA]) && mdio_busy ||
-      in_adc && adc_word[2] && adc_spi_busy[adc]);
-
-    if (in_reset)
-      status = BUS_IN_RESET;
-    else if (bad_address)
-      status = BUS_BAD_ADDRESS;
-    else if (busy)
-      status = BUS_BUSY;
-    else
-      status = BUS_OK;
+    refusal_now.locked = request_we && settings_locked && (in_channels || in_cell_map || |(selected & LOCKED) ||
+                         selected[SEL_CONTROL] && request_wdata[1] != mapping_mode);
+    refusal_now.flash_busy = in_flash_buffer && flash_engine_busy || request_we && (
+      selected[SEL_FLASH_DATA] && flash_busy || |(selected & FLASH_WRITES) && flash_engine_busy ||
+      selected[SEL_FLASH_COMMAND] && (flash_select || flash_busy));
+    refusal_now.serial_busy = request_we && ((selected[SEL_MDIO_COMMAND] || selected[SEL_MDIO_DATA]) && mdio_busy ||
+                                             in_adc && adc_word[2] && adc_spi_busy[adc]);
   end
 
-  assign refused = in_reset || bad_address || busy;
-
-  // per register write enables, each with only its own refusals, so that they stay shallow
-  logic               write_ok;
+  // per register refusals, so that each write enable depends only on its own
   logic [SELECTS-1:0] refusing;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [SELECTS-1:0] select_write;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     refusing = IN_SDRAM & {SELECTS{sdram_in_reset}} | IN_ETH & {SELECTS{eth_tx_in_reset}}
                | LOCKED & {SELECTS{settings_locked}} | FLASH_WRITES & {SELECTS{flash_engine_busy}};
-    refusing[SEL_CONTROL] = mode_change_busy;
+    refusing[SEL_CONTROL] = settings_locked && request_wdata[1] != mapping_mode;
     refusing[SEL_FLASH_DATA] = flash_busy || flash_engine_busy;
     refusing[SEL_FLASH_COMMAND] = flash_select || flash_busy || flash_engine_busy;
     refusing[SEL_MDIO_COMMAND] = mdio_busy;
     refusing[SEL_MDIO_DATA] = mdio_busy;
   end
 
-  assign select_write = {SELECTS{request_valid && request_we}} & selected & WRITABLE & ~refusing;
-  assign write_ok = request_valid && request_we && !refused;
+  // decision stage
+  // refusals are decided on the inputs of this cycle and acted on in the next, with no second
+  // check. the mdio master, the flash engine and the spi engines are started only by these
+  // actions, one access at a time, so their busy flags can only fall in between. running rises
+  // only after run, which locks the settings already.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SELECTS-1:0] select_write;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               adc_control_write;
+  logic               adc_spi_write;
+  logic               channel_write;
+  logic               cell_map_write;
+  logic               channel_read;
+  logic               counter_read;
+  logic               short_access;
+  logic               time_latch;
+  logic [31:0]        read_data [4];
+  logic [15:0]        time_high;
+  logic               accept_channel_read;
+  logic               accept_buffer_read;
+
+  // the outcomes of the refusal decode for these two regions, formed without it
+  assign accept_channel_read = request_valid && !request_we && in_channels && (channel_setting || counter_offset);
+  assign accept_buffer_read = request_valid && !request_we && in_flash_buffer && !flash_engine_busy;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      decided <= 1'b0;
+      select_write <= '0;
+      adc_control_write <= 1'b0;
+      adc_spi_write <= 1'b0;
+      channel_write <= 1'b0;
+      cell_map_write <= 1'b0;
+      buffer_write <= 1'b0;
+      buffer_read <= 1'b0;
+      channel_read <= 1'b0;
+      counter_read <= 1'b0;
+      short_access <= 1'b0;
+      time_latch <= 1'b0;
+    end else begin
+      decided <= request_valid;
+      select_write <= {SELECTS{request_valid && request_we}} & selected & WRITABLE & ~refusing;
+      adc_control_write <= request_valid && request_we && in_adc && adc_word[0] && adc_status_local[adc][0];
+      adc_spi_write <= request_valid && request_we && in_adc && adc_word[2] && !adc_spi_busy[adc];
+      channel_write <= request_valid && request_we && in_channels && channel_setting && !settings_locked;
+      cell_map_write <= request_valid && request_we && in_cell_map && !settings_locked;
+      buffer_write <= request_valid && request_we && in_flash_buffer && !flash_engine_busy;
+      buffer_read <= accept_buffer_read;
+      channel_read <= accept_channel_read;
+      counter_read <= accept_channel_read && counter_offset;
+      short_access <= request_valid && !accept_channel_read && !accept_buffer_read;
+      time_latch <= request_valid && !request_we && selected[SEL_TIME_LO];
+    end
+
+  always_ff @(posedge clk) begin
+    refusal <= refusal_now;
+    for (int i = 0; i < 4; i++)
+      read_data[i] <= read_value[i];
+  end
+
+  // TIME_HI keeps the high bits of the cycle in which TIME_LO was sampled
+  always_ff @(posedge clk)
+    time_high <= time_now[47:32];
+
+  // action stage, the request registers still hold the request
+  always_comb
+    if (refusal.in_reset)
+      status = BUS_IN_RESET;
+    else if (refusal.bad_region || refusal.unmapped || refusal.read_only)
+      status = BUS_BAD_ADDRESS;
+    else if (refusal.locked || refusal.flash_busy || refusal.serial_busy)
+      status = BUS_BUSY;
+    else
+      status = BUS_OK;
+
   assign mdio_data_load = select_write[SEL_MDIO_DATA];
-  assign buffer_write = request_valid && request_we && in_flash_buffer && !flash_engine_busy;
-  assign buffer_read = request_valid && !request_we && in_flash_buffer && !refused;
 
   // channel settings image and counter reads
   localparam int SETTINGS_WORDS = 11;
@@ -445,25 +513,20 @@ module reg_file
     endcase
   endfunction
 
-  logic                      channel_read;
   logic                      slow_read;
-  logic                      channel_write;
-  logic                      cell_map_write;
   logic [1:0]                read_wait;
   logic                      read_done;
   logic                      read_counter;
   logic                      read_buffer;
+  logic                      read_default;
+  logic [31:0]               default_value;
   logic [3:0]                read_channel;
-  logic [3:0]                read_word;
   logic [SETTINGS_WORDS-1:0] written [CHANNELS];
+  logic [SETTINGS_WORDS-1:0] written_row;
   logic [31:0]               image_data;
   logic [31:0]               channel_word;
   logic [31:0]               read_result;
 
-  assign channel_read = request_valid && !request_we && in_channels && !refused;
-  // the same outcome as write_ok, formed without the status decode so that the wide enables stay shallow
-  assign channel_write = request_valid && request_we && in_channels && channel_setting && !settings_locked;
-  assign cell_map_write = request_valid && request_we && in_cell_map && !settings_locked;
   assign read_done = read_waiting && read_wait == '0;
   assign slow_read = channel_read || buffer_read;
 
@@ -478,6 +541,11 @@ module reg_file
     .rd_addr({channel, settings_word}),
     .rd_data(image_data)
   );
+
+  // flags of the addressed channel, taken in the decision stage so that the
+  // read start picks its word from eleven flags rather than from all of them
+  always_ff @(posedge clk)
+    written_row <= written[channel];
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -497,7 +565,7 @@ module reg_file
 
       if (slow_read) begin
         read_waiting <= 1'b1;
-        if (channel_read && counter_offset)
+        if (counter_read)
           counter_select <= settings_word[1:0];
       end else if (read_done) begin
         read_waiting <= 1'b0;
@@ -508,11 +576,12 @@ module reg_file
   // and one to register it here, so the path back from the slices ends at the channel mux
   always_ff @(posedge clk) begin
     if (slow_read) begin
-      read_wait <= channel_read && counter_offset ? 2'd2 : 2'd0;
-      read_counter <= channel_read && counter_offset;
+      read_wait <= counter_read ? 2'd2 : 2'd0;
+      read_counter <= counter_read;
       read_buffer <= buffer_read;
       read_channel <= channel;
-      read_word <= settings_word;
+      read_default <= !written_row[settings_word];
+      default_value <= settings_register(CHANNEL_DEFAULT, settings_word);
     end else if (read_wait != '0) begin
       read_wait <= read_wait - 1'b1;
     end
@@ -524,10 +593,10 @@ module reg_file
       read_result = buffer_data;
     else if (read_counter)
       read_result = channel_word;
-    else if (written[read_channel][read_word])
-      read_result = image_data;
+    else if (read_default)
+      read_result = default_value;
     else
-      read_result = settings_register(CHANNEL_DEFAULT, read_word);
+      read_result = image_data;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -565,7 +634,7 @@ module reg_file
       sdram_settings_load <= 1'b1;
       time_hi_latched <= '0;
     end else begin
-      bus_ack <= (request_valid && !slow_read) || read_done;
+      bus_ack <= short_access || read_done;
       software_advance <= 1'b0;
       adc_train <= '0;
       adc_spi_start <= '0;
@@ -574,23 +643,25 @@ module reg_file
       flash_command_start <= 1'b0;
       sdram_settings_load <= 1'b0;
 
-      if (request_valid) begin
-        bus_rdata <= request_we || refused ? 32'd0 : read_value;
+      // a refused read selects nothing and so reads zero, except one to a domain in reset
+      if (decided) begin
+        bus_rdata <= request_we || refusal.in_reset ? 32'd0 : read_data[0] | read_data[1] | read_data[2] | read_data[3];
         bus_err <= status;
-        if (!request_we && selected[SEL_TIME_LO])
-          time_hi_latched <= time_now[47:32];
       end
       if (read_done)
         bus_rdata <= read_result;
+      if (time_latch)
+        time_hi_latched <= time_high;
 
-      if (cell_map_write)
-        cell_map[cell_index] <= '{enable: request_wdata[8], col: request_wdata[7:4], row: request_wdata[3:0]};
+      for (int i = 0; i < CHANNELS; i++)
+        if (cell_map_write && cell_selected[i])
+          cell_map[i] <= '{enable: request_wdata[8], col: request_wdata[7:4], row: request_wdata[3:0]};
 
-      if (write_ok && in_adc && adc_word[0]) begin
+      if (adc_control_write) begin
         adc_train[adc] <= request_wdata[0];
         adc_auto_retrain[adc] <= request_wdata[1];
       end
-      if (write_ok && in_adc && adc_word[2])
+      if (adc_spi_write)
         adc_spi_start[adc] <= 1'b1;
 
       if (select_write[SEL_CONTROL]) begin
@@ -651,7 +722,7 @@ module reg_file
     end
 
   always_ff @(posedge clk)
-    if (request_valid && request_we && in_adc && adc_word[2] && !adc_spi_busy[adc])
+    if (adc_spi_write)
       adc_spi_tx <= request_wdata[23:0];
 
   always_ff @(posedge clk)

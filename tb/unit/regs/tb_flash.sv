@@ -118,8 +118,8 @@ module tb_flash;
   function automatic int unsigned expected_latency(input bit we, input logic [15:0] address,
                                                    input logic [7:0] status);
     if (!we && status === BUS_OK && address >= REG_FLASH_BUFFER && address < REG_FLASH_BUFFER + 16'd256)
-      return 3;
-    return 2;
+      return 4;
+    return 3;
   endfunction
 
   task automatic access(input bit we, input logic [15:0] address, input logic [31:0] data,

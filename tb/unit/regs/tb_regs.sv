@@ -189,8 +189,8 @@ module tb_regs;
     bit in_channels;
     in_channels = address >= REG_CH_BASE && address < REG_CH_BASE + 16'(CHANNELS) * REG_CH_STRIDE;
     if (we || status !== BUS_OK || !in_channels)
-      return 2;
-    return address[5:0] >= REG_CH_INPUT[5:0] ? 5 : 3;
+      return 3;
+    return address[5:0] >= REG_CH_INPUT[5:0] ? 6 : 4;
   endfunction
 
   // with after_reset set, rst falls in the same half cycle as the request rises,
