@@ -520,10 +520,11 @@ module reg_file
   logic                      read_buffer;
   logic                      read_default;
   logic [31:0]               default_value;
-  logic [3:0]                read_channel;
+  logic [CHANNELS-1:0]       read_channel;
   logic [SETTINGS_WORDS-1:0] written [CHANNELS];
   logic [SETTINGS_WORDS-1:0] written_row;
   logic [31:0]               image_data;
+  logic [31:0]               addressed_counter;
   logic [31:0]               channel_word;
   logic [31:0]               read_result;
 
@@ -572,6 +573,13 @@ module reg_file
       end
     end
 
+  always_comb begin
+    addressed_counter = '0;
+    for (int i = 0; i < CHANNELS; i++)
+      if (read_channel[i])
+        addressed_counter |= channel_counter[i];
+  end
+
   // a counter read takes two more cycles, one for the word to be registered in the channel
   // and one to register it here, so the path back from the slices ends at the channel mux
   always_ff @(posedge clk) begin
@@ -579,13 +587,14 @@ module reg_file
       read_wait <= counter_read ? 2'd2 : 2'd0;
       read_counter <= counter_read;
       read_buffer <= buffer_read;
-      read_channel <= channel;
+      for (int i = 0; i < CHANNELS; i++)
+        read_channel[i] <= channel == 4'(i);
       read_default <= !written_row[settings_word];
       default_value <= settings_register(CHANNEL_DEFAULT, settings_word);
     end else if (read_wait != '0) begin
       read_wait <= read_wait - 1'b1;
     end
-    channel_word <= channel_counter[read_channel];
+    channel_word <= addressed_counter;
   end
 
   always_comb
