@@ -426,7 +426,7 @@ task automatic read_burst(input int address);
 endtask
 
 // Release a forced reset a few accesses into the burst. The burst has one access
-// every six proc cycles, and the release waits one cycle after an ack so that the
+// every seven proc cycles, and the release waits two cycles after an ack so that the
 // reset ends just ahead of the next access.
 task automatic release_into_burst(input int address, input int accesses);
   int seen = 0;
@@ -435,7 +435,7 @@ task automatic release_into_burst(input int address, input int accesses);
     if (dut.bus_ack && int'(dut.bus_addr) == address)
       seen++;
   end
-  @(posedge dut.clk_proc);
+  repeat (2) @(posedge dut.clk_proc);
 endtask
 
 // one domain reset alone in mid-traffic, then an access in the first cycle after
