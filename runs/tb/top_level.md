@@ -14,7 +14,7 @@ These runs used `make -C tb/top test`, `make -C tb/top long` and `make -C tb/top
 | clock_loss | pass | ADC A dead from sample 19,993 to 26,412, offset unchanged after the rejoin, channels 8 to 15 exact throughout |
 | phases_0, phases_1, phases_retrain | pass | skew between the converters −1, +1 and 0 samples, and 0 after each retrain |
 | mapping | FAIL | the merge stalls at the first STOP and only three pixel records leave |
-| reset_proc, reset_sdram, reset_eth_tx, reset_eth_rx, reset_adca, reset_adcb | pass | first access 5.0 proc cycles after the proc reset and 3.2 cycles after the sdram and eth_tx resets |
+| reset_proc, reset_sdram, reset_eth_tx, reset_eth_rx, reset_adca, reset_adcb | pass | first access 5.0 proc cycles after the proc reset; with the register file's decision stage (commit 043626b) the first access lands 3.6 proc cycles after the eth_tx reset and 2.8 after the sdram reset |
 
 The sample offset found by the comparison was −74 for ADC A and −73 for ADC B with the default phases (3.1 and 11.7 ns). In `ring_wrap` ADC A runs 2 ppm fast, and after about 5.2 ms its lanes were marked dead for 1,027 samples while the release was measured again, after which its offset was −73. The comparison followed the new offset and the stream stayed exact.
 
