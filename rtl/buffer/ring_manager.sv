@@ -141,25 +141,20 @@ module ring_manager #(
   logic        ack_rewinds;
   logic        resend_inside;
   logic        resend_forward;
+  logic        nothing_sent;
+  logic        settled;
 
-  always_ff @(posedge clk) begin
-    ack_forward <= ack_pending > acked && ack_pending <= read_high;
-    ack_rewinds <= ack_pending > read;
-    resend_forward <= resend_pending > acked && resend_pending <= read_high;
-    resend_inside <= resend_pending >= acked && resend_pending <= read_high;
-  end
+  ring_window window (
+    .clk, .acked, .read, .read_high, .ack_pending, .resend_pending,
+    .ack_forward, .ack_rewinds, .resend_forward, .resend_inside, .nothing_sent, .settled);
 
   // resend timer
   logic [6:0]  prescale;
   logic [31:0] idle_us;
   logic        timeout;
 
-  logic        nothing_sent;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     timeout <= resend_timeout_us != 0 && idle_us >= resend_timeout_us;
-    nothing_sent <= read == acked;
-  end
 
   // scheduler
   typedef enum logic [1:0] {R_IDLE, R_REQUEST, R_BURST} phase_t;
@@ -188,6 +183,9 @@ module ring_manager #(
 
   assign choose_write = want_write && (!want_read || !last_write || write_urgent);
 
+  logic host_waiting;
+  assign host_waiting = restart_waiting || resend_waiting || ack_waiting || timeout;
+
   always_comb begin
     rewind = 1'b0;
     rewind_to = acked;
@@ -213,7 +211,8 @@ module ring_manager #(
     if (settle != 0)
       settle <= settle - 1'b1;
 
-    if (read > read_high)
+    // read and read_high stay within 2**26 of each other
+    if ($signed(read_high[26:0] - read[26:0]) < 0)
       read_high <= read;
 
     if (write_empty || write_level >= 10'(BURST_WORDS / 2) || phase != R_IDLE)
@@ -234,8 +233,8 @@ module ring_manager #(
       R_IDLE:
         // a rewind waits until eth_tx has the previous announcement, and the
         // ring read waits with it
-        if (settle == 0 && (restart_waiting || resend_waiting || ack_waiting || timeout)) begin
-          if (!replay_busy) begin
+        if (settle == 0 && host_waiting) begin
+          if (settled && !replay_busy) begin
             if (restart_waiting)
               restart_waiting <= 1'b0;
             else if (resend_waiting) begin
@@ -335,6 +334,8 @@ module ring_manager #(
       read <= '0;
       read_high <= '0;
       acked <= '0;
+      ack_pending <= '0;
+      resend_pending <= '0;
       epoch <= '0;
       read_inflight <= '0;
       last_write <= 1'b0;
@@ -351,6 +352,13 @@ module ring_manager #(
       replay_timeout <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // settle outlasts the window, so the guard above never holds a request back
+  always_ff @(posedge clk)
+    if (!rst && phase == R_IDLE && settle == 0 && host_waiting && !settled)
+      $error("host request taken before the offset window settled");
+`endif
 
   assign req_valid = phase == R_REQUEST;
   assign write_pop = wr_take && !high_half && !write_empty;
