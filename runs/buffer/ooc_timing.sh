@@ -13,7 +13,7 @@ cd "$out"
 yosys -q -l synth.log -p "
   read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
   read_slang -G FORWARD_CLOCK_ODDR=0 $root/rtl/dpp_pkg.sv $root/rtl/buffer/ring_sdram.sv \
-    $root/rtl/buffer/ring_manager.sv $root/rtl/buffer/sdram_ctrl.sv --top ring_sdram
+    $root/rtl/buffer/ring_manager.sv $root/rtl/buffer/ring_window.sv $root/rtl/buffer/sdram_ctrl.sv --top ring_sdram
   hierarchy -top ring_sdram
   proc
   flatten
