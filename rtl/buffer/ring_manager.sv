@@ -334,6 +334,7 @@ module ring_manager #(
       read <= '0;
       read_high <= '0;
       acked <= '0;
+      // cleared only so that the window's change test is known after reset
       ack_pending <= '0;
       resend_pending <= '0;
       epoch <= '0;

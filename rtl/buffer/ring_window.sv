@@ -64,7 +64,7 @@ module ring_window (
     resend_forward <= resend_within && resend_moves;
   end
 
-  // two stages behind the inputs
+  // no change over both stages
   logic changed;
   logic changed_last;
 
