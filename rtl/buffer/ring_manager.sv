@@ -143,9 +143,10 @@ module ring_manager #(
   logic        resend_forward;
   logic        nothing_sent;
   logic        settled;
+  logic        offsets_changed;
 
   ring_window window (
-    .clk, .acked, .read, .read_high, .ack_pending, .resend_pending,
+    .clk, .acked, .read, .read_high, .ack_pending, .resend_pending, .changed(offsets_changed),
     .ack_forward, .ack_rewinds, .resend_forward, .resend_inside, .nothing_sent, .settled);
 
   // resend timer
@@ -184,7 +185,18 @@ module ring_manager #(
   assign choose_write = want_write && (!want_read || !last_write || write_urgent);
 
   logic host_waiting;
+  logic host_take;
+  logic read_high_moves;
+
   assign host_waiting = restart_waiting || resend_waiting || ack_waiting || timeout;
+  assign host_take = phase == R_IDLE && settle == 0 && host_waiting && settled && !replay_busy;
+
+  // read and read_high stay within 2**26 of each other
+  assign read_high_moves = $signed(read_high[26:0] - read[26:0]) < 0;
+
+  // write enables of the window inputs, read_high one cycle behind read
+  assign offsets_changed = rst || host_take || (phase == R_REQUEST && req_ready && !req_write)
+                           || read_high_moves || ack_valid || resend_valid;
 
   always_comb begin
     rewind = 1'b0;
@@ -211,8 +223,7 @@ module ring_manager #(
     if (settle != 0)
       settle <= settle - 1'b1;
 
-    // read and read_high stay within 2**26 of each other
-    if ($signed(read_high[26:0] - read[26:0]) < 0)
+    if (read_high_moves)
       read_high <= read;
 
     if (write_empty || write_level >= 10'(BURST_WORDS / 2) || phase != R_IDLE)
@@ -234,7 +245,7 @@ module ring_manager #(
         // a rewind waits until eth_tx has the previous announcement, and the
         // ring read waits with it
         if (settle == 0 && host_waiting) begin
-          if (settled && !replay_busy) begin
+          if (host_take) begin
             if (restart_waiting)
               restart_waiting <= 1'b0;
             else if (resend_waiting) begin
@@ -334,9 +345,6 @@ module ring_manager #(
       read <= '0;
       read_high <= '0;
       acked <= '0;
-      // cleared only so that the window's change test is known after reset
-      ack_pending <= '0;
-      resend_pending <= '0;
       epoch <= '0;
       read_inflight <= '0;
       last_write <= 1'b0;

@@ -3,10 +3,13 @@
 module ring_window (
   input  wire logic        clk,
   input  wire logic [63:0] acked,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire logic [63:0] read,
   input  wire logic [63:0] read_high,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  wire logic [63:0] ack_pending,
   input  wire logic [63:0] resend_pending,
+  input  wire logic        changed,
   output logic             ack_forward,
   output logic             ack_rewinds,
   output logic             resend_forward,
@@ -18,12 +21,10 @@ module ring_window (
   // the ring keeps acked <= read <= read_high and read_high - acked <= 2**25,
   // so offset distances fit 26 bits and only the host offsets, which can be
   // anything, need their high 38 bits matched against acked or acked + 1
-  logic [63:0]  acked_last;
-  logic [63:0]  read_last;
-  logic [63:0]  read_high_last;
-  logic [63:0]  ack_last;
-  logic [63:0]  resend_last;
+  logic [63:26] acked_high;
   logic [63:26] acked_next;
+  logic [63:26] ack_high;
+  logic [63:26] resend_high;
   logic [25:0]  span;
   logic [26:0]  ack_distance;
   logic [26:0]  resend_distance;
@@ -32,12 +33,10 @@ module ring_window (
 
   // low differences, borrow on top
   always_ff @(posedge clk) begin
-    acked_last <= acked;
-    read_last <= read;
-    read_high_last <= read_high;
-    ack_last <= ack_pending;
-    resend_last <= resend_pending;
+    acked_high <= acked[63:26];
     acked_next <= acked[63:26] + 1'b1;
+    ack_high <= ack_pending[63:26];
+    resend_high <= resend_pending[63:26];
     span <= read_high[25:0] - acked[25:0];
     ack_distance <= {1'b0, ack_pending[25:0]} + {1'b1, ~acked[25:0]};
     resend_distance <= {1'b0, resend_pending[25:0]} - {1'b0, acked[25:0]};
@@ -53,8 +52,8 @@ module ring_window (
   logic resend_high_match;
   logic resend_within;
 
-  assign ack_high_match = ack_last[63:26] == (ack_distance[26] ? acked_next : acked_last[63:26]);
-  assign resend_high_match = resend_last[63:26] == (resend_distance[26] ? acked_next : acked_last[63:26]);
+  assign ack_high_match = ack_high == (ack_distance[26] ? acked_next : acked_high);
+  assign resend_high_match = resend_high == (resend_distance[26] ? acked_next : acked_high);
   assign resend_within = resend_high_match && resend_distance[25:0] <= span;
 
   always_ff @(posedge clk) begin
@@ -64,17 +63,19 @@ module ring_window (
     resend_forward <= resend_within && resend_moves;
   end
 
-  // no change over both stages
-  logic changed;
+  // changed is the write enable of the inputs, so a write lands at the next
+  // edge. Low in the last two cycles, it leaves the inputs unchanged for
+  // three and both stages describe them. The current cycle is left out,
+  // because the manager's own update of acked and read raises it.
   logic changed_last;
+  logic changed_before;
 
-  assign changed = acked != acked_last || read != read_last || read_high != read_high_last
-                   || ack_pending != ack_last || resend_pending != resend_last;
-
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     changed_last <= changed;
+    changed_before <= changed_last;
+  end
 
-  assign settled = !changed && !changed_last;
+  assign settled = !changed_last && !changed_before;
 
 endmodule
 
