@@ -367,6 +367,22 @@ module ring_manager #(
   always_ff @(posedge clk)
     if (!rst && phase == R_IDLE && settle == 0 && host_waiting && !settled)
       $error("host request taken before the offset window settled");
+
+  // the window is exact only if every write of its inputs raises
+  // offsets_changed. Reset cycles are skipped, because a reset driven at the
+  // clock edge can clear the offsets one cycle before offsets_changed follows.
+  logic         reset_seen = 1'b0;
+  logic         changed_last;
+  logic [319:0] offsets_last;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    changed_last <= offsets_changed;
+    offsets_last <= {acked, read, read_high, ack_pending, resend_pending};
+    if (reset_seen && !rst && !changed_last && offsets_last != {acked, read, read_high, ack_pending, resend_pending})
+      $error("window input written without offsets_changed");
+  end
 `endif
 
   assign req_valid = phase == R_REQUEST;
