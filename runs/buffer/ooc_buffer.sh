@@ -1,6 +1,7 @@
 #!/bin/sh
 # Out-of-context place and route of the whole buffer with every clock at its
-# own frequency. Usage: runs/buffer/ooc_buffer.sh [seed]
+# own frequency. Usage: runs/buffer/ooc_buffer.sh [seed], with extra synth_ecp5
+# options such as -nowidelut in SYNTH_OPTIONS
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/buffer/ooc_top
@@ -17,7 +18,7 @@ yosys -q -l synth.log -p "
   tribuf -formal
   setattr -unset syn_useioff
   setattr -unset syn_useioff w:*
-  synth_ecp5 -noiopad -top buffer_top -json buffer_top.json
+  synth_ecp5 -noiopad ${SYNTH_OPTIONS:-} -top buffer_top -json buffer_top.json
   tee -q -o utilization.txt stat"
 
 status=0

@@ -37,39 +37,60 @@ Info: Max frequency for clock 'clk': 88.73 MHz (FAIL at 133.00 MHz)
 Info: 4.35 ns logic, 6.92 ns routing
 ```
 
-The burst lengths were then computed in two register stages from the registered pointer differences, and the scheduler waits four cycles (`settle`) after any pointer change so that it never acts on a stale length. The highest-read update, the resend timer comparison and the read-equals-acknowledged test were registered as well. The remaining critical paths are the burst-length minimum (seeds 1 and 3) and the 64-bit compare of a waiting acknowledgement (seed 2), 6.0 to 6.4 ns each and more than half of it routing.
+The burst lengths were then computed in two register stages from the registered pointer differences, and the scheduler waits four cycles (`settle`) after any pointer change so that it never acts on a stale length. The highest-read update, the resend timer comparison and the read-equals-acknowledged test were registered as well. The 64-bit compares of the host offsets later moved into `ring_window` (see Offset window below). At 6d1e006 the critical path on all three seeds is the burst-length minimum, from `write_row` to the reset input of `write_length`, 5.9 to 6.0 ns with slightly more than half of it routing.
 
 | Run | Seed | Fmax of clk (MHz) | Target |
 |---|---|---|---|
 | before pipelining | 1 | 88.7 | 133 |
-| after | 1 | 166.6 | 133 |
-| after | 2 | 166.9 | 133 |
-| after | 3 | 156.7 | 133 |
+| 6d1e006 | 1 | 168.2 | 133 |
+| 6d1e006 | 2 | 170.4 | 133 |
+| 6d1e006 | 3 | 166.2 | 133 |
 
 ```
-seed 3:  clk-to-q  0.40  0.40 Source manager.write_row_TRELLIS_FF_Q_4.Q
-seed 3:     setup  0.29  6.38 Source manager.write_length_TRELLIS_FF_Q.LSR
-seed 3:  2.76 ns logic, 3.62 ns routing
-seed 2:  clk-to-q  0.40  0.40 Source manager.ack_pending_TRELLIS_FF_Q_54.Q
-seed 2:  1.60 ns logic, 4.39 ns routing
-Info:     Total LUT4s:      2030/83640     2%
-Info:      Total DFFs:       996/83640     1%
+seed 3:  clk-to-q  0.40  0.40 Source manager.write_row_TRELLIS_FF_Q_3.Q
+seed 3:     setup  0.29  6.02 Source manager.write_length_TRELLIS_FF_Q.LSR
+seed 3:  2.64 ns logic, 3.37 ns routing
+Info:     Total LUT4s:      1644/83640     1%
+Info:      Total DFFs:      1161/83640     1%
 ```
 
-Synthesized whole with `synth_ecp5 -nowidelut`, `buffer_top` takes 2,203 LUT4, 603 CCU2C (1,206 carry LUTs), 2,318 flip-flops and 3 DP16KD (write FIFO 512 x 64, read FIFO 512 x 36). That is about 3,400 LUTs against the 2,000 of the resource estimate. Most of the excess is the 64-bit stream offsets (write, read, read-ahead, highest read, acknowledged, two waiting host offsets, replay offset) and the three 64-bit handshake crossings, each of which holds its value three times.
+Synthesized whole with `synth_ecp5 -nowidelut` at 6d1e006, `buffer_top` takes 2,055 LUT4, 503 CCU2C (1,006 carry LUTs), 2,485 flip-flops and 3 DP16KD (write FIFO 512 x 64, read FIFO 512 x 36). That is about 3,100 LUTs against the 2,000 of the resource estimate. Most of the excess is the 64-bit stream offsets (write, read, read-ahead, highest read, acknowledged, two waiting host offsets, replay offset) and the three 64-bit handshake crossings, each of which holds its value three times.
 
-`runs/buffer/ooc_buffer.sh SEED` places and routes the whole `buffer_top` the same way, with each clock at its own frequency (`runs/buffer/clocks.py`). Its first run gave proc 76.4 MHz against 80 MHz. The free space of the ring writer was computed from the counters and compared with the record length in the same cycle that chose the word for the write FIFO, a 13.1 ns path into the RAM data input. The free space is now registered, one word lower than the count to cover the word that may have been accepted in the meantime, and a record keeps one more word free for a GAP word ahead of it.
+`runs/buffer/ooc_buffer.sh SEED` places and routes the whole `buffer_top` the same way, with each clock at its own frequency (`runs/buffer/clocks.py`). `SYNTH_OPTIONS=-nowidelut` passes the option to `synth_ecp5`. Its first run gave proc 76.4 MHz against 80 MHz. The free space of the ring writer was computed from the counters and compared with the record length in the same cycle that chose the word for the write FIFO, a 13.1 ns path into the RAM data input. The free space is now registered, one word lower than the count to cover the word that may have been accepted in the meantime, and a record keeps one more word free for a GAP word ahead of it.
 
-| Clock | Target (MHz) | Before (MHz) | After, seed 1 (MHz) |
-|---|---|---|---|
-| clk (proc) | 80 | 76.4 | 110.0 |
-| clk_sdram | 100 | 122.4 | 143.6 |
-| clk_tx | 125 | 244.8 | 221.9 |
-| clk_rx | 125 | 335.1 | 380.8 |
+| Clock | Target (MHz) | Before (MHz) | After, seed 1 (MHz) | 6d1e006, seed 1 (MHz) |
+|---|---|---|---|---|
+| clk (proc) | 80 | 76.4 | 110.0 | 117.7 |
+| clk_sdram | 100 | 122.4 | 143.6 | 125.4 |
+| clk_tx | 125 | 244.8 | 221.9 | 230.6 |
+| clk_rx | 125 | 335.1 | 380.8 | 330.1 |
 
 The run before the change used `--freq 125` for every clock with `--timing-allow-fail`, so only its figures are comparable, not its pass or fail.
 
 The cross-clock paths between `clk` and `clk_shift` in the `ring_sdram` run are an artifact of the tristate bus turned into logic. In the full design the capture register is fed from the pad.
+
+### Offset window
+
+A waiting host offset was compared with the acknowledged and highest read offsets in 64 bits, which was the seed 2 critical path of `ring_sdram` after pipelining. `ring_window` makes these comparisons in two register stages on 26-bit differences, because the ring keeps acked <= read <= read_high and read_high - acked <= 2^25. Only the upper 38 bits of a host offset, which can take any value, are matched against those of acked or acked + 1. The outputs describe the offsets once these have held for two cycles, which `settled` reports.
+
+The version at 19636a8 derived `settled` by comparing all 320 input bits with their values of the previous cycle. That cost about 290 LUT4 and 207 flip-flops, and in `buffer_top` it became the critical path of `clk_sdram` at 103 MHz on every seed, against 115 to 127 MHz with the 64-bit compares. The ring manager now drives `changed`, the OR of the write enables of the five offsets, including the update of read_high one cycle after read. `settled` is low while `changed` was high in either of the two previous cycles. A write enabled in the current cycle lands at the next edge and leaves `settled` alone, which also keeps the manager's own update of acked and read out of a loop through `settled`. The critical path of `clk_sdram` is again the synchronized write FIFO pointer into `flush_timer`, as it was before the window.
+
+| Version | Commit | LUT4 | CCU2C | FF | clk_sdram, seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|
+| 64-bit compares | 748b1fa | 993 | 401 | 789 | 115.5, 125.3, 126.9 |
+| window, `settled` from the inputs | 19636a8 | 1,165 | 319 | 1,224 | 103.2, 103.3, 103.0 |
+| window, `settled` from `changed` | 6d1e006 | 873 | 301 | 916 | 124.8, 124.6, 125.8 |
+
+The cells are those of `ring_manager` alone, synthesized with `synth_ecp5 -nowidelut`. The clock figures come from `SYNTH_OPTIONS=-nowidelut runs/buffer/ooc_buffer.sh SEED` with `clk_sdram` at 100 MHz. The window holds the upper 38 bits of acked, acked + 1 and both host offsets for its second stage, so the flip-flops grow by 127 while the LUTs and carry cells shrink.
+
+```
+6d1e006 seed 1:  clk-to-q  0.40  0.40 Source write_fifo.g_wr_to_rd[9].sync.q_TRELLIS_FF_Q.Q
+6d1e006 seed 1:     setup  0.29  8.02 Source ring.manager.flush_timer_TRELLIS_FF_Q.LSR
+6d1e006 seed 1:  3.14 ns logic, 4.88 ns routing
+748b1fa seed 1:     setup  0.29  8.66 Source ring.manager.flush_timer_TRELLIS_FF_Q.LSR
+```
+
+`make -C formal/ring_window formal` proves that the five outputs equal the 64-bit comparisons whenever `settled` is high. It failed as expected with `settled` taken from one cycle of history, with `<=` in place of `<` in the span test of `ack_forward`, with the acked + 1 match left out and with `resend_forward` true for a resend at acked. That `changed` covers every write of the offsets is checked only in simulation, by an `$error` in `ring_manager.sv`. With the read_high enable left out of `changed`, it stopped list_basic, wrap and resend of the buffer testbench. The formal check is not run in CI.
 
 ## Unit tests
 
