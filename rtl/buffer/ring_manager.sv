@@ -371,9 +371,12 @@ module ring_manager #(
   // the window is exact only if every write of its inputs raises
   // offsets_changed. Reset cycles are skipped, because a reset driven at the
   // clock edge can clear the offsets one cycle before offsets_changed follows.
-  logic         reset_seen = 1'b0;
+  logic         reset_seen;
   logic         changed_last;
   logic [319:0] offsets_last;
+
+  initial
+    reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst)
