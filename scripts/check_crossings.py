@@ -62,27 +62,42 @@ def main():
 
     errors = []
     unbounded = collections.defaultdict(list)
+    unnamed = collections.defaultdict(list)
     crossings = 0
     for net in report["detailed_net_timings"]:
         source = clock_of(net["event"])
+
+        # nextpnr lists an endpoint once per launching clock but names only
+        # the first launching clock of the net, so an endpoint listed twice
+        # may be a crossing even where its clock is the named one
+        entries = collections.defaultdict(list)
         for endpoint in net["endpoints"]:
-            destination = clock_of(endpoint["event"])
-            # both edges of one clock are timed by nextpnr itself
-            if source == destination:
-                continue
-            crossings += 1
-            delay = max(endpoint["delay"])
-            matched = [row for row in rows
-                       if row["from"] == source and row["to"] == destination
-                       and row["pattern"].search(endpoint["cell"])]
-            if not matched:
-                unbounded[(source, destination)].append(f'{net["net"]} -> {endpoint["cell"]}.{endpoint["port"]}')
+            entries[(endpoint["cell"], endpoint["port"], endpoint["event"])].append(max(endpoint["delay"]))
+
+        for (cell, port, event), delays in entries.items():
+            destination = clock_of(event)
+            delay = max(delays)
+            name = f'{net["net"]} -> {cell}.{port}'
+            if source != destination:
+                matched = [row for row in rows
+                           if row["from"] == source and row["to"] == destination and row["pattern"].search(cell)]
+                crossings += 1
+                if not matched:
+                    unbounded[(source, destination)].append(name)
+                    continue
+            elif len(delays) > 1:
+                matched = [row for row in rows if row["to"] == destination and row["pattern"].search(cell)]
+                crossings += 1
+                if not matched:
+                    unnamed[destination].append(name)
+                    continue
+            else:
                 continue
             row = matched[0]
             row["nets"] += 1
             if delay > row["worst"]:
                 row["worst"] = delay
-                row["worst_net"] = f'{net["net"]} -> {endpoint["cell"]}.{endpoint["port"]}'
+                row["worst_net"] = name
 
     if crossings == 0:
         errors.append("no crossing net found in the report")
@@ -100,6 +115,10 @@ def main():
     for (source, destination), nets in sorted(unbounded.items()):
         errors.append(f"{source} -> {destination}: {len(nets)} crossing nets without a bound, "
                       f"for example {nets[0]}")
+
+    for destination, nets in sorted(unnamed.items()):
+        errors.append(f"{destination}: {len(nets)} endpoints also launched by a clock that the report does not "
+                      f"name, without a row, for example {nets[0]}")
 
     # the worst whole path of each pair of clocks, which includes logic
     # before the last net, against the loosest bound of that pair
