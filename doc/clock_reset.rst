@@ -129,53 +129,62 @@ in 1.8 to 2.1 ns and the Gray write pointers of the sample RAMs reached proc in
 1.2 to 1.8 ns. The other eth_tx to proc crossings were hidden behind that path
 and have not been measured separately.
 
-=========  ==============  ====================================  ================  ===============================
-From       To              Signals                               Cell              Required bound
-=========  ==============  ====================================  ================  ===============================
-adcX_word  proc            sample words, 8-word RAM              read at the       6.25 ns, write to read register
-                                                                 measured release
-adcX_word  proc            RAM write pointer, Gray, 3 bits       sampled on both   bit skew below 6.25 ns
-                                                                 proc edges
-adcX_word  proc            word clock toggle (phase, loss)       flops on both     3 ns
-                                                                 proc edges
-adcX_word  proc            frame lock                            sync_bit          12.5 ns
-adcX_word  proc            lane status, 8 bits                   held from a word  25 ns
-                                                                 before lock
-proc       adcX_word       train command                         pulse_sync        25 ns
-proc       adcX_word       auto retrain                          sync_bit          25 ns
-proc       adcX_word       core reset (board reset, clock loss)  reset_sync        none, asynchronous assert
-proc       sdram           write FIFO, 64-bit words              async_fifo        pointer bit skew below 10 ns
-sdram      proc            write FIFO read pointer               async_fifo        pointer bit skew below 12.5 ns
-proc       sdram           ring size, resend timeout             cdc_handshake     10 ns
-sdram      proc            SDRAM ready, ring fill                cdc_handshake     12.5 ns
-sdram      proc            ring pointers for free space          cdc_handshake     12.5 ns
-sdram      proc            sdram in reset                        sync_bit          12.5 ns
-sdram      eth_tx          read FIFO: data and replay epoch      async_fifo        pointer bit skew below 8 ns
-eth_tx     sdram           read FIFO read pointer                async_fifo        pointer bit skew below 10 ns
-sdram      eth_tx          replay epoch and offset               cdc_handshake     8 ns
-eth_tx     sdram           eth_tx in reset (rewind)              sync_bit          10 ns
-eth_rx     sdram           acknowledged offset                   cdc_handshake     10 ns
-eth_rx     sdram           resend request and its offset         cdc_handshake     10 ns
-eth_rx     proc            register command, RAM of 32 words     request and       12.5 ns
-                                                                 acknowledge
-proc       eth_tx          register reply, RAM of 64 words       request and       8 ns
-                                                                 acknowledge
-eth_rx     eth_tx          ICMP echo, RAM of 512 words           request and       8 ns
-                                                                 acknowledge
-eth_rx     eth_tx          ARP reply address                     cdc_handshake     8 ns
-eth_rx     eth_tx          stream destination                    cdc_handshake     8 ns
-eth_tx     eth_rx          resync request                        sync_bit          8 ns
-proc       eth_rx, eth_tx  MAC and IP address, stream port       cdc_handshake     8 ns
-eth_tx     proc            packets sent                          cdc_handshake     12.5 ns
-eth_rx     proc            resend requests received              cdc_handshake     12.5 ns
-eth_rx     eth_tx          RXC divided by four (presence)        sync_bit          8 ns
-eth_tx     proc            link up                               sync_bit          12.5 ns
-eth_tx     proc            eth_tx in reset (register status)     sync_bit          12.5 ns
-eth_tx     eth_rx          receive reset                         reset_sync        none, asynchronous assert
-pin        proc            pixel_adv, gate_in                    sync_bit          none, asynchronous input
-pin        proc            eth_mdio (PHY management data in)     sync_bit          none, asynchronous input
-pin        each domain     board_rst_n                           reset_sync        none, asynchronous assert
-=========  ==============  ====================================  ================  ===============================
+===========  ==============  ====================================  ================  ===============================
+From         To              Signals                               Cell              Required bound
+===========  ==============  ====================================  ================  ===============================
+adcX_word    proc            sample words, 8-word RAM              read at the       6.25 ns, write to read register
+                                                                   measured release
+adcX_word    proc            RAM write pointer, Gray, 3 bits       sampled on both   bit skew below 6.25 ns
+                                                                   proc edges
+adcX_word    proc            word clock toggle (phase, loss)       flops on both     3 ns
+                                                                   proc edges
+adcX_word    proc            frame lock                            sync_bit          12.5 ns
+adcX_word    proc            lane status, 8 bits                   held from a word  25 ns
+                                                                   before lock
+proc         adcX_word       train command                         pulse_sync        25 ns
+proc         adcX_word       auto retrain                          sync_bit          25 ns
+proc         adcX_word       core reset (board reset, clock loss)  reset_sync        none, asynchronous assert
+proc         sdram           write FIFO, 64-bit words              async_fifo        pointer bit skew below 10 ns
+sdram        proc            write FIFO read pointer               async_fifo        pointer bit skew below 12.5 ns
+proc         sdram           write FIFO reset of the other side    reset_sync        none, asynchronous assert
+sdram        proc            write FIFO reset of the other side    reset_sync        none, asynchronous assert
+proc         sdram           ring size, resend timeout             cdc_handshake     10 ns
+sdram        proc            SDRAM ready, ring fill                cdc_handshake     12.5 ns
+sdram        proc            ring pointers for free space          cdc_handshake     12.5 ns
+sdram        proc            sdram in reset                        sync_bit          12.5 ns
+sdram        eth_tx          read FIFO: data and replay epoch      async_fifo        pointer bit skew below 8 ns
+eth_tx       sdram           read FIFO read pointer                async_fifo        pointer bit skew below 10 ns
+sdram        eth_tx          read FIFO reset of the other side     reset_sync        none, asynchronous assert
+eth_tx       sdram           read FIFO reset of the other side     reset_sync        none, asynchronous assert
+sdram        eth_tx          replay epoch, offset, timeout flag    cdc_handshake     8 ns
+eth_tx       sdram           eth_tx in reset (rewind)              sync_bit          10 ns
+eth_rx       sdram           acknowledged offset                   cdc_handshake     10 ns
+eth_rx       sdram           resend request and its offset         cdc_handshake     10 ns
+eth_rx       proc            register command, RAM of 32 words     request and       12.5 ns
+                                                                   acknowledge
+proc         eth_tx          register reply, RAM of 64 words       request and       8 ns
+                                                                   acknowledge
+eth_rx       eth_tx          ICMP echo, RAM of 512 words           request and       8 ns
+                                                                   acknowledge
+eth_rx       eth_tx          ARP reply address                     cdc_handshake     8 ns
+eth_rx       eth_tx          stream destination                    cdc_handshake     8 ns
+eth_tx       eth_rx          resync request                        sync_bit          8 ns
+proc         eth_rx, eth_tx  MAC and IP address, stream port       cdc_handshake     8 ns
+eth_tx       proc            packets sent                          cdc_handshake     12.5 ns
+eth_tx       proc            resends after a timeout               cdc_handshake     12.5 ns
+eth_rx       proc            resend requests received              cdc_handshake     12.5 ns
+eth_rx       eth_tx          RXC divided by four (presence)        sync_bit          8 ns
+eth_tx       proc            link up                               sync_bit          12.5 ns
+eth_tx       proc            eth_tx in reset (register status)     sync_bit          12.5 ns
+eth_tx       eth_rx          receive reset                         reset_sync        none, asynchronous assert
+sdram_shift  sdram           SDRAM read data, 32 bits              register on the   5 ns
+                                                                   sdram fall
+pin          proc            pixel_adv, gate_in                    sync_bit          none, asynchronous input
+pin          proc            eth_mdio (PHY management data in)     sync_bit          none, asynchronous input
+pin          each domain     board_rst_n                           reset_sync        none, asynchronous assert
+pin          adcX_word       board_rst_n to the lane settings      reset_sync        none, asynchronous assert
+PLL0         proc, sdram     PLL0 lock                             reset_sync        none, asynchronous assert
+===========  ==============  ====================================  ================  ===============================
 
 The bounds follow from the cells.
 
@@ -206,6 +215,21 @@ The bounds follow from the cells.
   sample (6.25 ns) that the release keeps away from the write edge.
 * A reset is asserted asynchronously, so only its release is timed, as an
   ordinary path in the domain that releases it.
+* Either side of an ``async_fifo`` resets both, so the reset of one side
+  enters the reset synchronizer of the other and needs no bound.
+* The lane settings of each ADC have their own ``reset_sync`` from
+  ``board_rst_n`` alone, so that they survive a clock loss. The count of
+  resends after a timeout crosses like the packets sent.
+* The SDRAM read word is captured 1.25 ns ahead of an sdram rising edge and
+  retimed on the next falling edge 6.25 ns later. The 5 ns bound keeps
+  1.25 ns of that for setup and the skew between the two PLL0 outputs.
+
+The routed report of nextpnr lists an endpoint once for every clock that
+launches a path to it, but it names only the first of those clocks for the
+whole net. Such an endpoint is checked against every row with its capturing
+clock, whatever the launching clock. The falling-edge captures of the release
+unit are listed as a proc to proc row with no bound for this reason, because
+nextpnr times them as half-cycle paths of proc.
 
 The acknowledged offset from eth_rx jumps many steps at a time, so it crosses
 as data under a handshake and never as a Gray pointer. The destination always
