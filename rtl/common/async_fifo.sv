@@ -52,17 +52,23 @@ module async_fifo #(
     sync_bit sync (.clk(wr_clk), .d(rd_gray[i]), .q(rd_gray_wr[i]));
   end
 
-  assign rd_bin_wr = from_gray(rd_gray_wr);
   assign wr_full = wr_hold || (wr_gray == {~rd_gray_wr[A:A-1], rd_gray_wr[A-2:0]});
   assign wr_level = wr_bin - rd_bin_wr;
 
+  // the gray decode is a chain through every bit, so the levels take the
+  // decoded pointer a cycle late; the write level then errs high and the
+  // read level low, the safe side for both
   always_ff @(posedge wr_clk or posedge wr_hold)
     if (wr_hold) begin
       wr_bin <= '0;
       wr_gray <= '0;
-    end else if (wr_en && !wr_full) begin
-      wr_bin <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
+      rd_bin_wr <= '0;
+    end else begin
+      rd_bin_wr <= from_gray(rd_gray_wr);
+      if (wr_en && !wr_full) begin
+        wr_bin <= wr_bin + 1'b1;
+        wr_gray <= to_gray(wr_bin + 1'b1);
+      end
     end
 
   // read side, ram output register is the head stage
@@ -74,16 +80,20 @@ module async_fifo #(
     sync_bit sync (.clk(rd_clk), .d(wr_gray[i]), .q(wr_gray_rd[i]));
   end
 
+  logic [A:0] wr_bin_rd;
+
   assign fetch = !rd_hold && (rd_gray != wr_gray_rd) && (!out_valid || rd_en);
   assign rd_empty = !out_valid;
-  assign rd_level = from_gray(wr_gray_rd) - rd_bin + {{A{1'b0}}, out_valid};
+  assign rd_level = wr_bin_rd - rd_bin + {{A{1'b0}}, out_valid};
 
   always_ff @(posedge rd_clk or posedge rd_hold)
     if (rd_hold) begin
       rd_bin <= '0;
       rd_gray <= '0;
       out_valid <= 1'b0;
+      wr_bin_rd <= '0;
     end else begin
+      wr_bin_rd <= from_gray(wr_gray_rd);
       if (fetch) begin
         rd_bin <= rd_bin + 1'b1;
         rd_gray <= to_gray(rd_bin + 1'b1);

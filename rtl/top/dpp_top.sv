@@ -471,14 +471,37 @@ module dpp_top
   logic        record_last;
   logic        record_ready;
 
-  assign cluster_ready = buffer_ready && (!mapping_mode || spectra_ready);
+  // each side takes the cluster on its own and it leaves when both have it,
+  // so neither side's valid waits on the other's ready
+  logic spectra_taken;
+  logic buffer_taken;
+  logic spectra_valid;
+  logic buffer_valid;
+
+  assign spectra_valid = cluster_valid && mapping_mode && !spectra_taken;
+  assign buffer_valid = cluster_valid && !buffer_taken;
+  assign cluster_ready = (buffer_taken || buffer_ready) && (!mapping_mode || spectra_taken || spectra_ready);
+
+  always_ff @(posedge clk_proc or posedge rst_cluster)
+    if (rst_cluster) begin
+      spectra_taken <= 1'b0;
+      buffer_taken <= 1'b0;
+    end else if (cluster_valid && cluster_ready) begin
+      spectra_taken <= 1'b0;
+      buffer_taken <= 1'b0;
+    end else begin
+      if (spectra_valid && spectra_ready)
+        spectra_taken <= 1'b1;
+      if (buffer_valid && buffer_ready)
+        buffer_taken <= 1'b1;
+    end
 
   spectrum_banks spectra (
     .clk(clk_proc),
     .rst(rst_spectra),
     .enable(mapping_mode),
     .in(cluster),
-    .in_valid(cluster_valid && mapping_mode && buffer_ready),
+    .in_valid(spectra_valid),
     .in_ready(spectra_ready),
     .counter_latch(counter_latch),
     .time_now(time_now),
@@ -512,7 +535,7 @@ module dpp_top
     .clk(clk_proc),
     .rst(rst_buffer),
     .in(cluster),
-    .in_valid(cluster_valid && (!mapping_mode || spectra_ready)),
+    .in_valid(buffer_valid),
     .in_ready(buffer_ready),
     .mapping_mode(mapping_mode),
     .record_word(record_word),
