@@ -61,8 +61,18 @@ module coincidence (
   endfunction
 
   // the bit of a one-hot set and every bit above it
+  // the set bit and every bit above it, from groups of four so that it
+  // maps as a shallow tree rather than a chain along all the slots
   function automatic slot_set_t and_above(input slot_set_t onehot);
-    return onehot | (~onehot + 1'b1);
+    slot_set_t result;
+    logic      below;
+    below = 1'b0;
+    for (int group = 0; group < SLOTS / 4; group++) begin
+      for (int k = 0; k < 4; k++)
+        result[4 * group + k] = below || |(onehot[4 * group +: 4] & (4'b1111 >> (3 - k)));
+      below = below || |onehot[4 * group +: 4];
+    end
+    return result;
   endfunction
 
   // neighbor masks, one channel per cycle over two register stages because
