@@ -5,6 +5,7 @@ import collections
 import json
 import os
 import re
+import shlex
 import struct
 import subprocess
 import sys
@@ -14,9 +15,13 @@ TOP = "dpp_top"
 LPF = ["constraints/dpp.lpf", "constraints/pins.lpf"]
 FLOORPLAN = "flow/floorplan.py"
 
-# router2 converged on the whole design only without timing weights and with
-# its alternative weights (runs/top/README.md, run H)
-ROUTE_OPTIONS = ["--router", "router2", "--no-tmdriv", "--router2-alt-weights"]
+# router1 without timing weights finished every route of the whole design
+# that was left to run, in 18 to 33 minutes, where router2 levelled off above
+# a few hundred overused wires (runs/top/README.md, runs F and R)
+ROUTE_OPTIONS = ["--router", "router1", "--no-tmdriv"]
+
+# a placed netlist routed in its own process, with the same router
+SEPARATE_ROUTE_OPTIONS = ["--router", "router1", "--no-tmdriv"]
 
 # unit of a cell from the first level of its hierarchical name
 UNIT_PATTERNS = [
@@ -39,24 +44,34 @@ def unit_of(name):
     return "other"
 
 
-def run_seed(build, seed, extra, tag, placer, netlist, floorplan):
+def run_seed(build, seed, extra, tag, placer, netlist, floorplan, separate):
     out = os.path.join(build, "pnr", f"seed{seed}{tag}")
     os.makedirs(out, exist_ok=True)
-    command = ["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
-               "--json", netlist or os.path.join(build, "synth", TOP + ".json"),
-               "--seed", str(seed), "--placer", placer,
-               "--textcfg", os.path.join(out, TOP + ".config"),
+    device = ["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8"]
+    for lpf in LPF:
+        device += ["--lpf", lpf]
+    results = ["--textcfg", os.path.join(out, TOP + ".config"),
                "--report", os.path.join(out, "report.json"), "--detailed-timing-report",
                "--write", os.path.join(out, "routed.json"),
                "--log", os.path.join(out, "nextpnr.log")]
-    for lpf in LPF:
-        command += ["--lpf", lpf]
+    place = device + ["--json", netlist or os.path.join(build, "synth", TOP + ".json"),
+                      "--seed", str(seed), "--placer", placer]
     if floorplan:
-        command += ["--pre-place", floorplan]
-    command += extra if extra else ROUTE_OPTIONS
+        place += ["--pre-place", floorplan]
+    if not separate:
+        commands = [place + results + (extra if extra else ROUTE_OPTIONS)]
+    else:
+        # timing-driven placement, then a route of the placed netlist in a
+        # second process with its own options
+        placed = os.path.join(out, "placed.json")
+        commands = [place + ["--timing-allow-fail", "--no-route", "--write", placed,
+                             "--log", os.path.join(out, "place.log")],
+                    device + ["--json", placed, "--no-pack", "--no-place"] + results
+                    + (extra if extra else SEPARATE_ROUTE_OPTIONS)]
     # the floorplan script reports its regions on stdout
     console = open(os.path.join(out, "console.txt"), "w")
-    return subprocess.Popen(command, stdout=console, stderr=subprocess.STDOUT), out
+    script = " && ".join(" ".join(shlex.quote(part) for part in command) for command in commands)
+    return subprocess.Popen(["sh", "-c", script], stdout=console, stderr=subprocess.STDOUT), out
 
 
 def summarise(out):
@@ -186,6 +201,8 @@ def main():
     parser.add_argument("--placer", default="static")
     parser.add_argument("--netlist", help="synthesized netlist, build/synth/dpp_top.json by default")
     parser.add_argument("--floorplan", default=FLOORPLAN, help="pre-place script, empty for none")
+    parser.add_argument("--separate", action="store_true",
+                        help="place with timing weights in one process and route the placed netlist in another")
     parser.add_argument("--summarise-only", action="store_true",
                         help="summarise finished runs again without running nextpnr")
     parser.add_argument("--nextpnr-args", nargs=argparse.REMAINDER, default=[],
@@ -198,7 +215,7 @@ def main():
         runs = [(seed, None, os.path.join(build, "pnr", f"seed{seed}{args.tag}")) for seed in seeds]
     else:
         runs = [(seed,) + run_seed(build, seed, args.nextpnr_args, args.tag, args.placer, args.netlist,
-                                        args.floorplan) for seed in seeds]
+                                        args.floorplan, args.separate) for seed in seeds]
     seed_met = {}
     for seed, process, out in runs:
         if process is None:
