@@ -38,15 +38,35 @@ Logic regions
 -------------
 
 A floorplan that also put the logic cells of each unit into its region was
-tried first. The static placer then stayed in its strict legalisation for over
-ten minutes on every seed, and the analytic placer (``--placer heap``) stopped
-with ``Unable to find legal placement`` for single cells of a capture unit and
-of the Ethernet unit. The carry cells that the packer creates carry no unit
-name; giving each carry chain the region of the cells around it did not
-change either result. With only the block RAMs and multipliers in regions the
-static placer legalises at once, and router2 with timing weights came down
-to 14,883 overused wires after 20 iterations against 24,811 and 33,588 for
-placements without a floorplan (``runs/top/README.md``, Closing runs).
+tried first, and later one with every cell of each channel in a box of its
+own. The static placer then stayed in its strict legalisation for ten to
+twenty minutes on every seed, and the analytic placer (``--placer heap``)
+either stopped with ``Unable to find legal placement`` for single cells of a
+capture unit and of the Ethernet unit or spent over thirty minutes in its
+first iteration. The static placer's analytic solver does not take region
+constraints into account; they are tested only when it legalises, by a
+random search around the solved position, so a cell solved outside its
+region is found a place only after a slowly widening search. With only the
+block RAMs and multipliers in regions the static placer legalises at once.
+
+Fixed blocks
+------------
+
+Fixing cells to sites (a ``BEL`` attribute set before placement) works with
+the static placer, because it treats fixed cells as anchors and pulls their
+logic towards them. Two such floorplans were placed and routed
+(``runs/top/README.md``, Paths before routing and Routes of the current
+netlists). With the block RAMs and multipliers of each channel and of its
+spectrum banks fixed in a box per channel over the lower four fifths of the
+die, the other units were pressed into the top rows and proc fell. With
+the same blocks fixed around one centre per channel, channels 0 to 7 in the
+left third and 8 to 15 in the right third, nextpnr's proc estimate after
+timing-driven placement of commit 748b1fa rose from 46 to 49 MHz to 55 to
+56 MHz. Routed on commit 4f6134e (placement without timing weights), that
+floorplan reached 58.05 MHz for proc against 66.17 and 66.82 MHz for the
+committed floorplan, whose spectrum banks sit beside the spectrum control
+rather than beside the channels. The committed floorplan therefore stays as
+above.
 
 Room for the field upgrade
 --------------------------

@@ -28,7 +28,7 @@ UNIT_PATTERNS = [
     ("adc capture", re.compile(r"^adc[ab]")),
     ("channel processors", re.compile(r"^(g_channel|channel)")),
     ("merge", re.compile(r"^merge")),
-    ("coincidence", re.compile(r"^coinc")),
+    ("coincidence", re.compile(r"^(coinc|cluster)")),
     ("spectra", re.compile(r"^(g_spectrum|spectrum|spectra)")),
     ("buffer and sdram", re.compile(r"^(buffer|sdram)")),
     ("ethernet", re.compile(r"^eth")),

@@ -1,10 +1,33 @@
 # Packed image and configuration flash
 
-No route of the current netlist meets timing, so the targets were run on the
-textual configuration of run H (`runs/top/README.md`, commit df2994a, seed 1),
-which misses four clocks. Its `dpp_top.config`, `report.json`, `summary.txt`
-and `nextpnr.log` were copied into `build/pnr/seed1_f_alt` of this worktree.
-Every figure below comes from that copy with Trellis 1.4-12-ge821bcb.
+No route of the final netlist meets timing (README, known issue 1), so the
+image targets can only be shown on a route that misses. They were run first
+on the textual configuration of run H (`runs/top/README.md`, commit df2994a,
+seed 1), whose `dpp_top.config`, `report.json`, `summary.txt` and
+`nextpnr.log` were copied into `build/pnr/seed1_f_alt`; the figures of the
+sections below come from that copy with Trellis 1.4-12-ge821bcb.
+
+## Final netlist
+
+The committed seed of run S (commit 06cd5be, routed by `make release` in a
+clean clone of fcc5896) was packed in the same way, in 57 s:
+
+```
+$ make flash-image ROUTE=<clone>/build/pnr/seed1 ALLOW_TIMING_MISS=1
+<clone>/build/pnr/seed1: $glbnet$clk_eth_tx 102.55 MHz against 125.00 MHz
+<clone>/build/pnr/seed1: $glbnet$clk_proc 62.06 MHz against 80.00 MHz
+<clone>/build/pnr/seed1: $glbnet$clk_sdram 97.96 MHz against 100.00 MHz
+packing from a route that misses timing, for evaluation only
+build/image/dpp_top_timing_missed.bit: 2259199 bytes, USERCODE 0x00010000
+upgrade slot: bitstream of 2259195 bytes at 0x000100, USERCODE 0x00010000, BOOTADDR 0x400000
+golden slot: bitstream of 2259195 bytes at 0x400100, USERCODE 0x00010000, BOOTADDR 0x000000
+build/image/flash_timing_missed.bin: 8388608 bytes (64 Mbit)
+build/image/upgrade_timing_missed.bin: 2259456 bytes for 0x000000, 35 of 64 sectors
+```
+
+The crossing check of this route passes, so the gate names only the three
+clocks that miss. The image is larger than run H's by the 23 block RAMs that
+the spectrum unit took since.
 
 ## Gate
 

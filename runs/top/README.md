@@ -117,11 +117,11 @@ All runs use `scripts/pnr.py` (`nextpnr-ecp5 --85k --package CABGA554 --speed 8`
 | C | 7e82420, router1 | 64,568 (77%) | four seeds; 155,689 to 217,624 arcs left after 27 minutes of routing, about 1,000 fewer a minute; stopped |
 | D | bde3613 | 64,113 (76%), 44,020 | see Merged registers; router2 seed 1 fell to 17,809 overused wires at iteration 9 and rose to 20,204 at 12, seed 2 to 18,327; router1 seed 1 left 133,052 arcs after 50 minutes; stopped |
 | E | a620691, channel slices | 64,589 (77%), 51,017 | router2 on four seeds stayed between 47,130 and 56,518 after six iterations; HeAP on seed 1 had a legal wirelength of 975,105 at its 17th iteration against 838,185 for static, and HeAP with `--placer-heap-beta 0.7` took 582 s for its first iteration; stopped |
-| F | df2994a, settings broadcast | 59,045 (70%), 49,504 | router2 with timing weights: best 11,236 (seed 3, iteration 12), then rising; with `--no-tmdriv` (placement and routing without timing weights): 535 on seed 1 at iteration 21 and 1,287 on seed 3, then rising to 2,962 and 4,059; router1 seed 1 left 157,461 arcs; stopped |
+| F | df2994a, settings broadcast | 59,045 (70%), 49,504 | router2 with timing weights: best 11,236 (seed 3, iteration 12), then rising; with `--no-tmdriv` (placement and routing without timing weights): 535 on seed 1 at iteration 21 and 1,287 on seed 3, then rising to 2,962 and 4,059; router1 with timing weights on seed 1 left 157,461 arcs and was stopped; router1 with `--no-tmdriv` routed seeds 1 and 3 completely in 2,000 s and 1,059 s (proc 60.34 MHz on both, sdram 106.32 and 93.08, eth_tx 65.24 and 80.82, eth_rx 132.77 and 161.16; proc's worst path the register bus address into the status decode, since cut) |
 | G | c2280ab, spectrum snapshot in flip-flops | 55,890 (67%), 54,144 | `--no-tmdriv`: 2,919 to 3,856 at best on seeds 1, 2, 3 and 5, then rising; `--router2-alt-weights` on seed 4 levelled off near 4,100 after 40 iterations; with timing weights seed 1 stood at 34,153 after four iterations; stopped |
 | H | df2994a, `--no-tmdriv --router2-alt-weights` | 59,045 (70%), 49,504 | seed 1 routed completely after 640 iterations in 1,714 s (see First complete route); seed 3 hovered between 280 and 400 overused wires and seed 6 was near 3,000 when stopped; router1 on the same placements without timing weights had 148,234 and 224,969 arcs left after 11 minutes; the netlist of c2280ab with the options of seed 1 came down to 1,991, 1,750 and 1,755 overused wires on seeds 1 to 3 within 88 to 170 iterations and was stopped |
 
-nextpnr writes its timing report and routed netlist only at the end of a successful route, so run H seed 1 is the only routed result of the whole design.
+nextpnr writes its timing report and routed netlist only at the end of a successful route. Run H seed 1 and the two router1 routes of run F without timing weights are the complete routes of these netlists.
 
 ## First complete route
 
@@ -165,7 +165,7 @@ Placed cells per unit, by the first level of each cell's name, with the packer's
 | Pixel control and registers | 1,754 | 1,396 | 1 | 0 |
 | Other (top level) | 6 | 146 | 0 | 0 |
 
-`placement_run_h.png` is drawn by `scripts/pnr.py` from the routed netlist: channel processors green, merge yellow, coincidence blue, spectra orange, buffer and SDRAM purple, Ethernet cyan, pixel control and registers magenta, ADC capture red. The channels fill the lower two thirds; the coincidence unit sits in the top left corner, far from the merge root that feeds it.
+On run H the channels filled the lower two thirds and the coincidence unit sat in the top left corner, far from the merge root that feeds it. Its placement picture was replaced by that of run S (below).
 
 Not done on this route: no bitstream was packed from it, the later netlist (commit c2280ab, spectrum snapshot in flip-flops) has not routed yet, and the routed delays of the individual crossings other than those above were not extracted.
 
@@ -206,22 +206,22 @@ centre-top  buffer and sdram 2,169, ethernet 833, coincidence 280
 
 ## Utilisation per unit against the estimate
 
-`make area` synthesizes the design with every unit kept as its own module (`flow/area.tcl`) and counts each unit's cells (`scripts/unit_area.py`), with a carry cell and a 16x4 LUT RAM counted as two LUTs. Commit c22feed (slot queue, spectrum counters in block RAM, per-lane deskew, MDIO master, flash engine):
+`make area` synthesizes the design with every unit kept as its own module (`flow/area.tcl`) and counts each unit's cells (`scripts/unit_area.py`), with a carry cell and a 16x4 LUT RAM counted as two LUTs. Commit 06cd5be, from the `make release` run of a clean clone of fcc5896 (the run stopped on the cluster slice and its reset copy, which `scripts/pnr.py` did not give a unit; they count with the coincidence unit now):
 
 | Unit | LUTs | Estimate | FF | EBR | Estimate | MULT | Estimate |
 |---|---|---|---|---|---|---|---|
-| ADC capture and alignment (2) | 2,944 | 2,400 | 2,220 | 0 | 0 | 0 | 0 |
-| Channel pulse processor (16) | 26,347 | 28,800 | 29,876 | 48 | 32 | 80 | 80 |
-| Timestamp merge | 4,746 | 3,500 | 3,909 | 0 | 16 | 0 | 0 |
-| Neighbor coincidence | 5,389 | 4,000 | 3,073 | 0 | 4 | 0 | 8 |
-| Spectrum banks and counters | 4,225 | 5,600 | 2,724 | 89 | 64 | 0 | 0 |
-| SDRAM controller and buffer | 3,552 | 2,000 | 2,418 | 3 | 6 | 0 | 0 |
-| Ethernet, UDP and register bridge | 3,531 | 3,500 | 5,403 | 2 | 8 | 0 | 0 |
-| Pixel control, registers, ADC setup, clocks | 3,124 | 1,500 | 1,823 | 1 | 2 | 0 | 0 |
-| Top-level glue | 3 | 0 | 157 | 0 | 0 | 0 | 0 |
-| Total | 53,861 | 51,300 | 51,603 | 143 | 132 | 80 | 88 |
+| ADC capture and alignment (2) | 2,938 | 2,400 | 2,220 | 0 | 0 | 0 | 0 |
+| Channel pulse processor (16) | 26,564 | 28,800 | 29,876 | 48 | 32 | 80 | 80 |
+| Timestamp merge | 4,763 | 3,500 | 3,909 | 0 | 16 | 0 | 0 |
+| Neighbor coincidence | 5,401 | 4,000 | 3,243 | 0 | 4 | 0 | 8 |
+| Spectrum banks and counters | 4,238 | 5,600 | 2,724 | 89 | 64 | 0 | 0 |
+| SDRAM controller and buffer | 3,317 | 2,000 | 2,694 | 3 | 6 | 0 | 0 |
+| Ethernet, UDP and register bridge | 3,511 | 3,500 | 5,401 | 2 | 8 | 0 | 0 |
+| Pixel control, registers, ADC setup, clocks | 3,053 | 1,500 | 2,072 | 1 | 2 | 0 | 0 |
+| Top-level glue | 9 | 0 | 159 | 0 | 0 | 0 | 0 |
+| Total | 53,794 | 51,300 | 52,298 | 143 | 132 | 80 | 88 |
 
-Against the table of commit c2280ab the capture units grew by 1,786 LUTs with per-lane deskew, the spectrum unit traded 4,451 flip-flops for 23 EBRs, the coincidence unit grew by 206 LUTs with its slot queue, and the register file by 823 LUTs with the request stage, the MDIO master and the flash engine. nextpnr packs the design into more LUT positions than these LUTs because of carry-chain packing and route-through LUTs.
+Against the table of commit c22feed (53,861 LUTs) the buffer fell by 235 LUTs with the narrow offset window, the register file by 71 LUTs with its decision stage (which added 249 flip-flops), the coincidence unit grew by 12 LUTs and 170 flip-flops with the register slice that now counts with it, and the channels grew by 217 LUTs, which was not traced to a change. nextpnr packs the design into more LUT positions than these LUTs because of carry-chain packing and route-through LUTs.
 
 ## Slack of every endpoint
 
@@ -292,13 +292,102 @@ nextpnr writes its report only when a route finishes, so none of these has route
 
 A run of the c22feed netlist with the options of run O on seed 2 and `--router2-heatmap` was stopped after 25 router iterations (3,804 overused wires). Of the overuse left at that iteration, 30% lies in the buffer's nets and 21% in the Ethernet unit's, and one block, the ring manager of the buffer (`buffer.ring.manager`, its 64-bit acknowledged and pending offsets and their compares), holds 1,520 of 7,708 overused wire uses. By place, two 16 x 12 tile blocks at columns 96 to 111 and rows 0 to 23, beside the SDRAM pins and bank 2, hold 2,971 of 7,633. The channels, the spectrum banks, the register file and the coincidence unit share the rest. The buffer and the Ethernet unit are therefore the place to make room next: their logic crowds into the corner between the SDRAM pins and bank 2, and the ring manager's 64-bit offset arithmetic is wide for its job.
 
-### Three attempts on timing
+### Attempts on timing
 
 | Attempt | Change | Effect |
 |---|---|---|
 | 1 | the four worst paths of run H cut: request decode a cycle after `bus_req`, stream sender on a registered FIFO head, a local reset copy per unit | eth_tx estimate from 60 to 115-135 MHz, eth_rx from 89 to 109-129 MHz; proc unchanged (39-55 MHz) |
 | 2 | routing room: slot queue in place of the 32 x 32 age matrix, spectrum counter sets and snapshot in block RAM (4,451 flip-flops fewer) | the coincidence unit alone places with 12 to 16% less wirelength; router2 with timing weights still levels off above 24,000 overused wires without a floorplan |
 | 3 | floorplan of the block RAMs and multipliers | router2 with timing weights levels off at 10,500 to 15,500 overused wires; the logic regions that should have kept the channels compact stalled both placers |
+| 4 | paths of the placement and of the first complete routes cut: register slice after the coincidence queue, capture status registered, channel pop from the merge's registers, coincidence load without the reset, register file decision stage, a taken flag per side of the cluster fork, registered gray decode in the FIFOs, older-slot mask from groups of four | routed proc from 47.94 MHz (run H) and 58.05 to 66.82 MHz (run R) to 62.06 to 67.22 MHz (run S); failing proc endpoints from 2,413 to 167; sdram from 90.21 to 95.47 to 108.00 MHz, met on two seeds |
+| 5 | floorplans with fixed blocks: each channel's block RAMs and multipliers fixed in a box or around a centre of its own | estimates after placement up to 56 MHz for proc, but the routed proc figure of the thirds floorplan (58.05 MHz) stayed below the committed floorplan's; not adopted |
+| 6 | routing: router1 without timing weights, and timing-driven placement routed in a second process | every route left to run finished in 14 to 62 minutes where router2 never did; the timing-driven placements of the committed floorplan are estimated lower than those without timing weights |
 
-What limits proc is the spread of each unit's logic over a 70% full device: on run H the 2,413 failing proc endpoints lay in the register file, the list packer, the spectrum unit, the coincidence unit and the ADC release logic, and nextpnr's placement spread each channel over half the die (channel 0 from column 4 to 70 in run I). The next steps are room for the buffer and the Ethernet unit at the top right (narrower ring offsets, or their logic spread over a larger region once the placers accept logic regions), a floorplan that keeps each channel compact, and the slack report of a finished route of the current netlist.
+After attempts 1 to 3, what limited proc was the spread of each unit's logic over a 70% full device: on run H the 2,413 failing proc endpoints lay in the register file, the list packer, the spectrum unit, the coincidence unit and the ADC release logic, and nextpnr's placement spread each channel over half the die (channel 0 from column 4 to 70 in run I). The next steps are room for the buffer and the Ethernet unit at the top right (narrower ring offsets, or their logic spread over a larger region once the placers accept logic regions), a floorplan that keeps each channel compact, and the slack report of a finished route of the current netlist.
 
+
+## Paths before routing
+
+Since no route of the current netlists finishes, `scripts/slack_report.py --placed` reads the netlist that nextpnr writes after placement (`--no-route`) and gives every net nextpnr's own estimate before routing. Its figure for each clock came out 2 to 16% below nextpnr's estimate on every placement below, so it ranks paths rather than replacing nextpnr's numbers.
+
+Run Q placed the netlist of commit 748b1fa (timing-driven static placement, `flow/floorplan.py`, `--no-route`). The worst proc paths were:
+
+```
+-10.034 ns  buffer.packer.queue_last.CE        <- coinc.out_read (coincidence queue read straight into the packer)
+ -8.515 ns  registers.<status decode>.M        <- adca.monitor.present (capture status into the refusal decode)
+ -7.331 ns  coinc.expired[23].DI               <- coinc_reset.rst_out (reset through the load into the slot expiry)
+ -4.479 ns  channels[15]...fine_rem.CE         <- channels[15]...derand.popped (one channel spread over rows 27 to 86)
+ -3.977 ns  pixel.requests ... WRE             <- adca.release_unit.lanes_valid
+```
+
+Most of these paths are long because each unit is spread over the die: the coincidence unit from column 4 to 103, channel 15 over 60 rows. The first two were cut in commit 82210d6 (a register slice between the coincidence queue and its consumers, the capture status registered in the register file), the third and a channel pop that went to the merge and back in one cycle in commit 4f6134e.
+
+| Run | Netlist | Floorplan | proc | sdram | eth_tx | eth_rx |
+|---|---|---|---|---|---|---|
+| Q seed 1 | 748b1fa | block RAMs and multipliers of two channel halves, buffer and Ethernet in regions (committed) | 48.63 | 71.53 | 108.98 | 98.35 |
+| Q seed 2 | 748b1fa | as above | 45.66 | 73.25 | 109.72 | 129.03 |
+| Q, channel boxes | 748b1fa | every cell of each channel in a box of its own, static placer | stopped after 20 minutes in `Strict legalising 64856 cells` | | | |
+| Q, channel boxes | 748b1fa | as above, `--placer heap --placer-heap-cell-placement-timeout 0` | stopped after 30 minutes in the first analytic iteration | | | |
+| Q anchor seed 1 | 748b1fa | block RAMs and multipliers of each channel and its spectrum banks fixed in a box per channel, boxes over rows 20 to 94 of the whole width | 44.56 | 59.19 | 105.49 | 105.49 |
+| Q anchor seed 2 | 748b1fa | as above | 50.24 | 94.05 | 99.57 | 101.91 |
+| Q thirds seed 1 | 748b1fa | those blocks fixed nearest a centre per channel, channels 0 to 7 in the left third and 8 to 15 in the right third | 55.23 | 62.11 | 101.51 | 117.41 |
+| Q thirds seed 2 | 748b1fa | as above | 56.18 | 67.86 | 87.19 | 117.73 |
+
+nextpnr's estimates after placement, MHz. In the parts of nextpnr's `placer_static.cc` that were read (the cell set-up, the density and wirelength terms and the legaliser), region constraints are tested only when the placer legalises, by a random search around the position that the analytic solver chose. A cell whose solved position lies outside its region is searched for with a slowly growing radius, which is why every floorplan with logic in regions stalled in `Strict legalising`. Fixing block RAMs and multipliers to sites (a `BEL` attribute) works instead, because the solver treats fixed cells as anchors and pulls their logic towards them. With the channel boxes over the whole width the other units were pressed into the top 20 rows and their paths grew; with the channels in the outer thirds the middle third is left to the merge, the coincidence unit, the spectrum control and the register file, and proc rose to 55 to 56 MHz.
+
+On the thirds placement the worst proc paths were in the spectrum unit (1,095 failing endpoints, worst -6.2 ns: its shared control reaching the per-channel bank RAMs and their read data coming back through one multiplexer), the buffer's list packer (-5.6 ns, the coincidence queue read cut since), the coincidence unit (-4.7 ns), the register file (-5.0 ns, its status decode in one cycle) and the channels' pop through the merge (-8.2 ns, cut since).
+
+## Routes of the current netlists
+
+A placed netlist written with `--no-route` can be routed by a second nextpnr process with `--no-pack --no-place` (the earlier attempt with `--no-place` alone packed the netlist again and stopped in the packer). `scripts/pnr.py --separate` does this, so timing-driven placement can be routed without timing weights. Router1 without timing weights finished every route that was left to run; router2 without timing weights came down to about 1,000 overused wires and was stopped each time.
+
+Run R routed the netlist of commit 4f6134e (register slice after the coincidence queue, capture status registered, channel pop from the merge's registers, coincidence load without the reset), placement without timing weights:
+
+| Run | Floorplan | Router | proc | sdram | eth_tx | eth_rx | adca word | adcb word | Router time |
+|---|---|---|---|---|---|---|---|---|---|
+| R seed 1 | committed | router1 | 66.17 | 76.15 | 119.06 | 159.06 | 50.54 | 53.94 | 1,133 s |
+| R seed 2 | committed | router1 | 66.82 | 88.22 | 117.51 | 156.72 | 52.18 | 51.65 | 1,326 s |
+| R thirds seed 1 | channel blocks fixed in the outer thirds | router1 | 58.05 | 86.10 | 119.08 | 123.64 | 50.44 | 46.24 | 1,086 s |
+| R seeds 1, 2, thirds | as above | router2, alternative weights | stopped at 986 to 1,676 overused wires after 81 to 157 iterations | | | | | | |
+
+Routed maximum frequencies in MHz against 80 (proc), 100 (sdram), 125 (eth_tx, eth_rx) and 40 (word clocks). nextpnr printed no hold violation on any of the three. The routed proc figure is well above the estimate after placement (53.7 and 55.0 MHz on the same placements).
+
+`scripts/slack_report.py` on R seed 1 (its worst path of every clock equal to nextpnr's) lists 328 failing proc endpoints with a total negative slack of -338 ns, against 2,413 and -5,392 ns on run H:
+
+| Clock | Block | Failing endpoints | Worst ns | Path |
+|---|---|---|---|---|
+| proc | buffer.packer | 242 | -2.613 | cluster register -> spectra's data-dependent ready -> fork -> packer's decision -> gap count |
+| proc | registers, registers.management | 49 | -1.873 | request decode through the refusal into the MDIO and read registers |
+| proc | spectra | 33 | -0.336 | |
+| proc | coinc | 2 | -1.077 | older-slot mask built as a chain along 32 slots |
+| sdram | buffer.ring | 10 | -3.132 | read FIFO pointer, gray decode chain, read room |
+| eth_tx | ethernet.stream | 5 | -0.399 | stream slice -> settling -> take -> packet buffer address |
+
+The channels, the merge, the capture units and the receive path meet on this route. Each path in the table was cut for the next netlist: the fork gives each side a taken flag, the register file decides in one cycle and acts in the next, the older-slot mask is built from groups of four, and each FIFO side decodes the gray pointer into a register (commits 591a34f to 06cd5be).
+
+`scripts/check_crossings.py` on the seed 1 route of run R first failed on crossings that `flow/crossings.tsv` lacked (timeout resends, the replay timeout flag, lane status, the capture units' lane-setting reset, PLL0 lock) and on two rows whose cells had been renamed. With the rows added to the table and the clock and reset plan, and the checker matching a repeated endpoint against every launching clock, every crossing of that route is within its bound (1,380 endpoints, 74 rows).
+
+Run S routed the netlist of commit 06cd5be (the cuts above) from a clean clone of commit fcc5896 with `make release`, whose first step places and routes the committed seed and three others side by side (`scripts/pnr.py`, committed floorplan, router1 without timing weights). Synthesis of the clean clone gave the same netlist byte for byte as a synthesis of the working tree.
+
+| Seed | proc | sdram | eth_tx | eth_rx | adca word | adcb word | Failing proc endpoints | Crossings | Router time |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 62.06 | 97.96 | 102.55 | 133.87 | 54.14 | 53.28 | | all within bound | 1,157 s |
+| 2 | 65.55 | 102.36 | 117.92 | 152.39 | 53.99 | 56.62 | | all within bound | 867 s |
+| 3 | 67.22 | 108.00 | 107.94 | 153.87 | 54.35 | 51.89 | 167, -146.7 ns | all within bound | 1,026 s |
+| 4 | 62.84 | 95.47 | 121.91 | 131.23 | 54.02 | 54.88 | | all within bound | 966 s |
+
+Routed maximum frequencies in MHz. No seed meets every clock: proc misses 80 MHz on all four, eth_tx misses 125 MHz on all four, sdram meets 100 MHz on seeds 2 and 3 and eth_rx on all four. nextpnr printed no hold violation on any seed. Each route uses 59,348 of 83,640 LUT positions (71%), 51,845 flip-flops, 143 of 208 block RAMs and 80 of 156 multipliers.
+
+On seed 3 the slack report lists what limits proc and eth_tx now:
+
+| Clock | Block | Failing endpoints | Worst ns | Path |
+|---|---|---|---|---|
+| proc | buffer.packer | 58 | -2.376 | cluster register -> item decode -> time compare -> space compare -> drop and gap counters, ten LUT levels inside the packer |
+| proc | spectra | 96 | -1.738 | cluster register -> merge-advance compare -> marker decision -> lost-set handling -> pending queue |
+| proc | coinc | 8 | -0.990 | the older-slot mask: synthesis turned the grouped form back into a chain along the 32 slots |
+| proc | buffer.write_fifo, buffer.writer | 5 | -0.379 | |
+| eth_tx | ethernet.stream_slice, ethernet.transmit | 12 | -1.264 | stream slice pop through the sender's settling decision |
+
+`placement_run_s.png` is drawn by `scripts/pnr.py` from the routed netlist of seed 1: channel processors green, merge yellow, coincidence blue, spectra orange, buffer and SDRAM purple, Ethernet cyan, pixel control and registers magenta, ADC capture red. The channels fill the lower two thirds with the merge between them, and the coincidence unit, the buffer, the spectrum control and the Ethernet unit share the top third beside the SDRAM and RGMII pins.
+
+The image and the flash layout were packed from seed 1 with `make flash-image ALLOW_TIMING_MISS=1` in 57 s: `dpp_top_timing_missed.bit` of 2,259,199 bytes with USERCODE 0x00010000, both slots of the 64 Mbit flash read back with their boot addresses (`runs/image/README.md`).
