@@ -917,6 +917,7 @@ Figure                                 Value            Note
 configuration frames alone             1,927,699 bytes  no block RAM content
 each initialized block RAM             2,318 bytes      about
 first full route (run H)               2,205,885 bytes  120 block RAMs
+final netlist, committed seed (run S)  2,259,199 bytes  143 block RAMs
 the same image compressed              1,589,862 bytes  not used
 largest image, all 208 block RAMs      2,410,000 bytes  about
 load time of the run H image, 9.7 MHz  1.8 s            7.4 s at the default

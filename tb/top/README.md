@@ -61,7 +61,7 @@ An `always` block on `dut.clk_proc` checks that the timestamps at the merge outp
 | one case per scenario (`ack_above_read` to `stale_ack_after_resend`) | The protocol scenario of the same name | The scenario's own steps, every data packet at its offset |
 | `deskew_spread`, `deskew_late`, `deskew_early` (long) | Lanes skewed against the forwarded clock by a third of a bit from end to end, with a jitter of ±0.65 ns on every edge (drawn every 1.7 ns through the source's lane delays, and far above the 150 ps of the interface budget so that a data lane left at the frame clock's delay takes bit errors), and the deskew of the interface description before the run. `spread` has no bit slip, `late` and `early` move lanes into the neighbouring bit in either direction. `spread` and `early` retrain both converters on live data mid-run | Power-up training without deskew, lanes valid within 200 µs of the train write, deskew done, deskewed, no offset error and 16 lanes found, lanes still valid after the pattern is switched off. After the retrain deskew done is 0 and deskewed 1 |
 | `management` | MDIO frames to the PHY model, no run | Identity, link up on the second read of register 1, 1000 Mb/s full duplex from registers 1, 9 and 10, delay mode written, read back and applied by a soft reset, link latched low after it, no response from address 2 (0xFFFF and [30]), status 3 for both registers while busy, a command without start sends nothing. Every frame 64 clocks and well formed, `eth_mdc` period at least 487.5 ns, high and low at least 160 ns, set-up at least 237.5 ns, hold at least 10 ns, low between frames |
-| `flash`, `flash_pages` (long) | The flash engine with a page time of 700 µs and a sector time of 1 ms (45 ms in `flash_pages`), 16 pages in `flash_pages` | Identification over `FLASH_CONTROL` and `FLASH_DATA`, a sector erased, pages programmed and compared byte by byte in the model, the page time on the pins, a read back into a cleared buffer, a short read, a program wrapping in its page, the busy and chip-select refusals, error for a reserved operation and without the write enable latch |
+| `flash`, `flash_pages` (long) | The flash engine with a page time of 700 µs and a sector time of 1 ms (45 ms in `flash_pages`), 14 pages in `flash_pages`, so that the last two pages of the erased sector stay blank for the short read and the wrapping program | Identification over `FLASH_CONTROL` and `FLASH_DATA`, a sector erased, pages programmed and compared byte by byte in the model, the page time on the pins, a read back into a cleared buffer, a short read, a program wrapping in its page, the busy and chip-select refusals, error for a reserved operation and without the write enable latch |
 | `timeout_resends` | Pass mode, 300 kcps per channel, acknowledgements withheld for 300 µs with a resend timeout of 200 µs | One rewind seen by the host, `TIMEOUT_RESENDS` equal to it, `RESENDS` 0 |
 | `lost_latches` | Mapping mode, six advances 100 ns apart | `LOST_LATCHES` 2, `MERGED_ADVANCES` 5, two pixel records |
 | `network_settings` | List mode, 50 kcps per channel, after `NET_MAC_HI`, `NET_MAC_LO`, `NET_IP`, `STREAM_PORT` and `GATE_CONTROL` are changed and restored in one command | Reset values of the five registers, each read back changed and restored, with the bits above its field written as ones and read as zeros |
