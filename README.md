@@ -31,6 +31,7 @@ the beamline integrator).
 | `flow/` | synthesis script, floorplan, crossing bounds, lint waivers, check lists, committed seed |
 | `scripts/` | stage runner, check runner, place-and-route driver, fault planting, generators |
 | `tests/cases/` | test inputs written by the project |
+| `formal/` | formal checks run with SymbiYosys (`make -C formal/ring_window formal`, outside CI) |
 | `runs/` | records of the runs that decided something |
 
 ## Building and testing
@@ -78,75 +79,85 @@ record lives in `runs/`.
 | Rate | list mode: 8.22 million items per second through the merge and 65.8 MB/s of list words to the host over 9.9 ms, every word equal to the model (commit bc232c6); mapping mode: 22 pixels of 1 ms at 8.21 million items per second, 66.08 MB/s of pixel records, no record dropped, every record equal to the model and all sixteen bank selects swapping in one cycle at each marker (`mapping_rate`, commit bc714bd) | `make -C tb/top long`, `runs/tb/top_level.md` |
 | Host stall | a 250 ms stall at 64 MB/s on the full 32 MB ring loses nothing (fill 16.0 MB) and the stream resumes equal to the model; a 600 ms stall drops only what the ring cannot hold, counted in one GAP word (buffer bench with the top level's ring, controller and SDRAM model, commit bc714bd) | `make -C tb/unit/buffer long`, `runs/tb/top_level.md` |
 | Sample alignment | 48 phase points of the two forwarded clocks, 1.5625 ns apart over the whole word period, each with both converters retrained: the sample indices of simultaneous samples on the two converters differ by at most one at every point (long set, commit f09d9ce) | `runs/tb/phase_sweep.md` |
-| Line coverage | 95.5% of the coverable lines of `rtl/` (3,175 of 3,323) over the CI cases, the two files below 90% read line by line (RTL of 354acc5) | `make -C tb/top coverage`, `runs/tb/top_level.md` |
-| Netlist smoke test | 13 passed on the synthesized netlist of ca96b89 in Verilator, 24 minutes from an empty build folder | `make -C tb/netlist test`, `runs/smoke/README.md` |
+| Line coverage | 95.6% of the coverable lines of `rtl/` (3,453 of 3,613) over the CI cases in the release run of fcc5896 (RTL of 06cd5be); at 354acc5 95.5%, where the two files below 90% were read line by line | `make -C tb/top coverage`, `runs/tb/top_level.md` |
+| Netlist smoke test | 13 passed on the synthesized netlist of 06cd5be in Verilator, in the release run of a clean clone of fcc5896 | `make -C tb/netlist test`, `runs/smoke/README.md` |
 | Each unit alone | channel 120-125 MHz, merge 110-126, coincidence 117.1-119.3 with the slot queue, spectrum 111.5-120.6 with its counters in block RAM (target 107 for proc); buffer sdram side 157-167 (target 133); ADC capture 156 proc and 68.7 word clock (targets 107 and 53.3); the Ethernet transmit clock misses (known issue 11) | `runs/<unit>/README.md` |
 | 7:1 input gearing | IDDR71B with ECLKSYNCB, CLKDIVF and DELAYF places, routes and packs in bank 6, so the fallback was not needed | `runs/adc/README.md` |
 | Four-state run | 40 us of the whole design in Icarus: every output port, reset, strobe, FIFO flag and unit handshake known after its domain's reset (78 checks) | `make -C tb/xcheck test`, `runs/smoke/README.md` |
-| Full-size place and route | routed once, on an older netlist (run H, commit df2994a, seed 1, 59,045 LUT positions, 70%): every clock reported with its routed maximum frequency and worst path, no hold violation, routed clock-crossing delays within their bounds except one missing synchronizer, now added; placement picture coloured by unit | `make pnr`, `runs/top/README.md` |
-| Release flow | `make image` and `make flash-image` pack the committed seed's route with its USERCODE and lay out a 64 Mbit flash with the shipped image as the golden image; `scripts/check_crossings.py` checks every routed crossing against the bound of its row in `flow/crossings.tsv`; `scripts/slack_report.py` lists every failing endpoint of a route and agrees with nextpnr's worst path of every clock within 0.01%; each seen to fail on bad input, none yet run on a closing route | `runs/image/README.md`, `runs/top/README.md` |
+| Full-size place and route | the final netlist (commit 06cd5be) routed completely on the committed seed and three others from a clean clone (run S, 59,348 LUT positions, 71%): every clock reported with its routed maximum frequency, no hold violation printed, every routed crossing within its bound on all four seeds (1,380 endpoints, 74 rows), the failing endpoints of each clock listed by `scripts/slack_report.py`; placement picture of the committed seed coloured by unit. Timing is not met (known issue 1) | `make seeds`, `runs/top/README.md` |
+| Release flow | `make release` runs from a clean clone and fails where a check misses (known issue 3); `make image` and `make flash-image` pack the committed seed's route with its USERCODE and lay out a 64 Mbit flash with the shipped image as the golden image, shown on the committed seed of run S with `ALLOW_TIMING_MISS=1`; `scripts/check_crossings.py` checks every routed crossing against the bound of its row in `flow/crossings.tsv`; `scripts/slack_report.py` lists every failing endpoint of a route (worst path of every clock equal to nextpnr's on runs R and S) and, with `--placed`, of a placement; each seen to fail on bad input | `runs/image/README.md`, `runs/top/README.md` |
 | I/O budgets | SDRAM read capture at 8.75 ns behind sdram (1.35 ns setup, 2.80 ns hold), SDRAM writes, RGMII transmit within ±0.23 ns of TXC, ADC lanes at 280 Mb/s with 1,022 ps on the worst side of each lane after per-lane deskew; I/O cell figures from the Trellis timing database, assumed figures marked | `doc/interface.rst` |
 | Hand-off documents | user guide for the beamline integrator, pin and bank plan, clock and reset plan, floorplan with the room for the field upgrade | `doc/user_guide.rst`, `doc/pinplan.rst`, `doc/clock_reset.rst`, `doc/floorplan.rst` |
-| CI | lint, model tests, document and constraint checks, ten unit testbenches, the top-level short frames, the four-state run, synthesis and packing of the whole design, and six planted faults of which five must be caught (one shown equivalent): 18 passed, 0 failed on clean checkouts of 573170c (13 min 25 s) and 58c10a9 (14 min 14 s) | `make test`, `runs/ci/README.md` |
+| CI | lint, model tests, document and constraint checks, ten unit testbenches, the top-level short frames, the four-state run, synthesis and packing of the whole design, and six planted faults of which five must be caught (one shown equivalent): 18 passed, 0 failed on clean checkouts of 573170c (13 min 25 s), 58c10a9 (14 min 14 s) and 288dda9 (17 min 37 s, final netlist 06cd5be, with a release run sharing the machine) | `make test`, `runs/ci/README.md` |
 
 ### Known issues
 
 Each item says why it is open. A check that is not run is listed as such.
 
-1. **Timing not closed in the whole device.** Three attempts are recorded in
-   `runs/top/README.md` (Closing runs). The four worst paths of the one
-   complete route (run H, commit df2994a: proc 47.94 MHz against 80, eth_tx
-   63.03 against 125, eth_rx 91.78 against 125, sdram 90.21 against 100) were
-   cut: the register file decodes a request a cycle after `bus_req`, the
-   stream sender decides on a registered copy of the read FIFO head, and
-   every unit takes its domain reset from a local copy. Routing room was made
-   by replacing the coincidence unit's 32 x 32 slot-age matrix with a queue of
-   slot indices and by moving about 4,500 flip-flops of the spectrum unit
-   into block RAM. A floorplan places the block RAMs and multipliers of the two
-   channel halves, the buffer and the Ethernet unit. Before routing, nextpnr
-   now estimates eth_tx at 115 to 135 MHz, eth_rx at 109 to 129 MHz and sdram
-   at 72 to 86 MHz, while proc stays between 39 and 55 MHz on every netlist
-   and seed (runs I to O). No route of these netlists finished: router2 with
-   timing weights levels off above 10,500 overused wires (best 10,534, run N
-   seed 1), and without timing weights it came down to 380 to 600 and swung
-   there for hundreds of iterations until the runs were stopped (runs M, O
-   and P). So the routed figures of the latest netlist are not known, no
-   hold check of it exists, and the routed crossing check
-   (`scripts/check_crossings.py`) has run only on run H, where it fails as it
-   should on the eth_tx reset path that has since been synchronized. On run
-   H the 2,413 failing proc endpoints lay in the register file, the list
-   packer, the spectrum unit, the coincidence unit and the ADC release logic
-   (`scripts/slack_report.py`); the proc paths of the latest netlist have not
-   been analysed. A congestion map of the latest netlist puts half of the
-   remaining overuse in the buffer's ring manager and the Ethernet unit, in
-   the corner between the SDRAM pins and bank 2 (`runs/top/README.md`).
+1. **Timing not closed in the whole device.** On the final netlist (commit
+   06cd5be) the committed seed and three others routed completely from a
+   clean clone with `make release` (run S, `runs/top/README.md`). No seed
+   meets every clock. proc reaches 62.06, 65.55, 67.22 and 62.84 MHz against
+   80 and eth_tx 102.55, 117.92, 107.94 and 121.91 MHz against 125 on seeds 1
+   to 4; sdram meets 100 MHz on seeds 2 and 3 (102.36 and 108.00) and misses
+   on 1 and 4 (97.96 and 95.47); eth_rx (131 to 154 MHz) and both word clocks
+   (52 to 57 MHz against 40) meet on every seed. The best proc figure is
+   67.22 MHz (seed 3), where 167 endpoints fail with -146.7 ns in total: the
+   list packer's decision on a new cluster (ten LUT levels, -2.38 ns), the
+   spectrum unit's marker decision into its pending queue (-1.74 ns), the
+   coincidence unit's older-slot mask, which synthesis maps as a chain along
+   the 32 slots (-0.99 ns), and the buffer's writer (-0.38 ns); eth_tx
+   misses on the stream sender's pop decision (-1.26 ns). Six attempts are
+   recorded (`runs/top/README.md`, Attempts on timing): the worst paths cut
+   in four rounds from the placement and route reports took routed proc from
+   47.94 MHz (run H) to 62 to 67 MHz and the failing proc endpoints from 2,413
+   to 167; floorplans that fix each channel's block RAMs and multipliers
+   raised the placement estimate but not the routed figure; router2 never
+   converged, so every route is made by router1 without timing weights after
+   placement without timing weights. Timing-driven placement of the
+   committed floorplan was estimated lower than placement without timing
+   weights, and its two routes in a second process (`scripts/pnr.py
+   --separate`) were stopped unfinished. The
+   remaining paths are listed above and none is cut in the final netlist.
+   Two changes are kept on branches and were not routed in the whole device:
+   `list-packer-stage` gives the list packer an input and a decode stage
+   ahead of its decision (at most five LUT levels inside the packer; buffer
+   unit, top-level set and four-state run passed), and
+   `spectrum-bank-registers` registers the spectrum unit's controls towards
+   each bank group and each bank's read data beside it (unit, top-level set
+   and `mapping_rate` passed).
 2. **Resources against the estimate.** The LUT figures of the requirements
    are estimates and the design is neither padded nor cut to meet them.
-   Counted per unit with the hierarchy kept (`make area`, commit c22feed) the
-   design takes 53,861 LUTs against 51,300, 143 EBRs against 132 and 80
-   multipliers against 88, with 51,603 flip-flops. Above their estimates are
-   the capture units with per-lane deskew (2,944 against 2,400), the merge
-   (4,746 against 3,500), the coincidence unit (5,389 against 4,000), the
-   buffer (3,552 against 2,000) and the register file with pixel control,
-   the MDIO master and the flash engine (3,124 against 1,500); the spectrum
+   Counted per unit with the hierarchy kept (`make area`, commit 06cd5be) the
+   design takes 53,794 LUTs against 51,300, 143 EBRs against 132 and 80
+   multipliers against 88, with 52,298 flip-flops. Above their estimates are
+   the capture units with per-lane deskew (2,938 against 2,400), the merge
+   (4,763 against 3,500), the coincidence unit (5,401 against 4,000), the
+   buffer (3,317 against 2,000) and the register file with pixel control,
+   the MDIO master and the flash engine (3,053 against 1,500); the spectrum
    unit takes 89 EBRs against 64 because its counter sets and snapshot moved
-   from flip-flops into block RAM. The channels (26,347 against 28,800) are
-   below (`runs/top/README.md`).
-3. **Release checks not run.** `make release` has not been run. No seed of
-   the latest netlist has a complete route, so no image was packed from it
-   (`make image` refuses a route that misses timing; the flow was shown on
-   run H's route with `ALLOW_TIMING_MISS=1`, `runs/image/README.md`). The
-   netlist smoke test passed on the netlist of ca96b89, not on a closing
-   route's. The long top-level set was run case by case, not as one
-   `make tb-long`. Its `flash_pages` case failed because the bench stopped
-   polling after 40 ms while its flash model erased a sector for 45 ms; the
-   bench now polls for the model's longest busy time, and the case has not
-   been run again since.
+   from flip-flops into block RAM. The channels (26,564 against 28,800) are
+   below. Each route places into 59,348 of 83,640 LUT positions (71%)
+   (`runs/top/README.md`).
+3. **Release run fails on timing.** `make release` from a clean clone of
+   commit 288dda9 (RTL of 06cd5be) took 56 minutes with four checks side by
+   side: 5 passed, 1 failed. The per-unit table, the long top-level set (52
+   of 52 cases), the line coverage (95.6%), the netlist smoke test (13
+   passed) and the Murphi models passed. The place and route of the four
+   seeds failed because no seed meets timing (known issue 1), so the image
+   step after it did not run; the image was packed from the committed seed
+   separately with `ALLOW_TIMING_MISS=1` (`runs/image/README.md`). The
+   synthesized netlist and every seed's routed figures and crossing result
+   were the same as those of the first release run on fcc5896 (run S,
+   `runs/top/README.md`), which had also stopped on the per-unit table (the
+   cluster slice had no unit) and on `flash_pages` (the case checked two
+   pages it had programmed as if they were blank); both were fixed before
+   the second run.
 4. **Field upgrade not built.** Diagonal neighbors and eight region-of-interest
    counts per channel are not designed and have not been closed on the
    shipped floorplan. The floorplan gives the coincidence and spectrum units
-   no region, and the placed design leaves 24,649 LUT positions, 65 EBRs and
-   76 multipliers free against the upgrade's estimated 960 LUTs and 9 EBRs
+   no region, and the routes of the final netlist leave 24,292 LUT positions, 65 EBRs and
+   76 multipliers free against the upgrade's estimated 964 LUTs and 9 EBRs
    (`doc/floorplan.rst`).
 5. **ADC lane deskew.** Every data lane has its own delay and bit offset,
    trained on the converter's test pattern, which the host sets over SPI

@@ -26,3 +26,5 @@ In both runs rows 1, 3, 4, 5 and 6 of `tests/mutants.tsv` were caught by their c
 On 573170c the top-level set has 40 cases, among them per-lane deskew with jitter on every lane (about 70 s each), the converter loss cases in mapping mode (about 60 s each) and the flash engine (about 120 s), which makes it the longest check at 805 s. The register-file bench builds and runs two benches (register file and flash engine) in 224 s.
 
 58c10a9 (the shared board models, the per-unit table and the floorplan document on top of 573170c) passed the same way: 18 passed, 0 failed in 14 min 14 s, with tb 853.8 s, synth-pack 369.1 s and mutants 274.9 s, while five place-and-route runs shared the machine.
+
+288dda9 (the final netlist 06cd5be with the run records of its routes) passed the same way on a fresh clone with an empty HOME: 18 passed, 0 failed in 17 min 37 s, with tb 1056.6 s, synth-pack 390.1 s and mutants 270.4 s, while a `make release` run (four place-and-route processes and the long top-level set) and two more place-and-route runs shared the machine (load average 22 to 28).

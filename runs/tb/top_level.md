@@ -337,3 +337,20 @@ Two copies of the tree were built into their own benches. Copy A changed the RTL
 | read data shifted in from bit 47 instead of 48 in `mdio_master` | management | passed, an equivalent fault: the extra bit leaves the 16-bit register |
 
 Two checks were not seen to fail: the soft reset applying the delay mode (the reversed read data was written back consistently) and the train write status. The flash engine's checks have not run. The copies were discarded, and this tree has none of the changes.
+
+## Long set in the release run
+
+`make release` on a clean clone of commit fcc5896 (RTL of 06cd5be) ran the long set as one `make tb-long`: 51 of 52 cases passed, among them `full_rate` (276 s), `mapping_rate` (661 s, 14 checks), `deskew_early` and all 48 phase points. `flash_pages` failed 2 of its 12 checks after 2,787 s:
+
+```
+FAIL  six bytes read: 0xb465e076 0xd62dfc7d 0x80fc6224
+FAIL  program from 0x010E80 wraps to 0x010E00, 219 bytes differ
+```
+
+Its erase, page programs, page time (934.9 us on the pins against 931.0 us computed), read back and refusals passed. The case programs `+flash_pages` pages of the erased sector and then checks a short read at 0x010F00 and a wrapping program at 0x010E80 as if those pages were blank, which holds for the CI case (one page) but not for 16 pages. The case now programs 14 pages (commit 288dda9). Run alone on the bench of 06cd5be it passed all 12 checks in 3,036 s, and it passed again in the second release run, on a clean clone of 288dda9, where the whole long set passed (52 of 52):
+
+```
+pass  six bytes read: 0xffffffff 0xfffffc7d 0x80fc6224
+pass  program from 0x010E80 wraps to 0x010E00, 0 bytes differ
+info  page program: 934.9 us on the pins, 931.0 us computed, 970.2 us per page at the host over 14 pages
+```

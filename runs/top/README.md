@@ -367,7 +367,7 @@ The channels, the merge, the capture units and the receive path meet on this rou
 
 `scripts/check_crossings.py` on the seed 1 route of run R first failed on crossings that `flow/crossings.tsv` lacked (timeout resends, the replay timeout flag, lane status, the capture units' lane-setting reset, PLL0 lock) and on two rows whose cells had been renamed. With the rows added to the table and the clock and reset plan, and the checker matching a repeated endpoint against every launching clock, every crossing of that route is within its bound (1,380 endpoints, 74 rows).
 
-Run S routed the netlist of commit 06cd5be (the cuts above) from a clean clone of commit fcc5896 with `make release`, whose first step places and routes the committed seed and three others side by side (`scripts/pnr.py`, committed floorplan, router1 without timing weights). Synthesis of the clean clone gave the same netlist byte for byte as a synthesis of the working tree.
+Run S routed the netlist of commit 06cd5be (the cuts above) from a clean clone of commit fcc5896 with `make release`, whose first step places and routes the committed seed and three others side by side (`scripts/pnr.py`, committed floorplan, router1 without timing weights). Synthesis of the clean clone gave the same netlist byte for byte as a synthesis of the working tree. A second `make release` on a clean clone of 288dda9 synthesized the same netlist again and reproduced every figure of the table below, seed by seed, with every crossing within its bound.
 
 | Seed | proc | sdram | eth_tx | eth_rx | adca word | adcb word | Failing proc endpoints | Crossings | Router time |
 |---|---|---|---|---|---|---|---|---|---|
@@ -389,5 +389,7 @@ On seed 3 the slack report lists what limits proc and eth_tx now:
 | eth_tx | ethernet.stream_slice, ethernet.transmit | 12 | -1.264 | stream slice pop through the sender's settling decision |
 
 `placement_run_s.png` is drawn by `scripts/pnr.py` from the routed netlist of seed 1: channel processors green, merge yellow, coincidence blue, spectra orange, buffer and SDRAM purple, Ethernet cyan, pixel control and registers magenta, ADC capture red. The channels fill the lower two thirds with the merge between them, and the coincidence unit, the buffer, the spectrum control and the Ethernet unit share the top third beside the SDRAM and RGMII pins.
+
+Two further seeds of the same netlist were placed with timing weights and routed in a second process (`scripts/pnr.py --separate`, seeds 1 and 2). nextpnr estimated proc at 38.98 and 52.92 MHz and sdram at 56.70 and 66.63 MHz after that placement, below the estimates of the placements without timing weights (53.80 to 57.53 and 79.68 to 89.26 MHz), and router1 still had 105,845 and 66,350 arcs to route after 2,427 and 2,776 s with the machine loaded by other runs; both were stopped. On the thirds floorplan of commit 748b1fa the same flow had finished in 3,718 s with proc at 66.64 MHz and sdram at 95.42 MHz.
 
 The image and the flash layout were packed from seed 1 with `make flash-image ALLOW_TIMING_MISS=1` in 57 s: `dpp_top_timing_missed.bit` of 2,259,199 bytes with USERCODE 0x00010000, both slots of the 64 Mbit flash read back with their boot addresses (`runs/image/README.md`).
