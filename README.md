@@ -88,7 +88,7 @@ record lives in `runs/`.
 | Release flow | `make release` runs from a clean clone and fails where a check misses (known issue 3); `make image` and `make flash-image` pack the committed seed's route with its USERCODE and lay out a 64 Mbit flash with the shipped image as the golden image, shown on the committed seed of run S with `ALLOW_TIMING_MISS=1`; `scripts/check_crossings.py` checks every routed crossing against the bound of its row in `flow/crossings.tsv`; `scripts/slack_report.py` lists every failing endpoint of a route (worst path of every clock equal to nextpnr's on runs R and S) and, with `--placed`, of a placement; each seen to fail on bad input | `runs/image/README.md`, `runs/top/README.md` |
 | I/O budgets | SDRAM read capture at 8.75 ns behind sdram (1.35 ns setup, 2.80 ns hold), SDRAM writes, RGMII transmit within ±0.23 ns of TXC, ADC lanes at 280 Mb/s with 1,022 ps on the worst side of each lane after per-lane deskew; I/O cell figures from the Trellis timing database, assumed figures marked | `doc/interface.rst` |
 | Hand-off documents | user guide for the beamline integrator, pin and bank plan, clock and reset plan, floorplan with the room for the field upgrade | `doc/user_guide.rst`, `doc/pinplan.rst`, `doc/clock_reset.rst`, `doc/floorplan.rst` |
-| CI | lint, model tests, document and constraint checks, ten unit testbenches, the top-level short frames, the four-state run, synthesis and packing of the whole design, and six planted faults of which five must be caught (one shown equivalent): 18 passed, 0 failed on clean checkouts of 573170c (13 min 25 s), 58c10a9 (14 min 14 s) and 288dda9 (17 min 37 s, final netlist 06cd5be, with a release run sharing the machine) | `make test`, `runs/ci/README.md` |
+| CI | lint, model tests, document and constraint checks, ten unit testbenches, the top-level short frames, the four-state run, synthesis and packing of the whole design, and six planted faults of which five must be caught (one shown equivalent): 18 passed, 0 failed on clean checkouts of 573170c (13 min 25 s), 58c10a9 (14 min 14 s), 288dda9 (17 min 37 s, final netlist 06cd5be, with a release run sharing the machine) and 38245be (12 min 35 s) | `make test`, `runs/ci/README.md` |
 
 ### Known issues
 

@@ -28,3 +28,5 @@ On 573170c the top-level set has 40 cases, among them per-lane deskew with jitte
 58c10a9 (the shared board models, the per-unit table and the floorplan document on top of 573170c) passed the same way: 18 passed, 0 failed in 14 min 14 s, with tb 853.8 s, synth-pack 369.1 s and mutants 274.9 s, while five place-and-route runs shared the machine.
 
 288dda9 (the final netlist 06cd5be with the run records of its routes) passed the same way on a fresh clone with an empty HOME: 18 passed, 0 failed in 17 min 37 s, with tb 1056.6 s, synth-pack 390.1 s and mutants 270.4 s, while a `make release` run (four place-and-route processes and the long top-level set) and two more place-and-route runs shared the machine (load average 22 to 28).
+
+38245be (the same design with the final records) passed on a fresh clone with an empty HOME and the machine otherwise idle: 18 passed, 0 failed in 12 min 35 s, with tb 753.9 s, synth-pack 343.6 s and mutants 200.9 s.
