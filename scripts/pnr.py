@@ -16,12 +16,10 @@ LPF = ["constraints/dpp.lpf", "constraints/pins.lpf"]
 FLOORPLAN = "flow/floorplan.py"
 
 # router1 without timing weights finished every route of the whole design
-# that was left to run, in 18 to 33 minutes, where router2 levelled off above
-# a few hundred overused wires (runs/top/README.md, runs F and R)
+# that was left to run, in 14 to 62 minutes, where router2 levelled off above
+# a few hundred overused wires (runs/top/README.md, runs F, R and S); a placed
+# netlist routed in its own process uses the same options
 ROUTE_OPTIONS = ["--router", "router1", "--no-tmdriv"]
-
-# a placed netlist routed in its own process, with the same router
-SEPARATE_ROUTE_OPTIONS = ["--router", "router1", "--no-tmdriv"]
 
 # unit of a cell from the first level of its hierarchical name
 UNIT_PATTERNS = [
@@ -67,7 +65,7 @@ def run_seed(build, seed, extra, tag, placer, netlist, floorplan, separate):
         commands = [place + ["--timing-allow-fail", "--no-route", "--write", placed,
                              "--log", os.path.join(out, "place.log")],
                     device + ["--json", placed, "--no-pack", "--no-place"] + results
-                    + (extra if extra else SEPARATE_ROUTE_OPTIONS)]
+                    + (extra if extra else ROUTE_OPTIONS)]
     # the floorplan script reports its regions on stdout
     console = open(os.path.join(out, "console.txt"), "w")
     script = " && ".join(" ".join(shlex.quote(part) for part in command) for command in commands)

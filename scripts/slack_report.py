@@ -787,8 +787,9 @@ def main():
     else:
         lines.append("net delays: recomputed from the routing of every net with the pip classes of speed grade 8")
     lines.append("")
-    lines.append("worst path of each clock against nextpnr's critical path")
-    lines.append(f"{'clock':26s} {'nextpnr ns':>10s} {'here ns':>8s} {'error':>6s}  path here")
+    if not args.placed:
+        lines.append("worst path of each clock against nextpnr's critical path")
+        lines.append(f"{'clock':26s} {'nextpnr ns':>10s} {'here ns':>8s} {'error':>6s}  path here")
     failures = []
     for path in report["critical_paths"]:
         if path["from"] != path["to"] or path["from"] == "<async>":

@@ -60,9 +60,7 @@ module coincidence (
     return set & (~set + 1'b1);
   endfunction
 
-  // the bit of a one-hot set and every bit above it
-  // the set bit and every bit above it, from groups of four so that it
-  // maps as a shallow tree rather than a chain along all the slots
+  // the bit of a one-hot set and every bit above it, formed per group of four
   function automatic slot_set_t and_above(input slot_set_t onehot);
     slot_set_t result;
     logic      below;
