@@ -94,6 +94,9 @@ Status  Meaning
 2       the clock domain behind the register is in reset, nothing was done
 3       busy: the register cannot be written now (see Requests that meet),
         nothing was done
+4       refused: the write is not allowed in the device's present state
+        (a run start before the deskew, or a flash write that could reach
+        the golden slot), nothing was done
 ======  ==================================================================
 
 The operations of a command are executed in order, one at a time, and every
@@ -129,7 +132,7 @@ Control and status
 Address  Name             Access  Width  Reset       Domain  Fields
 =======  ===============  ======  =====  ==========  ======  =======================================
 0x0000   ID               RO      32     0x44505031  proc    device identifier
-0x0004   VERSION          RO      32     0x00010000  proc    interface version
+0x0004   VERSION          RO      32     0x00020000  proc    interface version
 0x0008   CONTROL          RW      10     0           proc    [0] run, [1] mode (0 list, 1 mapping),
                                                              [15:8] run number
 0x000C   STATUS           RO      5      --          proc    [0] running, [1] ADC A lanes valid,
@@ -143,12 +146,21 @@ Address  Name             Access  Width  Reset       Domain  Fields
 0x0020   GATE_CONTROL     RW      2      0           proc    [0] gate enable, [1] gate active low
 0x0024   MERGED_ADVANCES  RO      32     0           proc    advances merged into an open pixel
 0x0028   LOST_LATCHES     RO      32     0           proc    counter sets lost at a full queue
+0x002C   UPGRADE_STATUS   RO      6      0           proc    [0] confirmation checked, [1] confirmed,
+                                                             [2] command seen, [3] fallback armed,
+                                                             [4] fallback erase started,
+                                                             [5] fallback erase done
 =======  ===============  ======  =====  ==========  ======  =======================================
 
 Writing ``CONTROL`` with run 1 while run is 0 starts a run, and writing run 0
 while run is 1 stops it. The run number goes into the START word. The mode
 can change only while no run is on. ``STATUS`` running is high from the write
 that starts a run until the STOP marker has left the coincidence unit.
+
+A write of ``CONTROL`` that would start a run gets status 4 and changes
+nothing while a converter is enabled and not deskewed. A converter is enabled
+when ``CH_CONTROL`` enable is set for any of its eight channels, and it is
+deskewed when its ``ADC_STATUS`` deskewed is set and deskew needed is clear.
 
 ``LOST_LATCHES`` counts boundaries, starts and stops whose counter set found
 the queue of the spectrum banks full (four sets). A boundary without its set
@@ -170,7 +182,7 @@ Offset  Name         Access  Width  Reset  Domain    Fields
 0x04    ADC_STATUS   RO      28     --     proc      [0] bit clock present, [1] frame lock,
                                                      [2] lanes valid, [3] release done,
                                                      [4] deskew done, [5] deskewed,
-                                                     [6] offset error,
+                                                     [6] offset error, [7] deskew needed,
                                                      [15:8] retrain count, [23:16] measured phase,
                                                      [28:24] lanes found
 0x08    ADC_SPI      RW      25     0      proc      write [23:0] sends one 24-bit transfer,
@@ -241,7 +253,8 @@ Coincidence registers
 =======  ==============  ======  =====  ========  ======  =========================================
 Address  Name            Access  Width  Reset     Domain  Fields
 =======  ==============  ======  =====  ========  ======  =========================================
-0x0600   COINC_MODE      RW      2      0         proc    [1:0] 0 pass, 1 sum, 2 reject
+0x0600   COINC_MODE      RW      3      0         proc    [1:0] 0 pass, 1 sum, 2 reject,
+                                                          [2] diagonal neighbors
 0x0604   COINC_WINDOW    RW      11     64        proc    [10:0] window in 1/16 sample, 32 to 1,024
 0x0608   COINC_EARLY     RO      32     0         proc    slots closed early
 0x060C   COINC_REJECTED  RO      32     0         proc    clusters dropped in reject mode
@@ -252,6 +265,20 @@ Address  Name            Access  Width  Reset     Domain  Fields
 ``CELL_MAP`` is an array of 16 words, the word of channel c at
 0x0640 + 4 × c. Its reset value places channel c at row c / 4 and column
 c mod 4 of a 4 by 4 array, enabled.
+
+Regions of interest
+~~~~~~~~~~~~~~~~~~~
+
+=======  ========  ======  =====  ==========  ======  =========================================
+Address  Name      Access  Width  Reset       Domain  Fields
+=======  ========  ======  =====  ==========  ======  =========================================
+0x0C00   ROI       RW      22     0x000007FF  proc    [10:0] lo, [26:16] hi, bins of the region
+=======  ========  ======  =====  ==========  ======  =========================================
+
+``ROI`` is an array of 128 words, the word of region r (0 to 7) of channel c
+at 0x0C00 + 0x20 × c + 4 × r. A region counts the bins lo to hi inclusive,
+and a region with lo > hi counts nothing, as every region does at reset. The
+words are written only while stopped, like the cell map.
 
 Buffer registers
 ~~~~~~~~~~~~~~~~
@@ -290,6 +317,8 @@ Address  Name             Access  Width  Reset       Domain  Fields
 0x0824   MDIO_DATA        RW      18     0           proc    write [15:0] data for a write frame,
                                                              read [15:0] data, [30] no response,
                                                              [31] busy
+0x0828   RX_DROPS         RO      32     0           proc    received frames dropped whole after an
+                                                             eth_rx reset
 =======  ===============  ======  =====  ==========  ======  =====================================
 
 The network settings are held in proc and crossed into the Ethernet domains,
@@ -358,6 +387,8 @@ Address  Name            Access  Width  Reset  Domain  Fields
                                                        write starts the operation
 0x0910   FLASH_STATUS    RO      10     0      proc    [0] busy, [1] error, [15:8] flash
                                                        status register
+0x0914   FLASH_REFUSALS  RO      32     0      proc    operations and bytes refused by the
+                                                       golden guard
 0x0A00   FLASH_BUFFER    RW      32     --     proc    page buffer, 64 words
 =======  ==============  ======  =====  =====  ======  ===================================
 
@@ -406,6 +437,45 @@ a write of ``FLASH_ADDRESS`` and of ``FLASH_COMMAND``, and reads of
 the chip select held by ``FLASH_CONTROL`` [0] across the bytes of an
 instruction, for instructions that the engine does not send (for example
 9Fh, the identification).
+
+Golden guard
+~~~~~~~~~~~~
+
+The flash engine refuses every operation that could change the golden slot
+or the jump sector, whatever the host sends. A write of ``FLASH_COMMAND`` with
+operation 1, 2 or 3 and a ``FLASH_ADDRESS`` of 0x400000 or above gets status
+4, sends nothing and leaves busy and error as they are. Under a held chip
+select, the first byte written to ``FLASH_DATA`` is the instruction, and only
+03h, 0Bh, 05h, 35h, 9Fh, 90h, ABh, 4Bh, 5Ah, 06h and 04h are sent. Any other
+first byte (02h, 20h, D8h, a chip erase or a status register write among them)
+gets status 4 and is not sent, and so does every further byte under the same
+chip select. Erases and programs of the upgrade slot therefore go through the
+engine's operations, which check the whole address before the first byte
+leaves. ``FLASH_REFUSALS`` counts each refused write, starts at 0 at the proc
+reset and wraps.
+
+Confirmation and fallback
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After each proc reset the flash engine reads 8 bytes at 0x3F0000, the start of
+the confirmation sector of the upgrade slot, before it accepts a host
+operation. The image is confirmed when the bytes are 44h 50h 50h 43h followed
+by ``VERSION`` most significant byte first (00h 02h 00h 00h). ``UPGRADE_STATUS``
+confirmation checked is set when the read has ended and confirmed gives its
+result. Command seen is set by the first register command that reaches the
+register bus.
+
+An unconfirmed image arms its fallback. If no register command reaches the
+register bus within 2^32 proc cycles (53.7 s) of the proc reset, the engine
+erases the 64 KB sector at 0x000000 (06h, then D8h), so that the next power-up
+finds no image in the upgrade slot and loads the golden slot. A confirmed
+image never arms its fallback, and a command that arrives in time disarms it
+until the next proc reset. Flash operations of the host get status 3 while
+the check or the erase runs.
+
+The host confirms an image by erasing the sector at 0x3F0000 and programming
+the 8 bytes at its start with the engine's operations, after it has read
+``VERSION``. Release 1.0 neither reads nor writes the confirmation sector.
 
 Data stream
 -----------
@@ -515,28 +585,34 @@ dropped at a full ring, and nothing already in the ring is overwritten.
 Pixel record
 ~~~~~~~~~~~~
 
-A pixel record is 8,260 words, 66,080 bytes. It has four header words and
-then, for each channel 0 to 15 in turn, four counter words and 512 bin words.
+A pixel record is 8,324 words, 66,592 bytes. It has four header words and
+then, for each channel 0 to 15 in turn, eight counter words and 512 bin words.
 
-=============  =======  ================================================
-Word           Bits     Content
-=============  =======  ================================================
-0              [63:60]  9
-               [59:52]  record version, 1
-               [39:32]  channels, 16
-               [31:0]   record length in bytes, 66,080
-1              [63:32]  pixel number
-               [31:16]  merged advances in this record
-               [15:0]   counter words per channel, 4
-2              [51:0]   timestamp of the pixel start
-3              [63:48]  mask of channels with a saturated bin
-4 + 516 c      [63:0]   real time of channel c, in samples
-5 + 516 c      [63:0]   live time of channel c, in samples
-6 + 516 c      [63:0]   input count of channel c
-7 + 516 c      [63:0]   output count of channel c (events histogrammed)
-8 + 516 c + i  [63:0]   bins 4i to 4i + 3 of channel c, bin 4i in [15:0]
-=============  =======  ================================================
+===============  =======  ================================================
+Word             Bits     Content
+===============  =======  ================================================
+0                [63:60]  9
+                 [59:52]  record version, 2
+                 [39:32]  channels, 16
+                 [31:0]   record length in bytes, 66,592
+1                [63:32]  pixel number
+                 [31:16]  merged advances in this record
+                 [15:0]   counter words per channel, 8
+2                [51:0]   timestamp of the pixel start
+3                [63:48]  mask of channels with a saturated bin
+4 + 520 c        [63:0]   real time of channel c, in samples
+5 + 520 c        [63:0]   live time of channel c, in samples
+6 + 520 c        [63:0]   input count of channel c
+7 + 520 c        [63:0]   output count of channel c (events histogrammed)
+8 + 520 c + k    [31:0]   count of region 2k of channel c, k = 0 to 3
+                 [63:32]  count of region 2k + 1 of channel c
+12 + 520 c + i   [63:0]   bins 4i to 4i + 3 of channel c, bin 4i in [15:0]
+===============  =======  ================================================
 
+A region count is the number of events of the pixel that the channel's
+spectrum histograms with a bin inside the region (see the specification,
+Regions of interest). It stops at 2^32 - 1. Version 1 records, which release
+1.0 writes, have four counter words per channel and a length of 66,080 bytes.
 A reader uses the length field to step over a record and the counter field to
 find the bins, so a later version with more counters per channel can be read
 by the same code.
@@ -550,7 +626,7 @@ Case                                                 Outcome
 Two register commands                                The second is dropped without a reply if it arrives while the
                                                      first is in progress. Otherwise they run in arrival order.
 Repeated sequence number                             The saved reply is sent again, nothing is executed.
-Setting written during a run                         Writes to every channel setting, ``CELL_MAP``, ``COINC_MODE``,
+Setting written during a run                         Writes to every channel setting, ``CELL_MAP``, ``ROI``, ``COINC_MODE``,
                                                      ``COINC_WINDOW`` and ``RING_SIZE`` get status 3 and change nothing
                                                      while ``CONTROL`` run or ``STATUS`` running is set.
 ``CONTROL`` written during a run                     Run 0 stops the run. A write with run 1 and another mode gets

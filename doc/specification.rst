@@ -530,8 +530,13 @@ Coincidence
 The cell map gives each channel a row and a column (4 bits each) and an
 enable. Two channels c and c' are neighbors when both are enabled, c != c',
 and either their rows differ by one and their columns are equal or their
-columns differ by one and their rows are equal. The neighbor mask of every
-channel is computed from the cell map, which is written only while stopped.
+columns differ by one and their rows are equal. With ``COINC_MODE``
+diagonal set, two enabled channels c != c' are neighbors when their rows
+differ by at most one and their columns differ by at most one, so a cell has
+up to eight neighbors. The neighbor mask of every channel is computed from the
+cell map and the diagonal bit, which are written only while stopped. Only the
+masks change with the bit, so with it clear the clusters are those of
+release 1.0.
 The window W is given in fine units from 32 (50 ns) to 1,024 (1.6 us).
 
 In pass mode nothing is clustered. Every item leaves unchanged and in order,
@@ -988,7 +993,7 @@ Field upgrade
 ~~~~~~~~~~~~~
 
 A field upgrade erases and programs only the sectors from 0x000000 to
-0x3FFFFF, through ``FLASH_CONTROL`` and ``FLASH_DATA``. It writes
+0x3FFFFF, with the flash engine's operations, which release 1.0 has as well. It writes
 ``upgrade.bin`` of the new image from address 0. That file carries the pad and
 the next boot address of the golden slot, which a bitstream straight from
 ecppack lacks, so the bitstream must not be written instead. The host tool must refuse any erase or

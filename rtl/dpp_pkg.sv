@@ -98,9 +98,28 @@ package dpp_pkg;
   } cell_t;
 
   typedef struct packed {
+    logic        diagonal;
     logic [1:0]  mode;
     logic [10:0] window;
   } coinc_cfg_t;
+
+  // regions of interest, eight per channel, a bin range [lo, hi] that lo > hi disables
+  localparam int ROIS     = 8;
+  localparam int ROI_BITS = 32;
+
+  typedef struct packed {
+    logic [10:0] hi;
+    logic [10:0] lo;
+  } roi_t;
+
+  localparam roi_t ROI_DEFAULT = '{hi: 11'd0, lo: 11'd2047};
+
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] channel;
+    logic [2:0] roi;
+    roi_t       bounds;
+  } roi_write_t;
 
   // list word types, bits [63:60]
   localparam logic [3:0] WORD_EVENT    = 4'd1;
@@ -113,9 +132,9 @@ package dpp_pkg;
   localparam logic [3:0] WORD_GAP      = 4'd8;
   localparam logic [3:0] WORD_PIXEL    = 4'd9;
 
-  localparam int RECORD_VERSION       = 1;
+  localparam int RECORD_VERSION       = 2;
   localparam int RECORD_HEADER_WORDS  = 4;
-  localparam int RECORD_COUNTERS      = 4;
+  localparam int RECORD_COUNTERS      = 4 + ROIS / 2;
   localparam int RECORD_CHANNEL_WORDS = RECORD_COUNTERS + BINS / 4;
   localparam int RECORD_WORDS         = RECORD_HEADER_WORDS + CHANNELS * RECORD_CHANNEL_WORDS;
   localparam int RECORD_BYTES         = RECORD_WORDS * 8;
@@ -125,6 +144,7 @@ package dpp_pkg;
   localparam logic [7:0] BUS_BAD_ADDRESS = 8'd1;
   localparam logic [7:0] BUS_IN_RESET    = 8'd2;
   localparam logic [7:0] BUS_BUSY        = 8'd3;
+  localparam logic [7:0] BUS_REFUSED     = 8'd4;
 
   // register map
   localparam logic [15:0] REG_ID              = 16'h0000;
@@ -138,6 +158,7 @@ package dpp_pkg;
   localparam logic [15:0] REG_GATE_CONTROL    = 16'h0020;
   localparam logic [15:0] REG_MERGED_ADVANCES = 16'h0024;
   localparam logic [15:0] REG_LOST_LATCHES    = 16'h0028;
+  localparam logic [15:0] REG_UPGRADE_STATUS  = 16'h002C;
   localparam logic [15:0] REG_ADC_BASE        = 16'h0100;
   localparam logic [15:0] REG_ADC_STRIDE      = 16'h0040;
   localparam logic [15:0] REG_ADC_CONTROL     = 16'h0000;
@@ -181,15 +202,24 @@ package dpp_pkg;
   localparam logic [15:0] REG_TIMEOUT_RESENDS = 16'h081C;
   localparam logic [15:0] REG_MDIO_COMMAND    = 16'h0820;
   localparam logic [15:0] REG_MDIO_DATA       = 16'h0824;
+  localparam logic [15:0] REG_RX_DROPS        = 16'h0828;
   localparam logic [15:0] REG_FLASH_CONTROL   = 16'h0900;
   localparam logic [15:0] REG_FLASH_DATA      = 16'h0904;
   localparam logic [15:0] REG_FLASH_ADDRESS   = 16'h0908;
   localparam logic [15:0] REG_FLASH_COMMAND   = 16'h090C;
   localparam logic [15:0] REG_FLASH_STATUS    = 16'h0910;
+  localparam logic [15:0] REG_FLASH_REFUSALS  = 16'h0914;
   localparam logic [15:0] REG_FLASH_BUFFER    = 16'h0A00;
+  localparam logic [15:0] REG_ROI             = 16'h0C00;
+  localparam int          ROI_CHANNEL_STRIDE  = 32;
 
   localparam logic [31:0] DEVICE_ID      = 32'h4450_5031;
-  localparam logic [31:0] DEVICE_VERSION = 32'h0001_0000;
+  localparam logic [31:0] DEVICE_VERSION = 32'h0002_0000;
+
+  // configuration flash layout
+  localparam logic [23:0] FLASH_GOLDEN_START  = 24'h40_0000;
+  localparam logic [23:0] FLASH_CONFIRM_START = 24'h3F_0000;
+  localparam logic [31:0] CONFIRM_MAGIC       = 32'h4450_5043;
 
   // network defaults
   localparam logic [15:0] REG_UDP_PORT    = 16'd7700;
