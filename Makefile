@@ -12,7 +12,7 @@ CELLS_BB  = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 UNITS    := $(sort $(patsubst tb/unit/%/Makefile,%,$(wildcard tb/unit/*/Makefile)))
 
 .PHONY: test lint model-lib model-test unit $(addprefix unit-,$(UNITS)) tb tb-long synth area pack pnr \
-        seeds bitstream image flash-image model figures docs-check pins-check mutants release clean
+        seeds bitstream golden image flash-image model figures docs-check pins-check mutants release clean
 
 # ci entry point
 test:
@@ -65,8 +65,8 @@ $(BUILD)/area/$(TOP).json: FORCE
 	$(STAGE) $(BUILD)/area/stamp --inputs $(RTL) flow/area.tcl --outputs $@ -- \
 	  yosys -q -l $(BUILD)/area/yosys.log -c flow/area.tcl
 
-area: $(BUILD)/area/$(TOP).json
-	$(PYTHON) scripts/unit_area.py $<
+area: $(BUILD)/area/$(TOP).json golden
+	$(PYTHON) scripts/unit_area.py $< --baseline $(GOLDEN)/area.txt
 
 # packing for the device, run in ci
 pack: $(BUILD)/synth/$(TOP).json
@@ -80,16 +80,22 @@ pnr: $(BUILD)/synth/$(TOP).json
 	SEED=$(SEED) BUILD=$(BUILD) $(PYTHON) scripts/pnr.py --seed $(SEED)
 
 seeds: $(BUILD)/synth/$(TOP).json
-	BUILD=$(BUILD) $(PYTHON) scripts/pnr.py --seed $(SEED) --extra-seeds $(filter-out $(SEED),1 2 3 4)
+	BUILD=$(BUILD) $(PYTHON) scripts/pnr.py --seed $(SEED) --extra-seeds $(filter-out $(SEED),1 2 3 4 5 6 7 8)
+
+# the shipped release, rebuilt from its commit or checked in the cache by its checksums
+GOLDEN := $(BUILD)/golden
+
+golden:
+	$(PYTHON) scripts/golden.py --work $(GOLDEN)
 
 # packed image and configuration flash from a finished route, outside ci
 ROUTE ?= $(BUILD)/pnr/seed$(SEED)
-IMAGE  = $(PYTHON) scripts/image.py --route $(ROUTE) --out $(BUILD)/image $(if $(ALLOW_TIMING_MISS),--allow-timing-miss)
+IMAGE  = $(PYTHON) scripts/image.py --route $(ROUTE) --out $(BUILD)/image --golden $(GOLDEN)/image $(if $(ALLOW_TIMING_MISS),--allow-timing-miss)
 
 image:
 	$(IMAGE) pack
 
-flash-image: image
+flash-image: image golden
 	$(IMAGE) flash
 
 # murphi models

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Rebuild the release 1.0 image from its own commit, or check a cached copy, by SHA-256."""
 import argparse
+import fcntl
 import hashlib
 import os
 import shutil
 import subprocess
 import sys
 
-FILES = ("dpp_top.bit", "upgrade.bin")
+FILES = ("dpp_top.bit", "upgrade.bin", "flash.bin")
 
 
 def read_record(path):
@@ -51,47 +52,63 @@ def run(command, cwd=None):
     subprocess.run(command, cwd=cwd, check=True)
 
 
+def worktree(top, source, commit):
+    if os.path.isdir(source):
+        run(["git", "worktree", "remove", "--force", source], cwd=top)
+    shutil.rmtree(source, ignore_errors=True)
+    subprocess.run(["git", "worktree", "prune"], cwd=top, check=True)
+    run(["git", "worktree", "add", "--detach", source, commit], cwd=top)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--record", default="flow/golden.txt")
     parser.add_argument("--work", required=True, help="folder for the worktree, its build and the checked copy")
-    parser.add_argument("--jobs", default="4")
     args = parser.parse_args()
 
     record = read_record(args.record)
     work = os.path.abspath(args.work)
     checked = os.path.join(work, "image")
-
-    # a cached copy counts only if its checksums match the record
-    if not mismatches(checked, record):
-        print(f"golden: cached copy in {checked} matches the release record")
-        return 0
-
     source = os.path.join(work, "src")
     build = os.path.join(work, "build")
-    top = subprocess.run(["git", "rev-parse", "--show-toplevel"], capture_output=True, text=True, check=True).stdout.strip()
-    if os.path.isdir(source):
-        run(["git", "worktree", "remove", "--force", source], cwd=top)
-    shutil.rmtree(source, ignore_errors=True)
-    subprocess.run(["git", "worktree", "prune"], cwd=top, check=True)
+    area = os.path.join(work, "area.txt")
+    top = subprocess.run(["git", "rev-parse", "--show-toplevel"], capture_output=True, text=True,
+                         check=True).stdout.strip()
     os.makedirs(build, exist_ok=True)
-    run(["git", "worktree", "add", "--detach", source, record["commit"]], cwd=top)
 
-    # the release's own flow, with its own seed and floorplan
-    run(["make", "-C", source, f"BUILD={build}", "synth"])
-    run(["make", "-C", source, f"BUILD={build}", "pnr"])
-    run(["make", "-C", source, f"BUILD={build}", "flash-image"])
+    # one rebuild at a time, since the release runs its checks side by side
+    lock = open(os.path.join(work, "lock"), "w")
+    fcntl.flock(lock, fcntl.LOCK_EX)
 
-    os.makedirs(checked, exist_ok=True)
-    for name in FILES:
-        shutil.copyfile(os.path.join(build, "image", name), os.path.join(checked, name))
+    # a cached copy counts only if its checksums match the record
+    if mismatches(checked, record):
+        worktree(top, source, record["commit"])
 
-    problems = mismatches(checked, record)
-    for problem in problems:
-        print(f"golden: {problem}")
-    if problems:
-        return 1
-    print(f"golden: rebuilt {record['commit'][:7]}, both checksums match the release record")
+        # the release's own flow, with its own seed and floorplan
+        run(["make", "-C", source, f"BUILD={build}", "synth"])
+        run(["make", "-C", source, f"BUILD={build}", "pnr"])
+        run(["make", "-C", source, f"BUILD={build}", "flash-image"])
+
+        os.makedirs(checked, exist_ok=True)
+        for name in FILES:
+            shutil.copyfile(os.path.join(build, "image", name), os.path.join(checked, name))
+        problems = mismatches(checked, record)
+        for problem in problems:
+            print(f"golden: {problem}")
+        if problems:
+            return 1
+        print(f"golden: rebuilt {record['commit'][:7]}, every checksum matches the release record")
+    else:
+        print(f"golden: cached copy in {checked} matches the release record")
+
+    # the per-unit table of the release, for the growth check of later ones
+    if not os.path.isfile(area):
+        if not os.path.isdir(source):
+            worktree(top, source, record["commit"])
+        with open(area + ".part", "w") as f:
+            subprocess.run(["make", "-s", "-C", source, f"BUILD={build}", "area"], stdout=f, check=True)
+        os.replace(area + ".part", area)
+    print(f"golden: per-unit table of the release in {area}")
     return 0
 
 

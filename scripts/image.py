@@ -21,6 +21,10 @@ GOLDEN_START, GOLDEN_SIZE = 0x400000, 0x3F0000
 JUMP_SECTOR = 0x7F0000
 JUMP = FLASH_BYTES - 0x100
 
+# confirmation record of the board build, in the last sector of the upgrade slot
+CONFIRM_START = 0x3F0000
+CONFIRM_MAGIC = b"DPPC"
+
 # ecpmulti puts 256 bytes of 0xff ahead of every bitstream
 SLOT_PAD = 0x100
 
@@ -160,7 +164,7 @@ def pack(args):
     return 0
 
 
-def check_flash(flash, image_end, version, scratch):
+def check_flash(flash, image_ends, versions, scratch):
     """Read the layout back from the flash file."""
     errors = []
     if len(flash) != FLASH_BYTES:
@@ -177,7 +181,10 @@ def check_flash(flash, image_end, version, scratch):
     # the upgrade image boots the golden one on the next refresh, and the golden image the upgrade slot
     next_boot = {"upgrade slot": GOLDEN_START, "golden slot": UPGRADE_START}
     for name, start, size in regions[:2]:
+        image_end, version = image_ends[name], versions[name]
         slot = flash[start:start + size]
+        if name == "upgrade slot":
+            slot = slot[:CONFIRM_START - start]
         end = len(slot.rstrip(b"\xff"))
         if slot[:SLOT_PAD] != b"\xff" * SLOT_PAD or b"\xff\xff\xbd\xb3" not in slot[SLOT_PAD:SLOT_PAD + 64]:
             errors.append(f"{name}: no bitstream at 0x{start + SLOT_PAD:06X}")
@@ -194,6 +201,10 @@ def check_flash(flash, image_end, version, scratch):
             errors.append(f"{name}: BOOTADDR 0x{boot:06X}, expected 0x{next_boot[name]:06X}")
         print(f"{name}: bitstream of {end - SLOT_PAD} bytes at 0x{start + SLOT_PAD:06X}, "
               f"USERCODE 0x{usercode:08X}, BOOTADDR 0x{boot:06X}")
+
+    record = CONFIRM_MAGIC + versions["upgrade slot"].to_bytes(4, "big")
+    if flash[CONFIRM_START:CONFIRM_START + SECTOR] != record + b"\xff" * (SECTOR - len(record)):
+        errors.append(f"confirmation sector at 0x{CONFIRM_START:06X} does not hold the record alone")
 
     # jump command, then an spi read of the golden slot
     target = b"\x7e\x00\x00\x00\x03" + GOLDEN_START.to_bytes(3, "big")
@@ -219,23 +230,35 @@ def build_flash(args):
     with open(manifest_path) as f:
         if json.load(f)["route"] != os.path.abspath(args.route):
             sys.exit(f"{bit} was packed from another route, run make image again")
-    with open(bit, "rb") as f:
-        image = f.read()
-    image_bytes = len(image)
-    for name, size in (("upgrade slot", UPGRADE_SIZE), ("golden slot", GOLDEN_SIZE)):
-        if image_bytes + SLOT_PAD > size:
-            sys.exit(f"{bit}: {image_bytes} bytes and the pad do not fit the {name} of {size} bytes")
+
+    # the golden slot takes the shipped release, whose flash file gives the reference bytes
+    golden_bit = os.path.join(args.golden, TOP + ".bit")
+    golden_flash = os.path.join(args.golden, "flash.bin")
+    for path in (golden_bit, golden_flash):
+        if not os.path.isfile(path):
+            sys.exit(f"{path} missing, run make golden first")
+    golden_version, _ = read_back(golden_bit)
+    if golden_version == version:
+        sys.exit(f"{golden_bit}: USERCODE 0x{golden_version:08X} equals this image's, not an earlier release")
+
+    images = {}
+    for name, path in (("upgrade slot", bit), ("golden slot", golden_bit)):
+        with open(path, "rb") as f:
+            images[name] = f.read()
+    for name, size in (("upgrade slot", CONFIRM_START - UPGRADE_START), ("golden slot", GOLDEN_SIZE)):
+        if len(images[name]) + SLOT_PAD > size:
+            sys.exit(f"{name}: {len(images[name])} bytes and the pad do not fit its {size} bytes")
 
     with tempfile.TemporaryDirectory(dir=args.out) as scratch:
         slots_path = os.path.join(scratch, "slots.bin")
-        run(["ecpmulti", "--flashsize", str(FLASH_MBIT), "--input", bit, "--input", bit,
+        run(["ecpmulti", "--flashsize", str(FLASH_MBIT), "--input", bit, "--input", golden_bit,
              "--address", f"0x{GOLDEN_START:06X}", "--output", slots_path])
 
         # ecpmulti aborts when --golden comes with a single --input, so the
         # jump command is taken from a second run with a spare third copy in
         # a 128 Mbit file
         spare_path = os.path.join(scratch, "jump_source.bin")
-        run(["ecpmulti", "--flashsize", "128", "--input", bit, "--golden", bit,
+        run(["ecpmulti", "--flashsize", "128", "--input", bit, "--golden", golden_bit,
              "--goldenaddr", f"0x{GOLDEN_START:06X}", "--input", bit, "--address", "0x800000",
              "--output", spare_path])
 
@@ -245,16 +268,30 @@ def build_flash(args):
             jump = f.read()[(128 << 17) - 0x100:]
         if len(slots) > GOLDEN_START + GOLDEN_SIZE or not 0 < len(jump) <= 0x100:
             sys.exit("ecpmulti output not understood")
-        flash = slots + b"\xff" * (JUMP - len(slots)) + jump
+        flash = bytearray(slots + b"\xff" * (JUMP - len(slots)) + jump)
         flash += b"\xff" * (FLASH_BYTES - len(flash))
 
-        errors = check_flash(flash, len(image.rstrip(b"\xff")), version, scratch)
+        # the board build is confirmed, a field upgrade is not
+        record = CONFIRM_MAGIC + version.to_bytes(4, "big")
+        flash[CONFIRM_START:CONFIRM_START + len(record)] = record
+        flash = bytes(flash)
+
+        errors = check_flash(flash, {name: len(image.rstrip(b"\xff")) for name, image in images.items()},
+                             {"upgrade slot": version, "golden slot": golden_version}, scratch)
+
+    with open(golden_flash, "rb") as f:
+        shipped = f.read()
+    golden_region = slice(GOLDEN_START, FLASH_BYTES)
+    if flash[golden_region] != shipped[golden_region]:
+        errors.append(f"golden slot and jump sector differ from those of {golden_flash}")
+    else:
+        print(f"golden slot and jump sector equal to those of {golden_flash}")
     for error in errors:
         print(f"FAIL {error}")
     if errors:
         return 1
 
-    upgrade_end = len(flash[UPGRADE_START:UPGRADE_START + UPGRADE_SIZE].rstrip(b"\xff"))
+    upgrade_end = len(flash[UPGRADE_START:CONFIRM_START].rstrip(b"\xff"))
     upgrade_end = (upgrade_end + 0xFF) & ~0xFF
     with open(flash_path, "wb") as f:
         f.write(flash)
@@ -272,6 +309,8 @@ def main():
     parser.add_argument("action", choices=["check", "pack", "flash"])
     parser.add_argument("--route", required=True, help="folder of a finished route, as scripts/pnr.py leaves it")
     parser.add_argument("--out", default="build/image")
+    parser.add_argument("--golden", default="build/golden/image",
+                        help="folder with the shipped release's dpp_top.bit and flash.bin, checked by make golden")
     parser.add_argument("--allow-timing-miss", action="store_true",
                         help="pack a route that misses timing, for evaluation only")
     args = parser.parse_args()

@@ -195,6 +195,10 @@ def write_png(path, positions, width=128, height=96, scale=4):
     return colours
 
 
+# other seeds that must meet every check beside the committed one
+OTHERS_NEEDED = 3
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, required=True)
@@ -248,9 +252,9 @@ def main():
         with open(os.path.join(out, "summary.txt"), "w") as f:
             f.write("\n".join(lines) + "\n")
         print("\n".join(lines))
-    # a release needs the committed seed and at least one of the others
+    # a release needs the committed seed and at least three of the others
     others = [seed_met[seed] for seed in args.extra_seeds]
-    released = seed_met[args.seed] and (not others or any(others))
+    released = seed_met[args.seed] and (not others or sum(others) >= min(OTHERS_NEEDED, len(others)))
     print(f"committed seed {args.seed}: {'met' if seed_met[args.seed] else 'MISSED'}; "
           f"other seeds met: {sum(others)} of {len(others)}")
     return 0 if released else 1
