@@ -5,20 +5,21 @@
 
 namespace dpp {
 
-std::array<uint16_t, kChannels> neighbor_masks(const CellMap& cells) {
+std::array<uint16_t, kChannels> neighbor_masks(const CellMap& cells, bool diagonal) {
     std::array<uint16_t, kChannels> masks{};
     for (unsigned c = 0; c < kChannels; ++c) {
         for (unsigned d = 0; d < kChannels; ++d) {
             if (c == d || !cells[c].enable || !cells[d].enable) continue;
             int dr = std::abs(int(cells[c].row) - int(cells[d].row));
             int dc = std::abs(int(cells[c].col) - int(cells[d].col));
-            if ((dr == 1 && dc == 0) || (dr == 0 && dc == 1)) masks[c] |= uint16_t(1u << d);
+            const bool adjacent = diagonal ? dr <= 1 && dc <= 1 : dr + dc == 1;
+            if (adjacent) masks[c] |= uint16_t(1u << d);
         }
     }
     return masks;
 }
 
-Coincidence::Coincidence(const CoincConfig& config) : config_(config), neighbor_(neighbor_masks(config.cells)) {}
+Coincidence::Coincidence(const CoincConfig& config) : config_(config), neighbor_(neighbor_masks(config.cells, config.diagonal)) {}
 
 void Coincidence::close_front(std::vector<Cluster>& out) {
     Slot s = slots_.front();

@@ -181,6 +181,7 @@ CellMap RegisterConfig::cells() const {
 CoincConfig RegisterConfig::coincidence() const {
     CoincConfig k;
     k.mode = uint8_t(value(kRegCoincMode) & 3);
+    k.diagonal = (value(kRegCoincMode) >> 2) & 1;
     k.window = uint16_t(value(kRegCoincWindow) & 0x7FF);
     k.cells = cells();
     return k;

@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <cstdlib>
 #include <vector>
 
 #include "check.h"
@@ -292,6 +293,111 @@ TEST(coinc_sum_saturates_and_clip_propagates) {
     auto member = run(config(kCoincSum), {hit(0, 100, 400), hit(1, 101, 65535, kFlagClipped)});
     CHECK_EQ(member[0].energy, 65535u);
     CHECK_EQ(member[0].flags, kFlagClipped);
+}
+
+TEST(coinc_diagonal_neighbor_masks) {
+    auto masks = neighbor_masks(square_cell_map(), true);
+    CHECK_EQ(masks[0], uint16_t((1 << 1) | (1 << 4) | (1 << 5)));
+    CHECK_EQ(masks[3], uint16_t((1 << 2) | (1 << 6) | (1 << 7)));
+    CHECK_EQ(masks[5], uint16_t(0x0757));
+    CHECK_EQ(masks[15], uint16_t((1 << 10) | (1 << 11) | (1 << 14)));
+
+    // a disabled cell is nobody's neighbor, two channels on one cell are
+    CellMap cells = square_cell_map();
+    cells[1].enable = false;
+    cells[2] = cells[3];
+    masks = neighbor_masks(cells, true);
+    CHECK_EQ(masks[0], uint16_t((1 << 4) | (1 << 5)));
+    CHECK_EQ(masks[1], uint16_t(0));
+    CHECK_EQ(masks[2], uint16_t((1 << 3) | (1 << 6) | (1 << 7)));
+    CHECK_EQ(masks[3], uint16_t((1 << 2) | (1 << 6) | (1 << 7)));
+    CHECK_EQ(masks[6], uint16_t(0x0EAC));
+}
+
+TEST(coinc_diagonal_clear_keeps_release_1_masks) {
+    // random maps on the full 16 x 16 grid, with shared cells and disabled cells
+    uint32_t seed = 12345;
+    auto next = [&]() {
+        seed = seed * 1103515245u + 12345u;
+        return seed >> 16;
+    };
+    unsigned differing = 0;
+    for (unsigned trial = 0; trial < 2000; ++trial) {
+        CellMap cells{};
+        const unsigned span = 2 + trial % 15;
+        for (auto& cell : cells) {
+            cell.row = uint8_t(next() % span);
+            cell.col = uint8_t(next() % span);
+            cell.enable = next() % 8 != 0;
+        }
+        std::array<uint16_t, kChannels> side{}, corner{};
+        for (unsigned c = 0; c < kChannels; ++c)
+            for (unsigned d = 0; d < kChannels; ++d) {
+                if (c == d || !cells[c].enable || !cells[d].enable) continue;
+                const int dr = std::abs(int(cells[c].row) - int(cells[d].row));
+                const int dc = std::abs(int(cells[c].col) - int(cells[d].col));
+                if ((dr == 1 && dc == 0) || (dr == 0 && dc == 1)) side[c] |= uint16_t(1u << d);
+                if (std::max(dr, dc) <= 1) corner[c] |= uint16_t(1u << d);
+            }
+        const auto plain = neighbor_masks(cells);
+        const auto clear = neighbor_masks(cells, false);
+        const auto diagonal = neighbor_masks(cells, true);
+        bool same = plain == side && clear == side && diagonal == corner;
+        CHECK(same);
+        if (!same) return;
+        differing += side != corner;
+    }
+    CHECK(differing > 1000);
+}
+
+TEST(coinc_diagonal_pair_joins_only_when_set) {
+    // ch 0 at (0,0) and ch 5 at (1,1) touch at a corner
+    const std::vector<StreamItem> items = {hit(0, 1000, 3000), hit(5, 1010, 3500)};
+    auto apart = run(config(kCoincSum), items);
+    CHECK_EQ(apart.size(), 2u);
+    CoincConfig k = config(kCoincSum);
+    k.diagonal = true;
+    auto joined = run(k, items);
+    CHECK_EQ(joined.size(), 1u);
+    if (joined.size() != 1) return;
+    CHECK_EQ(joined[0].energy, 6500u);
+    CHECK_EQ(joined[0].mult, 2u);
+    CHECK_EQ(joined[0].source, 5u);
+    CHECK_EQ(joined[0].ts, 1000u);
+
+    k.mode = kCoincReject;
+    Coincidence reject(k);
+    auto rejected = run(reject, items);
+    CHECK(rejected.empty());
+    CHECK_EQ(reject.rejected(), 1u);
+}
+
+TEST(coinc_diagonal_chain_and_slot_merge) {
+    // the main diagonal 0, 5, 10, 15 collects through the accept mask
+    CoincConfig k = config(kCoincSum);
+    k.diagonal = true;
+    auto chain = run(k, {hit(0, 100, 100), hit(5, 110, 200), hit(10, 120, 300), hit(15, 130, 400)});
+    CHECK_EQ(chain.size(), 1u);
+    if (chain.size() == 1) CHECK_EQ(chain[0].mult, 4u);
+    CHECK_EQ(run(config(kCoincSum), {hit(0, 100, 100), hit(5, 110, 200), hit(10, 120, 300), hit(15, 130, 400)}).size(),
+             4u);
+
+    // ch 0 and ch 2 are two columns apart, and ch 5 at (1,1) touches both at a corner
+    Coincidence unit(k);
+    std::vector<Cluster> out;
+    unit.push(hit(0, 100, 500), out);
+    unit.push(hit(2, 101, 700), out);
+    CHECK_EQ(unit.open_slots(), 2u);
+    unit.push(hit(5, 102, 900), out);
+    CHECK_EQ(unit.open_slots(), 1u);
+    unit.push(hit(6, 103, 100), out);
+    unit.flush(out);
+    CHECK_EQ(out.size(), 1u);
+    if (out.size() != 1) return;
+    CHECK_EQ(out[0].mult, 4u);
+    CHECK_EQ(out[0].energy, 2200u);
+    CHECK_EQ(out[0].source, 5u);
+    CHECK_EQ(out[0].ts, 100u);
 }
 
 TEST(merge_order_rules) {

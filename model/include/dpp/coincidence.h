@@ -8,8 +8,9 @@
 
 namespace dpp {
 
-// neighbor masks of the cell map: same row or column, the other one step away
-std::array<uint16_t, kChannels> neighbor_masks(const CellMap& cells);
+// neighbor masks of the cell map: same row or column, the other one step away,
+// or with diagonal set any other enabled cell within one row and one column
+std::array<uint16_t, kChannels> neighbor_masks(const CellMap& cells, bool diagonal = false);
 
 // Clusters the ordered stream. Every slot closes when seed + window <= t for
 // the timestamp t of the next item or the stream time; clusters leave in seed order.

@@ -107,6 +107,7 @@ struct CoincConfig {
     uint16_t window = 160;
     CellMap cells{};
     unsigned slots = kClusterSlots;
+    bool diagonal = false;
 };
 
 // one sample index of all channels, bit 15 = lane invalid
