@@ -78,6 +78,9 @@ void ListPacker::report_drops(uint8_t what, uint32_t count, std::vector<uint64_t
 
 PixelBuilder::PixelBuilder(uint64_t readout_samples) : readout_samples_(readout_samples) {}
 
+PixelBuilder::PixelBuilder(const RoiTable& rois, uint64_t readout_samples)
+    : readout_samples_(readout_samples), rois_(rois) {}
+
 void PixelBuilder::latch(const std::array<CounterSet, kChannels>& sets) {
     if (waiting_ >= 4) {
         ++lost_total_;
@@ -91,6 +94,7 @@ void PixelBuilder::latch(const std::array<CounterSet, kChannels>& sets) {
 void PixelBuilder::clear_bank() {
     for (auto& b : bins_) b.fill(0);
     output_.fill(0);
+    for (auto& counts : roi_counts_) counts.fill(0);
     overflow_ = 0;
 }
 
@@ -98,10 +102,18 @@ void PixelBuilder::push(const Cluster& c, std::vector<uint64_t>& out) {
     if (!c.marker) {
         if (!recording_ || (c.flags & kFlagNoEnergy)) return;
         const unsigned ch = c.source & 15u;
-        uint16_t& bin = bins_[ch][c.energy >> 5];
+        const unsigned index = c.energy >> 5;
+        uint16_t& bin = bins_[ch][index];
         if (bin == 0xFFFF) overflow_ |= uint16_t(1u << ch);
         else ++bin;
         ++output_[ch];
+
+        // a hit lost on a full bin still counts in its regions, as it does in the output count
+        for (unsigned r = 0; r < kRois; ++r) {
+            const Roi& roi = rois_[ch][r];
+            uint32_t& count = roi_counts_[ch][r];
+            if (roi.lo <= index && index <= roi.hi && count < roi_limit_) ++count;
+        }
         return;
     }
 
@@ -155,6 +167,8 @@ void PixelBuilder::push(const Cluster& c, std::vector<uint64_t>& out) {
             cw[2] = (set[ch].input - base_[ch].input) & kCounterMask;
         }
         cw[3] = output_[ch];
+        for (unsigned k = 0; k < kRois / 2; ++k)
+            cw[4 + k] = uint64_t(roi_counts_[ch][2 * k]) | (uint64_t(roi_counts_[ch][2 * k + 1]) << 32);
         for (unsigned b = 0; b < kBins; ++b) cw[kRecordCounters + b / 4] |= uint64_t(bins_[ch][b]) << (16 * (b % 4));
     }
     ++records_;

@@ -29,6 +29,7 @@ bool RegisterConfig::writable(uint16_t a) {
     if (channel_offset(a, offset)) return offset <= kRegChOffset;
     if (adc_offset(a, offset)) return offset == 0x00 || offset == 0x08;
     if (a >= kRegCellMap && a < kRegCellMap + 4 * kChannels) return true;
+    if (a >= kRegRoi && a < kRegRoi + kChannels * kRegRoiStride) return true;
     if (a >= 0x0A00 && a < 0x0A00 + 4 * 64) return true;
     switch (a) {
     case kRegControl:
@@ -54,11 +55,11 @@ bool RegisterConfig::readable(uint16_t a) {
     if (adc_offset(a, offset)) return offset == 0x04;
     switch (a) {
     case kRegId: case kRegVersion: case kRegStatus: case kRegTimeLo: case kRegTimeHi:
-    case kRegPixelNumber: case kRegMergedAdvances: case 0x0028:
+    case kRegPixelNumber: case kRegMergedAdvances: case 0x0028: case 0x002C:
     case 0x0608: case 0x060C: case 0x0610:
     case 0x0704: case 0x0708: case 0x070C: case 0x0710:
-    case 0x0814: case 0x0818: case 0x081C:
-    case 0x0910:
+    case 0x0814: case 0x0818: case 0x081C: case 0x0828:
+    case 0x0910: case 0x0914:
         return true;
     default:
         return false;
@@ -94,6 +95,7 @@ uint32_t RegisterConfig::reset_value(uint16_t address) {
         const unsigned c = (address - kRegCellMap) / 4;
         return (c / 4) | ((c % 4) << 4) | (1u << 8);
     }
+    if (address >= kRegRoi && address < kRegRoi + kChannels * kRegRoiStride) return kBins - 1;
     if (address == kRegCoincWindow) return 64;
     if (address == kRegRingSize) return 25;
     return 0;
@@ -185,6 +187,21 @@ CoincConfig RegisterConfig::coincidence() const {
     k.window = uint16_t(value(kRegCoincWindow) & 0x7FF);
     k.cells = cells();
     return k;
+}
+
+Roi RegisterConfig::roi(unsigned channel, unsigned region) const {
+    const uint32_t v = value(uint16_t(kRegRoi + channel * kRegRoiStride + 4 * region));
+    Roi r;
+    r.lo = uint16_t(v & 0x7FF);
+    r.hi = uint16_t((v >> 16) & 0x7FF);
+    return r;
+}
+
+RoiTable RegisterConfig::rois() const {
+    RoiTable table;
+    for (unsigned c = 0; c < kChannels; ++c)
+        for (unsigned r = 0; r < kRois; ++r) table[c][r] = roi(c, r);
+    return table;
 }
 
 }  // namespace dpp

@@ -5,7 +5,7 @@
 namespace dpp {
 
 System::System(const RegisterConfig& registers, const RunControl& control)
-    : registers_(registers), control_(control), coincidence_(registers.coincidence()) {
+    : registers_(registers), control_(control), coincidence_(registers.coincidence()), pixels_(registers.rois()) {
     for (unsigned c = 0; c < kChannels; ++c) channels_[c].configure(registers.channel(c));
 }
 

@@ -33,6 +33,13 @@ std::array<CounterSet, kChannels> sets(uint64_t real, uint64_t live, uint64_t in
     return s;
 }
 
+Roi region(uint16_t lo, uint16_t hi) {
+    Roi r;
+    r.lo = lo;
+    r.hi = hi;
+    return r;
+}
+
 }  // namespace
 
 TEST(list_event_word_layout) {
@@ -114,8 +121,8 @@ TEST(list_dead_alive_recorded_in_run_only) {
 }
 
 TEST(pixel_record_layout) {
-    CHECK_EQ(kRecordWords, 8260u);
-    CHECK_EQ(kRecordBytes, 66080u);
+    CHECK_EQ(kRecordWords, 8324u);
+    CHECK_EQ(kRecordBytes, 66592u);
 
     PixelBuilder b;
     std::vector<uint64_t> w;
@@ -130,17 +137,17 @@ TEST(pixel_record_layout) {
     b.latch(sets(41000, 40000, 25));
     CHECK(w.empty());
     b.push(marker(kMarkBoundary, 0x9C4000, 1), w);
-    CHECK_EQ(w.size(), 8260u);
-    if (w.size() != 8260) return;
+    CHECK_EQ(w.size(), 8324u);
+    if (w.size() != 8324) return;
     PixelRecordView r(w.data());
     CHECK_EQ(r.type(), 9u);
-    CHECK_EQ(r.version(), 1u);
+    CHECK_EQ(r.version(), 2u);
     CHECK_EQ(r.channels(), 16u);
-    CHECK_EQ(r.length(), 66080u);
-    CHECK_EQ(w[0], 0x9010001000010220ull);
+    CHECK_EQ(r.length(), 66592u);
+    CHECK_EQ(w[0], 0x9020001000010420ull);
     CHECK_EQ(r.pixel(), 0u);
     CHECK_EQ(r.merged(), 0u);
-    CHECK_EQ(r.counters(), 4u);
+    CHECK_EQ(r.counters(), 8u);
     CHECK_EQ(r.start_ts(), 0x1230u);
     CHECK_EQ(r.overflow(), 0u);
     CHECK_EQ(r.real(3), 40000u);
@@ -153,10 +160,13 @@ TEST(pixel_record_layout) {
     CHECK_EQ(r.bin(3, 1), 1u);
     CHECK_EQ(r.bin(3, 6), 1u);
     CHECK_EQ(r.bin(15, 2047), 1u);
-    // channel 3 starts at word 4 + 3 * 516; bins 4..7 share a word, bin 4 lowest
-    CHECK_EQ(w[4 + 3 * 516 + 4], 0x0000000000010002ull);
-    CHECK_EQ(w[4 + 3 * 516 + 5], 0x0000000100000000ull);
-    CHECK_EQ(w[4 + 15 * 516 + 4 + 511], 0x0001000000000000ull);
+    // channel 3 starts at word 4 + 3 * 520; bins 4..7 share a word, bin 4 lowest
+    CHECK_EQ(w[4 + 3 * 520 + 8], 0x0000000000010002ull);
+    CHECK_EQ(w[4 + 3 * 520 + 9], 0x0000000100000000ull);
+    CHECK_EQ(w[4 + 15 * 520 + 8 + 511], 0x0001000000000000ull);
+    // no region is set, so every region word is 0
+    for (unsigned c = 0; c < kChannels; ++c)
+        for (unsigned k = 0; k < 4; ++k) CHECK_EQ(w[4 + c * 520 + 4 + k], 0u);
     CHECK_EQ(b.records(), 1u);
 }
 
@@ -337,4 +347,175 @@ TEST(pixel_stop_closes_open_pixel) {
     CHECK(!b.recording());
     CHECK_EQ(b.records(), 1u);
     CHECK_EQ(w.size(), size_t(kRecordWords));
+}
+
+TEST(pixel_roi_counts_and_record_words) {
+    RoiTable rois{};
+    rois[3] = {region(0, 0), region(1, 6), region(6, 6), region(2047, 2047),
+               region(0, 2047), region(7, 2), region(2, 5), region(7, 7)};
+    rois[9][0] = region(100, 100);
+    PixelBuilder b(rois);
+    std::vector<uint64_t> w;
+    b.latch(sets(1000, 900, 10));
+    b.push(event(3, 0x1220, 0), w);                                   // before START
+    b.push(marker(kMarkStart, 0x1230, 4), w);
+    b.push(event(3, 0x1240, 0), w);                                   // bin 0
+    b.push(event(3, 0x1250, 31), w);                                  // bin 0
+    b.push(event(3, 0x1260, 32), w);                                  // bin 1
+    b.push(event(3, 0x1270, 32 * 6 + 5), w);                          // bin 6
+    b.push(event(3, 0x1278, 32 * 7), w);                              // bin 7
+    b.push(event(3, 0x1280, 65535), w);                               // bin 2047
+    b.push(event(3, 0x1288, 3200), w);                                // bin 100, another channel's region
+    b.push(event(3, 0x1290, 0, 1, kFlagNoEnergy), w);                 // not histogrammed
+    b.push(event(3, 0x1298, 64, 3, kFlagClipped | kFlagEarly), w);    // bin 2, a summed event
+    CHECK_EQ(b.roi_count(3, 4), 8u);
+    CHECK_EQ(b.roi_count(9, 0), 0u);
+    b.latch(sets(41000, 40000, 25));
+    b.push(marker(kMarkBoundary, 0x9C4000, 1), w);
+    CHECK_EQ(b.roi_count(3, 4), 0u);
+    b.push(event(3, 0x9C4010, 0), w);
+    CHECK_EQ(w.size(), size_t(kRecordWords));
+    if (w.size() != kRecordWords) return;
+
+    PixelRecordView r(w.data());
+    const uint32_t expected[kRois] = {2, 3, 1, 1, 8, 0, 1, 1};
+    for (unsigned k = 0; k < kRois; ++k) CHECK_EQ(r.roi(3, k), expected[k]);
+    CHECK_EQ(r.output(3), 8u);
+    for (unsigned c = 0; c < kChannels; ++c)
+        for (unsigned k = 0; k < kRois && c != 3; ++k) CHECK_EQ(r.roi(c, k), 0u);
+    // region 2k in [31:0] and 2k + 1 in [63:32] of counter word 4 + k
+    const uint64_t* counters = &w[4 + 3 * 520];
+    CHECK_EQ(counters[3], 8u);
+    CHECK_EQ(counters[4], 0x0000000300000002ull);
+    CHECK_EQ(counters[5], 0x0000000100000001ull);
+    CHECK_EQ(counters[6], 0x0000000000000008ull);
+    CHECK_EQ(counters[7], 0x0000000100000001ull);
+    CHECK_EQ(counters[8], 0x0000000100010002ull);
+}
+
+TEST(pixel_roi_counts_a_hit_lost_on_a_full_bin) {
+    RoiTable rois{};
+    rois[9][0] = region(3, 3);
+    rois[9][7] = region(0, 2);
+    PixelBuilder b(rois);
+    std::vector<uint64_t> w;
+    b.latch(sets(0, 0, 0));
+    b.push(marker(kMarkStart, 0), w);
+    for (unsigned i = 0; i < 65537; ++i) b.push(event(9, 16 + i, 100), w);
+    b.push(event(9, 70000, 95), w);
+    b.latch(sets(10, 10, 0));
+    b.push(marker(kMarkBoundary, 100000), w);
+    CHECK_EQ(w.size(), size_t(kRecordWords));
+    if (w.size() != kRecordWords) return;
+    PixelRecordView r(w.data());
+    CHECK_EQ(r.bin(9, 3), 65535u);
+    CHECK_EQ(r.overflow(), uint16_t(1u << 9));
+    CHECK_EQ(r.output(9), 65538u);
+    CHECK_EQ(r.roi(9, 0), 65537u);
+    CHECK_EQ(r.roi(9, 7), 1u);
+    CHECK_EQ(w[4 + 9 * 520 + 7], uint64_t(1) << 32);
+}
+
+TEST(pixel_roi_counts_saturate) {
+    CHECK_EQ(PixelBuilder().roi_limit(), 0xFFFFFFFFu);
+
+    RoiTable rois{};
+    rois[0][0] = region(0, 2047);
+    rois[0][1] = region(3, 3);
+    rois[0][2] = region(4, 4);
+    PixelBuilder b(rois);
+    b.set_roi_limit(5);
+    std::vector<uint64_t> w;
+    b.latch(sets(0, 0, 0));
+    b.push(marker(kMarkStart, 0), w);
+    for (unsigned i = 0; i < 7; ++i) b.push(event(0, 16 + i, 100), w);
+    for (unsigned i = 0; i < 2; ++i) b.push(event(0, 32 + i, 130), w);
+    CHECK_EQ(b.roi_count(0, 0), 5u);
+    b.latch(sets(10, 10, 0));
+    b.push(marker(kMarkBoundary, 100000), w);
+    b.push(event(0, 100016, 100), w);
+    CHECK_EQ(b.roi_count(0, 0), 1u);
+    b.latch(sets(20, 20, 0));
+    b.push(marker(kMarkStop, 200000), w);
+    CHECK_EQ(w.size(), 2u * kRecordWords);
+    if (w.size() != 2u * kRecordWords) return;
+    PixelRecordView p0(&w[0]), p1(&w[kRecordWords]);
+    CHECK_EQ(p0.output(0), 9u);
+    CHECK_EQ(p0.roi(0, 0), 5u);
+    CHECK_EQ(p0.roi(0, 1), 5u);
+    CHECK_EQ(p0.roi(0, 2), 2u);
+    CHECK_EQ(p1.roi(0, 0), 1u);
+    CHECK_EQ(p1.roi(0, 1), 1u);
+}
+
+TEST(pixel_roi_counts_accumulate_across_a_merged_advance) {
+    // as the double strobe case: b3 follows b2 by 2 us and joins pixel 2
+    RoiTable rois{};
+    rois[1][0] = region(2, 2);
+    rois[1][1] = region(3, 3);
+    PixelBuilder b(rois);
+    std::vector<uint64_t> w;
+    const uint64_t t0 = 1000;
+    const uint64_t b1 = t0 + 40000, b2 = b1 + 36000, b3 = b2 + 80, b4 = b3 + 40000;
+    b.latch(sets(t0, t0, 0));
+    b.latch(sets(b1, b1 - 5, 10));
+    b.push(marker(kMarkStart, make_ts(t0, 0)), w);
+    b.push(event(1, make_ts(b1 - 1, 3), 64), w);
+    b.latch(sets(b2, b2 - 9, 30));
+    b.latch(sets(b3, b3 - 9, 31));
+    b.push(marker(kMarkBoundary, make_ts(b1, 0), 1), w);
+    b.push(event(1, make_ts(b1 + 1, 0), 64), w);
+    b.push(marker(kMarkBoundary, make_ts(b2, 0), 2), w);
+    b.push(event(1, make_ts(b2 + 10, 0), 96), w);
+    b.push(event(1, make_ts(b2 + 20, 0), 64), w);
+    b.push(marker(kMarkBoundary, make_ts(b3, 0), 3), w);
+    CHECK_EQ(b.roi_count(1, 1), 1u);
+    b.push(event(1, make_ts(b3 + 10, 0), 96), w);
+    b.latch(sets(b4, b4 - 20, 50));
+    b.push(marker(kMarkBoundary, make_ts(b4, 0), 4), w);
+    CHECK_EQ(w.size(), 3u * kRecordWords);
+    if (w.size() != 3u * kRecordWords) return;
+
+    PixelRecordView p0(&w[0]), p1(&w[kRecordWords]), p2(&w[2 * kRecordWords]);
+    CHECK_EQ(p0.roi(1, 0), 1u);
+    CHECK_EQ(p0.roi(1, 1), 0u);
+    CHECK_EQ(p1.roi(1, 0), 1u);
+    CHECK_EQ(p1.roi(1, 1), 0u);
+    CHECK_EQ(p2.merged(), 1u);
+    CHECK_EQ(p2.output(1), 3u);
+    CHECK_EQ(p2.roi(1, 0), 1u);
+    CHECK_EQ(p2.roi(1, 1), 2u);
+}
+
+TEST(pixel_roi_counts_complete_when_a_set_is_lost) {
+    // boundary 2 is lost and joins pixel 1; the STOP of the first run is lost too
+    RoiTable rois{};
+    rois[2][5] = region(2, 2);
+    PixelBuilder b(rois);
+    std::vector<uint64_t> w;
+    const uint64_t t0 = 100, b1 = t0 + 40000, b2 = b1 + 30000, stop = b2 + 4;
+    b.latch(sets(t0, t0, 0));
+    b.push(marker(kMarkStart, make_ts(t0, 0)), w);
+    b.push(event(2, make_ts(t0 + 1, 0), 64), w);
+    b.latch(sets(b1, b1, 5));
+    for (unsigned i = 0; i < 3; ++i) b.latch(sets(b1 + 1 + i, 0, 0));
+    b.latch(sets(b2, b2, 9));
+    b.latch(sets(stop, stop, 9));
+    CHECK_EQ(b.lost_latches(), 2u);
+    b.push(marker(kMarkBoundary, make_ts(b1, 0), 1), w);
+    b.push(event(2, make_ts(b1 + 10, 0), 64), w);
+    for (unsigned i = 0; i < 3; ++i) b.push(marker(kMarkBoundary, make_ts(b1 + 1 + i, 0), 2 + i), w);
+    b.push(event(2, make_ts(b1 + 20, 0), 64), w);
+    b.push(marker(kMarkBoundary, make_ts(b2, 0), 5), w);
+    CHECK_EQ(b.roi_count(2, 5), 2u);
+    b.push(event(2, make_ts(b2 + 1, 0), 64), w);
+    b.push(marker(kMarkStop, make_ts(stop, 0)), w);
+    CHECK_EQ(w.size(), 2u * kRecordWords);
+    if (w.size() != 2u * kRecordWords) return;
+    PixelRecordView p0(&w[0]), p1(&w[kRecordWords]);
+    CHECK_EQ(p0.roi(2, 5), 1u);
+    CHECK_EQ(p1.merged(), 4u);
+    CHECK_EQ(p1.real(2), 0u);
+    CHECK_EQ(p1.output(2), 3u);
+    CHECK_EQ(p1.roi(2, 5), 3u);
 }

@@ -1,3 +1,4 @@
+#include <cctype>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -71,6 +72,58 @@ std::vector<unsigned> types(const std::vector<uint64_t>& words) {
     std::vector<unsigned> t;
     for (uint64_t w : words) t.push_back(unsigned(w >> 60));
     return t;
+}
+
+// a sized or plain literal, a name defined earlier, or + - * / of those
+bool package_value(const std::string& text, const std::map<std::string, uint64_t>& known, uint64_t& out) {
+    size_t i = 0;
+    auto digits = [&](int base, uint64_t& v) {
+        std::string kept;
+        while (i < text.size() && (std::isxdigit(static_cast<unsigned char>(text[i])) || text[i] == '_')) {
+            if (text[i] != '_') kept += text[i];
+            ++i;
+        }
+        char* stop = nullptr;
+        v = std::strtoull(kept.c_str(), &stop, base);
+        return !kept.empty() && *stop == 0;
+    };
+    auto term = [&](uint64_t& v) {
+        const size_t start = i;
+        if (i < text.size() && (std::isalpha(static_cast<unsigned char>(text[i])) || text[i] == '_')) {
+            while (i < text.size() && (std::isalnum(static_cast<unsigned char>(text[i])) || text[i] == '_')) ++i;
+            auto it = known.find(text.substr(start, i - start));
+            if (it == known.end()) return false;
+            v = it->second;
+            return true;
+        }
+        if (i < text.size() && text[i] == '\'') return false;
+        const size_t width_end = text.find('\'', i);
+        if (width_end == std::string::npos || width_end + 1 >= text.size()) return digits(10, v);
+        i = width_end + 1;
+        const char base = char(std::tolower(static_cast<unsigned char>(text[i++])));
+        return digits(base == 'h' ? 16 : base == 'b' ? 2 : 10, v);
+    };
+    auto product = [&](uint64_t& v) {
+        if (!term(v)) return false;
+        while (i < text.size() && (text[i] == '*' || text[i] == '/')) {
+            const char op = text[i++];
+            uint64_t rhs;
+            if (!term(rhs) || (op == '/' && rhs == 0)) return false;
+            v = op == '*' ? v * rhs : v / rhs;
+        }
+        return true;
+    };
+    uint64_t sum;
+    if (!product(sum)) return false;
+    while (i < text.size() && (text[i] == '+' || text[i] == '-')) {
+        const char op = text[i++];
+        uint64_t rhs;
+        if (!product(rhs)) return false;
+        sum = op == '+' ? sum + rhs : sum - rhs;
+    }
+    if (i != text.size()) return false;
+    out = sum;
+    return true;
 }
 
 }  // namespace
@@ -261,6 +314,106 @@ TEST(registers_script_errors) {
     }
 }
 
+TEST(registers_diagonal_and_roi_fields) {
+    RegisterConfig r;
+    CHECK(!r.coincidence().diagonal);
+    CHECK_EQ(r.roi(0, 0).lo, 2047u);
+    CHECK_EQ(r.roi(0, 0).hi, 0u);
+    std::istringstream text(
+        "write 0x0600 5\n"
+        "write 0x0C24 0x00640010   # channel 1, region 1: bins 16 to 100\n"
+        "write 0x0DFC 0xFFFFFFFF   # channel 15, region 7\n"
+        "write 0x0CC0 0x001F001F\n");
+    r.load_script(text, "regions");
+    CoincConfig k = r.coincidence();
+    CHECK_EQ(k.mode, kCoincSum);
+    CHECK(k.diagonal);
+    CHECK_EQ(r.roi(1, 1).lo, 16u);
+    CHECK_EQ(r.roi(1, 1).hi, 100u);
+    CHECK_EQ(r.roi(15, 7).lo, 2047u);
+    CHECK_EQ(r.roi(15, 7).hi, 2047u);
+    CHECK_EQ(r.roi(6, 0).lo, 31u);
+    CHECK_EQ(r.roi(6, 0).hi, 31u);
+    const RoiTable table = r.rois();
+    unsigned set = 0;
+    for (unsigned c = 0; c < kChannels; ++c)
+        for (unsigned g = 0; g < kRois; ++g) set += table[c][g].lo <= table[c][g].hi;
+    CHECK_EQ(set, 3u);
+    CHECK_EQ(table[1][1].hi, 100u);
+
+    r.write(kRegCoincMode, 3);
+    CHECK_EQ(r.coincidence().mode, 3u);
+    CHECK(!r.coincidence().diagonal);
+
+    for (const char* bad : {"write 0x0E00 1\n", "write 0x0C02 1\n", "write 0x0BFC 1\n"}) {
+        RegisterConfig fresh;
+        std::istringstream in(bad);
+        CHECK_THROWS(fresh.load_script(in, "bad"));
+    }
+}
+
+TEST(system_diagonal_bit_joins_corner_hits) {
+    // ch 0 at (0,0) and ch 5 at (1,1) fire two samples apart
+    Samples s(0, 6000);
+    s.step(0, 2000);
+    s.step(5, 2002);
+    RunControl rc;
+    rc.starts = {1500};
+    RegisterConfig clear = small_registers(false);
+    RegisterConfig diagonal = clear;
+    diagonal.write(kRegCoincMode, 4 | kCoincSum);
+    System apart(clear, rc), joined(diagonal, rc);
+    s.run(apart);
+    s.run(joined);
+    CHECK(types(apart.list_words) == std::vector<unsigned>({4, 2, 1, 1}));
+    CHECK(types(joined.list_words) == std::vector<unsigned>({4, 2, 1}));
+    if (joined.list_words.size() != 3) return;
+    CHECK_EQ((joined.list_words[2] >> 51) & 31, 2u);
+    CHECK_EQ((joined.list_words[2] >> 32) & 0xFFFF, 800u);
+}
+
+TEST(system_roi_counts_from_registers) {
+    // sum mode: ch 5 (400) and ch 6 (600) form one event of 1,000 in ch 6, bin 31
+    Samples s(0, 46000);
+    s.step(5, 2000, 100);
+    s.step(6, 2002, 150);
+    s.step(12, 3000, 100);
+    RunControl rc;
+    rc.starts = {1500};
+    rc.advances = {41500};
+    RegisterConfig r = small_registers(true);
+    auto roi = [&](unsigned channel, unsigned index, unsigned lo, unsigned hi) {
+        r.write(uint16_t(kRegRoi + kRegRoiStride * channel + 4 * index), lo | hi << 16);
+    };
+    roi(6, 0, 31, 31);
+    roi(6, 1, 18, 18);
+    roi(5, 0, 12, 12);
+    roi(5, 1, 31, 31);
+    roi(12, 3, 12, 12);
+    roi(12, 4, 13, 2047);
+    roi(12, 7, 0, 2047);
+    System sys(r, rc);
+    sys.trace = true;
+    s.run(sys);
+
+    unsigned summed = 0;
+    for (const Cluster& c : sys.clusters) summed += !c.marker && c.mult == 2 && c.source == 6 && c.energy == 1000;
+    CHECK_EQ(summed, 1u);
+    CHECK_EQ(sys.pixel_words.size(), size_t(kRecordWords));
+    if (sys.pixel_words.size() != kRecordWords) return;
+    PixelRecordView p(sys.pixel_words.data());
+    CHECK_EQ(p.output(6), 1u);
+    CHECK_EQ(p.output(5), 0u);
+    CHECK_EQ(p.roi(6, 0), 1u);
+    CHECK_EQ(p.roi(6, 1), 0u);
+    CHECK_EQ(p.roi(5, 0), 0u);
+    CHECK_EQ(p.roi(5, 1), 0u);
+    CHECK_EQ(p.roi(12, 3), 1u);
+    CHECK_EQ(p.roi(12, 4), 0u);
+    CHECK_EQ(p.roi(12, 7), 1u);
+    CHECK_EQ(p.roi(12, 0), 0u);
+}
+
 TEST(sample_file_round_trip) {
     const char* dir = std::getenv("DPP_TEST_DIR");
     std::string path = std::string(dir ? dir : ".") + "/round_trip.sdds";
@@ -442,8 +595,9 @@ TEST(constants_match_the_rtl_package) {
     CHECK(bool(in));
     if (!in) return;
 
-    // localparam ... NAME = 16'h0200; or localparam int NAME = 32;
+    // localparam ... NAME = 16'h0200; or an expression of literals and earlier names
     std::map<std::string, uint64_t> value;
+    std::string roi_default;
     std::string line;
     while (std::getline(in, line)) {
         auto at = line.find("localparam");
@@ -455,17 +609,9 @@ TEST(constants_match_the_rtl_package) {
         while (left >> word) name = word;
         std::string right = line.substr(eq + 1, end - eq - 1);
         right.erase(std::remove(right.begin(), right.end(), ' '), right.end());
-        right.erase(std::remove(right.begin(), right.end(), '_'), right.end());
-        auto tick = right.find('\'');
-        char* stop = nullptr;
+        if (name == "ROI_DEFAULT") roi_default = right;
         uint64_t v;
-        if (tick == std::string::npos) {
-            v = std::strtoull(right.c_str(), &stop, 10);
-        } else {
-            char base = right[tick + 1];
-            v = std::strtoull(right.c_str() + tick + 2, &stop, base == 'h' ? 16 : base == 'b' ? 2 : 10);
-        }
-        if (stop && *stop == 0) value[name] = v;
+        if (package_value(right, value, v)) value[name] = v;
     }
 
     const std::map<std::string, uint64_t> model = {
@@ -477,7 +623,10 @@ TEST(constants_match_the_rtl_package) {
         {"WORD_TIME", kWordTime}, {"WORD_BOUNDARY", kWordBoundary}, {"WORD_START", kWordStart},
         {"WORD_STOP", kWordStop}, {"WORD_DEAD", kWordDead}, {"WORD_ALIVE", kWordAlive}, {"WORD_GAP", kWordGap},
         {"WORD_PIXEL", kWordPixel}, {"RECORD_VERSION", kRecordVersion}, {"RECORD_HEADER_WORDS", kRecordHeaderWords},
-        {"RECORD_COUNTERS", kRecordCounters}, {"REG_CONTROL", kRegControl}, {"REG_PIXEL_CONTROL", kRegPixelControl},
+        {"RECORD_COUNTERS", kRecordCounters}, {"RECORD_CHANNEL_WORDS", kRecordChannelWords},
+        {"RECORD_WORDS", kRecordWords}, {"RECORD_BYTES", kRecordBytes}, {"ROIS", kRois}, {"ROI_BITS", 32},
+        {"REG_ROI", kRegRoi}, {"ROI_CHANNEL_STRIDE", kRegRoiStride}, {"REG_CONTROL", kRegControl},
+        {"REG_PIXEL_CONTROL", kRegPixelControl},
         {"REG_GATE_CONTROL", kRegGateControl}, {"REG_CH_BASE", kRegChBase}, {"REG_CH_STRIDE", kRegChStride},
         {"REG_CH_CONTROL", kRegChControl}, {"REG_CH_FAST", kRegChFast}, {"REG_CH_THRESH", kRegChThresh},
         {"REG_CH_SLOW", kRegChSlow}, {"REG_CH_PEAK", kRegChPeak}, {"REG_CH_PILEUP", kRegChPileup},
@@ -505,8 +654,18 @@ TEST(constants_match_the_rtl_package) {
         CHECK(RegisterConfig::readable(uint16_t(kv.second)));
     }
     CHECK(registers > 20);
-    for (const char* ro : {"REG_ID", "REG_VERSION", "REG_STATUS", "REG_TIME_LO", "REG_COINC_EARLY", "REG_RING_FILL"})
+    for (const char* ro : {"REG_ID", "REG_VERSION", "REG_STATUS", "REG_TIME_LO", "REG_COINC_EARLY", "REG_RING_FILL",
+                           "REG_UPGRADE_STATUS", "REG_RX_DROPS", "REG_FLASH_REFUSALS"})
         CHECK(!RegisterConfig::writable(uint16_t(value[ro])));
+
+    // region reset value
+    const Roi unset;
+    const std::string expected_default =
+        "'{hi:11'd" + std::to_string(unset.hi) + ",lo:11'd" + std::to_string(unset.lo) + "}";
+    CHECK(roi_default == expected_default);
+    if (roi_default != expected_default) std::printf("  ROI_DEFAULT reads %s\n", roi_default.c_str());
+    CHECK_EQ(RegisterConfig::reset_value(uint16_t(kRegRoi + 15 * kRegRoiStride + 28)),
+             uint32_t(unset.lo) | uint32_t(unset.hi) << 16);
     for (const char* ch : {"REG_CH_INPUT", "REG_CH_LIVE", "REG_CH_EVENTS", "REG_CH_DROPS"}) {
         CHECK(RegisterConfig::readable(uint16_t(kRegChBase + 5 * kRegChStride + value[ch])));
         CHECK(!RegisterConfig::writable(uint16_t(kRegChBase + 5 * kRegChStride + value[ch])));

@@ -24,9 +24,9 @@ constexpr uint8_t kGapEvents = 0;
 constexpr uint8_t kGapRecords = 1;
 
 // pixel record
-constexpr unsigned kRecordVersion = 1;
+constexpr unsigned kRecordVersion = 2;
 constexpr unsigned kRecordHeaderWords = 4;
-constexpr unsigned kRecordCounters = 4;
+constexpr unsigned kRecordCounters = 4 + kRois / 2;
 constexpr unsigned kRecordChannelWords = kRecordCounters + kBins / 4;
 constexpr unsigned kRecordWords = kRecordHeaderWords + kChannels * kRecordChannelWords;
 constexpr unsigned kRecordBytes = kRecordWords * 8;
@@ -63,6 +63,12 @@ private:
 class PixelBuilder {
 public:
     explicit PixelBuilder(uint64_t readout_samples = kReadoutSamples);
+    explicit PixelBuilder(const RoiTable& rois, uint64_t readout_samples = kReadoutSamples);
+
+    // new bounds apply from the next event; the hardware takes them only while stopped
+    void set_rois(const RoiTable& rois) { rois_ = rois; }
+    // region counters saturate here, narrowed only by tests that cannot reach 2^32 events
+    void set_roi_limit(uint32_t limit) { roi_limit_ = limit; }
 
     // counter sets of all channels at a boundary, start or stop sample; a latch that
     // finds four sets waiting is lost, and its marker later goes on without a set
@@ -76,6 +82,10 @@ public:
     uint64_t merged_advances() const { return merged_total_; }
     uint64_t lost_latches() const { return lost_total_; }
     uint16_t bin(unsigned channel, unsigned index) const { return bins_[channel][index]; }
+    uint64_t output(unsigned channel) const { return output_[channel]; }
+    uint32_t roi_count(unsigned channel, unsigned region) const { return roi_counts_[channel][region]; }
+    const RoiTable& rois() const { return rois_; }
+    uint32_t roi_limit() const { return roi_limit_; }
 
 private:
     void clear_bank();
@@ -86,12 +96,15 @@ private:
     };
 
     uint64_t readout_samples_;
+    RoiTable rois_{};
+    uint32_t roi_limit_ = 0xFFFFFFFFu;
     std::deque<Latched> queue_;
     unsigned waiting_ = 0;
     std::array<CounterSet, kChannels> base_{};
     bool base_lost_ = false;
     std::array<std::array<uint16_t, kBins>, kChannels> bins_{};
     std::array<uint64_t, kChannels> output_{};
+    std::array<std::array<uint32_t, kRois>, kChannels> roi_counts_{};
     uint16_t overflow_ = 0;
     bool recording_ = false;
     uint32_t pixel_count_ = 0;
@@ -121,6 +134,9 @@ struct PixelRecordView {
     uint64_t live(unsigned c) const { return w[kRecordHeaderWords + c * kRecordChannelWords + 1]; }
     uint64_t input(unsigned c) const { return w[kRecordHeaderWords + c * kRecordChannelWords + 2]; }
     uint64_t output(unsigned c) const { return w[kRecordHeaderWords + c * kRecordChannelWords + 3]; }
+    uint32_t roi(unsigned c, unsigned r) const {
+        return uint32_t(w[kRecordHeaderWords + c * kRecordChannelWords + 4 + r / 2] >> (32 * (r % 2)));
+    }
     uint16_t bin(unsigned c, unsigned b) const {
         return uint16_t(w[kRecordHeaderWords + c * kRecordChannelWords + kRecordCounters + b / 4] >> (16 * (b % 4)));
     }

@@ -40,6 +40,8 @@ constexpr uint16_t kRegCoincMode = 0x0600;
 constexpr uint16_t kRegCoincWindow = 0x0604;
 constexpr uint16_t kRegCellMap = 0x0640;
 constexpr uint16_t kRegRingSize = 0x0700;
+constexpr uint16_t kRegRoi = 0x0C00;
+constexpr uint16_t kRegRoiStride = 0x0020;
 
 // Register image built from writes. A script has one command per line,
 // "write ADDRESS VALUE" (C-style numbers), with "#" starting a comment.
@@ -58,6 +60,8 @@ public:
     std::array<ChannelConfig, kChannels> channels() const;
     CoincConfig coincidence() const;
     CellMap cells() const;
+    Roi roi(unsigned channel, unsigned region) const;
+    RoiTable rois() const;
 
     bool run() const { return value(kRegControl) & 1; }
     bool mapping() const { return value(kRegControl) & 2; }

@@ -13,6 +13,7 @@ constexpr unsigned kMergeInputs = 17;
 constexpr unsigned kSampleBits = 14;
 constexpr unsigned kClusterSlots = 32;
 constexpr unsigned kBins = 2048;
+constexpr unsigned kRois = 8;
 constexpr unsigned kSettlingSamples = 1024;
 constexpr uint64_t kCoarseMask = (uint64_t(1) << 48) - 1;
 constexpr uint64_t kTimestampMask = (uint64_t(1) << 52) - 1;
@@ -109,6 +110,14 @@ struct CoincConfig {
     unsigned slots = kClusterSlots;
     bool diagonal = false;
 };
+
+// region of interest (roi_t), bins lo to hi inclusive; lo > hi counts nothing
+struct Roi {
+    uint16_t lo = kBins - 1;
+    uint16_t hi = 0;
+};
+
+using RoiTable = std::array<std::array<Roi, kRois>, kChannels>;
 
 // one sample index of all channels, bit 15 = lane invalid
 using SampleWord = std::array<uint16_t, kChannels>;
