@@ -58,6 +58,9 @@ cases:
 	python3 tools/register_script.py --mode sum > $(CASES)/sdd_list_sum.txt
 	python3 tools/register_script.py --mode pass > $(CASES)/sdd_list_pass.txt
 	python3 tools/register_script.py --mode sum --mapping > $(CASES)/sdd_mapping_sum.txt
+	python3 tools/register_script.py --mode sum --mapping --diagonal --roi 0-15:0:0:2047 --roi 0-15:1:0:179 \
+		--roi 0-15:2:180:190 --roi 0-15:3:198:206 --roi 0-15:4:191:197 --roi 0-15:5:207:2047 \
+		--roi 0-15:6:184:184 > $(CASES)/sdd_mapping_diagonal.txt
 
 clean:
 	rm -rf $(BUILD)/obj $(LIBRARY) $(CLI) $(TESTS)

@@ -588,6 +588,60 @@ TEST(system_committed_scripts_end_to_end) {
     CHECK(histogrammed > 3000);
 }
 
+TEST(system_roi_counts_agree_with_bins) {
+    // regions 1 to 5 split the spectrum, region 0 takes all of it, region 7 is left at reset
+    const char* dir = std::getenv("DPP_CASES_DIR");
+    const std::string cases = dir ? dir : "../tests/cases/model";
+    RegisterConfig r;
+    r.load_file(cases + "/sdd_mapping_diagonal.txt");
+    CHECK(r.mapping());
+    CHECK(r.coincidence().diagonal);
+    CHECK_EQ(r.roi(9, 2).lo, 180u);
+    CHECK_EQ(r.roi(9, 2).hi, 190u);
+
+    GeneratorConfig g;
+    g.rate = 50e3;
+    g.seed = 5;
+    g.sharing_fraction = 0.3;
+    PulseGenerator gen(g, 0);
+    std::vector<SampleWord> samples;
+    gen.generate(420000, samples);
+    RunControl rc;
+    rc.starts = {2000};
+    rc.advances = {102000, 202000, 202060, 302000};
+    rc.stops = {402000};
+    System sys(r, rc);
+    for (size_t i = 0; i < samples.size(); ++i) sys.step(i, samples[i]);
+    sys.finish();
+    CHECK_EQ(sys.coincidence().masks()[5], uint16_t(0x0757));
+
+    CHECK_EQ(sys.pixel_words.size(), 4u * kRecordWords);
+    if (sys.pixel_words.size() != 4u * kRecordWords) return;
+    uint64_t total = 0, in_lines = 0;
+    unsigned mismatches = 0;
+    for (unsigned k = 0; k < 4; ++k) {
+        PixelRecordView v(&sys.pixel_words[k * kRecordWords]);
+        CHECK_EQ(v.overflow(), 0u);
+        if (k == 2) CHECK_EQ(v.merged(), 1u);
+        for (unsigned c = 0; c < kChannels; ++c) {
+            uint64_t parts = 0;
+            for (unsigned g2 = 1; g2 <= 5; ++g2) parts += v.roi(c, g2);
+            mismatches += v.roi(c, 0) != v.output(c) || parts != v.output(c) || v.roi(c, 7) != 0;
+            for (unsigned g2 = 0; g2 < 7; ++g2) {
+                const Roi region = r.roi(c, g2);
+                uint64_t binned = 0;
+                for (unsigned b = region.lo; b <= region.hi; ++b) binned += v.bin(c, b);
+                mismatches += binned != v.roi(c, g2);
+            }
+            total += v.output(c);
+            in_lines += v.roi(c, 2) + v.roi(c, 3);
+        }
+    }
+    CHECK_EQ(mismatches, 0u);
+    CHECK(total > 4000);
+    CHECK(in_lines > total / 2);
+}
+
 TEST(constants_match_the_rtl_package) {
     const char* env = std::getenv("DPP_PACKAGE");
     const std::string path = env ? env : "../rtl/dpp_pkg.sv";

@@ -14,18 +14,20 @@ make -C model BUILD=../build/model figures    # about 10 minutes on 2 threads
 |---|---|---|
 | `ChannelModel` | `dpp/channel.h` | one channel processor: filters, reset inhibit, trigger, live time, baseline, energy, pile-up |
 | `Merger`, `merge_order` | `dpp/merge.h` | 17-input merge into the stream order (timestamp, marker first, lower channel first) |
-| `Coincidence` | `dpp/coincidence.h` | cluster slots, sum, reject and pass modes |
+| `Coincidence`, `neighbor_masks` | `dpp/coincidence.h` | neighbor masks with or without diagonal neighbors, cluster slots, sum, reject and pass modes |
 | `ListPacker` | `dpp/output.h` | clusters to list words |
-| `PixelBuilder` | `dpp/output.h` | spectra, counter queue and pixel records |
+| `PixelBuilder`, `PixelRecordView` | `dpp/output.h` | spectra, region counts, counter queue and pixel records, and field access to a record |
 | `RegisterConfig` | `dpp/registers.h` | register image from a register script |
 | `System` | `dpp/system.h` | all of the above plus pixel control, driven one sample index at a time |
 | `PulseGenerator` | `dpp/generator.h` | SDD samples and their truth |
 | `corrected_input_rate`, `count_true_input` | `dpp/rate.h` | corrected rate of a counter set, true input of generated samples |
 | `SampleReader`, `SampleWriter` | `dpp/sample_file.h` | sample files |
 
-The records are the plain structs of `dpp/types.h`: `ChannelConfig` (the fields of `channel_cfg_t`), `Event` (`event_t`), `StreamItem` (`stream_t`), `Cluster` (`cluster_t`), `Cell` and `CoincConfig`. Timestamps are held in a `uint64_t` as {coarse[47:0], fine[3:0]}.
+The records are the plain structs of `dpp/types.h`: `ChannelConfig` (the fields of `channel_cfg_t`), `Event` (`event_t`), `StreamItem` (`stream_t`), `Cluster` (`cluster_t`), `Cell`, `CoincConfig` (`coinc_cfg_t` with the cell map) and `Roi` (`roi_t`). `RoiTable` holds the eight regions of every channel. Timestamps are held in a `uint64_t` as {coarse[47:0], fine[3:0]}.
 
 A testbench that compares one channel calls `ChannelModel::step()` once for every sample index, valid or not, and compares the emitted events in order. The model emits an event after the sample max(n0 + peak_delay + 2, n0 + pileup_len) of its trigger n0, because no later sample can change it. The RTL may emit it at any time, since only content and order are compared. A top-level testbench loads the same register script into `RegisterConfig`, passes the run start, stop and pixel advance sample indices in `RunControl`, and compares `System::list_words` or `System::pixel_words` word for word.
+
+A spectrum bench builds `PixelBuilder(registers.rois())`, or calls `set_rois()` between runs, and reads the open bank with `bin()`, `output()` and `roi_count()`. `set_roi_limit()` narrows the region counters so that a short test can reach saturation. `PixelRecordView::roi(c, r)` reads region r of channel c from a record, and `counters()` gives the counter words per channel (8 in record version 2).
 
 ## Rule readings
 
@@ -47,6 +49,8 @@ The model follows the channel, merge, coincidence, pixel-control, list-word and 
 | Counter latch | A counter set is latched at run start and at each boundary sample b after sample b has been counted. A trigger at sample b has coarse time b - 1, so it belongs to the pixel that ends at b, which keeps counters and spectra in step. |
 | Merged advance | A BOUNDARY marker whose coarse time is less than 20,480 samples (512 µs) after that of the marker that started the last readout is merged into the open pixel. The record then keeps the number of the first pixel and counts the merged advances in word 1 [31:16]. A boundary that is not merged while a readout still runs must stall the stream in the RTL. |
 | Spectra | NOENERGY events are not histogrammed and not counted as output. The bin is energy >> 5. A hit on a bin at 65,535 is lost, still counted as output, and sets the overflow bit of its channel. |
+| Diagonal neighbors | With `COINC_MODE` [2] set, two enabled channels on the same cell are neighbors too, since their rows and columns differ by at most one. With the bit clear they are not, as in 1.0. |
+| Region counts | An event counts in every region of its channel whose bounds hold its bin, including a hit lost on a full bin, so a region of bins 0 to 2,047 always equals the output count. The counts are cleared where the output count is cleared, so they accumulate across a merged advance and are complete in a record that lacks a counter set. They stop at 2^32 - 1. `ROI` bits outside [10:0] and [26:16] are ignored. |
 | STOP | STOP ends recording and closes the open pixel with a record, using the counter set latched at the STOP sample; it never merges, because the hardware waits for a readout still running. |
 | Markers of one sample | Markers made at sample i carry ts {i, 0} and enter the merge in the order START, DEAD, ALIVE, BOUNDARY, STOP. DEAD and ALIVE carry the mask of the lanes whose valid flag fell or rose at sample i. An advance at the start sample is ignored. |
 
@@ -77,7 +81,7 @@ List-word and pixel-record files from `dpp_model run` are plain sequences of lit
 
 ## Register scripts
 
-A register script has one `write ADDRESS VALUE` per line, with C-style numbers and `#` comments. Writes to read-only or unmapped addresses stop the load with the file and line number. The scripts in `tests/cases/model/` are written by `model/tools/register_script.py`, and each names its command in the first line.
+A register script has one `write ADDRESS VALUE` per line, with C-style numbers and `#` comments. Writes to read-only or unmapped addresses stop the load with the file and line number. The scripts in `tests/cases/model/` are written by `model/tools/register_script.py` (`make cases`), and each names its command in the first line. Its `--diagonal` option sets `COINC_MODE` [2], and `--roi CHANNELS:REGION:LO:HI` writes the region bounds of a range of channels.
 
 ## Command-line tool
 
@@ -91,4 +95,4 @@ A register script has one `write ADDRESS VALUE` per line, with C-style numbers a
 
 ## Tests
 
-`make test` builds `dpp_model_tests`, runs every test on hand-made inputs and ends with the line `N passed, M failed`. It exits non-zero on any failure, and a test that makes no check fails. One test reads `rtl/dpp_pkg.sv` and fails when a size, flag, marker kind, word type or register address there differs from the model's, and another loads the register scripts of `tests/cases/model/` and runs them end to end on generated samples. The rate tests run 25 ms of generated samples each. Without noise, a photon or share that is isolated in its channel must trigger exactly when its noiseless peak reaches the threshold, apart from rounding. With noise, single cells at 500 kcps per channel must give a corrected rate within 1% of the true input at fast_k 4 and at fast_k 8. `make test-can-fail` runs them again with every expectation inverted and fails unless every test then fails. That shows each test executes checks that can fail, but it does not show that a check is meaningful.
+`make test` builds `dpp_model_tests`, runs every test on hand-made inputs and ends with the line `N passed, M failed`. It exits non-zero on any failure, and a test that makes no check fails. One test reads `rtl/dpp_pkg.sv` and fails when a size, flag, marker kind, word type or register address there differs from the model's, and others load the register scripts of `tests/cases/model/` and run them end to end on generated samples. In the run of `sdd_mapping_diagonal.txt` every region count must equal the sum of its bins in the record. The rate tests run 25 ms of generated samples each. Without noise, a photon or share that is isolated in its channel must trigger exactly when its noiseless peak reaches the threshold, apart from rounding. With noise, single cells at 500 kcps per channel must give a corrected rate within 1% of the true input at fast_k 4 and at fast_k 8. `make test-can-fail` runs them again with every expectation inverted and fails unless every test then fails. That shows each test executes checks that can fail, but it does not show that a check is meaningful.
