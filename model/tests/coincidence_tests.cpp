@@ -315,7 +315,7 @@ TEST(coinc_diagonal_neighbor_masks) {
 }
 
 TEST(coinc_diagonal_clear_keeps_release_1_masks) {
-    // random maps on the full 16 x 16 grid, with shared cells and disabled cells
+    // random maps on grids of 2 x 2 to 16 x 16, with shared and disabled cells
     uint32_t seed = 12345;
     auto next = [&]() {
         seed = seed * 1103515245u + 12345u;

@@ -96,11 +96,10 @@ bool package_value(const std::string& text, const std::map<std::string, uint64_t
             v = it->second;
             return true;
         }
-        if (i < text.size() && text[i] == '\'') return false;
-        const size_t width_end = text.find('\'', i);
-        if (width_end == std::string::npos || width_end + 1 >= text.size()) return digits(10, v);
-        i = width_end + 1;
-        const char base = char(std::tolower(static_cast<unsigned char>(text[i++])));
+        if (!digits(10, v)) return false;
+        if (i + 1 >= text.size() || text[i] != '\'') return true;
+        const char base = char(std::tolower(static_cast<unsigned char>(text[i + 1])));
+        i += 2;
         return digits(base == 'h' ? 16 : base == 'b' ? 2 : 10, v);
     };
     auto product = [&](uint64_t& v) {
