@@ -5,7 +5,9 @@ The architecture was reviewed before design work by readers who had no part in
 it. They had the requirements and the plan and nothing else, worked concrete
 cases through the plan, recomputed its budgets, and reported only faults they
 could show with a failing case (R1 to R8). A second set of cases was worked
-through later against the detailed interface definitions (S1 to S5). Every
+through later against the detailed interface definitions (S1 to S5). The
+plan of release 2.0 and the per-lane deskew of 1.0 were reviewed once more in
+the same way (U1 to U4). Every
 fix below is part of the design as specified. The last column names the
 tests that cover a case, not their results. A path is a unit testbench case
 under tb/unit, a name after "model" is a test of the C++ model, and "planned"
@@ -166,6 +168,58 @@ gives a case that is still to be written.
      - model coinc_repeated_hit_opens_new_cluster and
        coinc_repeated_hit_then_shared_neighbor,
        tb/unit/coinc/repeated_hit_opens_new_cluster
+
+   * - U1
+     - Release 2.0 changes the receive path. On a board where its capture
+       fails, every frame fails its CRC, no register command runs and
+       ``VERSION`` cannot be read. The device falls back to the golden image
+       only when configuration fails and the fabric cannot pulse
+       ``PROGRAMN``, so every power cycle loads 2.0 again.
+     - high
+     - 2.0 is provisional until the host writes a confirmation record into
+       the last sector of the upgrade slot. An unconfirmed image that
+       receives no register command within 2^32 proc cycles erases the
+       first sector of the upgrade slot, so the next power-up loads the
+       golden slot. The receive capture comes up in the setting of 1.0, and
+       the flash engine refuses every write that could reach the golden
+       slot or the jump sector.
+     - tb/top fallback_erase (receive path held broken, erase at the limit,
+       boot read from the golden slot), fallback_confirmed (flash
+       untouched), golden_refused, upgrade_tool
+   * - U2
+     - The bring-up of the user guide trains without the converter's test
+       pattern, so deskew never runs and every data lane keeps the frame
+       clock's delay. A lane skewed by a third of a bit keeps about -168 ps
+       on its worst side and takes bit errors while lock and lanes valid
+       stay set.
+     - high
+     - The bring-up deskews on the test pattern and checks the status, and
+       a run start is refused with status 4 while an enabled converter is
+       not deskewed.
+     - tb/top deskew_spread, driven by the user guide's sequence
+   * - U3
+     - Eight 32-bit saturating region counts per event at the peak
+       acceptance of one cluster every two cycles cost about 300 LUTs and
+       450 flip-flops before the bounds, compares and readout, against
+       about 406 LUTs for a tenth of the spectrum unit.
+     - medium
+     - The region engine runs below the peak acceptance and holds the
+       stream back instead of dropping. Its capacity and the burst that the
+       derandomizers absorb are derived in the specification.
+     - ``make area`` against the per-unit table of 1.0, tb/unit/spectrum
+       (clusters of one channel in one region through a swap), tb/top
+       mapping_rate_roi
+   * - U4
+     - Between deskews the frame clock may drift 1.2 ns, but a retrain
+       reloads every data lane with its step from the last deskew while the
+       budget allows the data lanes 200 ps. After all 17 lanes drift 1.2 ns
+       together and lock is lost, the retrain restores lock with the data
+       lanes at the edge of their eyes.
+     - medium
+     - A retrain moves every data lane by the frame clock's shift, net of a
+       bit jump, and ``ADC_STATUS`` deskew needed asks for a new deskew when
+       the shift exceeds the data lanes' allowance.
+     - tb/top retrain_drift
 
 The recomputed budgets that close, for SDRAM, Ethernet, the ring, the
 derandomizer, the readout, resources, pins and clocks, are derived in the
