@@ -15,6 +15,7 @@ TOP = "dpp_top"
 LPF = ["constraints/dpp.lpf", "constraints/pins.lpf"]
 FLOORPLAN = "flow/floorplan.py"
 ROUTE_CLOCKS = "flow/route_clocks.py"
+RECEIVE_CLOCK = "flow/receive_clock.py"
 
 # router1 without timing weights finished every route of the whole design
 # that was left to run, in 14 to 62 minutes, where router2 levelled off above
@@ -51,7 +52,7 @@ def run_seed(build, seed, extra, tag, placer, netlist, floorplan, separate):
         device += ["--lpf", lpf]
     results = ["--textcfg", os.path.join(out, TOP + ".config"),
                "--report", os.path.join(out, "report.json"), "--detailed-timing-report",
-               "--write", os.path.join(out, "routed.json"),
+               "--write", os.path.join(out, "routed.json"), "--post-route", RECEIVE_CLOCK,
                "--log", os.path.join(out, "nextpnr.log")]
     place = device + ["--json", netlist or os.path.join(build, "synth", TOP + ".json"),
                       "--seed", str(seed), "--placer", placer]
@@ -73,7 +74,8 @@ def run_seed(build, seed, extra, tag, placer, netlist, floorplan, separate):
     # the floorplan script reports its regions on stdout
     console = open(os.path.join(out, "console.txt"), "w")
     script = " && ".join(" ".join(shlex.quote(part) for part in command) for command in commands)
-    return subprocess.Popen(["sh", "-c", script], stdout=console, stderr=subprocess.STDOUT), out
+    environment = dict(os.environ, RECEIVE_CLOCK_REPORT=os.path.join(out, "receive_clock.txt"))
+    return subprocess.Popen(["sh", "-c", script], stdout=console, stderr=subprocess.STDOUT, env=environment), out
 
 
 def summarise(out):
