@@ -1065,15 +1065,17 @@ clusters early at 1.6 us.
 Pixel readout and dwell
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A pixel record is 4 header words plus, per channel, 4 counter words and 512
-bin words, so 4 + 16 x 516 = 8,260 words or 66,080 bytes. Reading and
+A pixel record is 4 header words plus, per channel, 8 counter words and 512
+bin words, so 4 + 16 x 520 = 8,324 words or 66,592 bytes. Reading and
 clearing the 16 x 2,048 = 32,768 bins at one bin per proc cycle takes
 409.6 us, and the readout time of 512 us leaves 25% above that for stalls of
 the write FIFO. The shortest dwell without merged advances is therefore
-0.512 ms. The shortest dwell that Ethernet sustains is 66,080 bytes /
-115.7 MB/s = 0.571 ms (see Ethernet). Between those two dwells the ring fills
-at the difference of the rates, so at 0.512 ms (129 MB/s in, 115.7 MB/s out)
-the 32 MB ring lasts about 2.5 s before whole records are dropped.
+0.512 ms. The shortest dwell that Ethernet sustains is 66,592 bytes /
+115.7 MB/s = 0.576 ms (see Ethernet). Between those two dwells the ring fills
+at the difference of the rates, so at 0.512 ms (130 MB/s in, 115.7 MB/s out)
+the 32 MB ring lasts about 2.3 s before whole records are dropped. Release
+1.0 wrote 66,080 bytes per record, with a shortest sustained dwell of
+0.571 ms.
 
 The counter queue holds the sets latched between a boundary and the arrival
 of its marker at the banks. The marker leaves the merge when every channel has
@@ -1096,8 +1098,8 @@ latch within the delay is lost and counted.
 Output rates
 ~~~~~~~~~~~~
 
-Mapping mode at a 1 ms dwell writes 16 x (4,096 + 32) + 32 = 66,080 bytes
-per ms, 66.08 MB/s. List mode at 8 million events per second writes
+Mapping mode at a 1 ms dwell writes 16 x (4,096 + 64) + 32 = 66,592 bytes
+per ms, 66.59 MB/s. List mode at 8 million events per second writes
 64 MB/s, plus TIME words once per 2^28 samples (6.7 s), which are
 negligible. The requirement's "about 66 MB/s" agrees with both.
 
@@ -1131,21 +1133,21 @@ write, 37 cycles. Mixed traffic averages about 37.5 cycles per 128 bytes,
 (7.5 us, inside the 7.8 us interval), and each refresh costs tRFC plus up to
 two cycles to close the banks, about 1.2%, which leaves 84%, or 337 MB/s.
 
-The load is 66.08 MB/s written and 66.08 MB/s read, 132 MB/s or 33% of the
+The load is 66.59 MB/s written and 66.59 MB/s read, 133 MB/s or 33% of the
 peak. While the ring drains after a stall, the read side runs at the Ethernet
-payload rate, so the load is 66.08 + 115.7 = 182 MB/s, 45% of the peak. The
+payload rate, so the load is 66.59 + 115.7 = 182 MB/s, 46% of the peak. The
 requirement's budget of 70% of 400 MB/s, 280 MB/s, covers both, and the
-estimate above leaves a further 57 MB/s. At the shortest dwell without
-merged advances the load reaches 129 + 115.7 = 245 MB/s, 61% of the peak.
+estimate above leaves a further 55 MB/s. At the shortest dwell without
+merged advances the load reaches 130 + 115.7 = 246 MB/s, 61% of the peak.
 
 Ring
 ~~~~
 
-The ring is 2^25 = 33,554,432 bytes. A 250 ms host stall at 66.08 MB/s leaves
-66.08 x 0.25 = 16.52 MB in the ring, which is 49% of it and agrees with the
-requirement's 16.5 MB. The ring holds 0.508 s of mapping data (0.524 s of list
+The ring is 2^25 = 33,554,432 bytes. A 250 ms host stall at 66.59 MB/s leaves
+66.59 x 0.25 = 16.65 MB in the ring, which is 50% of it and agrees with the
+requirement's 16.5 MB. The ring holds 0.504 s of mapping data (0.524 s of list
 data) before it drops. After the stall the ring drains at
-115.7 - 66.08 = 49.6 MB/s, so the backlog is sent in 16.52 / 49.6 = 0.33 s.
+115.7 - 66.59 = 49.1 MB/s, so the backlog is sent in 16.65 / 49.1 = 0.34 s.
 
 Ethernet
 ~~~~~~~~
@@ -1154,8 +1156,8 @@ A data packet carries 1,024 payload bytes behind a 16-byte stream header, an
 8-byte UDP header, a 20-byte IPv4 header and a 14-byte Ethernet header, with
 a 4-byte checksum, 8 bytes of preamble and a 12-byte gap. That is 1,106 byte
 times on the line per 1,024 payload bytes, so the payload rate is
-125 MB/s x 1,024 / 1,106 = 115.7 MB/s. The stream at 66.08 MB/s uses 57% of
-the line, or 64,530 packets per second.
+125 MB/s x 1,024 / 1,106 = 115.7 MB/s. The stream at 66.59 MB/s uses 58% of
+the line, or 65,030 packets per second.
 
 Field upgrade write
 ~~~~~~~~~~~~~~~~~~~
