@@ -71,7 +71,18 @@ filter and the threshold, because the live time and the rate correction
 depend on it. The cell map (``CELL_MAP``, one word per channel) places each
 channel on the detector, ``COINC_MODE`` selects pass, sum or reject, and
 ``COINC_WINDOW`` sets the coincidence window in 1/16 sample (32 to 1,024,
-50 ns to 1.6 us).
+50 ns to 1.6 us). ``COINC_MODE`` [2] adds the diagonal neighbours, so that a
+charge cloud that lands on a corner between four cells is summed or rejected
+as one cluster. With it clear, only cells that share an edge are neighbours,
+as in release 1.0.
+
+Each channel has eight regions of interest (``ROI``, at 0x0C00 + 0x20 × c +
+4 × r for region r of channel c), each a range of bins with its first bin in
+[10:0] and its last bin in [26:16]. A region whose first bin is above its last
+counts nothing, which is the reset value. Regions may overlap. Every pixel
+record carries the count of each region, taken from the same events as the
+spectrum, so the counts stay exact when a bin saturates and can be used
+before the bins are read.
 
 List run
 --------
@@ -104,8 +115,11 @@ lost and regained, and a GAP word reports events dropped at a full ring.
 Mapping run
 -----------
 
-In mapping mode each pixel produces one record of 66,080 bytes with a
-spectrum of 2,048 bins and four 64-bit counters for each channel. A pixel
+In mapping mode each pixel produces one record of 66,592 bytes with a
+spectrum of 2,048 bins, four 64-bit counters and eight 32-bit region counts
+for each channel (record version 2). A reader that steps by the record length
+in the header and finds the bins by its counter-word field reads the version 1
+records of release 1.0 as well. A pixel
 ends on the rising edge of the pixel-advance input when ``PIXEL_CONTROL`` [0]
 is set, or when the host writes 1 to ``PIXEL_CONTROL`` [1].
 
@@ -124,7 +138,7 @@ The record header carries the pixel number and the number of advances merged
 into it. An advance less than 0.512 ms after the previous one is merged into
 the open pixel, because the previous record is still being read out of the
 spectrum banks. It is counted in ``MERGED_ADVANCES``, and the next record's
-pixel number skips the merged pixel. Dwells below 0.571 ms outrun the link,
+pixel number skips the merged pixel. Dwells below 0.576 ms outrun the link,
 so the ring fills and eventually drops whole records, which a GAP word and
 ``DROPPED_RECORDS`` report.
 
