@@ -72,7 +72,7 @@ module coincidence (
   endfunction
 
   // neighbor masks, one channel per cycle over three register stages because
-  // the cell map only changes while stopped
+  // the cell map and the diagonal bit only change while stopped
   cell_set_t                  neighbors [CHANNELS];
   cell_t [CHANNELS-1:0]       cells;
   logic [3:0]                 scan;
@@ -98,13 +98,21 @@ module coincidence (
     return found;
   endfunction
 
+  // with diagonal set, a cell at the same place counts as a neighbor too
   always_comb
-    for (int n = 0; n < CHANNELS; n++)
+    for (int n = 0; n < CHANNELS; n++) begin
+      logic row_same;
+      logic row_step;
+      logic col_same;
+      logic col_step;
+      row_same = scan_cell.row == cells[n].row;
+      row_step = above(scan_cell.row, cells[n].row) || above(cells[n].row, scan_cell.row);
+      col_same = scan_cell.col == cells[n].col;
+      col_step = above(scan_cell.col, cells[n].col) || above(cells[n].col, scan_cell.col);
       scan_row[n] = scan_row_index != 4'(n) && scan_cell.enable && cells[n].enable &&
-        ((scan_cell.row == cells[n].row &&
-          (above(scan_cell.col, cells[n].col) || above(cells[n].col, scan_cell.col))) ||
-         (scan_cell.col == cells[n].col &&
-          (above(scan_cell.row, cells[n].row) || above(cells[n].row, scan_cell.row))));
+        (cfg.diagonal ? (row_same || row_step) && (col_same || col_step)
+                      : row_same && col_step || col_same && row_step);
+    end
 
   always_ff @(posedge clk) begin
     scan <= scan + 1'b1;

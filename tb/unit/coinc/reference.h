@@ -42,7 +42,8 @@ struct Cell {
 
 class Reference {
 public:
-    Reference(uint8_t mode, unsigned window, const std::vector<Cell>& cells, unsigned slots = 32)
+    Reference(uint8_t mode, unsigned window, const std::vector<Cell>& cells, unsigned slots = 32,
+              bool diagonal = false)
         : mode_(mode), window_(window), slots_(slots) {
         for (unsigned c = 0; c < 16; ++c) {
             neighbors_[c] = 0;
@@ -50,7 +51,9 @@ public:
                 if (c == n || !cells[c].enable || !cells[n].enable) continue;
                 int dr = int(cells[c].row) - int(cells[n].row);
                 int dc = int(cells[c].col) - int(cells[n].col);
-                if ((dr == 0 && (dc == 1 || dc == -1)) || (dc == 0 && (dr == 1 || dr == -1)))
+                bool orthogonal = (dr == 0 && (dc == 1 || dc == -1)) || (dc == 0 && (dr == 1 || dr == -1));
+                bool near = dr >= -1 && dr <= 1 && dc >= -1 && dc <= 1;
+                if (diagonal ? near : orthogonal)
                     neighbors_[c] |= uint16_t(1u << n);
             }
         }
@@ -97,6 +100,7 @@ public:
     void stream_time(uint64_t tau) { close_until(tau); }
 
     size_t open_count() const { return open_.size(); }
+    uint16_t neighbors(unsigned channel) const { return neighbors_[channel]; }
 
     std::vector<Cluster> output;
     uint64_t early_closes = 0;

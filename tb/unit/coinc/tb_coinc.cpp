@@ -22,6 +22,16 @@ using coinc_ref::Reference;
 
 namespace {
 
+// the diagonal setting of the model, where the model has one
+template <typename Config>
+auto set_diagonal(Config& config) -> decltype(config.diagonal = true, bool()) {
+    config.diagonal = true;
+    return true;
+}
+bool set_diagonal(...) { return false; }
+
+size_t unchecked_by_model = 0;
+
 constexpr uint64_t kTsMask = (uint64_t(1) << 52) - 1;
 constexpr uint64_t kFinePerCycle = 8;
 
@@ -86,6 +96,7 @@ Item marker(uint8_t kind, uint64_t ts, uint16_t payload, uint8_t flags = 0) {
 
 struct Scenario {
     uint8_t mode = kSum;
+    bool diagonal = false;
     unsigned window = 160;
     std::vector<Cell> cells = grid();
     std::vector<Item> items;
@@ -120,7 +131,7 @@ Outcome run(const Scenario& s) {
     // loses everything before it
     uint64_t ref_rejected = 0, ref_pileup = 0;
     auto expect_from = [&](size_t first) {
-        Reference ref(s.mode, s.window, s.cells, s.slots);
+        Reference ref(s.mode, s.window, s.cells, s.slots, s.diagonal);
         for (size_t k = first; k < s.items.size(); ++k) ref.item(s.items[k]);
         ref.stream_time(~uint64_t(0) >> 12);
         result.expected = ref.output;
@@ -131,6 +142,10 @@ Outcome run(const Scenario& s) {
 
         // the model is the definition; the written rules above must agree with it
         dpp::CoincConfig config;
+        if (s.diagonal && !set_diagonal(config)) {
+            ++unchecked_by_model;
+            return;
+        }
         config.mode = s.mode;
         config.window = uint16_t(s.window);
         config.slots = s.slots;
@@ -175,7 +190,7 @@ Outcome run(const Scenario& s) {
     std::mt19937_64 rng(s.seed);
     std::uniform_real_distribution<double> uniform(0, 1);
 
-    dut->cfg = uint32_t(s.mode) << 11 | (s.window & 0x7ff);
+    dut->cfg = uint32_t(s.diagonal) << 13 | uint32_t(s.mode) << 11 | (s.window & 0x7ff);
     for (unsigned c = 0; c < 16; ++c)
         dut->cell_map[c] = (uint32_t(s.cells[c].enable) << 8) | (uint32_t(s.cells[c].col & 15) << 4) |
                            (s.cells[c].row & 15);
@@ -288,8 +303,12 @@ Outcome run(const Scenario& s) {
 }
 
 // charge sharing: a photon hits one cell and often spills into one or two
-// orthogonal neighbors within a few fine units
-std::vector<Item> random_items(uint64_t seed, size_t count, double mean_gap, double noenergy, double markers) {
+// orthogonal neighbors within a few fine units, or into any of the eight with corners
+std::vector<Item> random_items(uint64_t seed, size_t count, double mean_gap, double noenergy, double markers,
+                               bool corners = false) {
+    static const int step_row[8] = {1, -1, 0, 0, 1, 1, -1, -1};
+    static const int step_col[8] = {0, 0, 1, -1, 1, -1, 1, -1};
+    const unsigned directions = corners ? 8 : 4;
     std::mt19937_64 rng(seed);
     std::exponential_distribution<double> gap(1.0 / mean_gap);
     std::uniform_real_distribution<double> uniform(0, 1);
@@ -306,12 +325,12 @@ std::vector<Item> random_items(uint64_t seed, size_t count, double mean_gap, dou
         unsigned row = cell / 4, col = cell % 4;
         std::vector<std::pair<uint64_t, unsigned>> hits = {{ts, cell}};
         if (uniform(rng) < 0.4) {
-            int dir = int(rng() % 4);
-            int r = int(row) + (dir == 0) - (dir == 1), c = int(col) + (dir == 2) - (dir == 3);
+            int dir = int(rng() % directions);
+            int r = int(row) + step_row[dir], c = int(col) + step_col[dir];
             if (r >= 0 && r < 4 && c >= 0 && c < 4) hits.push_back({ts + rng() % 40, unsigned(r * 4 + c)});
             if (uniform(rng) < 0.3) {
-                int d2 = int(rng() % 4);
-                int r2 = int(row) + (d2 == 0) - (d2 == 1), c2 = int(col) + (d2 == 2) - (d2 == 3);
+                int d2 = int(rng() % directions);
+                int r2 = int(row) + step_row[d2], c2 = int(col) + step_col[d2];
                 if (r2 >= 0 && r2 < 4 && c2 >= 0 && c2 < 4) hits.push_back({ts + rng() % 60, unsigned(r2 * 4 + c2)});
             }
         }
@@ -749,6 +768,91 @@ int main(int argc, char** argv) {
                                         "saturated sum not clipped");
                      }});
 
+    // diagonal neighbors
+    cases.push_back({"diagonal_corner_pair", [] {
+                         // (0,0) and (1,1) are one cluster with the bit set and two without
+                         Outcome total;
+                         for (bool diagonal : {false, true}) {
+                             Scenario s;
+                             s.diagonal = diagonal;
+                             s.items = {event(0, 5000, 100), event(5, 5010, 200), event(10, 9000, 300),
+                                        event(15, 9005, 400), event(3, 13000, 500), event(6, 13020, 600)};
+                             Outcome o = run(s);
+                             size_t expected = diagonal ? 3 : 6;
+                             o = require(o, o.got.size() == expected,
+                                         std::string(diagonal ? "diagonal" : "orthogonal") + " rule gave " +
+                                             std::to_string(o.got.size()) + " clusters");
+                             if (!o.ok && total.ok) total.fail(o.why);
+                             total.items_in += o.items_in;
+                             total.cycles += o.cycles;
+                             total.got.insert(total.got.end(), o.got.begin(), o.got.end());
+                         }
+                         return total;
+                     }});
+
+    cases.push_back({"diagonal_ring_around_center", [] {
+                         // the four corner cells of (1,1) touch only the center, and then the whole ring of eight
+                         Scenario s;
+                         s.diagonal = true;
+                         s.items = {event(5, 5000, 900), event(0, 5001, 10), event(2, 5003, 30), event(8, 5006, 60),
+                                    event(10, 5008, 80),
+                                    event(5, 7000, 900), event(0, 7001, 10), event(1, 7002, 20), event(2, 7003, 30),
+                                    event(4, 7004, 40), event(6, 7005, 50), event(8, 7006, 60), event(9, 7007, 70),
+                                    event(10, 7008, 80)};
+                         Outcome o = run(s);
+                         return require(o, o.got.size() == 2 && o.got[0].mult == 5 && o.got[0].energy == 1080 &&
+                                               o.got[1].mult == 9 && o.got[1].energy == 1260,
+                                        "corners or ring not summed into the center");
+                     }});
+
+    cases.push_back({"diagonal_same_place_and_edges", [] {
+                         // two channels on one cell are neighbors with the bit set, and (0,15) and
+                         // (15,0) stay apart from (0,0) and from each other
+                         Scenario s;
+                         s.diagonal = true;
+                         for (auto& cell : s.cells) cell.enable = false;
+                         auto place = [&](unsigned channel, uint8_t row, uint8_t col) {
+                             s.cells[channel].enable = true;
+                             s.cells[channel].row = row;
+                             s.cells[channel].col = col;
+                         };
+                         place(0, 0, 0);
+                         place(1, 0, 0);
+                         place(2, 0, 15);
+                         place(3, 15, 0);
+                         place(4, 15, 15);
+                         place(5, 14, 14);
+                         s.items = {event(0, 5000, 100), event(1, 5010, 100), event(2, 5020, 100),
+                                    event(3, 5030, 100), event(4, 5040, 100), event(5, 5050, 100)};
+                         Reference ref(s.mode, s.window, s.cells, 32, true);
+                         Outcome o = run(s);
+                         o = require(o, ref.neighbors(0) == 0x0002 && ref.neighbors(2) == 0 && ref.neighbors(4) == 0x0020,
+                                     "written rules give the wrong masks");
+                         return require(o, o.got.size() == 4 && o.got[0].mult == 2 && o.got[3].mult == 2,
+                                        "same-place or edge cells clustered wrongly");
+                     }});
+
+    for (uint8_t mode : {kSum, kReject}) {
+        cases.push_back({std::string("diagonal_random_") + (mode == kSum ? "sum" : "reject"), [mode] {
+                             Scenario s;
+                             s.mode = mode;
+                             s.diagonal = true;
+                             s.window = 480;
+                             s.items = random_items(60 + mode, 5000, 100, 0.03, 0.005, true);
+                             Outcome o = run(s);
+                             return require(o, o.ref_merges > 0 || mode == kReject, "no slot merges exercised");
+                         }});
+    }
+
+    cases.push_back({"diagonal_rate_8mevs_backpressure", [] {
+                         Scenario s;
+                         s.diagonal = true;
+                         s.window = 1024;
+                         s.ready = 0.6;
+                         s.items = random_items(70, 20000, 80 * 1.4, 0.02, 0.0005, true);
+                         return run(s);
+                     }});
+
     // merges in a full queue, named by the queue positions of the join target and the merged partner
     struct Placed {
         const char* name;
@@ -806,6 +910,9 @@ int main(int argc, char** argv) {
         if (o.ok) ++passed;
         else ++failed;
     }
+    if (unchecked_by_model)
+        std::printf("%zu runs with diagonal neighbors checked against the written rules only, the model has no "
+                    "diagonal setting\n", unchecked_by_model);
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 && passed > 0 ? 0 : 1;
 }
