@@ -37,6 +37,7 @@ module reg_file
   // coincidence
   output coinc_cfg_t          coinc_cfg,
   output cell_t               cell_map [CHANNELS],
+  output roi_write_t          roi_write,
   input  logic [31:0]         coinc_early,
   input  logic [31:0]         coinc_rejected,
   input  logic [31:0]         coinc_pileup,
@@ -180,6 +181,9 @@ module reg_file
   logic [CHANNELS-1:0] cell_selected;
   logic               in_flash_buffer;
   logic [5:0]         buffer_index;
+  logic               in_roi;
+  logic [6:0]         roi_entry;
+  logic               roi_walking;
   logic               in_adc;
   logic               adc;
   logic [2:0]         adc_word;
@@ -187,7 +191,9 @@ module reg_file
   logic               settings_locked;
   logic               decided;
 
-  assign start = bus_req && !request_valid && !decided && !bus_ack && !read_waiting;
+  // a region access waits while the defaults are written after reset
+  assign start = bus_req && !request_valid && !decided && !bus_ack && !read_waiting &&
+                 !(roi_walking && bus_addr[15:9] == REG_ROI[15:9]);
 
   always_ff @(posedge clk)
     if (rst)
@@ -212,6 +218,8 @@ module reg_file
         cell_selected[i] <= bus_addr == REG_CELL_MAP + 16'(4 * i);
       in_flash_buffer <= bus_addr >= REG_FLASH_BUFFER && bus_addr < REG_FLASH_BUFFER + 16'd256;
       buffer_index <= 6'((bus_addr - REG_FLASH_BUFFER) >> 2);
+      in_roi <= bus_addr[15:9] == REG_ROI[15:9] && bus_addr[1:0] == 2'd0;
+      roi_entry <= bus_addr[8:2];
       in_adc <= bus_addr >= REG_ADC_BASE && bus_addr < REG_ADC_BASE + 2 * REG_ADC_STRIDE;
       adc <= bus_addr >= REG_ADC_BASE + REG_ADC_STRIDE;
       for (int i = 0; i < 3; i++)
@@ -324,7 +332,7 @@ module reg_file
     select_value[SEL_GATE_CONTROL] = {30'd0, gate_active_low, gate_enable};
     select_value[SEL_MERGED_ADVANCES] = merged_advances;
     select_value[SEL_LOST_LATCHES] = lost_latches;
-    select_value[SEL_COINC_MODE] = {30'd0, coinc_cfg.mode};
+    select_value[SEL_COINC_MODE] = {29'd0, coinc_cfg.diagonal, coinc_cfg.mode};
     select_value[SEL_COINC_WINDOW] = {21'd0, coinc_cfg.window};
     select_value[SEL_COINC_EARLY] = coinc_early;
     select_value[SEL_COINC_REJECTED] = coinc_rejected;
@@ -391,10 +399,10 @@ module reg_file
 
     refusal_now.bad_region = in_channels && !channel_setting && (!counter_offset || request_we) ||
                              in_adc && (adc_word == '0 || request_we && adc_word[1]);
-    refusal_now.unmapped = selected == '0 && !(in_channels || in_adc || in_cell_map || in_flash_buffer);
+    refusal_now.unmapped = selected == '0 && !(in_channels || in_adc || in_cell_map || in_flash_buffer || in_roi);
     refusal_now.read_only = request_we && (selected & ~WRITABLE) != '0;
 
-    refusal_now.locked = request_we && settings_locked && (in_channels || in_cell_map || |(selected & LOCKED) ||
+    refusal_now.locked = request_we && settings_locked && (in_channels || in_cell_map || in_roi || |(selected & LOCKED) ||
                          selected[SEL_CONTROL] && request_wdata[1] != mapping_mode);
     refusal_now.flash_busy = in_flash_buffer && flash_engine_busy || request_we && (
       selected[SEL_FLASH_DATA] && flash_busy || |(selected & FLASH_WRITES) && flash_engine_busy ||
@@ -428,6 +436,8 @@ module reg_file
   logic               adc_spi_write;
   logic               channel_write;
   logic               cell_map_write;
+  logic               roi_store;
+  logic               roi_read;
   logic               channel_read;
   logic               counter_read;
   logic               short_access;
@@ -436,10 +446,12 @@ module reg_file
   logic [15:0]        time_high;
   logic               accept_channel_read;
   logic               accept_buffer_read;
+  logic               accept_roi_read;
 
   // the outcomes of the refusal decode for these two regions, formed without it
   assign accept_channel_read = request_valid && !request_we && in_channels && (channel_setting || counter_offset);
   assign accept_buffer_read = request_valid && !request_we && in_flash_buffer && !flash_engine_busy;
+  assign accept_roi_read = request_valid && !request_we && in_roi;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -449,6 +461,8 @@ module reg_file
       adc_spi_write <= 1'b0;
       channel_write <= 1'b0;
       cell_map_write <= 1'b0;
+      roi_store <= 1'b0;
+      roi_read <= 1'b0;
       buffer_write <= 1'b0;
       buffer_read <= 1'b0;
       channel_read <= 1'b0;
@@ -462,11 +476,13 @@ module reg_file
       adc_spi_write <= request_valid && request_we && in_adc && adc_word[2] && !adc_spi_busy[adc];
       channel_write <= request_valid && request_we && in_channels && channel_setting && !settings_locked;
       cell_map_write <= request_valid && request_we && in_cell_map && !settings_locked;
+      roi_store <= request_valid && request_we && in_roi && !settings_locked;
+      roi_read <= accept_roi_read;
       buffer_write <= request_valid && request_we && in_flash_buffer && !flash_engine_busy;
       buffer_read <= accept_buffer_read;
       channel_read <= accept_channel_read;
       counter_read <= accept_channel_read && counter_offset;
-      short_access <= request_valid && !accept_channel_read && !accept_buffer_read;
+      short_access <= request_valid && !accept_channel_read && !accept_buffer_read && !accept_roi_read;
       time_latch <= request_valid && !request_we && selected[SEL_TIME_LO];
     end
 
@@ -518,6 +534,7 @@ module reg_file
   logic                      read_done;
   logic                      read_counter;
   logic                      read_buffer;
+  logic                      read_roi;
   logic                      read_default;
   logic [31:0]               default_value;
   logic [CHANNELS-1:0]       read_channel;
@@ -529,7 +546,7 @@ module reg_file
   logic [31:0]               read_result;
 
   assign read_done = read_waiting && read_wait == '0;
-  assign slow_read = channel_read || buffer_read;
+  assign slow_read = channel_read || buffer_read || roi_read;
 
   // the image keeps only the bits of each word that hold a field, the bits an all-ones record sets
   sdp_ram #(.WIDTH(32), .DEPTH_LOG2(8)) settings_image (
@@ -587,6 +604,7 @@ module reg_file
       read_wait <= counter_read ? 2'd2 : 2'd0;
       read_counter <= counter_read;
       read_buffer <= buffer_read;
+      read_roi <= roi_read;
       for (int i = 0; i < CHANNELS; i++)
         read_channel[i] <= channel == 4'(i);
       read_default <= !written_row[settings_word];
@@ -597,9 +615,36 @@ module reg_file
     channel_word <= addressed_counter;
   end
 
+  // regions of interest. after reset every region is written with its default, into the image
+  // and out to the spectrum unit, and host writes take the same path.
+  roi_t       roi_image_data;
+  logic [6:0] roi_walk;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      roi_walking <= 1'b1;
+      roi_walk <= '0;
+      roi_write.valid <= 1'b0;
+    end else begin
+      if (roi_walking) begin
+        roi_walk <= roi_walk + 1'b1;
+        if (roi_walk == 7'd127)
+          roi_walking <= 1'b0;
+      end
+      roi_write.valid <= roi_walking || roi_store;
+      {roi_write.channel, roi_write.roi} <= roi_walking ? roi_walk : roi_entry;
+      roi_write.bounds <= roi_walking ? ROI_DEFAULT : '{hi: request_wdata[26:16], lo: request_wdata[10:0]};
+    end
+
+  sdp_block_ram #(.WIDTH($bits(roi_t)), .DEPTH_LOG2(7)) roi_image (
+    .clk(clk), .wr_en(roi_write.valid), .wr_addr({roi_write.channel, roi_write.roi}), .wr_data(roi_write.bounds),
+    .rd_en(roi_read), .rd_addr(roi_entry), .rd_data(roi_image_data));
+
   always_comb
     if (read_buffer)
       read_result = buffer_data;
+    else if (read_roi)
+      read_result = {5'd0, roi_image_data.hi, 5'd0, roi_image_data.lo};
     else if (read_counter)
       read_result = channel_word;
     else if (read_default)
@@ -686,8 +731,10 @@ module reg_file
         gate_enable <= request_wdata[0];
         gate_active_low <= request_wdata[1];
       end
-      if (select_write[SEL_COINC_MODE])
+      if (select_write[SEL_COINC_MODE]) begin
         coinc_cfg.mode <= request_wdata[1:0];
+        coinc_cfg.diagonal <= request_wdata[2];
+      end
       if (select_write[SEL_COINC_WINDOW])
         coinc_cfg.window <= request_wdata[10:0];
       if (select_write[SEL_RING_SIZE]) begin

@@ -1,6 +1,8 @@
 module spectrum_banks
   import dpp_pkg::*;
-(
+#(
+  parameter int ROI_COUNT_BITS = ROI_BITS
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        enable,
@@ -15,6 +17,7 @@ module spectrum_banks
   input  logic [47:0] time_now,
   input  logic [47:0] channel_live [CHANNELS],
   input  logic [47:0] channel_input [CHANNELS],
+  input  roi_write_t  roi_write,
 
   output logic [63:0] record_word,
   output logic        record_valid,
@@ -166,13 +169,14 @@ module spectrum_banks
   logic histogram;
   logic close_pixel;
   logic hold_input;
+  logic roi_room;
 
   assign is_marker = in_valid && in.marker;
   assign is_event = in_valid && !in.marker;
 
   // in_ready of an event written out, so the marker compares stay out of the bank controls
   assign histogram = is_event && recording && !in.flags[FLAG_NOENERGY]
-                     && !clearing && !clear_ending && !marker_valid && !rst;
+                     && !clearing && !clear_ending && !marker_valid && !rst && roi_room;
 
   // a marker that needs a counter set waits for its latch, and a start waits for the last pixel of the previous run
   logic takes_set;
@@ -214,7 +218,7 @@ module spectrum_banks
   // the flags follow in time, because the window compare keeps the next marker for four cycles.
   logic take_marker;
 
-  assign in_ready = !hold_input && !marker_valid && !rst;
+  assign in_ready = !hold_input && !marker_valid && !rst && roi_room;
   assign take_marker = is_marker && in_ready && takes_set;
   assign pop_set = marker_valid && !marker_lost;
   assign close_pixel = take_marker && recording && in.source != MARK_START;
@@ -567,6 +571,18 @@ module spectrum_banks
       .rd_en(1'b1), .rd_addr(rd_addr), .rd_data(count_q[b]));
   end
 
+  // region counts, taken from the same hits as the bins and drained into the record after the output count
+  logic        roi_drain;
+  logic [63:0] roi_word;
+  logic        roi_word_valid;
+  logic [1:0]  roi_words_left;
+
+  roi_counts #(.COUNT_BITS(ROI_COUNT_BITS)) regions (
+    .clk(clk), .rst(rst), .clearing(clearing), .clear_address(clear_all[6:0]), .roi_write(roi_write),
+    .room(roi_room), .hit(histogram), .hit_channel(in.source), .hit_bin(in.energy[15:16-BIN_BITS]),
+    .hit_bank(active_bank), .drain(roi_drain), .drain_channel(read_channel), .drain_bank(!active_bank),
+    .drain_word(roi_word), .drain_valid(roi_word_valid));
+
   // the idle memory is read at read_channel in every cycle. the last hits of a closed pixel are
   // written within seven cycles of the swap, long before a channel reaches its output count.
   always_ff @(posedge clk)
@@ -587,12 +603,14 @@ module spectrum_banks
       read_state <= READ_IDLE;
       readout_active <= 1'b0;
       fifo_wr <= 1'b0;
+      roi_drain <= 1'b0;
       counter_read <= 1'b0;
       counter_returned <= 1'b0;
       counter_grouped <= 1'b0;
       counter_ready <= 1'b0;
     end else begin
       fifo_wr <= 1'b0;
+      roi_drain <= 1'b0;
       counter_read <= 1'b0;
       counter_returned <= counter_read;
       counter_grouped <= counter_returned;
@@ -619,7 +637,7 @@ module spectrum_banks
           end
 
         READ_COUNTERS: begin
-          // phases: 0/1 real old/new, 2/3 live, 4/5 input, 6 output, 7 next
+          // phases: 0/1 real old/new, 2/3 live, 4/5 input, 6 output, 7 regions, 8 region words
           if (counter_phase <= 4'd5 && !counter_read && !counter_returned && !counter_grouped
               && !counter_ready && room) begin
             counter_read <= 1'b1;
@@ -640,10 +658,21 @@ module spectrum_banks
             fifo_data <= {2'b00, 32'd0, idle_count};
             counter_phase <= 4'd7;
           end
-          if (counter_phase == 4'd7) begin
-            read_state <= READ_BINS;
-            read_step <= '0;
-            bins_in_word <= '0;
+          // the four region words follow in consecutive cycles, which the fifo has room for
+          if (counter_phase == 4'd7 && room) begin
+            roi_drain <= 1'b1;
+            roi_words_left <= 2'd3;
+            counter_phase <= 4'd8;
+          end
+          if (roi_word_valid) begin
+            fifo_wr <= 1'b1;
+            fifo_data <= {2'b00, roi_word};
+            roi_words_left <= roi_words_left - 1'b1;
+            if (roi_words_left == 2'd0) begin
+              read_state <= READ_BINS;
+              read_step <= '0;
+              bins_in_word <= '0;
+            end
           end
         end
 

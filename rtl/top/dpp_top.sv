@@ -144,6 +144,7 @@ module dpp_top
 
   coinc_cfg_t          coinc_cfg;
   cell_t               cell_map [CHANNELS];
+  roi_write_t          roi_write;
   logic [31:0]         coinc_early;
   logic [31:0]         coinc_rejected;
   logic [31:0]         coinc_pileup;
@@ -203,6 +204,7 @@ module dpp_top
     .channel_counter(channel_counter),
     .coinc_cfg(coinc_cfg),
     .cell_map(cell_map),
+    .roi_write(roi_write),
     .coinc_early(coinc_early),
     .coinc_rejected(coinc_rejected),
     .coinc_pileup(coinc_pileup),
@@ -530,6 +532,7 @@ module dpp_top
     .time_now(time_now),
     .channel_live(channel_live),
     .channel_input(channel_input),
+    .roi_write(roi_write),
     .record_word(record_word),
     .record_valid(record_valid),
     .record_first(record_first),

@@ -21,9 +21,17 @@ namespace {
 constexpr unsigned kChannels = 16;
 constexpr unsigned kBins = 2048;
 constexpr unsigned kHeaderWords = 4;
-constexpr unsigned kChannelWords = 4 + kBins / 4;
+constexpr unsigned kRegions = 8;
+constexpr unsigned kCounterWords = 4 + kRegions / 2;
+constexpr unsigned kChannelWords = kCounterWords + kBins / 4;
 constexpr unsigned kRecordWords = kHeaderWords + kChannels * kChannelWords;
-constexpr uint32_t kRecordBytes = 66080;
+constexpr uint32_t kRecordBytes = 66592;
+
+// a build with narrowed region counters sets this, so that saturation can be reached
+#ifndef ROI_COUNT_BITS
+#define ROI_COUNT_BITS 32
+#endif
+constexpr uint64_t kRegionLimit = (uint64_t(1) << ROI_COUNT_BITS) - 1;
 constexpr uint64_t kMask48 = (uint64_t(1) << 48) - 1;
 constexpr uint64_t kReadoutSamples = 20480;
 
@@ -39,6 +47,13 @@ using Record = std::vector<uint64_t>;
 bool expect_wrong = false;
 bool trace = false;
 
+struct Region {
+    unsigned lo = 2047;
+    unsigned hi = 0;
+};
+
+using Regions = std::array<std::array<Region, kRegions>, kChannels>;
+
 struct Set {
     uint64_t time = 0;
     std::array<uint64_t, kChannels> live{};
@@ -48,6 +63,8 @@ struct Set {
 // records as the pixel record rules give them
 class Expected {
 public:
+    void set_regions(const Regions& regions) { regions_ = regions; }
+
     void latch(const Set& set) {
         if (waiting_ == 4) {
             ++lost;
@@ -70,6 +87,12 @@ public:
                 ++count;
             ++output_[item.source];
             ++histogrammed;
+            for (unsigned r = 0; r < kRegions; ++r) {
+                const Region& region = regions_[item.source][r];
+                uint64_t& counted = regions_counted_[item.source][r];
+                if (region.lo <= bin && bin <= region.hi && counted < kRegionLimit)
+                    ++counted;
+            }
             return;
         }
 
@@ -140,6 +163,8 @@ private:
             channel.fill(0);
         output_.fill(0);
         overflow_ = 0;
+        for (auto& channel : regions_counted_)
+            channel.fill(0);
     }
 
     // a pixel without its opening or closing set has no real time, live time or input count
@@ -147,8 +172,8 @@ private:
         const Set& closing = entry.set;
         bool blank = open_lost_ || entry.lost;
         Record words(kRecordWords, 0);
-        words[0] = (uint64_t(9) << 60) | (uint64_t(1) << 52) | (uint64_t(16) << 32) | kRecordBytes;
-        words[1] = (uint64_t(open_pixel_) << 32) | (uint64_t(merged_ & 0xFFFF) << 16) | 4;
+        words[0] = (uint64_t(9) << 60) | (uint64_t(2) << 52) | (uint64_t(16) << 32) | kRecordBytes;
+        words[1] = (uint64_t(open_pixel_) << 32) | (uint64_t(merged_ & 0xFFFF) << 16) | kCounterWords;
         words[2] = open_ts_ & ((uint64_t(1) << 52) - 1);
         words[3] = uint64_t(overflow_) << 48;
         for (unsigned c = 0; c < kChannels; ++c) {
@@ -159,8 +184,10 @@ private:
                 w[2] = (closing.input[c] - open_set_.input[c]) & kMask48;
             }
             w[3] = output_[c];
+            for (unsigned k = 0; k < kRegions / 2; ++k)
+                w[4 + k] = regions_counted_[c][2 * k] | (regions_counted_[c][2 * k + 1] << 32);
             for (unsigned b = 0; b < kBins; ++b)
-                w[4 + b / 4] |= uint64_t(bins_[c][b]) << (16 * (b % 4));
+                w[kCounterWords + b / 4] |= uint64_t(bins_[c][b]) << (16 * (b % 4));
         }
         return words;
     }
@@ -179,6 +206,8 @@ private:
     std::array<std::array<uint16_t, kBins>, kChannels> bins_{};
     std::array<uint64_t, kChannels> output_{};
     uint16_t overflow_ = 0;
+    Regions regions_{};
+    std::array<std::array<uint64_t, kRegions>, kChannels> regions_counted_{};
 };
 
 // an item with after_take set is offered that many cycles after the item ahead of it is
@@ -277,12 +306,43 @@ public:
             step();
         dut_->rst = 0;
         rst_ = false;
+        set_regions(random_regions());
+    }
+
+    // every channel gets the whole range, a disabled region, a single bin and five ranges that may
+    // overlap, written one per cycle while the banks are cleared after reset
+    Regions random_regions() {
+        Regions regions;
+        for (unsigned c = 0; c < kChannels; ++c) {
+            regions[c][0] = {0, 2047};
+            regions[c][1] = {1200, 1199};
+            unsigned single = unsigned(rng_() % 200);
+            regions[c][2] = {single, single};
+            for (unsigned r = 3; r < kRegions; ++r) {
+                unsigned lo = unsigned(rng_() % 2048);
+                if (rng_() % 2)
+                    lo = unsigned(80 + rng_() % 120);
+                regions[c][r] = {lo, std::min(2047u, lo + unsigned(rng_() % 300))};
+            }
+            std::swap(regions[c][rng_() % kRegions], regions[c][rng_() % kRegions]);
+        }
+        return regions;
+    }
+
+    void set_regions(const Regions& regions) {
+        regions_ = regions;
+        expected_.set_regions(regions);
+        for (unsigned c = 0; c < kChannels; ++c)
+            for (unsigned r = 0; r < kRegions; ++r)
+                region_writes_.push_back(uint32_t(1) << 29 | c << 25 | r << 22 | regions[c][r].hi << 11 |
+                                         regions[c][r].lo);
     }
 
     ~Bench() { dut_->final(); }
 
     void restart_models() {
         expected_ = Expected();
+        expected_.set_regions(regions_);
         model_.reset(new dpp::PixelBuilder());
         model_records_.clear();
         model_words_.clear();
@@ -322,6 +382,11 @@ public:
             dut_->channel_input[c] = input_[c];
         }
         dut_->counter_latch = latch;
+        dut_->roi_write = 0;
+        if (!region_writes_.empty()) {
+            dut_->roi_write = region_writes_.front();
+            region_writes_.pop_front();
+        }
         bool due = !stream_.empty() && stream_.front().due <= cycle_;
         bool offer = due && !(stream_.front().blink && hidden_);
         if (offer && gap_probability > 0 && (rng_() % 1000) < uint64_t(gap_probability * 1000))
@@ -342,6 +407,8 @@ public:
                 fail("record_valid high after an edge in reset");
         }
         bool take = offer && dut_->in_ready && !rst_;
+        if (offer && !dut_->in_ready && !rst_)
+            ++held;
         bool out = dut_->record_valid && dut_->record_ready && !rst_;
         uint64_t word = dut_->record_word;
         bool first = dut_->record_first;
@@ -377,9 +444,13 @@ public:
         if (take) {
             expected_.push(stream_.front().cluster, expected_records);
             model_->push(stream_.front().cluster, model_words_);
-            while (model_words_.size() >= kRecordWords) {
-                model_records_.emplace_back(model_words_.begin(), model_words_.begin() + kRecordWords);
-                model_words_.erase(model_words_.begin(), model_words_.begin() + kRecordWords);
+            // the model's own length field cuts its records, whatever their version
+            while (!model_words_.empty()) {
+                size_t length = size_t(model_words_[0] & 0xFFFFFFFFu) / 8;
+                if (length < kHeaderWords || model_words_.size() < length)
+                    break;
+                model_records_.emplace_back(model_words_.begin(), model_words_.begin() + long(length));
+                model_words_.erase(model_words_.begin(), model_words_.begin() + long(length));
             }
             last_taken_ = stream_.front().cluster;
             stream_.pop_front();
@@ -451,6 +522,7 @@ public:
     }
 
     Vspectrum_banks* dut() { return dut_.get(); }
+    const std::array<Region, kRegions>& regions(unsigned channel) const { return regions_[channel]; }
     const std::vector<Record>& model_records() const { return model_records_; }
 
     double ready_probability = 1.0;
@@ -460,6 +532,7 @@ public:
     std::vector<Record> expected_records;
     std::vector<std::string> errors;
     uint64_t taken = 0;
+    uint64_t held = 0;
     uint64_t model_overflows = 0;
     Expected& expected() { return expected_; }
 
@@ -493,6 +566,8 @@ private:
     std::array<uint64_t, kChannels> live_{};
     std::array<uint64_t, kChannels> input_{};
     std::deque<uint64_t> latches_;
+    std::deque<uint32_t> region_writes_;
+    Regions regions_{};
     std::deque<Item> stream_;
     bool rst_ = true;
     unsigned reset_edges_ = 0;
@@ -514,7 +589,10 @@ std::string describe_word(unsigned index) {
     static const char* names[4] = {"real", "live", "input", "output"};
     if (offset < 4)
         return "channel " + std::to_string(channel) + " " + names[offset];
-    return "channel " + std::to_string(channel) + " bins " + std::to_string(4 * (offset - 4));
+    if (offset < kCounterWords)
+        return "channel " + std::to_string(channel) + " regions " + std::to_string(2 * (offset - 4)) + " and " +
+               std::to_string(2 * (offset - 4) + 1);
+    return "channel " + std::to_string(channel) + " bins " + std::to_string(4 * (offset - kCounterWords));
 }
 
 void compare(Bench& bench, const Record& got, const Record& want, const std::string& what) {
@@ -536,6 +614,48 @@ void compare(Bench& bench, const Record& got, const Record& want, const std::str
     }
 }
 
+// a record of the model against the 2.0 record, field by field. a model record of version 1 has no
+// region counts, so those words are compared only when the model gives them.
+void compare_model(Bench& bench, const Record& got, const Record& model, const std::string& what) {
+    if (model.size() < kHeaderWords || got.size() != kRecordWords) {
+        bench.fail(what + ": model record of " + std::to_string(model.size()) + " words");
+        return;
+    }
+    unsigned counters = unsigned(model[1] & 0xFFFF);
+    bool regions = counters >= kCounterWords && ROI_COUNT_BITS == 32;
+    if (model.size() != kHeaderWords + kChannels * (counters + kBins / 4)) {
+        bench.fail(what + ": model record length does not match its counter words");
+        return;
+    }
+    std::vector<std::pair<unsigned, unsigned>> pairs;
+    uint64_t header_mask = counters >= kCounterWords ? ~uint64_t(0) : 0xF00000FF00000000ull;
+    if ((got[0] & header_mask) != (model[0] & header_mask))
+        pairs.push_back({0, 0});
+    uint64_t pixel_mask = counters >= kCounterWords ? ~uint64_t(0) : ~uint64_t(0xFFFF);
+    if ((got[1] & pixel_mask) != (model[1] & pixel_mask))
+        pairs.push_back({1, 1});
+    for (unsigned i = 2; i < kHeaderWords; ++i)
+        if (got[i] != model[i])
+            pairs.push_back({i, i});
+    for (unsigned c = 0; c < kChannels; ++c) {
+        unsigned g = kHeaderWords + c * kChannelWords;
+        unsigned m = kHeaderWords + c * (counters + kBins / 4);
+        for (unsigned k = 0; k < (regions ? kCounterWords : 4); ++k)
+            if (got[g + k] != model[m + k])
+                pairs.push_back({g + k, m + k});
+        for (unsigned b = 0; b < kBins / 4; ++b)
+            if (got[g + kCounterWords + b] != model[m + counters + b])
+                pairs.push_back({g + kCounterWords + b, m + counters + b});
+    }
+    for (size_t i = 0; i < pairs.size() && i < 4; ++i) {
+        char text[160];
+        std::snprintf(text, sizeof text, ": %s is %016llx, the model gives %016llx",
+                      describe_word(pairs[i].first).c_str(), (unsigned long long)got[pairs[i].first],
+                      (unsigned long long)model[pairs[i].second]);
+        bench.fail(what + text);
+    }
+}
+
 // rtl against the record rules and against the model
 void check_records(Bench& bench) {
     const auto& got = bench.records;
@@ -549,7 +669,7 @@ void check_records(Bench& bench) {
     if (model.size() != want.size())
         bench.fail("model gave " + std::to_string(model.size()) + " records, the rules " + std::to_string(want.size()));
     for (size_t i = 0; i < got.size() && i < model.size(); ++i)
-        compare(bench, got[i], model[i], "record " + std::to_string(i) + " against the model");
+        compare_model(bench, got[i], model[i], "record " + std::to_string(i) + " against the model");
     if (bench.dut()->merged_advances != bench.expected().merged_total)
         bench.fail("merged_advances " + std::to_string(bench.dut()->merged_advances) + ", expected " +
                    std::to_string(bench.expected().merged_total));
@@ -885,7 +1005,7 @@ void test_lost_stop_and_start(Bench& bench) {
 void check_counts(Bench& bench, const Plan& plan) {
     if (bench.taken != plan.items.size())
         bench.fail(std::to_string(bench.taken) + " items taken of " + std::to_string(plan.items.size()));
-    uint64_t outputs = 0, hits = 0;
+    uint64_t outputs = 0, hits = 0, whole = 0;
     for (const Record& r : bench.records) {
         if (r.size() != kRecordWords)
             continue;
@@ -894,12 +1014,18 @@ void check_counts(Bench& bench, const Plan& plan) {
             outputs += w[3];
             for (unsigned b = 0; b < kBins / 4; ++b)
                 for (unsigned k = 0; k < 4; ++k)
-                    hits += (w[4 + b] >> (16 * k)) & 0xFFFF;
+                    hits += (w[kCounterWords + b] >> (16 * k)) & 0xFFFF;
+            for (unsigned k = 0; k < kRegions / 2; ++k)
+                for (unsigned half = 0; half < 2; ++half)
+                    if (bench.regions(c)[2 * k + half].lo == 0 && bench.regions(c)[2 * k + half].hi == 2047)
+                        whole += (w[4 + k] >> (32 * half)) & 0xFFFFFFFFu;
         }
     }
-    if (outputs != bench.expected().histogrammed || hits != bench.expected().histogrammed)
-        bench.fail("records count " + std::to_string(outputs) + " outputs and " + std::to_string(hits) +
-                   " hits, expected " + std::to_string(bench.expected().histogrammed));
+    if (outputs != bench.expected().histogrammed || hits != bench.expected().histogrammed ||
+        (ROI_COUNT_BITS == 32 && whole != bench.expected().histogrammed))
+        bench.fail("records count " + std::to_string(outputs) + " outputs, " + std::to_string(hits) + " hits and " +
+                   std::to_string(whole) + " in whole-range regions, expected " +
+                   std::to_string(bench.expected().histogrammed));
 }
 
 void check_pixels(Bench& bench, const std::vector<uint64_t>& pixels) {
@@ -1085,6 +1211,85 @@ void test_lost_set_at_window_end(Bench& bench) {
                    std::to_string(bench.expected().merged_total) + ", expected 1 and 3");
 }
 
+// back-to-back clusters of one channel in one region, due at once on both sides of a swap, so the
+// region counts hold the stream back and the last hits of the old pixel are still counted while the
+// first of the new one arrive
+void test_region_burst_through_swap(Bench& bench) {
+    Regions regions = bench.random_regions();
+    regions[3][0] = {100, 100};
+    regions[3][5] = {90, 110};
+    regions[3][6] = {101, 2047};
+    regions[4][7] = {100, 100};
+    bench.set_regions(regions);
+    bench.ready_probability = 1.0;
+    uint64_t s0 = bench.time() + 50;
+    uint64_t b1 = s0 + 30000, stop = b1 + 30000;
+    Plan plan(bench.time() + 1);
+    plan.marker(kStart, s0, 60, 100);
+    uint64_t due = plan.cycle_of(b1) + 200;
+    for (unsigned i = 0; i < 600; ++i)
+        plan.event((b1 - 600 + i) << 4, 3, 3200, 0, due);
+    plan.marker(kBoundary, b1, 1, 0);
+    plan.follow(0);
+    for (unsigned i = 0; i < 600; ++i) {
+        plan.event((b1 + 1 + i) << 4, 3, uint16_t(3200 + (i % 3) * 16), 0, 0);
+        plan.follow(0);
+    }
+    plan.marker(kStop, stop, 0, 400);
+    bench.load(plan);
+    bench.run_out(2000000);
+    check_records(bench);
+    check_counts(bench, plan);
+    if (bench.records.size() == 2) {
+        uint64_t first = bench.records[0][kHeaderWords + 3 * kChannelWords + 4] & 0xFFFFFFFFu;
+        uint64_t second = bench.records[1][kHeaderWords + 3 * kChannelWords + 4] & 0xFFFFFFFFu;
+        if (first != std::min<uint64_t>(600, kRegionLimit) || second != std::min<uint64_t>(400, kRegionLimit))
+            bench.fail("single-bin region of channel 3 counts " + std::to_string(first) + " and " +
+                       std::to_string(second));
+    }
+    // one event every four cycles, so a burst of 1,200 is held back about 3,600 cycles
+    if (bench.held < 3 * 1200 - 100)
+        bench.fail("the burst was held back only " + std::to_string(bench.held) + " cycles");
+}
+
+// region counters stop at their limit, which a build with narrowed counters reaches
+void test_region_saturation(Bench& bench) {
+    Regions regions = bench.random_regions();
+    regions[2][3] = {150, 150};
+    regions[2][4] = {140, 160};
+    regions[9][0] = {0, 2047};
+    bench.set_regions(regions);
+    bench.ready_probability = 0.8;
+    uint64_t s0 = bench.time() + 50;
+    uint64_t b1 = s0 + 30000, stop = b1 + 30000;
+    Plan plan(bench.time() + 1);
+    plan.marker(kStart, s0, 61, 100);
+    uint64_t ts = (s0 + 10) << 4;
+    for (unsigned i = 0; i < 100; ++i) {
+        plan.event(ts++, 2, 4800, 0, plan.cycle_of(s0) + 300);
+        plan.event(ts++, 9, uint16_t(i * 600), 0, plan.cycle_of(s0) + 300);
+    }
+    plan.marker(kBoundary, b1, 1, 300);
+    ts = (b1 + 10) << 4;
+    for (unsigned i = 0; i < 20; ++i)
+        plan.event(ts++, 2, 4800, 0, plan.cycle_of(b1) + 600);
+    plan.marker(kStop, stop, 0, 300);
+    bench.load(plan);
+    bench.run_out(2000000);
+    check_records(bench);
+    check_counts(bench, plan);
+    if (bench.records.size() == 2) {
+        const uint64_t* w = &bench.records[0][kHeaderWords + 2 * kChannelWords];
+        uint64_t single = w[4 + 1] >> 32, wide = w[4 + 2] & 0xFFFFFFFFu;
+        const uint64_t* n = &bench.records[1][kHeaderWords + 2 * kChannelWords];
+        uint64_t later = n[4 + 1] >> 32;
+        if (single != std::min<uint64_t>(100, kRegionLimit) || wide != single ||
+            later != std::min<uint64_t>(20, kRegionLimit))
+            bench.fail("regions of channel 2 count " + std::to_string(single) + ", " + std::to_string(wide) +
+                       " and " + std::to_string(later) + " in the next pixel");
+    }
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1120,6 +1325,8 @@ int main(int argc, char** argv) {
         {"boundary_right_after_marker", test_marker_after_marker},
         {"start_within_window_of_stop", test_start_after_stop},
         {"lost_set_at_window_end", test_lost_set_at_window_end},
+        {"region_burst_through_swap", test_region_burst_through_swap},
+        {"region_saturation", test_region_saturation},
     };
 
     unsigned passed = 0, failed = 0;
