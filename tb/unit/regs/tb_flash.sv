@@ -34,6 +34,7 @@ module tb_flash;
   logic [1:0]  counter_select;
   coinc_cfg_t  coinc_cfg;
   cell_t       cell_map [CHANNELS];
+  roi_write_t  roi_write;
   logic [1:0]  adc_train;
   logic [1:0]  adc_auto_retrain;
   logic [1:0]  adc_sclk;

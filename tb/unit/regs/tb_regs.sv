@@ -33,6 +33,7 @@ module tb_regs;
   logic [1:0]  counter_select;
   coinc_cfg_t  coinc_cfg;
   cell_t       cell_map [CHANNELS];
+  roi_write_t  roi_write;
   logic [1:0]  adc_train;
   logic [1:0]  adc_auto_retrain;
   logic [1:0]  adc_sclk;
@@ -188,6 +189,8 @@ module tb_regs;
                                                    input logic [7:0] status);
     bit in_channels;
     in_channels = address >= REG_CH_BASE && address < REG_CH_BASE + 16'(CHANNELS) * REG_CH_STRIDE;
+    if (!we && status === BUS_OK && address[15:9] == REG_ROI[15:9])
+      return 4;
     if (we || status !== BUS_OK || !in_channels)
       return 3;
     return address[5:0] >= REG_CH_INPUT[5:0] ? 6 : 4;
@@ -641,7 +644,9 @@ module tb_regs;
       end
 
     write_expect(REG_COINC_MODE, 32'hFFFF_FFFE, BUS_OK);
-    read_expect(REG_COINC_MODE, 32'h2, BUS_OK);
+    read_expect(REG_COINC_MODE, 32'h6, BUS_OK);
+    if (!coinc_cfg.diagonal)
+      error("coinc_cfg.diagonal does not follow the write");
     write_expect(REG_COINC_WINDOW, 32'hFFFF_F7FF, BUS_OK);
     read_expect(REG_COINC_WINDOW, 32'h7FF, BUS_OK);
     if (coinc_cfg.mode !== 2'd2 || coinc_cfg.window !== 11'h7FF)
@@ -1364,6 +1369,90 @@ module tb_regs;
     end_test();
   endtask
 
+  // regions of interest as the spectrum unit receives them
+  roi_t roi_seen [CHANNELS * ROIS];
+  int   roi_writes = 0;
+
+  always @(posedge clk)
+    if (roi_write.valid === 1'b1) begin
+      roi_seen[{roi_write.channel, roi_write.roi}] <= roi_write.bounds;
+      roi_writes++;
+    end
+
+  function automatic logic [15:0] roi_address(input int c, input int r);
+    return REG_ROI + 16'(ROI_CHANNEL_STRIDE * c + 4 * r);
+  endfunction
+
+  task automatic roi_check_copy(input string when);
+    for (int e = 0; e < CHANNELS * ROIS; e++) begin
+      logic [31:0] value;
+      logic [7:0]  status;
+      access(1'b0, roi_address(e / ROIS, e % ROIS), '0, value, status);
+      if (status !== BUS_OK || value !== {5'd0, roi_seen[e].hi, 5'd0, roi_seen[e].lo})
+        error($sformatf("%s: region %0d reads %h with status %0d, the spectrum unit holds %h", when, e, value,
+                        status, roi_seen[e]));
+    end
+  endtask
+
+  // defaults after reset reach the spectrum unit and the readback, writes are refused during a run, and
+  // a region access right after a proc reset waits for the defaults
+  task automatic test_regions();
+    logic [31:0] value;
+    logic [7:0]  status;
+    int          waited;
+    begin_test("regions_of_interest");
+    for (int e = 0; e < CHANNELS * ROIS; e++)
+      if (roi_seen[e] !== ROI_DEFAULT)
+        error($sformatf("region %0d holds %h after reset", e, roi_seen[e]));
+    read_expect(roi_address(0, 0), 32'h0000_07FF, BUS_OK);
+    read_expect(roi_address(15, 7), 32'h0000_07FF, BUS_OK);
+
+    write_expect(roi_address(3, 5), 32'hFFFF_FFFF, BUS_OK);
+    read_expect(roi_address(3, 5), 32'h07FF_07FF, BUS_OK);
+    write_expect(roi_address(15, 7), 32'h0123_0045, BUS_OK);
+    write_expect(roi_address(0, 1), 32'h0000_0400, BUS_OK);
+    for (int e = 0; e < 40; e++)
+      write_expect(roi_address(e % CHANNELS, (3 * e) % ROIS), 32'(e * 37) << 16 | 32'(e * 11), BUS_OK);
+    roi_check_copy("after writes");
+
+    running = 1'b1;
+    write_expect(roi_address(15, 7), 32'h0000_0001, BUS_BUSY);
+    read_expect(roi_address(15, 7), 32'h0123_0045, BUS_OK);
+    running = 1'b0;
+    if (roi_seen[127] !== roi_t'({11'h123, 11'h045}))
+      error("a write during the run reached the spectrum unit");
+    read_expect(REG_ROI + 16'd2, 32'h0, BUS_BAD_ADDRESS);
+
+    // proc reset, then a region read in the first cycle after it
+    roi_writes = 0;
+    @(posedge clk);
+    #1;
+    rst <= 1'b1;
+    reset_model();
+    bus_req <= 1'b1;
+    bus_we <= 1'b0;
+    bus_addr <= roi_address(15, 7);
+    repeat (4) @(posedge clk);
+    #1;
+    rst <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end while (!bus_ack && waited < 1000);
+    if (!bus_ack || bus_err !== BUS_OK || bus_rdata !== 32'h0000_07FF || waited < CHANNELS * ROIS)
+      error($sformatf("read after the reset: ack %0d status %0d data %h after %0d cycles", bus_ack, bus_err,
+                      bus_rdata, waited));
+    @(posedge clk);
+    #1;
+    bus_req <= 1'b0;
+    if (roi_writes != CHANNELS * ROIS)
+      error($sformatf("%0d region writes after the reset", roi_writes));
+    roi_check_copy("after the proc reset");
+    end_test();
+  endtask
+
   task automatic test_settings_random();
     int writes;
     int first_pulses;
@@ -1720,6 +1809,7 @@ module tb_regs;
     test_counters();
     test_proc_reset();
     test_proc_reset_settings();
+    test_regions();
     test_monitor_totals();
 
     $display("counter reads took %0d to %0d cycles", counter_latency_min, counter_latency_max);
