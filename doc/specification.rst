@@ -195,6 +195,7 @@ Access                                   Cycles from request to ack
 read of a channel setting                4 cycles
 read of a channel counter                6 cycles
 read of a ``FLASH_BUFFER`` word          4 cycles
+read of a ``ROI`` word                   4 cycles
 any other access, and every refusal      3 cycles
 =======================================  ===============================
 
@@ -296,7 +297,7 @@ Port              Dir  Width  Meaning
 ``in_valid``      in   1
 ``in_ready``      out  1      low on at least every second cycle
 ``in_horizon``    in   52     stream time from the merge
-``cfg``           in   13     ``coinc_cfg_t`` (mode, window)
+``cfg``           in   14     ``coinc_cfg_t`` (diagonal, mode, window)
 ``cell_map``      in   16x9   ``cell_t`` of every channel
 ``out``           out  82     ``cluster_t``
 ``out_valid``     out  1
@@ -321,6 +322,8 @@ Port                        Dir      Width  Meaning
 ``time_now``                in       48     current sample index
 ``channel_live``            in       16x48  running live time of every channel
 ``channel_input``           in       16x48  running input count of every channel
+``roi_write``               in       30     ``roi_write_t``, one region bound from the
+                                            register file
 ``record_word``             out      64     pixel record word
 ``record_valid``            out      1
 ``record_first``            out      1      first word of a record
@@ -536,7 +539,10 @@ differ by at most one and their columns differ by at most one, so a cell has
 up to eight neighbors. The neighbor mask of every channel is computed from the
 cell map and the diagonal bit, which are written only while stopped. Only the
 masks change with the bit, so with it clear the clusters are those of
-release 1.0.
+release 1.0. The masks stay 16 bits wide, and the slot logic, including the
+merge of several accepting slots, is the same in both rules. The unit
+rebuilds its mask table continuously, one channel per cycle, so a new cell
+map or diagonal bit is in force 19 cycles after it reaches the unit.
 The window W is given in fine units from 32 (50 ns) to 1,024 (1.6 us).
 
 In pass mode nothing is clustered. Every item leaves unchanged and in order,
@@ -648,6 +654,64 @@ A run starts at its START marker, which opens pixel 0 with the START
 timestamp as the pixel start. The STOP marker closes the open pixel as a
 boundary would. Spectra and list words are recorded only between START and
 STOP in stream order.
+
+Regions of interest
+~~~~~~~~~~~~~~~~~~~
+
+Each channel has eight regions of interest, each a range of bins lo to hi
+inclusive (11 bits each). A region with lo > hi counts nothing, and every
+region is reset to lo 2047 and hi 0. Regions may overlap. The count of a
+region is the number of events of the pixel that the channel histograms with
+a bin inside the region. It is counted from the same items and under the same
+conditions as the output count, so in sum mode a cluster counts in the
+channel and bin of its summed event, and a NOENERGY event counts nowhere. A
+count stops at 2^32 - 1, and it stays exact when a bin saturates, because it
+is kept at histogram time and not summed from the bins.
+
+The counts are double banked with the bins. Every hit carries the bank that
+was active when it was taken, so all 16 channels change bank for bins, output
+counts and region counts at the same BOUNDARY marker. A merged advance leaves
+the counts in the open pixel, and a record that lacks a counter set still
+carries complete region counts, as it carries its output counts. The four
+words after the output count of each channel hold region 2k in [31:0] and
+region 2k + 1 in [63:32] of word 4 + k.
+
+=====================  ============================================  =========
+Memory                 Organization                                  EBRs
+=====================  ============================================  =========
+region counts          even and odd regions, 128 x 32 each,          2
+                       addressed by bank, channel and pair
+region bounds          even and odd regions, 64 x 22 each,           2
+                       addressed by channel and pair
+=====================  ============================================  =========
+
+An event is counted in four steps, one pair of regions per step and one step
+per cycle. A step reads the bounds of its pair, then the two counts, adds one
+to each count whose region holds the bin and is below its limit, and writes
+the two counts back four cycles after the bounds read. The same step of the
+next event reads the same words one cycle after that write, so no forwarding
+is needed, and the only loop is the four-cycle read, increment and write of
+one word. The unit therefore takes a histogrammed event at most every fourth
+cycle, and ``in_ready`` is low in the other cycles while the region counts are
+busy. Nothing is dropped.
+
+The idle bank is read out through the same pipeline. After the output count
+of a channel the readout asks for a drain of that channel, which takes the
+next free step slot ahead of any waiting event, reads the four words in four
+cycles and writes zero behind each read. The region words of the record
+follow in consecutive cycles. Every hit of the closed bank reached the
+pipeline before its BOUNDARY marker, and the pipeline keeps its order, so
+the drain reads each word after the last write of that pixel. After reset the
+counts of both banks are cleared with the bins.
+
+The register file keeps the 128 ``ROI`` words in a block RAM for readback and
+sends every accepted write to the spectrum unit as a registered
+``roi_write_t``, whose bounds the unit writes into its own memories. After a
+proc reset the register file writes the default of every region, into its
+image and to the spectrum unit, one region per cycle for 128 cycles. A
+``ROI`` access that arrives in that time is taken only at its end, so it is
+acknowledged up to 128 cycles later than the table of the register bus
+gives. Writes to ``ROI`` get status 3 during a run.
 
 Time base
 ---------
@@ -1017,6 +1081,7 @@ Stage                     Capacity            Load at 8 M/s    Share
 channel to derandomizer   one per sample      500 k/s          1.3%
 merge                     80 M items/s        8 M/s            10%
 coincidence               40 M items/s        8 M/s            20%
+region counts             20 M events/s       8 M/s            40%
 list packer to FIFO       80 M words/s        8 M/s            10%
 ========================  ==================  ===============  ==========
 
@@ -1043,6 +1108,31 @@ coincidence unit accepts one item every two cycles, 40 M per second, five
 times the rate. When the horizons release a burst, the merge stalls on the
 coincidence unit, and the derandomizers absorb the delay.
 
+Region counts
+~~~~~~~~~~~~~
+
+The region counts take four proc cycles per histogrammed event, 20 million
+events per second, 2.5 times the average of 8 million. The drain of a record
+adds four cycles per channel, 64 cycles or 0.8 us per pixel, which is 0.08%
+of a 1 ms dwell. Coincidence delivers at most one cluster every two cycles,
+so during a burst the spectrum unit holds the stream back for two cycles of
+every four. The waiting clusters stay in the output queue of coincidence, then
+in the merge, and then in the derandomizers, which the merge stops reading.
+
+Taken as a queue with Poisson arrivals at 8 M/s and a fixed service of 50 ns,
+the load is 0.4, the mean wait is 17 ns, and the chance of n events waiting
+falls by a factor of about 5 per event, so the backlog of the region counts
+alone is negligible. The merge is burstier than that, because it releases
+the events that the horizons held. Every event is held for at most the
+emission delay of 25.7 us, and with twice that time for margin a channel
+holds 25.6 events on average (see Derandomizer), 410 across the 16 channels.
+Released at once, they are counted in 410 x 50 ns = 20.5 us while new events
+arrive at 8 M/s, and the backlog is gone after 410 / (20 - 8) M/s = 34 us. A
+derandomizer then holds the events of at most 25.7 + 34 = 60 us, 30 at
+500 kcps, and the chance of 256 or more is below 10^-140. The 256-entry
+derandomizers therefore absorb the bursts that the region counts hold back,
+and the stream loses nothing.
+
 Cluster slots
 ~~~~~~~~~~~~~
 
@@ -1065,15 +1155,16 @@ clusters early at 1.6 us.
 Pixel readout and dwell
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A pixel record is 4 header words plus, per channel, 4 counter words and 512
-bin words, so 4 + 16 x 516 = 8,260 words or 66,080 bytes. Reading and
+A pixel record is 4 header words plus, per channel, 8 counter words and 512
+bin words, so 4 + 16 x 520 = 8,324 words or 66,592 bytes. Reading and
 clearing the 16 x 2,048 = 32,768 bins at one bin per proc cycle takes
-409.6 us, and the readout time of 512 us leaves 25% above that for stalls of
-the write FIFO. The shortest dwell without merged advances is therefore
-0.512 ms. The shortest dwell that Ethernet sustains is 66,080 bytes /
-115.7 MB/s = 0.571 ms (see Ethernet). Between those two dwells the ring fills
-at the difference of the rates, so at 0.512 ms (129 MB/s in, 115.7 MB/s out)
-the 32 MB ring lasts about 2.5 s before whole records are dropped.
+409.6 us, and the readout time of 512 us leaves 25% above that for the
+counter words and for stalls of the write FIFO. The shortest dwell without
+merged advances is therefore 0.512 ms. The shortest dwell that Ethernet
+sustains is 66,592 bytes / 115.7 MB/s = 0.575 ms (see Ethernet). Between
+those two dwells the ring fills at the difference of the rates, so at
+0.512 ms (130.1 MB/s in, 115.7 MB/s out) the 32 MB ring lasts about 2.3 s
+before whole records are dropped.
 
 The counter queue holds the sets latched between a boundary and the arrival
 of its marker at the banks. The marker leaves the merge when every channel has
@@ -1096,8 +1187,8 @@ latch within the delay is lost and counted.
 Output rates
 ~~~~~~~~~~~~
 
-Mapping mode at a 1 ms dwell writes 16 x (4,096 + 32) + 32 = 66,080 bytes
-per ms, 66.08 MB/s. List mode at 8 million events per second writes
+Mapping mode at a 1 ms dwell writes 16 x (4,096 + 64) + 32 = 66,592 bytes
+per ms, 66.59 MB/s. List mode at 8 million events per second writes
 64 MB/s, plus TIME words once per 2^28 samples (6.7 s), which are
 negligible. The requirement's "about 66 MB/s" agrees with both.
 
@@ -1131,21 +1222,21 @@ write, 37 cycles. Mixed traffic averages about 37.5 cycles per 128 bytes,
 (7.5 us, inside the 7.8 us interval), and each refresh costs tRFC plus up to
 two cycles to close the banks, about 1.2%, which leaves 84%, or 337 MB/s.
 
-The load is 66.08 MB/s written and 66.08 MB/s read, 132 MB/s or 33% of the
+The load is 66.59 MB/s written and 66.59 MB/s read, 133 MB/s or 33% of the
 peak. While the ring drains after a stall, the read side runs at the Ethernet
-payload rate, so the load is 66.08 + 115.7 = 182 MB/s, 45% of the peak. The
+payload rate, so the load is 66.59 + 115.7 = 182 MB/s, 46% of the peak. The
 requirement's budget of 70% of 400 MB/s, 280 MB/s, covers both, and the
 estimate above leaves a further 57 MB/s. At the shortest dwell without
-merged advances the load reaches 129 + 115.7 = 245 MB/s, 61% of the peak.
+merged advances the load reaches 130.1 + 115.7 = 246 MB/s, 61% of the peak.
 
 Ring
 ~~~~
 
-The ring is 2^25 = 33,554,432 bytes. A 250 ms host stall at 66.08 MB/s leaves
-66.08 x 0.25 = 16.52 MB in the ring, which is 49% of it and agrees with the
-requirement's 16.5 MB. The ring holds 0.508 s of mapping data (0.524 s of list
+The ring is 2^25 = 33,554,432 bytes. A 250 ms host stall at 66.59 MB/s leaves
+66.59 x 0.25 = 16.65 MB in the ring, which is 50% of it and agrees with the
+requirement's 16.5 MB. The ring holds 0.504 s of mapping data (0.524 s of list
 data) before it drops. After the stall the ring drains at
-115.7 - 66.08 = 49.6 MB/s, so the backlog is sent in 16.52 / 49.6 = 0.33 s.
+115.7 - 66.59 = 49.1 MB/s, so the backlog is sent in 16.65 / 49.1 = 0.34 s.
 
 Ethernet
 ~~~~~~~~
@@ -1154,8 +1245,8 @@ A data packet carries 1,024 payload bytes behind a 16-byte stream header, an
 8-byte UDP header, a 20-byte IPv4 header and a 14-byte Ethernet header, with
 a 4-byte checksum, 8 bytes of preamble and a 12-byte gap. That is 1,106 byte
 times on the line per 1,024 payload bytes, so the payload rate is
-125 MB/s x 1,024 / 1,106 = 115.7 MB/s. The stream at 66.08 MB/s uses 57% of
-the line, or 64,530 packets per second.
+125 MB/s x 1,024 / 1,106 = 115.7 MB/s. The stream at 66.59 MB/s uses 58% of
+the line, or 65,030 packets per second.
 
 Field upgrade write
 ~~~~~~~~~~~~~~~~~~~
@@ -1230,7 +1321,22 @@ times, 16 input counts). Latches may come two cycles apart, so a set is
 written in two cycles, and the set memory is 17 words (816 bits) wide and 16
 entries deep, two entries for each of eight sets. At 512 x 36 that is 23
 EBRs, of which only the first 16 rows are used. The output counts of the two
-banks take one EBR each, so the unit uses 89 EBRs against the 64 of the
-estimate. The field upgrade grows coincidence and the spectrum banks by at
-most a tenth, 960 LUTs, which brings the total to 52,260 LUTs
-(62.5%).
+banks take one EBR each, so the unit of release 1.0 uses 89 EBRs against the
+64 of the estimate. The region counts and their bounds add four (see Regions
+of interest), 93 in all, and the register file keeps the ``ROI`` image in one
+more.
+
+The field upgrade grows coincidence and the spectrum banks by at most a
+tenth, 960 LUTs of the estimate, which brings the total to 52,260 LUTs
+(62.5%). Against the units as release 1.0 built them (``make area`` of its
+release run) the limits are these.
+
+============================  =============  ==============  ==============
+Unit                          1.0 figure     Growth allowed  Limit of 2.0
+============================  =============  ==============  ==============
+coincidence, LUTs             5,986          598             6,584
+coincidence, EBRs and MULTs   0 and 0        0               0 and 0
+spectrum banks, LUTs          4,060          406             4,466
+spectrum banks, EBRs          89             8               97
+spectrum banks, MULTs         0              0               0
+============================  =============  ==============  ==============
