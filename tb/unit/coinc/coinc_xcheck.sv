@@ -35,6 +35,7 @@ module coinc_xcheck;
 
   // cells on a 4 x 4 grid; pairs of neighbors 2 and 3 every 64 cycles
   initial begin
+    cfg.diagonal = 1'b0;
     cfg.mode = COINC_SUM;
     cfg.window = 11'd160;
     for (int c = 0; c < CHANNELS; c++)
