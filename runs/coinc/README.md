@@ -107,3 +107,22 @@ The unit testbench (`make unit-coinc`) compares every case with the model and wi
 ## Not done
 
 Only the unit was timed. The cell map scan, which changes only while stopped, is timed as an ordinary path. Run w passes 107 MHz on all three seeds. Runs l to w were not repeated for the whole device, so the effect of the queue on the congestion of the whole-device route is not measured.
+
+## Diagonal neighbors
+
+The diagonal bit of `COINC_MODE` changes only the row builder of the mask scan, which now forms "same or one apart" for the row and the column and takes their AND when the bit is set, or the 1.0 rule when it is clear. The masks stay 16 bits and nothing after the scan changed. Both versions were synthesized with `run.sh` as above, the 1.0 unit from the base commit of 2.0 (384d0f5) with yosys only, and the new unit placed and routed on three seeds.
+
+| Unit | LUT4 | CCU2C | DPR16X4 | FF | Fmax seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|
+| 1.0 (384d0f5) | 4,700 | 452 | 147 | 3,559 | not placed |
+| diagonal (3e378ca) | 4,658 | 452 | 147 | 3,560 | 116.74, 112.03, 120.16 |
+
+```
+Info: 	          TRELLIS_FF:    3560/  83640     4%
+Info: 	        TRELLIS_COMB:    6702/  83640     8%
+Info: Max frequency for clock 'clk': 112.03 MHz (PASS at 107.00 MHz)
+```
+
+The LUT4 difference is inside the spread of about 200 noted above, so the diagonal rule costs no measurable logic. The worst path of seed 2 starts at the `target` register of the update stage, as in the earlier runs, and not in the scan. In `make area` of the whole design the unit reads 6,005 LUTs before and 5,925 after, against the 5,986 of the 1.0 release run, with no EBR or multiplier.
+
+The unit bench has six new cases with the bit set (`diagonal_*`), checked against the written rules of `reference.h`, which take the bit as well. The model of this branch has no diagonal setting, so the bench skips the model comparison for those runs and prints how many it skipped. It sets the model's setting as soon as the model has one. A copy of the RTL that ignores the bit (`diagonal_ignored` in `mutants.txt`) fails all six. A first version of the ring case passed on that copy, because a full ring around a center cell is connected through orthogonal neighbors too, so the case now starts with the center and its four corners alone. `make -C tb/unit/coinc can-fail` was not run over the whole list.

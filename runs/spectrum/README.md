@@ -122,3 +122,46 @@ Info: Max frequency for clock 'clk': 116.50 MHz (PASS at 107.00 MHz)
 The worst path on seed 1 is bank read data into `idle_local` of the readout (8.58 ns, 4.02 ns of it routing), and on seeds 2 and 3 `update_channel` through the bin forwarding into `write_value` (8.74 and 7.85 ns). The marker decision is no longer the worst path on any seed, because the new flags `set_due` and `set_lost` are registered. The whole design has not been placed with this version.
 
 `make lint` is clean, `make -C model/spec_tests test` passed 41 of 41, and `make tb` passed every CI case but the known `flash`, with `lost_latches` now passing. `make model-test` fails only `constants_match_the_rtl_package` (REG_ addresses of the package unknown to the model's register map), which fails in the same way without this change.
+
+## Region counts (release 2.0)
+
+The eight region counts per channel sit in a unit of their own, `roi_counts`, inside `spectrum_banks`. An event is counted in four steps of two regions, one step per cycle, through two 128 x 32 count memories (even and odd regions, addressed by bank, channel and pair) and two 64 x 22 bound memories. The loop of one word is its read, the increment and its write, four cycles in all, and the same step of the next event reads one cycle after that write, so there is no forwarding. The unit holds `in_ready` low while the counts are busy, which limits the histogrammed events to one every four cycles. The record's four region words per channel are drained through the same pipeline after the output count.
+
+The first version compared the bounds straight from the memory output. On seed 1 that was the worst path of the unit, 8.31 ns (120.31 MHz): 4.10 ns clock to output of the bound memory, then the 11-bit compare on its carry chain into `in_range`. The bounds are now registered after the memory and compared one stage later, which the four-cycle loop allows because the bounds are not in it. Seed 2 of the first version gave 114.56 MHz, and seed 3 was stopped for the change.
+
+Synthesized alone with `timing.sh` (the wrapper has the new `roi_write` port), the 1.0 unit from the base commit of 2.0 (384d0f5) packed only, the new unit on three seeds:
+
+| | LUT4 | CCU2C | FF | LUT RAM | EBR | LUT positions | Fmax seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|---|---|
+| 1.0 (384d0f5) | 3,645 | 181 | 7,069 | 17 | 89 | 4,183 | not placed |
+| region counts (8567f63) | 3,811 | 233 | 7,387 | 17 | 93 | 4,477 | 139.02, 131.01, 133.07 |
+
+```
+Info: 	              DP16KD:      93/    208    44%
+Info: 	          TRELLIS_FF:    7387/  83640     8%
+Info: 	        TRELLIS_COMB:    4477/  83640     5%
+Info: Max frequency for clock 'clk': 131.01 MHz (PASS at 107.00 MHz)
+```
+
+The worst paths are now in the logic of 1.0: the counter-set memory into the lane selection (seed 1) and the free-set flags into the latch numbering (seed 2). The region counts add 294 LUT positions and 4 EBRs.
+
+`make area` of the whole design, before (07c6840, the 2.0 base with the reset value of the coincidence settings completed so that it elaborates) and after (8567f63):
+
+| Unit | LUTs before | LUTs after | FF before | FF after | EBR before | EBR after | MULT |
+|---|---|---|---|---|---|---|---|
+| ADC capture and alignment (2) | 2,940 | 2,934 | 2,222 | 2,222 | 0 | 0 | 0 |
+| Channel pulse processor (16) | 26,937 | 27,007 | 29,924 | 29,924 | 48 | 48 | 80 |
+| Timestamp merge | 4,763 | 4,763 | 3,909 | 3,909 | 0 | 0 | 0 |
+| Neighbor coincidence | 6,005 | 5,925 | 3,263 | 3,263 | 0 | 0 | 0 |
+| Spectrum banks and counters | 4,065 | 4,368 | 5,449 | 5,737 | 89 | 93 | 0 |
+| SDRAM controller and buffer | 3,426 | 3,448 | 3,041 | 3,041 | 3 | 3 | 0 |
+| Ethernet, UDP and register bridge | 3,508 | 3,513 | 5,445 | 5,445 | 2 | 2 | 0 |
+| Pixel control, registers, ADC setup, clocks | 3,052 | 3,118 | 2,073 | 2,116 | 1 | 2 | 0 |
+| Top-level glue | 9 | 9 | 160 | 160 | 0 | 0 | 0 |
+| Total | 54,705 | 55,085 | 55,486 | 55,817 | 143 | 148 | 80 |
+
+Units whose RTL did not change moved by up to 70 LUTs, which is the spread of the mapping. Against the 1.0 release run (coincidence 5,986 LUTs, spectrum banks 4,060 LUTs and 89 EBRs, no multipliers) the spectrum unit grows by 308 LUTs of the 406 allowed and by 4 EBRs of the 8 allowed, and coincidence does not grow. The register file keeps the 128 region words in one EBR for readback and grows by 66 LUTs.
+
+The unit bench (`make unit-spectrum`, 19 cases and two more in a build with 5-bit region counters) checks every record word against its own rules, which count the regions, and the 1.0 fields against the model, which has no region counts yet. On the first version, copies of the RTL with the room ignored, with the drain not clearing, with every hit counted in bank 0, and with the saturation removed (narrow build) each fail at least one case, and a copy that lets an event start every third cycle trips the assertion that no count is read while a write to it is still in the pipeline. `make lint`, the register bench (24 passed) and the four-state run (78 passed) pass.
+
+The top-level testbench and the full-rate mapping run were not run on this version, and the whole design was not placed or routed with it.
