@@ -1161,7 +1161,7 @@ clearing the 16 x 2,048 = 32,768 bins at one bin per proc cycle takes
 409.6 us, and the readout time of 512 us leaves 25% above that for the
 counter words and for stalls of the write FIFO. The shortest dwell without
 merged advances is therefore 0.512 ms. The shortest dwell that Ethernet
-sustains is 66,592 bytes / 115.7 MB/s = 0.575 ms (see Ethernet). Between
+sustains is 66,592 bytes / 115.7 MB/s = 0.576 ms (see Ethernet). Between
 those two dwells the ring fills at the difference of the rates, so at
 0.512 ms (130.1 MB/s in, 115.7 MB/s out) the 32 MB ring lasts about 2.3 s
 before whole records are dropped.

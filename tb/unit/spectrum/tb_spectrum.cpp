@@ -54,6 +54,27 @@ struct Region {
 
 using Regions = std::array<std::array<Region, kRegions>, kChannels>;
 
+// the regions and their limit for a model that has region counts; a model of release 1.0 has none
+template <typename Builder>
+auto give_regions(Builder& builder, const Regions& regions, int) -> decltype(builder.rois(), bool()) {
+    auto table = builder.rois();
+    for (unsigned c = 0; c < kChannels; ++c)
+        for (unsigned r = 0; r < kRegions; ++r) {
+            table[c][r].lo = uint16_t(regions[c][r].lo);
+            table[c][r].hi = uint16_t(regions[c][r].hi);
+        }
+    builder.set_rois(table);
+    builder.set_roi_limit(uint32_t(kRegionLimit));
+    return true;
+}
+
+template <typename Builder>
+bool give_regions(Builder&, const Regions&, long) {
+    return false;
+}
+
+bool model_has_regions = false;
+
 struct Set {
     uint64_t time = 0;
     std::array<uint64_t, kChannels> live{};
@@ -332,6 +353,7 @@ public:
     void set_regions(const Regions& regions) {
         regions_ = regions;
         expected_.set_regions(regions);
+        model_has_regions = give_regions(*model_, regions_, 0);
         for (unsigned c = 0; c < kChannels; ++c)
             for (unsigned r = 0; r < kRegions; ++r)
                 region_writes_.push_back(uint32_t(1) << 29 | c << 25 | r << 22 | regions[c][r].hi << 11 |
@@ -344,6 +366,7 @@ public:
         expected_ = Expected();
         expected_.set_regions(regions_);
         model_.reset(new dpp::PixelBuilder());
+        model_has_regions = give_regions(*model_, regions_, 0);
         model_records_.clear();
         model_words_.clear();
     }
@@ -615,14 +638,14 @@ void compare(Bench& bench, const Record& got, const Record& want, const std::str
 }
 
 // a record of the model against the 2.0 record, field by field. a model record of version 1 has no
-// region counts, so those words are compared only when the model gives them.
+// region counts, so those words are compared only when the model gives them and knows the regions.
 void compare_model(Bench& bench, const Record& got, const Record& model, const std::string& what) {
     if (model.size() < kHeaderWords || got.size() != kRecordWords) {
         bench.fail(what + ": model record of " + std::to_string(model.size()) + " words");
         return;
     }
     unsigned counters = unsigned(model[1] & 0xFFFF);
-    bool regions = counters >= kCounterWords && ROI_COUNT_BITS == 32;
+    bool regions = counters >= kCounterWords && model_has_regions;
     if (model.size() != kHeaderWords + kChannels * (counters + kBins / 4)) {
         bench.fail(what + ": model record length does not match its counter words");
         return;

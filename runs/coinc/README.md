@@ -125,4 +125,4 @@ Info: Max frequency for clock 'clk': 112.03 MHz (PASS at 107.00 MHz)
 
 The LUT4 difference is inside the spread of about 200 noted above, so the diagonal rule costs no measurable logic. The worst path of seed 2 starts at the `target` register of the update stage, as in the earlier runs, and not in the scan. In `make area` of the whole design the unit reads 6,005 LUTs before and 5,925 after, against the 5,986 of the 1.0 release run, with no EBR or multiplier.
 
-The unit bench has six new cases with the bit set (`diagonal_*`), checked against the written rules of `reference.h`, which take the bit as well. The model of this branch has no diagonal setting, so the bench skips the model comparison for those runs and prints how many it skipped. It sets the model's setting as soon as the model has one. A copy of the RTL that ignores the bit (`diagonal_ignored` in `mutants.txt`) fails all six. A first version of the ring case passed on that copy, because a full ring around a center cell is connected through orthogonal neighbors too, so the case now starts with the center and its four corners alone. `make -C tb/unit/coinc can-fail` was not run over the whole list.
+The unit bench has six new cases with the bit set (`diagonal_*`), checked against the written rules of `reference.h`, which take the bit as well. The model of this branch has no diagonal setting, so the bench skips the model comparison for those runs and prints how many it skipped. It sets the model's setting as soon as the model has one. Built against the model of the v2 branch at e091259, which has the setting, the six cases pass with the model comparison included. A copy of the RTL that ignores the bit (`diagonal_ignored` in `mutants.txt`) fails all six. A first version of the ring case passed on that copy, because a full ring around a center cell is connected through orthogonal neighbors too, so the case now starts with the center and its four corners alone. `make -C tb/unit/coinc can-fail` was not run over the whole list.

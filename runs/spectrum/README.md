@@ -162,6 +162,6 @@ The worst paths are now in the logic of 1.0: the counter-set memory into the lan
 
 Units whose RTL did not change moved by up to 70 LUTs, which is the spread of the mapping. Against the 1.0 release run (coincidence 5,986 LUTs, spectrum banks 4,060 LUTs and 89 EBRs, no multipliers) the spectrum unit grows by 308 LUTs of the 406 allowed and by 4 EBRs of the 8 allowed, and coincidence does not grow. The register file keeps the 128 region words in one EBR for readback and grows by 66 LUTs.
 
-The unit bench (`make unit-spectrum`, 19 cases and two more in a build with 5-bit region counters) checks every record word against its own rules, which count the regions, and the 1.0 fields against the model, which has no region counts yet. On the first version, copies of the RTL with the room ignored, with the drain not clearing, with every hit counted in bank 0, and with the saturation removed (narrow build) each fail at least one case, and a copy that lets an event start every third cycle trips the assertion that no count is read while a write to it is still in the pipeline. `make lint`, the register bench (24 passed) and the four-state run (78 passed) pass.
+The unit bench (`make unit-spectrum`, 19 cases and two more in a build with 5-bit region counters) checks every record word against its own rules, which count the regions, and the 1.0 fields against the model, which has no region counts on this branch. The bench gives the model its regions and limit where the model takes them, and built against the model of the v2 branch at e091259 (version 2 records with region counts) all 21 runs pass with the region words compared to the model as well. On the first version, copies of the RTL with the room ignored, with the drain not clearing, with every hit counted in bank 0, and with the saturation removed (narrow build) each fail at least one case, and a copy that lets an event start every third cycle trips the assertion that no count is read while a write to it is still in the pipeline. `make lint`, the register bench (24 passed) and the four-state run (78 passed) pass.
 
 The top-level testbench and the full-rate mapping run were not run on this version, and the whole design was not placed or routed with it.
