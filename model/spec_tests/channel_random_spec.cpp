@@ -22,7 +22,7 @@ int64_t floor_shift(int64_t value, unsigned shift) {
 }
 
 // the channel algorithm of the specification, with the arming rule for
-// trigger and live time (arm_level), written sample by sample
+// trigger and live time (arm_level) and the held samples, written sample by sample
 class Reference {
 public:
     explicit Reference(const ChannelConfig& c) : c_(c) {}
@@ -47,6 +47,7 @@ public:
             bl_ = 0;
             inhibit_until_ = 0;
             armed_ = true;
+            held_ = 0;
             triggered_ = false;
         }
         const int64_t n = int64_t(x_.size());
@@ -70,11 +71,18 @@ public:
         }
         const bool inhibited = n < inhibit_until_ || gate;
 
-        if (!settling && !inhibited && f_prev < c_.arm_level)
-            ++live;
+        // live time, with held samples paid back at the next live sample
+        const bool open = !settling && !inhibited;
+        const bool trigger = open && armed_ && f_prev < c_.fast_thresh && f >= c_.fast_thresh;
+        if (open && f_prev < c_.arm_level)
+            live += 1 + held_;
+        if (open && armed_ && !trigger && f_prev >= c_.arm_level && f_prev < c_.fast_thresh)
+            held_ = std::min<uint64_t>(held_ + 1, 4095);
+        else
+            held_ = 0;
 
         // trigger
-        if (!settling && !inhibited && armed_ && f_prev < c_.fast_thresh && f >= c_.fast_thresh) {
+        if (trigger) {
             ++input;
             Pending p;
             p.trigger = n;
@@ -148,6 +156,7 @@ private:
     int64_t bl_ = 0;
     int64_t inhibit_until_ = 0;
     bool armed_ = true;
+    uint64_t held_ = 0;
     bool triggered_ = false;
     int64_t last_trigger_ = 0;
     std::deque<Pending> pending_;

@@ -62,13 +62,23 @@ std::vector<bool> inhibited(const std::vector<uint16_t>& x, const ChannelConfig&
     return out;
 }
 
+// live samples, plus the held samples of every excursion between the arming
+// level and the threshold that reaches a live sample without a trigger
 uint64_t expected_live(const std::vector<uint16_t>& x, const ChannelConfig& c, const std::vector<bool>& gate) {
     std::vector<int64_t> f = trapezoid(x, c.fast_k, c.fast_m);
     std::vector<bool> blocked = inhibited(x, c, gate);
-    uint64_t live = 0;
-    for (size_t n = 1024; n < x.size(); ++n)
-        if (!blocked[n] && f[n - 1] < kArmLevel)
-            ++live;
+    const int64_t thresh = c.fast_thresh;
+    uint64_t live = 0, held = 0;
+    bool armed = true;
+    for (size_t n = 0; n < x.size(); ++n) {
+        const int64_t before = n > 0 ? f[n - 1] : 0;
+        const bool open = n >= 1024 && !blocked[n];
+        const bool trigger = open && armed && before < thresh && f[n] >= thresh;
+        if (open && before < kArmLevel)
+            live += 1 + held;
+        held = open && armed && !trigger && before >= kArmLevel && before < thresh ? std::min<uint64_t>(held + 1, 4095) : 0;
+        armed = !trigger && (armed || f[n] < kArmLevel);
+    }
     return live;
 }
 
@@ -340,6 +350,35 @@ static void arming_case(bool arming) {
 }
 
 SPEC_TEST(channel_live_time_arming_rule) { arming_case(true); }
+
+// a pulse that peaks between arm_level and the threshold costs no live time,
+// unless a trigger on its tail ends the excursion
+SPEC_TEST(channel_untriggered_excursion_stays_live) {
+    ChannelConfig c = base_config();
+    std::vector<uint16_t> alone(1400, 0), followed(1400, 0);
+    add_step(alone, 1100, 20);
+    add_step(followed, 1100, 20);
+    add_step(followed, 1103, 20);
+    std::vector<int64_t> f = trapezoid(alone, c.fast_k, c.fast_m);
+    const int64_t peak = *std::max_element(f.begin(), f.end());
+    EXPECT(peak >= kArmLevel && peak < c.fast_thresh);
+
+    Run quiet(c);
+    quiet.feed(alone);
+    EXPECT_EQ(quiet.model.input_count(), uint64_t(0));
+    EXPECT_EQ(quiet.model.live_time(), uint64_t(1400 - 1024));
+
+    Run hit(c);
+    hit.feed(followed);
+    std::vector<int64_t> g = trapezoid(followed, c.fast_k, c.fast_m);
+    uint64_t below = 0;
+    for (size_t n = 1024; n < followed.size(); ++n)
+        if (g[n - 1] < kArmLevel)
+            ++below;
+    EXPECT_EQ(hit.model.input_count(), uint64_t(1));
+    EXPECT_EQ(hit.model.live_time(), below);
+    EXPECT(below + 5 < 1400 - 1024);
+}
 
 // the adopted rule with the default arm_level of 75, without the study option
 SPEC_TEST(channel_default_rule_is_arming_level_75) { arming_case(false); }

@@ -1,9 +1,13 @@
 #include "dpp/channel.h"
 
+#include <algorithm>
 #include <stdexcept>
 #include <string>
 
 namespace dpp {
+
+// top of the 12-bit held counter of the RTL
+constexpr uint32_t kHeldLimit = 4095;
 
 ChannelModel::ChannelModel(const ChannelConfig& config) { configure(config); }
 
@@ -48,6 +52,7 @@ void ChannelModel::start() {
     triggered_ = false;
     last_trigger_ = 0;
     armed_ = true;
+    held_ = 0;
 }
 
 void ChannelModel::emit(const Event& ev, std::vector<Event>& out) {
@@ -124,10 +129,18 @@ void ChannelModel::step(uint64_t time_index, uint16_t sample, bool valid, bool g
     // live time and trigger
     const int64_t thresh = config_.fast_thresh;
     const bool armed_rule = arming_level_ >= 0;
-    const bool live = !settling && !inhibited && fast_prev < (armed_rule ? int64_t(arming_level_) : thresh);
-    if (live) ++live_;
-    const bool trigger = armed_rule ? !settling && !inhibited && armed_ && fast_prev < thresh && fast_ >= thresh
+    const bool open = !settling && !inhibited;
+    const bool live = open && fast_prev < (armed_rule ? int64_t(arming_level_) : thresh);
+    const bool trigger = armed_rule ? open && armed_ && fast_prev < thresh && fast_ >= thresh
                                     : live && fast_ >= thresh;
+
+    // Samples that F holds between the arming level and the threshold while the
+    // channel is armed are owed to the live time. They are paid at the next
+    // live sample unless a trigger, inhibit or death comes first, so a pulse
+    // that peaks under the threshold costs no live time.
+    if (live) live_ += 1 + held_;
+    const bool held = armed_rule && open && !live && armed_ && !trigger && fast_prev < thresh;
+    held_ = held ? std::min<uint32_t>(held_ + 1, kHeldLimit) : 0;
     if (armed_rule) armed_ = trigger ? false : (armed_ || fast_ < arming_level_);
     if (trigger) {
         ++input_;

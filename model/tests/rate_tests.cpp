@@ -185,23 +185,38 @@ TEST(rate_true_input_matches_noiseless_triggers) {
     CHECK_EQ(outside_rounding, 0u);
 }
 
+ChannelConfig slow_fast_filter() {
+    ChannelConfig c = figure_channel();
+    c.fast_k = 8;
+    c.fast_thresh = 1200;
+    c.arm_level = 150;
+    return c;
+}
+
 // 25 ms of single cells at 500 kcps per channel, at both fast filters of the
-// rate figure; the error is about 0.1% against the 1% requirement. The shared
-// spectrum of the figure is left out because it sits too close to 1% for a run
-// of this length.
+// rate figure; the error is about 0.1% against the 1% requirement
 TEST(rate_corrected_within_one_percent_at_500_kcps) {
     GeneratorConfig g;
     g.rate = 500e3;
     g.seed = 5;
-    ChannelConfig fast = figure_channel();
-    ChannelConfig slow = fast;
-    slow.fast_k = 8;
-    slow.fast_thresh = 1200;
-    slow.arm_level = 150;
-    for (const ChannelConfig& c : {fast, slow}) {
+    for (const ChannelConfig& c : {figure_channel(), slow_fast_filter()}) {
         const RateRun run = run_channels(g, c, 1000000);
         const RateDeviation d = rate_deviation(run.counters, run.true_input);
         CHECK_EQ(run.true_input, run.pulses);
+        CHECK(d.error < 0.0015);
+        CHECK(std::fabs(d.deviation) < 0.01);
+    }
+}
+
+// The shared spectrum with background at 500 kcps and fast_k 8, where the
+// live time of 1.0 read +1.17% because untriggered excursions were charged as
+// dead. 25 ms give an error of about 0.12%.
+TEST(rate_corrected_within_one_percent_with_sharing) {
+    GeneratorConfig g = shared_spectrum(500e3);
+    g.seed = 6;
+    for (const ChannelConfig& c : {figure_channel(), slow_fast_filter()}) {
+        const RateRun run = run_channels(g, c, 1000000);
+        const RateDeviation d = rate_deviation(run.counters, run.true_input);
         CHECK(d.error < 0.0015);
         CHECK(std::fabs(d.deviation) < 0.01);
     }

@@ -121,8 +121,9 @@ module channel_proc (
   logic [10:0] since_trigger, ramp_window;
   logic signed [31:0] baseline_acc;
 
-  logic        settling, ramp, inhibited, live, trigger, full, allocate, quiet;
+  logic        settling, ramp, inhibited, live, held, trigger, full, allocate, quiet;
   logic        armed, armed_now;
+  logic [11:0] held_count;
   logic [11:0] inhibit_now;
   logic [10:0] since_trigger_now, ramp_window_now;
   logic [8:0]  alloc_next;
@@ -134,6 +135,8 @@ module channel_proc (
   assign inhibited         = inhibit_now != 12'd0 || f_veto;
   assign armed_now         = f_start || armed;
   assign live              = f_alive && !settling && !inhibited && f_arm_prev_below;
+  assign held              = f_alive && !settling && !inhibited && armed_now && !f_arm_prev_below && f_prev_below
+                             && !f_above;
   assign trigger           = f_alive && !settling && !inhibited && armed_now && f_prev_below && f_above;
   assign full              = alloc_next == {!popped[8], popped[7:0]};
   assign allocate          = trigger && !full;
@@ -148,6 +151,7 @@ module channel_proc (
       since_trigger <= trigger ? 11'd1 : (since_trigger_now == SATURATED ? SATURATED : since_trigger_now + 11'd1);
       ramp_window   <= ramp_window_now == 11'd0 ? 11'd0 : ramp_window_now - 11'd1;
       armed         <= !trigger && (armed_now || f_arm_below);
+      held_count    <= held ? held_count + 12'(held_count != 12'hfff) : 12'd0;
     end
   end
 
@@ -539,13 +543,13 @@ module channel_proc (
 
   // the counters add a cycle after the decision, so that its logic stays
   // apart from the counters' carry chains, which sit towards their readers
-  logic count_live;
+  logic [12:0] live_step;
   logic count_input;
   logic count_drop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count_live  <= 1'b0;
+      live_step   <= '0;
       count_input <= 1'b0;
       count_drop  <= 1'b0;
       live_count  <= '0;
@@ -555,10 +559,10 @@ module channel_proc (
       alive       <= 1'b0;
     end else begin
       if (commit_ptr[8] && !commit_next[8]) event_wraps <= event_wraps + 23'd1;
-      count_live  <= decide && live;
+      live_step   <= decide && live ? 13'(held_count) + 13'd1 : 13'd0;
       count_input <= decide && trigger;
       count_drop  <= decide && trigger && full;
-      live_count  <= live_count + 48'(count_live);
+      live_count  <= live_count + 48'(live_step);
       input_count <= input_count + 48'(count_input);
       drop_count  <= drop_count + 32'(count_drop);
       if (decide)

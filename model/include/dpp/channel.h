@@ -74,6 +74,7 @@ private:
     uint64_t last_time_ = 0;
     int32_t arming_level_ = -1;
     bool armed_ = true;
+    uint32_t held_ = 0;
     bool stepped_ = false;
     std::deque<Pending> pending_;
     uint64_t real_ = 0;

@@ -470,6 +470,66 @@ void test_boundaries() {
     report("boundaries", bench);
 }
 
+// pulses that peak between the arming level and the threshold, alone, with a
+// triggering step on their tail, cut by a veto, or leaving a veto above the threshold
+void test_held() {
+    Settings settings = small_config();
+    Bench bench(settings, 8000, 15);
+    struct Episode {
+        unsigned height;
+        int second;     // offset of a step of 80, or -1
+        int veto_from;  // veto from this offset
+        int veto_to;    // to this one, exclusive
+    };
+    std::vector<Episode> episodes;
+    for (unsigned h = 20; h <= 52; ++h) episodes.push_back({h, -1, 0, 0});
+    for (int g = 1; g <= 4; ++g) episodes.push_back({40, g, 0, 0});
+    for (int v = 1; v <= 4; ++v) episodes.push_back({40, -1, v, v + 2});
+    for (int e = 1; e <= 4; ++e) episodes.push_back({70, -1, -2, e});
+
+    const uint16_t base = 4000;
+    const uint64_t first = 1300, spacing = 100;
+    bench.run(first + spacing * episodes.size() + 100, [&](uint64_t i) {
+        Input in;
+        in.sample = base;
+        if (i < first) return in;
+        uint64_t k = (i - first) / spacing;
+        if (k >= episodes.size()) return in;
+        const Episode& e = episodes[k];
+        int t = int((i - first) % spacing) - 50;
+        unsigned level = base;
+        if (t >= 0 && t < 30) level += e.height;
+        if (e.second >= 0 && t >= e.second && t < 30) level += 80;
+        in.sample = uint16_t(level);
+        in.veto = t >= e.veto_from && t < e.veto_to;
+        return in;
+    });
+    bench.drain();
+    report("held_excursions", bench);
+}
+
+// a ramp holds F between the arming level and the threshold for 3,000 and for
+// 5,000 samples, past the top of the held count
+void test_held_saturation() {
+    Settings settings = base_config();
+    ChannelConfig& c = settings.config;
+    c.fast_k = 16;
+    c.fast_m = 15;
+    c.fast_thresh = 1000;
+    settings.arm_level = 300;
+    Bench bench(settings, 600, 16);
+    uint16_t level = 2000;
+    bench.run(14000, [&](uint64_t i) {
+        Input in;
+        if ((i >= 1500 && i < 4500) || (i >= 6000 && i < 11000)) ++level;
+        if (i == 5000) level = 2000;
+        in.sample = level;
+        return in;
+    });
+    bench.drain();
+    report("held_saturation", bench);
+}
+
 // with disturb, the lane drops out and the gate vetoes in short random bursts
 void test_generator(const std::string& name, const Settings& config, double rate, uint64_t seed, uint64_t samples,
                     unsigned stall, bool disturb = false) {
@@ -669,6 +729,8 @@ int main(int argc, char** argv) {
     if (selected("reset_ramps")) test_resets();
     if (selected("overflow")) test_overflow();
     if (selected("proc_reset")) test_reset_mid_run();
+    if (selected("held_excursions")) test_held();
+    if (selected("held_saturation")) test_held_saturation();
 
     dpp::Random r(config_seed);
     for (unsigned i = 0; i < configs; ++i) {

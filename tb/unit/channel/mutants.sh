@@ -52,6 +52,10 @@ mutate baseline_low channel_proc.sv "delta_high[15:0] | delta_low}" "delta_high[
 mutate head_flags channel_derand.sv "read_data[34], read_data[35]" "read_data[35], read_data[34]"
 mutate event_wrap channel_proc.sv "if (commit_ptr[8] && !commit_next[8])" "if (1'b0)"
 mutate arming channel_proc.sv "armed         <= !trigger && (armed_now || f_arm_below);" "armed         <= !trigger;"
+mutate held_unpaid channel_proc.sv "13'(held_count) + 13'd1" "13'd1"
+mutate held_above channel_proc.sv "!f_arm_prev_below && f_prev_below" "!f_arm_prev_below"
+mutate held_kept channel_proc.sv "held_count + 12'(held_count != 12'hfff) : 12'd0;" "held_count + 12'(held_count != 12'hfff) : held_count;"
+mutate held_wrap channel_proc.sv "12'(held_count != 12'hfff)" "12'd1"
 
 echo "$survivors mutants survived"
 [ "$survivors" -eq 0 ]

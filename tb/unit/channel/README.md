@@ -6,7 +6,7 @@ The bench drives `channel_proc` under Verilator from a C++ harness and feeds eve
 make -C tb/unit/channel test      # all tests, last line "N passed, M failed"
 make -C tb/unit/channel quick     # six random settings instead of forty
 make -C tb/unit/channel lint      # verilator -Wall and yosys read_slang
-make -C tb/unit/channel mutants   # the bench must fail on twelve broken copies of the RTL
+make -C tb/unit/channel mutants   # the bench must fail on sixteen broken copies of the RTL
 ```
 
 The model library is built into `build/channel/model` and the bench into `build/channel/verilator`, or under another folder given as `BUILD=<folder>` on the make command line. Registers without a reset start from random values (`--x-initial unique`, seed 7). The environment variable `CHANNEL_ONLY` runs only the tests whose name contains its value, and `CHANNEL_TRACE` prints the horizon and counters on every cycle.
@@ -37,6 +37,8 @@ A record that is already NOENERGY can leave the channel before the model release
 | time_crosses_2e32 | time index crossing 2^32 while events are open, at 400 kcps |
 | derandomizer_overflow | pops held for 60,000 samples at 800 kcps, then released |
 | proc_reset_mid_run | reset for 5 cycles mid-traffic, with a sample in the first cycle after it |
+| held_excursions | pulses that peak between the arming level and the threshold, alone, with a triggering step on their tail, cut by a veto, and leaving a veto while F is above the threshold |
+| held_saturation | a ramp that holds F between the arming level and the threshold for 3,000 and 5,000 samples, beyond the top of the held count |
 | random_config_00 to 39 | random settings within the ranges of the specification (a quarter of them with the arming level equal to the threshold), random rate and stall, and in every third test short lane drops and veto bursts |
 
 The model has no derandomizer limit, so the overflow test checks that the popped events are a subsequence of the model's and that events plus drops equal the model's count.
@@ -54,4 +56,4 @@ In both runs every third setting also has lane drops and veto bursts (133 settin
 
 ## Mutants
 
-`mutants.sh` copies the RTL to the `mutants` folder of the build, breaks one line in each copy and runs the quick set on it. The twelve faults are the reset window one sample short, the gain shift one bit short, the horizon bound after a commit too high, the pile-up spacing test exclusive instead of inclusive, the last fine-time bit stuck at zero, a stale fast difference tap after a start, a stale slow e tap after a start, the trigger map read one sample late, the lower baseline product dropped, NOENERGY and CLIPPED swapped in the head, the event count never carrying past the commit pointer, and a trigger that never re-arms. Every one of them is caught. A line that is no longer found counts as a surviving mutant, so the script fails when the RTL is edited under it.
+`mutants.sh` copies the RTL to the `mutants` folder of the build, breaks one line in each copy and runs the quick set on it. The sixteen faults are the reset window one sample short, the gain shift one bit short, the horizon bound after a commit too high, the pile-up spacing test exclusive instead of inclusive, the last fine-time bit stuck at zero, a stale fast difference tap after a start, a stale slow e tap after a start, the trigger map read one sample late, the lower baseline product dropped, NOENERGY and CLIPPED swapped in the head, the event count never carrying past the commit pointer, a trigger that never re-arms, held samples never paid to the live time, samples above the threshold counted as held, a held count that survives a trigger or inhibit, and a held count that wraps instead of stopping at 4,095. Only held_saturation catches the last one. Every one of them is caught. A line that is no longer found counts as a surviving mutant, so the script fails when the RTL is edited under it.
