@@ -42,6 +42,7 @@ ChannelConfig sdd_channel(unsigned slow_k, const GeneratorConfig& g) {
     c.fast_k = 4;
     c.fast_m = 2;
     c.fast_thresh = 600;
+    c.arm_level = 75;
     c.slow_k = uint8_t(slow_k);
     c.slow_m = 8;
     c.peak_delay = uint16_t(slow_k + 4);
@@ -71,7 +72,7 @@ struct ChannelRun {
     uint64_t pulses = 0;
     uint64_t resets = 0;
     uint64_t true_input = 0;
-    uint64_t untriggered = 0;
+    uint64_t shipped_live = 0;
 };
 
 // one bank of sixteen channel models; first_rule selects the live-time rule of the first plan
@@ -86,23 +87,11 @@ struct Simulation {
     double seconds = 0;
 };
 
-// Samples in which F[n-1] held the live time off in an excursion above the
-// arming level that ended without a trigger.
-struct Excursion {
-    uint64_t open = 0;
-    bool triggered = false;
-
-    void step(const ChannelModel& model, int64_t previous_fast, bool trigger, ChannelRun& run) {
-        const int64_t level = model.config().arm_level;
-        if (trigger) triggered = true;
-        if (previous_fast >= level && !model.settling() && !model.inhibited()) ++open;
-        if (model.fast_value() < level) {
-            if (!triggered) run.untriggered += open;
-            open = 0;
-            triggered = false;
-        }
-    }
-};
+// live time of the 1.0 rule, which counts a sample only while F[n-1] is below
+// the arming level and never pays back the samples of an untriggered excursion
+bool shipped_live(const ChannelModel& model, int64_t previous_fast) {
+    return !model.settling() && !model.inhibited() && previous_fast < model.config().arm_level;
+}
 
 Simulation simulate(const GeneratorConfig& g, const std::vector<Variant>& variants, uint64_t samples,
                     bool keep_energies) {
@@ -110,7 +99,6 @@ Simulation simulate(const GeneratorConfig& g, const std::vector<Variant>& varian
     sim.variant.resize(variants.size());
     PulseGenerator generator(g, 0);
     std::vector<std::array<ChannelModel, kChannels>> banks(variants.size());
-    std::vector<std::array<Excursion, kChannels>> excursions(variants.size());
     std::vector<std::array<uint64_t, kChannels>> true_input(variants.size());
     for (size_t v = 0; v < variants.size(); ++v)
         for (auto& ch : banks[v]) {
@@ -135,9 +123,8 @@ Simulation simulate(const GeneratorConfig& g, const std::vector<Variant>& varian
                 for (size_t k = 0; k < n; ++k) {
                     events.clear();
                     const int64_t previous_fast = model.fast_value();
-                    const uint64_t input = model.input_count();
                     model.step(index + k, block[k][ch], true, false, events);
-                    if (armed_rule) excursions[v][ch].step(model, previous_fast, model.input_count() != input, runs[ch]);
+                    if (armed_rule && shipped_live(model, previous_fast)) ++runs[ch].shipped_live;
                     for (const Event& ev : events) {
                         ++runs[ch].events;
                         if (!(ev.flags & kFlagNoEnergy)) {
@@ -251,7 +238,7 @@ void figure_resolution(const Settings& s) {
         GeneratorConfig gi = g;
         gi.seed = 1000 + i;
         ChannelConfig c = sdd_channel(peaking[i], gi);
-        Simulation sim = simulate(gi, {{c, true}}, samples, true);
+        Simulation sim = simulate(gi, {{c, false}}, samples, true);
         Peak p = fit_peak(sim.energies, kLineA, 60);
         Row r;
         r.slow_k = peaking[i];
@@ -279,6 +266,8 @@ void figure_resolution(const Settings& s) {
                  rate, double(samples) / kSampleRate);
     noise_paragraph(f, g);
     std::fprintf(f,
+                 "The fast filter has fast_k = 4, fast_m = 2, threshold 600 and arming level 75, and the "
+                 "channels trigger by the arming rule of the specification. "
                  "The slow filter has a flat top of 8 samples, the energy is taken 4 samples past the rise "
                  "(peak_delay = slow_k + 4), pileup_len is slow_k + 12 and the baseline uses bl_shift 6. "
                  "The gain is set for 1 eV per energy LSB, and the FWHM is scaled by 5899 eV over the fitted "
@@ -353,7 +342,7 @@ void figure_rates(const Settings& s) {
             a.pulses += b.pulses;
             a.resets += b.resets;
             a.true_input += b.true_input;
-            a.untriggered += b.untriggered;
+            a.shipped_live += b.shipped_live;
         }
     };
     auto total = [](const Channels& runs) {
@@ -367,7 +356,7 @@ void figure_rates(const Settings& s) {
             t.pulses += r.pulses;
             t.resets += r.resets;
             t.true_input += r.true_input;
-            t.untriggered += r.untriggered;
+            t.shipped_live += r.shipped_live;
         }
         return t;
     };
@@ -416,72 +405,89 @@ void figure_rates(const Settings& s) {
         noise_paragraph(file, g);
     }
 
-    // first rule against the arming rule, single cells
+    // the first rule and both arming rules, single cells
     std::fprintf(f, "## First rule and arming rule\n\n");
     std::fprintf(f,
                  "The Mn lines are absorbed in single cells. The first rule counts sample n as live when F[n-1] is "
-                 "below the threshold, and its corrected rate is input over live. The arming rule of the "
-                 "specification counts it as live only when F[n-1] is below the arming level, a trigger also needs "
-                 "F to have been below that level since the previous trigger, and the corrected rate is "
-                 "input / (live - input / 2). Both rules see the same samples. The error is against the set rate, "
-                 "and the realized rate (photons generated over real time) is given to separate the Poisson spread "
-                 "of the source. The statistical error is one over the square root of the input count, and the "
+                 "below the threshold, and its corrected rate is input over live. The arming rule of 1.0 counts it "
+                 "as live only when F[n-1] is below the arming level, and a trigger also needs F to have been below "
+                 "that level since the previous trigger. The arming rule of 2.0 triggers in the same way and also "
+                 "adds to the live time the samples of an excursion above the arming level that ends without a "
+                 "trigger (specification, Live and real time). Both arming rules take the corrected rate as "
+                 "input / (live - input / 2). The three rules see the same samples, and the live time of 1.0 is "
+                 "counted beside the model from F and its inhibit state. The error is against the set rate, and "
+                 "the realized rate (photons generated over real time) is given to separate the Poisson spread of "
+                 "the source. The statistical error is one over the square root of the input count, and the "
                  "requirement is 1%%.\n\n");
-    std::fprintf(f, "| set rate (kcps) | realized (kcps) | first rule (kcps) | error | arming rule (kcps) | error | stat. error | input counts |\n");
-    std::fprintf(f, "|---|---|---|---|---|---|---|---|\n");
+    std::fprintf(f, "| set rate (kcps) | realized (kcps) | first rule (kcps) | error | 1.0 rule (kcps) | error | 2.0 rule (kcps) | error | stat. error | input counts |\n");
+    std::fprintf(f, "|---|---|---|---|---|---|---|---|---|---|\n");
     std::fprintf(o,
                  "The Mn lines are absorbed in single cells. The output rate counts events with an energy (not "
-                 "NOENERGY) over real time, before coincidence, with the first live-time rule. The dead-time fraction "
-                 "is one minus live over real time under each rule, and it includes the reset inhibit and the 1,024 "
-                 "settling samples after start.\n\n");
-    std::fprintf(o, "| input (kcps) | output (kcps) | output / input | dead-time fraction, first rule | dead-time fraction, arming rule | triggers with NOENERGY | resets per s per channel |\n");
-    std::fprintf(o, "|---|---|---|---|---|---|---|\n");
+                 "NOENERGY) over real time, before coincidence, with the arming rule, whose triggers are the same in "
+                 "1.0 and 2.0. The dead-time fraction is one "
+                 "minus live over real time under each rule, and it includes the reset inhibit and the 1,024 "
+                 "settling samples after start. The 1.0 and 2.0 columns are the arming rule without and with the "
+                 "live time of untriggered excursions paid back.\n\n");
+    std::fprintf(o, "| input (kcps) | output (kcps) | output / input | dead-time fraction, first rule | dead-time fraction, 1.0 rule | dead-time fraction, 2.0 rule | triggers with NOENERGY | resets per s per channel |\n");
+    std::fprintf(o, "|---|---|---|---|---|---|---|---|\n");
 
-    std::vector<std::string> missed_first, missed_armed;
+    auto shipped = [](const ChannelRun& run) {
+        CounterSet c = run.counters;
+        c.live = run.shipped_live;
+        return c;
+    };
+    std::vector<std::string> missed_first, missed_shipped, missed_armed;
     for (size_t i = 0; i < rates.size(); ++i) {
         const ChannelRun first = total(summed(false, i, 0));
         const ChannelRun armed = total(summed(false, i, 1));
         const double channel_seconds = double(first.counters.real) / kSampleRate;
         const double realized = double(first.pulses) / channel_seconds;
         const double first_rate = double(first.counters.input) / (double(first.counters.live) / kSampleRate);
+        const double shipped_rate = corrected_input_rate(shipped(armed)) * kSampleRate;
         const double armed_rate = corrected_input_rate(armed.counters) * kSampleRate;
         const double err_first = first_rate / rates[i] - 1.0;
+        const double err_shipped = shipped_rate / rates[i] - 1.0;
         const double err_armed = armed_rate / rates[i] - 1.0;
-        const double stat = 1.0 / std::sqrt(double(first.counters.input));
-        std::fprintf(f, "| %.0f | %.2f | %.2f | %+.2f%% | %.2f | %+.2f%% | %.2f%% | %" PRIu64 " |\n", rates[i] / 1e3,
-                     realized / 1e3, first_rate / 1e3, 100 * err_first, armed_rate / 1e3, 100 * err_armed, 100 * stat,
-                     first.counters.input);
-        if (std::fabs(err_first) >= 0.01) missed_first.push_back(std::to_string(int(rates[i] / 1e3)));
-        if (std::fabs(err_armed) >= 0.01) missed_armed.push_back(std::to_string(int(rates[i] / 1e3)));
-        std::fprintf(o, "| %.0f | %.2f | %.3f | %.4f | %.4f | %.4f | %.0f |\n", rates[i] / 1e3,
-                     double(first.with_energy) / channel_seconds / 1e3, double(first.with_energy) / double(first.pulses),
+        const double stat = 1.0 / std::sqrt(double(armed.counters.input));
+        std::fprintf(f, "| %.0f | %.2f | %.2f | %+.2f%% | %.2f | %+.2f%% | %.2f | %+.2f%% | %.2f%% | %" PRIu64 " |\n",
+                     rates[i] / 1e3, realized / 1e3, first_rate / 1e3, 100 * err_first, shipped_rate / 1e3,
+                     100 * err_shipped, armed_rate / 1e3, 100 * err_armed, 100 * stat, armed.counters.input);
+        const std::string rate = std::to_string(int(rates[i] / 1e3));
+        if (std::fabs(err_first) >= 0.01) missed_first.push_back(rate);
+        if (std::fabs(err_shipped) >= 0.01) missed_shipped.push_back(rate);
+        if (std::fabs(err_armed) >= 0.01) missed_armed.push_back(rate);
+        std::fprintf(o, "| %.0f | %.2f | %.3f | %.4f | %.4f | %.4f | %.4f | %.0f |\n", rates[i] / 1e3,
+                     double(armed.with_energy) / channel_seconds / 1e3, double(armed.with_energy) / double(armed.pulses),
                      1.0 - double(first.counters.live) / double(first.counters.real),
+                     1.0 - double(armed.shipped_live) / double(armed.counters.real),
                      1.0 - double(armed.counters.live) / double(armed.counters.real),
-                     1.0 - double(first.with_energy) / double(first.events), double(first.resets) / channel_seconds);
+                     1.0 - double(armed.with_energy) / double(armed.events), double(armed.resets) / channel_seconds);
     }
     auto missed_list = [&](const std::vector<std::string>& missed) {
         for (size_t k = 0; k < missed.size(); ++k)
             std::fprintf(f, "%s %s", k == 0 ? "" : (k + 1 == missed.size() ? " and" : ","), missed[k].c_str());
     };
-    auto verdict = [&](const char* rule, const std::vector<std::string>& missed) {
+    auto verdict = [&](const std::string& rule, const std::vector<std::string>& missed) {
         if (missed.empty()) {
-            std::fprintf(f, "The %s is within 1%% at every rate.", rule);
+            std::fprintf(f, "The %s is within 1%% at every rate.", rule.c_str());
             return;
         }
-        std::fprintf(f, "The %s misses 1%% at", rule);
+        std::fprintf(f, "The %s misses 1%% at", rule.c_str());
         missed_list(missed);
         std::fprintf(f, " kcps.");
     };
     std::fprintf(f, "\n");
     verdict("first rule", missed_first);
     std::fprintf(f, " ");
-    verdict("arming rule", missed_armed);
+    verdict("arming rule of 1.0", missed_shipped);
+    std::fprintf(f, " ");
+    verdict("arming rule of 2.0", missed_armed);
     std::fprintf(f, "\n\n");
 
-    // arming rule against the true input, four settings
+    // both arming rules against the true input, four settings
     std::fprintf(f, "## Charge sharing, background and a second fast filter\n\n");
     std::fprintf(f,
-                 "The arming rule is run in four settings. The shared spectrum has %.0f%% of the photons split "
+                 "Both arming rules are run in four settings. The shared spectrum has %.0f%% of the photons split "
                  "between a cell and one neighbor of the 4 x 4 cell map (the reset value of CELL_MAP) or, for "
                  "%.0f%% of those, over a corner of three cells, with the charge divided at uniformly random "
                  "points. %.0f%% of its photons are a flat background from %.1f to %.1f keV, and the rest are the "
@@ -498,21 +504,32 @@ void figure_rates(const Settings& s) {
                  "error is the square root of D / ((1 - D) N), where N is the true input count and D is one minus "
                  "(live - input / 2) over real time, because counted and lost pulses are independent Poisson draws "
                  "over the live and dead exposure. The worst channel is the one of the sixteen with the largest "
-                 "deviation, with its own error, and chi-square sums the squared deviations of the sixteen channels "
-                 "from the row, in units of their errors (15 degrees of freedom). The last column is the time in "
-                 "which F[n-1] held the live time off in an excursion above the arming level that ended without a "
-                 "trigger, over live - input / 2.\n\n");
-    std::fprintf(f, "| setting | set rate (kcps) | true input (kcps) | corrected (kcps) | deviation | stat. error | worst channel | its error | chi-square | untriggered excursions |\n");
-    std::fprintf(f, "|---|---|---|---|---|---|---|---|---|---|\n");
-    std::vector<std::vector<std::string>> missed(settings.size());
-    std::vector<std::pair<double, double>> worst(settings.size(), {0.0, 0.0});
-    std::vector<double> worst_rate(settings.size(), 0.0);
+                 "deviation under the rule of 2.0, with its own error, and chi-square sums the squared deviations "
+                 "of the sixteen channels from the row, in units of their errors (15 degrees of freedom). The last "
+                 "column is the live time that the rule of 2.0 adds to that of 1.0, over live - input / 2.\n\n");
+    std::fprintf(f, "| setting | set rate (kcps) | true input (kcps) | 1.0 rule (kcps) | deviation | error | 2.0 rule (kcps) | deviation | error | worst channel | its error | chi-square | paid back |\n");
+    std::fprintf(f, "|---|---|---|---|---|---|---|---|---|---|---|---|---|\n");
+    struct Summary {
+        std::vector<std::string> missed;
+        double worst = 0, error = 0, rate = 0;
+
+        void add(const RateDeviation& d, double set_rate) {
+            if (std::fabs(d.deviation) >= 0.01) missed.push_back(std::to_string(int(set_rate / 1e3)));
+            if (std::fabs(d.deviation) >= std::fabs(worst)) {
+                worst = d.deviation;
+                error = d.error;
+                rate = set_rate;
+            }
+        }
+    };
+    std::vector<Summary> before(settings.size()), after(settings.size());
     for (size_t k = 0; k < settings.size(); ++k) {
         const Setting& setting = settings[k];
         for (size_t i = 0; i < rates.size(); ++i) {
             const Channels runs = summed(setting.shared, i, setting.variant);
             const ChannelRun all = total(runs);
             const RateDeviation d = rate_deviation(all.counters, all.true_input);
+            const RateDeviation b = rate_deviation(shipped(all), all.true_input);
             RateDeviation channel_worst;
             unsigned worst_channel = 0;
             double chi_square = 0;
@@ -525,29 +542,34 @@ void figure_rates(const Settings& s) {
                 }
             }
             const double effective_live = double(all.counters.live) - 0.5 * double(all.counters.input);
-            std::fprintf(f, "| %s | %.0f | %.2f | %.2f | %+.2f%% | %.2f%% | %+.2f%% (channel %u) | %.2f%% | %.1f | %.2f%% |\n",
-                         setting.name, rates[i] / 1e3, d.true_rate * kSampleRate / 1e3, d.corrected * kSampleRate / 1e3,
-                         100 * d.deviation, 100 * d.error, 100 * channel_worst.deviation, worst_channel,
-                         100 * channel_worst.error, chi_square, 100 * double(all.untriggered) / effective_live);
-            if (std::fabs(d.deviation) >= 0.01) missed[k].push_back(std::to_string(int(rates[i] / 1e3)));
-            if (std::fabs(d.deviation) >= std::fabs(worst[k].first)) {
-                worst[k] = {d.deviation, d.error};
-                worst_rate[k] = rates[i];
-            }
+            const double paid = double(all.counters.live) - double(all.shipped_live);
+            std::fprintf(f,
+                         "| %s | %.0f | %.2f | %.2f | %+.2f%% | %.2f%% | %.2f | %+.2f%% | %.2f%% | %+.2f%% (channel %u) "
+                         "| %.2f%% | %.1f | %.2f%% |\n",
+                         setting.name, rates[i] / 1e3, d.true_rate * kSampleRate / 1e3, b.corrected * kSampleRate / 1e3,
+                         100 * b.deviation, 100 * b.error, d.corrected * kSampleRate / 1e3, 100 * d.deviation,
+                         100 * d.error, 100 * channel_worst.deviation, worst_channel, 100 * channel_worst.error,
+                         chi_square, 100 * paid / effective_live);
+            before[k].add(b, rates[i]);
+            after[k].add(d, rates[i]);
         }
     }
     std::fprintf(f, "\n");
     for (size_t k = 0; k < settings.size(); ++k) {
-        std::fprintf(f, "With %s the largest deviation is %+.2f%% at %.0f kcps (error %.2f%%)", settings[k].name,
-                     100 * worst[k].first, worst_rate[k] / 1e3, 100 * worst[k].second);
-        if (missed[k].empty()) {
-            std::fprintf(f, ", and every rate is within 1%%.");
-        } else {
-            std::fprintf(f, ", and 1%% is missed at");
-            missed_list(missed[k]);
-            std::fprintf(f, " kcps.");
+        std::fprintf(f, "With %s", settings[k].name);
+        for (const auto& [rule, summary] : {std::pair{"1.0", &before[k]}, std::pair{"2.0", &after[k]}}) {
+            std::fprintf(f, "%s the rule of %s reads at most %+.2f%% at %.0f kcps (error %.2f%%)",
+                         summary == &before[k] ? "" : ", and", rule, 100 * summary->worst, summary->rate / 1e3,
+                         100 * summary->error);
+            if (summary->missed.empty()) {
+                std::fprintf(f, ", within 1%% at every rate");
+            } else {
+                std::fprintf(f, ", missing 1%% at");
+                missed_list(summary->missed);
+                std::fprintf(f, " kcps");
+            }
         }
-        std::fprintf(f, k + 1 < settings.size() ? " " : "\n");
+        std::fprintf(f, k + 1 < settings.size() ? ". " : ".\n");
     }
     std::fclose(f);
     std::fclose(o);
