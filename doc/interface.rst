@@ -609,6 +609,13 @@ Word             Bits     Content
 12 + 520 c + i   [63:0]   bins 4i to 4i + 3 of channel c, bin 4i in [15:0]
 ===============  =======  ================================================
 
+The live time grows at a live sample by one plus the samples held since the
+last live sample (see the specification, Live and real time). Samples held at
+the end of a pixel, at most 4,095, are therefore counted in the live time of
+the next pixel, and a record whose pixel was almost entirely live can show a
+live time above its real time. ``CH_LIVE`` can likewise step by more than one
+between two reads.
+
 A region count is the number of events of the pixel that the channel's
 spectrum histograms with a bin inside the region (see the specification,
 Regions of interest). It stops at 2^32 - 1. Version 1 records, which release

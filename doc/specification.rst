@@ -448,25 +448,30 @@ Trigger
 
 Live and real time
    Sample n is live when the channel is alive, not settling, not inhibited,
-   and F[n-1] < arm_level. Real time counts every sample, alive or not. The
-   sample in which a photon arrives is counted live although a second photon
-   in it cannot be told apart, so the corrected input rate is
-   input / (live - input / 2). With photons absorbed in single cells the
-   model keeps the corrected rate within 0.15% of the true input up to
-   500 kcps per channel, at fast_k 4 and 8 (``runs/model/rate-correction.md``).
-   The first rule, live while F[n-1] < fast_thresh, read 1.5% low at
-   500 kcps because the samples between a photon's arrival and its threshold
-   crossing counted as live.
+   and F[n-1] < arm_level. Sample n is held when the channel is alive, not
+   settling and not inhibited, was armed after sample n - 1, no trigger
+   occurs at n, and arm_level <= F[n-1] < fast_thresh. A count H of
+   consecutive held samples is kept. It grows by one at every held sample and
+   stops at 4,095, and every sample that is neither held nor live clears it. A live sample adds 1 + H to the live time and clears H. Real
+   time counts every sample, alive or not.
 
-   A pulse whose F peaks between arm_level and fast_thresh never triggers. It
-   stops the live time without disarming the channel, and a photon on its tail
-   is still counted. Such pulses come from small shares of photons split
-   between cells and from background below the threshold. The corrected rate
-   then reads high by about the time they hold F at or above arm_level, over
-   the live time. With 10% of the photons shared and 20% in a flat background
-   from 0.5 to 10 keV, it reads +0.86% at 500 kcps with fast_k 4 and +1.17%
-   with fast_k 8, where the 1% requirement is missed
-   (``runs/model/rate-correction-sharing.md``).
+   The held count is there for pulses whose F peaks between arm_level and
+   fast_thresh, such as small shares of photons split between cells and
+   background below the threshold. Such a pulse never triggers and leaves the
+   channel armed, so a photon on its tail is still counted, and its samples
+   are live once F falls below arm_level without a trigger. The rising
+   samples of a pulse that triggers stay dead, because a second photon in
+   them only raises the same crossing.
+
+   The sample in which a photon arrives is counted live although a second
+   photon in it cannot be told apart, so the corrected input rate is
+   input / (live - input / 2). The model keeps it within 0.2% of the true
+   input up to 500 kcps per channel at fast_k 4 and 8, with single cells and
+   with 10% of the photons shared between cells and 20% in a flat background
+   from 0.5 to 10 keV (``runs/model/rate-correction.md``). Without the held
+   count the shared spectrum read +1.17% at 500 kcps with fast_k 8, and the
+   first rule, live while F[n-1] < fast_thresh, read 1.5% low at 500 kcps
+   with single cells.
 
 Baseline
    The accumulator has 8 fractional bits. At a quiet sample it is updated by

@@ -167,8 +167,13 @@ live in samples of 25 ns, as::
     rate = 40,000,000 × input / (live - input / 2)
 
 The half count in the denominator accounts for the sample in which each
-photon arrives, which counts as live. In the model this keeps the corrected
-rate within 0.25% of the true rate from 10 to 500 kcps per channel.
+photon arrives, which counts as live. A pulse too small to trigger holds the
+live time only until it has passed without a trigger, and its samples are then
+added to the live time. In the model this keeps the corrected rate within 0.2%
+of the true input from 10 to 500 kcps per channel, also with 10% of the
+photons shared between cells and 20% of them in a flat background. The live
+time of one pixel can therefore include samples held at the end of the
+previous pixel (see the interface description).
 
 The correction has these limits:
 

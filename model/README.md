@@ -56,7 +56,7 @@ The model follows the channel, merge, coincidence, pixel-control, list-word and 
 
 ## Live time and corrected rate
 
-The live-time rule uses the arming level L of CH_THRESH[31:16] (`ChannelConfig::arm_level`). A sample is live only while F[n-1] < L, a trigger also needs F to have gone below L since the previous trigger, and the corrected rate is taken as input / (live - input / 2). `ChannelModel::set_arming_level(-1)` restores the first rule of the plan (live while F[n-1] is below the threshold) for the live-time study in `runs/model/live-time-rule.md`, which gives the reason for the change.
+The live-time rule uses the arming level L of CH_THRESH[31:16] (`ChannelConfig::arm_level`). A sample is live only while F[n-1] < L, and a trigger also needs F to have gone below L since the previous trigger. Samples that F holds between L and the threshold while the channel is armed are counted (up to 4,095) and added to the live time at the next live sample, unless a trigger, an inhibit or a loss of the lane comes first, so that a pulse which never reaches the threshold costs no live time. The corrected rate is taken as input / (live - input / 2). `ChannelModel::set_arming_level(-1)` restores the first rule of the plan (live while F[n-1] is below the threshold) for the live-time study in `runs/model/live-time-rule.md`, which gives the reason for the change.
 
 `corrected_input_rate` applies the formula to a `CounterSet`. The rate figure compares it with the true input of the generated samples, which `count_true_input` counts per channel. A photon or a share of one is true input when its fast-filter peak alone, computed from its charge, rise time and arrival phase without noise and on the leakage ramp, reaches fast_thresh. A share below the threshold is not input, although it can hold F above the arming level.
 

@@ -4,7 +4,7 @@
 
 ## Pipeline
 
-A sample is registered on the `sample_ce` edge and passes four filter stages, two per sample period. The decision for sample n is made in the cycle before the fifth edge, with F[n] and all flags of n steady for two cycles. S[n] is valid in the decision cycle only, which is the only cycle in which it is read. Everything that has to follow the model sample by sample (inhibit, arming, samples since the last trigger and the last ramp, baseline) is updated once per decision. `sample_ce` must alternate strictly, and `time_now` must advance by one per sample, because the timestamps of triggers are derived from the time of the decided sample.
+A sample is registered on the `sample_ce` edge and passes four filter stages, two per sample period. The decision for sample n is made in the cycle before the fifth edge, with F[n] and all flags of n steady for two cycles. S[n] is valid in the decision cycle only, which is the only cycle in which it is read. Everything that has to follow the model sample by sample (inhibit, arming, held count, samples since the last trigger and the last ramp, baseline) is updated once per decision. `sample_ce` must alternate strictly, and `time_now` must advance by one per sample, because the timestamps of triggers are derived from the time of the decided sample.
 
 | Stage | Edge | Work |
 |---|---|---|
@@ -13,9 +13,13 @@ A sample is registered on the `sample_ce` edge and passes four filter stages, tw
 | 2 | `sample_ce` | d[n] added to F, e[n] formed, e tap read, e of the previous sample written, d[n] and a map bit written |
 | 3 | next | threshold and arming tests, fine-time operands, e[n] added to S, e tap registered, map bit read |
 | 4 | `sample_ce` | e tap subtracted from S, map bit registered |
-| decision | next | trigger, live, inhibit, quiet, allocation, baseline step |
+| decision | next | trigger, live, held count, inhibit, quiet, allocation, baseline step |
 
 Both filters use the difference form. The fast filter is F[n] = F[n-1] + d[n] - d[n-kf-mf] with d[n] = x[n] - x[n-kf], and the slow filter is S[n] = S[n-1] + e[n] - e[n-ks-ms] with e[n] = x[n] - x[n-ks]. Each accumulator has one adder, which takes the subtracted term on one edge and the added term on the other. The samples since the start are counted up to 1,024, which is above every delay they are compared with.
+
+## Live time
+
+The held count of the specification is a 12-bit register updated at every decision, which stops at 4,095. A live decision registers one plus the held count as the step of the live counter, and the counter adds it one cycle later, as the input and drop counters add theirs. The held test reads the flags that the trigger reads (F[n-1] and F[n] against the threshold, F[n-1] against the arming level, armed) but not the trigger itself, so the trigger gains no load.
 
 ## Delay lines and trigger map
 
