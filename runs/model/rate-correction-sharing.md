@@ -94,5 +94,5 @@ The channel bench (`make unit-channel`) compares the RTL live counter with the m
 ## Not checked after the change
 
 - One sharing fraction, one background and one arming level per fast filter were run, as before.
-- The top-level testbench was not run on the changed channel. It takes the live time of every record from the same model, so it compares the new rule.
+- The top-level testbench does not build on this branch, because the register file does not yet set the diagonal bit of the 2.0 coincidence settings. The three changed files were applied to the 1.0 release instead, where the cases `mapping`, `loss_frame` and `lost_latches` passed with every record equal to the model (8, 16 and 9 checks). They were not run with the RTL of 1.0 against the changed model, so it is not shown that they reach a held sample.
 - The live counter of the RTL was not run on the samples of the figure, only on those of the channel bench.
