@@ -16,3 +16,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/eth/eth_top.sv" -match "*eth_int_n*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/eth/eth_top.sv" -match "*stream_level*"
 // reserved bits of a register operation
 lint_off -rule UNUSEDSIGNAL -file "*rtl/eth/eth_bridge.sv" -match "*command_rd_data*"
+// the diagonal bit waits for the neighbor masks that take it
+lint_off -rule UNUSEDSIGNAL -file "*rtl/coinc/coincidence.sv" -match "*'cfg'[13]*"
