@@ -8,6 +8,7 @@ module pixel_control
 
   // settings
   input  logic                   run,
+  input  logic                   mapping_mode,
   input  logic [7:0]             run_number,
   input  logic                   external_advance,
   input  logic                   software_advance,
@@ -124,17 +125,6 @@ module pixel_control
       end
     end
 
-  // counter sets are taken when the channels' counters include the marker's own sample
-  logic [COUNTER_LATCH_DELAY-1:0] latch_pipe;
-
-  always_ff @(posedge clk)
-    if (rst)
-      latch_pipe <= '0;
-    else
-      latch_pipe <= {latch_pipe[COUNTER_LATCH_DELAY-2:0], boundary_ce || mark_start || mark_stop};
-
-  assign counter_latch = latch_pipe[COUNTER_LATCH_DELAY-1];
-
   // gate veto for the next sample
   always_ff @(posedge clk)
     if (rst)
@@ -212,6 +202,29 @@ module pixel_control
       marker_drops <= '0;
     else if (request_write && request_full && marker_drops != '1)
       marker_drops <= marker_drops + 1'b1;
+
+  // counter sets are taken when the channels' counters include the marker's own sample
+  logic [COUNTER_LATCH_DELAY-1:0] latch_pipe;
+  logic                           run_mapping;
+  logic                           set_marker_queued;
+
+  always_ff @(posedge clk)
+    if (rst)
+      run_mapping <= 1'b0;
+    else if (starting)
+      run_mapping <= mapping_mode;
+
+  // only a marker of a mapping run that enters the fifo takes a set, because the banks pair queued
+  // sets with arriving markers in order, so a set without its marker would shift every later pixel
+  assign set_marker_queued = (mark_start || mark_stop || mark_boundary) && !request_full;
+
+  always_ff @(posedge clk)
+    if (rst)
+      latch_pipe <= '0;
+    else
+      latch_pipe <= {latch_pipe[COUNTER_LATCH_DELAY-2:0], set_marker_queued && run_mapping};
+
+  assign counter_latch = latch_pipe[COUNTER_LATCH_DELAY-1];
 
   // markers of one word leave in the order start, dead, alive, boundary, stop
   logic [4:0] kinds;

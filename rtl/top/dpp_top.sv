@@ -273,6 +273,7 @@ module dpp_top
     .clk(clk_proc),
     .rst(rst_pixel),
     .run(run),
+    .mapping_mode(mapping_mode),
     .run_number(run_number),
     .external_advance(external_advance_enable),
     .software_advance(software_advance),

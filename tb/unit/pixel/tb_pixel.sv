@@ -10,6 +10,7 @@ module tb_pixel;
   always #6.25 clk = !clk;
 
   logic        run = 1'b0;
+  logic        mapping_mode = 1'b1;
   logic [7:0]  run_number = 8'd0;
   logic        external_advance = 1'b1;
   logic        software_advance = 1'b0;
@@ -58,7 +59,21 @@ module tb_pixel;
   int      boundary_ce_count = 0;
   logic [47:0] boundary_ce_times [$];
 
-  assign marker_pop = marker_valid && stall_seed[3:2] != 2'b00;
+  bit hold_sink = 1'b0;
+
+  assign marker_pop = marker_valid && stall_seed[3:2] != 2'b00 && !hold_sink;
+
+  // counter latches against the markers that take a set
+  int latches = 0;
+  int set_markers = 0;
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (counter_latch)
+        latches++;
+      if (marker_valid && marker_pop && marker_head.source inside {MARK_START, MARK_BOUNDARY, MARK_STOP})
+        set_markers++;
+    end
 
   // a unit's own strobe register, loaded from sample_ce_next
   logic strobe_copy = 1'b0;
@@ -218,6 +233,46 @@ module tb_pixel;
     adc_lanes_valid <= 2'b11;
     wait_samples(40);
     check(marker_drops == 0 && !marker_valid, "a burst of markers drains without loss");
+
+    check(latches == set_markers && latches > 8,
+          $sformatf("one counter latch per START, BOUNDARY and STOP (%0d latches, %0d markers)", latches, set_markers));
+
+    // a full request fifo drops markers, and a dropped marker takes no set
+    hold_sink = 1'b1;
+    for (int step = 0; step < 12; step++) begin
+      @(posedge clk);
+      software_advance <= 1'b1;
+      @(posedge clk);
+      software_advance <= 1'b0;
+    end
+    wait_samples(10);
+    hold_sink = 1'b0;
+    wait_samples(40);
+    check(marker_drops > 0 && latches == set_markers,
+          $sformatf("%0d markers dropped at the full fifo, %0d latches for %0d markers", marker_drops, latches,
+                    set_markers));
+
+    // a list run takes no counter sets
+    run <= 1'b0;
+    wait_samples(10);
+    mapping_mode <= 1'b0;
+    marks_before = received.size();
+    latches = 0;
+    set_markers = 0;
+    run <= 1'b1;
+    wait_samples(10);
+    for (int step = 0; step < 3; step++) begin
+      @(posedge clk);
+      software_advance <= 1'b1;
+      @(posedge clk);
+      software_advance <= 1'b0;
+      wait_samples(20);
+    end
+    run <= 1'b0;
+    wait_samples(40);
+    check(latches == 0 && set_markers == 5 && find(MARK_STOP, marks_before) >= 0,
+          $sformatf("list run: %0d markers and %0d counter latches", set_markers, latches));
+    mapping_mode <= 1'b1;
 
     check(order_errors == 0, "markers leave in timestamp order");
     check(horizon_errors == 0 && received.size() > 10,
