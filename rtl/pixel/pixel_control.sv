@@ -22,6 +22,9 @@ module pixel_control
   // per ADC, aligned with the samples
   input  logic [1:0]             adc_lanes_valid,
 
+  // a STOP marker left the cluster fork
+  input  logic                   stop_passed,
+
   output logic                   sample_ce,
   output logic                   sample_ce_next,
   output logic [COARSE_BITS-1:0] time_now,
@@ -70,9 +73,11 @@ module pixel_control
   logic stopping;
   logic boundary;
 
-  assign starting = !sample_ce && start_pending && !running;
-  assign stopping = !sample_ce && stop_pending && running;
-  assign boundary = !sample_ce && advance_pending && running && !stopping;
+  logic run_active;
+
+  assign starting = !sample_ce && start_pending && !run_active;
+  assign stopping = !sample_ce && stop_pending && run_active;
+  assign boundary = !sample_ce && advance_pending && run_active && !stopping;
 
   always_ff @(posedge clk) begin
     advance_seen <= advance_sync;
@@ -104,7 +109,7 @@ module pixel_control
 
   always_ff @(posedge clk)
     if (rst) begin
-      running <= 1'b0;
+      run_active <= 1'b0;
       pixel_number <= '0;
       boundary_ce <= 1'b0;
       mark_start <= 1'b0;
@@ -116,10 +121,10 @@ module pixel_control
       mark_stop <= stopping;
       mark_boundary <= boundary;
       if (starting) begin
-        running <= 1'b1;
+        run_active <= 1'b1;
         pixel_number <= '0;
       end else if (stopping) begin
-        running <= 1'b0;
+        run_active <= 1'b0;
       end else if (boundary) begin
         pixel_number <= pixel_number + 1'b1;
       end
@@ -225,6 +230,18 @@ module pixel_control
       latch_pipe <= {latch_pipe[COUNTER_LATCH_DELAY-2:0], set_marker_queued && run_mapping};
 
   assign counter_latch = latch_pipe[COUNTER_LATCH_DELAY-1];
+
+  // The run counts as on until its STOP has left the cluster fork, because the settings lock and a
+  // mode change must wait for it. A STOP taken by the wrong side would leave a set without its marker.
+  logic [3:0] stops_waiting;
+
+  always_ff @(posedge clk)
+    if (rst)
+      stops_waiting <= '0;
+    else
+      stops_waiting <= stops_waiting + 4'(mark_stop && !request_full) - 4'(stop_passed && stops_waiting != '0);
+
+  assign running = run_active || stops_waiting != '0;
 
   // markers of one word leave in the order start, dead, alive, boundary, stop
   logic [4:0] kinds;

@@ -262,6 +262,7 @@ module dpp_top
   // pixel control, time base and markers
   logic    sample_ce_next;
   logic    counter_latch;
+  logic    stop_passed;
   logic    gate_veto;
   logic [1:0] lanes_valid;
   stream_t marker_head;
@@ -282,6 +283,7 @@ module dpp_top
     .pixel_adv(pixel_adv),
     .gate_in(gate_in),
     .adc_lanes_valid(lanes_valid),
+    .stop_passed(stop_passed),
     .sample_ce(),
     .sample_ce_next(sample_ce_next),
     .time_now(time_now),
@@ -485,6 +487,7 @@ module dpp_top
   logic spectra_valid;
   logic buffer_valid;
 
+  assign stop_passed = cluster_valid && cluster_ready && cluster.marker && cluster.source == MARK_STOP;
   assign spectra_valid = cluster_valid && mapping_mode && !spectra_taken;
   assign buffer_valid = cluster_valid && !buffer_taken;
   assign cluster_ready = (buffer_taken || buffer_ready) && (!mapping_mode || spectra_taken || spectra_ready);

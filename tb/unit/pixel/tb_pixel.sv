@@ -63,6 +63,11 @@ module tb_pixel;
 
   assign marker_pop = marker_valid && stall_seed[3:2] != 2'b00 && !hold_sink;
 
+  // the sink stands for the merge, coincidence and the cluster fork
+  logic stop_passed;
+
+  assign stop_passed = marker_valid && marker_pop && marker_head.source == MARK_STOP;
+
   // counter latches against the markers that take a set
   int latches = 0;
   int set_markers = 0;
@@ -252,9 +257,16 @@ module tb_pixel;
           $sformatf("%0d markers dropped at the full fifo, %0d latches for %0d markers", marker_drops, latches,
                     set_markers));
 
-    // a list run takes no counter sets
+    // the run counts as on until its STOP has passed the sink
+    hold_sink = 1'b1;
     run <= 1'b0;
     wait_samples(10);
+    check(running, "running held while the STOP waits");
+    hold_sink = 1'b0;
+    wait_samples(10);
+    check(!running, "running falls once the STOP has passed");
+
+    // a list run takes no counter sets
     mapping_mode <= 1'b0;
     marks_before = received.size();
     latches = 0;
