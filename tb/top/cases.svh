@@ -634,6 +634,9 @@ endtask
 `include "scenario.svh"
 `include "cases_function.svh"
 `include "cases_coverage.svh"
+`include "cases_counters.svh"
+`include "cases_cut.svh"
+`include "cases_upgrade.svh"
 
 task automatic run_case();
   case (case_name)
@@ -657,6 +660,11 @@ task automatic run_case();
     "timeout_resends": case_timeout_resends();
     "lost_latches": case_lost_latches();
     "network_settings": case_network_settings();
+    "list_then_mapping": case_list_then_mapping();
+    "marker_drops": case_marker_drops();
+    "cut_record": case_cut_record();
+    "cut_list": case_cut_list();
+    "upgrade_tool": case_upgrade_tool();
     default: tb_fail($sformatf("unknown case %s", case_name));
   endcase
 endtask

@@ -11,6 +11,12 @@
 #include <string>
 #include <vector>
 
+#include <fcntl.h>
+#include <signal.h>
+#include <spawn.h>
+#include <sys/wait.h>
+#include <unistd.h>
+
 #include "dpp/channel.h"
 #include "dpp/coincidence.h"
 #include "dpp/merge.h"
@@ -55,6 +61,12 @@ host::Bytes archived_stream;
 
 // scenarios: the stream may carry GAP words from a full ring
 bool gaps_allowed = false;
+
+// mode of each run in START order ('L' list, 'M' mapping), empty when the script's mode holds for all
+std::string run_modes;
+
+// host words before this one are not compared, used after a cut record
+size_t skip_words = 0;
 
 std::vector<StreamItem> rtl_stream;
 std::vector<Cluster> rtl_clusters;
@@ -372,6 +384,28 @@ extern "C" void tap_clear() {
 }
 
 extern "C" void tb_fail(const char *text) { fail(text); }
+
+extern "C" void set_run_modes(const char *modes) { run_modes = modes; }
+
+// cuts that the host finds in its stream, the first of them returned
+extern "C" int host_find_cuts(int mapping, int ended, long long *first, long long *present, long long *resume,
+                              int *below_time) {
+  std::vector<host::StreamCut> cuts =
+      mapping ? host::record_cuts(host_model->stream, ended != 0) : host::list_cuts(host_model->stream);
+  for (const host::StreamCut &c : cuts)
+    std::printf("info  %s cut at word %zu after %zu words, the stream goes on at word %zu%s\n",
+                mapping ? "record" : "list run", c.first, c.present, c.resume,
+                mapping ? "" : (c.below_time ? ", START below the last timestamp" : ", START not below the last timestamp"));
+  if (!cuts.empty()) {
+    *first = (long long)cuts[0].first;
+    *present = (long long)cuts[0].present;
+    *resume = (long long)cuts[0].resume;
+    *below_time = cuts[0].below_time;
+  }
+  return int(cuts.size());
+}
+
+extern "C" void compare_from_word(long long word) { skip_words = size_t(word); }
 
 namespace {
 
@@ -856,38 +890,70 @@ extern "C" int check_run(const char *regs_path, long long k0, int expect_list, i
     std::printf("info  %zu clusters compared\n", rtl.size());
   }
 
-  // list words or pixel records
+  // list words or pixel records, each run in its own mode
   std::vector<uint64_t> expected;
-  if (cmp.registers.mapping()) {
+  auto mapping_run = [&](int run) {
+    if (run_modes.empty()) return cmp.registers.mapping();
+    return run >= 0 && size_t(run) < run_modes.size() && run_modes[size_t(run)] == 'M';
+  };
+  auto takes_set = [](const Cluster &c) {
+    return c.marker && (c.source == kMarkStart || c.source == kMarkBoundary || c.source == kMarkStop);
+  };
+  bool any_mapping = false;
+  {
     // The model is given the latches in the order the banks saw them against the markers, so a
     // latch that found four sets waiting is lost in the model too. A latch and a marker in the
     // same cycle count as latch first, because the queue frees its entry one cycle after the marker.
+    // Only the markers of mapping runs reach the banks and take sets.
+    std::vector<std::array<CounterSet, kChannels>> sets;
+    int run = -1;
+    size_t index = 0;
+    for (const StreamItem &m : cmp.markers) {
+      if (m.source != kMarkStart && m.source != kMarkBoundary && m.source != kMarkStop) continue;
+      if (m.source == kMarkStart) run++;
+      if (mapping_run(run) && index < cmp.latches.size()) sets.push_back(cmp.latches[index].second);
+      index++;
+    }
+
     PixelBuilder pixels;
+    ListPacker packer;
     size_t next = 0;
     size_t taken = 0;
+    size_t overall = 0;
+    run = -1;
     try {
       for (const Cluster &c : clusters) {
-        if (c.marker && (c.source == kMarkStart || c.source == kMarkBoundary || c.source == kMarkStop)) {
-          if (taken < rtl_set_marker_times.size())
-            while (next < cmp.latches.size() && next < rtl_latch_times.size() &&
-                   rtl_latch_times[next] <= rtl_set_marker_times[taken])
-              pixels.latch(cmp.latches[next++].second);
+        if (c.marker && c.source == kMarkStart) run++;
+        if (!mapping_run(run)) {
+          if (takes_set(c)) overall++;
+          packer.push(c, expected);
+          continue;
+        }
+        any_mapping = true;
+        if (takes_set(c)) {
+          if (overall < rtl_set_marker_times.size())
+            while (next < sets.size() && next < rtl_latch_times.size() &&
+                   rtl_latch_times[next] <= rtl_set_marker_times[overall])
+              pixels.latch(sets[next++]);
           if (next <= taken) {
-            if (next >= cmp.latches.size()) throw std::runtime_error("marker without a counter set");
-            pixels.latch(cmp.latches[next++].second);
+            if (next >= sets.size()) throw std::runtime_error("marker without a counter set");
+            pixels.latch(sets[next++]);
           }
           taken++;
+          overall++;
         }
         pixels.push(c, expected);
       }
     } catch (const std::exception &e) {
       fail(std::string("pixel builder: ") + e.what());
     }
-    std::printf("info  model pixel records %" PRIu64 ", merged advances %" PRIu64 ", lost latches %" PRIu64 "\n",
-                pixels.records(), pixels.merged_advances(), pixels.lost_latches());
-  } else {
-    ListPacker packer;
-    for (const Cluster &c : clusters) packer.push(c, expected);
+    if (any_mapping)
+      std::printf("info  model pixel records %" PRIu64 ", merged advances %" PRIu64 ", lost latches %" PRIu64 "\n",
+                  pixels.records(), pixels.merged_advances(), pixels.lost_latches());
+    // every counter latch of the rtl belongs to a marker that reaches the banks
+    if (complete && rtl_latch_times.size() != taken)
+      fail(std::to_string(rtl_latch_times.size()) + " counter latches for " + std::to_string(taken) +
+           " START, BOUNDARY and STOP markers of mapping runs");
   }
   std::vector<uint64_t> received = host_words();
   if (!archived_stream.empty()) {
@@ -932,6 +998,10 @@ extern "C" int check_run(const char *regs_path, long long k0, int expect_list, i
     std::printf("info  host stream compared from START word %d at word %zu\n", from_start, first);
     received.erase(received.begin(), received.begin() + first);
   }
+  if (skip_words > 0) {
+    std::printf("info  host stream compared from word %zu\n", skip_words);
+    received.erase(received.begin(), received.begin() + long(std::min(skip_words, received.size())));
+  }
   if (gaps_allowed) {
     compare_with_gaps(received, expected, complete);
     return int(failures.size() - failures_before);
@@ -947,7 +1017,7 @@ extern "C" int check_run(const char *regs_path, long long k0, int expect_list, i
         std::printf("      %6zu  rtl %s  model %s\n", k, k < received.size() ? hex(received[k]).c_str() : "-",
                     k < expected.size() ? hex(expected[k]).c_str() : "-");
     }
-    if (cmp.registers.mapping() && i < n) {
+    if (cmp.registers.mapping() && run_modes.empty() && i < n) {
       // field by field for the records that differ
       int shown = 0;
       for (size_t r = 0; r + kRecordWords <= n && shown < 24; r += kRecordWords) {
@@ -1234,3 +1304,168 @@ extern "C" int scenario_check_arrivals() {
 }
 
 extern "C" int scenario_arrivals() { return int(arrivals.size()); }
+
+// The upgrade tool runs as a child process and talks to the bench through two pipes, on its file
+// descriptors 3 and 4. Its datagrams go to the device through the host model, and the register
+// replies that the host model receives go back to it. Its waits run in simulated time.
+namespace {
+
+struct ToolBridge {
+  pid_t pid = -1;
+  int to_tool = -1;
+  int from_tool = -1;
+  std::string partial;
+  bool waiting = false;
+  bool pausing = false;
+  double deadline_ns = 0.0;
+  size_t reply_cursor = 0;
+  std::vector<host::Bytes> sent;
+  int drop_at = 0;
+  int exit_status = -1;
+};
+
+ToolBridge tool;
+std::vector<uint8_t> tool_image;
+
+void tool_say(const std::string &line) {
+  std::string text = line + "\n";
+  if (write(tool.to_tool, text.data(), text.size()) != ssize_t(text.size()))
+    fail("the upgrade tool stopped reading its pipe");
+}
+
+void tool_finish() {
+  if (tool.from_tool >= 0) close(tool.from_tool);
+  if (tool.to_tool >= 0) close(tool.to_tool);
+  tool.from_tool = tool.to_tool = -1;
+  int status = 0;
+  if (tool.pid > 0 && waitpid(tool.pid, &status, 0) == tool.pid)
+    tool.exit_status = WIFEXITED(status) ? WEXITSTATUS(status) : 128;
+  tool.pid = -1;
+}
+
+}  // namespace
+
+// an image of whole and partial pages, the third page blank
+extern "C" int tool_write_image(const char *path, int bytes) {
+  tool_image.clear();
+  for (int k = 0; k < bytes; k++)
+    tool_image.push_back(k / 256 == 2 ? 0xFF : uint8_t((k * 151 + k / 256 * 29 + 7) & 0xFF));
+  std::ofstream out(path, std::ios::binary);
+  out.write(reinterpret_cast<const char *>(tool_image.data()), std::streamsize(tool_image.size()));
+  return out ? int(tool_image.size()) : -1;
+}
+
+extern "C" int tool_image_byte(int index) { return index < int(tool_image.size()) ? tool_image[size_t(index)] : -1; }
+
+// start the tool; the datagram numbered drop_at (from 1) is lost on its way to the device
+extern "C" int tool_start(const char *command, int drop_at) {
+  int to_child[2];
+  int from_child[2];
+  if (pipe2(to_child, O_CLOEXEC) != 0 || pipe2(from_child, O_CLOEXEC) != 0) return -1;
+  signal(SIGPIPE, SIG_IGN);
+  posix_spawn_file_actions_t actions;
+  posix_spawn_file_actions_init(&actions);
+  posix_spawn_file_actions_adddup2(&actions, to_child[0], 3);
+  posix_spawn_file_actions_adddup2(&actions, from_child[1], 4);
+  std::string text = command;
+  char *argv[] = {const_cast<char *>("/bin/sh"), const_cast<char *>("-c"), text.data(), nullptr};
+  extern char **environ;
+  int spawned = posix_spawn(&tool.pid, "/bin/sh", &actions, nullptr, argv, environ);
+  posix_spawn_file_actions_destroy(&actions);
+  close(to_child[0]);
+  close(from_child[1]);
+  if (spawned != 0) return -1;
+  tool.to_tool = to_child[1];
+  tool.from_tool = from_child[0];
+  fcntl(tool.from_tool, F_SETFL, O_NONBLOCK);
+  tool.partial.clear();
+  tool.waiting = tool.pausing = false;
+  tool.sent.clear();
+  tool.drop_at = drop_at;
+  tool.exit_status = -1;
+  tool.reply_cursor = host_model->replies.size();
+  std::printf("info  tool: %s\n", command);
+  return 0;
+}
+
+// 0 running, 1 a power cycle is asked for, 2 the tool has ended
+extern "C" int tool_poll(double now_ns) {
+  if (tool.from_tool < 0) return 2;
+  char chunk[4096];
+  for (;;) {
+    ssize_t got = read(tool.from_tool, chunk, sizeof chunk);
+    if (got > 0) {
+      tool.partial.append(chunk, size_t(got));
+      continue;
+    }
+    if (got == 0) {
+      tool_finish();
+      return 2;
+    }
+    break;
+  }
+
+  int result = 0;
+  size_t end;
+  while ((end = tool.partial.find('\n')) != std::string::npos) {
+    std::string line = tool.partial.substr(0, end);
+    tool.partial.erase(0, end + 1);
+    std::istringstream words(line);
+    std::string verb, argument;
+    words >> verb >> argument;
+    if (verb == "send") {
+      host::Bytes payload;
+      for (size_t i = 0; i + 1 < argument.size(); i += 2)
+        payload.push_back(uint8_t(std::strtoul(argument.substr(i, 2).c_str(), nullptr, 16)));
+      tool.sent.push_back(payload);
+      if (int(tool.sent.size()) == tool.drop_at)
+        std::printf("info  tool datagram %zu lost on the way to the device\n", tool.sent.size());
+      else
+        host_model->send_frame(host_model->udp_frame(host_model->config().host_port, 7700, payload));
+    } else if (verb == "wait" || verb == "pause") {
+      tool.deadline_ns = now_ns + 1000.0 * std::strtod(argument.c_str(), nullptr);
+      tool.waiting = verb == "wait";
+      tool.pausing = verb == "pause";
+    } else if (verb == "cycle") {
+      std::printf("info  tool: %s\n", line.c_str() + 6);
+      result = 1;
+    } else {
+      fail("upgrade tool: unknown request '" + line + "'");
+    }
+  }
+
+  if (tool.waiting && tool.reply_cursor < host_model->replies.size()) {
+    const host::Bytes &payload = host_model->replies[tool.reply_cursor++].payload;
+    std::string text = "reply ";
+    for (uint8_t b : payload) {
+      char digits[3];
+      std::snprintf(digits, sizeof digits, "%02x", b);
+      text += digits;
+    }
+    tool.waiting = false;
+    tool_say(text);
+  } else if (tool.waiting && now_ns >= tool.deadline_ns) {
+    tool.waiting = false;
+    tool_say("timeout");
+  } else if (tool.pausing && now_ns >= tool.deadline_ns) {
+    tool.pausing = false;
+    tool_say("done");
+  }
+  return result;
+}
+
+// the board was power-cycled, and replies to the bench's own commands meanwhile are not the tool's
+extern "C" void tool_cycled() {
+  tool.reply_cursor = host_model->replies.size();
+  tool_say("cycled");
+}
+
+extern "C" int tool_exit_status() { return tool.exit_status; }
+
+extern "C" int tool_datagrams() { return int(tool.sent.size()); }
+
+// the datagram after the lost one carries the same bytes
+extern "C" int tool_resent_lost() {
+  size_t lost = size_t(tool.drop_at);
+  return lost >= 1 && lost < tool.sent.size() && tool.sent[lost - 1] == tool.sent[lost];
+}

@@ -1,5 +1,6 @@
 #include "host_model.h"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace host {
@@ -481,6 +482,95 @@ void Model::send_resend(uint64_t offset) {
   send_frame(udp_frame(config_.stream_port, 7701, payload));
   identification_++;
   resends_sent++;
+}
+
+// cut detection on the received stream
+
+namespace {
+
+std::vector<uint64_t> stream_words(const Bytes &stream) {
+  std::vector<uint64_t> words;
+  for (size_t i = 0; i + 8 <= stream.size(); i += 8) {
+    uint64_t w = 0;
+    for (int b = 0; b < 8; b++)
+      w |= uint64_t(stream[i + b]) << (8 * b);
+    words.push_back(w);
+  }
+  return words;
+}
+
+bool gap_word(uint64_t w) { return (w >> 60) == 8 && ((w >> 56) & 15) <= 1 && ((w >> 32) & 0xFFFFFF) == 0; }
+
+}  // namespace
+
+std::vector<StreamCut> record_cuts(const Bytes &stream, bool ended) {
+  std::vector<uint64_t> words = stream_words(stream);
+  std::vector<StreamCut> cuts;
+  size_t i = 0;
+  while (i < words.size()) {
+    uint64_t header = words[i];
+    size_t length = uint32_t(header) / 8;
+    if ((header >> 60) != 9 || length < 4 + 16 * 512) {
+      i++;
+      continue;
+    }
+
+    // A header word or a GAP word inside the record ends it. Bins can imitate either, so the word
+    // after it must match too: the counter-word field of header word 1, or a header after a GAP word.
+    uint64_t counters = (length - 4) / 16 - 512;
+    auto next_record = [&](size_t k) {
+      bool last = k + 1 >= words.size();
+      if (words[k] == header)
+        return last || (words[k + 1] & 0xFFFF) == counters;
+      return gap_word(words[k]) && (last || words[k + 1] == header);
+    };
+    size_t end = std::min(i + length, words.size());
+    size_t k = i + 1;
+    while (k < end && !next_record(k))
+      k++;
+    if (k < end) {
+      cuts.push_back({i, k - i, k, false});
+      i = k;
+      continue;
+    }
+    if (i + length > words.size()) {
+      if (ended)
+        cuts.push_back({i, words.size() - i, words.size(), false});
+      break;
+    }
+    i += length;
+  }
+  return cuts;
+}
+
+std::vector<StreamCut> list_cuts(const Bytes &stream) {
+  const uint64_t mask = (uint64_t(1) << 52) - 1;
+  std::vector<uint64_t> words = stream_words(stream);
+  std::vector<StreamCut> cuts;
+  bool open = false;
+  size_t run_first = 0;
+  uint64_t last_time = 0;
+  for (size_t i = 0; i < words.size(); i++) {
+    uint64_t w = words[i];
+    switch (w >> 60) {
+      case 4:
+        if (open)
+          cuts.push_back({run_first, i - run_first, i, (w & mask) < last_time});
+        open = true;
+        run_first = i;
+        last_time = w & mask;
+        break;
+      case 5:
+        open = false;
+        break;
+      case 2:
+        last_time = w & mask;
+        break;
+      default:
+        break;
+    }
+  }
+  return cuts;
 }
 
 }  // namespace host

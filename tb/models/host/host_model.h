@@ -52,6 +52,21 @@ struct Config {
   int gap = 12;                       // idle byte times between frames sent
 };
 
+// A record or list run that a proc reset cut short: its first word, the words of it that arrived and
+// the word that follows the cut. below_time tells whether the START after a cut list run carries a
+// timestamp below the last full timestamp of that run.
+struct StreamCut {
+  size_t first;
+  size_t present;
+  size_t resume;
+  bool below_time;
+};
+
+// cut records of a mapping stream, and with ended a last record still short of its length
+std::vector<StreamCut> record_cuts(const Bytes &stream, bool ended);
+// list runs that a START word follows without their STOP word
+std::vector<StreamCut> list_cuts(const Bytes &stream);
+
 // PHY and host on the far side of the RGMII pins. The device's transmit pins
 // are fed in through receive_edge, the device's receive pins are driven from
 // transmit_edge. Frames to the device queue up and leave back to back.

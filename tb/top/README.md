@@ -1,6 +1,6 @@
 # Top-level testbench
 
-The testbench runs `dpp_top` in Verilator with timing, surrounded by models of the board, and compares everything the image produces with the bit-exact C++ model. It is built from `tb_top.sv` (board, taps, register channel and checks), `cases.svh` and `cases_function.svh` (the cases), `scenario.svh` (the replay of protocol scenarios), `harness.cpp` (DPI functions, the host and the comparison) and the board models in `tb/models`, which the four-state run (`tb/xcheck`) and the netlist smoke test (`tb/netlist`) use as well.
+The testbench runs `dpp_top` in Verilator with timing, surrounded by models of the board, and compares everything the image produces with the bit-exact C++ model. It is built from `tb_top.sv` (board, taps, register channel and checks), `cases.svh`, `cases_function.svh` and the other `cases_*.svh` files (the cases), `scenario.svh` (the replay of protocol scenarios), `harness.cpp` (DPI functions, the host and the comparison) and the board models in `tb/models`, which the four-state run (`tb/xcheck`) and the netlist smoke test (`tb/netlist`) use as well.
 
 ```
 make -C tb/top test       # the CI cases, four at a time
@@ -41,7 +41,9 @@ The RTL gives ADC sample n the time index n + d, where the offset d of each conv
 5. The 16 channel models are stepped on RTL time indices from 1,200 samples before the earlier of START and K0, inside the constant part, so their filter state equals the image's when the waveform begins. Channel c is fed its converter's sample t − d, and is dead outside the segments.
 6. Compared in order: every channel's events (timestamp, energy, flags) below the last timestamp that left the merge, the merged stream (model events with the RTL markers through `merge_order`), the clusters of the model's `Coincidence` that are older than 4,096 samples at the end, and every word the host received against the model's `ListPacker` or `PixelBuilder`. The `PixelBuilder` receives each counter set in the order in which `counter_latch` pulsed against the markers taken by the spectrum banks (a latch in the same cycle as a marker counts first), so it loses the same latches as the RTL.
 
-A proc reset restarts the time base, so the taps are cleared at that reset and the converters hold a second constant stretch around it. The host stream is then compared from the second START word.
+Every `counter_latch` pulse must belong to a START, BOUNDARY or STOP marker of a mapping run, so once a run has stopped the number of pulses must equal the number of those markers in the model's clusters. A case may give the mode of each run in START order (`set_run_modes`, for example `LM`), and the clusters of each run then go to the `ListPacker` or the `PixelBuilder` of its own mode, with only the mapping runs' markers taking counter sets.
+
+A proc reset restarts the time base, so the taps are cleared at that reset and the converters hold a second constant stretch around it. The host stream is then compared from the second START word, or, in mapping mode, from the word after the cut record (`compare_from_word`).
 
 An `always` block on `dut.clk_proc` checks that the timestamps at the merge output never decrease. It is active in every case and is cleared only by the proc reset.
 
@@ -69,6 +71,10 @@ An `always` block on `dut.clk_proc` checks that the timestamps at the merge outp
 | `loss_clock`, `loss_frame` | Mapping mode, 700 kcps per channel, four boundaries 24,000 samples (0.6 ms) apart. ADC A loses its bit clock for 50 µs inside pixel 1, or ADC B its frame clock for 50 µs across the boundary of pixels 1 and 2. | See below |
 | `first_cycle_eth_rx`, `first_cycle_adc` | A command frame or a converter word in the first cycle after the eth_rx reset or each converter's core reset | See below |
 | `mapping_rate` (long) | Mapping mode, pass mode, 700 kcps per channel, 22 pixels of 40,000 samples (1 ms) from the advance pin | At least 8 million events per second through the merge, 65.4 to 66.8 MB/s to the host, no derandomizer drop, `DROPPED_RECORDS` and `MERGED_ADVANCES` 0, no GAP word, the bank swap check |
+| `list_then_mapping` | A list run with six software advances, then a mapping run of three pixels of 21,000 samples on the advance pin, with no proc reset between them | Six BOUNDARY words in the list run, three records, `LOST_LATCHES` and `MERGED_ADVANCES` 0, one counter latch per marker taken by the spectrum banks |
+| `marker_drops` | Mapping mode, 24 advances on the pin 50 ns apart, then two advances 21,000 samples apart and the stop | `marker_drops` in pixel control above 0, four records, `MERGED_ADVANCES` equal to the markers taken less five, one counter latch per marker taken |
+| `cut_record`, `cut_list`, `cut_list_late` | A proc reset in the readout of the first record (mapping), or in mid-list, then a second run | See below |
+| `upgrade_tool` | `tools/dpp_upgrade.py` writes an image of four pages through the RTL | See below |
 
 ### Domain resets
 
@@ -93,6 +99,16 @@ In `first_cycle_adc` each converter's bit clock is stopped for 15 µs in turn, a
 The model learns of a loss only through the DEAD and ALIVE markers at the merge output. They split the converter's time into lane-valid segments, and the channel models are stepped with `valid` low outside them, so their live time stops there and the 1,024 settling samples after the ALIVE marker are not live either. Because the segments come from the image, the case checks them against the bench's own times. The DEAD marker must lie 0 to 16 samples after the time index at which the converter was disturbed, and the ALIVE marker 1,024 to 12,000 samples after it was restored. Exactly one DEAD and one ALIVE marker must leave the merge, both with the mask of the disturbed converter.
 
 The live counters of the eight lost channels (`channel_live` in `dpp_top`) are read 20 samples after the disturbance and 1,000 samples after the ALIVE marker, and they must be equal, while those of the other eight channels must have grown. In each pixel record the part of the stretch from the DEAD marker to 1,024 samples after the ALIVE marker that falls in the pixel must be at most real time less live time for each of the eight channels, and the parts must add up to the whole stretch. The last record must hold events of the eight channels again. `STATUS` must show the run on and both converters valid 30 µs after the ALIVE marker, and the records must carry the pixel numbers 0 to 4 without a merged advance. Every record is compared with the model bit for bit, so the other converter's channels are checked throughout.
+
+### Cuts by a proc reset
+
+The host finds a cut record or list run with `host::record_cuts` and `host::list_cuts` of the host model, which follow the specification (Resets of one domain, proc). In `cut_record` the proc reset comes 6,000 samples after the first advance, while the first record is being read out, and a second run of two pixels follows. Exactly one cut must be found, at word 0, shorter than its length, with the next record header right after it. The words of the cut record that arrived must equal the first words that the spectrum banks handed to the buffer (tapped at `record_word`), and the second run's records must equal the model bit for bit. `cut_list` resets in mid-list and starts the second run 12,000 samples later, `cut_list_late` 26,000 samples later. In both exactly one cut run must be found, ended by the second START word without a STOP. The second START lies below the cut run's last timestamp in `cut_list` and above it in `cut_list_late`, which shows that the timestamp alone does not reveal the cut. The second run must equal the model.
+
+### Upgrade tool
+
+The case runs `tools/dpp_upgrade.py` as a child process of the bench. The tool's bench transport replaces the UDP socket with two pipes on its file descriptors 3 and 4 and a line protocol: `send` carries a datagram in hex, `wait` asks for the next reply within a number of microseconds and is answered with `reply` or `timeout`, `pause` is answered with `done` after that time, and `cycle` asks for the power cycle. The bench polls the pipe every 200 ns of simulated time and passes each datagram to the host model, which sends it as a UDP frame to port 7700 through the RGMII model, so the tool's own bytes reach the RTL and the replies that the RTL sends are the ones the tool parses. Its timeouts are 200 µs of simulated time, so the run does not depend on the speed of the simulation. The power cycle is a board reset and a wait for the lanes, SDRAM and link. The flash model runs with a page time of 50 µs and erase times of 300 µs.
+
+The tool is run twice. With `--address 0x3fff00` the image reaches the golden slot, and the tool must exit with status 2 without a datagram and without a flash instruction. Then it writes the image from address 0, with its ninth datagram lost on the way to the device. It must end with status 0, and the datagram after the lost one must equal it byte for byte. The flash model must hold the image, 0xFF in the rest of the last page, the confirmation record 44h 50h 50h 43h 00h 02h 00h 00h at 0x3F0000 followed by 0xFF (the sector held other bytes before), and no instruction sent while busy, cut short, unknown or without the write enable latch. The case needs an image that reads `VERSION` 0x00020000.
 
 ### Bank swap check
 

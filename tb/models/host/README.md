@@ -58,3 +58,19 @@ The packet counter must step by one or restart at 0.
 
 Every second acknowledgement carries a zero UDP checksum, so both forms are
 exercised.
+
+## Cut records and list runs
+
+`record_cuts(stream, ended)` and `list_cuts(stream)` find what a proc reset
+cut short, by the rules of the specification (Resets of one domain, proc).
+Each cut gives its first word, the words of it that arrived and the word at
+which the stream goes on.
+
+In a mapping stream every word of a record is compared with its header word
+0, and with the layout of a GAP word. A match ends the record only when the
+next word matches as well (the counter-word field of header word 1 after a
+header, a header after a GAP word), because bins can imitate either word.
+With `ended` a last record still short of its length counts as cut. In a list
+stream a START word that follows a run without its STOP word marks the cut,
+and `below_time` tells whether that START carries a timestamp below the cut
+run's last one.
