@@ -609,6 +609,19 @@ may therefore come on consecutive samples. A latch in the cycle right after an a
 counted in ``lost_latches``, which pixel control never causes because it
 latches on sample boundaries only. Up to four sets wait in the queue, and
 one is taken by each START, BOUNDARY or STOP marker as it reaches the banks.
+
+The banks pair queued sets with arriving markers in order, so a set is
+latched only for a marker that will reach them. Pixel control pulses
+``counter_latch`` only for the START, BOUNDARY and STOP markers of a run in
+mapping mode (the mode at its START), and only when the marker's request
+enters its marker FIFO. That FIFO holds eight request words, one per sample,
+while the merge holds the markers back. A request that finds it full is
+dropped and counted in ``marker_drops``, and no set is latched for it. A
+dropped BOUNDARY therefore joins the open pixel, which neither the record nor
+``MERGED_ADVANCES`` shows. In list mode the markers reach only the list
+packer, and no set is latched. The mode can change only while no run is on,
+and a run counts as on until its STOP marker has left the cluster fork, so
+every marker of a run reaches the side that the run's mode selects.
 The banks swap at the BOUNDARY marker, so all 16 channels swap at one stream
 position and each event lands in the pixel of its own timestamp. The output
 count is taken at the marker. The idle bank is then read out into the pixel
@@ -817,11 +830,20 @@ proc
    No mark of the reset enters the stream, because every word of the stream
    is written by proc logic that the reset clears, and the sdram side cannot
    tell a cut record from one that is still being written. The host detects
-   the cut instead. In mapping mode a record that is followed by another
-   record header, a GAP word or the end of the run before its length (header
-   word 0) is complete was cut. In list mode the next word after the cut is
-   the START word of the next run, whose timestamp lies below the last TIME
-   word of the cut run, because the time base restarted. An MDIO frame in progress
+   the cut instead. In mapping mode the host compares every word of a record
+   with its header word 0. A record in which that word appears before the
+   record's length is complete was cut, and the next record starts there.
+   The match counts when the word after it carries the counter-word field of
+   header word 1, or when the stream ends there. A GAP word followed by a
+   header word 0 ends a cut record in the same way, and so does the end of
+   the stream once the run has ended. Bins can imitate these words (1,056, 1,
+   16 and 36,896 in a row for header word 0 of version 2, or 0 and 32,768 for
+   a GAP word), so a record with such bins is taken for a cut one only when
+   the following word matches as well. In list mode every run ends with its
+   STOP word, so a START word that follows a run without its STOP marks the
+   cut. Its timestamp lies below the cut run's last timestamp only when the
+   new run starts sooner after the reset than the cut run's events came after
+   the reset before, so the timestamp alone does not show the cut. An MDIO frame in progress
    stops with ``eth_mdc`` low and ``eth_mdio`` released. A flash operation in
    progress stops with the chip select released at once, so a page program
    cut this way can leave part of its page written, and the host erases the

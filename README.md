@@ -173,8 +173,13 @@ Each item says why it is open. A check that is not run is listed as such.
    the saved reply, so exactly-once execution holds only while one host's
    commands are not reordered on the network (`doc/protocol_models.rst`).
 9. **A proc reset alone** cuts a record or list stream short without a mark
-   in the stream. The specification says why and how the host detects the
-   cut (Resets of one domain, proc); no case checks the detection.
+   in the stream. The host detects the cut by the rules of the specification
+   (Resets of one domain, proc), which `cut_record`, `cut_list` and
+   `cut_list_late` check through the RTL. In mapping mode the rule rests on
+   the bins: a record whose bins imitate header word 0 and the next word too
+   would hide a cut. The list rule used to compare timestamps, which misses
+   the cut when the next run starts later after the reset than the cut run
+   did (`cut_list_late`), and now looks for the missing STOP word.
 10. **Time base wrap.** The 48-bit sample counter wraps after 81.4 days, and the
     order across the wrap is not handled.
 11. **Ethernet.** 10 and 100 Mb/s links are not supported, and replies go to
@@ -187,12 +192,13 @@ Each item says why it is open. A check that is not run is listed as such.
     eth_rx reset are dropped whole until the network settings cross again
     (about 1 us), and these drops are not counted
     (`first_cycle_eth_rx` case, specification, Resets of one domain).
-12. **Counter sets out of step.** Pixel control still pulses
-    `counter_latch` when its marker request FIFO is full and the marker is
-    dropped (`marker_drops`), and in list mode the latches fill the counter
-    queue although no marker takes them. In both cases the later pixels of a
-    mapping run without a proc reset in between take counter sets one or
-    more places off. Neither case is covered by a test.
+12. **Dropped markers.** Pixel control keeps eight samples of marker
+    requests while the merge holds its markers back, and drops a request
+    that finds the FIFO full (`marker_drops`, which no register shows). A
+    dropped BOUNDARY joins the open pixel without a mark in its record or in
+    `MERGED_ADVANCES`. Its counter set is no longer latched, so the counter
+    sets stay in step with the markers (`marker_drops` case), and a list run
+    latches no sets (`list_then_mapping` case).
 13. **Live-time rule.** The rule of the architecture (live while the fast
     filter is below the threshold) read 1.5% low at 500 kcps. The design uses
     an arming level (`CH_THRESH[31:16]`) and the host's corrected rate is
