@@ -4,8 +4,10 @@
 import contextlib
 import io
 import os
+import socket
 import struct
 import tempfile
+import threading
 import unittest
 
 import dpp_upgrade as tool
@@ -214,6 +216,37 @@ class UpgradeTest(unittest.TestCase):
         with self.assertRaises(tool.UpgradeError):
             self.run_upgrade(fake, image_bytes(2))
         self.assertEqual(fake.cycles, 0)
+
+    def test_over_udp(self):
+        fake = FakeDevice()
+        server = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
+        server.bind(("127.0.0.1", 0))
+        server.settimeout(0.05)
+        stop = threading.Event()
+
+        def serve():
+            while not stop.is_set():
+                try:
+                    datagram, client = server.recvfrom(2048)
+                except socket.timeout:
+                    continue
+                fake.send(datagram)
+                while fake.pending:
+                    server.sendto(fake.pending.pop(0), client)
+
+        thread = threading.Thread(target=serve)
+        thread.start()
+        try:
+            transport = tool.UdpTransport("127.0.0.1", server.getsockname()[1])
+            transport.power_cycle = fake.power_cycle
+            device = tool.Device(transport, timeout=1.0, tries=2, first_sequence=7, log=lambda text: None)
+            result = tool.upgrade(device, image_bytes(2), poll=0, log=lambda text: None)
+        finally:
+            stop.set()
+            thread.join()
+            server.close()
+        self.assertEqual(result, 0)
+        self.assertEqual(bytes(fake.byte(a) for a in range(len(image_bytes(2)))), image_bytes(2))
 
     def test_command_format(self):
         datagram = tool.encode_command(0x01020304, [(True, 0x0908, 0x3F0000), (False, 0x0910, 0)])

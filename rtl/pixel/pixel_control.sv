@@ -231,8 +231,8 @@ module pixel_control
 
   assign counter_latch = latch_pipe[COUNTER_LATCH_DELAY-1];
 
-  // The run counts as on until its STOP has left the cluster fork, because the settings lock and a
-  // mode change must wait for it. A STOP taken by the wrong side would leave a set without its marker.
+  // the run counts as on until its STOP has left the cluster fork, so the settings lock holds off a
+  // mode change until then. a STOP taken by the other side would leave a set without its marker.
   logic [3:0] stops_waiting;
 
   always_ff @(posedge clk)
