@@ -12,8 +12,9 @@ always @(posedge dut.clk_proc)
 
 // A proc reset at a sample, with the converters held constant around it so
 // that the model restarts from a quiet channel, and a second run configured
-// from the script before the waveform resumes.
-task automatic proc_reset_and_restart(input longint at, input longint quiet);
+// from the script before the waveform resumes, at once or, with late, just
+// in time.
+task automatic proc_reset_and_restart(input longint at, input longint quiet, input bit late = 1'b0);
   wave_hold(at - 200, at + quiet);
   model_k0 = at + quiet;
   wait_sample(at);
@@ -23,6 +24,8 @@ task automatic proc_reset_and_restart(input longint at, input longint quiet);
   release dut.clocks.proc_reset.rst_in;
   tap_clear();
   bring_up_wait();
+  if (late)
+    wait_sample(at + quiet - 4000);
   run_script(regs_path);
   check($realtime < (at + quiet - 1400) * SAMPLE_NS,
         $sformatf("second run configured at %0.1f us, inside the constant stretch", $realtime / 1000.0));
@@ -95,7 +98,7 @@ task automatic case_cut_list();
   run_script(regs_path);
   configuration_in_time();
 
-  proc_reset_and_restart(k0 + 8000, quiet);
+  proc_reset_and_restart(k0 + 8000, quiet, quiet > 20000);
   wait_sample(model_k0 + 8000);
   stop_run(1);
   wait_for_stop(1, 3000);

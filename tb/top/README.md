@@ -102,7 +102,7 @@ The live counters of the eight lost channels (`channel_live` in `dpp_top`) are r
 
 ### Cuts by a proc reset
 
-The host finds a cut record or list run with `host::record_cuts` and `host::list_cuts` of the host model, which follow the specification (Resets of one domain, proc). In `cut_record` the proc reset comes 6,000 samples after the first advance, while the first record is being read out, and a second run of two pixels follows. Exactly one cut must be found, at word 0, shorter than its length, with the next record header right after it. The words of the cut record that arrived must equal the first words that the spectrum banks handed to the buffer (tapped at `record_word`), and the second run's records must equal the model bit for bit. `cut_list` resets in mid-list and starts the second run 12,000 samples later, `cut_list_late` 26,000 samples later. In both exactly one cut run must be found, ended by the second START word without a STOP. The second START lies below the cut run's last timestamp in `cut_list` and above it in `cut_list_late`, which shows that the timestamp alone does not reveal the cut. The second run must equal the model.
+The host finds a cut record or list run with `host::record_cuts` and `host::list_cuts` of the host model, which follow the specification (Resets of one domain, proc). In `cut_record` the proc reset comes 6,000 samples after the first advance, while the first record is being read out, and a second run of two pixels follows. Exactly one cut must be found, at word 0, shorter than its length, with the next record header right after it. The words of the cut record that arrived must equal the first words that the spectrum banks handed to the buffer (tapped at `record_word`), and the second run's records must equal the model bit for bit. `cut_list` resets in mid-list and starts the second run as soon as it is configured, inside a quiet stretch of 12,000 samples. `cut_list_late` holds the converters quiet for 26,000 samples and configures the second run just before the end of that stretch. In both exactly one cut run must be found, ended by the second START word without a STOP. The second START lies below the cut run's last timestamp in `cut_list` and above it in `cut_list_late`, which shows that the timestamp alone does not reveal the cut. The second run must equal the model.
 
 ### Upgrade tool
 
