@@ -392,6 +392,8 @@ extern "C" int host_find_cuts(int mapping, int ended, long long *first, long lon
                               int *below_time) {
   std::vector<host::StreamCut> cuts =
       mapping ? host::record_cuts(host_model->stream, ended != 0) : host::list_cuts(host_model->stream);
+  *first = *present = *resume = -1;
+  *below_time = 0;
   for (const host::StreamCut &c : cuts)
     std::printf("info  %s cut at word %zu after %zu words, the stream goes on at word %zu%s\n",
                 mapping ? "record" : "list run", c.first, c.present, c.resume,
