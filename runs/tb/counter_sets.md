@@ -18,7 +18,7 @@ FAIL  12 counter latches for 4 START, BOUNDARY and STOP markers of mapping runs
 info  record cut at word 0 after 2908 words, the stream goes on at word 2908
 ```
 
-On the branch itself `list_sum`, `reset_proc`, `cut_list`, `cut_list_late` and `upgrade_tool` pass. In `cut_list_late` the second START lies above the cut run's last timestamp, so the rule that the specification gave before (a START below the last TIME word) misses the cut, and the missing STOP word finds it. `upgrade_tool` sent 1,597 datagrams through the RTL, its ninth was lost and sent again with the same bytes, and the flash model holds the image and the confirmation record. `lost_latches` fails on the branch, as every mapping case does until the record format of 2.0 is built:
+On the branch itself `list_sum`, `reset_proc`, `cut_list`, `cut_list_late` and `upgrade_tool` pass. In `cut_list_late` the second START lies above the cut run's last timestamp, so the rule that the specification gave before (a START below the last TIME word) misses the cut, and the missing STOP word finds it. `upgrade_tool` sent 1,597 datagrams through the RTL, its ninth was lost and sent again with the same bytes, and the flash model holds the image and the confirmation record. `lost_latches` fails on the branch, as every mapping case does until the record format of 2.0 is built, and in `cut_record` the host finds every record short of the length in its header:
 
 ```
            0  rtl 0x9020001000010420  model 0x9010001000010220
@@ -27,4 +27,4 @@ On the branch itself `list_sum`, `reset_proc`, `cut_list`, `cut_list_late` and `
 
 Each new check was seen to fail once. The unit checks and the two counter cases fail on the 1.0 RTL as above. `cut_record` failed with the host model's header match disabled (no cut found). `upgrade_tool` failed its retry check with a copy of the tool that takes a new sequence number for a retry, and the tool's unit tests failed with that change, without the golden check of `Flash.operation`, and without the read-back compare.
 
-Not run: the four-state run, coverage, synthesis and place and route of the changed pixel control, and the mapping cases on the 2.0 package.
+The four-state run (`make -C tb/xcheck test`, 78 passed), `make unit-regs`, `make lint` and the tool's unit tests pass on the branch. Not run: coverage, the whole CI set, synthesis and place and route with the changed pixel control, and the mapping cases on a consistent 2.0 record.
