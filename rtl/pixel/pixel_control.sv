@@ -8,6 +8,7 @@ module pixel_control
 
   // settings
   input  logic                   run,
+  input  logic                   mapping_mode,
   input  logic [7:0]             run_number,
   input  logic                   external_advance,
   input  logic                   software_advance,
@@ -20,6 +21,9 @@ module pixel_control
 
   // per ADC, aligned with the samples
   input  logic [1:0]             adc_lanes_valid,
+
+  // a STOP marker left the cluster fork
+  input  logic                   stop_passed,
 
   output logic                   sample_ce,
   output logic                   sample_ce_next,
@@ -69,9 +73,11 @@ module pixel_control
   logic stopping;
   logic boundary;
 
-  assign starting = !sample_ce && start_pending && !running;
-  assign stopping = !sample_ce && stop_pending && running;
-  assign boundary = !sample_ce && advance_pending && running && !stopping;
+  logic run_active;
+
+  assign starting = !sample_ce && start_pending && !run_active;
+  assign stopping = !sample_ce && stop_pending && run_active;
+  assign boundary = !sample_ce && advance_pending && run_active && !stopping;
 
   always_ff @(posedge clk) begin
     advance_seen <= advance_sync;
@@ -103,7 +109,7 @@ module pixel_control
 
   always_ff @(posedge clk)
     if (rst) begin
-      running <= 1'b0;
+      run_active <= 1'b0;
       pixel_number <= '0;
       boundary_ce <= 1'b0;
       mark_start <= 1'b0;
@@ -115,25 +121,14 @@ module pixel_control
       mark_stop <= stopping;
       mark_boundary <= boundary;
       if (starting) begin
-        running <= 1'b1;
+        run_active <= 1'b1;
         pixel_number <= '0;
       end else if (stopping) begin
-        running <= 1'b0;
+        run_active <= 1'b0;
       end else if (boundary) begin
         pixel_number <= pixel_number + 1'b1;
       end
     end
-
-  // counter sets are taken when the channels' counters include the marker's own sample
-  logic [COUNTER_LATCH_DELAY-1:0] latch_pipe;
-
-  always_ff @(posedge clk)
-    if (rst)
-      latch_pipe <= '0;
-    else
-      latch_pipe <= {latch_pipe[COUNTER_LATCH_DELAY-2:0], boundary_ce || mark_start || mark_stop};
-
-  assign counter_latch = latch_pipe[COUNTER_LATCH_DELAY-1];
 
   // gate veto for the next sample
   always_ff @(posedge clk)
@@ -212,6 +207,41 @@ module pixel_control
       marker_drops <= '0;
     else if (request_write && request_full && marker_drops != '1)
       marker_drops <= marker_drops + 1'b1;
+
+  // counter sets are taken when the channels' counters include the marker's own sample
+  logic [COUNTER_LATCH_DELAY-1:0] latch_pipe;
+  logic                           run_mapping;
+  logic                           set_marker_queued;
+
+  always_ff @(posedge clk)
+    if (rst)
+      run_mapping <= 1'b0;
+    else if (starting)
+      run_mapping <= mapping_mode;
+
+  // only a marker of a mapping run that enters the fifo takes a set, because the banks pair queued
+  // sets with arriving markers in order, so a set without its marker would shift every later pixel
+  assign set_marker_queued = (mark_start || mark_stop || mark_boundary) && !request_full;
+
+  always_ff @(posedge clk)
+    if (rst)
+      latch_pipe <= '0;
+    else
+      latch_pipe <= {latch_pipe[COUNTER_LATCH_DELAY-2:0], set_marker_queued && run_mapping};
+
+  assign counter_latch = latch_pipe[COUNTER_LATCH_DELAY-1];
+
+  // the run counts as on until its STOP has left the cluster fork, so the settings lock holds off a
+  // mode change until then. a STOP taken by the other side would leave a set without its marker.
+  logic [3:0] stops_waiting;
+
+  always_ff @(posedge clk)
+    if (rst)
+      stops_waiting <= '0;
+    else
+      stops_waiting <= stops_waiting + 4'(mark_stop && !request_full) - 4'(stop_passed && stops_waiting != '0);
+
+  assign running = run_active || stops_waiting != '0;
 
   // markers of one word leave in the order start, dead, alive, boundary, stop
   logic [4:0] kinds;
