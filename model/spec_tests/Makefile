@@ -18,7 +18,7 @@ test: $(BINARY)
 $(LIBRARY): FORCE
 	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) $(LIBRARY)
 
-$(BUILD)/%.o: %.cpp spec.h $(wildcard $(ROOT)/model/include/dpp/*.h)
+$(BUILD)/%.o: %.cpp $(wildcard *.h) $(wildcard $(ROOT)/model/include/dpp/*.h)
 	@mkdir -p $(BUILD)
 	$(CXX) $(CPPFLAGS) $(CXXFLAGS) -c $< -o $@
 

@@ -12,7 +12,7 @@ namespace {
 
 constexpr uint64_t kMask52 = (uint64_t(1) << 52) - 1;
 constexpr uint64_t kMask48 = (uint64_t(1) << 48) - 1;
-constexpr unsigned kRecordWords = 8260;
+constexpr unsigned kRecordWords = 8324;
 
 Cluster event(unsigned channel, uint64_t ts, uint16_t energy, uint8_t flags = 0, uint8_t mult = 1) {
     Cluster c;
@@ -44,11 +44,11 @@ std::array<CounterSet, dpp::kChannels> sets(uint64_t real, uint64_t live, uint64
 }
 
 uint64_t counter_word(const std::vector<uint64_t>& record, unsigned channel, unsigned which) {
-    return record[4 + 516 * channel + which];
+    return record[4 + 520 * channel + which];
 }
 
 unsigned bin(const std::vector<uint64_t>& record, unsigned channel, unsigned index) {
-    return unsigned((record[4 + 516 * channel + 4 + index / 4] >> (16 * (index % 4))) & 0xFFFF);
+    return unsigned((record[12 + 520 * channel + index / 4] >> (16 * (index % 4))) & 0xFFFF);
 }
 
 }  // namespace
@@ -149,12 +149,12 @@ SPEC_TEST(pixel_record_layout) {
     pixels.latch(sets(s0 + 40000, 5000 + 39000, 300 + 17));
     pixels.push(marker(dpp::kMarkBoundary, (s0 + 40000) << 4, 1), out);
     EXPECT_EQ(out.size(), size_t(kRecordWords));
-    EXPECT_EQ(dpp::kRecordBytes, 66080u);
+    EXPECT_EQ(dpp::kRecordBytes, 66592u);
     if (out.size() < kRecordWords)
         return;
-    uint32_t length = spec::wrong ? 66088 : 66080;
-    EXPECT_EQ(out[0], (uint64_t(9) << 60) | (uint64_t(1) << 52) | (uint64_t(16) << 32) | length);
-    EXPECT_EQ(out[1], uint64_t(4));
+    uint32_t length = spec::wrong ? 66600 : 66592;
+    EXPECT_EQ(out[0], (uint64_t(9) << 60) | (uint64_t(2) << 52) | (uint64_t(16) << 32) | length);
+    EXPECT_EQ(out[1], uint64_t(8));
     EXPECT_EQ(out[2], (s0 << 4) & kMask52);
     EXPECT_EQ(out[3], uint64_t(0));
     for (unsigned c = 0; c < dpp::kChannels; ++c) {
@@ -166,8 +166,8 @@ SPEC_TEST(pixel_record_layout) {
     EXPECT_EQ(bin(out, 2, 2), 3u);
     EXPECT_EQ(bin(out, 2, 2047), 1u);
     EXPECT_EQ(bin(out, 15, 0), 1u);
-    EXPECT_EQ(out[4 + 516 * 2 + 4], uint64_t(3) << 32);
-    EXPECT_EQ(out[4 + 516 * 2 + 4 + 511], uint64_t(1) << 48);
+    EXPECT_EQ(out[12 + 520 * 2], uint64_t(3) << 32);
+    EXPECT_EQ(out[12 + 520 * 2 + 511], uint64_t(1) << 48);
     unsigned total = 0;
     for (unsigned c = 0; c < dpp::kChannels; ++c)
         for (unsigned b = 0; b < dpp::kBins; ++b)
@@ -248,14 +248,14 @@ SPEC_TEST(pixel_merged_and_early_advances) {
     if (out.size() < 4 * kRecordWords)
         return;
     const uint64_t* second = &out[kRecordWords];
-    EXPECT_EQ(second[1], (uint64_t(1) << 32) | (uint64_t(1) << 16) | 4);
+    EXPECT_EQ(second[1], (uint64_t(1) << 32) | (uint64_t(1) << 16) | 8);
     EXPECT_EQ(second[2], b1 << 4);
     EXPECT_EQ(second[4], b3 - b1);
     EXPECT_EQ(second[5], uint64_t(2000));
     EXPECT_EQ(second[6], uint64_t(20));
-    EXPECT_EQ(second[4 + 516 * 6 + 3], uint64_t(1));
+    EXPECT_EQ(second[4 + 520 * 6 + 3], uint64_t(1));
     const uint64_t* third = &out[2 * kRecordWords];
-    EXPECT_EQ(third[1], (uint64_t(3) << 32) | 4);
+    EXPECT_EQ(third[1], (uint64_t(3) << 32) | 8);
     EXPECT_EQ(third[4], b4 - b3);
     const uint64_t* fourth = &out[3 * kRecordWords];
     EXPECT_EQ(fourth[1] >> 32, uint64_t(4));
@@ -283,5 +283,5 @@ SPEC_TEST(pixel_stop_closes_last_pixel) {
     EXPECT_EQ(last[2], b1 << 4);
     EXPECT_EQ(last[4], stop - b1);
     EXPECT_EQ(last[5], uint64_t(150));
-    EXPECT_EQ(last[4 + 516 * 1 + 3], uint64_t(1));
+    EXPECT_EQ(last[4 + 520 * 1 + 3], uint64_t(1));
 }
