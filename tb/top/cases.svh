@@ -657,6 +657,10 @@ task automatic run_case();
     "timeout_resends": case_timeout_resends();
     "lost_latches": case_lost_latches();
     "network_settings": case_network_settings();
+    "diagonal_list": case_diagonal_list();
+    "diagonal_rate": case_diagonal_rate();
+    "roi_mapping": case_roi_mapping();
+    "mapping_rate_roi": case_mapping_rate_roi();
     default: tb_fail($sformatf("unknown case %s", case_name));
   endcase
 endtask

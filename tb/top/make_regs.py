@@ -40,7 +40,32 @@ CASES = {
     "mapping_rate": ("pass", 640, True, None, 2000),
     "deskew": ("sum", 640, False, None, 200),
     "timeout_resends": ("pass", 640, False, None, 200),
+    "diagonal_sum": ("sum", 320, False, None, 200),
+    "diagonal_reject": ("reject", 320, False, None, 200),
+    "diagonal_clear": ("sum", 640, False, None, 200),
+    "diagonal_rate": ("sum", 1024, False, None, 2000),
+    "roi_mapping": ("sum", 640, True, None, 200),
+    "mapping_rate_roi": ("pass", 640, True, None, 2000),
 }
+
+# COINC_MODE [2], and the cases that write it set and then clear it again
+DIAGONAL = {"diagonal_sum", "diagonal_reject", "diagonal_rate"}
+DIAGONAL_CLEARED = {"diagonal_clear"}
+
+ROI_BASE = 0x0C00
+ROI_CHANNEL_STRIDE = 0x20
+ROI_OFF = (300, 100)
+
+# regions 0 to 7 of a channel as (lo, hi) bins, None for the reset value;
+# Mn K-alpha lies near bin 184 and K-beta near bin 203
+ROI_SETS = {
+    "roi_mapping": [(178, 190), (196, 210), (0, 2047), (183, 185), (185, 200), ROI_OFF, (184, 184), None],
+    "mapping_rate_roi": [(178, 190), (196, 210), (183, 185), (185, 200), ROI_OFF, (184, 184), (0, 15), None],
+}
+
+# channels left at the reset value, and extra regions as (channel, region, lo, hi)
+ROI_UNWRITTEN = {"roi_mapping": {0}}
+ROI_EXTRA = {"roi_mapping": [(15, 7, 2047, 2047)]}
 
 
 def script(name, mode, window, mapping, ring_log2, resend_us):
@@ -58,8 +83,23 @@ def script(name, mode, window, mapping, ring_log2, resend_us):
     for channel in range(16):
         row, col = divmod(channel, 4)
         lines.append(f"write 0x{0x0640 + 4 * channel:04X} 0x{0x100 | col << 4 | row:08X}")
+    if name in ROI_SETS:
+        lines.append("# regions of interest")
+        for channel in range(16):
+            if channel in ROI_UNWRITTEN.get(name, set()):
+                continue
+            for region, bounds in enumerate(ROI_SETS[name]):
+                if bounds is not None:
+                    address = ROI_BASE + ROI_CHANNEL_STRIDE * channel + 4 * region
+                    lines.append(f"write 0x{address:04X} 0x{bounds[1] << 16 | bounds[0]:08X}")
+        for channel, region, lo, hi in ROI_EXTRA.get(name, []):
+            address = ROI_BASE + ROI_CHANNEL_STRIDE * channel + 4 * region
+            lines.append(f"write 0x{address:04X} 0x{hi << 16 | lo:08X}")
     lines.append("# coincidence")
-    lines.append(f"write 0x0600 0x{MODES[mode]:08X}")
+    if name in DIAGONAL_CLEARED:
+        lines.append(f"write 0x0600 0x{MODES[mode] | 4:08X}")
+    diagonal = 4 if name in DIAGONAL else 0
+    lines.append(f"write 0x0600 0x{MODES[mode] | diagonal:08X}")
     lines.append(f"write 0x0604 0x{window:08X}")
     lines.append("# ring and stream")
     if ring_log2 is not None:

@@ -27,7 +27,8 @@ def read_table(path, wanted):
             cases.append({
                 "name": name, "case": bench_case, "regs": ROOT / "tests/cases/top" / f"{regs}.regs",
                 "seed": seed, "rate": rate, "k0": int(k0), "samples": int(samples),
-                "plusargs": [arg.replace("$ROOT", str(ROOT)) for arg in line[8:]],
+                "plusargs": [arg.replace("$ROOT", str(ROOT)) for arg in line[8:] if not arg.startswith("gen:")],
+                "generator": [part for arg in line[8:] if arg.startswith("gen:") for part in arg[4:].split("=", 1)],
             })
     return cases
 
@@ -39,7 +40,7 @@ def run(case, args):
     log = work / "run.log"
     started = time.time()
     generate = [args.model, "gen", "--out", str(samples), "--samples", str(case["samples"]),
-                "--first-index", str(case["k0"]), "--seed", case["seed"], "--rate", case["rate"]]
+                "--first-index", str(case["k0"]), "--seed", case["seed"], "--rate", case["rate"]] + case["generator"]
     result = subprocess.run(generate, capture_output=True, text=True)
     if result.returncode != 0:
         return case["name"], False, "sample generation failed: " + result.stderr.strip(), 0.0
