@@ -80,7 +80,8 @@ function automatic void group_labels(input int cells [CHANNELS], input int first
     changed = 1'b0;
     for (int i = first; i < last; i++)
       for (int j = first; j < last; j++)
-        if (cells_adjacent(cells, event_channel[i], event_channel[j], diagonal) && label[j - first] < label[i - first]) begin
+        if (label[j - first] < label[i - first] && cells_adjacent(cells, event_channel[i], event_channel[j], diagonal))
+        begin
           label[i - first] = label[j - first];
           changed = 1'b1;
         end
@@ -218,8 +219,8 @@ task automatic check_groups();
     if (!usable) begin
       wrong++;
       if (wrong <= 5) begin
-        $display("FAIL  group of %0d events from %0d.%0d: %0d clusters expected, %0d seeded in its window", last - first,
-                 start >>> 4, start & 15, want_ts.size(), got.size());
+        $display("FAIL  group of %0d events from %0d.%0d: %0d clusters expected, %0d seeded in its window",
+                 last - first, start >>> 4, start & 15, want_ts.size(), got.size());
         for (int i = first; i < last; i++)
           $display("      event channel %2d ts %0d.%0d energy %0d flags %0d", event_channel[i], event_ts[i] >>> 4,
                    event_ts[i] & 15, event_energy[i], event_flags[i]);
@@ -245,7 +246,7 @@ task automatic check_groups();
     end
   end
 
-  $display("info  %0d isolated groups of 1 to 7 or more events: %0d %0d %0d %0d %0d %0d %0d, %0d corners and %0d 2x2 blocks",
+  $display("info  %0d isolated groups of 1 to 7 or more events: %0d %0d %0d %0d %0d %0d %0d, %0d corners, %0d blocks",
            groups, by_size[1], by_size[2], by_size[3], by_size[4], by_size[5], by_size[6], by_size[7], corners, blocks);
   if (diagonal)
     rule = "diagonal";
