@@ -71,9 +71,9 @@ An `always` block on `dut.clk_proc` checks that the timestamps at the merge outp
 | `mapping_rate` (long) | Mapping mode, pass mode, 700 kcps per channel, 22 pixels of 40,000 samples (1 ms) from the advance pin | At least 8 million events per second through the merge, 65.4 to 66.8 MB/s to the host, no derandomizer drop, `DROPPED_RECORDS` and `MERGED_ADVANCES` 0, no GAP word, the bank swap check |
 | `diagonal_sum`, `diagonal_reject` | List mode, sum or reject mode with the diagonal bit set, window 320 (0.5 µs), 100 kcps per channel for 1 ms, with half of the photons shared between cells and half of those over a corner of three | `COINC_MODE` reads back as written. Every isolated group follows the diagonal rule, at least 10 groups would cluster differently with the bit clear, and at least one is a three-cell corner |
 | `diagonal_clear` | `list_sum`, with `COINC_MODE` written first with the diagonal bit set and then with it clear | As above against the rule of 1.0, with at least 5 groups that the bit would change |
-| `roi_mapping` | Mapping mode, sum mode, 100 kcps per channel, three pixels of 1 ms from the advance pin and a STOP. Channel 0 keeps all regions at reset. The other channels have overlapping regions over the Mn lines, the whole range, a single bin, a region written with lo > hi and region 7 at reset, except that channel 15 counts bin 2047 there | The 128 `ROI` words read back as written, a write during the run gets status 3 and changes nothing, a write of all ones after the run reads 0x07FF07FF. Four records of version 2 whose region counts agree with their bins, the bank swap check |
+| `roi_mapping` | Mapping mode, sum mode, 100 kcps per channel, three advances 1 ms apart from the pin and a STOP 0.9 ms after the last. Channel 0 keeps all regions at reset. The other channels have overlapping regions over the Mn lines, the whole range, a single bin, a region written with lo > hi and region 7 at reset, except that channel 15 counts bin 2047 there | The 128 `ROI` words read back as written, a write during the run gets status 3 and changes nothing, a write of all ones after the run reads 0x07FF07FF. Four records of version 2 whose region counts agree with their bins, the bank swap check |
 | `diagonal_rate` (long) | List mode, sum mode with the diagonal bit set, window 1,024 (1.6 µs), 700 kcps per channel, 10 ms | At least 8 million events per second through the merge, no derandomizer or ring drops, no GAP word |
-| `mapping_rate_roi` (long) | `mapping_rate` with seven regions set on every channel | As `mapping_rate`, with 65.9 to 67.3 MB/s for records of 66,592 bytes, `LOST_LATCHES` 0, and the region counts of every record checked against its bins |
+| `mapping_rate_roi` (long) | `mapping_rate` with seven regions written on every channel, one of them with lo > hi | As `mapping_rate`, with 65.9 to 67.3 MB/s for records of 66,592 bytes, `LOST_LATCHES` 0, and the region counts of every record checked against its bins |
 
 ### Diagonal groups and region counts
 
