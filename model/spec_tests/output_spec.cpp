@@ -48,7 +48,7 @@ uint64_t counter_word(const std::vector<uint64_t>& record, unsigned channel, uns
 }
 
 unsigned bin(const std::vector<uint64_t>& record, unsigned channel, unsigned index) {
-    return unsigned((record[12 + 520 * channel + index / 4] >> (16 * (index % 4))) & 0xFFFF);
+    return unsigned((record[4 + 520 * channel + 8 + index / 4] >> (16 * (index % 4))) & 0xFFFF);
 }
 
 }  // namespace
@@ -166,8 +166,8 @@ SPEC_TEST(pixel_record_layout) {
     EXPECT_EQ(bin(out, 2, 2), 3u);
     EXPECT_EQ(bin(out, 2, 2047), 1u);
     EXPECT_EQ(bin(out, 15, 0), 1u);
-    EXPECT_EQ(out[12 + 520 * 2], uint64_t(3) << 32);
-    EXPECT_EQ(out[12 + 520 * 2 + 511], uint64_t(1) << 48);
+    EXPECT_EQ(out[4 + 520 * 2 + 8], uint64_t(3) << 32);
+    EXPECT_EQ(out[4 + 520 * 2 + 8 + 511], uint64_t(1) << 48);
     unsigned total = 0;
     for (unsigned c = 0; c < dpp::kChannels; ++c)
         for (unsigned b = 0; b < dpp::kBins; ++b)
