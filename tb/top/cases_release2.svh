@@ -412,6 +412,8 @@ task automatic case_diagonal_rate();
   check(status == 0 && value == 0, $sformatf("%0d events dropped at the ring", value));
   read_register(REG_COINC_EARLY, value, status);
   $display("info  COINC_EARLY %0d", value);
+  read_register(REG_COINC_PILEUP, value, status);
+  $display("info  COINC_PILEUP %0d", value);
   check(host_count_words(int'(WORD_GAP)) == 0, "no GAP word");
   final_checks();
 endtask
