@@ -665,6 +665,10 @@ task automatic run_case();
     "cut_record": case_cut_record();
     "cut_list": case_cut_list();
     "upgrade_tool": case_upgrade_tool();
+    "diagonal_list": case_diagonal_list();
+    "diagonal_rate": case_diagonal_rate();
+    "roi_mapping": case_roi_mapping();
+    "mapping_rate_roi": case_mapping_rate_roi();
     default: tb_fail($sformatf("unknown case %s", case_name));
   endcase
 endtask

@@ -918,6 +918,7 @@ extern "C" int check_run(const char *regs_path, long long k0, int expect_list, i
     }
 
     PixelBuilder pixels;
+    pixels.set_rois(cmp.registers.rois());
     ListPacker packer;
     size_t next = 0;
     size_t taken = 0;
