@@ -50,13 +50,12 @@ module eth_stream #(
 
   // The class of each of the 16 epoch values is registered, so a word is
   // judged by a lookup instead of a subtraction. The tables lag the epoch
-  // by a cycle, so no word is judged in the cycle after an announcement or
-  // a reset.
+  // by a cycle and the entry flags lag the tables by another, so no word is
+  // judged in the two cycles after an announcement or a reset.
   logic        settling;
+  logic        settling_late;
   logic [15:0] current_table;
   logic [15:0] stale_table;
-  logic        word_current;
-  logic        word_stale;
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < 16; v++) begin
@@ -64,10 +63,75 @@ module eth_stream #(
       stale_table[v] <= 4'(v) == epoch ? !synced : older(4'(v), epoch);
     end
     settling <= rst || announce;
+    settling_late <= settling;
   end
 
-  assign word_current = current_table[stream_epoch];
-  assign word_stale = stale_table[stream_epoch];
+  // input buffer
+  // Two entries written and read in turn, each holding the class of its
+  // epoch looked up a cycle ahead. The data registers load only on a push,
+  // whose enable comes from flops, and the take decision reads flops alone,
+  // so no lookup and no wide enable hangs on the take.
+  logic [31:0] word_0;
+  logic [31:0] word_1;
+  logic [3:0]  epoch_0;
+  logic [3:0]  epoch_1;
+  logic        current_0;
+  logic        current_1;
+  logic        stale_0;
+  logic        stale_1;
+  logic        write_slot;
+  logic        read_slot;
+  logic        both;
+  logic        accept;
+  logic        head_valid;
+  logic        push;
+  logic        pop;
+  logic        judge;
+  logic        take;
+  logic        drop;
+
+  assign stream_ready = accept && !rst;
+  assign push = stream_valid && stream_ready;
+  assign pop = take || drop;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      both <= 1'b0;
+      accept <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      if (push)
+        write_slot <= !write_slot;
+      if (pop)
+        read_slot <= !read_slot;
+
+      if (pop) begin
+        both <= both && push;
+        accept <= 1'b1;
+        head_valid <= both || push;
+      end else begin
+        both <= both || (head_valid && push);
+        accept <= !head_valid || (!both && !push);
+        head_valid <= head_valid || push;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (push && !write_slot) begin
+      word_0 <= stream_word;
+      epoch_0 <= stream_epoch;
+    end
+    if (push && write_slot) begin
+      word_1 <= stream_word;
+      epoch_1 <= stream_epoch;
+    end
+    current_0 <= push && !write_slot ? current_table[stream_epoch] : current_table[epoch_0];
+    stale_0 <= push && !write_slot ? stale_table[stream_epoch] : stale_table[epoch_0];
+    current_1 <= push && write_slot ? current_table[stream_epoch] : current_table[epoch_1];
+    stale_1 <= push && write_slot ? stale_table[stream_epoch] : stale_table[epoch_1];
+  end
 
   // packet slots
   logic [1:0]          slot_full;
@@ -80,13 +144,11 @@ module eth_stream #(
   logic [AGE_BITS-1:0] age;
   logic                flush_due;
   logic                pair_ready;
-  logic                take;
-  logic                drop;
   logic                close;
 
-  assign take = stream_valid && word_current && !announce && !settling && !close && !slot_full[fill_slot];
-  assign drop = stream_valid && word_stale && !announce && !settling;
-  assign stream_ready = !rst && (take || drop);
+  assign judge = head_valid && !announce && !settling && !settling_late;
+  assign take = judge && (read_slot ? current_1 : current_0) && !close && !slot_full[fill_slot];
+  assign drop = judge && (read_slot ? stale_1 : stale_0);
   assign close = fill_count[8] || (flush_due && pair_ready);
 
   // the fill offset moves only when a slot closes, so no wide register
@@ -162,7 +224,7 @@ module eth_stream #(
   always_ff @(posedge clk) begin
     buffer_write <= take;
     buffer_address <= {fill_slot, fill_count[7:0]};
-    buffer_word <= stream_word;
+    buffer_word <= read_slot ? word_1 : word_0;
   end
 
   // the read port runs every cycle, since an enable costs a logic level
