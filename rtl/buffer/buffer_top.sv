@@ -120,9 +120,9 @@ module buffer_top #(
   logic        read_push;
   logic [9:0]  read_level;
 
-  // The read fifo never fills, because the ring manager reserves room for
-  // every read, so full means held by a reset, and the read side rewinds on
-  // release. The full flag is registered twice, so that its compare stays
+  // The read fifo never fills, because the ring manager stops its reads two
+  // words short of the depth, so full means held by a reset, and the read
+  // side rewinds on release. The full flag is registered twice, so that its compare stays
   // apart from the restart flag in the ring manager.
   logic read_held_now;
   logic tx_restart;

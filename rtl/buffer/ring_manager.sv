@@ -51,6 +51,7 @@ module ring_manager #(
 );
 
   localparam int BURST_WORDS = 32;
+  localparam int REWIND_GAP_CYCLES = CYCLES_PER_US;
 
   logic [63:0] read;
   logic [63:0] read_next;
@@ -75,11 +76,14 @@ module ring_manager #(
   logic [25:2] space;
   logic [10:0] read_room;
 
+  // The read fifo is never filled to its depth, because its full flag
+  // stands for an eth_tx held in reset. Bursts are even, so the room stops
+  // two words short of the depth.
   always_ff @(posedge clk) begin
     used <= written[25:0] - acked[25:0];
     unread <= written[25:2] - read[25:2];
     space <= size_words - used[25:2];
-    read_room <= 11'(READ_FIFO_WORDS) - {1'b0, read_level} - {1'b0, read_inflight};
+    read_room <= 11'(READ_FIFO_WORDS - 2) - {1'b0, read_level} - {1'b0, read_inflight};
   end
 
   assign ring_fill = {6'b0, used};
@@ -206,7 +210,10 @@ module ring_manager #(
   logic        pick_rewind;
   logic [63:0] rewind_to;
   logic        host_take;
+  logic        host_held;
   logic        read_high_moves;
+  logic [6:0]  gap_count;
+  logic        gap_running;
 
   always_ff @(posedge clk) begin
     host_waiting <= restart_waiting || resend_waiting || ack_waiting || timeout;
@@ -233,7 +240,11 @@ module ring_manager #(
       rewind_to <= acked;
   end
 
-  assign host_take = phase == R_IDLE && settle == 0 && host_waiting && settled && !replay_busy;
+  // Rewinds are kept at least a microsecond apart, which bounds the epochs
+  // that can pass over a word still in the read fifo. A rewind held here
+  // does not stop the bursts.
+  assign host_held = pick_rewind && gap_running;
+  assign host_take = phase == R_IDLE && settle == 0 && host_waiting && !host_held && settled && !replay_busy;
 
   // read and read_high stay within 2**26 of each other
   assign read_high_moves = $signed(read_high[26:0] - read[26:0]) < 0;
@@ -268,6 +279,15 @@ module ring_manager #(
     // the timer restarts a cycle after a forward acknowledgement or a rewind
     // is taken, so that the take decision does not reach the counter
     idle_restart <= host_take && ((pick_ack && pick_forward) || pick_rewind);
+
+    if (host_take && pick_rewind) begin
+      gap_count <= 7'(REWIND_GAP_CYCLES - 1);
+      gap_running <= 1'b1;
+    end else if (gap_count != 0) begin
+      gap_count <= gap_count - 1'b1;
+      gap_running <= gap_count != 7'd1;
+    end
+
     if (idle_restart) begin
       idle_us <= '0;
       prescale <= '0;
@@ -277,7 +297,7 @@ module ring_manager #(
       R_IDLE:
         // a rewind waits until eth_tx has the previous announcement, and the
         // ring read waits with it
-        if (settle == 0 && host_waiting) begin
+        if (settle == 0 && host_waiting && !host_held) begin
           if (host_take) begin
             if (pick_restart)
               restart_waiting <= 1'b0;
@@ -392,6 +412,8 @@ module ring_manager #(
       prescale <= '0;
       idle_us <= '0;
       idle_restart <= 1'b0;
+      gap_count <= '0;
+      gap_running <= 1'b0;
       replay_offset <= '0;
       replay_timeout <= 1'b0;
     end

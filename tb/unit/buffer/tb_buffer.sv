@@ -377,31 +377,54 @@ module tb_buffer;
 
   // eth_tx rules: a word of the announced epoch is sent when the MAC is ready,
   // a newer one (1 to 7 ahead) waits for its announcement, an older one is
-  // dropped at once
-  logic [3:0] epoch_distance;
-  logic       stall_now = 0;
-  logic       ready_now = 1;
+  // dropped at once. The words are judged after a queue as deep as the
+  // Ethernet unit's stream slice and input buffer. The read fifo then stops
+  // at an odd level when the host stalls, and the tests named _even hold one
+  // word less, so that it stops at an even level and can reach its depth.
+  int          hold_words = 4;
+  logic [35:0] held [$];
+  int          held_count = 0;
+  logic [31:0] head_word;
+  logic [3:0]  epoch_distance;
+  bit          head_take;
+  bit          head_drop;
+  logic        stall_now = 0;
+  logic        ready_now = 1;
 
-  assign epoch_distance = stream_epoch - host_epoch;
-  assign stream_ready = stream_valid && announced
-                        && (epoch_distance == 0 ? !stall_now && ready_now : epoch_distance >= 4'd8);
+  assign stream_ready = stream_valid && held_count < hold_words;
 
   always @(posedge clk_tx) begin
     stall_now <= host_stall;
     ready_now <= !host_random_ready || ($urandom_range(0, 3) != 0);
 
-    if (stream_valid && stream_ready && epoch_distance == 0) begin
+    head_take = 0;
+    head_drop = 0;
+    if (held.size() != 0 && announced) begin
+      head_word = held[0][31:0];
+      epoch_distance = held[0][35:32] - host_epoch;
+      head_take = epoch_distance == 0 && !stall_now && ready_now;
+      head_drop = epoch_distance >= 4'd8;
+    end
+    if (head_take || head_drop)
+      void'(held.pop_front());
+    if (stream_valid && stream_ready)
+      held.push_back({stream_epoch, stream_word});
+    if (rst_tx)
+      held.delete();
+    held_count <= held.size();
+
+    if (head_take) begin
       if (drop_armed && host_offset >= drop_from && host_offset < drop_to) begin
         if (host_offset + 4 == drop_to)
           drop_armed = 0;
       end else if (host_offset == host_expected) begin
         if (host_offset % 8 == 0)
-          low_half = stream_word;
+          low_half = head_word;
         else if (checking) begin
           if (mapping_mode)
-            check_record_word({stream_word, low_half});
+            check_record_word({head_word, low_half});
           else
-            check_list_word({stream_word, low_half});
+            check_list_word({head_word, low_half});
         end
         host_expected += 4;
         if (host_expected - host_acked >= ack_every) begin
@@ -450,6 +473,37 @@ module tb_buffer;
       final_ack = -1;
     end
   end
+
+  // read fifo watch
+  // The sdram side takes a full read fifo for an eth_tx in reset and rewinds
+  // when it empties, so the fifo must never fill while its reset hold is off.
+  int read_fifo_peak = 0;
+  int read_fifo_fills = 0;
+
+  always @(posedge clk_sdram)
+    if (!dut.read_fifo.wr_hold) begin
+      if (int'(dut.read_level) > read_fifo_peak)
+        read_fifo_peak = int'(dut.read_level);
+      if (dut.read_held) begin
+        if (read_fifo_fills == 0)
+          fail("read fifo full while eth_tx is out of reset");
+        read_fifo_fills++;
+      end
+    end
+
+  // rewinds at least 100 sdram cycles apart
+  int since_rewind = 1000;
+  int closest_rewinds = 1000;
+
+  always @(posedge clk_sdram)
+    if (dut.ring.manager.replay_load && !rst_sdram) begin
+      if (since_rewind < closest_rewinds)
+        closest_rewinds = since_rewind;
+      if (since_rewind < 100 && closest_rewinds == since_rewind)
+        fail($sformatf("rewind %0d sdram cycles after the previous one", since_rewind));
+      since_rewind = 1;
+    end else if (since_rewind < 1000)
+      since_rewind++;
 
   // common tasks
   task automatic wait_proc(input int cycles);
@@ -851,11 +905,13 @@ module tb_buffer;
     $display("rewinds during the stall: %0d", announcements - announced_before);
   endtask
 
-  // with eth_tx at 2 MHz an announcement takes about 150 sdram cycles, and a
-  // RESEND every 3 eth_rx cycles would rewind many times during one of them
-  task automatic test_resend_burst();
+  // With eth_tx at 2 MHz an announcement takes about 150 sdram cycles, and a
+  // RESEND every 3 eth_rx cycles would rewind many times during one of them.
+  // At the line clock the announcement is quick and the rewind spacing holds
+  // the requests back instead.
+  task automatic test_resend_burst(input real half_period);
     automatic int announced_before;
-    tx_half_period = 250.0;
+    tx_half_period = half_period;
     ring_size_log2 = 5'd16;
     run_start(13);
     add_events(3000);
@@ -994,9 +1050,14 @@ module tb_buffer;
       "rx_reset":     test_rx_reset();
       "rate":         test_rate();
       "rewind_storm": test_rewind_storm();
-      "resend_burst": test_resend_burst();
+      "resend_burst": test_resend_burst(250.0);
+      "resend_storm": test_resend_burst(4.0);
       "stall":        test_stall(25, 20);
       "stall_full":   test_stall(20, 20);
+      "full_list_even":    begin hold_words = 3; test_full_list(); end
+      "full_mapping_even": begin hold_words = 3; test_full_mapping(); end
+      "stall_even":        begin hold_words = 3; test_stall(25, 20); end
+      "stall_full_even":   begin hold_words = 3; test_stall(20, 20); end
       "stall_250ms":  test_stall(25, 250);
       "stall_600ms":  test_stall(25, 600);
       default:        fail({"unknown test ", test_name});
@@ -1007,6 +1068,8 @@ module tb_buffer;
       fail("sdram timing violations");
     $display("sdram: %0d activates, %0d writes, %0d reads, %0d refreshes", memory.activates, memory.writes,
              memory.reads, memory.refreshes);
+    $display("read fifo: peak level %0d of 512, %0d cycles full out of reset", read_fifo_peak, read_fifo_fills);
+    $display("closest rewinds: %0d sdram cycles apart", closest_rewinds);
     if (errors == 0)
       $display("PASS %s", test_name);
     else
