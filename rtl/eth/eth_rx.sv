@@ -48,7 +48,8 @@ module eth_rx
   output logic [63:0] ack_offset,
   output logic        ack_load,
   output logic        resend_load,
-  output logic [31:0] resends_seen
+  output logic [31:0] resends_seen,
+  output logic        unset_drop
 );
 
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
@@ -387,6 +388,13 @@ module eth_rx
       finish <= '0;
     else
       finish <= {finish[3:0], frame_last};
+
+  // a frame is judged on the settings flag of this cycle through address_ok
+  always_ff @(posedge clk)
+    if (rst)
+      unset_drop <= 1'b0;
+    else
+      unset_drop <= finish[0] && !settings_valid;
 
   always_ff @(posedge clk) begin
     if (frame_last) begin

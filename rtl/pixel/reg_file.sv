@@ -70,6 +70,7 @@ module reg_file
   input  logic [31:0]         packets_sent,
   input  logic [31:0]         resends_seen,
   input  logic [31:0]         timeout_resends,
+  input  logic [31:0]         rx_drops,
   input  logic                link_up,
   input  logic                eth_in_reset,
 
@@ -98,7 +99,7 @@ module reg_file
     SEL_COINC_WINDOW, SEL_COINC_EARLY, SEL_COINC_REJECTED, SEL_COINC_PILEUP, SEL_RING_SIZE,
     SEL_RING_STATUS, SEL_RING_FILL, SEL_DROPPED_EVENTS, SEL_DROPPED_RECORDS, SEL_NET_MAC_HI,
     SEL_NET_MAC_LO, SEL_NET_IP, SEL_STREAM_PORT, SEL_RESEND_TIMEOUT, SEL_PACKETS_SENT, SEL_RESENDS,
-    SEL_TIMEOUT_RESENDS, SEL_MDIO_COMMAND, SEL_MDIO_DATA, SEL_FLASH_CONTROL, SEL_FLASH_DATA,
+    SEL_TIMEOUT_RESENDS, SEL_MDIO_COMMAND, SEL_MDIO_DATA, SEL_RX_DROPS, SEL_FLASH_CONTROL, SEL_FLASH_DATA,
     SEL_FLASH_ADDRESS, SEL_FLASH_COMMAND, SEL_FLASH_STATUS, SELECTS
   } select_t;
 
@@ -135,6 +136,7 @@ module reg_file
       SEL_TIMEOUT_RESENDS: return REG_TIMEOUT_RESENDS;
       SEL_MDIO_COMMAND:    return REG_MDIO_COMMAND;
       SEL_MDIO_DATA:       return REG_MDIO_DATA;
+      SEL_RX_DROPS:        return REG_RX_DROPS;
       SEL_FLASH_CONTROL:   return REG_FLASH_CONTROL;
       SEL_FLASH_DATA:      return REG_FLASH_DATA;
       SEL_FLASH_ADDRESS:   return REG_FLASH_ADDRESS;
@@ -344,6 +346,7 @@ module reg_file
     select_value[SEL_TIMEOUT_RESENDS] = timeout_resends;
     select_value[SEL_MDIO_COMMAND] = {mdio_busy, 14'd0, mdio_write, 3'd0, mdio_phy, 3'd0, mdio_register};
     select_value[SEL_MDIO_DATA] = {mdio_busy, mdio_no_response, 14'd0, mdio_data};
+    select_value[SEL_RX_DROPS] = rx_drops;
     select_value[SEL_FLASH_CONTROL] = {31'd0, flash_select};
     select_value[SEL_FLASH_DATA] = {flash_busy, 23'd0, flash_rx};
     select_value[SEL_FLASH_ADDRESS] = {8'd0, flash_address};

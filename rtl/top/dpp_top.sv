@@ -170,6 +170,7 @@ module dpp_top
   logic [31:0]         packets_sent;
   logic [31:0]         resends_seen;
   logic [31:0]         timeout_resends;
+  logic [31:0]         rx_drops;
   logic                mdio_out;
   logic                mdio_oe;
   logic                link_up;
@@ -228,6 +229,7 @@ module dpp_top
     .packets_sent(packets_sent),
     .resends_seen(resends_seen),
     .timeout_resends(timeout_resends),
+    .rx_drops(rx_drops),
     .link_up(link_up),
     .eth_in_reset(rst_eth_tx),
     .mdc(eth_mdc),
@@ -632,6 +634,7 @@ module dpp_top
     .packets_sent(packets_sent),
     .resends_seen(resends_seen),
     .timeout_resends(timeout_resends),
+    .rx_drops(rx_drops),
     .link_up(link_up),
     .stream_word(stream_word),
     .stream_epoch(stream_epoch),

@@ -657,6 +657,7 @@ task automatic run_case();
     "timeout_resends": case_timeout_resends();
     "lost_latches": case_lost_latches();
     "network_settings": case_network_settings();
+    "eth_rx_drops": case_eth_rx_drops();
     default: tb_fail($sformatf("unknown case %s", case_name));
   endcase
 endtask

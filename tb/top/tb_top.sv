@@ -376,6 +376,7 @@ module tb_top;
   `include "cases.svh"
   `include "cases_deskew.svh"
   `include "cases_management.svh"
+  `include "cases_eth2.svh"
 
   initial begin
     int samples;

@@ -68,6 +68,7 @@ module tb_flash;
   logic [31:0] packets_sent = '0;
   logic [31:0] resends_seen = '0;
   logic [31:0] timeout_resends = '0;
+  logic [31:0] rx_drops = '0;
   logic        link_up = 1'b0;
   logic        eth_in_reset = 1'b0;
   logic        mdc;

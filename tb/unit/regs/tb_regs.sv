@@ -67,6 +67,7 @@ module tb_regs;
   logic [31:0] packets_sent = '0;
   logic [31:0] resends_seen = '0;
   logic [31:0] timeout_resends = '0;
+  logic [31:0] rx_drops = '0;
   logic        link_up = 1'b0;
   logic        eth_in_reset = 1'b0;
   logic        flash_miso;
@@ -720,6 +721,7 @@ module tb_regs;
     packets_sent = 32'h6666_0006;
     resends_seen = 32'h7777_0007;
     timeout_resends = 32'h9999_0009;
+    rx_drops = 32'hAAAA_000A;
     link_up = 1'b1;
     adc_status[0] = 32'hFFAB_CDFF;
     adc_status[1] = 32'h0012_3403;
@@ -735,6 +737,7 @@ module tb_regs;
     read_expect(REG_PACKETS_SENT, 32'h6666_0006, BUS_OK);
     read_expect(REG_RESENDS, 32'h7777_0007, BUS_OK);
     read_expect(REG_TIMEOUT_RESENDS, 32'h9999_0009, BUS_OK);
+    read_expect(REG_RX_DROPS, 32'hAAAA_000A, BUS_OK);
     read_expect(adc_address(0, REG_ADC_STATUS), 32'h1FAB_CD7F, BUS_OK);
     read_expect(adc_address(1, REG_ADC_STATUS), 32'h0012_3403, BUS_OK);
     // running, A lanes valid (bit 2 of A's status), B not, sdram not ready, link up
@@ -745,12 +748,13 @@ module tb_regs;
 
     // writes to read-only registers are bad addresses
     begin
-      logic [15:0] read_only [18];
+      logic [15:0] read_only [19];
       read_only = '{REG_ID, REG_VERSION, REG_STATUS, REG_TIME_LO, REG_TIME_HI, REG_PIXEL_NUMBER,
                     REG_MERGED_ADVANCES, REG_LOST_LATCHES, REG_COINC_EARLY, REG_COINC_REJECTED,
                     REG_COINC_PILEUP, REG_RING_STATUS, REG_RING_FILL, REG_DROPPED_EVENTS,
-                    REG_DROPPED_RECORDS, REG_PACKETS_SENT, REG_RESENDS, REG_TIMEOUT_RESENDS};
-      for (int i = 0; i < 18; i++)
+                    REG_DROPPED_RECORDS, REG_PACKETS_SENT, REG_RESENDS, REG_TIMEOUT_RESENDS,
+                    REG_RX_DROPS};
+      for (int i = 0; i < 19; i++)
         write_expect(read_only[i], 32'h0, BUS_BAD_ADDRESS);
       write_expect(adc_address(1, REG_ADC_STATUS), 32'h0, BUS_BAD_ADDRESS);
       write_expect(channel_address(4, REG_CH_INPUT), 32'h0, BUS_BAD_ADDRESS);
@@ -767,7 +771,7 @@ module tb_regs;
     logic [15:0] unmapped [20];
     begin_test("bad_address");
     unmapped = '{16'h002C, 16'h0030, 16'h00FC, 16'h010C, 16'h0110, 16'h014C, 16'h0180, 16'h01FC,
-                 16'h022C, 16'h05EC, 16'h0614, 16'h063C, 16'h0680, 16'h0714, 16'h07FC, 16'h0828,
+                 16'h022C, 16'h05EC, 16'h0614, 16'h063C, 16'h0680, 16'h0714, 16'h07FC, 16'h082C,
                  16'h08FC, 16'h0914, 16'h0B00, 16'hFFFC};
     for (int i = 0; i < 20; i++) begin
       read_expect(unmapped[i], 32'h0, BUS_BAD_ADDRESS);
