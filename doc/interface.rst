@@ -329,7 +329,11 @@ sends its next command to the new one.
 
 ``RESENDS`` counts the resend requests of the host and ``TIMEOUT_RESENDS`` the
 rewinds that the device starts by itself when no acknowledgement arrives for
-``RESEND_TIMEOUT``. Both start at 0 and wrap.
+``RESEND_TIMEOUT``. ``RX_DROPS`` counts the frames that ended at the receiver
+after an eth_rx reset and before the network settings had crossed again,
+whatever their destination. They were dropped whole and the host repeats
+them. The three counters start at 0 and wrap, and ``RX_DROPS`` is cleared
+only by the proc reset.
 
 PHY management
 ~~~~~~~~~~~~~~
@@ -542,7 +546,9 @@ The device rewinds the stream to the acknowledged offset after a valid RESEND,
 or when data is unacknowledged and no acknowledgement has advanced for
 ``RESEND_TIMEOUT`` microseconds, or after a reset of eth_tx. A rewind discards
 the words already queued for transmission and increments the replay epoch
-carried with every word. A timeout of 0 turns the timer off. The host drops
+carried with every word. Two rewinds are at least 1 us apart, and a request
+that arrives sooner is taken when that time has passed. A timeout of 0 turns
+the timer off. The host drops
 data below its acknowledged offset. A packet whose offset is below the host's
 acknowledged offset can only mean that the ring restarted after an sdram
 reset.

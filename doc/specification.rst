@@ -375,7 +375,11 @@ requested offset to the buffer as ``ack_offset`` with ``ack_load`` or
 ``resend_load``, and the source of the last valid command as the destination
 of the stream. ``eth_stream`` cuts the ring data into packets of 256 words
 (1,024 bytes) and closes a shorter packet after ``FLUSH_CYCLES`` (12,500
-cycles of eth_tx, 100 us).
+cycles of eth_tx, 100 us). The read FIFO reaches it through a register slice
+beside the FIFO and a two-entry input buffer of its own. Each entry holds the
+class of its epoch (current, newer or old), looked up when the word arrives
+and again every cycle after, so a word is sent or dropped on flops alone. A
+word is judged no earlier than the third cycle after an announcement.
 
 Common cells
 ~~~~~~~~~~~~
@@ -862,8 +866,10 @@ eth_rx
    IP address is cleared with the reset and filled again by the next reload
    from proc (every 64 proc cycles), so frames that begin in the first
    cycles after the reset ends are dropped whole until then, about 1 us at
-   most. These drops are not counted in any register; the host's retry
-   recovers them.
+   most. Every frame that ends before the settings have arrived is counted in
+   ``RX_DROPS``, whatever its destination, and the host's retry recovers it.
+   The count is kept in proc, so it survives the eth_rx reset and is cleared
+   only by the proc reset.
 
 ADC capture core
    Word alignment and the sample FIFO of that ADC are lost, and the data
@@ -1156,6 +1162,72 @@ a 4-byte checksum, 8 bytes of preamble and a 12-byte gap. That is 1,106 byte
 times on the line per 1,024 payload bytes, so the payload rate is
 125 MB/s x 1,024 / 1,106 = 115.7 MB/s. The stream at 66.08 MB/s uses 57% of
 the line, or 64,530 packets per second.
+
+Read FIFO
+~~~~~~~~~
+
+The read FIFO from sdram to eth_tx is 512 words deep. The sdram side reads a
+full FIFO as an eth_tx held in reset and rewinds the stream when the FIFO
+empties, so the FIFO must never fill while both sides are out of reset. The
+ring manager therefore reads only while the FIFO level and the words of read
+bursts still in flight stay at or below 510. Bursts have an even length, so
+with a limit of 511 a drain that stops at an odd level would still end one
+word short, and the limit of 510 keeps a full word of margin at either
+parity. The level is taken through the Gray-coded read pointer a few cycles
+late, so it can only read high. The buffer testbench fails a case when the
+FIFO fills out of reset, and it runs the host stalls with the FIFO stopping
+at both an odd and an even level.
+
+Replay epoch
+~~~~~~~~~~~~
+
+Each word in the read FIFO carries the 4-bit epoch of the rewind after which
+it was read, and eth_tx compares it with the epoch of the last announcement
+it has taken. A distance of 0 is current, a word 1 to 7 epochs ahead is
+newer and waits for its announcement, and a word 8 to 15 ahead, that is 1 to
+8 behind, is old and is dropped. A rewind waits until eth_tx has taken the
+previous announcement, so eth_tx is never more than one epoch behind sdram,
+and a word left over from k rewinds earlier is judged correctly for k up to
+8. At k of 9 to 15 it would be held as newer and stall the stream, and at 16
+it would be sent as current data at a wrong offset. The 4-bit epoch is
+therefore safe if every old word leaves before the ninth rewind after the one
+that made it old.
+
+Old words are dropped at one per eth_tx cycle whether or not the MAC is
+ready, and only an announcement stops the dropping, for three cycles. At
+the rewind the words that can still be ahead of the sender are:
+
+===========================================  =====
+Place                                        Words
+===========================================  =====
+read FIFO and read bursts in flight          510
+FIFO output register                         1
+register slice                               2
+sender input buffer                          2
+total                                        515
+===========================================  =====
+
+Words of a burst still in flight arrive at one per sdram cycle, about 0.4 us
+after the rewind at the latest, which is slower than the sender drops them,
+so they do not lengthen the drain. The announcement reaches the sender in
+about 80 ns (two synchronizers and three registers in eth_tx). The drain then
+takes 3 + 515 cycles of 8 ns, 4.14 us, and the at most four further
+announcements during it add 12 cycles, 4.32 us in all. Every old word has
+therefore left 4.4 us after the rewind.
+
+The ring manager keeps two rewinds at least 100 sdram cycles (1.0 us) apart,
+and a request that comes sooner waits without holding up the SDRAM bursts.
+The ninth rewind after the one that made a word old therefore comes 8.0 us
+after it at the earliest, 3.6 us after the last old word has left. Without
+this spacing the host alone could set it, with a RESEND or ACK in every
+minimum frame (84 byte times, 672 ns). Nine such rewinds take 5.4 us, and
+requests that waited behind a burst or an announcement can be taken back to
+back, which brings this down towards the drain time. The spacing costs a
+7-bit counter. A 1-bit epoch with no read after a rewind until the FIFO has
+drained, the scheme that the pointer model also proves, was not taken,
+because the sdram side would need to know that the register slice and the
+sender input buffer are empty too, which takes another crossing from eth_tx,
+and because the ring read would stop for up to 4.4 us after every rewind.
 
 Field upgrade write
 ~~~~~~~~~~~~~~~~~~~
