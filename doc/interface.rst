@@ -329,11 +329,13 @@ sends its next command to the new one.
 
 ``RESENDS`` counts the resend requests of the host and ``TIMEOUT_RESENDS`` the
 rewinds that the device starts by itself when no acknowledgement arrives for
-``RESEND_TIMEOUT``. ``RX_DROPS`` counts the frames that ended at the receiver
-after an eth_rx reset and before the network settings had crossed again,
-whatever their destination. They were dropped whole and the host repeats
-them. The three counters start at 0 and wrap, and ``RX_DROPS`` is cleared
-only by the proc reset.
+``RESEND_TIMEOUT``. ``RX_DROPS`` counts the frames dropped whole in the
+first microsecond after an eth_rx reset: every frame that ends before the
+network settings have crossed again, whatever its destination, and every
+valid echo request or register command whose start delimiter arrives within
+15 receive clock cycles of the end of the reset. The host repeats them. The
+three counters start at 0 and wrap, and ``RX_DROPS`` is cleared only by the
+proc reset.
 
 PHY management
 ~~~~~~~~~~~~~~

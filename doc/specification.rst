@@ -863,13 +863,19 @@ eth_rx
    stream after ``RESEND_TIMEOUT``. The host repeats unanswered commands. A
    stale acknowledgement that arrives later is ignored because
    acknowledgements are cumulative. The receive side's copy of the MAC and
-   IP address is cleared with the reset and filled again by the next reload
-   from proc (every 64 proc cycles), so frames that begin in the first
-   cycles after the reset ends are dropped whole until then, about 1 us at
-   most. Every frame that ends before the settings have arrived is counted in
-   ``RX_DROPS``, whatever its destination, and the host's retry recovers it.
-   The count is kept in proc, so it survives the eth_rx reset and is cleared
-   only by the proc reset.
+   IP address is marked invalid by the reset and becomes valid a few cycles
+   after the reset ends, from the value that proc offered during the reset.
+   Only if proc offered none, as when proc was in reset too, does it wait
+   for the next reload (every 64 proc cycles, about 1 us at most). A frame
+   that ends before then is dropped whole. The echo and command buffers also
+   stay taken for 15 cycles after the reset, so that an acknowledge of a
+   request from before the reset can come back, and an echo request or
+   command whose preamble ends in that time is dropped whole too.
+   ``RX_DROPS`` counts both kinds: every frame that ends before the settings
+   are valid, whatever its destination, and every valid echo request or
+   command that began while the buffers were held. The host's retry
+   recovers them. The count is kept in proc, so it survives the eth_rx reset
+   and is cleared only by the proc reset.
 
 ADC capture core
    Word alignment and the sample FIFO of that ADC are lost, and the data

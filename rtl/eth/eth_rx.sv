@@ -49,7 +49,7 @@ module eth_rx
   output logic        ack_load,
   output logic        resend_load,
   output logic [31:0] resends_seen,
-  output logic        unset_drop
+  output logic        reset_drop
 );
 
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
@@ -294,6 +294,7 @@ module eth_rx
   logic        command_free;
   logic        icmp_free_at_start;
   logic        command_free_at_start;
+  logic        waking_at_start;
   logic [10:0] icmp_index;
   logic [7:0]  command_index;
   logic [23:0] icmp_word;
@@ -326,6 +327,7 @@ module eth_rx
     if (state == PREAMBLE) begin
       icmp_free_at_start <= icmp_free;
       command_free_at_start <= command_free;
+      waking_at_start <= wake != '0;
     end
 
     icmp_word <= icmp_word_next[23:0];
@@ -389,12 +391,6 @@ module eth_rx
     else
       finish <= {finish[3:0], frame_last};
 
-  // a frame is judged on the settings flag of this cycle through address_ok
-  always_ff @(posedge clk)
-    if (rst)
-      unset_drop <= 1'b0;
-    else
-      unset_drop <= finish[0] && !settings_valid;
 
   always_ff @(posedge clk) begin
     if (frame_last) begin
@@ -452,6 +448,16 @@ module eth_rx
     ack_go <= udp_ok && udp_sum_ok && stream_fields && app_type == PKT_ACK;
     resend_go <= udp_ok && udp_sum_ok && stream_fields && app_type == PKT_RESEND;
   end
+
+  // Frames dropped whole while the receive side recovers from its reset:
+  // any frame judged before the settings have crossed, which address_ok
+  // samples in the cycle of finish[0], and an echo or command frame that
+  // began while the buffers were still held.
+  always_ff @(posedge clk)
+    if (rst)
+      reset_drop <= 1'b0;
+    else
+      reset_drop <= (finish[0] && !settings_valid) || (finish[4] && waking_at_start && (icmp_go || command_go));
 
   // dispatch
   logic [63:0] last_offset;

@@ -251,7 +251,7 @@ module eth_top
   logic [5:0]  destination_timer;
 
   logic [31:0] resends_rx;
-  logic        unset_drop_rx;
+  logic        reset_drop_rx;
 
   eth_rx receive (
     .clk(clk_rx), .rst(receive_rst), .rx_byte, .rx_dv, .rx_er, .rx_preamble, .rx_sfd,
@@ -263,7 +263,7 @@ module eth_top
     .command_sequence, .command_count, .command_wr_en, .command_wr_addr, .command_wr_data,
     .destination_valid, .destination_mac, .destination_ip,
     .ack_offset, .ack_load, .resend_load,
-    .resends_seen(resends_rx), .unset_drop(unset_drop_rx));
+    .resends_seen(resends_rx), .reset_drop(reset_drop_rx));
 
   // eth_rx to eth_tx
   sync_bit arp_req_sync (.clk(clk_tx), .d(arp_req), .q(arp_req_tx));
@@ -459,13 +459,13 @@ module eth_top
     .src_load(resends_reload), .src_busy(resends_busy),
     .dst_clk(clk), .dst_rst(count_rst), .dst_data(resends_proc), .dst_valid(resends_load));
 
-  // frames dropped before the settings crossed are counted in proc, so the
-  // count survives the eth_rx reset that caused them
-  logic unset_drop;
+  // frames dropped after an eth_rx reset are counted in proc, so the count
+  // survives the reset that caused them
+  logic reset_drop;
 
   pulse_sync drop_crossing (
-    .src_clk(clk_rx), .src_rst(count_rst_rx), .src_pulse(unset_drop_rx),
-    .dst_clk(clk), .dst_rst(count_rst), .dst_pulse(unset_drop));
+    .src_clk(clk_rx), .src_rst(count_rst_rx), .src_pulse(reset_drop_rx),
+    .dst_clk(clk), .dst_rst(count_rst), .dst_pulse(reset_drop));
 
   always_ff @(posedge clk)
     if (count_rst) begin
@@ -474,7 +474,7 @@ module eth_top
       resends_seen <= '0;
       rx_drops <= '0;
     end else begin
-      if (unset_drop)
+      if (reset_drop)
         rx_drops <= rx_drops + 1'b1;
       if (packets_load)
         packets_sent <= packets_proc;

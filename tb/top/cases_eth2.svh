@@ -10,19 +10,19 @@ always @(posedge dut.clk_sdram)
     tb_fail($sformatf("read fifo full at %0.1f us while eth_tx is out of reset", $realtime / 1000.0));
   end
 
-// frames that reach eth_rx, counted at the receive bytes
+// frames that end at eth_rx out of its reset, counted at the receive bytes
 int rx_frames_seen = 0;
 bit rx_dv_before = 1'b0;
 
 always @(posedge dut.clk_eth_rx) begin
-  if (!dut.rst_eth_rx && dut.ethernet.rx_dv && !rx_dv_before)
+  if (!dut.rst_eth_rx && !dut.ethernet.rx_dv && rx_dv_before)
     rx_frames_seen++;
   rx_dv_before = dut.ethernet.rx_dv;
 end
 
-// Command frames released from the last cycle of an eth_rx reset into the
-// time the network settings take to cross again. Every frame that reached
-// eth_rx and got no reply was dropped whole, and RX_DROPS must count it.
+// Command frames released from the last cycle of an eth_rx reset onwards.
+// Every frame that ended at eth_rx and got no reply was dropped whole, and
+// RX_DROPS must count it.
 task automatic case_eth_rx_drops();
   int  delays [$] = '{0, 1, 2, 3, 8, 16, 24, 32, 64, 128};
   int  drops;
@@ -57,7 +57,7 @@ task automatic case_eth_rx_drops();
   end
   check(all_good, $sformatf("each of %0d frames around the end of the eth_rx reset taken or dropped whole",
                             delays.size()));
-  check(expected > 0, $sformatf("%0d frames dropped whole before the settings crossed", expected));
+  check(expected > 0, $sformatf("%0d frames dropped whole after the eth_rx resets", expected));
   check(counted, "RX_DROPS equals the frames dropped whole after every trial");
 
   wait_sample(k0 + frame);
