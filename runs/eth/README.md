@@ -147,6 +147,86 @@ registered one word ahead are the next steps. Out of context the read FIFO
 itself is absent, so these runs do not show the path that the buffer
 removes, only what it costs.
 
+### Sender input buffer
+
+On the routed seeds of the whole design eth_tx failed on the path from the
+stream slice's read slot through the sender's epoch lookup
+(`current_table[stream_epoch]`), the announcement, settling, close and
+slot-full terms and back into the slice as its pop. Out of context the same
+loop was the worst eth_tx path of two of three seeds of commit 384d0f5:
+
+    seed 1: clk-to-q 0.40 Source stream_slice.pop_TRELLIS_FF_CE.Q
+            routing  1.57 Net stream.settling_LUT4_C_B[6]
+            1.51 ns logic, 5.82 ns routing
+    seed 2: clk-to-q 0.40 Source stream_slice.pop_TRELLIS_FF_CE.Q
+            routing  1.07 Net stream.take (66,48) -> (73,48)
+            1.25 ns logic, 5.61 ns routing
+
+`eth_stream` now takes words into a two-entry input buffer of its own, built
+like `skid_buffer`. Each entry keeps its word, its epoch and the two class
+flags of that epoch (current, old), which are looked up when the word is
+pushed and again every cycle after, so that an announcement reaches them a
+cycle after the tables. The take and the drop are formed from flops alone,
+and the pop goes back only into the buffer's own slot pointers and flags.
+The data registers load on a push, whose enable comes from the buffer's
+registered ready. No word is judged in the three cycles from an announcement
+or a reset. A first version with a single head register, loaded on the
+take, removed the loop too but left the take on the load enable of 36 flops
+(2.1 to 2.5 ns of routing on seeds 1 and 2), and was not kept. The same
+commit range adds the `RX_DROPS` counter, a `pulse_sync` from eth_rx and a
+32-bit count in proc, which the recipe now lists among its sources.
+
+All runs below use the recipe above, on the installed tools, 167 MHz on
+eth_tx and the receive clock:
+
+| RTL | Seed | clk_tx (MHz) | eth_rxc (MHz) | clk (MHz) |
+|---|---|---|---|---|
+| 384d0f5 | 1 | 136.35 (fails) | 193.61 | 136.61 |
+| 384d0f5 | 2 | 145.75 (fails) | 190.99 | 176.24 |
+| 384d0f5 | 3 | 141.70 (fails) | 182.75 | 147.91 |
+| head register | 1 | 168.61 | 211.24 | 146.22 |
+| head register | 2 | 151.40 (fails) | 179.08 | 160.88 |
+| head register | 3 | 167.20 | 184.88 | 137.85 |
+| 91872f3 | 1 | 166.86 (fails) | 193.05 | 167.17 |
+| 91872f3 | 2 | 153.40 (fails) | 196.73 | 172.15 |
+| 91872f3 | 3 | 163.35 (fails) | 170.42 | 168.78 |
+| 83a02d6 | 1 | 160.85 (fails) | 186.15 | 159.01 |
+| 83a02d6 | 2 | 189.47 | 167.00 (fails) | 146.58 |
+| 83a02d6 | 3 | 162.55 (fails) | 193.54 | 176.21 |
+
+83a02d6 differs from 91872f3 only in one more term of the drop count in
+eth_rx, which moved the placement. Against 384d0f5, eth_tx gains 8 to 31 MHz
+per seed with 91872f3 and 21 to 44 MHz with 83a02d6, and the slice loop is
+gone from the reports. The aim of 167 MHz is met on one seed of three
+(seed 2 of 83a02d6), and the receive clock of that seed misses by less
+than 0.01 MHz. Seed 3 of 384d0f5 ended on an unrelated net with
+6.66 ns of routing (`transmit.destination_capture` into the enable of
+`destination_ok`). Most worst paths of the new RTL start at one flop,
+`transmit.pipe_reset.rst_out`, which drives the nets of every eth_tx reset
+copy (`count_rst_tx`, `stream_rst`), because this recipe flattens the design
+and Yosys merges the copies:
+
+    91872f3 seed 2: Net count_rst_tx -> stream.epoch enable -> slot_offset write, 1.02 ns logic, 5.50 ns routing
+    91872f3 seed 3: Net count_rst_tx -> stream.accept -> push -> stale_0, 1.29 ns logic, 4.83 ns routing
+    83a02d6 seed 1: routing 3.62 Net count_rst_tx (84,29) -> (55,43), then accept, push and current_1,
+                    1.24 ns logic, 4.98 ns routing
+    83a02d6 seed 3: stream.send_slot -> transmit.start -> f_identification enable, 1.12 ns logic, 5.04 ns routing
+
+The whole-design synthesis keeps the copies apart (`flow/synth.tcl`), so the
+reset paths do not exist there. The last path runs from the sender's slot
+flags into the job choice of eth_tx (`packet_ready` into `start`) and
+remains. A run with `synth_ecp5 -nowidelut`, as in the whole design, but
+still flattened, gave 155.26, 163.56 and 172.95 MHz for 384d0f5 and 154.08,
+141.06 and 176.68 MHz for 91872f3 on seeds 1 to 3, again ending on the
+merged reset net on seed 2 and on `packet_done` from eth_tx into the
+sender's fill slot on seed 1. That run is not a recipe of this record.
+Synthesis of 83a02d6 gives 2,696 `LUT4`, 437 `CCU2C` and 5,537 flops
+against 2,531, 421 and 5,417 for 384d0f5.
+
+Not checked: a recipe that keeps the reset copies apart out of context, and
+a route of the whole design with this RTL, which decides whether eth_tx
+closes. The aim is not met by this change alone.
+
 ## Resources
 
 Synthesis of the final RTL gives 2,431 `LUT4`, 410 `CCU2C`, 225 `PFUMX`,
