@@ -116,6 +116,8 @@ The testbench host follows the eth_tx rules of the protocol models: a word of th
 | rate | 16 M events/s (128 MB/s written and read) with prompt acknowledgements, no drop | pass |
 | rewind_storm | 2 us resend timer while the MAC stalls for 200 us, 99 rewinds wrap the 4-bit epoch, stream exact afterwards | pass |
 | resend_burst | eth_tx at 2 MHz and a RESEND every 3 eth_rx cycles for 24 us, rewinds wait for the previous announcement, stream exact | pass, 17 announcements |
+| resend_storm | the same at 125 MHz eth_tx, rewinds at least 100 sdram cycles apart | pass, 22 announcements |
+| full_list_even, full_mapping_even, stall_even, stall_full_even | the stall tests with the read FIFO stopping at the other parity | pass |
 
 With `+gap=3` the rate test sustains 20 M events/s (160 MB/s written and 160 MB/s read, 80% of the peak) without a drop. At 26.7 M events/s offered (`+gap=2`) it drops events, as the write priority above intends.
 
@@ -124,6 +126,28 @@ Each check was seen to fail on a bad input. With the write recovery wait of the 
 Before a GAP word could go out on its own, sdram_reset_mapping failed: the records dropped at the end of the test were never reported in the stream, because the GAP word waited for a record that did not come. A GAP word is now written alone once a whole record (or, in list mode, an event and the marker reserve) fits again.
 
 The rule that a rewind waits until eth_tx has taken the previous announcement comes from the protocol models. No unit test fails without it: at this level a word of the new epoch did not overtake its announcement even at a 2 MHz eth_tx clock, so only the models show the case.
+
+### Read FIFO watch and rewind spacing
+
+The sdram side takes a full read FIFO for an eth_tx held in reset, so the
+bench now fails a test at the first sdram cycle in which the FIFO is full
+while its reset hold is off, and prints the peak level and the rewind
+spacing at the end of every test. The host judges the words after a queue
+of four, like the register slice and the sender input buffer of the
+Ethernet unit, and the tests named `_even` repeat the four stall tests with
+a queue of three, so that the FIFO stops at the other parity. `resend_storm`
+repeats `resend_burst` with eth_tx at 125 MHz, where only the 1 us spacing of
+the ring manager holds the rewinds apart, and every test fails on two
+rewinds closer than 100 sdram cycles.
+
+| Ring manager | Result |
+|---|---|
+| reads up to 512 words, the reservation of 384d0f5 | 3 passed, 6 failed of the stall tests: `stall`, `stall_full` and all four `_even` tests, `read fifo full while eth_tx is out of reset` |
+| reads up to 510 words, 1 us between rewinds (0855629) | 23 passed, 0 failed, peak level 510 |
+| no rewind spacing | `resend_storm` and `rewind_storm` fail, rewinds 5 and 6 sdram cycles apart |
+
+With the old reservation `full_list` and `full_mapping` peak at 511 words
+and pass, which is why the earlier watch saw no fill with a one-word host.
 
 ## Not checked
 
