@@ -391,7 +391,6 @@ module eth_rx
     else
       finish <= {finish[3:0], frame_last};
 
-
   always_ff @(posedge clk) begin
     if (frame_last) begin
       frame_length <= position;
