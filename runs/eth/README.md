@@ -314,6 +314,56 @@ as missing until it does. With the increment removed from `eth_top.sv` the unit 
 ended `13 passed, 1 failed` (stall, `timeout_resends counter, 0 of 2`), and
 passed again once it was restored.
 
+## Received frames dropped after an eth_rx reset
+
+`RX_DROPS` (0x0828) counts the frames that eth_rx drops whole while it
+recovers from its reset. eth_rx raises `reset_drop` for a frame judged
+before the network settings are valid again, and for a valid echo request
+or command whose preamble ended while the receive buffers were still held
+(`wake`, 15 cycles). The pulse crosses to proc in a `pulse_sync`, and proc
+keeps the 32-bit count, which only the proc reset clears.
+
+The first version counted only the frames judged before the settings were
+valid. The top-level case `eth_rx_drops`, which releases a command frame at
+ten delays from the last cycle of an eth_rx reset and compares `RX_DROPS`
+with the frames that ended at eth_rx without a reply after each trial, then
+failed:
+
+    info  trial 4: 1 frames dropped, RX_DROPS 0 (status 0), 4 expected
+    FAIL  RX_DROPS equals the frames dropped whole after every trial
+
+The five frames released 0 to 7 cycles after the reset were dropped because
+the command buffer was held, while the settings had already crossed a few
+cycles after the reset from the value that proc offered during it. With the
+buffer term the case passes (`RX_DROPS` 1 to 5, as expected). On the RTL of
+384d0f5 the register does not exist and the case fails at its first read:
+
+    FAIL  RX_DROPS reads 0 with status 1 after the proc reset
+
+| RTL | `eth_rx_drops` |
+|---|---|
+| 384d0f5 | 0 passed, 1 failed (bad address) |
+| 91872f3, settings term only | 11 passed, 1 failed (count 0 of 4) |
+| 83a02d6 | 12 passed, 0 failed |
+
+The frames judged before the settings are valid are not reached by any
+case, because the settings cross within a few cycles of the end of the
+reset unless proc was in reset as well.
+
+Every top-level case now also fails when the read FIFO fills while its
+reset hold is off. With the RTL of 83a02d6 the cases that touch the stream
+pass with that watch: `ring_wrap`, `timeout_resends`, `reset_eth_tx`,
+`reset_eth_rx`, `first_cycle_eth_rx`, `eth_rx_drops` and the 13 protocol
+scenarios, 19 passed, 0 failed (`run_cases.py --only`, two at a time). With
+the full-depth reservation of 384d0f5, `ring_wrap`, `ack_jump_full_ring` and
+`resend_with_full_fifo` still pass, because with five words held between
+the FIFO and the sender a steady stall leaves the FIFO at an odd level, so
+only the buffer bench shows that reservation fill the FIFO.
+
+These top-level runs were made on a copy of the branch in which `reg_file`
+initializes the `diagonal` field of `coinc_cfg`, which the 2.0 package added
+and the branch point does not yet set, so that the top level elaborates.
+
 ## Not covered
 
 The run does not time the real DDR cells, the pads or the cross-domain
