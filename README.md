@@ -183,10 +183,11 @@ Each item says why it is open. A check that is not run is listed as such.
     order across the wrap is not handled.
 11. **Ethernet.** 10 and 100 Mb/s links are not supported, and replies go to
     the source MAC of the request (no ARP table). Alone, the transmit clock
-    reaches 160.85, 189.47 and 162.55 MHz on seeds 1 to 3 against the 167 MHz
-    aim, and the receive clock 167.00 MHz on seed 2, with most worst paths
-    on the eth_tx reset copies that the recipe out of context merges
-    (`runs/eth/README.md`, Sender input buffer). The RGMII
+    reaches 145.77, 175.72 and 176.09 MHz on seeds 1 to 3 against the
+    167 MHz aim when the reset copies are kept apart as in the whole design,
+    seed 1 ending on `packet_done` from eth_tx into the stream sender, and
+    the receive clock misses on seed 2 by 1% (`runs/eth/README.md`, Sender
+    input buffer). The RGMII
     receive capture closes only if the clock network delay from RXC to the
     input registers is below 0.75 ns, a figure that nothing on this machine
     gives; if it is larger, RXD and RX_CTL need a fixed input delay. Frames that begin in the first cycles after an

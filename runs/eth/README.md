@@ -223,9 +223,30 @@ sender's fill slot on seed 1. That run is not a recipe of this record.
 Synthesis of 83a02d6 gives 2,696 `LUT4`, 437 `CCU2C` and 5,537 flops
 against 2,531, 421 and 5,417 for 384d0f5.
 
-Not checked: a recipe that keeps the reset copies apart out of context, and
-a route of the whole design with this RTL, which decides whether eth_tx
-closes. The aim is not met by this change alone.
+The recipe was then run once more with the reset copies kept apart as in
+the whole design (`read_slang --best-effort-hierarchy`, `keep_hierarchy` on
+`reset_copy` through `synth_ecp5`, then `flatten`), on the RTL of 384d0f5
+and of cd2a2b0 (the eth RTL of 83a02d6):
+
+| RTL | Seed | clk_tx (MHz) | eth_rxc (MHz) | clk (MHz) |
+|---|---|---|---|---|
+| 384d0f5 | 1 | 165.10 (fails) | 195.16 | 158.00 |
+| 384d0f5 | 2 | 131.29 (fails) | 177.27 | 163.88 |
+| 384d0f5 | 3 | 137.70 (fails) | 193.31 | 143.18 |
+| cd2a2b0 | 1 | 145.77 (fails) | 178.35 | 146.65 |
+| cd2a2b0 | 2 | 175.72 | 165.43 (fails) | 158.65 |
+| cd2a2b0 | 3 | 176.09 | 175.62 | 140.00 |
+
+The worst eth_tx path of 384d0f5 is the slice and sender decision on all
+three seeds (4.26 to 5.34 ns of routing). With cd2a2b0 eth_tx meets the aim
+on seeds 2 and 3, and seed 1 ends on `transmit.f_kind` through
+`packet_done` into the sender's slot flags, with 3.52 ns of routing on the
+`f_kind` net alone. Registering `packet_done` and `packet_busy` in eth_tx
+is the next step for that path. It changes the slot handshake by a cycle
+and was not made. The receive clock misses on seed 2 by 1%.
+
+Not checked: a route of the whole design with this RTL, which decides
+whether eth_tx closes.
 
 ## Resources
 
@@ -358,7 +379,10 @@ scenarios, 19 passed, 0 failed (`run_cases.py --only`, two at a time). With
 the full-depth reservation of 384d0f5, `ring_wrap`, `ack_jump_full_ring` and
 `resend_with_full_fifo` still pass, because with five words held between
 the FIFO and the sender a steady stall leaves the FIFO at an odd level, so
-only the buffer bench shows that reservation fill the FIFO.
+only the buffer bench shows that reservation fill the FIFO. With the
+reservation raised to 514 words on purpose, `ring_wrap` fails on the watch:
+
+    FAIL  read fifo full at 3650.7 us while eth_tx is out of reset
 
 These top-level runs were made on a copy of the branch in which `reg_file`
 initializes the `diagonal` field of `coinc_cfg`, which the 2.0 package added
