@@ -669,6 +669,7 @@ task automatic run_case();
     "diagonal_rate": case_diagonal_rate();
     "roi_mapping": case_roi_mapping();
     "mapping_rate_roi": case_mapping_rate_roi();
+    "eth_rx_drops": case_eth_rx_drops();
     default: tb_fail($sformatf("unknown case %s", case_name));
   endcase
 endtask

@@ -377,6 +377,7 @@ module tb_top;
   `include "cases_deskew.svh"
   `include "cases_management.svh"
   `include "cases_release2.svh"
+  `include "cases_eth2.svh"
 
   initial begin
     int samples;

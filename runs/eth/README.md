@@ -147,6 +147,107 @@ registered one word ahead are the next steps. Out of context the read FIFO
 itself is absent, so these runs do not show the path that the buffer
 removes, only what it costs.
 
+### Sender input buffer
+
+On the routed seeds of the whole design eth_tx failed on the path from the
+stream slice's read slot through the sender's epoch lookup
+(`current_table[stream_epoch]`), the announcement, settling, close and
+slot-full terms and back into the slice as its pop. Out of context the same
+loop was the worst eth_tx path of two of three seeds of commit 384d0f5:
+
+    seed 1: clk-to-q 0.40 Source stream_slice.pop_TRELLIS_FF_CE.Q
+            routing  1.57 Net stream.settling_LUT4_C_B[6]
+            1.51 ns logic, 5.82 ns routing
+    seed 2: clk-to-q 0.40 Source stream_slice.pop_TRELLIS_FF_CE.Q
+            routing  1.07 Net stream.take (66,48) -> (73,48)
+            1.25 ns logic, 5.61 ns routing
+
+`eth_stream` now takes words into a two-entry input buffer of its own, built
+like `skid_buffer`. Each entry keeps its word, its epoch and the two class
+flags of that epoch (current, old), which are looked up when the word is
+pushed and again every cycle after, so that an announcement reaches them a
+cycle after the tables. The take and the drop are formed from flops alone,
+and the pop goes back only into the buffer's own slot pointers and flags.
+The data registers load on a push, whose enable comes from the buffer's
+registered ready. No word is judged in the three cycles from an announcement
+or a reset. A first version with a single head register, loaded on the
+take, removed the loop too but left the take on the load enable of 36 flops
+(2.1 to 2.5 ns of routing on seeds 1 and 2), and was not kept. The same
+commit range adds the `RX_DROPS` counter, a `pulse_sync` from eth_rx and a
+32-bit count in proc, which the recipe now lists among its sources.
+
+All runs below use the recipe above, on the installed tools, 167 MHz on
+eth_tx and the receive clock:
+
+| RTL | Seed | clk_tx (MHz) | eth_rxc (MHz) | clk (MHz) |
+|---|---|---|---|---|
+| 384d0f5 | 1 | 136.35 (fails) | 193.61 | 136.61 |
+| 384d0f5 | 2 | 145.75 (fails) | 190.99 | 176.24 |
+| 384d0f5 | 3 | 141.70 (fails) | 182.75 | 147.91 |
+| head register | 1 | 168.61 | 211.24 | 146.22 |
+| head register | 2 | 151.40 (fails) | 179.08 | 160.88 |
+| head register | 3 | 167.20 | 184.88 | 137.85 |
+| 91872f3 | 1 | 166.86 (fails) | 193.05 | 167.17 |
+| 91872f3 | 2 | 153.40 (fails) | 196.73 | 172.15 |
+| 91872f3 | 3 | 163.35 (fails) | 170.42 | 168.78 |
+| 83a02d6 | 1 | 160.85 (fails) | 186.15 | 159.01 |
+| 83a02d6 | 2 | 189.47 | 167.00 (fails) | 146.58 |
+| 83a02d6 | 3 | 162.55 (fails) | 193.54 | 176.21 |
+
+83a02d6 differs from 91872f3 only in one more term of the drop count in
+eth_rx, which moved the placement. Against 384d0f5, eth_tx gains 8 to 31 MHz
+per seed with 91872f3 and 21 to 44 MHz with 83a02d6, and the slice loop is
+gone from the reports. The aim of 167 MHz is met on one seed of three
+(seed 2 of 83a02d6), and the receive clock of that seed misses by less
+than 0.01 MHz. Seed 3 of 384d0f5 ended on an unrelated net with
+6.66 ns of routing (`transmit.destination_capture` into the enable of
+`destination_ok`). Most worst paths of the new RTL start at one flop,
+`transmit.pipe_reset.rst_out`, which drives the nets of every eth_tx reset
+copy (`count_rst_tx`, `stream_rst`), because this recipe flattens the design
+and Yosys merges the copies:
+
+    91872f3 seed 2: Net count_rst_tx -> stream.epoch enable -> slot_offset write, 1.02 ns logic, 5.50 ns routing
+    91872f3 seed 3: Net count_rst_tx -> stream.accept -> push -> stale_0, 1.29 ns logic, 4.83 ns routing
+    83a02d6 seed 1: routing 3.62 Net count_rst_tx (84,29) -> (55,43), then accept, push and current_1,
+                    1.24 ns logic, 4.98 ns routing
+    83a02d6 seed 3: stream.send_slot -> transmit.start -> f_identification enable, 1.12 ns logic, 5.04 ns routing
+
+The whole-design synthesis keeps the copies apart (`flow/synth.tcl`), so the
+reset paths do not exist there. The last path runs from the sender's slot
+flags into the job choice of eth_tx (`packet_ready` into `start`) and
+remains. A run with `synth_ecp5 -nowidelut`, as in the whole design, but
+still flattened, gave 155.26, 163.56 and 172.95 MHz for 384d0f5 and 154.08,
+141.06 and 176.68 MHz for 91872f3 on seeds 1 to 3, again ending on the
+merged reset net on seed 2 and on `packet_done` from eth_tx into the
+sender's fill slot on seed 1. That run is not a recipe of this record.
+Synthesis of 83a02d6 gives 2,696 `LUT4`, 437 `CCU2C` and 5,537 flops
+against 2,531, 421 and 5,417 for 384d0f5.
+
+The recipe was then run once more with the reset copies kept apart as in
+the whole design (`read_slang --best-effort-hierarchy`, `keep_hierarchy` on
+`reset_copy` through `synth_ecp5`, then `flatten`), on the RTL of 384d0f5
+and of cd2a2b0 (the eth RTL of 83a02d6):
+
+| RTL | Seed | clk_tx (MHz) | eth_rxc (MHz) | clk (MHz) |
+|---|---|---|---|---|
+| 384d0f5 | 1 | 165.10 (fails) | 195.16 | 158.00 |
+| 384d0f5 | 2 | 131.29 (fails) | 177.27 | 163.88 |
+| 384d0f5 | 3 | 137.70 (fails) | 193.31 | 143.18 |
+| cd2a2b0 | 1 | 145.77 (fails) | 178.35 | 146.65 |
+| cd2a2b0 | 2 | 175.72 | 165.43 (fails) | 158.65 |
+| cd2a2b0 | 3 | 176.09 | 175.62 | 140.00 |
+
+The worst eth_tx path of 384d0f5 is the slice and sender decision on all
+three seeds (4.26 to 5.34 ns of routing). With cd2a2b0 eth_tx meets the aim
+on seeds 2 and 3, and seed 1 ends on `transmit.f_kind` through
+`packet_done` into the sender's slot flags, with 3.52 ns of routing on the
+`f_kind` net alone. Registering `packet_done` and `packet_busy` in eth_tx
+is the next step for that path. It changes the slot handshake by a cycle
+and was not made. The receive clock misses on seed 2 by 1%.
+
+Not checked: a route of the whole design with this RTL, which decides
+whether eth_tx closes.
+
 ## Resources
 
 Synthesis of the final RTL gives 2,431 `LUT4`, 410 `CCU2C`, 225 `PFUMX`,
@@ -233,6 +334,59 @@ level does not connect either port, so the whole-design lint reports both
 as missing until it does. With the increment removed from `eth_top.sv` the unit run
 ended `13 passed, 1 failed` (stall, `timeout_resends counter, 0 of 2`), and
 passed again once it was restored.
+
+## Received frames dropped after an eth_rx reset
+
+`RX_DROPS` (0x0828) counts the frames that eth_rx drops whole while it
+recovers from its reset. eth_rx raises `reset_drop` for a frame judged
+before the network settings are valid again, and for a valid echo request
+or command whose preamble ended while the receive buffers were still held
+(`wake`, 15 cycles). The pulse crosses to proc in a `pulse_sync`, and proc
+keeps the 32-bit count, which only the proc reset clears.
+
+The first version counted only the frames judged before the settings were
+valid. The top-level case `eth_rx_drops`, which releases a command frame at
+ten delays from the last cycle of an eth_rx reset and compares `RX_DROPS`
+with the frames that ended at eth_rx without a reply after each trial, then
+failed:
+
+    info  trial 4: 1 frames dropped, RX_DROPS 0 (status 0), 4 expected
+    FAIL  RX_DROPS equals the frames dropped whole after every trial
+
+The five frames released 0 to 7 cycles after the reset were dropped because
+the command buffer was held, while the settings had already crossed a few
+cycles after the reset from the value that proc offered during it. With the
+buffer term the case passes (`RX_DROPS` 1 to 5, as expected). On the RTL of
+384d0f5 the register does not exist and the case fails at its first read:
+
+    FAIL  RX_DROPS reads 0 with status 1 after the proc reset
+
+| RTL | `eth_rx_drops` |
+|---|---|
+| 384d0f5 | 0 passed, 1 failed (bad address) |
+| 91872f3, settings term only | 11 passed, 1 failed (count 0 of 4) |
+| 83a02d6 | 12 passed, 0 failed |
+
+The frames judged before the settings are valid are not reached by any
+case, because the settings cross within a few cycles of the end of the
+reset unless proc was in reset as well.
+
+Every top-level case now also fails when the read FIFO fills while its
+reset hold is off. With the RTL of 83a02d6 the cases that touch the stream
+pass with that watch: `ring_wrap`, `timeout_resends`, `reset_eth_tx`,
+`reset_eth_rx`, `first_cycle_eth_rx`, `eth_rx_drops` and the 13 protocol
+scenarios, 19 passed, 0 failed (`run_cases.py --only`, two at a time). With
+the full-depth reservation of 384d0f5, `ring_wrap`, `ack_jump_full_ring` and
+`resend_with_full_fifo` still pass, because with five words held between
+the FIFO and the sender a steady stall leaves the FIFO at an odd level, so
+only the buffer bench shows that reservation fill the FIFO. With the
+reservation raised to 514 words on purpose, `ring_wrap` fails on the watch:
+
+    FAIL  read fifo full at 3650.7 us while eth_tx is out of reset
+
+These top-level runs were made on a copy of the branch in which `reg_file`
+initializes the `diagonal` field of `coinc_cfg`, which the 2.0 package added
+and the branch point does not yet set, so that the top level elaborates.
 
 ## Not covered
 
