@@ -632,7 +632,7 @@ module reg_file
       mdio_write <= 1'b0;
       mdio_phy <= '0;
       mdio_register <= '0;
-      coinc_cfg <= '{mode: COINC_PASS, window: 11'd64};
+      coinc_cfg <= '{mode: COINC_PASS, window: 11'd64, diagonal: 1'b0};
       for (int i = 0; i < CHANNELS; i++)
         cell_map[i] <= '{enable: 1'b1, col: 4'(i % 4), row: 4'(i / 4)};
       ring_size_log2_proc <= RING_SIZE_DEFAULT;
