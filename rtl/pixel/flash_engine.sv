@@ -1,4 +1,6 @@
-module flash_engine #(
+module flash_engine
+  import dpp_pkg::*;
+#(
   parameter int TIMEOUT_LOG2 = 29
 ) (
   input  logic        clk,
@@ -19,6 +21,23 @@ module flash_engine #(
   output logic        busy,
   output logic        error,
   output logic [7:0]  flash_status,
+
+  // golden guard on the write that the register file is deciding
+  input  logic [2:0]  guard_operation,
+  input  logic [7:0]  guard_byte,
+  output logic        operation_refused,
+  output logic        byte_refused,
+  input  logic        refused,
+  output logic [31:0] refusals,
+
+  // confirmation read and fallback erase, started by the fallback timer
+  input  logic        own_start,
+  input  logic        own_erase,
+  output logic        own_done,
+  output logic        own_failed,
+  output logic        received_valid,
+  output logic [2:0]  received_index,
+  output logic [7:0]  received_byte,
 
   // page buffer, one 32-bit word per access
   input  logic        buffer_write,
@@ -49,18 +68,24 @@ module flash_engine #(
   // chip select high time between instructions, 100 ns
   localparam int GAP_CYCLES = 8;
 
+  // confirmation record, 8 bytes
+  localparam logic [7:0] CONFIRM_LAST = 8'd7;
+
   typedef enum logic [1:0] {ENABLE, CHECK, MAIN, POLL} phase_t;
   typedef enum logic [2:0] {IDLE, GAP, FETCH, SEND, SHIFT} state_t;
 
   state_t              state;
   phase_t              phase;
   logic [2:0]          op;
+  logic                own;
+  logic [23:0]         target;
   logic [7:0]          instruction;
   logic [8:0]          byte_index;
   logic [8:0]          last_byte;
   logic                with_address;
   logic                sending_buffer;
   logic                to_buffer;
+  logic                read_strobe;
   logic [3:0]          gap;
   logic [TIMEOUT_LOG2:0] waited;
   logic                engine_select;
@@ -69,6 +94,43 @@ module flash_engine #(
   logic                spi_busy;
   logic [7:0]          spi_rx;
   logic [7:0]          data_index;
+
+  // golden guard
+  logic                instruction_next;
+  logic                select_refused;
+
+  function automatic logic instruction_allowed(input logic [7:0] value);
+    case (value)
+      8'h03, 8'h0B, 8'h05, 8'h35, 8'h9F, 8'h90, 8'hAB, 8'h4B, 8'h5A, 8'h06, 8'h04:
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
+  // [23] is compared as well, because such an address wraps around the 64 Mbit part
+  assign operation_refused = (guard_operation == OP_PROGRAM || guard_operation == OP_ERASE_SECTOR ||
+                              guard_operation == OP_ERASE_BLOCK) && address[23:22] != 2'b00;
+  assign byte_refused = select && (instruction_next ? !instruction_allowed(guard_byte) : select_refused);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      instruction_next <= 1'b1;
+      select_refused <= 1'b0;
+      refusals <= '0;
+    end else begin
+      if (!select) begin
+        instruction_next <= 1'b1;
+        select_refused <= 1'b0;
+      end else if (byte_start) begin
+        instruction_next <= 1'b0;
+      end else if (refused) begin
+        instruction_next <= 1'b0;
+        select_refused <= 1'b1;
+      end
+      if (refused)
+        refusals <= refusals + 1'b1;
+    end
 
   // page buffer as four byte lanes, byte 4k + j of the page in lane j of word k
   logic [3:0]          lane_write;
@@ -85,12 +147,17 @@ module flash_engine #(
   end
 
   assign data_index = 8'(byte_index - (with_address ? 9'd4 : 9'd1));
+  assign read_strobe = to_buffer && state == SHIFT && !spi_busy && !spi_start && byte_index > 9'd3;
+
+  // the engine's own read goes to the fallback timer, so the host's buffer keeps its bytes
+  assign received_valid = read_strobe && own;
+  assign received_index = data_index[2:0];
+  assign received_byte = spi_rx;
 
   // the bus owns the buffer while no operation runs, because its writes and reads are refused then
   always_comb begin
     if (busy) begin
-      lane_write = to_buffer && state == SHIFT && !spi_busy && !spi_start && byte_index > 9'd3
-                   ? 4'b0001 << data_index[1:0] : 4'b0000;
+      lane_write = read_strobe && !own ? 4'b0001 << data_index[1:0] : 4'b0000;
       lane_write_index = data_index[7:2];
       lane_read = state == FETCH;
       lane_read_index = data_index[7:2];
@@ -111,7 +178,19 @@ module flash_engine #(
     .rx(spi_rx), .sclk(sclk), .csn(), .mosi(mosi), .mosi_oe(), .miso(miso));
 
   assign byte_busy = spi_busy && !busy;
-  assign byte_rx = spi_rx;
+
+  // the byte path shows only its own bytes, so the confirmation read leaves FLASH_DATA at 0
+  logic direct;
+
+  always_ff @(posedge clk)
+    if (rst)
+      direct <= 1'b0;
+    else if (byte_start)
+      direct <= 1'b1;
+    else if (spi_start)
+      direct <= 1'b0;
+
+  assign byte_rx = direct ? spi_rx : 8'h00;
   assign csn = !(select || engine_select);
 
   // byte sent at byte_index of the current instruction
@@ -119,18 +198,18 @@ module flash_engine #(
     if (byte_index == 9'd0)
       spi_tx = instruction;
     else if (with_address && byte_index == 9'd1)
-      spi_tx = address[23:16];
+      spi_tx = target[23:16];
     else if (with_address && byte_index == 9'd2)
-      spi_tx = address[15:8];
+      spi_tx = target[15:8];
     else if (with_address && byte_index == 9'd3)
-      spi_tx = address[7:0];
+      spi_tx = target[7:0];
     else if (sending_buffer)
       spi_tx = lane_read_data[data_index[1:0]];
     else
       spi_tx = 8'h00;
 
   // instruction of each phase
-  task automatic begin_phase(input phase_t next, input logic [2:0] kind);
+  task automatic begin_phase(input phase_t next, input logic [2:0] kind, input logic [7:0] read_length);
     phase <= next;
     state <= GAP;
     gap <= '0;
@@ -163,13 +242,23 @@ module flash_engine #(
             instruction <= READ_DATA;
             with_address <= 1'b1;
             to_buffer <= 1'b1;
-            last_byte <= 9'd4 + 9'(length_minus_one);
+            last_byte <= 9'd4 + 9'(read_length);
           end
           default:
             instruction <= READ_STATUS;
         endcase
       end
     endcase
+  endtask
+
+  task automatic finish(input logic failed);
+    busy <= 1'b0;
+    own <= 1'b0;
+    state <= IDLE;
+    own_done <= own;
+    own_failed <= failed;
+    if (failed && !own)
+      error <= 1'b1;
   endtask
 
   always_ff @(posedge clk)
@@ -182,6 +271,10 @@ module flash_engine #(
       engine_select <= 1'b0;
       spi_start <= 1'b0;
       op <= '0;
+      own <= 1'b0;
+      own_done <= 1'b0;
+      own_failed <= 1'b0;
+      target <= '0;
       instruction <= '0;
       byte_index <= '0;
       last_byte <= '0;
@@ -192,11 +285,26 @@ module flash_engine #(
       waited <= '0;
     end else begin
       spi_start <= 1'b0;
+      own_done <= 1'b0;
 
       unique case (state)
         IDLE:
-          if (command_start && operation != 3'd0) begin
+          if (own_start) begin
+            own <= 1'b1;
+            busy <= 1'b1;
+            waited <= '0;
+            if (own_erase) begin
+              op <= OP_ERASE_BLOCK;
+              target <= '0;
+              begin_phase(ENABLE, OP_ERASE_BLOCK, '0);
+            end else begin
+              op <= OP_READ;
+              target <= FLASH_CONFIRM_START;
+              begin_phase(MAIN, OP_READ, CONFIRM_LAST);
+            end
+          end else if (command_start && operation != 3'd0) begin
             op <= operation;
+            target <= address;
             error <= 1'b0;
             waited <= '0;
             if (operation > OP_READ) begin
@@ -204,9 +312,9 @@ module flash_engine #(
             end else begin
               busy <= 1'b1;
               if (operation == OP_READ_STATUS || operation == OP_READ)
-                begin_phase(MAIN, operation);
+                begin_phase(MAIN, operation, length_minus_one);
               else
-                begin_phase(ENABLE, operation);
+                begin_phase(ENABLE, operation, '0);
             end
           end
 
@@ -239,33 +347,24 @@ module flash_engine #(
               engine_select <= 1'b0;
               unique case (phase)
                 ENABLE:
-                  begin_phase(CHECK, op);
+                  begin_phase(CHECK, op, '0);
                 CHECK:
-                  if (spi_rx[1]) begin
-                    begin_phase(MAIN, op);
-                  end else begin
-                    error <= 1'b1;
-                    busy <= 1'b0;
-                    state <= IDLE;
-                  end
+                  if (spi_rx[1])
+                    begin_phase(MAIN, op, '0);
+                  else
+                    finish(1'b1);
                 MAIN:
-                  if (op == OP_READ_STATUS || op == OP_READ) begin
-                    busy <= 1'b0;
-                    state <= IDLE;
-                  end else begin
-                    begin_phase(POLL, op);
-                  end
+                  if (op == OP_READ_STATUS || op == OP_READ)
+                    finish(1'b0);
+                  else
+                    begin_phase(POLL, op, '0);
                 POLL:
-                  if (!spi_rx[0]) begin
-                    busy <= 1'b0;
-                    state <= IDLE;
-                  end else if (waited[TIMEOUT_LOG2]) begin
-                    error <= 1'b1;
-                    busy <= 1'b0;
-                    state <= IDLE;
-                  end else begin
-                    begin_phase(POLL, op);
-                  end
+                  if (!spi_rx[0])
+                    finish(1'b0);
+                  else if (waited[TIMEOUT_LOG2])
+                    finish(1'b1);
+                  else
+                    begin_phase(POLL, op, '0);
               endcase
             end
           end

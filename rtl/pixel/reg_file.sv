@@ -1,7 +1,8 @@
 module reg_file
   import dpp_pkg::*;
 #(
-  parameter int FLASH_TIMEOUT_LOG2 = 29
+  parameter int FLASH_TIMEOUT_LOG2 = 29,
+  parameter int CONFIRM_TIMEOUT_LOG2 = 32
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -94,12 +95,12 @@ module reg_file
   // registers outside the channel, cell map and adc blocks, one select bit each
   typedef enum int unsigned {
     SEL_ID, SEL_VERSION, SEL_CONTROL, SEL_STATUS, SEL_TIME_LO, SEL_TIME_HI, SEL_PIXEL_NUMBER,
-    SEL_PIXEL_CONTROL, SEL_GATE_CONTROL, SEL_MERGED_ADVANCES, SEL_LOST_LATCHES, SEL_COINC_MODE,
-    SEL_COINC_WINDOW, SEL_COINC_EARLY, SEL_COINC_REJECTED, SEL_COINC_PILEUP, SEL_RING_SIZE,
+    SEL_PIXEL_CONTROL, SEL_GATE_CONTROL, SEL_MERGED_ADVANCES, SEL_LOST_LATCHES, SEL_UPGRADE_STATUS,
+    SEL_COINC_MODE, SEL_COINC_WINDOW, SEL_COINC_EARLY, SEL_COINC_REJECTED, SEL_COINC_PILEUP, SEL_RING_SIZE,
     SEL_RING_STATUS, SEL_RING_FILL, SEL_DROPPED_EVENTS, SEL_DROPPED_RECORDS, SEL_NET_MAC_HI,
     SEL_NET_MAC_LO, SEL_NET_IP, SEL_STREAM_PORT, SEL_RESEND_TIMEOUT, SEL_PACKETS_SENT, SEL_RESENDS,
     SEL_TIMEOUT_RESENDS, SEL_MDIO_COMMAND, SEL_MDIO_DATA, SEL_FLASH_CONTROL, SEL_FLASH_DATA,
-    SEL_FLASH_ADDRESS, SEL_FLASH_COMMAND, SEL_FLASH_STATUS, SELECTS
+    SEL_FLASH_ADDRESS, SEL_FLASH_COMMAND, SEL_FLASH_STATUS, SEL_FLASH_REFUSALS, SELECTS
   } select_t;
 
   function automatic logic [15:0] select_address(input int index);
@@ -115,6 +116,7 @@ module reg_file
       SEL_GATE_CONTROL:    return REG_GATE_CONTROL;
       SEL_MERGED_ADVANCES: return REG_MERGED_ADVANCES;
       SEL_LOST_LATCHES:    return REG_LOST_LATCHES;
+      SEL_UPGRADE_STATUS:  return REG_UPGRADE_STATUS;
       SEL_COINC_MODE:      return REG_COINC_MODE;
       SEL_COINC_WINDOW:    return REG_COINC_WINDOW;
       SEL_COINC_EARLY:     return REG_COINC_EARLY;
@@ -140,6 +142,7 @@ module reg_file
       SEL_FLASH_ADDRESS:   return REG_FLASH_ADDRESS;
       SEL_FLASH_COMMAND:   return REG_FLASH_COMMAND;
       SEL_FLASH_STATUS:    return REG_FLASH_STATUS;
+      SEL_FLASH_REFUSALS:  return REG_FLASH_REFUSALS;
       default: return 16'hFFFF;
     endcase
   endfunction
@@ -286,15 +289,37 @@ module reg_file
   logic        buffer_write;
   logic        buffer_read;
   logic [31:0] buffer_data;
+  logic        operation_refused;
+  logic        byte_refused;
+  logic        flash_refused;
+  logic [31:0] flash_refusals;
+  logic        fallback_start;
+  logic        fallback_erase;
+  logic        fallback_done;
+  logic        fallback_failed;
+  logic        received_valid;
+  logic [2:0]  received_index;
+  logic [7:0]  received_byte;
+  logic [5:0]  upgrade_status;
 
   flash_engine #(.TIMEOUT_LOG2(FLASH_TIMEOUT_LOG2)) flash (
     .clk(clk), .rst(rst), .select(flash_select), .byte_start(flash_start), .byte_tx(flash_tx),
     .byte_rx(flash_rx), .byte_busy(flash_busy), .command_start(flash_command_start),
     .operation(flash_operation), .length_minus_one(flash_length), .address(flash_address),
-    .busy(flash_engine_busy), .error(flash_error), .flash_status(flash_status), .buffer_write(buffer_write),
-    .buffer_read(buffer_read), .buffer_index(buffer_index), .buffer_write_data(request_wdata),
-    .buffer_read_data(buffer_data), .sclk(flash_sclk), .csn(flash_csn), .mosi(flash_mosi),
-    .miso(flash_miso));
+    .busy(flash_engine_busy), .error(flash_error), .flash_status(flash_status),
+    .guard_operation(request_wdata[2:0]), .guard_byte(request_wdata[7:0]), .operation_refused(operation_refused),
+    .byte_refused(byte_refused), .refused(flash_refused), .refusals(flash_refusals), .own_start(fallback_start),
+    .own_erase(fallback_erase), .own_done(fallback_done), .own_failed(fallback_failed),
+    .received_valid(received_valid), .received_index(received_index), .received_byte(received_byte),
+    .buffer_write(buffer_write), .buffer_read(buffer_read), .buffer_index(buffer_index),
+    .buffer_write_data(request_wdata), .buffer_read_data(buffer_data), .sclk(flash_sclk), .csn(flash_csn),
+    .mosi(flash_mosi), .miso(flash_miso));
+
+  // confirmation check and fallback timer, which count any access on the bus as a command
+  flash_fallback #(.TIMEOUT_LOG2(CONFIRM_TIMEOUT_LOG2)) fallback (
+    .clk(clk), .rst(rst), .command(bus_req), .start(fallback_start), .erase(fallback_erase),
+    .done(fallback_done), .failed(fallback_failed), .received_valid(received_valid),
+    .received_index(received_index), .received_byte(received_byte), .status(upgrade_status));
 
   // status and read data
   logic [15:0] time_hi_latched;
@@ -324,6 +349,7 @@ module reg_file
     select_value[SEL_GATE_CONTROL] = {30'd0, gate_active_low, gate_enable};
     select_value[SEL_MERGED_ADVANCES] = merged_advances;
     select_value[SEL_LOST_LATCHES] = lost_latches;
+    select_value[SEL_UPGRADE_STATUS] = {26'd0, upgrade_status};
     select_value[SEL_COINC_MODE] = {30'd0, coinc_cfg.mode};
     select_value[SEL_COINC_WINDOW] = {21'd0, coinc_cfg.window};
     select_value[SEL_COINC_EARLY] = coinc_early;
@@ -349,6 +375,7 @@ module reg_file
     select_value[SEL_FLASH_ADDRESS] = {8'd0, flash_address};
     select_value[SEL_FLASH_COMMAND] = {16'd0, flash_length, 5'd0, flash_operation};
     select_value[SEL_FLASH_STATUS] = {16'd0, flash_status, 6'd0, flash_error, flash_engine_busy};
+    select_value[SEL_FLASH_REFUSALS] = flash_refusals;
   end
 
   // the selects are exclusive, so the read data is an or of gated values, formed in four
@@ -380,6 +407,7 @@ module reg_file
     logic locked;
     logic flash_busy;
     logic serial_busy;
+    logic golden;
   } refusal_t;
 
   refusal_t refusal_now;
@@ -401,6 +429,8 @@ module reg_file
       selected[SEL_FLASH_COMMAND] && (flash_select || flash_busy));
     refusal_now.serial_busy = request_we && ((selected[SEL_MDIO_COMMAND] || selected[SEL_MDIO_DATA]) && mdio_busy ||
                                              in_adc && adc_word[2] && adc_spi_busy[adc]);
+    refusal_now.golden = request_we && (selected[SEL_FLASH_COMMAND] && operation_refused ||
+                                        selected[SEL_FLASH_DATA] && byte_refused);
   end
 
   // per register refusals, so that each write enable depends only on its own
@@ -410,8 +440,8 @@ module reg_file
     refusing = IN_SDRAM & {SELECTS{sdram_in_reset}} | IN_ETH & {SELECTS{eth_tx_in_reset}}
                | LOCKED & {SELECTS{settings_locked}} | FLASH_WRITES & {SELECTS{flash_engine_busy}};
     refusing[SEL_CONTROL] = settings_locked && request_wdata[1] != mapping_mode;
-    refusing[SEL_FLASH_DATA] = flash_busy || flash_engine_busy;
-    refusing[SEL_FLASH_COMMAND] = flash_select || flash_busy || flash_engine_busy;
+    refusing[SEL_FLASH_DATA] = flash_busy || flash_engine_busy || byte_refused;
+    refusing[SEL_FLASH_COMMAND] = flash_select || flash_busy || flash_engine_busy || operation_refused;
     refusing[SEL_MDIO_COMMAND] = mdio_busy;
     refusing[SEL_MDIO_DATA] = mdio_busy;
   end
@@ -419,8 +449,10 @@ module reg_file
   // decision stage
   // refusals are decided on the inputs of this cycle and acted on in the next, with no second
   // check. the mdio master, the flash engine and the spi engines are started only by these
-  // actions, one access at a time, so their busy flags can only fall in between. running rises
-  // only after run, which locks the settings already.
+  // actions, one access at a time, so their busy flags can only fall in between. the fallback
+  // timer starts the flash engine only in a cycle without bus_req, so its busy flag is already
+  // set when an access that follows is decided. running rises only after run, which locks the
+  // settings already.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [SELECTS-1:0] select_write;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -455,6 +487,7 @@ module reg_file
       counter_read <= 1'b0;
       short_access <= 1'b0;
       time_latch <= 1'b0;
+      flash_refused <= 1'b0;
     end else begin
       decided <= request_valid;
       select_write <= {SELECTS{request_valid && request_we}} & selected & WRITABLE & ~refusing;
@@ -468,6 +501,7 @@ module reg_file
       counter_read <= accept_channel_read && counter_offset;
       short_access <= request_valid && !accept_channel_read && !accept_buffer_read;
       time_latch <= request_valid && !request_we && selected[SEL_TIME_LO];
+      flash_refused <= request_valid && refusal_now.golden && !refusal_now.flash_busy;
     end
 
   always_ff @(posedge clk) begin
@@ -488,6 +522,8 @@ module reg_file
       status = BUS_BAD_ADDRESS;
     else if (refusal.locked || refusal.flash_busy || refusal.serial_busy)
       status = BUS_BUSY;
+    else if (refusal.golden)
+      status = BUS_REFUSED;
     else
       status = BUS_OK;
 

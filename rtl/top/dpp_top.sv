@@ -2,7 +2,9 @@
 
 module dpp_top
   import dpp_pkg::*;
-(
+#(
+  parameter int CONFIRM_TIMEOUT_LOG2 = 32
+) (
   input  wire        ref_clk,
   input  wire        board_rst_n,
 
@@ -176,7 +178,7 @@ module dpp_top
 
   logic                flash_sclk;
 
-  reg_file registers (
+  reg_file #(.CONFIRM_TIMEOUT_LOG2(CONFIRM_TIMEOUT_LOG2)) registers (
     .clk(clk_proc),
     .rst(rst_registers),
     .bus_req(bus_req),

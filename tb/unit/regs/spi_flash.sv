@@ -26,6 +26,7 @@ module spi_flash #(
   int ignored = 0;
   int violations = 0;
   int instructions = 0;
+  logic [7:0] instruction_log [$];
   string last_violation = "";
   realtime period_min = 1.0e9;
   realtime deselect_min = 1.0e9;
@@ -104,6 +105,7 @@ module spi_flash #(
     if (index == 0) begin
       instruction = value;
       instructions++;
+      instruction_log.push_back(value);
       if (write_in_progress && value != 8'h05)
         violation($sformatf("instruction %02x while busy", value));
     end else if (index <= 3) begin

@@ -75,10 +75,12 @@ module tb_flash;
   logic        mdio_oe;
   logic        mdio_in = 1'b1;
 
-  // a short flash time-out, so that the bench can wait for it
+  // short flash time-out and fallback limit, so that the bench can wait for them
   localparam int FLASH_TIMEOUT_LOG2 = 14;
+  localparam int CONFIRM_TIMEOUT_LOG2 = 12;
+  localparam int LIMIT = 2 ** CONFIRM_TIMEOUT_LOG2;
 
-  reg_file #(.FLASH_TIMEOUT_LOG2(FLASH_TIMEOUT_LOG2)) dut (.*);
+  reg_file #(.FLASH_TIMEOUT_LOG2(FLASH_TIMEOUT_LOG2), .CONFIRM_TIMEOUT_LOG2(CONFIRM_TIMEOUT_LOG2)) dut (.*);
 
   spi_flash flash (.sclk(flash_sclk), .csn(flash_csn), .mosi(flash_mosi), .miso(flash_miso));
 
@@ -364,13 +366,259 @@ module tb_flash;
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst <= 1'b0;
+
+    // the confirmation read runs first, and the buffer bytes that it reads are kept
+    read_expect(REG_FLASH_STATUS, 32'h1, BUS_OK);
+    wait_checked();
     read_expect(REG_FLASH_STATUS, 32'h0, BUS_OK);
-    read_expect(REG_FLASH_BUFFER + 16'd12, buffer_pattern(4, 3), BUS_OK);
+    for (int k = 0; k < 4; k++)
+      read_expect(REG_FLASH_BUFFER + 16'(4 * k), buffer_pattern(4, k), BUS_OK);
     flash_operation(24'h0, 3'd4, 1, flash_state, taken);
     if (flash_state[1:0] !== 2'b00)
       error($sformatf("read status after the proc reset: %h", flash_state));
     if (flash.violations > violations_before + 1)
       error($sformatf("%0d flash violations after the cut page program", flash.violations - violations_before));
+    end_test();
+  endtask
+
+  // confirmation record, fallback and golden guard
+  localparam logic [63:0] RECORD = {CONFIRM_MAGIC, DEVICE_VERSION};
+
+  int unsigned released_tick;
+  int unsigned erase_tick;
+
+  always @(posedge clk)
+    if (dut.fallback_start && dut.fallback_erase)
+      erase_tick = tick;
+
+  task automatic proc_reset();
+    @(negedge clk);
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst <= 1'b0;
+    released_tick = tick;
+    erase_tick = 0;
+  endtask
+
+  // the check is watched inside, because a bus access would count as a command
+  task automatic wait_checked();
+    for (int waited = 0; waited < 4000 && !dut.upgrade_status[0]; waited++)
+      @(posedge clk);
+    if (!dut.upgrade_status[0])
+      error("confirmation check never ends");
+  endtask
+
+  task automatic write_record(input int wrong);
+    for (int i = 0; i < 8; i++)
+      flash.memory[32'h3F_0000 + i] = RECORD[63 - 8 * i -: 8] ^ (i == wrong ? 8'h01 : 8'h00);
+  endtask
+
+  task automatic clear_record();
+    for (int i = 0; i < 8; i++)
+      flash.memory.delete(32'h3F_0000 + i);
+  endtask
+
+  // a byte under the held chip select, waited for when it is sent
+  task automatic byte_expect(input logic [7:0] value, input logic [7:0] want);
+    logic [31:0] data;
+    logic [7:0]  status;
+    write_expect(REG_FLASH_DATA, {24'hFFFF_FF, value}, want);
+    if (want == BUS_OK)
+      do
+        access(1'b0, REG_FLASH_DATA, '0, data, status);
+      while (data[31]);
+  endtask
+
+  // the check right after the first reset, while the bus already asks for the flash
+  task automatic test_confirmation_busy();
+    begin_test("confirmation_check_busy");
+    if (dut.upgrade_status[0])
+      error("confirmation check over before the first access");
+    read_expect(REG_FLASH_STATUS, 32'h1, BUS_OK);
+    write_expect(REG_FLASH_COMMAND, 32'h4, BUS_BUSY);
+    write_expect(REG_FLASH_ADDRESS, 32'h0, BUS_BUSY);
+    write_expect(REG_FLASH_CONTROL, 32'h1, BUS_BUSY);
+    write_expect(REG_FLASH_DATA, 32'h9F, BUS_BUSY);
+    write_expect(REG_FLASH_BUFFER, 32'h0, BUS_BUSY);
+    read_expect(REG_FLASH_BUFFER, 32'h0, BUS_BUSY);
+    read_expect(REG_UPGRADE_STATUS, 32'h04, BUS_OK);
+    wait_checked();
+    read_expect(REG_UPGRADE_STATUS, 32'h05, BUS_OK);
+    read_expect(REG_FLASH_STATUS, 32'h0, BUS_OK);
+    read_expect(REG_FLASH_DATA, 32'h0, BUS_OK);
+    read_expect(REG_FLASH_REFUSALS, 32'h0, BUS_OK);
+    write_expect(REG_UPGRADE_STATUS, 32'h0, BUS_BAD_ADDRESS);
+    write_expect(REG_FLASH_REFUSALS, 32'h0, BUS_BAD_ADDRESS);
+    if (flash.instruction_log.size() != 1 || flash.instruction_log[0] != 8'h03 || flash.address != 24'h3F_0000)
+      error($sformatf("%0d instructions before the first operation, the first %02x at %06x",
+                      flash.instruction_log.size(), flash.instruction_log.size() ? flash.instruction_log[0] : 8'h0,
+                      flash.address));
+    end_test();
+  endtask
+
+  task automatic test_golden_guard();
+    logic [31:0] flash_state;
+    logic [31:0] command_before;
+    logic [7:0]  status;
+    realtime     taken;
+    int          refusals = 0;
+    int          mark;
+    int          programs;
+    int          erases;
+    logic [23:0] golden [8] = '{24'h40_0000, 24'h5A_5A5A, 24'h7F_0000, 24'h7F_FFFF, 24'h80_0000, 24'hBF_FFFF,
+                                24'hC0_0000, 24'hFF_FFFF};
+    logic [7:0]  allowed [11] = '{8'h03, 8'h0B, 8'h05, 8'h35, 8'h9F, 8'h90, 8'hAB, 8'h4B, 8'h5A, 8'h06, 8'h04};
+    logic [7:0]  refused [15] = '{8'h02, 8'h20, 8'hD8, 8'hC7, 8'h60, 8'h01, 8'h31, 8'h42, 8'h44, 8'h52, 8'h66,
+                                  8'h99, 8'hB9, 8'h00, 8'hFF};
+    begin_test("golden_guard");
+    for (int i = 0; i < 256; i++)
+      flash.memory[32'h40_0000 + i] = 8'(i);
+
+    // the last sector below the golden slot is allowed
+    flash_operation(24'h3F_F000, 3'd2, 1, flash_state, taken);
+    if (flash_state[1:0] != 2'b00)
+      error($sformatf("erase at 0x3FF000: status %h", flash_state));
+    mark = flash.instruction_log.size();
+    programs = flash.programs;
+    erases = flash.erases_4k + flash.erases_64k;
+
+    // program and erase from 0x400000 up, with the fields around the operation set
+    foreach (golden[i]) begin
+      write_expect(REG_FLASH_ADDRESS, {8'h00, golden[i]}, BUS_OK);
+      access(1'b0, REG_FLASH_COMMAND, '0, command_before, status);
+      for (int op = 1; op <= 3; op++) begin
+        write_expect(REG_FLASH_COMMAND, 32'hFFFF_FFF8 | 32'(op), BUS_REFUSED);
+        refusals++;
+      end
+      read_expect(REG_FLASH_COMMAND, command_before, BUS_OK);
+      read_expect(REG_FLASH_STATUS, 32'h0, BUS_OK);
+    end
+
+    // reads, a status read and no operation are allowed there
+    flash_operation(24'h40_0010, 3'd5, 4, flash_state, taken);
+    read_expect(REG_FLASH_BUFFER, 32'h1011_1213, BUS_OK);
+    flash_operation(24'h7F_FF00, 3'd4, 1, flash_state, taken);
+    if (flash_state[1:0] != 2'b00)
+      error($sformatf("read status at a golden address: %h", flash_state));
+    write_expect(REG_FLASH_COMMAND, 32'h0, BUS_OK);
+
+    // instructions on the byte path, with a further byte under each chip select
+    foreach (allowed[i]) begin
+      write_expect(REG_FLASH_CONTROL, 32'h1, BUS_OK);
+      byte_expect(allowed[i], BUS_OK);
+      byte_expect(8'h02, BUS_OK);
+      write_expect(REG_FLASH_CONTROL, 32'h0, BUS_OK);
+    end
+    foreach (refused[i]) begin
+      write_expect(REG_FLASH_CONTROL, 32'h1, BUS_OK);
+      byte_expect(refused[i], BUS_REFUSED);
+      byte_expect(8'h03, BUS_REFUSED);
+      byte_expect(8'h9F, BUS_REFUSED);
+      write_expect(REG_FLASH_CONTROL, 32'h1, BUS_OK);
+      byte_expect(8'h00, BUS_REFUSED);
+      write_expect(REG_FLASH_CONTROL, 32'h0, BUS_OK);
+      refusals += 4;
+    end
+
+    // without the chip select no byte reaches the flash, so none is refused
+    byte_expect(8'h02, BUS_OK);
+
+    // a held chip select makes an operation busy first, which is not counted
+    write_expect(REG_FLASH_ADDRESS, 32'h40_0000, BUS_OK);
+    write_expect(REG_FLASH_CONTROL, 32'h1, BUS_OK);
+    write_expect(REG_FLASH_COMMAND, 32'h1, BUS_BUSY);
+    write_expect(REG_FLASH_CONTROL, 32'h0, BUS_OK);
+
+    read_expect(REG_FLASH_REFUSALS, 32'(refusals), BUS_OK);
+    for (int i = mark; i < flash.instruction_log.size(); i++)
+      if (flash.instruction_log[i] inside {refused})
+        error($sformatf("instruction %02x reached the flash", flash.instruction_log[i]));
+    if (flash.instruction_log.size() != mark + 2 + 11)
+      error($sformatf("%0d chip selects on the flash, expected 13", flash.instruction_log.size() - mark));
+    if (flash.programs != programs || flash.erases_4k + flash.erases_64k != erases)
+      error("a program or erase reached the flash");
+    for (int i = 0; i < 256; i++)
+      if (flash.memory[32'h40_0000 + i] !== 8'(i))
+        error($sformatf("golden byte %0d changed", i));
+    if (flash.violations != 0)
+      error($sformatf("%0d protocol violations, last: %s", flash.violations, flash.last_violation));
+    end_test();
+  endtask
+
+  // an unconfirmed image with an idle bus erases the block at 0 at the limit
+  task automatic test_fallback_erase();
+    logic [31:0] flash_state;
+    logic [7:0]  status;
+    int          erases;
+    begin_test("fallback_erase");
+    clear_record();
+    flash.memory[32'h00_0100] = 8'hBD;
+    flash.memory[32'h01_0000] = 8'h5A;
+    erases = flash.erases_64k;
+    proc_reset();
+    repeat (LIMIT + 300) @(posedge clk);
+    if (erase_tick - released_tick < LIMIT || erase_tick - released_tick > LIMIT + 3)
+      error($sformatf("erase started %0d cycles after the reset, limit %0d", erase_tick - released_tick, LIMIT));
+    if (dut.upgrade_status !== 6'h19)
+      error($sformatf("UPGRADE_STATUS %h during the erase, before any command", dut.upgrade_status));
+    read_expect(REG_UPGRADE_STATUS, 32'h1D, BUS_OK);
+    write_expect(REG_FLASH_COMMAND, 32'h4, BUS_BUSY);
+    access(1'b0, REG_FLASH_STATUS, '0, flash_state, status);
+    if (flash_state[1:0] !== 2'b01)
+      error($sformatf("FLASH_STATUS %h during the erase, expected busy without error", flash_state));
+    for (int waited = 0; waited < 200 && !dut.upgrade_status[5]; waited++)
+      #1us;
+    read_expect(REG_UPGRADE_STATUS, 32'h3D, BUS_OK);
+    read_expect(REG_FLASH_STATUS, 32'h0, BUS_OK);
+    if (flash.erases_64k != erases + 1 || flash.memory.exists(32'h00_0100) || flash.memory[32'h01_0000] !== 8'h5A)
+      error("fallback erase did not clear exactly 0x000000 to 0x00FFFF");
+    end_test();
+  endtask
+
+  // a command before the limit, a confirmed image and a failed erase
+  task automatic test_fallback_kept();
+    logic [31:0] value;
+    logic [7:0]  status;
+    int          erases;
+    begin_test("fallback_disarmed_or_confirmed");
+    erases = flash.erases_64k;
+    proc_reset();
+    repeat (LIMIT - 100) @(posedge clk);
+    if (dut.upgrade_status !== 6'h09)
+      error($sformatf("UPGRADE_STATUS %h before the limit, expected armed", dut.upgrade_status));
+    read_expect(REG_ID, DEVICE_ID, BUS_OK);
+    repeat (300) @(posedge clk);
+    read_expect(REG_UPGRADE_STATUS, 32'h05, BUS_OK);
+
+    // every byte of the record counts
+    for (int wrong = 0; wrong < 8; wrong++) begin
+      write_record(wrong);
+      proc_reset();
+      wait_checked();
+      if (dut.upgrade_status[1])
+        error($sformatf("record with byte %0d wrong taken as confirmed", wrong));
+    end
+    write_record(-1);
+    proc_reset();
+    repeat (LIMIT + 300) @(posedge clk);
+    if (dut.upgrade_status !== 6'h03)
+      error($sformatf("confirmed image: UPGRADE_STATUS %h after the limit", dut.upgrade_status));
+    read_expect(REG_UPGRADE_STATUS, 32'h07, BUS_OK);
+    if (flash.erases_64k != erases)
+      error($sformatf("%0d erases with a command in time or a confirmed image", flash.erases_64k - erases));
+
+    // a flash that refuses the write enable ends the erase without setting the host's error
+    clear_record();
+    flash.write_protected = 1'b1;
+    proc_reset();
+    repeat (LIMIT + 600) @(posedge clk);
+    if (dut.upgrade_status !== 6'h19)
+      error($sformatf("refused erase: UPGRADE_STATUS %h", dut.upgrade_status));
+    access(1'b0, REG_FLASH_STATUS, '0, value, status);
+    if (value[1:0] !== 2'b00)
+      error($sformatf("refused erase: FLASH_STATUS %h", value));
+    flash.write_protected = 1'b0;
     end_test();
   endtask
 
@@ -380,8 +628,12 @@ module tb_flash;
     rst <= 1'b0;
     rst_sdram <= 1'b0;
     repeat (200) @(posedge clk);
+    test_confirmation_busy();
     test_flash_engine();
+    test_golden_guard();
     test_flash_reset();
+    test_fallback_erase();
+    test_fallback_kept();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
