@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 
 module spi_flash_model #(
-  parameter int          ADDRESS_BITS = 24,
+  parameter int          ADDRESS_BITS = 23,
   parameter logic [23:0] IDENTITY = 24'h5A4018
 ) (
   input  wire sclk,
@@ -22,12 +22,40 @@ module spi_flash_model #(
   logic [7:0] status = 8'h00;
   realtime    busy_until = 0.0;
 
+  // a 64 Mbit part ignores the address bits above its size
+  localparam int unsigned SIZE = 1 << ADDRESS_BITS;
+
   function automatic logic [7:0] byte_at(input int unsigned address);
-    return memory.exists(address) ? memory[address] : 8'hFF;
+    return memory.exists(address % SIZE) ? memory[address % SIZE] : 8'hFF;
   endfunction
 
   function automatic bit busy();
     return $realtime < busy_until;
+  endfunction
+
+  // boot read: the device loads the upgrade slot when a bitstream starts at 0x000100, and
+  // otherwise the slot that the jump command (7Eh 00h 00h 00h 03h and a 24-bit address) in the
+  // last 256 bytes names, when a bitstream starts 256 bytes into it. -1 when neither loads.
+  function automatic bit bitstream_at(input int unsigned address);
+    for (int unsigned i = 0; i < 61; i++)
+      if (byte_at(address + i) == 8'hFF && byte_at(address + i + 1) == 8'hFF && byte_at(address + i + 2) == 8'hBD &&
+          byte_at(address + i + 3) == 8'hB3)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int boot_read();
+    int unsigned jump = SIZE - 256;
+    int unsigned target;
+    if (bitstream_at(32'h100))
+      return 0;
+    for (int unsigned i = 0; i + 8 <= 256; i++)
+      if (byte_at(jump + i) == 8'h7E && byte_at(jump + i + 1) == 8'h00 && byte_at(jump + i + 2) == 8'h00 &&
+          byte_at(jump + i + 3) == 8'h00 && byte_at(jump + i + 4) == 8'h03) begin
+        target = {byte_at(jump + i + 5), byte_at(jump + i + 6), byte_at(jump + i + 7)};
+        return bitstream_at(target + 32'h100) ? int'(target) : -1;
+      end
+    return -1;
   endfunction
 
   // instruction counts and faults seen on the pins
@@ -156,7 +184,7 @@ module spi_flash_model #(
           end else if (!status[1]) begin
             fault(refused, "page program without write enable");
           end else begin
-            base = int'(address) & ~32'hFF;
+            base = (int'(address) & ~32'hFF) % SIZE;
             for (int i = 0; i < 256; i++)
               if (page_written[i])
                 memory[base + i] = byte_at(base + i) & page[i];
@@ -170,7 +198,7 @@ module spi_flash_model #(
           end else if (!status[1]) begin
             fault(refused, "erase without write enable");
           end else begin
-            base = int'(address) & (instruction == 8'h20 ? ~32'hFFF : ~32'hFFFF);
+            base = (int'(address) & (instruction == 8'h20 ? ~32'hFFF : ~32'hFFFF)) % SIZE;
             for (int i = 0; i < (instruction == 8'h20 ? 4096 : 65536); i++)
               if (memory.exists(base + i))
                 memory.delete(base + i);

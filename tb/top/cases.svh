@@ -657,6 +657,8 @@ task automatic run_case();
     "timeout_resends": case_timeout_resends();
     "lost_latches": case_lost_latches();
     "network_settings": case_network_settings();
+    "fallback": case_fallback();
+    "golden_refused": case_golden_refused();
     default: tb_fail($sformatf("unknown case %s", case_name));
   endcase
 endtask

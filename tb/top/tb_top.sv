@@ -80,7 +80,8 @@ module tb_top;
   pullup (eth_mdio);
   pullup (flash_miso);
 
-  dpp_top dut (
+  // fallback limit of 2^14 proc cycles (205 us), so that a case can wait for it
+  dpp_top #(.CONFIRM_TIMEOUT_LOG2(14)) dut (
     .ref_clk(ref_clk),
     .board_rst_n(board_rst_n),
     .adca_data(adca_data),
@@ -376,6 +377,7 @@ module tb_top;
   `include "cases.svh"
   `include "cases_deskew.svh"
   `include "cases_management.svh"
+  `include "cases_upgrade.svh"
 
   initial begin
     int samples;

@@ -17,10 +17,14 @@ Each target prints one line per case and ends with `N passed, M failed`, countin
 | `adc_source` (two) | Serializes 14-bit samples on 16 lanes, two per channel, MSB first, with the frame clock high for the first four bit times and the forwarded clock centred in the eye. Here it takes its samples from the generator (`WAVE` set), where the other benches use a counting code. Each has its own phase, a frequency offset in ppm and a sinusoidal phase wander (0.8 ns over 150 µs on ADC A, 1.1 ns over 97 µs on ADC B). Its clock can be stopped, and a stopped converter still counts samples. A stop or restart takes effect at the next word. Its frame clock can be held low (`frame_fault`), and its words can carry a mark (`marked`): a lane of ones and a lane of zeros per channel, which reads the same under any bit slip of the gearing. A case can delay each data lane, the frame clock and the forwarded clock on their own (`lane_delay_ps[16]`, `frame_delay_ps`, `clock_delay_ps`, default 0, each below one bit time), for example `adca.lane_delay_ps[5] = 800.0;`, and `test_pattern` replaces the generated samples of every channel by the code 0x3C78, as the converter's test pattern set over SPI would. |
 | `adc_serial_model` (two, `tb/models`) | The converter's serial port. A transfer is 24 bits, MSB first, taken a quarter period after each rising edge of the 5 MHz clock: a read flag, two length bits, a 13-bit register address and 8 data bits. Register 0x0D [3:0] = 8 switches the user pattern on, registers 0x19 and 0x1A hold its bits [7:0] and [13:8], and the pattern drives `test_pattern` of its `adc_source`. The format is the model's own, because the converter's data sheet is not part of the project. |
 | `mdio_phy_model` (`tb/models`) | A clause 22 PHY at address 1 with identity 0x0193 0xDC52, registers 0, 1 (link status latched low), 2, 3, 9, 10 and a delay register 20 ([1] receive, [0] transmit clock delay, strapped 01). A write of register 20 takes effect at the next soft reset (register 0 [15]), which also drops the link for 40 µs. Read data is driven 300 ns after the rising edge of `eth_mdc`. It counts frames and format errors and keeps the shortest clock period, high and low time, and the set-up and hold of `eth_mdio` around the rising edge. |
-| `spi_flash_model` (`tb/models`) | A SPI NOR flash in mode 0 on the `USRMCLK` pin: 06h, 04h, 05h, 03h, 9Fh, 02h with the wrap inside a 256-byte page, 20h (4 KB) and D8h (64 KB) erasing to 0xFF. Status [0] is busy for the page, sector or block time that the case sets, [1] the write enable latch, cleared when the operation ends. It counts instructions sent while busy, cut short, unknown or without the latch, and can be told to ignore 06h. |
+| `spi_flash_model` (`tb/models`) | A 64 Mbit SPI NOR flash in mode 0 on the `USRMCLK` pin: 06h, 04h, 05h, 03h, 9Fh, 02h with the wrap inside a 256-byte page, 20h (4 KB) and D8h (64 KB) erasing to 0xFF. Address bit 23 is ignored, as by the part. Status [0] is busy for the page, sector or block time that the case sets, [1] the write enable latch, cleared when the operation ends. It counts instructions sent while busy, cut short, unknown or without the latch, and can be told to ignore 06h. Its boot read (`boot_read()`) gives the slot that the device would load at power-up, see below. |
 | `sdram_model` | The project's SDRAM model with `STOP_ON_VIOLATION` off. Its violation count must be zero at the end of every case. |
 | `rgmii_phy_model` | Receive data set up 2 ns ahead of each edge of a free-running 125 MHz receive clock, transmit pins taken 2 ns after each edge of `eth_txc`, both exchanged with the host through DPI (`HOST` set). The receive clock can be stopped (`rx_clock_running`), and the pins can be held idle (`rx_hold`) while the host's frames wait in its queue. |
 | Host | `host::Model` from `tb/models/host`, driven per clock edge through DPI. It sends register commands, acknowledges cumulatively, asks for a resend on a gap and can drop, duplicate or stall. Any malformed frame it reports fails the case. |
+
+The boot read stands for the device's dual boot, which the project has not run on a board. A bitstream starts at an address when the bytes FF FF BD B3 (the end of the dummy bytes and the synchronization word) lie within the 64 bytes from it, the rule that `scripts/image.py` applies to the flash file. The boot read gives the upgrade slot (0) when a bitstream starts at 0x000100. Otherwise it looks for the jump command 7Eh 00h 00h 00h 03h with a 24-bit address in the last 256 bytes and gives that address when a bitstream starts 256 bytes into it, and otherwise -1.
+
+The bench builds `dpp_top` with `CONFIRM_TIMEOUT_LOG2` set to 14, so the fallback limit is 2^14 proc cycles (204.8 µs) after the proc reset. Every case sends its first command well inside that limit, so only the fallback cases see an erase.
 
 The converters' sample values come from the model's generator (`dpp_model gen`, fixed seed per case) through `wave_sample`, and the same function feeds the model, so both always see identical samples.
 
@@ -68,6 +72,9 @@ An `always` block on `dut.clk_proc` checks that the timestamps at the merge outp
 | `full_rate` (long) | Pass mode, 700 kcps per channel, 10 ms | At least 8 million events per second through the merge and 64 MB/s to the host, no derandomizer or ring drops, no GAP word |
 | `loss_clock`, `loss_frame` | Mapping mode, 700 kcps per channel, four boundaries 24,000 samples (0.6 ms) apart. ADC A loses its bit clock for 50 µs inside pixel 1, or ADC B its frame clock for 50 µs across the boundary of pixels 1 and 2. | See below |
 | `first_cycle_eth_rx`, `first_cycle_adc` | A command frame or a converter word in the first cycle after the eth_rx reset or each converter's core reset | See below |
+| `fallback_erase` | No confirmation record, the receive path held (`rx_hold`) from power-up. The flash holds a bitstream at 0x000100 and 0x400100 and the jump command at 0x7FFF00, and a block time of 400 µs. | The 8-byte read at 0x3F0000 first after the proc reset, 06h ending at or after 204.8 µs and D8h at address 0 before 214.8 µs after it, one erase. With the path released during the erase, `UPGRADE_STATUS` 0x1D, `FLASH_STATUS` busy and flash writes refused with status 3; afterwards 0x3D, no host error, the upgrade bitstream erased, the golden bytes unchanged and the boot read on the golden slot. No fault at the flash |
+| `fallback_confirmed` | The same with the confirmation record at 0x3F0000 | Only the confirmation read on the flash pins after the limit, `UPGRADE_STATUS` 0x07, the flash untouched, the boot read on the upgrade slot |
+| `golden_refused` | The same flash without the record, a bring-up in time, then writes against the golden guard | `UPGRADE_STATUS` 0x05 after the limit and no erase. Operations 1 to 3 at 0x400000, 0x7F0000, 0x7FFF00, 0x800000 and 0xC00100 refused with status 4, with error left set by a reserved operation. Direct bytes 02h with its address, C7h and 01h each after an allowed 06h refused with every later byte, 9Fh identification allowed. `FLASH_REFUSALS` equal to the refusals, no 02h, 20h, D8h, C7h or 01h on the pins and the golden bytes unchanged. The confirmation record and the last page of the upgrade slot programmed, then after a proc reset `UPGRADE_STATUS` 0x07 and `FLASH_REFUSALS` 0 |
 | `mapping_rate` (long) | Mapping mode, pass mode, 700 kcps per channel, 22 pixels of 40,000 samples (1 ms) from the advance pin | At least 8 million events per second through the merge, 65.4 to 66.8 MB/s to the host, no derandomizer drop, `DROPPED_RECORDS` and `MERGED_ADVANCES` 0, no GAP word, the bank swap check |
 
 ### Domain resets
