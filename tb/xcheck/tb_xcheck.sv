@@ -54,6 +54,9 @@ module tb_xcheck;
   wire        flash_csn;
   wire        flash_mosi;
 
+  // no flash answers, so the confirmation read takes in unknown bytes
+  wire        flash_miso = 1'bx;
+
   dpp_top dut (
     .ref_clk(ref_clk),
     .board_rst_n(board_rst_n),
@@ -96,7 +99,7 @@ module tb_xcheck;
     .led(led),
     .flash_csn(flash_csn),
     .flash_mosi(flash_mosi),
-    .flash_miso(1'b1)
+    .flash_miso(flash_miso)
   );
 
   adc_source #(.SIDE(0)) adca (.dco(adca_dco), .fco(adca_fco), .data(adca_data));
@@ -201,6 +204,8 @@ module tb_xcheck;
   xwatch #(.WIDTH(2), .NAME("register bus req, ack"))       w_bus (dut.clk_proc, dut.rst_proc,
                                                                    {dut.bus_req, dut.bus_ack});
   xwatch #(.WIDTH(8), .NAME("register bus err"))            w_bus_err (dut.clk_proc, dut.rst_proc, dut.bus_err);
+  xwatch #(.WIDTH(7), .NAME("flash engine busy, upgrade status")) w_upgrade (dut.clk_proc, dut.rst_proc,
+      {dut.registers.flash_engine_busy, dut.registers.upgrade_status});
   xwatch #(.WIDTH(6), .NAME("run, mapping, advance, gate settings")) w_settings (dut.clk_proc, dut.rst_proc,
       {dut.run, dut.mapping_mode, dut.external_advance_enable, dut.software_advance, dut.gate_enable,
        dut.gate_active_low});
