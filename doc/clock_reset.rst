@@ -115,6 +115,12 @@ which watches bit 0 of the word count, a bit that changes on every word clock
 cycle. What a reset of each domain alone does to the others is
 given in the design specification under Resets of one domain.
 
+The proc reset also restarts the flash engine's confirmation read and its
+fallback timer, so the fallback limit counts from the last release of
+``rst_proc``. A board reset or a loss of PLL0 lock of an unconfirmed image
+therefore gives the host the whole limit again, and a proc reset during the
+fallback erase can stop it only before the erase instruction has left.
+
 Clock-domain crossings
 ----------------------
 

@@ -436,7 +436,9 @@ a write of ``FLASH_ADDRESS`` and of ``FLASH_COMMAND``, and reads of
 ``FLASH_CONTROL`` and ``FLASH_DATA`` give direct byte access to the flash, with
 the chip select held by ``FLASH_CONTROL`` [0] across the bytes of an
 instruction, for instructions that the engine does not send (for example
-9Fh, the identification).
+9Fh, the identification). ``FLASH_DATA`` [7:0] reads the byte received during
+the last ``FLASH_DATA`` write, and 0 after the proc reset or an operation of
+the engine.
 
 Golden guard
 ~~~~~~~~~~~~
@@ -452,7 +454,8 @@ gets status 4 and is not sent, and so does every further byte under the same
 chip select. Erases and programs of the upgrade slot therefore go through the
 engine's operations, which check the whole address before the first byte
 leaves. ``FLASH_REFUSALS`` counts each refused write, starts at 0 at the proc
-reset and wraps.
+reset and wraps. A write that the engine refuses as busy (status 3) is
+neither refused by the guard nor counted.
 
 Confirmation and fallback
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,7 +474,22 @@ erases the 64 KB sector at 0x000000 (06h, then D8h), so that the next power-up
 finds no image in the upgrade slot and loads the golden slot. A confirmed
 image never arms its fallback, and a command that arrives in time disarms it
 until the next proc reset. Flash operations of the host get status 3 while
-the check or the erase runs.
+the check or the erase runs, and ``FLASH_STATUS`` shows busy with its error
+bit unchanged.
+
+Fallback armed is set when the check ends unconfirmed before any command, and
+a command before the limit clears it. Erase started is set at the limit, and
+erase done when the status register shows the erase finished. A command after
+the limit changes neither. A host reads these values:
+
+=================================================  ==============
+Image and first command                            UPGRADE_STATUS
+=================================================  ==============
+confirmed                                          0x07
+unconfirmed, command before the limit              0x05
+unconfirmed, command while the erase runs          0x1D
+unconfirmed, command after the erase               0x3D
+=================================================  ==============
 
 The host confirms an image by erasing the sector at 0x3F0000 and programming
 the 8 bytes at its start with the engine's operations, after it has read

@@ -148,7 +148,7 @@ Port           Dir  Width  Meaning
 ``bus_ack``    out  1      one-cycle completion
 ``bus_rdata``  out  32     read data, valid with ``bus_ack``, 0 for writes
 ``bus_err``    out  8      status, valid with ``bus_ack`` (0 ok, 1 bad
-                           address, 2 domain in reset, 3 busy)
+                           address, 2 domain in reset, 3 busy, 4 refused)
 =============  ===  =====  ===============================================
 
 ``reg_file`` decodes the bus and holds every setting except those of the
@@ -187,7 +187,11 @@ The decision uses the busy flags and the run state of its own cycle. Only the
 register file starts the MDIO master, the flash engine and the SPI engines,
 so an engine found idle is still idle when the access is carried out. A flag
 that falls in between does not change the decision, and the access is refused
-as busy.
+as busy. The fallback timer inside the register file also starts the flash
+engine, but only in the first cycle after the proc reset and, for the fallback
+erase, in a cycle in which no access has yet reached the bus. Its start
+registers the engine busy one cycle later, which is the decision cycle of the
+earliest access that could follow, so that access is refused as busy.
 
 =======================================  ===============================
 Access                                   Cycles from request to ack
@@ -903,6 +907,10 @@ configuration pins of bank 8. The flash holds two images and a jump command.
 The upgrade slot at address 0 holds the image that the device boots, which is
 the shipped image until the first field upgrade. The golden slot holds the
 shipped image as the fallback and is written only when the board is built.
+From release 2.0 the flash engine refuses every write that could reach the
+golden slot or the jump command, and an upgrade image that the host never
+confirms erases itself, so that a board always keeps a way back to the
+shipped image.
 
 Image
 ~~~~~
@@ -957,7 +965,9 @@ Two such slots and the sector of the jump command take 75 sectors, more than
 the 64 sectors of a 32 Mbit part, so the flash is 64 Mbit. The upgrade slot
 takes the whole lower half. The golden image and the jump command lie in the
 upper half, which the block protection of common SPI flash parts can lock as
-a unit (assumed, to be checked against the part fitted).
+a unit (assumed, to be checked against the part fitted). The last sector of
+the upgrade slot, from 0x3F0000, is the confirmation sector. The largest image
+ends below 0x250000, so an image never reaches it.
 
 ============  ========  ========  ===========  ===========================  ====================
 Region        Start     End       Size         Contents                     Written by
@@ -989,6 +999,53 @@ by a power cycle. This behavior is that of the device's dual boot mode as
 described in the ECP5 and ECP5-5G sysCONFIG Usage Guide, and it has not been
 run on a board.
 
+An image that loads but cannot be reached by the host (a receive capture that
+misses on one board, for example) would be loaded again at every power-up,
+because the device falls back only when a configuration fails and the fabric
+has no path to ``PROGRAMN``. Release 2.0 therefore counts as provisional until
+the host confirms it. After each proc reset the flash engine reads the 8 bytes
+at 0x3F0000 before it takes a host operation. They confirm the image when they
+hold the record of the interface description, which carries ``VERSION``, so a
+record written for another image never confirms this one. The read takes
+about 11 us. A confirmed image never erases anything.
+
+An unconfirmed image arms the fallback timer in ``flash_fallback``, which
+counts proc cycles from the release of the proc reset. Any access that reaches
+the register bus disarms it until the next proc reset. When the count reaches
+2 to the power ``CONFIRM_TIMEOUT_LOG2`` with the timer still armed, the engine erases the
+64 KB block at 0x000000 with 06h, a status check and D8h, and polls the
+status register as for a host erase. The next power-up then finds no
+bitstream at 0x000100 and loads the golden image through the jump command.
+The host sees ``VERSION`` 0x00010000 and writes the upgrade again.
+
+``CONFIRM_TIMEOUT_LOG2`` is a parameter of ``dpp_top``, 32 in the image, which
+gives 2^32 cycles of 12.5 ns or 53.7 s. The limit must cover the time from
+the release of the proc reset to the first command of a host that can reach
+the board. That time is made of the PHY's auto-negotiation (a few seconds),
+address resolution and the start of the host tool after the operator's power
+cycle, and it is assumed to stay below 5 s, a tenth of the limit. The limit must also be short enough that an operator waits for it:
+after about one minute and the erase (2 s at most, from the table under Field
+upgrade write), the next power cycle loads the shipped image. A power of two
+is decided by the top bit of a 33-bit counter, with no comparator. The
+testbench builds the image with 14 (205 us), so that a case can wait for the
+limit.
+
+The check and the fallback have these special cases.
+
+* Host flash operations get status 3 while the read or the erase runs, and
+  ``FLASH_STATUS`` shows busy. The engine's own operations never set the
+  host's error bit.
+* A proc reset restarts the read and the timer. A reset during the erase
+  cuts it if D8h has not been sent. Otherwise the flash completes the erase
+  by itself.
+* The read does not wait for the flash. When a proc reset comes while the
+  flash is still programming or erasing for the host, the flash ignores the
+  read and the image is taken as unconfirmed. The host is connected in that
+  case, and its next command disarms the timer.
+* An erase that ends with an error (write enable latch not set, or busy for
+  longer than 2^29 cycles) is not repeated before the next proc reset.
+  ``UPGRADE_STATUS`` then shows the erase started but not done.
+
 Field upgrade
 ~~~~~~~~~~~~~
 
@@ -999,7 +1056,28 @@ the next boot address of the golden slot, which a bitstream straight from
 ecppack lacks, so the bitstream must not be written instead. The host tool must refuse any erase or
 program command at an address of 0x400000 or above, and never send a chip
 erase or a write of the flash status register, because these reach the golden
-image and the jump command.
+image and the jump command. The first upgrade of a board runs on the 1.0
+image, which has no guard, so this rule of the host tool is what protects
+that board.
+
+The host tool erases the confirmation sector along with the image, reads the
+image back, and asks for a power cycle. When ``VERSION`` then reads the new
+version, it writes the confirmation record with a sector erase and a page
+program at 0x3F0000. An image of the same version written again is therefore
+not confirmed by the record of its predecessor.
+
+Release 2.0 enforces the address rule in hardware, as the golden guard of the
+interface description. The address is compared on bits [23:22], because the
+64 Mbit part ignores bit 23, so 0xC00000 would reach the golden slot and
+0x800000 the upgrade slot. Both are refused. Through ``FLASH_DATA`` only
+instructions that read, identify, or set and clear the write enable latch may
+open a chip select, and every later byte under a refused instruction is
+refused too, so an address or data byte can never pass as an instruction.
+Programs and erases of the upgrade slot therefore go through the engine,
+whose operation is checked whole before its first byte leaves. A refused
+write changes nothing in the engine, so busy, error and the status register
+value stay as they were. ``FLASH_REFUSALS`` counts the refusals for the host
+and for service.
 
 Sizes and margins
 -----------------
