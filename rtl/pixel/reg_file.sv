@@ -450,9 +450,9 @@ module reg_file
   // refusals are decided on the inputs of this cycle and acted on in the next, with no second
   // check. the mdio master, the flash engine and the spi engines are started only by these
   // actions, one access at a time, so their busy flags can only fall in between. the fallback
-  // timer starts the flash engine only in a cycle without bus_req, so its busy flag is already
-  // set when an access that follows is decided. running rises only after run, which locks the
-  // settings already.
+  // timer starts the flash engine in the first cycle after the reset and later only in a cycle
+  // without bus_req, so its busy flag is already set when an access that follows is decided.
+  // running rises only after run, which locks the settings already.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [SELECTS-1:0] select_write;
   /* verilator lint_on UNUSEDSIGNAL */
