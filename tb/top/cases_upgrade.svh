@@ -272,6 +272,8 @@ task automatic case_golden_refused();
   check({words[0][7:0], words[1][7:0], words[2][7:0]} == flash.IDENTITY,
         $sformatf("identification %02x %02x %02x under the guard", words[0][7:0], words[1][7:0], words[2][7:0]));
 
+  // an operation that was let through ends before the pins are judged
+  flash_wait(value, took);
   read_register(REG_FLASH_REFUSALS, value, status);
   check(status == 0 && value == refusals, $sformatf("FLASH_REFUSALS %0d, %0d refused", value, refusals));
   $display("info  flash after the refusals:%s", flash_log_text(guarded));
