@@ -1,4 +1,4 @@
-// field upgrade: golden guard, confirmation check and fallback erase
+// fallback limit of the bench build, 2^14 proc cycles
 localparam real CONFIRM_LIMIT_NS = 16384.0 * 12.5;
 
 // every chip select on the flash pins with its instruction
