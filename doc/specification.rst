@@ -1012,20 +1012,22 @@ about 11 us. A confirmed image never erases anything.
 An unconfirmed image arms the fallback timer in ``flash_fallback``, which
 counts proc cycles from the release of the proc reset. Any access that reaches
 the register bus disarms it until the next proc reset. When the count reaches
-2 to the power ``CONFIRM_TIMEOUT_LOG2`` with the timer still armed, the engine erases the
-64 KB block at 0x000000 with 06h, a status check and D8h, and polls the
-status register as for a host erase. The next power-up then finds no
-bitstream at 0x000100 and loads the golden image through the jump command.
-The host sees ``VERSION`` 0x00010000 and writes the upgrade again.
+2 to the power ``CONFIRM_TIMEOUT_LOG2`` with the timer still armed, the
+engine erases the 64 KB block at 0x000000 with 06h, a status check and D8h,
+and polls the status register as for a host erase. The next power-up then
+finds no bitstream at 0x000100 and loads the golden image through the jump
+command, after which the host reads ``VERSION`` 0x00010000 and can write the
+upgrade again.
 
 ``CONFIRM_TIMEOUT_LOG2`` is a parameter of ``dpp_top``, 32 in the image, which
 gives 2^32 cycles of 12.5 ns or 53.7 s. The limit must cover the time from
 the release of the proc reset to the first command of a host that can reach
 the board. That time is made of the PHY's auto-negotiation (a few seconds),
 address resolution and the start of the host tool after the operator's power
-cycle, and it is assumed to stay below 5 s, a tenth of the limit. The limit must also be short enough that an operator waits for it:
-after about one minute and the erase (2 s at most, from the table under Field
-upgrade write), the next power cycle loads the shipped image. A power of two
+cycle, and it is assumed to stay below 5 s, a tenth of the limit. The limit
+must also be short enough that an operator waits for it. After about one
+minute and the erase (2 s at most, from the table under Field upgrade write),
+the next power cycle loads the shipped image. A power of two
 is decided by the top bit of a 33-bit counter, with no comparator. The
 testbench builds the image with 14 (205 us), so that a case can wait for the
 limit.
@@ -1050,13 +1052,14 @@ Field upgrade
 ~~~~~~~~~~~~~
 
 A field upgrade erases and programs only the sectors from 0x000000 to
-0x3FFFFF, with the flash engine's operations, which release 1.0 has as well. It writes
-``upgrade.bin`` of the new image from address 0. That file carries the pad and
-the next boot address of the golden slot, which a bitstream straight from
-ecppack lacks, so the bitstream must not be written instead. The host tool must refuse any erase or
-program command at an address of 0x400000 or above, and never send a chip
-erase or a write of the flash status register, because these reach the golden
-image and the jump command. The first upgrade of a board runs on the 1.0
+0x3FFFFF, with the flash engine's operations, which release 1.0 has as well.
+It writes ``upgrade.bin`` of the new image from address 0. That file carries
+the pad and the next boot address of the golden slot, which a bitstream
+straight from ecppack lacks, so the bitstream must not be written instead.
+The host tool must refuse any erase or program command at an address of
+0x400000 or above, and never send a chip erase or a write of the flash status
+register, because these reach the golden image and the jump command. The
+first upgrade of a board runs on the 1.0
 image, which has no guard, so this rule of the host tool is what protects
 that board.
 
