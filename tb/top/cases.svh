@@ -670,6 +670,8 @@ task automatic run_case();
     "roi_mapping": case_roi_mapping();
     "mapping_rate_roi": case_mapping_rate_roi();
     "eth_rx_drops": case_eth_rx_drops();
+    "fallback": case_fallback();
+    "golden_refused": case_golden_refused();
     default: tb_fail($sformatf("unknown case %s", case_name));
   endcase
 endtask
