@@ -2,6 +2,7 @@
 
 module adc_capture #(
   parameter int HALF_BIT_TAPS = 71,
+  parameter int DRIFT_TAPS = 8,
   parameter int MEASURE_WORDS = 1024
 ) (
   input  wire         dco,
@@ -22,7 +23,7 @@ module adc_capture #(
   output logic        release_done,
   output logic [7:0]  retrain_count,
   output logic [7:0]  phase,
-  output logic [7:0]  lane_status,
+  output logic [8:0]  lane_status,
   output logic        word_clk
 );
 
@@ -124,9 +125,9 @@ module adc_capture #(
   sync_bit auto_retrain_sync (.clk(word_clk), .d(auto_retrain), .q(auto_retrain_word));
 
   logic       locked_word;
-  logic [7:0] status_word;
+  logic [8:0] status_word;
 
-  adc_trainer #(.HALF_BIT_TAPS(HALF_BIT_TAPS)) trainer (
+  adc_trainer #(.HALF_BIT_TAPS(HALF_BIT_TAPS), .DRIFT_TAPS(DRIFT_TAPS)) trainer (
     .clk(word_clk),
     .rst(rst_word),
     .keep_rst(rst_keep),

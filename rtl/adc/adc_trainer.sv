@@ -2,6 +2,7 @@
 
 module adc_trainer #(
   parameter int HALF_BIT_TAPS = 71,
+  parameter int DRIFT_TAPS = 8,
   parameter int SETTLE_WORDS = 4,
   parameter int SAMPLE_WORDS = 16,
   parameter int LOSS_WORDS = 4,
@@ -21,7 +22,7 @@ module adc_trainer #(
   output logic        align,
   output logic        locked,
   output logic [1:0]  slip [16],
-  output logic [7:0]  status,
+  output logic [8:0]  status,
   output logic [6:0]  tap
 );
 
@@ -29,6 +30,8 @@ module adc_trainer #(
   localparam logic [6:0] LATE_PATTERN = 7'b0111100;
   localparam logic [6:0] EARLY_PATTERN = 7'b1110001;
   localparam int LAST_TAP = 127;
+  localparam int BIT_TAPS = 2 * HALF_BIT_TAPS + 1;
+  localparam int GAP_HALF = (BIT_TAPS - LAST_TAP) / 2;
   localparam int LANES = 17;
 
   typedef enum logic [3:0] {
@@ -162,11 +165,13 @@ module adc_trainer #(
     if (pass_active && state != COMMIT)
       run_memory[pass_lane] <= updated;
 
-  // settings kept through a core reset, with the offsets found at the deskew
+  // settings kept through a core reset, with the steps and offsets found at the deskew
   logic [6:0] lane_tap [16];
+  logic [6:0] deskew_tap [16];
   logic [1:0] deskew_slip [16];
   logic [6:0] reference_tap;
   logic       deskewed;
+  logic       deskew_needed;
 
   // results of this training
   logic       frame_found;
@@ -177,16 +182,23 @@ module adc_trainer #(
 
   assign tap = frame_tap;
 
-  // bit jump of the frame clock since the deskew
+  // bit jump and drift of the frame clock since the deskew
   logic signed [7:0] frame_shift;
   logic signed [2:0] jump;
+  logic signed [9:0] drift;
+  logic              drift_exceeded;
 
   assign frame_shift = $signed({1'b0, frame_tap}) - $signed({1'b0, reference_tap});
   assign jump = frame_shift > 8'(HALF_BIT_TAPS) ? 3'sd1 : frame_shift < -8'(HALF_BIT_TAPS) ? -3'sd1 : 3'sd0;
+  assign drift = {{2{frame_shift[7]}}, frame_shift} - 10'(BIT_TAPS) * {{7{jump[2]}}, jump};
+  assign drift_exceeded = drift > 10'(DRIFT_TAPS) || drift < -10'(DRIFT_TAPS);
 
   // new settings of the data lane in the current pass
   logic [3:0]        data_lane;
   logic [1:0]        found_slip;
+  logic signed [9:0] target;
+  logic [6:0]        moved_tap;
+  logic signed [2:0] bit_move;
   logic signed [2:0] moved_slip;
   logic              tap_write;
   logic              slip_write;
@@ -198,12 +210,33 @@ module adc_trainer #(
 
   assign data_lane = 4'(pass_lane - 5'd1);
   assign found_slip = deskew_slip[data_lane];
-  assign moved_slip = $signed({found_slip[1], found_slip}) - jump;
+  assign target = $signed({3'b000, deskew_tap[data_lane]}) + drift;
+
+  // A retrain moves the lane by the drift of the frame clock. A step beyond
+  // the range goes to the same place in the neighbouring bit when that lies
+  // nearer than the end of the range, and the offset changes by that bit.
+  always_comb begin
+    moved_tap = target[6:0];
+    bit_move = 3'sd0;
+    if (target > 10'(LAST_TAP + GAP_HALF)) begin
+      moved_tap = target < 10'(BIT_TAPS) ? 7'd0 : 7'(target - 10'(BIT_TAPS));
+      bit_move = -3'sd1;
+    end else if (target > 10'(LAST_TAP)) begin
+      moved_tap = 7'(LAST_TAP);
+    end else if (target < -10'(GAP_HALF)) begin
+      moved_tap = target + 10'(BIT_TAPS) > 10'(LAST_TAP) ? 7'(LAST_TAP) : 7'(target + 10'(BIT_TAPS));
+      bit_move = 3'sd1;
+    end else if (target < 10'sd0) begin
+      moved_tap = 7'd0;
+    end
+  end
+
+  assign moved_slip = $signed({found_slip[1], found_slip}) - jump + bit_move;
   assign commit = !rst && !train && state == COMMIT && frame_found;
   assign measure = !rst && !train && state == OFFSETS && pass_active;
 
   always_comb begin
-    tap_write = commit && (lanes_found == 5'd16 || !deskewed);
+    tap_write = commit;
     slip_write = commit || measure;
     deskew_write = measure;
     slip_value = 2'b00;
@@ -232,11 +265,14 @@ module adc_trainer #(
     for (int lane = 0; lane < 16; lane++)
       if (keep_rst) begin
         lane_tap[lane] <= '0;
+        deskew_tap[lane] <= '0;
         slip[lane] <= 2'b00;
         deskew_slip[lane] <= 2'b00;
       end else if (data_lane == 4'(lane)) begin
         if (tap_write)
-          lane_tap[lane] <= lanes_found == 5'd16 ? center : frame_tap;
+          lane_tap[lane] <= lanes_found == 5'd16 ? center : deskewed ? moved_tap : frame_tap;
+        if (tap_write && lanes_found == 5'd16)
+          deskew_tap[lane] <= center;
         if (slip_write)
           slip[lane] <= slip_value;
         if (deskew_write)
@@ -345,8 +381,12 @@ module adc_trainer #(
             if (pass_lane == 5'd1) begin
               deskew <= lanes_found == 5'd16;
               offset_error <= 1'b0;
-              if (lanes_found == 5'd16)
+              if (lanes_found == 5'd16) begin
                 deskewed <= 1'b0;
+                deskew_needed <= 1'b0;
+              end else if (deskewed && drift_exceeded) begin
+                deskew_needed <= 1'b1;
+              end
             end
             if (slip_error)
               offset_error <= 1'b1;
@@ -420,7 +460,7 @@ module adc_trainer #(
         // the status changes only here, a word ahead of the lock flag
         LOCK: begin
           lock_set <= 1'b1;
-          status <= {lanes_found, offset_error, deskewed, deskew};
+          status <= {deskew_needed, lanes_found, offset_error, deskewed, deskew};
           state <= LOCKED;
         end
 
@@ -448,6 +488,7 @@ module adc_trainer #(
 
     if (keep_rst) begin
       deskewed <= 1'b0;
+      deskew_needed <= 1'b0;
       reference_tap <= '0;
     end
   end

@@ -303,7 +303,7 @@ module dpp_top
   logic [1:0] release_done;
   logic [7:0] retrain_count [2];
   logic [7:0] adc_phase [2];
-  logic [7:0] lane_status [2];
+  logic [8:0] lane_status [2];
 
   // each capture side takes its own copy of the sample strobe, because the two
   // sides lie at opposite edges of the die
@@ -355,7 +355,7 @@ module dpp_top
   );
 
   for (genvar side = 0; side < 2; side++) begin : status
-    assign adc_status[side] = {3'd0, lane_status[side][7:3], adc_phase[side], retrain_count[side], 1'b0,
+    assign adc_status[side] = {3'd0, lane_status[side][7:3], adc_phase[side], retrain_count[side], lane_status[side][8],
                                lane_status[side][2:0], release_done[side], lanes_valid[side],
                                frame_locked[side], clock_present[side]};
   end

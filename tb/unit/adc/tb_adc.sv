@@ -32,7 +32,7 @@ module tb_adc;
   logic        release_done [2];
   logic [7:0]  retrain_count [2];
   logic [7:0]  phase [2];
-  logic [7:0]  lane_status [2];
+  logic [8:0]  lane_status [2];
   logic        train [2];
   logic        auto_retrain = 1'b1;
   logic [6:0]  frame_taps [2];
@@ -224,9 +224,11 @@ module tb_adc;
   endfunction
 
   // An eye cut by an end of the delay range is centred half a bit from its
-  // inner edge, so with edge jitter it can be off by the jitter amplitude.
+  // inner edge, so with edge jitter it can be off by the jitter amplitude. A
+  // lane that follows the frame clock also takes the frame clock's own
+  // centre errors, which the allowance carries.
   task automatic check_lanes(input int unit, input real frame_skew, input real skews [16],
-                             input real jitter, input string name);
+                             input real jitter, input string name, input real allowance = 0.0);
     real worst;
     real error;
     int  wrong;
@@ -246,9 +248,55 @@ module tb_adc;
     end
     $display("info  %s: frame step %0d, offsets -1/0/+1 on %0d/%0d/%0d lanes, worst centre error %0.0f ps",
              name, frame_taps[unit], seen[0], seen[1], seen[2], worst * 1000.0);
-    check(worst <= (jitter > 0.2 ? jitter : 0.2) + 2 * STEP_TIME,
+    check(worst <= (jitter > 0.2 ? jitter : 0.2) + 2 * STEP_TIME + allowance,
           $sformatf("%s: every lane sampled near its own eye centre (worst %0.0f ps)", name, worst * 1000.0));
     check(wrong == 0, $sformatf("%s: every lane offset equals the bits it samples back from the frame clock", name));
+  endtask
+
+  // A retrain moves every data lane from its deskew step by the drift of the
+  // frame clock, the frame clock step change less any whole bit
+  logic [6:0] deskew_taps [2][16];
+  int         deskew_frame [2];
+  real        deskew_frame_error [2];
+
+  task automatic record_deskew(input int unit);
+    deskew_taps[unit] = lane_taps[unit];
+    deskew_frame[unit] = frame_taps[unit];
+    deskew_frame_error[unit] = centre_error(frame_skew[unit], frame_taps[unit]);
+  endtask
+
+  function automatic real follow_allowance(input int unit);
+    return deskew_frame_error[unit] + centre_error(frame_skew[unit], frame_taps[unit]);
+  endfunction
+
+  function automatic int frame_drift(input int unit);
+    int shift;
+    shift = int'(frame_taps[unit]) - deskew_frame[unit];
+    return shift > 71 ? shift - 143 : shift < -71 ? shift + 143 : shift;
+  endfunction
+
+  function automatic int followed_tap(input int deskew_tap, input int drift);
+    int target;
+    target = deskew_tap + drift;
+    if (target > 135)
+      target -= 143;
+    else if (target < -8)
+      target += 143;
+    return target < 0 ? 0 : target > 127 ? 127 : target;
+  endfunction
+
+  task automatic check_followed(input int unit, input string name);
+    int drift;
+    int wrong;
+    drift = frame_drift(unit);
+    wrong = 0;
+    for (int lane = 0; lane < 16; lane++)
+      if (int'(lane_taps[unit][lane]) != followed_tap(deskew_taps[unit][lane], drift))
+        wrong++;
+    $display("info  %s: frame clock drift %0d steps since the deskew", name, drift);
+    check(wrong == 0, $sformatf("%s: every data lane moved by the frame clock drift (%0d wrong)", name, wrong));
+    check(lane_status[unit][8] == (drift > 8 || drift < -8),
+          $sformatf("%s: deskew needed %0d with a drift of %0d steps", name, lane_status[unit][8], drift));
   endtask
 
   bit ok_a;
@@ -385,10 +433,12 @@ module tb_adc;
     check(ok_a && ok_b, "deskew: both ADCs lock on the test pattern");
     for (int unit = 0; unit < 2; unit++)
       check(lane_status[unit][1:0] == 2'b11 && lane_status[unit][7:3] == 5'd16 && !lane_status[unit][2],
-            $sformatf("deskew: ADC %s reports a deskew of 16 lanes without offset error (status 0x%02x)",
+            $sformatf("deskew: ADC %s reports a deskew of 16 lanes without offset error (status 0x%03x)",
                       unit == 0 ? "A" : "B", lane_status[unit]));
     check_lanes(0, frame_skew[0], lane_skew[0], edge_jitter, "deskew ADC A");
     check_lanes(1, frame_skew[1], lane_skew[1], edge_jitter, "deskew ADC B");
+    record_deskew(0);
+    record_deskew(1);
 
     adc_a.test_pattern = 1'b0;
     adc_b.test_pattern = 1'b0;
@@ -409,7 +459,8 @@ module tb_adc;
     #10000;
     check(ok_a && lane_status[0][1:0] == 2'b10 && lane_status[0][7:3] != 5'd16 && data_errors[0] == 0
           && checked[0] > 300 && pair_checked > 300 && pair_violations == 0,
-          $sformatf("live-data retrain of ADC A keeps its lane delays (status 0x%02x)", lane_status[0]));
+          $sformatf("live-data retrain of ADC A keeps its lane delays (status 0x%03x)", lane_status[0]));
+    check_followed(0, "live-data retrain of ADC A");
 
     // a bit clock loss keeps them too
     adc_a.running = 1'b0;
@@ -422,13 +473,47 @@ module tb_adc;
     check(ok_a && lane_status[0][1:0] == 2'b10 && data_errors[0] == 0 && checked[0] > 300
           && invalid_samples[1] == 0 && data_errors[1] == 0 && pair_violations == 0,
           "bit clock loss with skewed lanes: ADC A relocks with its lane delays, ADC B undisturbed");
-    check_lanes(0, frame_skew[0], lane_skew[0], edge_jitter, "after the clock loss ADC A");
+    check_lanes(0, frame_skew[0], lane_skew[0], edge_jitter, "after the clock loss ADC A", follow_allowance(0));
 
-    // the frame clock of B moves into the next bit, the offsets must follow
+    // common drift of all 17 lanes of A by 1.0 ns, then a retrain on live data
+    for (int lane = 0; lane < 16; lane++)
+      lane_skew[0][lane] += 1.0;
+    frame_skew[0] += 1.0;
+    apply_skews();
+    pulse_train(0);
+    #1000;
+    wait_valid(0, 400000.0, ok_a);
+    clear_counts();
+    #10000;
+    check(ok_a && data_errors[0] == 0 && checked[0] > 300 && pair_violations == 0,
+          "common drift of 1.0 ns on ADC A: retrain on live data, samples correct");
+    check_followed(0, "drift of 1.0 ns on ADC A");
+    check_lanes(0, frame_skew[0], lane_skew[0], edge_jitter, "after the drift ADC A", follow_allowance(0));
+
+    // a new deskew at the drifted position clears deskew needed
+    adc_a.test_pattern = 1'b1;
+    pulse_train(0);
+    #1000;
+    wait_valid(0, 400000.0, ok_a);
+    check(ok_a && lane_status[0][1:0] == 2'b11 && lane_status[0][7:3] == 5'd16 && !lane_status[0][2]
+          && !lane_status[0][8],
+          $sformatf("new deskew of ADC A after the drift clears deskew needed (status 0x%03x)", lane_status[0]));
+    record_deskew(0);
+    check_lanes(0, frame_skew[0], lane_skew[0], edge_jitter, "new deskew ADC A");
+    adc_a.test_pattern = 1'b0;
+    #2000;
+    clear_counts();
+    #10000;
+    check(data_errors[0] == 0 && checked[0] > 300 && pair_violations == 0,
+          "ADC A samples correct after the new deskew");
+
+    // all lanes of B drift 0.5 ns, so that the frame clock moves into the next bit
     begin
       int step_before;
       step_before = frame_taps[1];
-      frame_skew[1] = 0.30;
+      for (int lane = 0; lane < 16; lane++)
+        lane_skew[1][lane] += 0.5;
+      frame_skew[1] += 0.5;
       apply_skews();
       pulse_train(1);
       #1000;
@@ -438,12 +523,15 @@ module tb_adc;
       check(ok_b && (step_before - int'(frame_taps[1]) > 71 || int'(frame_taps[1]) - step_before > 71)
             && !lane_status[1][2] && data_errors[1] == 0 && checked[1] > 300 && pair_checked > 300
             && pair_violations == 0,
-            $sformatf("ADC B frame clock moved a bit (step %0d to %0d): offsets follow, samples correct",
+            $sformatf("ADC B frame clock moved a bit (step %0d to %0d): lanes follow, samples correct",
                       step_before, frame_taps[1]));
-      check_lanes(1, frame_skew[1], lane_skew[1], edge_jitter, "after the frame move ADC B");
+      check_followed(1, "drift of 0.5 ns on ADC B");
+      check_lanes(1, frame_skew[1], lane_skew[1], edge_jitter, "after the frame move ADC B", follow_allowance(1));
 
       step_before = frame_taps[1];
-      frame_skew[1] = -0.20;
+      for (int lane = 0; lane < 16; lane++)
+        lane_skew[1][lane] -= 0.5;
+      frame_skew[1] -= 0.5;
       apply_skews();
       pulse_train(1);
       #1000;
@@ -452,26 +540,25 @@ module tb_adc;
       #10000;
       check(ok_b && step_before - int'(frame_taps[1]) > 71 && !lane_status[1][2] && data_errors[1] == 0
             && checked[1] > 300 && pair_checked > 300 && pair_violations == 0,
-            $sformatf("ADC B frame clock moved back a bit (step %0d to %0d): offsets follow, samples correct",
+            $sformatf("ADC B frame clock moved back a bit (step %0d to %0d): lanes follow, samples correct",
                       step_before, frame_taps[1]));
-      check_lanes(1, frame_skew[1], lane_skew[1], edge_jitter, "after the move back ADC B");
+      check(lane_status[1][8], "deskew needed stays set on ADC B until a deskew");
+      check_lanes(1, frame_skew[1], lane_skew[1], edge_jitter, "after the move back ADC B", follow_allowance(1));
     end
 
-    // a deskew with one lane stuck is refused and changes no lane
+    // a deskew with one lane stuck is refused and the lanes keep the last deskew
     begin
-      logic [6:0] taps_before [16];
       logic [1:0] slips_before [16];
-      taps_before = lane_taps[0];
       slips_before = lane_slips[0];
       adc_a.test_pattern = 1'b1;
       adc_a.stuck = 16'h0100;
       pulse_train(0);
       #1000;
       wait_valid(0, 400000.0, ok_a);
-      check(ok_a && lane_status[0][1:0] == 2'b10 && lane_status[0][7:3] == 5'd15
-            && lane_taps[0] == taps_before && lane_slips[0] == slips_before,
-            $sformatf("deskew with lane 8 stuck refused, 15 lanes found, lane delays kept (status 0x%02x)",
+      check(ok_a && lane_status[0][1:0] == 2'b10 && lane_status[0][7:3] == 5'd15 && lane_slips[0] == slips_before,
+            $sformatf("deskew with lane 8 stuck refused, 15 lanes found, offsets kept (status 0x%03x)",
                       lane_status[0]));
+      check_followed(0, "refused deskew of ADC A");
       adc_a.test_pattern = 1'b0;
       adc_a.stuck = '0;
       #2000;
@@ -480,7 +567,6 @@ module tb_adc;
       check(data_errors[0] == 0 && checked[0] > 300 && pair_violations == 0,
             "ADC A samples correct after the refused deskew");
     end
-
     // the board reset clears the lane settings
     board_rst = 1'b1;
     #300;
@@ -488,6 +574,7 @@ module tb_adc;
     wait_valid(0, 400000.0, ok_a);
     wait_valid(1, 400000.0, ok_b);
     check(ok_a && ok_b && lane_status[0][1] == 1'b0 && lane_status[1][1] == 1'b0
+          && !lane_status[0][8] && !lane_status[1][8]
           && lane_taps[0][0] == frame_taps[0] && lane_taps[1][15] == frame_taps[1],
           "after a board reset the data lanes take the frame clock step again");
 
