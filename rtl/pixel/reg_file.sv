@@ -88,7 +88,7 @@ module reg_file
 
   // defaults
   localparam logic [4:0]  RING_SIZE_DEFAULT      = 5'd25;
-  localparam logic [31:0] ADC_STATUS_FIELDS      = 32'h1FFF_FF7F;
+  localparam logic [31:0] ADC_STATUS_FIELDS      = 32'h1FFF_FFFF;
   localparam logic [31:0] RESEND_TIMEOUT_DEFAULT = 32'd10_000;
 
   // registers outside the channel, cell map and adc blocks, one select bit each
@@ -371,6 +371,18 @@ module reg_file
     end
   end
 
+  // converters ready for a run start
+  logic [CHANNELS-1:0] channel_enabled;
+  logic [1:0]          converter_ready;
+  logic                start_blocked;
+
+  always_ff @(posedge clk)
+    for (int a = 0; a < 2; a++)
+      converter_ready[a] <= channel_enabled[a*ADC_CHANNELS +: ADC_CHANNELS] == '0
+                            || adc_status_local[a][5] && !adc_status_local[a][7];
+
+  assign start_blocked = request_wdata[0] && !run && converter_ready != 2'b11;
+
   // causes of a refusal, each a few levels deep, joined into the status in the action stage
   typedef struct packed {
     logic in_reset;
@@ -380,6 +392,7 @@ module reg_file
     logic locked;
     logic flash_busy;
     logic serial_busy;
+    logic start_refused;
   } refusal_t;
 
   refusal_t refusal_now;
@@ -401,6 +414,7 @@ module reg_file
       selected[SEL_FLASH_COMMAND] && (flash_select || flash_busy));
     refusal_now.serial_busy = request_we && ((selected[SEL_MDIO_COMMAND] || selected[SEL_MDIO_DATA]) && mdio_busy ||
                                              in_adc && adc_word[2] && adc_spi_busy[adc]);
+    refusal_now.start_refused = request_we && selected[SEL_CONTROL] && start_blocked;
   end
 
   // per register refusals, so that each write enable depends only on its own
@@ -409,7 +423,7 @@ module reg_file
   always_comb begin
     refusing = IN_SDRAM & {SELECTS{sdram_in_reset}} | IN_ETH & {SELECTS{eth_tx_in_reset}}
                | LOCKED & {SELECTS{settings_locked}} | FLASH_WRITES & {SELECTS{flash_engine_busy}};
-    refusing[SEL_CONTROL] = settings_locked && request_wdata[1] != mapping_mode;
+    refusing[SEL_CONTROL] = settings_locked && request_wdata[1] != mapping_mode || start_blocked;
     refusing[SEL_FLASH_DATA] = flash_busy || flash_engine_busy;
     refusing[SEL_FLASH_COMMAND] = flash_select || flash_busy || flash_engine_busy;
     refusing[SEL_MDIO_COMMAND] = mdio_busy;
@@ -488,6 +502,8 @@ module reg_file
       status = BUS_BAD_ADDRESS;
     else if (refusal.locked || refusal.flash_busy || refusal.serial_busy)
       status = BUS_BUSY;
+    else if (refusal.start_refused)
+      status = BUS_REFUSED;
     else
       status = BUS_OK;
 
@@ -553,6 +569,7 @@ module reg_file
       settings_write.valid <= 1'b0;
       counter_select <= '0;
       read_waiting <= 1'b0;
+      channel_enabled <= '0;
       for (int i = 0; i < CHANNELS; i++)
         written[i] <= '0;
     end else begin
@@ -562,6 +579,8 @@ module reg_file
         settings_write.word <= settings_word;
         settings_write.data <= request_wdata;
         written[channel][settings_word] <= 1'b1;
+        if (settings_word == 4'(REG_CH_CONTROL >> 2))
+          channel_enabled[channel] <= request_wdata[0];
       end
 
       if (slow_read) begin
@@ -632,7 +651,7 @@ module reg_file
       mdio_write <= 1'b0;
       mdio_phy <= '0;
       mdio_register <= '0;
-      coinc_cfg <= '{mode: COINC_PASS, window: 11'd64};
+      coinc_cfg <= '{diagonal: 1'b0, mode: COINC_PASS, window: 11'd64};
       for (int i = 0; i < CHANNELS; i++)
         cell_map[i] <= '{enable: 1'b1, col: 4'(i % 4), row: 4'(i / 4)};
       ring_size_log2_proc <= RING_SIZE_DEFAULT;
