@@ -12,7 +12,7 @@ BENCH := $(ROOT)/tb/models/adc_source.sv $(ROOT)/tb/models/rgmii_phy_model.sv $(
          $(ROOT)/tb/models/adc_serial_model.sv $(ROOT)/tb/models/mdio_phy_model.sv $(ROOT)/tb/models/spi_flash_model.sv \
          tb_top.sv
 HARNESS := harness.cpp $(ROOT)/tb/models/host/host_model.cpp
-DEPENDS := $(RTL) $(PRIMITIVES) $(BENCH) cases.svh scenario.svh cases_function.svh cases_deskew.svh cases_management.svh cases_coverage.svh $(HARNESS) $(ROOT)/tb/models/host/host_model.h
+DEPENDS := $(RTL) $(PRIMITIVES) $(BENCH) cases.svh scenario.svh cases_function.svh cases_deskew.svh cases_management.svh cases_coverage.svh cases_adc2.svh $(HARNESS) $(ROOT)/tb/models/host/host_model.h
 
 VERILATOR_FLAGS := --binary --timing -j 2 -O2 --x-assign fast --x-initial fast \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps --top-module tb_top \

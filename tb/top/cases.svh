@@ -175,6 +175,7 @@ task automatic case_registers();
   write_register(REG_CONTROL, 32'h0103, int'(BUS_BUSY));
 
   // converter serial port, and a second write while it is busy
+  adca_sclk_edges = 0;
   ops.delete();
   ops.push_back('{1'b1, REG_ADC_BASE + REG_ADC_SPI, 32'h000A5C});
   ops.push_back('{1'b1, REG_ADC_BASE + REG_ADC_SPI, 32'h000A5D});
@@ -657,6 +658,7 @@ task automatic run_case();
     "timeout_resends": case_timeout_resends();
     "lost_latches": case_lost_latches();
     "network_settings": case_network_settings();
+    "retrain_drift": case_retrain_drift();
     default: tb_fail($sformatf("unknown case %s", case_name));
   endcase
 endtask

@@ -1,32 +1,7 @@
-// one transfer on a converter serial port, waited out
-task automatic converter_write(input int side, input int register, input int value);
-  int address = REG_ADC_BASE + side * REG_ADC_STRIDE + REG_ADC_SPI;
-  int reply;
-  int status;
-  bit idle = 1'b0;
-  write_register(address, (register & 16'h1FFF) << 8 | (value & 8'hFF));
-  for (int poll = 0; poll < 20 && !idle; poll++) begin
-    #1000;
-    read_register(address, reply, status);
-    idle = status == 0 && !reply[31];
-  end
-  if (!idle)
-    tb_fail($sformatf("ADC %s serial transfer to register 0x%02x still busy", side ? "B" : "A", register));
-endtask
-
-task automatic converter_pattern(input bit on);
-  for (int side = 0; side < 2; side++) begin
-    if (on) begin
-      converter_write(side, 16'h19, 8'h78);
-      converter_write(side, 16'h1A, 8'h3C);
-    end
-    converter_write(side, 16'h0D, on ? 8'h08 : 8'h00);
-  end
-endtask
-
 function automatic string lane_result(input int value);
-  return $sformatf("lanes valid %0d, deskew done %0d, deskewed %0d, offset error %0d, lanes found %0d, trainings %0d",
-                   value[2], value[4], value[5], value[6], value[28:24], value[15:8]);
+  return {$sformatf("lanes valid %0d, deskew done %0d, deskewed %0d, offset error %0d, ", value[2], value[4],
+                    value[5], value[6]),
+          $sformatf("deskew needed %0d, lanes found %0d, trainings %0d", value[7], value[28:24], value[15:8])};
 endfunction
 
 // read both ADC_STATUS words
@@ -148,30 +123,8 @@ task automatic case_deskew();
   end
   $display("info  skew pattern %s, edge jitter +-%0.2f ns, common delay %0.2f ns", skew, jitter, lane_lift);
 
+  // the bring-up of the user guide deskews on the test pattern
   bring_up();
-  converter_status(value);
-  for (int side = 0; side < 2; side++)
-    check(value[side][2] && !value[side][5],
-          $sformatf("ADC %s after power-up training: %s", side ? "B" : "A", lane_result(value[side])));
-
-  // the deskew sequence of the interface description
-  converter_pattern(1'b1);
-  check(adca.test_pattern && adcb.test_pattern && adca_port.pattern_code == 14'h3C78 &&
-        adcb_port.pattern_code == 14'h3C78,
-        $sformatf("converters send the user pattern 0x%04x and 0x%04x", adca_port.pattern_code,
-                  adcb_port.pattern_code));
-  train_both(value, took);
-  for (int side = 0; side < 2; side++) begin
-    check(took[side] >= 0.0 && took[side] <= 200.0,
-          $sformatf("ADC %s lanes valid %0.1f us after the train write", side ? "B" : "A", took[side]));
-    check(value[side][4] && value[side][5] && !value[side][6] && value[side][28:24] == 16,
-          $sformatf("ADC %s deskew: %s", side ? "B" : "A", lane_result(value[side])));
-  end
-  converter_pattern(1'b0);
-  converter_status(value);
-  check(!adca.test_pattern && !adcb.test_pattern && value[0][2] && value[1][2],
-        "pattern off, lanes of both converters still valid");
-
   run_script(regs_path);
   configuration_in_time();
 

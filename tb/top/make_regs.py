@@ -51,7 +51,7 @@ def script(name, mode, window, mapping, ring_log2, resend_us):
         lines.append(f"write 0x{base:04X} 0x00000001")
         for offset, value in CHANNEL_SETTINGS:
             lines.append(f"write 0x{base + offset:04X} 0x{value:08X}")
-    lines.append("# converters retrain on their own")
+    lines.append("# converters deskewed by the bring-up before this script, retraining on their own")
     lines.append("write 0x0100 0x00000002")
     lines.append("write 0x0140 0x00000002")
     lines.append("# cell map, 4 x 4")

@@ -302,12 +302,13 @@ module tb_top;
     end
   endtask
 
-  // power-up until lanes, sdram and link are ready
+  // power-up and the bring-up of the user guide, until lanes, sdram and link are ready
   task automatic bring_up();
     board_rst_n = 1'b0;
     #2000;
     board_rst_n = 1'b1;
     #20000;
+    guide_bring_up();
     bring_up_wait();
   endtask
 
@@ -376,6 +377,7 @@ module tb_top;
   `include "cases.svh"
   `include "cases_deskew.svh"
   `include "cases_management.svh"
+  `include "cases_adc2.svh"
 
   initial begin
     int samples;
