@@ -196,6 +196,9 @@ it. Deskewed is set while the data lanes use their own delays, from the first
 deskew until the board reset. Offset error is set when a data lane's bit
 offset from the frame clock fell outside -1 to +1, and that lane's samples are
 then wrong. Lanes found counts the data lanes, 0 to 16, that showed an eye.
+Deskew needed is set by a retrain whose frame clock has drifted more than
+200 ps (8 delay steps) since the last deskew, and is cleared by the next
+deskew and by the board reset.
 
 A deskew needs the converter's test pattern on the data lanes. The host
 performs it while no run is on:
@@ -211,8 +214,9 @@ performs it while no run is on:
 
 The frame clock does not change with the pattern, so frame lock and lanes
 valid hold through step 4. A train write without the pattern, and every
-retrain after a loss, keeps the data lane delays of the last deskew, and
-deskew done then reads 0 with deskewed unchanged.
+retrain after a loss, loads the data lane delays of the last deskew moved by
+the drift of the frame clock, and deskew done then reads 0 with deskewed
+unchanged.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -713,7 +717,9 @@ lane up to 1,190 ps from its centre, so its worst side would keep
 which the frame clock alone does not show.
 
 With auto retrain set, a converter that loses frame lock trains again by
-itself, and its data lanes return to the delays of the last deskew.
+itself, and its data lanes take the delays of the last deskew moved by the
+drift of the frame clock. A drift beyond the 200 ps of this budget sets deskew
+needed.
 
 SDRAM
 ~~~~~

@@ -224,7 +224,7 @@ Port               Dir  Width  Meaning
 ``release_done``   out  1      phase measured and read side released
 ``retrain_count``  out  8      trainings since reset
 ``phase``          out  8      measured phase of the word clock
-``lane_status``    out  8      result of the last training (see Lane
+``lane_status``    out  9      result of the last training (see Lane
                                training)
 ``word_clk``       out  1      ``CLKDIVF`` output, 40 MHz
 =================  ===  =====  ============================================
@@ -232,8 +232,8 @@ Port               Dir  Width  Meaning
 The unit holds the gearing, the trainer, the sample RAM with its release at a
 measured phase (``adc_release``) and the clock-loss detector
 (``adc_clock_monitor``), so its outputs are in proc. Its parameters are
-``HALF_BIT_TAPS`` (71 delay steps in half a bit time) and ``MEASURE_WORDS``
-(1,024). ``lane_status`` is taken into proc while frame lock is held, and
+``HALF_BIT_TAPS`` (71 delay steps in half a bit time), ``DRIFT_TAPS`` (8
+delay steps of allowed drift) and ``MEASURE_WORDS`` (1,024). ``lane_status`` is taken into proc while frame lock is held, and
 keeps its value while lock is lost.
 
 Channel pulse processor
@@ -735,20 +735,40 @@ cut short by a train command leaves the data lanes on the frame clock step.
 
 In any other training (a retrain on live data after a loss of frame lock or of
 the bit clock, or a train command without the pattern) no data lane is
-trained. Each data lane is loaded with its step from the last deskew. When the
+trained. The data lanes follow the frame clock instead, because a drift of the
+converter's timing against its bit clock moves all 17 lanes together. When the
 new frame clock step is more than 71 steps above the reference step, the frame
-clock has moved into the next bit and every data lane takes its deskew offset
-less one. When it is more than 71 steps below, every lane takes its deskew
-offset plus one, and otherwise the deskew offset itself. An offset that would
-leave the range -1 to +1 sets the offset error and stays at its limit. Until
-the first deskew after a board reset, every data lane takes the frame clock
-step and offset 0.
+clock has moved into the next bit, every data lane takes its deskew offset
+less one, and the drift is the difference of the two steps less 143 steps (one
+bit, 2 × ``HALF_BIT_TAPS`` + 1). When it is more than 71 steps below, every
+lane takes its deskew offset plus one and the drift is the difference plus 143
+steps. Otherwise the drift is the difference itself and the offsets stay.
 
-The data lane steps, the deskew offsets, the reference step and the deskewed
-flag are kept through a capture core reset and cleared only by the board
-reset. The bit offsets act inside the word that the frame clock delimits, so
-the index given to a sample and the alignment of the two converters (Time
-base) do not depend on them.
+Each data lane is then loaded with its step from the last deskew moved by the
+drift. A moved step above 127 is taken 143 steps lower, in the eye of the
+neighbouring bit, with its offset less one, when that place is nearer than
+step 127, which is the case from step 136 up. Between 128 and 135 the lane is
+set to step 127. In the same way a moved step from -9 down is taken 143 steps
+higher with its offset plus one, and one from -8 to -1 is set to step 0. No
+lane is therefore set more than 8 steps (200 ps) from its moved step. An
+offset that would leave the range -1 to +1 sets the offset error and stays at
+its limit. Until the first deskew after a board reset, every data lane takes
+the frame clock step and offset 0.
+
+The move holds only while the lanes drift together. The interface budget
+allows every lane 200 ps of drift after training, which is ``DRIFT_TAPS``
+(8 steps of 25 ps), so a retrain after a deskew sets deskew needed when the
+drift exceeds 8 steps in either direction. Deskew needed stays set until the
+next deskew clears it, and the board reset clears it as well. The measured
+drift carries the centre error of the frame clock in both trainings, so deskew
+needed can be set without a drift, and a data lane that follows the frame
+clock takes both errors on top of its own.
+
+The data lane steps and offsets of the last deskew, the reference step and
+the deskewed and deskew needed flags are kept through a capture core reset
+and cleared only by the board reset. The bit offsets act inside the word that
+the frame clock delimits, so the index given to a sample and the alignment of
+the two converters (Time base) do not depend on them.
 
 =============  ======  =============================================================
 Field          Bits    Meaning
@@ -757,6 +777,7 @@ deskew done    [0]     the last training was a deskew
 deskewed       [1]     the data lanes use the steps of a deskew since the board reset
 offset error   [2]     an offset was out of range in the last training
 lanes found    [7:3]   data lanes with an eye in the last training, 0 to 16
+deskew needed  [8]     a retrain since the last deskew found a drift over 8 steps
 =============  ======  =============================================================
 
 From the start of training to lock, training takes at most 3,147 words
@@ -772,7 +793,9 @@ drifting phase of the forwarded clock. The bit offsets are then always -1, 0
 or +1. A jump of the frame clock step is taken as one bit only beyond 71
 steps, and with the transition of the interface budget each of the two frame
 clock centres may be 11 steps off, so the frame clock may drift by up to 49
-steps (1.2 ns) against the bit clock between two deskews.
+steps (1.2 ns) against the bit clock between two deskews. The data lanes
+follow such a drift, and deskew needed asks for a new deskew from 9 steps
+(225 ps) on.
 
 Resets of one domain
 --------------------

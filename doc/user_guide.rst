@@ -39,25 +39,47 @@ offset, with the ADC blocks at 0x0100 + 0x40 × a and the channel blocks at
 Step  Register         Address           Action
 ====  ===============  ================  ===============================================
 1     ``ID``           0x0000            read 0x44505031
-2     ``VERSION``      0x0004            read 0x00010000
-3     ``STATUS``       0x000C            wait for [3] SDRAM ready and [4] Ethernet link
-4     ``ADC_SPI``      ADC block + 0x08  write the converter's setup words, one 24-bit
+2     ``VERSION``      0x0004            read 0x00020000
+3     ``ADC_SPI``      ADC block + 0x08  write the converter's setup words, then set its
+                                         user test pattern to 0x3C78 on all channels and
+                                         switch the pattern output on, one 24-bit
                                          transfer per write, waiting for [31] busy to
                                          clear before the next
-5     ``ADC_CONTROL``  ADC block + 0x00  write 0x3 (train, auto retrain)
-6     ``ADC_STATUS``   ADC block + 0x04  wait for [0] bit clock present, [1] frame lock,
-                                         [2] lanes valid and [3] release done
-7     ``STATUS``       0x000C            check [1] and [2], ADC A and ADC B lanes valid
+4     ``ADC_CONTROL``  ADC block + 0x00  write 0x3 (train, auto retrain)
+5     ``ADC_STATUS``   ADC block + 0x04  read until [2] lanes valid is set, at most
+                                         200 us, then check [4] deskew done and [5]
+                                         deskewed set, [6] offset error and [7] deskew
+                                         needed clear, and [28:24] lanes found 16
+6     ``ADC_SPI``      ADC block + 0x08  write the transfer that switches the pattern
+                                         output off
+7     ``STATUS``       0x000C            wait for [1] and [2] ADC A and ADC B lanes
+                                         valid, [3] SDRAM ready and [4] Ethernet link
 ====  ===============  ================  ===============================================
 
-Steps 4 to 6 are done for each ADC. The setup words themselves come from the
-converter's data sheet, and the device only transports them. Training finds
-the input delay on the frame clock lane and the word boundary, then measures
-the phase of the converter's word clock and releases its samples at a fixed
-offset, so that the timestamps of the two ADCs agree to within one sample.
-With auto retrain set, an ADC that loses frame lock trains again by itself.
-Its eight channels are dead meanwhile, the loss is charged to their live time,
-and the run goes on. ``ADC_STATUS`` [15:8] counts the trainings.
+Steps 3 to 6 are done for both ADCs, and one command may carry the same step
+for both. The setup words come from the converter's data sheet, and the device
+only transports them. A training on the test pattern is a deskew. It sets
+each of the 16 data lanes to the middle of its own eye, which live data cannot
+show, then finds the word boundary on the frame clock, measures the phase of
+the converter's word clock and releases its samples at a fixed offset, so that
+the timestamps of the two ADCs agree to within one sample. Lanes valid falls
+within a microsecond of the write in step 4, so the first read of step 5
+already belongs to the new training. A train write that returns status 2 was
+made while the converter's bit clock was absent and must be repeated.
+
+A write of ``CONTROL`` that would start a run returns status 4 and starts
+nothing while an ADC with an enabled channel has not been deskewed since
+power-up or reads deskew needed. An ADC whose eight channels are all disabled
+needs no deskew. If step 5 shows a result other than the one listed, steps 3
+to 6 are repeated for that ADC.
+
+With auto retrain set, an ADC that loses frame lock trains again by itself on
+live data. Its eight channels are dead meanwhile, the loss is charged to their
+live time, and the run goes on. ``ADC_STATUS`` [15:8] counts the trainings.
+Such a retrain moves the data lanes with the frame clock, and sets deskew
+needed when the frame clock has drifted more than 200 ps since the deskew. The
+run in progress continues, and steps 3 to 6 are repeated for that ADC before
+the next run.
 
 Channel and coincidence settings
 --------------------------------
