@@ -279,8 +279,8 @@ always @(posedge dut.clk_proc)
 task automatic case_phases();
   bit retrain = 1'b0;
   void'($value$plusargs("retrain=%d", retrain));
-  record_words = 1'b1;
   bring_up();
+  record_words = 1'b1;
   run_script(regs_path);
   configuration_in_time();
   if (retrain) begin
