@@ -91,7 +91,7 @@ module reg_file
 
   // defaults
   localparam logic [4:0]  RING_SIZE_DEFAULT      = 5'd25;
-  localparam logic [31:0] ADC_STATUS_FIELDS      = 32'h1FFF_FF7F;
+  localparam logic [31:0] ADC_STATUS_FIELDS      = 32'h1FFF_FFFF;
   localparam logic [31:0] RESEND_TIMEOUT_DEFAULT = 32'd10_000;
 
   // registers outside the channel, cell map and adc blocks, one select bit each
@@ -409,6 +409,18 @@ module reg_file
     end
   end
 
+  // converters ready for a run start
+  logic [CHANNELS-1:0] channel_enabled;
+  logic [1:0]          converter_ready;
+  logic                start_blocked;
+
+  always_ff @(posedge clk)
+    for (int a = 0; a < 2; a++)
+      converter_ready[a] <= channel_enabled[a*ADC_CHANNELS +: ADC_CHANNELS] == '0
+                            || adc_status_local[a][5] && !adc_status_local[a][7];
+
+  assign start_blocked = request_wdata[0] && !run && converter_ready != 2'b11;
+
   // causes of a refusal, each a few levels deep, joined into the status in the action stage
   typedef struct packed {
     logic in_reset;
@@ -419,6 +431,7 @@ module reg_file
     logic flash_busy;
     logic serial_busy;
     logic golden;
+    logic start_refused;
   } refusal_t;
 
   refusal_t refusal_now;
@@ -442,6 +455,7 @@ module reg_file
                                              in_adc && adc_word[2] && adc_spi_busy[adc]);
     refusal_now.golden = request_we && (selected[SEL_FLASH_COMMAND] && operation_refused ||
                                         selected[SEL_FLASH_DATA] && byte_refused);
+    refusal_now.start_refused = request_we && selected[SEL_CONTROL] && start_blocked;
   end
 
   // per register refusals, so that each write enable depends only on its own
@@ -450,7 +464,7 @@ module reg_file
   always_comb begin
     refusing = IN_SDRAM & {SELECTS{sdram_in_reset}} | IN_ETH & {SELECTS{eth_tx_in_reset}}
                | LOCKED & {SELECTS{settings_locked}} | FLASH_WRITES & {SELECTS{flash_engine_busy}};
-    refusing[SEL_CONTROL] = settings_locked && request_wdata[1] != mapping_mode;
+    refusing[SEL_CONTROL] = settings_locked && request_wdata[1] != mapping_mode || start_blocked;
     refusing[SEL_FLASH_DATA] = flash_busy || flash_engine_busy || byte_refused;
     refusing[SEL_FLASH_COMMAND] = flash_select || flash_busy || flash_engine_busy || operation_refused;
     refusing[SEL_MDIO_COMMAND] = mdio_busy;
@@ -541,7 +555,7 @@ module reg_file
       status = BUS_BAD_ADDRESS;
     else if (refusal.locked || refusal.flash_busy || refusal.serial_busy)
       status = BUS_BUSY;
-    else if (refusal.golden)
+    else if (refusal.golden || refusal.start_refused)
       status = BUS_REFUSED;
     else
       status = BUS_OK;
@@ -609,6 +623,7 @@ module reg_file
       settings_write.valid <= 1'b0;
       counter_select <= '0;
       read_waiting <= 1'b0;
+      channel_enabled <= '0;
       for (int i = 0; i < CHANNELS; i++)
         written[i] <= '0;
     end else begin
@@ -618,6 +633,8 @@ module reg_file
         settings_write.word <= settings_word;
         settings_write.data <= request_wdata;
         written[channel][settings_word] <= 1'b1;
+        if (settings_word == 4'(REG_CH_CONTROL >> 2))
+          channel_enabled[channel] <= request_wdata[0];
       end
 
       if (slow_read) begin

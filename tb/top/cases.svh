@@ -175,6 +175,7 @@ task automatic case_registers();
   write_register(REG_CONTROL, 32'h0103, int'(BUS_BUSY));
 
   // converter serial port, and a second write while it is busy
+  adca_sclk_edges = 0;
   ops.delete();
   ops.push_back('{1'b1, REG_ADC_BASE + REG_ADC_SPI, 32'h000A5C});
   ops.push_back('{1'b1, REG_ADC_BASE + REG_ADC_SPI, 32'h000A5D});
@@ -278,8 +279,8 @@ always @(posedge dut.clk_proc)
 task automatic case_phases();
   bit retrain = 1'b0;
   void'($value$plusargs("retrain=%d", retrain));
-  record_words = 1'b1;
   bring_up();
+  record_words = 1'b1;
   run_script(regs_path);
   configuration_in_time();
   if (retrain) begin
@@ -672,6 +673,7 @@ task automatic run_case();
     "eth_rx_drops": case_eth_rx_drops();
     "fallback": case_fallback();
     "golden_refused": case_golden_refused();
+    "retrain_drift": case_retrain_drift();
     default: tb_fail($sformatf("unknown case %s", case_name));
   endcase
 endtask
