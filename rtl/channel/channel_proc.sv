@@ -406,8 +406,18 @@ module channel_proc (
     end
   end
 
+  // Triggers are at least two samples apart, so an allocation never falls
+  // while the divider and the first write are busy. The operands therefore
+  // load at every decision outside that window, which keeps the trigger off
+  // their enables; an assertion below checks the spacing.
+  logic divider_busy;
+  logic operands_load;
+
+  assign divider_busy  = alloc_stage[0] || alloc_stage[1] || alloc_stage[2];
+  assign operands_load = decide && !divider_busy;
+
   always_ff @(posedge clk) begin
-    if (decide && allocate) begin
+    if (operands_load) begin
       alloc_slot0   <= alloc_next[7:0];
       alloc_coarse0 <= time_before;
     end
@@ -431,16 +441,22 @@ module channel_proc (
   assign fine_bit   = !fine_trial[20];
 
   always_ff @(posedge clk) begin
-    if (decide && allocate) begin
+    if (divider_busy) begin
+      fine_rem  <= fine_bit ? fine_trial[19:0] : {fine_rem[18:0], 1'b0};
+      fine_bits <= {fine_bits[1:0], fine_bit};
+    end else if (decide) begin
       fine_rem  <= {1'b0, f_num};
       fine_den  <= f_den;
       fine_bits <= 3'd0;
-    end else if (alloc_stage[0] || alloc_stage[1] || alloc_stage[2]) begin
-      fine_rem  <= fine_bit ? fine_trial[19:0] : {fine_rem[18:0], 1'b0};
-      fine_bits <= {fine_bits[1:0], fine_bit};
     end
     if (alloc_stage[3]) fine <= {fine_bits, fine_bit};
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && decide && allocate && divider_busy)
+      $error("allocation while the fine-time divider is busy");
+`endif
 
   // store write port
   logic        write_enable;
