@@ -11,6 +11,7 @@ module sdram_ctrl #(
   parameter int T_RFC = 7,
   parameter int T_MRD = 2,
   parameter int READ_LATENCY = 6,
+  parameter int READ_TURNAROUND = 1,
   parameter bit FORWARD_CLOCK_ODDR = 1
 ) (
   input  wire logic        clk,
@@ -91,7 +92,6 @@ module sdram_ctrl #(
   logic [12:0] command_address;
   logic        command_write;
 
-  assign wr_take = (state == S_ACCESS) && burst_write;
   assign req_ready = (state == S_IDLE) && !refresh_due;
 
   always_comb begin
@@ -204,9 +204,11 @@ module sdram_ctrl #(
         end
       end
 
+      // after a read the next command waits READ_TURNAROUND more cycles, so
+      // that the SDRAM has released the bus before a write burst drives it
       S_RECOVER:
         if (wait_count == 0 && active_age >= 4'(T_RAS)) begin
-          wait_count <= 14'(T_RP - 1);
+          wait_count <= 14'(burst_write ? T_RP - 1 : T_RP - 1 + READ_TURNAROUND);
           state <= S_WAIT;
         end
 
@@ -221,14 +223,25 @@ module sdram_ctrl #(
     if (state == S_IDLE)
       ready <= 1'b1;
 
+    // the write take leaves a register, because the ring manager and the
+    // write fifo read enable follow it in the same cycle
+    wr_take <= burst_write && ((state == S_ACTIVATE && wait_count <= 1) || (state == S_ACCESS && burst_left != 1));
+
     if (rst) begin
       state <= S_POWER_UP;
       wait_count <= warm ? 14'd8 : 14'(INIT_CYCLES);
+      wr_take <= 1'b0;
       ready <= 1'b0;
       refresh_due <= 1'b0;
       refresh_timer <= 10'(REFRESH_INTERVAL - 1);
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (wr_take != (state == S_ACCESS && burst_write))
+      $error("registered write take differs from the access state");
+`endif
 
   // pin registers, packed into the I/O cells
   (* syn_useioff *) logic [3:0]  pin_command;

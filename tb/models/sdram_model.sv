@@ -18,9 +18,15 @@ module sdram_model #(
   parameter int  MAX_POSTPONED = 8,
   parameter real T_AC = 5.4,
   parameter real T_OH = 2.7,
+  parameter real T_HZ = 5.4,
   // clock out of the controller's pins and the read data back to its capture
   // register, which the simulation's zero-delay pins leave out
   parameter real T_ROUND_TRIP = 5.5,
+  // for the bus contention check: the latest that the board's clock edge
+  // follows the simulated one, and the earliest that the controller's
+  // drivers reach these pins after the edge that turns them on
+  parameter real T_CLOCK_LAG = 3.33,
+  parameter real T_DRIVE_ON = 2.9,
   parameter bit  STOP_ON_VIOLATION = 1
 ) (
   input  wire        clk,
@@ -32,7 +38,9 @@ module sdram_model #(
   input  wire [1:0]  ba,
   input  wire [12:0] a,
   input  wire [3:0]  dqm,
-  inout  wire [31:0] dq
+  inout  wire [31:0] dq,
+  // the controller's output enable of dq, which the resolved bus cannot show
+  input  wire        dq_oe
 );
 
   localparam int BANKS = 1 << BANK_BITS;
@@ -46,6 +54,7 @@ module sdram_model #(
   int unsigned writes = 0;
   int unsigned activates = 0;
   int unsigned refreshes = 0;
+  int unsigned contentions = 0;
 
   task automatic violation(input string text);
     violations++;
@@ -135,6 +144,20 @@ module sdram_model #(
     join_none
   endtask
 
+  // bus contention
+  bit      launched = 0;
+  realtime bus_release = -1.0e9;
+
+  task automatic contention(input string text);
+    contentions++;
+    violation(text);
+  endtask
+
+  always @(posedge dq_oe)
+    if ($realtime + T_DRIVE_ON < bus_release)
+      contention($sformatf("the controller drives the bus %.2f ns before the SDRAM releases it",
+                           bus_release - $realtime - T_DRIVE_ON));
+
   // commands
   always @(posedge clk) begin
     automatic realtime now = $realtime;
@@ -161,6 +184,13 @@ module sdram_model #(
     end
     pipe_valid[0] = 0;
     drive_output(pipe_valid[cas_latency - 1], pipe_data[cas_latency - 1]);
+
+    // the bus is released tHZ after the edge that follows the last word
+    if (launched)
+      bus_release = now + T_CLOCK_LAG + T_HZ;
+    launched = pipe_valid[cas_latency - 1];
+    if (launched && dq_oe)
+      contention("the SDRAM starts a read word while the controller drives the bus");
 
     if (!cke) begin
       if (powered_up)

@@ -106,7 +106,9 @@ module tb_netlist;
     .ba(sdram_ba),
     .a(sdram_a),
     .dqm(sdram_dqm),
-    .dq(sdram_dq)
+    .dq(sdram_dq),
+    // the netlist keeps no name for the drivers' enable, so the RTL benches check contention
+    .dq_oe(1'b0)
   );
 
   rgmii_phy_model #(.HOST(1)) link (

@@ -155,7 +155,8 @@ module tb_top;
     .ba(sdram_ba),
     .a(sdram_a),
     .dqm(sdram_dqm),
-    .dq(sdram_dq)
+    .dq(sdram_dq),
+    .dq_oe(dut.buffer.ring.ctrl.drive)
   );
 
   // rgmii phy and host

@@ -123,7 +123,8 @@ module tb_xcheck;
     .ba(sdram_ba),
     .a(sdram_a),
     .dqm(sdram_dqm),
-    .dq(sdram_dq)
+    .dq(sdram_dq),
+    .dq_oe(dut.buffer.ring.ctrl.drive)
   );
 
   // output ports, each from the release of its own domain reset

@@ -73,7 +73,7 @@ module tb_buffer;
 
   sdram_model memory (
     .clk(sdram_clk), .cke(sdram_cke), .csn(sdram_csn), .rasn(sdram_rasn), .casn(sdram_casn),
-    .wen(sdram_wen), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq));
+    .wen(sdram_wen), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq), .dq_oe(dut.ring.ctrl.drive));
 
   // bookkeeping
   string test_name;

@@ -17,7 +17,7 @@ module tb_sdram_model;
 
   sdram_model #(.T_INIT(1000.0), .T_ROUND_TRIP(0.0), .STOP_ON_VIOLATION(0)) memory (
     .clk, .cke(1'b1), .csn(command[3]), .rasn(command[2]), .casn(command[1]), .wen(command[0]),
-    .ba, .a, .dqm, .dq);
+    .ba, .a, .dqm, .dq, .dq_oe(dq_drive));
 
   localparam logic [3:0] NOP = 4'b0111;
   localparam logic [3:0] ACTIVATE = 4'b0011;
@@ -161,6 +161,26 @@ module tb_sdram_model;
     issue(PRECHARGE, 0);
     idle(2);
     expect_violation("write while read data is on the bus", 1, count_before);
+
+    // drivers turned on four and five cycles after the last READ, as a
+    // controller does that starts a write burst without and with a
+    // turnaround cycle
+    for (int cycles = 4; cycles <= 5; cycles++) begin
+      count_before = memory.violations;
+      issue(ACTIVATE, 0, 13'd1);
+      idle(1);
+      issue(WRITE, 0, 13'd12, 32'h7);
+      idle(2);
+      issue(READ, 0, 13'd12);
+      idle(cycles - 1);
+      issue(NOP);
+      dq_drive = 1;
+      issue(NOP);
+      idle(2);
+      issue(PRECHARGE, 0);
+      idle(2);
+      expect_violation($sformatf("drivers on %0d cycles after a read", cycles), cycles == 4, count_before);
+    end
 
     count_before = memory.violations;
     issue(ACTIVATE, 0, 13'd1);
