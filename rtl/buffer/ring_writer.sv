@@ -40,7 +40,7 @@ module ring_writer #(
   logic        live;
   logic [26:3] accepted;
   logic [26:3] acked;
-  logic [4:0]  size_log2;
+  logic [26:3] capacity;
   logic [8:0]  guard;
   logic [26:3] used;
   logic [26:3] free_words;
@@ -51,7 +51,7 @@ module ring_writer #(
   // word accepted since, and records keep one more word free for a GAP word
   // ahead of them
   assign used = accepted - acked;
-  assign free_words = (24'd1 << (size_log2 - 5'd3)) - used;
+  assign free_words = capacity - used;
 
   logic counted;
 
@@ -153,13 +153,13 @@ module ring_writer #(
       else if (status_valid && status_ready) begin
         accepted <= status_written;
         acked <= status_acked;
-        size_log2 <= status_size_log2;
+        capacity <= 24'd1 << (status_size_log2 - 5'd3);
         live <= 1'b1;
         synced <= 1'b1;
       end
     end else if (status_valid) begin
       acked <= status_acked;
-      size_log2 <= status_size_log2;
+      capacity <= 24'd1 << (status_size_log2 - 5'd3);
     end
 
     case (record_state)
