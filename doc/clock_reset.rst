@@ -136,7 +136,7 @@ adcX_word    proc            sample words, 8-word RAM              read at the  
                                                                    measured release
 adcX_word    proc            RAM write pointer, Gray, 3 bits       sampled on both   bit skew below 6.25 ns
                                                                    proc edges
-adcX_word    proc            word clock toggle (phase, loss)       flops on both     3 ns
+adcX_word    proc            word clock toggle (phase, loss)       flops on both     5.7 ns
                                                                    proc edges
 adcX_word    proc            frame lock                            sync_bit          12.5 ns
 adcX_word    proc            lane status, 8 bits                   held from a word  25 ns
@@ -177,7 +177,7 @@ eth_rx       eth_tx          RXC divided by four (presence)        sync_bit     
 eth_tx       proc            link up                               sync_bit          12.5 ns
 eth_tx       proc            eth_tx in reset (register status)     sync_bit          12.5 ns
 eth_tx       eth_rx          receive reset                         reset_sync        none, asynchronous assert
-sdram_shift  sdram           SDRAM read data, 32 bits              register on the   5 ns
+sdram_shift  sdram           SDRAM read data, 32 bits              register on the   5.7 ns
                                                                    sdram fall
 pin          proc            pixel_adv, gate_in                    sync_bit          none, asynchronous input
 pin          proc            eth_mdio (PHY management data in)     sync_bit          none, asynchronous input
@@ -209,10 +209,7 @@ The bounds follow from the cells.
   the Gray write pointer, sampled on both proc edges, below half a proc
   period.
 * A single synchronized bit needs no bound for correctness, but the bound
-  given keeps its latency to one destination cycle. The word clock toggle used
-  for the phase measurement must stay below 3 ns, so that its routed delay
-  differs from that of the sample FIFO pointer by much less than the quarter
-  sample (6.25 ns) that the release keeps away from the write edge.
+  given keeps its latency to one destination cycle.
 * A reset is asserted asynchronously, so only its release is timed, as an
   ordinary path in the domain that releases it.
 * Either side of an ``async_fifo`` resets both, so the reset of one side
@@ -221,8 +218,43 @@ The bounds follow from the cells.
   ``board_rst_n`` alone, so that they survive a clock loss. The count of
   resends after a timeout crosses like the packets sent.
 * The SDRAM read word is captured 1.25 ns ahead of an sdram rising edge and
-  retimed on the next falling edge 6.25 ns later. The 5 ns bound keeps
-  1.25 ns of that for setup and the skew between the two PLL0 outputs.
+  retimed on the next falling edge, 6.25 ns later. The retiming register has
+  no setup time in the timing database, and the two PLL0 outputs are taken
+  to differ by up to 0.3 ns at their registers (skew, phase error and
+  jitter, assumed as in the SDRAM budget) and the falling edge of sdram to
+  sit up to 0.2 ns early (duty cycle, assumed). That leaves
+  6.25 - 0.3 - 0.2 = 5.75 ns for the routed arrival, and the bound is
+  5.7 ns. The hold side is not at risk, because the capture register
+  changes again 3.75 ns after the retiming edge.
+
+Word clock toggle
+~~~~~~~~~~~~~~~~~
+
+The toggle is bit 0 of the write count of the sample RAM, and it changes on
+the same word clock edge as the Gray write pointer. Let d_t be the routed
+arrival of the toggle at its sampling flops and d_p that of the pointer bit
+that changes at the capture flops, both counted from that edge, so that the
+clock insertion delays of both clocks cancel. The four sampling points lie a
+quarter sample (6.25 ns) apart. Because the sampling flops have no setup
+time and a hold time of 0.23 ns, an edge reported at point p arrived after
+point p - 1 and less than 0.23 ns after point p. The pointer is captured at
+point p + 2, so the capture falls 12.27 to 18.75 ns after the toggle
+arrives, and the next pointer change comes 25 - 18.75 + d_p - d_t =
+6.25 + d_p - d_t ns after the capture at the earliest.
+
+The capture flop needs 0.23 ns of hold, and the proc edges are taken to be
+placed within 0.3 ns (duty cycle of the falling edge and jitter, assumed).
+The capture is therefore clean while
+
+  d_t - d_p < 6.25 - 0.23 - 0.3 = 5.72 ns
+
+and, on the other side, while d_p - d_t < 12.27 - 0.3 = 11.97 ns, which the
+pointer's own bound of 6.25 ns already ensures. A toggle arrival below
+5.7 ns meets the first condition for every pointer delay, so 5.7 ns is the
+bound. A toggle that arrives late only moves the measured phase later, and
+the capture keeps its margin as long as the pointer arrives no earlier than
+5.7 ns ahead of the toggle. The loss detector samples the same toggle through
+its own ``sync_bit`` and keeps its 12.5 ns bound.
 
 The routed report of nextpnr lists an endpoint once for every clock that
 launches a path to it, but it names only the first of those clocks for the
