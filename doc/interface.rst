@@ -800,23 +800,44 @@ chosen again from the measured delays of the fitted part and board.
 
 The path from the capture registers to the falling-edge registers gets
 6.25 ns at setting 11. nextpnr does not know the phase between the two PLL
-outputs and reports it only as a cross-domain path, whose delay must stay
-below 5.9 ns.
+outputs and reports it only as a cross-domain path, which the clock and
+reset plan bounds.
 
-After a read burst the controller turns on its data drivers 40 ns after the
-last READ, while the SDRAM may drive the bus until tHZ after its last edge,
-R + 38.33 + 5.4 = R + 43.73 ns at the latest. The drivers reach the SDRAM
-pins from about R + 42.9 ns (register, enable buffer and board at their
-minimum, and 0.3 ns of route for the enable), so in the worst corners both
-may drive the bus for up to 0.8 ns. The written data is not affected,
-because the first WRITE follows a cycle later, and the overlap is not removed
-in this design.
+The SDRAM may drive the bus until tHZ after the edge that follows its last
+word, R + 38.33 + 5.4 = R + 43.73 ns at the latest for a last READ at R. The
+controller turns on its data drivers one cycle ahead of the first WRITE, and
+they reach the SDRAM pins 2.9 ns after that edge at the earliest (register,
+enable buffer and board at their minimum, and 0.3 ns of route for the
+enable). A write burst that followed a read burst at once would turn them on
+at R + 40 ns, so both could drive the bus from R + 42.9 ns, 0.83 ns before
+the SDRAM lets go. The controller therefore waits ``READ_TURNAROUND`` (one
+cycle) more after every read burst before its next command, and the drivers
+come on at R + 50 ns and reach the pins from R + 52.9 ns, 9.17 ns after the
+bus is free. One cycle is the least that clears the overlap.
+
+The extra cycle makes every read burst 37 cycles long, as long as a write
+burst, where it was 36. The SDRAM budget of the specification already counts
+37 cycles for a read burst followed by a write, so the mixed-traffic figure
+of 341 MB/s stands. A stretch of reads alone, as when the ring drains after a
+stall, slows from 128 / 36 to 128 / 37 bytes per cycle, 2.7% of the read
+rate (from 356 to 346 MB/s before refresh) against the 115.7 MB/s that the
+Ethernet side can take, so the cost is negligible.
 
 The SDRAM model of the testbenches adds the delays outside the SDRAM to its
 read data, because the simulated pins have none. Its ``T_ROUND_TRIP`` (5.5 ns)
 is the clock path to the SDRAM plus the way back, 4.38 to 6.70 ns in the
 figures above, and a test can set another value with
 ``+sdram_round_trip=<ns>``.
+
+The model also takes the controller's enable of the data drivers (port
+``dq_oe``), because the resolved bus of the simulation does not show who
+drives it. It counts a violation when the drivers come on less than
+tHZ (``T_HZ``, 5.4 ns) plus ``T_CLOCK_LAG`` (3.33 ns, the latest that the
+clock at the SDRAM follows the simulated edge) minus ``T_DRIVE_ON`` (2.9 ns,
+the earliest that the drivers reach the SDRAM) after the edge that follows
+its last read word, or when a read word starts while the enable is set. The
+netlist bench ties the port low, because the synthesized netlist keeps no
+name for the enable.
 
 RGMII
 ~~~~~
