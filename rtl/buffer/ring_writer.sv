@@ -78,6 +78,14 @@ module ring_writer #(
   logic        held_last;
   logic        held_take;
 
+  // a header's length in bytes, rounded up to words, so that the room test
+  // of the held word is one compare
+  logic [29:0] record_span;
+  logic        held_nonzero;
+  logic        held_small;
+  logic [25:3] held_span;
+
+  assign record_span = 30'((33'(record_word[31:0]) + 33'd7) >> 3);
   assign record_ready = !rst && !ring_unknown && !held_valid;
 
   always_ff @(posedge clk) begin
@@ -85,6 +93,9 @@ module ring_writer #(
       held_word <= record_word;
       held_first <= record_first;
       held_last <= record_last;
+      held_nonzero <= record_word[31:0] != 0;
+      held_small <= record_span[29:23] == 0;
+      held_span <= record_span[22:0];
     end
     if (rst)
       held_valid <= 1'b0;
@@ -104,8 +115,8 @@ module ring_writer #(
   logic          gap_write;
   logic          record_write;
 
-  // the header's length in bytes against the room in words
-  assign record_fits = live && counted && held_word[31:0] != 0 && held_word[31:0] <= {6'd0, record_room, 3'd0};
+  // the header's length against the room in words
+  assign record_fits = live && counted && held_nonzero && held_small && held_span <= record_room;
 
   always_comb begin
     gap_write = 1'b0;
