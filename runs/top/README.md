@@ -516,3 +516,104 @@ A second attempt added a second register slice beside the sender, so that the fi
 | 8 | 80.25 | 97.13 | 110.72 | 113.96 | 49.66 | 55.93 |
 
 No seed closes eth_tx (best 124.66 MHz on seed 1, where proc misses), and proc misses on five seeds; sdram meets on seven. No seed printed a hold violation. The crossing check failed on three seeds: the ADC word clocks' toggle into proc on seeds 2 and 3 (3.71 and 3.75 ns against 3.0 ns, `adcb.write_count[0]` and `adca.write_count[0]`) and the SDRAM read capture's retiming on seed 8 (5.62 ns against 5.00 ns, `capture[25]` to `retimed`). nextpnr cannot be given these bounds, so they hold on a route only as the placement falls, like the clocks. On seed 3 only four eth_tx endpoints fail (-0.745 ns worst), all in the second slice: its read slot (106,15) drives the sender's settling decision, which placement spreads over columns 105 to 122, and the take returns into the slice's flags. The decision itself (epoch compare of the head word, announcement, settling and slot-full) is what remains to be registered ahead of the take; that change was not made. The committed netlist therefore keeps the full-depth reservation and one slice (README, known issues).
+
+
+## Margin for the upgrade: channel, SDRAM controller and crossing bounds
+
+Release 1.0 met every clock on two seeds of eight, so the 2.0 work first cuts the proc and sdram paths of known issue 1, derives the two crossing bounds that routes had exceeded, and removes the SDRAM bus overlap after a read (known issue 6).
+
+### What the 1.0 routes show
+
+`scripts/slack_report.py` was run on the routed netlist of seed 1 of the release run (`make release` of 1f12952, the netlist of run V). At 80 MHz proc has one failing endpoint there, and it is in the spectrum unit, not in a channel (`spectra_slice.pop`, -0.406 ns). With proc set to 92 MHz (`--clock '$glbnet$clk_proc=92'`) the channel's fine-time divider appears with two endpoints of channel 0 (`fine_rem` clock enables, 10.967 ns from `filters.out_since` through the settling, trigger and allocation terms), which is 1.53 ns of slack at 80 MHz. The channel path of known issue 1 is therefore taken from run U seed 4 (-0.423 ns) and from the figures of run V, whose logs were lost, and was not seen on a route that exists. sdram misses on the write take:
+
+```
+    1  slack   -0.640 ns  data  10.640 ns  buffer.write_fifo.storage.memory.0.0.CEB
+           0.395  Q          buffer.ring.ctrl.burst_write_TRELLIS_FF_Q (74,28)
+           3.996  D->F       buffer.ring.ctrl.burst_write_LUT4_D (100,4)
+           5.169  D->F       buffer.ring.manager.high_half_LUT4_C_1 (102,8)
+           6.126  D->F       buffer.ring.manager.wr_hole_LUT4_C_1 (96,6)
+           7.448  C->F       buffer.write_fifo.fetch_LUT4_Z (89,5)
+          10.640  CEB        buffer.write_fifo.storage.memory.0.0 (62,22)
+```
+
+The same endpoint is the only sdram miss of seed 8 of the netlist with the second stream slice (After the closing route, -0.296 ns). At 92 MHz the next proc paths of seed 1 after the spectrum unit are the ring writer's free space (`record_room`, `space`, 11.59 ns from `size_log2` through the shift of the ring size and the subtraction) and the list packer.
+
+### Changes
+
+| Path | Change | Ports |
+|---|---|---|
+| trigger into the fine-time divider (channel) | the divider operands, the slot and the coarse time of the first record write load at every decision outside the three busy cycles of the divider, so neither the trigger nor the store-full test reaches their 99 enables; triggers are at least two samples apart, and an assertion stops the simulation if an allocation falls inside the busy cycles | unchanged |
+| write take (sdram) | `wr_take` is a register loaded from the next-state terms of the access state, which takes two LUT levels off the path into the ring manager and the write FIFO read enable; an assertion compares it with the access state in every cycle | unchanged |
+| free space (proc) | the ring writer registers the ring capacity when the ring size loads, in place of shifting the size in every cycle | unchanged |
+| bus turnaround (sdram) | one cycle more after every read burst, derived in the SDRAM budget of the interface description | timing only |
+
+The bounds of the word clock toggle (3.0 ns) and of the SDRAM read retiming (5.0 ns) were round figures. Both are now derived in the clock and reset plan from the design's own margins and set to 5.7 ns (`flow/crossings.tsv`). The toggle bound follows from the quarter-sample resolution of the phase measurement and the capture of the Gray pointer two quarters after the reported edge, and the retiming bound from the 6.25 ns between the capture edge and the falling sdram edge. The failing arrivals seen so far (3.71 and 3.75 ns, 5.62 ns) are inside the new bounds.
+
+### Tests
+
+| Check | Result |
+|---|---|
+| `make unit-channel` | 63 passed, 0 failed (bit for bit against the model) |
+| `make unit-buffer` | 18 passed, 0 failed, with the contention check |
+| `make lint` | no warning (with the register file's reset of the diagonal bit, see below) |
+| buffer bench on the 1.0 controller with the new SDRAM model | `list_basic` and `full_list` stop: `the controller drives the bus 0.83 ns before the SDRAM releases it` |
+| SDRAM model bench | drivers four cycles after a READ: one violation; five cycles: none |
+| channel assertion | with consecutive triggers forced (`s3_prev_below` and `armed_now` held high), the bench stops with `allocation while the fine-time divider is busy` |
+| write take assertion | with the burst-length term of the take dropped, `list_basic` stops with `registered write take differs from the access state` |
+
+### Out of context
+
+`runs/channel/timing.sh` (target 107 MHz) and `runs/buffer/ooc_timing.sh` (ring manager and controller, target 133 MHz), three seeds each, on the RTL of 384d0f5 and on the RTL with the changes above:
+
+| Unit | Seed 1 before | after | Seed 2 before | after | Seed 3 before | after |
+|---|---|---|---|---|---|---|
+| channel (MHz) | 122.87 | 122.14 | 123.14 | 128.01 | 125.99 | 127.55 |
+| sdram side of the buffer (MHz) | 178.13 | 164.12 | 177.87 | 164.83 | 176.46 | 175.53 |
+
+Both units stay above a third over their clock on every seed. Out of context the channel is compact, and its worst path was never the divider (seed 1: pile-up flags into `waiting`). The sdram side lost 12 MHz on seeds 1 and 2: before, its worst path was the controller's `wait_count` into `state`, and after it is the ring manager's host decision into the enables of the 64-bit read offset (`phase` to `read`, 1.31 ns logic and 4.4 to 4.8 ns routing), which the controller change does not touch. The write FIFO is outside this recipe, so the path of the full design into its read enable is timed only at full size.
+
+### Full size, run W
+
+Run W routed the netlist of commit 2f692e0 (the channel, controller and ring writer changes) with `scripts/pnr.py --seed 3 --extra-seeds 1 2 4`, the committed floorplan, static placement and router1 without timing weights, four seeds side by side. The base of this work, 384d0f5, does not elaborate, because the register file's reset value of the coincidence settings lacks the diagonal bit of the 2.0 package. The netlist was therefore synthesized with that one line set to `diagonal: 1'b0` and its lint waiver, which are not committed here. Each route took 75 to 80 minutes on a loaded machine.
+
+| Seed | proc | sdram | eth_tx | eth_rx | adca word | adcb word | Hold | Crossings |
+|---|---|---|---|---|---|---|---|---|
+| 3 (committed) | 79.70 | 104.10 | 121.48 | 125.17 | 50.52 | 49.74 | 0 | all within bound |
+| 1 | 84.00 | 119.96 | 124.35 | 156.84 | 50.18 | 51.13 | 0 | all within bound |
+| 2 | 80.77 | 98.09 | 72.71 | 141.56 | 50.14 | 55.57 | 0 | all within bound |
+| 4 | 81.61 | 101.14 | 100.18 | 151.47 | 49.78 | 49.07 | 0 | all within bound |
+
+Against the same seeds of run V (release run of 1f12952):
+
+| Seed | proc before | after | sdram before | after | eth_tx before | after |
+|---|---|---|---|---|---|---|
+| 3 | 81.31 | 79.70 | 109.08 | 104.10 | 136.43 | 121.48 |
+| 1 | 77.48 | 84.00 | 93.98 | 119.96 | 84.00 | 124.35 |
+| 2 | 82.96 | 80.77 | 111.23 | 98.09 | 109.37 | 72.71 |
+| 4 | 81.80 | 81.61 | 120.63 | 101.14 | 127.23 | 100.18 |
+
+No seed meets every clock. eth_tx misses on all four, on the stream slice as before (seed 1: `stream_slice.pop` into its own flags), which this work does not touch. proc meets on seeds 1, 2 and 4 and misses on the committed seed by 47 ps; sdram meets on seeds 1, 3 and 4. The stage ended with `committed seed 3: MISSED; other seeds met: 0 of 3`. Each route places 60,244 of 83,640 LUT positions (seed 1). Neither the channel's divider nor the write take appears among the failing endpoints of any seed, and with proc set to 92 MHz the only channel endpoints of seeds 1, 2 and 4 are the fast filter sum of channels 1 and 8 (seed 4) and a derandomizer RAM input of channel 9 (seed 2). The misses:
+
+| Seed | Clock | Worst ns | Path |
+|---|---|---|---|
+| 3 | proc | -0.047 | ring writer: held record header, its room test, the GAP and take decision, `fifo_write` and the `accepted` count |
+| 2 | sdram | -0.195 | read FIFO: the Gray to binary decode of the synchronized read pointer, eight LUTs in a chain |
+
+```
+    1  slack   -0.047 ns  data  12.547 ns  buffer.writer.accepted_TRELLIS_FF_Q_5.DI
+           0.395  Q          buffer.writer.held_word_TRELLIS_FF_Q_9 (64,8)
+           4.884  D->F       buffer.writer.held_last_..._CCU2C_COUT_S0_LUT4_Z (72,3)
+           9.669  D->F       buffer.write_fifo.storage.wr_en_LUT4_Z (75,2)
+          12.547  DI         buffer.writer.accepted_TRELLIS_FF_Q_5 (84,5)
+```
+
+The crossing check read 1,380 endpoints against 74 rows on every seed. The word clock toggles arrived in 1.18 to 2.47 ns and the read retiming in 1.69 to 3.01 ns, so these routes would also have met the old bounds. The check was seen to fail on the seed 1 route with those three bounds set to 1.5 ns (`ADC A word clock toggle, both proc edges 2.06 ns over its bound 1.50 ns`, exit status 1).
+
+After run W the ring writer's room test was cut further (commit 347b22b): the length of a held header is rounded up to words when the word is taken, so the test is one 23-bit compare against the room instead of a 32-bit zero test and compare. The buffer bench passes with it. That netlist has not been routed. The read FIFO's pointer decode is in the common FIFO cell and was left alone.
+
+### Not done or not checked
+
+- The netlist after the last ring writer change was not placed or routed, and no seed of run W meets every clock, so closure is not shown.
+- The top-level cases `list_sum` (7 passed) and `ring_wrap` (17 passed) pass. `mapping` fails on its first record word (record version 2 and eight counter words from the 2.0 package against version 1 and four from the model) and fails in the same way on 384d0f5, so it waits for the 2.0 model.
+- The netlist bench ties the SDRAM model's `dq_oe` low, so contention is checked only in the RTL benches.
+- The channel path of known issue 1 was not found on the release route of seed 1, and the logs of the seeds that showed it are lost, so the cut could not be checked against the route that failed.
