@@ -743,7 +743,7 @@ module tb_regs;
     read_expect(REG_RESENDS, 32'h7777_0007, BUS_OK);
     read_expect(REG_TIMEOUT_RESENDS, 32'h9999_0009, BUS_OK);
     read_expect(REG_RX_DROPS, 32'hAAAA_000A, BUS_OK);
-    read_expect(adc_address(0, REG_ADC_STATUS), 32'h1FAB_CD7F, BUS_OK);
+    read_expect(adc_address(0, REG_ADC_STATUS), 32'h1FAB_CDFF, BUS_OK);
     read_expect(adc_address(1, REG_ADC_STATUS), 32'h0012_3403, BUS_OK);
     // running, A lanes valid (bit 2 of A's status), B not, sdram not ready, link up
     read_expect(REG_STATUS, 32'h13, BUS_OK);
@@ -1500,6 +1500,10 @@ module tb_regs;
   task automatic test_settings_busy();
     int first_pulses;
     begin_test("settings_busy_during_run");
+    // a run starts only with deskewed converters
+    adc_status[0] = 32'h0000_0021;
+    adc_status[1] = 32'h0000_0021;
+    repeat (4) @(posedge clk);
     for (int c = 0; c < CHANNELS; c++)
       write_expect(channel_address(c, REG_CH_GAIN), 32'(1000 + c), BUS_OK);
     first_pulses = pulses;
@@ -1750,6 +1754,9 @@ module tb_regs;
 
   task automatic test_proc_reset_settings();
     begin_test("proc_reset_settings");
+    adc_status[0] = 32'h0000_0021;
+    adc_status[1] = 32'h0000_0021;
+    repeat (4) @(posedge clk);
     reset_round(0, 1'b1, 0, 1, 1'b0);
     reset_round(0, 1'b1, 1, 3, 1'b0);
     reset_round(0, 1'b1, 2, 8, 1'b0);
