@@ -64,6 +64,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--record", default="flow/golden.txt")
     parser.add_argument("--work", required=True, help="folder for the worktree, its build and the checked copy")
+    parser.add_argument("--check-only", action="store_true", help="check the cached copy and never rebuild")
     args = parser.parse_args()
 
     record = read_record(args.record)
@@ -81,6 +82,10 @@ def main():
     fcntl.flock(lock, fcntl.LOCK_EX)
 
     # a cached copy counts only if its checksums match the record
+    if mismatches(checked, record) and args.check_only:
+        for problem in mismatches(checked, record):
+            print(f"golden: {problem}")
+        return 1
     if mismatches(checked, record):
         worktree(top, source, record["commit"])
 
