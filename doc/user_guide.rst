@@ -224,34 +224,59 @@ The correction has these limits:
   or the preamplifier are not seen.
 * The statistical error of the counts remains.
 
+Field upgrade
+-------------
+
+A board is upgraded over the register channel with ``tools/dpp_upgrade.py``
+(its usage is in ``tools/README.md``). The tool writes ``upgrade.bin`` into the
+upgrade slot from address 0, reads every page back and then asks for a power
+cycle. It uses only the flash operations that release 1.0 has, so it runs
+against a board that still carries 1.0, and it never addresses the golden slot
+(0x400000 and above), erases the whole chip or writes the flash status
+register.
+
+After the power cycle the tool reads ``VERSION``. A board that reads
+0x00020000 runs the new image, and the tool confirms it by writing the
+confirmation record at 0x3F0000. A board that reads 0x00010000 has fallen back
+to the golden image, because the upgrade slot failed to load, and can be
+upgraded again. A 2.0 image is provisional until it is confirmed. If no
+register command reaches it within 53.7 s of configuration, for example
+because its receive path fails on that board, it erases the first sector of
+the upgrade slot, and the next power-up loads the golden image. The host
+should therefore send a command soon after every power-up of an unconfirmed
+board, and confirm it as soon as ``VERSION`` has been read.
+``UPGRADE_STATUS`` shows whether the running image is confirmed and whether
+its fallback is armed or has erased the slot.
+
+A 2.0 board refuses in hardware, with status 4, every flash operation that
+could change the golden slot or the jump sector, and counts the refusals in
+``FLASH_REFUSALS``.
+
 Known limits
 ------------
 
 The limits of this image that an integrator will notice are listed below.
 Where a limit may be lifted later, the interface stays the same.
 
-* Timing is not yet closed at the clock rates in the whole device, so the
-  image has not been shown to run at full rate on hardware.
+* Timing of release 2.0 is not closed on the required number of placements
+  (README, known issues), so the image has not been shown to run at full
+  rate on hardware.
 * The SDRAM read capture phase and the RGMII receive capture rest on assumed
   board and clock network delays and must be checked on the built board.
-* Only 1000 Mb/s links work. The PHY management interface (MDIO) is not
-  driven, so the PHY must start in RGMII mode with its internal delays
-  enabled from its strapping.
+  The receive inputs have no adjustable delay.
+* Only 1000 Mb/s links work. The PHY's delay mode is set over MDIO with
+  ``MDIO_COMMAND`` and ``MDIO_DATA`` where its strapping leaves it off.
 * The device answers to the MAC address that a request came from and keeps
   no ARP table.
-* Coincidence uses horizontal and vertical neighbours only, and pixel records
-  carry no region-of-interest counts.
-* The input delay of each ADC is trained on its frame clock lane and applied
-  to all its data lanes, with no per-lane adjustment.
 * A reset of the processing clock domain ends the stream of a run without a
-  STOP word. The host sees the next START word.
+  STOP word. The host detects the cut by the missing STOP word in list mode
+  and by a record shorter than its header in mapping mode.
 * Exactly-once execution of register commands holds only while the network
   does not reorder the host's commands.
 * The 48-bit time base wraps after 81.4 days of uptime, and the order of
   events across the wrap is not kept.
-* Two counts kept inside the device cannot be read: counter sets lost when
-  more than four pixel boundaries fall within about 26 us, and resends
-  started by the device's own timeout.
-* A stale word from before a rewind can be sent if more than eight rewinds
-  follow each other while the device's send queue of 512 words is still
-  full.
+* A pixel boundary whose marker finds the marker queue of pixel control full
+  joins the open pixel without a mark in the record.
+* The live time of a pixel can include samples of an untriggered excursion
+  that began in the previous pixel, so a record can show a live time above
+  its real time.
