@@ -269,8 +269,10 @@ Where a limit may be lifted later, the interface stays the same.
 * The device answers to the MAC address that a request came from and keeps
   no ARP table.
 * A reset of the processing clock domain ends the stream of a run without a
-  STOP word. The host detects the cut by the missing STOP word in list mode
-  and by a record shorter than its header in mapping mode.
+  STOP word. The host detects the cut by a START word that follows a run
+  without its STOP word in list mode, and in mapping mode by the header of
+  the next record inside the length of the cut one (specification, Resets of
+  one domain).
 * Exactly-once execution of register commands holds only while the network
   does not reorder the host's commands.
 * The 48-bit time base wraps after 81.4 days of uptime, and the order of
