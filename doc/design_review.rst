@@ -196,7 +196,8 @@ gives a case that is still to be written.
      - The bring-up deskews on the test pattern and checks the status, and
        a run start is refused with status 4 while an enabled converter is
        not deskewed.
-     - tb/top deskew_spread, driven by the user guide's sequence
+     - tb/top deskew_spread, driven by the user guide's sequence, and
+       retrain_drift (run starts refused before the deskew)
    * - U3
      - Eight 32-bit saturating region counts per event at the peak
        acceptance of one cluster every two cycles cost about 300 LUTs and
@@ -206,9 +207,9 @@ gives a case that is still to be written.
      - The region engine runs below the peak acceptance and holds the
        stream back instead of dropping. Its capacity and the burst that the
        derandomizers absorb are derived in the specification.
-     - ``make area`` against the per-unit table of 1.0, tb/unit/spectrum
-       (clusters of one channel in one region through a swap), tb/top
-       mapping_rate_roi
+     - ``make area`` against the per-unit table of 1.0 (fails above a
+       tenth), tb/unit/spectrum/region_burst_through_swap and
+       region_saturation, tb/top roi_mapping and mapping_rate_roi
    * - U4
      - Between deskews the frame clock may drift 1.2 ns, but a retrain
        reloads every data lane with its step from the last deskew while the
