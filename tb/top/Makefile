@@ -2,6 +2,7 @@ ROOT   := $(abspath ../..)
 BUILD  ?= $(ROOT)/build/toptb
 MODEL  := $(BUILD)/model
 PYTHON ?= python3
+JOBS   ?= 6
 
 MAKEFLAGS += --no-print-directory
 
@@ -22,7 +23,7 @@ VERILATOR_FLAGS := --binary --timing -j 2 -O2 --x-assign fast --x-initial fast \
 .PHONY: test long coverage model clean
 
 test: $(BUILD)/sim/Vtb_top model
-	$(PYTHON) run_cases.py --bench $(BUILD)/sim/Vtb_top --model $(MODEL)/dpp_model --work $(BUILD)/runs --set ci
+	$(PYTHON) run_cases.py --bench $(BUILD)/sim/Vtb_top --model $(MODEL)/dpp_model --work $(BUILD)/runs --set ci --jobs $(JOBS)
 
 long: $(BUILD)/sim/Vtb_top model
 	$(PYTHON) run_cases.py --bench $(BUILD)/sim/Vtb_top --model $(MODEL)/dpp_model --work $(BUILD)/runs --set long --timeout 3600
