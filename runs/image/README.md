@@ -140,6 +140,47 @@ each. The copy was deleted afterwards.
 | image packed with `--compress` | `upgrade slot: 2205881 bytes, the packed image has 1589858` |
 | flash step on a route other than the packed one | `was packed from another route` |
 
+## Release 1.0 rebuilt as the golden image
+
+Release 2.0 carries release 1.0 in the golden slot of its flash, so 1.0 must
+be rebuilt from its own commit and give the recorded bytes. `make golden`
+(`scripts/golden.py`) adds a worktree of 1f12952 under the build folder, runs
+that commit's own `make synth`, `make pnr` and `make flash-image` with a build
+folder of its own, and compares the SHA-256 sums with `flow/golden.txt`. A
+later call checks the cached copy and rebuilds only when a sum differs. The
+rebuild on this machine (netlist of 21bd257, seed 3) met every clock with the
+figures of the 1.0 record:
+
+```
+seed 3: nextpnr exit 0
+$glbnet$adca.word_clk                 47.60    40.00  met
+$glbnet$adcb.word_clk                 57.80    40.00  met
+$glbnet$clk_eth_tx                   136.43   125.00  met
+$glbnet$clk_proc                      81.31    80.00  met
+$glbnet$clk_sdram                    109.08   100.00  met
+clk_eth_rx                           154.97   125.00  met
+hold violations: 0
+golden: rebuilt 1f12952, both checksums match the release record
+```
+
+| File | Bytes | SHA-256 |
+|---|---|---|
+| `dpp_top.bit` | 2,259,199 | a5f97901a8e8e6dac214f836bda3fcb9a9876ea9bbc93ec216dd9e81eebd8358 (as recorded) |
+| `upgrade.bin` | 2,259,456 | ffcb3bc24bb26ebf49402e9db7eb884cfad0f898b969cc695549c8bc7b552580 (as recorded) |
+| `flash.bin` | 8,388,608 | dd2498c359275cfcd2e4563f7aadef934e88235aa7aa352ba34009039d2804c2 (recorded from this rebuild) |
+
+The same rebuild gave the per-unit table of 1.0 (`make area` of that
+commit), which `make area` of 2.0 takes as its baseline. With `--check-only`
+the script checks the cache alone: a copy with one byte of `flash.bin`
+changed, and one without `upgrade.bin`, were both refused with exit status 1.
+
+The 2.0 flash layout (`scripts/image.py flash`) puts 2.0 into the upgrade
+slot and the 1.0 bitstream into the golden slot, writes the confirmation
+record of the board build at 0x3F0000, and compares the golden slot and jump
+sector with those of the 1.0 flash file byte for byte. `upgrade.bin` ends
+below the confirmation sector, so a field upgrade stays provisional until the
+host confirms it.
+
 ## Not run
 
 Nothing was loaded into a device or a flash part, so the fallback to the
