@@ -181,6 +181,15 @@ sector with those of the 1.0 flash file byte for byte. `upgrade.bin` ends
 below the confirmation sector, so a field upgrade stays provisional until the
 host confirms it.
 
+The flash step was run once on the route of the 1.0 rebuild packed with the
+2.0 `VERSION`, as a test of the script only (the files were deleted): the
+upgrade slot read back USERCODE 0x00020000 with boot address 0x400000, the
+golden slot 0x00010000 with boot address 0x000000, and the golden slot and
+jump sector equalled those of the 1.0 flash file. With one byte of the 1.0
+flash file changed at 0x500000 it failed with `golden slot and jump sector
+differ`, and with a 2.0 bitstream in place of the 1.0 one with `USERCODE
+0x00020000 equals this image's, not an earlier release`.
+
 ## Not run
 
 Nothing was loaded into a device or a flash part, so the fallback to the
