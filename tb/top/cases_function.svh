@@ -276,7 +276,7 @@ task automatic case_mapping_rate();
            event_rate / 1.0e6, byte_rate / 1.0e6, (end_time - begin_time) / 1.0e6);
   check(event_rate >= 8.0e6, $sformatf("merge sustains %0.2f million events per second", event_rate / 1.0e6));
   check(byte_rate >= 65.4e6 && byte_rate <= 66.8e6,
-        $sformatf("host receives %0.2f MB/s, one 66,080-byte record per ms", byte_rate / 1.0e6));
+        $sformatf("host receives %0.2f MB/s, one %0d-byte record per ms", byte_rate / 1.0e6, RECORD_BYTES));
 
   wait_sample(k0 + (pixels + 1) * dwell);
   stop_run(1, 1'b1);
