@@ -36,3 +36,5 @@ On 573170c the top-level set has 40 cases, among them per-lane deskew with jitte
 b6bbc5b (the closing route's records on top of 0aef025) passed on a fresh clone with an empty HOME: 18 passed, 0 failed in 15 min 55 s, with tb 954.6 s, synth-pack 443.3 s and mutants 214.4 s, while eight place-and-route runs and a top-level set shared the machine.
 
 653ce3c (the records of the attempts after the closing route) passed on a fresh clone with an empty HOME and the machine otherwise idle: 18 passed, 0 failed in 16 min 22 s, with tb 982.1 s, synth-pack 490.6 s and mutants 260.8 s.
+
+afb09d4 (release 2.0: diagonal neighbors, region counts, the field upgrade's guard and fallback, the host tool and the fixes of 1.0) passed on a fresh clone with an empty HOME: 19 passed, 0 failed in 26 min 31 s, with tb 1,590.5 s (55 top-level cases, 15 of them new), synth-pack 487.4 s, mutants 368.4 s, unit-buffer 378.4 s and unit-regs 315.8 s, while eight place-and-route runs and four long top-level cases shared the machine (load average above 20). The new check `tools-test` runs the upgrade tool's unit tests (0.3 s). The commits after afb09d4 change only records, documents and the text of one check in a long case.
