@@ -179,6 +179,7 @@ proc         eth_rx, eth_tx  MAC and IP address, stream port       cdc_handshake
 eth_tx       proc            packets sent                          cdc_handshake     12.5 ns
 eth_tx       proc            resends after a timeout               cdc_handshake     12.5 ns
 eth_rx       proc            resend requests received              cdc_handshake     12.5 ns
+eth_rx       proc            frames dropped after an eth_rx reset  pulse_sync        12.5 ns
 eth_rx       eth_tx          RXC divided by four (presence)        sync_bit          8 ns
 eth_tx       proc            link up                               sync_bit          12.5 ns
 eth_tx       proc            eth_tx in reset (register status)     sync_bit          12.5 ns
