@@ -617,3 +617,24 @@ After run W the ring writer's room test was cut further (commit 347b22b): the le
 - The top-level cases `list_sum` (7 passed) and `ring_wrap` (17 passed) pass. `mapping` fails on its first record word (record version 2 and eight counter words from the 2.0 package against version 1 and four from the model) and fails in the same way on 384d0f5, so it waits for the 2.0 model.
 - The netlist bench ties the SDRAM model's `dq_oe` low, so contention is checked only in the RTL benches.
 - The channel path of known issue 1 was not found on the release route of seed 1, and the logs of the seeds that showed it are lost, so the cut could not be checked against the route that failed.
+
+## Release 2.0: first routes of the shipping netlist (run X)
+
+The netlist of f8ee26f (every unit of 2.0 merged) was placed and routed by `make seeds` on seeds 1 to 8 side by side, with the pins, clock module and floorplan of 1.0 (`git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv flow/floorplan.py` is empty) and the options of 1.0. Each route took about 70 to 80 minutes on a machine shared with CI and the long top-level runs. The crossing check found one crossing without a row, the `RX_DROPS` pulse from eth_rx into proc; its row was added (ccf05d0) and every route was summarised again with `--summarise-only`, after which every crossing of every finished seed lies within its bound.
+
+| Seed | proc | sdram | eth_tx | eth_rx | ADC A word | ADC B word | hold | crossings |
+|---|---|---|---|---|---|---|---|---|
+| 3 (committed) | 78.39 | 109.64 | 119.56 | 135.26 | 38.50 | 34.80 | 0 | within |
+| 1 | 80.76 | 84.70 | 142.19 | 134.05 | 41.45 | 39.35 | 0 | within |
+| 2 | 80.78 | 109.97 | 129.87 | 146.05 | 38.21 | 37.31 | 0 | within |
+| 4 | 83.67 | 88.68 | 110.07 | 128.80 | 38.54 | 40.22 | 0 | within |
+| 6 | 82.05 | 106.64 | 143.99 | 125.61 | 42.69 | 41.13 | 0 | within, every clock met |
+| 7 | 80.75 | 91.67 | 119.32 | 127.19 | 37.07 | 41.91 | 0 | within |
+| 8 | 77.36 | 97.27 | 130.60 | 121.88 | 36.25 | 37.02 | 0 | within |
+| 5 | not finished when this record was written | | | | | | | |
+
+Targets: proc 80, sdram 100, eth_tx and eth_rx 125, word clocks 40 MHz. Seed 6 meets every clock with no hold violation and every crossing within its bound; the committed seed and the others miss. Its placement, coloured by unit, is `placement_release2_seed6.png`.
+
+The word clocks, which had 7.6 to 17.8 MHz of margin in 1.0, now miss on six seeds. Their worst paths run from the trainer's frame and reference taps into every data lane's delay step (`adca.trainer.frame_tap -> lane_tap[1]`, 24 to 28 ns against 25 ns), the arithmetic that moves every data lane by the frame clock's shift after a retrain, done in one word-clock cycle. It is not time-critical and can be spread over several cycles. The sdram misses end in the ring manager's enables and resets driven from the replay crossing's pending flag (`buffer.replay_crossing.pending -> buffer.ring.manager.replay_load`, `gap_count`, `restart_waiting`), which the rewind spacing and the new reservation added, and on seed 3 in the controller's wait count into the address pins. eth_tx misses from a local reset copy into the set and reset inputs of `frame_done` and `echo_pending` (`ethernet.transmit.sequence_reset -> frame_done.LSR`). proc misses on seeds 3 and 8 by 1.6 and 2.6 MHz.
+
+Next: the lane shift of a retrain over several word-clock cycles, the replay crossing's flag registered once more before it fans out in the ring manager, and the transmitter's clears taken from a register instead of a reset copy; then all eight seeds again. Not done: timing-driven placement on the 2.0 netlist, and a second run with these fixes.
