@@ -638,3 +638,16 @@ Targets: proc 80, sdram 100, eth_tx and eth_rx 125, word clocks 40 MHz. Seed 6 m
 The word clocks, which had 7.6 to 17.8 MHz of margin in 1.0, now miss on six seeds. Their worst paths run from the trainer's frame and reference taps into every data lane's delay step (`adca.trainer.frame_tap -> lane_tap[1]`, 24 to 28 ns against 25 ns), the arithmetic that moves every data lane by the frame clock's shift after a retrain, done in one word-clock cycle. It is not time-critical and can be spread over several cycles. The sdram misses end in the ring manager's enables and resets driven from the replay crossing's pending flag (`buffer.replay_crossing.pending -> buffer.ring.manager.replay_load`, `gap_count`, `restart_waiting`), which the rewind spacing and the new reservation added, and on seed 3 in the controller's wait count into the address pins. eth_tx misses from a local reset copy into the set and reset inputs of `frame_done` and `echo_pending` (`ethernet.transmit.sequence_reset -> frame_done.LSR`). proc misses on seeds 3 and 8 by 1.6 and 2.6 MHz.
 
 Next: the lane shift of a retrain over several word-clock cycles, the replay crossing's flag registered once more before it fans out in the ring manager, and the transmitter's clears taken from a register instead of a reset copy; then all eight seeds again. Not done: timing-driven placement on the 2.0 netlist, and a second run with these fixes.
+
+`make area` of the same RTL against the table of 1.0 rebuilt from 1f12952 (`make golden`), which fails when coincidence or the spectrum unit grows by more than a tenth (growth check: 0 over the limit):
+
+| Unit | LUTs 1.0 | LUTs 2.0 | EBR 1.0 | EBR 2.0 | MULT 1.0 | MULT 2.0 |
+|---|---|---|---|---|---|---|
+| ADC capture and alignment (2) | 2,940 | 3,426 | 0 | 0 | 0 | 2 |
+| Channel pulse processor (16) | 26,937 | 27,514 | 48 | 48 | 80 | 80 |
+| Timestamp merge | 4,763 | 4,763 | 0 | 0 | 0 | 0 |
+| Neighbor coincidence | 5,986 | 5,908 | 0 | 0 | 0 | 0 |
+| Spectrum banks and counters | 4,060 | 4,396 | 89 | 93 | 0 | 0 |
+| SDRAM controller and buffer | 3,450 | 3,457 | 3 | 3 | 0 | 0 |
+| Ethernet, UDP and register bridge | 3,508 | 3,652 | 2 | 2 | 0 | 0 |
+| Pixel control, registers, ADC setup, clocks | 3,053 | 3,337 | 1 | 2 | 0 | 0 |
