@@ -105,10 +105,10 @@ Each item says why it is open. A check that is not run is listed as such.
    f8ee26f (run X, `runs/top/README.md`) seed 6 meets every clock with no
    hold violation and every crossing within its bound, but the committed
    seed 3 misses proc (78.39 MHz), eth_tx (119.56) and both word clocks
-   (38.50 and 34.80 against 40), and seeds 1, 2, 4, 7 and 8 miss one or
-   more clocks; seed 5 had not finished. The word clocks, which had 7.6 MHz
-   or more to spare in 1.0, now miss on six seeds on the retrain's lane
-   shift, done in one word-clock cycle; sdram misses on four seeds on the
+   (38.50 and 34.80 against 40), and seeds 1, 2, 4, 5, 7 and 8 miss one or
+   more clocks. The word clocks, which had 7.6 MHz or more to spare in 1.0,
+   now miss on seven seeds on the retrain's lane shift, done in one
+   word-clock cycle; sdram misses on five seeds on the
    ring manager's enables driven from the replay crossing; eth_tx misses on
    three seeds from a local reset copy into the transmitter's clears. The
    fixes are named in the run record and were not routed, so 2.0 is not

@@ -631,11 +631,11 @@ The netlist of f8ee26f (every unit of 2.0 merged) was placed and routed by `make
 | 6 | 82.05 | 106.64 | 143.99 | 125.61 | 42.69 | 41.13 | 0 | within, every clock met |
 | 7 | 80.75 | 91.67 | 119.32 | 127.19 | 37.07 | 41.91 | 0 | within |
 | 8 | 77.36 | 97.27 | 130.60 | 121.88 | 36.25 | 37.02 | 0 | within |
-| 5 | not finished when this record was written | | | | | | | |
+| 5 | 82.38 | 95.02 | 135.76 | 134.66 | 37.37 | 35.49 | 0 | within |
 
 Targets: proc 80, sdram 100, eth_tx and eth_rx 125, word clocks 40 MHz. Seed 6 meets every clock with no hold violation and every crossing within its bound; the committed seed and the others miss. Its placement, coloured by unit, is `placement_release2_seed6.png`.
 
-The word clocks, which had 7.6 to 17.8 MHz of margin in 1.0, now miss on six seeds. Their worst paths run from the trainer's frame and reference taps into every data lane's delay step (`adca.trainer.frame_tap -> lane_tap[1]`, 24 to 28 ns against 25 ns), the arithmetic that moves every data lane by the frame clock's shift after a retrain, done in one word-clock cycle. It is not time-critical and can be spread over several cycles. The sdram misses end in the ring manager's enables and resets driven from the replay crossing's pending flag (`buffer.replay_crossing.pending -> buffer.ring.manager.replay_load`, `gap_count`, `restart_waiting`), which the rewind spacing and the new reservation added, and on seed 3 in the controller's wait count into the address pins. eth_tx misses from a local reset copy into the set and reset inputs of `frame_done` and `echo_pending` (`ethernet.transmit.sequence_reset -> frame_done.LSR`). proc misses on seeds 3 and 8 by 1.6 and 2.6 MHz.
+The word clocks, which had 7.6 to 17.8 MHz of margin in 1.0, now miss on seven seeds. Their worst paths run from the trainer's frame and reference taps into every data lane's delay step (`adca.trainer.frame_tap -> lane_tap[1]`, 24 to 28 ns against 25 ns), the arithmetic that moves every data lane by the frame clock's shift after a retrain, done in one word-clock cycle. It is not time-critical and can be spread over several cycles. The sdram misses end in the ring manager's enables and resets driven from the replay crossing's pending flag (`buffer.replay_crossing.pending -> buffer.ring.manager.replay_load`, `gap_count`, `restart_waiting`), which the rewind spacing and the new reservation added, and on seed 3 in the controller's wait count into the address pins. eth_tx misses from a local reset copy into the set and reset inputs of `frame_done` and `echo_pending` (`ethernet.transmit.sequence_reset -> frame_done.LSR`). proc misses on seeds 3 and 8 by 1.6 and 2.6 MHz.
 
 Next: the lane shift of a retrain over several word-clock cycles, the replay crossing's flag registered once more before it fans out in the ring manager, and the transmitter's clears taken from a register instead of a reset copy; then all eight seeds again. Not done: timing-driven placement on the 2.0 netlist, and a second run with these fixes.
 
