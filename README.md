@@ -95,7 +95,7 @@ that made them. A run named by its record lives in `runs/`.
 | Release 1.0 as the golden image | `make golden` rebuilt 1f12952 in its own worktree and build folder on this machine: every clock met on seed 3 with the figures of the 1.0 record, `dpp_top.bit` SHA-256 a5f97901...d8358 and `upgrade.bin` ffcb3bc2...52580 as recorded, `flash.bin` dd2498c3...804c2 recorded from the same rebuild; the 2.0 flash layout takes the golden slot and jump sector byte for byte from it and fails otherwise | `flow/golden.txt`, `scripts/golden.py`, `runs/image/README.md` |
 | Frame of 1.0 unchanged | `git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv flow/floorplan.py` is empty at commit f8ee26f | `runs/top/README.md` (Release 2.0: first routes) |
 | Crossing bounds | the ADC word-clock toggle into proc and the SDRAM read capture's retiming bounded at 5.7 ns from the design's own margins (quarter-sample measurement with the capture two quarters later; the 6.25 ns between capture and the falling sdram edge less assumed PLL skew and duty cycle), where round figures of 3.0 and 5.0 ns had been exceeded by some placements | `doc/clock_reset.rst` |
-| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, ten unit testbenches, 55 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 19 passed, 0 failed on a clean checkout of afb09d4 in 26 min 31 s with eight place-and-route runs sharing the machine; line coverage of `rtl/` over the same cases 95.8% (3,839 of 4,008 lines, RTL of f8ee26f), with `reg_file.sv` at 86.4% | `make test`, `runs/ci/README.md` |
+| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, ten unit testbenches, 55 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 19 passed, 0 failed on clean checkouts of afb09d4 (26 min 31 s, with eight place-and-route runs sharing the machine) and 9d0732f (17 min 35 s); line coverage of `rtl/` over the same cases 95.8% (3,839 of 4,008 lines, RTL of f8ee26f), with `reg_file.sv` at 86.4% | `make test`, `runs/ci/README.md` |
 
 
 ### Known issues

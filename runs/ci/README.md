@@ -38,3 +38,5 @@ b6bbc5b (the closing route's records on top of 0aef025) passed on a fresh clone 
 653ce3c (the records of the attempts after the closing route) passed on a fresh clone with an empty HOME and the machine otherwise idle: 18 passed, 0 failed in 16 min 22 s, with tb 982.1 s, synth-pack 490.6 s and mutants 260.8 s.
 
 afb09d4 (release 2.0: diagonal neighbors, region counts, the field upgrade's guard and fallback, the host tool and the fixes of 1.0) passed on a fresh clone with an empty HOME: 19 passed, 0 failed in 26 min 31 s, with tb 1,590.5 s (55 top-level cases, 15 of them new), synth-pack 487.4 s, mutants 368.4 s, unit-buffer 378.4 s and unit-regs 315.8 s, while eight place-and-route runs and four long top-level cases shared the machine (load average above 20). The new check `tools-test` runs the upgrade tool's unit tests (0.3 s). The commits after afb09d4 change only records, documents and the text of one check in a long case.
+
+9d0732f (the landed release 2.0 with its records) passed on a fresh clone with an empty HOME: 19 passed, 0 failed in 17 min 35 s, with tb 1,054.7 s, synth-pack 464.1 s and mutants 338.9 s, while one place-and-route run shared the machine for its first minutes. The commits after it change only the README and run records.
