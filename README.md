@@ -94,6 +94,7 @@ that made them. A run named by its record lives in `runs/`.
 | Rate correction | the corrected rate within 0.2% of the true input at every rate to 500 kcps per channel at fast_k 4 and 8, single cells and with 10% sharing and 20% background (+1.17% before); best Mn K-alpha FWHM 130.9 eV at 0.8 us with the arming rule | `runs/model/rate-correction-sharing.md`, `runs/model/energy-resolution.md` |
 | Release 1.0 as the golden image | `make golden` rebuilt 1f12952 in its own worktree and build folder on this machine: every clock met on seed 3 with the figures of the 1.0 record, `dpp_top.bit` SHA-256 a5f97901...d8358 and `upgrade.bin` ffcb3bc2...52580 as recorded, `flash.bin` dd2498c3...804c2 recorded from the same rebuild; the 2.0 flash layout takes the golden slot and jump sector byte for byte from it and fails otherwise | `flow/golden.txt`, `scripts/golden.py`, `runs/image/README.md` |
 | Frame of 1.0 unchanged | `git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv flow/floorplan.py` is empty at commit f8ee26f | `runs/top/README.md` (Release 2.0: first routes) |
+| Images of 2.0 | packed without an override from the route of the committed seed 6 (run X): `dpp_top.bit` of 2,270,789 bytes with USERCODE 0x00020000; `flash.bin` with 2.0 in the upgrade slot (boot address 0x400000), the confirmation record at 0x3F0000, and the golden slot and jump sector equal byte for byte to the flash file of the rebuilt 1.0; `upgrade.bin` of 2,271,232 bytes (35 sectors, below the confirmation sector); read back by `scripts/image.py` | `make flash-image`, `runs/image/README.md` |
 | Crossing bounds | the ADC word-clock toggle into proc and the SDRAM read capture's retiming bounded at 5.7 ns from the design's own margins (quarter-sample measurement with the capture two quarters later; the 6.25 ns between capture and the falling sdram edge less assumed PLL skew and duty cycle), where round figures of 3.0 and 5.0 ns had been exceeded by some placements | `doc/clock_reset.rst` |
 | CI | lint, model tests, the upgrade tool's tests, document and constraint checks, ten unit testbenches, 55 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 19 passed, 0 failed on clean checkouts of afb09d4 (26 min 31 s, with eight place-and-route runs sharing the machine) and 9d0732f (17 min 35 s); line coverage of `rtl/` over the same cases 95.8% (3,839 of 4,008 lines, RTL of f8ee26f), with `reg_file.sv` at 86.4% | `make test`, `runs/ci/README.md` |
 
@@ -103,16 +104,16 @@ that made them. A run named by its record lives in `runs/`.
 Each item says why it is open. A check that is not run is listed as such.
 1. **Timing of 2.0 closes on one seed of eight.** On the netlist of
    f8ee26f (run X, `runs/top/README.md`) seed 6 meets every clock with no
-   hold violation and every crossing within its bound, but the committed
-   seed 3 misses proc (78.39 MHz), eth_tx (119.56) and both word clocks
-   (38.50 and 34.80 against 40), and seeds 1, 2, 4, 5, 7 and 8 miss one or
-   more clocks. The word clocks, which had 7.6 MHz or more to spare in 1.0,
+   hold violation and every crossing within its bound, and it is now the
+   committed seed, but the seven others miss: seed 3 misses proc
+   (78.39 MHz), eth_tx (119.56) and both word clocks (38.50 and 34.80
+   against 40), and seeds 1, 2, 4, 5, 7 and 8 miss one or more clocks. The word clocks, which had 7.6 MHz or more to spare in 1.0,
    now miss on seven seeds on the retrain's lane shift, done in one
    word-clock cycle; sdram misses on five seeds on the
    ring manager's enables driven from the replay crossing; eth_tx misses on
    three seeds from a local reset copy into the transmitter's clears. The
    fixes are named in the run record and were not routed, so 2.0 is not
-   closed on four seeds of eight and its images are not packed. Every route
+   closed on four seeds of eight, and its images rest on one placement. Every route
    is made by router1 without timing weights after placement without timing
    weights, as in 1.0; timing-driven placement was not tried on 2.0. The
    140 MHz edge clocks reach only the `IDDR71B` gearing, so nextpnr gives no
@@ -138,8 +139,7 @@ Each item says why it is open. A check that is not run is listed as such.
    Murphi models) has not been run from a clean checkout; its parts that were
    run are named in Release 2.0, met, each with its commit. The netlist
    smoke test and the long cases other than the four named there were not
-   run on the 2.0 RTL, and the 2.0 images are not packed, because the
-   committed seed of 2.0 does not meet every clock (item 1). The release takes about two hours, so CI does not place or
+   run on the 2.0 RTL. The release takes about two hours, so CI does not place or
    route the design, and a change that CI passes can lose timing. Its Murphi
    check needs the `rumur` package, which `.ci/run` does not install because
    the models are outside CI.

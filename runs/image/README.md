@@ -190,6 +190,29 @@ flash file changed at 0x500000 it failed with `golden slot and jump sector
 differ`, and with a 2.0 bitstream in place of the 1.0 one with `USERCODE
 0x00020000 equals this image's, not an earlier release`.
 
+## Images of release 2.0
+
+Seed 6 of run X, the only route of the 2.0 netlist (f8ee26f) that meets every
+clock, hold and crossing check, became the committed seed, and `make image`
+and `make flash-image` packed it without an override:
+
+```
+build/image/dpp_top.bit: 2270789 bytes, USERCODE 0x00020000
+upgrade slot: bitstream of 2270785 bytes at 0x000100, USERCODE 0x00020000, BOOTADDR 0x400000
+golden slot: bitstream of 2259195 bytes at 0x400100, USERCODE 0x00010000, BOOTADDR 0x000000
+golden slot and jump sector equal to those of build/golden/image/flash.bin
+build/image/flash.bin: 8388608 bytes (64 Mbit)
+build/image/upgrade.bin: 2271232 bytes for 0x000000, 35 of 64 sectors
+```
+
+| File | SHA-256 |
+|---|---|
+| `dpp_top.bit` | 6f9413c904ef9493605e83d6fa9e82ce327751932761419e6abd7358c6223b35 |
+| `upgrade.bin` | 4777fba007497e799fc3ac137063a3fb9d2e03f872f62bf5ff551f47fbaf5ca2 |
+| `flash.bin` | eaa08fe2fff28af6f7546e9111c12bc8a814cec293764486f75f79ac8161e82c |
+
+The closure of 2.0 still rests on this one placement (README, known issue 1).
+
 ## Not run
 
 Nothing was loaded into a device or a flash part, so the fallback to the
