@@ -624,11 +624,11 @@ The netlist of f8ee26f (every unit of 2.0 merged) was placed and routed by `make
 
 | Seed | proc | sdram | eth_tx | eth_rx | ADC A word | ADC B word | hold | crossings |
 |---|---|---|---|---|---|---|---|---|
-| 3 (committed) | 78.39 | 109.64 | 119.56 | 135.26 | 38.50 | 34.80 | 0 | within |
+| 3 (committed before this run) | 78.39 | 109.64 | 119.56 | 135.26 | 38.50 | 34.80 | 0 | within |
 | 1 | 80.76 | 84.70 | 142.19 | 134.05 | 41.45 | 39.35 | 0 | within |
 | 2 | 80.78 | 109.97 | 129.87 | 146.05 | 38.21 | 37.31 | 0 | within |
 | 4 | 83.67 | 88.68 | 110.07 | 128.80 | 38.54 | 40.22 | 0 | within |
-| 6 | 82.05 | 106.64 | 143.99 | 125.61 | 42.69 | 41.13 | 0 | within, every clock met |
+| 6 (committed after it) | 82.05 | 106.64 | 143.99 | 125.61 | 42.69 | 41.13 | 0 | within, every clock met |
 | 7 | 80.75 | 91.67 | 119.32 | 127.19 | 37.07 | 41.91 | 0 | within |
 | 8 | 77.36 | 97.27 | 130.60 | 121.88 | 36.25 | 37.02 | 0 | within |
 | 5 | 82.38 | 95.02 | 135.76 | 134.66 | 37.37 | 35.49 | 0 | within |
