@@ -4,35 +4,18 @@
 
 #include "dpp/output.h"
 #include "spec.h"
+#include "stream_items.h"
 
 using dpp::Cluster;
 using dpp::CounterSet;
+using spec::event;
+using spec::marker;
 
 namespace {
 
 constexpr uint64_t kMask52 = (uint64_t(1) << 52) - 1;
 constexpr uint64_t kMask48 = (uint64_t(1) << 48) - 1;
 constexpr unsigned kRecordWords = 8324;
-
-Cluster event(unsigned channel, uint64_t ts, uint16_t energy, uint8_t flags = 0, uint8_t mult = 1) {
-    Cluster c;
-    c.source = uint8_t(channel);
-    c.ts = ts;
-    c.energy = energy;
-    c.flags = flags;
-    c.mult = mult;
-    return c;
-}
-
-Cluster marker(uint8_t kind, uint64_t ts, uint32_t payload = 0) {
-    Cluster c;
-    c.marker = true;
-    c.source = kind;
-    c.ts = ts;
-    c.energy = uint16_t(payload);
-    c.flags = uint8_t((payload >> 16) & 15);
-    return c;
-}
 
 unsigned type(uint64_t word) { return unsigned(word >> 60); }
 

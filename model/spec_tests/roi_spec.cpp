@@ -6,9 +6,12 @@
 #include "dpp/output.h"
 #include "release2.h"
 #include "spec.h"
+#include "stream_items.h"
 
 using dpp::Cluster;
 using dpp::CounterSet;
+using spec::event;
+using spec::marker;
 using spec::Region;
 
 namespace {
@@ -19,26 +22,6 @@ constexpr uint64_t kMask48 = (uint64_t(1) << 48) - 1;
 constexpr unsigned kWords = 8324;
 constexpr unsigned kBytes = 66592;
 constexpr unsigned kChannelWords = 520;
-
-Cluster event(unsigned channel, uint64_t ts, uint16_t energy, uint8_t flags = 0, uint8_t mult = 1) {
-    Cluster c;
-    c.source = uint8_t(channel);
-    c.ts = ts;
-    c.energy = energy;
-    c.flags = flags;
-    c.mult = mult;
-    return c;
-}
-
-Cluster marker(uint8_t kind, uint64_t ts, uint32_t payload = 0) {
-    Cluster c;
-    c.marker = true;
-    c.source = kind;
-    c.ts = ts;
-    c.energy = uint16_t(payload);
-    c.flags = uint8_t((payload >> 16) & 15);
-    return c;
-}
 
 // energy that lands in a bin, with the low bits varied
 uint16_t in_bin(unsigned bin, unsigned low = 0) { return uint16_t(bin * 32 + (low % 32)); }
