@@ -323,6 +323,9 @@ Address  Name             Access  Width  Reset       Domain  Fields
                                                              [31] busy
 0x0828   RX_DROPS         RO      32     0           proc    received frames dropped whole after an
                                                              eth_rx reset
+0x082C   RX_DELAY         RW      7      0           proc    write [6:0] steps of the receive input
+                                                             delay; read [6:0] setting in force,
+                                                             [29] reverted, [30] on trial, [31] busy
 =======  ===============  ======  =====  ==========  ======  =====================================
 
 The network settings are held in proc and crossed into the Ethernet domains,
@@ -340,6 +343,43 @@ valid echo request or register command whose start delimiter arrives within
 15 receive clock cycles of the end of the reset. The host repeats them. The
 three counters start at 0 and wrap, and ``RX_DROPS`` is cleared only by the
 proc reset.
+
+Receive input delay
+~~~~~~~~~~~~~~~~~~~
+
+``RXD[3:0]`` and ``RX_CTL`` each pass a delay cell (``DELAYF``) ahead of
+their ``IDDRX1F``; ``RXC`` does not. ``RX_DELAY`` [6:0] is the number of
+steps of the five cells, 0 to 127, all five alike. The cells come up at step
+0 after configuration and after every proc reset, which is the capture of
+release 1.0 with the fixed delay of the cell in the data path. The delay of
+one step is the cell's tap delay; neither the timing database nor nextpnr
+gives it, and the benches take it as 25 ps (3.2 ns over the range).
+
+A write of ``RX_DELAY`` reloads the cells to step 0 and then moves them up
+one step every four proc cycles, so the new setting is in force at most
+127 x 50 ns = 6.35 us after the write; busy ([31]) is set from the write
+until then. A write while busy gets status 3 and changes nothing. The
+receive capture may corrupt frames while the cells move; the host repeats a
+command that is not answered.
+
+A new setting is on trial ([30]) from the write until the next valid
+register command that reaches the register file (the command that reads it
+back, for example). That command keeps it. Should none arrive within
+2^27 proc cycles (1.68 s) of the write, the cells are reloaded and moved
+back to the setting in force before the write, busy is set while they move,
+and reverted ([29]) is set. Reverted stays set until the next write of
+``RX_DELAY``. A setting that breaks the receive path therefore undoes
+itself, and the host's repeated command is then answered. The proc reset
+clears the trial, reverted and busy and returns the cells to step 0; an
+eth_rx or eth_tx reset leaves them as they are.
+
+To centre the capture, the host steps ``RX_DELAY`` over its range on a quiet
+link, sends a burst of echo requests at each setting, and counts the replies
+(a setting on which no command arrives reverts by itself after 1.68 s). It
+then writes the middle of the widest run of settings with every reply, reads
+the register back to keep it, and repeats the search after a change of PHY,
+cable or temperature range. Settings on both sides of the one written then
+pass, which is the margin of the capture on both sides.
 
 PHY management
 ~~~~~~~~~~~~~~
@@ -884,9 +924,8 @@ RGMII
 The budget assumes that the PHY adds its internal delay in both directions
 (RGMII-ID in Reduced Gigabit Media Independent Interface, Version 2.0). The
 FPGA therefore sends clock and data edge aligned and receives data centred
-on the clock. The PHY's delay mode is set in its registers over MDIO, which
-this image does not drive, so the PHY must come up in that mode from its
-strapping. Receive data enters ``IDDRX1F`` cells on eth_rx, whose clock comes
+on the clock. The PHY's delay mode comes from its strapping or is set by the
+host over MDIO (PHY management, above). Receive data enters ``IDDRX1F`` cells on eth_rx, whose clock comes
 from the ``RXC`` pin (PCLKT2_0) through a ``DCCA``. Transmit data leaves
 ``ODDRX1F`` cells on eth_tx, and ``TXC`` leaves an ``ODDRX1F`` of the same
 clock. The FPGA figures come from the same timing database as the SDRAM
@@ -918,10 +957,15 @@ On receive, clock and data pass the same buffer type, so the data at the
 insertion delay I of the ``DCCA`` and the primary clock network. The setup
 margin is then 1.0 - 0.05 - 0.31 + I = 0.64 ns + I and the hold margin
 1.0 - 0.05 - 0.20 - I = 0.75 ns - I, so the capture closes only while I is
-below 0.75 ns. Neither the timing database nor nextpnr gives I, and the data
-sheet was not at hand, so the receive capture is not closed. Should I exceed
-0.75 ns, the data and control inputs need a fixed input delay of about I
-less 0.05 ns, which centres them again.
+below 0.75 ns. The routed design (``flow/receive_clock.py``, run after
+every route) gives 0.250 ns from the ``RXC`` pad to the ``DCCA`` and 0.050 ns
+from each data pad to its cell, but nextpnr has no figure for the primary
+clock network and reports 0.000 ns for it, and the data sheet was not at
+hand, so I is not bounded and the receive capture is not closed by
+analysis. A data delay D moves both margins, to 0.64 ns + I - D for setup
+and 0.75 ns - I + D for hold, so D of about I less 0.05 ns centres the
+capture. D is set from the host (Receive input delay, above), which finds
+the passing settings on the board itself.
 
 Pixel advance and gate
 ~~~~~~~~~~~~~~~~~~~~~~
