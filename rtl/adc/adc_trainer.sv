@@ -184,13 +184,25 @@ module adc_trainer #(
 
   // bit jump and drift of the frame clock since the deskew
   logic signed [7:0] frame_shift;
+  logic signed [2:0] jump_now;
+  logic signed [9:0] drift_now;
   logic signed [2:0] jump;
   logic signed [9:0] drift;
   logic              drift_exceeded;
 
   assign frame_shift = $signed({1'b0, frame_tap}) - $signed({1'b0, reference_tap});
-  assign jump = frame_shift > 8'(HALF_BIT_TAPS) ? 3'sd1 : frame_shift < -8'(HALF_BIT_TAPS) ? -3'sd1 : 3'sd0;
-  assign drift = {{2{frame_shift[7]}}, frame_shift} - 10'(BIT_TAPS) * {{7{jump[2]}}, jump};
+  assign jump_now = frame_shift > 8'(HALF_BIT_TAPS) ? 3'sd1 : frame_shift < -8'(HALF_BIT_TAPS) ? -3'sd1 : 3'sd0;
+  assign drift_now = jump_now == 3'sd1 ? 10'(frame_shift) - 10'(BIT_TAPS)
+                   : jump_now == -3'sd1 ? 10'(frame_shift) + 10'(BIT_TAPS) : 10'(frame_shift);
+
+  // The drift is registered. frame_tap is set a pass of 17 words before the
+  // commit and reference_tap at its end, so the register has settled at
+  // every use, which the assertion below checks.
+  always_ff @(posedge clk) begin
+    jump <= jump_now;
+    drift <= drift_now;
+  end
+
   assign drift_exceeded = drift > 10'(DRIFT_TAPS) || drift < -10'(DRIFT_TAPS);
 
   // new settings of the data lane in the current pass
@@ -209,8 +221,14 @@ module adc_trainer #(
   logic              measure;
 
   assign data_lane = 4'(pass_lane - 5'd1);
-  assign found_slip = deskew_slip[data_lane];
-  assign target = $signed({3'b000, deskew_tap[data_lane]}) + drift;
+
+  // The lane's deskew settings are read a word ahead of its turn, while the
+  // pass stands on the lane before it. The pass that ends the sweep stands
+  // on lane 16 the word before the commit, whose low bits select lane 0.
+  always_ff @(posedge clk) begin
+    found_slip <= deskew_slip[pass_lane[3:0]];
+    target <= $signed({3'b000, deskew_tap[pass_lane[3:0]]}) + drift;
+  end
 
   // A retrain moves the lane by the drift of the frame clock. A step beyond
   // the range goes to the same place in the neighbouring bit when that lies
@@ -492,6 +510,16 @@ module adc_trainer #(
       reference_tap <= '0;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (state == COMMIT) begin
+      assert (drift == drift_now && jump == jump_now) else $error("frame drift used before it settled");
+      assert (lanes_found == 5'd16 || (found_slip == deskew_slip[data_lane]
+              && target == $signed({3'b000, deskew_tap[data_lane]}) + drift))
+        else $error("deskew settings read for the wrong lane");
+    end
+`endif
 
 endmodule
 

@@ -240,11 +240,19 @@ module ring_manager #(
       rewind_to <= acked;
   end
 
+  // The busy flag of the announcement crossing is taken a cycle late. It
+  // rises two cycles after a take, while settle holds the next take off for
+  // five.
+  logic announcing;
+
+  always_ff @(posedge clk)
+    announcing <= replay_busy;
+
   // Rewinds are kept at least a microsecond apart, which bounds the epochs
   // that can pass over a word still in the read fifo. A rewind held here
   // does not stop the bursts.
   assign host_held = pick_rewind && gap_running;
-  assign host_take = phase == R_IDLE && settle == 0 && host_waiting && !host_held && settled && !replay_busy;
+  assign host_take = phase == R_IDLE && settle == 0 && host_waiting && !host_held && settled && !announcing;
 
   // read and read_high stay within 2**26 of each other
   assign read_high_moves = $signed(read_high[26:0] - read[26:0]) < 0;
@@ -446,6 +454,10 @@ module ring_manager #(
   always_ff @(posedge clk)
     if (!rst && host_take && pick_wrong)
       $error("host decision taken from stale flags");
+
+  always_ff @(posedge clk)
+    if (!rst && host_take && replay_busy)
+      $error("rewind taken while the previous announcement crosses");
 
   // the window is exact only if every write of its inputs raises
   // offsets_changed. Reset cycles are skipped, because a reset driven at the

@@ -329,17 +329,21 @@ module eth_tx
                                                             : ip_layout[116 * k +: 116];
   end
 
+  // The end of frame carries no reset, so that it is a plain register and
+  // not a set/reset pair behind the reset copy. It can be high only in the
+  // first cycle of a reset, when every user of it is held in reset too.
+  always_ff @(posedge clk)
+    frame_done <= state == S_FRAME && at_last;
+
   // sequencer
   always_ff @(posedge clk)
     if (sequence_rst) begin
       state <= S_IDLE;
       go <= 1'b0;
       count <= '0;
-      frame_done <= 1'b0;
       f_identification <= '0;
       packets_sent <= '0;
     end else begin
-      frame_done <= 1'b0;
       case (state)
         // a data slot dropped by a replay announcement in the cycle of the
         // choice is not sent
@@ -364,7 +368,6 @@ module eth_tx
           if (at_last) begin
             state <= S_FCS;
             count <= '0;
-            frame_done <= 1'b1;
             if (f_kind == KIND_DATA)
               packets_sent <= packets_sent + 1'b1;
           end
