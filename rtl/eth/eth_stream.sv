@@ -4,7 +4,11 @@ module eth_stream #(
   parameter int FLUSH_CYCLES = 12500
 ) (
   input  logic        clk,
+  // the input buffer clears on this reset at once and the rest of the sender
+  // at the clock, which is safe because the reset is released on an edge
+  // verilator lint_off SYNCASYNCNET
   input  logic        rst,
+  // verilator lint_on SYNCASYNCNET
 
   input  logic [31:0] stream_word,
   input  logic [3:0]  stream_epoch,
@@ -67,22 +71,7 @@ module eth_stream #(
   end
 
   // input buffer
-  // Two entries written and read in turn, each holding the class of its
-  // epoch looked up a cycle ahead. The data registers load only on a push,
-  // whose enable comes from flops, and the take decision reads flops alone,
-  // so no lookup and no wide enable hangs on the take.
-  logic [31:0] word_0;
-  logic [31:0] word_1;
-  logic [3:0]  epoch_0;
-  logic [3:0]  epoch_1;
-  logic        current_0;
-  logic        current_1;
-  logic        stale_0;
-  logic        stale_1;
-  logic        write_slot;
-  logic        read_slot;
-  logic        both;
-  logic        accept;
+  logic [31:0] head_word;
   logic        head_valid;
   logic        push;
   logic        pop;
@@ -90,43 +79,44 @@ module eth_stream #(
   logic        take;
   logic        drop;
 
-  assign stream_ready = accept && !rst;
   assign push = stream_valid && stream_ready;
   assign pop = take || drop;
+
+  skid_buffer #(.WIDTH(32)) input_buffer (
+    .clk, .rst,
+    .in_data(stream_word), .in_valid(stream_valid), .in_ready(stream_ready),
+    .out_data(head_word), .out_valid(head_valid), .out_ready(pop));
+
+  // epoch class per entry
+  // The epochs are kept beside the buffer in two entries that move with its
+  // push and pop, so these slot pointers copy the buffer's own. Each entry
+  // holds the class of its epoch, looked up when the word arrives and again
+  // every cycle after, and the take and the drop read these flops alone.
+  logic [3:0] epoch_0;
+  logic [3:0] epoch_1;
+  logic       current_0;
+  logic       current_1;
+  logic       stale_0;
+  logic       stale_1;
+  logic       write_slot;
+  logic       read_slot;
 
   always_ff @(posedge clk)
     if (rst) begin
       write_slot <= 1'b0;
       read_slot <= 1'b0;
-      both <= 1'b0;
-      accept <= 1'b0;
-      head_valid <= 1'b0;
     end else begin
       if (push)
         write_slot <= !write_slot;
       if (pop)
         read_slot <= !read_slot;
-
-      if (pop) begin
-        both <= both && push;
-        accept <= 1'b1;
-        head_valid <= both || push;
-      end else begin
-        both <= both || (head_valid && push);
-        accept <= !head_valid || (!both && !push);
-        head_valid <= head_valid || push;
-      end
     end
 
   always_ff @(posedge clk) begin
-    if (push && !write_slot) begin
-      word_0 <= stream_word;
+    if (push && !write_slot)
       epoch_0 <= stream_epoch;
-    end
-    if (push && write_slot) begin
-      word_1 <= stream_word;
+    if (push && write_slot)
       epoch_1 <= stream_epoch;
-    end
     current_0 <= push && !write_slot ? current_table[stream_epoch] : current_table[epoch_0];
     stale_0 <= push && !write_slot ? stale_table[stream_epoch] : stale_table[epoch_0];
     current_1 <= push && write_slot ? current_table[stream_epoch] : current_table[epoch_1];
@@ -224,7 +214,7 @@ module eth_stream #(
   always_ff @(posedge clk) begin
     buffer_write <= take;
     buffer_address <= {fill_slot, fill_count[7:0]};
-    buffer_word <= read_slot ? word_1 : word_0;
+    buffer_word <= head_word;
   end
 
   // the read port runs every cycle, since an enable costs a logic level

@@ -248,6 +248,37 @@ and was not made. The receive clock misses on seed 2 by 1%.
 Not checked: a route of the whole design with this RTL, which decides
 whether eth_tx closes.
 
+### Input buffer on `skid_buffer`
+
+The sender's input buffer repeated the slot pointers, flags and data
+registers of `skid_buffer`. `eth_stream` now instantiates `skid_buffer` for
+the words and keeps only the two epoch entries beside it, each with its two
+class flags, looked up at the push and every cycle after as before. Those
+entries need the slot pointers, which `skid_buffer` keeps inside, so they
+carry a copy that moves with the same push and pop. The take and the drop
+still read flops alone: the class flag of the head entry, the buffer's
+`out_valid` and the settling flags. The buffer clears on the sender's reset
+asynchronously, where the old flags cleared at the next edge with
+`stream_ready` gated by the reset, so the port sees the same cycles.
+
+Synthesis with `synth_ecp5` as in the recipe above, before (commit 37415da)
+and after:
+
+| Scope | RTL | LUT4 | PFUMX | L6MUX21 | CCU2C | TRELLIS_FF |
+|---|---|---|---|---|---|---|
+| `eth_top` | 37415da | 2,696 | 263 | 23 | 437 | 5,537 |
+| `eth_top` | skid buffer | 2,620 | 252 | 14 | 437 | 5,539 |
+| `eth_stream` alone | 37415da | 303 | 37 | 6 | 43 | 278 |
+| `eth_stream` alone | skid buffer | 283 | 23 | 0 | 43 | 280 |
+
+The two further flops are the copied slot pointers. The unit testbench
+ends `14 passed, 0 failed` and the buffer testbench `23 passed, 0 failed`
+before and after. The top-level cases `list_sum`, `ring_wrap`,
+`reset_eth_tx`, `timeout_resends`, `cut_record`, `cut_list`,
+`cut_list_late` and the seven resend, rewind and timeout scenarios give
+14 passed, 0 failed before and after (`run_cases.py --only`). No route was
+run on this RTL.
+
 ## Resources
 
 Synthesis of the final RTL gives 2,431 `LUT4`, 410 `CCU2C`, 225 `PFUMX`,
