@@ -203,6 +203,7 @@ package dpp_pkg;
   localparam logic [15:0] REG_MDIO_COMMAND    = 16'h0820;
   localparam logic [15:0] REG_MDIO_DATA       = 16'h0824;
   localparam logic [15:0] REG_RX_DROPS        = 16'h0828;
+  localparam logic [15:0] REG_RX_DELAY        = 16'h082C;
   localparam logic [15:0] REG_FLASH_CONTROL   = 16'h0900;
   localparam logic [15:0] REG_FLASH_DATA      = 16'h0904;
   localparam logic [15:0] REG_FLASH_ADDRESS   = 16'h0908;

@@ -22,6 +22,7 @@ module eth_bridge (
   input  logic        bus_ack,
   input  logic [31:0] bus_rdata,
   input  logic [7:0]  bus_err,
+  output logic        command_start,
 
   output logic        reply_req,
   input  logic        reply_ack,
@@ -55,11 +56,13 @@ module eth_bridge (
       state <= IDLE;
       command_ack <= 1'b0;
       bus_req <= 1'b0;
+      command_start <= 1'b0;
       reply_req <= 1'b0;
       reply_wr_en <= 1'b0;
       saved_valid <= 1'b0;
     end else begin
       reply_wr_en <= 1'b0;
+      command_start <= 1'b0;
       if (reply_req && reply_ack)
         reply_req <= 1'b0;
 
@@ -78,8 +81,10 @@ module eth_bridge (
           end
         FETCH:
           state <= LOAD;
+        // a repeated command runs no access, so only a new one is marked
         LOAD: begin
           bus_req <= 1'b1;
+          command_start <= index == '0;
           bus_we <= command_rd_data[63];
           bus_addr <= command_rd_data[47:32];
           bus_wdata <= command_rd_data[31:0];

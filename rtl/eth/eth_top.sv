@@ -28,6 +28,11 @@ module eth_top
   input  logic        bus_ack,
   input  logic [31:0] bus_rdata,
   input  logic [7:0]  bus_err,
+  output logic        register_command,
+
+  input  logic        rx_delay_loadn,
+  input  logic        rx_delay_move,
+  input  logic        rx_delay_direction,
 
   input  logic [47:0] mac_address,
   input  logic [31:0] ip_address,
@@ -68,7 +73,8 @@ module eth_top
   logic       tx_en;
 
   eth_rgmii_rx rgmii_rx (
-    .eth_rxc, .eth_rx_ctl, .eth_rxd, .clk_rx, .rx_byte, .rx_dv, .rx_er, .rx_preamble, .rx_sfd);
+    .eth_rxc, .eth_rx_ctl, .eth_rxd, .delay_loadn(rx_delay_loadn), .delay_move(rx_delay_move),
+    .delay_direction(rx_delay_direction), .clk_rx, .rx_byte, .rx_dv, .rx_er, .rx_preamble, .rx_sfd);
 
   eth_rgmii_tx rgmii_tx (
     .clk_tx, .tx_byte, .tx_en, .eth_txc, .eth_tx_ctl, .eth_txd);
@@ -341,7 +347,7 @@ module eth_top
     .command_req(command_req_proc), .command_ack, .command_mac, .command_ip, .command_port,
     .command_sequence, .command_count, .command_rd_en, .command_rd_addr, .command_rd_data,
     .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .bus_err,
-    .reply_req, .reply_ack(reply_ack_proc), .reply_mac, .reply_ip, .reply_port, .reply_sequence,
+    .command_start(register_command), .reply_req, .reply_ack(reply_ack_proc), .reply_mac, .reply_ip, .reply_port, .reply_sequence,
     .reply_count, .reply_wr_en, .reply_wr_addr, .reply_wr_data);
 
   sync_bit reply_req_sync (.clk(clk_tx), .d(reply_req), .q(reply_req_tx));

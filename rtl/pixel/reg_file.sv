@@ -2,7 +2,8 @@ module reg_file
   import dpp_pkg::*;
 #(
   parameter int FLASH_TIMEOUT_LOG2 = 29,
-  parameter int CONFIRM_TIMEOUT_LOG2 = 32
+  parameter int CONFIRM_TIMEOUT_LOG2 = 32,
+  parameter int RX_TRIAL_LOG2 = 27
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -75,6 +76,10 @@ module reg_file
   input  logic [31:0]         rx_drops,
   input  logic                link_up,
   input  logic                eth_in_reset,
+  input  logic                register_command,
+  output logic                rx_delay_loadn,
+  output logic                rx_delay_move,
+  output logic                rx_delay_direction,
 
   // phy management
   output logic                mdc,
@@ -101,7 +106,7 @@ module reg_file
     SEL_COINC_MODE, SEL_COINC_WINDOW, SEL_COINC_EARLY, SEL_COINC_REJECTED, SEL_COINC_PILEUP, SEL_RING_SIZE,
     SEL_RING_STATUS, SEL_RING_FILL, SEL_DROPPED_EVENTS, SEL_DROPPED_RECORDS, SEL_NET_MAC_HI,
     SEL_NET_MAC_LO, SEL_NET_IP, SEL_STREAM_PORT, SEL_RESEND_TIMEOUT, SEL_PACKETS_SENT, SEL_RESENDS,
-    SEL_TIMEOUT_RESENDS, SEL_MDIO_COMMAND, SEL_MDIO_DATA, SEL_RX_DROPS, SEL_FLASH_CONTROL, SEL_FLASH_DATA,
+    SEL_TIMEOUT_RESENDS, SEL_MDIO_COMMAND, SEL_MDIO_DATA, SEL_RX_DROPS, SEL_RX_DELAY, SEL_FLASH_CONTROL, SEL_FLASH_DATA,
     SEL_FLASH_ADDRESS, SEL_FLASH_COMMAND, SEL_FLASH_STATUS, SEL_FLASH_REFUSALS, SELECTS
   } select_t;
 
@@ -140,6 +145,7 @@ module reg_file
       SEL_MDIO_COMMAND:    return REG_MDIO_COMMAND;
       SEL_MDIO_DATA:       return REG_MDIO_DATA;
       SEL_RX_DROPS:        return REG_RX_DROPS;
+      SEL_RX_DELAY:        return REG_RX_DELAY;
       SEL_FLASH_CONTROL:   return REG_FLASH_CONTROL;
       SEL_FLASH_DATA:      return REG_FLASH_DATA;
       SEL_FLASH_ADDRESS:   return REG_FLASH_ADDRESS;
@@ -158,7 +164,7 @@ module reg_file
     | select_bit(SEL_GATE_CONTROL) | select_bit(SEL_COINC_MODE) | select_bit(SEL_COINC_WINDOW)
     | select_bit(SEL_RING_SIZE) | select_bit(SEL_NET_MAC_HI) | select_bit(SEL_NET_MAC_LO)
     | select_bit(SEL_NET_IP) | select_bit(SEL_STREAM_PORT) | select_bit(SEL_RESEND_TIMEOUT)
-    | select_bit(SEL_MDIO_COMMAND) | select_bit(SEL_MDIO_DATA) | select_bit(SEL_FLASH_CONTROL)
+    | select_bit(SEL_MDIO_COMMAND) | select_bit(SEL_MDIO_DATA) | select_bit(SEL_RX_DELAY) | select_bit(SEL_FLASH_CONTROL)
     | select_bit(SEL_FLASH_DATA) | select_bit(SEL_FLASH_ADDRESS) | select_bit(SEL_FLASH_COMMAND);
   localparam logic [SELECTS-1:0] IN_SDRAM = select_bit(SEL_RING_SIZE) | select_bit(SEL_RING_STATUS)
     | select_bit(SEL_RING_FILL) | select_bit(SEL_RESEND_TIMEOUT);
@@ -288,6 +294,12 @@ module reg_file
     .data(mdio_data), .busy(mdio_busy), .no_response(mdio_no_response), .mdc(mdc), .mdio_out(mdio_out),
     .mdio_oe(mdio_oe), .mdio_in(mdio_in));
 
+  // receive input delay
+  logic [6:0] rx_delay_setting;
+  logic       rx_delay_trial;
+  logic       rx_delay_reverted;
+  logic       rx_delay_busy;
+
   // configuration flash, bytes under a held chip select or whole operations
   logic [23:0] flash_address;
   logic [2:0]  flash_operation;
@@ -381,6 +393,7 @@ module reg_file
     select_value[SEL_MDIO_COMMAND] = {mdio_busy, 14'd0, mdio_write, 3'd0, mdio_phy, 3'd0, mdio_register};
     select_value[SEL_MDIO_DATA] = {mdio_busy, mdio_no_response, 14'd0, mdio_data};
     select_value[SEL_RX_DROPS] = rx_drops;
+    select_value[SEL_RX_DELAY] = {rx_delay_busy, rx_delay_trial, rx_delay_reverted, 22'd0, rx_delay_setting};
     select_value[SEL_FLASH_CONTROL] = {31'd0, flash_select};
     select_value[SEL_FLASH_DATA] = {flash_busy, 23'd0, flash_rx};
     select_value[SEL_FLASH_ADDRESS] = {8'd0, flash_address};
@@ -452,7 +465,8 @@ module reg_file
       selected[SEL_FLASH_DATA] && flash_busy || |(selected & FLASH_WRITES) && flash_engine_busy ||
       selected[SEL_FLASH_COMMAND] && (flash_select || flash_busy));
     refusal_now.serial_busy = request_we && ((selected[SEL_MDIO_COMMAND] || selected[SEL_MDIO_DATA]) && mdio_busy ||
-                                             in_adc && adc_word[2] && adc_spi_busy[adc]);
+                                             in_adc && adc_word[2] && adc_spi_busy[adc] ||
+                                             selected[SEL_RX_DELAY] && rx_delay_busy);
     refusal_now.golden = request_we && (selected[SEL_FLASH_COMMAND] && operation_refused ||
                                         selected[SEL_FLASH_DATA] && byte_refused);
     refusal_now.start_refused = request_we && selected[SEL_CONTROL] && start_blocked;
@@ -469,6 +483,7 @@ module reg_file
     refusing[SEL_FLASH_COMMAND] = flash_select || flash_busy || flash_engine_busy || operation_refused;
     refusing[SEL_MDIO_COMMAND] = mdio_busy;
     refusing[SEL_MDIO_DATA] = mdio_busy;
+    refusing[SEL_RX_DELAY] = rx_delay_busy;
   end
 
   // decision stage
@@ -561,6 +576,12 @@ module reg_file
       status = BUS_OK;
 
   assign mdio_data_load = select_write[SEL_MDIO_DATA];
+
+  rx_delay_control #(.TRIAL_LOG2(RX_TRIAL_LOG2)) rx_delay (
+    .clk(clk), .rst(rst), .write(select_write[SEL_RX_DELAY]), .write_value(request_wdata[6:0]),
+    .command(register_command), .setting(rx_delay_setting), .trial(rx_delay_trial),
+    .reverted(rx_delay_reverted), .busy(rx_delay_busy), .delay_loadn(rx_delay_loadn),
+    .delay_move(rx_delay_move), .delay_direction(rx_delay_direction));
 
   // channel settings image and counter reads
   localparam int SETTINGS_WORDS = 11;

@@ -3,7 +3,8 @@
 module dpp_top
   import dpp_pkg::*;
 #(
-  parameter int CONFIRM_TIMEOUT_LOG2 = 32
+  parameter int CONFIRM_TIMEOUT_LOG2 = 32,
+  parameter int RX_TRIAL_LOG2 = 27
 ) (
   input  wire        ref_clk,
   input  wire        board_rst_n,
@@ -174,13 +175,17 @@ module dpp_top
   logic [31:0]         resends_seen;
   logic [31:0]         timeout_resends;
   logic [31:0]         rx_drops;
+  logic                register_command;
+  logic                rx_delay_loadn;
+  logic                rx_delay_move;
+  logic                rx_delay_direction;
   logic                mdio_out;
   logic                mdio_oe;
   logic                link_up;
 
   logic                flash_sclk;
 
-  reg_file #(.CONFIRM_TIMEOUT_LOG2(CONFIRM_TIMEOUT_LOG2)) registers (
+  reg_file #(.CONFIRM_TIMEOUT_LOG2(CONFIRM_TIMEOUT_LOG2), .RX_TRIAL_LOG2(RX_TRIAL_LOG2)) registers (
     .clk(clk_proc),
     .rst(rst_registers),
     .bus_req(bus_req),
@@ -236,6 +241,10 @@ module dpp_top
     .rx_drops(rx_drops),
     .link_up(link_up),
     .eth_in_reset(rst_eth_tx),
+    .register_command(register_command),
+    .rx_delay_loadn(rx_delay_loadn),
+    .rx_delay_move(rx_delay_move),
+    .rx_delay_direction(rx_delay_direction),
     .mdc(eth_mdc),
     .mdio_out(mdio_out),
     .mdio_oe(mdio_oe),
@@ -637,6 +646,10 @@ module dpp_top
     .bus_ack(bus_ack),
     .bus_rdata(bus_rdata),
     .bus_err(bus_err),
+    .register_command(register_command),
+    .rx_delay_loadn(rx_delay_loadn),
+    .rx_delay_move(rx_delay_move),
+    .rx_delay_direction(rx_delay_direction),
     .mac_address(mac_address),
     .ip_address(ip_address),
     .stream_port(stream_port),

@@ -80,8 +80,9 @@ module tb_top;
   pullup (eth_mdio);
   pullup (flash_miso);
 
-  // fallback limit of 2^14 proc cycles (205 us), so that a case can wait for it
-  dpp_top #(.CONFIRM_TIMEOUT_LOG2(14)) dut (
+  // fallback limit of 2^14 proc cycles (205 us) and receive delay trial of 2^12 (51 us),
+  // so that a case can wait for them
+  dpp_top #(.CONFIRM_TIMEOUT_LOG2(14), .RX_TRIAL_LOG2(12)) dut (
     .ref_clk(ref_clk),
     .board_rst_n(board_rst_n),
     .adca_data(adca_data),
