@@ -364,7 +364,11 @@ command that is not answered.
 
 A new setting is on trial ([30]) from the write until the next valid
 register command that reaches the register file (the command that reads it
-back, for example). That command keeps it. Should none arrive within
+back, for example). That command keeps it. Later operations of the command
+that carries the write do not, because that command was received before the
+cells moved, and a repeated command, which runs no operation, does not
+either. A second write while on trial keeps the setting to return to, so a
+revert always lands on a setting that a command has kept. Should none arrive within
 2^27 proc cycles (1.68 s) of the write, the cells are reloaded and moved
 back to the setting in force before the write, busy is set while they move,
 and reverted ([29]) is set. Reverted stays set until the next write of
@@ -712,6 +716,8 @@ Setting written during a run                         Writes to every channel set
                                                      to read 0 first, because the ring addresses change with the size.
 Write while an SPI transfer is busy                  ``ADC_SPI`` and ``FLASH_DATA`` get status 3.
 Write while an MDIO frame is busy                    ``MDIO_COMMAND`` and ``MDIO_DATA`` get status 3.
+Write while the receive delay moves                  ``RX_DELAY`` gets status 3 while [31] busy is set, after a
+                                                     write or during a revert.
 Flash access while the engine is busy                Writes of ``FLASH_CONTROL``, ``FLASH_DATA``,
                                                      ``FLASH_ADDRESS`` and ``FLASH_COMMAND`` and every
                                                      access to ``FLASH_BUFFER`` get status 3.

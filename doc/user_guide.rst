@@ -25,7 +25,8 @@ arrives while the previous one is in progress gets no reply, so the host
 repeats any command that is not answered within a few milliseconds. Each
 operation returns its own status: 0 done, 1 bad address, 2 the clock domain
 behind the register is in reset, 3 refused now (a setting written during a
-run, or a write while an SPI transfer is busy).
+run, or a write while an SPI transfer, an MDIO frame or a move of the receive
+delay is busy).
 
 Bring-up
 --------
@@ -252,6 +253,31 @@ A 2.0 board refuses in hardware, with status 4, every flash operation that
 could change the golden slot or the jump sector, and counts the refusals in
 ``FLASH_REFUSALS``.
 
+Receive capture
+---------------
+
+The four receive data inputs and the receive control input of the RGMII
+port pass a delay of 0 to 127 steps of about 25 ps, set by ``RX_DELAY``. The
+device comes up at step 0, which is the capture of release 1.0, and no step
+is kept over a power cycle or a processing reset. The capture is centred on a
+new board, after a change of PHY or cable, and before use over a wide
+temperature range. Each step from 0 to 127 is tried in turn:
+
+#. On a quiet link, write the step to ``RX_DELAY`` and wait at least
+   6.35 us for the cells to move.
+#. Send a burst of echo requests (for example 100) and count the replies.
+#. Read ``RX_DELAY`` in a command of its own. An answer keeps the step. A step
+   on which no command gets through returns by itself to the last kept step
+   1.68 s after its write, with [29] reverted set, so the host repeats the
+   read until it is answered and then writes the next step.
+#. After the last step, write the middle of the widest run of steps on which
+   every echo request was answered, and read ``RX_DELAY`` back in a following
+   command to keep it. [30] on trial then reads 0.
+
+Steps on both sides of the one written pass as well, which is the margin of
+the capture in either direction. Frames that arrive while the delay moves
+(at most 6.35 us after a write) may be lost, and the host repeats them.
+
 Known limits
 ------------
 
@@ -263,7 +289,7 @@ Where a limit may be lifted later, the interface stays the same.
   rate on hardware.
 * The SDRAM read capture phase and the RGMII receive capture rest on assumed
   board and clock network delays and must be checked on the built board.
-  The receive inputs have no adjustable delay.
+  The receive capture is centred with ``RX_DELAY`` (Receive capture).
 * Only 1000 Mb/s links work. The PHY's delay mode is set over MDIO with
   ``MDIO_COMMAND`` and ``MDIO_DATA`` where its strapping leaves it off.
 * The device answers to the MAC address that a request came from and keeps

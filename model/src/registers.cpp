@@ -39,7 +39,7 @@ bool RegisterConfig::writable(uint16_t a) {
     case kRegCoincWindow:
     case kRegRingSize:
     case 0x0800: case 0x0804: case 0x0808: case 0x080C: case 0x0810:
-    case 0x0820: case 0x0824:
+    case 0x0820: case 0x0824: case 0x082C:
     case 0x0900: case 0x0904: case 0x0908: case 0x090C:
         return true;
     default:

@@ -6,10 +6,10 @@ TOP := eth_top
 RTL := $(ROOT)/rtl/dpp_pkg.sv \
        $(wildcard $(ROOT)/rtl/common/*.sv) \
        $(wildcard $(ROOT)/rtl/eth/*.sv)
-PRIMITIVES := $(ROOT)/sim/primitives/DELAYF.sv \
-              $(ROOT)/sim/primitives/IDDRX1F.sv \
+PRIMITIVES := $(ROOT)/sim/primitives/IDDRX1F.sv \
               $(ROOT)/sim/primitives/ODDRX1F.sv \
-              $(ROOT)/tb/unit/eth/primitives/DCCA.sv
+              $(ROOT)/tb/unit/eth/primitives/DCCA.sv \
+              $(ROOT)/tb/unit/eth/primitives/DELAYF.sv
 HARNESS := eth_tb.cpp $(ROOT)/tb/models/host/host_model.cpp
 
 # a short flush timeout keeps the runs short

@@ -15,3 +15,8 @@ lint_off -rule UNUSEDSIGNAL -file "*/rtl/eth/eth_top.sv" -match "*stream_level*"
 
 // reserved bits of a register operation
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/eth/eth_bridge.sv" -match "*command_rd_data*"
+
+// the delay cells' limit flag is not used
+lint_off -rule PINCONNECTEMPTY -file "*/rtl/eth/eth_rgmii_rx.sv" -match "*CFLAG*"
+lint_off -rule UNUSEDSIGNAL -file "*/tb/unit/eth/primitives/DELAYF.sv"
+lint_off -rule UNUSEDPARAM -file "*/tb/unit/eth/primitives/DELAYF.sv"
