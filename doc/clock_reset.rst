@@ -184,6 +184,8 @@ eth_rx       eth_tx          RXC divided by four (presence)        sync_bit     
 eth_tx       proc            link up                               sync_bit          12.5 ns
 eth_tx       proc            eth_tx in reset (register status)     sync_bit          12.5 ns
 eth_tx       eth_rx          receive reset                         reset_sync        none, asynchronous assert
+proc         eth_rx          receive input delay, load and move    none, held        none, quasi-static
+                                                                   between writes
 sdram_shift  sdram           SDRAM read data, 32 bits              register on the   5.7 ns
                                                                    sdram fall
 pin          proc            pixel_adv, gate_in                    sync_bit          none, asynchronous input
@@ -224,6 +226,12 @@ The bounds follow from the cells.
 * The lane settings of each ADC have their own ``reset_sync`` from
   ``board_rst_n`` alone, so that they survive a clock loss. The count of
   resends after a timeout crosses like the packets sent.
+* The load and move inputs of the receive delay cells are driven from proc
+  flops in ``rx_delay_control`` and timed by nextpnr as inputs of the eth_rx
+  I/O logic. They change only for 6.35 us after a write of ``RX_DELAY`` or a
+  revert and then hold still, so they need no synchronizer and no bound. A
+  frame received while the cells move may be corrupted, which the interface
+  allows, and the host repeats the command.
 * The SDRAM read word is captured 1.25 ns ahead of an sdram rising edge and
   retimed on the next falling edge, 6.25 ns later. The retiming register has
   no setup time in the timing database, and the two PLL0 outputs are taken

@@ -780,7 +780,7 @@ module tb_regs;
     logic [15:0] unmapped [20];
     begin_test("bad_address");
     unmapped = '{16'h0034, 16'h0030, 16'h00FC, 16'h010C, 16'h0110, 16'h014C, 16'h0180, 16'h01FC,
-                 16'h022C, 16'h05EC, 16'h0614, 16'h063C, 16'h0680, 16'h0714, 16'h07FC, 16'h082C,
+                 16'h022C, 16'h05EC, 16'h0614, 16'h063C, 16'h0680, 16'h0714, 16'h07FC, 16'h0830,
                  16'h08FC, 16'h0918, 16'h0B00, 16'hFFFC};
     for (int i = 0; i < 20; i++) begin
       read_expect(unmapped[i], 32'h0, BUS_BAD_ADDRESS);
