@@ -23,9 +23,24 @@ module rx_delay_control #(
   logic                reload;
   logic [TRIAL_LOG2:0] elapsed;
   logic                expired;
+  logic                start;
+  logic                moving;
 
   assign delay_direction = 1'b0;
   assign expired = trial && elapsed[TRIAL_LOG2];
+  assign start = write && !busy || expired;
+  assign moving = busy && !reload && !start && !phase[1];
+
+  // one assignment per cycle for each cell pin, because a simulator may show a
+  // default overridden later in the same cycle as a glitch that moves the cell
+  always_ff @(posedge clk)
+    if (rst) begin
+      delay_loadn <= 1'b0;
+      delay_move <= 1'b0;
+    end else begin
+      delay_loadn <= !start;
+      delay_move <= moving;
+    end
 
   // the register file refuses a write while busy, and the command of the write's own
   // packet arrives some cycles ahead of its strobe, so a trial can never expire between
@@ -42,12 +57,7 @@ module rx_delay_control #(
       trial <= 1'b0;
       reverted <= 1'b0;
       busy <= 1'b0;
-      delay_loadn <= 1'b0;
-      delay_move <= 1'b0;
     end else begin
-      delay_loadn <= 1'b1;
-      delay_move <= 1'b0;
-
       if (trial && !elapsed[TRIAL_LOG2])
         elapsed <= elapsed + 1'b1;
 
@@ -61,14 +71,12 @@ module rx_delay_control #(
         elapsed <= '0;
         busy <= 1'b1;
         reload <= 1'b1;
-        delay_loadn <= 1'b0;
       end else if (expired) begin
         setting <= kept;
         trial <= 1'b0;
         reverted <= 1'b1;
         busy <= 1'b1;
         reload <= 1'b1;
-        delay_loadn <= 1'b0;
       end else begin
         if (command)
           trial <= 1'b0;
@@ -82,15 +90,10 @@ module rx_delay_control #(
             busy <= 1'b0;
         end else if (busy) begin
           phase <= phase + 1'b1;
-          if (phase == 2'd0) begin
-            delay_move <= 1'b1;
+          if (phase == 2'd0)
             step <= step + 1'b1;
-          end
-          if (phase == 2'd1) begin
-            delay_move <= 1'b1;
-            if (step == setting)
-              busy <= 1'b0;
-          end
+          if (phase == 2'd1 && step == setting)
+            busy <= 1'b0;
         end
       end
     end
