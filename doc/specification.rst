@@ -1158,6 +1158,14 @@ is decided by the top bit of a 33-bit counter, with no comparator. The
 testbench builds the image with 14 (205 us), so that a case can wait for the
 limit.
 
+The trial of ``RX_DELAY`` is timed in ``rx_delay_control`` by the parameter
+``RX_TRIAL_LOG2`` of ``dpp_top``, 27 in the image (1.68 s) and 12 in the
+testbench (51.2 us). Unlike the fallback timer, the trial is kept by a pulse
+that the register bridge gives at the first access of each new command, not
+by every access, so the later operations of the command that writes
+``RX_DELAY`` cannot keep a setting under which no frame has yet been
+received.
+
 The check and the fallback have these special cases.
 
 * Host flash operations get status 3 while the read or the erase runs, and

@@ -143,16 +143,20 @@ Each item says why it is open. A check that is not run is listed as such.
    route the design, and a change that CI passes can lose timing. Its Murphi
    check needs the `rumur` package, which `.ci/run` does not install because
    the models are outside CI.
-4. **Receive capture delay not built.** The routed delays of every route
+4. **Receive capture not closed by analysis.** The routed delays of every route
    are reported (`flow/receive_clock.py`): RXC reaches its `DCCA` 0.250 ns
    after the pad, the data inputs reach their `IDDRX1F` cells 0.050 ns after
    theirs, and nextpnr gives the primary clock network 0.000 ns because its
    timing database has no figure for it. The insertion delay of RXC to the
    input cells therefore cannot be bounded from above on this machine, so the
    capture still closes only while it is below 0.75 ns (interface
-   description, RGMII). The register-set input delay on RXD and RX_CTL that
-   would centre the capture from the setting of 1.0 is not built, and 2.0
-   receives exactly as 1.0 does.
+   description, RGMII). RXD and RX_CTL now pass a `DELAYF` each, set by
+   `RX_DELAY` from the host (interface description, Receive input delay),
+   which centres the capture on the board itself from the setting of 1.0.
+   The tap delay is taken as 25 ps, because neither the timing database nor
+   nextpnr gives it. The delay cells were packed (`make pack`) but have not
+   yet been placed and routed, so their crossing row has not been checked
+   against a route.
 5. **ADC lane deskew.** Every data lane has its own delay and bit offset,
    trained on the converter's test pattern, which the host sets over SPI
    (specification, Lane training). The top-level deskew cases train on the

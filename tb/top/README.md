@@ -24,7 +24,7 @@ Each target prints one line per case and ends with `N passed, M failed`, countin
 
 The boot read stands for the device's dual boot, which the project has not run on a board. A bitstream starts at an address when the bytes FF FF BD B3 (the end of the dummy bytes and the synchronization word) lie within the 64 bytes from it, the rule that `scripts/image.py` applies to the flash file. The boot read gives the upgrade slot (0) when a bitstream starts at 0x000100. Otherwise it looks for the jump command 7Eh 00h 00h 00h 03h with a 24-bit address in the last 256 bytes and gives that address when a bitstream starts 256 bytes into it, and otherwise -1.
 
-The bench builds `dpp_top` with `CONFIRM_TIMEOUT_LOG2` set to 14, so the fallback limit is 2^14 proc cycles (204.8 µs) after the proc reset. Every case sends its first command well inside that limit, so only the fallback cases see an erase.
+The bench builds `dpp_top` with `CONFIRM_TIMEOUT_LOG2` set to 14, so the fallback limit is 2^14 proc cycles (204.8 µs) after the proc reset. Every case sends its first command well inside that limit, so only the fallback cases see an erase. `RX_TRIAL_LOG2` is set to 12, so a setting of `RX_DELAY` that no later command keeps reverts 2^12 proc cycles (51.2 µs) after its write.
 
 The converters' sample values come from the model's generator (`dpp_model gen`, fixed seed per case) through `wave_sample`, and the same function feeds the model, so both always see identical samples.
 
