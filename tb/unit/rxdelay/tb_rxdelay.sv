@@ -342,6 +342,14 @@ module tb_rxdelay;
     check_moves("write 64 over 0 on trial", 64, at, 600);
     check_revert("write 64 over 0 on trial", 0, at);
 
+    // the same with the command of the second write one cycle ahead of it
+    write_setting(0, 0, at);
+    check_moves("write 0 again", 0, at, 600);
+    idle(40);
+    write_setting(33, -1, at);
+    check_moves("write 33 over 0 on trial", 33, at, 600);
+    check_revert("write 33 over 0 on trial", 0, at);
+
     // proc reset while the cells move, with no revert of the lost trial afterwards
     write_setting(90, 0, at);
     idle(100);
