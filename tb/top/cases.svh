@@ -674,6 +674,8 @@ task automatic run_case();
     "fallback": case_fallback();
     "golden_refused": case_golden_refused();
     "retrain_drift": case_retrain_drift();
+    "rx_delay": case_rx_delay();
+    "rx_delay_revert": case_rx_delay_revert();
     default: tb_fail($sformatf("unknown case %s", case_name));
   endcase
 endtask

@@ -384,6 +384,7 @@ module tb_top;
   `include "cases_eth2.svh"
   `include "cases_fallback.svh"
   `include "cases_adc2.svh"
+  `include "cases_rxdelay.svh"
 
   initial begin
     int samples;

@@ -24,7 +24,7 @@ Each target prints one line per case and ends with `N passed, M failed`, countin
 
 The boot read stands for the device's dual boot, which the project has not run on a board. A bitstream starts at an address when the bytes FF FF BD B3 (the end of the dummy bytes and the synchronization word) lie within the 64 bytes from it, the rule that `scripts/image.py` applies to the flash file. The boot read gives the upgrade slot (0) when a bitstream starts at 0x000100. Otherwise it looks for the jump command 7Eh 00h 00h 00h 03h with a 24-bit address in the last 256 bytes and gives that address when a bitstream starts 256 bytes into it, and otherwise -1.
 
-The bench builds `dpp_top` with `CONFIRM_TIMEOUT_LOG2` set to 14, so the fallback limit is 2^14 proc cycles (204.8 µs) after the proc reset. Every case sends its first command well inside that limit, so only the fallback cases see an erase.
+The bench builds `dpp_top` with `CONFIRM_TIMEOUT_LOG2` set to 14, so the fallback limit is 2^14 proc cycles (204.8 µs) after the proc reset, and with `RX_TRIAL_LOG2` set to 12, so a receive delay setting that no command follows reverts 2^12 proc cycles (51.2 µs) after its write. Every case sends its first command well inside the fallback limit, so only the fallback cases see an erase.
 
 The converters' sample values come from the model's generator (`dpp_model gen`, fixed seed per case) through `wave_sample`, and the same function feeds the model, so both always see identical samples.
 
@@ -88,6 +88,8 @@ An `always` block on `dut.clk_proc` checks that the timestamps at the merge outp
 | `roi_mapping` | Mapping mode, sum mode, 100 kcps per channel, three advances 1 ms apart from the pin and a STOP 0.9 ms after the last. Channel 0 keeps all regions at reset. The other channels have overlapping regions over the Mn lines, the whole range, a single bin, a region written with lo > hi and region 7 at reset, except that channel 15 counts bin 2047 there | The 128 `ROI` words read back as written, a write during the run gets status 3 and changes nothing, a write of all ones after the run reads 0x07FF07FF. Four records of version 2 whose region counts agree with their bins, the bank swap check |
 | `diagonal_rate` (long) | List mode, sum mode with the diagonal bit set, window 1,024 (1.6 µs), 700 kcps per channel, 10 ms | At least 8 million events per second through the merge, no derandomizer or ring drops, no GAP word |
 | `mapping_rate_roi` (long) | `mapping_rate` with seven regions written on every channel, one of them with lo > hi | As `mapping_rate`, with 65.9 to 67.3 MB/s for records of 66,592 bytes, `LOST_LATCHES` 0, and the region counts of every record checked against its bins |
+| `rx_delay` | No run. `RX_DELAY` written with 20, a second write and a read in the same command, then read back twice and again after twice the trial limit | Status 0 for the write and 3 for the second write, busy and on trial in the write's own command, the setting 20 with busy and reverted clear on the read-back and trial clear on the next read, all four `RXD` cells and the `RX_CTL` cell at step 20 with 500 ps from pin to cell output on the frames of the read-back, `RXC` to the capture clock unchanged from step 0, the setting kept past the limit |
+| `rx_delay_revert` | No run. `RX_DELAY` 12 written and kept, then 40 written with the receive path held (`rx_hold`) past the trial limit, then a proc reset | The cells back at step 12 before the path is released, reloaded twice, the revert 2^12 proc cycles (51.2 µs) to 51.2 µs + 1 µs after the write's reload, then reverted set, trial and busy clear and 300 ps on every cell, reverted still set at the next read. After the proc reset every cell at step 0 and `RX_DELAY` 0 |
 
 ### Diagonal groups and region counts
 
