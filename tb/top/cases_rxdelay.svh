@@ -166,4 +166,18 @@ task automatic case_rx_delay_revert();
   check(status == 0 && value == 0, $sformatf("RX_DELAY after the proc reset: %s (status %0d)", rx_delay_text(value),
                                              status));
   check(rx_lags_at(0), $sformatf("cell delays 0 after the proc reset: %s", rx_lags_text()));
+
+  // A write in a new command, over a setting that is on trial. The command
+  // keeps the earlier setting, so the revert returns to it.
+  write_register(REG_RX_DELAY, 8);
+  #2000;
+  write_register(REG_RX_DELAY, 30);
+  rx_hold = 1'b1;
+  #(RX_TRIAL_NS + 20000.0);
+  check(rx_taps_at(8), $sformatf("cells back at step 8, the setting in force before the write of 30: %s",
+                                 rx_taps_text()));
+  rx_hold = 1'b0;
+  read_register(REG_RX_DELAY, value, status);
+  check(status == 0 && value[6:0] == 8 && value[29],
+        $sformatf("RX_DELAY after the revert of 30: %s (status %0d)", rx_delay_text(value), status));
 endtask

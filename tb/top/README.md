@@ -89,7 +89,7 @@ An `always` block on `dut.clk_proc` checks that the timestamps at the merge outp
 | `diagonal_rate` (long) | List mode, sum mode with the diagonal bit set, window 1,024 (1.6 µs), 700 kcps per channel, 10 ms | At least 8 million events per second through the merge, no derandomizer or ring drops, no GAP word |
 | `mapping_rate_roi` (long) | `mapping_rate` with seven regions written on every channel, one of them with lo > hi | As `mapping_rate`, with 65.9 to 67.3 MB/s for records of 66,592 bytes, `LOST_LATCHES` 0, and the region counts of every record checked against its bins |
 | `rx_delay` | No run. `RX_DELAY` written with 20, a second write and a read in the same command, then read back twice and again after twice the trial limit | Status 0 for the write and 3 for the second write, busy and on trial in the write's own command, the setting 20 with busy and reverted clear on the read-back and trial clear on the next read, all four `RXD` cells and the `RX_CTL` cell at step 20 with 500 ps from pin to cell output on the frames of the read-back, `RXC` to the capture clock unchanged from step 0, the setting kept past the limit |
-| `rx_delay_revert` | No run. `RX_DELAY` 12 written and kept, then 40 written with the receive path held (`rx_hold`) past the trial limit, then a proc reset | The cells back at step 12 before the path is released, reloaded twice, the revert 2^12 proc cycles (51.2 µs) to 51.2 µs + 1 µs after the write's reload, then reverted set, trial and busy clear and 300 ps on every cell, reverted still set at the next read. After the proc reset every cell at step 0 and `RX_DELAY` 0 |
+| `rx_delay_revert` | No run. `RX_DELAY` 12 written and kept, then 40 written with the receive path held (`rx_hold`) past the trial limit, then a proc reset | The cells back at step 12 before the path is released, reloaded twice, the revert 2^12 proc cycles (51.2 µs) to 51.2 µs + 1 µs after the write's reload, then reverted set, trial and busy clear and 300 ps on every cell, reverted still set at the next read. After the proc reset every cell at step 0 and `RX_DELAY` 0. Then 8 written, and 30 written 2 µs later in a command of its own with the path held again: the cells back at step 8, the setting in force before the write of 30, and `RX_DELAY` 8 with reverted set |
 
 ### Diagonal groups and region counts
 
