@@ -367,11 +367,13 @@ register command that reaches the register file (the command that reads it
 back, for example). That command keeps it. Later operations of the command
 that carries the write do not, because that command was received before the
 cells moved, and a repeated command, which runs no operation, does not
-either. A second write while on trial keeps the setting to return to, so a
-revert always lands on a setting that a command has kept. Should none arrive within
-2^27 proc cycles (1.68 s) of the write, the cells are reloaded and moved
-back to the setting in force before the write, busy is set while they move,
-and reverted ([29]) is set. Reverted stays set until the next write of
+either. The register file sees the command before its write, so a command
+pulse in the cycle of the write belongs to the write's own command. Should
+none arrive within 2^27 proc cycles (1.68 s) of the write, the cells are
+reloaded and moved back to the last setting that a command kept, busy is set
+while they move, and reverted ([29]) is set. That is the setting in force
+before the write, unless a second write came while the first was on trial,
+so a revert never lands on a setting that no command has kept. Reverted stays set until the next write of
 ``RX_DELAY``. A setting that breaks the receive path therefore undoes
 itself, and the host's repeated command is then answered. The proc reset
 clears the trial, reverted and busy and returns the cells to step 0; an

@@ -334,13 +334,14 @@ module tb_rxdelay;
     check_flags("command 16 cycles inside the limit", 1'b0, 1'b0);
     check_still("kept 45", 45, 2 * TRIAL, 1'b0);
 
-    // step 0 on trial, then another write: the revert goes to the setting in force
+    // step 0 on trial, then another write whose command pulse shares its
+    // cycle: 0 was never kept, so the revert goes back to 45
     write_setting(0, 0, at);
     check_moves("write 0", 0, at, 600);
     idle(40);
     write_setting(64, 0, at);
     check_moves("write 64 over 0 on trial", 64, at, 600);
-    check_revert("write 64 over 0 on trial", 0, at);
+    check_revert("write 64 over 0 on trial", 45, at);
 
     // the same with the command of the second write one cycle ahead of it
     write_setting(0, 0, at);
