@@ -40,3 +40,5 @@ b6bbc5b (the closing route's records on top of 0aef025) passed on a fresh clone 
 afb09d4 (release 2.0: diagonal neighbors, region counts, the field upgrade's guard and fallback, the host tool and the fixes of 1.0) passed on a fresh clone with an empty HOME: 19 passed, 0 failed in 26 min 31 s, with tb 1,590.5 s (55 top-level cases, 15 of them new), synth-pack 487.4 s, mutants 368.4 s, unit-buffer 378.4 s and unit-regs 315.8 s, while eight place-and-route runs and four long top-level cases shared the machine (load average above 20). The new check `tools-test` runs the upgrade tool's unit tests (0.3 s). The commits after afb09d4 change only records, documents and the text of one check in a long case.
 
 9d0732f (the landed release 2.0 with its records) passed on a fresh clone with an empty HOME: 19 passed, 0 failed in 17 min 35 s, with tb 1,054.7 s, synth-pack 464.1 s and mutants 338.9 s, while one place-and-route run shared the machine for its first minutes. The commits after it change only the README and run records.
+
+58a4abe (the timing cuts of run Y, the sender's buffer as a skid buffer, and the receive input delay with its unit bench and two top-level cases) passed on a fresh clone with an empty HOME: 20 passed, 0 failed in 26 min 20 s, with tb 1,578.9 s (57 top-level cases), synth-pack 542.3 s, unit-buffer 409.8 s, mutants 393.8 s and unit-regs 334.8 s, while twelve place-and-route runs shared the machine (load average above 20).
