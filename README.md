@@ -84,19 +84,20 @@ that made them. A run named by its record lives in `runs/`.
 |---|---|---|
 | Specification and interface of 2.0 | record version 2 (66,592 bytes, eight counter words per channel, regions 2k and 2k + 1 in word 4 + k), `ROI` registers, `COINC_MODE` [2] diagonal, `UPGRADE_STATUS`, `FLASH_REFUSALS`, `RX_DROPS`, status 4 (refused), golden guard, confirmation and fallback; the region engine's capacity and the burst it holds back derived; the review table extended with U1 to U4 and the cases that cover them | `doc/`, `doc/design_review.rst`, `make docs-check` |
 | Bit-exact model of 2.0 | diagonal neighbor masks, region counts at histogram time (through merged advances and lost counter sets), record version 2, and the live time that pays back untriggered excursions; with the diagonal bit clear the list output of 1.0 byte for byte; 88 tests of the model's authors and 62 tests written from the specification by another hand, among them diagonal corner, line and 2 x 2 clusters in every trigger order in sum and reject mode, overlapping, disabled and one-bin regions, a saturated bin and clusters of one channel through a swap (commit f8ee26f) | `make model-test` |
-| Units against the model | channel 65 cases, merge 11, coincidence 42 (six diagonal cases, each failing with the diagonal bit ignored), spectrum 19 with region counts and 2 with narrowed counters that saturate, buffer 23 (a watch on the read FIFO, which six cases trip with the old reservation, and the SDRAM model's bus contention check, which the 1.0 controller trips), ADC capture 93 (retrain after a common drift, 9 of them failing on the 1.0 capture), pixel control 21, Ethernet 14, register file with the flash engine 28 (golden guard, confirmation check, fallback erase), crossing cells 15 | `make unit` |
-| Top-level testbench | 55 short-frame cases pass on a clean checkout of afb09d4 (RTL of f8ee26f), the 40 of 1.0 with the user guide's bring-up and deskew, and: `diagonal_sum`, `diagonal_reject`, `diagonal_clear` (diagonal bit clear gives the clusters of 1.0), `roi_mapping` (overlapping and disabled regions, a region written during a run refused), `fallback_erase` (receive path held broken, the first sector erased 211.3 us after the proc reset against a limit of 204.8 us in the bench, and the flash model's boot read then takes the golden slot), `fallback_confirmed` (flash untouched), `golden_refused` (program, erase and direct instructions at the golden slot refused with status 4 and counted), `upgrade_tool` (the host tool's own datagrams through the RTL, one lost and resent), `retrain_drift` (every lane 1.0 ns later after a deskew, a forced frame loss, every sample against the model), `list_then_mapping` and `marker_drops` (counter sets in step with their markers), `cut_record`, `cut_list` and `cut_list_late` (the host detects a stream cut by a proc reset), `eth_rx_drops`; each new case except `fallback_confirmed` and `cut_list` was seen to fail on the 1.0 RTL of its unit or with its check defeated (the records under `runs/tb/` and the unit records say how) | `make tb`, `tb/top/README.md` |
+| Units against the model | channel 65 cases, merge 11, coincidence 42 (six diagonal cases, each failing with the diagonal bit ignored), spectrum 19 with region counts and 2 with narrowed counters that saturate, buffer 23 (a watch on the read FIFO, which six cases trip with the old reservation, and the SDRAM model's bus contention check, which the 1.0 controller trips), ADC capture 93 (retrain after a common drift, 9 of them failing on the 1.0 capture), pixel control 21, Ethernet 14, register file with the flash engine 28 (golden guard, confirmation check, fallback erase), crossing cells 15, receive delay control 164 checks (written from the interface description by another hand; 18 planted faults each fail it) | `make unit` |
+| Top-level testbench | 57 short-frame cases pass on a clean checkout of 58a4abe, the 40 of 1.0 with the user guide's bring-up and deskew, and: `diagonal_sum`, `diagonal_reject`, `diagonal_clear` (diagonal bit clear gives the clusters of 1.0), `roi_mapping` (overlapping and disabled regions, a region written during a run refused), `fallback_erase` (receive path held broken, the first sector erased 211.3 us after the proc reset against a limit of 204.8 us in the bench, and the flash model's boot read then takes the golden slot), `fallback_confirmed` (flash untouched), `golden_refused` (program, erase and direct instructions at the golden slot refused with status 4 and counted), `upgrade_tool` (the host tool's own datagrams through the RTL, one lost and resent), `retrain_drift` (every lane 1.0 ns later after a deskew, a forced frame loss, every sample against the model), `list_then_mapping` and `marker_drops` (counter sets in step with their markers), `cut_record`, `cut_list` and `cut_list_late` (the host detects a stream cut by a proc reset), `eth_rx_drops`, `rx_delay` and `rx_delay_revert` (a kept receive delay on the four RXD cells and RX_CTL, 0.500 ns from pin to cell at step 20, RXC untouched, a write while the cells move refused with status 3, a setting with the receive path held broken undone at the bench's trial limit, step 0 after a proc reset); each new case except `fallback_confirmed` and `cut_list` was seen to fail on the 1.0 RTL of its unit or with its check defeated (the records under `runs/tb/` and the unit records say how) | `make tb`, `tb/top/README.md` |
 | Long runs of 2.0 | `mapping_rate_roi`: 8.18 M events/s through the merge, 66.59 MB/s to the host, 22 records of version 2 equal to the model, 2,816 region counts equal to their bins, no record dropped, all 16 channels swapping in one cycle at every marker; `diagonal_rate`: 8.20 M events/s with the 1.6 us window and the diagonal bit in sum mode, every cluster equal to the model; `mapping_rate` (8.21 M/s, 66.59 MB/s) and `full_rate` (8.22 M/s, 65.8 MB/s) as in 1.0; RTL of f8ee26f, 4 passed, 0 failed. The other long cases were not run on 2.0 | `make -C tb/top long` |
 | Regions of interest | eight 32-bit saturating counts per channel, counted at histogram time two regions per cycle, four cycles per event (20 M events/s against the 8 M/s average), holding the stream back instead of dropping; double banked and swapped with the bins at the BOUNDARY marker | `doc/specification.rst`, `runs/spectrum/README.md` |
 | Growth within a tenth | `make area` at commit f8ee26f against the per-unit table of the 1.0 release rebuilt from its commit: coincidence 5,986 to 5,908 LUTs, 0 EBRs and 0 multipliers before and after; spectrum unit 4,060 to 4,396 LUTs (limit 4,466) and 89 to 93 EBRs (limit 97); both tables side by side in the record | `make area`, `runs/top/README.md` (Release 2.0: first routes) |
 | Field upgrade | golden guard in the flash engine, confirmation record at 0x3F0000 checked after each proc reset, fallback erase of the first upgrade sector after 2^32 proc cycles (53.7 s) without a register command; `tools/dpp_upgrade.py` (Python standard library) with 11 unit tests against a fake device, run in CI | `doc/interface.rst`, `tools/README.md`, `runs/tb/field_upgrade.md` |
 | Defects of 1.0 | deskew in the bring-up with run starts refused before it (U2); retrain that moves the data lanes by the frame clock's drift with a deskew-needed bit (U4); counter sets latched only for markers that enter the queue of a mapping run; one turnaround cycle after a read burst, so the data drivers reach the SDRAM 9.17 ns after it releases the bus; read FIFO reservation two words below its depth with the sender's take decided on its own buffer; frames dropped after an eth_rx reset counted in `RX_DROPS`; the host's detection of a proc reset cut; the 4-bit replay epoch bounded with rewinds kept 1 us apart | `doc/specification.rst`, `runs/tb/counter_sets.md`, `runs/eth/README.md` |
+| Receive input delay | `RX_DELAY` (0x082C) steps a `DELAYF` on each of RXD[3:0] and RX_CTL from the host, 0 to 127 steps, one step every four proc cycles (6.35 us over the range); a new setting stays on trial until the next register command and is undone after 2^27 proc cycles (1.68 s) without one, so a setting that breaks the receive path heals itself; step 0 after configuration and every proc reset is the capture of 1.0; the user guide gives the host's search for the centre of the passing settings; the five cells pack into the input cells of their pins | `doc/interface.rst` (Receive input delay), `doc/user_guide.rst` |
 | Rate correction | the corrected rate within 0.2% of the true input at every rate to 500 kcps per channel at fast_k 4 and 8, single cells and with 10% sharing and 20% background (+1.17% before); best Mn K-alpha FWHM 130.9 eV at 0.8 us with the arming rule | `runs/model/rate-correction-sharing.md`, `runs/model/energy-resolution.md` |
 | Release 1.0 as the golden image | `make golden` rebuilt 1f12952 in its own worktree and build folder on this machine: every clock met on seed 3 with the figures of the 1.0 record, `dpp_top.bit` SHA-256 a5f97901...d8358 and `upgrade.bin` ffcb3bc2...52580 as recorded, `flash.bin` dd2498c3...804c2 recorded from the same rebuild; the 2.0 flash layout takes the golden slot and jump sector byte for byte from it and fails otherwise | `flow/golden.txt`, `scripts/golden.py`, `runs/image/README.md` |
 | Frame of 1.0 unchanged | `git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv flow/floorplan.py` is empty at commit f8ee26f | `runs/top/README.md` (Release 2.0: first routes) |
 | Images of 2.0 | packed without an override from the route of the committed seed 6 (run X): `dpp_top.bit` of 2,270,789 bytes with USERCODE 0x00020000; `flash.bin` with 2.0 in the upgrade slot (boot address 0x400000), the confirmation record at 0x3F0000, and the golden slot and jump sector equal byte for byte to the flash file of the rebuilt 1.0; `upgrade.bin` of 2,271,232 bytes (35 sectors, below the confirmation sector); read back by `scripts/image.py` | `make flash-image`, `runs/image/README.md` |
 | Crossing bounds | the ADC word-clock toggle into proc and the SDRAM read capture's retiming bounded at 5.7 ns from the design's own margins (quarter-sample measurement with the capture two quarters later; the 6.25 ns between capture and the falling sdram edge less assumed PLL skew and duty cycle), where round figures of 3.0 and 5.0 ns had been exceeded by some placements | `doc/clock_reset.rst` |
-| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, ten unit testbenches, 55 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 19 passed, 0 failed on clean checkouts of afb09d4 (26 min 31 s, with eight place-and-route runs sharing the machine) and 9d0732f (17 min 35 s); line coverage of `rtl/` over the same cases 95.8% (3,839 of 4,008 lines, RTL of f8ee26f), with `reg_file.sv` at 86.4% | `make test`, `runs/ci/README.md` |
+| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, eleven unit testbenches, 57 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 20 passed, 0 failed on a clean checkout of 58a4abe in 26 min 20 s with twelve place-and-route runs sharing the machine (19 of 19 on 9d0732f in 17 min 35 s on a quieter machine); line coverage of `rtl/` over the same cases 95.8% (3,839 of 4,008 lines, RTL of f8ee26f), with `reg_file.sv` at 86.4% | `make test`, `runs/ci/README.md` |
 
 
 ### Known issues
@@ -284,6 +285,14 @@ Each item says why it is open. A check that is not run is listed as such.
     device's documented dual boot and have not been run on a board, and a
     board that still runs 1.0 is protected only by the host tool's own
     checks.
+21. **Receive input delay.** No case runs a setting that really breaks the
+    receive capture through the delay itself (in the bench a setting above
+    about 80 steps moves the data past the clock edge); `rx_delay_revert`
+    holds the receive path idle instead. The tap delay of 25 ps is
+    the benches' assumption. The Ethernet unit bench runs without timing, so
+    it uses a pass-through model of the delay cell of its own beside the
+    timed model that the other benches share. The host's search for the
+    passing settings is described in the user guide and not written as a tool.
 
 ### Release 1.0 record (commit 1f12952)
 
