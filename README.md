@@ -86,7 +86,8 @@ that made them. A run named by its record lives in `runs/`.
 | Bit-exact model of 2.0 | diagonal neighbor masks, region counts at histogram time (through merged advances and lost counter sets), record version 2, and the live time that pays back untriggered excursions; with the diagonal bit clear the list output of 1.0 byte for byte; 88 tests of the model's authors and 62 tests written from the specification by another hand, among them diagonal corner, line and 2 x 2 clusters in every trigger order in sum and reject mode, overlapping, disabled and one-bin regions, a saturated bin and clusters of one channel through a swap (commit f8ee26f) | `make model-test` |
 | Units against the model | channel 65 cases, merge 11, coincidence 42 (six diagonal cases, each failing with the diagonal bit ignored), spectrum 19 with region counts and 2 with narrowed counters that saturate, buffer 23 (a watch on the read FIFO, which six cases trip with the old reservation, and the SDRAM model's bus contention check, which the 1.0 controller trips), ADC capture 93 (retrain after a common drift, 9 of them failing on the 1.0 capture), pixel control 21, Ethernet 14, register file with the flash engine 28 (golden guard, confirmation check, fallback erase), crossing cells 15, receive delay control 164 checks (written from the interface description by another hand; 18 planted faults each fail it) | `make unit` |
 | Top-level testbench | 57 short-frame cases pass on a clean checkout of 58a4abe, the 40 of 1.0 with the user guide's bring-up and deskew, and: `diagonal_sum`, `diagonal_reject`, `diagonal_clear` (diagonal bit clear gives the clusters of 1.0), `roi_mapping` (overlapping and disabled regions, a region written during a run refused), `fallback_erase` (receive path held broken, the first sector erased 211.3 us after the proc reset against a limit of 204.8 us in the bench, and the flash model's boot read then takes the golden slot), `fallback_confirmed` (flash untouched), `golden_refused` (program, erase and direct instructions at the golden slot refused with status 4 and counted), `upgrade_tool` (the host tool's own datagrams through the RTL, one lost and resent), `retrain_drift` (every lane 1.0 ns later after a deskew, a forced frame loss, every sample against the model), `list_then_mapping` and `marker_drops` (counter sets in step with their markers), `cut_record`, `cut_list` and `cut_list_late` (the host detects a stream cut by a proc reset), `eth_rx_drops`, `rx_delay` and `rx_delay_revert` (a kept receive delay on the four RXD cells and RX_CTL, 0.500 ns from pin to cell at step 20, RXC untouched, a write while the cells move refused with status 3, a setting with the receive path held broken undone at the bench's trial limit, step 0 after a proc reset); each new case except `fallback_confirmed` and `cut_list` was seen to fail on the 1.0 RTL of its unit or with its check defeated (the records under `runs/tb/` and the unit records say how) | `make tb`, `tb/top/README.md` |
-| Long runs of 2.0 | `mapping_rate_roi`: 8.18 M events/s through the merge, 66.59 MB/s to the host, 22 records of version 2 equal to the model, 2,816 region counts equal to their bins, no record dropped, all 16 channels swapping in one cycle at every marker; `diagonal_rate`: 8.20 M events/s with the 1.6 us window and the diagonal bit in sum mode, every cluster equal to the model; `mapping_rate` (8.21 M/s, 66.59 MB/s) and `full_rate` (8.22 M/s, 65.8 MB/s) as in 1.0; RTL of f8ee26f, 4 passed, 0 failed. The other long cases were not run on 2.0 | `make -C tb/top long` |
+| Long runs of 2.0 | the long set of 54 cases on the RTL of f70ee04 (tree of 58a4abe): 53 passed; `flash_pages` timed out at the 3,600 s limit (it passed in 3,468 s on an earlier 2.0 RTL, and this run shared the machine with nine place-and-route runs, see known issue 3). `mapping_rate_roi`: 8.18 M events/s through the merge, 66.59 MB/s to the host, 22 records of version 2 equal to the model, 2,816 region counts equal to their bins, no record dropped, no derandomizer drop, all 16 channels swapping in one cycle at every marker; `diagonal_rate`: 8.20 M events/s with the 1.6 us window and the diagonal bit in sum mode, every cluster equal to the model; `mapping_rate` (8.21 M/s, 66.59 MB/s) and `full_rate` (8.22 M/s, 65.8 MB/s); `deskew_early` and the 48 phase points of both converters | `make -C tb/top long` |
+| Netlist smoke test of 2.0 | the synthesized netlist of the RTL of f70ee04 (the netlist of run Z) in Verilator with the cell models: the block RAM and multiplier models against their source, an ARP reply, the ID and STATUS reads answered, the SDRAM initialised after 8 refreshes with no timing violation, only well-formed frames; 13 passed, 0 failed | `make -C tb/netlist test`, `runs/smoke/README.md` |
 | Regions of interest | eight 32-bit saturating counts per channel, counted at histogram time two regions per cycle, four cycles per event (20 M events/s against the 8 M/s average), holding the stream back instead of dropping; double banked and swapped with the bins at the BOUNDARY marker | `doc/specification.rst`, `runs/spectrum/README.md` |
 | Growth within a tenth | `make area` at commit f8ee26f against the per-unit table of the 1.0 release rebuilt from its commit: coincidence 5,986 to 5,908 LUTs, 0 EBRs and 0 multipliers before and after; spectrum unit 4,060 to 4,396 LUTs (limit 4,466) and 89 to 93 EBRs (limit 97); both tables side by side in the record | `make area`, `runs/top/README.md` (Release 2.0: first routes) |
 | Field upgrade | golden guard in the flash engine, confirmation record at 0x3F0000 checked after each proc reset, fallback erase of the first upgrade sector after 2^32 proc cycles (53.7 s) without a register command; `tools/dpp_upgrade.py` (Python standard library) with 11 unit tests against a fake device, run in CI | `doc/interface.rst`, `tools/README.md`, `runs/tb/field_upgrade.md` |
@@ -95,7 +96,7 @@ that made them. A run named by its record lives in `runs/`.
 | Rate correction | the corrected rate within 0.2% of the true input at every rate to 500 kcps per channel at fast_k 4 and 8, single cells and with 10% sharing and 20% background (+1.17% before); best Mn K-alpha FWHM 130.9 eV at 0.8 us with the arming rule | `runs/model/rate-correction-sharing.md`, `runs/model/energy-resolution.md` |
 | Release 1.0 as the golden image | `make golden` rebuilt 1f12952 in its own worktree and build folder on this machine: every clock met on seed 3 with the figures of the 1.0 record, `dpp_top.bit` SHA-256 a5f97901...d8358 and `upgrade.bin` ffcb3bc2...52580 as recorded, `flash.bin` dd2498c3...804c2 recorded from the same rebuild; the 2.0 flash layout takes the golden slot and jump sector byte for byte from it and fails otherwise | `flow/golden.txt`, `scripts/golden.py`, `runs/image/README.md` |
 | Frame of 1.0 unchanged | `git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv flow/floorplan.py` is empty at commit f8ee26f | `runs/top/README.md` (Release 2.0: first routes) |
-| Images of 2.0 | packed without an override from the route of the committed seed 6 (run X): `dpp_top.bit` of 2,270,789 bytes with USERCODE 0x00020000; `flash.bin` with 2.0 in the upgrade slot (boot address 0x400000), the confirmation record at 0x3F0000, and the golden slot and jump sector equal byte for byte to the flash file of the rebuilt 1.0; `upgrade.bin` of 2,271,232 bytes (35 sectors, below the confirmation sector); read back by `scripts/image.py` | `make flash-image`, `runs/image/README.md` |
+| Images of 2.0 | of the netlist of f8ee26f, not of the RTL on main (known issue 1): packed without an override from the route of seed 6 of run X, then the committed seed: `dpp_top.bit` of 2,270,789 bytes with USERCODE 0x00020000; `flash.bin` with 2.0 in the upgrade slot (boot address 0x400000), the confirmation record at 0x3F0000, and the golden slot and jump sector equal byte for byte to the flash file of the rebuilt 1.0; `upgrade.bin` of 2,271,232 bytes (35 sectors, below the confirmation sector); read back by `scripts/image.py` | `make flash-image`, `runs/image/README.md` |
 | Crossing bounds | the ADC word-clock toggle into proc and the SDRAM read capture's retiming bounded at 5.7 ns from the design's own margins (quarter-sample measurement with the capture two quarters later; the 6.25 ns between capture and the falling sdram edge less assumed PLL skew and duty cycle), where round figures of 3.0 and 5.0 ns had been exceeded by some placements | `doc/clock_reset.rst` |
 | CI | lint, model tests, the upgrade tool's tests, document and constraint checks, eleven unit testbenches, 57 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 20 passed, 0 failed on a clean checkout of 58a4abe in 26 min 20 s with twelve place-and-route runs sharing the machine (19 of 19 on 9d0732f in 17 min 35 s on a quieter machine); line coverage of `rtl/` over the same cases 95.8% (3,839 of 4,008 lines, RTL of f8ee26f), with `reg_file.sv` at 86.4% | `make test`, `runs/ci/README.md` |
 
@@ -103,24 +104,36 @@ that made them. A run named by its record lives in `runs/`.
 ### Known issues
 
 Each item says why it is open. A check that is not run is listed as such.
-1. **Timing of 2.0 closes on one seed of eight.** On the netlist of
-   f8ee26f (run X, `runs/top/README.md`) seed 6 meets every clock with no
-   hold violation and every crossing within its bound, and it is now the
-   committed seed, but the seven others miss: seed 3 misses proc
-   (78.39 MHz), eth_tx (119.56) and both word clocks (38.50 and 34.80
-   against 40), and seeds 1, 2, 4, 5, 7 and 8 miss one or more clocks. The word clocks, which had 7.6 MHz or more to spare in 1.0,
-   now miss on seven seeds on the retrain's lane shift, done in one
-   word-clock cycle; sdram misses on five seeds on the
-   ring manager's enables driven from the replay crossing; eth_tx misses on
-   three seeds from a local reset copy into the transmitter's clears. The
-   fixes are named in the run record and were not routed, so 2.0 is not
-   closed on four seeds of eight, and its images rest on one placement. Every route
-   is made by router1 without timing weights after placement without timing
-   weights, as in 1.0; timing-driven placement was not tried on 2.0. The
-   140 MHz edge clocks reach only the `IDDR71B` gearing, so nextpnr gives no
-   figure for them; their timing is the ADC budget of the interface
-   description. Release 1.0 met every clock on seeds 3 and 4 of eight
-   (Release 1.0 record).
+1. **Timing of 2.0 not closed on the netlist on main.** Three runs on the
+   frame of 1.0 (`runs/top/README.md`, Release 2.0), each with the fixes
+   that the one before it named. Run X (netlist of f8ee26f): seed 6 met
+   every clock, and its route gave the packed images of 2.0; the other seven
+   missed the word clocks, sdram, eth_tx or proc. Run Y (7a0fa58, the lane
+   shift, the replay crossing's busy flag and the transmitter's end of frame
+   cut): the word clocks and eth_tx met on all eight seeds and sdram on six,
+   but proc missed on every seed (61.76 to 78.36 MHz) and eth_rx on five,
+   although no proc or eth_rx logic had changed. Run Z (f70ee04, the RTL on
+   main): of the seeds that finished, seed 1 meets every clock but sdram
+   (96.98 MHz, a path inside the ring manager's offset window) and seed 8
+   misses proc by 0.02 ns (79.89 MHz) and eth_tx (122.29 MHz); the others
+   were stopped before their routes finished. So no route of the RTL on
+   main meets every clock, the committed seed is 1 (the nearest), and the
+   images of 2.0 on record are of f8ee26f, not of main. Every clock has met
+   on some seed of the netlist on main (proc 81.69, sdram 103.90, eth_tx
+   127.67, eth_rx 138.48, word clocks 48.63 and 50.65 MHz), never all on
+   one. The proc and eth_rx misses are routing (70 to 90% of each path): the
+   coincidence unit's hit lookup from the merge, the list packer's room test
+   from the ring writer, the register bridge's repeat test and the release
+   unit's half-cycle capture. Cuts of those four are on the branches
+   `timing-packer-bridge` and `timing-coinc-release`, tested in their unit
+   benches and some top-level cases, and not routed. Timing-driven placement
+   was tried again on 7a0fa58: its estimates were lower than those without
+   timing weights and router1 could not finish its routes. Every route is
+   made by router1 without timing weights after static placement without
+   timing weights, as in 1.0. The 140 MHz edge clocks reach only the
+   `IDDR71B` gearing, so nextpnr gives no figure for them; their timing is
+   the ADC budget of the interface description. Release 1.0 met every clock
+   on seeds 3 and 4 of eight (Release 1.0 record).
 2. **Resources against the estimate.** The LUT figures of the requirements
    are estimates and the design is neither padded nor cut to meet them.
    Counted per unit with the hierarchy kept (`make area` at f8ee26f) 2.0
@@ -135,15 +148,23 @@ Each item says why it is open. A check that is not run is listed as such.
    snapshot and region counts are in block RAM. The channels (27,514 against
    28,800) and the spectrum unit's logic (4,396 against 5,600) are below.
    The route of seed 3 places into 62,304 of 83,640 LUT positions (74%).
-3. **Release run of 2.0 not made.** `make release` of 2.0 (the golden
-   rebuild, eight seeds, images, long set, coverage, netlist smoke test and
-   Murphi models) has not been run from a clean checkout; its parts that were
-   run are named in Release 2.0, met, each with its commit. The netlist
-   smoke test and the long cases other than the four named there were not
-   run on the 2.0 RTL. The release takes about two hours, so CI does not place or
-   route the design, and a change that CI passes can lose timing. Its Murphi
-   check needs the `rumur` package, which `.ci/run` does not install because
-   the models are outside CI.
+3. **Release run of 2.0 not made.** `make release` of 2.0 has not been run
+   from a clean checkout: it needs the committed seed and three others to
+   meet every clock, which no netlist of 2.0 has done (item 1), and its
+   eight routes take two to three hours on this machine. Its other parts
+   were run separately on the RTL of f70ee04 (the RTL on main): the long
+   set (53 of 54 passed; `flash_pages`, which passed in 3,468 s on an earlier
+   2.0 RTL, ran into the 3,600 s limit of the long set while nine routes
+   shared the machine, and is a failed check of that run), the netlist smoke
+   test (13 of 13), the Murphi models and line coverage (Release 2.0,
+   met). The per-unit table was not made again; the coincidence and
+   spectrum RTL is unchanged since f8ee26f, whose `make area` it is, and
+   `git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv flow/floorplan.py`
+   is still empty. The golden image was not rebuilt again; it was rebuilt
+   once from 1f12952 with the recorded checksums. CI does not place or
+   route the design, so a change that CI passes can lose timing, and the
+   Murphi check needs the `rumur` package, which `.ci/run` does not install
+   because the models are outside CI.
 4. **Receive capture not closed by analysis.** The routed delays of every route
    are reported (`flow/receive_clock.py`): RXC reaches its `DCCA` 0.250 ns
    after the pad, the data inputs reach their `IDDRX1F` cells 0.050 ns after
@@ -155,9 +176,10 @@ Each item says why it is open. A check that is not run is listed as such.
    `RX_DELAY` from the host (interface description, Receive input delay),
    which centres the capture on the board itself from the setting of 1.0.
    The tap delay is taken as 25 ps, because neither the timing database nor
-   nextpnr gives it. The delay cells were packed (`make pack`) but have not
-   yet been placed and routed, so their crossing row has not been checked
-   against a route.
+   nextpnr gives it. The routes of run Z place the cells in the input logic
+   of their pins, find the nets of their crossing row, and give the same
+   0.050 ns from pad to cell as before, so the cells' own delay does not
+   appear in nextpnr's figures either.
 5. **ADC lane deskew.** Every data lane has its own delay and bit offset,
    trained on the converter's test pattern, which the host sets over SPI
    (specification, Lane training). The top-level deskew cases train on the
@@ -258,8 +280,8 @@ Each item says why it is open. A check that is not run is listed as such.
     a host stall no longer ends in a needless rewind (buffer bench watch;
     every top-level case fails when the FIFO fills out of reset). Alone, the
     Ethernet unit reaches the 167 MHz aim of eth_tx on two seeds of three
-    (`runs/eth/README.md`), and in run X eth_tx misses on seeds 3, 4 and 7
-    (item 1).
+    (`runs/eth/README.md`); eth_tx met on every seed of run Y and missed on
+    seed 8 of run Z (item 1).
 18. **Diagonal cases at full rate.** In `diagonal_rate` (700 kcps per
     channel, 1.6 us window, sum mode) almost every cluster has a piled-up
     member and is dropped, so only a few hundred clusters leave against about

@@ -170,3 +170,7 @@ the netlist are not exercised. The memory model does not cover the read reset
 pins (`RSTA`, `RSTB`), which are driven in the design, and these are not
 exercised by the model check. Icarus was tried once on the netlist and had
 not finished elaborating after 30 minutes.
+
+## Release 2.0
+
+`make -C tb/netlist test` on the tree of 58a4abe (RTL of f70ee04, the netlist of run Z, with the receive delay cells and the sender's skid buffer) passed: the seven memory and multiplier model checks, the ARP reply at 24.0 us, the ID read (0x44505031), the SDRAM initialisation after 8 refreshes at 102.7 us with no timing violation, the STATUS read with the SDRAM ready bit, and only well-formed frames at the host: 13 passed, 0 failed. It ran while nine place-and-route runs and the long top-level set shared the machine.

@@ -665,10 +665,10 @@ Run Y routed the netlist of commit 7a0fa58, which took the three fixes that run 
 | 5 | 65.38 | 103.68 | 138.72 | 108.24 | 43.90 | 47.03 | 0 | eth_rx to proc 13.52 ns against 12.50 |
 | 6 | 61.76 | 108.20 | 148.35 | 125.66 | 45.75 | 44.85 | 0 | within |
 | 7 | 72.97 | 106.25 | 131.60 | 146.22 | 46.04 | 47.23 | 0 | sdram_shift to sdram 6.42 ns against 5.70 |
-| 8 | SEED8Y |
+| 8 | 69.01 | 82.23 | 155.42 | 112.61 | 47.26 | 46.66 | 0 | within |
 
-The word clocks now meet on every seed with 3.9 to 10.2 MHz to spare; their worst paths start at the pass counter and read the run memory into a lane's step (`adca.trainer.pass_lane -> lane_tap[1]`, 20 to 23 ns against 25, 16 to 19 ns of it routing). eth_tx meets on every seed, and sdram on all but seed 4, whose path runs from the registered rewind choice into `restart_waiting` (11.94 ns, 10.82 ns of it routing). The fixes did what they were for.
+The word clocks now meet on every seed with 3.9 to 10.2 MHz to spare; their worst paths start at the pass counter and read the run memory into a lane's step (`adca.trainer.pass_lane -> lane_tap[1]`, 20 to 23 ns against 25, 16 to 19 ns of it routing). eth_tx meets on every seed, and sdram on six of eight: seed 4's path runs from the registered rewind choice into `restart_waiting` (11.94 ns, 10.82 ns of it routing) and seed 8's from the ring manager's write row into the reset of its write length (12.16 ns, 10.38 ns of it routing). The fixes did what they were for.
 
-proc misses on every seed, where it met on six of eight in run X, although no proc logic changed between the two netlists; the placer's estimates before routing lie in the same range in both runs (51 to 70 MHz), so the difference is in how each placement routes. The worst proc paths are all routing: the coincidence unit's hit lookup from the merge output or its configuration copy (`merge.root.head -> coinc.hit`, 12.76 to 13.22 ns with 10.9 to 11.4 ns of routing, seeds 2 and 3), the list packer's room test from the ring writer's state (`buffer.writer.live -> buffer.packer.dropped`, 13.70 to 14.12 ns, seeds 1, 4 and 7), the register bridge's saved request (`ethernet.bridge.saved_valid` into its own enable, 15.30 ns with 13.64 ns of routing, seed 5), and on seed 6 the half-cycle path from the sample strobe copy into the falling-edge capture of ADC B's release unit (8.10 ns against 6.25 ns, the copy placed 40 columns from the unit). eth_rx misses on four seeds, on its UDP checksum fold (`udp_fold -> udp_sum_ok`, 9.24 to 9.28 ns) and on the source side of the acknowledgement crossing (`ack_crossing.pending -> held` enables, 9.23 ns), again mostly routing. Two seeds broke a crossing bound.
+proc misses on every seed, where it met on six of eight in run X, although no proc logic changed between the two netlists; the placer's estimates before routing lie in the same range in both runs (51 to 70 MHz), so the difference is in how each placement routes. The worst proc paths are all routing: the coincidence unit's hit lookup from the merge output or its configuration copy (`merge.root.head -> coinc.hit`, 12.76 to 13.22 ns with 10.9 to 11.4 ns of routing, seeds 2 and 3), the list packer's room test from the ring writer's state (`buffer.writer.live -> buffer.packer.dropped`, 13.70 to 14.49 ns, seeds 1, 4, 7 and 8), the register bridge's saved request (`ethernet.bridge.saved_valid` into its own enable, 15.30 ns with 13.64 ns of routing, seed 5), and on seed 6 the half-cycle path from the sample strobe copy into the falling-edge capture of ADC B's release unit (8.10 ns against 6.25 ns, the copy placed 40 columns from the unit). eth_rx misses on five seeds, on its UDP checksum fold (`udp_fold -> udp_sum_ok`, 8.88 to 9.28 ns) and on the source side of the acknowledgement crossing (`ack_crossing.pending -> held` enables, 9.23 ns), again mostly routing. Two seeds broke a crossing bound.
 
 Two seeds of the same netlist were placed with timing weights and routed in a second process (`scripts/pnr.py --separate --tag _ytd`, seeds 1 and 2). The placer estimated proc at 55.25 and 58.41 MHz and sdram at 61.52 and 65.76 MHz, against 58.32 and 68.24 MHz and 73.59 and 84.49 MHz for the placements without timing weights, with 22 to 29% more wire (789,864 and 784,903 against 649,413 and 608,351). Router1 without timing weights still had 214,745 and 145,556 arcs to route after 2,781 s and 3,017 s, where the placements without timing weights had about 60,000 left at the same time, and both were stopped. Timing-driven placement therefore stays out, as in 1.0.
