@@ -98,7 +98,7 @@ that made them. A run named by its record lives in `runs/`.
 | Frame of 1.0 unchanged | `git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv flow/floorplan.py` is empty at commit f8ee26f | `runs/top/README.md` (Release 2.0: first routes) |
 | Images of 2.0 | of the netlist of f8ee26f, not of the RTL on main (known issue 1): packed without an override from the route of seed 6 of run X, then the committed seed: `dpp_top.bit` of 2,270,789 bytes with USERCODE 0x00020000; `flash.bin` with 2.0 in the upgrade slot (boot address 0x400000), the confirmation record at 0x3F0000, and the golden slot and jump sector equal byte for byte to the flash file of the rebuilt 1.0; `upgrade.bin` of 2,271,232 bytes (35 sectors, below the confirmation sector); read back by `scripts/image.py` | `make flash-image`, `runs/image/README.md` |
 | Crossing bounds | the ADC word-clock toggle into proc and the SDRAM read capture's retiming bounded at 5.7 ns from the design's own margins (quarter-sample measurement with the capture two quarters later; the 6.25 ns between capture and the falling sdram edge less assumed PLL skew and duty cycle), where round figures of 3.0 and 5.0 ns had been exceeded by some placements | `doc/clock_reset.rst` |
-| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, eleven unit testbenches, 57 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 20 passed, 0 failed on a clean checkout of 58a4abe in 26 min 20 s with twelve place-and-route runs sharing the machine (19 of 19 on 9d0732f in 17 min 35 s on a quieter machine); line coverage of `rtl/` over the same cases 95.8% (3,839 of 4,008 lines, RTL of f8ee26f), with `reg_file.sv` at 86.4% | `make test`, `runs/ci/README.md` |
+| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, eleven unit testbenches, 57 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 20 passed, 0 failed on a clean checkout of 58a4abe in 26 min 20 s with twelve place-and-route runs sharing the machine (19 of 19 on 9d0732f in 17 min 35 s on a quieter machine); line coverage of `rtl/` over the same 57 cases 95.8% (3,894 of 4,065 lines, RTL of f70ee04, `make -C tb/top coverage` on the tree of 18a4728), with `reg_file.sv` at 86.3% and `rx_delay_control.sv` at 98.0% | `make test`, `runs/ci/README.md` |
 
 
 ### Known issues
@@ -113,18 +113,24 @@ Each item says why it is open. A check that is not run is listed as such.
    cut): the word clocks and eth_tx met on all eight seeds and sdram on six,
    but proc missed on every seed (61.76 to 78.36 MHz) and eth_rx on five,
    although no proc or eth_rx logic had changed. Run Z (f70ee04, the RTL on
-   main): of the seeds that finished, seed 1 meets every clock but sdram
-   (96.98 MHz, a path inside the ring manager's offset window) and seed 8
-   misses proc by 0.02 ns (79.89 MHz) and eth_tx (122.29 MHz); the others
-   were stopped before their routes finished. So no route of the RTL on
-   main meets every clock, the committed seed is 1 (the nearest), and the
+   main): of the five seeds whose reports were written, seed 7 meets every clock but
+   eth_rx, by 0.05 ns (124.30 MHz, the enables of the resend crossing's
+   source side), seed 1 every clock but sdram (96.98 MHz, a path inside the
+   ring manager's offset window), seed 9
+   every clock but eth_rx (108.70 MHz, the enables of the acknowledgement
+   crossing's source side), seed 8 misses proc by 0.02 ns (79.89 MHz) and
+   eth_tx (122.29 MHz), and seed 4 misses proc and eth_rx; the others were
+   stopped before their routes finished. So no route of the RTL on
+   main meets every clock, the committed seed is 7 (the nearest, 0.6% short on one clock), and the
    images of 2.0 on record are of f8ee26f, not of main. Every clock has met
-   on some seed of the netlist on main (proc 81.69, sdram 103.90, eth_tx
-   127.67, eth_rx 138.48, word clocks 48.63 and 50.65 MHz), never all on
-   one. The proc and eth_rx misses are routing (70 to 90% of each path): the
+   on some seed of the netlist on main (proc 82.31, sdram 105.44, eth_tx
+   134.97, eth_rx 138.48, word clocks 48.63 and 50.65 MHz), never all on
+   one. The misses are routing (70 to 90% of each path): in proc the
    coincidence unit's hit lookup from the merge, the list packer's room test
    from the ring writer, the register bridge's repeat test and the release
-   unit's half-cycle capture. Cuts of those four are on the branches
+   unit's half-cycle capture, in eth_rx the UDP checksum fold and the
+   enables of the crossings' source registers, in sdram the ring manager's
+   window and enables. Cuts of the four proc paths are on the branches
    `timing-packer-bridge` and `timing-coinc-release`, tested in their unit
    benches and some top-level cases, and not routed. Timing-driven placement
    was tried again on 7a0fa58: its estimates were lower than those without

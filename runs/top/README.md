@@ -672,3 +672,30 @@ The word clocks now meet on every seed with 3.9 to 10.2 MHz to spare; their wors
 proc misses on every seed, where it met on six of eight in run X, although no proc logic changed between the two netlists; the placer's estimates before routing lie in the same range in both runs (51 to 70 MHz), so the difference is in how each placement routes. The worst proc paths are all routing: the coincidence unit's hit lookup from the merge output or its configuration copy (`merge.root.head -> coinc.hit`, 12.76 to 13.22 ns with 10.9 to 11.4 ns of routing, seeds 2 and 3), the list packer's room test from the ring writer's state (`buffer.writer.live -> buffer.packer.dropped`, 13.70 to 14.49 ns, seeds 1, 4, 7 and 8), the register bridge's saved request (`ethernet.bridge.saved_valid` into its own enable, 15.30 ns with 13.64 ns of routing, seed 5), and on seed 6 the half-cycle path from the sample strobe copy into the falling-edge capture of ADC B's release unit (8.10 ns against 6.25 ns, the copy placed 40 columns from the unit). eth_rx misses on five seeds, on its UDP checksum fold (`udp_fold -> udp_sum_ok`, 8.88 to 9.28 ns) and on the source side of the acknowledgement crossing (`ack_crossing.pending -> held` enables, 9.23 ns), again mostly routing. Two seeds broke a crossing bound.
 
 Two seeds of the same netlist were placed with timing weights and routed in a second process (`scripts/pnr.py --separate --tag _ytd`, seeds 1 and 2). The placer estimated proc at 55.25 and 58.41 MHz and sdram at 61.52 and 65.76 MHz, against 58.32 and 68.24 MHz and 73.59 and 84.49 MHz for the placements without timing weights, with 22 to 29% more wire (789,864 and 784,903 against 649,413 and 608,351). Router1 without timing weights still had 214,745 and 145,556 arcs to route after 2,781 s and 3,017 s, where the placements without timing weights had about 60,000 left at the same time, and both were stopped. Timing-driven placement therefore stays out, as in 1.0.
+
+## Release 2.0: routes of the netlist with the receive delay (run Z)
+
+Run Z routed the netlist of commit f70ee04: run Y's netlist with the stream sender's input buffer made an instance of the common skid buffer and the receive input delay (`RX_DELAY`, five `DELAYF` cells on RXD and RX_CTL, the control in proc). Seeds 1 to 12 were started side by side at 04:00 with `scripts/pnr.py --tag _z`, the committed floorplan, static placement and router1 without timing weights. Seeds 10 to 12 were stopped after about 2,300 s of routing to give their cores to the others, and the seeds that had not finished by 06:53 were stopped there; router1 took 80 to 180 minutes per seed in run Y and needed more here, with the long top-level set, the netlist smoke test and line coverage on the same machine.
+
+| Seed | proc | sdram | eth_tx | eth_rx | ADC A word | ADC B word | hold | crossings |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 81.69 | 96.98 | 127.67 | 135.78 | 48.63 | 50.65 | 0 | within |
+| 2 | not finished: 10,287 arcs left after 8,932 s of routing, stopped |
+| 3 | not finished: 58,923 arcs left after 8,967 s of routing, stopped |
+| 4 | 76.14 | 100.99 | 132.57 | 109.27 | 48.48 | 50.17 | 0 | within |
+| 5 | routed (0 arcs left at 9,018 s) but stopped before it wrote its timing report |
+| 6 | not finished: 48,482 arcs left after 9,038 s of routing, stopped |
+| 7 | 80.70 | 105.44 | 134.97 | 124.30 | 46.42 | 48.44 | 0 | within |
+| 8 | 79.89 | 103.90 | 122.29 | 138.48 | 43.12 | 45.76 | 0 | within |
+| 9 | 82.31 | 104.77 | 129.63 | 108.70 | 47.61 | 49.84 | 0 | within |
+| 10 | not finished: 87,908 arcs left after 2,374 s of routing, stopped |
+| 11 | not finished: 95,264 arcs left after 2,306 s of routing, stopped |
+| 12 | not finished: 85,768 arcs left after 2,257 s of routing, stopped |
+
+The receive delay cells packed into the input cells of their pins (`eth_rxd[0]$tr_io$IOL at X126/Y41/IOLOGICC`), and the post-route probe gives the same figures as before, 0.250 ns from the RXC pad to its `DCCA`, 0.050 ns from each data pad to its input cell and 0.000 ns for the clock network, so the delay of the cells themselves does not appear in nextpnr's figures. Their proc to eth_rx control row of the crossing table found its nets on every finished seed.
+
+Seed 7 meets every clock except eth_rx, by 0.05 ns on the source side of the resend crossing (`ethernet.receive.resend_load -> buffer.resend_crossing.held` enables, 8.05 ns, 7.29 ns of it routing), and is now the committed seed. Seed 9 meets every clock except eth_rx, which misses on the source side of the acknowledgement crossing from eth_rx into sdram (`buffer_rx_reset -> buffer.ack_crossing.next_value` enables, 9.20 ns, 8.44 ns of it routing; the same crossing's enables limit seed 4). Seed 1 meets every clock except sdram, whose worst path runs inside the ring manager's offset window, from the resend distance into the resend-forward flag (`buffer.ring.manager.window.resend_distance -> resend_forward`, 10.31 ns, 8.66 ns of it routing). Seed 8 misses proc by 0.02 ns on the list packer's room test (`buffer.writer.counted -> buffer.packer.dropped`, 12.52 ns) and eth_tx on the path from the stream slice's reset copy into the sender's epoch class (`ethernet.slice_rst -> ethernet.stream.current_1`, 8.18 ns, 6.70 ns of it routing). No finished seed of run Z meets every check, so no image was packed from it.
+
+Two branches cut the proc paths of runs Y and Z and are not yet routed: `timing-packer-bridge` registers the ring writer's room flags next to its space register, so the packer's drop test reads flags instead of a 24-bit compare (five LUT levels and no carry chain instead of five levels and twelve carry cells), and the register bridge's repeat test; `timing-coinc-release` puts a register stage between the merge and the coincidence unit and takes the coincidence mode from a local register, and decides the release unit's falling-edge capture on the rising edge from `sample_ce_next`, so that the half-cycle path is one LUT inside the unit. Each carries assertions that fired on planted faults, and the unit benches and a selection of top-level cases pass on both.
+
+Next: merge and route the two branches, and cut the source side of the crossing cell, whose enables of a wide held register fan out from one LUT (eth_rx on seeds 3 and 4 of run Y and seeds 4, 7 and 9 of run Z), before routing all eight seeds again.
