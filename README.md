@@ -86,7 +86,7 @@ that made them. A run named by its record lives in `runs/`.
 | Bit-exact model of 2.0 | diagonal neighbor masks, region counts at histogram time (through merged advances and lost counter sets), record version 2, and the live time that pays back untriggered excursions; with the diagonal bit clear the list output of 1.0 byte for byte; 88 tests of the model's authors and 62 tests written from the specification by another hand, among them diagonal corner, line and 2 x 2 clusters in every trigger order in sum and reject mode, overlapping, disabled and one-bin regions, a saturated bin and clusters of one channel through a swap (commit f8ee26f) | `make model-test` |
 | Units against the model | channel 65 cases, merge 11, coincidence 42 (six diagonal cases, each failing with the diagonal bit ignored), spectrum 19 with region counts and 2 with narrowed counters that saturate, buffer 23 (a watch on the read FIFO, which six cases trip with the old reservation, and the SDRAM model's bus contention check, which the 1.0 controller trips), ADC capture 93 (retrain after a common drift, 9 of them failing on the 1.0 capture), pixel control 21, Ethernet 14, register file with the flash engine 28 (golden guard, confirmation check, fallback erase), crossing cells 15, receive delay control 164 checks (written from the interface description by another hand; 18 planted faults each fail it) | `make unit` |
 | Top-level testbench | 57 short-frame cases pass on a clean checkout of 58a4abe, the 40 of 1.0 with the user guide's bring-up and deskew, and: `diagonal_sum`, `diagonal_reject`, `diagonal_clear` (diagonal bit clear gives the clusters of 1.0), `roi_mapping` (overlapping and disabled regions, a region written during a run refused), `fallback_erase` (receive path held broken, the first sector erased 211.3 us after the proc reset against a limit of 204.8 us in the bench, and the flash model's boot read then takes the golden slot), `fallback_confirmed` (flash untouched), `golden_refused` (program, erase and direct instructions at the golden slot refused with status 4 and counted), `upgrade_tool` (the host tool's own datagrams through the RTL, one lost and resent), `retrain_drift` (every lane 1.0 ns later after a deskew, a forced frame loss, every sample against the model), `list_then_mapping` and `marker_drops` (counter sets in step with their markers), `cut_record`, `cut_list` and `cut_list_late` (the host detects a stream cut by a proc reset), `eth_rx_drops`, `rx_delay` and `rx_delay_revert` (a kept receive delay on the four RXD cells and RX_CTL, 0.500 ns from pin to cell at step 20, RXC untouched, a write while the cells move refused with status 3, a setting with the receive path held broken undone at the bench's trial limit, step 0 after a proc reset); each new case except `fallback_confirmed` and `cut_list` was seen to fail on the 1.0 RTL of its unit or with its check defeated (the records under `runs/tb/` and the unit records say how) | `make tb`, `tb/top/README.md` |
-| Long runs of 2.0 | the long set of 54 cases on the RTL of f70ee04 (tree of 58a4abe): 53 passed; `flash_pages` timed out at the 3,600 s limit (it passed in 3,468 s on an earlier 2.0 RTL, and this run shared the machine with nine place-and-route runs, see known issue 3). `mapping_rate_roi`: 8.18 M events/s through the merge, 66.59 MB/s to the host, 22 records of version 2 equal to the model, 2,816 region counts equal to their bins, no record dropped, no derandomizer drop, all 16 channels swapping in one cycle at every marker; `diagonal_rate`: 8.20 M events/s with the 1.6 us window and the diagonal bit in sum mode, every cluster equal to the model; `mapping_rate` (8.21 M/s, 66.59 MB/s) and `full_rate` (8.22 M/s, 65.8 MB/s); `deskew_early` and the 48 phase points of both converters | `make -C tb/top long` |
+| Long runs of 2.0 | the long set of 54 cases on the RTL of f70ee04 (tree of 58a4abe): 53 passed; `flash_pages` timed out at the long set's 3,600 s limit per case, and run again alone with a limit of 5,400 s it passed all 26 checks in 3,641 s (known issue 3). `mapping_rate_roi`: 8.18 M events/s through the merge, 66.59 MB/s to the host, 22 records of version 2 equal to the model, 2,816 region counts equal to their bins, no record dropped, no derandomizer drop, all 16 channels swapping in one cycle at every marker; `diagonal_rate`: 8.20 M events/s with the 1.6 us window and the diagonal bit in sum mode, every cluster equal to the model; `mapping_rate` (8.21 M/s, 66.59 MB/s) and `full_rate` (8.22 M/s, 65.8 MB/s); `deskew_early` and the 48 phase points of both converters | `make -C tb/top long` |
 | Netlist smoke test of 2.0 | the synthesized netlist of the RTL of f70ee04 (the netlist of run Z) in Verilator with the cell models: the block RAM and multiplier models against their source, an ARP reply, the ID and STATUS reads answered, the SDRAM initialised after 8 refreshes with no timing violation, only well-formed frames; 13 passed, 0 failed | `make -C tb/netlist test`, `runs/smoke/README.md` |
 | Regions of interest | eight 32-bit saturating counts per channel, counted at histogram time two regions per cycle, four cycles per event (20 M events/s against the 8 M/s average), holding the stream back instead of dropping; double banked and swapped with the bins at the BOUNDARY marker | `doc/specification.rst`, `runs/spectrum/README.md` |
 | Growth within a tenth | `make area` at commit f8ee26f against the per-unit table of the 1.0 release rebuilt from its commit: coincidence 5,986 to 5,908 LUTs, 0 EBRs and 0 multipliers before and after; spectrum unit 4,060 to 4,396 LUTs (limit 4,466) and 89 to 93 EBRs (limit 97); both tables side by side in the record | `make area`, `runs/top/README.md` (Release 2.0: first routes) |
@@ -159,9 +159,10 @@ Each item says why it is open. A check that is not run is listed as such.
    meet every clock, which no netlist of 2.0 has done (item 1), and its
    eight routes take two to three hours on this machine. Its other parts
    were run separately on the RTL of f70ee04 (the RTL on main): the long
-   set (53 of 54 passed; `flash_pages`, which passed in 3,468 s on an earlier
-   2.0 RTL, ran into the 3,600 s limit of the long set while nine routes
-   shared the machine, and is a failed check of that run), the netlist smoke
+   set (53 of 54 passed; `flash_pages` ran into the long set's limit of
+   3,600 s per case, and alone with a longer limit it passed in 3,641 s, so
+   the long set as written fails on it and `make release` would too), the
+   netlist smoke
    test (13 of 13), the Murphi models and line coverage (Release 2.0,
    met). The per-unit table was not made again; the coincidence and
    spectrum RTL is unchanged since f8ee26f, whose `make area` it is, and
