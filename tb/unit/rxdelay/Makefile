@@ -5,7 +5,7 @@ BUILD   ?= $(ROOT)/build/spectest/rxdelay
 CONTROL ?= $(ROOT)/rtl/eth/rx_delay_control.sv
 SOURCES := $(ROOT)/sim/primitives/DELAYF.sv $(CONTROL) tb_rxdelay.sv
 
-.PHONY: test mutants clean
+.PHONY: test clean
 
 test: $(BUILD)/Vtb_rxdelay
 	@$(BUILD)/Vtb_rxdelay +verilator+quiet > $(BUILD)/test.log 2>&1; status=$$?; \
