@@ -61,7 +61,8 @@ module buffer_top #(
   logic [63:0] list_word;
   logic        list_valid;
   logic        list_ready;
-  logic [22:0] space_words;
+  logic [2:0]  marker_fits;
+  logic [2:0]  event_fits;
   logic        ring_lost;
   logic        ring_unknown;
   logic [63:0] fifo_data;
@@ -74,15 +75,15 @@ module buffer_top #(
   logic [26:3] status_acked;
   logic        status_valid;
 
-  list_packer #(.EVENT_RESERVE(EVENT_RESERVE)) packer (
+  list_packer packer (
     .clk, .rst, .in, .in_valid, .in_ready, .mapping_mode,
-    .space_words, .ring_lost, .ring_unknown,
+    .marker_fits, .event_fits, .ring_lost, .ring_unknown,
     .word(list_word), .word_valid(list_valid), .word_ready(list_ready),
     .dropped(dropped_events));
 
-  ring_writer writer (
+  ring_writer #(.EVENT_RESERVE(EVENT_RESERVE)) writer (
     .clk, .rst, .mapping_mode,
-    .list_word, .list_valid, .list_ready, .space_words, .ring_lost, .ring_unknown,
+    .list_word, .list_valid, .list_ready, .marker_fits, .event_fits, .ring_lost, .ring_unknown,
     .record_word, .record_valid, .record_first, .record_last, .record_ready, .dropped_records,
     .fifo_data, .fifo_write, .fifo_full,
     .status_ready, .status_size_log2, .status_written, .status_acked, .status_valid,

@@ -1,8 +1,6 @@
 `default_nettype none
 
-module list_packer #(
-  parameter int EVENT_RESERVE = 64
-) (
+module list_packer (
   input  wire logic              clk,
   input  wire logic              rst,
   input  wire dpp_pkg::cluster_t in,
@@ -10,7 +8,8 @@ module list_packer #(
   output logic                   in_ready,
   input  wire logic              mapping_mode,
 
-  input  wire logic [22:0]       space_words,
+  input  wire logic [2:0]        marker_fits,
+  input  wire logic [2:0]        event_fits,
   input  wire logic              ring_lost,
   input  wire logic              ring_unknown,
 
@@ -82,7 +81,7 @@ module list_packer #(
   logic        item_start;
   logic        item_stop;
   logic        item_new_high;
-  logic [23:0] room_needed [3];
+  logic        item_event;
 
   // the next item is decoded only once the decision on the one before has
   // been taken, so the compare sees the time_high that decision left
@@ -101,9 +100,7 @@ module list_packer #(
       item_start <= !is_event && held.source == MARK_START;
       item_stop <= !is_event && held.source == MARK_STOP;
       item_new_high <= held.ts[51:32] != time_high;
-      // events leave a reserve so that markers still fit when the ring is nearly full
-      for (int i = 0; i < 3; i++)
-        room_needed[i] <= 24'(i + 1) + (is_event ? 24'(EVENT_RESERVE) : 24'd0);
+      item_event <= is_event;
     end
 
     if (rst)
@@ -122,11 +119,9 @@ module list_packer #(
   // a TIME word follows every GAP word, so a reader can pick up the stream there
   assign need_time = item_short_time && (!time_valid || gap_pending || item_new_high);
 
-  // one compare per word count, selected afterwards, which keeps the count
-  // out of the path from the space words
-  always_comb
-    for (int i = 0; i < 3; i++)
-      fits[i] = {1'b0, space_words} >= room_needed[i];
+  // the writer compares its free space against one to three words, with the
+  // event reserve so that markers still fit when the ring is nearly full
+  assign fits = item_event ? event_fits : marker_fits;
 
   always_comb begin
     case ({gap_pending, need_time})
@@ -141,7 +136,7 @@ module list_packer #(
   // of a burst reach the stream without waiting for the next item
   logic gap_alone;
   assign gap_alone = gap_pending && !emitting && !in_valid && !held_valid && !decoded_valid && !mapping_mode
-                     && !ring_lost && !rst && {1'b0, space_words} >= 24'(EVENT_RESERVE + 2);
+                     && !ring_lost && !rst && event_fits[1];
   assign word = queue[queue_next];
   assign word_valid = emitting;
 

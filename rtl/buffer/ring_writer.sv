@@ -1,7 +1,8 @@
 `default_nettype none
 
 module ring_writer #(
-  parameter int GUARD_CYCLES = 256
+  parameter int GUARD_CYCLES = 256,
+  parameter int EVENT_RESERVE = 64
 ) (
   input  wire logic        clk,
   input  wire logic        rst,
@@ -10,7 +11,8 @@ module ring_writer #(
   input  wire logic [63:0] list_word,
   input  wire logic        list_valid,
   output logic             list_ready,
-  output logic [22:0]      space_words,
+  output logic [2:0]       marker_fits,
+  output logic [2:0]       event_fits,
   output logic             ring_lost,
   output logic             ring_unknown,
 
@@ -46,6 +48,7 @@ module ring_writer #(
   logic [26:3] free_words;
   logic [25:3] space;
   logic [25:3] record_room;
+  logic [22:0] space_words;
 
   // the counts are registered one cycle late, so one word is taken off for a
   // word accepted since, and records keep one more word free for a GAP word
@@ -54,6 +57,8 @@ module ring_writer #(
   assign free_words = capacity - used;
 
   logic counted;
+  logic [2:0] marker_room;
+  logic [2:0] event_room;
 
   always_ff @(posedge clk) begin
     counted <= live;
@@ -61,7 +66,16 @@ module ring_writer #(
     record_room <= free_words >= 24'd2 ? 23'(free_words - 24'd2) : 23'd0;
   end
 
+  // room for one to three list words, with and without the event reserve
+  always_ff @(posedge clk)
+    for (int i = 0; i < 3; i++) begin
+      marker_room[i] <= free_words >= 24'(i + 2);
+      event_room[i] <= free_words >= 24'(i + 2 + EVENT_RESERVE);
+    end
+
   assign space_words = live && counted ? space : 23'd0;
+  assign marker_fits = live && counted ? marker_room : 3'd0;
+  assign event_fits = live && counted ? event_room : 3'd0;
   assign ring_lost = !live;
 
   // after a proc reset the inputs wait until the ring position is known, so
@@ -212,6 +226,16 @@ module ring_writer #(
       dropped_records <= '0;
     end
   end
+
+`ifndef SYNTHESIS
+  // the room flags leave out the 23-bit cut of space, which agrees only
+  // while the used words stay within the capacity
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int i = 0; i < 3; i++)
+        assert (marker_fits[i] == (space_words >= 23'(i + 1)) && event_fits[i] == (space_words >= 23'(i + 1 + EVENT_RESERVE)))
+          else $error("list room flag %0d differs from the free space", i);
+`endif
 
 endmodule
 
