@@ -40,15 +40,22 @@ module eth_bridge (
     return {value[7:0], value[15:8], value[23:16], value[31:24]};
   endfunction
 
-  typedef enum logic [2:0] {IDLE, FETCH, LOAD, ACCESS, RESULT, POST, RELEASE} state_t;
+  typedef enum logic [2:0] {IDLE, CHECK, FETCH, LOAD, ACCESS, RESULT, POST, RELEASE} state_t;
 
   state_t      state;
   logic [5:0]  index;
   logic [31:0] last_sequence;
   logic        saved_valid;
   logic [5:0]  saved_count;
+  logic        repeated;
 
-  assign command_rd_en = state == FETCH;
+  // The repeat test is registered and taken in CHECK, which also reads the
+  // first access, so a new command loses no cycle and a repeated one waits
+  // one more before its reply.
+  always_ff @(posedge clk)
+    repeated <= saved_valid && command_sequence == last_sequence;
+
+  assign command_rd_en = state == FETCH || state == CHECK;
   assign command_rd_addr = index[4:0];
 
   always_ff @(posedge clk)
@@ -72,12 +79,14 @@ module eth_bridge (
           if (command_req && !reply_req && !reply_ack) begin
             command_ack <= 1'b1;
             index <= '0;
-            if (saved_valid && command_sequence == last_sequence) begin
-              state <= POST;
-            end else begin
-              saved_valid <= 1'b0;
-              state <= FETCH;
-            end
+            state <= CHECK;
+          end
+        CHECK:
+          if (repeated)
+            state <= POST;
+          else begin
+            saved_valid <= 1'b0;
+            state <= LOAD;
           end
         FETCH:
           state <= LOAD;
@@ -128,6 +137,15 @@ module eth_bridge (
           end
       endcase
     end
+
+`ifndef SYNTHESIS
+  // the command fields hold while the request is up, and the saved sequence
+  // changes only in POST
+  always_ff @(posedge clk)
+    if (!rst && state == CHECK)
+      assert (repeated == (saved_valid && command_sequence == last_sequence))
+        else $error("repeat test taken on a stale sequence");
+`endif
 
 endmodule
 
