@@ -540,6 +540,14 @@ be overtaken, and the output timestamps never decrease. The horizon of
 the root is the stream time, which the merge passes to coincidence. The merge
 can emit one item per proc cycle.
 
+The merge output passes a one-entry register placed beside the coincidence
+unit. The register accepts a new item in the cycle that coincidence takes the
+one it holds, so it costs one cycle of latency and no rate. The stream time is
+not delayed with the item. Coincidence works from the stream time only in a
+cycle where it holds no item and loads none, and it loads a waiting item in
+every such cycle once its neighbor table is ready, so the stream time never
+runs past an item that waits in the register while it is in use.
+
 Coincidence
 -----------
 

@@ -13,6 +13,7 @@ module adc_capture #(
   input  logic        clk,
   input  logic        rst,
   input  logic        sample_ce,
+  input  logic        sample_ce_next,
   input  logic        train,
   input  logic        auto_retrain,
 
@@ -197,6 +198,7 @@ module adc_capture #(
     .clk(clk),
     .rst(rst),
     .sample_ce(sample_ce),
+    .sample_ce_next(sample_ce_next),
     .clock_present(clock_present),
     .word_toggle(write_count[0]),
     .write_gray(write_gray),

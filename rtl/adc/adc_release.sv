@@ -8,6 +8,7 @@ module adc_release #(
   input  logic             clk,
   input  logic             rst,
   input  logic             sample_ce,
+  input  logic             sample_ce_next,
 
   input  logic             clock_present,
   input  logic             word_toggle,
@@ -152,10 +153,27 @@ module adc_release #(
       rise_period <= period_count;
     end
 
+  // the falling edge capture is decided on the rising edge before it, from
+  // the next state of the sequence and of the strobe, so that the half-cycle
+  // path starts at a local register
+  logic       fall_take;
+  logic       arm_next;
+  logic [1:0] capture_position_next;
+
+  always_ff @(posedge clk)
+    fall_take <= arm_next && capture_position_next == (sample_ce_next ? 2'd3 : 2'd1);
+
+`ifndef SYNTHESIS
+  always_ff @(negedge clk)
+    if (!rst)
+      assert (fall_take == (arm && capture_position == (sample_ce ? 2'd3 : 2'd1)))
+        else $error("falling edge capture decided out of step");
+`endif
+
   always_ff @(negedge clk)
     if (!arm)
       fall_captured <= 1'b0;
-    else if (!fall_captured && capture_position == (sample_ce ? 2'd3 : 2'd1)) begin
+    else if (!fall_captured && fall_take) begin
       fall_captured <= 1'b1;
       fall_gray <= write_gray;
       fall_period <= period_count;
@@ -213,15 +231,31 @@ module adc_release #(
   assign loading = state == LOAD && sample_ce;
   assign read_enable = sample_ce;
 
+  // arm and the capture position as next state, shared with the falling
+  // edge decision
+  always_comb begin
+    arm_next = arm;
+    capture_position_next = capture_position;
+    if (rst || !clock_present || !locked_sync)
+      arm_next = 1'b0;
+    else if (state == MEASURE && measure_done && lock_seen) begin
+      arm_next = 1'b1;
+      capture_position_next = measured_phase + 2'd2;
+    end else if (state == LOAD && sample_ce)
+      arm_next = 1'b0;
+    if (rst)
+      capture_position_next = '0;
+  end
+
   always_ff @(posedge clk) begin
+    arm <= arm_next;
+    capture_position <= capture_position_next;
     if (rst) begin
-      capture_position <= '0;
       release_phase <= '0;
       settle_count <= '0;
     end
     if (rst || !clock_present || !locked_sync) begin
       state <= WAIT_LOCK;
-      arm <= 1'b0;
       running <= 1'b0;
       release_done <= 1'b0;
     end else begin
@@ -233,9 +267,7 @@ module adc_release #(
         // a measurement is only used when it started after lock
         MEASURE: begin
           if (measure_done && lock_seen) begin
-            capture_position <= measured_phase + 2'd2;
             release_phase <= measured_phase;
-            arm <= 1'b1;
             state <= CAPTURE;
           end
         end
@@ -254,7 +286,6 @@ module adc_release #(
 
         LOAD: begin
           if (sample_ce) begin
-            arm <= 1'b0;
             running <= 1'b1;
             release_done <= 1'b1;
             state <= RUN;

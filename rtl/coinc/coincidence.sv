@@ -232,6 +232,14 @@ module coincidence (
     tau_time <= tau;
   end
 
+  // the item arrives from a register slice, so stream time may pass an item
+  // that waits there, but only while the unit holds or loads another one
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && in_valid && !item_valid_next)
+      assert (tau <= in.ev.ts) else $error("stream time passed an item waiting at the input");
+`endif
+
   // reference time: every open slot was seeded in (reference - window, reference]
   ts_t reference;
   ts_t reference_end;
@@ -273,6 +281,19 @@ module coincidence (
   assign other_member = swap ? base_member : partner_member;
   assign other_accept = swap ? base_accept : partner_accept;
 
+  // pass mode taken from a register beside the lookups, because the settings
+  // copy can be placed far from them. it follows the settings one cycle late.
+  logic pass;
+
+  always_ff @(posedge clk)
+    pass <= cfg.mode == COINC_PASS;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && (load || item_valid))
+      assert (pass == (cfg.mode == COINC_PASS)) else $error("pass register out of step with the mode");
+`endif
+
   always_ff @(posedge clk) begin
     ts_t       now_next;
     seed_t     close_from_next;
@@ -289,8 +310,8 @@ module coincidence (
 
     // the lookups of the held item and of a loaded one are both made, and the
     // load, which comes from the merge, only selects between them
-    lookup_held = cfg.mode == COINC_PASS ? '0 : item_cell;
-    lookup_loaded = cfg.mode == COINC_PASS || in.marker ? '0 : cell_set_t'(1) << in.source;
+    lookup_held = pass ? '0 : item_cell;
+    lookup_loaded = pass || in.marker ? '0 : cell_set_t'(1) << in.source;
     stale_held = seed_write || (mask_write && |(other_member & lookup_held));
     stale_loaded = seed_write || (mask_write && |(other_member & lookup_loaded));
     target_behind = close_from_next - now_q[SEED_BITS-1:0];

@@ -338,6 +338,7 @@ module dpp_top
     .clk(clk_proc),
     .rst(rst_capture[0]),
     .sample_ce(capture_sample_ce[0]),
+    .sample_ce_next(sample_ce_next),
     .train(adc_train[0]),
     .auto_retrain(adc_auto_retrain[0]),
     .samples(adc_samples[0]),
@@ -359,6 +360,7 @@ module dpp_top
     .clk(clk_proc),
     .rst(rst_capture[1]),
     .sample_ce(capture_sample_ce[1]),
+    .sample_ce_next(sample_ce_next),
     .train(adc_train[1]),
     .auto_retrain(adc_auto_retrain[1]),
     .samples(adc_samples[1]),
@@ -455,12 +457,29 @@ module dpp_top
       cell_map_local[channel] <= cell_map[channel];
   end
 
+  // the merge output is registered once more beside the coincidence unit,
+  // whose lookups of a loaded item start from it in the same cycle
+  stream_t staged;
+  logic    staged_valid;
+  logic    staged_ready;
+
+  assign merged_ready = !rst_coinc && (!staged_valid || staged_ready);
+
+  always_ff @(posedge clk_proc) begin
+    if (merged_ready) begin
+      staged <= merged;
+      staged_valid <= merged_valid;
+    end
+    if (rst_coinc)
+      staged_valid <= 1'b0;
+  end
+
   coincidence coinc (
     .clk(clk_proc),
     .rst(rst_coinc),
-    .in(merged),
-    .in_valid(merged_valid),
-    .in_ready(merged_ready),
+    .in(staged),
+    .in_valid(staged_valid),
+    .in_ready(staged_ready),
     .in_horizon(merged_horizon),
     .cfg(coinc_cfg_local),
     .cell_map(cell_map_local),

@@ -17,8 +17,12 @@ module adc_ooc (
 
   reset_sync proc_reset (.clk(clk), .rst_in(!rst_n), .rst_out(rst));
 
+  logic sample_ce_next;
+
+  assign sample_ce_next = !rst && !sample_ce;
+
   always_ff @(posedge clk)
-    sample_ce <= rst ? 1'b0 : !sample_ce;
+    sample_ce <= sample_ce_next;
 
   logic [111:0] samples;
   logic         lanes_valid;
@@ -36,6 +40,7 @@ module adc_ooc (
     .clk(clk),
     .rst(rst),
     .sample_ce(sample_ce),
+    .sample_ce_next(sample_ce_next),
     .train(train),
     .auto_retrain(1'b1),
     .samples(samples),

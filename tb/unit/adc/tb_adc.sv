@@ -18,8 +18,12 @@ module tb_adc;
     forever #6.25 clk = !clk;
   end
 
+  logic sample_ce_next;
+
+  assign sample_ce_next = !rst && !sample_ce;
+
   always_ff @(posedge clk)
-    sample_ce <= rst ? 1'b0 : !sample_ce;
+    sample_ce <= sample_ce_next;
 
   // two ADCs and their captures
   logic        dco [2];
@@ -72,6 +76,7 @@ module tb_adc;
       .clk(clk),
       .rst(rst),
       .sample_ce(sample_ce),
+      .sample_ce_next(sample_ce_next),
       .train(train[unit]),
       .auto_retrain(auto_retrain),
       .samples(samples[unit]),
