@@ -233,10 +233,12 @@ module coincidence (
   end
 
   // the item arrives from a register slice, so stream time may pass an item
-  // that waits there, but only while the unit holds or loads another one
+  // that waits there, but only while the unit holds or loads another one.
+  // the slice is reset with the unit, and no item reaches it before the
+  // table is ready.
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && in_valid && !item_valid_next)
+    if (!rst && table_ready && in_valid && !item_valid_next)
       assert (tau <= in.ev.ts) else $error("stream time passed an item waiting at the input");
 `endif
 

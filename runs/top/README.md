@@ -672,3 +672,27 @@ The word clocks now meet on every seed with 3.9 to 10.2 MHz to spare; their wors
 proc misses on every seed, where it met on six of eight in run X, although no proc logic changed between the two netlists; the placer's estimates before routing lie in the same range in both runs (51 to 70 MHz), so the difference is in how each placement routes. The worst proc paths are all routing: the coincidence unit's hit lookup from the merge output or its configuration copy (`merge.root.head -> coinc.hit`, 12.76 to 13.22 ns with 10.9 to 11.4 ns of routing, seeds 2 and 3), the list packer's room test from the ring writer's state (`buffer.writer.live -> buffer.packer.dropped`, 13.70 to 14.12 ns, seeds 1, 4 and 7), the register bridge's saved request (`ethernet.bridge.saved_valid` into its own enable, 15.30 ns with 13.64 ns of routing, seed 5), and on seed 6 the half-cycle path from the sample strobe copy into the falling-edge capture of ADC B's release unit (8.10 ns against 6.25 ns, the copy placed 40 columns from the unit). eth_rx misses on four seeds, on its UDP checksum fold (`udp_fold -> udp_sum_ok`, 9.24 to 9.28 ns) and on the source side of the acknowledgement crossing (`ack_crossing.pending -> held` enables, 9.23 ns), again mostly routing. Two seeds broke a crossing bound.
 
 Two seeds of the same netlist were placed with timing weights and routed in a second process (`scripts/pnr.py --separate --tag _ytd`, seeds 1 and 2). The placer estimated proc at 55.25 and 58.41 MHz and sdram at 61.52 and 65.76 MHz, against 58.32 and 68.24 MHz and 73.59 and 84.49 MHz for the placements without timing weights, with 22 to 29% more wire (789,864 and 784,903 against 649,413 and 608,351). Router1 without timing weights still had 214,745 and 145,556 arcs to route after 2,781 s and 3,017 s, where the placements without timing weights had about 60,000 left at the same time, and both were stopped. Timing-driven placement therefore stays out, as in 1.0.
+
+## Cuts after run Y: coincidence lookup and the release unit's falling-edge capture
+
+Two proc paths of run Y were cut in the RTL. Neither netlist change has been placed or routed.
+
+| Path | Change | Cost |
+|---|---|---|
+| `merge.root.head -> coinc.hit` | the merge output passes a one-entry register in `dpp_top` that is placed beside the coincidence unit, one cycle of latency and no loss of rate (the specification, section Merge) | 77 data flip-flops, a valid flag and one LUT for the merge's ready, not synthesized alone |
+| `coinc_cfg_local -> coinc.hit` | the lookups take pass mode from a register inside the unit, one cycle behind the settings copy | coincidence out of context: 4,658 to 4,640 LUT4, 3,560 to 3,561 FF |
+| `adcb_sample_ce.q -> adcb.release_unit.fall_period` | the falling-edge capture enable is a rising-edge register loaded from the next state of the arm flag, the capture position and the strobe (`sample_ce_next`, a new port of `adc_capture`), so one LUT follows it | `adc_ooc` out of context: 1,592 to 1,514 LUT4, 1,346 to 1,347 FF |
+
+The LUT figures come from yosys (`synth_ecp5`) on the wrappers of `runs/coinc/run.sh` and `runs/adc/ooc/run.sh` without nextpnr. The drop of 78 LUTs in the ADC wrapper is larger than the change, so part of it is a different mapping by ABC.
+
+Assertions check each moved value at every use: the falling-edge decision against the expression it replaces at every falling edge outside reset, the pass register against the mode whenever an item is held or loaded, and that stream time never passes an item waiting at the input of an idle coincidence unit once its table is ready. Each was seen to fire on a planted fault: the decision taken from `sample_ce` in place of `sample_ce_next` (ADC bench at 109.1 us), the pass register loaded from sum mode (coincidence bench), and loads held off for eight cycles of every sixteen with the bench's stream time run ahead of the waiting item (coincidence bench). The same bench change on the unchanged RTL passes 42 of 42 without the assertion.
+
+| Check | Result |
+|---|---|
+| `make unit-adc` | 93 passed, 0 failed |
+| `make unit-coinc` | 42 passed, 0 failed |
+| `make unit-merge` | 11 passed, 0 failed |
+| `make lint` | no warning |
+| `run_cases.py --jobs 2 --only list_sum diagonal_sum diagonal_reject diagonal_clear phases_0 phases_1 phases_retrain` | 7 passed, 0 failed |
+
+The top-level cases ran before the stream-time assertion was limited to a ready table, which only narrows it. `diagonal_rate` (long set) was not run.
