@@ -699,3 +699,27 @@ Seed 7 meets every clock except eth_rx, by 0.05 ns on the source side of the res
 Two branches cut the proc paths of runs Y and Z and are not yet routed: `timing-packer-bridge` registers the ring writer's room flags next to its space register, so the packer's drop test reads flags instead of a 24-bit compare (five LUT levels and no carry chain instead of five levels and twelve carry cells), and the register bridge's repeat test; `timing-coinc-release` puts a register stage between the merge and the coincidence unit and takes the coincidence mode from a local register, and decides the release unit's falling-edge capture on the rising edge from `sample_ce_next`, so that the half-cycle path is one LUT inside the unit. Each carries assertions that fired on planted faults, and the unit benches and a selection of top-level cases pass on both.
 
 Next: merge and route the two branches, and cut the source side of the crossing cell, whose enables of a wide held register fan out from one LUT (eth_rx on seeds 3 and 4 of run Y and seeds 4, 7 and 9 of run Z), before routing all eight seeds again.
+
+## Cuts after run Y: coincidence lookup and the release unit's falling-edge capture
+
+Two proc paths of run Y were cut in the RTL. Neither netlist change has been placed or routed.
+
+| Path | Change | Cost |
+|---|---|---|
+| `merge.root.head -> coinc.hit` | the merge output passes a one-entry register in `dpp_top` that is placed beside the coincidence unit, one cycle of latency and no loss of rate (the specification, section Merge) | 77 data flip-flops, a valid flag and one LUT for the merge's ready, not synthesized alone |
+| `coinc_cfg_local -> coinc.hit` | the lookups take pass mode from a register inside the unit, one cycle behind the settings copy | coincidence out of context: 4,658 to 4,640 LUT4, 3,560 to 3,561 FF |
+| `adcb_sample_ce.q -> adcb.release_unit.fall_period` | the falling-edge capture enable is a rising-edge register loaded from the next state of the arm flag, the capture position and the strobe (`sample_ce_next`, a new port of `adc_capture`), so one LUT follows it | `adc_ooc` out of context: 1,592 to 1,514 LUT4, 1,346 to 1,347 FF |
+
+The LUT figures come from yosys (`synth_ecp5`) on the wrappers of `runs/coinc/run.sh` and `runs/adc/ooc/run.sh` without nextpnr. The drop of 78 LUTs in the ADC wrapper is larger than the change, so part of it is a different mapping by ABC.
+
+Assertions check each moved value at every use: the falling-edge decision against the expression it replaces at every falling edge outside reset, the pass register against the mode whenever an item is held or loaded, and that stream time never passes an item waiting at the input of an idle coincidence unit once its table is ready. Each was seen to fire on a planted fault: the decision taken from `sample_ce` in place of `sample_ce_next` (ADC bench at 109.1 us), the pass register loaded from sum mode (coincidence bench), and loads held off for eight cycles of every sixteen with the bench's stream time run ahead of the waiting item (coincidence bench). The same bench change on the unchanged RTL passes 42 of 42 without the assertion.
+
+| Check | Result |
+|---|---|
+| `make unit-adc` | 93 passed, 0 failed |
+| `make unit-coinc` | 42 passed, 0 failed |
+| `make unit-merge` | 11 passed, 0 failed |
+| `make lint` | no warning |
+| `run_cases.py --jobs 2 --only list_sum diagonal_sum diagonal_reject diagonal_clear phases_0 phases_1 phases_retrain` | 7 passed, 0 failed |
+
+The top-level cases ran before the stream-time assertion was limited to a ready table, which only narrows it. `diagonal_rate` (long set) was not run.
