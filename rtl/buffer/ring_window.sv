@@ -20,23 +20,28 @@ module ring_window (
 
   // the ring keeps acked <= read <= read_high and read_high - acked <= 2**25,
   // so offset distances fit 26 bits and only the host offsets, which can be
-  // anything, need their high 38 bits matched against acked or acked + 1
-  logic [63:26] acked_high;
+  // anything, need their high 38 bits matched against acked or acked + 1.
+  // Both matches are taken in the first stage, so the second only selects
+  // one beside the low compare.
   logic [63:26] acked_next;
-  logic [63:26] ack_high;
-  logic [63:26] resend_high;
+  logic         ack_high_same;
+  logic         ack_high_next;
+  logic         resend_high_same;
+  logic         resend_high_next;
   logic [25:0]  span;
   logic [26:0]  ack_distance;
   logic [26:0]  resend_distance;
   logic         resend_moves;
   logic         ack_beyond_read;
 
+  assign acked_next = acked[63:26] + 1'b1;
+
   // low differences, borrow on top
   always_ff @(posedge clk) begin
-    acked_high <= acked[63:26];
-    acked_next <= acked[63:26] + 1'b1;
-    ack_high <= ack_pending[63:26];
-    resend_high <= resend_pending[63:26];
+    ack_high_same <= ack_pending[63:26] == acked[63:26];
+    ack_high_next <= ack_pending[63:26] == acked_next;
+    resend_high_same <= resend_pending[63:26] == acked[63:26];
+    resend_high_next <= resend_pending[63:26] == acked_next;
     span <= read_high[25:0] - acked[25:0];
     ack_distance <= {1'b0, ack_pending[25:0]} + {1'b1, ~acked[25:0]};
     resend_distance <= {1'b0, resend_pending[25:0]} - {1'b0, acked[25:0]};
@@ -52,8 +57,8 @@ module ring_window (
   logic resend_high_match;
   logic resend_within;
 
-  assign ack_high_match = ack_high == (ack_distance[26] ? acked_next : acked_high);
-  assign resend_high_match = resend_high == (resend_distance[26] ? acked_next : acked_high);
+  assign ack_high_match = ack_distance[26] ? ack_high_next : ack_high_same;
+  assign resend_high_match = resend_distance[26] ? resend_high_next : resend_high_same;
   assign resend_within = resend_high_match && resend_distance[25:0] <= span;
 
   always_ff @(posedge clk) begin

@@ -14,37 +14,64 @@ module cdc_handshake #(
 
   // request and acknowledge toggles carry no reset: a reset of one side
   // alone can drop a value that was not yet sent, but never fakes one
-  logic             request = 1'b0;
-  logic             acknowledge = 1'b0;
-  logic             acknowledge_src;
-  logic             request_dst;
-  logic             pending;
-  logic [WIDTH-1:0] next_value;
-  logic [WIDTH-1:0] held;
+  localparam int GROUP = 8;
+  localparam int GROUPS = (WIDTH + GROUP - 1) / GROUP;
+
+  logic              request = 1'b0;
+  logic              acknowledge = 1'b0;
+  logic              acknowledge_src;
+  logic              request_dst;
+  logic              pending;
+  logic              taking;
+  logic              take;
+  logic              outstanding;
+  logic [WIDTH-1:0]  next_value;
+  logic [WIDTH-1:0]  held;
+  logic [GROUPS-1:0] held_load;
 
   sync_bit ack_sync (.clk(src_clk), .d(acknowledge), .q(acknowledge_src));
   sync_bit req_sync (.clk(dst_clk), .d(request), .q(request_dst));
 
   // source side
-  assign src_busy = (request != acknowledge_src) || pending;
+  // Every value is registered in next_value first, and held is written from
+  // it a cycle after the take, by one enable copy per group of eight bits.
+  // Each enable then starts at a flop beside its group, because held sits
+  // near the destination and a single enable net would have to span both.
+  assign outstanding = request != acknowledge_src;
+  assign take = !src_rst && !outstanding && pending;
+  assign src_busy = outstanding || pending;
 
+  always_ff @(posedge src_clk)
+    if (src_load)
+      next_value <= src_data;
+
+  // a value loaded in the take cycle rides along with it, one loaded a cycle
+  // later is sampled by held at the same edge only as the old value, so it
+  // waits
   always_ff @(posedge src_clk)
     if (src_rst) begin
       pending <= 1'b0;
-    end else if (request != acknowledge_src) begin
-      if (src_load) begin
-        next_value <= src_data;
+      taking <= 1'b0;
+    end else begin
+      taking <= take;
+      if (taking)
+        request <= ~request;
+      if (take)
+        pending <= 1'b0;
+      else if (src_load)
         pending <= 1'b1;
-      end
-    end else if (src_load) begin
-      held <= src_data;
-      request <= ~request;
-      pending <= 1'b0;
-    end else if (pending) begin
-      held <= next_value;
-      request <= ~request;
-      pending <= 1'b0;
     end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int LOW = g * GROUP;
+    localparam int HIGH = LOW + GROUP > WIDTH ? WIDTH - 1 : LOW + GROUP - 1;
+
+    strobe_copy load_copy (.clk(src_clk), .d(take), .q(held_load[g]));
+
+    always_ff @(posedge src_clk)
+      if (held_load[g])
+        held[HIGH:LOW] <= next_value[HIGH:LOW];
+  end
 
   // destination side
   always_ff @(posedge dst_clk) begin

@@ -90,14 +90,18 @@ module eth_stream #(
   // epoch class per entry
   // The epochs are kept beside the buffer in two entries that move with its
   // push and pop, so these slot pointers copy the buffer's own. Each entry
-  // holds the class of its epoch, looked up when the word arrives and again
-  // every cycle after, and the take and the drop read these flops alone.
+  // looks up the class of its epoch every cycle, and the take and the drop
+  // read these flops alone. A word is not judged in the cycle after its
+  // push, while its entry still shows the class of the word before it, so
+  // the incoming epoch never reaches the tables.
   logic [3:0] epoch_0;
   logic [3:0] epoch_1;
   logic       current_0;
   logic       current_1;
   logic       stale_0;
   logic       stale_1;
+  logic       known_0;
+  logic       known_1;
   logic       write_slot;
   logic       read_slot;
 
@@ -117,10 +121,12 @@ module eth_stream #(
       epoch_0 <= stream_epoch;
     if (push && write_slot)
       epoch_1 <= stream_epoch;
-    current_0 <= push && !write_slot ? current_table[stream_epoch] : current_table[epoch_0];
-    stale_0 <= push && !write_slot ? stale_table[stream_epoch] : stale_table[epoch_0];
-    current_1 <= push && write_slot ? current_table[stream_epoch] : current_table[epoch_1];
-    stale_1 <= push && write_slot ? stale_table[stream_epoch] : stale_table[epoch_1];
+    known_0 <= !(push && !write_slot);
+    known_1 <= !(push && write_slot);
+    current_0 <= current_table[epoch_0];
+    stale_0 <= stale_table[epoch_0];
+    current_1 <= current_table[epoch_1];
+    stale_1 <= stale_table[epoch_1];
   end
 
   // packet slots
@@ -136,7 +142,7 @@ module eth_stream #(
   logic                pair_ready;
   logic                close;
 
-  assign judge = head_valid && !announce && !settling && !settling_late;
+  assign judge = head_valid && (read_slot ? known_1 : known_0) && !announce && !settling && !settling_late;
   assign take = judge && (read_slot ? current_1 : current_0) && !close && !slot_full[fill_slot];
   assign drop = judge && (read_slot ? stale_1 : stale_0);
   assign close = fill_count[8] || (flush_due && pair_ready);

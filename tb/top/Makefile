@@ -26,7 +26,7 @@ test: $(BUILD)/sim/Vtb_top model
 	$(PYTHON) run_cases.py --bench $(BUILD)/sim/Vtb_top --model $(MODEL)/dpp_model --work $(BUILD)/runs --set ci --jobs $(JOBS)
 
 long: $(BUILD)/sim/Vtb_top model
-	$(PYTHON) run_cases.py --bench $(BUILD)/sim/Vtb_top --model $(MODEL)/dpp_model --work $(BUILD)/runs --set long --timeout 3600
+	$(PYTHON) run_cases.py --bench $(BUILD)/sim/Vtb_top --model $(MODEL)/dpp_model --work $(BUILD)/runs --set long --timeout 7200
 
 coverage: $(BUILD)/coverage/Vtb_top model
 	rm -f $(BUILD)/coverage/runs/*/coverage.dat

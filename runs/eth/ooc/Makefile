@@ -4,7 +4,7 @@ SEED ?= 1
 
 SOURCES := $(ROOT)/rtl/dpp_pkg.sv \
            $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/reset_sync.sv \
-           $(ROOT)/rtl/common/cdc_handshake.sv $(ROOT)/rtl/common/sdp_ram.sv \
+           $(ROOT)/rtl/common/cdc_handshake.sv $(ROOT)/rtl/common/strobe_copy.sv $(ROOT)/rtl/common/sdp_ram.sv \
            $(ROOT)/rtl/common/skid_buffer.sv $(ROOT)/rtl/common/reset_copy.sv \
            $(ROOT)/rtl/common/pulse_sync.sv \
            $(wildcard $(ROOT)/rtl/eth/*.sv) primitives.sv

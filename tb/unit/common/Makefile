@@ -2,7 +2,7 @@ ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/spectest/common
 RTL   := $(ROOT)/rtl
 SOURCES := $(RTL)/common/sync_bit.sv $(RTL)/common/reset_sync.sv $(RTL)/common/sdp_ram.sv \
-	$(RTL)/common/async_fifo.sv $(RTL)/common/sync_fifo.sv $(RTL)/common/cdc_handshake.sv \
+	$(RTL)/common/async_fifo.sv $(RTL)/common/sync_fifo.sv $(RTL)/common/cdc_handshake.sv $(RTL)/common/strobe_copy.sv \
 	$(RTL)/common/pulse_sync.sv tb_common.sv
 
 .PHONY: test clean

@@ -1,7 +1,7 @@
 ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/spectest/regs
 RTL   := $(ROOT)/rtl
-DESIGN := $(RTL)/dpp_pkg.sv $(RTL)/common/sync_bit.sv $(RTL)/common/cdc_handshake.sv $(RTL)/common/sdp_ram.sv $(RTL)/common/sdp_block_ram.sv \
+DESIGN := $(RTL)/dpp_pkg.sv $(RTL)/common/sync_bit.sv $(RTL)/common/cdc_handshake.sv $(RTL)/common/strobe_copy.sv $(RTL)/common/sdp_ram.sv $(RTL)/common/sdp_block_ram.sv \
 	$(RTL)/pixel/spi_master.sv $(RTL)/pixel/mdio_master.sv $(RTL)/pixel/flash_engine.sv $(RTL)/pixel/flash_fallback.sv \
 	$(RTL)/pixel/reg_file.sv $(RTL)/eth/rx_delay_control.sv \
 	$(RTL)/channel/channel_settings.sv
