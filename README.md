@@ -85,90 +85,83 @@ that made them. A run named by its record lives in `runs/`.
 | Specification and interface of 2.0 | record version 2 (66,592 bytes, eight counter words per channel, regions 2k and 2k + 1 in word 4 + k), `ROI` registers, `COINC_MODE` [2] diagonal, `UPGRADE_STATUS`, `FLASH_REFUSALS`, `RX_DROPS`, status 4 (refused), golden guard, confirmation and fallback; the region engine's capacity and the burst it holds back derived; the review table extended with U1 to U4 and the cases that cover them | `doc/`, `doc/design_review.rst`, `make docs-check` |
 | Bit-exact model of 2.0 | diagonal neighbor masks, region counts at histogram time (through merged advances and lost counter sets), record version 2, and the live time that pays back untriggered excursions; with the diagonal bit clear the list output of 1.0 byte for byte; 88 tests of the model's authors and 62 tests written from the specification by another hand, among them diagonal corner, line and 2 x 2 clusters in every trigger order in sum and reject mode, overlapping, disabled and one-bin regions, a saturated bin and clusters of one channel through a swap (commit f8ee26f) | `make model-test` |
 | Units against the model | channel 65 cases, merge 11, coincidence 42 (six diagonal cases, each failing with the diagonal bit ignored), spectrum 19 with region counts and 2 with narrowed counters that saturate, buffer 23 (a watch on the read FIFO, which six cases trip with the old reservation, and the SDRAM model's bus contention check, which the 1.0 controller trips), ADC capture 93 (retrain after a common drift, 9 of them failing on the 1.0 capture), pixel control 21, Ethernet 14, register file with the flash engine 28 (golden guard, confirmation check, fallback erase), crossing cells 15, receive delay control 164 checks (written from the interface description by another hand; 18 planted faults each fail it) | `make unit` |
-| Top-level testbench | 57 short-frame cases pass on a clean checkout of 58a4abe, the 40 of 1.0 with the user guide's bring-up and deskew, and: `diagonal_sum`, `diagonal_reject`, `diagonal_clear` (diagonal bit clear gives the clusters of 1.0), `roi_mapping` (overlapping and disabled regions, a region written during a run refused), `fallback_erase` (receive path held broken, the first sector erased 211.3 us after the proc reset against a limit of 204.8 us in the bench, and the flash model's boot read then takes the golden slot), `fallback_confirmed` (flash untouched), `golden_refused` (program, erase and direct instructions at the golden slot refused with status 4 and counted), `upgrade_tool` (the host tool's own datagrams through the RTL, one lost and resent), `retrain_drift` (every lane 1.0 ns later after a deskew, a forced frame loss, every sample against the model), `list_then_mapping` and `marker_drops` (counter sets in step with their markers), `cut_record`, `cut_list` and `cut_list_late` (the host detects a stream cut by a proc reset), `eth_rx_drops`, `rx_delay` and `rx_delay_revert` (a kept receive delay on the four RXD cells and RX_CTL, 0.500 ns from pin to cell at step 20, RXC untouched, a write while the cells move refused with status 3, a setting with the receive path held broken undone at the bench's trial limit, step 0 after a proc reset); each new case except `fallback_confirmed` and `cut_list` was seen to fail on the 1.0 RTL of its unit or with its check defeated (the records under `runs/tb/` and the unit records say how) | `make tb`, `tb/top/README.md` |
-| Long runs of 2.0 | the long set of 54 cases on the RTL of f70ee04 (tree of 58a4abe): 53 passed; `flash_pages` timed out at the long set's 3,600 s limit per case, and run again alone with a limit of 5,400 s it passed all 26 checks in 3,641 s (known issue 3). `mapping_rate_roi`: 8.18 M events/s through the merge, 66.59 MB/s to the host, 22 records of version 2 equal to the model, 2,816 region counts equal to their bins, no record dropped, no derandomizer drop, all 16 channels swapping in one cycle at every marker; `diagonal_rate`: 8.20 M events/s with the 1.6 us window and the diagonal bit in sum mode, every cluster equal to the model; `mapping_rate` (8.21 M/s, 66.59 MB/s) and `full_rate` (8.22 M/s, 65.8 MB/s); `deskew_early` and the 48 phase points of both converters | `make -C tb/top long` |
-| Netlist smoke test of 2.0 | the synthesized netlist of the RTL of f70ee04 (the netlist of run Z) in Verilator with the cell models: the block RAM and multiplier models against their source, an ARP reply, the ID and STATUS reads answered, the SDRAM initialised after 8 refreshes with no timing violation, only well-formed frames; 13 passed, 0 failed | `make -C tb/netlist test`, `runs/smoke/README.md` |
+| Top-level testbench | 57 short-frame cases pass on clean checkouts of 26df949 and 6de8703 (CI), the 40 of 1.0 with the user guide's bring-up and deskew, and: `diagonal_sum`, `diagonal_reject`, `diagonal_clear` (diagonal bit clear gives the clusters of 1.0), `roi_mapping` (overlapping and disabled regions, a region written during a run refused), `fallback_erase` (receive path held broken, the first sector erased 211.3 us after the proc reset against a limit of 204.8 us in the bench, and the flash model's boot read then takes the golden slot), `fallback_confirmed` (flash untouched), `golden_refused` (program, erase and direct instructions at the golden slot refused with status 4 and counted), `upgrade_tool` (the host tool's own datagrams through the RTL, one lost and resent), `retrain_drift` (every lane 1.0 ns later after a deskew, a forced frame loss, every sample against the model), `list_then_mapping` and `marker_drops` (counter sets in step with their markers), `cut_record`, `cut_list` and `cut_list_late` (the host detects a stream cut by a proc reset), `eth_rx_drops`, `rx_delay` and `rx_delay_revert` (a kept receive delay on the four RXD cells and RX_CTL, 0.500 ns from pin to cell at step 20, RXC untouched, a write while the cells move refused with status 3, a setting with the receive path held broken undone at the bench's trial limit, step 0 after a proc reset); each new case except `fallback_confirmed` and `cut_list` was seen to fail on the 1.0 RTL of its unit or with its check defeated (the records under `runs/tb/` and the unit records say how) | `make tb`, `tb/top/README.md` |
+| Long runs of 2.0 | the long set of 54 cases in the release run of 26df949 (`runs/top/README.md`, Release 2.0: the release run of 26df949): 54 passed, `flash_pages` in 3,564 s under the limit of 7,200 s per case. `mapping_rate_roi` (32 checks, 909 s): 8.18 M events/s through the merge, 66.59 MB/s to the host, 22 records of version 2, 2,816 region counts equal to their bins, no record dropped, no derandomizer drop, all 16 channels swapping in one cycle at each of 22 markers; `diagonal_rate`: 8.20 M events/s, 208 clusters compared with the model; `mapping_rate`, `full_rate`, `deskew_early` and the 48 phase points of both converters | `make -C tb/top long` |
+| Netlist smoke test of 2.0 | the synthesized netlist of 26df949 (the RTL on main) in Verilator with the cell models, in its release run: the block RAM and multiplier models against their source, an ARP reply, the ID and STATUS reads answered, the SDRAM initialised with no timing violation, only well-formed frames; 13 passed, 0 failed | `make -C tb/netlist test`, `runs/smoke/README.md` |
 | Regions of interest | eight 32-bit saturating counts per channel, counted at histogram time two regions per cycle, four cycles per event (20 M events/s against the 8 M/s average), holding the stream back instead of dropping; double banked and swapped with the bins at the BOUNDARY marker | `doc/specification.rst`, `runs/spectrum/README.md` |
-| Growth within a tenth | `make area` at commit f8ee26f against the per-unit table of the 1.0 release rebuilt from its commit: coincidence 5,986 to 5,908 LUTs, 0 EBRs and 0 multipliers before and after; spectrum unit 4,060 to 4,396 LUTs (limit 4,466) and 89 to 93 EBRs (limit 97); both tables side by side in the record | `make area`, `runs/top/README.md` (Release 2.0: first routes) |
+| Growth within a tenth | `make area` of 26df949 in its release run against the per-unit table of 1.0 rebuilt from its commit: coincidence 5,986 to 5,996 LUTs, 0 EBRs and 0 multipliers before and after; spectrum unit 4,060 to 4,380 LUTs (limit 4,466) and 89 to 93 EBRs (limit 97), 0 multipliers; growth check 0 over the limit | `make area`, `runs/top/README.md` (Release 2.0: the release run of 26df949, first routes for the table of f8ee26f) |
 | Field upgrade | golden guard in the flash engine, confirmation record at 0x3F0000 checked after each proc reset, fallback erase of the first upgrade sector after 2^32 proc cycles (53.7 s) without a register command; `tools/dpp_upgrade.py` (Python standard library) with 11 unit tests against a fake device, run in CI | `doc/interface.rst`, `tools/README.md`, `runs/tb/field_upgrade.md` |
 | Defects of 1.0 | deskew in the bring-up with run starts refused before it (U2); retrain that moves the data lanes by the frame clock's drift with a deskew-needed bit (U4); counter sets latched only for markers that enter the queue of a mapping run; one turnaround cycle after a read burst, so the data drivers reach the SDRAM 9.17 ns after it releases the bus; read FIFO reservation two words below its depth with the sender's take decided on its own buffer; frames dropped after an eth_rx reset counted in `RX_DROPS`; the host's detection of a proc reset cut; the 4-bit replay epoch bounded with rewinds kept 1 us apart | `doc/specification.rst`, `runs/tb/counter_sets.md`, `runs/eth/README.md` |
 | Receive input delay | `RX_DELAY` (0x082C) steps a `DELAYF` on each of RXD[3:0] and RX_CTL from the host, 0 to 127 steps, one step every four proc cycles (6.35 us over the range); a new setting stays on trial until the next register command and is undone after 2^27 proc cycles (1.68 s) without one, so a setting that breaks the receive path heals itself; step 0 after configuration and every proc reset is the capture of 1.0; the user guide gives the host's search for the centre of the passing settings; the five cells pack into the input cells of their pins | `doc/interface.rst` (Receive input delay), `doc/user_guide.rst` |
 | Rate correction | the corrected rate within 0.2% of the true input at every rate to 500 kcps per channel at fast_k 4 and 8, single cells and with 10% sharing and 20% background (+1.17% before); best Mn K-alpha FWHM 130.9 eV at 0.8 us with the arming rule | `runs/model/rate-correction-sharing.md`, `runs/model/energy-resolution.md` |
-| Release 1.0 as the golden image | `make golden` rebuilt 1f12952 in its own worktree and build folder on this machine: every clock met on seed 3 with the figures of the 1.0 record, `dpp_top.bit` SHA-256 a5f97901...d8358 and `upgrade.bin` ffcb3bc2...52580 as recorded, `flash.bin` dd2498c3...804c2 recorded from the same rebuild; the 2.0 flash layout takes the golden slot and jump sector byte for byte from it and fails otherwise | `flow/golden.txt`, `scripts/golden.py`, `runs/image/README.md` |
-| Frame of 1.0 unchanged | `git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv flow/floorplan.py` is empty at commit f8ee26f | `runs/top/README.md` (Release 2.0: first routes) |
-| Images of 2.0 | of the netlist of f8ee26f, not of the RTL on main (known issue 1): packed without an override from the route of seed 6 of run X, then the committed seed: `dpp_top.bit` of 2,270,789 bytes with USERCODE 0x00020000; `flash.bin` with 2.0 in the upgrade slot (boot address 0x400000), the confirmation record at 0x3F0000, and the golden slot and jump sector equal byte for byte to the flash file of the rebuilt 1.0; `upgrade.bin` of 2,271,232 bytes (35 sectors, below the confirmation sector); read back by `scripts/image.py` | `make flash-image`, `runs/image/README.md` |
+| Release 1.0 as the golden image | `make golden` rebuilt 1f12952 in its own worktree and build folder on this machine: every clock met on seed 3 with the figures of the 1.0 record, `dpp_top.bit` SHA-256 a5f97901...d8358 and `upgrade.bin` ffcb3bc2...52580 as recorded, `flash.bin` dd2498c3...804c2 recorded from the same rebuild, and rebuilt again with every checksum equal by the release run of 26df949; the 2.0 flash layout takes the golden slot and jump sector byte for byte from it and fails otherwise | `flow/golden.txt`, `scripts/golden.py`, `runs/image/README.md` |
+| Frame of 1.0 unchanged | `git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv flow/floorplan.py` is empty at commit 0ae0585 | `runs/top/README.md` (Release 2.0: first routes) |
+| Images of 2.0 | of the netlist of 26df949, the RTL on main: packed without an override from seed 5 of its release run, the one route of eight that meets every clock, hold and crossing check, now the committed seed: `dpp_top.bit` of 2,270,789 bytes with USERCODE 0x00020000 (SHA-256 1da271d5...cc81a); `flash.bin` with 2.0 in the upgrade slot (boot address 0x400000), the confirmation record at 0x3F0000, and the golden slot and jump sector equal byte for byte to the flash file of the rebuilt 1.0; `upgrade.bin` of 2,271,232 bytes (35 sectors, below the confirmation sector); read back by `scripts/image.py` | `make flash-image`, `runs/image/README.md` |
 | Crossing bounds | the ADC word-clock toggle into proc and the SDRAM read capture's retiming bounded at 5.7 ns from the design's own margins (quarter-sample measurement with the capture two quarters later; the 6.25 ns between capture and the falling sdram edge less assumed PLL skew and duty cycle), where round figures of 3.0 and 5.0 ns had been exceeded by some placements | `doc/clock_reset.rst` |
-| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, eleven unit testbenches, 57 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 20 passed, 0 failed on a clean checkout of 58a4abe in 26 min 20 s with twelve place-and-route runs sharing the machine (19 of 19 on 9d0732f in 17 min 35 s on a quieter machine); line coverage of `rtl/` over the same 57 cases 95.8% (3,894 of 4,065 lines, RTL of f70ee04, `make -C tb/top coverage` on the tree of 18a4728), with `reg_file.sv` at 86.3% and `rx_delay_control.sv` at 98.0% | `make test`, `runs/ci/README.md` |
+| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, eleven unit testbenches, 57 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 20 passed, 0 failed on a clean checkout of 6de8703 in 24 min 16 s with eight place-and-route runs sharing the machine (on 26df949 the planted-fault check failed, because its crossing-cell row named a line that the new cell no longer has; 6de8703 moved the row); line coverage of `rtl/` over the same 57 cases 95.8% (3,938 of 4,109 lines, release run of 26df949), with `reg_file.sv` at 86.3% and `rx_delay_control.sv` at 98.0% | `make test`, `runs/ci/README.md` |
 
 
 ### Known issues
 
 Each item says why it is open. A check that is not run is listed as such.
-1. **Timing of 2.0 not closed on the netlist on main.** Three runs on the
-   frame of 1.0 (`runs/top/README.md`, Release 2.0), each with the fixes
-   that the one before it named. Run X (netlist of f8ee26f): seed 6 met
-   every clock, and its route gave the packed images of 2.0; the other seven
-   missed the word clocks, sdram, eth_tx or proc. Run Y (7a0fa58, the lane
-   shift, the replay crossing's busy flag and the transmitter's end of frame
-   cut): the word clocks and eth_tx met on all eight seeds and sdram on six,
-   but proc missed on every seed (61.76 to 78.36 MHz) and eth_rx on five,
-   although no proc or eth_rx logic had changed. Run Z (f70ee04, the RTL on
-   main): of the five seeds whose reports were written, seed 7 meets every clock but
-   eth_rx, by 0.05 ns (124.30 MHz, the enables of the resend crossing's
-   source side), seed 1 every clock but sdram (96.98 MHz, a path inside the
-   ring manager's offset window), seed 9
-   every clock but eth_rx (108.70 MHz, the enables of the acknowledgement
-   crossing's source side), seed 8 misses proc by 0.02 ns (79.89 MHz) and
-   eth_tx (122.29 MHz), and seed 4 misses proc and eth_rx; the others were
-   stopped before their routes finished. So no route of the RTL on
-   main meets every clock, the committed seed is 7 (the nearest, 0.6% short on one clock), and the
-   images of 2.0 on record are of f8ee26f, not of main. Every clock has met
-   on some seed of the netlist on main (proc 82.31, sdram 105.44, eth_tx
-   134.97, eth_rx 138.48, word clocks 48.63 and 50.65 MHz), never all on
-   one. The misses are routing (70 to 90% of each path): in proc the
-   coincidence unit's hit lookup from the merge, the list packer's room test
-   from the ring writer, the register bridge's repeat test and the release
-   unit's half-cycle capture, in eth_rx the UDP checksum fold and the
-   enables of the crossings' source registers, in sdram the ring manager's
-   window and enables. Cuts of the four proc paths are on the branches
-   `timing-packer-bridge` and `timing-coinc-release`, tested in their unit
-   benches and some top-level cases, and not routed. Timing-driven placement
-   was tried again on 7a0fa58: its estimates were lower than those without
-   timing weights and router1 could not finish its routes. Every route is
-   made by router1 without timing weights after static placement without
-   timing weights, as in 1.0. The 140 MHz edge clocks reach only the
-   `IDDR71B` gearing, so nextpnr gives no figure for them; their timing is
-   the ADC budget of the interface description. Release 1.0 met every clock
-   on seeds 3 and 4 of eight (Release 1.0 record).
+1. **Timing of 2.0 closed on one seed of eight, not four.** Four runs on
+   the frame of 1.0 (`runs/top/README.md`, Release 2.0), each with the
+   fixes that the one before it named, all with static placement and
+   router1 without timing weights, as in 1.0. Run X (f8ee26f): seed 6 met
+   every clock. Run Y (7a0fa58): the word clocks and eth_tx met on every
+   seed, but proc missed on all eight. Run Z (f70ee04): no seed met every
+   clock. The release run of 26df949 (the netlist of the RTL on main, with
+   the coincidence input, release unit, packer, bridge, crossing cell,
+   offset window and stream epoch cuts): seed 5 meets every clock, hold
+   and crossing check (proc 80.65, sdram 114.84, eth_tx 130.43, eth_rx
+   142.73, word clocks 41.57 and 50.38 MHz) and is the committed seed; the
+   other seven miss (best figures on some seed: proc 85.18, sdram 114.84,
+   eth_tx 148.57, eth_rx 142.73 MHz), and seed 2 also breaks the SDRAM read
+   retiming bound (7.18 ns against 5.70). Every path that was cut is gone
+   from the reports. The new crossing cell limits eth_rx on five seeds,
+   sdram on four and proc on two: synthesis drives the clear of its
+   `pending` flag from the same LUT as the enable copies of `held`, which is
+   placed among the copies near the destination (`pending.Q ->
+   pending.LSR`, 7.5 to 14.0 ns of routing). The fix, a clear of its own
+   beside the flag, is named in the run record and not made. The remaining
+   misses are routing (75 to 90% of each path): the register file's reset
+   copy into its written flags, the list writer's held span, the
+   coincidence unit's target into its accept flags, and single paths in
+   the ring manager, the UDP checksum fold and the transmitter. Timing-driven
+   placement was tried on 7a0fa58 and router1 could not finish its routes.
+   The 140 MHz edge clocks reach only the `IDDR71B` gearing, so nextpnr
+   gives no figure for them; their timing is the ADC budget of the interface
+   description. Release 1.0 met every clock on seeds 3 and 4 of eight
+   (Release 1.0 record).
 2. **Resources against the estimate.** The LUT figures of the requirements
    are estimates and the design is neither padded nor cut to meet them.
-   Counted per unit with the hierarchy kept (`make area` at f8ee26f) 2.0
-   takes 56,463 LUTs against 51,300, 148 EBRs against 132 and 82
-   multipliers against 88, with 56,744 flip-flops (1.0: 54,706 LUTs, 143
-   EBRs, 80 multipliers). Above their estimates are the capture units
-   (3,426 against 2,400), the merge (4,763 against 3,500), the coincidence
-   unit (5,908 against 4,000), the buffer (3,457 against 2,000), the
-   Ethernet unit (3,652 against 3,500) and the register file with pixel
-   control, the MDIO master and the flash engine (3,337 against 1,500); the
-   spectrum unit takes 93 EBRs against 64 because its counter sets,
-   snapshot and region counts are in block RAM. The channels (27,514 against
-   28,800) and the spectrum unit's logic (4,396 against 5,600) are below.
-   The route of seed 3 places into 62,304 of 83,640 LUT positions (74%).
-3. **Release run of 2.0 not made.** `make release` of 2.0 has not been run
-   from a clean checkout: it needs the committed seed and three others to
-   meet every clock, which no netlist of 2.0 has done (item 1), and its
-   eight routes take two to three hours on this machine. Its other parts
-   were run separately on the RTL of f70ee04 (the RTL on main): the long
-   set (53 of 54 passed; `flash_pages` ran into the long set's limit of
-   3,600 s per case, and alone with a longer limit it passed in 3,641 s, so
-   the long set as written fails on it and `make release` would too), the
-   netlist smoke
-   test (13 of 13), the Murphi models and line coverage (Release 2.0,
-   met). The per-unit table was not made again; the coincidence and
-   spectrum RTL is unchanged since f8ee26f, whose `make area` it is, and
-   `git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv flow/floorplan.py`
-   is still empty. The golden image was not rebuilt again; it was rebuilt
-   once from 1f12952 with the recorded checksums. CI does not place or
+   Counted per unit with the hierarchy kept (`make area` of 26df949 in its
+   release run) 2.0 takes 55,906 LUTs against 51,300, 148 EBRs against 132
+   and 80 multipliers against 88, with 56,885 flip-flops (1.0: 54,706 LUTs,
+   143 EBRs, 80 multipliers). Above their estimates are the capture units
+   (3,423 against 2,400), the merge (4,763 against 3,500), the coincidence
+   unit (5,996 against 4,000), the buffer (3,204 against 2,000) and the
+   register file with pixel control, the MDIO master and the flash engine
+   (3,332 against 1,500); the spectrum unit takes 93 EBRs against 64
+   because its counter sets, snapshot and region counts are in block RAM.
+   The channels (27,430 against 28,800), the Ethernet unit (3,367 against
+   3,500) and the spectrum unit's logic (4,380 against 5,600) are below.
+   The route of seed 3 of 1.0 places into 62,304 of 83,640 LUT positions
+   (74%).
+3. **Release run of 2.0 fails on its routes.** `make release` ran on a
+   fresh clone of 26df949 (`runs/top/README.md`, Release 2.0: the release
+   run of 26df949). The 1.0 rebuild with every checksum equal, both
+   per-unit tables with the growth check, the long set (54 of 54 with the
+   limit per case raised to 7,200 s, `flash_pages` 3,564 s), coverage, the
+   netlist smoke test (13 of 13) and the Murphi models passed. The eight
+   routes failed: the committed seed (then 7) missed, no other seed met
+   every check, and every seed failed the crossing check on the register
+   bridge's registered repeat test, which had no row. Commit 0ae0585 added
+   the row, and the finished routes summarised again give one seed of eight
+   that meets every check (item 1), so a release run of main would still
+   fail until three more seeds meet. The netlist of main (0ae0585) is that
+   of 26df949, since only tables, records and the committed seed changed
+   after it; the release run was not made again. CI does not place or
    route the design, so a change that CI passes can lose timing, and the
    Murphi check needs the `rumur` package, which `.ci/run` does not install
    because the models are outside CI.
@@ -288,7 +281,7 @@ Each item says why it is open. A check that is not run is listed as such.
     every top-level case fails when the FIFO fills out of reset). Alone, the
     Ethernet unit reaches the 167 MHz aim of eth_tx on two seeds of three
     (`runs/eth/README.md`); eth_tx met on every seed of run Y and missed on
-    seed 8 of run Z (item 1).
+    seeds 2, 3, 4 and 6 of the release run of 26df949 (item 1).
 18. **Diagonal cases at full rate.** In `diagonal_rate` (700 kcps per
     channel, 1.6 us window, sum mode) almost every cluster has a piled-up
     member and is dropped, so only a few hundred clusters leave against about

@@ -192,12 +192,16 @@ differ`, and with a 2.0 bitstream in place of the 1.0 one with `USERCODE
 
 ## Images of release 2.0
 
-Seed 6 of run X, the only route of the 2.0 netlist (f8ee26f) that meets every
-clock, hold and crossing check, became the committed seed, and `make image`
-and `make flash-image` packed it without an override:
+Seed 5 of the release run of commit 26df949, whose netlist is that of the RTL
+on main, is the only route of that run that meets every clock, hold and
+crossing check (with the crossing table of 0ae0585, `runs/top/README.md`). It
+became the committed seed, and `make flash-image` packed it without an
+override, with the golden image taken from the cache by its checksums:
 
 ```
+$ make flash-image ROUTE=<clone>/build/pnr/seed5
 build/image/dpp_top.bit: 2270789 bytes, USERCODE 0x00020000
+golden: cached copy in /work/main/build/golden/image matches the release record
 upgrade slot: bitstream of 2270785 bytes at 0x000100, USERCODE 0x00020000, BOOTADDR 0x400000
 golden slot: bitstream of 2259195 bytes at 0x400100, USERCODE 0x00010000, BOOTADDR 0x000000
 golden slot and jump sector equal to those of build/golden/image/flash.bin
@@ -207,11 +211,14 @@ build/image/upgrade.bin: 2271232 bytes for 0x000000, 35 of 64 sectors
 
 | File | SHA-256 |
 |---|---|
-| `dpp_top.bit` | 6f9413c904ef9493605e83d6fa9e82ce327751932761419e6abd7358c6223b35 |
-| `upgrade.bin` | 4777fba007497e799fc3ac137063a3fb9d2e03f872f62bf5ff551f47fbaf5ca2 |
-| `flash.bin` | eaa08fe2fff28af6f7546e9111c12bc8a814cec293764486f75f79ac8161e82c |
+| `dpp_top.bit` | 1da271d570f2f3cbd3a5c2c6131b9b55fa63359c2fb3475c18e02f6f96fcc81a |
+| `upgrade.bin` | 66c09dc3a0c1fbe362685f4bda2e70e18ed0aa457dc967983586ca37dca45e68 |
+| `flash.bin` | 6aeb8dde950d634abf692bf17032de70b5c4680780f27ea12242dd66eb36fceb |
 
-The closure of 2.0 still rests on this one placement (README, known issue 1).
+The images packed earlier from seed 6 of run X (netlist of f8ee26f) had
+`dpp_top.bit` 6f9413c9...23b35, `upgrade.bin` 4777fba0...f5ca2 and
+`flash.bin` eaa08fe2...61e82c. Closure of 2.0 still rests on one placement
+of eight (README, known issue 1).
 
 ## Not run
 

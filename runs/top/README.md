@@ -633,7 +633,7 @@ The netlist of f8ee26f (every unit of 2.0 merged) was placed and routed by `make
 | 8 | 77.36 | 97.27 | 130.60 | 121.88 | 36.25 | 37.02 | 0 | within |
 | 5 | 82.38 | 95.02 | 135.76 | 134.66 | 37.37 | 35.49 | 0 | within |
 
-Targets: proc 80, sdram 100, eth_tx and eth_rx 125, word clocks 40 MHz. Seed 6 meets every clock with no hold violation and every crossing within its bound; the committed seed and the others miss. Its placement, coloured by unit, is `placement_release2_seed6.png`.
+Targets: proc 80, sdram 100, eth_tx and eth_rx 125, word clocks 40 MHz. Seed 6 meets every clock with no hold violation and every crossing within its bound; the committed seed and the others miss. Its placement picture was later replaced by that of the route packed from the release run of 26df949.
 
 The word clocks, which had 7.6 to 17.8 MHz of margin in 1.0, now miss on seven seeds. Their worst paths run from the trainer's frame and reference taps into every data lane's delay step (`adca.trainer.frame_tap -> lane_tap[1]`, 24 to 28 ns against 25 ns), the arithmetic that moves every data lane by the frame clock's shift after a retrain, done in one word-clock cycle. It is not time-critical and can be spread over several cycles. The sdram misses end in the ring manager's enables and resets driven from the replay crossing's pending flag (`buffer.replay_crossing.pending -> buffer.ring.manager.replay_load`, `gap_count`, `restart_waiting`), which the rewind spacing and the new reservation added, and on seed 3 in the controller's wait count into the address pins. eth_tx misses from a local reset copy into the set and reset inputs of `frame_done` and `echo_pending` (`ethernet.transmit.sequence_reset -> frame_done.LSR`). proc misses on seeds 3 and 8 by 1.6 and 2.6 MHz.
 
@@ -723,3 +723,51 @@ Assertions check each moved value at every use: the falling-edge decision agains
 | `run_cases.py --jobs 2 --only list_sum diagonal_sum diagonal_reject diagonal_clear phases_0 phases_1 phases_retrain` | 7 passed, 0 failed |
 
 The top-level cases ran before the stream-time assertion was limited to a ready table, which only narrows it. `diagonal_rate` (long set) was not run.
+
+## Release 2.0: the release run of 26df949
+
+Commit 26df949 merged the two branches above and cut the three paths that kept the finished seeds of run Z from meeting every clock.
+
+| Path of run Z | Change |
+|---|---|
+| `buffer.resend_crossing.pending -> held` enables and `buffer_rx_reset -> ack_crossing.next_value` enables (eth_rx on seeds 4, 7 and 9, 0.75 ns of logic and 6.5 to 8.4 ns of routing) | the handshake cell takes every value into `next_value` under `src_load` alone, and writes `held` a cycle after the take through one `strobe_copy` per eight bits, so that every enable of `held` starts at a flop of its own group and no data enable depends on the source reset; the request still toggles at the edge that writes `held`, two source cycles later than before |
+| `buffer.ring.manager.window.resend_distance -> resend_forward` (sdram on seed 1, 10.31 ns) | the offset window compares the host offset's high 38 bits with `acked` and with `acked + 1` in its first stage, so the second stage only selects one of two flags beside the 26-bit compare |
+| `ethernet.stream_slice.read_slot -> ethernet.stream.current_1` (eth_tx on seed 8, 8.18 ns) | each entry of the stream sender looks up the class of its stored epoch every cycle, and a word is judged from the cycle after its entry has looked it up, so the incoming epoch no longer passes the 16-entry tables |
+
+The crossing cell keeps its rules (the newest value is delivered, values loaded while busy may be skipped). The unit bench of the crossing cells passes (15 of 15) and fails on two planted faults: a load in the take cycle that stays pending (a value delivered twice, 23 errors) and `held` written while a request is outstanding (254 errors). The offset window's proof (`make formal` in `formal/ring_window`) passes and fails when the two flags are swapped. The Ethernet bench passes (14 of 14) and fails on 8 of 14 cases when a word is judged in the cycle after its push. A three-stage window was tried first and dropped: it needs one more cycle of settling, and the buffer bench's `resend_burst` and `resend_storm`, which send a resend request every three eth_rx cycles, then saw one rewind where they need five.
+
+`make release` ran on a fresh clone of 26df949 from 08:29 to 11:00 with CI on the same machine for its first half hour. Every part passed except the eight routes:
+
+| Part | Result |
+|---|---|
+| `make golden && make area` | 1f12952 rebuilt in its own worktree, seed 3 met every clock (proc 81.31, sdram 109.08, eth_tx 136.43, eth_rx 154.97, word clocks 47.60 and 57.80 MHz), every checksum equal to the release record; growth check 0 over the limit |
+| `make tb-long` | 54 passed, 0 failed; `flash_pages` 3,564 s, `mapping_rate_roi` 909 s (32 checks), `diagonal_rate` 414 s, `mapping_rate` 863 s, `full_rate` 369 s |
+| `make -C tb/top coverage` | 95.8% of `rtl/` (3,938 of 4,109 lines) over the 57 short cases |
+| `make -C tb/netlist test` | 13 passed, 0 failed on the netlist of 26df949 |
+| `make model` | the Murphi models pass, and each planted protocol fault gives its counterexample |
+| `make seeds && make flash-image` | committed seed 7 missed, 0 of 7 others met; no image |
+
+The crossing check failed on every seed at one endpoint, `ethernet.bridge.repeated`, the registered repeat test of the register bridge, which reads the command fields from eth_rx as the saved flag beside it does and had no row. Commit 0ae0585 added it to the register command row (12.5 ns), and the summaries were made again from the finished routes with `scripts/pnr.py --summarise-only`. The repeat test's routed delay is then 5.59 to 6.47 ns, and the table below comes from these summaries.
+
+| Seed | proc | sdram | eth_tx | eth_rx | ADC A word | ADC B word | hold | crossings |
+|---|---|---|---|---|---|---|---|---|
+| 7 (committed) | 85.18 | 96.88 | 133.78 | 116.97 | 43.88 | 50.77 | 0 | within |
+| 1 | 80.11 | 83.04 | 137.82 | 119.26 | 47.95 | 51.23 | 0 | within |
+| 2 | 66.55 | 94.65 | 94.55 | 102.94 | 44.11 | 54.40 | 0 | SDRAM read retiming 7.18 ns against 5.70 |
+| 3 | 78.81 | 96.24 | 124.29 | 112.21 | 43.99 | 50.88 | 0 | within |
+| 4 | 75.14 | 110.46 | 117.19 | 109.83 | 47.71 | 47.80 | 0 | within |
+| 5 | 80.65 | 114.84 | 130.43 | 142.73 | 41.57 | 50.38 | 0 | within, every clock met |
+| 6 | 72.45 | 87.18 | 119.62 | 113.33 | 44.01 | 51.58 | 0 | within |
+| 8 | 79.28 | 107.70 | 148.57 | 139.96 | 48.71 | 51.88 | 0 | within |
+
+Seed 5 meets every clock and check and is now the committed seed, and its images are recorded in `runs/image/README.md`; its placement is `placement_release2_26df949_seed5.png`. The three paths that were cut no longer appear. The new crossing cell brought a path of its own instead, which limits eth_rx on seeds 1, 2, 3, 4 and 7, sdram on seeds 1, 2, 6 and 7, proc on seeds 2 and 6 and eth_tx on seed 2:
+
+```
+seed 2  clk_proc   15.03 ns  registers.sdram_settings.pending.Q -> registers.sdram_settings.pending.LSR  (1.04 logic, 13.98 routing)
+seed 1  clk_sdram  12.04 ns  registers.sdram_status.pending.Q   -> registers.sdram_status.pending.LSR    (1.04 logic, 11.00 routing)
+seed 7  clk_eth_rx  8.55 ns  buffer.ack_crossing.pending.Q      -> buffer.ack_crossing.pending.LSR      (1.04 logic, 7.51 routing)
+```
+
+Synthesis maps the clear of `pending` on a take to the flop's set/reset input and drives it from the same LUT that feeds the enable copies of `held`. That LUT is placed among the copies, which sit near the destination, so the flag's own clear crosses the distance that the copies were meant to split. The remaining misses are the register file's reset copy into its written flags (`registers_reset -> registers.written[4]`, proc on seeds 3 and 4, 11.3 to 11.9 ns of routing), the coincidence unit's target into its accept flags (proc on seed 7 at 11.74 ns, met there), the list writer's held span into its accepted count (proc on seed 8, 79.28 MHz), the ring manager's write fill into the reset of its write length (sdram on seed 3), the UDP checksum fold (eth_rx on seed 6), and on eth_tx a job reset into `reply_pending` (seed 3), the read FIFO's synchronized pointer into its RAM enable (seed 4) and the stream sender's flush into its settling flag (seed 6).
+
+Next: take the clear of `pending` from a signal of its own beside the flag (or from the registered take), so that only the enable copies hang on the shared decision, and route all eight seeds again. Not done: that change, and a release run that passes.
