@@ -122,8 +122,10 @@ Each item says why it is open. A check that is not run is listed as such.
    sdram on four and proc on two: synthesis drives the clear of its
    `pending` flag from the same LUT as the enable copies of `held`, which is
    placed among the copies near the destination (`pending.Q ->
-   pending.LSR`, 7.5 to 14.0 ns of routing). The fix, a clear of its own
-   beside the flag, is named in the run record and not made. The remaining
+   pending.LSR`, 7.5 to 14.0 ns of routing). A fix, the take registered once
+   for the copies so that the flag's clear stays beside it, is on the
+   branch `timing-crossing-clear` with its unit benches passing and is not
+   routed (item 22). The remaining
    misses are routing (75 to 90% of each path): the register file's reset
    copy into its written flags, the list writer's held span, the
    coincidence unit's target into its accept flags, and single paths in
@@ -315,6 +317,19 @@ Each item says why it is open. A check that is not run is listed as such.
     it uses a pass-through model of the delay cell of its own beside the
     timed model that the other benches share. The host's search for the
     passing settings is described in the user guide and not written as a tool.
+22. **Crossing cell busy flag.** The source side of `cdc_handshake`
+    reports busy from a load until the acknowledgement returns, except for
+    the one cycle between the take and the request toggle, where `src_busy`
+    reads 0. A source that loads whenever the cell is not busy (the status
+    and settings crossings) then loads once more, which the newest-value
+    rule allows. The ring manager takes the replay crossing's flag a cycle
+    late and holds its next take off for five cycles, which covers the gap;
+    its assertion that no rewind is taken while the announcement crosses
+    passed in every short and long top-level case, and the gap is not
+    otherwise proved harmless. The pending-clear change on the branch
+    `timing-crossing-clear` (item 1) widens the gap to two cycles, which
+    that assertion catches in `reset_sdram`, so it also keeps the flag high
+    through the take.
 
 ### Release 1.0 record (commit 1f12952)
 

@@ -770,4 +770,4 @@ seed 7  clk_eth_rx  8.55 ns  buffer.ack_crossing.pending.Q      -> buffer.ack_cr
 
 Synthesis maps the clear of `pending` on a take to the flop's set/reset input and drives it from the same LUT that feeds the enable copies of `held`. That LUT is placed among the copies, which sit near the destination, so the flag's own clear crosses the distance that the copies were meant to split. The remaining misses are the register file's reset copy into its written flags (`registers_reset -> registers.written[4]`, proc on seeds 3 and 4, 11.3 to 11.9 ns of routing), the coincidence unit's target into its accept flags (proc on seed 7 at 11.74 ns, met there), the list writer's held span into its accepted count (proc on seed 8, 79.28 MHz), the ring manager's write fill into the reset of its write length (sdram on seed 3), the UDP checksum fold (eth_rx on seed 6), and on eth_tx a job reset into `reply_pending` (seed 3), the read FIFO's synchronized pointer into its RAM enable (seed 4) and the stream sender's flush into its settling flag (seed 6).
 
-Next: take the clear of `pending` from a signal of its own beside the flag (or from the registered take), so that only the enable copies hang on the shared decision, and route all eight seeds again. Not done: that change, and a release run that passes.
+Next: take the clear of `pending` from a signal of its own beside the flag, so that only the enable copies hang on the shared decision, and route all eight seeds again. The branch `timing-crossing-clear` registers the take once in a `strobe_copy` that feeds the group copies, clears `pending` on the take and the registered take, and toggles the request two cycles after the take; with `src_busy` held high through the take, the unit benches of the crossing cells, registers, buffer and Ethernet pass. Its first eight routes were started at 12:00 and stopped unfinished at 12:40 (34,000 to 78,000 arcs left after about 1,900 s of routing), and the same netlist also had the two-cycle busy gap that the top-level case `reset_sdram` caught through the ring manager's assertion, so they would not have counted. Not done: routes of that branch, and a release run that passes.
