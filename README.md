@@ -98,7 +98,7 @@ that made them. A run named by its record lives in `runs/`.
 | Frame of 1.0 unchanged | `git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv flow/floorplan.py` is empty at commit 0ae0585 | `runs/top/README.md` (Release 2.0: first routes) |
 | Images of 2.0 | of the netlist of 26df949, the RTL on main: packed without an override from seed 5 of its release run, the one route of eight that meets every clock, hold and crossing check, now the committed seed: `dpp_top.bit` of 2,270,789 bytes with USERCODE 0x00020000 (SHA-256 1da271d5...cc81a); `flash.bin` with 2.0 in the upgrade slot (boot address 0x400000), the confirmation record at 0x3F0000, and the golden slot and jump sector equal byte for byte to the flash file of the rebuilt 1.0; `upgrade.bin` of 2,271,232 bytes (35 sectors, below the confirmation sector); read back by `scripts/image.py` | `make flash-image`, `runs/image/README.md` |
 | Crossing bounds | the ADC word-clock toggle into proc and the SDRAM read capture's retiming bounded at 5.7 ns from the design's own margins (quarter-sample measurement with the capture two quarters later; the 6.25 ns between capture and the falling sdram edge less assumed PLL skew and duty cycle), where round figures of 3.0 and 5.0 ns had been exceeded by some placements | `doc/clock_reset.rst` |
-| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, eleven unit testbenches, 57 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 20 passed, 0 failed on a clean checkout of 6de8703 in 24 min 16 s with eight place-and-route runs sharing the machine (on 26df949 the planted-fault check failed, because its crossing-cell row named a line that the new cell no longer has; 6de8703 moved the row); line coverage of `rtl/` over the same 57 cases 95.8% (3,938 of 4,109 lines, release run of 26df949), with `reg_file.sv` at 86.3% and `rx_delay_control.sv` at 98.0% | `make test`, `runs/ci/README.md` |
+| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, eleven unit testbenches, 57 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 20 passed, 0 failed on clean checkouts of 6de8703 (24 min 16 s, eight place-and-route runs sharing the machine) and 83f6437 (22 min 20 s) (on 26df949 the planted-fault check failed, because its crossing-cell row named a line that the new cell no longer has; 6de8703 moved the row); line coverage of `rtl/` over the same 57 cases 95.8% (3,938 of 4,109 lines, release run of 26df949), with `reg_file.sv` at 86.3% and `rx_delay_control.sv` at 98.0% | `make test`, `runs/ci/README.md` |
 
 
 ### Known issues

@@ -44,3 +44,5 @@ afb09d4 (release 2.0: diagonal neighbors, region counts, the field upgrade's gua
 58a4abe (the timing cuts of run Y, the sender's buffer as a skid buffer, and the receive input delay with its unit bench and two top-level cases) passed on a fresh clone with an empty HOME: 20 passed, 0 failed in 26 min 20 s, with tb 1,578.9 s (57 top-level cases), synth-pack 542.3 s, unit-buffer 409.8 s, mutants 393.8 s and unit-regs 334.8 s, while twelve place-and-route runs shared the machine (load average above 20).
 
 26df949 (the crossing cell, offset window and stream sender cuts, merged with the coincidence, release unit, packer and bridge cuts) failed on a fresh clone with an empty HOME: 19 passed, 1 failed in 32 min 36 s, while `make release` of the same commit shared the machine. The failing check was `mutants`: row 1 of `tests/mutants.tsv` named a line of the crossing cell that the new source side no longer has, which the script reports as lost and counts as a failure. 6de8703 moved the row to the take that clears the pending value, and then passed: 20 passed, 0 failed in 24 min 16 s, with tb 1,455.2 s, synth-pack 521.1 s, mutants 391.4 s and unit-regs 376.9 s, while the eight routes of the release run shared the machine. The commits after 6de8703 change only a row of the crossing table, the committed seed, the README and run records.
+
+83f6437 (the release run's records and the committed seed 5 on top of 6de8703) passed on a fresh clone with an empty HOME: 20 passed, 0 failed in 22 min 20 s, while the top-level set of a branch ran beside it.
