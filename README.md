@@ -161,7 +161,7 @@ Each item says why it is open. A check that is not run is listed as such.
    bridge's registered repeat test, which had no row. Commit 0ae0585 added
    the row, and the finished routes summarised again give one seed of eight
    that meets every check (item 1), so a release run of main would still
-   fail until three more seeds meet. The netlist of main (0ae0585) is that
+   fail until three more seeds meet. The netlist of main is that
    of 26df949, since only tables, records and the committed seed changed
    after it; the release run was not made again. CI does not place or
    route the design, so a change that CI passes can lose timing, and the
