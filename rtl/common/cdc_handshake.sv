@@ -23,7 +23,9 @@ module cdc_handshake #(
   logic              request_dst;
   logic              pending;
   logic              taking;
+  logic              taking_late;
   logic              take;
+  logic              take_copy;
   logic              outstanding;
   logic [WIDTH-1:0]  next_value;
   logic [WIDTH-1:0]  held;
@@ -34,39 +36,44 @@ module cdc_handshake #(
 
   // source side
   // Every value is registered in next_value first, and held is written from
-  // it a cycle after the take, by one enable copy per group of eight bits.
-  // Each enable then starts at a flop beside its group, because held sits
-  // near the destination and a single enable net would have to span both.
+  // it two cycles after the take, by one enable copy per group of eight bits
+  // fed from a single registered take. The take logic then drives only flops
+  // beside pending, because held sits near the destination and the enable
+  // copies are placed beside their groups.
   assign outstanding = request != acknowledge_src;
   assign take = !src_rst && !outstanding && pending;
-  assign src_busy = outstanding || pending;
+  assign src_busy = outstanding || pending || taking || taking_late;
 
   always_ff @(posedge src_clk)
     if (src_load)
       next_value <= src_data;
 
-  // a value loaded in the take cycle rides along with it, one loaded a cycle
-  // later is sampled by held at the same edge only as the old value, so it
-  // waits
+  // a value loaded in the take cycle or the one after rides along with it,
+  // one loaded a cycle later is sampled by held at the same edge only as the
+  // old value, so it waits
   always_ff @(posedge src_clk)
     if (src_rst) begin
       pending <= 1'b0;
       taking <= 1'b0;
+      taking_late <= 1'b0;
     end else begin
       taking <= take;
-      if (taking)
+      taking_late <= taking;
+      if (taking_late)
         request <= ~request;
-      if (take)
+      if (take || taking)
         pending <= 1'b0;
       else if (src_load)
         pending <= 1'b1;
     end
 
+  strobe_copy take_register (.clk(src_clk), .d(take), .q(take_copy));
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int LOW = g * GROUP;
     localparam int HIGH = LOW + GROUP > WIDTH ? WIDTH - 1 : LOW + GROUP - 1;
 
-    strobe_copy load_copy (.clk(src_clk), .d(take), .q(held_load[g]));
+    strobe_copy load_copy (.clk(src_clk), .d(take_copy), .q(held_load[g]));
 
     always_ff @(posedge src_clk)
       if (held_load[g])
