@@ -34,16 +34,21 @@ def load_rows(path):
             if len(fields) != 5:
                 raise ValueError(f"{path}:{number}: expected 5 tab-separated fields, got {len(fields)}")
             source, destination, pattern, bound, signal = fields
+            # a bound may give a lower limit too, as "low-high"
+            low, _, high = bound.rpartition("-") if bound != "none" else ("", "", "none")
             rows.append({
                 "line": number,
                 "from": source,
                 "to": destination,
                 "pattern": re.compile(pattern),
-                "bound": None if bound == "none" else float(bound),
+                "bound": None if high == "none" else float(high),
+                "low": float(low) if low else None,
                 "signal": signal,
                 "nets": 0,
                 "worst": 0.0,
                 "worst_net": "",
+                "least": None,
+                "least_net": "",
             })
     return rows
 
@@ -70,13 +75,15 @@ def main():
         # nextpnr lists an endpoint once per launching clock but names only
         # the first launching clock of the net, so an endpoint listed twice
         # may be a crossing even where its clock is the named one
+        from_ram = "$DPRAM_COMB" in net.get("driver", "") and net.get("port") in ("F0", "F1", "F")
         entries = collections.defaultdict(list)
         for endpoint in net["endpoints"]:
-            entries[(endpoint["cell"], endpoint["port"], endpoint["event"])].append(max(endpoint["delay"]))
+            entries[(endpoint["cell"], endpoint["port"], endpoint["event"])].append(endpoint["delay"])
 
         for (cell, port, event), delays in entries.items():
             destination = clock_of(event)
-            delay = max(delays)
+            delay = max(max(pair) for pair in delays)
+            shortest = min(min(pair) for pair in delays)
             name = f'{net["net"]} -> {cell}.{port}'
             if source != destination:
                 matched = [row for row in rows
@@ -91,6 +98,15 @@ def main():
                 if not matched:
                     unnamed[destination].append(name)
                     continue
+            elif from_ram:
+                # a distributed RAM output is timed from its read address
+                # only, so a RAM written on another clock is named by the row
+                # of its read register
+                matched = [row for row in rows if row["to"] == destination and row["from"] != destination
+                           and row["pattern"].search(cell)]
+                if not matched:
+                    continue
+                crossings += 1
             else:
                 continue
             row = matched[0]
@@ -98,19 +114,29 @@ def main():
             if delay > row["worst"]:
                 row["worst"] = delay
                 row["worst_net"] = name
+            if row["least"] is None or shortest < row["least"]:
+                row["least"] = shortest
+                row["least_net"] = name
 
     if crossings == 0:
         errors.append("no crossing net found in the report")
 
-    print(f"{'from':10} {'to':14} {'signal':40} {'nets':>5} {'worst ns':>9} {'bound ns':>9}")
+    print(f"{'from':10} {'to':14} {'signal':40} {'nets':>5} {'least ns':>9} {'worst ns':>9} {'bound ns':>11}")
     for row in rows:
         bound = "none" if row["bound"] is None else f'{row["bound"]:.2f}'
-        print(f'{row["from"]:10} {row["to"]:14} {row["signal"][:40]:40} {row["nets"]:5d} {row["worst"]:9.2f} {bound:>9}')
+        if row["low"] is not None:
+            bound = f'{row["low"]:.2f}-{bound}'
+        least = 0.0 if row["least"] is None else row["least"]
+        print(f'{row["from"]:10} {row["to"]:14} {row["signal"][:40]:40} {row["nets"]:5d} {least:9.2f} '
+              f'{row["worst"]:9.2f} {bound:>11}')
         if row["nets"] == 0:
             errors.append(f'{args.table}:{row["line"]}: no net found for {row["from"]} -> {row["to"]} {row["signal"]}')
         elif row["bound"] is not None and row["worst"] > row["bound"]:
             errors.append(f'{args.table}:{row["line"]}: {row["signal"]} {row["worst"]:.2f} ns over its bound '
                           f'{row["bound"]:.2f} ns ({row["worst_net"]})')
+        if row["nets"] and row["low"] is not None and row["least"] < row["low"]:
+            errors.append(f'{args.table}:{row["line"]}: {row["signal"]} {row["least"]:.2f} ns under its lower '
+                          f'bound {row["low"]:.2f} ns ({row["least_net"]})')
 
     for (source, destination), nets in sorted(unbounded.items()):
         errors.append(f"{source} -> {destination}: {len(nets)} crossing nets without a bound, "

@@ -80,9 +80,11 @@ def route_problems(route):
         problems.append(f"{hold[0].group(1)} hold violations")
 
     failed = [line for line in lines if line.startswith("FAIL")]
-    problems += [f"crossing: {line[4:].strip()}" for line in failed]
+    problems += [f"check: {line[4:].strip()}" for line in failed]
     if "every crossing within its bound" not in lines:
         problems.append("summary.txt: crossings not shown within their bounds")
+    if "every SDRAM output register in its I/O cell" not in lines:
+        problems.append("summary.txt: SDRAM output registers not shown in their I/O cells")
 
     # the summary must belong to this report
     with open(paths["report.json"]) as f:

@@ -250,6 +250,17 @@ def main():
                 f.write(check.stdout + check.stderr)
             lines += (check.stdout + check.stderr).strip().splitlines()[-8:]
             met &= check.returncode == 0
+        # the SDRAM budget assumes the pin registers in the I/O cells
+        if os.path.isfile(os.path.join(out, "routed.json")):
+            check = subprocess.run([sys.executable, "scripts/check_io_registers.py", os.path.join(out, "routed.json")],
+                                   capture_output=True, text=True)
+            with open(os.path.join(out, "io_registers.txt"), "w") as f:
+                f.write(check.stdout + check.stderr)
+            lines += (check.stdout + check.stderr).strip().splitlines()[-4:]
+            met &= check.returncode == 0
+        else:
+            lines.append("FAIL no routed netlist for the I/O register check")
+            met = False
         seed_met[seed] = met and returncode == 0
         with open(os.path.join(out, "summary.txt"), "w") as f:
             f.write("\n".join(lines) + "\n")
