@@ -19,6 +19,7 @@ module buffer_top #(
   output logic                   record_ready,
   output logic [31:0]            dropped_events,
   output logic [31:0]            dropped_records,
+  output logic                   record_busy,
 
   input  wire logic              clk_sdram,
   input  wire logic              rst_sdram,
@@ -77,14 +78,14 @@ module buffer_top #(
 
   list_packer packer (
     .clk, .rst, .in, .in_valid, .in_ready, .mapping_mode,
-    .marker_fits, .event_fits, .ring_lost, .ring_unknown,
+    .marker_fits, .event_fits, .ring_lost, .ring_unknown, .record_busy,
     .word(list_word), .word_valid(list_valid), .word_ready(list_ready),
     .dropped(dropped_events));
 
   ring_writer #(.EVENT_RESERVE(EVENT_RESERVE)) writer (
-    .clk, .rst, .mapping_mode,
+    .clk, .rst,
     .list_word, .list_valid, .list_ready, .marker_fits, .event_fits, .ring_lost, .ring_unknown,
-    .record_word, .record_valid, .record_first, .record_last, .record_ready, .dropped_records,
+    .record_word, .record_valid, .record_first, .record_last, .record_ready, .dropped_records, .record_busy,
     .fifo_data, .fifo_write, .fifo_full,
     .status_ready, .status_size_log2, .status_written, .status_acked, .status_valid,
     .sdram_down);

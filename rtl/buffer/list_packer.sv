@@ -12,6 +12,7 @@ module list_packer (
   input  wire logic [2:0]        event_fits,
   input  wire logic              ring_lost,
   input  wire logic              ring_unknown,
+  input  wire logic              record_busy,
 
   output logic [63:0]            word,
   output logic                   word_valid,
@@ -114,8 +115,10 @@ module list_packer (
   logic [2:0] fits;
   logic accept;
 
-  assign decide = decoded_valid && !emitting && !rst && !ring_unknown;
   assign recorded = !mapping_mode && item_known && (running || item_start);
+  // a record that the writer holds has taken room that the flags do not show
+  // yet, so a word is decided only after it, while other items still pass
+  assign decide = decoded_valid && !emitting && !rst && !ring_unknown && !(recorded && record_busy);
   // a TIME word follows every GAP word, so a reader can pick up the stream there
   assign need_time = item_short_time && (!time_valid || gap_pending || item_new_high);
 
@@ -136,7 +139,7 @@ module list_packer (
   // of a burst reach the stream without waiting for the next item
   logic gap_alone;
   assign gap_alone = gap_pending && !emitting && !in_valid && !held_valid && !decoded_valid && !mapping_mode
-                     && !ring_lost && !rst && event_fits[1];
+                     && !ring_lost && !rst && !record_busy && event_fits[1];
   assign word = queue[queue_next];
   assign word_valid = emitting;
 

@@ -6,7 +6,6 @@ module ring_writer #(
 ) (
   input  wire logic        clk,
   input  wire logic        rst,
-  input  wire logic        mapping_mode,
 
   input  wire logic [63:0] list_word,
   input  wire logic        list_valid,
@@ -22,6 +21,7 @@ module ring_writer #(
   input  wire logic        record_last,
   output logic             record_ready,
   output logic [31:0]      dropped_records,
+  output logic             record_busy,
 
   output logic [63:0]      fifo_data,
   output logic             fifo_write,
@@ -57,20 +57,27 @@ module ring_writer #(
   assign free_words = capacity - used;
 
   logic counted;
+  logic reserve;
+  logic drained;
   logic [2:0] marker_room;
   logic [2:0] event_room;
+  logic gap_owed;
 
   always_ff @(posedge clk) begin
     counted <= live;
     space <= free_words >= 24'd1 ? 23'(free_words - 24'd1) : 23'd0;
     record_room <= free_words >= 24'd2 ? 23'(free_words - 24'd2) : 23'd0;
+    reserve <= gap_owed;
+    drained <= used == '0;
   end
 
-  // room for one to three list words, with and without the event reserve
+  // room for one to three list words, with and without the event reserve.
+  // A record GAP word that is owed goes ahead of the next list word, so its
+  // word is kept out of the room that the list packer sees.
   always_ff @(posedge clk)
     for (int i = 0; i < 3; i++) begin
-      marker_room[i] <= free_words >= 24'(i + 2);
-      event_room[i] <= free_words >= 24'(i + 2 + EVENT_RESERVE);
+      marker_room[i] <= free_words >= 24'(i + 2) + 24'(gap_owed);
+      event_room[i] <= free_words >= 24'(i + 2 + EVENT_RESERVE) + 24'(gap_owed);
     end
 
   assign space_words = live && counted ? space : 23'd0;
@@ -126,41 +133,65 @@ module ring_writer #(
   logic          gap_pending;
   logic [31:0]   gap_count;
   logic          record_fits;
+  logic          gap_room;
+  logic          gap_alone;
   logic          gap_write;
   logic          record_write;
+  logic          record_drop;
+  logic          record_start;
 
   // the header's length against the room in words
   assign record_fits = live && counted && held_nonzero && held_small && held_span <= record_room;
+  assign gap_room = live && !fifo_full && space_words != 0;
+  assign gap_alone = gap_pending && (space_words >= 23'(RECORD_WORDS + 1) || counted && drained);
+
+  // A held header waits for the rest of a list item already under way,
+  // whose room the list packer has counted. From then on the record is
+  // written or dropped whole while list words wait, and the list packer
+  // decides on no new word until record_busy falls.
+  assign record_busy = held_valid || record_state != REC_IDLE;
 
   always_comb begin
     gap_write = 1'b0;
     record_write = 1'b0;
+    record_drop = 1'b0;
+    record_start = 1'b0;
     held_take = held_valid && !ring_unknown;
-    if (mapping_mode && !ring_unknown)
+    if (!ring_unknown)
       case (record_state)
-        // the GAP word goes ahead of the next record, or on its own once a
-        // whole record fits again
+        // a record GAP word goes ahead of the next word of either kind, or on
+        // its own once a whole record fits or the ring has been acknowledged
         REC_IDLE:
-          if (held_valid && held_first && record_fits) begin
-            held_take = 1'b0;
-            gap_write = gap_pending && !fifo_full;
-          end else if (!held_valid && gap_pending && live && space_words >= 23'(RECORD_WORDS + 1))
-            gap_write = !fifo_full;
+          if (list_valid) begin
+            if (held_valid && held_first)
+              held_take = 1'b0;
+            gap_write = gap_pending && gap_room;
+          end else if (held_valid && held_first) begin
+            if (record_fits) begin
+              held_take = 1'b0;
+              gap_write = gap_pending && gap_room;
+              record_start = !gap_pending;
+            end else
+              record_drop = 1'b1;
+          end else if (!held_valid)
+            gap_write = gap_alone && gap_room;
         REC_PASS: begin
           held_take = held_valid && live && !fifo_full && space_words != 0;
           record_write = held_take;
+          record_drop = !live;
         end
+        REC_DROP:
+          gap_write = gap_alone && gap_room;
         default: ;
       endcase
   end
 
-  assign list_ready = live && !fifo_full && !mapping_mode;
+  assign gap_owed = gap_pending || record_drop;
+  assign list_ready = live && !fifo_full && record_state == REC_IDLE && !gap_pending;
   assign fifo_write = gap_write || record_write || (list_valid && list_ready);
-  // in mapping mode a GAP word is written only in REC_IDLE and a record word
-  // only in REC_PASS, so the state selects the word
-  assign fifo_data = !mapping_mode ? list_word
-                   : record_state == REC_IDLE ? {WORD_GAP, 4'd1, 24'd0, gap_count}
-                   : held_word;
+  assign fifo_data = gap_write ? {WORD_GAP, 4'd1, 24'd0, gap_count}
+                   : record_write ? held_word
+                   : list_word;
 
   always_ff @(posedge clk) begin
     if (fifo_write)
@@ -187,27 +218,26 @@ module ring_writer #(
       capacity <= 24'd1 << (status_size_log2 - 5'd3);
     end
 
+    if (gap_write) begin
+      gap_pending <= 1'b0;
+      gap_count <= '0;
+    end
+    if (record_drop) begin
+      dropped_records <= dropped_records + 1'b1;
+      gap_count <= gap_count + 1'b1;
+      gap_pending <= 1'b1;
+    end
+
     case (record_state)
       REC_IDLE:
-        if (gap_write) begin
-          gap_pending <= 1'b0;
-          gap_count <= '0;
-        end else if (mapping_mode && held_valid && held_first)
-          if (!record_fits) begin
-            dropped_records <= dropped_records + 1'b1;
-            gap_count <= gap_count + 1'b1;
-            gap_pending <= 1'b1;
-            if (!held_last)
-              record_state <= REC_DROP;
-          end else if (!gap_pending)
-            record_state <= REC_PASS;
-      REC_PASS:
-        if (!live) begin
-          dropped_records <= dropped_records + 1'b1;
-          gap_count <= gap_count + 1'b1;
-          gap_pending <= 1'b1;
+        if (record_start)
+          record_state <= REC_PASS;
+        else if (record_drop && !held_last)
           record_state <= REC_DROP;
-        end else if (record_write && held_last)
+      REC_PASS:
+        if (record_drop)
+          record_state <= REC_DROP;
+        else if (record_write && held_last)
           record_state <= REC_IDLE;
       REC_DROP:
         if (held_valid && held_last)
@@ -233,8 +263,13 @@ module ring_writer #(
   always_ff @(posedge clk)
     if (!rst)
       for (int i = 0; i < 3; i++)
-        assert (marker_fits[i] == (space_words >= 23'(i + 1)) && event_fits[i] == (space_words >= 23'(i + 1 + EVENT_RESERVE)))
+        assert (marker_fits[i] == (space_words >= 23'(i + 1) + 23'(reserve))
+                && event_fits[i] == (space_words >= 23'(i + 1 + EVENT_RESERVE) + 23'(reserve)))
           else $error("list room flag %0d differs from the free space", i);
+
+  always_ff @(posedge clk)
+    if (!rst && live && counted)
+      assert (used <= capacity) else $error("%0d words owed to a ring of %0d", used, capacity);
 `endif
 
 endmodule

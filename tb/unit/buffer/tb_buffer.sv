@@ -42,6 +42,7 @@ module tb_buffer;
   logic        record_ready;
   logic [31:0] dropped_events;
   logic [31:0] dropped_records;
+  logic        record_busy;
   logic [4:0]  ring_size_log2 = 5'd25;
   logic [31:0] resend_timeout_us = 32'd0;
   logic        sdram_ready;
@@ -374,6 +375,8 @@ module tb_buffer;
   longint      last_resend = -1;
   longint      ack_request = -1;
   bit          checking = 1;
+  bit          capture = 0;
+  logic [63:0] captured [$];
 
   // eth_tx rules: a word of the announced epoch is sent when the MAC is ready,
   // a newer one (1 to 7 ahead) waits for its announcement, an older one is
@@ -420,6 +423,8 @@ module tb_buffer;
       end else if (host_offset == host_expected) begin
         if (host_offset % 8 == 0)
           low_half = head_word;
+        else if (capture)
+          captured.push_back({head_word, low_half});
         else if (checking) begin
           if (mapping_mode)
             check_record_word({head_word, low_half});
@@ -504,6 +509,31 @@ module tb_buffer;
       since_rewind = 1;
     end else if (since_rewind < 1000)
       since_rewind++;
+
+  // the writer stays busy from a record's header to its last word
+  always @(negedge clk)
+    if (!rst && record_word_index != 0 && !record_busy)
+      fail($sformatf("record_busy low at word %0d of record %0d", record_word_index, record_index));
+
+  // a captured stream holds records and record GAP words, then list words
+  task automatic check_captured();
+    automatic int i = 0;
+    while (i < captured.size() && (ref_record_word != 0 || captured[i][63:60] == 4'h9
+                                   || captured[i][63:56] == {4'h8, 4'd1})) begin
+      check_record_word(captured[i]);
+      i++;
+    end
+    if (ref_record != record_count || ref_record_word != 0)
+      fail($sformatf("list words begin at record %0d word %0d of %0d records", ref_record, ref_record_word,
+                     record_count));
+    if (gap_total != longint'(dropped_records))
+      fail($sformatf("record GAP words count %0d, dropped_records %0d", gap_total, dropped_records));
+    while (i < captured.size()) begin
+      check_list_word(captured[i]);
+      i++;
+    end
+    check_list_end();
+  endtask
 
   // common tasks
   task automatic wait_proc(input int cycles);
@@ -1030,6 +1060,79 @@ module tb_buffer;
     $display("resumed stream: %0d words checked against the model", words_checked);
   endtask
 
+  task automatic test_record_mode_change();
+    mapping_mode = 1;
+    capture = 1;
+    record_count = 1;
+    run_start(9);
+    add_events(200);
+    run_stop();
+    start_up();
+    record_feed = 1;
+    wait (record_word_index == 3000);
+    mapping_mode = 0;
+    item_gap = 1;
+    feed = 1;
+    drain(20000);
+    check_captured();
+    if (dropped_records != 0 || dropped_events != 0)
+      fail($sformatf("%0d records and %0d events dropped", dropped_records, dropped_events));
+    $display("words captured: %0d", captured.size());
+  endtask
+
+  task automatic test_record_gap_list();
+    mapping_mode = 1;
+    capture = 1;
+    ring_size_log2 = 5'd17;
+    record_count = 2;
+    run_start(10);
+    add_events(300);
+    run_stop();
+    start_up();
+    host_stall = 1;
+    record_feed = 1;
+    wait (record_index == 2);
+    wait_proc(2000);
+    if (dropped_records != 1)
+      fail($sformatf("%0d records dropped at a full ring, expected 1", dropped_records));
+    mapping_mode = 0;
+    item_gap = 9;
+    feed = 1;
+    wait (item_index == items.size());
+    wait_proc(5000);
+    host_stall = 0;
+    drain(40000);
+    check_captured();
+    $display("record GAP words: %0d, words captured: %0d", gap_words, captured.size());
+  endtask
+
+  task automatic test_record_gap_small();
+    automatic longint reported = 0;
+    mapping_mode = 1;
+    capture = 1;
+    ring_size_log2 = 5'd16;
+    record_count = 3;
+    ack_every = 8;
+    run_start(11);
+    add_events(100);
+    run_stop();
+    start_up();
+    record_feed = 1;
+    wait (record_index == 3);
+    wait_proc(20000);
+    foreach (captured[i])
+      if (captured[i][63:56] == {4'h8, 4'd1})
+        reported += captured[i][31:0];
+    if (dropped_records != 3 || reported != 3)
+      fail($sformatf("%0d records dropped, %0d reported by GAP words in mapping mode", dropped_records, reported));
+    mapping_mode = 0;
+    item_gap = 9;
+    feed = 1;
+    drain(20000);
+    check_captured();
+    $display("record GAP words: %0d", gap_words);
+  endtask
+
   initial begin
     in = '0;
     if (!$value$plusargs("test=%s", test_name))
@@ -1042,6 +1145,9 @@ module tb_buffer;
       "timeout":      test_resend(1);
       "full_list":    test_full_list();
       "full_mapping": test_full_mapping();
+      "record_mode_change": test_record_mode_change();
+      "record_gap_list": test_record_gap_list();
+      "record_gap_small": test_record_gap_small();
       "ack_beyond":   test_ack_beyond();
       "sdram_reset":  test_sdram_reset();
       "sdram_reset_mapping": test_sdram_reset_mapping();
