@@ -27,6 +27,7 @@ module spectrum_banks
 
   output logic [31:0] merged_advances,
   output logic [31:0] lost_latches,
+  output logic        stop_done,
   output logic        readout_busy
 );
 
@@ -536,7 +537,10 @@ module spectrum_banks
   assign record_word = fifo_q[63:0];
   assign record_first = fifo_q[64];
   assign record_last = fifo_q[65];
-  assign readout_busy = readout_active || start_readout;
+  // from the closing marker until the last word has left the fifo, so that it
+  // joins stop_done and the writer's own busy flag without a gap
+  assign readout_busy = start_readout || readout_active || fifo_wr || fifo_level != '0;
+  assign stop_done = marker_valid && marker_stop;
 
   // registered, so a word shows in it eight cycles after its last bin is issued. two more words
   // can be on their way by then, well inside the depth of the fifo.

@@ -133,6 +133,8 @@ module dpp_top
   logic                software_advance;
   logic                gate_enable;
   logic                gate_active_low;
+  logic                pixel_running;
+  logic                records_owed;
   logic                running;
   logic [COARSE_BITS-1:0] time_now;
   logic [31:0]         pixel_number;
@@ -305,7 +307,7 @@ module dpp_top
     .boundary_ce(),
     .counter_latch(counter_latch),
     .gate_veto(gate_veto),
-    .running(running),
+    .running(pixel_running),
     .pixel_number(pixel_number),
     .marker_drops(),
     .marker_head(marker_head),
@@ -513,6 +515,10 @@ module dpp_top
   logic        record_first;
   logic        record_last;
   logic        record_ready;
+  logic        record_busy;
+  logic        readout_busy;
+  logic        spectra_stop_done;
+  logic        stop_owed;
 
   // each side takes the cluster on its own and it leaves when both have it,
   // so neither side's valid waits on the other's ready
@@ -576,8 +582,24 @@ module dpp_top
     .record_ready(record_ready),
     .merged_advances(merged_advances),
     .lost_latches(lost_latches),
-    .readout_busy()
+    .stop_done(spectra_stop_done),
+    .readout_busy(readout_busy)
   );
+
+  // A mapping run stays running until the STOP's record and every one before
+  // it has been written to the ring or dropped, so that the mode cannot change
+  // under a record. The flag covers the STOP from the fork to the spectra,
+  // and the readout and the ring writer take over from there.
+  always_ff @(posedge clk_proc)
+    if (rst_cluster)
+      stop_owed <= 1'b0;
+    else if (stop_passed && mapping_mode)
+      stop_owed <= 1'b1;
+    else if (spectra_stop_done)
+      stop_owed <= 1'b0;
+
+  assign records_owed = stop_owed || readout_busy || record_busy;
+  assign running = pixel_running || records_owed;
 
   // SDRAM ring and stream
   logic [31:0] stream_word;
@@ -607,6 +629,7 @@ module dpp_top
     .record_ready(record_ready),
     .dropped_events(dropped_events),
     .dropped_records(dropped_records),
+    .record_busy(record_busy),
     .clk_sdram(clk_sdram),
     .rst_sdram(rst_buffer_sdram),
     .clk_sdram_shift(clk_sdram_shift),

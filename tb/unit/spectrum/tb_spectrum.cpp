@@ -438,6 +438,20 @@ public:
         bool last = dut_->record_last;
         busy_ = dut_->readout_busy || dut_->record_valid;
 
+        // the top level keeps running from a STOP's take to its stop_done, and readout_busy must
+        // carry it from there to the record's last word without a gap
+        if (!rst_ && stop_watch_ && !stop_owed_ && !dut_->readout_busy)
+            stop_released_ = true;
+        if (out && stop_watch_ && stop_released_)
+            fail("record word after readout_busy fell behind a STOP");
+        if (stop_owed_ && ++stop_wait_ > 4)
+            fail("no stop_done within four cycles of the STOP's take");
+        if (dut_->stop_done && !rst_) {
+            if (!stop_owed_)
+                fail("stop_done without a STOP taken");
+            stop_owed_ = false;
+        }
+
         dut_->clk = 1;
         dut_->eval();
         ++cycle_;
@@ -475,6 +489,13 @@ public:
                 model_records_.emplace_back(model_words_.begin(), model_words_.begin() + long(length));
                 model_words_.erase(model_words_.begin(), model_words_.begin() + long(length));
             }
+            if (stream_.front().cluster.marker && stream_.front().cluster.source == kStop) {
+                stop_watch_ = true;
+                stop_owed_ = true;
+                stop_released_ = false;
+                stop_wait_ = 0;
+            } else if (stream_.front().cluster.marker && stream_.front().cluster.source == kStart)
+                stop_watch_ = false;
             last_taken_ = stream_.front().cluster;
             stream_.pop_front();
             ++taken;
@@ -532,6 +553,8 @@ public:
         rst_ = false;
         stream_.clear();
         hidden_ = false;
+        stop_watch_ = false;
+        stop_owed_ = false;
         latches_.clear();
         partial_.clear();
         restart_models();
@@ -595,6 +618,10 @@ private:
     bool rst_ = true;
     unsigned reset_edges_ = 0;
     bool busy_ = false;
+    bool stop_watch_ = false;
+    bool stop_owed_ = false;
+    bool stop_released_ = false;
+    unsigned stop_wait_ = 0;
     bool hidden_ = false;
     dpp::Cluster last_taken_;
     Record partial_;
