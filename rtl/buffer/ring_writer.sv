@@ -76,8 +76,8 @@ module ring_writer #(
   // word is kept out of the room that the list packer sees.
   always_ff @(posedge clk)
     for (int i = 0; i < 3; i++) begin
-      marker_room[i] <= free_words >= 24'(i + 2) + 24'(gap_owed);
-      event_room[i] <= free_words >= 24'(i + 2 + EVENT_RESERVE) + 24'(gap_owed);
+      marker_room[i] <= gap_owed ? free_words >= 24'(i + 3) : free_words >= 24'(i + 2);
+      event_room[i] <= gap_owed ? free_words >= 24'(i + 3 + EVENT_RESERVE) : free_words >= 24'(i + 2 + EVENT_RESERVE);
     end
 
   assign space_words = live && counted ? space : 23'd0;
