@@ -108,6 +108,20 @@ count is outside 1 to 32, or that is shorter than 8 + 8n bytes is dropped
 without a reply and changes nothing. Bytes after the last operation are
 ignored.
 
+The register bridge takes the time below for each operation.
+
+===============================================================  ===========  =======
+Operation                                                        Proc cycles  Time
+===============================================================  ===========  =======
+read of a channel setting, a ``ROI`` or a ``FLASH_BUFFER`` word  8            100 ns
+read of a channel counter                                        10           125 ns
+any other operation, and every refused one                       7            87.5 ns
+===============================================================  ===========  =======
+
+A ``ROI`` access that arrives within 128 proc cycles of the end of a proc
+reset waits until the defaults of the regions have been written, and takes
+up to 128 cycles longer.
+
 The device keeps the sequence number of the last executed command and its
 reply. A command whose sequence number equals that number is not executed
 again, and the saved reply is sent once more. A command with any other
@@ -137,7 +151,7 @@ Address  Name             Access  Width  Reset       Domain  Fields
                                                              [15:8] run number
 0x000C   STATUS           RO      5      --          proc    [0] running, [1] ADC A lanes valid,
                                                              [2] ADC B lanes valid, [3] SDRAM ready,
-                                                             [4] Ethernet link
+                                                             [4] Ethernet link (RXC present)
 0x0010   TIME_LO          RO      32     --          proc    time base [31:0], latches TIME_HI
 0x0014   TIME_HI          RO      16     0           proc    time base [47:32] latched by TIME_LO
 0x0018   PIXEL_NUMBER     RO      32     0           proc    number of the open pixel
@@ -157,6 +171,10 @@ while run is 1 stops it. The run number goes into the START word. The mode
 can change only while no run is on. ``STATUS`` running is high from the write
 that starts a run until the STOP marker has left the coincidence unit.
 
+``STATUS`` Ethernet link is set while the receive clock from the PHY
+(``RXC``) is present, the condition that also releases the eth_rx reset. It
+does not follow the link status of the PHY or the in-band status.
+
 A write of ``CONTROL`` that would start a run gets status 4 and changes
 nothing while a converter is enabled and not deskewed. A converter is enabled
 when ``CH_CONTROL`` enable is set for any of its eight channels, and it is
@@ -168,6 +186,12 @@ is merged into the open pixel and counted in ``MERGED_ADVANCES`` as well, so
 its record stays consistent. A record that lacks the set of its START or STOP
 gives 0 for the real time, live time and input count of every channel. The
 count starts at the proc reset and wraps.
+
+``PIXEL_NUMBER`` and the number in a BOUNDARY word count every pixel
+advance of a run, also one whose marker request is dropped at a full marker
+FIFO of pixel control. The spectrum banks number the records from the BOUNDARY
+markers that reach them, so after such a drop the records of the run carry
+numbers one below those of ``PIXEL_NUMBER``.
 
 ADC registers
 ~~~~~~~~~~~~~
@@ -183,7 +207,7 @@ Offset  Name         Access  Width  Reset  Domain    Fields
                                                      [2] lanes valid, [3] release done,
                                                      [4] deskew done, [5] deskewed,
                                                      [6] offset error, [7] deskew needed,
-                                                     [15:8] retrain count, [23:16] measured phase,
+                                                     [15:8] lock losses, [23:16] measured phase,
                                                      [28:24] lanes found
 0x08    ADC_SPI      RW      25     0      proc      write [23:0] sends one 24-bit transfer,
                                                      read [23:0] received data, [31] busy
@@ -198,7 +222,14 @@ offset from the frame clock fell outside -1 to +1, and that lane's samples are
 then wrong. Lanes found counts the data lanes, 0 to 16, that showed an eye.
 Deskew needed is set by a retrain whose frame clock has drifted more than
 200 ps (8 delay steps) since the last deskew, and is cleared by the next
-deskew and by the board reset.
+deskew and by the board reset. Lock losses counts the falls of frame lock
+since the proc reset, so every train write made while locked and every loss
+of frame lock or of the bit clock counts, and the training after the board
+reset leaves it at 0. It wraps.
+
+A write of ``ADC_CONTROL`` gets status 2 and changes nothing while bit clock
+present is clear, because the capture core is then in reset. A read of
+``ADC_CONTROL`` always gets status 0.
 
 A deskew needs the converter's test pattern on the data lanes. The host
 performs it while no run is on:
@@ -297,7 +328,10 @@ Address  Name             Access  Width  Reset  Domain  Fields
 0x0710   DROPPED_RECORDS  RO      32     0      proc    pixel records dropped at a full ring
 =======  ===============  ======  =====  =====  ======  ==============================================
 
-A ``RING_SIZE`` value below 16 is taken as 16 and a value above 25 as 25.
+A ``RING_SIZE`` value below 16 is taken as 16 and a value above 25 as 25,
+and reads back as the value taken. ``RING_SIZE`` 16 must not be used in
+mapping mode. A pixel record of 66,592 bytes does not fit in a ring of
+64 KB, so every record is dropped.
 ``RING_STATUS`` and ``RING_FILL`` are sampled in sdram about every 10 us, so
 a read may return a value up to that old.
 
@@ -313,7 +347,7 @@ Address  Name             Access  Width  Reset       Domain  Fields
 0x080C   STREAM_PORT      RW      16     7701        eth_tx  UDP port of the host for data packets
 0x0810   RESEND_TIMEOUT   RW      32     10000       sdram   resend timeout in microseconds
 0x0814   PACKETS_SENT     RO      32     0           eth_tx  data packets sent, resends included
-0x0818   RESENDS          RO      32     0           eth_tx  resend requests received
+0x0818   RESENDS          RO      32     0           eth_tx  valid RESEND datagrams received
 0x081C   TIMEOUT_RESENDS  RO      32     0           eth_tx  rewinds started by the resend timeout
 0x0820   MDIO_COMMAND     RW      12     0           proc    [4:0] register address, [12:8] PHY
                                                              address, [16] write, [31] start
@@ -334,10 +368,10 @@ frame. The reply to a command that changes ``NET_MAC_HI``, ``NET_MAC_LO`` or
 ``NET_IP`` may leave with the old or the new source address, so the host
 sends its next command to the new one.
 
-``RESENDS`` counts the resend requests of the host and ``TIMEOUT_RESENDS`` the
-rewinds that the device starts by itself when no acknowledgement arrives for
-``RESEND_TIMEOUT``. ``RX_DROPS`` counts the frames dropped whole in the
-first microsecond after an eth_rx reset: every frame that ends before the
+``RESENDS`` counts every valid RESEND datagram, one that is ignored too, and
+``TIMEOUT_RESENDS`` the rewinds that the device starts by itself when no
+acknowledgement arrives for ``RESEND_TIMEOUT``. ``RX_DROPS`` counts the
+frames dropped whole in the first microsecond after an eth_rx reset: every frame that ends before the
 network settings have crossed again, whatever its destination, and every
 valid echo request or register command whose start delimiter arrives within
 15 receive clock cycles of the end of the reset. The host repeats them. The
@@ -380,7 +414,8 @@ clears the trial, reverted and busy and returns the cells to step 0; an
 eth_rx or eth_tx reset leaves them as they are.
 
 To centre the capture, the host steps ``RX_DELAY`` over its range on a quiet
-link, sends a burst of echo requests at each setting, and counts the replies
+link, sends echo requests at each setting, each one after the reply to the
+one before (or after a timeout when none comes), and counts the replies
 (a setting on which no command arrives reverts by itself after 1.68 s). It
 then writes the middle of the widest run of settings with every reply, reads
 the register back to keep it, and repeats the search after a change of PHY,
@@ -619,9 +654,15 @@ the words already queued for transmission and increments the replay epoch
 carried with every word. Two rewinds are at least 1 us apart, and a request
 that arrives sooner is taken when that time has passed. A timeout of 0 turns
 the timer off. The host drops
-data below its acknowledged offset. A packet whose offset is below the host's
-acknowledged offset can only mean that the ring restarted after an sdram
-reset.
+data below its acknowledged offset. A rewind sends such data when
+acknowledgements were lost, so data below that offset does not show a
+restart of the stream.
+
+The stream restarts at offset 0 after an sdram reset. The causes of that
+reset (PLL0 lock lost, board reset) reset proc as well, so the host
+recognizes the restart by the proc reset, for example by a time base
+(``TIME_HI``, ``TIME_LO``) that reads lower than at its previous read. It
+then takes the stream from offset 0 again.
 
 Stream contents
 ---------------
@@ -638,8 +679,8 @@ Type  Word      Layout
 ====  ========  =======================================================================
 1     EVENT     [59:56] channel, [55:51] mult, [50:48] flags (NOENERGY, CLIPPED, EARLY
                 from bit 48), [47:32] energy, [31:4] coarse time [27:0], [3:0] fraction
-2     TIME      [51:0] timestamp whose bits [51:32] apply to the words that follow
-3     BOUNDARY  [59:32] pixel number [27:0], [31:0] timestamp [31:0]
+2     TIME      [51:0] whole timestamp of the word that follows it
+3     BOUNDARY  [51:32] pixel number [19:0], [31:0] timestamp [31:0]
 4     START     [59:52] run number, [51:0] timestamp of the start, the epoch
 5     STOP      [51:0] timestamp of the stop
 6     DEAD      [47:32] channels going dead, [31:0] timestamp [31:0]
@@ -708,6 +749,10 @@ Case                                                 Outcome
 ===================================================  ==================================================================
 Two register commands                                The second is dropped without a reply if it arrives while the
                                                      first is in progress. Otherwise they run in arrival order.
+Two echo requests                                    The device holds one echo request, from the end of its frame
+                                                     until its reply has been sent. A request whose frame begins in
+                                                     that time is dropped without a reply, so a burst of requests at
+                                                     line rate is never answered in full.
 Repeated sequence number                             The saved reply is sent again, nothing is executed.
 Setting written during a run                         Writes to every channel setting, ``CELL_MAP``, ``ROI``, ``COINC_MODE``,
                                                      ``COINC_WINDOW`` and ``RING_SIZE`` get status 3 and change nothing
@@ -902,13 +947,12 @@ cycle) more after every read burst before its next command, and the drivers
 come on at R + 50 ns and reach the pins from R + 52.9 ns, 9.17 ns after the
 bus is free. One cycle is the least that clears the overlap.
 
-The extra cycle makes every read burst 37 cycles long, as long as a write
-burst, where it was 36. The SDRAM budget of the specification already counts
-37 cycles for a read burst followed by a write, so the mixed-traffic figure
-of 341 MB/s stands. A stretch of reads alone, as when the ring drains after a
-stall, slows from 128 / 36 to 128 / 37 bytes per cycle, 2.7% of the read
-rate (from 356 to 346 MB/s before refresh) against the 115.7 MB/s that the
-Ethernet side can take, so the cost is negligible.
+The extra cycle makes a read access of 32 words 37 cycles long from its
+ACTIVE to the next, which the SDRAM budget of the specification counts. A
+stretch of 32-word reads alone, as when the ring
+drains after a stall, moves 128 bytes in 37 cycles instead of 36, 2.7% less
+(346 MB/s against 356 MB/s before refresh), far above the 115.7 MB/s that
+the Ethernet side can take, so the cost is negligible.
 
 The SDRAM model of the testbenches adds the delays outside the SDRAM to its
 read data, because the simulated pins have none. Its ``T_ROUND_TRIP`` (5.5 ns)
@@ -991,5 +1035,10 @@ ADC control
 ~~~~~~~~~~~
 
 The ADC serial interface is a three-wire SPI of 24-bit transfers at 5 MHz,
-driven from proc, one per ``ADC_SPI`` write.
+driven from proc, one per ``ADC_SPI`` write. ``adc_sclk`` is low between
+transfers, and a transfer has 24 clock periods under one chip select, most
+significant bit first. The device changes ``adc_sdio`` after each falling
+edge of ``adc_sclk`` and samples it on each rising edge. A transfer with bit
+23 set releases ``adc_sdio`` for its last 8 bits, which the converter drives.
+``ADC_SPI`` [23:0] reads the 24 bits sampled in the last transfer.
 

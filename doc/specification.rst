@@ -89,7 +89,7 @@ bit of each field.
      - ``event_t``. A marker keeps payload bits [15:0] in ``energy`` and
        [19:16] in ``flags``.
 
-Marker payloads are the pixel number bits [15:0] for BOUNDARY, the run number
+Marker payloads are the pixel number bits [19:0] for BOUNDARY, the run number
 for START, nothing for STOP, and the mask of channels changing state for DEAD
 and ALIVE.
 
@@ -227,7 +227,7 @@ Port               Dir  Width  Meaning
 ``clock_present``  out  1      bit clock present
 ``frame_locked``   out  1      frame clock pattern found
 ``release_done``   out  1      phase measured and read side released
-``retrain_count``  out  8      trainings since reset
+``retrain_count``  out  8      falls of frame lock since the proc reset
 ``phase``          out  8      measured phase of the word clock
 ``lane_status``    out  9      result of the last training (see Lane
                                training)
@@ -602,10 +602,10 @@ member is dropped and counted in ``COINC_PILEUP``. In sum mode any other
 cluster leaves as one event with energy min(sum, 65535), CLIPPED when the sum
 saturated, the channel of the largest energy, its multiplicity and the seed
 timestamp. In reject mode a cluster with more than one member is dropped and
-counted in ``COINC_REJECTED``, and a single event leaves unchanged. Because
-the window is common to all slots, closing in seed order keeps the output in
-time order, and a marker leaves ahead of clusters seeded at its own
-timestamp.
+counted in ``COINC_REJECTED``, and a single event leaves unchanged apart
+from EARLY. Because the window is common to all slots, closing in seed order
+keeps the output in time order, and a marker leaves ahead of clusters seeded
+at its own timestamp.
 
 Closing on the stream time lets a marker leave when the beam stops, since no
 later event is needed to close the clusters ahead of it. The unit accepts one
@@ -645,8 +645,10 @@ enters its marker FIFO. That FIFO holds eight request words, one per sample,
 while the merge holds the markers back. A request that finds it full is
 dropped and counted in ``marker_drops``, and no set is latched for it. A
 dropped BOUNDARY therefore joins the open pixel, which neither the record nor
-``MERGED_ADVANCES`` shows. In list mode the markers reach only the list
-packer, and no set is latched. The mode can change only while no run is on,
+``MERGED_ADVANCES`` shows. The banks number the records from the BOUNDARY
+markers that reach them, while ``PIXEL_NUMBER`` counts the dropped advance
+too, so the later records of the run carry numbers one below it. In list
+mode the markers reach only the list packer, and no set is latched. The mode can change only while no run is on,
 and a run counts as on until its STOP marker has left the cluster fork, so
 every marker of a run reaches the side that the run's mode selects.
 The banks swap at the BOUNDARY marker, so all 16 channels swap at one stream
@@ -965,9 +967,11 @@ sdram
    a GAP word opens the new ring once space returns. The read FIFO shows empty
    to eth_tx, so no data packets leave. Register accesses to ``RING_SIZE``,
    ``RING_STATUS``, ``RING_FILL`` and ``RESEND_TIMEOUT`` get status 2, and
-   the register file sends its ring settings again when the reset ends. The
-   host recognizes the restart because a data packet carries an offset below
-   its own acknowledged offset, which a resend never does.
+   the register file sends its ring settings again when the reset ends.
+   Every cause of this reset resets proc as well, and the host recognizes the
+   restart of the stream by that proc reset (see the interface description,
+   Data stream). A packet below the host's acknowledged offset does not show
+   it, because a rewind after lost acknowledgements sends such packets too.
    Acknowledgements of the old stream are above the new sent offset and are
    ignored.
 
@@ -984,8 +988,10 @@ eth_tx
 
 eth_rx
    Frames arriving during the reset are lost, including acknowledgements,
-   resend requests and register commands. The acknowledged offset in sdram
-   keeps its last value. With no acknowledgement the resend timer rewinds the
+   resend requests and register commands. A command whose frame had ended
+   before the reset is either executed whole and answered or dropped whole
+   without a reply. The acknowledged offset in sdram keeps its last value.
+   With no acknowledgement the resend timer rewinds the
    stream after ``RESEND_TIMEOUT``. The host repeats unanswered commands. A
    stale acknowledgement that arrives later is ignored because
    acknowledgements are cumulative. The receive side's copy of the MAC and
@@ -1013,9 +1019,9 @@ ADC capture core
    affected. When the bit clock returns, the core trains, the phase is
    measured and the FIFO released, the lanes become valid, an ALIVE marker
    enters the stream, and the channels settle for 1,024 samples, which are
-   charged as dead time. A write of ``ADC_CONTROL`` with the train bit set
-   during the reset gets status 2 and changes nothing, and ``ADC_STATUS`` can
-   always be read.
+   charged as dead time. Every write of ``ADC_CONTROL`` during the reset gets
+   status 2 and changes nothing, and a read of ``ADC_CONTROL`` or
+   ``ADC_STATUS`` gets status 0.
 
 Clock and frame loss
 --------------------
@@ -1356,10 +1362,9 @@ SDRAM
 ~~~~~
 
 The SDRAM is 256 Mbit, 32 bits wide, with 4 banks of 8,192 rows of 256
-columns, at 100 MHz. Its peak is 400 MB/s. Every access is a burst of 32
-words (128 bytes) within one row, opened by ACTIVE and closed by a
-precharge. The device figures below are assumed from a common speed grade
-and must be checked against the part fitted to the board.
+columns, at 100 MHz. Its peak is 400 MB/s. The device figures below are
+assumed from a common speed grade and must be checked against the part
+fitted to the board.
 
 ==================  ===============  ==============
 Figure              Assumed value    Cycles at 10 ns
@@ -1373,21 +1378,52 @@ tRFC (= tRC)        66 ns            7
 refresh interval    7.8 us           780
 ==================  ===============  ==============
 
-A write burst is ACTIVE, tRCD (2), 32 data cycles, tWR (2) and tRP (2), 38
-cycles. A read burst is ACTIVE, tRCD (2), CAS latency (3), 32 data cycles,
-and a precharge issued two cycles before the last data, which with tRP gives
-36 cycles, plus one cycle of bus turnaround at each change from read to
-write, 37 cycles. Mixed traffic averages about 37.5 cycles per 128 bytes,
-341 MB/s or 85% of the peak. The controller refreshes every 750 cycles
-(7.5 us, inside the 7.8 us interval), and each refresh costs tRFC plus up to
-two cycles to close the banks, about 1.2%, which leaves 84%, or 337 MB/s.
+The controller sets a burst length of 1 and issues one READ or WRITE command
+per 32-bit word. An access opens one row with ACTIVE, gives a command in
+every cycle for 2 to 32 words of that row, and closes the row with a
+precharge. The ring manager makes each access as long as the smallest of 32
+words, the words left in the row, and for a write the words in the write
+FIFO and the free ring space, for a read the unread words and the room in
+the read FIFO (see Read FIFO). Every length is even. When reads and writes
+both wait they alternate, unless the write FIFO holds 256 of its 512 words or
+more, in which case writes go first.
 
-The load is 66.59 MB/s written and 66.59 MB/s read, 133 MB/s or 33% of the
-peak. While the ring drains after a stall, the read side runs at the Ethernet
-payload rate, so the load is 66.59 + 115.7 = 182 MB/s, 46% of the peak. The
-requirement's budget of 70% of 400 MB/s, 280 MB/s, covers both, and the
-estimate above leaves a further 57 MB/s. At the shortest dwell without
-merged advances the load reaches 130.1 + 115.7 = 246 MB/s, 61% of the peak.
+================  ========================  ===========================
+Access            Cycles, ACTIVE to ACTIVE  32 words
+================  ========================  ===========================
+read of n words   n + 5, at least 8         37 cycles, 346 MB/s
+write of n words  n + 8                     40 cycles, 320 MB/s
+refresh           7, once in 750            0.9% of the cycles
+================  ========================  ===========================
+
+A read is ACTIVE, tRCD, the n READs, a precharge in the cycle after the last
+READ, tRP and one cycle of bus turnaround (``READ_TURNAROUND``, see the SDRAM
+budget in the interface description). tRAS holds the precharge of a read of
+2 words one cycle longer. A write is ACTIVE, tRCD, the n WRITEs, tWR, the
+precharge and tRP, n + 5 cycles in the controller. The ring manager issues
+its next request seven cycles after the last word of a write has been taken,
+three cycles after the controller is ready, because it lets its pointers
+settle for four cycles after every access. The controller refreshes every 750 cycles (7.5 us, inside the 7.8 us interval),
+between two accesses.
+
+With 32-word accesses, alternating reads and writes move 256 bytes in 77
+cycles, which leaves 329 MB/s or 82% of the peak after refresh, against the
+requirement's 70% of 400 MB/s (280 MB/s). The stream at full rate is written
+at 66.59 MB/s and read back at the same rate, which keeps the SDRAM busy for
+41% of its cycles (20.8% writing, 19.2% reading and 0.9% refreshing). While
+the ring drains after a stall, the reads run at the Ethernet payload rate of
+115.7 MB/s, and the share is 55%. At the shortest dwell without merged
+advances, 130.1 MB/s written and 115.7 MB/s read take 75%, which exceeds
+70% but leaves a quarter of the cycles free, and that dwell outruns the link
+in any case (see Pixel readout and dwell).
+
+Accesses are shorter than 32 words at the end of a row, when little data
+waits, and for reads when the read FIFO is nearly full. The read FIFO fills
+whenever the link and not the SDRAM limits the read rate, as in the drain
+after a stall. The reads then shrink to the room that the link frees and
+fill the cycles that the writes leave, so the 55% above is a lower bound for
+the drain. Waiting reads and writes alternate, so a write is never held back
+by more than one read access, however short the reads become.
 
 Ring
 ~~~~
@@ -1477,14 +1513,17 @@ and because the ring read would stop for up to 4.4 us after every rewind.
 Field upgrade write
 ~~~~~~~~~~~~~~~~~~~
 
-The register bridge executes one operation every seven proc cycles (87.5 ns),
-so a command of 32 operations takes 2.8 us in the device. Its datagram of
-264 payload bytes and its reply are each 330 byte times on the line
-(2.64 us), so the device can serve about one command every 8 us. The host
-waits for each reply before it sends the next command, because a command that
-arrives while one is in progress is dropped. The command rate is therefore
-set by the host's round trip, taken here as 100 us (assumed) for a program
-on a directly connected host, which gives about 9,000 commands per second.
+The register bridge takes four proc cycles more for an operation than the
+register bus takes for its access (see Register bus). A write of a
+``FLASH_BUFFER`` word takes 7 cycles (87.5 ns) and a read of one 8 cycles
+(100 ns), so a command of 32 buffer writes takes 2.8 us in the device and one
+of 32 buffer reads 3.2 us. The datagram of such a command (264 payload bytes) and
+its reply are each 330 byte times on the line (2.64 us), so the device can
+serve about one command every 8 to 8.5 us. The host waits for each reply
+before it sends the next command, because a command that arrives while one is
+in progress is dropped. The command rate is therefore set by the host's round
+trip, taken here as 100 us (assumed) for a program on a directly connected
+host, which gives about 9,000 commands per second.
 
 The upgrade image is the uncompressed bitstream of the LFE5U-85F, taken as
 2,300,000 bytes. It needs 36 erases of 64 KB and 8,985 page programs of 256

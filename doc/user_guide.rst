@@ -76,11 +76,11 @@ to 6 are repeated for that ADC.
 
 With auto retrain set, an ADC that loses frame lock trains again by itself on
 live data. Its eight channels are dead meanwhile, the loss is charged to their
-live time, and the run goes on. ``ADC_STATUS`` [15:8] counts the trainings.
-Such a retrain moves the data lanes with the frame clock, and sets deskew
-needed when the frame clock has drifted more than 200 ps since the deskew. The
-run in progress continues, and steps 3 to 6 are repeated for that ADC before
-the next run.
+live time, and the run goes on. ``ADC_STATUS`` [15:8] counts the losses of
+frame lock. Such a retrain moves the data lanes with the frame clock, and
+sets deskew needed when the frame clock has drifted more than 200 ps since
+the deskew. The run in progress continues, and steps 3 to 6 are repeated for
+that ADC before the next run.
 
 Channel and coincidence settings
 --------------------------------
@@ -265,7 +265,9 @@ temperature range. Each step from 0 to 127 is tried in turn:
 
 #. On a quiet link, write the step to ``RX_DELAY`` and wait at least
    6.35 us for the cells to move.
-#. Send a burst of echo requests (for example 100) and count the replies.
+#. Send echo requests (for example 100), each after the reply to the one
+   before or after a timeout when none comes, and count the replies. A
+   request sent sooner is dropped while the reply to the previous one waits.
 #. Read ``RX_DELAY`` in a command of its own. An answer keeps the step. A step
    on which no command gets through returns by itself to the last kept step
    1.68 s after its write, with [29] reverted set, so the host repeats the

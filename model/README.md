@@ -45,7 +45,7 @@ The model follows the channel, merge, coincidence, pixel-control, list-word and 
 | Sum | The energy sum saturates at 65,535 and sets CLIPPED. A 20-bit sum in the RTL must saturate and never wrap, because 17 full-scale members already overflow it. |
 | Mode 3 | COINC_MODE = 3 works as sum mode. |
 | TIME word | A TIME word goes ahead of the first timed word (EVENT, BOUNDARY, DEAD, ALIVE) after START or after a GAP word, and ahead of any timed word whose ts[51:32] differs from that of the last TIME word. START and STOP carry the full timestamp and never need one. |
-| BOUNDARY word | Bits [59:32] hold the 20-bit marker payload {flags, energy}, zero-extended. |
+| BOUNDARY word | Bits [51:32] hold the pixel number [19:0], the 20-bit marker payload {flags, energy}. |
 | Counter latch | A counter set is latched at run start and at each boundary sample b after sample b has been counted. A trigger at sample b has coarse time b - 1, so it belongs to the pixel that ends at b, which keeps counters and spectra in step. |
 | Merged advance | A BOUNDARY marker whose coarse time is less than 20,480 samples (512 µs) after that of the marker that started the last readout is merged into the open pixel. The record then keeps the number of the first pixel and counts the merged advances in word 1 [31:16]. A boundary that is not merged while a readout still runs must stall the stream in the RTL. |
 | Spectra | NOENERGY events are not histogrammed and not counted as output. The bin is energy >> 5. A hit on a bin at 65,535 is lost, still counted as output, and sets the overflow bit of its channel. |
