@@ -135,10 +135,11 @@ module list_packer (
     accept = accept && !ring_lost;
   end
 
-  // a GAP word goes out on its own once events fit again, so drops at the end
-  // of a burst reach the stream without waiting for the next item
+  // a GAP word goes out on its own once events fit again, in either mode, so
+  // drops at the end of a burst reach the stream without waiting for the next
+  // item or the next list run
   logic gap_alone;
-  assign gap_alone = gap_pending && !emitting && !in_valid && !held_valid && !decoded_valid && !mapping_mode
+  assign gap_alone = gap_pending && !emitting && !in_valid && !held_valid && !decoded_valid
                      && !ring_lost && !rst && !record_busy && event_fits[1];
   assign word = queue[queue_next];
   assign word_valid = emitting;

@@ -2,7 +2,7 @@ ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/buffer
 TESTS ?= list_basic wrap resend timeout full_list full_mapping ack_beyond sdram_reset sdram_reset_mapping tx_reset rx_reset proc_reset rate rewind_storm resend_burst resend_storm \
          stall stall_full full_list_even full_mapping_even stall_even stall_full_even \
-         record_mode_change record_gap_list record_gap_small
+         record_mode_change record_gap_list record_gap_small event_gap_mapping
 LONG_TESTS := stall_250ms stall_600ms
 
 RTL := $(ROOT)/rtl/dpp_pkg.sv \

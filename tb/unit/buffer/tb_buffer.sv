@@ -1133,6 +1133,35 @@ module tb_buffer;
     $display("record GAP words: %0d", gap_words);
   endtask
 
+  // events dropped at a full ring, then mapping mode while their GAP is owed
+  task automatic test_event_gap_mapping();
+    automatic longint reported = 0;
+    capture = 1;
+    ring_size_log2 = 5'd16;
+    run_start(12);
+    add_events(30000);
+    run_stop();
+    start_up();
+    item_gap = 9;
+    host_stall = 1;
+    feed = 1;
+    wait (dropped_events > 1000);
+    mapping_mode = 1;
+    wait_proc(20000);
+    host_stall = 0;
+    drain(40000);
+    foreach (captured[i]) begin
+      if (captured[i][63:60] == 4'h0 || captured[i][63:60] > 4'h8)
+        fail($sformatf("word %0d of type %0d in a list stream", i, captured[i][63:60]));
+      if (captured[i][63:56] == {4'h8, 4'd0})
+        reported += captured[i][31:0];
+      words_checked++;
+    end
+    if (reported != longint'(dropped_events))
+      fail($sformatf("%0d events dropped, %0d reported by GAP words", dropped_events, reported));
+    $display("dropped events: %0d, reported: %0d", dropped_events, reported);
+  endtask
+
   initial begin
     in = '0;
     if (!$value$plusargs("test=%s", test_name))
@@ -1148,6 +1177,7 @@ module tb_buffer;
       "record_mode_change": test_record_mode_change();
       "record_gap_list": test_record_gap_list();
       "record_gap_small": test_record_gap_small();
+      "event_gap_mapping": test_event_gap_mapping();
       "ack_beyond":   test_ack_beyond();
       "sdram_reset":  test_sdram_reset();
       "sdram_reset_mapping": test_sdram_reset_mapping();
