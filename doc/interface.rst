@@ -169,7 +169,12 @@ Address  Name             Access  Width  Reset       Domain  Fields
 Writing ``CONTROL`` with run 1 while run is 0 starts a run, and writing run 0
 while run is 1 stops it. The run number goes into the START word. The mode
 can change only while no run is on. ``STATUS`` running is high from the write
-that starts a run until the STOP marker has left the coincidence unit.
+that starts a run until the STOP marker has left the coincidence unit, and in
+mapping mode until the record that the STOP closes and every record before
+it have been written to the ring or dropped (about 410 us after the STOP). A
+write of ``CONTROL`` that would start a run while running is still high gets
+status 4 and changes nothing, so the host waits for running to read 0 before
+the next run, also for a change of mode.
 
 ``STATUS`` Ethernet link is set while the receive clock from the PHY
 (``RXC``) is present, the condition that also releases the eth_rx reset. It
@@ -331,7 +336,8 @@ Address  Name             Access  Width  Reset  Domain  Fields
 A ``RING_SIZE`` value below 16 is taken as 16 and a value above 25 as 25,
 and reads back as the value taken. ``RING_SIZE`` 16 must not be used in
 mapping mode. A pixel record of 66,592 bytes does not fit in a ring of
-64 KB, so every record is dropped.
+64 KB, so every record is dropped, counted in ``DROPPED_RECORDS`` and
+reported by GAP words.
 ``RING_STATUS`` and ``RING_FILL`` are sampled in sdram about every 10 us, so
 a read may return a value up to that old.
 
@@ -697,7 +703,10 @@ those of the last TIME word. START and STOP carry the whole timestamp and need
 no TIME word. The full timestamp of a
 word is bits [51:32] of the last TIME word joined with the word's own bits
 [31:0]. A GAP word is written when space returns after events or records were
-dropped at a full ring, and nothing already in the ring is overwritten.
+dropped at a full ring, and nothing already in the ring is overwritten. It
+goes ahead of the next word written in either mode. Without a next word, the
+GAP word of events goes out once an event fits again, and that of records
+once a whole record fits or every word in the ring has been acknowledged.
 
 Pixel record
 ~~~~~~~~~~~~

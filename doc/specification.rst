@@ -335,7 +335,9 @@ Port                        Dir      Width  Meaning
 ``record_ready``            in       1
 ``merged_advances``         out      32     advances merged into an open pixel
 ``lost_latches``            out      32     latches refused, whose sets are lost
-``readout_busy``            out      1      idle bank being read and cleared
+``stop_done``               out      1      a STOP marker was acted on
+``readout_busy``            out      1      readout under way or record words left in
+                                            the output FIFO
 ==========================  =======  =====  ============================================
 
 Buffer
@@ -352,12 +354,13 @@ towards eth_tx. Its parameters are ``SDRAM_INIT_CYCLES`` (10,000),
 Port                                  Domain       Width    Meaning
 ====================================  ===========  =======  ==========================================
 ``in``, ``in_valid``, ``in_ready``    proc         82       ``cluster_t`` for list mode
-``mapping_mode``                      proc         1        records instead of list words
+``mapping_mode``                      proc         1        list words recorded only while low
 ``record_word``, ``record_valid``,    proc         64       pixel record words from the spectrum banks
 ``record_first``, ``record_last``,
 ``record_ready``
 ``dropped_events``,                   proc         32       drops at a full ring
 ``dropped_records``
+``record_busy``                       proc         1        a record held, being written or dropped
 ``ring_size_log2``                    sdram        5        ring size setting
 ``resend_timeout_us``                 sdram        32       resend timeout setting
 ``sdram_ready``, ``ring_fill``        sdram        1, 32    status

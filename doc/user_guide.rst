@@ -155,6 +155,7 @@ Step  Register           Address  Value                 Note
 4     ``CONTROL``        0x0008   0x0003 + 0x100 × run  run 1, mode 1 (mapping)
 5     ``PIXEL_NUMBER``   0x0018   read                  number of the open pixel
 6     ``CONTROL``        0x0008   0                     stop after the last pixel
+7     ``STATUS``         0x000C   read until [0] is 0   the last record is in the ring
 ====  =================  =======  ====================  ============================
 
 The record header carries the pixel number and the number of advances merged
@@ -163,7 +164,10 @@ the open pixel, because the previous record is still being read out of the
 spectrum banks. It is counted in ``MERGED_ADVANCES``, and the next record's
 pixel number skips the merged pixel. Dwells below 0.576 ms outrun the link,
 so the ring fills and eventually drops whole records, which a GAP word and
-``DROPPED_RECORDS`` report.
+``DROPPED_RECORDS`` report. Running stays high for about 410 us after the
+stop while the last record is read out, and the next run, in either mode, can
+start only after it reads 0. A ring of 64 KB (``RING_SIZE`` 16) holds no
+record and must not be used in mapping mode.
 
 Stream protocol
 ---------------
