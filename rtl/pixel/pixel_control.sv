@@ -147,12 +147,6 @@ module pixel_control
   assign going_dead = sample_ce ? alive & ~alive_now : '0;
   assign coming_alive = sample_ce ? ~alive & alive_now : '0;
 
-  always_ff @(posedge clk)
-    if (rst)
-      alive <= '0;
-    else if (sample_ce)
-      alive <= alive_now;
-
   // one request word per sample holds every marker of that sample
   typedef struct packed {
     logic [COARSE_BITS-1:0] time_index;
@@ -173,13 +167,35 @@ module pixel_control
   logic     request_full;
   logic     request_empty;
   logic     request_pop;
+  logic [4:0] request_level;
+
+  // room by kind of marker
+  // A word with only a BOUNDARY is written below eight held words and one with DEAD or ALIVE below
+  // fifteen, which leaves room for the START and STOP of one run. The level is taken a cycle early,
+  // which can only understate the room, because words are written on sample_ce only.
+  logic run_marker;
+  logic life_marker;
+  logic boundary_room;
+  logic life_room;
+  logic boundary_kept;
+  logic life_kept;
+
+  always_ff @(posedge clk) begin
+    boundary_room <= request_level < 5'd8;
+    life_room <= request_level < 5'd15;
+  end
+
+  assign run_marker = mark_start || mark_stop;
+  assign life_marker = |going_dead || |coming_alive;
+  assign boundary_kept = mark_boundary && boundary_room;
+  assign life_kept = run_marker ? !request_full : life_room;
 
   always_comb begin
     request.time_index = time_now;
     request.start = mark_start;
     request.dead = |going_dead;
     request.alive = |coming_alive;
-    request.boundary = mark_boundary;
+    request.boundary = boundary_kept;
     request.stop = mark_stop;
     request.run_number = run_number;
     request.pixel = pixel_number[19:0];
@@ -187,26 +203,44 @@ module pixel_control
     request.alive_mask = coming_alive;
   end
 
-  assign request_write = sample_ce
-                         && (mark_start || mark_stop || mark_boundary || |going_dead || |coming_alive);
+  assign request_write = sample_ce && (run_marker ? !request_full : life_marker ? life_room : boundary_kept);
 
-  sync_fifo #(.WIDTH($bits(request_t)), .DEPTH_LOG2(3)) requests (
+  sync_fifo #(.WIDTH($bits(request_t)), .DEPTH_LOG2(4)) requests (
     .clk(clk),
     .rst(rst),
     .wr_data(request),
-    .wr_en(request_write && !request_full),
+    .wr_en(request_write),
     .full(request_full),
     .rd_data(head),
     .rd_en(request_pop),
     .empty(request_empty),
-    .level()
+    .level(request_level)
   );
+
+  // a change of lane state without room stays pending and is offered again on the next sample, so
+  // the DEAD and ALIVE words in the stream always alternate
+  always_ff @(posedge clk)
+    if (rst)
+      alive <= '0;
+    else if (sample_ce && (!life_marker || life_kept))
+      alive <= alive_now;
 
   always_ff @(posedge clk)
     if (rst)
       marker_drops <= '0;
-    else if (request_write && request_full && marker_drops != '1)
+    else if (sample_ce && (mark_boundary && !boundary_kept || (run_marker || life_marker) && !life_kept)
+             && marker_drops != '1)
       marker_drops <= marker_drops + 1'b1;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && sample_ce) begin
+      assert (!(run_marker && request_full))
+        else $error("START or STOP request found the marker fifo full");
+      assert (!(life_marker && !life_kept))
+        else $error("DEAD or ALIVE request found no room in the marker fifo");
+    end
+`endif
 
   // counter sets are taken when the channels' counters include the marker's own sample
   logic [COUNTER_LATCH_DELAY-1:0] latch_pipe;
@@ -221,7 +255,7 @@ module pixel_control
 
   // only a marker of a mapping run that enters the fifo takes a set, because the banks pair queued
   // sets with arriving markers in order, so a set without its marker would shift every later pixel
-  assign set_marker_queued = (mark_start || mark_stop || mark_boundary) && !request_full;
+  assign set_marker_queued = sample_ce && (run_marker && !request_full || boundary_kept);
 
   always_ff @(posedge clk)
     if (rst)
@@ -239,9 +273,11 @@ module pixel_control
     if (rst)
       stops_waiting <= '0;
     else
-      stops_waiting <= stops_waiting + 4'(mark_stop && !request_full) - 4'(stop_passed && stops_waiting != '0);
+      stops_waiting <= stops_waiting + 4'(sample_ce && mark_stop && !request_full)
+                       - 4'(stop_passed && stops_waiting != '0);
 
-  assign running = run_active || stops_waiting != '0;
+  // mark_stop covers the cycle between the stop and its count
+  assign running = run_active || mark_stop || stops_waiting != '0;
 
   // markers of one word leave in the order start, dead, alive, boundary, stop
   logic [4:0] kinds;

@@ -7,13 +7,31 @@ SOURCES := $(ROOT)/rtl/dpp_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/com
 
 .PHONY: test lint clean
 
+# The flood run goes past the marker FIFO bound on purpose, so its assertions are counted, not fatal.
 test: $(BUILD)/Vtb_pixel
-	@$(BUILD)/Vtb_pixel +verilator+quiet > $(BUILD)/test.log 2>&1; status=$$?; \
-	grep -E '^(pass|FAIL)' $(BUILD)/test.log; \
-	last=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/test.log | tail -n 1); \
-	if [ -z "$$last" ]; then echo "0 passed, 1 failed"; exit 1; fi; \
-	echo "$$last"; \
-	[ $$status -eq 0 ] && echo "$$last" | grep -q ' 0 failed$$'
+	@passed=0; failed=0; \
+	for run in main flood; do \
+	  if [ $$run = flood ]; then args="+flood +verilator+error+limit+100000"; else args=""; fi; \
+	  $(BUILD)/Vtb_pixel +verilator+quiet $$args > $(BUILD)/test_$$run.log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL)' $(BUILD)/test_$$run.log; \
+	  last=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/test_$$run.log | tail -n 1); \
+	  if [ -z "$$last" ]; then tail -n 5 $(BUILD)/test_$$run.log; last="0 passed, 1 failed"; fi; \
+	  run_passed=$$(echo "$$last" | cut -d' ' -f1); \
+	  run_failed=$$(echo "$$last" | cut -d' ' -f3); \
+	  if [ $$status -ne 0 ] && [ $$run_failed -eq 0 ]; then run_failed=1; fi; \
+	  passed=$$((passed + run_passed)); \
+	  failed=$$((failed + run_failed)); \
+	done; \
+	if grep -q 'DEAD or ALIVE request found no room' $(BUILD)/test_flood.log \
+	   && ! grep -q 'START or STOP request found' $(BUILD)/test_flood.log; then \
+	  echo "pass  the flood trips the DEAD and ALIVE assertion and never the START and STOP one"; \
+	  passed=$$((passed + 1)); \
+	else \
+	  echo "FAIL  the flood trips the DEAD and ALIVE assertion and never the START and STOP one"; \
+	  failed=$$((failed + 1)); \
+	fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 $(BUILD)/Vtb_pixel: $(SOURCES) $(ROOT)/flow/lint.vlt
 	@mkdir -p $(BUILD)

@@ -124,6 +124,42 @@ module tb_pixel;
     return -1;
   endfunction
 
+  function automatic int count_kind(input logic [3:0] kind, input int from);
+    int total = 0;
+    for (int index = from; index < received.size(); index++)
+      if (received[index].source == kind)
+        total++;
+    return total;
+  endfunction
+
+  task automatic advance_burst(input int count);
+    for (int step = 0; step < count; step++) begin
+      @(posedge clk);
+      software_advance <= 1'b1;
+      @(posedge clk);
+      software_advance <= 1'b0;
+      repeat (5) @(posedge clk);
+    end
+  endtask
+
+  // the sink is released and running must stay high up to the pop of the STOP
+  task automatic release_until_stop(output bit held_high, output bit fell);
+    int cycles = 0;
+    held_high = 1'b1;
+    hold_sink = 1'b0;
+    @(posedge clk);
+    while (!(marker_valid && marker_pop && marker_head.source == MARK_STOP) && cycles < 2000) begin
+      if (!running)
+        held_high = 1'b0;
+      cycles++;
+      @(posedge clk);
+    end
+    if (!running)
+      held_high = 1'b0;
+    repeat (2) @(posedge clk);
+    fell = !running;
+  endtask
+
   task automatic wait_samples(input int count);
     repeat (count) begin
       @(posedge clk);
@@ -141,8 +177,75 @@ module tb_pixel;
   int          alive_index;
   int          stop_index;
   int          marks_before;
+  int          drops_before;
+  int          stop_count;
+  int          dead_count;
+  int          alive_count;
+  bit          held_high;
+  bit          fell;
+  logic [1:0]  lanes_seen;
+  bit          alternating;
+
+  // lane flags that change on every sample while the output is held
+  task automatic flood_test();
+    repeat (5) @(posedge clk);
+    rst <= 1'b0;
+    adc_lanes_valid <= 2'b11;
+    wait_samples(500);
+    run <= 1'b1;
+    wait_samples(20);
+    marks_before = received.size();
+    hold_sink = 1'b1;
+    for (int step = 0; step < 60; step++) begin
+      adc_lanes_valid <= step[0] ? 2'b11 : 2'b01;
+      if (step % 4 == 1)
+        software_advance <= 1'b1;
+      @(posedge clk);
+      software_advance <= 1'b0;
+      while (!sample_ce)
+        @(posedge clk);
+    end
+    adc_lanes_valid <= 2'b11;
+    wait_samples(5);
+    run <= 1'b0;
+    wait_samples(20);
+    check(running && marker_drops > 0, $sformatf("flood held: running %0d, %0d requests held off or dropped",
+                                                   running, marker_drops));
+    release_until_stop(held_high, fell);
+    wait_samples(100);
+    stop_count = count_kind(MARK_STOP, marks_before);
+    check(stop_count == 1 && held_high && fell, $sformatf("flood keeps the STOP (%0d STOP words)", stop_count));
+
+    // DEAD and ALIVE of ADC B alternate and end alive
+    lanes_seen = 2'b11;
+    alternating = 1'b1;
+    dead_count = 0;
+    alive_count = 0;
+    for (int index = marks_before; index < received.size(); index++)
+      if (received[index].source == MARK_DEAD) begin
+        dead_count++;
+        if (!lanes_seen[1] || received[index].ev.energy != 16'hFF00)
+          alternating = 1'b0;
+        lanes_seen[1] = 1'b0;
+      end else if (received[index].source == MARK_ALIVE) begin
+        alive_count++;
+        if (lanes_seen[1] || received[index].ev.energy != 16'hFF00)
+          alternating = 1'b0;
+        lanes_seen[1] = 1'b1;
+      end
+    check(alternating && lanes_seen[1] && dead_count > 0 && dead_count == alive_count,
+          $sformatf("flood gives %0d DEAD and %0d ALIVE words, alternating", dead_count, alive_count));
+    check(count_kind(MARK_BOUNDARY, marks_before) <= 8 && latches == set_markers && order_errors == 0,
+          $sformatf("flood: %0d boundaries, %0d latches for %0d markers",
+                    count_kind(MARK_BOUNDARY, marks_before), latches, set_markers));
+  endtask
 
   initial begin
+    if ($test$plusargs("flood")) begin
+      flood_test();
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
     repeat (5) @(posedge clk);
     rst <= 1'b0;
     adc_lanes_valid <= 2'b11;
@@ -265,6 +368,37 @@ module tb_pixel;
     hold_sink = 1'b0;
     wait_samples(10);
     check(!running, "running falls once the STOP has passed");
+
+    // a held marker output keeps the STOP, DEAD and ALIVE behind a burst of advances
+    wait_samples(10);
+    run <= 1'b1;
+    wait_samples(20);
+    marks_before = received.size();
+    drops_before = marker_drops;
+    hold_sink = 1'b1;
+    advance_burst(15);
+    adc_lanes_valid <= 2'b01;
+    wait_samples(20);
+    adc_lanes_valid <= 2'b11;
+    wait_samples(20);
+    run <= 1'b0;
+    wait_samples(20);
+    check(running && marker_drops - drops_before == 7,
+          $sformatf("15 advances in a hold: %0d boundaries dropped, running %0d before the STOP leaves",
+                    marker_drops - drops_before, running));
+    release_until_stop(held_high, fell);
+    wait_samples(20);
+    stop_index = find(MARK_STOP, marks_before);
+    dead_index = find(MARK_DEAD, marks_before);
+    alive_index = find(MARK_ALIVE, marks_before);
+    check(count_kind(MARK_BOUNDARY, marks_before) == 8 && stop_index == received.size() - 1
+          && count_kind(MARK_STOP, marks_before) == 1,
+          $sformatf("STOP kept after the %0d boundaries that fit", count_kind(MARK_BOUNDARY, marks_before)));
+    check(dead_index > marks_before && received[dead_index].ev.energy == 16'hFF00
+          && alive_index > dead_index && received[alive_index].ev.energy == 16'hFF00 && stop_index > alive_index,
+          "DEAD and ALIVE kept behind the boundaries");
+    check(held_high && fell, "running stays high until the STOP has passed");
+    check(latches == set_markers, $sformatf("%0d latches for %0d markers after the hold", latches, set_markers));
 
     // a list run takes no counter sets
     mapping_mode <= 1'b0;
