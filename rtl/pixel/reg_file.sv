@@ -224,10 +224,10 @@ module reg_file
       counter_offset <= bus_addr[1:0] == 2'd0 && bus_addr[5:0] >= REG_CH_INPUT[5:0];
       channel <= 4'((bus_addr - REG_CH_BASE) >> 6);
       settings_word <= bus_addr[5:2];
-      in_cell_map <= bus_addr >= REG_CELL_MAP && bus_addr < REG_CELL_MAP + 16'(CHANNELS * 4);
+      in_cell_map <= bus_addr >= REG_CELL_MAP && bus_addr < REG_CELL_MAP + 16'(CHANNELS * 4) && bus_addr[1:0] == 2'd0;
       for (int i = 0; i < CHANNELS; i++)
         cell_selected[i] <= bus_addr == REG_CELL_MAP + 16'(4 * i);
-      in_flash_buffer <= bus_addr >= REG_FLASH_BUFFER && bus_addr < REG_FLASH_BUFFER + 16'd256;
+      in_flash_buffer <= bus_addr >= REG_FLASH_BUFFER && bus_addr < REG_FLASH_BUFFER + 16'd256 && bus_addr[1:0] == 2'd0;
       buffer_index <= 6'((bus_addr - REG_FLASH_BUFFER) >> 2);
       in_roi <= bus_addr[15:9] == REG_ROI[15:9] && bus_addr[1:0] == 2'd0;
       roi_entry <= bus_addr[8:2];
@@ -432,7 +432,9 @@ module reg_file
       converter_ready[a] <= channel_enabled[a*ADC_CHANNELS +: ADC_CHANNELS] == '0
                             || adc_status_local[a][5] && !adc_status_local[a][7];
 
-  assign start_blocked = request_wdata[0] && !run && converter_ready != 2'b11;
+  // a start is also refused until the previous run's STOP has left, which bounds the START and STOP
+  // requests that pixel control holds while the merge keeps its markers back
+  assign start_blocked = request_wdata[0] && !run && (converter_ready != 2'b11 || running);
 
   // causes of a refusal, each a few levels deep, joined into the status in the action stage
   typedef struct packed {

@@ -628,6 +628,22 @@ module tb_flash;
     end_test();
   endtask
 
+  // the buffer takes whole words only
+  task automatic test_buffer_unaligned();
+    begin_test("flash_buffer_unaligned");
+    write_expect(REG_FLASH_BUFFER, 32'h1234_5678, BUS_OK);
+    write_expect(REG_FLASH_BUFFER + 16'd4, 32'h9ABC_DEF0, BUS_OK);
+    read_expect(16'h0A01, 32'h0, BUS_BAD_ADDRESS);
+    write_expect(16'h0A03, 32'hCAFE_F00D, BUS_BAD_ADDRESS);
+    write_expect(16'h0A06, 32'hCAFE_F00D, BUS_BAD_ADDRESS);
+    read_expect(16'h0AFF, 32'h0, BUS_BAD_ADDRESS);
+    read_expect(REG_FLASH_BUFFER, 32'h1234_5678, BUS_OK);
+    read_expect(REG_FLASH_BUFFER + 16'd4, 32'h9ABC_DEF0, BUS_OK);
+    write_expect(REG_FLASH_BUFFER + 16'd4, 32'hCAFE_F00D, BUS_OK);
+    read_expect(REG_FLASH_BUFFER + 16'd4, 32'hCAFE_F00D, BUS_OK);
+    end_test();
+  endtask
+
   initial begin
     repeat (5) @(posedge clk);
     #1;
@@ -636,6 +652,7 @@ module tb_flash;
     repeat (200) @(posedge clk);
     test_confirmation_busy();
     test_flash_engine();
+    test_buffer_unaligned();
     test_golden_guard();
     test_flash_reset();
     test_fallback_erase();

@@ -791,6 +791,28 @@ module tb_regs;
     end_test();
   endtask
 
+  // the cell map decodes like every other block, whole words only
+  task automatic test_unaligned();
+    begin_test("unaligned_cell_map");
+    read_expect(16'h0641, 32'h0, BUS_BAD_ADDRESS);
+    write_expect(16'h0641, 32'h055, BUS_BAD_ADDRESS);
+    read_expect(REG_CELL_MAP, 32'(cell_default(0)), BUS_OK);
+    read_expect(16'h067E, 32'h0, BUS_BAD_ADDRESS);
+    write_expect(16'h067E, 32'h1FF, BUS_BAD_ADDRESS);
+    read_expect(REG_CELL_MAP + 16'd60, 32'(cell_default(15)), BUS_OK);
+    for (int c = 0; c < CHANNELS; c++)
+      if (cell_map[c] !== cell_default(c))
+        error($sformatf("cell_map[%0d] is %h after unaligned writes", c, cell_map[c]));
+
+    // aligned accesses still work
+    write_expect(REG_CELL_MAP, 32'h0A5, BUS_OK);
+    read_expect(REG_CELL_MAP, 32'h0A5, BUS_OK);
+    if (cell_map[0] !== 9'h0A5)
+      error($sformatf("cell_map[0] is %h after an aligned write", cell_map[0]));
+    write_expect(REG_CELL_MAP, 32'(cell_default(0)), BUS_OK);
+    end_test();
+  endtask
+
   task automatic test_time_latch();
     logic [31:0] low;
     logic [31:0] high;
@@ -891,8 +913,18 @@ module tb_regs;
     write_expect(REG_COINC_WINDOW, 32'd100, BUS_BUSY);
     write_expect(REG_CELL_MAP + 16'd8, 32'h0, BUS_BUSY);
     write_expect(REG_RING_SIZE, 32'd17, BUS_BUSY);
+
+    // no new run until the STOP has left
+    write_expect(REG_CONTROL, 32'h0000_4501, BUS_REFUSED);
+    read_expect(REG_CONTROL, 32'h0000_4400, BUS_OK);
+    if (run)
+      error("a run started while running was still high");
     running = 1'b0;
     @(posedge clk);
+    write_expect(REG_CONTROL, 32'h0000_4501, BUS_OK);
+    if (!run || run_number != 8'h45)
+      error("no run started once running fell");
+    write_expect(REG_CONTROL, 32'h0000_4500, BUS_OK);
     write_expect(channel_address(7, REG_CH_GAIN), 32'd100, BUS_OK);
     read_expect(channel_address(7, REG_CH_GAIN), 32'd100, BUS_OK);
     write_expect(channel_address(7, REG_CH_GAIN), 32'd16384, BUS_OK);
@@ -1808,6 +1840,7 @@ module tb_regs;
     test_read_write_fields();
     test_read_only();
     test_bad_addresses();
+    test_unaligned();
     test_time_latch();
     test_busy_while_running();
     test_self_clearing();
