@@ -68,9 +68,19 @@ task automatic case_restart();
   wait_sample(k0 + frame / 2);
   stopped = $realtime;
   stop_run(1);
+  // a start while the STOP is still on its way is refused
+  write_register(REG_CONTROL, 32'h0201, 4);
+  begin
+    int status_value;
+    int status;
+    do begin
+      #200;
+      read_register(REG_STATUS, status_value, status);
+    end while (status_value[0] && $realtime - stopped < 100000.0);
+  end
   write_register(REG_CONTROL, 32'h0201);
   restarted = $realtime;
-  check(restarted - stopped < 10000.0,
+  check(restarted - stopped < 40000.0,
         $sformatf("stop and start replies %0.1f us apart", (restarted - stopped) / 1000.0));
 
   wait_sample(k0 + frame);

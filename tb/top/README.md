@@ -57,7 +57,7 @@ An `always` block on `dut.clk_proc` checks that the timestamps at the merge outp
 |---|---|---|
 | `list_sum` | List mode, sum mode, 100 kcps per channel, 16,000 samples | |
 | `ring_wrap` | 64 KB ring, pass mode, 600 kcps per channel, 5 ms, with two data packets dropped, one duplicated and a host stall of 200 µs. ADC A runs 2 ppm fast. | Ring passed more than 64 KB before the first drop and more than 4 × 64 KB in all. The first loss is recovered by the host's RESEND request, the second (RESEND switched off in the host) by the device's resend timeout, and `RESENDS` counts exactly one request. No GAP word, `DROPPED_EVENTS` 0 |
-| `restart` | 500 kcps per channel, stop and start again | Stop and start replies less than 10 µs apart, two START words, `CH_DROPS` 0 on every channel |
+| `restart` | 500 kcps per channel, stop, a start at once, then a start as soon as `STATUS` running reads 0 | The first start refused with status 4, the second reply less than 40 µs after the stop, two START words, `CH_DROPS` 0 on every channel |
 | `repeat_command` | Software advance and a read sent twice under one sequence number | Two identical replies, `PIXEL_NUMBER` 1, one BOUNDARY word |
 | `registers` | Every readable register, settings written during the run, ADC SPI and flash byte | Status 1 for an unmapped address, status 3 for settings and a mode change during the run and for a second SPI write, 24 SPI clocks |
 | `clock_loss` | ADC A's bit clock stopped for 50 µs | Lanes invalid and valid again, one DEAD and one ALIVE word, the dead time charged to channel 0's live time |
