@@ -644,11 +644,19 @@ The banks pair queued sets with arriving markers in order, so a set is
 latched only for a marker that will reach them. Pixel control pulses
 ``counter_latch`` only for the START, BOUNDARY and STOP markers of a run in
 mapping mode (the mode at its START), and only when the marker's request
-enters its marker FIFO. That FIFO holds eight request words, one per sample,
-while the merge holds the markers back. A request that finds it full is
-dropped and counted in ``marker_drops``, and no set is latched for it. A
-dropped BOUNDARY therefore joins the open pixel, which neither the record nor
-``MERGED_ADVANCES`` shows. The banks number the records from the BOUNDARY
+enters its marker FIFO. That FIFO holds 16 request words, one per sample,
+while the merge holds the markers back, and gives room by kind. A word with
+only a BOUNDARY enters while fewer than eight words are held, so nine
+advances are taken while the merge holds its markers (eight words and the
+merge's marker input register) and the tenth is dropped and counted in
+``marker_drops``, and no set is latched for it. A word with DEAD or ALIVE
+enters while fewer than 15 words are held. A lane change without room is
+offered again at the next sample and carries that sample's timestamp, so
+DEAD and ALIVE words can be late but are never lost. START and STOP enter
+whenever the FIFO is not full, which always holds because a run start is
+refused while ``STATUS`` running is high, so at most one START and one STOP
+wait. A dropped BOUNDARY therefore joins the open pixel, which neither the
+record nor ``MERGED_ADVANCES`` shows. The banks number the records from the BOUNDARY
 markers that reach them, while ``PIXEL_NUMBER`` counts the dropped advance
 too, so the later records of the run carry numbers one below it. In list
 mode the markers reach only the list packer, and no set is latched. The mode can change only while no run is on,

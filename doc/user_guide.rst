@@ -310,7 +310,12 @@ Where a limit may be lifted later, the interface stays the same.
 * The 48-bit time base wraps after 81.4 days of uptime, and the order of
   events across the wrap is not kept.
 * A pixel boundary whose marker finds the marker queue of pixel control full
-  joins the open pixel without a mark in the record.
+  (the tenth advance within the time that the merge holds markers back, up
+  to about 26 us) joins the open pixel without a mark in the record.
+* When the lanes of a converter change state more than six times while the
+  merge holds markers back (frame errors on single words can do this), later
+  DEAD and ALIVE words carry the timestamp of the sample at which they found
+  room in the marker queue, not that of the change.
 * The live time of a pixel can include samples of an untriggered excursion
   that began in the previous pixel, so a record can show a live time above
   its real time.
