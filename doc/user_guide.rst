@@ -312,7 +312,7 @@ Where a limit may be lifted later, the interface stays the same.
 * A pixel boundary whose marker finds the marker queue of pixel control full
   (the tenth advance within the time that the merge holds markers back, up
   to about 26 us) joins the open pixel without a mark in the record.
-* When the lanes of a converter change state more than six times while the
+* When the lanes of a converter change state more than seven times while the
   merge holds markers back (frame errors on single words can do this), later
   DEAD and ALIVE words carry the timestamp of the sample at which they found
   room in the marker queue, not that of the change.
