@@ -12,7 +12,6 @@ module window_check (
   logic ack_rewinds;
   logic resend_forward;
   logic resend_inside;
-  logic nothing_sent;
   logic settled;
 
   ring_window dut (.*);
@@ -59,27 +58,23 @@ module window_check (
   logic reference_ack_rewinds;
   logic reference_resend_forward;
   logic reference_resend_inside;
-  logic reference_nothing_sent;
 
   assign reference_ack_forward = ack_pending > acked && ack_pending <= read_high;
   assign reference_ack_rewinds = ack_pending > read;
   assign reference_resend_forward = resend_pending > acked && resend_pending <= read_high;
   assign reference_resend_inside = resend_pending >= acked && resend_pending <= read_high;
-  assign reference_nothing_sent = read == acked;
 
   // the outputs as the manager registers them
   logic ack_forward_q;
   logic ack_rewinds_q;
   logic resend_forward_q;
   logic resend_inside_q;
-  logic nothing_sent_q;
 
   always_ff @(posedge clk) begin
     ack_forward_q <= ack_forward;
     ack_rewinds_q <= ack_rewinds;
     resend_forward_q <= resend_forward;
     resend_inside_q <= resend_inside;
-    nothing_sent_q <= nothing_sent;
   end
 
   // settled exactly when the inputs have held, then the outputs and their
@@ -92,12 +87,10 @@ module window_check (
       assert (!reference_ack_forward || ack_rewinds == reference_ack_rewinds);
       assert (resend_forward == reference_resend_forward);
       assert (resend_inside == reference_resend_inside);
-      assert (nothing_sent == reference_nothing_sent);
       assert (ack_forward_q == reference_ack_forward);
       assert (!reference_ack_forward || ack_rewinds_q == reference_ack_rewinds);
       assert (resend_forward_q == reference_resend_forward);
       assert (resend_inside_q == reference_resend_inside);
-      assert (nothing_sent_q == reference_nothing_sent);
     end
   end
 

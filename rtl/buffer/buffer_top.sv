@@ -49,6 +49,9 @@ module buffer_top #(
   output logic [63:0]            replay_offset,
   output logic                   replay_timeout,
   output logic                   replay_toggle,
+  input  wire logic [26:3]       sent_offset,
+  input  wire logic [3:0]        sent_epoch,
+  input  wire logic              sent_valid,
 
   input  wire logic              clk_rx,
   input  wire logic              rst_rx,
@@ -120,6 +123,10 @@ module buffer_top #(
   logic [35:0] read_data;
   logic        read_push;
   logic [9:0]  read_level;
+  logic [26:3] sent_value;
+  logic [3:0]  sent_value_epoch;
+  logic        sent_value_valid;
+  logic        sent_arrived;
 
   // The read fifo never fills, because the ring manager stops its reads two
   // words short of the depth, so full means held by a reset, and the read
@@ -142,7 +149,8 @@ module buffer_top #(
     .write_data, .write_empty, .write_level, .write_pop,
     .read_data, .read_push, .read_level,
     .ack_offset(ack_value), .ack_valid, .resend_offset(resend_value), .resend_valid,
-    .tx_restart,
+    .tx_restart, .sent_offset(sent_value), .sent_epoch(sent_value_epoch), .sent_valid(sent_value_valid),
+    .sent_arrived,
     .written, .acked, .size_log2, .epoch, .replay_offset(rewind_offset), .replay_timeout(rewind_timeout), .replay_load, .replay_busy,
     .sdram_clk, .sdram_cke, .sdram_csn, .sdram_rasn, .sdram_casn, .sdram_wen,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq);
@@ -186,6 +194,15 @@ module buffer_top #(
       replay_toggle <= 1'b0;
     else if (replay_valid)
       replay_toggle <= ~replay_toggle;
+
+  // eth_tx to sdram: end of the last packet sent, for the resend timer
+  logic sent_busy;
+
+  cdc_handshake #(.WIDTH(29)) sent_crossing (
+    .src_clk(clk_tx), .src_rst(rst_tx), .src_data({sent_valid, sent_epoch, sent_offset}),
+    .src_load(!sent_busy), .src_busy(sent_busy),
+    .dst_clk(clk_sdram), .dst_rst(rst_sdram), .dst_data({sent_value_valid, sent_value_epoch, sent_value}),
+    .dst_valid(sent_arrived));
 
   // eth_rx to sdram: newest acknowledgement and resend request
   cdc_handshake #(.WIDTH(64)) ack_crossing (

@@ -34,6 +34,10 @@ module ring_manager #(
   output logic             replay_timeout,
   output logic             replay_load,
   input  wire logic        replay_busy,
+  input  wire logic [26:3] sent_offset,
+  input  wire logic [3:0]  sent_epoch,
+  input  wire logic        sent_valid,
+  input  wire logic        sent_arrived,
 
   input  wire logic        ctrl_ready,
   output logic             req_valid,
@@ -156,19 +160,32 @@ module ring_manager #(
   logic        ack_rewinds;
   logic        resend_inside;
   logic        resend_forward;
-  logic        nothing_sent;
   logic        settled;
   logic        offsets_changed;
 
   ring_window window (
     .clk, .acked, .read, .read_high, .ack_pending, .resend_pending, .changed(offsets_changed),
-    .ack_forward, .ack_rewinds, .resend_forward, .resend_inside, .nothing_sent, .settled);
+    .ack_forward, .ack_rewinds, .resend_forward, .resend_inside, .settled);
 
   // resend timer
   logic [6:0]  prescale;
   logic [31:0] idle_us;
   logic        idle_restart;
   logic        timeout;
+  logic        sent_fresh;
+  logic [23:0] sent_beyond_acked;
+  logic        sent_unacked;
+
+  // The timer runs only while a packet of the current epoch has been sent and
+  // is not acknowledged. Words waiting in the read fifo or in the sender for
+  // the flush do not count, because a timeout would discard them before they
+  // leave. sent_offset is within 2**25 of acked, so 24 bits of 8-byte words
+  // give the order.
+  assign sent_beyond_acked = sent_offset - acked[26:3];
+
+  always_ff @(posedge clk)
+    sent_unacked <= sent_fresh && sent_valid && sent_epoch == epoch
+                    && sent_beyond_acked != 0 && !sent_beyond_acked[23];
 
   always_ff @(posedge clk)
     timeout <= resend_timeout_us != 0 && idle_us >= resend_timeout_us;
@@ -281,8 +298,14 @@ module ring_manager #(
         idle_us <= idle_us + 1'b1;
     end else
       prescale <= prescale + 1'b1;
-    if (nothing_sent)
+    if (!sent_unacked)
       idle_us <= '0;
+
+    // a report from before a rewind says nothing of the new epoch
+    if (sent_arrived)
+      sent_fresh <= 1'b1;
+    if (host_take && pick_rewind)
+      sent_fresh <= 1'b0;
 
     // the timer restarts a cycle after a forward acknowledgement or a rewind
     // is taken, so that the take decision does not reach the counter
@@ -420,6 +443,7 @@ module ring_manager #(
       prescale <= '0;
       idle_us <= '0;
       idle_restart <= 1'b0;
+      sent_fresh <= 1'b0;
       gap_count <= '0;
       gap_running <= 1'b0;
       replay_offset <= '0;

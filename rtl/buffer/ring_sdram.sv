@@ -34,6 +34,10 @@ module ring_sdram #(
   output logic             replay_timeout,
   output logic             replay_load,
   input  wire logic        replay_busy,
+  input  wire logic [26:3] sent_offset,
+  input  wire logic [3:0]  sent_epoch,
+  input  wire logic        sent_valid,
+  input  wire logic        sent_arrived,
 
   output logic             sdram_clk,
   output logic             sdram_cke,
@@ -66,6 +70,7 @@ module ring_sdram #(
     .read_data, .read_push, .read_level,
     .ack_offset, .ack_valid, .resend_offset, .resend_valid, .tx_restart,
     .written, .acked, .size_log2, .epoch, .replay_offset, .replay_timeout, .replay_load, .replay_busy,
+    .sent_offset, .sent_epoch, .sent_valid, .sent_arrived,
     .ctrl_ready(ready), .req_valid, .req_write, .req_address, .req_length, .req_tag, .req_ready,
     .wr_take, .wr_data, .wr_mask, .rd_valid, .rd_data, .rd_tag);
 

@@ -14,7 +14,6 @@ module ring_window (
   output logic             ack_rewinds,
   output logic             resend_forward,
   output logic             resend_inside,
-  output logic             nothing_sent,
   output logic             settled
 );
 
@@ -47,7 +46,6 @@ module ring_window (
     resend_distance <= {1'b0, resend_pending[25:0]} - {1'b0, acked[25:0]};
     resend_moves <= resend_pending[25:0] != acked[25:0];
     ack_beyond_read <= $signed(read[26:0] - ack_pending[26:0]) < 0;
-    nothing_sent <= read[25:0] == acked[25:0];
   end
 
   // ack_distance holds ack_pending - acked - 1, so a forward acknowledgement

@@ -18,6 +18,9 @@ module eth_stream #(
   input  logic [63:0] replay_offset,
   input  logic        replay_toggle,
   output logic        announce,
+  output logic [26:3] sent_offset,
+  output logic [3:0]  sent_epoch,
+  output logic        sent_valid,
 
   output logic        packet_ready,
   output logic [8:0]  packet_words,
@@ -133,6 +136,7 @@ module eth_stream #(
   logic [1:0]          slot_full;
   logic [8:0]          slot_words [2];
   logic [63:0]         slot_offset [2];
+  logic [3:0]          slot_epoch [2];
   logic                fill_slot;
   logic                send_slot;
   logic [8:0]          fill_count;
@@ -183,6 +187,7 @@ module eth_stream #(
         slot_full[fill_slot] <= 1'b1;
         slot_words[fill_slot] <= fill_count;
         slot_offset[fill_slot] <= fill_offset;
+        slot_epoch[fill_slot] <= epoch;
         fill_offset <= fill_offset + {53'd0, fill_count, 2'd0};
         fill_slot <= !fill_slot;
         fill_count <= '0;
@@ -205,6 +210,18 @@ module eth_stream #(
         slot_full[send_slot] <= 1'b0;
         send_slot <= !send_slot;
       end
+    end
+
+  // End of the last packet on the line, for the resend timer in sdram. A
+  // packet that was already on the line at an announcement still reports its
+  // own epoch, which sdram ignores.
+  always_ff @(posedge clk)
+    if (rst || announce)
+      sent_valid <= 1'b0;
+    else if (packet_done) begin
+      sent_valid <= 1'b1;
+      sent_epoch <= slot_epoch[send_slot];
+      sent_offset <= slot_offset[send_slot][26:3] + 24'(slot_words[send_slot][8:1]);
     end
 
   assign packet_ready = slot_full[send_slot];

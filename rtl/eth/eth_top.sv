@@ -52,6 +52,9 @@ module eth_top
   input  logic [63:0] replay_offset,
   input  logic        replay_toggle,
   input  logic        replay_timeout,
+  output logic [26:3] sent_offset,
+  output logic [3:0]  sent_epoch,
+  output logic        sent_valid,
 
   output logic [63:0] ack_offset,
   output logic        ack_load,
@@ -385,6 +388,7 @@ module eth_top
     .stream_word(slice_word), .stream_epoch(slice_epoch), .stream_valid(slice_valid),
     .stream_ready(slice_ready),
     .replay_epoch, .replay_offset, .replay_toggle, .announce(stream_announce),
+    .sent_offset, .sent_epoch, .sent_valid,
     .packet_ready, .packet_words, .packet_offset, .packet_done, .packet_busy,
     .packet_rd_addr, .packet_rd_data);
 

@@ -589,6 +589,9 @@ module dpp_top
   logic [63:0] replay_offset;
   logic        replay_timeout;
   logic        replay_toggle;
+  logic [26:3] sent_offset;
+  logic [3:0]  sent_epoch;
+  logic        sent_valid;
   logic [63:0] ack_offset;
   logic        ack_load;
   logic        resend_load;
@@ -635,6 +638,9 @@ module dpp_top
     .replay_offset(replay_offset),
     .replay_timeout(replay_timeout),
     .replay_toggle(replay_toggle),
+    .sent_offset(sent_offset),
+    .sent_epoch(sent_epoch),
+    .sent_valid(sent_valid),
     .clk_rx(clk_eth_rx),
     .rst_rx(rst_buffer_rx),
     .ack_offset(ack_offset),
@@ -686,6 +692,9 @@ module dpp_top
     .replay_offset(replay_offset),
     .replay_timeout(replay_timeout),
     .replay_toggle(replay_toggle),
+    .sent_offset(sent_offset),
+    .sent_epoch(sent_epoch),
+    .sent_valid(sent_valid),
     .ack_offset(ack_offset),
     .ack_load(ack_load),
     .resend_load(resend_load)

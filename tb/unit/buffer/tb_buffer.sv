@@ -65,6 +65,9 @@ module tb_buffer;
   logic [63:0] replay_offset;
   logic        replay_timeout;
   logic        replay_toggle;
+  logic [26:3] sent_offset = '0;
+  logic [3:0]  sent_epoch = '0;
+  logic        sent_valid = 0;
   logic [63:0] ack_offset = '0;
   logic        ack_load = 0;
   logic        resend_load = 0;
@@ -374,6 +377,7 @@ module tb_buffer;
   longint      last_resend = -1;
   longint      ack_request = -1;
   bit          checking = 1;
+  bit          acks_held = 0;
 
   // eth_tx rules: a word of the announced epoch is sent when the MAC is ready,
   // a newer one (1 to 7 ahead) waits for its announcement, an older one is
@@ -409,8 +413,10 @@ module tb_buffer;
       void'(held.pop_front());
     if (stream_valid && stream_ready)
       held.push_back({stream_epoch, stream_word});
-    if (rst_tx)
+    if (rst_tx) begin
       held.delete();
+      sent_valid <= 0;
+    end
     held_count <= held.size();
 
     if (head_take) begin
@@ -436,6 +442,11 @@ module tb_buffer;
         last_resend = host_expected;
       end
       host_offset += 4;
+      if (host_offset % 8 == 0) begin
+        sent_offset <= 24'(host_offset >> 3);
+        sent_epoch <= host_epoch;
+        sent_valid <= 1;
+      end
     end
 
     if (replay_toggle != host_seen_toggle) begin
@@ -443,6 +454,7 @@ module tb_buffer;
       host_epoch <= replay_epoch;
       announced <= 1;
       host_offset = longint'(replay_offset);
+      sent_valid <= 0;
       announcements++;
       if (restart_expected && replay_offset == 0) begin
         restart_expected = 0;
@@ -463,7 +475,7 @@ module tb_buffer;
       ack_offset <= 64'(resend_request);
       resend_load <= 1;
       resend_request = -1;
-    end else if (ack_request >= 0 && !host_stall) begin
+    end else if (ack_request >= 0 && !host_stall && !acks_held) begin
       ack_offset <= 64'(ack_request);
       ack_load <= 1;
       ack_request = -1;
@@ -878,7 +890,8 @@ module tb_buffer;
     $display("items cut by the proc reset: %0d", lost_items);
   endtask
 
-  // repeated timeouts while the MAC is stalled wrap the 4-bit epoch many times
+  // repeated timeouts while the host withholds its acknowledgements wrap the
+  // 4-bit epoch many times
   task automatic test_rewind_storm();
     automatic int announced_before;
     ring_size_log2 = 5'd16;
@@ -891,9 +904,9 @@ module tb_buffer;
     feed = 1;
     wait (item_index > 2000);
     announced_before = announcements;
-    host_stall = 1;
+    acks_held = 1;
     wait_proc(16000);
-    host_stall = 0;
+    acks_held = 0;
     wait_proc(2000);
     resend_timeout_us = 32'd10000;
     drain(40000);

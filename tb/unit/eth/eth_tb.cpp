@@ -18,7 +18,6 @@ namespace {
 constexpr uint32_t DEVICE_IP = 0xC0A8010A;
 constexpr uint64_t DEVICE_MAC = 0x020000000001ull;
 constexpr int FIFO_WORDS = 512;
-constexpr uint64_t RESEND_TIMEOUT = 40000;  // eth_tx cycles without acknowledgement progress
 
 uint32_t word_at(uint64_t offset) {
   uint64_t x = (offset + 0x1234567) * 0x9E3779B97F4A7C15ull;
@@ -121,6 +120,7 @@ class Bench {
   uint8_t epoch = 0;
   int toggle_delay = -1;
   uint64_t last_progress = 0;
+  uint64_t resend_timeout = 40000;  // eth_tx cycles without acknowledgement progress
   uint64_t rewinds = 0;
   uint64_t timeout_rewinds = 0;
   uint64_t stale_pops = 0;
@@ -290,7 +290,11 @@ class Bench {
         rewind();
       }
     }
-    if (acked < read_high && tx_cycles - last_progress > RESEND_TIMEOUT)
+    // the timer runs only while a packet of the current epoch is unacknowledged
+    bool sent_unacked = top->sent_valid && top->sent_epoch == epoch && (uint64_t(top->sent_offset) << 3) > acked;
+    if (!sent_unacked)
+      last_progress = tx_cycles;
+    else if (tx_cycles - last_progress > resend_timeout)
       rewind(true);
     if (toggle_delay >= 0 && toggle_delay-- == 0)
       top->replay_toggle = !top->replay_toggle;
