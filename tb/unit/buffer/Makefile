@@ -3,6 +3,7 @@ BUILD ?= $(ROOT)/build/buffer
 TESTS ?= list_basic wrap resend timeout full_list full_mapping ack_beyond sdram_reset sdram_reset_mapping tx_reset rx_reset proc_reset rate rewind_storm resend_burst resend_storm \
          stall stall_full full_list_even full_mapping_even stall_even stall_full_even
 LONG_TESTS := stall_250ms stall_600ms
+PACKET_TESTS ?= short_flush lost_short
 
 RTL := $(ROOT)/rtl/dpp_pkg.sv \
        $(wildcard $(ROOT)/rtl/common/*.sv) \
@@ -27,11 +28,19 @@ $(BUILD)/tb_sdram_model/Vtb_sdram_model: $(MODEL) tb_sdram_model.sv
 	verilator $(VERILATOR_FLAGS) --top-module tb_sdram_model --Mdir $(BUILD)/tb_sdram_model \
 	  $(MODEL) tb_sdram_model.sv
 
-test: $(BUILD)/tb_buffer/Vtb_buffer $(BUILD)/tb_sdram_model/Vtb_sdram_model
+# the ring with the sender of the Ethernet unit and its flush timer
+$(BUILD)/tb_packets/Vtb_packets: $(RTL) $(ROOT)/rtl/eth/eth_stream.sv $(MODEL) $(PRIMITIVES) tb_packets.sv
+	mkdir -p $(BUILD)/tb_packets
+	verilator $(VERILATOR_FLAGS) --top-module tb_packets --Mdir $(BUILD)/tb_packets \
+	  $(RTL) $(ROOT)/rtl/eth/eth_stream.sv $(PRIMITIVES) $(MODEL) tb_packets.sv
+
+test: $(BUILD)/tb_buffer/Vtb_buffer $(BUILD)/tb_sdram_model/Vtb_sdram_model $(BUILD)/tb_packets/Vtb_packets
 	@passed=0; failed=0; \
-	for t in model_checks $(TESTS); do \
+	for t in model_checks $(TESTS) $(PACKET_TESTS); do \
 	  if [ $$t = model_checks ]; then \
 	    binary=$(BUILD)/tb_sdram_model/Vtb_sdram_model; \
+	  elif echo " $(PACKET_TESTS) " | grep -q " $$t "; then \
+	    binary=$(BUILD)/tb_packets/Vtb_packets; \
 	  else \
 	    binary=$(BUILD)/tb_buffer/Vtb_buffer; \
 	  fi; \
@@ -49,10 +58,10 @@ test: $(BUILD)/tb_buffer/Vtb_buffer $(BUILD)/tb_sdram_model/Vtb_sdram_model
 
 # host stalls of 250 and 600 ms on the 32 MB ring, about half an hour, outside ci
 long:
-	$(MAKE) test TESTS="$(LONG_TESTS)"
+	$(MAKE) test TESTS="$(LONG_TESTS)" PACKET_TESTS=
 
 lint:
 	verilator --lint-only -Wall --top-module buffer_top lint.vlt $(RTL) $(PRIMITIVES)
 
 clean:
-	rm -rf $(BUILD)/tb_buffer $(BUILD)/tb_sdram_model $(BUILD)/*.log
+	rm -rf $(BUILD)/tb_buffer $(BUILD)/tb_sdram_model $(BUILD)/tb_packets $(BUILD)/*.log
