@@ -610,6 +610,33 @@ void test_slow_receive_clock(Bench &b) {
   b.stream_matches(b.produce_end);
 }
 
+// a timeout below the flush time leaves a short packet alone
+void test_short_flush(Bench &b) {
+  b.resend_timeout = 1000;
+  b.expect(b.start(), "link and resets");
+  b.expect(b.configure(), "configuring command");
+  b.produce_end = 16;
+  b.expect(b.run_until([&] { return b.host.stream.size() >= b.produce_end; }, 100000), "stream complete");
+  b.stream_matches(b.produce_end);
+  b.expect(b.host.data_packets == 1, "one data packet of 16 bytes");
+  b.expect(b.timeout_rewinds == 0, "no timeout rewind while the packet waits for the flush");
+}
+
+// a lost short packet comes again on the timeout
+void test_lost_short(Bench &b) {
+  b.resend_timeout = 1000;
+  b.expect(b.start(), "link and resets");
+  b.expect(b.configure(), "configuring command");
+  b.host.drop_data = 1;
+  b.produce_end = 16;
+  b.expect(b.run_until([&] { return b.host.stream.size() >= b.produce_end; }, 100000), "stream complete");
+  b.stream_matches(b.produce_end);
+  b.expect(b.host.dropped_packets == 1, "first packet lost");
+  b.expect(b.timeout_rewinds == 1, "one timeout rewind, " + std::to_string(b.timeout_rewinds) + " seen");
+  b.run_for(5000);
+  b.expect(b.top->timeout_resends == 1, "timeout_resends counter");
+}
+
 struct Test {
   const char *name;
   void (*run)(Bench &);
@@ -630,6 +657,8 @@ const Test TESTS[] = {
     {"no_destination", test_no_destination},
     {"settings", test_settings},
     {"slow_receive_clock", test_slow_receive_clock},
+    {"short_flush", test_short_flush},
+    {"lost_short", test_lost_short},
 };
 
 }  // namespace
