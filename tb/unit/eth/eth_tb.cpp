@@ -18,7 +18,6 @@ namespace {
 constexpr uint32_t DEVICE_IP = 0xC0A8010A;
 constexpr uint64_t DEVICE_MAC = 0x020000000001ull;
 constexpr int FIFO_WORDS = 512;
-constexpr uint64_t RESEND_TIMEOUT = 40000;  // eth_tx cycles without acknowledgement progress
 
 uint32_t word_at(uint64_t offset) {
   uint64_t x = (offset + 0x1234567) * 0x9E3779B97F4A7C15ull;
@@ -121,6 +120,7 @@ class Bench {
   uint8_t epoch = 0;
   int toggle_delay = -1;
   uint64_t last_progress = 0;
+  uint64_t resend_timeout = 40000;  // eth_tx cycles without acknowledgement progress
   uint64_t rewinds = 0;
   uint64_t timeout_rewinds = 0;
   uint64_t stale_pops = 0;
@@ -290,7 +290,11 @@ class Bench {
         rewind();
       }
     }
-    if (acked < read_high && tx_cycles - last_progress > RESEND_TIMEOUT)
+    // the timer runs only while a packet of the current epoch is unacknowledged
+    bool sent_unacked = top->sent_valid && top->sent_epoch == epoch && (uint64_t(top->sent_offset) << 3) > acked;
+    if (!sent_unacked)
+      last_progress = tx_cycles;
+    else if (tx_cycles - last_progress > resend_timeout)
       rewind(true);
     if (toggle_delay >= 0 && toggle_delay-- == 0)
       top->replay_toggle = !top->replay_toggle;
@@ -606,6 +610,33 @@ void test_slow_receive_clock(Bench &b) {
   b.stream_matches(b.produce_end);
 }
 
+// a timeout below the flush time leaves a short packet alone
+void test_short_flush(Bench &b) {
+  b.resend_timeout = 1000;
+  b.expect(b.start(), "link and resets");
+  b.expect(b.configure(), "configuring command");
+  b.produce_end = 16;
+  b.expect(b.run_until([&] { return b.host.stream.size() >= b.produce_end; }, 100000), "stream complete");
+  b.stream_matches(b.produce_end);
+  b.expect(b.host.data_packets == 1, "one data packet of 16 bytes");
+  b.expect(b.timeout_rewinds == 0, "no timeout rewind while the packet waits for the flush");
+}
+
+// a lost short packet comes again on the timeout
+void test_lost_short(Bench &b) {
+  b.resend_timeout = 1000;
+  b.expect(b.start(), "link and resets");
+  b.expect(b.configure(), "configuring command");
+  b.host.drop_data = 1;
+  b.produce_end = 16;
+  b.expect(b.run_until([&] { return b.host.stream.size() >= b.produce_end; }, 100000), "stream complete");
+  b.stream_matches(b.produce_end);
+  b.expect(b.host.dropped_packets == 1, "first packet lost");
+  b.expect(b.timeout_rewinds == 1, "one timeout rewind, " + std::to_string(b.timeout_rewinds) + " seen");
+  b.run_for(5000);
+  b.expect(b.top->timeout_resends == 1, "timeout_resends counter");
+}
+
 struct Test {
   const char *name;
   void (*run)(Bench &);
@@ -626,6 +657,8 @@ const Test TESTS[] = {
     {"no_destination", test_no_destination},
     {"settings", test_settings},
     {"slow_receive_clock", test_slow_receive_clock},
+    {"short_flush", test_short_flush},
+    {"lost_short", test_lost_short},
 };
 
 }  // namespace
