@@ -138,8 +138,8 @@ and have not been measured separately.
 ===========  ==============  ====================================  ================  ===============================
 From         To              Signals                               Cell              Required bound
 ===========  ==============  ====================================  ================  ===============================
-adcX_word    proc            sample words, 8-word RAM              read at the       6.25 ns, write to read register
-                                                                   measured release
+adcX_word    proc            sample words, 8-word RAM              read at the       42.5 ns, RAM output to read
+                                                                   measured release  register
 adcX_word    proc            RAM write pointer, Gray, 3 bits       sampled on both   bit skew below 6.25 ns
                                                                    proc edges
 adcX_word    proc            word clock toggle (phase, loss)       flops on both     5.7 ns
@@ -163,7 +163,8 @@ eth_tx       sdram           read FIFO read pointer                async_fifo   
 sdram        eth_tx          read FIFO reset of the other side     reset_sync        none, asynchronous assert
 eth_tx       sdram           read FIFO reset of the other side     reset_sync        none, asynchronous assert
 sdram        eth_tx          replay epoch, offset, timeout flag    cdc_handshake     8 ns
-eth_tx       sdram           eth_tx in reset (rewind)              sync_bit          10 ns
+eth_tx       sdram           end and epoch of the last packet      cdc_handshake     10 ns
+                             sent (resend timer)
 eth_rx       sdram           acknowledged offset                   cdc_handshake     10 ns
 eth_rx       sdram           resend request and its offset         cdc_handshake     10 ns
 eth_rx       proc            register command, RAM of 32 words     request and       12.5 ns
@@ -174,7 +175,6 @@ eth_rx       eth_tx          ICMP echo, RAM of 512 words           request and  
                                                                    acknowledge
 eth_rx       eth_tx          ARP reply address                     cdc_handshake     8 ns
 eth_rx       eth_tx          stream destination                    cdc_handshake     8 ns
-eth_tx       eth_rx          resync request                        sync_bit          8 ns
 proc         eth_rx, eth_tx  MAC and IP address, stream port       cdc_handshake     8 ns
 eth_tx       proc            packets sent                          cdc_handshake     12.5 ns
 eth_tx       proc            resends after a timeout               cdc_handshake     12.5 ns
@@ -188,8 +188,18 @@ proc         eth_rx          receive input delay, load and move    none, held   
                                                                    between writes
 sdram_shift  sdram           SDRAM read data, 32 bits              register on the   5.7 ns
                                                                    sdram fall
+pin          sdram_shift     SDRAM read data, 32 bits              fabric register   0.5 to 2.0 ns, pad to register
+                                                                   beside its pin
+adcX_word    divider         word alignment strobe                 held between      none
+                                                                   slips
 pin          proc            pixel_adv, gate_in                    sync_bit          none, asynchronous input
-pin          proc            eth_mdio (PHY management data in)     sync_bit          none, asynchronous input
+pin          proc            eth_mdio, adc_sdio, flash data in     sync_bit, or      none, asynchronous input
+                                                                   half a bit after
+                                                                   it changes
+proc         pin             serial clocks, selects and data,      fabric register   none, output
+                             LEDs
+sdram        pin             SDRAM command, address, mask, data    I/O cell          none, SDRAM budget
+                                                                   registers
 pin          each domain     board_rst_n                           reset_sync        none, asynchronous assert
 pin          adcX_word       board_rst_n to the lane settings      reset_sync        none, asynchronous assert
 PLL0         proc, sdram     PLL0 lock                             reset_sync        none, asynchronous assert
@@ -212,11 +222,28 @@ The bounds follow from the cells.
   passed two flops in the destination and the acknowledgement has not yet
   returned. The RAM holds still during that time, so the bound only keeps the
   request latency to one destination period.
-* The sample RAM of each ADC is read at a release point that the phase
-  measurement keeps at least a quarter sample (6.25 ns) from its write edge,
-  so the path from the write to the read register must stay below that, and
-  the Gray write pointer, sampled on both proc edges, below half a proc
+* Word n of the sample RAM of each ADC is written at the word clock edge
+  E_n that moves the write pointer past it. By the analysis of the word clock
+  toggle below, the pointer capture that first shows it falls at least
+  12.27 ns after E_n, and the release unit reads the newest captured word at
+  the second ``sample_ce`` edge after the capture. That edge comes at least
+  31.25 ns after a capture at quarter position 3 and later for the other
+  positions, so a word is read at least 43.52 ns (about 1.75 sample periods)
+  after its write edge. The RAM is distributed RAM with an asynchronous read,
+  whose write clock to output delay is 0.71 ns in the timing database, and
+  0.3 ns of clock uncertainty is assumed between the two clocks, so the route
+  from the RAM output to the read register must stay below
+  43.52 - 0.71 - 0.3 = 42.5 ns. nextpnr times that route only from the read
+  address, so the check takes the arrival at the read register from the proc
+  edge, which includes the address and is never shorter than the route. The
+  Gray write pointer, sampled on both proc edges, must stay below half a proc
   period.
+* The SDRAM read data reaches its capture registers from the pads in 0.5 to
+  2.0 ns, the range that the SDRAM timing budget of the interface description
+  assumes. The floorplan places each capture register within two tiles of
+  its pin, every route checks the range, and every route checks that the
+  command, address, mask and write data registers are packed into the I/O
+  cells of their pins, as the same budget assumes.
 * A single synchronized bit needs no bound for correctness, but the bound
   given keeps its latency to one destination cycle.
 * A reset is asserted asynchronously, so only its release is timed, as an

@@ -654,8 +654,10 @@ and no further. When the host sees a gap, it sends RESEND with the offset of
 the first missing byte, which is also its acknowledged offset.
 
 The device rewinds the stream to the acknowledged offset after a valid RESEND,
-or when data is unacknowledged and no acknowledgement has advanced for
-``RESEND_TIMEOUT`` microseconds, or after a reset of eth_tx. A rewind discards
+or when a data packet sent since the last rewind is unacknowledged and
+neither its transmission nor an acknowledgement that advanced lies within the
+last ``RESEND_TIMEOUT`` microseconds, or after a reset of eth_tx. Words that
+wait for a packet to fill or flush do not start the timer. A rewind discards
 the words already queued for transmission and increments the replay epoch
 carried with every word. Two rewinds are at least 1 us apart, and a request
 that arrives sooner is taken when that time has passed. A timeout of 0 turns

@@ -373,6 +373,8 @@ Port                                  Domain       Width    Meaning
 ``replay_toggle``
 ``ack_offset``, ``ack_load``,         eth_rx       64       acknowledgement and resend request
 ``resend_load``
+``sent_offset``, ``sent_epoch``,      eth_tx       24, 4    end and epoch of the last packet sent,
+``sent_valid``                                              for the resend timer
 ====================================  ===========  =======  ==========================================
 
 Ethernet
@@ -390,6 +392,9 @@ beside the FIFO and a two-entry input buffer of its own. Each entry holds the
 class of its epoch (current, newer or old), looked up when the word arrives
 and again every cycle after, so a word is sent or dropped on flops alone. A
 word is judged no earlier than the third cycle after an announcement.
+``eth_stream`` also reports the end offset and epoch of the last packet it
+has sent, which the ring manager's resend timer waits for, so that words
+waiting for the flush never start a timeout.
 
 Common cells
 ~~~~~~~~~~~~

@@ -183,8 +183,9 @@ megabytes or the ring fills and data is dropped.
 When a packet arrives above the host's acknowledged offset, a packet was lost,
 and the host sends a RESEND packet with its acknowledged offset. The device
 then sends the stream again from that offset. It does the same by itself when
-data is unacknowledged and no acknowledgement has advanced for
-``RESEND_TIMEOUT`` microseconds. Resent packets overlap data that the host
+a packet it has sent stays unacknowledged for ``RESEND_TIMEOUT``
+microseconds, counted from the later of its transmission and the last
+acknowledgement that advanced. Resent packets overlap data that the host
 may already hold, so the host drops every byte below its acknowledged offset.
 After a reset of the buffer the stream starts again at offset 0. The host
 should not send another RESEND before the resent data has begun to arrive,
