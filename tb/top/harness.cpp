@@ -340,6 +340,27 @@ extern "C" void host_print_errors() {
   if (host_model->errors.size() > 20) std::printf("host: %zu errors in all\n", host_model->errors.size());
 }
 
+// received stream words, converted again only when the stream has grown
+namespace {
+std::vector<uint64_t> word_view;
+size_t word_view_bytes = SIZE_MAX;
+
+const std::vector<uint64_t> &received_words() {
+  if (word_view_bytes != host_model->stream.size()) {
+    word_view = host_words();
+    word_view_bytes = host_model->stream.size();
+  }
+  return word_view;
+}
+}  // namespace
+
+extern "C" int host_word_count() { return int(received_words().size()); }
+
+extern "C" long long host_word(int index) {
+  const std::vector<uint64_t> &words = received_words();
+  return index >= 0 && size_t(index) < words.size() ? (long long)words[size_t(index)] : -1;
+}
+
 // words of a kind seen at the top level of the received stream
 extern "C" int host_count_words(int type) {
   int count = 0;
