@@ -638,6 +638,7 @@ endtask
 `include "cases_counters.svh"
 `include "cases_cut.svh"
 `include "cases_upgrade.svh"
+`include "cases_defects.svh"
 
 task automatic run_case();
   case (case_name)
@@ -676,6 +677,12 @@ task automatic run_case();
     "retrain_drift": case_retrain_drift();
     "rx_delay": case_rx_delay();
     "rx_delay_revert": case_rx_delay_revert();
+    "markers_full": case_markers_full();
+    "markers_full_mapping": case_markers_full_mapping();
+    "mapping_then_list": case_mapping_then_list();
+    "flush_with_timeout": case_flush_with_timeout();
+    "gap_records": case_gap_records();
+    "unaligned_registers": case_unaligned_registers();
     default: tb_fail($sformatf("unknown case %s", case_name));
   endcase
 endtask
