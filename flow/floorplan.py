@@ -24,10 +24,8 @@ UNITS = [
 # some cells (runs/top/README.md).
 PLACED_TYPES = {"DP16KD", "MULT18X18D"}
 
-regions_made = set()
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
-    regions_made.add(name)
 
 constrained = {name: 0 for name in REGIONS}
 for name, cell in ctx.cells:
@@ -42,26 +40,36 @@ for name, cell in ctx.cells:
 for region, count in constrained.items():
     print(f"floorplan: {region} {REGIONS[region]} {count} cells")
 
-# the SDRAM read capture registers sit within two columns and two rows of
-# their pins, because the SDRAM budget assumes at most 2.0 ns from pad to
-# register and the placer alone put some of them further away
+# Each SDRAM read capture register is locked to the free flip-flop of the
+# first logic row nearest to its pin, because the SDRAM budget assumes at most
+# 2.0 ns from pad to register and the placer alone put some further away.
+# Regions would not do, since strict legalisation does not finish with logic
+# cells in small regions.
 CAPTURE = re.compile(r"^buffer\.ring\.ctrl\.capture_TRELLIS_FF")
 BEL = re.compile(r"^X(\d+)/Y(\d+)/")
+CAPTURE_ROW = 2
 
-captures = 0
+row_bels = []
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_FF":
+        location = ctx.getBelLocation(bel)
+        if location.y == CAPTURE_ROW:
+            row_bels.append((location.x, location.z, str(bel)))
+
+pads = []
 for name, cell in ctx.cells:
-    if not CAPTURE.search(name):
-        continue
-    pad = cell.ports["M"].net.driver.cell
-    x, y = (int(value) for value in BEL.match(str(pad.attrs["BEL"])).groups())
-    region = f"capture_{x}_{y}"
-    if region not in regions_made:
-        ctx.createRectangularRegion(region, max(x - 2, 1), max(y - 2, 1), min(x + 2, 125), min(y + 2, 94))
-        regions_made.add(region)
-    ctx.constrainCellToRegion(name, region)
-    captures += 1
+    if CAPTURE.search(name):
+        pad = cell.ports["M"].net.driver.cell
+        x, y = (int(value) for value in BEL.match(str(pad.attrs["BEL"])).groups())
+        pads.append((x, name))
 
-print(f"floorplan: {captures} SDRAM capture registers beside their pins")
-if captures != 32:
-    raise RuntimeError(f"floorplan: {captures} SDRAM capture registers found, 32 expected")
+taken = set()
+for x, name in sorted(pads):
+    free = [(abs(bel_x - x), bel_x, z, bel) for bel_x, z, bel in row_bels if bel not in taken]
+    _, bel_x, _, bel = min(free)
+    taken.add(bel)
+    ctx.cells[name].setAttr("BEL", bel)
 
+print(f"floorplan: {len(pads)} SDRAM capture registers beside their pins in row {CAPTURE_ROW}")
+if len(pads) != 32:
+    raise RuntimeError(f"floorplan: {len(pads)} SDRAM capture registers found, 32 expected")
