@@ -375,14 +375,15 @@ frame. The reply to a command that changes ``NET_MAC_HI``, ``NET_MAC_LO`` or
 sends its next command to the new one.
 
 ``RESENDS`` counts every valid RESEND datagram, one that is ignored too, and
-``TIMEOUT_RESENDS`` the rewinds that the device starts by itself when no
-acknowledgement arrives for ``RESEND_TIMEOUT``. ``RX_DROPS`` counts the
-frames dropped whole in the first microsecond after an eth_rx reset: every frame that ends before the
-network settings have crossed again, whatever its destination, and every
-valid echo request or register command whose start delimiter arrives within
-15 receive clock cycles of the end of the reset. The host repeats them. The
-three counters start at 0 and wrap, and ``RX_DROPS`` is cleared only by the
-proc reset.
+``TIMEOUT_RESENDS`` the rewinds that the device starts by itself when a sent
+packet stays unacknowledged for ``RESEND_TIMEOUT``. ``RX_DROPS`` counts the
+frames dropped whole in the first microsecond after an eth_rx reset: every
+frame that ends before the network settings have crossed again, whatever its
+destination, and every valid echo request or register command whose start
+delimiter arrives within 15 receive clock cycles of the end of the reset. The
+host repeats them. The counters start at 0 and wrap. ``PACKETS_SENT`` and
+``TIMEOUT_RESENDS`` also restart at 0 after an eth_tx reset and ``RESENDS``
+after an eth_rx reset, while ``RX_DROPS`` is cleared only by the proc reset.
 
 Receive input delay
 ~~~~~~~~~~~~~~~~~~~
