@@ -280,8 +280,9 @@ task automatic case_markers_full_mapping();
   wait_sample(k0 + 2400);
   advance_burst(advances, 1'b1, 32'h0102, status_value);
   check(status_value[0] == 1'b1, $sformatf("STATUS running still 1 right after the stop write (0x%08x)", status_value));
-  wait_until_stopped(500, stopped);
-  check(stopped, "STATUS running falls within 500 us of the stop");
+  // running covers the readout of pixel 0 and then of the pixel that the stop closes, about 410 us each
+  wait_until_stopped(1000, stopped);
+  check(stopped, "STATUS running falls within 1000 us of the stop, after both records");
   for (int waited = 0; waited < 1500 && host_count_words(int'(WORD_PIXEL)) < 2; waited++)
     #1000;
   wait_quiet_stream();

@@ -93,7 +93,7 @@ An `always` block on `dut.clk_proc` checks that the timestamps at the merge outp
 | `rx_delay` | No run. `RX_DELAY` written with 20, a second write and a read in the same command, then read back twice and again after twice the trial limit | Status 0 for the write and 3 for the second write, busy and on trial in the write's own command, the setting 20 with busy and reverted clear on the read-back and trial clear on the next read, all four `RXD` cells and the `RX_CTL` cell at step 20 with 500 ps from pin to cell output on the frames of the read-back, `RXC` to the capture clock unchanged from step 0, the setting kept past the limit |
 | `rx_delay_revert` | No run. `RX_DELAY` 12 written and kept, then 40 written with the receive path held (`rx_hold`) past the trial limit, then a proc reset | The cells back at step 12 before the path is released, reloaded twice, the revert 2^12 proc cycles (51.2 µs) to 51.2 µs + 1 µs after the write's reload, then reverted set, trial and busy clear and 300 ps on every cell, reverted still set at the next read. After the proc reset every cell at step 0 and `RX_DELAY` 0. Then 8 written, and 30 written 2 µs later in a command of its own with the path held again: the cells back at step 8, the setting in force before the write of 30, and `RX_DELAY` 8 with reverted set |
 | `markers_full` | List mode, every channel with `CH_PEAK` 1023 and `CH_PILEUP` 20 at 270 kcps, so that the merge holds each marker back for about 1,025 samples. One command carries 12 software advances, the stop and a read of `STATUS`. A second run gets 12 advances, and ADC A's bit clock is stopped for 20 µs right after them | `STATUS` running still 1 in the stop's own command and 0 within 500 µs, START and STOP words in the order START, STOP, START, STOP with run numbers 1 and 2 and no word between the runs, the first STOP word at the stop write (0 to 4 samples later), one DEAD and one ALIVE word for channels 0 to 7 inside the second run |
-| `markers_full_mapping` | The same channel settings in mapping mode, with 11 advances and the stop in one command, then a second run of one pixel | Running as in `markers_full`, two records for the first run (pixel 0, and pixel 1 with one merged advance less than the BOUNDARY markers) and one for the second, the first STOP marker at the stop write and the second record ending on it unless the STOP's counter set was lost, the third record spanning the second run, one bank swap per record |
+| `markers_full_mapping` | The same channel settings in mapping mode, with 11 advances and the stop in one command, then a second run of one pixel | Running still 1 in the stop's own command and 0 within 1,000 µs (the readout of both records of the first run), two records for the first run (pixel 0, and pixel 1 with one merged advance less than the BOUNDARY markers) and one for the second, the first STOP marker at the stop write and the second record ending on it unless the STOP's counter set was lost, the third record spanning the second run, one bank swap per record |
 | `mapping_then_list` | The `mapping` script, one software advance, the stop 100 µs later, then a list run started as soon as `STATUS` running reads 0 and stopped 40 µs later | Every record whole, records received and `DROPPED_RECORDS` adding up to two with GAP words counting the drops, one START word after the last record |
 | `flush_with_timeout` | `RESEND_TIMEOUT` 50 µs, no channel enabled, a list run of 20 µs | START and STOP (16 bytes) in one packet within 150 µs of the stop, `PACKETS_SENT` at least 1, `RING_FILL` 0 after the acknowledgement |
 | `gap_records_a`, `gap_records_b` | Mapping mode with a 128 KB ring and the host silent (two pixels), or a 64 KB ring (three pixels of 530 µs), then `CONTROL` 0, acknowledgements and a list run of 30 µs once `RING_FILL` reads 0 | `DROPPED_RECORDS` 1 or 3, one or no whole record, GAP words of kind 1 after the last record and ahead of the list run's START counting every dropped record |
