@@ -664,9 +664,14 @@ wait. A dropped BOUNDARY therefore joins the open pixel, which neither the
 record nor ``MERGED_ADVANCES`` shows. The banks number the records from the BOUNDARY
 markers that reach them, while ``PIXEL_NUMBER`` counts the dropped advance
 too, so the later records of the run carry numbers one below it. In list
-mode the markers reach only the list packer, and no set is latched. The mode can change only while no run is on,
-and a run counts as on until its STOP marker has left the cluster fork, so
-every marker of a run reaches the side that the run's mode selects.
+mode the markers reach only the list packer, and no set is latched. The mode
+can change only while no run is on. A run counts as on until its STOP marker
+has left the cluster fork, so every marker of a run reaches the side that the
+run's mode selects, and a mapping run also until the STOP's record and every
+record before it has been written to the ring or dropped, so the ring writer
+never holds a record when the next run begins. The ring writer tells records
+from list words by their input, not by the mode, and finishes a begun record
+whole.
 The banks swap at the BOUNDARY marker, so all 16 channels swap at one stream
 position and each event lands in the pixel of its own timestamp. The output
 count is taken at the marker. The idle bank is then read out into the pixel

@@ -84,12 +84,12 @@ that made them. A run named by its record lives in `runs/`.
 |---|---|---|
 | Specification and interface of 2.0 | record version 2 (66,592 bytes, eight counter words per channel, regions 2k and 2k + 1 in word 4 + k), `ROI` registers, `COINC_MODE` [2] diagonal, `UPGRADE_STATUS`, `FLASH_REFUSALS`, `RX_DROPS`, status 4 (refused), golden guard, confirmation and fallback; the region engine's capacity and the burst it holds back derived; the review table extended with U1 to U4 and the cases that cover them | `doc/`, `doc/design_review.rst`, `make docs-check` |
 | Bit-exact model of 2.0 | diagonal neighbor masks, region counts at histogram time (through merged advances and lost counter sets), record version 2, and the live time that pays back untriggered excursions; with the diagonal bit clear the list output of 1.0 byte for byte; 88 tests of the model's authors and 62 tests written from the specification by another hand, among them diagonal corner, line and 2 x 2 clusters in every trigger order in sum and reject mode, overlapping, disabled and one-bin regions, a saturated bin and clusters of one channel through a swap (commit f8ee26f) | `make model-test` |
-| Units against the model | channel 65 cases, merge 11, coincidence 42 (six diagonal cases, each failing with the diagonal bit ignored), spectrum 19 with region counts and 2 with narrowed counters that saturate, buffer 23 (a watch on the read FIFO, which six cases trip with the old reservation, and the SDRAM model's bus contention check, which the 1.0 controller trips), ADC capture 93 (retrain after a common drift, 9 of them failing on the 1.0 capture), pixel control 21, Ethernet 14, register file with the flash engine 28 (golden guard, confirmation check, fallback erase), crossing cells 15, receive delay control 164 checks (written from the interface description by another hand; 18 planted faults each fail it) | `make unit` |
-| Top-level testbench | 57 short-frame cases pass on clean checkouts of 26df949 and 6de8703 (CI), the 40 of 1.0 with the user guide's bring-up and deskew, and: `diagonal_sum`, `diagonal_reject`, `diagonal_clear` (diagonal bit clear gives the clusters of 1.0), `roi_mapping` (overlapping and disabled regions, a region written during a run refused), `fallback_erase` (receive path held broken, the first sector erased 211.3 us after the proc reset against a limit of 204.8 us in the bench, and the flash model's boot read then takes the golden slot), `fallback_confirmed` (flash untouched), `golden_refused` (program, erase and direct instructions at the golden slot refused with status 4 and counted), `upgrade_tool` (the host tool's own datagrams through the RTL, one lost and resent), `retrain_drift` (every lane 1.0 ns later after a deskew, a forced frame loss, every sample against the model), `list_then_mapping` and `marker_drops` (counter sets in step with their markers), `cut_record`, `cut_list` and `cut_list_late` (the host detects a stream cut by a proc reset), `eth_rx_drops`, `rx_delay` and `rx_delay_revert` (a kept receive delay on the four RXD cells and RX_CTL, 0.500 ns from pin to cell at step 20, RXC untouched, a write while the cells move refused with status 3, a setting with the receive path held broken undone at the bench's trial limit, step 0 after a proc reset); each new case except `fallback_confirmed` and `cut_list` was seen to fail on the 1.0 RTL of its unit or with its check defeated (the records under `runs/tb/` and the unit records say how) | `make tb`, `tb/top/README.md` |
+| Units against the model | channel 65 cases, merge 11, coincidence 42 (six diagonal cases, each failing with the diagonal bit ignored), spectrum 19 with region counts and 2 with narrowed counters that saturate, buffer 29 (a watch on the read FIFO, which six cases trip with the old reservation, the SDRAM model's bus contention check, which the 1.0 controller trips, records finished whole across a mode change, record and event GAP words in either mode, and the ring with the real stream sender for the flush under a short resend timeout), ADC capture 93 (retrain after a common drift, 9 of them failing on the 1.0 capture), pixel control 31 (START, STOP, DEAD and ALIVE kept at a full marker queue), Ethernet 16, register file with the flash engine 30 (golden guard, confirmation check, fallback erase, run start refused while running, unaligned addresses refused), crossing cells 15, receive delay control 164 checks (written from the interface description by another hand; 18 planted faults each fail it) | `make unit` |
+| Top-level testbench | 64 short-frame cases pass on the RTL of main (63 in one run of 2cfe4ec, and `markers_full_mapping` with its corrected limit on e42544a, `runs/tb/run_end_and_gap.md`), the 40 of 1.0 with the user guide's bring-up and deskew, and: `diagonal_sum`, `diagonal_reject`, `diagonal_clear` (diagonal bit clear gives the clusters of 1.0), `roi_mapping` (overlapping and disabled regions, a region written during a run refused), `fallback_erase` (receive path held broken, the first sector erased 211.3 us after the proc reset against a limit of 204.8 us in the bench, and the flash model's boot read then takes the golden slot), `fallback_confirmed` (flash untouched), `golden_refused` (program, erase and direct instructions at the golden slot refused with status 4 and counted), `upgrade_tool` (the host tool's own datagrams through the RTL, one lost and resent), `retrain_drift` (every lane 1.0 ns later after a deskew, a forced frame loss, every sample against the model), `list_then_mapping` and `marker_drops` (counter sets in step with their markers), `cut_record`, `cut_list` and `cut_list_late` (the host detects a stream cut by a proc reset), `eth_rx_drops`, `rx_delay` and `rx_delay_revert` (a kept receive delay on the four RXD cells and RX_CTL, 0.500 ns from pin to cell at step 20, RXC untouched, a write while the cells move refused with status 3, a setting with the receive path held broken undone at the bench's trial limit, step 0 after a proc reset), `markers_full` and `markers_full_mapping` (the run's STOP, START, DEAD and ALIVE kept behind a burst of advances that fills the marker queue), `mapping_then_list` (the last record of a mapping run whole ahead of a list run started as soon as running reads 0), `flush_with_timeout` (a short packet leaves after 100 us with a resend timeout of 50 us), `gap_records_a` and `gap_records_b` (record drops reported by GAP words ahead of a list run and in a 64 KB ring), `unaligned_registers`; each new case except `fallback_confirmed` and `cut_list` was seen to fail on the 1.0 RTL of its unit or with its check defeated (the records under `runs/tb/` and the unit records say how) | `make tb`, `tb/top/README.md` |
 | Long runs of 2.0 | the long set of 54 cases in the release run of 26df949 (`runs/top/README.md`, Release 2.0: the release run of 26df949): 54 passed, `flash_pages` in 3,564 s under the limit of 7,200 s per case. `mapping_rate_roi` (32 checks, 909 s): 8.18 M events/s through the merge, 66.59 MB/s to the host, 22 records of version 2, 2,816 region counts equal to their bins, no record dropped, no derandomizer drop, all 16 channels swapping in one cycle at each of 22 markers; `diagonal_rate`: 8.20 M events/s, 208 clusters compared with the model; `mapping_rate`, `full_rate`, `deskew_early` and the 48 phase points of both converters | `make -C tb/top long` |
 | Netlist smoke test of 2.0 | the synthesized netlist of 26df949 (the RTL on main) in Verilator with the cell models, in its release run: the block RAM and multiplier models against their source, an ARP reply, the ID and STATUS reads answered, the SDRAM initialised with no timing violation, only well-formed frames; 13 passed, 0 failed | `make -C tb/netlist test`, `runs/smoke/README.md` |
 | Regions of interest | eight 32-bit saturating counts per channel, counted at histogram time two regions per cycle, four cycles per event (20 M events/s against the 8 M/s average), holding the stream back instead of dropping; double banked and swapped with the bins at the BOUNDARY marker | `doc/specification.rst`, `runs/spectrum/README.md` |
-| Growth within a tenth | `make area` of 26df949 in its release run against the per-unit table of 1.0 rebuilt from its commit: coincidence 5,986 to 5,996 LUTs, 0 EBRs and 0 multipliers before and after; spectrum unit 4,060 to 4,380 LUTs (limit 4,466) and 89 to 93 EBRs (limit 97), 0 multipliers; growth check 0 over the limit | `make area`, `runs/top/README.md` (Release 2.0: the release run of 26df949, first routes for the table of f8ee26f) |
+| Growth within a tenth | `make area` of the RTL of 2ca271c (the RTL on main) against the per-unit table of 1.0 rebuilt from its commit on this machine: coincidence 5,986 to 5,961 LUTs, 0 EBRs and 0 multipliers before and after; spectrum unit 4,060 to 4,362 LUTs (limit 4,466) and 89 to 93 EBRs (limit 97), 0 multipliers; growth check 0 over the limit | `make area` |
 | Field upgrade | golden guard in the flash engine, confirmation record at 0x3F0000 checked after each proc reset, fallback erase of the first upgrade sector after 2^32 proc cycles (53.7 s) without a register command; `tools/dpp_upgrade.py` (Python standard library) with 11 unit tests against a fake device, run in CI | `doc/interface.rst`, `tools/README.md`, `runs/tb/field_upgrade.md` |
 | Defects of 1.0 | deskew in the bring-up with run starts refused before it (U2); retrain that moves the data lanes by the frame clock's drift with a deskew-needed bit (U4); counter sets latched only for markers that enter the queue of a mapping run; one turnaround cycle after a read burst, so the data drivers reach the SDRAM 9.17 ns after it releases the bus; read FIFO reservation two words below its depth with the sender's take decided on its own buffer; frames dropped after an eth_rx reset counted in `RX_DROPS`; the host's detection of a proc reset cut; the 4-bit replay epoch bounded with rewinds kept 1 us apart | `doc/specification.rst`, `runs/tb/counter_sets.md`, `runs/eth/README.md` |
 | Receive input delay | `RX_DELAY` (0x082C) steps a `DELAYF` on each of RXD[3:0] and RX_CTL from the host, 0 to 127 steps, one step every four proc cycles (6.35 us over the range); a new setting stays on trial until the next register command and is undone after 2^27 proc cycles (1.68 s) without one, so a setting that breaks the receive path heals itself; step 0 after configuration and every proc reset is the capture of 1.0; the user guide gives the host's search for the centre of the passing settings; the five cells pack into the input cells of their pins | `doc/interface.rst` (Receive input delay), `doc/user_guide.rst` |
@@ -137,17 +137,17 @@ Each item says why it is open. A check that is not run is listed as such.
    (Release 1.0 record).
 2. **Resources against the estimate.** The LUT figures of the requirements
    are estimates and the design is neither padded nor cut to meet them.
-   Counted per unit with the hierarchy kept (`make area` of 26df949 in its
-   release run) 2.0 takes 55,906 LUTs against 51,300, 148 EBRs against 132
-   and 80 multipliers against 88, with 56,885 flip-flops (1.0: 54,706 LUTs,
+   Counted per unit with the hierarchy kept (`make area` of the RTL of
+   2ca271c) 2.0 takes 55,956 LUTs against 51,300, 148 EBRs against 132
+   and 80 multipliers against 88, with 57,044 flip-flops (1.0: 54,706 LUTs,
    143 EBRs, 80 multipliers). Above their estimates are the capture units
-   (3,423 against 2,400), the merge (4,763 against 3,500), the coincidence
-   unit (5,996 against 4,000), the buffer (3,204 against 2,000) and the
+   (3,443 against 2,400), the merge (4,763 against 3,500), the coincidence
+   unit (5,961 against 4,000), the buffer (3,269 against 2,000) and the
    register file with pixel control, the MDIO master and the flash engine
-   (3,332 against 1,500); the spectrum unit takes 93 EBRs against 64
+   (3,376 against 1,500); the spectrum unit takes 93 EBRs against 64
    because its counter sets, snapshot and region counts are in block RAM.
-   The channels (27,430 against 28,800), the Ethernet unit (3,367 against
-   3,500) and the spectrum unit's logic (4,380 against 5,600) are below.
+   The channels (27,382 against 28,800), the Ethernet unit (3,386 against
+   3,500) and the spectrum unit's logic (4,362 against 5,600) are below.
    The route of seed 3 of 1.0 places into 62,304 of 83,640 LUT positions
    (74%).
 3. **Release run of 2.0 fails on its routes.** `make release` ran on a
@@ -235,13 +235,22 @@ Each item says why it is open. A check that is not run is listed as such.
     eth_rx reset are dropped whole until the network settings cross again
     (about 1 us), and `RX_DROPS` counts them (`eth_rx_drops` case,
     specification, Resets of one domain).
-12. **Dropped markers.** Pixel control keeps eight samples of marker
-    requests while the merge holds its markers back, and drops a request
-    that finds the FIFO full (`marker_drops`, which no register shows). A
-    dropped BOUNDARY joins the open pixel without a mark in its record or in
-    `MERGED_ADVANCES`. Its counter set is no longer latched, so the counter
-    sets stay in step with the markers (`marker_drops` case), and a list run
-    latches no sets (`list_then_mapping` case).
+12. **Dropped markers.** Pixel control keeps 16 request words while the
+    merge holds its markers back and gives them room by kind. A word with
+    only a BOUNDARY is dropped when eight are held, so the tenth advance
+    within the hold time (up to about 26 us) is dropped (`marker_drops`,
+    which no register shows) and joins the open pixel without a mark in its
+    record or in `MERGED_ADVANCES`, and the later records of the run carry
+    numbers one below `PIXEL_NUMBER`. START and STOP are always kept, because
+    a run start is refused while running is high (`markers_full`,
+    `markers_full_mapping`). DEAD and ALIVE are never dropped, but no bound
+    on the lane changes of a converter can be given: frame errors on single
+    words can change its lane flags on every sample, and more than seven
+    changes within the hold time are delayed to the sample at which they
+    find room (the pixel bench's flood run, where a simulation assertion
+    reports each delay). Counter sets are latched only for markers that
+    enter the queue (`marker_drops` case), and a list run latches none
+    (`list_then_mapping` case).
 13. **Live-time rule.** The rule of the architecture (live while the fast
     filter is below the threshold) read 1.5% low at 500 kcps. The design uses
     an arming level (`CH_THRESH[31:16]`), pays the samples of an excursion
@@ -317,19 +326,23 @@ Each item says why it is open. A check that is not run is listed as such.
     it uses a pass-through model of the delay cell of its own beside the
     timed model that the other benches share. The host's search for the
     passing settings is described in the user guide and not written as a tool.
-22. **Crossing cell busy flag.** The source side of `cdc_handshake`
-    reports busy from a load until the acknowledgement returns, except for
-    the one cycle between the take and the request toggle, where `src_busy`
-    reads 0. A source that loads whenever the cell is not busy (the status
-    and settings crossings) then loads once more, which the newest-value
-    rule allows. The ring manager takes the replay crossing's flag a cycle
-    late and holds its next take off for five cycles, which covers the gap;
-    its assertion that no rewind is taken while the announcement crosses
-    passed in every short and long top-level case, and the gap is not
-    otherwise proved harmless. The pending-clear change on the branch
-    `timing-crossing-clear` (item 1) widens the gap to two cycles, which
-    that assertion catches in `reset_sdram`, so it also keeps the flag high
-    through the take.
+22. **Resend timer and flush.** The resend timer runs only while a packet
+    of the current epoch has been sent and is unacknowledged, as the sender
+    reports through its own crossing (`flush_with_timeout`, and the buffer
+    bench's `short_flush` and `lost_short`). A rewind still clears the flush
+    age of a packet being filled, so a host that sends RESEND more often than
+    every 100 us can hold back a short tail. During an eth_tx reset the last
+    report stays in sdram, so one timeout rewind can still happen inside the
+    reset. The Murphi models were not changed: the design's timer expires in
+    a subset of the states in which the models let it expire.
+23. **Records and running.** In mapping mode `STATUS` running stays high
+    until the STOP's record and every one before it is in the ring, about
+    410 us per record after the STOP, and a run start in either mode is
+    refused with status 4 until then (`mapping_then_list`, `restart`). Running
+    counts a record as done when the ring writer takes its last word, which
+    may still be in the write FIFO for a few microseconds, so `RING_FILL` can
+    lag it. The list packer decides on no list word while a record is held,
+    which the mode lock makes unreachable in a run.
 
 ### Release 1.0 record (commit 1f12952)
 
