@@ -95,7 +95,7 @@ that made them. A run named by its record lives in `runs/`.
 | Receive input delay | `RX_DELAY` (0x082C) steps a `DELAYF` on each of RXD[3:0] and RX_CTL from the host, 0 to 127 steps, one step every four proc cycles (6.35 us over the range); a new setting stays on trial until the next register command and is undone after 2^27 proc cycles (1.68 s) without one, so a setting that breaks the receive path heals itself; step 0 after configuration and every proc reset is the capture of 1.0; the user guide gives the host's search for the centre of the passing settings; the five cells pack into the input cells of their pins | `doc/interface.rst` (Receive input delay), `doc/user_guide.rst` |
 | Rate correction | the corrected rate within 0.2% of the true input at every rate to 500 kcps per channel at fast_k 4 and 8, single cells and with 10% sharing and 20% background (+1.17% before); best Mn K-alpha FWHM 130.9 eV at 0.8 us with the arming rule | `runs/model/rate-correction-sharing.md`, `runs/model/energy-resolution.md` |
 | Release 1.0 as the golden image | `make golden` rebuilt 1f12952 in its own worktree and build folder on this machine: every clock met on seed 3 with the figures of the 1.0 record, `dpp_top.bit` SHA-256 a5f97901...d8358 and `upgrade.bin` ffcb3bc2...52580 as recorded, `flash.bin` dd2498c3...804c2 recorded from the same rebuild, and rebuilt again with every checksum equal by the release run of 26df949; the 2.0 flash layout takes the golden slot and jump sector byte for byte from it and fails otherwise | `flow/golden.txt`, `scripts/golden.py`, `runs/image/README.md` |
-| Frame of 1.0 unchanged | `git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv flow/floorplan.py` is empty at commit 0ae0585 | `runs/top/README.md` (Release 2.0: first routes) |
+| Frame of 1.0 kept | `git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv` is empty at commit 8560066; the floorplan of 1.0 is kept and adds only the locks of the 32 SDRAM read capture registers beside their pins | `flow/floorplan.py`, `runs/top/README.md` |
 | Images of 2.0 | of the netlist of 26df949, the RTL on main: packed without an override from seed 5 of its release run, the one route of eight that meets every clock, hold and crossing check, now the committed seed: `dpp_top.bit` of 2,270,789 bytes with USERCODE 0x00020000 (SHA-256 1da271d5...cc81a); `flash.bin` with 2.0 in the upgrade slot (boot address 0x400000), the confirmation record at 0x3F0000, and the golden slot and jump sector equal byte for byte to the flash file of the rebuilt 1.0; `upgrade.bin` of 2,271,232 bytes (35 sectors, below the confirmation sector); read back by `scripts/image.py` | `make flash-image`, `runs/image/README.md` |
 | Crossing bounds | the ADC word-clock toggle into proc and the SDRAM read capture's retiming bounded at 5.7 ns from the design's own margins (quarter-sample measurement with the capture two quarters later; the 6.25 ns between capture and the falling sdram edge less assumed PLL skew and duty cycle), where round figures of 3.0 and 5.0 ns had been exceeded by some placements | `doc/clock_reset.rst` |
 | CI | lint, model tests, the upgrade tool's tests, document and constraint checks, eleven unit testbenches, 57 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 20 passed, 0 failed on clean checkouts of 6de8703 (24 min 16 s, eight place-and-route runs sharing the machine) and 83f6437 (22 min 20 s) (on 26df949 the planted-fault check failed, because its crossing-cell row named a line that the new cell no longer has; 6de8703 moved the row); line coverage of `rtl/` over the same 57 cases 95.8% (3,938 of 4,109 lines, release run of 26df949), with `reg_file.sv` at 86.3% and `rx_delay_control.sv` at 98.0% | `make test`, `runs/ci/README.md` |
