@@ -173,6 +173,7 @@ module ring_manager #(
   logic        idle_restart;
   logic        timeout;
   logic        sent_fresh;
+  logic        rewind_taken;
   logic [23:0] sent_beyond_acked;
   logic        sent_unacked;
 
@@ -301,10 +302,13 @@ module ring_manager #(
     if (!sent_unacked)
       idle_us <= '0;
 
-    // a report from before a rewind says nothing of the new epoch
+    // a report from before a rewind says nothing of the new epoch. The clear
+    // comes a cycle after the take, which no report of the new epoch can beat
+    // because the announcement has yet to cross to eth_tx.
+    rewind_taken <= host_take && pick_rewind;
     if (sent_arrived)
       sent_fresh <= 1'b1;
-    if (host_take && pick_rewind)
+    if (rewind_taken)
       sent_fresh <= 1'b0;
 
     // the timer restarts a cycle after a forward acknowledgement or a rewind
@@ -444,6 +448,7 @@ module ring_manager #(
       idle_us <= '0;
       idle_restart <= 1'b0;
       sent_fresh <= 1'b0;
+      rewind_taken <= 1'b0;
       gap_count <= '0;
       gap_running <= 1'b0;
       replay_offset <= '0;

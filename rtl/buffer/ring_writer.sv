@@ -189,8 +189,10 @@ module ring_writer #(
   assign gap_owed = gap_pending || record_drop;
   assign list_ready = live && !fifo_full && record_state == REC_IDLE && !gap_pending;
   assign fifo_write = gap_write || record_write || (list_valid && list_ready);
-  assign fifo_data = gap_write ? {WORD_GAP, 4'd1, 24'd0, gap_count}
-                   : record_write ? held_word
+  // a record word is written only while passing, and otherwise an owed GAP
+  // word goes ahead of any list word, so registered state selects the word
+  assign fifo_data = record_state == REC_PASS ? held_word
+                   : gap_pending ? {WORD_GAP, 4'd1, 24'd0, gap_count}
                    : list_word;
 
   always_ff @(posedge clk) begin
@@ -258,6 +260,17 @@ module ring_writer #(
   end
 
 `ifndef SYNTHESIS
+  // the word select above relies on these pairings
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (!gap_write || gap_pending && record_state != REC_PASS)
+        else $error("GAP word written outside the GAP select");
+      assert (!record_write || record_state == REC_PASS)
+        else $error("record word written outside the pass state");
+      assert (!(list_valid && list_ready) || !gap_pending && record_state != REC_PASS)
+        else $error("list word written while a record or a GAP word is selected");
+    end
+
   // the room flags leave out the 23-bit cut of space, which agrees only
   // while the used words stay within the capacity
   always_ff @(posedge clk)

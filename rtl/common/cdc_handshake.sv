@@ -37,12 +37,15 @@ module cdc_handshake #(
   // source side
   // Every value is registered in next_value first, and held is written from
   // it two cycles after the take, by one enable copy per group of eight bits
-  // fed from a single registered take. The take logic then drives only flops
-  // beside pending, because held sits near the destination and the enable
-  // copies are placed beside their groups.
+  // fed from a single registered take. pending is cleared by the registered
+  // take and the busy flag beside it is registered too, so that no path from
+  // pending back to itself runs through logic that the enable copies or the
+  // request pull towards the destination.
+  logic busy_late = 1'b0;
+
   assign outstanding = request != acknowledge_src;
-  assign take = !src_rst && !outstanding && pending;
-  assign src_busy = outstanding || pending || taking || taking_late;
+  assign take = !src_rst && !outstanding && pending && !taking;
+  assign src_busy = pending || busy_late;
 
   always_ff @(posedge src_clk)
     if (src_load)
@@ -51,7 +54,8 @@ module cdc_handshake #(
   // a value loaded in the take cycle or the one after rides along with it,
   // one loaded a cycle later is sampled by held at the same edge only as the
   // old value, so it waits
-  always_ff @(posedge src_clk)
+  always_ff @(posedge src_clk) begin
+    busy_late <= take || taking || taking_late || outstanding;
     if (src_rst) begin
       pending <= 1'b0;
       taking <= 1'b0;
@@ -61,11 +65,12 @@ module cdc_handshake #(
       taking_late <= taking;
       if (taking_late)
         request <= ~request;
-      if (take || taking)
+      if (taking)
         pending <= 1'b0;
       else if (src_load)
         pending <= 1'b1;
     end
+  end
 
   strobe_copy take_register (.clk(src_clk), .d(take), .q(take_copy));
 
