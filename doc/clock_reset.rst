@@ -142,8 +142,9 @@ adcX_word    proc            sample words, 8-word RAM              read at the  
                                                                    measured release  register
 adcX_word    proc            RAM write pointer, Gray, 3 bits       sampled on both   bit skew below 6.25 ns
                                                                    proc edges
-adcX_word    proc            word clock toggle (phase, loss)       flops on both     5.7 ns
+adcX_word    proc            word clock toggle (phase)             flops on both     5.7 ns
                                                                    proc edges
+adcX_word    proc            word clock toggle (loss detector)     sync_bit          12.5 ns
 adcX_word    proc            frame lock                            sync_bit          12.5 ns
 adcX_word    proc            lane status, 8 bits                   held from a word  25 ns
                                                                    before lock
