@@ -198,7 +198,14 @@ Each item says why it is open. A check that is not run is listed as such.
    from the Trellis timing database for speed grade 8 and the SDRAM figures
    are those of the common speed grade of a 256 Mbit x32 part, not of a data
    sheet; the phase must be set again on the built board (`doc/interface.rst`,
-   SDRAM timing budget). The controller waits one
+   SDRAM timing budget). The budget's route from pad to capture register
+   (0.5 to 2.0 ns) is checked on every route: the floorplan locks each
+   capture register beside its pin, and the routes of run R place them 0.75
+   to 1.15 ns from their pads (a route without the locks reached 3.82 ns).
+   Every route also checks that the command, address, mask and write data
+   registers are in the I/O cells of their pins, as the budget's 1.02 ns
+   clock to output assumes; chip select and clock enable are constants. The
+   controller waits one
    turnaround cycle after each read burst, so its drivers come on 9.17 ns
    after the SDRAM releases the bus with the same assumed figures; the SDRAM
    model counts any overlap as a violation.
