@@ -89,7 +89,7 @@ that made them. A run named by its record lives in `runs/`.
 | Long runs of 2.0 | the long set of 54 cases in the release run of 26df949 (`runs/top/README.md`, Release 2.0: the release run of 26df949): 54 passed, `flash_pages` in 3,564 s under the limit of 7,200 s per case. `mapping_rate_roi` (32 checks, 909 s): 8.18 M events/s through the merge, 66.59 MB/s to the host, 22 records of version 2, 2,816 region counts equal to their bins, no record dropped, no derandomizer drop, all 16 channels swapping in one cycle at each of 22 markers; `diagonal_rate`: 8.20 M events/s, 208 clusters compared with the model; `mapping_rate`, `full_rate`, `deskew_early` and the 48 phase points of both converters | `make -C tb/top long` |
 | Netlist smoke test of 2.0 | the synthesized netlist of 26df949 (the RTL on main) in Verilator with the cell models, in its release run: the block RAM and multiplier models against their source, an ARP reply, the ID and STATUS reads answered, the SDRAM initialised with no timing violation, only well-formed frames; 13 passed, 0 failed | `make -C tb/netlist test`, `runs/smoke/README.md` |
 | Regions of interest | eight 32-bit saturating counts per channel, counted at histogram time two regions per cycle, four cycles per event (20 M events/s against the 8 M/s average), holding the stream back instead of dropping; double banked and swapped with the bins at the BOUNDARY marker | `doc/specification.rst`, `runs/spectrum/README.md` |
-| Growth within a tenth | `make area` of the RTL of 2ca271c (the RTL on main) against the per-unit table of 1.0 rebuilt from its commit on this machine: coincidence 5,986 to 5,961 LUTs, 0 EBRs and 0 multipliers before and after; spectrum unit 4,060 to 4,362 LUTs (limit 4,466) and 89 to 93 EBRs (limit 97), 0 multipliers; growth check 0 over the limit | `make area` |
+| Growth within a tenth | `make area` of the RTL of f938e87 (the RTL on main) against the per-unit table of 1.0 rebuilt from its commit on this machine: coincidence 5,986 to 5,961 LUTs, 0 EBRs and 0 multipliers before and after; spectrum unit 4,060 to 4,362 LUTs (limit 4,466) and 89 to 93 EBRs (limit 97), 0 multipliers; growth check 0 over the limit | `make area` |
 | Field upgrade | golden guard in the flash engine, confirmation record at 0x3F0000 checked after each proc reset, fallback erase of the first upgrade sector after 2^32 proc cycles (53.7 s) without a register command; `tools/dpp_upgrade.py` (Python standard library) with 11 unit tests against a fake device, run in CI | `doc/interface.rst`, `tools/README.md`, `runs/tb/field_upgrade.md` |
 | Defects of 1.0 | deskew in the bring-up with run starts refused before it (U2); retrain that moves the data lanes by the frame clock's drift with a deskew-needed bit (U4); counter sets latched only for markers that enter the queue of a mapping run; one turnaround cycle after a read burst, so the data drivers reach the SDRAM 9.17 ns after it releases the bus; read FIFO reservation two words below its depth with the sender's take decided on its own buffer; frames dropped after an eth_rx reset counted in `RX_DROPS`; the host's detection of a proc reset cut; the 4-bit replay epoch bounded with rewinds kept 1 us apart | `doc/specification.rst`, `runs/tb/counter_sets.md`, `runs/eth/README.md` |
 | Receive input delay | `RX_DELAY` (0x082C) steps a `DELAYF` on each of RXD[3:0] and RX_CTL from the host, 0 to 127 steps, one step every four proc cycles (6.35 us over the range); a new setting stays on trial until the next register command and is undone after 2^27 proc cycles (1.68 s) without one, so a setting that breaks the receive path heals itself; step 0 after configuration and every proc reset is the capture of 1.0; the user guide gives the host's search for the centre of the passing settings; the five cells pack into the input cells of their pins | `doc/interface.rst` (Receive input delay), `doc/user_guide.rst` |
@@ -138,15 +138,15 @@ Each item says why it is open. A check that is not run is listed as such.
 2. **Resources against the estimate.** The LUT figures of the requirements
    are estimates and the design is neither padded nor cut to meet them.
    Counted per unit with the hierarchy kept (`make area` of the RTL of
-   2ca271c) 2.0 takes 55,956 LUTs against 51,300, 148 EBRs against 132
-   and 80 multipliers against 88, with 57,044 flip-flops (1.0: 54,706 LUTs,
+   f938e87) 2.0 takes 55,970 LUTs against 51,300, 148 EBRs against 132
+   and 80 multipliers against 88, with 57,057 flip-flops (1.0: 54,706 LUTs,
    143 EBRs, 80 multipliers). Above their estimates are the capture units
    (3,443 against 2,400), the merge (4,763 against 3,500), the coincidence
    unit (5,961 against 4,000), the buffer (3,269 against 2,000) and the
    register file with pixel control, the MDIO master and the flash engine
-   (3,376 against 1,500); the spectrum unit takes 93 EBRs against 64
+   (3,380 against 1,500); the spectrum unit takes 93 EBRs against 64
    because its counter sets, snapshot and region counts are in block RAM.
-   The channels (27,382 against 28,800), the Ethernet unit (3,386 against
+   The channels (27,382 against 28,800), the Ethernet unit (3,396 against
    3,500) and the spectrum unit's logic (4,362 against 5,600) are below.
    The route of seed 3 of 1.0 places into 62,304 of 83,640 LUT positions
    (74%).
