@@ -46,3 +46,5 @@ afb09d4 (release 2.0: diagonal neighbors, region counts, the field upgrade's gua
 26df949 (the crossing cell, offset window and stream sender cuts, merged with the coincidence, release unit, packer and bridge cuts) failed on a fresh clone with an empty HOME: 19 passed, 1 failed in 32 min 36 s, while `make release` of the same commit shared the machine. The failing check was `mutants`: row 1 of `tests/mutants.tsv` named a line of the crossing cell that the new source side no longer has, which the script reports as lost and counts as a failure. 6de8703 moved the row to the take that clears the pending value, and then passed: 20 passed, 0 failed in 24 min 16 s, with tb 1,455.2 s, synth-pack 521.1 s, mutants 391.4 s and unit-regs 376.9 s, while the eight routes of the release run shared the machine. The commits after 6de8703 change only a row of the crossing table, the committed seed, the README and run records.
 
 83f6437 (the release run's records and the committed seed 5 on top of 6de8703) passed on a fresh clone with an empty HOME: 20 passed, 0 failed in 22 min 20 s, while the top-level set of a branch ran beside it.
+
+7bdad25 (the mends of the run-end, record, flush, GAP and address defects with their seven top-level cases, the crossing cell's registered pending clear, the ring writer's registered word select, and the flow's new checks) passed on a fresh clone with an empty HOME: 20 passed, 0 failed in 19 min 36 s, with tb 1,176.0 s (64 top-level cases), synth-pack 295.0 s, unit-buffer 268.4 s, mutants 213.5 s and unit-regs 159.3 s, while the eight routes of run S and the long top-level set of a release run shared the machine. Rows 1 and 4 of `tests/mutants.tsv` follow their rewritten lines (`if (taking)` in the crossing cell, the list packer's lone GAP condition without the mode) and are caught.
