@@ -200,7 +200,7 @@ Each item says why it is open. A check that is not run is listed as such.
    sheet; the phase must be set again on the built board (`doc/interface.rst`,
    SDRAM timing budget). The budget's route from pad to capture register
    (0.5 to 2.0 ns) is checked on every route: the floorplan locks each
-   capture register beside its pin, and the routes of run R place them 0.75
+   capture register beside its pin, and the routes of run M1 place them 0.75
    to 1.15 ns from their pads (a route without the locks reached 3.82 ns).
    Every route also checks that the command, address, mask and write data
    registers are in the I/O cells of their pins, as the budget's 1.02 ns

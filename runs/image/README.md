@@ -220,6 +220,31 @@ The images packed earlier from seed 6 of run X (netlist of f8ee26f) had
 `flash.bin` eaa08fe2...61e82c. Closure of 2.0 still rests on one placement
 of eight (README, known issue 1).
 
+## Images of the mended 2.0
+
+Seed 5 of run M2 (netlist of f938e87, the RTL on main, `runs/top/README.md`)
+meets every clock, hold, crossing and I/O register check and stays the
+committed seed. `make flash-image` packed it without an override, with the
+golden image rebuilt from 1f12952 on this machine and checked by its
+checksums:
+
+```
+$ make flash-image ROUTE=build/pnr/seed5_s
+upgrade slot: bitstream of 2270785 bytes at 0x000100, USERCODE 0x00020000, BOOTADDR 0x400000
+golden slot: bitstream of 2259195 bytes at 0x400100, USERCODE 0x00010000, BOOTADDR 0x000000
+golden slot and jump sector equal to those of build/golden/image/flash.bin
+build/image/flash.bin: 8388608 bytes (64 Mbit)
+build/image/upgrade.bin: 2271232 bytes for 0x000000, 35 of 64 sectors
+```
+
+| File | Bytes | SHA-256 |
+|---|---|---|
+| `dpp_top.bit` | 2,270,789 | 8a8bc7c342cb12fa68398308c60c0bfb41856481a71f90226e81fe4988d8e428 |
+| `upgrade.bin` | 2,271,232 | b0fe45dc9f18834bc08f49f49f148de755bfe46e48a28137973f140d9db1242e |
+| `flash.bin` | 8,388,608 | 11dd9e0ef036faaae687e7c085a2b2be1eef3b2425c5582e485bd54780dec8c2 |
+
+The images of 26df949 above are superseded by these.
+
 ## Not run
 
 Nothing was loaded into a device or a flash part, so the fallback to the

@@ -760,7 +760,7 @@ The crossing check failed on every seed at one endpoint, `ethernet.bridge.repeat
 | 6 | 72.45 | 87.18 | 119.62 | 113.33 | 44.01 | 51.58 | 0 | within |
 | 8 | 79.28 | 107.70 | 148.57 | 139.96 | 48.71 | 51.88 | 0 | within |
 
-Seed 5 meets every clock and check and is now the committed seed, and its images are recorded in `runs/image/README.md`; its placement is `placement_release2_26df949_seed5.png`. The three paths that were cut no longer appear. The new crossing cell brought a path of its own instead, which limits eth_rx on seeds 1, 2, 3, 4 and 7, sdram on seeds 1, 2, 6 and 7, proc on seeds 2 and 6 and eth_tx on seed 2:
+Seed 5 meets every clock and check and is now the committed seed, and its images are recorded in `runs/image/README.md`; its placement picture was replaced by that of run M2 below. The three paths that were cut no longer appear. The new crossing cell brought a path of its own instead, which limits eth_rx on seeds 1, 2, 3, 4 and 7, sdram on seeds 1, 2, 6 and 7, proc on seeds 2 and 6 and eth_tx on seed 2:
 
 ```
 seed 2  clk_proc   15.03 ns  registers.sdram_settings.pending.Q -> registers.sdram_settings.pending.LSR  (1.04 logic, 13.98 routing)
@@ -772,13 +772,13 @@ Synthesis maps the clear of `pending` on a take to the flop's set/reset input an
 
 Next: take the clear of `pending` from a signal of its own beside the flag, so that only the enable copies hang on the shared decision, and route all eight seeds again. The branch `timing-crossing-clear` registers the take once in a `strobe_copy` that feeds the group copies, clears `pending` on the take and the registered take, and toggles the request two cycles after the take; with `src_busy` held high through the take, the unit benches of the crossing cells, registers, buffer and Ethernet pass. Its first eight routes were started at 12:00 and stopped unfinished at 12:40 (34,000 to 78,000 arcs left after about 1,900 s of routing), and the same netlist also had the two-cycle busy gap that the top-level case `reset_sdram` caught through the ring manager's assertion, so they would not have counted. Not done: routes of that branch, and a release run that passes.
 
-## Release 2.0: routes of the mended RTL (runs R and S)
+## Release 2.0: routes of the mended RTL (runs M1 and M2)
 
-The mends of the run-end, record, flush, GAP and address defects (`runs/tb/run_end_and_gap.md`), the crossing cell's pending clear, and two new checks of every route went into run R (netlist of 2ca271c, all eight seeds with the floorplan of 8560066). The checks: the SDRAM read data from pad to capture register is bounded at 0.5 to 2.0 ns as the SDRAM budget of the interface description assumes, and the command, address, mask and write data registers must be packed in the I/O cells of their pins (`scripts/check_io_registers.py`, seen to fail on a netlist with one I/O register removed, one without its output register mode and a constant pin driven by logic). The ADC sample RAM got its own row (42.5 ns from the RAM output to the read register, derived in the clock and reset plan from the release rule), which the crossing check now finds through the distributed RAM's output nets, since nextpnr times them from the read address only.
+The mends of the run-end, record, flush, GAP and address defects (`runs/tb/run_end_and_gap.md`), the crossing cell's pending clear, and two new checks of every route went into run M1 (netlist of 2ca271c, all eight seeds with the floorplan of 8560066). The checks: the SDRAM read data from pad to capture register is bounded at 0.5 to 2.0 ns as the SDRAM budget of the interface description assumes, and the command, address, mask and write data registers must be packed in the I/O cells of their pins (`scripts/check_io_registers.py`, seen to fail on a netlist with one I/O register removed, one without its output register mode and a constant pin driven by logic). The ADC sample RAM got its own row (42.5 ns from the RAM output to the read register, derived in the clock and reset plan from the release rule), which the crossing check now finds through the distributed RAM's output nets, since nextpnr times them from the read address only.
 
-A trial route of the netlist of 29904de (crossing cell only, without the capture locks) met every clock on seed 5 (proc 81.02, sdram 112.15, eth_tx 132.59, eth_rx 128.68 MHz) but put one capture register 3.82 ns from its pad, so the floorplan now locks each of the 32 capture registers to the nearest free flip-flop of logic row 2 beside its pin. A first attempt with a region of five by two tiles per pin kept the static placer in its strict legalisation for more than ten minutes, as regions of logic cells had done before, and was stopped. With the locks, run R places them 0.75 to 1.15 ns from their pads on every finished seed.
+A trial route of the netlist of 29904de (crossing cell only, without the capture locks) met every clock on seed 5 (proc 81.02, sdram 112.15, eth_tx 132.59, eth_rx 128.68 MHz) but put one capture register 3.82 ns from its pad, so the floorplan now locks each of the 32 capture registers to the nearest free flip-flop of logic row 2 beside its pin. A first attempt with a region of five by two tiles per pin kept the static placer in its strict legalisation for more than ten minutes, as regions of logic cells had done before, and was stopped. With the locks, run M1 places them 0.75 to 1.15 ns from their pads on every finished seed.
 
-Run R missed every clock but the word clocks on the four seeds that finished (the other four were stopped):
+Run M1 missed every clock but the word clocks on the four seeds that finished (the other four were stopped):
 
 | Seed | proc | sdram | eth_tx | eth_rx | ADC A word | ADC B word | hold | crossings |
 |---|---|---|---|---|---|---|---|---|
@@ -794,4 +794,4 @@ seed 4  clk_sdram   11.97 ns  buffer.ring.manager.gap_running.Q -> buffer.ring.m
 seed 1  clk_proc    13.90 ns  buffer.write_fifo.g_wr_to_rd[6].sync -> ... -> buffer.write_fifo.storage DIA16  (2.37 logic, 11.53 routing)
 ```
 
-The crossing cell still had loops from `pending` back to itself through logic that the placer put beside the destination: the take, which also feeds the registered take of the enable copies and the request, and the busy flag, whose other inputs sit there too. The cell now clears `pending` from the registered take (a take is held off while it is set) and registers the far part of its busy flag (`busy_late`, from the take, both registered takes and the outstanding request), so each path from `pending` crosses the chip at most once per cycle; `src_busy` still covers every cycle from a load to the returning acknowledgement. The ring writer had come to select its 64-bit word by the GAP and record decisions themselves, which hang on the write FIFO's synchronized pointer; the word is now selected by the record state and the owed GAP flag, which the writer's assertions show are the only pairings that occur. The resend timer's report is made stale a cycle after a rewind is taken instead of in the take cycle. The one endpoint without a row was the sent report's destination register, which synthesis names after the ring manager's input; the row now names it, and with it every crossing of run R is within its bound.
+The crossing cell still had loops from `pending` back to itself through logic that the placer put beside the destination: the take, which also feeds the registered take of the enable copies and the request, and the busy flag, whose other inputs sit there too. The cell now clears `pending` from the registered take (a take is held off while it is set) and registers the far part of its busy flag (`busy_late`, from the take, both registered takes and the outstanding request), so each path from `pending` crosses the chip at most once per cycle; `src_busy` still covers every cycle from a load to the returning acknowledgement. The ring writer had come to select its 64-bit word by the GAP and record decisions themselves, which hang on the write FIFO's synchronized pointer; the word is now selected by the record state and the owed GAP flag, which the writer's assertions show are the only pairings that occur. The resend timer's report is made stale a cycle after a rewind is taken instead of in the take cycle. The one endpoint without a row was the sent report's destination register, which synthesis names after the ring manager's input; the row now names it, and with it every crossing of run M1 is within its bound.
