@@ -75,8 +75,10 @@ Release 1.0 (commit 1f12952, netlist of 21bd257) is the image in the field
 and the golden image of every board. Release 2.0, `VERSION` 0x00020000, is
 built on main: diagonal neighbors, eight region-of-interest counts per
 channel in record version 2, a field upgrade that cannot strand a board, and
-the fixes of the defects found in 1.0. Figures name the commit and the run
-that made them. A run named by its record lives in `runs/`.
+the fixes of the defects found in 1.0 and in 2.0 itself. The netlist of main
+is that of f938e87; later commits change only tables, records and documents.
+Figures name the commit and the run that made them. A run named by its
+record lives in `runs/`.
 
 ### Release 2.0, met
 
@@ -86,55 +88,52 @@ that made them. A run named by its record lives in `runs/`.
 | Bit-exact model of 2.0 | diagonal neighbor masks, region counts at histogram time (through merged advances and lost counter sets), record version 2, and the live time that pays back untriggered excursions; with the diagonal bit clear the list output of 1.0 byte for byte; 88 tests of the model's authors and 62 tests written from the specification by another hand, among them diagonal corner, line and 2 x 2 clusters in every trigger order in sum and reject mode, overlapping, disabled and one-bin regions, a saturated bin and clusters of one channel through a swap (commit f8ee26f) | `make model-test` |
 | Units against the model | channel 65 cases, merge 11, coincidence 42 (six diagonal cases, each failing with the diagonal bit ignored), spectrum 19 with region counts and 2 with narrowed counters that saturate, buffer 29 (a watch on the read FIFO, which six cases trip with the old reservation, the SDRAM model's bus contention check, which the 1.0 controller trips, records finished whole across a mode change, record and event GAP words in either mode, and the ring with the real stream sender for the flush under a short resend timeout), ADC capture 93 (retrain after a common drift, 9 of them failing on the 1.0 capture), pixel control 31 (START, STOP, DEAD and ALIVE kept at a full marker queue), Ethernet 16, register file with the flash engine 30 (golden guard, confirmation check, fallback erase, run start refused while running, unaligned addresses refused), crossing cells 15, receive delay control 164 checks (written from the interface description by another hand; 18 planted faults each fail it) | `make unit` |
 | Top-level testbench | 64 short-frame cases pass on the RTL of main (63 in one run of 2cfe4ec, and `markers_full_mapping` with its corrected limit on e42544a, `runs/tb/run_end_and_gap.md`), the 40 of 1.0 with the user guide's bring-up and deskew, and: `diagonal_sum`, `diagonal_reject`, `diagonal_clear` (diagonal bit clear gives the clusters of 1.0), `roi_mapping` (overlapping and disabled regions, a region written during a run refused), `fallback_erase` (receive path held broken, the first sector erased 211.3 us after the proc reset against a limit of 204.8 us in the bench, and the flash model's boot read then takes the golden slot), `fallback_confirmed` (flash untouched), `golden_refused` (program, erase and direct instructions at the golden slot refused with status 4 and counted), `upgrade_tool` (the host tool's own datagrams through the RTL, one lost and resent), `retrain_drift` (every lane 1.0 ns later after a deskew, a forced frame loss, every sample against the model), `list_then_mapping` and `marker_drops` (counter sets in step with their markers), `cut_record`, `cut_list` and `cut_list_late` (the host detects a stream cut by a proc reset), `eth_rx_drops`, `rx_delay` and `rx_delay_revert` (a kept receive delay on the four RXD cells and RX_CTL, 0.500 ns from pin to cell at step 20, RXC untouched, a write while the cells move refused with status 3, a setting with the receive path held broken undone at the bench's trial limit, step 0 after a proc reset), `markers_full` and `markers_full_mapping` (the run's STOP, START, DEAD and ALIVE kept behind a burst of advances that fills the marker queue), `mapping_then_list` (the last record of a mapping run whole ahead of a list run started as soon as running reads 0), `flush_with_timeout` (a short packet leaves after 100 us with a resend timeout of 50 us), `gap_records_a` and `gap_records_b` (record drops reported by GAP words ahead of a list run and in a 64 KB ring), `unaligned_registers`; each new case except `fallback_confirmed` and `cut_list` was seen to fail on the 1.0 RTL of its unit or with its check defeated (the records under `runs/tb/` and the unit records say how) | `make tb`, `tb/top/README.md` |
-| Long runs of 2.0 | the long set of 54 cases in the release run of 26df949 (`runs/top/README.md`, Release 2.0: the release run of 26df949): 54 passed, `flash_pages` in 3,564 s under the limit of 7,200 s per case. `mapping_rate_roi` (32 checks, 909 s): 8.18 M events/s through the merge, 66.59 MB/s to the host, 22 records of version 2, 2,816 region counts equal to their bins, no record dropped, no derandomizer drop, all 16 channels swapping in one cycle at each of 22 markers; `diagonal_rate`: 8.20 M events/s, 208 clusters compared with the model; `mapping_rate`, `full_rate`, `deskew_early` and the 48 phase points of both converters | `make -C tb/top long` |
-| Netlist smoke test of 2.0 | the synthesized netlist of 26df949 (the RTL on main) in Verilator with the cell models, in its release run: the block RAM and multiplier models against their source, an ARP reply, the ID and STATUS reads answered, the SDRAM initialised with no timing violation, only well-formed frames; 13 passed, 0 failed | `make -C tb/netlist test`, `runs/smoke/README.md` |
+| Long runs of 2.0 | the long set of 54 cases on the mended RTL in the release run of a fresh clone of 08b976b (`runs/top/README.md`, Release 2.0: routes of the mended RTL): 54 passed, `flash_pages` in 2,404 s under the limit of 7,200 s per case. `mapping_rate_roi` (32 checks, 545 s): 8.18 M events/s through the merge, 66.59 MB/s to the host, 22 records of version 2, 2,816 region counts equal to their bins; `diagonal_rate`: 8.20 M events/s; `mapping_rate`, `full_rate`, `deskew_early` and the 48 phase points of both converters. f938e87 changed the crossing cell's source timing, the ring writer's word select and one clear of the resend timer after that run, and the long set was not run again on it | `make -C tb/top long` |
+| Netlist smoke test of 2.0 | the synthesized netlist of 08b976b in Verilator with the cell models, in the same release run: the block RAM and multiplier models against their source, an ARP reply, the ID and STATUS reads answered, the SDRAM initialised with no timing violation, only well-formed frames; 13 passed, 0 failed (not run on the netlist of f938e87) | `make -C tb/netlist test`, `runs/smoke/README.md` |
 | Regions of interest | eight 32-bit saturating counts per channel, counted at histogram time two regions per cycle, four cycles per event (20 M events/s against the 8 M/s average), holding the stream back instead of dropping; double banked and swapped with the bins at the BOUNDARY marker | `doc/specification.rst`, `runs/spectrum/README.md` |
 | Growth within a tenth | `make area` of the RTL of f938e87 (the RTL on main) against the per-unit table of 1.0 rebuilt from its commit on this machine: coincidence 5,986 to 5,961 LUTs, 0 EBRs and 0 multipliers before and after; spectrum unit 4,060 to 4,362 LUTs (limit 4,466) and 89 to 93 EBRs (limit 97), 0 multipliers; growth check 0 over the limit | `make area` |
 | Field upgrade | golden guard in the flash engine, confirmation record at 0x3F0000 checked after each proc reset, fallback erase of the first upgrade sector after 2^32 proc cycles (53.7 s) without a register command; `tools/dpp_upgrade.py` (Python standard library) with 11 unit tests against a fake device, run in CI | `doc/interface.rst`, `tools/README.md`, `runs/tb/field_upgrade.md` |
 | Defects of 1.0 | deskew in the bring-up with run starts refused before it (U2); retrain that moves the data lanes by the frame clock's drift with a deskew-needed bit (U4); counter sets latched only for markers that enter the queue of a mapping run; one turnaround cycle after a read burst, so the data drivers reach the SDRAM 9.17 ns after it releases the bus; read FIFO reservation two words below its depth with the sender's take decided on its own buffer; frames dropped after an eth_rx reset counted in `RX_DROPS`; the host's detection of a proc reset cut; the 4-bit replay epoch bounded with rewinds kept 1 us apart | `doc/specification.rst`, `runs/tb/counter_sets.md`, `runs/eth/README.md` |
+| Defects of 2.0 | START, STOP, DEAD and ALIVE markers kept at a full marker queue, with a run start refused while running is high; records finished whole whatever the mode register reads, and running held in mapping mode until the last record is in the ring; the resend timer started only by a sent packet, so a short packet leaves after 100 us under any timeout; record and event GAP words written in either mode and in a ring that holds no record; unaligned `CELL_MAP` and `FLASH_BUFFER` addresses refused with status 1; each case fails on 799c9bb and passes on the mended RTL | `runs/tb/run_end_and_gap.md`, `doc/interface.rst` |
 | Receive input delay | `RX_DELAY` (0x082C) steps a `DELAYF` on each of RXD[3:0] and RX_CTL from the host, 0 to 127 steps, one step every four proc cycles (6.35 us over the range); a new setting stays on trial until the next register command and is undone after 2^27 proc cycles (1.68 s) without one, so a setting that breaks the receive path heals itself; step 0 after configuration and every proc reset is the capture of 1.0; the user guide gives the host's search for the centre of the passing settings; the five cells pack into the input cells of their pins | `doc/interface.rst` (Receive input delay), `doc/user_guide.rst` |
 | Rate correction | the corrected rate within 0.2% of the true input at every rate to 500 kcps per channel at fast_k 4 and 8, single cells and with 10% sharing and 20% background (+1.17% before); best Mn K-alpha FWHM 130.9 eV at 0.8 us with the arming rule | `runs/model/rate-correction-sharing.md`, `runs/model/energy-resolution.md` |
-| Release 1.0 as the golden image | `make golden` rebuilt 1f12952 in its own worktree and build folder on this machine: every clock met on seed 3 with the figures of the 1.0 record, `dpp_top.bit` SHA-256 a5f97901...d8358 and `upgrade.bin` ffcb3bc2...52580 as recorded, `flash.bin` dd2498c3...804c2 recorded from the same rebuild, and rebuilt again with every checksum equal by the release run of 26df949; the 2.0 flash layout takes the golden slot and jump sector byte for byte from it and fails otherwise | `flow/golden.txt`, `scripts/golden.py`, `runs/image/README.md` |
+| Release 1.0 as the golden image | `make golden` rebuilt 1f12952 in its own worktree and build folder on this machine: every clock met on seed 3 with the figures of the 1.0 record, `dpp_top.bit` SHA-256 a5f97901...d8358 and `upgrade.bin` ffcb3bc2...52580 as recorded, `flash.bin` dd2498c3...804c2 recorded from the same rebuild, and rebuilt again with every checksum equal on a new machine by `make golden` in this tree and by the release run of 08b976b; the 2.0 flash layout takes the golden slot and jump sector byte for byte from it and fails otherwise | `flow/golden.txt`, `scripts/golden.py`, `runs/image/README.md` |
 | Frame of 1.0 kept | `git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv` is empty at commit 8560066; the floorplan of 1.0 is kept and adds only the locks of the 32 SDRAM read capture registers beside their pins | `flow/floorplan.py`, `runs/top/README.md` |
-| Images of 2.0 | of the netlist of 26df949, the RTL on main: packed without an override from seed 5 of its release run, the one route of eight that meets every clock, hold and crossing check, now the committed seed: `dpp_top.bit` of 2,270,789 bytes with USERCODE 0x00020000 (SHA-256 1da271d5...cc81a); `flash.bin` with 2.0 in the upgrade slot (boot address 0x400000), the confirmation record at 0x3F0000, and the golden slot and jump sector equal byte for byte to the flash file of the rebuilt 1.0; `upgrade.bin` of 2,271,232 bytes (35 sectors, below the confirmation sector); read back by `scripts/image.py` | `make flash-image`, `runs/image/README.md` |
-| Crossing bounds | the ADC word-clock toggle into proc and the SDRAM read capture's retiming bounded at 5.7 ns from the design's own margins (quarter-sample measurement with the capture two quarters later; the 6.25 ns between capture and the falling sdram edge less assumed PLL skew and duty cycle), where round figures of 3.0 and 5.0 ns had been exceeded by some placements | `doc/clock_reset.rst` |
-| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, eleven unit testbenches, 57 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 20 passed, 0 failed on clean checkouts of 6de8703 (24 min 16 s, eight place-and-route runs sharing the machine) and 83f6437 (22 min 20 s) (on 26df949 the planted-fault check failed, because its crossing-cell row named a line that the new cell no longer has; 6de8703 moved the row); line coverage of `rtl/` over the same 57 cases 95.8% (3,938 of 4,109 lines, release run of 26df949), with `reg_file.sv` at 86.3% and `rx_delay_control.sv` at 98.0% | `make test`, `runs/ci/README.md` |
+| Images of 2.0 | of the netlist of f938e87, the RTL on main: packed without an override from seed 5 of run M2, the committed seed, which meets every clock, hold, crossing and I/O register check: `dpp_top.bit` of 2,270,789 bytes with USERCODE 0x00020000 (SHA-256 8a8bc7c3...8e428); `flash.bin` with 2.0 in the upgrade slot (boot address 0x400000), the confirmation record at 0x3F0000, and the golden slot and jump sector equal byte for byte to the flash file of 1.0 rebuilt on this machine; `upgrade.bin` of 2,271,232 bytes (35 sectors, below the confirmation sector); read back by `scripts/image.py` | `make flash-image`, `runs/image/README.md` |
+| Crossing bounds | the ADC word-clock toggle into proc and the SDRAM read capture's retiming bounded at 5.7 ns from the design's own margins; the SDRAM read data from pad to capture register bounded at 0.5 to 2.0 ns as the SDRAM budget assumes, with the capture registers locked beside their pins (0.75 to 1.15 ns on the routes of run M1); the ADC sample RAM's words bounded at 42.5 ns from the RAM output to the read register, derived from the release rule (a word is read at least 43.52 ns after its write edge); every route also checks that the SDRAM command, address, mask and write data registers are in their I/O cells; every route of run M2 is within every bound | `doc/clock_reset.rst`, `flow/crossings.tsv`, `scripts/check_io_registers.py` |
+| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, eleven unit testbenches, 64 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 20 passed, 0 failed on a clean checkout of 7bdad25 (19 min 36 s, eight place-and-route runs sharing the machine); line coverage of `rtl/` over the 64 short cases 96.3% (3,998 of 4,152 lines, release run of 08b976b), with `reg_file.sv` at 86.3% and `ring_writer.sv` at 94.7% | `make test`, `runs/ci/README.md` |
 
 
 ### Known issues
 
 Each item says why it is open. A check that is not run is listed as such.
-1. **Timing of 2.0 closed on one seed of eight, not four.** Four runs on
-   the frame of 1.0 (`runs/top/README.md`, Release 2.0), each with the
-   fixes that the one before it named, all with static placement and
-   router1 without timing weights, as in 1.0. Run X (f8ee26f): seed 6 met
-   every clock. Run Y (7a0fa58): the word clocks and eth_tx met on every
-   seed, but proc missed on all eight. Run Z (f70ee04): no seed met every
-   clock. The release run of 26df949 (the netlist of the RTL on main, with
-   the coincidence input, release unit, packer, bridge, crossing cell,
-   offset window and stream epoch cuts): seed 5 meets every clock, hold
-   and crossing check (proc 80.65, sdram 114.84, eth_tx 130.43, eth_rx
-   142.73, word clocks 41.57 and 50.38 MHz) and is the committed seed; the
-   other seven miss (best figures on some seed: proc 85.18, sdram 114.84,
-   eth_tx 148.57, eth_rx 142.73 MHz), and seed 2 also breaks the SDRAM read
-   retiming bound (7.18 ns against 5.70). Every path that was cut is gone
-   from the reports. The new crossing cell limits eth_rx on five seeds,
-   sdram on four and proc on two: synthesis drives the clear of its
-   `pending` flag from the same LUT as the enable copies of `held`, which is
-   placed among the copies near the destination (`pending.Q ->
-   pending.LSR`, 7.5 to 14.0 ns of routing). A fix, the take registered once
-   for the copies so that the flag's clear stays beside it, is on the
-   branch `timing-crossing-clear` with its unit benches passing and is not
-   routed (item 22). The remaining
-   misses are routing (75 to 90% of each path): the register file's reset
-   copy into its written flags, the list writer's held span, the
-   coincidence unit's target into its accept flags, and single paths in
-   the ring manager, the UDP checksum fold and the transmitter. Timing-driven
-   placement was tried on 7a0fa58 and router1 could not finish its routes.
+1. **Timing of 2.0 closed on two seeds of eight, not four.** Run M2 of
+   the netlist of f938e87 (the RTL on main, `runs/top/README.md`, Release
+   2.0: routes of the mended RTL), with static placement and router1 without
+   timing weights as in 1.0: the committed seed 5 (proc 86.10, sdram 101.33,
+   eth_tx 148.17, eth_rx 132.87, word clocks 48.05 and 48.05 MHz) and seed 7
+   (proc 80.59, sdram 111.78, eth_tx 127.19, eth_rx 136.61 MHz) meet every
+   clock, hold, crossing and I/O register check; seeds 1, 2, 3, 4, 6 and 8
+   miss (eth_tx 89.60 to 124.78, proc 76.63 to 81.78, sdram 89.03 to
+   105.05 MHz), with hold 0 and every crossing within its bound on all
+   eight. The requirements' rule (the committed seed and at least one of
+   three others) is met; the project's aim of four seeds of eight is not. The
+   limiting paths are routing (75 to 90% of each path): on four seeds eth_tx
+   ends on the loop from the sent report's crossing cell through its busy
+   flag into the load enables of its 29 bits, the others on reset copies
+   into the clears of crossing cells and of the register file's written
+   flags, the stream sender's flush into its input buffer, single paths in
+   the ring manager, and proc paths inside channels and coincidence. A
+   change that loads the sent report in every cycle, which the cell's
+   newest-value rule allows, is on the branch `timing-sent-load` with its
+   unit benches passing. Four rounds before (X, Y, Z and the release run of
+   26df949) each removed what they targeted; run M1 of the first mended
+   netlist missed on every finished seed until the crossing cell's loops,
+   the ring writer's word select and the resend report's clear were cut.
    The 140 MHz edge clocks reach only the `IDDR71B` gearing, so nextpnr
-   gives no figure for them; their timing is the ADC budget of the interface
-   description. Release 1.0 met every clock on seeds 3 and 4 of eight
-   (Release 1.0 record).
+   gives no figure for them; their timing is the ADC budget of the
+   interface description. Release 1.0 met every clock on seeds 3 and 4 of
+   eight (Release 1.0 record).
 2. **Resources against the estimate.** The LUT figures of the requirements
    are estimates and the design is neither padded nor cut to meet them.
    Counted per unit with the hierarchy kept (`make area` of the RTL of
@@ -150,23 +149,18 @@ Each item says why it is open. A check that is not run is listed as such.
    3,500) and the spectrum unit's logic (4,362 against 5,600) are below.
    The route of seed 3 of 1.0 places into 62,304 of 83,640 LUT positions
    (74%).
-3. **Release run of 2.0 fails on its routes.** `make release` ran on a
-   fresh clone of 26df949 (`runs/top/README.md`, Release 2.0: the release
-   run of 26df949). The 1.0 rebuild with every checksum equal, both
-   per-unit tables with the growth check, the long set (54 of 54 with the
-   limit per case raised to 7,200 s, `flash_pages` 3,564 s), coverage, the
-   netlist smoke test (13 of 13) and the Murphi models passed. The eight
-   routes failed: the committed seed (then 7) missed, no other seed met
-   every check, and every seed failed the crossing check on the register
-   bridge's registered repeat test, which had no row. Commit 0ae0585 added
-   the row, and the finished routes summarised again give one seed of eight
-   that meets every check (item 1), so a release run of main would still
-   fail until three more seeds meet. The netlist of main is that
-   of 26df949, since only tables, records and the committed seed changed
-   after it; the release run was not made again. CI does not place or
-   route the design, so a change that CI passes can lose timing, and the
-   Murphi check needs the `rumur` package, which `.ci/run` does not install
-   because the models are outside CI.
+3. **Release run of 2.0 not passed.** `make release` ran on a fresh clone
+   of 08b976b (the mended RTL before the timing changes of f938e87): the 1.0
+   rebuild with every checksum equal, both per-unit tables with the growth
+   check, the long set (54 of 54), coverage (96.3%), the netlist smoke test
+   (13 of 13) and the Murphi models passed; its eight routes were stopped,
+   because the routes of the same netlist in run M1 had already missed. The
+   netlist of f938e87 was routed in run M2 (item 1) and its images packed,
+   but the release run was not made again on it, so the long set, coverage
+   and smoke test figures are those of 08b976b. CI does not place or route
+   the design, so a change that CI passes can lose timing, and the Murphi
+   check needs the `rumur` package, which `.ci/run` does not install because
+   the models are outside CI.
 4. **Receive capture not closed by analysis.** The routed delays of every route
    are reported (`flow/receive_clock.py`): RXC reaches its `DCCA` 0.250 ns
    after the pad, the data inputs reach their `IDDRX1F` cells 0.050 ns after
@@ -299,7 +293,7 @@ Each item says why it is open. A check that is not run is listed as such.
     every top-level case fails when the FIFO fills out of reset). Alone, the
     Ethernet unit reaches the 167 MHz aim of eth_tx on two seeds of three
     (`runs/eth/README.md`); eth_tx met on every seed of run Y and missed on
-    seeds 2, 3, 4 and 6 of the release run of 26df949 (item 1).
+    six seeds of run M2 (item 1).
 18. **Diagonal cases at full rate.** In `diagonal_rate` (700 kcps per
     channel, 1.6 us window, sum mode) almost every cluster has a piled-up
     member and is dropped, so only a few hundred clusters leave against about

@@ -795,3 +795,30 @@ seed 1  clk_proc    13.90 ns  buffer.write_fifo.g_wr_to_rd[6].sync -> ... -> buf
 ```
 
 The crossing cell still had loops from `pending` back to itself through logic that the placer put beside the destination: the take, which also feeds the registered take of the enable copies and the request, and the busy flag, whose other inputs sit there too. The cell now clears `pending` from the registered take (a take is held off while it is set) and registers the far part of its busy flag (`busy_late`, from the take, both registered takes and the outstanding request), so each path from `pending` crosses the chip at most once per cycle; `src_busy` still covers every cycle from a load to the returning acknowledgement. The ring writer had come to select its 64-bit word by the GAP and record decisions themselves, which hang on the write FIFO's synchronized pointer; the word is now selected by the record state and the owed GAP flag, which the writer's assertions show are the only pairings that occur. The resend timer's report is made stale a cycle after a rewind is taken instead of in the take cycle. The one endpoint without a row was the sent report's destination register, which synthesis names after the ring manager's input; the row now names it, and with it every crossing of run M1 is within its bound.
+
+`make release` ran on a fresh clone of 08b976b (the netlist of run M1 with its records) from 04:32 to 05:23 beside the routes. The 1.0 rebuild and both per-unit tables (growth check 0 over the limit), the long set (54 of 54, `flash_pages` 2,404 s, `mapping_rate_roi` 545 s with 8.18 M events/s through the merge and 66.59 MB/s to the host), coverage (96.3%, 3,998 of 4,152 lines over the 64 short cases), the netlist smoke test (13 of 13) and the Murphi models passed. Its eight routes were stopped once run M1 had shown that netlist to miss.
+
+Run M2 routed the netlist of f938e87 on all eight seeds (06:35, about 3,600 s of routing each with the machine shared):
+
+| Seed | proc | sdram | eth_tx | eth_rx | ADC A word | ADC B word | hold | crossings, I/O registers |
+|---|---|---|---|---|---|---|---|---|
+| 5 (committed) | 86.10 | 101.33 | 148.17 | 132.87 | 48.05 | 48.05 | 0 | within, in place |
+| 1 | 79.00 | 97.65 | 101.37 | 143.97 | 48.21 | 49.76 | 0 | within, in place |
+| 2 | 76.63 | 105.05 | 89.60 | 104.04 | 46.62 | 53.69 | 0 | within, in place |
+| 3 | 81.78 | 100.45 | 99.97 | 128.17 | 45.44 | 47.15 | 0 | within, in place |
+| 4 | 80.80 | 98.34 | 123.81 | 154.46 | 43.70 | 47.86 | 0 | within, in place |
+| 6 | 77.76 | 89.03 | 124.78 | 139.08 | 46.06 | 48.68 | 0 | within, in place |
+| 7 | 80.59 | 111.78 | 127.19 | 136.61 | 48.69 | 53.04 | 0 | within, in place |
+| 8 | 77.38 | 103.92 | 115.11 | 146.78 | 46.23 | 52.43 | 0 | within, in place |
+
+Seeds 5 and 7 meet every check, which meets the requirements' rule of the committed seed and one of three others but not the project's four of eight. The committed seed stays 5, and its images are in `runs/image/README.md`; its placement is `placement_release2_f938e87_seed5.png`. The crossing cells' loops through their take are gone. What limits the other seeds:
+
+```
+seeds 1, 2, 3, 8  clk_eth_tx  8.7 to 11.2 ns  buffer.sent_crossing.pending.Q -> src_busy -> load enables -> pending.CE  (0.57 logic)
+seeds 4, 6        clk_eth_tx  8.1 ns          ethernet.stream.flush_due.Q -> ethernet.stream.input_buffer.out_ready.CE
+seeds 2, 6        clk_proc    12.9 to 13.1 ns registers_reset -> registers.written[n].LSR  (1.40 logic)
+seeds 3, 4, 6     clk_eth_rx, clk_sdram       reset copies into crossing-cell and ring manager clears (5.6 to 10.4 ns of routing)
+seeds 1, 8        clk_proc    12.4 to 12.9 ns staged -> coinc.hit, channels[14] baseline_scale -> baseline_delta
+```
+
+The sent report is loaded whenever its crossing cell is not busy, so the 29 load enables of `next_value`, which sit beside the data, hang on the busy flag, and the LUT that forms them is placed there, far from `pending`. Loading the report in every cycle removes the loop and changes nothing that the destination sees, since the cell delivers the newest value; that change is on the branch `timing-sent-load` (unit benches of the buffer and Ethernet unit pass, with the resend window of `lost_short` opened to 149 us because the timer counts whole microseconds of a free-running prescaler), and its routes were started at 06:40. Not done: a release run of f938e87, and the long set, coverage and smoke test on its netlist.
