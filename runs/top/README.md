@@ -815,10 +815,10 @@ Seeds 5 and 7 meet every check, which meets the requirements' rule of the commit
 
 ```
 seeds 1, 2, 3, 8  clk_eth_tx  8.7 to 11.2 ns  buffer.sent_crossing.pending.Q -> src_busy -> load enables -> pending.CE  (0.57 logic)
-seeds 4, 6        clk_eth_tx  8.1 ns          ethernet.stream.flush_due.Q -> ethernet.stream.input_buffer.out_ready.CE
+seeds 4, 6        clk_eth_tx  8.0 to 8.1 ns   ethernet.stream.flush_due.Q -> ethernet.stream.input_buffer.out_ready.CE
 seeds 2, 6        clk_proc    12.9 to 13.1 ns registers_reset -> registers.written[n].LSR  (1.40 logic)
 seeds 3, 4, 6     clk_eth_rx, clk_sdram       reset copies into crossing-cell and ring manager clears (5.6 to 10.4 ns of routing)
-seeds 1, 8        clk_proc    12.4 to 12.9 ns staged -> coinc.hit, channels[14] baseline_scale -> baseline_delta
+seeds 1, 8        clk_proc    12.7 to 12.9 ns staged -> coinc.hit, channels[14] baseline_scale -> baseline_delta
 ```
 
 The sent report is loaded whenever its crossing cell is not busy, so the 29 load enables of `next_value`, which sit beside the data, hang on the busy flag, and the LUT that forms them is placed there, far from `pending`. Loading the report in every cycle removes the loop and changes nothing that the destination sees, since the cell delivers the newest value; that change is on the branch `timing-sent-load` (unit benches of the buffer and Ethernet unit pass, with the resend window of `lost_short` opened to 149 us because the timer counts whole microseconds of a free-running prescaler), and its routes were started at 06:40. Not done: a release run of f938e87, and the long set, coverage and smoke test on its netlist.
