@@ -817,7 +817,7 @@ Seeds 5 and 7 meet every check, which meets the requirements' rule of the commit
 seeds 1, 2, 3, 8  clk_eth_tx  8.7 to 11.2 ns  buffer.sent_crossing.pending.Q -> src_busy -> load enables -> pending.CE  (0.57 logic)
 seeds 4, 6        clk_eth_tx  8.0 to 8.1 ns   ethernet.stream.flush_due.Q -> ethernet.stream.input_buffer.out_ready.CE
 seeds 2, 6        clk_proc    12.9 to 13.1 ns registers_reset -> registers.written[n].LSR  (1.40 logic)
-seeds 3, 4, 6     clk_eth_rx, clk_sdram       reset copies into crossing-cell and ring manager clears (5.6 to 10.4 ns of routing)
+seeds 4, 6        clk_sdram   10.2 to 11.2 ns reset copy into the clears of ring_manager.sent_fresh and replay_crossing.pending (0.86 logic)
 seeds 1, 8        clk_proc    12.7 to 12.9 ns staged -> coinc.hit, channels[14] baseline_scale -> baseline_delta
 ```
 
