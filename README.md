@@ -125,8 +125,9 @@ Each item says why it is open. A check that is not run is listed as such.
    flags, the stream sender's flush into its input buffer, single paths in
    the ring manager, and proc paths inside channels and coincidence. A
    change that loads the sent report in every cycle, which the cell's
-   newest-value rule allows, is on the branch `timing-sent-load` with its
-   unit benches passing. Four rounds before (X, Y, Z and the release run of
+   newest-value rule allows, is on the branch `timing-sent-load`: its routes
+   (run M3) met eth_tx where that loop had limited it, but no finished seed
+   met every clock, so it was not merged. Four rounds before (X, Y, Z and the release run of
    26df949) each removed what they targeted; run M1 of the first mended
    netlist missed on every finished seed until the crossing cell's loops,
    the ring writer's word select and the resend report's clear were cut.

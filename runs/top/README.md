@@ -822,3 +822,17 @@ seeds 1, 8        clk_proc    12.7 to 12.9 ns staged -> coinc.hit, channels[14] 
 ```
 
 The sent report is loaded whenever its crossing cell is not busy, so the 29 load enables of `next_value`, which sit beside the data, hang on the busy flag, and the LUT that forms them is placed there, far from `pending`. Loading the report in every cycle removes the loop and changes nothing that the destination sees, since the cell delivers the newest value; that change is on the branch `timing-sent-load` (unit benches of the buffer and Ethernet unit pass, with the resend window of `lost_short` opened to 149 us because the timer counts whole microseconds of a free-running prescaler), and its routes were started at 06:40. Not done: a release run of f938e87, and the long set, coverage and smoke test on its netlist.
+
+The branch `timing-sent-load` (the sent report loaded in every cycle, on top of f938e87 with its records) passed its unit benches and 64 top-level cases and was routed on seeds 1 to 8 (run M3, 06:49 to 07:45, CI sharing the machine for its first quarter hour). eth_tx met on seeds 2, 3, 5 and 8 where the sent report's loop had limited four seeds of run M2, but the placement moved and none of the seven finished seeds met every clock (seed 6 was still routing):
+
+| Seed | proc | sdram | eth_tx | eth_rx | limiting paths |
+|---|---|---|---|---|---|
+| 5 | 78.59 | 94.85 | 134.03 | 143.91 | `registers_reset -> registers.written[0]` clear, sdram reset copy into `ack_crossing.dst_data` enables |
+| 1 | 85.43 | 76.07 | 114.05 | 127.34 | `status_crossing.pending` through the status load enables (12.57 ns of routing) |
+| 2 | 79.26 | 105.24 | 132.52 | 144.53 | `coinc.target -> coinc.reach` |
+| 3 | 78.22 | 110.00 | 142.96 | 127.36 | `registers_reset -> registers.written[5]` clear |
+| 4 | 85.12 | 97.90 | 114.42 | 132.77 | stream announcement into `sent_valid` clear, sdram reset copy into `replay_crossing.pending` |
+| 7 | 79.50 | 104.64 | 115.51 | 130.40 | eth_tx reset copies, `spectra_slice.pop -> spectra.marker_close` |
+| 8 | 78.72 | 87.65 | 132.03 | 135.50 | `coinc.target -> coinc.reach`, ring manager `gap_running -> replay_load` clear |
+
+Run M3 is worse than run M2 (0 of 7 against 2 of 8), so the branch was not merged and main keeps the netlist of f938e87 with seed 5. The remaining limits are the same families in every run since X: single routing-dominated paths into clears and enables of flops whose driver sits in another unit's region (register file written flags, reset copies, crossing-cell load enables of status sources that reload whenever not busy, coincidence accept flags). Each was moved in turn and another of the same kind took its place, so a further round would have to treat the family, for example by loading every status crossing in every cycle and giving each crossing cell a reset copy of its own, not a single path.
