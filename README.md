@@ -118,7 +118,7 @@ Each item says why it is open. A check that is not run is listed as such.
    105.05 MHz), with hold 0 and every crossing within its bound on all
    eight. The requirements' rule (the committed seed and at least one of
    three others) is met; the project's aim of four seeds of eight is not. The
-   limiting paths are routing (75 to 90% of each path): on four seeds eth_tx
+   limiting paths are routing (75 to 95% of each path): on four seeds eth_tx
    ends on the loop from the sent report's crossing cell through its busy
    flag into the load enables of its 29 bits, the others on reset copies
    into the clears of crossing cells and of the register file's written
