@@ -50,3 +50,5 @@ afb09d4 (release 2.0: diagonal neighbors, region counts, the field upgrade's gua
 7bdad25 (the mends of the run-end, record, flush, GAP and address defects with their seven top-level cases, the crossing cell's registered pending clear, the ring writer's registered word select, and the flow's new checks) passed on a fresh clone with an empty HOME: 20 passed, 0 failed in 19 min 36 s, with tb 1,176.0 s (64 top-level cases), synth-pack 295.0 s, unit-buffer 268.4 s, mutants 213.5 s and unit-regs 159.3 s, while the eight routes of run M2 and the long top-level set of a release run shared the machine. Rows 1 and 4 of `tests/mutants.tsv` follow their rewritten lines (`if (taking)` in the crossing cell, the list packer's lone GAP condition without the mode) and are caught.
 
 994e894 (run M2's records, images and the README on top of 7bdad25; the one non-record change is the loss detector's row in the clock and reset plan) passed on a fresh clone with an empty HOME: 20 passed, 0 failed in 15 min 31 s, while the eight routes of the branch `timing-sent-load` shared the machine.
+
+b1608fa (the records of run M3 on top of 994e894) passed on a fresh clone with an empty HOME and the machine otherwise idle: 20 passed, 0 failed in 14 min 17 s. The commits after it change only the README and run records.
