@@ -171,10 +171,15 @@ while run is 1 stops it. The run number goes into the START word. The mode
 can change only while no run is on. ``STATUS`` running is high from the write
 that starts a run until the STOP marker has left the coincidence unit, and in
 mapping mode until the record that the STOP closes and every record before
-it have been written to the ring or dropped (about 410 us after the STOP). A
+it have been written to the ring or dropped. The STOP's own record takes
+about 410 us after the STOP reaches the banks. When the record of the
+previous pixel is still being read out, the STOP waits for that readout
+first, so running can stay high for two readout times of 512 us each plus
+the marker delay (specification, Pixel readout and dwell), about 1.05 ms,
+and longer only while backpressure from the ring stretches a readout. A
 write of ``CONTROL`` that would start a run while running is still high gets
-status 4 and changes nothing, so the host waits for running to read 0 before
-the next run, also for a change of mode.
+status 4 and changes nothing, or status 3 when it also changes the mode, so
+the host waits for running to read 0 before the next run.
 
 ``STATUS`` Ethernet link is set while the receive clock from the PHY
 (``RXC``) is present, the condition that also releases the eth_rx reset. It
@@ -195,8 +200,8 @@ count starts at the proc reset and wraps.
 ``PIXEL_NUMBER`` and the number in a BOUNDARY word count every pixel
 advance of a run, also one whose marker request is dropped at a full marker
 FIFO of pixel control. The spectrum banks number the records from the BOUNDARY
-markers that reach them, so after such a drop the records of the run carry
-numbers one below those of ``PIXEL_NUMBER``.
+markers that reach them, so the later records of the run carry numbers below
+those of ``PIXEL_NUMBER`` by the number of advances dropped.
 
 ADC registers
 ~~~~~~~~~~~~~
@@ -769,8 +774,12 @@ Repeated sequence number                             The saved reply is sent aga
 Setting written during a run                         Writes to every channel setting, ``CELL_MAP``, ``ROI``, ``COINC_MODE``,
                                                      ``COINC_WINDOW`` and ``RING_SIZE`` get status 3 and change nothing
                                                      while ``CONTROL`` run or ``STATUS`` running is set.
-``CONTROL`` written during a run                     Run 0 stops the run. A write with run 1 and another mode gets
-                                                     status 3. The run number is stored for the next start.
+``CONTROL`` written during a run                     Run 0 stops the run. While run is set, a write with run 1 and
+                                                     the same mode stores the run number for the next start. While
+                                                     ``CONTROL`` run or ``STATUS`` running is set, a write with run 1
+                                                     and another mode gets status 3. Once run is 0 and while running
+                                                     is set, one with run 1 and the same mode gets status 4. Both
+                                                     change nothing.
 ``RING_SIZE`` with data in the ring                  Accepted when no run is on. The host must wait for ``RING_FILL``
                                                      to read 0 first, because the ring addresses change with the size.
 Write while an SPI transfer is busy                  ``ADC_SPI`` and ``FLASH_DATA`` get status 3.

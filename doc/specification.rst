@@ -663,8 +663,9 @@ refused while ``STATUS`` running is high, so at most one START and one STOP
 wait. A dropped BOUNDARY therefore joins the open pixel, which neither the
 record nor ``MERGED_ADVANCES`` shows. The banks number the records from the BOUNDARY
 markers that reach them, while ``PIXEL_NUMBER`` counts the dropped advance
-too, so the later records of the run carry numbers one below it. In list
-mode the markers reach only the list packer, and no set is latched. The mode
+too, so the later records of the run carry numbers below it by the number
+of advances dropped. In list mode the markers reach only the list packer,
+and no set is latched. The mode
 can change only while no run is on. A run counts as on until its STOP marker
 has left the cluster fork, so every marker of a run reaches the side that the
 run's mode selects, and a mapping run also until the STOP's record and every

@@ -164,10 +164,12 @@ the open pixel, because the previous record is still being read out of the
 spectrum banks. It is counted in ``MERGED_ADVANCES``, and the next record's
 pixel number skips the merged pixel. Dwells below 0.576 ms outrun the link,
 so the ring fills and eventually drops whole records, which a GAP word and
-``DROPPED_RECORDS`` report. Running stays high for about 410 us after the
-stop while the last record is read out, and the next run, in either mode, can
-start only after it reads 0. A ring of 64 KB (``RING_SIZE`` 16) holds no
-record and must not be used in mapping mode.
+``DROPPED_RECORDS`` report. Running stays high after the stop while the last
+record is read out, about 410 us, and up to about 1.05 ms when the record of
+the previous pixel is still being read out (interface description, Control
+and status). The next run, in either mode, can start only after it reads 0.
+A ring of 64 KB (``RING_SIZE`` 16) holds no record and must not be used in
+mapping mode.
 
 Stream protocol
 ---------------

@@ -243,9 +243,9 @@ Each item says why it is open. A check that is not run is listed as such.
     within the hold time (up to about 26 us) is dropped (`marker_drops`,
     which no register shows) and joins the open pixel without a mark in its
     record or in `MERGED_ADVANCES`, and the later records of the run carry
-    numbers one below `PIXEL_NUMBER`. START and STOP are always kept, because
-    a run start is refused while running is high (`markers_full`,
-    `markers_full_mapping`). DEAD and ALIVE are never dropped, but no bound
+    numbers below `PIXEL_NUMBER` by the number of advances dropped. START
+    and STOP are always kept, because a run start is refused while running
+    is high (`markers_full`, `markers_full_mapping`). DEAD and ALIVE are never dropped, but no bound
     on the lane changes of a converter can be given: frame errors on single
     words can change its lane flags on every sample, and more than seven
     changes within the hold time are delayed to the sample at which they
@@ -339,8 +339,10 @@ Each item says why it is open. A check that is not run is listed as such.
     a subset of the states in which the models let it expire.
 23. **Records and running.** In mapping mode `STATUS` running stays high
     until the STOP's record and every one before it is in the ring, about
-    410 us per record after the STOP, and a run start in either mode is
-    refused with status 4 until then (`mapping_then_list`, `restart`). Running
+    410 us after the STOP and up to about 1.05 ms when the previous record
+    is still being read out (interface description, Control and status), and
+    a run start is refused until then, with status 4, or status 3 when it
+    changes the mode (`mapping_then_list`, `restart`). Running
     counts a record as done when the ring writer takes its last word, which
     may still be in the write FIFO for a few microseconds, so `RING_FILL` can
     lag it. The list packer decides on no list word while a record is held,
