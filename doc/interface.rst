@@ -168,7 +168,10 @@ Address  Name             Access  Width  Reset       Domain  Fields
 
 Writing ``CONTROL`` with run 1 while run is 0 starts a run, and writing run 0
 while run is 1 stops it. The run number goes into the START word. The mode
-can change only while no run is on. ``STATUS`` running is high from the write
+can change only while no run is on, so the write that stops a run must carry
+the run's mode (0x0002 for a mapping run). A write that changes the mode bit
+while ``CONTROL`` run or ``STATUS`` running is set gets status 3 and changes
+nothing, a stop included, and the run goes on. ``STATUS`` running is high from the write
 that starts a run until the STOP marker has left the coincidence unit, and in
 mapping mode until the record that the STOP closes and every record before
 it have been written to the ring or dropped. The STOP's own record takes
@@ -213,7 +216,7 @@ offsets below are from the start of the block.
 Offset  Name         Access  Width  Reset  Domain    Fields
 ======  ===========  ======  =====  =====  ========  ==============================================
 0x00    ADC_CONTROL  RW      2      0      ADC core  [0] train (write 1, reads 0), [1] auto retrain
-0x04    ADC_STATUS   RO      28     --     proc      [0] bit clock present, [1] frame lock,
+0x04    ADC_STATUS   RO      29     --     proc      [0] bit clock present, [1] frame lock,
                                                      [2] lanes valid, [3] release done,
                                                      [4] deskew done, [5] deskewed,
                                                      [6] offset error, [7] deskew needed,
@@ -333,7 +336,7 @@ Address  Name             Access  Width  Reset  Domain  Fields
 =======  ===============  ======  =====  =====  ======  ==============================================
 0x0700   RING_SIZE        RW      5      25     sdram   [4:0] log2 of the ring size in bytes, 16 to 25
 0x0704   RING_STATUS      RO      1      0      sdram   [0] SDRAM initialized
-0x0708   RING_FILL        RO      32     0      sdram   bytes written and not acknowledged
+0x0708   RING_FILL        RO      26     0      sdram   bytes written and not acknowledged
 0x070C   DROPPED_EVENTS   RO      32     0      proc    list events dropped at a full ring
 0x0710   DROPPED_RECORDS  RO      32     0      proc    pixel records dropped at a full ring
 =======  ===============  ======  =====  =====  ======  ==============================================
@@ -694,7 +697,8 @@ Type  Word      Layout
 1     EVENT     [59:56] channel, [55:51] mult, [50:48] flags (NOENERGY, CLIPPED, EARLY
                 from bit 48), [47:32] energy, [31:4] coarse time [27:0], [3:0] fraction
 2     TIME      [51:0] whole timestamp of the word that follows it
-3     BOUNDARY  [51:32] pixel number [19:0], [31:0] timestamp [31:0]
+3     BOUNDARY  [51:32] number [19:0] of the pixel that it opens (1 at the first advance
+                of a run), [31:0] timestamp [31:0]
 4     START     [59:52] run number, [51:0] timestamp of the start, the epoch
 5     STOP      [51:0] timestamp of the stop
 6     DEAD      [47:32] channels going dead, [31:0] timestamp [31:0]
@@ -737,7 +741,8 @@ Word             Bits     Content
 4 + 520 c        [63:0]   real time of channel c, in samples
 5 + 520 c        [63:0]   live time of channel c, in samples
 6 + 520 c        [63:0]   input count of channel c
-7 + 520 c        [63:0]   output count of channel c (events histogrammed)
+7 + 520 c        [31:0]   output count of channel c (events histogrammed), wraps
+                          at 2^32, [63:32] are 0
 8 + 520 c + k    [31:0]   count of region 2k of channel c, k = 0 to 3
                  [63:32]  count of region 2k + 1 of channel c
 12 + 520 c + i   [63:0]   bins 4i to 4i + 3 of channel c, bin 4i in [15:0]
@@ -774,7 +779,8 @@ Repeated sequence number                             The saved reply is sent aga
 Setting written during a run                         Writes to every channel setting, ``CELL_MAP``, ``ROI``, ``COINC_MODE``,
                                                      ``COINC_WINDOW`` and ``RING_SIZE`` get status 3 and change nothing
                                                      while ``CONTROL`` run or ``STATUS`` running is set.
-``CONTROL`` written during a run                     Run 0 stops the run. While run is set, a write with run 1 and
+``CONTROL`` written during a run                     Run 0 with the run's mode stops the run. Run 0 with the other mode
+                                                     gets status 3 and the run goes on. While run is set, a write with run 1 and
                                                      the same mode stores the run number for the next start. While
                                                      ``CONTROL`` run or ``STATUS`` running is set, a write with run 1
                                                      and another mode gets status 3. Once run is 0 and while running
@@ -792,17 +798,26 @@ Flash access while the engine is busy                Writes of ``FLASH_CONTROL``
 Flash command with the chip select held              A write of ``FLASH_COMMAND`` gets status 3 while
                                                      ``FLASH_CONTROL`` [0] is set or a byte is busy.
 Access to a domain in reset                          Status 2 at once, nothing done. For registers in eth_tx the reply
-                                                     itself can leave only after that reset ends.
+                                                     itself can leave only after that reset ends. The status follows a
+                                                     copy of the sdram or eth_tx reset synchronized into proc, which
+                                                     lags each edge of the reset by up to two proc cycles. A write
+                                                     accepted in that lag at the start of a reset is kept in proc and
+                                                     reaches the domain after the reset, because sdram settings are
+                                                     loaded again when its reset ends and the network settings every
+                                                     64 proc cycles.
 External and software advance in one sample          One boundary.
 Pixel advance during readout                         The advance is merged into the open pixel (see the specification).
 Pixel advance while stopped                          Ignored, and the pixel number stays.
 Acknowledgement during a resend                      Frees space up to its offset. If it is beyond the read position,
                                                      the read position moves up to it with a new replay epoch.
 Acknowledgement at or below the acknowledged offset  Ignored.
-Acknowledgement beyond the highest offset sent       Ignored.
+Acknowledgement beyond the highest offset read       Ignored. The highest offset read from the ring can lie up to about
+                                                     4 KB (the read FIFO and the sender's buffer) above the end of the
+                                                     last packet sent, and an acknowledgement up to it is taken.
 Resend request during a resend                       Rewinds again to the acknowledged offset.
 Resend request below the acknowledged offset         Ignored.
-Resend request above the acknowledged offset         Taken as an acknowledgement of its offset, then a rewind to it.
+Resend request above the acknowledged offset         Taken as an acknowledgement of its offset, then a rewind to it,
+                                                     up to the highest offset read. Above that it is ignored.
 Offset not a multiple of 8                           Rounded down to a multiple of 8.
 ===================================================  ==================================================================
 

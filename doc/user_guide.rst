@@ -24,9 +24,11 @@ executed returns the saved reply and is not executed again. A command that
 arrives while the previous one is in progress gets no reply, so the host
 repeats any command that is not answered within a few milliseconds. Each
 operation returns its own status: 0 done, 1 bad address, 2 the clock domain
-behind the register is in reset, 3 refused now (a setting written during a
-run, or a write while an SPI transfer, an MDIO frame or a move of the receive
-delay is busy).
+behind the register is in reset, 3 busy (a setting or a change of mode
+written during a run, or an access while an SPI transfer, an MDIO frame, a
+move of the receive delay or the flash engine is busy), 4 refused (a run start
+while running is still high or before the deskew, or a flash operation on the
+golden image).
 
 Bring-up
 --------
@@ -64,8 +66,9 @@ each of the 16 data lanes to the middle of its own eye, which live data cannot
 show, then finds the word boundary on the frame clock, measures the phase of
 the converter's word clock and releases its samples at a fixed offset, so that
 the timestamps of the two ADCs agree to within one sample. Lanes valid falls
-within a microsecond of the write in step 4, so the first read of step 5
-already belongs to the new training. A train write that returns status 2 was
+within a microsecond of the write in step 4, so step 5 is sent as a command of
+its own, whose first read then belongs to the new training, while a read in
+the same command as the train write can still show the previous one. A train write that returns status 2 was
 made while the converter's bit clock was absent and must be repeated.
 
 A write of ``CONTROL`` that would start a run returns status 4 and starts
@@ -154,14 +157,18 @@ Step  Register           Address  Value                 Note
 3     ``PIXEL_CONTROL``  0x001C   1                     external advance enabled
 4     ``CONTROL``        0x0008   0x0003 + 0x100 × run  run 1, mode 1 (mapping)
 5     ``PIXEL_NUMBER``   0x0018   read                  number of the open pixel
-6     ``CONTROL``        0x0008   0                     stop after the last pixel
+6     ``CONTROL``        0x0008   0x0002                stop after the last pixel; a
+                                                        stop must keep mode 1, or it
+                                                        gets status 3 and the run goes
+                                                        on
 7     ``STATUS``         0x000C   read until [0] is 0   the last record is in the ring
 ====  =================  =======  ====================  ============================
 
 The record header carries the pixel number and the number of advances merged
-into it. An advance less than 0.512 ms after the previous one is merged into
-the open pixel, because the previous record is still being read out of the
-spectrum banks. It is counted in ``MERGED_ADVANCES``, and the next record's
+into it. An advance less than 0.512 ms after the last advance that was not
+merged is merged into the open pixel, because the record that advance closed
+is still being read out of the spectrum banks. The first advance of a run
+always closes pixel 0. It is counted in ``MERGED_ADVANCES``, and the next record's
 pixel number skips the merged pixel. Dwells below 0.576 ms outrun the link,
 so the ring fills and eventually drops whole records, which a GAP word and
 ``DROPPED_RECORDS`` report. Running stays high after the stop while the last
@@ -191,8 +198,9 @@ acknowledgement that advanced. Resent packets overlap data that the host
 may already hold, so the host drops every byte below its acknowledged offset.
 After a reset of the buffer the stream starts again at offset 0. The host
 should not send another RESEND before the resent data has begun to arrive,
-because a long series of rewinds can let a stale word through (see Known
-limits).
+because every RESEND starts the stream again from the acknowledged offset and
+restarts the 100 us age of a packet being filled, so RESENDs sent faster than
+the round trip hold the stream back.
 
 The 32 MB ring holds the full-rate stream of either mode (about 66 MB/s)
 through a host stall of 250 ms, with half the ring to spare.

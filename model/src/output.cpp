@@ -166,7 +166,7 @@ void PixelBuilder::push(const Cluster& c, std::vector<uint64_t>& out) {
             cw[1] = (set[ch].live - base_[ch].live) & kCounterMask;
             cw[2] = (set[ch].input - base_[ch].input) & kCounterMask;
         }
-        cw[3] = output_[ch];
+        cw[3] = output_[ch] & 0xFFFFFFFFu;  // the banks keep a 32-bit count that wraps
         for (unsigned k = 0; k < kRois / 2; ++k)
             cw[4 + k] = uint64_t(roi_counts_[ch][2 * k]) | (uint64_t(roi_counts_[ch][2 * k + 1]) << 32);
         for (unsigned b = 0; b < kBins; ++b) cw[kRecordCounters + b / 4] |= uint64_t(bins_[ch][b]) << (16 * (b % 4));

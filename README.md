@@ -346,7 +346,22 @@ Each item says why it is open. A check that is not run is listed as such.
     counts a record as done when the ring writer takes its last word, which
     may still be in the write FIFO for a few microseconds, so `RING_FILL` can
     lag it. The list packer decides on no list word while a record is held,
-    which the mode lock makes unreachable in a run.
+    which the mode lock makes unreachable in a run. The mode lock also
+    refuses a stop that changes the mode bit, so `CONTROL` = 0 during a
+    mapping run gets status 3 and the run goes on; the stop of a mapping run
+    is 0x0002 (interface description, Control and status).
+24. **Acknowledgements of data not yet sent.** The ring window judges
+    acknowledgements and resend requests against the highest offset read
+    from the ring, which can lie up to about 4 KB (the read FIFO and the
+    sender's packet buffer) above the end of the last packet sent, so an
+    acknowledgement in that span frees data that the host has not
+    received. Only a faulty host acknowledges what it does not hold. The
+    Murphi models and the buffer bench's `ack_beyond` case use the same
+    rule.
+25. **Output count width.** The output count of a record is 32 bits and
+    wraps at 2^32 events of one channel in one pixel (2.4 h at 500 kcps),
+    where the region counts saturate and the 16-bit bins saturate long
+    before; the model masks its count the same way.
 
 ### Release 1.0 record (commit 1f12952)
 
