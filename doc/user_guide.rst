@@ -301,9 +301,9 @@ Known limits
 The limits of this image that an integrator will notice are listed below.
 Where a limit may be lifted later, the interface stays the same.
 
-* Timing of release 2.0 is not closed on the required number of placements
-  (README, known issues), so the image has not been shown to run at full
-  rate on hardware.
+* Timing of release 2.0 is closed on the shipped placement and on one other
+  of eight, fewer than the four that the project aims at (README, known
+  issues), and the image has not been run on hardware.
 * The SDRAM read capture phase and the RGMII receive capture rest on assumed
   board and clock network delays and must be checked on the built board.
   The receive capture is centred with ``RX_DELAY`` (Receive capture).
