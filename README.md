@@ -88,8 +88,8 @@ record lives in `runs/`.
 | Bit-exact model of 2.0 | diagonal neighbor masks, region counts at histogram time (through merged advances and lost counter sets), record version 2, and the live time that pays back untriggered excursions; with the diagonal bit clear the list output of 1.0 byte for byte; 88 tests of the model's authors and 62 tests written from the specification by another hand, among them diagonal corner, line and 2 x 2 clusters in every trigger order in sum and reject mode, overlapping, disabled and one-bin regions, a saturated bin and clusters of one channel through a swap (commit f8ee26f) | `make model-test` |
 | Units against the model | channel 65 cases, merge 11, coincidence 42 (six diagonal cases, each failing with the diagonal bit ignored), spectrum 19 with region counts and 2 with narrowed counters that saturate, buffer 29 (a watch on the read FIFO, which six cases trip with the old reservation, the SDRAM model's bus contention check, which the 1.0 controller trips, records finished whole across a mode change, record and event GAP words in either mode, and the ring with the real stream sender for the flush under a short resend timeout), ADC capture 93 (retrain after a common drift, 9 of them failing on the 1.0 capture), pixel control 31 (START, STOP, DEAD and ALIVE kept at a full marker queue), Ethernet 16, register file with the flash engine 30 (golden guard, confirmation check, fallback erase, run start refused while running, unaligned addresses refused), crossing cells 15, receive delay control 164 checks (written from the interface description by another hand; 18 planted faults each fail it) | `make unit` |
 | Top-level testbench | 64 short-frame cases pass on the RTL of main (63 in one run of 2cfe4ec, and `markers_full_mapping` with its corrected limit on e42544a, `runs/tb/run_end_and_gap.md`), the 40 of 1.0 with the user guide's bring-up and deskew, and: `diagonal_sum`, `diagonal_reject`, `diagonal_clear` (diagonal bit clear gives the clusters of 1.0), `roi_mapping` (overlapping and disabled regions, a region written during a run refused), `fallback_erase` (receive path held broken, the first sector erased 211.3 us after the proc reset against a limit of 204.8 us in the bench, and the flash model's boot read then takes the golden slot), `fallback_confirmed` (flash untouched), `golden_refused` (program, erase and direct instructions at the golden slot refused with status 4 and counted), `upgrade_tool` (the host tool's own datagrams through the RTL, one lost and resent), `retrain_drift` (every lane 1.0 ns later after a deskew, a forced frame loss, every sample against the model), `list_then_mapping` and `marker_drops` (counter sets in step with their markers), `cut_record`, `cut_list` and `cut_list_late` (the host detects a stream cut by a proc reset), `eth_rx_drops`, `rx_delay` and `rx_delay_revert` (a kept receive delay on the four RXD cells and RX_CTL, 0.500 ns from pin to cell at step 20, RXC untouched, a write while the cells move refused with status 3, a setting with the receive path held broken undone at the bench's trial limit, step 0 after a proc reset), `markers_full` and `markers_full_mapping` (the run's STOP, START, DEAD and ALIVE kept behind a burst of advances that fills the marker queue), `mapping_then_list` (the last record of a mapping run whole ahead of a list run started as soon as running reads 0), `flush_with_timeout` (a short packet leaves after 100 us with a resend timeout of 50 us), `gap_records_a` and `gap_records_b` (record drops reported by GAP words ahead of a list run and in a 64 KB ring), `unaligned_registers`; each new case except `fallback_confirmed` and `cut_list` was seen to fail on the 1.0 RTL of its unit or with its check defeated (the records under `runs/tb/` and the unit records say how) | `make tb`, `tb/top/README.md` |
-| Long runs of 2.0 | the long set of 54 cases on the mended RTL in the release run of a fresh clone of 08b976b (`runs/top/README.md`, Release 2.0: routes of the mended RTL): 54 passed, `flash_pages` in 2,404 s under the limit of 7,200 s per case. `mapping_rate_roi` (32 checks, 545 s): 8.18 M events/s through the merge, 66.59 MB/s to the host, 22 records of version 2, 2,816 region counts equal to their bins; `diagonal_rate`: 8.20 M events/s; `mapping_rate`, `full_rate`, `deskew_early` and the 48 phase points of both converters. f938e87 changed the crossing cell's source timing, the ring writer's word select and one clear of the resend timer after that run, and the long set was not run again on it | `make -C tb/top long` |
-| Netlist smoke test of 2.0 | the synthesized netlist of 08b976b in Verilator with the cell models, in the same release run: the block RAM and multiplier models against their source, an ARP reply, the ID and STATUS reads answered, the SDRAM initialised with no timing violation, only well-formed frames; 13 passed, 0 failed (not run on the netlist of f938e87) | `make -C tb/netlist test`, `runs/smoke/README.md` |
+| Long runs of 2.0 | the long set of 54 cases on the RTL of main in the release run of a fresh clone of 61808b5 (netlist of f938e87, `runs/top/README.md`, Release 2.0: release run of 61808b5): 54 passed, `flash_pages` in 2,608 s under the limit of 7,200 s per case. `mapping_rate_roi` (32 checks, 560 s): 8.18 M events/s through the merge, 66.59 MB/s to the host, 22 records of version 2, 2,816 region counts equal to their bins; `diagonal_rate`: 8.20 M events/s; `mapping_rate` (8.21 M items/s, 66.59 MB/s), `full_rate` (8.22 M items/s, 65.8 MB/s of list words), `deskew_early` and the 48 phase points of both converters | `make -C tb/top long` |
+| Netlist smoke test of 2.0 | the synthesized netlist of f938e87 in Verilator with the cell models, in the same release run: the block RAM and multiplier models against their source, an ARP reply, the ID and STATUS reads answered, the SDRAM initialised with no timing violation, only well-formed frames; 13 passed, 0 failed | `make -C tb/netlist test`, `runs/smoke/README.md` |
 | Regions of interest | eight 32-bit saturating counts per channel, counted at histogram time two regions per cycle, four cycles per event (20 M events/s against the 8 M/s average), holding the stream back instead of dropping; double banked and swapped with the bins at the BOUNDARY marker | `doc/specification.rst`, `runs/spectrum/README.md` |
 | Growth within a tenth | `make area` of the RTL of f938e87 (the RTL on main) against the per-unit table of 1.0 rebuilt from its commit on this machine: coincidence 5,986 to 5,961 LUTs, 0 EBRs and 0 multipliers before and after; spectrum unit 4,060 to 4,362 LUTs (limit 4,466) and 89 to 93 EBRs (limit 97), 0 multipliers; growth check 0 over the limit | `make area` |
 | Field upgrade | golden guard in the flash engine, confirmation record at 0x3F0000 checked after each proc reset, fallback erase of the first upgrade sector after 2^32 proc cycles (53.7 s) without a register command; `tools/dpp_upgrade.py` (Python standard library) with 11 unit tests against a fake device, run in CI | `doc/interface.rst`, `tools/README.md`, `runs/tb/field_upgrade.md` |
@@ -101,7 +101,7 @@ record lives in `runs/`.
 | Frame of 1.0 kept | `git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv` is empty at commit 8560066; the floorplan of 1.0 is kept and adds only the locks of the 32 SDRAM read capture registers beside their pins | `flow/floorplan.py`, `runs/top/README.md` |
 | Images of 2.0 | of the netlist of f938e87, the RTL on main: packed without an override from seed 5 of run M2, the committed seed, which meets every clock, hold, crossing and I/O register check: `dpp_top.bit` of 2,270,789 bytes with USERCODE 0x00020000 (SHA-256 8a8bc7c3...8e428); `flash.bin` with 2.0 in the upgrade slot (boot address 0x400000), the confirmation record at 0x3F0000, and the golden slot and jump sector equal byte for byte to the flash file of 1.0 rebuilt on this machine; `upgrade.bin` of 2,271,232 bytes (35 sectors, below the confirmation sector); read back by `scripts/image.py` | `make flash-image`, `runs/image/README.md` |
 | Crossing bounds | the ADC word-clock toggle into proc and the SDRAM read capture's retiming bounded at 5.7 ns from the design's own margins; the SDRAM read data from pad to capture register bounded at 0.5 to 2.0 ns as the SDRAM budget assumes, with the capture registers locked beside their pins (0.75 to 1.15 ns on the routes of run M1); the ADC sample RAM's words bounded at 42.5 ns from the RAM output to the read register, derived from the release rule (a word is read at least 43.52 ns after its write edge); every route also checks that the SDRAM command, address, mask and write data registers are in their I/O cells; every route of run M2 is within every bound | `doc/clock_reset.rst`, `flow/crossings.tsv`, `scripts/check_io_registers.py` |
-| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, eleven unit testbenches, 64 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 20 passed, 0 failed on clean checkouts of 7bdad25 (19 min 36 s, eight place-and-route runs sharing the machine), 994e894 (15 min 31 s) and b1608fa (14 min 17 s); line coverage of `rtl/` over the 64 short cases 96.3% (3,998 of 4,152 lines, release run of 08b976b), with `reg_file.sv` at 86.3% and `ring_writer.sv` at 94.7% | `make test`, `runs/ci/README.md` |
+| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, eleven unit testbenches, 64 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 20 passed, 0 failed on clean checkouts of 7bdad25 (19 min 36 s, eight place-and-route runs sharing the machine), 994e894 (15 min 31 s), b1608fa (14 min 17 s) and 5bc4638 (24 min 7 s beside the release run); line coverage of `rtl/` over the 64 short cases 96.3% (4,004 of 4,158 lines, release run of 61808b5), with `reg_file.sv` at 86.3% and `ring_writer.sv` at 94.8% | `make test`, `runs/ci/README.md` |
 
 
 ### Known issues
@@ -150,18 +150,18 @@ Each item says why it is open. A check that is not run is listed as such.
    3,500) and the spectrum unit's logic (4,362 against 5,600) are below.
    The route of seed 3 of 1.0 places into 62,304 of 83,640 LUT positions
    (74%).
-3. **Release run of 2.0 not passed.** `make release` ran on a fresh clone
-   of 08b976b (the mended RTL before the timing changes of f938e87): the 1.0
-   rebuild with every checksum equal, both per-unit tables with the growth
-   check, the long set (54 of 54), coverage (96.3%), the netlist smoke test
-   (13 of 13) and the Murphi models passed; its eight routes were stopped,
-   because the routes of the same netlist in run M1 had already missed. The
-   netlist of f938e87 was routed in run M2 (item 1) and its images packed,
-   but the release run was not made again on it, so the long set, coverage
-   and smoke test figures are those of 08b976b. CI does not place or route
-   the design, so a change that CI passes can lose timing, and the Murphi
-   check needs the `rumur` package, which `.ci/run` does not install because
-   the models are outside CI.
+3. **Release run of 2.0 not passed.** `make release` of a fresh clone of
+   61808b5 (the netlist of f938e87, the RTL on main) passed five of its six
+   checks: the 1.0 rebuild with every checksum equal and both per-unit
+   tables, the long set (54 of 54), coverage (96.3%), the netlist smoke test
+   (13 of 13) and the Murphi models. The routes failed the project's own
+   rule of three other seeds (item 1): seed 5 and seed 7 met, with the
+   figures of run M2 to the last digit, so the check stopped before the
+   image, which `make flash-image` then packed by hand from seed 5 with the
+   checksums of run M2 (`runs/top/README.md`, Release 2.0: release run of
+   61808b5). CI does not place or route the design, so a change that CI
+   passes can lose timing, and the Murphi check needs the `rumur` package,
+   which `.ci/run` does not install because the models are outside CI.
 4. **Receive capture not closed by analysis.** The routed delays of every route
    are reported (`flow/receive_clock.py`): RXC reaches its `DCCA` 0.250 ns
    after the pad, the data inputs reach their `IDDRX1F` cells 0.050 ns after

@@ -174,3 +174,5 @@ not finished elaborating after 30 minutes.
 ## Release 2.0
 
 `make -C tb/netlist test` on the tree of 58a4abe (RTL of f70ee04, the netlist of run Z, with the receive delay cells and the sender's skid buffer) passed: the seven memory and multiplier model checks, the ARP reply at 24.0 us, the ID read (0x44505031), the SDRAM initialisation after 8 refreshes at 102.7 us with no timing violation, the STATUS read with the SDRAM ready bit, and only well-formed frames at the host: 13 passed, 0 failed. It ran while nine place-and-route runs and the long top-level set shared the machine.
+
+The release run of 61808b5 ran `make -C tb/netlist test` on the synthesized netlist of f938e87, the RTL on main: 13 passed, 0 failed, with the seven memory and multiplier model checks, the ARP reply at 24.0 us, the ID read (0x44505031) at 26.0 us, the SDRAM mode loaded after 8 refreshes at 102.7 us with no timing violation, the STATUS read 0x00000018 with SDRAM ready, and only well-formed frames (3).

@@ -836,3 +836,36 @@ The branch `timing-sent-load` (the sent report loaded in every cycle, on top of 
 | 8 | 78.72 | 87.65 | 132.03 | 135.50 | `coinc.target -> coinc.reach`, ring manager `gap_running -> replay_load` clear |
 
 Run M3 is worse than run M2 (0 of 7 against 2 of 8), so the branch was not merged and main keeps the netlist of f938e87 with seed 5. The remaining limits are the same families in every run since X: single routing-dominated paths into clears and enables of flops whose driver sits in another unit's region (register file written flags, reset copies, crossing-cell load enables of status sources that reload whenever not busy, coincidence accept flags). Each was moved in turn and another of the same kind took its place, so a further round would have to treat the family, for example by loading every status crossing in every cycle and giving each crossing cell a reset copy of its own, not a single path.
+
+## Release 2.0: release run of 61808b5 (netlist of f938e87)
+
+`make release` ran on a fresh clone of 61808b5, whose netlist is that of f938e87, on a new machine with an empty build folder, from 15:08 to 16:39 (91 min) while CI and a top-level bench shared the machine for part of the time:
+
+| Check | Result | Time |
+|---|---|---|
+| golden-area | 1.0 rebuilt from its commit, every checksum equal; growth check 0 over the limit | 2,503 s |
+| seeds-image | fail: committed seed 5 met, 1 of the 7 others met (seed 7), against the three that `scripts/pnr.py` asks for | 5,440 s |
+| tb-long | 54 passed, `flash_pages` 2,608 s, `mapping_rate_roi` 560 s (8.18 M events/s through the merge, 66.59 MB/s to the host, 22 records of version 2, 2,816 region counts equal to their bins) | 3,241 s |
+| coverage | 96.3% of `rtl/` (4,004 of 4,158 lines), `reg_file.sv` 86.3%, `ring_writer.sv` 94.8% | 1,648 s |
+| netlist | smoke test on the synthesized netlist, 13 passed, 0 failed | 1,080 s |
+| murphi | every configuration as required | 100 s |
+
+The eight routes gave the figures of run M2 to the last digit on every clock of every seed, with hold 0, every crossing within its bound (1,658 endpoints, 80 rows) and every SDRAM output register in its I/O cell:
+
+| Seed | proc | sdram | eth_tx | eth_rx | ADC A word | ADC B word |
+|---|---|---|---|---|---|---|
+| 5 (committed) | 86.10 | 101.33 | 148.17 | 132.87 | 48.05 | 48.05 |
+| 1 | 79.00 | 97.65 | 101.37 | 143.97 | 48.21 | 49.76 |
+| 2 | 76.63 | 105.05 | 89.60 | 104.04 | 46.62 | 53.69 |
+| 3 | 81.78 | 100.45 | 99.97 | 128.17 | 45.44 | 47.15 |
+| 4 | 80.80 | 98.34 | 123.81 | 154.46 | 43.70 | 47.86 |
+| 6 | 77.76 | 89.03 | 124.78 | 139.08 | 46.06 | 48.68 |
+| 7 | 80.59 | 111.78 | 127.19 | 136.61 | 48.69 | 53.04 |
+| 8 | 77.38 | 103.92 | 115.11 | 146.78 | 46.23 | 52.43 |
+
+```
+committed seed 5: met; other seeds met: 1 of 7
+make[1]: *** [Makefile:83: seeds] Error 1
+```
+
+Because `make seeds` failed, the check did not go on to the image. `make flash-image` was run by hand in the same clone afterwards and packed seed 5 without an override: `dpp_top.bit` 8a8bc7c3...8e428, `upgrade.bin` b0fe45dc...1242e and `flash.bin` 11dd9e0e...ec8c2, equal to the images of run M2, with the golden slot and jump sector equal to those of the rebuilt 1.0. The release rule of the requirements (the committed seed and at least one of three others) holds on seeds 5 and 7; the project's own rule of three others does not, so the release run does not pass.
