@@ -649,6 +649,7 @@ endtask
 `include "cases_cut.svh"
 `include "cases_upgrade.svh"
 `include "cases_defects.svh"
+`include "cases_running.svh"
 
 task automatic run_case();
   case (case_name)
@@ -693,6 +694,7 @@ task automatic run_case();
     "flush_with_timeout": case_flush_with_timeout();
     "gap_records": case_gap_records();
     "unaligned_registers": case_unaligned_registers();
+    "stop_during_readout": case_stop_during_readout();
     default: tb_fail($sformatf("unknown case %s", case_name));
   endcase
 endtask

@@ -342,7 +342,9 @@ Each item says why it is open. A check that is not run is listed as such.
     410 us after the STOP and up to about 1.05 ms when the previous record
     is still being read out (interface description, Control and status), and
     a run start is refused until then, with status 4, or status 3 when it
-    changes the mode (`mapping_then_list`, `restart`). Running
+    changes the mode (`mapping_then_list`, `restart`). In
+    `stop_during_readout` the STOP meets the readout of the previous record,
+    and running falls 738 us after it. Running
     counts a record as done when the ring writer takes its last word, which
     may still be in the write FIFO for a few microseconds, so `RING_FILL` can
     lag it. The list packer decides on no list word while a record is held,

@@ -44,7 +44,7 @@ The RTL gives ADC sample n the time index n + d, where the offset d of each conv
 2. The merge output and the coincidence output are tapped at `dut.merged` and `dut.cluster`. Markers (START, STOP, BOUNDARY, DEAD, ALIVE) are taken from the merge tap with their timestamps, because they come from the image's own time base.
 3. DEAD and ALIVE markers split each converter's time into segments in which its lanes are valid. For every segment the channel models are run once on plain sample indices, and each of the first three RTL events of every channel votes for every model event of its channel with the same fine time. The offset with most votes wins and must hold more than half of them. Only trigger times are used here, because the fast filter fixes them whatever the baseline.
 4. The offsets of the two converters must differ by at most one sample in every pair of overlapping segments (the requirements' sample alignment).
-5. The 16 channel models are stepped on RTL time indices from 1,200 samples before the earlier of START and K0, inside the constant part, so their filter state equals the image's when the waveform begins. Channel c is fed its converter's sample t − d, and is dead outside the segments.
+5. The 16 channel models are stepped on RTL time indices from 1,200 samples before the earlier of START and K0, inside the constant part, so their filter state equals the image's when the waveform begins. Channel c is fed its converter's sample t − d, and is dead outside the segments. The held count of the live time is the exception. At the constant level every settled sample is held, so the image's count has stopped at 4,095 long before K0, while a model's stops only 1,024 + 4,095 samples after its first step. The first live sample after K0 pays the count, so a mapping run started within about 3,900 samples before K0 gives a first record whose live times differ from the model's (`stop_during_readout` starts its run 5,200 samples or more ahead of K0).
 6. Compared in order: every channel's events (timestamp, energy, flags) below the last timestamp that left the merge, the merged stream (model events with the RTL markers through `merge_order`), the clusters of the model's `Coincidence` that are older than 4,096 samples at the end, and every word the host received against the model's `ListPacker` or `PixelBuilder`. The `PixelBuilder` receives each counter set in the order in which `counter_latch` pulsed against the markers taken by the spectrum banks (a latch in the same cycle as a marker counts first), so it loses the same latches as the RTL.
 
 Every `counter_latch` pulse must belong to a START, BOUNDARY or STOP marker of a mapping run, so once a run has stopped the number of pulses must equal the number of those markers in the model's clusters. A case may give the mode of each run in START order (`set_run_modes`, for example `LM`), and the clusters of each run then go to the `ListPacker` or the `PixelBuilder` of its own mode, with only the mapping runs' markers taking counter sets.
@@ -98,6 +98,7 @@ An `always` block on `dut.clk_proc` checks that the timestamps at the merge outp
 | `flush_with_timeout` | `RESEND_TIMEOUT` 50 µs, no channel enabled, a list run of 20 µs | START and STOP (16 bytes) in one packet within 150 µs of the stop, `PACKETS_SENT` at least 1, `RING_FILL` 0 after the acknowledgement |
 | `gap_records_a`, `gap_records_b` | Mapping mode with a 128 KB ring and the host silent (two pixels), or a 64 KB ring (three pixels of 530 µs), then `CONTROL` 0, acknowledgements and a list run of 30 µs once `RING_FILL` reads 0 | `DROPPED_RECORDS` 1 or 3, one or no whole record, GAP words of kind 1 after the last record and ahead of the list run's START counting every dropped record |
 | `unaligned_registers` | No run. One command reads 0x0641, writes 0x0641, reads 0x0640, reads 0x0A01, writes 0x0A03 and reads 0x067E | Status 1 and data 0 for every unaligned access, 0x100 for the aligned read in the same command, every `CELL_MAP` word and `FLASH_BUFFER` words 0 and 1 unchanged on aligned reads |
+| `stop_during_readout` | The `mapping` script, started 5,200 samples or more ahead of K0, one software advance 80 µs after the start and the stop 100 µs later, while the record of pixel 0 is read out, then a list run started as soon as `STATUS` running reads 0 and stopped 20 µs later | The STOP reaches the spectrum banks during that readout. Right after the stop a start in list mode gets status 3 and one in mapping mode status 4, with running read as 1 before and after them, and `CONTROL` then reads 0x0102. `STATUS` is read at most every 2 µs, in practice about every 9.6 µs, because each reply waits for the data packet in transmission. Running stays 1 until the ring writer has written the last word of the STOP's record, and `dut.running` falls no earlier than 409.6 µs after the stop and within two readout times of 512 µs plus the marker delay of the script (45 + 40 samples, 1,026.1 µs in all, `+running_bound_us` overrides it). The list run's start is taken at once, two whole records of pixels 0 and 1, two START markers and one START word, of run 3, after the records |
 
 ### Diagonal groups and region counts
 
