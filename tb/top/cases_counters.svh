@@ -70,6 +70,9 @@ endtask
 task automatic case_marker_drops();
   longint dwell = 21000;
   longint burst_at;
+  int     pixel;
+  int     drops;
+  int     status;
   bring_up();
   run_script(regs_path);
   configuration_in_time();
@@ -94,5 +97,14 @@ task automatic case_marker_drops();
   stop_run(1, 1'b1);
   wait_for_records(4);
   check_counter_registers(-1, set_markers_taken - 5);
+
+  // records after the burst are numbered below PIXEL_NUMBER by the dropped advances
+  read_register(REG_PIXEL_NUMBER, pixel, status);
+  drops = int'(dut.pixel.marker_drops);
+  check(status == 0 && pixel == 26, $sformatf("PIXEL_NUMBER %0d counts all 26 advances", pixel));
+  check(host_count_words(int'(WORD_PIXEL)) == 4 && host_record_word(2, 1) >>> 32 == pixel - drops - 1
+        && host_record_word(3, 1) >>> 32 == pixel - drops,
+        $sformatf("last two records of pixels %0d and %0d, PIXEL_NUMBER %0d less %0d dropped advances",
+                  host_record_word(2, 1) >>> 32, host_record_word(3, 1) >>> 32, pixel, drops));
   final_checks(1'b1);
 endtask

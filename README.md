@@ -243,7 +243,8 @@ Each item says why it is open. A check that is not run is listed as such.
     within the hold time (up to about 26 us) is dropped (`marker_drops`,
     which no register shows) and joins the open pixel without a mark in its
     record or in `MERGED_ADVANCES`, and the later records of the run carry
-    numbers below `PIXEL_NUMBER` by the number of advances dropped. START
+    numbers below `PIXEL_NUMBER` by the number of advances dropped (10 of 24
+    in the `marker_drops` case). START
     and STOP are always kept, because a run start is refused while running
     is high (`markers_full`, `markers_full_mapping`). DEAD and ALIVE are never dropped, but no bound
     on the lane changes of a converter can be given: frame errors on single

@@ -82,7 +82,7 @@ An `always` block on `dut.clk_proc` checks that the timestamps at the merge outp
 | `golden_refused` | The same flash without the record, a bring-up in time, then writes against the golden guard | `UPGRADE_STATUS` 0x05 after the limit and no erase. Operations 1 to 3 at 0x400000, 0x7F0000, 0x7FFF00, 0x800000 and 0xC00100 refused with status 4, with error left set by a reserved operation. Direct bytes 02h with its address, C7h and 01h each after an allowed 06h refused with every later byte, 9Fh identification allowed. `FLASH_REFUSALS` equal to the refusals, no 02h, 20h, D8h, C7h or 01h on the pins and the golden bytes unchanged. The confirmation record and the last page of the upgrade slot programmed, then after a proc reset `UPGRADE_STATUS` 0x07 and `FLASH_REFUSALS` 0 |
 | `mapping_rate` (long) | Mapping mode, pass mode, 700 kcps per channel, 22 pixels of 40,000 samples (1 ms) from the advance pin | At least 8 million events per second through the merge, 65.4 to 66.8 MB/s to the host, no derandomizer drop, `DROPPED_RECORDS` and `MERGED_ADVANCES` 0, no GAP word, the bank swap check |
 | `list_then_mapping` | A list run with six software advances, then a mapping run of three pixels of 21,000 samples on the advance pin, with no proc reset between them | Six BOUNDARY words in the list run, three records, `LOST_LATCHES` and `MERGED_ADVANCES` 0, one counter latch per marker taken by the spectrum banks |
-| `marker_drops` | Mapping mode, 24 advances on the pin 50 ns apart, then two advances 21,000 samples apart and the stop | `marker_drops` in pixel control above 0, four records, `MERGED_ADVANCES` equal to the markers taken less five, one counter latch per marker taken |
+| `marker_drops` | Mapping mode, 24 advances on the pin 50 ns apart, then two advances 21,000 samples apart and the stop | `marker_drops` in pixel control above 0, four records, `MERGED_ADVANCES` equal to the markers taken less five, one counter latch per marker taken, `PIXEL_NUMBER` 26 and the last two records numbered below it by `marker_drops` |
 | `cut_record`, `cut_list`, `cut_list_late` | A proc reset in the readout of the first record (mapping), or in mid-list, then a second run | See below |
 | `upgrade_tool` | `tools/dpp_upgrade.py` writes an image of four pages through the RTL | See below |
 | `diagonal_sum`, `diagonal_reject` | List mode, sum or reject mode with the diagonal bit set, window 320 (0.5 µs), 100 kcps per channel for 1 ms, with half of the photons shared between cells and half of those over a corner of three | `COINC_MODE` reads back as written. Every isolated group follows the diagonal rule, at least 10 groups would cluster differently with the bit clear, and at least one is a three-cell corner |
