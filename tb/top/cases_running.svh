@@ -118,6 +118,18 @@ task automatic case_stop_during_readout();
   #(80000.0 - ($realtime - started));
   write_register(REG_PIXEL_CONTROL, 32'h2);
   #(stop_after_us * 1000.0);
+
+  // a stop that clears the mode bit is refused, and the run goes on
+  ops.push_back('{1'b1, REG_CONTROL, 32'h0000});
+  ops.push_back('{1'b0, REG_CONTROL, 0});
+  ops.push_back('{1'b0, REG_STATUS, 0});
+  exchange(ops);
+  check(op_status.size() == 3 && op_status[0] == int'(BUS_BUSY) && op_data[1] == 32'h0103 && op_data[2][0] == 1'b1,
+        $sformatf("CONTROL 0 during the mapping run: status %0d, CONTROL 0x%04x, STATUS 0x%02x (3, 0x0103 and running expected)",
+                  op_status.size() ? op_status[0] : -1, op_status.size() > 1 ? op_data[1] : 0,
+                  op_status.size() > 2 ? op_data[2] : 0));
+  ops.delete();
+
   watch_running = 1'b1;
   bus_mark = bus_times.size();
   stop_run(1, 1'b1);
