@@ -1363,8 +1363,11 @@ passed its timestamp by the window W. The delay therefore depends on the
 filter settings, the window and the event rate. It is at most 25.7 us plus W
 (27.3 us with the largest settings), plus a few cycles of pipeline. With the
 settings of the top-level mapping cases (emission delay 45 samples, W = 40
-samples) it lies between about 1.0 and 2.1 us, and the lost-latch case
-measures 1.69 us from the advance to the marker at the banks. A marker that
+samples) the sum is 2.1 us. The lost-latch case measures 1.69 us from the
+advance to the marker at the banks, but a STOP in the ``stop_during_readout``
+case reached the banks 2.4 and 3.0 us after its register write in two runs,
+so for a marker that meets pulses the sum above is not an upper bound and
+its missing term has not been traced. A marker that
 waits for a readout (a STOP, or a BOUNDARY beyond the readout time of a
 stretched readout) adds its wait.
 

@@ -41,3 +41,11 @@ The formal check of the offset window passes without the removed `nothing_sent` 
 ## Not checked
 
 The DEAD and ALIVE words have no bound: frame errors on single words can change a converter's lane flags on every sample, and more than seven changes while the merge holds markers back are delayed to the sample at which they find room, which the simulation assertion reports. The Murphi models were not changed, since the design's timer expires in a subset of the states in which the models let it expire. A rewind still clears the flush age of the packet being filled.
+
+## Running after a mapping run's STOP and the stop write
+
+The case `stop_during_readout` checks the rules of the interface description (Control and status, and Requests that meet) on the RTL of f938e87. In the run of the bench of dcd2b74, a write of `CONTROL` 0 during the mapping run got status 3 with `CONTROL` left at 0x0103; after the stop with the mode kept, a start in list mode got status 3 and one in mapping mode status 4, with `STATUS` 0x1f before and after. The STOP reached the spectrum banks 2.40 us after the stop write, while the record of pixel 0 was read out, and running fell 731.58 us after the stop write against a bound of 1,026.12 us (two readouts of 512 us and 85 samples of marker delay) and a floor of 409.6 us. `STATUS` could be read only about every 9.6 us, because each reply waits behind the data packet in transmission, so the bound is checked on the running signal itself and the reads are checked against it. The case takes 42 s; the top-level set gave 65 passed, 0 failed.
+
+Each check was seen to fail on a bad input in a scratch copy: the status precedence of the register file swapped (status 4 for the list-mode start), the start refusal without running (status 0, two START markers), running without the records owed (fell 2.99 us after the stop), `+running_bound_us=700`, `+stop_after_us=450` (the STOP no longer meets the readout), and the refused stop written as 0x0002 (status 0). `marker_drops` now also reads `PIXEL_NUMBER` (26) and compares the last two records (pixels 15 and 16) with it less pixel control's drop count (10); a `PIXEL_NUMBER` that counts only kept advances fails it, while the model comparison alone passes.
+
+The STOP's delay to the banks (2.40 us here, 2.99 us in an earlier run) is above the 2.1 us that the specification's sum of emission delay and window gives for these settings; the cause was not traced (README, known issues).
