@@ -76,8 +76,8 @@ and the golden image of every board. Release 2.0, `VERSION` 0x00020000, is
 built on main: diagonal neighbors, eight region-of-interest counts per
 channel in record version 2, a field upgrade that cannot strand a board, and
 the fixes of the defects found in 1.0 and in 2.0 itself. The netlist of main
-is that of f938e87; later commits change only tables, records and documents.
-Figures name the commit and the run that made them. A run named by its
+is that of f938e87; later commits change only testbenches, the model's mask
+of the output count, tables, records and documents. Figures name the commit and the run that made them. A run named by its
 record lives in `runs/`.
 
 ### Release 2.0, met
