@@ -118,6 +118,13 @@ read of a channel counter                                        10           12
 any other operation, and every refused one                       7            87.5 ns
 ===============================================================  ===========  =======
 
+The reply leaves after the last operation, behind the frame already in
+transmission and a waiting ARP or echo reply, and ahead of the next data
+packet. While the stream is sending, a reply can therefore wait for one data
+packet of up to 1,024 payload bytes (about 9 us). In the ``stop_during_readout``
+case single-read commands sent back to back during a record readout were
+answered about every 9.6 us.
+
 A ``ROI`` access that arrives within 128 proc cycles of the end of a proc
 reset waits until the defaults of the regions have been written, and takes
 up to 128 cycles longer.
