@@ -1361,13 +1361,13 @@ a channel with an event pending and nothing for a channel without one. In sum
 and reject mode the marker then leaves coincidence once the stream time has
 passed its timestamp by the window W. The delay therefore depends on the
 filter settings, the window and the event rate. It is at most 25.7 us plus W
-(27.3 us with the largest settings), plus a few cycles of pipeline. With the
-settings of the top-level mapping cases (emission delay 45 samples, W = 40
-samples) the sum is 2.1 us. The lost-latch case measures 1.69 us from the
-advance to the marker at the banks, but a STOP in the ``stop_during_readout``
-case reached the banks 2.4 and 3.0 us after its register write in two runs,
-so for a marker that meets pulses the sum above is not an upper bound and
-its missing term has not been traced. A marker that
+(27.3 us with the largest settings), plus about ten samples (0.25 us) of
+pipeline. With the settings of the top-level mapping cases (emission delay 45
+samples, W = 40 samples) that is 95 samples or 2.4 us. The lost-latch case
+measures 1.69 us from the advance to the marker at the banks. A STOP in the
+``stop_during_readout`` case took 95 samples from its timestamp to the banks:
+47 in the merge, 44 in coincidence and 4 from the register write to the merge
+and from coincidence to the banks. A marker that
 waits for a readout (a STOP, or a BOUNDARY beyond the readout time of a
 stretched readout) adds its wait.
 

@@ -363,13 +363,17 @@ Each item says why it is open. A check that is not run is listed as such.
     received. Only a faulty host acknowledges what it does not hold. The
     Murphi models and the buffer bench's `ack_beyond` case use the same
     rule.
-25. **Marker delay above its derivation.** The specification (Pixel
-    readout and dwell) sums the emission delay and the window into a
-    marker delay of 2.1 us for the settings of the top-level mapping cases,
-    but a STOP in `stop_during_readout` reached the spectrum banks 2.40 and
-    2.99 us after its register write in two runs. The missing term was not
-    traced. The running bound of that case has about 290 us of slack, and
-    the counter queue's four sets were not derived again with the larger
+25. **Marker delay.** The specification (Pixel readout and dwell) had
+    the marker delay as the emission delay plus the window plus a few
+    cycles, 2.1 us for the settings of the top-level mapping cases, but a
+    STOP in `stop_during_readout` reached the spectrum banks 2.40 us after
+    its register write: traced through the chain, 47 samples in the merge
+    against the emission delay of 45, 44 in coincidence against W = 40 and
+    4 more from the write to the merge and from coincidence to the banks,
+    so the pipeline adds about ten samples (0.25 us), which the
+    specification now states. A run of the same case before the refused
+    stop was added measured 2.99 us, and that delay was not traced. The
+    counter queue's four sets were not derived again with the longer
     delay.
 26. **Output count width.** The output count of a record is 32 bits and
     wraps at 2^32 events of one channel in one pixel (2.4 h at 500 kcps),

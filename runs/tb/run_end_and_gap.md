@@ -48,4 +48,13 @@ The case `stop_during_readout` checks the rules of the interface description (Co
 
 Each check was seen to fail on a bad input in a scratch copy: the status precedence of the register file swapped (status 4 for the list-mode start), the start refusal without running (status 0, two START markers), running without the records owed (fell 2.99 us after the stop), `+running_bound_us=700`, `+stop_after_us=450` (the STOP no longer meets the readout), and the refused stop written as 0x0002 (status 0). `marker_drops` now also reads `PIXEL_NUMBER` (26) and compares the last two records (pixels 15 and 16) with it less pixel control's drop count (10); a `PIXEL_NUMBER` that counts only kept advances fails it, while the model comparison alone passes.
 
-The STOP's delay to the banks (2.40 us here, 2.99 us in an earlier run) is above the 2.1 us that the specification's sum of emission delay and window gives for these settings; the cause was not traced (README, known issues).
+The STOP's delay to the banks (2.40 us here, 2.99 us in an earlier run) was above the 2.1 us that the specification's sum of emission delay and window gave for these settings. A scratch copy of the bench with monitors on the chain split the 2.40 us run:
+
+```
+probe  STOP at merge input  455.812 us ts 290384 now 18150
+probe  STOP at merge output 456.988 us ts 290384 now 18197 horizon 290275
+probe  STOP at coinc output 458.087 us now 18241 horizon 291280
+probe  STOP at banks        458.150 us now 18244
+```
+
+From its timestamp (sample 18149) the STOP took 47 samples in the merge against the emission delay of 45, 44 in coincidence against W = 40, and 4 from the write to the merge and from coincidence to the banks, 95 samples in all, so the specification now gives about ten samples of pipeline in place of a few cycles. The 2.99 us of the earlier run was not split.
