@@ -54,3 +54,5 @@ afb09d4 (release 2.0: diagonal neighbors, region counts, the field upgrade's gua
 b1608fa (the records of run M3 on top of 994e894) passed on a fresh clone with an empty HOME and the machine otherwise idle: 20 passed, 0 failed in 14 min 17 s. The commits after it change only the README and run records.
 
 5bc4638 (document corrections and the model's output count masked to the 32 bits of the spectrum banks, on a new machine) passed on a fresh clone with an empty HOME and a PATH of the system folders only: 20 passed, 0 failed in 24 min 7 s, while the release run of 61808b5 (eight routes, the 1.0 rebuild, the long set and the netlist smoke test) shared the machine (load average 16 to 23).
+
+4ddbbb8 (the top-level case `stop_during_readout`, the record number check of `marker_drops`, the release run's records and document corrections) passed on a fresh clone with an empty HOME and a PATH of the system folders only: 20 passed, 0 failed in 17 min 38 s, with 65 top-level cases, while a top-level bench was built beside it.
