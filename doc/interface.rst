@@ -174,22 +174,22 @@ Address  Name             Access  Width  Reset       Domain  Fields
 =======  ===============  ======  =====  ==========  ======  =======================================
 
 Writing ``CONTROL`` with run 1 while run is 0 starts a run, and writing run 0
-while run is 1 stops it. The run number goes into the START word. The mode
-can change only while no run is on, so the write that stops a run must carry
-the run's mode (0x0002 for a mapping run). A write that changes the mode bit
-while ``CONTROL`` run or ``STATUS`` running is set gets status 3 and changes
-nothing, a stop included, and the run goes on. ``STATUS`` running is high from the write
-that starts a run until the STOP marker has left the coincidence unit, and in
-mapping mode until the record that the STOP closes and every record before
-it have been written to the ring or dropped. The STOP's own record takes
-about 410 us after the STOP reaches the banks. When the record of the
-previous pixel is still being read out, the STOP waits for that readout
-first, so running can stay high for two readout times of 512 us each plus
-the marker delay (specification, Pixel readout and dwell), about 1.05 ms,
-and longer only while backpressure from the ring stretches a readout. A
-write of ``CONTROL`` that would start a run while running is still high gets
-status 4 and changes nothing, or status 3 when it also changes the mode, so
-the host waits for running to read 0 before the next run.
+while run is 1 stops it. The run number goes into the START word. The mode can
+change only while no run is on, so the write that stops a run must carry the
+run's mode (0x0002 for a mapping run). A write that changes the mode bit while
+``CONTROL`` run or ``STATUS`` running is set gets status 3 and changes
+nothing, a stop included, and the run goes on. ``STATUS`` running is high from
+the write that starts a run until the STOP marker has left the coincidence
+unit, and in mapping mode until the record that the STOP closes and every
+record before it have been written to the ring or dropped. The STOP's own
+record takes about 410 us after the STOP reaches the banks. When the record of
+the previous pixel is still being read out, the STOP waits for that readout
+first, so running can stay high for two readout times of 512 us each plus the
+marker delay (specification, Pixel readout and dwell), about 1.05 ms, and
+longer only while backpressure from the ring stretches a readout. A write of
+``CONTROL`` that would start a run while running is still high gets status 4
+and changes nothing, or status 3 when it also changes the mode, so the host
+waits for running to read 0 before the next run.
 
 ``STATUS`` Ethernet link is set while the receive clock from the PHY
 (``RXC``) is present, the condition that also releases the eth_rx reset. It

@@ -61,15 +61,16 @@ Step  Register         Address           Action
 
 Steps 3 to 6 are done for both ADCs, and one command may carry the same step
 for both. The setup words come from the converter's data sheet, and the device
-only transports them. A training on the test pattern is a deskew. It sets
-each of the 16 data lanes to the middle of its own eye, which live data cannot
+only transports them. A training on the test pattern is a deskew. It sets each
+of the 16 data lanes to the middle of its own eye, which live data cannot
 show, then finds the word boundary on the frame clock, measures the phase of
 the converter's word clock and releases its samples at a fixed offset, so that
 the timestamps of the two ADCs agree to within one sample. Lanes valid falls
 within a microsecond of the write in step 4, so step 5 is sent as a command of
 its own, whose first read then belongs to the new training, while a read in
-the same command as the train write can still show the previous one. A train write that returns status 2 was
-made while the converter's bit clock was absent and must be repeated.
+the same command as the train write can still show the previous one. A train
+write that returns status 2 was made while the converter's bit clock was
+absent and must be repeated.
 
 A write of ``CONTROL`` that would start a run returns status 4 and starts
 nothing while an ADC with an enabled channel has not been deskewed since
@@ -167,9 +168,9 @@ Step  Register           Address  Value                 Note
 The record header carries the pixel number and the number of advances merged
 into it. An advance less than 0.512 ms after the last advance that was not
 merged is merged into the open pixel, because the record that advance closed
-is still being read out of the spectrum banks. The first advance of a run
-always closes pixel 0. It is counted in ``MERGED_ADVANCES``, and the next record's
-pixel number skips the merged pixel. Dwells below 0.576 ms outrun the link,
+is still being read out of the spectrum banks. Such an advance is counted in
+``MERGED_ADVANCES``, and the next record's pixel number skips the merged
+pixel. The first advance of a run always closes pixel 0. Dwells below 0.576 ms outrun the link,
 so the ring fills and eventually drops whole records, which a GAP word and
 ``DROPPED_RECORDS`` report. Running stays high after the stop while the last
 record is read out, about 410 us, and up to about 1.05 ms when the record of
