@@ -56,3 +56,5 @@ b1608fa (the records of run M3 on top of 994e894) passed on a fresh clone with a
 5bc4638 (document corrections and the model's output count masked to the 32 bits of the spectrum banks, on a new machine) passed on a fresh clone with an empty HOME and a PATH of the system folders only: 20 passed, 0 failed in 24 min 7 s, while the release run of 61808b5 (eight routes, the 1.0 rebuild, the long set and the netlist smoke test) shared the machine (load average 16 to 23).
 
 4ddbbb8 (the top-level case `stop_during_readout`, the record number check of `marker_drops`, the release run's records and document corrections) passed on a fresh clone with an empty HOME and a PATH of the system folders only: 20 passed, 0 failed in 17 min 38 s, with 65 top-level cases, while a top-level bench was built beside it.
+
+0761700 (the marker delay traced, with its records, on top of 4ddbbb8) passed on a fresh clone with an empty HOME and the machine otherwise idle: 20 passed, 0 failed in 16 min 34 s. The commits after it change only documents and run records.
