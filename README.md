@@ -101,7 +101,7 @@ record lives in `runs/`.
 | Frame of 1.0 kept | `git diff 1f12952 -- constraints/ rtl/top/dpp_clocks.sv` is empty at commit 8560066; the floorplan of 1.0 is kept and adds only the locks of the 32 SDRAM read capture registers beside their pins | `flow/floorplan.py`, `runs/top/README.md` |
 | Images of 2.0 | of the netlist of f938e87, the RTL on main: packed without an override from seed 5 of run M2, the committed seed, which meets every clock, hold, crossing and I/O register check: `dpp_top.bit` of 2,270,789 bytes with USERCODE 0x00020000 (SHA-256 8a8bc7c3...8e428); `flash.bin` with 2.0 in the upgrade slot (boot address 0x400000), the confirmation record at 0x3F0000, and the golden slot and jump sector equal byte for byte to the flash file of 1.0 rebuilt on this machine; `upgrade.bin` of 2,271,232 bytes (35 sectors, below the confirmation sector); read back by `scripts/image.py` | `make flash-image`, `runs/image/README.md` |
 | Crossing bounds | the ADC word-clock toggle into proc and the SDRAM read capture's retiming bounded at 5.7 ns from the design's own margins; the SDRAM read data from pad to capture register bounded at 0.5 to 2.0 ns as the SDRAM budget assumes, with the capture registers locked beside their pins (0.75 to 1.15 ns on the routes of run M1); the ADC sample RAM's words bounded at 42.5 ns from the RAM output to the read register, derived from the release rule (a word is read at least 43.52 ns after its write edge); every route also checks that the SDRAM command, address, mask and write data registers are in their I/O cells; every route of run M2 is within every bound | `doc/clock_reset.rst`, `flow/crossings.tsv`, `scripts/check_io_registers.py` |
-| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, eleven unit testbenches, 65 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 20 passed, 0 failed on clean checkouts of 7bdad25 (19 min 36 s, eight place-and-route runs sharing the machine), 994e894 (15 min 31 s), b1608fa (14 min 17 s), 5bc4638 (24 min 7 s beside the release run), 4ddbbb8 (17 min 38 s) and 0761700 (16 min 34 s); line coverage of `rtl/` over the 64 short cases 96.3% (4,004 of 4,158 lines, release run of 61808b5), with `reg_file.sv` at 86.3% and `ring_writer.sv` at 94.8% | `make test`, `runs/ci/README.md` |
+| CI | lint, model tests, the upgrade tool's tests, document and constraint checks, eleven unit testbenches, 65 top-level short frames, the four-state run, synthesis and packing, and the planted faults: 20 passed, 0 failed on clean checkouts of 7bdad25 (19 min 36 s, eight place-and-route runs sharing the machine), 994e894 (15 min 31 s), b1608fa (14 min 17 s), 5bc4638 (24 min 7 s beside the release run), 4ddbbb8 (17 min 38 s), 0761700 (16 min 34 s) and 71f3367 (17 min 6 s); line coverage of `rtl/` over the 64 short cases 96.3% (4,004 of 4,158 lines, release run of 61808b5), with `reg_file.sv` at 86.3% and `ring_writer.sv` at 94.8% | `make test`, `runs/ci/README.md` |
 
 
 ### Known issues

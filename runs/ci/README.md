@@ -58,3 +58,5 @@ b1608fa (the records of run M3 on top of 994e894) passed on a fresh clone with a
 4ddbbb8 (the top-level case `stop_during_readout`, the record number check of `marker_drops`, the release run's records and document corrections) passed on a fresh clone with an empty HOME and a PATH of the system folders only: 20 passed, 0 failed in 17 min 38 s, with 65 top-level cases, while a top-level bench was built beside it.
 
 0761700 (the marker delay traced, with its records, on top of 4ddbbb8) passed on a fresh clone with an empty HOME and the machine otherwise idle: 20 passed, 0 failed in 16 min 34 s. The commits after it change only documents and run records.
+
+71f3367 (documents reflowed and the CI record of 0761700) passed on a fresh clone with an empty HOME and the machine otherwise idle: 20 passed, 0 failed in 17 min 6 s. The commits after it change only the README and run records.
