@@ -26,9 +26,10 @@ always @(posedge dut.clk_proc)
     end
   end
 
-// Marker delay bound of the specification (Pixel readout and dwell) for the
-// settings of a script: the largest emission delay of a channel plus the
-// window, in samples. Pass mode does not wait for the window.
+// Marker delay of a script's settings in samples: the largest emission delay
+// of a channel plus the window, as in the specification (Pixel readout and
+// dwell) but without its ten samples of pipeline, so the running bound is the
+// stricter one. Pass mode does not wait for the window.
 function automatic longint marker_delay_samples(input string path);
   int     count = script_load(path);
   longint peak [CHANNELS];

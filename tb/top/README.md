@@ -98,7 +98,7 @@ An `always` block on `dut.clk_proc` checks that the timestamps at the merge outp
 | `flush_with_timeout` | `RESEND_TIMEOUT` 50 µs, no channel enabled, a list run of 20 µs | START and STOP (16 bytes) in one packet within 150 µs of the stop, `PACKETS_SENT` at least 1, `RING_FILL` 0 after the acknowledgement |
 | `gap_records_a`, `gap_records_b` | Mapping mode with a 128 KB ring and the host silent (two pixels), or a 64 KB ring (three pixels of 530 µs), then `CONTROL` 0, acknowledgements and a list run of 30 µs once `RING_FILL` reads 0 | `DROPPED_RECORDS` 1 or 3, one or no whole record, GAP words of kind 1 after the last record and ahead of the list run's START counting every dropped record |
 | `unaligned_registers` | No run. One command reads 0x0641, writes 0x0641, reads 0x0640, reads 0x0A01, writes 0x0A03 and reads 0x067E | Status 1 and data 0 for every unaligned access, 0x100 for the aligned read in the same command, every `CELL_MAP` word and `FLASH_BUFFER` words 0 and 1 unchanged on aligned reads |
-| `stop_during_readout` | The `mapping` script, started 5,200 samples or more ahead of K0, one software advance 80 µs after the start, 100 µs later a write of `CONTROL` 0 and then the stop with the mode kept, while the record of pixel 0 is read out, then a list run started as soon as `STATUS` running reads 0 and stopped 20 µs later | `CONTROL` 0 gets status 3 and leaves `CONTROL` 0x0103 and running 1. The STOP reaches the spectrum banks during that readout. Right after the stop a start in list mode gets status 3 and one in mapping mode status 4, with running read as 1 before and after them, and `CONTROL` then reads 0x0102. `STATUS` is read at most every 2 µs, in practice about every 9.6 µs, because each reply waits for the data packet in transmission. Running stays 1 until the ring writer has written the last word of the STOP's record, and `dut.running` falls no earlier than 409.6 µs after the stop and within two readout times of 512 µs plus the marker delay of the script (45 + 40 samples, 1,026.1 µs in all, `+running_bound_us` overrides it). The list run's start is taken at once, two whole records of pixels 0 and 1, two START markers and one START word, of run 3, after the records |
+| `stop_during_readout` | The `mapping` script, started 5,200 samples or more ahead of K0, one software advance 80 µs after the start, 100 µs later a write of `CONTROL` 0 and then the stop with the mode kept, while the record of pixel 0 is read out, then a list run started as soon as `STATUS` running reads 0 and stopped 20 µs later | `CONTROL` 0 gets status 3 and leaves `CONTROL` 0x0103 and running 1. The STOP reaches the spectrum banks during that readout. Right after the stop a start in list mode gets status 3 and one in mapping mode status 4, with running read as 1 before and after them, and `CONTROL` then reads 0x0102. `STATUS` is read at most every 2 µs, in practice about every 9.6 µs, because each reply waits for the data packet in transmission. Running stays 1 until the ring writer has written the last word of the STOP's record, and `dut.running` falls no earlier than 409.6 µs after the stop and within two readout times of 512 µs plus the emission delay and window of the script (45 + 40 samples, 1,026.1 µs in all, without the specification's ten samples of pipeline, `+running_bound_us` overrides it). The list run's start is taken at once, two whole records of pixels 0 and 1, two START markers and one START word, of run 3, after the records |
 
 ### Diagonal groups and region counts
 
